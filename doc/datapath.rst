@@ -1,0 +1,301 @@
+.. ------------------------------------------------------------------
+.. datapath.rst  Arithmetic of the pna datapath, bit for bit
+.. ------------------------------------------------------------------
+
+=====================
+pna Datapath
+=====================
+
+This document defines every result of the datapath exactly, so that the
+reference model (``model/pna_model.py``) and the RTL agree bit for bit. The
+notation is that of integers. ``x >>> n`` is an arithmetic right shift (a
+floor division by 2^n), ``wrapN(x)`` is x reduced to N-bit two's complement,
+``satN(x)`` clamps x to the N-bit signed range, and ``T`` is the parameter
+TAPS (default 32, even, 24 to 48). Phases are in turns: a 16-bit phase has
+65536 to the turn, and a 32-bit phase 2^32.
+
+1 Sample Pipeline
+=================
+
+Every sample passes the stages of Table 1. The pipeline advances in every
+cycle and carries a valid flag, so a stage holds a sample or a bubble.
+
+.. table:: Table 1. Stages from a beat to its residual
+
+   ======  ============================  ========
+   Stage   Function                      Cycles
+   ======  ============================  ========
+   1       ingress register              1
+   2       CORDIC pre-rotation           1
+   3-18    CORDIC iterations 0 to 15     16
+   19-20   unwrap                        2
+   21      tracker error and update      1
+   22      residual register             1
+   ======  ============================  ========
+
+2 Correlator
+============
+
+The correlator works on the sequence of samples x(n) = I(n) + jQ(n), counted
+over samples only. Each component is quantized to 4 bits by ``iq = I >>> 12``
+and ``qq = Q >>> 12`` (range -8 to 7). The sign of tap k is
+``c[k] = +1`` when COEF bit k is 0 and ``-1`` when it is 1. For the window
+ending at sample n:
+
+.. code-block:: text
+
+   C1(n) = sum_{k=0}^{T/2-1}  c[k] * xq(n-T+1+k)
+   C2(n) = sum_{k=T/2}^{T-1}  c[k] * xq(n-T+1+k)
+   C(n)  = C1(n) + C2(n)
+   E(n)  = sum_{k=0}^{T-1}    iq(n-T+1+k)^2 + qq(n-T+1+k)^2
+   P(n)  = Re(C(n))^2 + Im(C(n))^2
+   D(n)  = P(n) * 256 > THRESH * T * E(n)
+
+A preamble ends at sample n when D(n) holds, P(n) >= P(n-1) and
+P(n) > P(n+1), with P(n-1) taken as 0 if sample n-1 did not exist. It is
+reported with sample n+1, which is the burst's first sample.
+
+A report is made only when DETECT is set, no burst is active, and at least T
+samples have passed since the last sample of the previous burst, counted from
+the sample after it, so that the window holds none of its samples. Samples
+before the first T after reset are treated as 0 in the window. The burst
+is the BURST_LEN samples n+1 to n+BURST_LEN. Detection resumes by the rule
+above after its last sample.
+
+The quantized window and the sums start from zero at reset.
+
+3 Phase Extraction
+==================
+
+3.1 CORDIC
+----------
+
+The vectoring CORDIC gives the 16-bit phase ``z`` of a vector (x, y) of
+signed integers. Both are sign-extended to 18 bits. The pre-rotation sets
+``(x, y, z) = (-x, -y, 32768)`` when x < 0, else ``(x, y, 0)``. Iterations
+i = 0 to 15 then run:
+
+.. code-block:: text
+
+   if y >= 0:  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + A[i]
+   else:       x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - A[i]
+
+with x and y held in 18 bits (wrap18) and z in 16 bits (wrap16), and
+
+.. code-block:: text
+
+   A = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1 1 0
+
+that is, ``A[i] = round(65536 * atan(2^-i) / (2 pi))``. The phase of the
+sample is the final z, ``phi = z``. The vector (0, 0) gives phase 0.
+
+3.2 Unwrap
+----------
+
+Stage 19 forms ``d = wrap16(phi - phi_prev)``, where ``phi_prev`` is the phase
+of the previous sample (0 after reset). Stage 20 accumulates ``U = wrap32(U +
+d)``, the unwrapped phase in units of 2^-16 turn, starting from 0 at reset.
+Both change on samples only.
+
+4 Tracker
+=========
+
+4.1 State
+---------
+
+The tracker holds the phase prediction ``p`` (32 bits, modular) for the next
+sample, the frequency ``f`` (28-bit signed, range -2^27 to 2^27 - 1, units of
+2^-32 turn a sample) and the gap count ``G`` (24 bits, saturating at
+2^24 - 1). All are 0 after reset. ``sat28`` below clamps to the range of f.
+
+4.2 Each Cycle
+--------------
+
+For the sample in stage 21, the error is
+``e = wrap16(phi - (p >>> 16))``, a signed 16-bit fraction of a turn. It is
+the sample's residual, loaded into the residual register in stage 22, and is
+computed for every sample, whatever the loop state.
+
+A sample is *in record* when it is in a burst and the loop is closed
+(Section 5). For an in-record sample:
+
+.. code-block:: text
+
+   p' = wrap32(p + f + ((e * 65536) >>> KP))
+   f' = sat28(f + ((e * 65536) >>> KF))
+   G' = 0
+
+For any other sample, ``p' = wrap32(p + f)`` and ``G' = min(G + 1,
+2^24 - 1)``. A bubble changes nothing, except for the correction and catch-up
+terms of Section 5, which are added in every cycle that they apply.
+
+5 Burst Corrections
+===================
+
+5.1 Event
+---------
+
+The *event cycle* is the cycle in which a burst's first sample (n+1 in
+Section 2) is in stage 21. That sample and every later one is processed with
+the loop open until the correction below has been applied and its catch-up
+has ended. In the event cycle, before that sample's update, the tracker
+saves:
+
+.. code-block:: text
+
+   p_c = wrap32(p - ((f * (T + 1)) >>> 1))      prediction at the preamble centre
+   G_e = G
+
+The preamble centre lies (T+1)/2 samples before sample n+1.
+
+5.2 Burst Estimator
+-------------------
+
+From the C1(n) and C2(n) of the report, the burst estimator computes the CORDIC
+phases ``theta1`` of C1 and ``theta2`` of C2 (Section 3.1), and
+
+.. code-block:: text
+
+   delta  = wrap16(theta2 - theta1)
+   phi_c  = wrap16(theta1 + (delta >>> 1))         preamble phase at its centre
+   f_pre  = sat28(delta * round(2^17 / T))        carrier offset
+
+For T = 32 the factor is 4096.
+
+5.3 Correction
+--------------
+
+The correction is applied in the *apply cycle* A. Let ``k`` be the number of
+samples processed in the cycles from the event cycle up to A - 1, and ``v`` be
+1 if a sample is in stage 21 in cycle A, else 0.
+
+A *load* is made when the preamble is the first since reset, or when G_e is
+2^24 - 1. Its apply cycle is the event cycle plus 32.
+
+.. code-block:: text
+
+   f' = f_pre
+   p' = wrap32(phi_c * 65536 + ((f_pre * (T + 1)) >>> 1) + v * f_pre)
+   delta_cu = f_pre
+
+Otherwise a *division* is made, with apply cycle the event cycle plus 64.
+
+.. code-block:: text
+
+   eps  = wrap16(phi_c - (p_c >>> 16))
+   D    = G_e - T/2
+   q    = sign(eps) * floor(|eps| * 65536 / D), clamped to the range of f
+   f'   = sat28(f + q)
+   p'   = wrap32(p + eps * 65536 + ((q * (T + 1)) >>> 1) + v * f')
+   delta_cu = q
+
+G_e is at least T at any preamble (Section 2), so D is at least T/2. The
+division is that of the restoring divider, which produces one quotient bit a
+cycle on magnitudes and applies the sign afterwards. The divider on its own
+returns the clamped maximum magnitude, with the sign of eps, for a divisor
+of 0. That case cannot arise in the block.
+
+5.4 Catch-up
+------------
+
+In each of the k cycles A+1 to A+k, ``delta_cu`` is added to p, on top of the
+usual ``v * f``. The samples processed in cycles up to A+k are outside the
+record. The loop is closed from cycle A+k+1, and the samples of the burst from
+then on are in record.
+
+5.5 Abandoned Correction
+------------------------
+
+An event in or before the apply cycle of the previous correction abandons
+that correction. p, f and G keep the values that the usual rules give them,
+and the new event saves p_c and G_e afresh. A catch-up that is running when an
+event comes goes on to its end. The apply cycle of a correction ends any
+catch-up still running from an earlier one.
+
+6 Decimator
+===========
+
+The CIC decimator has three integrators and three combs in 40-bit two's
+complement arithmetic. On each in-record sample, with ``x`` its residual
+sign-extended:
+
+.. code-block:: text
+
+   I1' = I1 + x
+   I2' = I2 + I1
+   I3' = I3 + I2
+   count' = count + 1
+
+Every term on the right is the value before the sample. When ``count'``
+reaches R, the decimator emits the value ``I3'`` to the combs and sets
+``count`` to 0:
+
+.. code-block:: text
+
+   c1 = s  - s_1      where s is the emitted value and s_1 the one before
+   c2 = c1 - c1_1
+   c3 = c2 - c2_1
+
+each held to 40 bits, with the previous values starting at 0. The decimated
+sample is then
+
+.. code-block:: text
+
+   t = sat24(c3 >>> SHIFT)
+   d = sat16((t * GAIN) >>> 15)
+
+Clearing sets I1, I2, I3, count and the comb delays to 0.
+
+7 Window and Collection
+=======================
+
+The j-th decimated sample of a frame (j = 0 to 511) is windowed by
+``w = window[j]`` for j < 256 and ``window[511 - j]`` otherwise, giving
+``xr = (d * w) >>> 16``. The word ``{Im = 0, Re = xr}`` (Im in bits [31:16],
+Re in [15:0]) is written to address j of the collecting buffer.
+
+A buffer of 512 words spans two banks. Word j lies in bank
+``b = j[0] ^ j[1] ^ ... ^ j[8]`` of the buffer, at address ``j[8:1]``. Buffer
+A is ``bank0`` and ``bank1``, buffer B ``bank2`` and ``bank3``. The first frame
+after RUN is set goes to A, and buffers alternate frame by frame.
+
+8 FFT
+=====
+
+The transform is a radix-2 decimation-in-frequency FFT in place over the 512
+words, in nine stages s = 0 to 8. In stage s, with ``h = 256 >> s``, every
+index a whose bit (8 - s) is 0 is paired with ``b = a + h``, with twiddle
+index ``m = (a mod h) << s``. With ``W = wr + j wi = twiddle[m]`` and
+complex words X[a] and X[b]:
+
+.. code-block:: text
+
+   X'[a].re = (X[a].re + X[b].re) >>> 1
+   X'[a].im = (X[a].im + X[b].im) >>> 1
+   dr = X[a].re - X[b].re
+   di = X[a].im - X[b].im
+   X'[b].re = sat16((dr * wr - di * wi) >>> 16)
+   X'[b].im = sat16((dr * wi + di * wr) >>> 16)
+
+The order of butterflies within a stage does not change the result. After the
+ninth stage, bin k (0 to 255) is the word at index ``bitrev9(k)``.
+
+9 Power
+=======
+
+For bin k the power is ``P = re^2 + im^2`` (unsigned). The first spectrum of a
+set writes ``acc[k] = P``, and each later one ``acc[k] = acc[k] + P`` in 48
+bits. The power buffers are ``power0`` and ``power1``. The first set after RUN
+is set fills ``power0``, and they alternate set by set, except that a dropped
+set leaves the filling buffer in place.
+
+10 Burst Record Fields
+======================
+
+For a burst, the record gives the gap ``G_e`` of its event, the frequency
+``f`` after its correction (before the first in-record update), ``eps`` and
+``phi_c`` of the correction (eps is 0 for a load), the residuals of its first
+and last in-record samples, the count of in-record samples, the sum of ``e^2``
+over them, and ``U_last - U_first`` (wrap32), taken over all samples of the
+burst, from the first to the last. An abandoned correction gives f, eps and
+phi_c as 0.
