@@ -22,16 +22,16 @@ cycle and carries a valid flag, so a stage holds a sample or a bubble.
 
 .. table:: Table 1. Stages from a beat to its residual
 
-   ======  ============================  ========
-   Stage   Function                      Cycles
-   ======  ============================  ========
-   1       ingress register              1
-   2       CORDIC pre-rotation           1
-   3-18    CORDIC iterations 0 to 15     16
-   19-20   unwrap                        2
-   21      tracker error and update      1
-   22      residual register             1
-   ======  ============================  ========
+   =====  =========================  ======
+   Stage  Function                   Cycles
+   =====  =========================  ======
+   1      ingress register           1
+   2      CORDIC pre-rotation        1
+   3-18   CORDIC iterations 0 to 15  16
+   19-20  unwrap                     2
+   21     tracker error and update   1
+   22     residual register          1
+   =====  =========================  ======
 
 2 Correlator
 ============

@@ -15,54 +15,54 @@ tests by their file in ``tests/unit/``.
 
 .. table:: Table 1. Findings
 
-   ====  ========  ======================================================  =====================================================  ====================================
-   Row   Severity  Failing case                                            Fix                                                    Cover
-   ====  ========  ======================================================  =====================================================  ====================================
-   R1    serious   after a 10,000-sample noise gap the unwrap's turn        the error is the wrapped 16-bit fraction of            ``test=gaps`` (long gap, first
-                   count is tens of turns off, so the first error throws    phi - p on every sample                                residuals in the burst record)
-                   p and f off and overflows the FFT words
-   R2    serious   a reset of one domain corrupts the readout stream       flush handshake across the domains (S1), the           ``test=reset_core``,
-                   (stale word, merged packets)                            ``m_axis`` register keeps an offered word, a cut      ``test=reset_host``,
-                                                                           packet is closed by an aborted-packet word            ``tests/unit/pna_readout_tb.sv``
-   R3    serious   after a reset in a table load, the next data beat is    configuration beats are discarded after reset until   ``test=reset_core``
-                   taken as a header                                       TLAST or a sample beat
-   R4    serious   a decimation change mid-frame mixes sample spacings,    R, M and NORM are read at each set start and carried  ``test=decimation``
-                   and lowering M runs the set to the counter's wrap       in its header
-   R5    serious   the gap counter wraps, and the first preamble after     G saturates, and a saturated gap or the first          ``tests/unit/pna_tracker_tb.sv``
-                   reset is corrected from nothing                         preamble loads p and f from the estimator, flagged     (gap past 2^24), ``test=workload``
-                                                                                                                                  (first burst)
-   R6    serious   the west zone holds 74% locally with CORDIC and         CORDIC, unwrap and tracker placed at the west end of   placement density and global-route
-                   tracker in it                                           the middle band                                        overflow at the first placement
-   R7    serious   the ECO change budget does not close with 0.3 ns of     SRAM clock advance of about 0.6 ns, six times the       ``scripts/eco_count.py`` at every
-                   SRAM clock advance                                      delay cells plus ``sg13g2_buf_1`` under 4%             layout
-   R8    serious   a 5-level mux shifter between two 32-bit adders needs   16-bit subtract, one-hot shifts in AND-OR selectors,   tracker path in the placed timing
-                   5.6 ns in the tracker loop                              carry-save stage, one adder, 5.0 ns at placement       report
-   M1    moderate  the preamble error is taken at the preamble's end       prediction taken at the centre, G counted to it        ``test=gaps`` (100 kHz offset,
-                   while its phase refers to the centre                                                                           several gaps)
-   M2    moderate  with bank = address bit 0, eight of nine stages put     bank = XOR of the nine address bits                    ``spectrum_cycles`` in
-                   both operands in one bank                                                                                      ``test=workload``
-   M3    moderate  decimation narrowed to powers of two                    any integer R with a normalizing gain                  ``test=decimation`` (R 16, 100, 256)
-   M4    moderate  lower FFT row 0.08 um too wide                          end channels of 55 um                                  ``scripts/check_floorplan.py``
-   M5    moderate  table writes and stopping undefined together            clearing RUN stops at once, a following load lands     ``test=stop_load``
-   M6    moderate  a quotient after its burst, or a preamble during the    applied when ready, a new preamble abandons the        ``test=gaps`` (short burst,
-                   divider's run                                           correction and restarts, both flagged                  back-to-back preambles)
-   M7    moderate  frequency sum not saturated                             every sum into f saturates                             ``test=gaps`` (large correction)
-   M8    moderate  loop unstable for KF <= KP                              such writes are refused and counted                    ``test=config``
-   M9    moderate  crossings other than the pointers unbounded             ``set_max_delay`` with false hold on every crossing,   sign-off crossings, constrained and
-                                                                           no clock groups                                        exceptions checks
-   M10   moderate  outline taken before TAPS is set                        outline computed from the synthesis after TAPS         utilization at the first placement
-   N1    none      the cell ceiling is twice the estimate                  no change; the measured count stands in the README     synthesis cell count
-   S1    serious   a reset asynchronously clears FIFO state that the       each reset reaches the other domain through a          ``tests/unit/pna_readout_tb.sv``,
-                   other domain is reading, so ``m_axis`` can capture a    synchronizer, FIFO access stops there, and only then   ``test=reset_host``,
-                   mixed word or a metastable valid                        the pointers clear, each in its own domain             ``test=reset_both``
-   S2    serious   the preamble correction reaches the tracker after the   the loop stays open from the preamble to the           ``test=gaps``, ``test=workload``
-                   loop has already moved p and f, and is applied as if    correction, which is applied with a catch-up of one
-                   no samples had passed                                   sample a cycle for the samples that passed
-   S3    serious   the end of a burst is undefined, and an energy-based    the end is BURST_LEN samples after the preamble,       ``test=workload`` (markers, record
-                   end lets noise into the loop and the record             carried as a flag with each sample                     counts)
-   S4    serious   a host reset alone cuts a spectrum packet with no       after every host reset the first word is an aborted-   ``test=reset_host``
-                   closing word and no lost-set flag                       packet word, and the next header flags the reset
-   S5    moderate  a whole configuration packet sent first after reset     the source sends one sample beat after the release     ``test=reset_core``
-                   is discarded silently                                   before its first packet, and beats at the first three
-                                                                           edges after the release are ignored
-   ====  ========  ======================================================  =====================================================  ====================================
+   ===  ========  =====================================================  =====================================================  ====================================
+   Row  Severity  Failing case                                           Fix                                                    Cover
+   ===  ========  =====================================================  =====================================================  ====================================
+   R1   serious   after a 10,000-sample noise gap the unwrap's turn      the error is the wrapped 16-bit fraction of            ``test=gaps`` (long gap, first
+                  count is tens of turns off, so the first error throws  phi - p on every sample                                residuals in the burst record)
+                  p and f off and overflows the FFT words
+   R2   serious   a reset of one domain corrupts the readout stream      flush handshake across the domains (S1), the           ``test=reset_core``,
+                  (stale word, merged packets)                           ``m_axis`` register keeps an offered word, a cut       ``test=reset_host``,
+                                                                         packet is closed by an aborted-packet word             ``tests/unit/pna_readout_tb.sv``
+   R3   serious   after a reset in a table load, the next data beat is   configuration beats are discarded after reset until    ``test=reset_core``
+                  taken as a header                                      TLAST or a sample beat
+   R4   serious   a decimation change mid-frame mixes sample spacings,   R, M and NORM are read at each set start and carried   ``test=decimation``
+                  and lowering M runs the set to the counter's wrap      in its header
+   R5   serious   the gap counter wraps, and the first preamble after    G saturates, and a saturated gap or the first          ``tests/unit/pna_tracker_tb.sv``
+                  reset is corrected from nothing                        preamble loads p and f from the estimator, flagged     (gap past 2^24), ``test=workload``
+                                                                                                                                (first burst)
+   R6   serious   the west zone holds 74% locally with CORDIC and        CORDIC, unwrap and tracker placed at the west end of   placement density and global-route
+                  tracker in it                                          the middle band                                        overflow at the first placement
+   R7   serious   the ECO change budget does not close with 0.3 ns of    SRAM clock advance of about 0.6 ns, six times the      ``scripts/eco_count.py`` at every
+                  SRAM clock advance                                     delay cells plus ``sg13g2_buf_1`` under 4%             layout
+   R8   serious   a 5-level mux shifter between two 32-bit adders needs  16-bit subtract, one-hot shifts in AND-OR selectors,   tracker path in the placed timing
+                  5.6 ns in the tracker loop                             carry-save stage, one adder, 5.0 ns at placement       report
+   M1   moderate  the preamble error is taken at the preamble's end      prediction taken at the centre, G counted to it        ``test=gaps`` (100 kHz offset,
+                  while its phase refers to the centre                                                                          several gaps)
+   M2   moderate  with bank = address bit 0, eight of nine stages put    bank = XOR of the nine address bits                    ``spectrum_cycles`` in
+                  both operands in one bank                                                                                     ``test=workload``
+   M3   moderate  decimation narrowed to powers of two                   any integer R with a normalizing gain                  ``test=decimation`` (R 16, 100, 256)
+   M4   moderate  lower FFT row 0.08 um too wide                         end channels of 55 um                                  ``scripts/check_floorplan.py``
+   M5   moderate  table writes and stopping undefined together           clearing RUN stops at once, a following load lands     ``test=stop_load``
+   M6   moderate  a quotient after its burst, or a preamble during the   applied when ready, a new preamble abandons the        ``test=gaps`` (short burst,
+                  divider's run                                          correction and restarts, both flagged                  back-to-back preambles)
+   M7   moderate  frequency sum not saturated                            every sum into f saturates                             ``test=gaps`` (large correction)
+   M8   moderate  loop unstable for KF <= KP                             such writes are refused and counted                    ``test=config``
+   M9   moderate  crossings other than the pointers unbounded            ``set_max_delay`` with false hold on every crossing,   sign-off crossings, constrained and
+                                                                         no clock groups                                        exceptions checks
+   M10  moderate  outline taken before TAPS is set                       outline computed from the synthesis after TAPS         utilization at the first placement
+   N1   none      the cell ceiling is twice the estimate                 no change; the measured count stands in the README     synthesis cell count
+   S1   serious   a reset asynchronously clears FIFO state that the      each reset reaches the other domain through a          ``tests/unit/pna_readout_tb.sv``,
+                  other domain is reading, so ``m_axis`` can capture a   synchronizer, FIFO access stops there, and only then   ``test=reset_host``,
+                  mixed word or a metastable valid                       the pointers clear, each in its own domain             ``test=reset_both``
+   S2   serious   the preamble correction reaches the tracker after the  the loop stays open from the preamble to the           ``test=gaps``, ``test=workload``
+                  loop has already moved p and f, and is applied as if   correction, which is applied with a catch-up of one
+                  no samples had passed                                  sample a cycle for the samples that passed
+   S3   serious   the end of a burst is undefined, and an energy-based   the end is BURST_LEN samples after the preamble,       ``test=workload`` (markers, record
+                  end lets noise into the loop and the record            carried as a flag with each sample                     counts)
+   S4   serious   a host reset alone cuts a spectrum packet with no      after every host reset the first word is an aborted-   ``test=reset_host``
+                  closing word and no lost-set flag                      packet word, and the next header flags the reset
+   S5   moderate  a whole configuration packet sent first after reset    the source sends one sample beat after the release     ``test=reset_core``
+                  is discarded silently                                  before its first packet, and beats at the first three
+                                                                         edges after the release are ignored
+   ===  ========  =====================================================  =====================================================  ====================================

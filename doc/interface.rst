@@ -30,30 +30,30 @@ rising edge of its clock.
 
 .. table:: Table 1. Ports
 
-   =====================  =====  =====  ==========  =======================================
-   Port                   Dir    Width  Clock       Function
-   =====================  =====  =====  ==========  =======================================
-   ``clk``                in     1                  core clock, 133 MHz
-   ``rst_n``              in     1      async       core reset, active low
-   ``s_axis_tdata``       in     32     ``clk``     I in [15:0], Q in [31:16], or a packet word
-   ``s_axis_tvalid``      in     1      ``clk``     beat present
-   ``s_axis_tuser``       in     1      ``clk``     1 for a configuration beat, 0 for a sample
-   ``s_axis_tlast``       in     1      ``clk``     last beat of a configuration packet
-   ``trig_burst_start``   out    1      ``clk``     one-cycle pulse, first sample of a burst
-   ``trig_burst_end``     out    1      ``clk``     one-cycle pulse, last sample of a burst
-   ``trig_holdover``      out    1      ``clk``     level, tracker free-running
-   ``host_clk``           in     1                  host clock, 100 MHz, asynchronous to ``clk``
-   ``host_rst_n``         in     1      async       host reset, active low
-   ``m_axis_tdata``       out    64     host_clk    readout word
-   ``m_axis_tvalid``      out    1      host_clk    word offered
-   ``m_axis_tlast``       out    1      host_clk    last word of a packet
-   ``m_axis_tuser``       out    1      host_clk    1 on an aborted-packet word
-   ``m_axis_tready``      in     1      host_clk    word taken when high with tvalid
-   ``scan_en``            in     1                  scan shift enable, 0 in functional use
-   ``test_mode``          in     1                  test mode, 0 in functional use
-   ``scan_in``            in     8                  scan chain inputs
-   ``scan_out``           out    8                  scan chain outputs
-   =====================  =====  =====  ==========  =======================================
+   ====================  ===  =====  ========  ============================================
+   Port                  Dir  Width  Clock     Function
+   ====================  ===  =====  ========  ============================================
+   ``clk``               in   1                core clock, 133 MHz
+   ``rst_n``             in   1      async     core reset, active low
+   ``s_axis_tdata``      in   32     ``clk``   I in [15:0], Q in [31:16], or a packet word
+   ``s_axis_tvalid``     in   1      ``clk``   beat present
+   ``s_axis_tuser``      in   1      ``clk``   1 for a configuration beat, 0 for a sample
+   ``s_axis_tlast``      in   1      ``clk``   last beat of a configuration packet
+   ``trig_burst_start``  out  1      ``clk``   one-cycle pulse, first sample of a burst
+   ``trig_burst_end``    out  1      ``clk``   one-cycle pulse, last sample of a burst
+   ``trig_holdover``     out  1      ``clk``   level, tracker free-running
+   ``host_clk``          in   1                host clock, 100 MHz, asynchronous to ``clk``
+   ``host_rst_n``        in   1      async     host reset, active low
+   ``m_axis_tdata``      out  64     host_clk  readout word
+   ``m_axis_tvalid``     out  1      host_clk  word offered
+   ``m_axis_tlast``      out  1      host_clk  last word of a packet
+   ``m_axis_tuser``      out  1      host_clk  1 on an aborted-packet word
+   ``m_axis_tready``     in   1      host_clk  word taken when high with tvalid
+   ``scan_en``           in   1                scan shift enable, 0 in functional use
+   ``test_mode``         in   1                test mode, 0 in functional use
+   ``scan_in``           in   8                scan chain inputs
+   ``scan_out``          out  8                scan chain outputs
+   ====================  ===  =====  ========  ============================================
 
 ``scan_en`` and ``test_mode`` must be held low in functional use. ``scan_out``
 is tied low in the RTL, and the chains are stitched in the layout.
@@ -81,27 +81,27 @@ one beat.
 
 .. table:: Table 2. Header beat
 
-   ==========  ==========================================================
-   Bits        Field
-   ==========  ==========================================================
-   [31:24]     command
-   [23:16]     reserved, ignored
-   [15:0]      start address (registers) or start index (tables)
-   ==========  ==========================================================
+   =======  =================================================
+   Bits     Field
+   =======  =================================================
+   [31:24]  command
+   [23:16]  reserved, ignored
+   [15:0]   start address (registers) or start index (tables)
+   =======  =================================================
 
 .. table:: Table 3. Commands
 
-   =======  ==================  ===============================================================
-   Code     Command             Data beats
-   =======  ==================  ===============================================================
-   0x01     register write      each beat writes the register at the address, which then
-                                increments by one
-   0x02     twiddle load        each beat writes ``twiddle[index]`` with [31:0], index
-                                increments and wraps from 255 to 0
-   0x03     window load         each beat writes ``window[index]`` with [15:0], as above
-   0x04     status request      none; data beats are ignored. A status record is queued
-   other                        the packet is ignored and ``unknown_commands`` counts one
-   =======  ==================  ===============================================================
+   =====  ==============  =========================================================
+   Code   Command         Data beats
+   =====  ==============  =========================================================
+   0x01   register write  each beat writes the register at the address, which then
+                          increments by one
+   0x02   twiddle load    each beat writes ``twiddle[index]`` with [31:0], index
+                          increments and wraps from 255 to 0
+   0x03   window load     each beat writes ``window[index]`` with [15:0], as above
+   0x04   status request  none; data beats are ignored. A status record is queued
+   other                  the packet is ignored and ``unknown_commands`` counts one
+   =====  ==============  =========================================================
 
 A sample beat (``s_axis_tuser`` low) inside a packet ends that packet. The
 beats before it keep their effect, and the sample is processed as usual.
@@ -115,22 +115,22 @@ as 0. Table 4 gives the map and the reset values.
 
 .. table:: Table 4. Registers
 
-   =======  ============  =========  ============  ===========================================================
-   Address  Name          Bits       Reset         Function
-   =======  ============  =========  ============  ===========================================================
-   0x00     CTRL          [0]        0             RUN: averager running
-                          [1]        0             DETECT: preamble detection enabled
-   0x01     THRESH        [7:0]      0xC0          detection threshold, a fraction of 256
-   0x02     GAINS         [3:0]      4             KP, phase gain shift, 0 to 15
-                          [12:8]     10            KF, frequency gain shift, 0 to 31
-   0x03     BURST_LEN     [15:0]     1024          samples in a burst after its preamble, 1 to 65535
-   0x04     DECIM         [8:0]      16            decimation factor R, 16 to 256
-   0x05     SET_M         [14:0]     1             spectra per set M, 1 to 32767
-   0x06     NORM          [5:0]      12            SHIFT, normalizing right shift
-                          [31:16]    0x8000        GAIN, normalizing gain, unsigned, 0x8000 is 1.0
-   0x07     COEF_LO       [31:0]     0             preamble sign of taps 0 to 31, 1 means -1
-   0x08     COEF_HI       [15:0]     0             preamble sign of taps 32 to 47
-   =======  ============  =========  ============  ===========================================================
+   =======  =========  =======  ======  =================================================
+   Address  Name       Bits     Reset   Function
+   =======  =========  =======  ======  =================================================
+   0x00     CTRL       [0]      0       RUN: averager running
+                       [1]      0       DETECT: preamble detection enabled
+   0x01     THRESH     [7:0]    0xC0    detection threshold, a fraction of 256
+   0x02     GAINS      [3:0]    4       KP, phase gain shift, 0 to 15
+                       [12:8]   10      KF, frequency gain shift, 0 to 31
+   0x03     BURST_LEN  [15:0]   1024    samples in a burst after its preamble, 1 to 65535
+   0x04     DECIM      [8:0]    16      decimation factor R, 16 to 256
+   0x05     SET_M      [14:0]   1       spectra per set M, 1 to 32767
+   0x06     NORM       [5:0]    12      SHIFT, normalizing right shift
+                       [31:16]  0x8000  GAIN, normalizing gain, unsigned, 0x8000 is 1.0
+   0x07     COEF_LO    [31:0]   0       preamble sign of taps 0 to 31, 1 means -1
+   0x08     COEF_HI    [15:0]   0       preamble sign of taps 32 to 47
+   =======  =========  =======  ======  =================================================
 
 A write is refused, leaving the register unchanged, when GAINS has KF less
 than or equal to KP, when BURST_LEN is 0, when DECIM is outside 16 to 256, when
@@ -194,17 +194,17 @@ each is asserted in the cycle after the residual of its sample is loaded.
 
 .. table:: Table 5. Marker timing
 
-   ======================  ================================================================
-   Output                  Asserted
-   ======================  ================================================================
-   ``trig_burst_start``    for one cycle after edge k+22, where the burst's first sample was
-                           sampled at edge k
-   ``trig_burst_end``      for one cycle after edge k+22, where the burst's last sample was
-                           sampled at edge k
-   ``trig_holdover``       high while the sample in the residual stage was processed with
-                           the loop open or outside a burst, once a burst has been seen
-                           since reset. Low before the first burst
-   ======================  ================================================================
+   ====================  =================================================================
+   Output                Asserted
+   ====================  =================================================================
+   ``trig_burst_start``  for one cycle after edge k+22, where the burst's first sample was
+                         sampled at edge k
+   ``trig_burst_end``    for one cycle after edge k+22, where the burst's last sample was
+                         sampled at edge k
+   ``trig_holdover``     high while the sample in the residual stage was processed with
+                         the loop open or outside a burst, once a burst has been seen
+                         since reset. Low before the first burst
+   ====================  =================================================================
 
 The residual of a sample sampled at edge k is loaded at edge k+21. The
 residual latency is counted as 22 cycles, the register stages from the ingress
@@ -254,30 +254,30 @@ interleaved. Bits 63 to 56 of a packet's first word give its type.
 
 .. table:: Table 6. Packet types
 
-   ======  =================  =======
-   Type    Packet             Words
-   ======  =================  =======
-   0x5A    spectrum           257
-   0xB7    burst record       5
-   0xC5    status record      7
-   0xAB    aborted-packet     1
-   ======  =================  =======
+   ====  ==============  =====
+   Type  Packet          Words
+   ====  ==============  =====
+   0x5A  spectrum        257
+   0xB7  burst record    5
+   0xC5  status record   7
+   0xAB  aborted-packet  1
+   ====  ==============  =====
 
 .. table:: Table 7. Spectrum packet
 
-   ======  =========  ====================================================
-   Word    Bits       Field
-   ======  =========  ====================================================
-   0       [63:56]    0x5A
-           [55:48]    flags: [0] lost_set, [1] host_reset_seen, [2] restart
-           [47:32]    set sequence number, from 0 after ``rst_n``
-           [31:17]    M of the set
-           [16:8]     R of the set
-           [7:0]      0
-   1+k     [63:56]    0
-           [55:48]    bin k, 0 to 255
-           [47:0]     accumulated power of bin k, unsigned
-   ======  =========  ====================================================
+   ====  =======  =====================================================
+   Word  Bits     Field
+   ====  =======  =====================================================
+   0     [63:56]  0x5A
+         [55:48]  flags: [0] lost_set, [1] host_reset_seen, [2] restart
+         [47:32]  set sequence number, from 0 after ``rst_n``
+         [31:17]  M of the set
+         [16:8]   R of the set
+         [7:0]    0
+   1+k   [63:56]  0
+         [55:48]  bin k, 0 to 255
+         [47:0]   accumulated power of bin k, unsigned
+   ====  =======  =====================================================
 
 ``lost_set`` is set when a set before this one was dropped.
 ``host_reset_seen`` is set when ``host_rst_n`` was asserted since the
@@ -285,26 +285,26 @@ previous header. ``restart`` is set on the first header after RUN was set.
 
 .. table:: Table 8. Burst record
 
-   ======  =========  ====================================================
-   Word    Bits       Field
-   ======  =========  ====================================================
-   0       [63:56]    0xB7
-           [55:48]    flags: [0] loaded_first, [1] loaded_saturated,
-                      [2] restarted, [3] abandoned, [4] records_dropped
-           [47:24]    gap G at the preamble (Section 5, datapath)
-           [23:8]     burst sequence number, from 0 after ``rst_n``
-           [7:0]      records dropped since the last record sent, saturating
-   1       [63:32]    frequency f after the correction, sign-extended
-           [31:16]    preamble phase error epsilon, or 0 after a load
-           [15:0]     preamble phase phi_c
-   2       [63:48]    residual of the first in-record sample, or 0 if none
-           [47:32]    residual of the last in-record sample, or 0 if none
-           [31:0]     in-record sample count
-   3       [63:48]    0
-           [47:0]     sum of squared residuals of in-record samples
-   4       [63:32]    0
-           [31:0]     unwrapped phase change over the burst
-   ======  =========  ====================================================
+   ====  =======  ======================================================
+   Word  Bits     Field
+   ====  =======  ======================================================
+   0     [63:56]  0xB7
+         [55:48]  flags: [0] loaded_first, [1] loaded_saturated,
+         [47:24]  [2] restarted, [3] abandoned, [4] records_dropped
+         [23:8]   gap G at the preamble (Section 5, datapath)
+         [7:0]    burst sequence number, from 0 after ``rst_n``
+                  records dropped since the last record sent, saturating
+   1     [63:32]  frequency f after the correction, sign-extended
+         [31:16]  preamble phase error epsilon, or 0 after a load
+         [15:0]   preamble phase phi_c
+   2     [63:48]  residual of the first in-record sample, or 0 if none
+         [47:32]  residual of the last in-record sample, or 0 if none
+         [31:0]   in-record sample count
+   3     [63:48]  0
+         [47:0]   sum of squared residuals of in-record samples
+   4     [63:32]  0
+         [31:0]   unwrapped phase change over the burst
+   ====  =======  ======================================================
 
 ``loaded_first`` marks the first preamble after ``rst_n`` and
 ``loaded_saturated`` one after a saturated gap. ``restarted`` marks a burst
@@ -318,18 +318,18 @@ that finds the queue full is dropped and counted.
 
 .. table:: Table 9. Status record
 
-   ======  ====================================================
-   Word    Field
-   ======  ====================================================
-   0       [63:56] 0xC5, the rest 0
-   1       CTRL in [31:0], THRESH in [63:32]
-   2       GAINS in [31:0], BURST_LEN in [63:32]
-   3       DECIM in [31:0], SET_M in [63:32]
-   4       NORM in [31:0], COEF_LO in [63:32]
-   5       COEF_HI in [31:0], 0 in [63:32]
-   6       [15:0] refused_writes, [31:16] dropped_table_writes,
-           [47:32] unknown_commands, [63:48] dropped_records
-   ======  ====================================================
+   ====  ====================================================
+   Word  Field
+   ====  ====================================================
+   0     [63:56] 0xC5, the rest 0
+   1     CTRL in [31:0], THRESH in [63:32]
+   2     GAINS in [31:0], BURST_LEN in [63:32]
+   3     DECIM in [31:0], SET_M in [63:32]
+   4     NORM in [31:0], COEF_LO in [63:32]
+   5     COEF_HI in [31:0], 0 in [63:32]
+   6     [15:0] refused_writes, [31:16] dropped_table_writes,
+         [47:32] unknown_commands, [63:48] dropped_records
+   ====  ====================================================
 
 The counters in word 6 count from 0 after ``rst_n`` and saturate at 65535.
 A status record reflects the registers as they are when it is built, which is
@@ -362,25 +362,25 @@ on it.
 
 .. table:: Table 11. Requests that meet
 
-   ===============================================  ===============================================================
-   Case                                             Outcome
-   ===============================================  ===============================================================
-   table write while RUN is 1                       dropped, ``dropped_table_writes`` counts one
-   write clearing RUN, then a table load            both take effect, the load lands in full
-   DECIM, SET_M or NORM written in a set            used from the next set start, and carried in that header
-   write within 16 cycles of a set start            order free, it is used by this set or the next
-   THRESH, COEF or DETECT written within 16         order free against those samples
+   ============================================  ========================================================
+   Case                                          Outcome
+   ============================================  ========================================================
+   table write while RUN is 1                    dropped, ``dropped_table_writes`` counts one
+   write clearing RUN, then a table load         both take effect, the load lands in full
+   DECIM, SET_M or NORM written in a set         used from the next set start, and carried in that header
+   write within 16 cycles of a set start         order free, it is used by this set or the next
+   THRESH, COEF or DETECT written within 16      order free against those samples
    cycles of a sample that a window ends on
-   RUN written within 32 cycles of an in-record     order free against that sample
+   RUN written within 32 cycles of an in-record  order free against that sample
    sample reaching the decimator
-   burst record ready during a spectrum packet      queued, sent after the packet (Section 6.2)
-   fifth record while four are queued               dropped, counted in the next record and in
-                                                    ``dropped_records``
-   status request while its previous one waits      one status record is sent
-   readout FIFO full                                the sources wait, no word is lost
-   set complete while the previous drain runs       set dropped, next header sets ``lost_set``
-   reset during a packet                            Section 7
-   ===============================================  ===============================================================
+   burst record ready during a spectrum packet   queued, sent after the packet (Section 6.2)
+   fifth record while four are queued            dropped, counted in the next record and in
+                                                 ``dropped_records``
+   status request while its previous one waits   one status record is sent
+   readout FIFO full                             the sources wait, no word is lost
+   set complete while the previous drain runs    set dropped, next header sets ``lost_set``
+   reset during a packet                         Section 7
+   ============================================  ========================================================
 
 7 Resets
 ========
@@ -416,14 +416,14 @@ and processing goes on.
 
 .. table:: Table 10. Aborted-packet word
 
-   =========  ============================================
-   Bits       Value
-   =========  ============================================
-   [63:56]    0xAB
-   [55:0]     0
-   tlast      1
-   tuser      1
-   =========  ============================================
+   =======  =====
+   Bits     Value
+   =======  =====
+   [63:56]  0xAB
+   [55:0]   0
+   tlast    1
+   tuser    1
+   =======  =====
 
 7.4 Both Resets
 ---------------

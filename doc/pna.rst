@@ -31,12 +31,12 @@ The block has the two clocks of Table 1. SDC clock names equal their ports.
 
 .. table:: Table 1. Clocks
 
-   ============  ==========  =========  ===========  =========================  ======
-   Clock         Port        ``func``   ``shift``    Uncertainty (hold, setup)  Edge
-   ============  ==========  =========  ===========  =========================  ======
-   ``clk``       clk         7.518 ns   40 ns        0.05 ns, 0.22 ns           west
-   ``host_clk``  host_clk    10.0 ns    40 ns        0.05 ns, 0.30 ns           east
-   ============  ==========  =========  ===========  =========================  ======
+   ============  ========  ========  =========  =========================  ====
+   Clock         Port      ``func``  ``shift``  Uncertainty (hold, setup)  Edge
+   ============  ========  ========  =========  =========================  ====
+   ``clk``       clk       7.518 ns  40 ns      0.05 ns, 0.22 ns           west
+   ``host_clk``  host_clk  10.0 ns   40 ns      0.05 ns, 0.30 ns           east
+   ============  ========  ========  =========  =========================  ====
 
 The clocks are asynchronous. No clock is divided or generated inside the
 block. Decimation, the two-cycle butterfly and the divider run on clock
@@ -67,24 +67,24 @@ the total nearest 32,000 cells.
 
 .. table:: Table 2. Units
 
-   =================  ======================================  ==========================================  =======
-   Unit               Modules                                 Function                                    Cells
-   =================  ======================================  ==========================================  =======
-   Ingress            ``pna_ingress``                         input register, packet decoder              800
-   Registers          ``pna_regs``                            registers, counters, table write port       1,000
-   Correlator         ``pna_correlator``                      quantizer, sign correlation, energy,        7,600
-                                                              threshold, peak pick, burst framing
-   Burst estimator    ``pna_burst``                           serial CORDIC on the half correlations      1,000
-   Phase extractor    ``pna_cordic``, ``pna_unwrap``          pipelined CORDIC, unwrap                    4,800
-   Holdover tracker   ``pna_tracker``, ``pna_divider``        loop, corrections, burst statistics         2,500
-   Decimator          ``pna_decimator``                       CIC by R of 16 to 256, normalizing gain     2,000
-   FFT engine         ``pna_fft``                             window, collection, 512-point FFT           6,000
-   Power accumulator  ``pna_power``                           bin power, accumulation, drain              2,000
-   Readout            ``pna_readout``, ``pna_async_fifo``,    records, arbitration, 16-word FIFO,         3,300
-                      ``pna_readout_host``                    host port
-   Wrappers           ``pna_sram_*``, ``pna_clock_gate``,     macros, gates, synchronizers                1,000
+   =================  ====================================  =======================================  =====
+   Unit               Modules                               Function                                 Cells
+   =================  ====================================  =======================================  =====
+   Ingress            ``pna_ingress``                       input register, packet decoder           800
+   Registers          ``pna_regs``                          registers, counters, table write port    1,000
+   Correlator         ``pna_correlator``                    quantizer, sign correlation, energy,     7,600
+                                                            threshold, peak pick, burst framing
+   Burst estimator    ``pna_burst``                         serial CORDIC on the half correlations   1,000
+   Phase extractor    ``pna_cordic``, ``pna_unwrap``        pipelined CORDIC, unwrap                 4,800
+   Holdover tracker   ``pna_tracker``, ``pna_divider``      loop, corrections, burst statistics      2,500
+   Decimator          ``pna_decimator``                     CIC by R of 16 to 256, normalizing gain  2,000
+   FFT engine         ``pna_fft``                           window, collection, 512-point FFT        6,000
+   Power accumulator  ``pna_power``                         bin power, accumulation, drain           2,000
+   Readout            ``pna_readout``, ``pna_async_fifo``,  records, arbitration, 16-word FIFO,      3,300
+                      ``pna_readout_host``                  host port
+   Wrappers           ``pna_sram_*``, ``pna_clock_gate``,   macros, gates, synchronizers             1,000
                       ``pna_sync``, ``pna_reset_sync``
-   =================  ======================================  ==========================================  =======
+   =================  ====================================  =======================================  =====
 
 A sample reaches its residual phase 22 cycles after its beat, fixed so that
 the record lines up with the test set's power-against-time trace. The stages
@@ -120,14 +120,14 @@ in the next. Table 3 gives the schedule.
 
 .. table:: Table 3. Transform schedule
 
-   ==================================================================  =======
-   Step                                                                Cycles
-   ==================================================================  =======
-   nine stages of 256 butterflies at two cycles, plus about 8 of drain   4,680
-   power pass, 256 bins read, added and written back                     520
+   ===================================================================  =======
+   Step                                                                 Cycles
+   ===================================================================  =======
+   nine stages of 256 butterflies at two cycles, plus about 8 of drain  4,680
+   power pass, 256 bins read, added and written back                    520
    control and buffer handover                                          < 100
-   total                                                               ~ 5,300
-   ==================================================================  =======
+   total                                                                ~ 5,300
+   ===================================================================  =======
 
 A frame of 512 decimated samples takes at least 8,192 cycles to collect, so
 every transform ends before the next frame is complete.
@@ -140,15 +140,15 @@ total area is 417,270 um2.
 
 .. table:: Table 4. Memories
 
-   ======================  ===================================  ================  ==================================
-   Instance                Macro                                Size (um)         Use
-   ======================  ===================================  ================  ==================================
-   ``bank0``, ``bank1``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78   working buffer A
-   ``bank2``, ``bank3``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78   working buffer B
-   ``twiddle``             ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78   256 twiddle factors
-   ``window``              ``RM_IHPSG13_1P_256x16_c2_bm_bist``  236.80 x 118.78   half of the window
-   ``power0``, ``power1``  ``RM_IHPSG13_1P_256x48_c2_bm_bist``  596.48 x 118.78   bin power, filling and draining
-   ======================  ===================================  ================  ==================================
+   ======================  ===================================  ===============  ===============================
+   Instance                Macro                                Size (um)        Use
+   ======================  ===================================  ===============  ===============================
+   ``bank0``, ``bank1``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  working buffer A
+   ``bank2``, ``bank3``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  working buffer B
+   ``twiddle``             ``RM_IHPSG13_1P_256x32_c2_bm_bist``  416.64 x 118.78  256 twiddle factors
+   ``window``              ``RM_IHPSG13_1P_256x16_c2_bm_bist``  236.80 x 118.78  half of the window
+   ``power0``, ``power1``  ``RM_IHPSG13_1P_256x48_c2_bm_bist``  596.48 x 118.78  bin power, filling and draining
+   ======================  ===================================  ===============  ===============================
 
 Each wrapper ties ``A_DLY`` high, ``A_BM`` to all ones and the BIST inputs
 low, and holds ``A_MEN`` low while ``scan_en`` is high. Read data appears 5.0
@@ -176,18 +176,18 @@ lower-left corner.
 
 .. table:: Table 5. Regions
 
-   ==============  ========================================  ==========================================================
-   Region          Place                                     Contents
-   ==============  ========================================  ==========================================================
-   west zone       x 0 to 380, full height                   ingress, registers, correlator, burst estimator
-   upper FFT row   y 971 to 1,090, x 380 to 1,650, R0        ``bank0``, ``twiddle``, ``bank1``, pins facing south
-   FFT channel     y 791 to 971                              FFT engine, frame collector, window multiply
-   lower FFT row   y 672 to 791, MX                          ``bank2``, ``window``, ``bank3``, pins facing north,
-                                                             40 um channels between them and 55 um at each end
-   middle band     y 119 to 672, x 380 to 1,650              CORDIC, unwrap, tracker and decimator at the west,
-                                                             power accumulator under the lower row, readout at the east
-   power row       y 0 to 119, x 417 to 1,650, MX            ``power0``, ``power1``, pins facing north
-   ==============  ========================================  ==========================================================
+   =============  ==================================  ==========================================================
+   Region         Place                               Contents
+   =============  ==================================  ==========================================================
+   west zone      x 0 to 380, full height             ingress, registers, correlator, burst estimator
+   upper FFT row  y 971 to 1,090, x 380 to 1,650, R0  ``bank0``, ``twiddle``, ``bank1``, pins facing south
+   FFT channel    y 791 to 971                        FFT engine, frame collector, window multiply
+   lower FFT row  y 672 to 791, MX                    ``bank2``, ``window``, ``bank3``, pins facing north,
+                                                      40 um channels between them and 55 um at each end
+   middle band    y 119 to 672, x 380 to 1,650        CORDIC, unwrap, tracker and decimator at the west,
+                                                      power accumulator under the lower row, readout at the east
+   power row      y 0 to 119, x 417 to 1,650, MX      ``power0``, ``power1``, pins facing north
+   =============  ==================================  ==========================================================
 
 Each SRAM row faces its logic. Macros are placed only in R0, MX, MY or R180,
 because their supply pins run upright on Metal4 and a quarter turn would lay
@@ -238,21 +238,21 @@ uncertainty and the port delay, for example 7.518 - 0.22 - 3.0 = 4.3 ns from
 
 .. table:: Table 6. Path budgets
 
-   ==================================  ======================================  ============================================
-   Path                                Budget                                  Plan
-   ==================================  ======================================  ============================================
-   SRAM read to flop                   7.298 - 5.4 x 1.05 = 1.6 ns, plus the   flop at the pin edge
-                                       SRAM clock advance
-   tracker update                      one cycle, under 5.0 ns at placement    subtract, one-hot shift, carry-save, add
-   correlator adder tree               full rate                               register after every two adder levels
-   butterfly                           two cycles a butterfly                  complex multiply in two stages, operand and
-                                                                               result flops at the bank pins
-   ``s_axis`` to first flop            7.518 - 0.22 - 3.0 = 4.3 ns             flop at the west edge
-   last flop to ``trig_*``             7.518 - 0.22 - 3.4 = 3.9 ns             flop at the east edge
-   ``m_axis`` both ways                10.0 - 0.30 - 5.0 = 4.7 ns              flops at the east edge
-   every crossing                      ``set_max_delay`` 7.5 ns, no hold       two-stage synchronizers, words qualified by
-                                                                               the synchronized pointer
-   ==================================  ======================================  ============================================
+   ========================  =====================================  ===========================================
+   Path                      Budget                                 Plan
+   ========================  =====================================  ===========================================
+   SRAM read to flop         7.298 - 5.4 x 1.05 = 1.6 ns, plus the  flop at the pin edge
+                             SRAM clock advance
+   tracker update            one cycle, under 5.0 ns at placement   subtract, one-hot shift, carry-save, add
+   correlator adder tree     full rate                              register after every two adder levels
+   butterfly                 two cycles a butterfly                 complex multiply in two stages, operand and
+                                                                    result flops at the bank pins
+   ``s_axis`` to first flop  7.518 - 0.22 - 3.0 = 4.3 ns            flop at the west edge
+   last flop to ``trig_*``   7.518 - 0.22 - 3.4 = 3.9 ns            flop at the east edge
+   ``m_axis`` both ways      10.0 - 0.30 - 5.0 = 4.7 ns             flops at the east edge
+   every crossing            ``set_max_delay`` 7.5 ns, no hold      two-stage synchronizers, words qualified by
+                                                                    the synchronized pointer
+   ========================  =====================================  ===========================================
 
 Hold buffers stay under 8% of cell area. No clock groups are used, so every
 crossing keeps its bound.
@@ -288,12 +288,12 @@ Table 7.
 
 .. table:: Table 7. Workload figures
 
-   ==============================  ==================================================  ========
-   FIGURE line                     Meaning                                             Limit
-   ==============================  ==================================================  ========
-   ``samples_per_cycle``           samples accepted per cycle over the sustained       >= 1.0
-                                   window
-   ``spectrum_cycles``             most cycles from a frame's last sample to its       <= 6,144
-                                   spectrum leaving (over-states the transform time)
-   ``residual_latency_cycles``     cycles from a sample's beat to its residual phase   = 22
-   ==============================  ==================================================  ========
+   ===========================  =================================================  ========
+   FIGURE line                  Meaning                                            Limit
+   ===========================  =================================================  ========
+   ``samples_per_cycle``        samples accepted per cycle over the sustained      >= 1.0
+                                window
+   ``spectrum_cycles``          most cycles from a frame's last sample to its      <= 6,144
+                                spectrum leaving (over-states the transform time)
+   ``residual_latency_cycles``  cycles from a sample's beat to its residual phase  = 22
+   ===========================  =================================================  ========
