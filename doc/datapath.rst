@@ -55,7 +55,8 @@ A preamble ends at sample n when D(n) holds, P(n) >= P(n-1) and
 P(n) > P(n+1), with P(n-1) taken as 0 if sample n-1 did not exist. It is
 reported with sample n+1, which is the burst's first sample.
 
-A report is made only when DETECT is set, no burst is active, and at least T
+D(n) uses THRESH, COEF and DETECT as they are when sample n arrives. A report
+is made only when DETECT is set, no burst is active, and at least T
 samples have passed since the last sample of the previous burst, counted from
 the sample after it, so that the window holds none of its samples. Samples
 before the first T after reset are treated as 0 in the window. The burst
@@ -152,7 +153,8 @@ The preamble centre lies (T+1)/2 samples before sample n+1.
 -------------------
 
 From the C1(n) and C2(n) of the report, the burst estimator computes the CORDIC
-phases ``theta1`` of C1 and ``theta2`` of C2 (Section 3.1), and
+phases ``theta1`` of ``128 * C1`` and ``theta2`` of ``128 * C2`` (Section 3.1),
+and
 
 .. code-block:: text
 
@@ -298,4 +300,4 @@ For a burst, the record gives the gap ``G_e`` of its event, the frequency
 and last in-record samples, the count of in-record samples, the sum of ``e^2``
 over them, and ``U_last - U_first`` (wrap32), taken over all samples of the
 burst, from the first to the last. An abandoned correction gives f, eps and
-phi_c as 0.
+phi_c as 0, and its record keeps its G_e.

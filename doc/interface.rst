@@ -111,7 +111,8 @@ beats before it keep their effect, and the sample is processed as usual.
 
 The registers are 32 bits wide and write-only through packets. Their values can
 be read back in a status record. Bits not listed are ignored on write and read
-as 0. Table 4 gives the map and the reset values.
+as 0. Table 4 gives the map and the reset values. Refusals judge the fields of
+Table 4 alone.
 
 .. table:: Table 4. Registers
 
@@ -145,7 +146,7 @@ Registers take effect as follows:
   completes. Setting it starts a new set (Section 5.3).
 - THRESH, COEF_LO, COEF_HI and DETECT are used by the correlator for windows
   whose newest sample arrives while no burst is active at the correlator.
-  KP, KF and BURST_LEN are taken at the start of each burst.
+  KP, KF and BURST_LEN are taken at each burst's first sample.
 - DECIM, SET_M and NORM are read at the start of each set and carried in that
   set's spectrum header. A write in the middle of a set does not change it.
 
@@ -156,9 +157,10 @@ The twiddle table holds 256 words, entry k being ``wr`` in [15:0] and ``wi``
 in [31:16], both signed Q1.15, nominally cos(2 pi k/512) and -sin(2 pi k/512).
 The window table holds 256 unsigned 16-bit entries, the first half of a
 symmetric 512-point window scaled so that 65536 is 1.0. The block uses the
-tables as written. Table writes are accepted only while RUN is 0. A table write
-that arrives while RUN is 1 is dropped and counts one in
-``dropped_table_writes``. A register write clearing RUN and a table load
+tables as written. A load starts at the index in bits [7:0] of the header.
+Table contents are undefined after power-up and are not changed by a reset. Table writes are accepted only while RUN is 0. A table write
+that arrives while RUN is 1 is dropped, and each dropped data beat counts one
+in ``dropped_table_writes``. A register write clearing RUN and a table load
 packet that follows it directly both take effect, so a stop followed by a load
 needs no wait.
 
@@ -234,14 +236,15 @@ buffers swap and the filled one drains to the readout as a spectrum packet.
 A transform with its power pass ends at most 6,144 cycles after the frame's
 last sample is collected.
 
-A set starts when RUN is set, and again right after the last decimated sample
-of the previous set. R, M and NORM are read at that instant. When RUN is set
+A set starts when RUN changes from 0 to 1, and again right after the last
+decimated sample of the previous set. R, M and NORM are read at that instant. When RUN is set
 the decimator is cleared. At a later set start it keeps its state, and only
 its decimation count restarts.
 
 If the previous drain has not finished when a set completes, that set is
 dropped, and the next spectrum header sets ``lost_set``. The sequence number
-counts dropped sets too.
+counts dropped sets too. A set abandoned by clearing RUN takes no sequence
+number.
 
 6 Readout
 =========
@@ -285,15 +288,15 @@ previous header. ``restart`` is set on the first header after RUN was set.
 
 .. table:: Table 8. Burst record
 
-   ====  =======  ======================================================
+   ====  =======  =====================================================================================
    Word  Bits     Field
-   ====  =======  ======================================================
+   ====  =======  =====================================================================================
    0     [63:56]  0xB7
-         [55:48]  flags: [0] loaded_first, [1] loaded_saturated,
-         [47:24]  [2] restarted, [3] abandoned, [4] records_dropped
-         [23:8]   gap G at the preamble (Section 5, datapath)
-         [7:0]    burst sequence number, from 0 after ``rst_n``
-                  records dropped since the last record sent, saturating
+         [55:48]  flags: [0] loaded_first, [1] loaded_saturated, [2] restarted, [3] abandoned,
+                  [4] records_dropped
+         [47:24]  gap G at the preamble (datapath Section 5)
+         [23:8]   burst sequence number, from 0 after ``rst_n``
+         [7:0]    records dropped since the last record sent, saturating
    1     [63:32]  frequency f after the correction, sign-extended
          [31:16]  preamble phase error epsilon, or 0 after a load
          [15:0]   preamble phase phi_c
@@ -304,7 +307,7 @@ previous header. ``restart`` is set on the first header after RUN was set.
          [47:0]   sum of squared residuals of in-record samples
    4     [63:32]  0
          [31:0]   unwrapped phase change over the burst
-   ====  =======  ======================================================
+   ====  =======  =====================================================================================
 
 ``loaded_first`` marks the first preamble after ``rst_n`` and
 ``loaded_saturated`` one after a saturated gap. ``restarted`` marks a burst
@@ -391,14 +394,18 @@ on it.
 ``rst_n`` and ``host_rst_n`` are asserted asynchronously and released
 synchronously, each through a two-stage synchronizer in its own domain. Each
 must be held low for at least 4 cycles of ``clk`` and 4 cycles of
-``host_clk``, which covers both synchronizers and the readout FIFO's flush in
-both domains. Every register returns to its reset value.
+``host_clk``, so that each domain sees the other's reset through its
+synchronizer. Every register returns to its reset value. The readout FIFO's
+flush can run on after the release, for at most 16 cycles of either clock,
+while the readout waits and ``m_axis_tvalid`` stays low or holds its word.
 
 7.2 A Reset of ``clk``'s Domain Alone
 -------------------------------------
 
 All state of ``clk``'s domain returns to reset. The readout FIFO is flushed,
-and words not yet offered are lost. In the host domain a word already offered
+and words not yet offered are lost. Words that the host side could already
+see may still be offered in the first 3 ``host_clk`` cycles after ``rst_n``
+falls, before the host side stops. In the host domain a word already offered
 on ``m_axis`` stays until taken. If a packet was open on ``m_axis``, the host
 side closes it with an aborted-packet word and sends nothing else of it.
 After the release, the next spectrum packet has ``restart`` set only if RUN is

@@ -1,0 +1,206 @@
+// ------------------------------------------------------------------
+// pna_burst.sv  Serial CORDIC burst phase and offset estimator
+// ------------------------------------------------------------------
+
+module pna_burst #(
+    parameter int TAPS = 32
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               pre_report,
+    input  logic signed [11:0] c1_re,
+    input  logic signed [11:0] c1_im,
+    input  logic signed [11:0] c2_re,
+    input  logic signed [11:0] c2_im,
+    output logic               est_valid,
+    output logic [15:0]        est_phi_c,
+    output logic [27:0]        est_f_pre
+);
+
+    // ------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------
+
+    // round(2^17 / T)
+    localparam int OFFSET_GAIN = ((1 << 18) / TAPS + 1) / 2;
+
+    localparam logic signed [27:0] F_MAX = 28'sh7FF_FFFF;
+    localparam logic signed [27:0] F_MIN = -28'sh800_0000;
+
+    function automatic logic [15:0] angle(input logic [3:0] step);
+        case (step)
+            4'd0    : angle = 16'd8192;
+            4'd1    : angle = 16'd4836;
+            4'd2    : angle = 16'd2555;
+            4'd3    : angle = 16'd1297;
+            4'd4    : angle = 16'd651;
+            4'd5    : angle = 16'd326;
+            4'd6    : angle = 16'd163;
+            4'd7    : angle = 16'd81;
+            4'd8    : angle = 16'd41;
+            4'd9    : angle = 16'd20;
+            4'd10   : angle = 16'd10;
+            4'd11   : angle = 16'd5;
+            4'd12   : angle = 16'd3;
+            4'd13   : angle = 16'd1;
+            4'd14   : angle = 16'd1;
+            default : angle = 16'd0;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------
+
+    // The correlator holds C1 and C2 until its next report, so C2 is read from its outputs when its turn comes.
+    logic       running;
+    logic       second;
+    logic [3:0] step;
+    logic       last_step;
+    logic       load_second;
+    logic       theta2_done;
+
+    assign last_step   = running & (step == 4'd15);
+    assign load_second = last_step & ~second;
+    assign theta2_done = last_step & second;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            second  <= 1'b0;
+            step    <= '0;
+        end else if (pre_report) begin
+            running <= 1'b1;
+            second  <= 1'b0;
+            step    <= '0;
+        end else if (running) begin
+            step <= step + 4'd1;
+            if (last_step) begin
+                second  <= 1'b1;
+                running <= ~second;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Pre-rotation
+    // ------------------------------------------------------------------
+
+    logic signed [17:0] source_x;
+    logic signed [17:0] source_y;
+    logic signed [17:0] start_x;
+    logic signed [17:0] start_y;
+    logic        [15:0] start_z;
+
+    assign source_x = pre_report ? 18'(c1_re) <<< 7 : 18'(c2_re) <<< 7;
+    assign source_y = pre_report ? 18'(c1_im) <<< 7 : 18'(c2_im) <<< 7;
+    assign start_x  = source_x[17] ? -source_x : source_x;
+    assign start_y  = source_x[17] ? -source_y : source_y;
+    assign start_z  = source_x[17] ? 16'd32768 : 16'd0;
+
+    // ------------------------------------------------------------------
+    // Iteration
+    // ------------------------------------------------------------------
+
+    logic signed [17:0] x;
+    logic signed [17:0] y;
+    logic        [15:0] z;
+    logic               zero_vector;
+    logic signed [17:0] x_shift;
+    logic signed [17:0] y_shift;
+    logic signed [17:0] x_next;
+    logic signed [17:0] y_next;
+    logic        [15:0] z_next;
+
+    assign x_shift = x >>> step;
+    assign y_shift = y >>> step;
+    assign x_next  = y[17] ? x - y_shift : x + y_shift;
+    assign y_next  = y[17] ? y + x_shift : y - x_shift;
+    assign z_next  = y[17] ? z - angle(step) : z + angle(step);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x           <= '0;
+            y           <= '0;
+            z           <= '0;
+            zero_vector <= 1'b0;
+        end else if (pre_report || load_second) begin
+            x           <= start_x;
+            y           <= start_y;
+            z           <= start_z;
+            zero_vector <= (source_x == 18'sd0) && (source_y == 18'sd0);
+        end else if (running) begin
+            x <= x_next;
+            y <= y_next;
+            z <= z_next;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Phases, difference and offset
+    // ------------------------------------------------------------------
+
+    logic        [15:0] theta1;
+    logic        [15:0] theta2;
+    logic               theta_valid;
+    logic signed [15:0] delta;
+    logic        [15:0] theta1_delta;
+    logic               delta_valid;
+    logic signed [31:0] offset;
+    logic        [15:0] phi_c;
+    logic               offset_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            theta1       <= '0;
+            theta2       <= '0;
+            theta_valid  <= 1'b0;
+            delta        <= '0;
+            theta1_delta <= '0;
+            delta_valid  <= 1'b0;
+            offset       <= '0;
+            phi_c        <= '0;
+            offset_valid <= 1'b0;
+        end else begin
+            // The iterations would turn (0, 0) into the sum of the angles, so its phase is forced to 0.
+            if (load_second) begin
+                theta1 <= zero_vector ? 16'd0 : z_next;
+            end
+            if (theta2_done) begin
+                theta2 <= zero_vector ? 16'd0 : z_next;
+            end
+            theta_valid  <= theta2_done & ~pre_report;
+            delta        <= theta2 - theta1;
+            theta1_delta <= theta1;
+            delta_valid  <= theta_valid & ~pre_report;
+            offset       <= 32'(delta) * 32'(OFFSET_GAIN);
+            phi_c        <= theta1_delta + 16'(delta >>> 1);
+            offset_valid <= delta_valid & ~pre_report;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Estimate outputs
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            est_valid <= 1'b0;
+            est_phi_c <= '0;
+            est_f_pre <= '0;
+        end else begin
+            est_valid <= offset_valid & ~pre_report;
+            if (offset_valid && !pre_report) begin
+                est_phi_c <= phi_c;
+                if (offset > 32'(F_MAX)) begin
+                    est_f_pre <= F_MAX;
+                end else if (offset < 32'(F_MIN)) begin
+                    est_f_pre <= F_MIN;
+                end else begin
+                    est_f_pre <= offset[27:0];
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,428 @@
+// ------------------------------------------------------------------
+// pna_correlator.sv  Preamble correlator, threshold and burst framing
+// ------------------------------------------------------------------
+
+module pna_correlator #(
+    parameter int TAPS = 32
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               smp_valid,
+    input  logic [15:0]        smp_i,
+    input  logic [15:0]        smp_q,
+    input  logic               detect,
+    input  logic [7:0]         thresh,
+    input  logic [47:0]        coef,
+    input  logic [15:0]        burst_len,
+    output logic               pre_report,
+    output logic signed [11:0] c1_re,
+    output logic signed [11:0] c1_im,
+    output logic signed [11:0] c2_re,
+    output logic signed [11:0] c2_im,
+    output logic               trk_first,
+    output logic               trk_in_burst,
+    output logic               trk_last
+);
+
+    // ------------------------------------------------------------------
+    // Sizes
+    // ------------------------------------------------------------------
+
+    localparam int HALF       = TAPS / 2;
+    localparam int GROUPS     = (HALF + 3) / 4;
+    localparam int PARTS      = (GROUPS + 3) / 4;
+    localparam int HOLD_BITS  = $clog2(TAPS + 1);
+    localparam int FLAG_DELAY = 11;
+
+    // Components of the four sums: C1 re, C1 im, C2 re, C2 im
+    localparam int C1_RE = 0;
+    localparam int C1_IM = 1;
+    localparam int C2_RE = 2;
+    localparam int C2_IM = 3;
+
+    // ------------------------------------------------------------------
+    // Active settings
+    // ------------------------------------------------------------------
+
+    logic                burst_active;
+    logic [TAPS-1:0]     coef_active;
+    logic [7:0]          thresh_active;
+    logic                detect_active;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef_active   <= '0;
+            thresh_active <= '0;
+            detect_active <= 1'b0;
+        end else if (!burst_active) begin
+            coef_active   <= coef[TAPS-1:0];
+            thresh_active <= thresh;
+            detect_active <= detect;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 2: quantizer, delay line and sliding energy
+    // ------------------------------------------------------------------
+
+    logic signed [3:0] new_i;
+    logic signed [3:0] new_q;
+    logic        [7:0] energy_new;
+    logic        [7:0] energy_old;
+
+    logic signed [3:0]  line_i [TAPS];
+    logic signed [3:0]  line_q [TAPS];
+    logic        [12:0] energy;
+    logic               valid2;
+
+    assign new_i      = smp_i[15:12];
+    assign new_q      = smp_q[15:12];
+    assign energy_new = 8'(new_i * new_i) + 8'(new_q * new_q);
+    assign energy_old = 8'(line_i[0] * line_i[0]) + 8'(line_q[0] * line_q[0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < TAPS; k++) begin
+                line_i[k] <= '0;
+                line_q[k] <= '0;
+            end
+            energy <= '0;
+            valid2 <= 1'b0;
+        end else begin
+            valid2 <= smp_valid;
+            if (smp_valid) begin
+                for (int k = 0; k < TAPS - 1; k++) begin
+                    line_i[k] <= line_i[k+1];
+                    line_q[k] <= line_q[k+1];
+                end
+                line_i[TAPS-1] <= new_i;
+                line_q[TAPS-1] <= new_q;
+                energy         <= energy + 13'(energy_new) - 13'(energy_old);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 3: signed taps, sums of four
+    // ------------------------------------------------------------------
+
+    logic signed [4:0] term [4][HALF];
+
+    always_comb begin
+        for (int k = 0; k < HALF; k++) begin
+            term[C1_RE][k] = coef_active[k]        ? -5'(line_i[k])        : 5'(line_i[k]);
+            term[C1_IM][k] = coef_active[k]        ? -5'(line_q[k])        : 5'(line_q[k]);
+            term[C2_RE][k] = coef_active[HALF + k] ? -5'(line_i[HALF + k]) : 5'(line_i[HALF + k]);
+            term[C2_IM][k] = coef_active[HALF + k] ? -5'(line_q[HALF + k]) : 5'(line_q[HALF + k]);
+        end
+    end
+
+    logic signed [4:0] quad_term [4][GROUPS][4];
+    logic signed [6:0] group_next [4][GROUPS];
+
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            for (int g = 0; g < GROUPS; g++) begin
+                for (int m = 0; m < 4; m++) begin
+                    quad_term[s][g][m] = (4 * g + m < HALF) ? term[s][(4 * g + m) % HALF] : 5'sd0;
+                end
+                group_next[s][g] = (7'(quad_term[s][g][0]) + 7'(quad_term[s][g][1])) +
+                                   (7'(quad_term[s][g][2]) + 7'(quad_term[s][g][3]));
+            end
+        end
+    end
+
+    logic signed [6:0] group_sum [4][GROUPS];
+    logic              valid3;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 4; s++) begin
+                for (int g = 0; g < GROUPS; g++) begin
+                    group_sum[s][g] <= '0;
+                end
+            end
+            valid3 <= 1'b0;
+        end else begin
+            group_sum <= group_next;
+            valid3    <= valid2;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 4: sums of sixteen
+    // ------------------------------------------------------------------
+
+    logic signed [6:0] part_term [4][PARTS][4];
+    logic signed [8:0] part_next [4][PARTS];
+
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            for (int p = 0; p < PARTS; p++) begin
+                for (int m = 0; m < 4; m++) begin
+                    part_term[s][p][m] = (4 * p + m < GROUPS) ? group_sum[s][(4 * p + m) % GROUPS] : 7'sd0;
+                end
+                part_next[s][p] = (9'(part_term[s][p][0]) + 9'(part_term[s][p][1])) +
+                                  (9'(part_term[s][p][2]) + 9'(part_term[s][p][3]));
+            end
+        end
+    end
+
+    logic signed [8:0] part_sum [4][PARTS];
+    logic              valid4;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 4; s++) begin
+                for (int p = 0; p < PARTS; p++) begin
+                    part_sum[s][p] <= '0;
+                end
+            end
+            valid4 <= 1'b0;
+        end else begin
+            part_sum <= part_next;
+            valid4   <= valid3;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 5: half sums and the full correlation
+    // ------------------------------------------------------------------
+
+    logic signed [8:0] half_next [4];
+
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            half_next[s] = part_sum[s][0];
+            for (int p = 1; p < PARTS; p++) begin
+                half_next[s] = half_next[s] + part_sum[s][p];
+            end
+        end
+    end
+
+    logic signed [8:0] half5 [4];
+    logic signed [9:0] corr_re5;
+    logic signed [9:0] corr_im5;
+    logic              valid5;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 4; s++) begin
+                half5[s] <= '0;
+            end
+            corr_re5 <= '0;
+            corr_im5 <= '0;
+            valid5   <= 1'b0;
+        end else begin
+            half5    <= half_next;
+            corr_re5 <= 10'(half_next[C1_RE]) + 10'(half_next[C2_RE]);
+            corr_im5 <= 10'(half_next[C1_IM]) + 10'(half_next[C2_IM]);
+            valid5   <= valid4;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stages 6 and 7: correlation power
+    // ------------------------------------------------------------------
+
+    logic signed [8:0]  half6 [4];
+    logic        [17:0] square_re6;
+    logic        [17:0] square_im6;
+    logic               valid6;
+
+    logic signed [8:0]  half7 [4];
+    logic        [18:0] power7;
+    logic               valid7;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 4; s++) begin
+                half6[s] <= '0;
+                half7[s] <= '0;
+            end
+            square_re6 <= '0;
+            square_im6 <= '0;
+            valid6     <= 1'b0;
+            power7     <= '0;
+            valid7     <= 1'b0;
+        end else begin
+            half6      <= half5;
+            square_re6 <= 18'(corr_re5 * corr_re5);
+            square_im6 <= 18'(corr_im5 * corr_im5);
+            valid6     <= valid5;
+            half7      <= half6;
+            power7     <= 19'(square_re6) + 19'(square_im6);
+            valid7     <= valid6;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stages 3 to 7: threshold THRESH * T * E
+    // ------------------------------------------------------------------
+
+    logic [12:0] energy3;
+    logic [12:0] energy4;
+    logic [18:0] scaled5;
+    logic [22:0] product_low6;
+    logic [22:0] product_high6;
+    logic [26:0] threshold7;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            energy3       <= '0;
+            energy4       <= '0;
+            scaled5       <= '0;
+            product_low6  <= '0;
+            product_high6 <= '0;
+            threshold7    <= '0;
+        end else begin
+            energy3       <= energy;
+            energy4       <= energy3;
+            scaled5       <= 19'(energy4 * 19'(TAPS));
+            product_low6  <= 23'(scaled5 * thresh_active[3:0]);
+            product_high6 <= 23'(scaled5 * thresh_active[7:4]);
+            threshold7    <= 27'(product_low6) + {product_high6, 4'd0};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 8: threshold test and neighbour comparisons
+    // ------------------------------------------------------------------
+
+    logic [18:0]       power_last;
+    logic              above8;
+    logic              rising8;
+    logic              falling8;
+    logic signed [8:0] half8 [4];
+    logic              valid8;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            power_last <= '0;
+            above8     <= 1'b0;
+            rising8    <= 1'b0;
+            falling8   <= 1'b0;
+            for (int s = 0; s < 4; s++) begin
+                half8[s] <= '0;
+            end
+            valid8     <= 1'b0;
+        end else begin
+            above8   <= ({power7, 8'd0} > threshold7);
+            rising8  <= (power7 >= power_last);
+            falling8 <= (power_last > power7);
+            half8    <= half7;
+            valid8   <= valid7;
+            if (valid7) begin
+                power_last <= power7;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 9: peak pick, hold-off and burst count
+    // ------------------------------------------------------------------
+
+    // The candidate is the window of the previous sample, reported with this one if this one falls below it.
+    logic                 candidate_peak;
+    logic                 candidate_eligible;
+    logic signed [8:0]    candidate_half [4];
+    logic [15:0]          remaining;
+    logic [HOLD_BITS-1:0] quiet;
+
+    logic burst_start;
+    logic sample_in_burst;
+    logic sample_last;
+    logic sample_eligible;
+
+    assign burst_start     = valid8 & candidate_peak & candidate_eligible & falling8;
+    assign sample_in_burst = burst_active | burst_start;
+    assign sample_last     = burst_start ? (burst_len == 16'd1) : (burst_active & (remaining == 16'd1));
+    assign sample_eligible = ~sample_in_burst & detect_active & (quiet >= HOLD_BITS'(TAPS - 1));
+
+    logic first9;
+    logic in_burst9;
+    logic last9;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_peak     <= 1'b0;
+            candidate_eligible <= 1'b0;
+            for (int s = 0; s < 4; s++) begin
+                candidate_half[s] <= '0;
+            end
+            burst_active       <= 1'b0;
+            remaining          <= '0;
+            quiet              <= HOLD_BITS'(TAPS);
+            first9             <= 1'b0;
+            in_burst9          <= 1'b0;
+            last9              <= 1'b0;
+        end else begin
+            first9    <= burst_start;
+            in_burst9 <= valid8 & sample_in_burst;
+            last9     <= valid8 & sample_last;
+            if (valid8) begin
+                candidate_peak     <= above8 & rising8;
+                candidate_eligible <= sample_eligible;
+                candidate_half     <= half8;
+                burst_active       <= sample_in_burst & ~sample_last;
+                if (burst_start) begin
+                    remaining <= burst_len - 16'd1;
+                end else if (burst_active) begin
+                    remaining <= remaining - 16'd1;
+                end
+                if (sample_in_burst) begin
+                    quiet <= '0;
+                end else if (quiet != HOLD_BITS'(TAPS)) begin
+                    quiet <= quiet + 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Preamble report
+    // ------------------------------------------------------------------
+
+    // The sums stay until the next report, and the burst estimator reads C2 from them during its run.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pre_report <= 1'b0;
+            c1_re      <= '0;
+            c1_im      <= '0;
+            c2_re      <= '0;
+            c2_im      <= '0;
+        end else begin
+            pre_report <= burst_start;
+            if (burst_start) begin
+                c1_re <= 12'(candidate_half[C1_RE]);
+                c1_im <= 12'(candidate_half[C1_IM]);
+                c2_re <= 12'(candidate_half[C2_RE]);
+                c2_im <= 12'(candidate_half[C2_IM]);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stages 10 to 20: flag alignment
+    // ------------------------------------------------------------------
+
+    logic [2:0] flag_line [FLAG_DELAY];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int d = 0; d < FLAG_DELAY; d++) begin
+                flag_line[d] <= '0;
+            end
+        end else begin
+            flag_line[0] <= {first9, in_burst9, last9};
+            for (int d = 1; d < FLAG_DELAY; d++) begin
+                flag_line[d] <= flag_line[d-1];
+            end
+        end
+    end
+
+    assign trk_first    = flag_line[FLAG_DELAY-1][2];
+    assign trk_in_burst = flag_line[FLAG_DELAY-1][1];
+    assign trk_last     = flag_line[FLAG_DELAY-1][0];
+
+endmodule

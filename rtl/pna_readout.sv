@@ -1,0 +1,238 @@
+// ------------------------------------------------------------------
+// pna_readout.sv  Packet arbiter, record queue and FIFO push
+// ------------------------------------------------------------------
+
+module pna_readout (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // Burst records
+    input  logic        rec_push,
+    // Constant fields of a record are rebuilt here, not stored
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [63:0] rec_word0,
+    input  logic [63:0] rec_word1,
+    input  logic [63:0] rec_word2,
+    input  logic [63:0] rec_word3,
+    input  logic [63:0] rec_word4,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic        record_dropped,
+
+    // Status record
+    input  logic        cfg_status_req,
+    input  logic [63:0] stat_word1,
+    input  logic [63:0] stat_word2,
+    input  logic [63:0] stat_word3,
+    input  logic [63:0] stat_word4,
+    input  logic [63:0] stat_word5,
+    input  logic [63:0] stat_word6,
+
+    // Spectrum drain
+    input  logic        spec_valid,
+    input  logic [63:0] spec_word,
+    input  logic        spec_last,
+    output logic        spec_ready,
+    output logic        drain_abort,
+    output logic        host_reset_seen,
+
+    // FIFO write side
+    output logic        fifo_push,
+    output logic [63:0] fifo_word,
+    output logic        fifo_last,
+    input  logic        fifo_full,
+    input  logic [4:0]  fifo_level,
+    input  logic        fifo_flush
+);
+
+    localparam logic [1:0] IDLE     = 2'd0;
+    localparam logic [1:0] RECORD   = 2'd1;
+    localparam logic [1:0] STATUS   = 2'd2;
+    localparam logic [1:0] SPECTRUM = 2'd3;
+
+    localparam logic [7:0] TYPE_RECORD = 8'hB7;
+    localparam logic [7:0] TYPE_STATUS = 8'hC5;
+
+    // A status record is sent only with room for all seven words, so that it is built in seven consecutive cycles
+    localparam logic [4:0] STATUS_LEVEL = 5'd9;
+
+    // ------------------------------------------------------------------
+    // Record queue
+    // ------------------------------------------------------------------
+
+    logic [3:0]  queue_flags [4];
+    logic [23:0] queue_gap   [4];
+    logic [15:0] queue_seq   [4];
+    logic [63:0] queue_word1 [4];
+    logic [63:0] queue_word2 [4];
+    logic [47:0] queue_word3 [4];
+    logic [31:0] queue_word4 [4];
+
+    logic [1:0]  queue_head;
+    logic [1:0]  queue_tail;
+    logic [2:0]  queue_count;
+    logic        queue_accept;
+    logic        queue_drop;
+    logic        queue_release;
+    logic [7:0]  dropped;
+
+    assign queue_drop   = rec_push & (queue_count == 3'd4);
+    assign queue_accept = rec_push & ~queue_drop;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 4; i++) begin
+                queue_flags[i] <= '0;
+                queue_gap[i]   <= '0;
+                queue_seq[i]   <= '0;
+                queue_word1[i] <= '0;
+                queue_word2[i] <= '0;
+                queue_word3[i] <= '0;
+                queue_word4[i] <= '0;
+            end
+        end else if (queue_accept) begin
+            queue_flags[queue_tail] <= rec_word0[51:48];
+            queue_gap[queue_tail]   <= rec_word0[47:24];
+            queue_seq[queue_tail]   <= rec_word0[23:8];
+            queue_word1[queue_tail] <= rec_word1;
+            queue_word2[queue_tail] <= rec_word2;
+            queue_word3[queue_tail] <= rec_word3[47:0];
+            queue_word4[queue_tail] <= rec_word4[31:0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_head  <= '0;
+            queue_tail  <= '0;
+            queue_count <= '0;
+        end else begin
+            if (queue_accept) begin
+                queue_tail <= queue_tail + 2'd1;
+            end
+            if (queue_release) begin
+                queue_head <= queue_head + 2'd1;
+            end
+            queue_count <= queue_count + 3'(queue_accept) - 3'(queue_release);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Packet arbiter
+    // ------------------------------------------------------------------
+
+    logic [1:0]  packet;
+    logic [2:0]  word_index;
+    logic        status_pending;
+    logic        flush_armed;
+    logic        abandon;
+    logic        push_ok;
+    logic        packet_end;
+    logic        record_word0_push;
+
+    // A host reset is flagged once for each rise of the flush level seen after the core's own reset
+    assign abandon           = fifo_flush & flush_armed;
+    assign push_ok           = ~fifo_full & ~fifo_flush;
+    assign spec_ready        = (packet == SPECTRUM) & push_ok;
+    assign record_word0_push = (packet == RECORD) & push_ok & (word_index == 3'd0);
+
+    always_comb begin
+        fifo_push     = 1'b0;
+        fifo_last     = 1'b0;
+        fifo_word     = spec_word;
+        packet_end    = 1'b0;
+        queue_release = 1'b0;
+        case (packet)
+            RECORD: begin
+                fifo_push = push_ok;
+                fifo_last = word_index == 3'd4;
+                case (word_index)
+                    3'd0:    fifo_word = {TYPE_RECORD, 3'b000, dropped != 8'd0, queue_flags[queue_head],
+                                          queue_gap[queue_head], queue_seq[queue_head], dropped};
+                    3'd1:    fifo_word = queue_word1[queue_head];
+                    3'd2:    fifo_word = queue_word2[queue_head];
+                    3'd3:    fifo_word = {16'd0, queue_word3[queue_head]};
+                    default: fifo_word = {32'd0, queue_word4[queue_head]};
+                endcase
+                packet_end    = push_ok & fifo_last;
+                queue_release = packet_end | abandon;
+            end
+            STATUS: begin
+                fifo_push = push_ok;
+                fifo_last = word_index == 3'd6;
+                case (word_index)
+                    3'd0:    fifo_word = {TYPE_STATUS, 56'd0};
+                    3'd1:    fifo_word = stat_word1;
+                    3'd2:    fifo_word = stat_word2;
+                    3'd3:    fifo_word = stat_word3;
+                    3'd4:    fifo_word = stat_word4;
+                    3'd5:    fifo_word = stat_word5;
+                    default: fifo_word = stat_word6;
+                endcase
+                packet_end = push_ok & fifo_last;
+            end
+            SPECTRUM: begin
+                fifo_push  = spec_valid & push_ok;
+                fifo_last  = spec_last;
+                packet_end = fifo_push & spec_last;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet          <= IDLE;
+            word_index      <= '0;
+            status_pending  <= 1'b0;
+            flush_armed     <= 1'b0;
+            drain_abort     <= 1'b0;
+            host_reset_seen <= 1'b0;
+        end else begin
+            flush_armed     <= ~fifo_flush;
+            drain_abort     <= abandon & (packet == SPECTRUM);
+            host_reset_seen <= abandon;
+
+            if (cfg_status_req) begin
+                status_pending <= 1'b1;
+            end
+
+            if (abandon || packet_end) begin
+                packet     <= IDLE;
+                word_index <= '0;
+            end else if (packet == IDLE && !fifo_flush) begin
+                if (queue_count != 3'd0) begin
+                    packet <= RECORD;
+                end else if (status_pending && fifo_level <= STATUS_LEVEL) begin
+                    packet <= STATUS;
+                    if (!cfg_status_req) begin
+                        status_pending <= 1'b0;
+                    end
+                end else if (spec_valid) begin
+                    packet <= SPECTRUM;
+                end
+            end else if (fifo_push) begin
+                word_index <= word_index + 3'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Dropped records
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dropped        <= '0;
+            record_dropped <= 1'b0;
+        end else begin
+            record_dropped <= queue_drop;
+            if (record_word0_push) begin
+                dropped <= {7'd0, queue_drop};
+            end else if (queue_drop && dropped != 8'hFF) begin
+                dropped <= dropped + 8'd1;
+            end
+        end
+    end
+
+endmodule
