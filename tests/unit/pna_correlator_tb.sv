@@ -1,0 +1,198 @@
+// ------------------------------------------------------------------
+// pna_correlator_tb.sv  Unit testbench of the preamble correlator
+// ------------------------------------------------------------------
+
+module pna_correlator_tb #(
+    parameter int TAPS = 32
+);
+
+    localparam int FLAG_LATENCY = 19;
+    localparam int REPORT_LEAD  = 2;
+
+    logic               clk = 1'b0;
+    logic               rst_n = 1'b0;
+    logic               smp_valid = 1'b0;
+    logic [15:0]        smp_i = '0;
+    logic [15:0]        smp_q = '0;
+    logic               detect = 1'b0;
+    logic [7:0]         thresh = '0;
+    logic [47:0]        coef = '0;
+    logic [15:0]        burst_len = 16'd1;
+    logic               pre_report;
+    logic signed [11:0] c1_re;
+    logic signed [11:0] c1_im;
+    logic signed [11:0] c2_re;
+    logic signed [11:0] c2_im;
+    logic               trk_first;
+    logic               trk_in_burst;
+    logic               trk_last;
+
+    pna_correlator #(.TAPS(TAPS)) dut (.*);
+
+    always #5 clk = ~clk;
+
+    // ------------------------------------------------------------------
+    // Vectors
+    // ------------------------------------------------------------------
+
+    typedef struct {
+        logic        valid;
+        logic [15:0] i;
+        logic [15:0] q;
+        logic        detect;
+        logic [7:0]  thresh;
+        logic [47:0] coef;
+        logic [15:0] burst_len;
+        logic [2:0]  flags;
+    } vector_t;
+
+    typedef struct {
+        int cycle;
+        int c1_re;
+        int c1_im;
+        int c2_re;
+        int c2_im;
+    } report_t;
+
+    vector_t vectors [$];
+    report_t reports [$];
+
+    task automatic load(input string prefix);
+        int      fd;
+        int      fields;
+        string   line;
+        vector_t v;
+        report_t r;
+        logic    first;
+        logic    in_burst;
+        logic    last;
+        fd = $fopen({prefix, ".vec"}, "r");
+        if (fd == 0) begin
+            $fatal(1, "UNIT FAIL: cannot open %s.vec", prefix);
+        end
+        while ($fgets(line, fd) != 0) begin
+            if (line[0] == "#") begin
+                continue;
+            end
+            fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h", v.valid, v.i, v.q, v.detect, v.thresh, v.coef,
+                             v.burst_len, first, in_burst, last);
+            if (fields == 10) begin
+                v.flags = {first, in_burst, last};
+                vectors.push_back(v);
+            end else if (fields > 0) begin
+                $fatal(1, "UNIT FAIL: bad line in %s.vec", prefix);
+            end
+        end
+        $fclose(fd);
+        fd = $fopen({prefix, ".rep"}, "r");
+        if (fd == 0) begin
+            $fatal(1, "UNIT FAIL: cannot open %s.rep", prefix);
+        end
+        while ($fgets(line, fd) != 0) begin
+            if (line[0] == "#") begin
+                continue;
+            end
+            fields = $sscanf(line, "%d %d %d %d %d", r.cycle, r.c1_re, r.c1_im, r.c2_re, r.c2_im);
+            if (fields == 5) begin
+                reports.push_back(r);
+            end else if (fields > 0) begin
+                $fatal(1, "UNIT FAIL: bad line in %s.rep", prefix);
+            end
+        end
+        $fclose(fd);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run and checks
+    // ------------------------------------------------------------------
+
+    int    errors = 0;
+    int    report_index = 0;
+    int    report_cycle [$];
+    int    first_count = 0;
+    int    last_count = 0;
+    int    lead_min = 1000;
+    string prefix;
+
+    initial begin
+        if (!$value$plusargs("case=%s", prefix)) begin
+            $fatal(1, "UNIT FAIL: no +case=");
+        end
+        load(prefix);
+        $display("case %s: %0d cycles, %0d reports expected", prefix, vectors.size(), reports.size());
+
+        repeat (3) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+
+        for (int c = 0; c < vectors.size() + FLAG_LATENCY + 4; c++) begin
+            @(posedge clk);
+            #1;
+            if (c < vectors.size()) begin
+                smp_valid = vectors[c].valid;
+                smp_i     = vectors[c].i;
+                smp_q     = vectors[c].q;
+                detect    = vectors[c].detect;
+                thresh    = vectors[c].thresh;
+                coef      = vectors[c].coef;
+                burst_len = vectors[c].burst_len;
+            end else begin
+                smp_valid = 1'b0;
+            end
+
+            // flags of the sample driven FLAG_LATENCY cycles ago
+            if (c >= FLAG_LATENCY && c - FLAG_LATENCY < vectors.size()) begin
+                if ({trk_first, trk_in_burst, trk_last} !== vectors[c - FLAG_LATENCY].flags) begin
+                    errors++;
+                    if (errors < 20) begin
+                        $display("cycle %0d: flags %b%b%b, expected %b for input cycle %0d", c, trk_first,
+                                 trk_in_burst, trk_last, vectors[c - FLAG_LATENCY].flags, c - FLAG_LATENCY);
+                    end
+                end
+            end else if ({trk_first, trk_in_burst, trk_last} !== 3'b000) begin
+                errors++;
+                $display("cycle %0d: flags %b%b%b outside the vectors", c, trk_first, trk_in_burst, trk_last);
+            end
+            first_count += int'(trk_first);
+            last_count  += int'(trk_last);
+
+            // report contents and lead on the event
+            if (pre_report) begin
+                if (report_index >= reports.size()) begin
+                    errors++;
+                    $display("cycle %0d: unexpected report", c);
+                end else begin
+                    report_t r;
+                    r = reports[report_index];
+                    if (int'(c1_re) != r.c1_re || int'(c1_im) != r.c1_im ||
+                        int'(c2_re) != r.c2_re || int'(c2_im) != r.c2_im) begin
+                        errors++;
+                        $display("cycle %0d: report (%0d %0d %0d %0d), expected (%0d %0d %0d %0d)", c, c1_re, c1_im,
+                                 c2_re, c2_im, r.c1_re, r.c1_im, r.c2_re, r.c2_im);
+                    end
+                    if (c < r.cycle || c > r.cycle + FLAG_LATENCY - REPORT_LEAD) begin
+                        errors++;
+                        $display("cycle %0d: report for input cycle %0d outside its window", c, r.cycle);
+                    end
+                    if (r.cycle + FLAG_LATENCY - c < lead_min) begin
+                        lead_min = r.cycle + FLAG_LATENCY - c;
+                    end
+                    report_index++;
+                end
+            end
+        end
+
+        if (report_index != reports.size()) begin
+            errors++;
+            $display("%0d reports seen, %0d expected", report_index, reports.size());
+        end
+        $display("reports %0d, burst starts %0d, burst ends %0d, report lead %0d cycles", report_index, first_count,
+                 last_count, lead_min);
+        if (errors != 0) begin
+            $fatal(1, "UNIT FAIL: pna_correlator TAPS=%0d %s, %0d errors", TAPS, prefix, errors);
+        end
+        $display("UNIT PASS: pna_correlator TAPS=%0d %s", TAPS, prefix);
+        $finish;
+    end
+
+endmodule

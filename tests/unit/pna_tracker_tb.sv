@@ -1,0 +1,422 @@
+// ------------------------------------------------------------------
+// pna_tracker_tb.sv  Tracker against its integer arithmetic
+// ------------------------------------------------------------------
+
+module pna_tracker_tb;
+
+    localparam int     T       = 32;
+    localparam longint GAP_MAX = 64'hFF_FFFF;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        uw_valid = 1'b0;
+    logic [15:0] uw_phase = '0;
+    logic [31:0] uw_turns = '0;
+    logic        trk_first = 1'b0;
+    logic        trk_in_burst = 1'b0;
+    logic        trk_last = 1'b0;
+    logic [3:0]  kp = 4'd4;
+    logic [4:0]  kf = 5'd10;
+    logic        est_valid = 1'b0;
+    logic [15:0] est_phi_c = '0;
+    logic [27:0] est_f_pre = '0;
+    logic        res_valid;
+    logic [15:0] res_e;
+    logic        res_in_record;
+    logic        mark_start;
+    logic        mark_end;
+    logic        mark_holdover;
+    logic        rec_push;
+    logic [63:0] rec_word0;
+    logic [63:0] rec_word1;
+    logic [63:0] rec_word2;
+    logic [63:0] rec_word3;
+    logic [63:0] rec_word4;
+
+    pna_tracker #(.TAPS(T)) dut (.*);
+
+    always #5 clk = ~clk;
+
+    // ------------------------------------------------------------------
+    // Integer transcription of the tracker and its corrections
+    // ------------------------------------------------------------------
+
+    function automatic longint wrap(longint x, int n);
+        longint m;
+        m = x & ((64'd1 << n) - 1);
+        return (m >= (64'd1 << (n - 1))) ? m - (64'd1 << n) : m;
+    endfunction
+
+    function automatic longint sat28(longint x);
+        return (x > 134217727) ? 134217727 : (x < -134217728) ? -134217728 : x;
+    endfunction
+
+    typedef struct {
+        longint gap;
+        bit     first;
+        bit     saturated;
+        bit     restarted;
+        bit     abandoned;
+        bit     resolved;
+        bit     ended;
+        longint f;
+        longint eps;
+        longint phi;
+        longint count;
+        longint e_first;
+        longint e_last;
+        longint squares;
+        longint turns_first;
+        longint turns_change;
+    } record_t;
+
+    longint  cycle = 0;
+    longint  p = 0, f = 0, g = 0;
+    bit      seen = 0, pending = 0, pending_load = 0, holdover = 0;
+    longint  event_cycle = 0, apply_cycle = 0, p_centre = 0, gap_event = 0, processed = 0;
+    longint  catchup_from = 1, catchup_to = 0, catchup_step = 0;
+    longint  kp_held = 0, kf_held = 0;
+    longint  latest_phi = 0, latest_f = 0, taken_phi = 0, taken_f = 0;
+    record_t current;
+    bit      current_open = 0;
+    record_t records [$];
+    longint  sequence_number = 0;
+
+    // Residual stage expectations, two cycles deep
+    typedef struct { bit valid; longint e; bit in_record; bit first; bit last; bit holdover; } residual_t;
+    residual_t stage21, stage22;
+
+    // Counters of what a run covered
+    int loads = 0, divisions = 0, abandons = 0, in_record_samples = 0, pushes = 0, failures = 0;
+    int saturated_loads = 0, first_loads = 0;
+
+    function automatic void fail(string what);
+        failures++;
+        if (failures < 20) $display("tracker: cycle %0d: %s", cycle, what);
+    endfunction
+
+    function automatic void push_record();
+        records.push_back(current);
+        current_open = 0;
+    endfunction
+
+    // One cycle of the reference, with the inputs of this cycle
+    function automatic void reference_cycle();
+        bit      v, event_now, apply, in_record, catchup;
+        longint  e, add, np, nf, ng, q, eps, d, magnitude, f_new;
+        residual_t r;
+        v         = uw_valid;
+        event_now = v && trk_first;
+
+        if (pending && cycle == event_cycle + 31) begin
+            taken_phi = latest_phi;
+            taken_f   = latest_f;
+        end
+
+        apply     = pending && cycle == apply_cycle && !event_now;
+        catchup   = cycle >= catchup_from && cycle <= catchup_to;
+        in_record = v && trk_in_burst && !event_now && !pending && !catchup;
+        e         = wrap(longint'(uw_phase) - ((p >> 16) & 16'hFFFF), 16);
+        np = p; nf = f; ng = g;
+
+        if (apply) begin
+            if (pending_load) begin
+                f_new = taken_f;
+                np    = taken_phi * 65536 + ((f_new * (T + 1)) >>> 1) + (v ? f_new : 0);
+                catchup_step = f_new;
+                eps = 0;
+                loads++;
+            end else begin
+                eps       = wrap(taken_phi - ((p_centre >> 16) & 16'hFFFF), 16);
+                d         = gap_event - T / 2;
+                magnitude = (eps < 0 ? -eps : eps) * 65536;
+                q         = (d == 0) ? 64'd1 << 40 : magnitude / d;
+                q         = (eps < 0) ? ((q > 134217728) ? -134217728 : -q) : ((q > 134217727) ? 134217727 : q);
+                f_new     = sat28(f + q);
+                np        = p + eps * 65536 + ((q * (T + 1)) >>> 1) + (v ? f_new : 0);
+                catchup_step = q;
+                divisions++;
+            end
+            nf           = f_new;
+            catchup_from = cycle + 1;
+            catchup_to   = cycle + processed;
+            pending      = 0;
+            current.resolved = 1;
+            current.f        = f_new;
+            current.eps      = eps;
+            current.phi      = taken_phi;
+        end else begin
+            add = v ? f : 0;
+            if (catchup) add += catchup_step;
+            if (in_record) begin
+                add += (e * 65536) >>> kp_held;
+                nf = sat28(f + ((e * 65536) >>> kf_held));
+            end
+            np = p + add;
+        end
+        if (v) ng = in_record ? 0 : ((g < GAP_MAX) ? g + 1 : g);
+
+        // Record statistics of the burst in progress
+        if (current_open && in_record) begin
+            if (current.count == 0) current.e_first = e;
+            current.e_last  = e;
+            current.count   = current.count + 1;
+            current.squares = current.squares + e * e;
+            in_record_samples++;
+        end
+
+        if (event_now) begin
+            if (current_open) begin
+                if (pending) begin
+                    current.abandoned = 1;
+                    abandons++;
+                end
+                push_record();
+            end
+            current = '{default: 0};
+            current.gap       = g;
+            current.first     = !seen;
+            current.saturated = g == GAP_MAX;
+            current.restarted = pending;
+            current.turns_first = longint'(uw_turns);
+            current_open      = 1;
+            if (!seen) first_loads++;
+            if (g == GAP_MAX) saturated_loads++;
+            pending_load = !seen || g == GAP_MAX;
+            p_centre     = wrap(p - ((f * (T + 1)) >>> 1), 32) & 32'hFFFF_FFFF;
+            gap_event    = g;
+            seen         = 1;
+            pending      = 1;
+            event_cycle  = cycle;
+            apply_cycle  = cycle + (pending_load ? 32 : 64);
+            processed    = 0;
+            kp_held      = kp;
+            kf_held      = kf;
+        end
+        if (pending && cycle < apply_cycle && v) processed++;
+
+        if (current_open && v && trk_last) begin
+            current.turns_change = wrap(longint'(uw_turns) - current.turns_first, 32);
+            current.ended        = 1;
+        end
+        if (current_open && current.ended && !pending && !event_now) push_record();
+
+        if (v) holdover = seen && !in_record;
+        r.valid = v; r.e = e; r.in_record = in_record; r.first = event_now; r.last = v && trk_last;
+        r.holdover = holdover;
+        stage22 = stage21;
+        stage21 = r;
+
+        p = np & 32'hFFFF_FFFF;
+        f = nf;
+        g = ng;
+        if (est_valid) begin
+            latest_phi = est_phi_c;
+            latest_f   = wrap(longint'(est_f_pre), 28);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Comparison, just before each edge
+    // ------------------------------------------------------------------
+
+    function automatic void compare();
+        record_t     want;
+        logic [63:0] w0, w1, w2, w3, w4;
+        if (dut.p !== 32'(p) || dut.f !== 28'(f) || dut.gap !== 24'(g)) begin
+            fail($sformatf("state p %h f %0d G %0d, expected p %h f %0d G %0d", dut.p, $signed(dut.f), dut.gap,
+                           32'(p), f, g));
+        end
+        if (res_valid !== stage22.valid || mark_start !== stage22.first || mark_end !== stage22.last
+            || mark_holdover !== stage22.holdover
+            || (stage22.valid && (res_e !== 16'(stage22.e) || res_in_record !== stage22.in_record))) begin
+            fail($sformatf("residual stage valid %b e %0d rec %b start %b end %b hold %b", res_valid, $signed(res_e),
+                           res_in_record, mark_start, mark_end, mark_holdover));
+        end
+        if (rec_push) begin
+            pushes++;
+            if (records.size() == 0) begin
+                fail("record pushed, none expected");
+            end else begin
+                want = records.pop_front();
+                w0 = {8'hB7, 4'd0, want.abandoned, want.restarted, want.saturated, want.first, 24'(want.gap),
+                      16'(sequence_number), 8'd0};
+                w1 = want.abandoned ? 64'd0 : {32'(want.f), 16'(want.eps), 16'(want.phi)};
+                w2 = {16'(want.e_first), 16'(want.e_last), 32'(want.count)};
+                w3 = 64'(want.squares);
+                w4 = {32'd0, 32'(want.turns_change)};
+                if (rec_word0 !== w0 || rec_word1 !== w1 || rec_word2 !== w2 || rec_word3 !== w3 || rec_word4 !== w4) begin
+                    fail($sformatf("record %0d:\n  got  %h %h %h %h %h\n  want %h %h %h %h %h", sequence_number,
+                                   rec_word0, rec_word1, rec_word2, rec_word3, rec_word4, w0, w1, w2, w3, w4));
+                end
+            end
+            sequence_number++;
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            compare();
+            reference_cycle();
+            cycle <= cycle + 1;
+        end
+    end
+
+    // The quotient must be ready before the apply cycle
+    always @(posedge clk) begin
+        if (rst_n && dut.divide_done && dut.pending && !dut.pending_load && dut.since_event > 7'd63) begin
+            fail("quotient later than the apply cycle");
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stimulus
+    // ------------------------------------------------------------------
+
+    longint phase_acc = 0;
+    longint phase_step = 0;
+    int     bubble_rate = 8;
+
+    task automatic sample(bit valid, bit first, bit in_burst, bit last, bit noisy);
+        @(negedge clk);
+        uw_valid     = valid;
+        trk_first    = valid && first;
+        trk_in_burst = valid && in_burst;
+        trk_last     = valid && last;
+        est_valid    = 1'b0;
+        if (valid) begin
+            phase_acc = phase_acc + phase_step;
+            uw_phase  = noisy ? 16'($urandom) : 16'((phase_acc >>> 16) + $urandom_range(0, 64) - 32);
+            uw_turns  = uw_turns + 32'($urandom_range(0, 4000)) - 32'd2000;
+        end else begin
+            uw_phase = 16'($urandom);
+        end
+    endtask
+
+    // Estimate delivery, a fixed number of cycles after each event
+    int est_delay = 20;
+    always @(negedge clk) begin : estimator
+        if (uw_valid && trk_first) begin
+            fork
+                begin
+                    automatic logic [15:0] phi = 16'($urandom);
+                    automatic logic [27:0] fp  = ($urandom_range(0, 9) == 0) ? 28'($urandom)
+                                               : 28'($signed(20'($urandom)));
+                    repeat (est_delay) @(negedge clk);
+                    #1;
+                    est_valid = 1'b1;
+                    est_phi_c = phi;
+                    est_f_pre = fp;
+                end
+            join_none
+        end
+    end
+
+    // Gap samples (with bubbles), a preamble of T samples, then a burst
+    task automatic burst(int gap_samples, int length, int bubbles);
+        int n;
+        kp = 4'($urandom_range(0, 14));
+        kf = 5'($urandom_range(kp + 1, 31));
+        phase_step = longint'($signed(20'($urandom)));
+        n = 0;
+        while (n < gap_samples + T) begin
+            if (bubbles != 0 && $urandom_range(0, bubbles) == 0) begin
+                sample(0, 0, 0, 0, 1);
+            end else begin
+                sample(1, 0, 0, 0, 1);
+                n++;
+            end
+        end
+        n = 0;
+        while (n < length) begin
+            if (bubbles != 0 && $urandom_range(0, bubbles * 4) == 0) begin
+                sample(0, 0, 0, 0, 0);
+            end else begin
+                sample(1, n == 0, 1, n == length - 1, 0);
+                n++;
+            end
+        end
+    endtask
+
+    task automatic idle(int cycles);
+        repeat (cycles) sample(0, 0, 0, 0, 1);
+    endtask
+
+    // Directed expectations on the flags of a pushed record
+    task automatic expect_flags(int number, bit first, bit saturated, bit restarted, bit abandoned, longint gap);
+        @(posedge clk iff (rec_push && rec_word0[23:8] == 16'(number)));
+        if (rec_word0[51:48] !== {abandoned, restarted, saturated, first} || rec_word0[47:24] !== 24'(gap)) begin
+            fail($sformatf("record %0d flags %b gap %0d, expected %b gap %0d", number, rec_word0[51:48],
+                           rec_word0[47:24], {abandoned, restarted, saturated, first}, gap));
+        end
+    endtask
+
+    string scenario = "random";
+
+    initial begin
+        void'($value$plusargs("scenario=%s", scenario));
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+
+        if (scenario == "random") begin
+            est_delay = $urandom_range(1, 30);
+            for (int b = 0; b < 400; b++) begin
+                case ($urandom_range(0, 5))
+                    0:       burst($urandom_range(0, 3), $urandom_range(1, 40), 8);
+                    1:       burst($urandom_range(0, 40), $urandom_range(1, 8), 0);
+                    default: burst($urandom_range(0, 3000), $urandom_range(20, 600), 8);
+                endcase
+            end
+            idle(200);
+        end else if (scenario == "directed") begin
+            fork
+                begin
+                    // First burst loads, then a zero-length gap gives G_e = T
+                    expect_flags(0, 1, 0, 0, 0, 100 + T);
+                    expect_flags(1, 0, 0, 0, 0, T);
+                    // Abandoned before its apply cycle, then by an event in the apply cycle itself
+                    expect_flags(2, 0, 0, 0, 1, T);
+                    expect_flags(3, 0, 0, 1, 1, T + 39);
+                    // An event one cycle after the apply cycle abandons nothing
+                    expect_flags(4, 0, 0, 1, 0, T + 39 + 64);
+                    expect_flags(5, 0, 0, 0, 0, T + 39 + 64 + 65);
+                    expect_flags(6, 0, 0, 0, 0, T + 39 + 64 + 65 + 40 + 200 + T);
+                end
+                begin
+                    burst(100, 200, 0);
+                    burst(0, 300, 0);
+                    burst(0, 5, 0);
+                    burst(2, 5, 0);        // event 39 cycles after the previous one
+                    burst(27, 5, 0);       // event 64 cycles after, in the apply cycle
+                    burst(28, 40, 0);      // event 65 cycles after
+                    burst(200, 100, 0);
+                    idle(200);
+                end
+            join
+        end else if (scenario == "saturate") begin
+            // Gap of 2^24 + 50 samples after a first burst, so the next preamble loads
+            fork
+                begin
+                    expect_flags(0, 1, 0, 0, 0, 10 + T);
+                    expect_flags(1, 0, 1, 0, 0, GAP_MAX);
+                end
+                begin
+                    burst(10, 100, 0);
+                    burst((1 << 24) + 50, 100, 0);
+                    idle(200);
+                end
+            join
+        end
+
+        $display("tracker %s: %0d cycles, %0d loads (%0d first, %0d saturated), %0d divisions, %0d abandoned, %0d records, %0d in-record samples",
+                 scenario, cycle, loads, first_loads, saturated_loads, divisions, abandons, pushes, in_record_samples);
+        if (failures != 0 || records.size() != 0 || pushes == 0 || (scenario == "random" && (abandons == 0 || divisions < 100))
+            || (scenario == "saturate" && saturated_loads != 1)) begin
+            $display("UNIT FAIL pna_tracker %s: %0d failures, %0d records not pushed", scenario, failures, records.size());
+            $fatal(1);
+        end
+        $display("UNIT PASS pna_tracker %s", scenario);
+        $finish;
+    end
+
+endmodule
