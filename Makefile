@@ -1,0 +1,161 @@
+# ------------------------------------------------------------------
+# Makefile  Build of the pna block
+# ------------------------------------------------------------------
+
+include tools/tools.mk
+include tb/sim.mk
+include model/model.mk
+
+TOP       := pna
+BUILD     := build/$(TOP)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export THREADS
+
+.PHONY: unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+        check-eco-count-negative picture ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates: each stamp is rewritten only when the
+# sum of its inputs differs from the one it holds.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pna_func.sdc constraints/pna_common.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_INPUTS     = $(BUILD)/floorplan.odb flow/setup.tcl flow/scan.tcl flow/place.tcl \
+                   constraints/pna_func.sdc constraints/pna_common.tcl
+
+$(BUILD)/synth.md5: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(BUILD)/floorplan.md5: $(BUILD)/synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(BUILD)/place.md5: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(BUILD)/synth.md5
+	@mkdir -p $(BUILD)/logs
+	rm -rf $(BUILD)/stages
+	$(call synth_run,$@,$(BUILD)/stages,$(RTL_FILES)) > $(BUILD)/logs/synth.log 2>&1 || (tail -30 $(BUILD)/logs/synth.log; false)
+
+# ------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ------------------------------------------------------------------
+
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.md5
+	PNA_NETLIST=$(BUILD)/synth.v PNA_BUILD=$(BUILD) $(call layout_run,flow/floorplan.tcl,$(BUILD)/logs/floorplan.log) \
+	  > /dev/null || (tail -30 $(BUILD)/logs/floorplan.log; false)
+
+# ------------------------------------------------------------------
+# Placement and scan chains
+# ------------------------------------------------------------------
+
+place: $(BUILD)/place.def
+
+$(BUILD)/place.def: $(BUILD)/place.md5
+	PNA_BUILD=$(BUILD) $(call layout_run,flow/place.tcl,$(BUILD)/logs/place.log) \
+	  > /dev/null || (tail -30 $(BUILD)/logs/place.log; false)
+
+# ------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------
+
+EQ_DIR := $(BUILD)/equivalence
+
+equivalence: $(BUILD)/place.def $(BUILD)/synth.v
+	@mkdir -p $(BUILD)/reference
+	$(call eq_reference,$(BUILD)/reference/ref.v,$(RTL_FILES)) > $(BUILD)/logs/reference.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/reference.log; false)
+	$(call eq_job,$(BUILD)/place.v,$(BUILD)/reference/ref.v,$(BUILD)/stages,$(EQ_DIR))
+	($(call eq_run,$(EQ_DIR))); status=$$?; tail -3 $(EQ_DIR)/run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+
+# ------------------------------------------------------------------
+# Early sign-off on the placed design
+# ------------------------------------------------------------------
+
+early: $(BUILD)/place.def
+	signoff run signoff/pna.toml --early $(BUILD)/place.def --out build/signoff/early
+
+# ------------------------------------------------------------------
+# Floorplan, scan and ECO-count checks
+# ------------------------------------------------------------------
+
+FLOW_SETTINGS   = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --netlist $(BUILD)/synth.v --lef $(CELL_LEF) $(SRAM_LEFS)
+
+check-floorplan: $(BUILD)/place.def
+	$(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings $(FLOW_SETTINGS)
+
+# Each bad input must fail with the fault that it carries.
+check-floorplan-negative: $(BUILD)/place.def
+	sed -f tests/cases/floorplan_turned_sram.sed $(BUILD)/place.def > $(BUILD)/turned_sram.def
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/turned_sram.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/turned_sram.log
+	grep -q "bank2.u_sram has orientation E" $(BUILD)/logs/turned_sram.log
+	grep -q "window.u_sram has no halo" $(BUILD)/logs/turned_sram.log
+	grep -q "m_axis_tvalid at y .* outside the middle band" $(BUILD)/logs/turned_sram.log
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings tests/cases/routing_above_metal5.tcl > $(BUILD)/logs/routing_above_metal5.log
+	grep -q "routing layer TopMetal1 is outside Metal1 to Metal5" $(BUILD)/logs/routing_above_metal5.log
+	@echo "check-floorplan-negative: both bad inputs failed as they must"
+
+check-eco-count: $(BUILD)/place.def
+	$(PYTHON) scripts/eco_count.py $(BUILD)/place.def
+
+check-eco-count-negative:
+	! $(PYTHON) scripts/eco_count.py tests/cases/eco_count_over.def
+	! $(PYTHON) scripts/eco_count.py tests/cases/eco_count_broken.def
+	@echo "check-eco-count-negative: both bad inputs failed as they must"
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+picture: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(BUILD)/place.def scripts/picture.tcl
+	PNA_DEF=$(BUILD)/place.def PNA_PICTURE=$@ $(call picture_run,scripts/picture.tcl) > $(BUILD)/logs/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/picture.log; false)
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+tools:
+	@for tool in $(TOOLS) signoff; do command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
+
+# ------------------------------------------------------------------
+# Unit tests and the sign-off of the function
+# ------------------------------------------------------------------
+
+unit:
+	$(MAKE) -f tests/unit/unit.mk all
+	$(MAKE) -f tests/unit/phase.mk all
+	$(MAKE) -f tests/unit/spectrum.mk all
+	$(MAKE) -f tests/unit/readout.mk all
+
+function:
+	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+ci: tools model-test unit function place check-floorplan check-floorplan-negative check-eco-count \
+    check-eco-count-negative early equivalence
+
+clean:
+	rm -rf $(BUILD) build/signoff/early
+
+FORCE:

@@ -1,0 +1,186 @@
+# ------------------------------------------------------------------
+# floorplan.tcl  Outline, SRAM rows, blockages and pins of pna
+# ------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/scan.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Utilization counts standard cells as scan flops, before the clock tree and repair, plus the SRAMs.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+        set master $twin
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+set utilization 0.56
+set aspect      1.5
+set site_width  0.48
+set row_height  3.78
+
+# Die of width 1.5 h and height h. The core starts on the site and row grid about 15 um in, and the top and
+# east margins take what the grid leaves.
+set core_x [expr {ceil(15.0 / $site_width) * $site_width}]
+set core_y [expr {ceil(15.0 / $row_height) * $row_height}]
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set a $aspect
+set b [expr {-(2.0 * $core_x + 2.0 * $aspect * $core_y)}]
+set c [expr {4.0 * $core_x * $core_y - $core_target}]
+set die_height [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / 0.02) * 0.02}]
+
+# The grid shrinks the core a little, so the die grows in 0.02 um steps until the core holds the target.
+while 1 {
+    set die_width   [expr {$die_height * $aspect}]
+    set core_width  [expr {floor(($die_width - 2.0 * $core_x) / $site_width) * $site_width}]
+    set core_height [expr {floor(($die_height - 2.0 * $core_y) / $row_height) * $row_height}]
+    if {$core_width * $core_height >= $core_target} {
+        break
+    }
+    set die_height [expr {$die_height + 0.02}]
+}
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ------------------------------------------------------------------
+# SRAM rows
+# ------------------------------------------------------------------
+
+# Rows of the plan at a core of 1,650 x 1,090 um. Heights scale with this core, while each row keeps its planned
+# gaps and stays flush with the core's east edge, so the west zone takes what the scaling adds or removes.
+set plan_width  1650.0
+set plan_height 1090.0
+set scale_x [expr {$core_width / $plan_width}]
+set scale_y [expr {$core_height / $plan_height}]
+
+# Row: wrappers west to east, west end of the span, bottom in plan um, orientation, channel between, end gap
+set sram_rows {
+    upper {{bank0 twiddle bank1}  380 971 R0  0  0}
+    lower {{bank2 window bank3}   380 672 MX 40 55}
+    power {{power0 power1}        417   0 MX  0  0}
+}
+
+proc find_sram {wrapper} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match RM_IHPSG13_* [[$inst getMaster] getName]] \
+                && [regexp "(^|\[./\])${wrapper}\[./\]" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] SRAMs found for $wrapper"
+    }
+    return [lindex $found 0]
+}
+
+set halo 5.0
+set macro_height 118.78
+dict for {row entry} $sram_rows {
+    lassign $entry wrappers plan_x plan_y orient channel end_gap
+    set insts  [lmap wrapper $wrappers {find_sram $wrapper}]
+    set widths [lmap inst $insts {expr {[[$inst getMaster] getWidth] / double($dbu)}}]
+    set needed [expr {[tcl::mathop::+ {*}$widths] + $channel * ([llength $insts] - 1) + 2.0 * $end_gap}]
+    set span   [expr {$core_width - $plan_x * $scale_x}]
+    puts [format "floorplan: the %s row needs %.2f um of a scaled span of %.2f um" $row $needed $span]
+    if {$needed > $span} {
+        puts [format "floorplan: warning, the %s row is %.2f um wider than its span" $row [expr {$needed - $span}]]
+    }
+    if {$row eq "upper"} {
+        set y [expr {floor(($core_height - $macro_height) / $row_height) * $row_height}]
+    } else {
+        set y [expr {floor($plan_y * $scale_y / $row_height) * $row_height}]
+    }
+    set bottom [expr {$core_y + $y}]
+
+    # East to west from the end gap, each macro on the site grid
+    set east [expr {$core_width - $end_gap}]
+    foreach inst [lreverse $insts] width [lreverse $widths] {
+        set left [expr {floor(($east - $width) / $site_width + 1e-6) * $site_width}]
+        place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $left}] $bottom] \
+            -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set keep_out [expr {int($halo * $dbu)}]
+        odb::dbBox_create $inst $keep_out $keep_out $keep_out $keep_out
+        puts [format "floorplan: %s at %.2f %.2f %s" [$inst getName] [expr {$core_x + $left}] $bottom $orient]
+        set east [expr {$left - $channel}]
+    }
+
+    # The lower row's channels and ends stay free of cells, because every north-south signal crosses the row there.
+    if {$channel > 0} {
+        set top   [expr {$bottom + $macro_height}]
+        set first [expr {[[[lindex $insts 0] getBBox] xMin] / double($dbu)}]
+        set edges [list [expr {$first - $end_gap}]]
+        foreach inst $insts {
+            set box [$inst getBBox]
+            lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+        }
+        lappend edges [expr {$core_x + $core_width}]
+        foreach {west east} $edges {
+            set blockage [odb::dbBlockage_create $block [expr {int($west * $dbu)}] [expr {int($bottom * $dbu)}] \
+                [expr {int($east * $dbu)}] [expr {int($top * $dbu)}]]
+            $blockage setSoft
+        }
+    }
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set west_zone [expr {380.0 * $scale_x}]
+set middle_low  [expr {$core_y + 119.0 * $scale_y}]
+set middle_high [expr {$core_y + 672.0 * $scale_y}]
+set centre_y    [expr {$die_height / 2.0}]
+
+# Ingress, clk and rst_n at the correlator's height on the west edge
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$centre_y - 60.0}] [expr {$centre_y + 60.0}]] \
+    -pin_names {clk rst_n s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}
+
+# Readout, markers, host_clk and host_rst_n on the east edge within the middle band
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $middle_low $middle_high] \
+    -pin_names {host_clk host_rst_n m_axis_* trig_burst_start trig_burst_end trig_holdover}
+
+# Test ports on the south edge under the west zone
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_x [expr {$core_x + $west_zone}]] \
+    -pin_names {scan_en test_mode scan_in* scan_out*}
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# ------------------------------------------------------------------
+# Scan flops and power grid
+# ------------------------------------------------------------------
+
+scan_swap
+source flow/pdn.tcl
+
+write_db  $::env(PNA_BUILD)/floorplan.odb
+write_def $::env(PNA_BUILD)/floorplan.def

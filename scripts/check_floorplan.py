@@ -1,0 +1,509 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# check_floorplan.py  Floorplan and scan targets of the placed pna
+# ------------------------------------------------------------------
+"""Holds a placed DEF, its synthesized netlist and the flow's settings to the floorplan and scan targets.
+
+Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v --lef FILE.. --settings FILE..
+
+Exit 0 when every target holds, 1 when one fails or an input can't be read.
+"""
+
+import argparse
+import re
+import sys
+
+UTILIZATION = 0.56
+UTILIZATION_TOLERANCE = 0.01
+PLAN_CORE = (1650.0, 1090.0)
+TOP_SIGNAL_LAYER = "Metal5"
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+LEGAL_ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
+
+# Rows of the plan: wrappers west to east, orientation, place in the core
+SRAM_ROWS = {
+    "upper": (["bank0", "twiddle", "bank1"], "R0", "top"),
+    "lower": (["bank2", "window", "bank3"], "MX", "middle"),
+    "power": (["power0", "power1"], "MX", "bottom"),
+}
+
+PIN_SIDES = [
+    (r"clk$|rst_n$|s_axis_", "west"),
+    (r"host_clk$|host_rst_n$|m_axis_|trig_", "east"),
+    (r"scan_en$|test_mode$|scan_in|scan_out", "south"),
+]
+
+CLOCK_CHAINS = {"clk": [0, 1, 2, 3, 4, 5, 6], "host_clk": [7]}
+
+
+class Failure(Exception):
+    pass
+
+
+# ------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------
+
+def read_lef(paths):
+    """Sizes, pin directions and classes of the masters."""
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": None, "pins": {}, "class": None}
+                elif name and words[0] == "CLASS" and masters[name]["class"] is None:
+                    masters[name]["class"] = words[1]
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    masters[name]["pins"][pin] = words[1]
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    if not masters:
+        raise Failure("no MACRO in the LEF files")
+    return masters
+
+
+def def_sections(path):
+    """The DEF's statements, split into sections by their keywords."""
+    with open(path) as handle:
+        text = handle.read()
+    sections = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS) (\d+) ;(.*?)^END \1",
+                             text, re.S | re.M):
+        statements = [s.strip() for s in match.group(3).split(";") if s.strip()]
+        count = int(match.group(2))
+        if len(statements) != count:
+            raise Failure(f"{path}: {match.group(1)} declares {count} entries and holds {len(statements)}")
+        sections[match.group(1)] = statements
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M)
+    if not units or not die or not rows:
+        raise Failure(f"{path}: UNITS, DIEAREA or ROW missing")
+    for needed in ("COMPONENTS", "PINS", "NETS"):
+        if needed not in sections:
+            raise Failure(f"{path}: no {needed} section")
+    scale = float(units.group(1))
+    die = tuple(int(v) / scale for v in die.groups())
+    return sections, scale, die, rows
+
+
+def parse_components(statements, scale):
+    components = {}
+    for statement in statements:
+        match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
+        if not match:
+            raise Failure(f"unparsed component: {statement[:80]}")
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", rest)
+        components[name] = {
+            "master": master,
+            "place": (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None,
+            "halo": tuple(int(v) / scale for v in halo.groups()) if halo else None,
+        }
+    return components
+
+
+def parse_pins(statements, scale):
+    pins = {}
+    for statement in statements:
+        name = statement.split()[1]
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        special = "+ SPECIAL" in statement
+        pins[name] = {
+            "layers": set(re.findall(r"\+ LAYER (\S+)", statement)),
+            "layer": layer.group(1) if layer else None,
+            "place": (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None,
+            "special": special,
+        }
+    return pins
+
+
+def parse_nets(statements):
+    nets = {}
+    for statement in statements:
+        name = statement.split()[1]
+        nets[name] = {
+            "terms": re.findall(r"\( (\S+) (\S+) \)", statement),
+            "layers": set(re.findall(r"(?:ROUTED|NEW) (\S+)", statement)),
+        }
+    return nets
+
+
+def read_netlist(path):
+    """Instance count by master of the synthesized netlist."""
+    counts = {}
+    with open(path) as netlist:
+        for line in netlist:
+            match = re.match(r"\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+\S+\s*\(", line)
+            if match:
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    if not counts:
+        raise Failure(f"{path}: no cell instance found")
+    return counts
+
+
+def read_settings(paths):
+    """The flow's routing layers and utilization, as its scripts set them."""
+    routing = []
+    utilization = []
+    for path in paths:
+        with open(path) as script:
+            for line in script:
+                line = line.split("#", 1)[0]
+                for match in re.finditer(r"-(?:signal|clock)\s+(\w+)-(\w+)", line) if "set_routing_layers" in line else []:
+                    routing.append((path, match.group(1), match.group(2)))
+                match = re.match(r"\s*set\s+utilization\s+([\d.]+)", line)
+                if match:
+                    utilization.append((path, float(match.group(1))))
+    return routing, utilization
+
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+def scan_twin(master, masters):
+    match = re.match(r"sg13g2_(df\w+)$", master)
+    if match and "sg13g2_s" + match.group(1) in masters:
+        return "sg13g2_s" + match.group(1)
+    return master
+
+
+def check_utilization(netlist, masters, rows, scale, errors, notes):
+    cell_area = 0.0
+    macro_area = 0.0
+    for master, count in netlist.items():
+        name = scan_twin(master, masters)
+        if name not in masters or not masters[name]["size"]:
+            errors.append(f"utilization: no LEF size for {name}")
+            continue
+        width, height = masters[name]["size"]
+        if masters[name]["class"] == "BLOCK":
+            macro_area += count * width * height
+        else:
+            cell_area += count * width * height
+    xs = [int(r[0]) / scale for r in rows]
+    ys = [int(r[1]) / scale for r in rows]
+    widths = [int(r[2]) * int(r[4]) / scale for r in rows]
+    core_width = max(x + w for x, w in zip(xs, widths)) - min(xs)
+    row_height = sorted(set(ys))
+    row_height = row_height[1] - row_height[0] if len(row_height) > 1 else 0.0
+    core_height = max(ys) + row_height - min(ys)
+    core_area = core_width * core_height
+    utilization = (cell_area + macro_area) / core_area
+    notes.append(f"utilization {100 * utilization:.2f}% (cells {cell_area:.0f} um2 as scan flops, "
+                 f"SRAMs {macro_area:.0f} um2, core {core_width:.2f} x {core_height:.2f} um)")
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        errors.append(f"utilization {100 * utilization:.2f}% is more than one point from {100 * UTILIZATION:.0f}%")
+    return (min(xs), min(ys), core_width, core_height)
+
+
+def check_macros(components, masters, core, blockages, errors, notes):
+    core_x, core_y, core_width, core_height = core
+    found = {}
+    for name, component in components.items():
+        info = masters.get(component["master"])
+        if not info or info["class"] != "BLOCK":
+            continue
+        for row, (wrappers, _, _) in SRAM_ROWS.items():
+            for wrapper in wrappers:
+                if re.search(rf"(^|[./]){wrapper}[./]", name):
+                    found.setdefault(wrapper, []).append((name, component, info))
+        if component["place"] is None:
+            errors.append(f"macro {name} is not placed")
+            continue
+        orient = component["place"][2]
+        if orient not in LEGAL_ORIENTATIONS:
+            errors.append(f"macro {name} has orientation {orient}; only R0, MX, MY and R180 keep its supply pins upright")
+        if component["halo"] is None or min(component["halo"]) <= 0:
+            errors.append(f"macro {name} has no halo")
+
+    centres = {}
+    for row, (wrappers, orient, place) in SRAM_ROWS.items():
+        for wrapper in wrappers:
+            entries = found.get(wrapper, [])
+            if len(entries) != 1:
+                errors.append(f"{len(entries)} SRAMs found for {wrapper}")
+                continue
+            name, component, info = entries[0]
+            x, y, def_orient = component["place"]
+            if LEGAL_ORIENTATIONS.get(def_orient) != orient:
+                errors.append(f"{wrapper} is {LEGAL_ORIENTATIONS.get(def_orient, def_orient)}, planned {orient}")
+            width, height = info["size"]
+            centres[wrapper] = (x + width / 2, y + height / 2, x, x + width, y, y + height)
+
+        placed = [centres[w] for w in wrappers if w in centres]
+        if len(placed) != len(wrappers):
+            continue
+        if any(a[3] > b[2] for a, b in zip(placed, placed[1:])):
+            errors.append(f"{row} row is not in the planned order west to east: {', '.join(wrappers)}")
+        if len({round(p[4], 3) for p in placed}) != 1:
+            errors.append(f"{row} row is not aligned")
+        bottom = placed[0][4] - core_y
+        top = core_y + core_height - placed[0][5]
+        if place == "top" and top > 3.78 + 1e-6:
+            errors.append(f"{row} row ends {top:.2f} um under the core's top edge")
+        if place == "bottom" and bottom > 1e-6:
+            errors.append(f"{row} row starts {bottom:.2f} um over the core's bottom edge")
+        span = placed[-1][3] - placed[0][2]
+        plan_span = (PLAN_CORE[0] - (417.0 if row == "power" else 380.0)) * core_width / PLAN_CORE[0]
+        notes.append(f"{row} row spans {span:.2f} um from x {placed[0][2] - core_x:.2f}; "
+                     f"the plan's span scales to {plan_span:.2f} um")
+
+    lower = [centres[w] for w in SRAM_ROWS["lower"][0] if w in centres]
+    if len(lower) == 3:
+        gaps = [(lower[0][3], lower[1][2]), (lower[1][3], lower[2][2]),
+                (lower[0][2] - 55.0, lower[0][2]), (lower[2][3], lower[2][3] + 55.0)]
+        bottom, top = lower[0][4], lower[0][5]
+        for west, east in gaps:
+            covered = any(b[0] <= west + 0.5 and b[2] >= min(east, core_x + core_width) - 0.5
+                          and b[1] <= bottom + 0.5 and b[3] >= top - 0.5 for b in blockages)
+            if not covered:
+                errors.append(f"lower row: no placement blockage over x {west:.2f} to {east:.2f}")
+        for (a, b) in zip(lower, lower[1:]):
+            if b[2] - a[3] < 40.0 - 0.5:
+                errors.append(f"lower row: channel of {b[2] - a[3]:.2f} um, planned 40 um")
+        if lower[0][2] - core_x < 55.0 - 0.5 or core_x + core_width - lower[2][3] < 55.0 - 0.5:
+            errors.append("lower row: end gaps under the planned 55 um")
+
+
+def check_pins(pins, die, core, errors):
+    _, core_y, _, core_height = core
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    for name, pin in pins.items():
+        if pin["special"]:
+            continue
+        if pin["place"] is None:
+            errors.append(f"pin {name} is not placed")
+            continue
+        for layer in pin["layers"]:
+            if layer not in SIGNAL_LAYERS:
+                errors.append(f"pin {name} is on {layer}, above {TOP_SIGNAL_LAYER}")
+        x, y = pin["place"]
+        side = "west" if x <= die[0] + 1 else "east" if x >= die[2] - 1 else "south" if y <= die[1] + 1 \
+            else "north" if y >= die[3] - 1 else "inside"
+        base = re.sub(r"\\?\[.*", "", name)
+        wanted = next((s for pattern, s in PIN_SIDES if re.match(pattern, base)), None)
+        if wanted is None:
+            errors.append(f"pin {name} is not in the port table")
+            continue
+        if side != wanted:
+            errors.append(f"pin {name} is on the {side} edge, planned {wanted}")
+        elif wanted == "east" and not (core_y + 119.0 * core_height / PLAN_CORE[1] - 1
+                                       <= y <= core_y + 672.0 * core_height / PLAN_CORE[1] + 1):
+            errors.append(f"pin {name} at y {y:.2f} is outside the middle band")
+        elif wanted == "west" and abs(y - die_height / 2) > die_height / 6:
+            errors.append(f"pin {name} at y {y:.2f} is away from the correlator's height")
+        elif wanted == "south" and x > 380.0 * die_width / PLAN_CORE[0] + 30.0:
+            errors.append(f"pin {name} at x {x:.2f} is not under the west zone")
+
+
+def check_layers(nets, routing, utilization, errors):
+    order = SIGNAL_LAYERS + ["TopMetal1", "TopMetal2"]
+    for path, low, high in routing:
+        for layer in (low, high):
+            if layer not in SIGNAL_LAYERS:
+                errors.append(f"{path}: routing layer {layer} is outside Metal1 to Metal5")
+    if not routing:
+        errors.append("no set_routing_layers in the flow's settings")
+    for path, value in utilization:
+        if abs(value - UTILIZATION) > 1e-9:
+            errors.append(f"{path}: utilization {value} differs from {UTILIZATION}")
+    if not utilization:
+        errors.append("no utilization in the flow's settings")
+    for name, net in nets.items():
+        above = [layer for layer in net["layers"] if layer in order and order.index(layer) > 4]
+        if above:
+            errors.append(f"net {name} is routed on {', '.join(sorted(above))}")
+
+
+def clock_of(net_name, nets, components, masters, drivers, seen=None):
+    """The clock port behind a clock net, through buffers, inverters and clock gates."""
+    seen = seen or set()
+    if net_name in seen:
+        return None
+    seen.add(net_name)
+    for inst, pin in nets[net_name]["terms"]:
+        if inst == "PIN":
+            return pin
+    inst, pin = drivers.get(net_name, (None, None))
+    if inst is None:
+        return None
+    master = components[inst]["master"]
+    source = "CLK" if "CLK" in masters[master]["pins"] else "A"
+    for other, net in nets_of(inst):
+        if other == source:
+            return clock_of(net, nets, components, masters, drivers, seen)
+    return None
+
+
+PIN_NETS = {}
+
+
+def nets_of(inst):
+    return PIN_NETS.get(inst, [])
+
+
+def check_chains(components, nets, masters, errors, notes):
+    drivers = {}
+    for net_name, net in nets.items():
+        for inst, pin in net["terms"]:
+            if inst == "PIN":
+                continue
+            PIN_NETS.setdefault(inst, []).append((pin, net_name))
+            master = components.get(inst, {}).get("master")
+            if master and masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                drivers[net_name] = (inst, pin)
+
+    scan_flops = {name for name, c in components.items()
+                  if "SCD" in masters.get(c["master"], {}).get("pins", {})}
+    if not scan_flops:
+        errors.append("no scan flop in the placed design")
+        return
+    plain = [name for name, c in components.items() if re.match(r"sg13g2_df", c["master"])]
+    if plain:
+        errors.append(f"{len(plain)} flops are not scan flops, such as {plain[0]}")
+
+    def net_at(inst, pin):
+        return next((net for p, net in nets_of(inst) if p == pin), None)
+
+    def behind_buffers(net):
+        """Loads of a net and of the buffers and inverters that repair put on it, with the inversions on the way."""
+        loads = {}
+        frontier = [(net, 0)]
+        for _ in range(12):
+            following = []
+            for name, inverted in frontier:
+                if name is None:
+                    continue
+                for inst, pin in nets[name]["terms"]:
+                    loads.setdefault((inst, pin), inverted)
+                    master = components.get(inst, {}).get("master", "")
+                    if re.match(r"sg13g2_buf_", master) and pin == "A":
+                        following.append((net_at(inst, "X"), inverted))
+                    elif re.match(r"sg13g2_inv_", master) and pin == "A":
+                        following.append((net_at(inst, "Y"), 1 - inverted))
+            frontier = following
+        return loads
+
+    domain = {}
+    for flop in scan_flops:
+        clock_net = net_at(flop, "CLK")
+        domain[flop] = clock_of(clock_net, nets, components, masters, drivers) if clock_net else None
+
+    chained = set()
+    lengths = {}
+    inversions = 0
+    for clock, chains in CLOCK_CHAINS.items():
+        for chain in chains:
+            net = next((n for n, v in nets.items() if ("PIN", f"scan_in[{chain}]") in v["terms"]), None)
+            order = []
+            while net is not None:
+                reached = behind_buffers(net)
+                loads = [(i, p) for i, p in reached if p == "SCD" and i in scan_flops]
+                if len(loads) != 1:
+                    break
+                flop = loads[0][0]
+                if flop in chained:
+                    errors.append(f"chain {chain}: {flop} is in two chains")
+                    break
+                chained.add(flop)
+                order.append(flop)
+                inversions += reached[loads[0]]
+                net = net_at(flop, "Q")
+            lengths[chain] = len(order)
+            if not order:
+                errors.append(f"chain {chain}: scan_in[{chain}] reaches no scan flop")
+                continue
+            wrong = [f for f in order if domain[f] != clock]
+            if wrong:
+                errors.append(f"chain {chain}: {len(wrong)} flops not on {clock}, such as {wrong[0]} on {domain[wrong[0]]}")
+            # The last flop reaches scan_out through wires or buffers only.
+            reached = ("PIN", f"scan_out[{chain}]") in behind_buffers(net_at(order[-1], "Q"))
+            if not reached:
+                errors.append(f"chain {chain}: its last flop {order[-1]} does not reach scan_out[{chain}]")
+            last = order[-1]
+            data = net_at(last, "D")
+            source = drivers.get(data)
+            if source and re.match(r"sg13g2_tie", components[source[0]]["master"]):
+                errors.append(f"chain {chain}: ends on {last}, a reset synchronizer's first stage")
+            elif source and source[0] in domain and domain[source[0]] != clock:
+                errors.append(f"chain {chain}: ends on {last}, a synchronizer's first stage")
+        counts = [lengths.get(c, 0) for c in chains]
+        total = sum(1 for f in scan_flops if domain[f] == clock)
+        if sum(counts) != total:
+            errors.append(f"{clock}: chains hold {sum(counts)} of its {total} scan flops")
+        if counts and max(counts) - min(counts) > 1:
+            errors.append(f"{clock}: chains are not balanced: {counts}")
+    notes.append("chains " + ", ".join(f"{c}: {lengths.get(c, 0)}" for c in sorted(lengths))
+                 + f"; {inversions} links pass an odd number of inverters")
+    unclocked = [f for f in scan_flops if domain[f] not in CLOCK_CHAINS]
+    if unclocked:
+        errors.append(f"{len(unclocked)} scan flops on no known clock, such as {unclocked[0]}")
+
+
+# ------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
+    args = parser.parse_args()
+
+    errors = []
+    notes = []
+    try:
+        masters = read_lef(args.lef)
+        sections, scale, die, rows = def_sections(args.def_path)
+        components = parse_components(sections["COMPONENTS"], scale)
+        pins = parse_pins(sections["PINS"], scale)
+        nets = parse_nets(sections["NETS"])
+        blockages = []
+        for statement in sections.get("BLOCKAGES", []):
+            match = re.match(r"- PLACEMENT.*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            if match:
+                blockages.append(tuple(int(v) / scale for v in match.groups()))
+        netlist = read_netlist(args.netlist)
+        routing, utilization = read_settings(args.settings)
+        unknown = [c["master"] for c in components.values() if c["master"] not in masters]
+        if unknown:
+            raise Failure(f"{len(unknown)} components of masters without LEF, such as {unknown[0]}")
+
+        core = check_utilization(netlist, masters, rows, scale, errors, notes)
+        check_macros(components, masters, core, blockages, errors, notes)
+        check_pins(pins, die, core, errors)
+        check_layers(nets, routing, utilization, errors)
+        check_chains(components, nets, masters, errors, notes)
+    except (Failure, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"check_floorplan: cannot check: {error}")
+        return 1
+
+    for note in notes:
+        print(f"check_floorplan: {note}")
+    for error in errors:
+        print(f"check_floorplan: FAIL {error}")
+    print(f"check_floorplan: {'FAIL' if errors else 'PASS'} ({len(errors)} failures)")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
