@@ -7,7 +7,7 @@ import argparse
 import bisect
 import sys
 
-TAPS = 32
+TAPS = 24
 GAP_MAX = (1 << 24) - 1
 F_MIN = -(1 << 27)
 F_MAX = (1 << 27) - 1

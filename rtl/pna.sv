@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module pna #(
-    parameter int TAPS = 32
+    parameter int TAPS = 24
 ) (
     input  logic        clk,
     input  logic        rst_n,

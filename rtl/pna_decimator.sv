@@ -1,0 +1,257 @@
+// ------------------------------------------------------------------
+// pna_decimator.sv  CIC decimator with set framing
+// ------------------------------------------------------------------
+
+module pna_decimator (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        run,
+    input  logic        in_valid,
+    input  logic [15:0] in_e,
+    input  logic [8:0]  decim,
+    input  logic [14:0] set_m,
+    input  logic [5:0]  norm_shift,
+    input  logic [15:0] norm_gain,
+    output logic        dec_valid,
+    output logic [15:0] dec_data,
+    output logic [8:0]  dec_index,
+    output logic        dec_frame_first,
+    output logic        dec_frame_last,
+    output logic [8:0]  dec_set_r,
+    output logic [14:0] dec_set_m,
+    output logic        dec_restart,
+    output logic        clock_enable
+);
+
+    logic               run_seen;
+    logic               run_start;
+    logic               sample;
+    logic               emit;
+
+    logic [8:0]         set_r;
+    logic [14:0]        set_frames;
+    logic [5:0]         set_shift;
+    logic [15:0]        set_gain;
+    logic               set_restart;
+
+    logic signed [39:0] integ1;
+    logic signed [39:0] integ2;
+    logic signed [39:0] integ3;
+    logic [8:0]         count;
+    logic [8:0]         count_next;
+
+    logic [8:0]         index;
+    logic [14:0]        frame;
+    logic               frame_end;
+    logic               set_end;
+
+    logic [5:0]         pipe_shift;
+    logic [15:0]        pipe_gain;
+
+    logic [7:0]         valid_pipe;
+    logic signed [39:0] comb1;
+    logic signed [39:0] comb2;
+    logic signed [39:0] comb3;
+    logic signed [39:0] delay1;
+    logic signed [39:0] delay2;
+    logic signed [39:0] delay3;
+    logic signed [39:0] shifted;
+    logic signed [23:0] scaled;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [40:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [25:0] product_shifted;
+
+    assign run_start = run & ~run_seen;
+    assign sample    = in_valid & run & run_seen;
+
+    assign count_next = count + 9'd1;
+    assign emit       = sample & (count_next == set_r);
+    assign frame_end  = (index == 9'd511);
+    assign set_end    = frame_end & (frame == set_frames - 15'd1);
+
+    // Clock request
+    // The gate samples this in the cycle before the edge it opens, so requests are taken from the same cycle's
+    // inputs and from every flop that still has to change.
+    assign clock_enable = (run ^ run_seen) | (in_valid & run) | (|valid_pipe) | dec_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_seen <= 1'b0;
+        end else begin
+            run_seen <= run;
+        end
+    end
+
+    // Integrators
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            integ1 <= '0;
+            integ2 <= '0;
+            integ3 <= '0;
+            count  <= '0;
+        end else if (run_start) begin
+            integ1 <= '0;
+            integ2 <= '0;
+            integ3 <= '0;
+            count  <= '0;
+        end else if (sample) begin
+            integ1 <= integ1 + 40'(signed'(in_e));
+            integ2 <= integ2 + integ1;
+            integ3 <= integ3 + integ2;
+            count  <= emit ? 9'd0 : count_next;
+        end
+    end
+
+    // Set and frame position
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            set_r       <= 9'd16;
+            set_frames  <= 15'd1;
+            set_shift   <= '0;
+            set_gain    <= '0;
+            set_restart <= 1'b0;
+            index       <= '0;
+            frame       <= '0;
+        end else if (run_start) begin
+            set_r       <= decim;
+            set_frames  <= set_m;
+            set_shift   <= norm_shift;
+            set_gain    <= norm_gain;
+            set_restart <= 1'b1;
+            index       <= '0;
+            frame       <= '0;
+        end else if (emit) begin
+            index <= index + 9'd1;
+            if (set_end) begin
+                set_r       <= decim;
+                set_frames  <= set_m;
+                set_shift   <= norm_shift;
+                set_gain    <= norm_gain;
+                set_restart <= 1'b0;
+                frame       <= '0;
+            end else if (frame_end) begin
+                frame <= frame + 15'd1;
+            end
+        end
+    end
+
+    // Tags of the sample in the combs
+    // Emissions are at least 16 cycles apart and the pipeline is shorter, so one set of tags serves it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pipe_shift      <= '0;
+            pipe_gain       <= '0;
+            dec_index       <= '0;
+            dec_frame_first <= 1'b0;
+            dec_frame_last  <= 1'b0;
+            dec_set_r       <= '0;
+            dec_set_m       <= '0;
+            dec_restart     <= 1'b0;
+        end else if (emit) begin
+            pipe_shift      <= set_shift;
+            pipe_gain       <= set_gain;
+            dec_index       <= index;
+            dec_frame_first <= (frame == 15'd0);
+            dec_frame_last  <= (frame == set_frames - 15'd1);
+            dec_set_r       <= set_r;
+            dec_set_m       <= set_frames;
+            dec_restart     <= set_restart;
+        end
+    end
+
+    // Pipeline valid flags
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_pipe <= '0;
+        end else if (!run || run_start) begin
+            valid_pipe <= '0;
+        end else begin
+            valid_pipe <= {valid_pipe[6:0], emit};
+        end
+    end
+
+    // Combs
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            comb1  <= '0;
+            comb2  <= '0;
+            comb3  <= '0;
+            delay1 <= '0;
+            delay2 <= '0;
+            delay3 <= '0;
+        end else if (run_start) begin
+            delay1 <= '0;
+            delay2 <= '0;
+            delay3 <= '0;
+        end else begin
+            if (valid_pipe[0]) begin
+                comb1  <= integ3 - delay1;
+                delay1 <= integ3;
+            end
+            if (valid_pipe[1]) begin
+                comb2  <= comb1 - delay2;
+                delay2 <= comb1;
+            end
+            if (valid_pipe[2]) begin
+                comb3  <= comb2 - delay3;
+                delay3 <= comb2;
+            end
+        end
+    end
+
+    // Normalizing shift and sat24
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shifted <= '0;
+            scaled  <= '0;
+        end else begin
+            if (valid_pipe[3]) begin
+                shifted <= comb3 >>> pipe_shift;
+            end
+            if (valid_pipe[4]) begin
+                if (shifted > 40'sd8388607) begin
+                    scaled <= 24'sh7FFFFF;
+                end else if (shifted < -40'sd8388608) begin
+                    scaled <= -24'sh800000;
+                end else begin
+                    scaled <= shifted[23:0];
+                end
+            end
+        end
+    end
+
+    // Gain
+    pna_multiplier #(
+        .A_WIDTH (24),
+        .B_WIDTH (17)
+    ) u_gain (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .a       (scaled),
+        .b       ({1'b0, pipe_gain}),
+        .product (product)
+    );
+
+    assign product_shifted = product[40:15];
+
+    // sat16 and output
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dec_valid <= 1'b0;
+            dec_data  <= '0;
+        end else begin
+            dec_valid <= valid_pipe[7] & run;
+            if (valid_pipe[7]) begin
+                if (product_shifted > 26'sd32767) begin
+                    dec_data <= 16'h7FFF;
+                end else if (product_shifted < -26'sd32768) begin
+                    dec_data <= 16'h8000;
+                end else begin
+                    dec_data <= product_shifted[15:0];
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,39 @@
+# ------------------------------------------------------------------
+# spectrum.mk  Unit tests of the decimator, FFT and power units
+# ------------------------------------------------------------------
+# Run from the repository root: make -f tests/unit/spectrum.mk [TESTS="..."]
+
+VERILATOR ?= verilator
+THREADS   ?= 4
+SRAM_SIM  := /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+OBJ_ROOT  := build/unit_spectrum
+TESTS     ?= pna_decimator_tb pna_fft_tb pna_power_tb
+
+SRAM_MODELS := $(SRAM_SIM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_SIM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               $(SRAM_SIM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+               $(SRAM_SIM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+
+CHAIN_RTL := rtl/pna_multiplier.sv rtl/pna_fft.sv rtl/pna_power.sv rtl/pna_clock_gate.sv \
+             rtl/pna_sram_256x32.sv rtl/pna_sram_256x16.sv rtl/pna_sram_256x48.sv
+
+pna_fft_tb_FILES       := $(SRAM_MODELS) $(CHAIN_RTL) tests/unit/sg13g2_slgcp_1.v \
+                          tests/unit/pna_spectrum_chain.sv tests/unit/pna_fft_tb.sv
+pna_power_tb_FILES     := $(SRAM_MODELS) rtl/pna_multiplier.sv rtl/pna_power.sv rtl/pna_clock_gate.sv \
+                          rtl/pna_sram_256x48.sv tests/unit/sg13g2_slgcp_1.v tests/unit/pna_power_tb.sv
+pna_decimator_tb_FILES := rtl/pna_multiplier.sv rtl/pna_decimator.sv rtl/pna_clock_gate.sv \
+                          tests/unit/sg13g2_slgcp_1.v tests/unit/pna_decimator_tb.sv
+
+VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads $(THREADS) -j $(THREADS) \
+          +define+FUNCTIONAL --x-initial unique --x-assign unique
+
+.PHONY: all $(TESTS)
+
+all: $(TESTS)
+
+$(TESTS):
+	@mkdir -p $(OBJ_ROOT)
+	$(VERILATOR) $(VFLAGS) --top-module $@ -Mdir $(OBJ_ROOT)/$@ -o $@ $($@_FILES) > $(OBJ_ROOT)/$@.build.log 2>&1 \
+	    || (tail -30 $(OBJ_ROOT)/$@.build.log; false)
+	$(OBJ_ROOT)/$@/$@ +verilator+rand+reset+2 > $(OBJ_ROOT)/$@.log 2>&1; status=$$?; cat $(OBJ_ROOT)/$@.log; \
+	    grep -q "^UNIT PASS" $(OBJ_ROOT)/$@.log && test $$status -eq 0
