@@ -11,7 +11,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -131,6 +131,13 @@ picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/place.def scripts/picture.tcl
 	PNA_DEF=$(BUILD)/place.def PNA_PICTURE=$@ $(call picture_run,scripts/picture.tcl) > $(BUILD)/logs/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/picture.log; false)
+
+# The README's small picture, committed, from the latest layout stage
+LAYOUT_DEF ?= $(BUILD)/place.def
+
+doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
+	PNA_DEF=$(LAYOUT_DEF) PNA_PICTURE=doc/layout.png PNA_PICTURE_WIDTH=900 $(call picture_run,scripts/picture.tcl) \
+	  > $(BUILD)/logs/doc_picture.log 2>&1 || (tail -20 $(BUILD)/logs/doc_picture.log; false)
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -250,7 +250,7 @@ def check_macros(components, masters, core, blockages, errors, notes):
         placed = [centres[w] for w in wrappers if w in centres]
         if len(placed) != len(wrappers):
             continue
-        if any(a[3] > b[2] for a, b in zip(placed, placed[1:])):
+        if any(a[3] > b[2] + 1e-6 for a, b in zip(placed, placed[1:])):
             errors.append(f"{row} row is not in the planned order west to east: {', '.join(wrappers)}")
         if len({round(p[4], 3) for p in placed}) != 1:
             errors.append(f"{row} row is not aligned")

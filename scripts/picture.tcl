@@ -8,4 +8,8 @@ foreach lef $::env(PNA_LEFS) {
 }
 read_def $::env(PNA_DEF)
 
-save_image -width 1500 $::env(PNA_PICTURE)
+set width 1500
+if {[info exists ::env(PNA_PICTURE_WIDTH)]} {
+    set width $::env(PNA_PICTURE_WIDTH)
+}
+save_image -width $width $::env(PNA_PICTURE)

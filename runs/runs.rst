@@ -1,0 +1,27 @@
+.. ------------------------------------------------------------------
+.. runs.rst  Table of layout runs of pna
+.. ------------------------------------------------------------------
+
+==========
+Runs
+==========
+
+Each row is one run of the flow on the full design. Timing is at the slow
+corner (1.08 V, 125 C) in mode ``func``, with 5% derate and 0.22 ns setup
+uncertainty. Before the clock tree the clocks are ideal and hold is not
+repaired. Area is standard-cell area, macros excluded. A run that decided
+something has a record of its own in this folder.
+
+.. table:: Table 1. Runs
+
+   ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
+   Run  Commit   Stage reached  WNS (ns)     TNS (ns)  Hold (ns)    Overflow  DRC    Area (um2)   Record
+   ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
+   1    3dd9120  placement      about -0.2   n/a       n/a          n/a       n/a    n/a          ``001_placement_mode.rst``
+   2    3dd9120  placement      +1.160       0.000     -0.632       n/a       n/a    n/a          ``001_placement_mode.rst``
+   3    e793d50  placement      +0.881       0.000     -0.688       n/a       n/a    886,048      ``002_taps.rst``
+   ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
+
+Run 1 was not kept, and its figure is the one printed at the time. The area of
+run 3 is the synthesized area counted with scan flops, which the utilization
+formula uses.
