@@ -7,8 +7,9 @@ GATESYN    ?= gatesyn
 LAYPNR     ?= laypnr
 EQCHECK    ?= eqcheck
 OPENROAD   ?= openroad
+POPPY      ?= poppy
 PYTHON     ?= python3
-TOOLS      := $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD)
+TOOLS      := $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) $(POPPY)
 
 # Kit views as sign-off reads them: the flow platform's copies where it has one, else the kit's own
 FLOW_HOME  ?= /opt/orfs/flow
@@ -26,11 +27,23 @@ TYP_LIBS   := $(call view,lib/sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell) \
 FAST_LIBS  := $(call view,lib/sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell) \
               $(foreach m,$(SRAMS),$(call view,lib/$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
 
+# Simulation models of the kit
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+CELL_GDS   := $(call view,gds/sg13g2_stdcell.gds,sg13g2_stdcell)
+SRAM_GDS   := $(foreach m,$(SRAMS),$(call view,gds/$(m).gds,sg13g2_sram))
+LAYER_MAP  := $(PLATFORM)/sg13g2.map
+RCX_RULES  := $(PLATFORM)/IHP_rcx_patterns.rules
+KLAYOUT_PY ?= $(or $(PYTHON_EXE),$(PYTHON))
+
 export PNA_TECH_LEF  = $(TECH_LEF)
 export PNA_LEFS      = $(CELL_LEF) $(SRAM_LEFS)
 export PNA_SLOW_LIBS = $(SLOW_LIBS)
 export PNA_TYP_LIBS  = $(TYP_LIBS)
 export PNA_FAST_LIBS = $(FAST_LIBS)
+export PNA_RCX_RULES = $(RCX_RULES)
 
 # ------------------------------------------------------------------
 # Steps
@@ -42,6 +55,13 @@ synth_run   = $(GATESYN) tools/synth.tcl $(TOP) $(1) $(2) $(3)
 # Layout: script, log. Every stage runs from the repository root.
 layout_run  = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
+# Reports in openroad on a stage's DEF
+report_run  = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) $(1)
+
+# GDS: the routed DEF streamed with the cells' layouts, in KLayout's Python
+gds_run     = $(KLAYOUT_PY) scripts/merge_gds.py --def $(1) --map $(LAYER_MAP) --lef $(TECH_LEF) $(CELL_LEF) \
+              $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --top $(TOP) --out $(2)
+
 # Pictures: the layout database is not readable by openroad, so it reads the DEF
 picture_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) $(1)
 
@@ -51,3 +71,7 @@ eq_reference = $(GATESYN) ref --threads $(THREADS) --top $(TOP) $(foreach lib,$(
                --remove-port scan_out -o $(1) $(2)
 eq_job       = $(PYTHON) tools/eqcheck_job.py $(1) $(2) $(3) $(4) $(SLOW_LIBS)
 eq_run       = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1
+
+# Simulation: file list with its plusargs, top module. Four states from X, and the cell models run without their
+# specify blocks, which hold only zero delays and checks.
+sim_run      = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS)
