@@ -12,7 +12,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 export THREADS
 
 .PHONY: doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
-        check-eco-count-negative picture ci clean FORCE
+        check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -123,6 +123,56 @@ check-eco-count-negative:
 	@echo "check-eco-count-negative: both bad inputs failed as they must"
 
 # ------------------------------------------------------------------
+# Scan flush
+# ------------------------------------------------------------------
+
+# Netlist, work folder
+SCAN_NETLIST ?= $(BUILD)/place.v
+scan_flush    = $(PYTHON) scripts/scan_flush.py --netlist $(1) --work $(2) \
+                --run '$(call sim_run,$(2)/files.f,pna_scan_flush_tb)' $(CELL_MODELS) $(SRAM_MODELS)
+
+scan-flush: $(BUILD)/place.def
+	$(call scan_flush,$(SCAN_NETLIST),$(BUILD)/scan_flush)
+
+# Chain 3 is cut at its first link, and chains 5 and 6 are crossed there.
+scan-flush-negative: $(BUILD)/place.def
+	sed -f tests/cases/scan_flush_broken_link.sed $(SCAN_NETLIST) > $(BUILD)/scan_broken.v
+	! $(call scan_flush,$(BUILD)/scan_broken.v,$(BUILD)/scan_flush_negative) > $(BUILD)/logs/scan_broken.log
+	grep -q "chain 3: tied to the constant 1'b0" $(BUILD)/logs/scan_broken.log
+	grep -q "chain 5: starts at scan_in\[6\], not at scan_in\[5\]" $(BUILD)/logs/scan_broken.log
+	grep -q "chain 6: starts at scan_in\[5\], not at scan_in\[6\]" $(BUILD)/logs/scan_broken.log
+	grep -q "flush: chain 3 no pattern" $(BUILD)/logs/scan_broken.log
+	grep -q "flush: chain 5 no pattern" $(BUILD)/logs/scan_broken.log
+	grep -q "flush: chain 6 no pattern" $(BUILD)/logs/scan_broken.log
+	! $(call scan_flush,$(BUILD)/missing.v,$(BUILD)/scan_flush_negative) > $(BUILD)/logs/scan_missing.log
+	grep -q "missing.v is missing" $(BUILD)/logs/scan_missing.log
+	@echo "scan-flush-negative: the broken chains and the missing netlist failed as they must"
+
+# ------------------------------------------------------------------
+# Unknown outputs after reset
+# ------------------------------------------------------------------
+
+# Run name, sources
+xcheck = $(PYTHON) scripts/xcheck.py --name $(1) --work $(BUILD)/xcheck_$(1) \
+         --run '$(call sim_run,$(BUILD)/xcheck_$(1)/files.f,pna_xcheck_tb)' $(CELL_MODELS) $(SRAM_MODELS) $(2)
+
+xcheck: $(BUILD)/place.def
+	$(call xcheck,rtl,$(RTL_FILES))
+	$(call xcheck,place,$(BUILD)/place.v)
+
+# m_axis_tvalid loses its reset in a copy of the host stream register
+XCHECK_MUTANT = $(BUILD)/xcheck_negative/rtl/pna_readout_host.sv
+
+xcheck-negative:
+	@mkdir -p $(dir $(XCHECK_MUTANT)) $(BUILD)/logs
+	sed -f tests/cases/xcheck_tvalid_no_reset.sed rtl/pna_readout_host.sv > $(XCHECK_MUTANT)
+	! cmp -s rtl/pna_readout_host.sv $(XCHECK_MUTANT)
+	! $(call xcheck,negative,$(patsubst rtl/pna_readout_host.sv,$(XCHECK_MUTANT),$(RTL_FILES))) \
+	  > $(BUILD)/logs/xcheck_negative.log
+	grep -q "XCHECK m_axis_tvalid unknown" $(BUILD)/logs/xcheck_negative.log
+	@echo "xcheck-negative: the register without reset failed as it must"
+
+# ------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------
 
@@ -160,7 +210,7 @@ function:
 	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 ci: tools model-test unit function place check-floorplan check-floorplan-negative check-eco-count \
-    check-eco-count-negative early equivalence
+    check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative early equivalence
 
 clean:
 	rm -rf $(BUILD) build/signoff/early
