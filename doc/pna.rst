@@ -202,10 +202,14 @@ the west zone.
 6 Power Grid
 ============
 
-Standard-cell rails are on Metal1. Straps run vertically on TopMetal1 and
-horizontally on Metal5, and the Metal5 straps cross each SRAM's Metal4 supply
-pins. No signal or clock runs above Metal5, and TopMetal2 is left to the chip.
-The block's supply pins are its TopMetal1 straps. Static drop stays within 3%
+Standard-cell rails are on Metal1. Straps run vertically on TopMetal1, 3.28 um
+wide in pairs at a pitch of 64.32 um, and the rails join them through via
+stacks where they cross. Horizontal Metal5 straps, 1.60 um wide every 15 um,
+run only over the SRAMs, where they cross each SRAM's Metal4 supply pins and
+join the TopMetal1 straps above. Metal5 straps over the standard cells would
+run along the rails and cut the via stacks of the rails beside them, so the
+core has none. No signal or clock runs above Metal5, and TopMetal2 is left to
+the chip. The block's supply pins are its TopMetal1 straps. Static drop stays within 3%
 of 1.20 V on each rail at the typical corner, with the sources where the
 chip's TopMetal2 straps cross the block's TopMetal1 straps.
 
