@@ -907,8 +907,32 @@ class Model:
 # Stimulus files
 # ------------------------------------------------------------------
 
+REPEAT_DIGIT = 2
+
+
 def encode_beat(reset, valid, user, last, data):
     return f"{reset:1x}{(last << 2) | (user << 1) | valid:1x}{data & 0xFFFFFFFF:08x}"
+
+
+def encode_repeat(count):
+    return f"{REPEAT_DIGIT:1x}0{count:08x}"
+
+
+def encode_stimulus(beats, repeat_min):
+    """Lines of stim.hex, with a repeat line for every run of more than repeat_min identical beats."""
+    lines = []
+    index = 0
+    while index < len(beats):
+        end = index + 1
+        while end < len(beats) and beats[end] == beats[index]:
+            end += 1
+        copies = end - index - 1
+        if copies > repeat_min:
+            lines += [encode_beat(*beats[index]), encode_repeat(copies)]
+        else:
+            lines += [encode_beat(*beats[index])] * (copies + 1)
+        index = end
+    return lines
 
 
 def decode_beat(text):
@@ -922,7 +946,14 @@ def read_stimulus(path):
     with open(path) as handle:
         for text in handle:
             text = text.split("//")[0].strip()
-            if text:
+            if not text:
+                continue
+            value = int(text, 16)
+            if value >> 36 == REPEAT_DIGIT:
+                if not beats or (value >> 32) & 0xF:
+                    raise ValueError(f"{path}: bad repeat line {text}")
+                beats += [beats[-1]] * (value & 0xFFFFFFFF)
+            else:
                 beats.append(decode_beat(text))
     return beats
 

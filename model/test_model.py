@@ -8,13 +8,14 @@ import math
 import os
 import random
 import sys
+import tempfile
 
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pna_model as pm
 
-FAULTS = ("cordic", "divider", "fft", "decimator", "estimator", "registers", "tracker", "hazards")
+FAULTS = ("cordic", "divider", "fft", "decimator", "estimator", "registers", "tracker", "hazards", "stimulus")
 
 
 def exact_twiddles():
@@ -252,6 +253,24 @@ def check_hazards(fault):
     return refused, "write 10 cycles after a status request " + ("refused" if refused else "accepted")
 
 
+def check_stimulus(fault):
+    # Runs of identical beats are written as repeat lines and must read back cycle for cycle
+    rng = random.Random(9)
+    beats = []
+    for length in (1, 3, 40, 1025, 2, 70000, 1):
+        beat = (0, 1, rng.randint(0, 1), 0, rng.getrandbits(32))
+        beats += [beat] * length
+    lines = pm.encode_stimulus(beats, 32)
+    if fault:
+        lines[-2] = pm.encode_repeat((int(lines[-2], 16) & 0xFFFFFFFF) - 1)
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "stim.hex")
+        with open(path, "w") as handle:
+            handle.write("// check\n" + "\n".join(lines) + "\n")
+        read = pm.read_stimulus(path)
+    return read == beats, f"{len(beats)} beats in {len(lines)} lines, read back {'equal' if read == beats else 'different'}"
+
+
 CHECKS = {
     "cordic": check_cordic,
     "divider": check_divider,
@@ -261,6 +280,7 @@ CHECKS = {
     "registers": check_registers,
     "tracker": check_tracker,
     "hazards": check_hazards,
+    "stimulus": check_stimulus,
 }
 
 

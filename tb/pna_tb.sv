@@ -11,7 +11,8 @@ module pna_tb;
   // Sizes and constants
   // ------------------------------------------------------------------
 
-  localparam int STIM_MAX     = 300000;
+  localparam int FILE_MAX     = 300000;
+  localparam int STIM_MAX     = 1048576;
   localparam int EXPECT_MAX   = 131072;
   localparam int PACKET_MAX   = 8192;
   localparam int MARKER_MAX   = 4096;
@@ -22,6 +23,7 @@ module pna_tb;
   localparam int REPORT_LIMIT = 12;
 
   localparam logic [39:0] STIM_EMPTY   = 40'hF0_0000_0000;
+  localparam logic [7:0]  REPEAT_FLAGS = 8'h20;
   localparam logic [71:0] EXPECT_EMPTY = 72'h0F_0000_0000_0000_0000;
   localparam logic [63:0] ABORT_WORD   = 64'hAB00_0000_0000_0000;
 
@@ -105,6 +107,7 @@ module pna_tb;
   // Case data
   // ------------------------------------------------------------------
 
+  logic [39:0] stim_file [FILE_MAX];
   logic [39:0] stim [STIM_MAX];
   logic [71:0] expect_word [EXPECT_MAX];
   int          stim_lines;
@@ -233,26 +236,51 @@ module pna_tb;
     return 1'b1;
   endfunction
 
+  // stim[] holds one word a cycle; a repeat line of the file adds copies of the cycle before it
   task automatic read_stimulus();
-    string path;
+    string       path;
+    int          file_lines;
+    logic [31:0] copies;
     path = {case_dir, "/stim.hex"};
-    foreach (stim[i])
-      stim[i] = STIM_EMPTY;
+    foreach (stim_file[i])
+      stim_file[i] = STIM_EMPTY;
     if (!file_exists(path)) begin
       fail("case", {"cannot open ", path});
       finish_run();
     end
-    $readmemh(path, stim);
-    stim_lines = 0;
-    while (stim_lines < STIM_MAX && stim[stim_lines] !== STIM_EMPTY)
-      stim_lines++;
-    if (stim_lines == 0 || stim_lines == STIM_MAX) begin
-      fail("case", $sformatf("stim.hex holds %0d lines (limit %0d)", stim_lines, STIM_MAX - 1));
+    $readmemh(path, stim_file);
+    file_lines = 0;
+    while (file_lines < FILE_MAX && stim_file[file_lines] !== STIM_EMPTY)
+      file_lines++;
+    if (file_lines == 0 || file_lines == FILE_MAX) begin
+      fail("case", $sformatf("stim.hex holds %0d lines (limit %0d)", file_lines, FILE_MAX - 1));
       finish_run();
     end
-    for (int i = 0; i < stim_lines; i++)
-      if ($isunknown(stim[i]) || stim[i][39:37] != 3'b000 || stim[i][35] != 1'b0)
-        fail("case", $sformatf("stim.hex line %0d is not a stimulus word: %h", i, stim[i]));
+
+    // Expansion
+    stim_lines = 0;
+    for (int i = 0; i < file_lines; i++) begin
+      if (stim_file[i][39:32] == REPEAT_FLAGS && stim_lines > 0) begin
+        copies = stim_file[i][31:0];
+        if (copies > 32'(STIM_MAX - 1 - stim_lines)) begin
+          fail("case", $sformatf("stim.hex line %0d repeats beyond %0d cycles", i, STIM_MAX - 1));
+          finish_run();
+        end
+        for (int c = 0; c < int'(copies); c++) begin
+          stim[stim_lines] = stim[stim_lines - 1];
+          stim_lines++;
+        end
+        continue;
+      end
+      if ($isunknown(stim_file[i]) || stim_file[i][39:37] != 3'b000 || stim_file[i][35] != 1'b0)
+        fail("case", $sformatf("stim.hex line %0d is not a stimulus word: %h", i, stim_file[i]));
+      if (stim_lines == STIM_MAX - 1) begin
+        fail("case", $sformatf("stim.hex holds more than %0d cycles", STIM_MAX - 1));
+        finish_run();
+      end
+      stim[stim_lines] = stim_file[i];
+      stim_lines++;
+    end
     first_line = 0;
     while (first_line < stim_lines && stim[first_line][36])
       first_line++;
@@ -353,7 +381,7 @@ module pna_tb;
     end
     $fclose(fd);
     if (meta_cycles != stim_lines)
-      fail("case", $sformatf("meta.txt gives %0d cycles, stim.hex has %0d lines", meta_cycles, stim_lines));
+      fail("case", $sformatf("meta.txt gives %0d cycles, stim.hex has %0d", meta_cycles, stim_lines));
     if (meta_spectra >= 0 && meta_spectra != packet_count[SPECTRUM])
       fail("case", $sformatf("meta.txt gives %0d spectra, expect.hex has %0d", meta_spectra, packet_count[SPECTRUM]));
     if (meta_records >= 0 && meta_records != packet_count[RECORD])
@@ -733,6 +761,7 @@ module pna_tb;
   realtime     offer_time;
   int          idle_host_cycles;
   int          tready_force;
+  bit          tready_hold;
   int          short_stall_left;
   int          stall_from [PACKET_MAX];
   int          stall_to [PACKET_MAX];
@@ -1153,6 +1182,10 @@ module pna_tb;
   // ------------------------------------------------------------------
 
   task automatic drive_tready();
+    if (tready_hold && host_rst_n) begin
+      m_axis_tready = 1'b0;
+      return;
+    end
     if (!host_rst_n || tready_force > 0) begin
       m_axis_tready = 1'b1;
       if (host_rst_n)
@@ -1352,8 +1385,8 @@ module pna_tb;
   endtask
 
   // After the case has been checked, rst_n alone cuts burst records at several words and host phases, then a
-  // spectrum packet; each cut packet must be closed by an aborted-packet word, and after the spectrum nothing
-  // more may come
+  // spectrum packet with the FIFO full; each cut packet must be closed by an aborted-packet word, and after the
+  // spectrum nothing more may come
   localparam int CORE_CUTS = 8;
   real core_cut_delay [CORE_CUTS] = '{0.4, 1.7, 3.1, 4.6, 5.9, 7.3, 8.6, 9.7};
 
@@ -1379,8 +1412,30 @@ module pna_tb;
     end
     $display("NOTE rst_n alone in a spectrum packet after %0d words", rx_count);
     silence_armed = 1'b1;
-    core_cut(5.3, 1'b1);
+    full_fifo_cut(5.3);
     core_cuts_done++;
+  endtask
+
+  // m_axis_tready is held low until the FIFO is full behind the offered word, and rises with rst_n falling. The
+  // host side may then offer only the words of the first 3 host_clk cycles (interface 7.2), which take_word checks.
+  task automatic full_fifo_cut(real delay);
+    int taken;
+    tready_hold = 1'b1;
+    repeat (96) begin
+      next_cycle();
+      apply(-1, 1'b0);
+    end
+    if (m_axis_tvalid !== 1'b1)
+      fail("reset_core", "no word offered after the stall before the core reset");
+    taken = rx_count;
+    fork
+      begin
+        @(negedge rst_n);
+        tready_hold = 1'b0;
+      end
+    join_none
+    core_cut(delay, 1'b1);
+    $display("NOTE %0d spectrum words taken after the stall", rx_count - taken);
   endtask
 
   // From a random start: both resets, part of the workload, both resets in a spectrum packet, the workload again
@@ -1582,6 +1637,7 @@ module pna_tb;
     offer_open          = 1'b0;
     idle_host_cycles    = 0;
     tready_force        = 0;
+    tready_hold         = 1'b0;
     long_stall_cycles   = 0;
     short_stall_left    = 0;
     rx_open             = 1'b0;
