@@ -41,9 +41,9 @@ with the run or check that gave it. Layout runs are listed in `runs/runs.rst`.
 | Samples per cycle | >= 1.0 | 1.0000 | bench `test=workload` |
 | Spectrum time | <= 6,144 cycles | 5,225 (to the packet leaving), 5,181 in the unit test | bench `test=workload` |
 | Residual latency | <= 22 cycles | 22 | bench `test=workload` |
-| Bench | every run passes | 10 of 10 runs pass | `make bench` |
+| Bench | every run passes | 10 of 10 runs pass, 5.6 s | `make bench`, commit 5d0b415 |
 | Coverage | 90% lines and branches | pass | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, control passed | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | `signoff run --only mutants`, commit 5d0b415 |
 | Static IR drop | 3% per rail | not run (no routed grid yet) | |
 | Hold buffers | < 8% of cell area | not run (no hold repair yet) | |
 
@@ -105,5 +105,7 @@ netlist against the RTL.
   an exact arctangent is up to 4 LSB (0.02 degrees). The unit test target
   `cordic_atan2` in `tests/unit/phase.mk`, which asks for 2 LSB, fails and is
   left out of the default run.
-- Two sign-off mutants of the readout's reset synchronizers and the divider's
-  high divisor bits survive (see `signoff/pending`).
+- Four sign-off mutants survive (`u_fifo.full` during the flush handshake,
+  `u_power.header_sequence` without reset, and two control mutants in the
+  tracker and FFT start). Reasoning, not a proof, finds that none of them can
+  change a port.
