@@ -44,6 +44,7 @@ export PNA_SLOW_LIBS = $(SLOW_LIBS)
 export PNA_TYP_LIBS  = $(TYP_LIBS)
 export PNA_FAST_LIBS = $(FAST_LIBS)
 export PNA_RCX_RULES = $(RCX_RULES)
+export PNA_LAYER_RC  = $(PLATFORM)/setRC.tcl
 
 # ------------------------------------------------------------------
 # Steps
@@ -53,7 +54,8 @@ export PNA_RCX_RULES = $(RCX_RULES)
 synth_run   = $(GATESYN) tools/synth.tcl $(TOP) $(1) $(2) $(3)
 
 # Layout: script, log. Every stage runs from the repository root.
-layout_run  = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+LAYOUT_THREADS ?= 8
+layout_run  = $(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
 
 # Reports in openroad on a stage's DEF
 report_run  = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) $(1)
