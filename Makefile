@@ -190,6 +190,97 @@ doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
 	  > $(BUILD)/logs/doc_picture.log 2>&1 || (tail -20 $(BUILD)/logs/doc_picture.log; false)
 
 # ------------------------------------------------------------------
+# Clock trees, routing and final views
+# ------------------------------------------------------------------
+
+.PHONY: clock route finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
+        check-eco-count-final layout-check project-checks signoff
+
+LAYOUT_TCL    = flow/setup.tcl flow/report.tcl constraints/pna_func.sdc constraints/pna_common.tcl
+CLOCK_INPUTS  = $(BUILD)/place.odb flow/clock.tcl $(LAYOUT_TCL)
+ROUTE_INPUTS  = $(BUILD)/clock.odb flow/route.tcl $(LAYOUT_TCL)
+FINISH_INPUTS = $(BUILD)/route.odb flow/finish.tcl $(LAYOUT_TCL)
+
+$(BUILD)/clock.md5: $(BUILD)/place.def FORCE
+	$(call stamp,$(CLOCK_INPUTS))
+$(BUILD)/route.md5: $(BUILD)/clock.def FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(BUILD)/final.md5: $(BUILD)/route.def FORCE
+	$(call stamp,$(FINISH_INPUTS))
+
+clock: $(BUILD)/clock.def
+
+$(BUILD)/clock.def: $(BUILD)/clock.md5
+	PNA_BUILD=$(BUILD) $(call layout_run,flow/clock.tcl,$(BUILD)/logs/clock.log) \
+	  > /dev/null || (tail -30 $(BUILD)/logs/clock.log; false)
+	@grep -h '^clock: ' $(BUILD)/logs/clock.log
+
+route: $(BUILD)/route.def
+
+$(BUILD)/route.def: $(BUILD)/route.md5
+	PNA_BUILD=$(BUILD) $(call layout_run,flow/route.tcl,$(BUILD)/logs/route.log) \
+	  > /dev/null || (tail -30 $(BUILD)/logs/route.log; false)
+	@grep -hE '^global_(route|repair): |GRT-9010|GRT-9011|DRT-9910|violations are left' $(BUILD)/logs/route.log || true
+
+finish: $(BUILD)/final.def
+
+$(BUILD)/final.def: $(BUILD)/final.md5
+	PNA_BUILD=$(BUILD) $(call layout_run,flow/finish.tcl,$(BUILD)/logs/finish.log) \
+	  > /dev/null || (tail -30 $(BUILD)/logs/finish.log; false)
+	@grep -h '^final: ' $(BUILD)/logs/finish.log
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	$(call gds_run,$(BUILD)/final.def,$@) > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; false)
+	@tail -1 $(BUILD)/logs/gds.log
+
+# Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
+TOPMETAL2_PITCH := 150
+
+power-sources: $(BUILD)/final.def
+	$(PYTHON) scripts/power_sources.py $(BUILD)/final.def $(TOPMETAL2_PITCH) signoff/pna_power.toml
+
+# ------------------------------------------------------------------
+# Checks of the routed layout
+# ------------------------------------------------------------------
+
+clock-report: $(BUILD)/final.def
+	PNA_DEF=$(BUILD)/final.def PNA_SPEF=$(BUILD)/final.spef $(call report_run,scripts/clock_report.tcl) \
+	  > $(BUILD)/logs/clock_report.log 2>&1; \
+	  status=$$?; sed -n '/^corner/,$$p' $(BUILD)/logs/clock_report.log; exit $$status
+
+# The placed layout has no tree, so the report must refuse it.
+clock-report-negative: $(BUILD)/place.def
+	! PNA_DEF=$(BUILD)/place.def $(call report_run,scripts/clock_report.tcl) > $(BUILD)/logs/clock_report_place.log 2>&1
+	grep -q "clk has no tree" $(BUILD)/logs/clock_report_place.log
+	@echo "clock-report-negative: the layout without a tree failed as it must"
+
+hold-share: $(BUILD)/final.def
+	$(PYTHON) scripts/hold_share.py $(BUILD)/final.def $(CELL_LEF) $(SRAM_LEFS)
+
+hold-share-negative:
+	! $(PYTHON) scripts/hold_share.py tests/cases/hold_share_over.def $(CELL_LEF)
+	! $(PYTHON) scripts/hold_share.py tests/cases/hold_share_broken.def $(CELL_LEF)
+	@echo "hold-share-negative: both bad inputs failed as they must"
+
+check-eco-count-final: $(BUILD)/final.def
+	$(PYTHON) scripts/eco_count.py $(BUILD)/final.def
+
+project-checks: check-floorplan check-eco-count-final hold-share clock-report scan-flush xcheck
+
+# Slack, electrical and clock checks between layouts; RUN numbers the output folder.
+RUN ?= 1
+
+layout-check: $(BUILD)/final.def
+	signoff run signoff/pna.toml --only slack,electrical,clocks --out build/signoff/layout-$(RUN)
+
+# The whole sign-off, then the project's own checks of what it does not measure
+signoff: $(BUILD)/final.gds
+	signoff run signoff/pna.toml --out build/signoff/full; status=$$?; \
+	  $(MAKE) --no-print-directory -k project-checks || status=1; exit $$status
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 

@@ -46,8 +46,9 @@ first configuration packet (``doc/interface.rst`` Section 4.4).
 The block's supplies ``VDD`` and ``VSS`` are its vertical TopMetal1 straps.
 The chip's TopMetal2 straps run horizontally across the block and connect to
 every TopMetal1 strap where they cross. The static drop of the block is
-computed with sources at those crossings, for a TopMetal2 pitch given in
-``signoff/pna.toml`` ([power] sources). TopMetal2 is otherwise left free.
+computed with sources at those crossings, for chip TopMetal2 straps every
+150 um for each net, with VDD and VSS 75 um apart (``signoff/pna_power.toml``).
+TopMetal2 is otherwise left free.
 The drop limit of 3% of 1.20 V is shared with the chip's own grid, and the
 block's figure is reported in the README.
 

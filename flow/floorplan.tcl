@@ -81,10 +81,13 @@ set scale_x [expr {$core_width / $plan_width}]
 set scale_y [expr {$core_height / $plan_height}]
 
 # Row: wrappers west to east, west end of the span, bottom in plan um, orientation, channel between, end gap
+# The SRAM layouts draw Metal1 to Metal3 and the n-well within 0.06 um of their edges, so abutted or nearly
+# abutted macros break the spacing rules. The upper and power rows keep 10 um between macros, which their
+# halos close to cells.
 set sram_rows {
-    upper {{bank0 twiddle bank1}  380 971 R0  0  0}
+    upper {{bank0 twiddle bank1}  380 971 R0 10  0}
     lower {{bank2 window bank3}   380 672 MX 40 55}
-    power {{power0 power1}        417   0 MX  0  0}
+    power {{power0 power1}        417   0 MX 10  0}
 }
 
 proc find_sram {wrapper} {
@@ -134,7 +137,7 @@ dict for {row entry} $sram_rows {
     }
 
     # The lower row's channels and ends stay free of cells, because every north-south signal crosses the row there.
-    if {$channel > 0} {
+    if {$end_gap > 0} {
         set top   [expr {$bottom + $macro_height}]
         set first [expr {[[[lindex $insts 0] getBBox] xMin] / double($dbu)}]
         set edges [list [expr {$first - $end_gap}]]

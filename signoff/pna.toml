@@ -2,12 +2,13 @@
 # pna.toml  Sign-off configuration of the pna block
 # ------------------------------------------------------------------
 
-include = "signoff/pna.limits.toml"
+include = ["signoff/pna.limits.toml", "signoff/pna_power.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/pna/synth.v"
-def   = "build/pna/place.def"
+def   = "build/pna/final.def"
+gds   = "build/pna/final.gds"
 
 # ------------------------------------------------------------------
 # Modes

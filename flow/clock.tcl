@@ -1,0 +1,310 @@
+# ------------------------------------------------------------------
+# clock.tcl  Clock trees, SRAM clock branch and timing repair
+# ------------------------------------------------------------------
+
+set ::env(PNA_DB) $::env(PNA_BUILD)/place.odb
+source flow/setup.tcl
+
+# The flow platform's layer and wire values, fitted to extraction. The technology LEF's give half the
+# capacitance that routed wires show, which left weak drivers on long nets.
+source $::env(PNA_LAYER_RC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_buf_1 sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_sighold}
+
+set ::env(PNA_TEST_CONTROLS) free
+read_sdc constraints/pna_func.sdc
+
+# Middle of the early and late arrival of the rising clock edge at a pin, in ns
+proc rise_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 [get_pins $pin]]
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "clock: no rising arrival at $pin in $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Every switching port gets its own buffer, so that no port meets logic directly.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# ------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------
+
+# The tree builder balances every sink to the registers' mean arrival, and ignores latencies set on pins. The
+# SRAM clock pins are therefore taken off the gated clock nets here and hung on their own early branch below.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm A_CLK]
+    dict lappend sram_pins [[$pin getNet] getName] $pin
+    $pin disconnect
+}
+
+# ------------------------------------------------------------------
+# Clock root at the centroid of the registers
+# ------------------------------------------------------------------
+
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+}
+set centroid [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+puts [format "clock: %d clk registers, centroid at %.1f %.1f um" $count {*}$centroid]
+
+# The port sits on the west edge, 900 um from the registers' centroid. The root buffer is placed there, so that
+# every branch starts from the middle of the block, and the wire from the port is buffered like any long clock net.
+set root [insert_buffer -buffer_cell sg13g2_buf_16 -net clk -location $centroid \
+    -buffer_name clk_root -net_name clk_root_net]
+set_dont_touch $root
+
+# ------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------
+
+# The kit's Liberty allows a fanout of 8, on clock nets too, so clusters hold 8 sinks at most. The skew bound
+# keeps the builder from trading balance for slack.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+repair_clock_nets
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# SRAM clock branch
+# ------------------------------------------------------------------
+
+# The SRAM clock pins hang on their gates' outputs through one branch buffer and one buffer beside each pin.
+# Every register branch is then delayed by the same chain of buffers, behind the root for the free registers and
+# behind each SRAM gate for its own registers, until the SRAMs lead the registers' mean by the planned advance.
+set ::clock_tree_built 1
+set advance 0.6
+
+# Loads of a net, without its driver
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Register clock pins behind a net, through the tree's buffers and clock gates
+proc register_pins {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [net_loads $net] {
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf_|inv_|slgcp)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins {rise_arrival $pin slow}]] / [llength $pins]}
+}
+
+set root_net [[[$block findInst [get_full_name $root]] findITerm X] getNet]
+set branch_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set local_buffer  [[ord::get_db] findMaster sg13g2_buf_4]
+set branch_cells {}
+set sram_groups {}
+set gate_pins {}
+dict for {gated pins} $sram_pins {
+    set gated_net [$block findNet $gated]
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ group
+
+    # The gate moves to the root, so that its SRAMs see no more of the tree than the root and the gate.
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne $root_net} {
+        $clock_pin disconnect
+        $clock_pin connect $root_net
+    }
+    lappend gate_pins $clock_pin
+    lassign [$gate getLocation] bx by
+
+    set head  [odb::dbInst_create $block $branch_buffer "sram_clock_branch_$group"]
+    set trunk [odb::dbNet_create $block "sram_clock_trunk_$group"]
+    $head setLocation $bx $by
+    $head setPlacementStatus PLACED
+    [$head findITerm X] connect $trunk
+    lappend branch_cells $head
+    foreach pin $pins {
+        set box  [$pin getBBox]
+        set px   [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py   [expr {([$box yMin] + [$box yMax]) / 2}]
+        set sram [$pin getInst]
+        set name [$sram getName]
+        regsub -all {[^A-Za-z0-9]} $name _ name
+        set leaf     [odb::dbInst_create $block $local_buffer "sram_clock_$name"]
+        set leaf_net [odb::dbNet_create $block "sram_clock_net_$name"]
+        set box [$sram getBBox]
+        if {$py < ([$box yMin] + [$box yMax]) / 2} {
+            set ly [expr {$py - 12 * $dbu}]
+        } else {
+            set ly [expr {$py + 8 * $dbu}]
+        }
+        $leaf setLocation $px $ly
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $trunk
+        [$leaf findITerm X] connect $leaf_net
+        $pin connect $leaf_net
+        lappend branch_cells $leaf
+    }
+
+    # The gate's own registers go behind the first stage of their delay chain.
+    set loads [lmap iterm [net_loads $gated_net] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    [$head findITerm A] connect $gated_net
+    set stage [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -location [list \
+        [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] -buffer_name clk_delay_$group \
+        -net_name clk_delay_net_$group]
+    dict set sram_groups $group [list [get_full_name $stage] \
+        [lmap pin $pins {string cat [[$pin getInst] getName] /A_CLK}]]
+}
+
+# The free registers and the other gates go behind the root's delay chain.
+set loads {}
+foreach iterm [net_loads $root_net] {
+    if {$iterm ni $gate_pins} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+lassign [[$block findInst [get_full_name $root]] getLocation] rx ry
+
+# Its first stage drives the long nets to every branch of the free registers, so it is the strongest buffer.
+set stage [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $loads] -location [list \
+    [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] -buffer_name clk_delay_root -net_name clk_delay_net_root]
+set chains [dict create root [list [get_full_name $stage]]]
+dict for {group entry} $sram_groups {
+    dict set chains $group [list [lindex $entry 0]]
+}
+
+# Register groups, sampled one pin in ten for speed
+set groups {}
+dict for {group stages} $chains {
+    set net [[[$block findInst [lindex $stages 0]] findITerm X] getNet]
+    set pins [register_pins $net]
+    set sample {}
+    for {set k 0} {$k < [llength $pins]} {incr k 10} {
+        lappend sample [lindex $pins $k]
+    }
+    dict set groups $group $sample
+    puts "clock: [llength $pins] registers behind the $group delay chain"
+}
+
+# Stages are added to the earliest group until the advance is within 50 ps and the groups agree within 60 ps.
+for {set round 0} {$round < 30} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set means {}
+    dict for {group pins} $groups {
+        dict set means $group [mean_arrival $pins]
+    }
+    set all [concat {*}[dict values $groups]]
+    set register_mean [mean_arrival $all]
+    set latest_sram 0.0
+    dict for {group entry} $sram_groups {
+        set latest_sram [tcl::mathfunc::max $latest_sram [mean_arrival [lindex $entry 1]]]
+    }
+    set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+    puts [format "clock: round %d, registers %.3f ns (%s), latest SRAM %.3f ns, advance %.3f ns" $round \
+        $register_mean [join [lmap {group time} $means {format "%s %.3f" $group $time}] ", "] $latest_sram \
+        [expr {$register_mean - $latest_sram}]]
+    if {$register_mean - $latest_sram >= $advance - 0.05 && $spread <= 0.06} {
+        break
+    }
+
+    # A new stage goes in front of the chain, so that its first stage keeps driving the branches.
+    set stages [dict get $chains $earliest]
+    set first  [lindex $stages 0]
+    lassign [[$block findInst $first] getLocation] lx ly
+    set stage [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $first/A] -location [list \
+        [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]] -buffer_name clk_delay_$earliest \
+        -net_name clk_delay_net_$earliest]
+    dict set chains $earliest [linsert $stages 0 [get_full_name $stage]]
+}
+
+# The branches and chains stay as built: repair neither sizes nor removes them.
+foreach inst $branch_cells {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+}
+dict for {group stages} $chains {
+    foreach name $stages {
+        set_dont_touch [get_cells $name]
+        set_dont_touch [get_nets [[[[$block findInst $name] findITerm X] getNet] getName]]
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Constraints against the built tree
+# ------------------------------------------------------------------
+
+# Port delays now count from the mean register arrival at each corner.
+read_sdc constraints/pna_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Timing repair at the slow and fast corners
+# ------------------------------------------------------------------
+
+# The SRAM inputs need the most hold, and sign-off reads them on extracted wires, so hold keeps 0.1 ns in hand.
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db      $::env(PNA_BUILD)/clock.odb
+write_def     $::env(PNA_BUILD)/clock.def
+write_verilog $::env(PNA_BUILD)/clock.v
+
+# ------------------------------------------------------------------
+# Timing after the tree
+# ------------------------------------------------------------------
+
+source flow/report.tcl
+estimate_parasitics -placement
+report_stage clock

@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------
+# route.tcl  Global and detailed routing, antennas and fill of pna
+# ------------------------------------------------------------------
+
+set ::env(PNA_DB) $::env(PNA_BUILD)/clock.odb
+source flow/setup.tcl
+
+# The flow platform's layer and wire values, fitted to extraction. The technology LEF's give half the
+# capacitance that routed wires show, which left weak drivers on long nets.
+source $::env(PNA_LAYER_RC)
+source flow/report.tcl
+
+set_dont_use {sg13g2_buf_1 sg13g2_dlygate4sd* sg13g2_lgcp_1 sg13g2_sighold}
+
+set ::env(PNA_TEST_CONTROLS) free
+set ::clock_tree_built 1
+read_sdc constraints/pna_func.sdc
+set_propagated_clock [all_clocks]
+
+set reports $::env(PNA_BUILD)/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# Signals and clocks stay on Metal2 to Metal5, and Metal1 serves only the cells' own pins. Metal2 loses most of its
+# capacity to pin access, so it is held back hardest.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage global_route
+
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
+
+# Routed wires load some long nets more than the estimate does, so slew and load keep a margin.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_repair
+
+# ------------------------------------------------------------------
+# Antennas and fill
+# ------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -ratio_margin 20
+detailed_placement
+check_placement -verbose
+
+# Plain fill only: the kit's decap cells break rule M1.b of its deck.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+
+check_antennas -report_file $reports/antenna.rpt
+
+write_db  $::env(PNA_BUILD)/route.odb
+write_def $::env(PNA_BUILD)/route.def
