@@ -11,7 +11,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -274,6 +274,14 @@ RUN ?= 1
 
 layout-check: $(BUILD)/final.def
 	signoff run signoff/pna.toml --only slack,electrical,clocks --out build/signoff/layout-$(RUN)
+
+# Worst path of each class of the timing plan, at a stage: place (ideal clocks) or final (extracted)
+STAGE ?= final
+
+path-classes: $(BUILD)/$(STAGE).def
+	PNA_STAGE=$(STAGE) PNA_BUILD=$(BUILD) $(call layout_run,flow/path_classes.tcl,$(BUILD)/logs/path_classes_$(STAGE).log) \
+	  > /dev/null || (tail -20 $(BUILD)/logs/path_classes_$(STAGE).log; false)
+	@cat $(BUILD)/reports/$(STAGE)_path_classes.rpt
 
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: $(BUILD)/final.gds
