@@ -285,7 +285,7 @@ path-classes: $(BUILD)/$(STAGE).def
 
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: $(BUILD)/final.gds
-	signoff run signoff/pna.toml --out build/signoff/full; status=$$?; \
+	signoff run signoff/pna.toml -j $(THREADS) --record --out build/signoff/full; status=$$?; \
 	  $(MAKE) --no-print-directory -k project-checks || status=1; exit $$status
 
 # ------------------------------------------------------------------

@@ -35,8 +35,8 @@ tests by their file in ``tests/unit/``.
                   tracker in it                                          the middle band                                        overflow at the first placement
    R7   serious   the ECO change budget does not close with 0.3 ns of    SRAM clock advance of about 0.6 ns, six times the      ``scripts/eco_count.py`` at every
                   SRAM clock advance                                     delay cells plus ``sg13g2_buf_1`` under 4%             layout
-   R8   serious   a 5-level mux shifter between two 32-bit adders needs  16-bit subtract, one-hot shifts in AND-OR selectors,   tracker path in the placed timing
-                  5.6 ns in the tracker loop                             carry-save stage, one adder, 5.0 ns at placement       report
+   R8   serious   a 5-level mux shifter between two 32-bit adders needs  16-bit subtract, one-hot shifts in AND-OR selectors,   ``make path-classes STAGE=place``
+                  5.6 ns in the tracker loop                             carry-save stage, one adder, 5.0 ns at placement       (5.70 ns, slack +1.23 ns, run 4)
    M1   moderate  the preamble error is taken at the preamble's end      prediction taken at the centre, G counted to it        ``test=gaps`` (100 kHz offset,
                   while its phase refers to the centre                                                                          several gaps)
    M2   moderate  with bank = address bit 0, eight of nine stages put    bank = XOR of the nine address bits                    ``spectrum_cycles`` in
@@ -54,7 +54,8 @@ tests by their file in ``tests/unit/``.
    N1   none      the cell ceiling is twice the estimate                 no change; the measured count stands in the README     synthesis cell count
    S1   serious   a reset asynchronously clears FIFO state that the      each reset reaches the other domain through a          ``tests/unit/pna_readout_tb.sv``,
                   other domain is reading, so ``m_axis`` can capture a   synchronizer, FIFO access stops there, and only then   ``test=reset_host``,
-                  mixed word or a metastable valid                       the pointers clear, each in its own domain             ``test=reset_both``
+                  mixed word or a metastable valid                       the pointers clear, each in its own domain. Words      ``test=reset_core``,
+                                                                         already visible may be offered for 3 host cycles       ``test=reset_both``
    S2   serious   the preamble correction reaches the tracker after the  the loop stays open from the preamble to the           ``test=gaps``, ``test=workload``
                   loop has already moved p and f, and is applied as if   correction, which is applied with a catch-up of one
                   no samples had passed                                  sample a cycle for the samples that passed
