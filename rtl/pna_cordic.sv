@@ -24,11 +24,11 @@ module pna_cordic (
     // vector is carried in full up to register 13, after which only the sign of y steers z.
     localparam int FULL = 13;
 
-    logic               valid [FULL+1];
-    logic               zero  [FULL+1];
-    logic signed [17:0] x     [FULL+1];
-    logic signed [17:0] y     [FULL+1];
-    logic        [15:0] z     [FULL+1];
+    logic        [FULL:0] valid;
+    logic        [FULL:0] zero;
+    logic signed [17:0]   x [FULL+1];
+    logic signed [17:0]   y [FULL+1];
+    logic        [15:0]   z [FULL+1];
 
     // ------------------------------------------------------------------
     // Pre-rotation into the right half-plane
