@@ -21,11 +21,13 @@ something has a record of its own in this folder.
    2    3dd9120  placement      +1.160       0.000     -0.632       n/a       n/a    n/a          ``001_placement_mode.rst``
    3    e793d50  placement      +0.881       0.000     -0.688       n/a       n/a    886,048      ``002_taps.rst``
    4    02d4411  GDS            +1.095       0.000     +0.084       0         0      975,460      ``003_clock_tree.rst``
+   5    2371084  sign-off       +1.015       0.000     +0.087       0         0      975,460      ``004_signoff.rst``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
 run 3 is the synthesized area counted with scan flops, which the utilization
 formula uses, and that of run 4 the final cell area. Run 4's timing is
 extracted, with propagated clocks. Its hold figure is the fast corner's, the
-worst, and its DRC count is the router's. The sign-off run on it is recorded
-in ``004_signoff.rst``.
+worst, and its DRC count is the router's. Run 5 is the whole sign-off of the
+same layout, whose slack is the worst over both modes and all corners and
+whose DRC count is the PDK deck's.

@@ -6,52 +6,68 @@ down-converter's complex stream, converts every sample to phase, follows that
 phase with a second-order loop that runs free across the gaps between bursts,
 and averages the residual phase of the stitched bursts into 256-bin
 phase-noise spectra. Spectra and per-burst records leave on a 64-bit
-AXI4-Stream in the host clock domain. The block is one flat level of about
-48,000 cells and eight SRAMs.
+AXI4-Stream in the host clock domain. The block is one flat level of 48,200
+synthesized cells and eight SRAMs.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design of run 3 (`make doc-picture`): the west zone
-holds the correlator and front end, the three SRAM rows hold the FFT buffers,
-tables and power buffers, and the readout sits at the east edge.
+The picture is the routed design of run 4 (`make doc-picture
+LAYOUT_DEF=build/pna/final.def`). The west zone holds the front end and
+correlator, the three SRAM rows hold the FFT buffers with the twiddle and
+window tables (top and middle) and the power buffers (bottom), and the readout
+sits at the east edge.
 
 ## Status
 
-The RTL is complete and passes its testbench. The design is synthesized,
-floorplanned, scan-stitched and placed at 133 MHz with positive setup slack.
-The clock tree, routing, GDS and the whole sign-off are not done yet, so the
-block is **not signed off**. Every open item is listed in `signoff/pending`.
+The block is routed, streamed to GDS and has had a whole sign-off run in both
+modes at all three corners (run 5). 28 checks passed and the RTL check failed
+on the CORDIC's flag arrays, which were then rewritten. **The block is not
+signed off**: no single whole run has yet given SIGNOFF PASS, and the
+project's clock-spread check misses its bound. Open items stand in
+`signoff/pending`.
+
+RTL freeze: the RTL is frozen at commit `bebd3de`. From here an RTL change
+needs a reason from a report, a review or a failing test. The outline is fixed
+at a die of 1,908.03 x 1,272.02 um (2.427 mm2) with a core of 1,877.28 x
+1,239.84 um.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured result,
-with the run or check that gave it. Layout runs are listed in `runs/runs.rst`.
+Each target of the specification is given against the measured result and
+the run that gave it. Layout runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 7.518 ns, setup WNS >= 0 | +0.881 ns at placement, ideal clocks | run 3, commit e793d50 |
-| Host clock | 10.0 ns | +1.955 ns at placement (run 2) | run 2, commit 3dd9120 |
-| Hold, slow and fast | >= 0 | not repaired yet (-0.688 ns before repair) | run 3 |
+| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +1.015 ns worst | run 5 sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.087 ns worst | run 5 sign-off, slack |
+| Host clock | 10.0 ns | met, inside the figures above | run 5 sign-off, slack |
+| Port budgets and port skew | as locked | pass, port skew 0.062 ns | run 5 sign-off, sdc and clocks |
 | Utilization at placement | 56% | 56.00% | run 3, `scripts/check_floorplan.py` |
 | Outline | 3:2 | die 1,908.03 x 1,272.02 um | run 3 |
-| Cells | 32,000 planned, 64,000 ceiling | 48,208 at TAPS 24 | run 3 synthesis |
-| Signal layers | Metal1 to Metal5 | set in the flow, checked by `scripts/check_floorplan.py` | run 3 |
-| Scan | full scan, 8 chains | 7,921 scan flops, chains 1,117 to 1,118 on `clk`, 99 on `host_clk` | run 3 |
-| ECO readiness | 6 x delay cells + `sg13g2_buf_1` < 4% | 0 of 54,101 instances | run 3, `scripts/eco_count.py` |
+| Cells | 32,000 planned, 64,000 ceiling | 48,200 at TAPS 24 | run 5 sign-off, size |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, no wire on TopMetal1 or 2 | run 5 sign-off, routing |
+| Static IR drop | 3% per rail | 0.05% | run 5 sign-off, ir |
+| Hold buffers | < 8% of cell area | 0.94% | run 4, `scripts/hold_share.py` |
+| ECO readiness | 6 x delay cells + `sg13g2_buf_1` < 4% | 0 of 152,950 instances | run 4, `scripts/eco_count.py` |
+| SRAM clock advance, slow | about 0.6 ns | 0.577 to 0.642 ns | run 4, `scripts/clock_report.tcl` |
+| clk register spread, slow | 0.15 ns (tree bound) | **0.173 ns, open** | run 4, `scripts/clock_report.tcl` |
+| DRC, LVS, antennas | clean | clean | run 5 sign-off |
+| Scan | full scan, 8 chains | 7,921 flops, all flushed | `make scan-flush` |
+| Unknown outputs after reset | none | none, RTL and placed netlist | `make xcheck` |
 | Samples per cycle | >= 1.0 | 1.0000 | bench `test=workload` |
-| Spectrum time | <= 6,144 cycles | 5,225 (to the packet leaving), 5,181 in the unit test | bench `test=workload` |
+| Spectrum time | <= 6,144 cycles | 5,225 (to the packet leaving) | bench `test=workload` |
 | Residual latency | <= 22 cycles | 22 | bench `test=workload` |
-| Bench | every run passes | 10 of 10 runs pass, 5.6 s | `make bench`, commit 5d0b415 |
-| Coverage | 90% lines and branches | pass | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | `signoff run --only mutants`, commit 5d0b415 |
-| Static IR drop | 3% per rail | not run (no routed grid yet) | |
-| Hold buffers | < 8% of cell area | not run (no hold repair yet) | |
+| Bench, RTL and both netlists | every run passes | pass | run 5 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | pass | run 5 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 5 sign-off, mutants |
+| Equivalence | proved | proved, placed netlist against RTL | `make equivalence` |
+| Power, workload | (reported) | 57.5 mW | run 5 sign-off, power |
 
 ## Using the repository
 
-The project needs the installed `signoff` command (the project's sign-off),
-Verilator 5, Python 3, OpenROAD and KLayout, and the synthesis, layout,
-simulation and equivalence tools listed with their versions in
+The project needs the installed `signoff` command, which is the project's
+sign-off, Verilator 5, Python 3, OpenROAD and KLayout, and the synthesis,
+layout, simulation and equivalence tools listed with their versions in
 [tools/README.rst](tools/README.rst). The IHP SG13G2 PDK is read from
 `$PDK_ROOT`.
 
@@ -63,9 +79,9 @@ bash .ci/run
 
 It runs the model's self-checks, the unit testbenches, the sign-off checks of
 the function (lock, design, bench, coverage, mutants), the flow through
-placement with the floorplan, scan and ECO-count checks, the early sign-off of
-the constraints on the placed design, and the equivalence proof of the placed
-netlist against the RTL.
+placement with the floorplan, scan, ECO-count and reset checks, the early
+sign-off of the constraints on the placed design, and the equivalence proof of
+the placed netlist against the RTL. It takes about 8 minutes.
 
 | Target | What it does |
 |---|---|
@@ -73,9 +89,9 @@ netlist against the RTL.
 | `make unit` | the unit testbenches |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, grid, scan and placement under `build/pna/` |
-| `make equivalence` | proves the placed netlist equal to the RTL |
-| `make early` | `signoff run --early` on the placed design |
-| `make ci` | all of the above that CI runs |
+| `make gds` | clock tree, routing, finish and the merged GDS |
+| `make signoff` | the whole sign-off (about 30 minutes), then the project's own checks |
+| `make ci` | what CI runs |
 
 ## Contents
 
@@ -85,22 +101,25 @@ netlist against the RTL.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/` | generated cases, unit testbenches, bad inputs for the project's own checks |
+| `tests/` | generated cases, unit testbenches, scan and reset benches, bad inputs for the project's own checks |
 | `constraints/` | SDC of modes `func` and `shift` |
-| `flow/` | floorplan, grid, scan and placement scripts |
-| `scripts/` | floorplan, ECO-count and picture scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing and report scripts |
+| `scripts/` | floorplan, ECO-count, hold-share, clock, scan-flush, reset, GDS and picture scripts |
 | `tools/` | tool command lines, synthesis script and versions |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | table of layout runs and their records |
+| `runs/` | table of layout runs, their records and the recorded sign-off figures |
 
 ## Known misses and weaknesses
 
-- The cell count is 48,208 against the planned 32,000, with TAPS at its
+- The clk register spread is 0.173 ns at the slow corner on extracted wires,
+  over the tree's 0.15 ns bound, because the gated register groups land
+  0.07 to 0.09 ns after the free ones once routed.
+- The cell count is 48,200 against the planned 32,000, with TAPS at its
   smallest allowed value. The FFT engine, decimator, readout and tracker
-  statistics are each about twice their planned size.
-- The tracker loop measured 5.41 ns in a unit synthesis before placement,
-  over its 5.0 ns placement budget. In the placed design the loop is not among
-  the worst paths, which are all at least 0.88 ns positive.
+  statistics are each about twice their planned size, so the die is 2.43 mm2
+  against the plan's 1.88 mm2.
+- The tracker loop arrives at 5.70 ns at placement, over the plan's 5.0 ns
+  placement budget, though it keeps +1.23 ns of slack.
 - The CORDIC of the specified arithmetic has no guard bits. Its error against
   an exact arctangent is up to 4 LSB (0.02 degrees). The unit test target
   `cordic_atan2` in `tests/unit/phase.mk`, which asks for 2 LSB, fails and is
@@ -109,3 +128,7 @@ netlist against the RTL.
   `u_power.header_sequence` without reset, and two control mutants in the
   tracker and FFT start). Reasoning, not a proof, finds that none of them can
   change a port.
+- The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net. The
+  extraction rules are nominal, and sign-off spreads them by 12% for the slow
+  and fast corners.
+- The kit-update ECO is not done yet.
