@@ -170,7 +170,18 @@ for 56%, in the ratio 3:2. With the first estimate of 590,000 um2 of cells:
    die        = 1,680 x 1,120 um (15 um margin on each side)
 
 The outline is recomputed from the synthesis with scan once TAPS is set, and
-fixed at RTL freeze. Data flows from west to east along the long side. The
+fixed at RTL freeze. At TAPS 24 the synthesis gives 886,048 um2 of cells
+counted as scan flops:
+
+.. code-block:: text
+
+   core area  = (886,048 + 417,269) / 0.56  = 2,327,400 um2
+   core       = 1,877.28 x 1,239.84 um
+   die        = 1,908.03 x 1,272.02 um (2.427 mm2)
+
+The regions keep their heights in proportion. The SRAM rows stay flush with
+the east edge at their planned widths, so the extra width goes to the west
+zone, which grows to about 630 um. Data flows from west to east along the long side. The
 regions at the first estimate are listed in Table 5, in um from the core's
 lower-left corner.
 
@@ -189,7 +200,9 @@ lower-left corner.
    power row      y 0 to 119, x 417 to 1,650, MX      ``power0``, ``power1``, pins facing north
    =============  ==================================  ==========================================================
 
-Each SRAM row faces its logic. Macros are placed only in R0, MX, MY or R180,
+Each SRAM row faces its logic. Macros in a row stand 10 um apart at least,
+because the SRAM layouts draw metal within 0.06 um of their edges and abutted
+macros break the Metal1 to Metal4 spacing rules. Macros are placed only in R0, MX, MY or R180,
 because their supply pins run upright on Metal4 and a quarter turn would lay
 them along the Metal5 straps. Over the macros only Metal5 is free for signals,
 so every north-south signal crosses the lower row through its channels. The
@@ -223,6 +236,11 @@ requires. The eight SRAM clock pins hang on a branch that reaches them about
 on the read paths, the tightest class, and costs setup on the SRAM input
 paths, which have over 5 ns to spare. It also removes most of the hold that
 those inputs need. ``host_clk`` has its own small tree at the east edge.
+
+The SRAM clock gates hang on the root net, so no tap of a plain tree is early
+enough. Each SRAM is therefore fed through a branch buffer beside its gate and
+a buffer at its pin, and every register branch, the free registers and those
+of each clock gate, sits behind a delay chain balanced against the others.
 
 8 Test
 ======
