@@ -228,30 +228,49 @@ dict for {group stages} $chains {
     puts "clock: [llength $pins] registers behind the $group delay chain"
 }
 
-# Stages are added to the earliest group until the advance is within 50 ps and the groups agree within 60 ps.
-for {set round 0} {$round < 30} {incr round} {
-    detailed_placement
-    estimate_parasitics -placement
+# Placement estimates price the free registers' long tree wires about 0.1 ns slower than extraction, and the
+# gated groups' short ones only 0.02 ns slower, so the groups are timed on global routes instead. These take the
+# route stage's layer adjustments, so that the clock nets find the same layers.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Mean arrival of each group on the present estimates, their spread and the advance of the latest SRAM on the
+# registers' mean, printed under a label unless it is empty
+proc group_means {label} {
+    global groups sram_groups spread_now advance_now
     set means {}
     dict for {group pins} $groups {
         dict set means $group [mean_arrival $pins]
     }
-    set all [concat {*}[dict values $groups]]
-    set register_mean [mean_arrival $all]
+    set spread_now [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+    set register_mean [mean_arrival [concat {*}[dict values $groups]]]
     set latest_sram 0.0
     dict for {group entry} $sram_groups {
         set latest_sram [tcl::mathfunc::max $latest_sram [mean_arrival [lindex $entry 1]]]
     }
-    set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
-    set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-    puts [format "clock: round %d, registers %.3f ns (%s), latest SRAM %.3f ns, advance %.3f ns" $round \
-        $register_mean [join [lmap {group time} $means {format "%s %.3f" $group $time}] ", "] $latest_sram \
-        [expr {$register_mean - $latest_sram}]]
-    if {$register_mean - $latest_sram >= $advance - 0.05 && $spread <= 0.06} {
+    set advance_now [expr {$register_mean - $latest_sram}]
+    if {$label ne ""} {
+        puts [format "clock: %s, registers %.3f ns (%s), latest SRAM %.3f ns, advance %.3f ns" $label $register_mean \
+            [join [lmap {group time} $means {format "%s %.3f" $group $time}] ", "] $latest_sram $advance_now]
+    }
+    return $means
+}
+
+# Stages are added to the earliest group until the advance is within 50 ps and the groups agree within 0.1 ns,
+# which is less than one stage.
+for {set round 0} {$round < 30} {incr round} {
+    detailed_placement
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+    set means [group_means "round $round"]
+    if {$advance_now >= $advance - 0.05 && $spread_now <= 0.1} {
         break
     }
 
     # A new stage goes in front of the chain, so that its first stage keeps driving the branches.
+    set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
     set stages [dict get $chains $earliest]
     set first  [lindex $stages 0]
     lassign [[$block findInst $first] getLocation] lx ly
@@ -260,6 +279,35 @@ for {set round 0} {$round < 30} {incr round} {
         -net_name clk_delay_net_$earliest]
     dict set chains $earliest [linsert $stages 0 [get_full_name $stage]]
 }
+
+# A stage moves its group by 0.12 ns or more, which is coarse against the 0.15 ns bound. Each stage of every chain
+# therefore takes the size that narrows the spread of the means most while the advance holds. The root's last
+# stage keeps buf_8 or more for its long nets.
+set spread $spread_now
+dict for {group stages} $chains {
+    foreach stage $stages {
+        set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+        if {$group eq "root" && $stage eq [lindex $stages end]} {
+            set sizes {sg13g2_buf_8 sg13g2_buf_16}
+        }
+        set best [[[$block findInst $stage] getMaster] getName]
+        foreach size $sizes {
+            replace_cell $stage $size
+            estimate_parasitics -global_routing
+            group_means ""
+            if {$spread_now < $spread - 0.002 && $advance_now >= $advance - 0.05} {
+                set spread $spread_now
+                set best   $size
+            }
+        }
+        replace_cell $stage $best
+        puts [format "clock: %s sized %s, spread %.3f ns" $stage $best $spread]
+    }
+}
+detailed_placement
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+group_means trimmed
 
 # The branches and chains stay as built: repair neither sizes nor removes them.
 foreach inst $branch_cells {
