@@ -267,7 +267,8 @@ hold-share-negative:
 check-eco-count-final: $(BUILD)/final.def
 	$(PYTHON) scripts/eco_count.py $(BUILD)/final.def
 
-project-checks: check-floorplan check-eco-count-final hold-share clock-report scan-flush xcheck
+project-checks: check-floorplan check-eco-count-final hold-share clock-report xcheck
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final.v
 
 # Slack, electrical and clock checks between layouts; RUN numbers the output folder.
 RUN ?= 1
