@@ -36,6 +36,10 @@ class Failure(Exception):
 # Netlist
 # ------------------------------------------------------------------
 
+# Cells whose models declare no port
+portless = set()
+
+
 def output_pins(model_paths):
     """Output pins of every cell that the models declare"""
     outputs = {}
@@ -48,6 +52,8 @@ def output_pins(model_paths):
                 declaration = re.sub(r"\[[^\]]*\]|\b(wire|reg|logic)\b", " ", declaration)
                 pins.update(re.findall(r"\w+", declaration))
             outputs[name] = pins
+            if not re.search(r"\b(input|output|inout)\b", body):
+                portless.add(name)
     return outputs
 
 
@@ -70,6 +76,9 @@ def read_netlist(path, outputs):
         if master not in outputs:
             raise Failure(f"{name}: no model for {master}")
         pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        # Fill and decap cells have no pins at all
+        if not pins and not body.strip() and master in portless:
+            continue
         if not pins:
             raise Failure(f"{name}: no pin connections parsed")
         cells[name] = (master, pins)
