@@ -22,6 +22,8 @@ something has a record of its own in this folder.
    3    e793d50  placement      +0.881       0.000     -0.688       n/a       n/a    886,048      ``002_taps.rst``
    4    02d4411  GDS            +1.095       0.000     +0.084       0         0      975,460      ``003_clock_tree.rst``
    5    2371084  sign-off       +1.015       0.000     +0.087       0         0      975,460      ``004_signoff.rst``
+   6    bebd3de  RTL check      n/a          n/a       n/a          n/a       n/a    975,460      ``004_signoff.rst``
+   7    10e9b63  sign-off       +0.450       0.000     +0.086       0         0      965,687      ``005_clock_balance.rst``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -30,4 +32,8 @@ formula uses, and that of run 4 the final cell area. Run 4's timing is
 extracted, with propagated clocks. Its hold figure is the fast corner's, the
 worst, and its DRC count is the router's. Run 5 is the whole sign-off of the
 same layout, whose slack is the worst over both modes and all corners and
-whose DRC count is the PDK deck's.
+whose DRC count is the PDK deck's. Run 6 is the RTL check alone on that
+layout after the CORDIC's flags were rewritten, and it passed. Run 7 is the
+whole sign-off of the layout with the clock groups balanced on global routes,
+which gave SIGNOFF PASS with 29 checks passed. Its figures are in
+``signoff.csv``.

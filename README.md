@@ -11,7 +11,7 @@ synthesized cells and eight SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run 4 (`make doc-picture
+The picture is the routed design of run 7 (`make doc-picture
 LAYOUT_DEF=build/pna/final.def`). The west zone holds the front end and
 correlator, the three SRAM rows hold the FFT buffers with the twiddle and
 window tables (top and middle) and the power buffers (bottom), and the readout
@@ -19,12 +19,14 @@ sits at the east edge.
 
 ## Status
 
-The block is routed, streamed to GDS and has had a whole sign-off run in both
-modes at all three corners (run 5). 28 checks passed and the RTL check failed
-on the CORDIC's flag arrays, which were then rewritten. **The block is not
-signed off**: no single whole run has yet given SIGNOFF PASS, and the
-project's clock-spread check misses its bound. Open items stand in
-`signoff/pending`.
+**Signed off.** The whole sign-off of run 7 (`make signoff` on the layout of
+commit `10e9b63`) gave SIGNOFF PASS with 29 checks passed in both modes at
+the slow, typical and fast corners, and the project's own checks pass on the
+same layout. No item is open, so there is no `signoff/pending`. The run went
+through the working build, which make had rebuilt from the committed files.
+The scan flush of that run failed on the routed netlist's fill cells, which
+its reader took for a parse error. The reader was corrected and the project's
+checks were run again on the same layout. The kit-update ECO is not done yet.
 
 RTL freeze: the RTL is frozen at commit `bebd3de`. From here an RTL change
 needs a reason from a report, a review or a failing test. The outline is fixed
@@ -38,30 +40,30 @@ the run that gave it. Layout runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +1.015 ns worst | run 5 sign-off, slack |
-| Hold, every mode and corner | slack >= 0 | +0.087 ns worst | run 5 sign-off, slack |
-| Host clock | 10.0 ns | met, inside the figures above | run 5 sign-off, slack |
-| Port budgets and port skew | as locked | pass, port skew 0.062 ns | run 5 sign-off, sdc and clocks |
+| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +0.450 ns worst | run 7 sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.086 ns worst | run 7 sign-off, slack |
+| Host clock | 10.0 ns | met, inside the figures above | run 7 sign-off, slack |
+| Port budgets and port skew | as locked | pass, port skew 0.071 ns | run 7 sign-off, sdc and clocks |
 | Utilization at placement | 56% | 56.00% | run 3, `scripts/check_floorplan.py` |
 | Outline | 3:2 | die 1,908.03 x 1,272.02 um | run 3 |
-| Cells | 32,000 planned, 64,000 ceiling | 48,200 at TAPS 24 | run 5 sign-off, size |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, no wire on TopMetal1 or 2 | run 5 sign-off, routing |
-| Static IR drop | 3% per rail | 0.05% | run 5 sign-off, ir |
-| Hold buffers | < 8% of cell area | 0.94% | run 4, `scripts/hold_share.py` |
-| ECO readiness | 6 x delay cells + `sg13g2_buf_1` < 4% | 0 of 152,950 instances | run 4, `scripts/eco_count.py` |
-| SRAM clock advance, slow | about 0.6 ns | 0.577 to 0.642 ns | run 4, `scripts/clock_report.tcl` |
-| clk register spread, slow | 0.15 ns (tree bound) | **0.173 ns, open** | run 4, `scripts/clock_report.tcl` |
-| DRC, LVS, antennas | clean | clean | run 5 sign-off |
-| Scan | full scan, 8 chains | 7,921 flops, all flushed | `make scan-flush` |
+| Cells | 32,000 planned, 64,000 ceiling | 48,200 at TAPS 24 | run 7 sign-off, size |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, no wire on TopMetal1 or 2 | run 7 sign-off, routing |
+| Static IR drop | 3% per rail | 0.05% (0.56 mV) | run 7 sign-off, ir |
+| Hold buffers | < 8% of cell area | 1.24% | run 7, `scripts/hold_share.py` |
+| ECO readiness | 6 x delay cells + `sg13g2_buf_1` < 4% | 0 of 154,219 instances | run 7, `scripts/eco_count.py` |
+| SRAM clock advance, slow | about 0.6 ns | 0.539 to 0.622 ns | run 7, `scripts/clock_report.tcl` |
+| clk register spread, slow | 0.15 ns (tree bound) | 0.118 ns | run 7, `scripts/clock_report.tcl` |
+| DRC, LVS, antennas | clean | clean | run 7 sign-off |
+| Scan | full scan, 8 chains | 7,921 flops, all flushed on the routed netlist | run 7, `scripts/scan_flush.py` |
 | Unknown outputs after reset | none | none, RTL and placed netlist | `make xcheck` |
 | Samples per cycle | >= 1.0 | 1.0000 | bench `test=workload` |
 | Spectrum time | <= 6,144 cycles | 5,225 (to the packet leaving) | bench `test=workload` |
 | Residual latency | <= 22 cycles | 22 | bench `test=workload` |
-| Bench, RTL and both netlists | every run passes | pass | run 5 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | pass | run 5 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 5 sign-off, mutants |
-| Equivalence | proved | proved, placed netlist against RTL | `make equivalence` |
-| Power, workload | (reported) | 57.5 mW | run 5 sign-off, power |
+| Bench, RTL and both netlists | every run passes | pass | run 7 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | pass | run 7 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 7 sign-off, mutants |
+| Equivalence and RTL match | proved | pass | run 7 sign-off, equiv and rtl |
+| Power, workload | (reported) | 57.4 mW | run 7 sign-off, power |
 
 ## Using the repository
 
@@ -111,9 +113,8 @@ the placed netlist against the RTL. It takes about 8 minutes.
 
 ## Known misses and weaknesses
 
-- The clk register spread is 0.173 ns at the slow corner on extracted wires,
-  over the tree's 0.15 ns bound, because the gated register groups land
-  0.07 to 0.09 ns after the free ones once routed.
+- The six SRAMs behind the FFT clock gate lead the registers by 0.539 to
+  0.556 ns at the slow corner, a little under the plan's 0.6 ns.
 - The cell count is 48,200 against the planned 32,000, with TAPS at its
   smallest allowed value. The FFT engine, decimator, readout and tracker
   statistics are each about twice their planned size, so the die is 2.43 mm2
