@@ -54,3 +54,25 @@ The lower setup slack comes from repair resting at its 0.05 ns margin from
 the same starting point, not from a failing path. The six SRAMs behind
 ``u_fft_gate`` now lead by 0.539 to 0.556 ns, a little under the plan's
 0.6 ns.
+
+The whole sign-off of this layout (``make signoff``) passed every check:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 150 s
+   PASS  clocks       16 of 16 items passed, 290 s
+   PASS  gatesim      20 of 20 items passed, 376 s
+   PASS  ir           2 of 2 items passed, 465 s
+   PASS  lvs          12 of 12 items passed, 539 s
+   PASS  rtl          7 of 7 items passed, 660 s
+   PASS  drc          3 of 3 items passed, 1733 s
+   SIGNOFF PASS pna: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its setup slack is +0.450 ns and its hold slack +0.086 ns, worst over both
+modes and all corners, with a static drop of 0.05% and 57.4 mW on the
+workload. The project's checks that followed it stopped at the scan flush,
+whose netlist reader took the routed netlist's fill cells, which have no
+pins, for a parse failure. The reader now passes over cells whose models
+declare no port (commit ``4bc27e2``), and the checks, run again on the same
+layout, all pass: utilization, ECO count, hold-buffer share, clock spread,
+the reset X-check and the flush of all eight chains at their traced lengths.
