@@ -11,7 +11,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -113,6 +113,16 @@ check-floorplan-negative: $(BUILD)/place.def
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings tests/cases/routing_above_metal5.tcl > $(BUILD)/logs/routing_above_metal5.log
 	grep -q "routing layer TopMetal1 is outside Metal1 to Metal5" $(BUILD)/logs/routing_above_metal5.log
 	@echo "check-floorplan-negative: both bad inputs failed as they must"
+
+# A supply pin taken off its net and outputs without delays must each fail the placement checks.
+check-place-negative: $(BUILD)/place.def
+	sed -f tests/cases/sdc_no_marker_delay.sed constraints/pna_func.sdc > $(BUILD)/no_marker_delay.sdc
+	PNA_BUILD=$(BUILD) PNA_BAD_SDC=$(BUILD)/no_marker_delay.sdc \
+	  $(call layout_run,flow/checks_negative.tcl,$(BUILD)/logs/checks_negative.log) > /dev/null \
+	  || (tail -20 $(BUILD)/logs/checks_negative.log; false)
+	grep -q "checks_negative: checks: 1 supply pins on no net" $(BUILD)/logs/checks_negative.log
+	grep -qi "checks_negative: checks: .*unconstrained endpoint" $(BUILD)/logs/checks_negative.log
+	@echo "check-place-negative: both bad inputs failed as they must"
 
 check-eco-count: $(BUILD)/place.def
 	$(PYTHON) scripts/eco_count.py $(BUILD)/place.def
@@ -309,7 +319,7 @@ unit:
 function:
 	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-ci: tools model-test unit function place check-floorplan check-floorplan-negative check-eco-count \
+ci: tools model-test unit function place check-floorplan check-floorplan-negative check-place-negative check-eco-count \
     check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative early equivalence
 
 clean:

@@ -52,6 +52,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
+source flow/checks.tcl
+check_supplies
+check_constraints
+
 set reports $::env(PNA_BUILD)/reports
 file mkdir $reports
 report_worst_slack -max -digits 3 > $reports/place_timing.rpt
