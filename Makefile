@@ -11,7 +11,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -244,6 +244,25 @@ gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 	$(call gds_run,$(BUILD)/final.def,$@) > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; false)
 	@tail -1 $(BUILD)/logs/gds.log
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	  PNA_BUILD=$(BUILD) PNA_CORNER=$$corner PNA_HANDOFF=$(HANDOFF) \
+	    $(call layout_run,flow/handoff.tcl,$(BUILD)/logs/handoff_$$corner.log) > /dev/null \
+	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(HANDOFF)/pna.gds
+	cp $(BUILD)/final.v $(HANDOFF)/pna.v
+	cp $(BUILD)/final.spef $(HANDOFF)/pna.spef
+	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 TOPMETAL2_PITCH := 150

@@ -32,7 +32,11 @@ set_max_capacitance 0.064 $power_read
 # Port environment
 # ------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The hand-off timing views are written without the driving cell, whose delay would otherwise be counted into
+# every input arc of the block's Liberty.
+if {![info exists ::env(PNA_NO_DRIVER)]} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ------------------------------------------------------------------

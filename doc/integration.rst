@@ -10,10 +10,11 @@ pna Integration
 =======
 
 The block is delivered as a GDS with its LEF abstract, Liberty views at the
-slow, typical and fast corners, the routed netlist, SPEF at each corner and the
-constraints of both modes (``constraints/pna_func.sdc``,
-``constraints/pna_shift.sdc``). ``make handoff`` writes them under
-``build/handoff/``.
+slow, typical and fast corners, the routed netlist, SPEF and the constraints
+of both modes (``constraints/pna_func.sdc``, ``constraints/pna_shift.sdc``).
+``make handoff`` writes them under ``build/pna/handoff/``. The Liberty views
+are written from the func constraints without the inputs' driving cell, one
+corner a session, on the extracted wires of the nominal extraction rules.
 
 2 Placement and Pins
 ====================
