@@ -76,3 +76,8 @@ pins, for a parse failure. The reader now passes over cells whose models
 declare no port (commit ``4bc27e2``), and the checks, run again on the same
 layout, all pass: utilization, ECO count, hold-buffer share, clock spread,
 the reset X-check and the flush of all eight chains at their traced lengths.
+
+``make signoff`` was then run from a clean checkout of commit ``52bcfce``
+(run 8). It rebuilt the layout from the committed files, byte for byte equal
+to that of run 7, gave ``SIGNOFF PASS pna: 29 passed`` and passed every
+project check, including the flush of the routed netlist, in 33 minutes.

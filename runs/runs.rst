@@ -24,6 +24,7 @@ something has a record of its own in this folder.
    5    2371084  sign-off       +1.015       0.000     +0.087       0         0      975,460      ``004_signoff.rst``
    6    bebd3de  RTL check      n/a          n/a       n/a          n/a       n/a    975,460      ``004_signoff.rst``
    7    10e9b63  sign-off       +0.450       0.000     +0.086       0         0      965,687      ``005_clock_balance.rst``
+   8    52bcfce  sign-off       +0.450       0.000     +0.086       0         0      965,687      ``005_clock_balance.rst``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -36,4 +37,6 @@ whose DRC count is the PDK deck's. Run 6 is the RTL check alone on that
 layout after the CORDIC's flags were rewritten, and it passed. Run 7 is the
 whole sign-off of the layout with the clock groups balanced on global routes,
 which gave SIGNOFF PASS with 29 checks passed. Its figures are in
-``signoff.csv``.
+``signoff.csv``. Run 8 is ``make signoff`` from a clean checkout, which
+rebuilt the same layout byte for byte, gave SIGNOFF PASS again and passed the
+project's own checks.

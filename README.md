@@ -19,14 +19,12 @@ sits at the east edge.
 
 ## Status
 
-**Signed off.** The whole sign-off of run 7 (`make signoff` on the layout of
-commit `10e9b63`) gave SIGNOFF PASS with 29 checks passed in both modes at
-the slow, typical and fast corners, and the project's own checks pass on the
-same layout. No item is open, so there is no `signoff/pending`. The run went
-through the working build, which make had rebuilt from the committed files.
-The scan flush of that run failed on the routed netlist's fill cells, which
-its reader took for a parse error. The reader was corrected and the project's
-checks were run again on the same layout. The kit-update ECO is not done yet.
+**Signed off.** `make signoff` from a clean checkout of commit `52bcfce`
+(run 8) rebuilt the block from its committed files to GDS, gave SIGNOFF PASS
+with 29 checks passed in both modes at the slow, typical and fast corners,
+and passed every one of the project's own checks, in 33 minutes on 12 cores.
+Its figures equal those of run 7 in `runs/signoff.csv`. No item is open, so
+there is no `signoff/pending`. The kit-update ECO is not done yet.
 
 RTL freeze: the RTL is frozen at commit `bebd3de`. From here an RTL change
 needs a reason from a report, a review or a failing test. The outline is fixed
