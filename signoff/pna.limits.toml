@@ -122,3 +122,12 @@ max    = 6144
 [[goal]]
 figure = "bench_residual_latency_cycles"
 max    = 22
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# Die of 1,908.03 x 1,272.02 um: 3:2 at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 2427060
