@@ -112,7 +112,11 @@ check-floorplan-negative: $(BUILD)/place.def
 	grep -q "m_axis_tvalid at y .* outside the middle band" $(BUILD)/logs/turned_sram.log
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings tests/cases/routing_above_metal5.tcl > $(BUILD)/logs/routing_above_metal5.log
 	grep -q "routing layer TopMetal1 is outside Metal1 to Metal5" $(BUILD)/logs/routing_above_metal5.log
-	@echo "check-floorplan-negative: both bad inputs failed as they must"
+	sed -f tests/cases/floorplan_moved_outline.sed $(BUILD)/place.def > $(BUILD)/moved_outline.def
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/moved_outline.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/moved_outline.log
+	grep -q "die .* differs from the frozen outline" $(BUILD)/logs/moved_outline.log
+	grep -q "core .* differs from the frozen core" $(BUILD)/logs/moved_outline.log
+	@echo "check-floorplan-negative: the three bad inputs failed as they must"
 
 # A supply pin taken off its net and outputs without delays must each fail the placement checks.
 check-place-negative: $(BUILD)/place.def

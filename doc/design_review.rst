@@ -9,7 +9,8 @@ Design Review
 The plan was reviewed against the requirements by working concrete cases
 through it. The first review gave findings R1 to R8 (serious), M1 to M10
 (moderate) and N1 (no change). A second review of the plan gave cases S1 to
-S5. Table 1 lists every finding with the fix taken and the test or run that
+S5. A reading of the design signed off at RTL freeze gave findings F1 to F5.
+Table 1 lists every finding with the fix taken and the test or run that
 covers it. Bench runs are named as in ``design.json`` (``test=NAME``), unit
 tests by their file in ``tests/unit/``.
 
@@ -66,4 +67,7 @@ tests by their file in ``tests/unit/``.
    S5   moderate  a whole configuration packet sent first after reset    the source sends one sample beat after the release     ``test=reset_core``
                   is discarded silently                                  before its first packet, and beats at the first three
                                                                          edges after the release are ignored
+   F1   moderate  the floorplan derives the die from the netlist's area    the die and core are the frozen figures, and           ``make check-floorplan`` (fails on
+                  on every run, so a change after freeze moves the       utilization is printed and reported                    another outline),
+                  outline and the chip's floorplan around it                                                                    ``tests/cases/floorplan_moved_outline.sed``
    ===  ========  =====================================================  =====================================================  ====================================

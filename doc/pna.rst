@@ -169,15 +169,20 @@ for 56%, in the ratio 3:2. With the first estimate of 590,000 um2 of cells:
    core       = 1,650 x 1,090 um
    die        = 1,680 x 1,120 um (15 um margin on each side)
 
-The outline is recomputed from the synthesis with scan once TAPS is set, and
-fixed at RTL freeze. At TAPS 24 the synthesis gives 886,048 um2 of cells
-counted as scan flops:
+The outline was derived once, from the freeze synthesis with scan at TAPS 24,
+which gives 886,048 um2 of cells counted as scan flops, and is fixed from
+then on:
 
 .. code-block:: text
 
    core area  = (886,048 + 417,269) / 0.56  = 2,327,400 um2
    core       = 1,877.28 x 1,239.84 um
    die        = 1,908.03 x 1,272.02 um (2.427 mm2)
+
+The floorplan places this die, and the core at (15.36, 15.12) um, on every
+run. Utilization is a figure that the floorplan prints and the floorplan
+check reports. A later change of the netlist moves it, and the check fails
+when it leaves 55% to 57% or when the outline differs from the one above.
 
 The regions keep their heights in proportion. The SRAM rows stay flush with
 the east edge at their planned widths, so the extra width goes to the west

@@ -28,31 +28,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-set utilization 0.56
-set aspect      1.5
+# Outline fixed at RTL freeze from the freeze synthesis at 56%. The core starts on the site and row grid about
+# 15 um in, and the top and east margins take what the grid leaves.
+set die_width   1908.03
+set die_height  1272.02
+set core_x      15.36
+set core_y      15.12
+set core_width  1877.28
+set core_height 1239.84
 set site_width  0.48
 set row_height  3.78
-
-# Die of width 1.5 h and height h. The core starts on the site and row grid about 15 um in, and the top and
-# east margins take what the grid leaves.
-set core_x [expr {ceil(15.0 / $site_width) * $site_width}]
-set core_y [expr {ceil(15.0 / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {-(2.0 * $core_x + 2.0 * $aspect * $core_y)}]
-set c [expr {4.0 * $core_x * $core_y - $core_target}]
-set die_height [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / 0.02) * 0.02}]
-
-# The grid shrinks the core a little, so the die grows in 0.02 um steps until the core holds the target.
-while 1 {
-    set die_width   [expr {$die_height * $aspect}]
-    set core_width  [expr {floor(($die_width - 2.0 * $core_x) / $site_width) * $site_width}]
-    set core_height [expr {floor(($die_height - 2.0 * $core_y) / $row_height) * $row_height}]
-    if {$core_width * $core_height >= $core_target} {
-        break
-    }
-    set die_height [expr {$die_height + 0.02}]
-}
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \

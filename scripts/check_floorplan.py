@@ -15,6 +15,11 @@ import sys
 
 UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.01
+OUTLINE_TOLERANCE = 0.005
+
+# Outline fixed at RTL freeze: die, then the core's lower-left corner and size, in um
+FROZEN_DIE = (0.0, 0.0, 1908.03, 1272.02)
+FROZEN_CORE = (15.36, 15.12, 1877.28, 1239.84)
 PLAN_CORE = (1650.0, 1090.0)
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -158,19 +163,15 @@ def read_netlist(path):
 
 
 def read_settings(paths):
-    """The flow's routing layers and utilization, as its scripts set them."""
+    """The flow's routing layers, as its scripts set them."""
     routing = []
-    utilization = []
     for path in paths:
         with open(path) as script:
             for line in script:
                 line = line.split("#", 1)[0]
                 for match in re.finditer(r"-(?:signal|clock)\s+(\w+)-(\w+)", line) if "set_routing_layers" in line else []:
                     routing.append((path, match.group(1), match.group(2)))
-                match = re.match(r"\s*set\s+utilization\s+([\d.]+)", line)
-                if match:
-                    utilization.append((path, float(match.group(1))))
-    return routing, utilization
+    return routing
 
 
 # ------------------------------------------------------------------
@@ -313,7 +314,16 @@ def check_pins(pins, die, core, errors):
             errors.append(f"pin {name} at x {x:.2f} is not under the west zone")
 
 
-def check_layers(nets, routing, utilization, errors):
+def check_outline(die, core, errors, notes):
+    notes.append(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core[2]:.2f} x {core[3]:.2f} um "
+                 f"at {core[0]:.2f} {core[1]:.2f}")
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(die, FROZEN_DIE)):
+        errors.append(f"die {die} differs from the frozen outline {FROZEN_DIE}")
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(core, FROZEN_CORE)):
+        errors.append(f"core {tuple(round(v, 3) for v in core)} differs from the frozen core {FROZEN_CORE}")
+
+
+def check_layers(nets, routing, errors):
     order = SIGNAL_LAYERS + ["TopMetal1", "TopMetal2"]
     for path, low, high in routing:
         for layer in (low, high):
@@ -321,11 +331,6 @@ def check_layers(nets, routing, utilization, errors):
                 errors.append(f"{path}: routing layer {layer} is outside Metal1 to Metal5")
     if not routing:
         errors.append("no set_routing_layers in the flow's settings")
-    for path, value in utilization:
-        if abs(value - UTILIZATION) > 1e-9:
-            errors.append(f"{path}: utilization {value} differs from {UTILIZATION}")
-    if not utilization:
-        errors.append("no utilization in the flow's settings")
     for name, net in nets.items():
         above = [layer for layer in net["layers"] if layer in order and order.index(layer) > 4]
         if above:
@@ -483,15 +488,16 @@ def main():
             if match:
                 blockages.append(tuple(int(v) / scale for v in match.groups()))
         netlist = read_netlist(args.netlist)
-        routing, utilization = read_settings(args.settings)
+        routing = read_settings(args.settings)
         unknown = [c["master"] for c in components.values() if c["master"] not in masters]
         if unknown:
             raise Failure(f"{len(unknown)} components of masters without LEF, such as {unknown[0]}")
 
         core = check_utilization(netlist, masters, rows, scale, errors, notes)
+        check_outline(die, core, errors, notes)
         check_macros(components, masters, core, blockages, errors, notes)
         check_pins(pins, die, core, errors)
-        check_layers(nets, routing, utilization, errors)
+        check_layers(nets, routing, errors)
         check_chains(components, nets, masters, errors, notes)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}")
