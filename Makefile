@@ -207,7 +207,7 @@ doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
 # Clock trees, routing and final views
 # ------------------------------------------------------------------
 
-.PHONY: clock route finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
+.PHONY: path-record clock route finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
         check-eco-count-final layout-check project-checks signoff
 
 LAYOUT_TCL    = flow/setup.tcl flow/report.tcl constraints/pna_func.sdc constraints/pna_common.tcl
@@ -316,6 +316,19 @@ path-classes: $(BUILD)/$(STAGE).def
 	PNA_STAGE=$(STAGE) PNA_BUILD=$(BUILD) $(call layout_run,flow/path_classes.tcl,$(BUILD)/logs/path_classes_$(STAGE).log) \
 	  > /dev/null || (tail -20 $(BUILD)/logs/path_classes_$(STAGE).log; false)
 	@cat $(BUILD)/reports/$(STAGE)_path_classes.rpt
+
+# Worst path of each class on the extracted layout of a sign-off run, one mode and corner a session
+SIGNOFF_RUN ?= build/signoff/full
+
+path-record:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	for mode in func shift; do for corner in slow fast; do \
+	  PNA_MODE=$$mode PNA_CORNER=$$corner PNA_SIGNOFF=$(SIGNOFF_RUN) PNA_REPORT=$(BUILD)/reports/paths_$${mode}_$$corner.rpt \
+	    $(call report_run,scripts/path_record.tcl) > $(BUILD)/logs/paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(BUILD)/reports/paths_func_slow.rpt $(BUILD)/reports/paths_func_fast.rpt \
+	  $(BUILD)/reports/paths_shift_slow.rpt $(BUILD)/reports/paths_shift_fast.rpt
 
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: $(BUILD)/final.gds
