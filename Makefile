@@ -297,6 +297,46 @@ hold-share-negative:
 check-eco-count-final: $(BUILD)/final.def
 	$(PYTHON) scripts/eco_count.py $(BUILD)/final.def
 
+# ------------------------------------------------------------------
+# Checks of the kit-update ECO
+# ------------------------------------------------------------------
+
+.PHONY: check-eco check-eco-negative
+
+ECO_CHECK    = $(PYTHON) scripts/eco_check.py
+ECO_NEGATIVE = $(BUILD)/eco_negative
+
+check-eco: $(ECO_BUILD)/final.def
+	$(ECO_CHECK) $(BUILD)/final.def $(ECO_BUILD)/final.def
+
+# A turned SRAM, a banned buffer, mirrored inverters, a small layout with every kind of change, a broken count and a
+# missing DEF must each fail with their own message.
+check-eco-negative: $(BUILD)/final.def
+	@mkdir -p $(ECO_NEGATIVE)
+	sed -f tests/cases/eco_turned_sram.sed $(BUILD)/final.def > $(ECO_NEGATIVE)/turned_sram.def
+	! $(ECO_CHECK) $(BUILD)/final.def $(ECO_NEGATIVE)/turned_sram.def > $(ECO_NEGATIVE)/turned_sram.log
+	grep -q "eco_check: SRAM bank2.u_sram is at ( [0-9]* [0-9]* ) N, frozen as .* FS" $(ECO_NEGATIVE)/turned_sram.log
+	grep -q "eco_check: FAIL SRAM faults 1$$" $(ECO_NEGATIVE)/turned_sram.log
+	sed -f tests/cases/eco_weak_buffer.sed $(BUILD)/final.def > $(ECO_NEGATIVE)/weak_buffer.def
+	! $(ECO_CHECK) $(BUILD)/final.def $(ECO_NEGATIVE)/weak_buffer.def > $(ECO_NEGATIVE)/weak_buffer.log
+	grep -q "eco_check: banned instances: .* (sg13g2_buf_1)" $(ECO_NEGATIVE)/weak_buffer.log
+	grep -q "eco_check: resized 1$$" $(ECO_NEGATIVE)/weak_buffer.log
+	grep -q "eco_check: FAIL banned instances 1$$" $(ECO_NEGATIVE)/weak_buffer.log
+	sed -f tests/cases/eco_mirrored_inverters.sed $(BUILD)/final.def > $(ECO_NEGATIVE)/mirrored_inverters.def
+	! $(ECO_CHECK) $(BUILD)/final.def $(ECO_NEGATIVE)/mirrored_inverters.def > $(ECO_NEGATIVE)/mirrored_inverters.log
+	grep -q "eco_check: FAIL changes [0-9]* above 10% of [0-9]*$$" $(ECO_NEGATIVE)/mirrored_inverters.log
+	! $(ECO_CHECK) tests/cases/eco_check_frozen.def tests/cases/eco_check_over.def > $(ECO_NEGATIVE)/over.log
+	grep -q "eco_check: added 1$$" $(ECO_NEGATIVE)/over.log
+	grep -q "eco_check: removed 1$$" $(ECO_NEGATIVE)/over.log
+	grep -q "eco_check: resized 2$$" $(ECO_NEGATIVE)/over.log
+	grep -q "eco_check: moved 2, 1 of them also resized$$" $(ECO_NEGATIVE)/over.log
+	grep -q "eco_check: changed 5 of 11 frozen instances" $(ECO_NEGATIVE)/over.log
+	! $(ECO_CHECK) $(BUILD)/final.def tests/cases/eco_count_broken.def > $(ECO_NEGATIVE)/broken.log
+	grep -q "COMPONENTS declares 4 and holds 2" $(ECO_NEGATIVE)/broken.log
+	! $(ECO_CHECK) $(BUILD)/final.def $(ECO_NEGATIVE)/missing.def > $(ECO_NEGATIVE)/missing.log
+	grep -q "cannot read $(ECO_NEGATIVE)/missing.def" $(ECO_NEGATIVE)/missing.log
+	@echo "check-eco-negative: the six bad inputs failed as they must"
+
 project-checks: check-floorplan check-eco-count-final hold-share clock-report xcheck
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final.v
 
