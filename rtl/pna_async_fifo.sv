@@ -253,4 +253,65 @@ module pna_async_fifo (
         end
     end
 
+    // ------------------------------------------------------------------
+    // Crossing checks
+    // ------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+    // Lint reads the resets under disable iff as synchronous uses of asynchronous resets
+    /* verilator lint_off SYNCASYNCNET */
+    function automatic logic [1:0] flush_next(input logic [1:0] state);
+        case (state)
+            RUN:     return STOP;
+            STOP:    return CLEAR;
+            CLEAR:   return DONE;
+            default: return RUN;
+        endcase
+    endfunction
+
+    // A random start state can hold any pointer or state until the FIFO reset has acted, so no check runs before
+    // that. Each check then judges the step of the previous edge, unless the reset held the registers there.
+    bit write_reset_seen;
+    bit read_reset_seen;
+
+    initial begin
+        write_reset_seen = 1'b0;
+        read_reset_seen  = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!fifo_rst_n) begin
+            write_reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge host_clk) begin
+        if (!host_fifo_rst_n) begin
+            read_reset_seen <= 1'b1;
+        end
+    end
+
+    // Each pointer moves one bit per edge of its own clock. Only the flush clear may take it to zero in one step,
+    // because the other side has stopped reading it by then.
+    write_gray_step: assert property (@(posedge clk) disable iff (!fifo_rst_n || !write_reset_seen)
+        $past(fifo_rst_n) |-> $onehot0(write_gray ^ $past(write_gray)) || ($past(write_clear) && write_gray == '0));
+
+    read_gray_step: assert property (@(posedge host_clk) disable iff (!host_fifo_rst_n || !read_reset_seen)
+        $past(host_fifo_rst_n) |-> $onehot0(read_gray ^ $past(read_gray)) || ($past(read_clear) && read_gray == '0));
+
+    // Flush states, one bit per edge and in handshake order
+    write_state_step: assert property (@(posedge clk) disable iff (!fifo_rst_n || !write_reset_seen)
+        $past(fifo_rst_n) |-> $onehot0(write_state ^ $past(write_state)));
+
+    write_state_order: assert property (@(posedge clk) disable iff (!fifo_rst_n || !write_reset_seen)
+        $past(fifo_rst_n) |-> write_state == $past(write_state) || write_state == flush_next($past(write_state)));
+
+    read_state_step: assert property (@(posedge host_clk) disable iff (!host_fifo_rst_n || !read_reset_seen)
+        $past(host_fifo_rst_n) |-> $onehot0(read_state ^ $past(read_state)));
+
+    read_state_order: assert property (@(posedge host_clk) disable iff (!host_fifo_rst_n || !read_reset_seen)
+        $past(host_fifo_rst_n) |-> read_state == $past(read_state) || read_state == flush_next($past(read_state)));
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+
 endmodule
