@@ -80,3 +80,16 @@ reason = "each domain's synchronized reset, caught in the other domain to flush 
 scheme = "qualified"
 from   = ["u_fifo.store"]
 reason = "FIFO words read by the host through a mux that the synchronized write pointer qualifies"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# The crossings check judges the synchronizers alone, so the coding of what crosses is left to the FIFO's assertions.
+[[fault]]
+patch = "tests/faults/binary_write_pointer.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flush_state_two_bit_step.patch"
+fails = "bench"
