@@ -66,4 +66,9 @@ tests by their file in ``tests/unit/``.
    S5   moderate  a whole configuration packet sent first after reset    the source sends one sample beat after the release     ``test=reset_core``
                   is discarded silently                                  before its first packet, and beats at the first three
                                                                          edges after the release are ignored
+   F4   moderate  a binary write pointer or a flush state that steps     assertions in ``pna_async_fifo`` that every pointer    faults ``binary_write_pointer`` and
+                  two bits at once passes every check, because sign-off  and flush state changes at most one bit per edge of    ``flush_state_two_bit_step`` in
+                  judges the synchronizers and not the coding            its own clock (the pointers clear to zero in the       ``tests/faults/``, each caught by
+                                                                         flush) and that the states follow RUN, STOP, CLEAR,    the bench in the sign-off faults
+                                                                         DONE                                                   check
    ===  ========  =====================================================  =====================================================  ====================================
