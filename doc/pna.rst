@@ -55,7 +55,11 @@ through a two-stage synchronizer. The readout FIFO is flushed by either reset.
 A reset never clears FIFO state that the other domain is reading. Each reset
 reaches the other domain through a synchronizer, that domain stops its FIFO
 access, and only then are the pointers cleared, each in its own domain. Both
-sides restart once both are clear. ``doc/interface.rst`` Section 7 gives the
+sides restart once both are clear. The pointers cross in Gray code, and the
+flush states (RUN, STOP, CLEAR, DONE) in a two-bit Gray code. Assertions in
+``pna_async_fifo`` check in simulation that each of these changes at most one
+bit per edge of its own clock, apart from the clear of the pointers, and that
+the states keep this order. ``doc/interface.rst`` Section 7 gives the
 behaviour at the ports and the minimum reset lengths.
 
 3 Units and Pipeline
