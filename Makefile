@@ -256,12 +256,17 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 
 HANDOFF := $(BUILD)/handoff
 
+# The corner SPEFs are extracted in openroad from the DEF, because the router has no adjust_rc. pna.spef stays
+# the flow's own extraction, on which the Liberty views are timed.
 handoff: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
 	for corner in slow typ fast; do \
 	  PNA_BUILD=$(BUILD) PNA_CORNER=$$corner PNA_HANDOFF=$(HANDOFF) \
 	    $(call layout_run,flow/handoff.tcl,$(BUILD)/logs/handoff_$$corner.log) > /dev/null \
 	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	  PNA_BUILD=$(BUILD) PNA_CORNER=$$corner PNA_HANDOFF=$(HANDOFF) \
+	    $(call report_run,scripts/handoff_spef.tcl) > $(BUILD)/logs/handoff_spef_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/handoff_spef_$$corner.log; exit 1; }; \
 	done
 	cp $(BUILD)/final.gds $(HANDOFF)/pna.gds
 	cp $(BUILD)/final.v $(HANDOFF)/pna.v
