@@ -254,11 +254,16 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 # Hand-off views
 # ------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
+CHECK_HANDOFF     = $(PYTHON) scripts/check_handoff.py
+
+.PHONY: handoff-negative
 
 # The corner SPEFs are extracted in openroad from the DEF, because the router has no adjust_rc. pna.spef stays
 # the flow's own extraction, on which the Liberty views are timed.
 handoff: $(BUILD)/final.gds
+	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	for corner in slow typ fast; do \
 	  PNA_BUILD=$(BUILD) PNA_CORNER=$$corner PNA_HANDOFF=$(HANDOFF) \
@@ -271,8 +276,27 @@ handoff: $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(HANDOFF)/pna.gds
 	cp $(BUILD)/final.v $(HANDOFF)/pna.v
 	cp $(BUILD)/final.spef $(HANDOFF)/pna.spef
+	cp $(BUILD)/final.odb $(HANDOFF)/pna.odb
+	cp $(BUILD)/final.def $(HANDOFF)/pna.def
 	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(HANDOFF)/
-	@ls $(HANDOFF)
+	$(CHECK_HANDOFF) --design frozen $(HANDOFF)
+
+# A copy of the frozen hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
+# of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
+# is removed before it is replaced.
+handoff-negative:
+	rm -rf $(HANDOFF_NEGATIVE)
+	cp -al $(HANDOFF) $(HANDOFF_NEGATIVE)
+	rm $(HANDOFF_NEGATIVE)/pna.lef $(HANDOFF_NEGATIVE)/pna_slow.spef $(HANDOFF_NEGATIVE)/pna_typ.lib
+	touch $(HANDOFF_NEGATIVE)/pna_slow.spef
+	cp $(HANDOFF)/pna_slow.lib $(HANDOFF_NEGATIVE)/pna_typ.lib
+	! $(CHECK_HANDOFF) --design frozen $(HANDOFF_NEGATIVE) > $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen pna.lef is missing$$" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen pna_slow.spef is empty$$" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen pna_typ.lib lacks b'library (pna_typ)'" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen: 3 of 15 views fail" $(BUILD)/logs/handoff_negative.log
+	test ! -e $(HANDOFF_NEGATIVE)/MANIFEST.txt
+	@echo "handoff-negative: the missing abstract, the empty SPEF and the wrong Liberty failed as they must"
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 TOPMETAL2_PITCH := 150
