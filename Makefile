@@ -255,31 +255,47 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 # ------------------------------------------------------------------
 
 HANDOFF          := $(BUILD)/handoff
+ECO_HANDOFF      := $(ECO_BUILD)/handoff
 HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
 CHECK_HANDOFF     = $(PYTHON) scripts/check_handoff.py
 
-.PHONY: handoff-negative
+# The ECO's views are written from the updated kit.
+ECO_KIT_VIEWS = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" PNA_TYP_LIBS="$(KIT_TYP_LIBS)" \
+                PNA_FAST_LIBS="$(KIT_FAST_LIBS)" PNA_RCX_RULES=$(KIT_RCX_RULES)
 
-# The corner SPEFs are extracted in openroad from the DEF, because the router has no adjust_rc. pna.spef stays
-# the flow's own extraction, on which the Liberty views are timed.
-handoff: $(BUILD)/final.gds
-	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
+# Abstract and Liberty come from the router's database. The corner SPEFs are extracted in openroad from the DEF,
+# because the router has no adjust_rc. pna.spef stays the flow's own extraction, on which the Liberty views are
+# timed.
+# Design, build folder, hand-off folder, kit views
+define handoff_views
+	rm -rf $(3)
+	@mkdir -p $(3) $(2)/logs
 	for corner in slow typ fast; do \
-	  PNA_BUILD=$(BUILD) PNA_CORNER=$$corner PNA_HANDOFF=$(HANDOFF) \
-	    $(call layout_run,flow/handoff.tcl,$(BUILD)/logs/handoff_$$corner.log) > /dev/null \
-	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
-	  PNA_BUILD=$(BUILD) PNA_CORNER=$$corner PNA_HANDOFF=$(HANDOFF) \
-	    $(call report_run,scripts/handoff_spef.tcl) > $(BUILD)/logs/handoff_spef_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/handoff_spef_$$corner.log; exit 1; }; \
+	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
+	    $(call layout_run,flow/handoff.tcl,$(2)/logs/handoff_$$corner.log) > /dev/null \
+	    || { tail -20 $(2)/logs/handoff_$$corner.log; exit 1; }; \
+	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
+	    $(call report_run,scripts/handoff_spef.tcl) > $(2)/logs/handoff_spef_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/logs/handoff_spef_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/final.gds $(HANDOFF)/pna.gds
-	cp $(BUILD)/final.v $(HANDOFF)/pna.v
-	cp $(BUILD)/final.spef $(HANDOFF)/pna.spef
-	cp $(BUILD)/final.odb $(HANDOFF)/pna.odb
-	cp $(BUILD)/final.def $(HANDOFF)/pna.def
-	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(HANDOFF)/
-	$(CHECK_HANDOFF) --design frozen $(HANDOFF)
+	cp $(2)/final.gds $(3)/pna.gds
+	cp $(2)/final.v $(3)/pna.v
+	cp $(2)/final.spef $(3)/pna.spef
+	cp $(2)/final.odb $(3)/pna.odb
+	cp $(2)/final.def $(3)/pna.def
+	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(3)/
+	$(CHECK_HANDOFF) --design $(1) $(3)
+endef
+
+.PHONY: handoff-frozen handoff-eco handoff-negative
+
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen: $(BUILD)/final.gds
+	$(call handoff_views,frozen,$(BUILD),$(HANDOFF))
+
+handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_update.log
+	$(call handoff_views,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS))
 
 # A copy of the frozen hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
 # of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
