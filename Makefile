@@ -254,20 +254,65 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 # Hand-off views
 # ------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF          := $(BUILD)/handoff
+ECO_HANDOFF      := $(ECO_BUILD)/handoff
+HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
+CHECK_HANDOFF     = $(PYTHON) scripts/check_handoff.py
 
-handoff: $(BUILD)/final.gds
-	@mkdir -p $(HANDOFF)
+# The ECO's views are written from the updated kit.
+ECO_KIT_VIEWS = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" PNA_TYP_LIBS="$(KIT_TYP_LIBS)" \
+                PNA_FAST_LIBS="$(KIT_FAST_LIBS)" PNA_RCX_RULES=$(KIT_RCX_RULES)
+
+# Abstract and Liberty come from the router's database. The corner SPEFs are extracted in openroad from the DEF,
+# because the router has no adjust_rc. pna.spef stays the flow's own extraction, on which the Liberty views are
+# timed.
+# Design, build folder, hand-off folder, kit views
+define handoff_views
+	rm -rf $(3)
+	@mkdir -p $(3) $(2)/logs
 	for corner in slow typ fast; do \
-	  PNA_BUILD=$(BUILD) PNA_CORNER=$$corner PNA_HANDOFF=$(HANDOFF) \
-	    $(call layout_run,flow/handoff.tcl,$(BUILD)/logs/handoff_$$corner.log) > /dev/null \
-	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
+	    $(call layout_run,flow/handoff.tcl,$(2)/logs/handoff_$$corner.log) > /dev/null \
+	    || { tail -20 $(2)/logs/handoff_$$corner.log; exit 1; }; \
+	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
+	    $(call report_run,scripts/handoff_spef.tcl) > $(2)/logs/handoff_spef_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/logs/handoff_spef_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/final.gds $(HANDOFF)/pna.gds
-	cp $(BUILD)/final.v $(HANDOFF)/pna.v
-	cp $(BUILD)/final.spef $(HANDOFF)/pna.spef
-	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(HANDOFF)/
-	@ls $(HANDOFF)
+	cp $(2)/final.gds $(3)/pna.gds
+	cp $(2)/final.v $(3)/pna.v
+	cp $(2)/final.spef $(3)/pna.spef
+	cp $(2)/final.odb $(3)/pna.odb
+	cp $(2)/final.def $(3)/pna.def
+	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(3)/
+	$(CHECK_HANDOFF) --design $(1) $(3)
+endef
+
+.PHONY: handoff-frozen handoff-eco handoff-negative
+
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen: $(BUILD)/final.gds
+	$(call handoff_views,frozen,$(BUILD),$(HANDOFF))
+
+handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_update.log
+	$(call handoff_views,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS))
+
+# A copy of the frozen hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
+# of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
+# is removed before it is replaced.
+handoff-negative:
+	rm -rf $(HANDOFF_NEGATIVE)
+	cp -al $(HANDOFF) $(HANDOFF_NEGATIVE)
+	rm $(HANDOFF_NEGATIVE)/pna.lef $(HANDOFF_NEGATIVE)/pna_slow.spef $(HANDOFF_NEGATIVE)/pna_typ.lib
+	touch $(HANDOFF_NEGATIVE)/pna_slow.spef
+	cp $(HANDOFF)/pna_slow.lib $(HANDOFF_NEGATIVE)/pna_typ.lib
+	! $(CHECK_HANDOFF) --design frozen $(HANDOFF_NEGATIVE) > $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen pna.lef is missing$$" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen pna_slow.spef is empty$$" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen pna_typ.lib lacks b'library (pna_typ)'" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen: 3 of 15 views fail" $(BUILD)/logs/handoff_negative.log
+	test ! -e $(HANDOFF_NEGATIVE)/MANIFEST.txt
+	@echo "handoff-negative: the missing abstract, the empty SPEF and the wrong Liberty failed as they must"
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 TOPMETAL2_PITCH := 150
