@@ -6,6 +6,8 @@ module pna_cordic_tb;
 
     localparam int LATENCY = 17;
     localparam int VECTORS = 200000;
+    localparam int RING    = 16384;
+    localparam real PI     = 3.14159265358979;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
@@ -65,39 +67,51 @@ module pna_cordic_tb;
     longint      cycle = 0;
     longint      issued [$];
     logic [15:0] expected [$];
-    real         atan2_error [$];
+    real         exact_phase [$];
+    real         magnitude [$];
     int          checks = 0;
     int          failures = 0;
-    int          valid_seen = 0;
     real         worst = 0.0;
     real         worst_large = 0.0;
     int          over_limit = 0;
     int          large_count = 0;
     int          atan2_limit = 0;
 
-    // Output side: every valid output is compared in order
+    // Output side: every valid output is compared in order, and its distance from atan2 is taken
     always @(negedge clk) begin
         if (rst_n && out_valid) begin
             logic [15:0] want;
+            real         exact;
+            real         length;
             real         deviation;
-            want      = expected.pop_front();
+            want   = expected.pop_front();
+            exact  = exact_phase.pop_front();
+            length = magnitude.pop_front();
             if (cycle - issued.pop_front() != LATENCY) begin
                 failures++;
                 if (failures < 10) $display("cordic: output after %0d cycles, expected %0d", cycle, LATENCY);
             end
-            deviation = atan2_error.pop_front();
             checks++;
             if (out_phase !== want) begin
                 failures++;
                 if (failures < 10) $display("cordic: phase %0d, expected %0d", out_phase, want);
             end
+            if (length > 0.0) begin
+                deviation = real'($signed(out_phase)) - exact;
+                while (deviation > 32768.0) deviation -= 65536.0;
+                while (deviation < -32768.0) deviation += 65536.0;
+                if (deviation < 0.0) deviation = -deviation;
+                if (deviation > worst) worst = deviation;
+                if (length >= 16384.0) begin
+                    large_count++;
+                    if (deviation > worst_large) worst_large = deviation;
+                    if (atan2_limit > 0 && deviation > real'(atan2_limit)) over_limit++;
+                end
+            end
         end
     end
 
     task automatic drive(logic [15:0] i_in, logic [15:0] q_in, bit valid);
-        real reference_phase;
-        real deviation;
-        real magnitude;
         @(negedge clk);
         in_valid = valid;
         in_i     = i_in;
@@ -105,23 +119,8 @@ module pna_cordic_tb;
         if (valid) begin
             expected.push_back(reference(i_in, q_in));
             issued.push_back(cycle);
-            magnitude = $sqrt(real'($signed(i_in)) ** 2 + real'($signed(q_in)) ** 2);
-            if (magnitude > 0.0) begin
-                reference_phase = $atan2(real'($signed(q_in)), real'($signed(i_in))) * 65536.0 / (2.0 * 3.14159265358979);
-                deviation = real'($signed(reference(i_in, q_in))) - reference_phase;
-                while (deviation > 32768.0) deviation -= 65536.0;
-                while (deviation < -32768.0) deviation += 65536.0;
-                if (deviation < 0.0) deviation = -deviation;
-                if (deviation > worst) worst = deviation;
-                if (magnitude >= 16384.0) begin
-                    large_count++;
-                    if (deviation > worst_large) worst_large = deviation;
-                    if (atan2_limit > 0 && deviation > real'(atan2_limit)) over_limit++;
-                end
-            end else begin
-                deviation = 0.0;
-            end
-            atan2_error.push_back(deviation);
+            exact_phase.push_back($atan2(real'($signed(q_in)), real'($signed(i_in))) * 65536.0 / (2.0 * PI));
+            magnitude.push_back($sqrt(real'($signed(i_in)) ** 2 + real'($signed(q_in)) ** 2));
         end
     endtask
 
@@ -144,6 +143,13 @@ module pna_cordic_tb;
         drive(16'd0, 16'h8000, 1'b1);
         drive(16'd5, 16'd0, 1'b0);
 
+        // A ring just outside magnitude 16384, where the atan2 bound is tightest
+        for (int n = 0; n < RING; n++) begin
+            real angle;
+            angle = 2.0 * PI * (real'(n) + 0.37) / real'(RING);
+            drive(16'($rtoi($floor(16385.0 * $cos(angle) + 0.5))), 16'($rtoi($floor(16385.0 * $sin(angle) + 0.5))), 1'b1);
+        end
+
         // Random vectors over the full range and at small magnitudes, with bubbles
         for (int n = 0; n < VECTORS; n++) begin
             int scale;
@@ -156,7 +162,7 @@ module pna_cordic_tb;
 
         $display("cordic: %0d phases compared, atan2 deviation at most %0.2f LSB (%0.2f LSB for magnitudes from 16384)",
                  checks, worst, worst_large);
-        if (expected.size() != 0 || checks < VECTORS / 2 || failures != 0) begin
+        if (expected.size() != 0 || checks < VECTORS / 2 || large_count < RING || failures != 0) begin
             $display("UNIT FAIL pna_cordic: %0d mismatches, %0d outputs missing", failures, expected.size());
             $fatal(1);
         end
