@@ -27,7 +27,12 @@ TYPE_RECORD = 0xB7
 TYPE_STATUS = 0xC5
 TYPE_ABORTED = 0xAB
 
-CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
+# CORDIC: guard bits on x and y, fraction bits on z, arcs round(2^20 * atan(2^-i) / (2 pi))
+CORDIC_GUARD = 4
+CORDIC_FRACTION = 4
+CORDIC_WIDTH = 18 + CORDIC_GUARD
+CORDIC_Z_WIDTH = 16 + CORDIC_FRACTION
+CORDIC_ANGLES = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5]
 
 
 class Hazard(Exception):
@@ -56,17 +61,18 @@ def clamp_frequency(value):
 def cordic_phase(x, y):
     if x == 0 and y == 0:
         return 0
-    x = wrap(x, 18)
-    y = wrap(y, 18)
+    x = wrap(x, 18) << CORDIC_GUARD
+    y = wrap(y, 18) << CORDIC_GUARD
     z = 0
     if x < 0:
-        x, y, z = wrap(-x, 18), wrap(-y, 18), wrap(32768, 16)
+        x, y, z = -x, -y, 1 << (CORDIC_Z_WIDTH - 1)
     for i, angle in enumerate(CORDIC_ANGLES):
         if y >= 0:
-            x, y, z = wrap(x + (y >> i), 18), wrap(y - (x >> i), 18), wrap(z + angle, 16)
+            x, y, z = x + (y >> i), y - (x >> i), z + angle
         else:
-            x, y, z = wrap(x - (y >> i), 18), wrap(y + (x >> i), 18), wrap(z - angle, 16)
-    return z
+            x, y, z = x - (y >> i), y + (x >> i), z - angle
+        x, y, z = wrap(x, CORDIC_WIDTH), wrap(y, CORDIC_WIDTH), wrap(z, CORDIC_Z_WIDTH)
+    return wrap((z + (1 << (CORDIC_FRACTION - 1))) >> CORDIC_FRACTION, 16)
 
 
 def restoring_divide(dividend, divisor, bits=32):

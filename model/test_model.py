@@ -33,11 +33,11 @@ def exact_twiddles():
 # ------------------------------------------------------------------
 
 def check_cordic(fault):
-    # The specified CORDIC keeps no fraction bits, so its error grows as the vector shrinks
+    # The guard bits hold the error near the rounding of the output down to magnitude 8192
     rng = random.Random(1)
     figures = []
     passed = True
-    for low, high, worst_limit in ((16384, 32767, 4.5), (8192, 16384, 6.0)):
+    for low, high, worst_limit in ((16384, 32767, 2.0), (8192, 16384, 2.0)):
         worst = 0.0
         square = 0.0
         for _ in range(20000):
@@ -53,10 +53,10 @@ def check_cordic(fault):
             worst = max(worst, abs(error))
             square += error * error
         rms = math.sqrt(square / 20000)
-        passed = passed and worst <= worst_limit and rms <= 1.5
+        passed = passed and worst <= worst_limit and rms <= 0.5
         figures.append(f"|v| {low}-{high}: worst {worst:.2f}, rms {rms:.2f} LSB")
-    angles_ok = all(pm.CORDIC_ANGLES[i] == round(65536 * math.atan(2.0 ** -i) / (2 * math.pi))
-                    for i in range(16))
+    scale = 1 << pm.CORDIC_Z_WIDTH
+    angles_ok = all(pm.CORDIC_ANGLES[i] == round(scale * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(16))
     passed = passed and angles_ok and pm.cordic_phase(0, 0) == 0
     return passed, "; ".join(figures)
 
@@ -147,8 +147,9 @@ def check_estimator(fault):
         centre = (phase0 + rate * (taps - 1) / 2) * 65536
         worst_phase = max(worst_phase, abs((phi_c - centre + 32768) % 65536 - 32768))
         worst_rate = max(worst_rate, abs(f_pre / 2 ** 32 - rate))
-    # The CORDIC errs by up to about 515 LSB on vectors of 64 to 128, so delta can be off by
-    # twice that over 16 samples (0.001 turn a sample), and the 4-bit samples add to it
+    # The 4-bit samples dominate, and put the phase of a half correlation several hundred LSB off,
+    # so delta can be off by twice that over 16 samples (0.001 turn a sample). The CORDIC adds
+    # about 1 LSB at 128 times the correlation.
     passed = worst_phase <= 1000 and worst_rate <= 0.0015
     return passed, f"worst phase error {worst_phase:.0f} LSB, worst rate error {worst_rate:.5f} turn"
 

@@ -27,24 +27,33 @@ module pna_burst #(
     localparam logic signed [27:0] F_MAX = 28'sh7FF_FFFF;
     localparam logic signed [27:0] F_MIN = -28'sh800_0000;
 
-    function automatic logic [15:0] angle(input logic [3:0] step);
+    localparam int GUARD    = 4;
+    localparam int FRACTION = 4;
+    localparam int WIDTH    = 18 + GUARD;
+    localparam int Z_WIDTH  = 16 + FRACTION;
+
+    localparam logic [Z_WIDTH-1:0] HALF_TURN = Z_WIDTH'(1) << (Z_WIDTH - 1);
+    localparam logic [Z_WIDTH-1:0] ROUND     = Z_WIDTH'(1) << (FRACTION - 1);
+
+    // Arc table, round(2^20 * atan(2^-i) / (2 pi))
+    function automatic logic [Z_WIDTH-1:0] angle(input logic [3:0] step);
         case (step)
-            4'd0    : angle = 16'd8192;
-            4'd1    : angle = 16'd4836;
-            4'd2    : angle = 16'd2555;
-            4'd3    : angle = 16'd1297;
-            4'd4    : angle = 16'd651;
-            4'd5    : angle = 16'd326;
-            4'd6    : angle = 16'd163;
-            4'd7    : angle = 16'd81;
-            4'd8    : angle = 16'd41;
-            4'd9    : angle = 16'd20;
-            4'd10   : angle = 16'd10;
-            4'd11   : angle = 16'd5;
-            4'd12   : angle = 16'd3;
-            4'd13   : angle = 16'd1;
-            4'd14   : angle = 16'd1;
-            default : angle = 16'd0;
+            4'd0    : angle = 20'd131072;
+            4'd1    : angle = 20'd77376;
+            4'd2    : angle = 20'd40884;
+            4'd3    : angle = 20'd20753;
+            4'd4    : angle = 20'd10417;
+            4'd5    : angle = 20'd5213;
+            4'd6    : angle = 20'd2607;
+            4'd7    : angle = 20'd1304;
+            4'd8    : angle = 20'd652;
+            4'd9    : angle = 20'd326;
+            4'd10   : angle = 20'd163;
+            4'd11   : angle = 20'd81;
+            4'd12   : angle = 20'd41;
+            4'd13   : angle = 20'd20;
+            4'd14   : angle = 20'd10;
+            default : angle = 20'd5;
         endcase
     endfunction
 
@@ -86,37 +95,45 @@ module pna_burst #(
     // Pre-rotation
     // ------------------------------------------------------------------
 
-    logic signed [17:0] source_x;
-    logic signed [17:0] source_y;
-    logic signed [17:0] start_x;
-    logic signed [17:0] start_y;
-    logic        [15:0] start_z;
+    logic signed [17:0]        source_x;
+    logic signed [17:0]        source_y;
+    logic signed [WIDTH-1:0]   scaled_x;
+    logic signed [WIDTH-1:0]   scaled_y;
+    logic signed [WIDTH-1:0]   start_x;
+    logic signed [WIDTH-1:0]   start_y;
+    logic        [Z_WIDTH-1:0] start_z;
 
     assign source_x = pre_report ? 18'(c1_re) <<< 7 : 18'(c2_re) <<< 7;
     assign source_y = pre_report ? 18'(c1_im) <<< 7 : 18'(c2_im) <<< 7;
-    assign start_x  = source_x[17] ? -source_x : source_x;
-    assign start_y  = source_x[17] ? -source_y : source_y;
-    assign start_z  = source_x[17] ? 16'd32768 : 16'd0;
+    assign scaled_x = WIDTH'(source_x) <<< GUARD;
+    assign scaled_y = WIDTH'(source_y) <<< GUARD;
+    assign start_x  = source_x[17] ? -scaled_x : scaled_x;
+    assign start_y  = source_x[17] ? -scaled_y : scaled_y;
+    assign start_z  = source_x[17] ? HALF_TURN : '0;
 
     // ------------------------------------------------------------------
     // Iteration
     // ------------------------------------------------------------------
 
-    logic signed [17:0] x;
-    logic signed [17:0] y;
-    logic        [15:0] z;
-    logic               zero_vector;
-    logic signed [17:0] x_shift;
-    logic signed [17:0] y_shift;
-    logic signed [17:0] x_next;
-    logic signed [17:0] y_next;
-    logic        [15:0] z_next;
+    logic signed [WIDTH-1:0]   x;
+    logic signed [WIDTH-1:0]   y;
+    logic        [Z_WIDTH-1:0] z;
+    logic                      zero_vector;
+    logic signed [WIDTH-1:0]   x_shift;
+    logic signed [WIDTH-1:0]   y_shift;
+    logic signed [WIDTH-1:0]   x_next;
+    logic signed [WIDTH-1:0]   y_next;
+    logic        [Z_WIDTH-1:0] z_next;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        [Z_WIDTH-1:0] z_rounded;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign x_shift = x >>> step;
-    assign y_shift = y >>> step;
-    assign x_next  = y[17] ? x - y_shift : x + y_shift;
-    assign y_next  = y[17] ? y + x_shift : y - x_shift;
-    assign z_next  = y[17] ? z - angle(step) : z + angle(step);
+    assign x_shift   = x >>> step;
+    assign y_shift   = y >>> step;
+    assign x_next    = y[WIDTH-1] ? x - y_shift : x + y_shift;
+    assign y_next    = y[WIDTH-1] ? y + x_shift : y - x_shift;
+    assign z_next    = y[WIDTH-1] ? z - angle(step) : z + angle(step);
+    assign z_rounded = z_next + ROUND;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -164,10 +181,10 @@ module pna_burst #(
         end else begin
             // The iterations would turn (0, 0) into the sum of the angles, so its phase is forced to 0.
             if (load_second) begin
-                theta1 <= zero_vector ? 16'd0 : z_next;
+                theta1 <= zero_vector ? 16'd0 : z_rounded[Z_WIDTH-1:FRACTION];
             end
             if (theta2_done) begin
-                theta2 <= zero_vector ? 16'd0 : z_next;
+                theta2 <= zero_vector ? 16'd0 : z_rounded[Z_WIDTH-1:FRACTION];
             end
             theta_valid  <= theta2_done & ~pre_report;
             delta        <= theta2 - theta1;

@@ -33,35 +33,37 @@ module pna_cordic_tb;
 
     // Integer transcription of the vectoring CORDIC
     function automatic logic [15:0] reference(logic [15:0] i_in, logic [15:0] q_in);
-        int          angle [16] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0};
-        logic [17:0] x;
-        logic [17:0] y;
-        logic [17:0] x_next;
-        logic [15:0] z;
+        int          angle [16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+                                    652, 326, 163, 81, 41, 20, 10, 5};
+        logic [21:0] x;
+        logic [21:0] y;
+        logic [21:0] x_next;
+        logic [19:0] z;
         if (i_in == 0 && q_in == 0) begin
             return 16'd0;
         end
-        x = 18'(signed'(i_in));
-        y = 18'(signed'(q_in));
-        z = 16'd0;
-        if (x[17]) begin
+        x = 22'(signed'(i_in)) << 4;
+        y = 22'(signed'(q_in)) << 4;
+        z = 20'd0;
+        if (x[21]) begin
             x = -x;
             y = -y;
-            z = 16'd32768;
+            z = 20'h80000;
         end
         for (int i = 0; i < 16; i++) begin
-            if (!y[17]) begin
-                x_next = x + 18'($signed(y) >>> i);
-                y      = y - 18'($signed(x) >>> i);
-                z      = z + 16'(angle[i]);
+            if (!y[21]) begin
+                x_next = x + 22'($signed(y) >>> i);
+                y      = y - 22'($signed(x) >>> i);
+                z      = z + 20'(angle[i]);
             end else begin
-                x_next = x - 18'($signed(y) >>> i);
-                y      = y + 18'($signed(x) >>> i);
-                z      = z - 16'(angle[i]);
+                x_next = x - 22'($signed(y) >>> i);
+                y      = y + 22'($signed(x) >>> i);
+                z      = z - 20'(angle[i]);
             end
             x = x_next;
         end
-        return z;
+        z = z + 20'd8;
+        return z[19:4];
     endfunction
 
     longint      cycle = 0;
