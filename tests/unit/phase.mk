@@ -10,7 +10,7 @@ VFLAGS     := --binary --timing -Wno-fatal -j 4
 .PHONY: all lint cordic cordic_atan2 unwrap divider tracker tracker_saturate
 .DELETE_ON_ERROR:
 
-all: lint cordic unwrap divider tracker tracker_saturate
+all: lint cordic cordic_atan2 unwrap divider tracker tracker_saturate
 
 # ------------------------------------------------------------------
 # Lint
@@ -49,8 +49,7 @@ $(UNIT_BUILD)/tracker/sim: rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_
 cordic: $(UNIT_BUILD)/cordic/sim
 	$<
 
-# Accuracy against atan2 at 2 LSB for vectors of magnitude 16384 and above. The arithmetic of
-# the datapath carries no guard bits and does not meet it, so this target fails and stays out of all.
+# Accuracy against atan2, 2 LSB for vectors of magnitude 16384 and above
 cordic_atan2: $(UNIT_BUILD)/cordic/sim
 	$< +atan2_limit=2
 
