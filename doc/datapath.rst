@@ -71,24 +71,55 @@ The quantized window and the sums start from zero at reset.
 3.1 CORDIC
 ----------
 
-The vectoring CORDIC gives the 16-bit phase ``z`` of a vector (x, y) of
-signed integers. Both are sign-extended to 18 bits. The pre-rotation sets
-``(x, y, z) = (-x, -y, 32768)`` when x < 0, else ``(x, y, 0)``. Iterations
-i = 0 to 15 then run:
+The vectoring CORDIC gives the 16-bit phase ``phi`` of a vector (x, y) of
+signed integers. Both are sign-extended to 18 bits and multiplied by 16, so
+that x and y carry four guard bits in 22 bits. The pre-rotation then sets
+``(x, y, z) = (-x, -y, 2^19)`` when x < 0, else ``(x, y, 0)``. Iterations
+i = 0 to 15 run:
 
 .. code-block:: text
 
    if y >= 0:  x' = x + (y >>> i),  y' = y - (x >>> i),  z' = z + A[i]
    else:       x' = x - (y >>> i),  y' = y + (x >>> i),  z' = z - A[i]
 
-with x and y held in 18 bits (wrap18) and z in 16 bits (wrap16), and
+with x and y held in 22 bits (wrap22) and z in 20 bits (wrap20), four of
+them below the 16-bit phase, and
 
 .. code-block:: text
 
-   A = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1 1 0
+   A = 131072 77376 40884 20753 10417 5213 2607 1304
+       652 326 163 81 41 20 10 5
 
-that is, ``A[i] = round(65536 * atan(2^-i) / (2 pi))``. The phase of the
-sample is the final z, ``phi = z``. The vector (0, 0) gives phase 0.
+that is, ``A[i] = round(2^20 * atan(2^-i) / (2 pi))``. The phase of the
+sample is the final z rounded to 16 bits, ``phi = wrap16((z + 8) >>> 4)``.
+The vector (0, 0) gives phase 0.
+
+For vectors of magnitude 16384 and above the phase must lie within 2 LSB of
+an exact atan2. Table 2 bounds the four sources of error at magnitude 16384.
+The truncated shifts add an error of less than 21.3 units of the guard LSB to
+the final vector, whose length is 1.6468 times the input, and the bound of
+that term halves with every guard bit. Four guard bits are the fewest that
+keep the sum within 2 LSB, since three would raise it to 2.08 LSB. Four
+fraction bits in z halve the arc table's share against three.
+
+.. table:: Table 2. Error bounds at magnitude 16384
+
+   ==========================================  =========
+   Source                                      Bound LSB
+   ==========================================  =========
+   angle left after iteration 15, atan(2^-15)  0.32
+   rounding of the 16 arcs                     0.24
+   truncated shifts of x and y                 0.51
+   rounding of z to 16 bits                    0.50
+   sum                                         1.57
+   ==========================================  =========
+
+The unit target ``cordic_atan2`` (``tests/unit/phase.mk``) compares every
+output of ``pna_cordic`` with atan2 and fails above 2 LSB. Of its 124,555
+vectors of magnitude 16384 and above, the largest error is 1.04 LSB
+(0.0057 degrees). The model check ``make model-test`` finds 1.04 LSB for
+magnitudes of 8192 to 16384 as well. Below that the truncation term grows in
+inverse proportion to the magnitude.
 
 3.2 Unwrap
 ----------

@@ -90,6 +90,12 @@ A sample reaches its residual phase 22 cycles after its beat, fixed so that
 the record lines up with the test set's power-against-time trace. The stages
 are those of ``doc/datapath.rst`` Table 1.
 
+The CORDIC of the phase extractor carries four guard bits on x and y and four
+fraction bits on z, and rounds the phase to 16 bits. A phase error that
+follows the phase itself shows as spurs in the averaged spectrum, so its
+bound is part of the datapath definition (``doc/datapath.rst``, Section 3.1).
+The burst estimator's serial CORDIC uses the same arithmetic.
+
 The tracker holds a 32-bit phase prediction p and a 28-bit frequency f in
 units of 2^-32 turn. Its error is the wrapped 16-bit fraction of phi - p,
 because the turn count of the unwrapped phase drifts freely over a gap of
