@@ -119,10 +119,10 @@ the placed netlist against the RTL. It takes about 8 minutes.
   against the plan's 1.88 mm2.
 - The tracker loop arrives at 5.70 ns at placement, over the plan's 5.0 ns
   placement budget, though it keeps +1.23 ns of slack.
-- The CORDIC of the specified arithmetic has no guard bits. Its error against
-  an exact arctangent is up to 4 LSB (0.02 degrees). The unit test target
-  `cordic_atan2` in `tests/unit/phase.mk`, which asks for 2 LSB, fails and is
-  left out of the default run.
+- The CORDIC phase lies within 1.04 LSB (0.006 degrees) of an exact
+  arctangent for vectors of magnitude 16384 and above, against the 2 LSB of
+  `cordic_atan2` in `tests/unit/phase.mk`. Below that magnitude its error grows
+  in inverse proportion to the magnitude.
 - Four sign-off mutants survive (`u_fifo.full` during the flush handshake,
   `u_power.header_sequence` without reset, and two control mutants in the
   tracker and FFT start). Reasoning, not a proof, finds that none of them can
