@@ -9,17 +9,10 @@ Design Review
 The plan was reviewed against the requirements by working concrete cases
 through it. The first review gave findings R1 to R8 (serious), M1 to M10
 (moderate) and N1 (no change). A second review of the plan gave cases S1 to
-<<<<<<< HEAD
 S5. A reading of the design signed off at RTL freeze gave findings F1 to F5.
 Table 1 lists every finding with the fix taken and the test or run that
 covers it. Bench runs are named as in ``design.json`` (``test=NAME``), unit
 tests by their file in ``tests/unit/``.
-=======
-S5. Row F2 comes from the unit target ``cordic_atan2``, which failed on the
-frozen RTL. Table 1 lists every finding with the fix taken and the test or run
-that covers it. Bench runs are named as in ``design.json`` (``test=NAME``),
-unit tests by their file in ``tests/unit/``.
->>>>>>> wt-cordic
 
 .. table:: Table 1. Findings
 
@@ -74,20 +67,17 @@ unit tests by their file in ``tests/unit/``.
    S5   moderate  a whole configuration packet sent first after reset    the source sends one sample beat after the release     ``test=reset_core``
                   is discarded silently                                  before its first packet, and beats at the first three
                                                                          edges after the release are ignored
-<<<<<<< HEAD
    F1   moderate  the floorplan derived the die from the netlist's area  the die and core are the frozen figures, and           ``make check-floorplan`` (fails on
                   on every run, so a change after freeze moved the       utilization is printed and reported                    another outline,
                   outline and the chip's floorplan around it                                                                    ``floorplan_moved_outline.sed``)
-   F4   moderate  a binary write pointer or a flush state that steps     assertions in ``pna_async_fifo`` that every pointer    faults ``binary_write_pointer`` and
-                  two bits at once passes every check, because sign-off  and flush state changes at most one bit per edge of    ``flush_state_two_bit_step`` in
-                  judges the synchronizers and not the coding            its own clock (the pointers clear to zero in the       ``tests/faults/``, each caught by
-                                                                         flush) and that the states follow RUN, STOP, CLEAR,    the bench in the sign-off faults
-                                                                         DONE                                                   check
-=======
    F2   moderate  the CORDIC keeps no guard bits, so its phase is up to  four guard bits on x and y, four fraction bits on z    ``cordic_atan2`` in
                   4 LSB from atan2 at magnitudes from 16384 against      with a 20-bit arc table, phase rounded to 16 bits,     ``tests/unit/phase.mk``, now in the
                   the 2 LSB of ``cordic_atan2``, an error that repeats   latency unchanged, and the same arithmetic in the      default run (1.04 LSB), bench cases
                   with the phase and shows as spurs in the spectrum      burst estimator                                        and ``unit_burst`` vectors
                                                                                                                                 regenerated
->>>>>>> wt-cordic
+   F4   moderate  a binary write pointer or a flush state that steps     assertions in ``pna_async_fifo`` that every pointer    faults ``binary_write_pointer`` and
+                  two bits at once passes every check, because sign-off  and flush state changes at most one bit per edge of    ``flush_state_two_bit_step`` in
+                  judges the synchronizers and not the coding            its own clock (the pointers clear to zero in the       ``tests/faults/``, each caught by
+                                                                         flush) and that the states follow RUN, STOP, CLEAR,    the bench in the sign-off faults
+                                                                         DONE                                                   check
    ===  ========  =====================================================  =====================================================  ====================================
