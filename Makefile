@@ -360,19 +360,22 @@ check-eco: $(ECO_BUILD)/final.def
 
 # A turned SRAM, a banned buffer, mirrored inverters, a small layout with every kind of change, a broken count and a
 # missing DEF must each fail with their own message.
-check-eco-negative: $(BUILD)/final.def
+# Frozen layout that the bad inputs are made from; CI, which stops at placement, gives the placed DEF.
+ECO_NEGATIVE_DEF ?= $(BUILD)/final.def
+
+check-eco-negative: $(ECO_NEGATIVE_DEF)
 	@mkdir -p $(ECO_NEGATIVE)
-	sed -f tests/cases/eco_turned_sram.sed $(BUILD)/final.def > $(ECO_NEGATIVE)/turned_sram.def
-	! $(ECO_CHECK) $(BUILD)/final.def $(ECO_NEGATIVE)/turned_sram.def > $(ECO_NEGATIVE)/turned_sram.log
+	sed -f tests/cases/eco_turned_sram.sed $(ECO_NEGATIVE_DEF) > $(ECO_NEGATIVE)/turned_sram.def
+	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) $(ECO_NEGATIVE)/turned_sram.def > $(ECO_NEGATIVE)/turned_sram.log
 	grep -q "eco_check: SRAM bank2.u_sram is at ( [0-9]* [0-9]* ) N, frozen as .* FS" $(ECO_NEGATIVE)/turned_sram.log
 	grep -q "eco_check: FAIL SRAM faults 1$$" $(ECO_NEGATIVE)/turned_sram.log
-	sed -f tests/cases/eco_weak_buffer.sed $(BUILD)/final.def > $(ECO_NEGATIVE)/weak_buffer.def
-	! $(ECO_CHECK) $(BUILD)/final.def $(ECO_NEGATIVE)/weak_buffer.def > $(ECO_NEGATIVE)/weak_buffer.log
+	sed -f tests/cases/eco_weak_buffer.sed $(ECO_NEGATIVE_DEF) > $(ECO_NEGATIVE)/weak_buffer.def
+	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) $(ECO_NEGATIVE)/weak_buffer.def > $(ECO_NEGATIVE)/weak_buffer.log
 	grep -q "eco_check: banned instances: .* (sg13g2_buf_1)" $(ECO_NEGATIVE)/weak_buffer.log
 	grep -q "eco_check: resized 1$$" $(ECO_NEGATIVE)/weak_buffer.log
 	grep -q "eco_check: FAIL banned instances 1$$" $(ECO_NEGATIVE)/weak_buffer.log
-	sed -f tests/cases/eco_mirrored_inverters.sed $(BUILD)/final.def > $(ECO_NEGATIVE)/mirrored_inverters.def
-	! $(ECO_CHECK) $(BUILD)/final.def $(ECO_NEGATIVE)/mirrored_inverters.def > $(ECO_NEGATIVE)/mirrored_inverters.log
+	sed -f tests/cases/eco_mirrored_inverters.sed $(ECO_NEGATIVE_DEF) > $(ECO_NEGATIVE)/mirrored_inverters.def
+	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) $(ECO_NEGATIVE)/mirrored_inverters.def > $(ECO_NEGATIVE)/mirrored_inverters.log
 	grep -q "eco_check: FAIL changes [0-9]* above 10% of [0-9]*$$" $(ECO_NEGATIVE)/mirrored_inverters.log
 	! $(ECO_CHECK) tests/cases/eco_check_frozen.def tests/cases/eco_check_over.def > $(ECO_NEGATIVE)/over.log
 	grep -q "eco_check: added 1$$" $(ECO_NEGATIVE)/over.log
@@ -380,9 +383,9 @@ check-eco-negative: $(BUILD)/final.def
 	grep -q "eco_check: resized 2$$" $(ECO_NEGATIVE)/over.log
 	grep -q "eco_check: moved 2, 1 of them also resized$$" $(ECO_NEGATIVE)/over.log
 	grep -q "eco_check: changed 5 of 11 frozen instances" $(ECO_NEGATIVE)/over.log
-	! $(ECO_CHECK) $(BUILD)/final.def tests/cases/eco_count_broken.def > $(ECO_NEGATIVE)/broken.log
+	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) tests/cases/eco_count_broken.def > $(ECO_NEGATIVE)/broken.log
 	grep -q "COMPONENTS declares 4 and holds 2" $(ECO_NEGATIVE)/broken.log
-	! $(ECO_CHECK) $(BUILD)/final.def $(ECO_NEGATIVE)/missing.def > $(ECO_NEGATIVE)/missing.log
+	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) $(ECO_NEGATIVE)/missing.def > $(ECO_NEGATIVE)/missing.log
 	grep -q "cannot read $(ECO_NEGATIVE)/missing.def" $(ECO_NEGATIVE)/missing.log
 	@echo "check-eco-negative: the six bad inputs failed as they must"
 
@@ -439,10 +442,11 @@ unit:
 	$(MAKE) -f tests/unit/readout.mk all
 
 function:
-	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/function
 
-ci: tools model-test unit function place check-floorplan check-floorplan-negative check-place-negative check-eco-count \
-    check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative early equivalence
+ci: tools model-test unit function kit kit-negative place check-floorplan check-floorplan-negative check-place-negative \
+    check-eco-count check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative early equivalence
+	$(MAKE) --no-print-directory check-eco-negative ECO_NEGATIVE_DEF=$(BUILD)/place.def
 
 clean:
 	rm -rf $(BUILD) build/signoff/early
