@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include tools/tools.mk
+include eco/eco.mk
 include tb/sim.mk
 include model/model.mk
 
