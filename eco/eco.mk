@@ -7,7 +7,7 @@
 ECO_BUILD  := build/pna_eco
 ECO_FROZEN := build/pna/final.def
 
-.PHONY: eco eco-gds
+.PHONY: eco eco-gds eco-no-kit
 
 # Views of the updated kit in place of the installed ones. The cell and SRAM abstracts do not change.
 ECO_VIEWS  = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" PNA_TYP_LIBS="$(KIT_TYP_LIBS)" \
@@ -22,9 +22,16 @@ ECO_INPUTS = $(ECO_FROZEN) $(KIT_BUILD)/kit_update.log $(KIT_TECH_LEF) $(KIT_SLO
 # ECO on the routed database
 # ------------------------------------------------------------------
 
-$(ECO_BUILD)/eco.md5: $(ECO_FROZEN) $(KIT_BUILD)/kit_update.log FORCE
-	$(if $(KIT_TECH_LEF),,$(error eco: KIT_TECH_LEF is not set, so the updated kit is unknown))
+# The kit's views come from eco/kit.mk or the command line, and never fall back to the installed ones.
+ECO_KIT_VARS  = KIT_BUILD KIT_TECH_LEF KIT_SLOW_LIBS KIT_TYP_LIBS KIT_FAST_LIBS KIT_RCX_RULES KIT_LAYER_RC
+eco_kit_check = $(foreach var,$(ECO_KIT_VARS),$(if $($(var)),,$(error eco: $(var) is not set, so the updated kit is unknown)))
+
+$(ECO_BUILD)/eco.md5: $(ECO_FROZEN) $(if $(KIT_BUILD),$(KIT_BUILD)/kit_update.log,eco-no-kit) FORCE
+	$(eco_kit_check)
 	$(call stamp,$(ECO_INPUTS))
+
+eco-no-kit:
+	$(eco_kit_check)
 
 eco: $(ECO_BUILD)/final.def
 

@@ -82,7 +82,7 @@ proc report_classes {stage banned} {
         }
     }
     set cells [banned_instances $banned]
-    lappend lines "$stage: [llength $cells] instances of banned cells"
+    lappend lines "$stage: [llength $cells] instances of banned cells, whose arcs the updated Liberty lacks"
 
     set report $::env(PNA_BUILD)/reports/${stage}_classes.rpt
     file mkdir [file dirname $report]
