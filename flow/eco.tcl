@@ -53,6 +53,10 @@ read_spef  $::env(PNA_BUILD)/frozen.spef
 # Port delays count from the registers' mean clock arrival, so the constraints follow the extraction.
 read_sdc -mode func  constraints/pna_func.sdc
 read_sdc -mode shift constraints/pna_shift.sdc
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
 
 # ------------------------------------------------------------------
 # Failures before any change
@@ -70,6 +74,7 @@ foreach name [banned_instances $banned] {
     replace_cell $name sg13g2_buf_2
 }
 
+# The DEF holds no global routes, so every net gets one first, and the session's new routes see the others.
 remove_fillers
 global_route
 global_route -start_incremental
@@ -114,7 +119,8 @@ foreach name [dict get $changes nets] {
 global_route -end_incremental
 
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-check_antennas -report_file $reports/eco_antenna.rpt
+set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+puts "eco: $antennas antenna violations after routing"
 
 # Plain fill only: the kit's decap cells break rule M1.b of its deck.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
