@@ -7,7 +7,20 @@
 # updated one, as in sign-off's platform LEF.
 source flow/setup.tcl
 read_def $::env(PNA_FROZEN_DEF)
+
+# The layer RC script sets the vias to a tenth of the technology LEF's resistance, and extraction reads it from
+# the layers, which made this tool's slack about 0.1 ns better than sign-off's. The LEF's figures are put back.
+set cuts {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set cuts $layer [$layer getResistance]
+    }
+}
 source $::env(PNA_LAYER_RC)
+dict for {layer ohms} $cuts {
+    $layer setResistance $ohms
+}
+
 source flow/report.tcl
 source flow/eco_report.tcl
 
@@ -46,9 +59,7 @@ foreach corner {slow typ fast} {
 set_mode func
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PNA_RCX_RULES)
-write_spef $::env(PNA_BUILD)/frozen.spef
-read_spef  $::env(PNA_BUILD)/frozen.spef
+extract_corners frozen
 
 # Port delays count from the registers' mean clock arrival, so the constraints follow the extraction.
 read_sdc -mode func  constraints/pna_func.sdc
@@ -84,9 +95,10 @@ if {[dict get $before limits] > 0} {
     repair_design -slew_margin 10 -cap_margin 10
 }
 
-# Sign-off's extraction read setup about 0.1 ns worse and hold slightly better than this tool's on the frozen
-# layout. Setup keeps that much in hand, and hold is mended only at the ends that miss.
-repair_timing -setup -setup_margin 0.1 -skip_cell_moves
+# With the corners' RC and the LEF's via resistance, this tool read hold at the fast corner within 2 ps of
+# sign-off on the frozen layout, and setup at the slow corner 0.09 ns worse. Setup keeps a small margin, and hold
+# is mended only at the ends that miss its own.
+repair_timing -setup -setup_margin 0.05 -skip_cell_moves
 repair_timing -hold -hold_margin 0.03 -hold_missed_only
 
 # Only new and resized cells are legalized.
@@ -151,8 +163,5 @@ write_db      $::env(PNA_BUILD)/final.odb
 write_def     $::env(PNA_BUILD)/final.def
 write_verilog $::env(PNA_BUILD)/final.v
 
-extract_parasitics -ext_model_file $::env(PNA_RCX_RULES)
-write_spef $::env(PNA_BUILD)/final.spef
-read_spef  $::env(PNA_BUILD)/final.spef
-
+extract_corners final
 report_classes after $banned

@@ -11,6 +11,39 @@ proc mode_scene {mode corner} {
 }
 
 # ------------------------------------------------------------------
+# Extraction at the three corners
+# ------------------------------------------------------------------
+
+# The slow corner is timed with maximum RC and the fast one with minimum RC. The rules hold one nominal model,
+# and sign-off takes its capacitance 12% up and down for these, by the unit in its SPEF header. The same copies
+# are made here from NAME.spef, as NAME_rcmax.spef and NAME_rcmin.spef.
+set ::rc_scale {slow 1.12 typ 1 fast 0.88}
+
+proc extract_corners {name} {
+    set nominal $::env(PNA_BUILD)/$name.spef
+    extract_parasitics -ext_model_file $::env(PNA_RCX_RULES)
+    write_spef $nominal
+    set handle [open $nominal]
+    set text [read $handle]
+    close $handle
+    foreach {corner scale} $::rc_scale {
+        set file $nominal
+        if {$scale != 1} {
+            set file $::env(PNA_BUILD)/${name}_rc[expr {$scale > 1 ? "max" : "min"}].spef
+            if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled]} {
+                error "eco: no capacitance unit of 1 PF in $nominal"
+            }
+            set handle [open $file w]
+            puts -nonewline $handle $scaled
+            close $handle
+        }
+        foreach mode {func shift} {
+            read_spef -corner [mode_scene $mode $corner] $file
+        }
+    }
+}
+
+# ------------------------------------------------------------------
 # Failure classes
 # ------------------------------------------------------------------
 
