@@ -9,7 +9,7 @@ source flow/setup.tcl
 read_def $::env(PNA_FROZEN_DEF)
 
 # The layer RC script sets the vias to a tenth of the technology LEF's resistance, and extraction reads it from
-# the layers, which made this tool's slack about 0.1 ns better than sign-off's. The LEF's figures are put back.
+# the layers. Sign-off extracts with the LEF's figures, so these are put back.
 set cuts {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "CUT"} {
@@ -85,8 +85,9 @@ foreach name [banned_instances $banned] {
     replace_cell $name sg13g2_buf_2
 }
 
-# The DEF holds no global routes, so every net gets one first, and the session's new routes see the others.
 remove_fillers
+
+# The DEF holds no global routes, so every net gets one first, and the session's new routes see the others.
 global_route
 global_route -start_incremental
 
@@ -150,7 +151,7 @@ set count [open $reports/eco_changes.rpt w]
 foreach kind {added removed resized moved fill_added fill_removed nets} {
     set names [dict get $changes $kind]
     puts [format "eco: %-12s %6d" $kind [llength $names]]
-    puts $count [format "%-12s %6d  %s" $kind [llength $names] [join [lrange $names 0 199]]]
+    puts $count [format "%-12s %6d  %s" $kind [llength $names] [join $names]]
 }
 close $count
 
