@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include eco/kit.mk
+include eco/eco.mk
 include tb/sim.mk
 include model/model.mk
 
