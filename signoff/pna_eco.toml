@@ -92,7 +92,7 @@ reason = "FIFO words read by the host through a mux that the synchronized write 
 
 [platform]
 lef = [
-    "$kit/sg13g2_tech.lef",
+    "$kit/lef/sg13g2_tech.lef",
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef",
@@ -101,17 +101,17 @@ lef = [
 
 [[corner]]
 name = "slow_1p08V_125C"
-lib  = "$kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+lib  = "$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 rcx  = "$kit/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
-lib  = "$kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+lib  = "$kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 rcx  = "$kit/IHP_rcx_patterns.rules"
 
 [[corner]]
 name = "fast_1p32V_m40C"
-lib  = "$kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+lib  = "$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx  = "$kit/IHP_rcx_patterns.rules"
 
 # ------------------------------------------------------------------
