@@ -210,7 +210,7 @@ doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
 # ------------------------------------------------------------------
 
 .PHONY: path-record clock route finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
-        check-eco-count-final layout-check project-checks signoff
+        check-eco-count-final layout-check project-checks eco-project-checks signoff
 
 LAYOUT_TCL    = flow/setup.tcl flow/report.tcl constraints/pna_func.sdc constraints/pna_common.tcl
 CLOCK_INPUTS  = $(BUILD)/place.odb flow/clock.tcl $(LAYOUT_TCL)
@@ -340,8 +340,11 @@ hold-share: $(BUILD)/final.def
 	$(PYTHON) scripts/hold_share.py $(BUILD)/final.def $(CELL_LEF) $(SRAM_LEFS)
 
 hold-share-negative:
-	! $(PYTHON) scripts/hold_share.py tests/cases/hold_share_over.def $(CELL_LEF)
-	! $(PYTHON) scripts/hold_share.py tests/cases/hold_share_broken.def $(CELL_LEF)
+	@mkdir -p $(BUILD)/logs
+	! $(PYTHON) scripts/hold_share.py tests/cases/hold_share_over.def $(CELL_LEF) > $(BUILD)/logs/hold_share_over.log
+	grep -q "hold_share: FAIL 2 hold buffers" $(BUILD)/logs/hold_share_over.log
+	! $(PYTHON) scripts/hold_share.py tests/cases/hold_share_broken.def $(CELL_LEF) > $(BUILD)/logs/hold_share_broken.log
+	grep -q "sg13g2_nand2_9 of gate_0 is in no LEF" $(BUILD)/logs/hold_share_broken.log
 	@echo "hold-share-negative: both bad inputs failed as they must"
 
 check-eco-count-final: $(BUILD)/final.def
@@ -421,9 +424,26 @@ path-record:
 	  $(BUILD)/reports/paths_shift_slow.rpt $(BUILD)/reports/paths_shift_fast.rpt
 
 # The whole sign-off, then the project's own checks of what it does not measure
-signoff: $(BUILD)/final.gds
-	signoff run signoff/pna.toml -j $(THREADS) --record --out build/signoff/full; status=$$?; \
-	  $(MAKE) --no-print-directory -k project-checks || status=1; exit $$status
+# The ECO's own targets: banned cells, SRAMs in place, instances changed, hold buffers and utilization, outline,
+# pins and chains, the clock trees on the updated kit, and a scan flush of its netlist
+eco-project-checks: $(ECO_BUILD)/final.gds
+	$(ECO_CHECK) $(BUILD)/final.def $(ECO_BUILD)/final.def
+	$(PYTHON) scripts/hold_share.py $(ECO_BUILD)/final.def $(CELL_LEF) $(SRAM_LEFS)
+	$(CHECK_FLOORPLAN) --def $(ECO_BUILD)/final.def --settings $(FLOW_SETTINGS)
+	$(ECO_VIEWS) PNA_DEF=$(ECO_BUILD)/final.def PNA_SPEF=$(ECO_BUILD)/final.spef \
+	  $(call report_run,scripts/clock_report.tcl) > $(ECO_BUILD)/logs/clock_report.log 2>&1; \
+	  status=$$?; sed -n '/^corner/,$$p' $(ECO_BUILD)/logs/clock_report.log; exit $$status
+	$(call scan_flush,$(ECO_BUILD)/final.v,$(ECO_BUILD)/scan_flush)
+
+# The whole sign-off of the frozen design and of its ECO, then the project's own checks of what it does not measure
+SIGNOFF_FLAGS ?= --record
+
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+	status=0; \
+	signoff run signoff/pna.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run signoff/pna_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory -k project-checks eco-project-checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -78,8 +78,9 @@ set_dont_touch $root
 # ------------------------------------------------------------------
 
 # The kit's Liberty allows a fanout of 8, on clock nets too, so clusters hold 8 sinks at most. The skew bound
-# keeps the builder from trading balance for slack.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+# keeps the builder from trading balance for slack. Clusters span 40 um at most: wider ones left 97 ps of skew in
+# the free registers' tree, which routing took to 0.168 ns of register spread.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 40 -max_skew 0.15 -apply_ndr none
 repair_clock_nets
 detailed_placement
 

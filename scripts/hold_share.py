@@ -2,12 +2,13 @@
 # ------------------------------------------------------------------
 # hold_share.py  Hold-buffer area against the cell area
 # ------------------------------------------------------------------
-"""Area of the hold buffers of a DEF as a share of its standard-cell area, against 8%.
+"""Area of the hold buffers of a DEF as a share of its standard-cell area, against 8%, and the core's utilization.
 
 Usage: hold_share.py DEF LEF...
 
 Hold buffers are the instances that hold repair names hold<N>. Cell area counts every standard cell but fill,
-decap and antenna diodes; SRAMs are left out. Exit 0 within the bound, 1 above it or when a file can't be read.
+decap and antenna diodes; SRAMs are left out. Utilization is that cell area plus the SRAMs over the core, the
+bounding box of the rows. Exit 0 within the bound, 1 above it or when a file can't be read.
 """
 
 import re
@@ -58,6 +59,24 @@ def components(path):
     return found
 
 
+def core_area(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not units or not rows:
+        raise Failure(f"{path}: no UNITS or no ROW")
+    scale = float(units.group(1))
+    xs = [int(r[0]) / scale for r in rows]
+    ys = [int(r[1]) / scale for r in rows]
+    east = max(int(r[0]) / scale + int(r[2]) * int(r[4]) / scale for r in rows)
+    heights = sorted(set(ys))
+    if len(heights) < 2:
+        raise Failure(f"{path}: a single row")
+    north = max(ys) + heights[1] - heights[0]
+    return (east - min(xs)) * (north - min(ys))
+
+
 def main():
     if len(sys.argv) < 3:
         print(__doc__.strip())
@@ -65,13 +84,17 @@ def main():
     try:
         areas = cell_areas(sys.argv[2:])
         cell_area = 0.0
+        macro_area = 0.0
         hold_area = 0.0
         holds = 0
         for name, master in components(sys.argv[1]):
             if master not in areas:
                 raise Failure(f"{master} of {name} is in no LEF")
             area, block = areas[master]
-            if block or NOT_LOGIC.match(master):
+            if block:
+                macro_area += area
+                continue
+            if NOT_LOGIC.match(master):
                 continue
             cell_area += area
             if HOLD_NAME.match(name):
@@ -79,6 +102,7 @@ def main():
                 holds += 1
         if cell_area == 0.0:
             raise Failure("no standard cell")
+        core = core_area(sys.argv[1])
     except (Failure, OSError, UnicodeDecodeError) as error:
         print(f"hold_share: cannot measure: {error}")
         return 1
@@ -87,6 +111,8 @@ def main():
     verdict = "PASS" if share < BOUND else "FAIL"
     print(f"hold_share: {verdict} {holds} hold buffers, {hold_area:.0f} um2 of {cell_area:.0f} um2 cell area,"
           f" {100 * share:.2f}% against {100 * BOUND:.0f}%")
+    print(f"hold_share: utilization {100 * (cell_area + macro_area) / core:.2f}% (cells {cell_area:.0f} um2 and SRAMs"
+          f" {macro_area:.0f} um2 in a core of {core:.0f} um2)")
     return 0 if verdict == "PASS" else 1
 
 

@@ -7,6 +7,8 @@ BUSBITCHARS "[]" ;
 DESIGN hold_share_over ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 48000 37800 ) ;
+ROW ROW_0 CoreSite 0 0 N DO 100 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 0 3780 FS DO 100 BY 1 STEP 480 0 ;
 COMPONENTS 8 ;
     - hold1 sg13g2_buf_2 + PLACED ( 0 0 ) N ;
     - hold2 sg13g2_buf_2 + PLACED ( 4800 0 ) N ;
