@@ -438,7 +438,7 @@ eco-project-checks: $(ECO_BUILD)/final.gds
 # The whole sign-off of the frozen design and of its ECO, then the project's own checks of what it does not measure
 SIGNOFF_FLAGS ?= --record
 
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_FROZEN_DB)
 	status=0; \
 	signoff run signoff/pna.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	signoff run signoff/pna_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \

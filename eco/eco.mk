@@ -54,3 +54,14 @@ $(ECO_BUILD)/final.gds: private TECH_LEF = $(abspath $(KIT_TECH_LEF))
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/merge_gds.py
 	$(call gds_run,$<,$@) > $(ECO_BUILD)/logs/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/gds.log; false)
 	@tail -1 $(ECO_BUILD)/logs/gds.log
+
+# ------------------------------------------------------------------
+# Frozen database for the sign-off's comparison
+# ------------------------------------------------------------------
+
+# The ECO's sign-off compares its layout with this database of the frozen routed DEF, on the installed views.
+ECO_FROZEN_DB := $(dir $(ECO_FROZEN))frozen.odb
+
+$(ECO_FROZEN_DB): $(ECO_FROZEN) scripts/def_to_db.tcl
+	PNA_DEF=$< PNA_ODB=$@ $(call report_run,scripts/def_to_db.tcl) > $(dir $@)logs/frozen_db.log 2>&1 \
+	  || (tail -20 $(dir $@)logs/frozen_db.log; false)

@@ -118,6 +118,30 @@ rcx  = "$kit/IHP_rcx_patterns.rules"
 # Frozen layout
 # ------------------------------------------------------------------
 
+# Sign-off reads layouts through OpenROAD, which cannot read the layout tool's database, so the start is the
+# frozen routed DEF loaded into an OpenROAD database (make build/pna/frozen.odb).
 [frozen]
-start = "build/pna/final.def"
+start = "build/pna/frozen.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+
+# ------------------------------------------------------------------
+# ECO targets that sign-off measures
+# ------------------------------------------------------------------
+
+# At most 10% of the frozen design's 58,408 instances without fill may change. Each kind is held to that bound
+# here, and scripts/eco_check.py holds their sum to it.
+[[goal]]
+figure = "cells_added"
+max    = 5840
+
+[[goal]]
+figure = "cells_removed"
+max    = 5840
+
+[[goal]]
+figure = "cells_resized"
+max    = 5840
+
+[[goal]]
+figure = "cells_moved"
+max    = 5840
