@@ -284,7 +284,8 @@ define handoff_views
 	cp $(2)/final.spef $(3)/pna.spef
 	cp $(2)/final.odb $(3)/pna.odb
 	cp $(2)/final.def $(3)/pna.def
-	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(3)/
+	@mkdir -p $(3)/constraints
+	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(3)/constraints/
 	$(CHECK_HANDOFF) --design $(1) $(3)
 endef
 

@@ -30,9 +30,9 @@ VIEWS = (
     ("pna_slow.spef", b'*DESIGN "pna"'),
     ("pna_typ.spef", b'*DESIGN "pna"'),
     ("pna_fast.spef", b'*DESIGN "pna"'),
-    ("pna_func.sdc", b"create_clock"),
-    ("pna_shift.sdc", b"create_clock"),
-    ("pna_common.tcl", b"set_clock_uncertainty"),
+    ("constraints/pna_func.sdc", b"create_clock"),
+    ("constraints/pna_shift.sdc", b"create_clock"),
+    ("constraints/pna_common.tcl", b"set_clock_uncertainty"),
     ("pna.odb", None),
     ("pna.def", b"DESIGN pna ;"),
 )
@@ -66,7 +66,8 @@ def md5_of(path):
 
 
 def write_manifest(folder, design):
-    names = sorted(n for n in os.listdir(folder) if n != MANIFEST and os.path.isfile(os.path.join(folder, n)))
+    names = sorted(os.path.relpath(os.path.join(top, n), folder) for top, _, files in os.walk(folder) for n in files)
+    names = [n for n in names if n != MANIFEST]
     rows = [(n, str(os.path.getsize(os.path.join(folder, n))), md5_of(os.path.join(folder, n)), design)
             for n in names]
     header = ("# file", "bytes", "md5", "design")
