@@ -128,20 +128,20 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "lo
 # ECO targets that sign-off measures
 # ------------------------------------------------------------------
 
-# At most 10% of the frozen design's 58,408 instances without fill may change. Each kind is held to that bound
+# At most 10% of the frozen design's 60,365 instances without fill may change. Each kind is held to that bound
 # here, and scripts/eco_check.py holds their sum to it.
 [[goal]]
 figure = "cells_added"
-max    = 5840
+max    = 6036
 
 [[goal]]
 figure = "cells_removed"
-max    = 5840
+max    = 6036
 
 [[goal]]
 figure = "cells_resized"
-max    = 5840
+max    = 6036
 
 [[goal]]
 figure = "cells_moved"
-max    = 5840
+max    = 6036
