@@ -209,7 +209,7 @@ doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
 # Clock trees, routing and final views
 # ------------------------------------------------------------------
 
-.PHONY: path-record clock route finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
+.PHONY: path-record path-record-eco clock route finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
         check-eco-count-final layout-check project-checks eco-project-checks signoff
 
 LAYOUT_TCL    = flow/setup.tcl flow/report.tcl constraints/pna_func.sdc constraints/pna_common.tcl
@@ -414,15 +414,26 @@ path-classes: $(BUILD)/$(STAGE).def
 # Worst path of each class on the extracted layout of a sign-off run, one mode and corner a session
 SIGNOFF_RUN ?= build/signoff/full
 
-path-record:
-	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+# Sign-off run, build folder for the reports, views
+define path_record
+	@mkdir -p $(2)/reports $(2)/logs
 	for mode in func shift; do for corner in slow fast; do \
-	  PNA_MODE=$$mode PNA_CORNER=$$corner PNA_SIGNOFF=$(SIGNOFF_RUN) PNA_REPORT=$(BUILD)/reports/paths_$${mode}_$$corner.rpt \
-	    $(call report_run,scripts/path_record.tcl) > $(BUILD)/logs/paths_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/paths_$${mode}_$$corner.log; exit 1; }; \
+	  $(3) PNA_MODE=$$mode PNA_CORNER=$$corner PNA_SIGNOFF=$(1) PNA_REPORT=$(2)/reports/paths_$${mode}_$$corner.rpt \
+	    $(call report_run,scripts/path_record.tcl) > $(2)/logs/paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/logs/paths_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	@cat $(BUILD)/reports/paths_func_slow.rpt $(BUILD)/reports/paths_func_fast.rpt \
-	  $(BUILD)/reports/paths_shift_slow.rpt $(BUILD)/reports/paths_shift_fast.rpt
+	@cat $(2)/reports/paths_func_slow.rpt $(2)/reports/paths_func_fast.rpt \
+	  $(2)/reports/paths_shift_slow.rpt $(2)/reports/paths_shift_fast.rpt
+endef
+
+path-record:
+	$(call path_record,$(SIGNOFF_RUN),$(BUILD))
+
+# The same on the ECO's sign-off run, with the updated kit's Liberty
+ECO_SIGNOFF_RUN ?= build/signoff/eco
+
+path-record-eco:
+	$(call path_record,$(ECO_SIGNOFF_RUN),$(ECO_BUILD),$(ECO_VIEWS))
 
 # The whole sign-off, then the project's own checks of what it does not measure
 # The ECO's own targets: banned cells, SRAMs in place, instances changed, hold buffers and utilization, outline,
