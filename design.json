@@ -69,7 +69,8 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=reset_pair"
     ]
   },
   "spec": "doc/interface.rst",

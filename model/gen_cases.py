@@ -644,6 +644,30 @@ def case_reset_core():
     return stimulus
 
 
+# ------------------------------------------------------------------
+# reset_pair: short bursts, one record each, for the host reset
+# pairs of the bench
+# ------------------------------------------------------------------
+
+PAIR_BURSTS = 64
+
+
+def case_reset_pair():
+    stimulus = start("reset_pair", 808)
+    stimulus.config(write(pm.COEF_LO, COEF), write(pm.BURST_LEN, 100))
+    stimulus.config(write(pm.CTRL, DETECT))
+    stimulus.offset = OFFSET_100K
+    stimulus.walk = 0.0002
+
+    stimulus.noise(200)
+    for _ in range(PAIR_BURSTS):
+        stimulus.burst(100)
+        stimulus.noise(200)
+    stimulus.idle(400)
+    assert stimulus.ended_bursts() == PAIR_BURSTS, "reset_pair: a burst was missed"
+    return stimulus
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "config": case_config,
@@ -652,6 +676,7 @@ CASE_BUILDERS = {
     "decimation": case_decimation,
     "stop_load": case_stop_load,
     "reset_core": case_reset_core,
+    "reset_pair": case_reset_pair,
 }
 
 

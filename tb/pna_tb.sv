@@ -1280,6 +1280,45 @@ module pna_tb;
     end
   endtask
 
+  // Host reset pairs at the end of every second burst. The first reset holds until the burst's record is queued,
+  // the second falls within one host_clk cycle of the host domain's release, which is the second host_clk edge
+  // after host_rst_n rises (interface 7.1). A record caught by the pair must be lost whole or sent whole, after
+  // the aborted-packet word, and the record of the next burst must then arrive whole.
+  localparam int PAIR_HOLD_LINES = 60;
+  real pair_high [4] = '{9.8, 9.6, 9.3, 8.9};
+  int  pairs_done;
+
+  task automatic host_reset_low(int until_line);
+    realtime start;
+    int      clk_start;
+    int      host_start;
+    host_rst_n = 1'b0;
+    reset_event(1'b0, 1'b1, 1'b1);
+    start      = $realtime;
+    clk_start  = clk_edge;
+    host_start = host_edge;
+    while (host_edge - host_start < 4 || clk_edge - clk_start < 4 || $realtime - start < RESET_MIN_NS
+           || drive_line < until_line)
+      @(posedge host_clk);
+    #(2.9);
+    host_rst_n = 1'b1;
+    host_release(1'b0);
+  endtask
+
+  task automatic host_reset_pairs();
+    for (int b = 1; b < burst_count; b += 2) begin
+      if (burst_last[b] < 0)
+        continue;
+      while (drive_line < burst_last[b])
+        @(posedge clk);
+      host_reset_low(burst_last[b] + PAIR_HOLD_LINES);
+      repeat (2) @(posedge host_clk);
+      #(pair_high[(b / 2) % 4]);
+      host_reset_low(-1);
+      pairs_done++;
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Watchdog
   // ------------------------------------------------------------------
@@ -1332,6 +1371,10 @@ module pna_tb;
     if (test_name == "reset_host")
       fork
         host_reset_schedule();
+      join_none
+    if (test_name == "reset_pair")
+      fork
+        host_reset_pairs();
       join_none
     feed(0, stim_lines - 1);
     if (test_name == "reset_core")
@@ -1560,6 +1603,8 @@ module pna_tb;
     // Run specific
     if (test_name == "reset_host" && cuts_done != CUTS)
       fail("reset_host", $sformatf("%0d of %0d host resets made", cuts_done, CUTS));
+    if (test_name == "reset_pair" && (pairs_done == 0 || pairs_done != burst_count / 2))
+      fail("reset_pair", $sformatf("%0d reset pairs made for %0d bursts", pairs_done, burst_count));
     if (test_name == "backpressure") begin
       record_drop_checks();
       $display("NOTE %0d records dropped under backpressure, %0d host cycles in long stalls", records_dropped,
@@ -1647,6 +1692,7 @@ module pna_tb;
     abort_after_offer   = 1'b0;
     spectrum_flag_due   = 1'b0;
     cuts_done           = 0;
+    pairs_done          = 0;
     core_cuts_done      = 0;
     burst_counts_checked = 1'b0;
     loss_events         = 0;
