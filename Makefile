@@ -11,7 +11,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -183,6 +183,26 @@ xcheck-negative:
 	@echo "xcheck-negative: the register without reset failed as it must"
 
 # ------------------------------------------------------------------
+# Mutants that change no output
+# ------------------------------------------------------------------
+
+# Name, mutated file, unit, unit sources beyond design.json
+mutant_proof = $(PYTHON) scripts/mutant_proof.py --name $(1) --sed tests/cases/mutant_$(1).sed --file $(2) --unit $(3) \
+               $(foreach source,$(4),--extra $(source)) --work $(BUILD)/mutant_proofs/$(1)
+
+mutant-proofs:
+	$(call mutant_proof,power_sequence,rtl/pna_power.sv,pna_power)
+	$(call mutant_proof,fft_run_start,rtl/pna_fft.sv,pna_fft)
+	$(call mutant_proof,tracker_record_first,rtl/pna_tracker.sv,pna_record_path,tests/mutants/pna_record_path.sv)
+
+# The header sequence one too high must fail the proof
+mutant-proofs-negative:
+	@mkdir -p $(BUILD)/logs
+	! $(call mutant_proof,power_sequence_visible,rtl/pna_power.sv,pna_power) > $(BUILD)/logs/mutant_visible.log
+	grep -q "power_sequence_visible: FAIL not equivalent" $(BUILD)/logs/mutant_visible.log
+	@echo "mutant-proofs-negative: the visible mutant failed as it must"
+
+# ------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------
 
@@ -338,7 +358,7 @@ unit:
 function:
 	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
-ci: tools model-test unit function place check-floorplan check-floorplan-negative check-place-negative check-eco-count \
+ci: tools model-test unit function mutant-proofs mutant-proofs-negative place check-floorplan check-floorplan-negative check-place-negative check-eco-count \
     check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative early equivalence
 
 clean:
