@@ -9,7 +9,8 @@ Design Review
 The plan was reviewed against the requirements by working concrete cases
 through it. The first review gave findings R1 to R8 (serious), M1 to M10
 (moderate) and N1 (no change). A second review of the plan gave cases S1 to
-S5. Table 1 lists every finding with the fix taken and the test or run that
+S5. Row F3 answers the mutants that survived the sign-off of the function.
+Table 1 lists every finding with the fix taken and the test or run that
 covers it. Bench runs are named as in ``design.json`` (``test=NAME``), unit
 tests by their file in ``tests/unit/``.
 
@@ -66,4 +67,88 @@ tests by their file in ``tests/unit/``.
    S5   moderate  a whole configuration packet sent first after reset    the source sends one sample beat after the release     ``test=reset_core``
                   is discarded silently                                  before its first packet, and beats at the first three
                                                                          edges after the release are ignored
+   F3   moderate  four sign-off mutants survived the bench: the          no RTL change. A word pushed during the flush          ``test=reset_pair``,
+                  FIFO's full flag without its flush state (10),         outlives a second host reset that falls within a       ``make mutant-proofs``; sign-off
+                  ``u_power.header_sequence`` without reset (28), the    host_clk cycle of the first one's release, so a        mutants 29 of 30 and 18 of 20 in
+                  tracker's ``record_first`` loaded while push is low    run of such pairs catches 10. 28, 95 and 101 are       control (commit ``d0bd182``)
+                  (95) and the FFT's ``run_start`` held at 0 (101)       proved to change no output of their unit (Table 2)
    ===  ========  =====================================================  =====================================================  ====================================
+
+The mutants of row F3 are those that the sign-off of the function left
+alive at commit ``837261e``. Each was built by hand in a copy of the RTL and
+run through every bench run with the outputs traced. Table 2 gives what each
+one changes at the ports and how it is answered now.
+
+.. table:: Table 2. Mutants of row F3
+
+   ======  ===========================================  =================================  =======================
+   Number  Change                                       Effect at the ports                Answer
+   ======  ===========================================  =================================  =======================
+   10      ``pna_async_fifo.sv:115``, ``write_state     words pushed while the flush runs  ``test=reset_pair``
+           != RUN`` stuck at 0 in ``full``              leave earlier, and after a second  fails
+                                                        host reset part of an abandoned
+                                                        record is sent
+   28      ``pna_power.sv:178``, ``header_sequence``    none                               proof on ``pna_power``
+           without reset
+   95      ``pna_tracker.sv:464``, ``push`` inverted    none                               proof on
+           as the enable of ``record_first``                                               ``pna_record_path``
+   101     ``pna_fft.sv:131``, ``~run_seen`` stuck at   none                               proof on ``pna_fft``
+           0 in ``run_start``
+   ======  ===========================================  =================================  =======================
+
+With mutant 10 the readout may push while the FIFO's flush is still running.
+In the existing runs this only moved the first record after a host reset 3
+``host_clk`` cycles earlier in ``test=reset_host``, which no rule of the
+interface forbids. A stale word needs a second host reset that falls less
+than one ``host_clk`` cycle after the host domain leaves reset. The read side
+then stays in its clear state, the write side never passes through STOP, and
+a word of the record that the readout has already abandoned is offered after
+the aborted-packet word. ``test=reset_pair`` places such a pair at every
+second burst end of its case, with the first reset held until the burst's
+record is queued. The design passes it, and the mutant fails it with host
+phases from seeds 1 to 8, with 4 to 11 broken records in each run.
+
+The other three cannot change a port. ``header_sequence`` is loaded in the
+cycle that starts every drain and is read only while a drain runs. With
+``run_start`` at 0 the FFT differs only in ``cycle`` while it is idle, and a
+frame's end sets ``cycle`` to 0 before anything reads it. ``record_first``
+differs only outside the cycles of ``rec_push``, or when two burst starts reach
+the tracker in consecutive cycles, which the correlator's hold-off of TAPS - 1
+quiet samples never allows. ``rec_word0`` is read by the readout alone.
+
+Each of the three is proved by ``make mutant-proofs``, which runs
+``scripts/mutant_proof.py`` once for each mutant. The script builds a unit
+from the files of ``design.json`` and again from a copy that
+``tests/cases/mutant_NAME.sed`` mutates, flattens both, holds ``rst_n`` low in
+the first cycle, lets every register without a reset start at any value and
+drives both units with the same free inputs. Every output of the two must be
+equal in every cycle. Yosys builds the miter, and ABC merges the registers
+that correspond (``scorr``) and proves the rest with ``dprove``. Free inputs
+cover any environment of the unit, including the gated clocks of the FFT and
+power stages. The unit of mutant 95 is ``tests/mutants/pna_record_path.sv``,
+which connects the correlator, tracker and readout as ``pna.sv`` does. Two
+smaller units were tried by hand and are not equivalent: with ``trk_first``
+as a free input the mutant shows in cycle 5, and with ``rec_word0`` as an
+output in cycle 23. ``make mutant-proofs-negative`` shows that the proof
+fails on a header sequence one too high, in cycle 7. Table 3 gives the
+results.
+
+.. table:: Table 3. Mutant proofs (commit ``d0bd182``)
+
+   ==========================  ===================  ===============  ==================  =============
+   Proof                       Unit                 Flops in miter   After ``scorr``     ``dprove``
+   ==========================  ===================  ===============  ==================  =============
+   ``power_sequence`` (28)     ``pna_power``        1,247            377                 proved, 2 s
+   ``tracker_record_first``    ``pna_record_path``  5,403            1,132               proved, 77 s
+   (95)
+   ``fft_run_start`` (101)     ``pna_fft``          2,167            1,145               proved, 9 s
+   ``power_sequence_visible``  ``pna_power``        1,246            377                 not equivalent
+   ==========================  ===================  ===============  ==================  =============
+
+The two targets take about 5 minutes together. The sign-off still counts
+mutants 28, 95 and 101 as survivors, because its own proof on the whole block
+does not finish within its time limit. ``signoff run signoff/pna.toml --only
+bench,coverage,mutants -j 4`` at commit ``d0bd182`` catches 29 of 30 mutants
+and 18 of 20 in control logic (bars 26 and 14), with bench, coverage and
+mutants passing in 50 s, 51 s and 321 s. ``test=reset_pair`` has not yet run
+on the netlists, which the next whole sign-off does in its gatesim check.

@@ -59,7 +59,7 @@ the run that gave it. Layout runs are listed in `runs/runs.rst`.
 | Residual latency | <= 22 cycles | 22 | bench `test=workload` |
 | Bench, RTL and both netlists | every run passes | pass | run 7 sign-off, bench and gatesim |
 | Coverage | 90% lines and branches | pass | run 7 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | run 7 sign-off, mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off `--only bench,coverage,mutants` at `d0bd182` |
 | Equivalence and RTL match | proved | pass | run 7 sign-off, equiv and rtl |
 | Power, workload | (reported) | 57.4 mW | run 7 sign-off, power |
 
@@ -78,16 +78,19 @@ bash .ci/run
 ```
 
 It runs the model's self-checks, the unit testbenches, the sign-off checks of
-the function (lock, design, bench, coverage, mutants), the flow through
-placement with the floorplan, scan, ECO-count and reset checks, the early
-sign-off of the constraints on the placed design, and the equivalence proof of
-the placed netlist against the RTL. It takes about 8 minutes.
+the function (lock, design, bench, coverage, mutants), the proofs of the
+mutants that change no output, the flow through placement with the
+floorplan, scan, ECO-count and reset checks, the early sign-off of the
+constraints on the placed design, and the equivalence proof of the placed
+netlist against the RTL. It took about 8 minutes before the mutant proofs
+joined it, and they add about 5.
 
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench, every run, in Verilator |
 | `make unit` | the unit testbenches |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make mutant-proofs` | proves that the surviving sign-off mutants change no output |
 | `make place` | synthesis, floorplan, grid, scan and placement under `build/pna/` |
 | `make gds` | clock tree, routing, finish and the merged GDS |
 | `make signoff` | the whole sign-off (about 30 minutes), then the project's own checks |
@@ -123,10 +126,15 @@ the placed netlist against the RTL. It takes about 8 minutes.
   an exact arctangent is up to 4 LSB (0.02 degrees). The unit test target
   `cordic_atan2` in `tests/unit/phase.mk`, which asks for 2 LSB, fails and is
   left out of the default run.
-- Four sign-off mutants survive (`u_fifo.full` during the flush handshake,
-  `u_power.header_sequence` without reset, and two control mutants in the
-  tracker and FFT start). Reasoning, not a proof, finds that none of them can
-  change a port.
+- Three sign-off mutants survive: `u_power.header_sequence` without reset,
+  the tracker's `record_first` loaded while push is low, and the FFT's
+  `run_start` held at 0. `make mutant-proofs` proves that none of them
+  changes an output of its unit (row F3 of `doc/design_review.rst`), but the
+  sign-off's own proof does not finish on the whole block, so they still
+  count as survivors there. The fourth, `u_fifo.full` without its flush
+  state, is caught by `test=reset_pair`.
+- `test=reset_pair` has not yet run on the netlists. The next whole sign-off
+  runs it in its gatesim check.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net. The
   extraction rules are nominal, and sign-off spreads them by 12% for the slow
   and fast corners.
