@@ -199,6 +199,14 @@ def prove(arguments, work):
           f"{sizes[1][2]} flops after register correspondence")
     verdicts = [verdict.lower() for verdict in
                 re.findall(r"^Networks are (equivalent|not equivalent|undecided)", text, re.M | re.I)]
+
+    # When scorr leaves no register, dprove checks what is left as a combinational network and answers in the
+    # terms of a SAT problem, where unsatisfiable means that no output can differ.
+    if re.search(r"^The network has no latches\. Running CEC\.", text, re.M):
+        if sizes[1][2] != "0":
+            raise Failure(f"dprove ran CEC on a miter with {sizes[1][2]} flops, log {os.path.join(work, 'proof.log')}")
+        answers = {"UNSATISFIABLE": "equivalent", "SATISFIABLE": "not equivalent", "UNDECIDED": "undecided"}
+        verdicts += [answers[word] for word in re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)\b", text, re.M)]
     if verdicts == ["equivalent"]:
         return
     if "not equivalent" in verdicts:
