@@ -200,6 +200,7 @@ mutant-proofs:
 	$(call mutant_proof,power_sequence,rtl/pna_power.sv,pna_power)
 	$(call mutant_proof,fft_run_start,rtl/pna_fft.sv,pna_fft)
 	$(call mutant_proof,tracker_record_first,rtl/pna_tracker.sv,pna_record_path,tests/mutants/pna_record_path.sv)
+	$(call mutant_proof,burst_est_valid,rtl/pna_burst.sv,pna_estimate_path,tests/mutants/pna_estimate_path.sv)
 
 # The header sequence one too high must fail the proof
 mutant-proofs-negative:

@@ -1,0 +1,88 @@
+// ------------------------------------------------------------------
+// pna_estimate_path.sv  Burst estimator and tracker as one unit
+// ------------------------------------------------------------------
+
+// Connected as in pna.sv. The estimate reaches the tracker alone, so it is compared only through the tracker's
+// outputs.
+module pna_estimate_path #(
+    parameter int TAPS = 24
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+
+    // Burst estimator
+    input  logic               pre_report,
+    input  logic signed [11:0] c1_re,
+    input  logic signed [11:0] c1_im,
+    input  logic signed [11:0] c2_re,
+    input  logic signed [11:0] c2_im,
+
+    // Tracker
+    input  logic               uw_valid,
+    input  logic [15:0]        uw_phase,
+    input  logic [31:0]        uw_turns,
+    input  logic               trk_first,
+    input  logic               trk_in_burst,
+    input  logic               trk_last,
+    input  logic [3:0]         kp,
+    input  logic [4:0]         kf,
+    output logic               res_valid,
+    output logic [15:0]        res_e,
+    output logic               res_in_record,
+    output logic               mark_start,
+    output logic               mark_end,
+    output logic               mark_holdover,
+    output logic               rec_push,
+    output logic [63:0]        rec_word0,
+    output logic [63:0]        rec_word1,
+    output logic [63:0]        rec_word2,
+    output logic [63:0]        rec_word3,
+    output logic [63:0]        rec_word4
+);
+
+    logic        est_valid;
+    logic [15:0] est_phi_c;
+    logic [27:0] est_f_pre;
+
+    pna_burst #(.TAPS(TAPS)) u_burst (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .pre_report (pre_report),
+        .c1_re      (c1_re),
+        .c1_im      (c1_im),
+        .c2_re      (c2_re),
+        .c2_im      (c2_im),
+        .est_valid  (est_valid),
+        .est_phi_c  (est_phi_c),
+        .est_f_pre  (est_f_pre)
+    );
+
+    pna_tracker #(.TAPS(TAPS)) u_tracker (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .uw_valid      (uw_valid),
+        .uw_phase      (uw_phase),
+        .uw_turns      (uw_turns),
+        .trk_first     (trk_first),
+        .trk_in_burst  (trk_in_burst),
+        .trk_last      (trk_last),
+        .kp            (kp),
+        .kf            (kf),
+        .est_valid     (est_valid),
+        .est_phi_c     (est_phi_c),
+        .est_f_pre     (est_f_pre),
+        .res_valid     (res_valid),
+        .res_e         (res_e),
+        .res_in_record (res_in_record),
+        .mark_start    (mark_start),
+        .mark_end      (mark_end),
+        .mark_holdover (mark_holdover),
+        .rec_push      (rec_push),
+        .rec_word0     (rec_word0),
+        .rec_word1     (rec_word1),
+        .rec_word2     (rec_word2),
+        .rec_word3     (rec_word3),
+        .rec_word4     (rec_word4)
+    );
+
+endmodule
