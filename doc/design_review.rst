@@ -75,11 +75,12 @@ tests by their file in ``tests/unit/``.
                   the 2 LSB of ``cordic_atan2``, an error that repeats   latency unchanged, and the same arithmetic in the      default run (1.04 LSB), bench cases
                   with the phase and shows as spurs in the spectrum      burst estimator                                        and ``unit_burst`` vectors
                                                                                                                                 regenerated
-   F3   moderate  four sign-off mutants survived the bench: the          no RTL change. A word pushed during the flush          ``test=reset_pair``,
-                  FIFO's full flag without its flush state (10),         outlives a second host reset that falls within a       ``make mutant-proofs``; sign-off
-                  ``u_power.header_sequence`` without reset (28), the    host_clk cycle of the first one's release, so a        mutants 29 of 30 and 18 of 20 in
-                  tracker's ``record_first`` loaded while push is low    run of such pairs catches 10. 28, 95 and 101 are       control (commit ``d0bd182``)
-                  (95) and the FFT's ``run_start`` held at 0 (101)       proved to change no output of their unit (Table 2)
+   F3   moderate  five sign-off mutants survived the bench: the FIFO's   no RTL change. A word pushed during the flush          ``test=reset_pair``,
+                  full flag without its flush state (10),                outlives a second host reset that falls within a       ``make mutant-proofs``; sign-off
+                  ``u_burst.est_valid`` without reset (13),              host_clk cycle of the first one's release, so a run    mutants 28 of 30 and 18 of 20 in
+                  ``u_power.header_sequence`` without reset (28), the    of such pairs catches 10. 13, 28, 95 and 101 are       control (commit ``fd3192f``)
+                  tracker's ``record_first`` loaded while push is low    proved to change no output of their unit (Table 2)
+                  (95) and the FFT's ``run_start`` held at 0 (101)
    F4   moderate  a binary write pointer or a flush state that steps     assertions in ``pna_async_fifo`` that every pointer    faults ``binary_write_pointer`` and
                   two bits at once passes every check, because sign-off  and flush state changes at most one bit per edge of    ``flush_state_two_bit_step`` in
                   judges the synchronizers and not the coding            its own clock (the pointers clear to zero in the       ``tests/faults/``, each caught by
@@ -88,9 +89,10 @@ tests by their file in ``tests/unit/``.
    ===  ========  =====================================================  =====================================================  ====================================
 
 The mutants of row F3 are those that the sign-off of the function left
-alive at commit ``837261e``. Each was built by hand in a copy of the RTL and
-run through every bench run with the outputs traced. Table 2 gives what each
-one changes at the ports and how it is answered now.
+alive at commit ``837261e``, and mutant 13, which first survived after the
+burst estimator took the CORDIC arithmetic of row F2. Each was built by hand
+in a copy of the RTL and run through every bench run with the outputs traced.
+Table 2 gives what each one changes at the ports and how it is answered now.
 
 .. table:: Table 2. Mutants of row F3
 
@@ -101,6 +103,8 @@ one changes at the ports and how it is answered now.
            != RUN`` stuck at 0 in ``full``              leave earlier, and after a second  fails
                                                         host reset part of an abandoned
                                                         record is sent
+   13      ``pna_burst.sv:203``, ``est_valid`` without  none                               proof on
+           reset                                                                           ``pna_estimate_path``
    28      ``pna_power.sv:178``, ``header_sequence``    none                               proof on ``pna_power``
            without reset
    95      ``pna_tracker.sv:464``, ``push`` inverted    none                               proof on
@@ -121,7 +125,14 @@ second burst end of its case, with the first reset held until the burst's
 record is queued. The design passes it, and the mutant fails it with host
 phases from seeds 1 to 8, with 4 to 11 broken records in each run.
 
-The other three cannot change a port. ``header_sequence`` is loaded in the
+The other four cannot change a port. Without its reset ``est_valid`` keeps
+its value through a core reset, so it can still be set up to the first edge
+after the release. At that edge the tracker loads ``est_phi_c`` and
+``est_f_pre``, which the reset has cleared, into estimate registers that the
+same reset has cleared, and the flag then follows ``offset_valid``, which is
+also clear. Traced beside a copy of the flag with its reset, the mutant's flag
+never differed from it in any bench run at commit ``fd3192f``, so the bench
+never sets it after a reset. ``header_sequence`` is loaded in the
 cycle that starts every drain and is read only while a drain runs. With
 ``run_start`` at 0 the FFT differs only in ``cycle`` while it is idle, and a
 frame's end sets ``cycle`` to 0 before anything reads it. ``record_first``
@@ -129,7 +140,7 @@ differs only outside the cycles of ``rec_push``, or when two burst starts reach
 the tracker in consecutive cycles, which the correlator's hold-off of TAPS - 1
 quiet samples never allows. ``rec_word0`` is read by the readout alone.
 
-Each of the three is proved by ``make mutant-proofs``, which runs
+Each of the four is proved by ``make mutant-proofs``, which runs
 ``scripts/mutant_proof.py`` once for each mutant. The script builds a unit
 from the files of ``design.json`` and again from a copy that
 ``tests/cases/mutant_NAME.sed`` mutates, flattens both, holds ``rst_n`` low in
@@ -142,26 +153,34 @@ power stages. The unit of mutant 95 is ``tests/mutants/pna_record_path.sv``,
 which connects the correlator, tracker and readout as ``pna.sv`` does. Two
 smaller units were tried by hand and are not equivalent: with ``trk_first``
 as a free input the mutant shows in cycle 5, and with ``rec_word0`` as an
-output in cycle 23. ``make mutant-proofs-negative`` shows that the proof
+output in cycle 23. The unit of mutant 13 is
+``tests/mutants/pna_estimate_path.sv``, which connects the burst estimator and
+the tracker as ``pna.sv`` does, because ``est_valid`` itself differs from
+cycle 0 on ``pna_burst`` alone. Register correspondence merges every register
+of its miter, and ``dprove`` is left with a combinational check, which it
+answers as a SAT problem. The script takes an unsatisfiable answer as the
+proof and fails on any other. ``make mutant-proofs-negative`` shows that the proof
 fails on a header sequence one too high, in cycle 7. Table 3 gives the
 results.
 
-.. table:: Table 3. Mutant proofs (commit ``d0bd182``)
+.. table:: Table 3. Mutant proofs (commit ``fd3192f``)
 
-   ==========================  ===================  ===============  ==================  =============
-   Proof                       Unit                 Flops in miter   After ``scorr``     ``dprove``
-   ==========================  ===================  ===============  ==================  =============
-   ``power_sequence`` (28)     ``pna_power``        1,247            377                 proved, 2 s
-   ``tracker_record_first``    ``pna_record_path``  5,403            1,132               proved, 77 s
-   (95)
-   ``fft_run_start`` (101)     ``pna_fft``          2,167            1,145               proved, 9 s
-   ``power_sequence_visible``  ``pna_power``        1,246            377                 not equivalent
-   ==========================  ===================  ===============  ==================  =============
+   =============================  =====================  ==============  ===============  ==============
+   Proof                          Unit                   Flops in miter  After ``scorr``  ``dprove``
+   =============================  =====================  ==============  ===============  ==============
+   ``power_sequence`` (28)        ``pna_power``          1,247           377              proved, 2 s
+   ``tracker_record_first`` (95)  ``pna_record_path``    5,403           1,132            proved, 61 s
+   ``fft_run_start`` (101)        ``pna_fft``            2,167           1,145            proved, 12 s
+   ``burst_est_valid`` (13)       ``pna_estimate_path``  2,094           0                proved, < 1 s
+   ``power_sequence_visible``     ``pna_power``          1,246           377              not equivalent
+   =============================  =====================  ==============  ===============  ==============
 
-The two targets take about 5 minutes together. The sign-off still counts
-mutants 28, 95 and 101 as survivors, because its own proof on the whole block
-does not finish within its time limit. ``signoff run signoff/pna.toml --only
-bench,coverage,mutants -j 4`` at commit ``d0bd182`` catches 29 of 30 mutants
-and 18 of 20 in control logic (bars 26 and 14), with bench, coverage and
-mutants passing in 50 s, 51 s and 321 s. ``test=reset_pair`` has not yet run
+The two targets took 303 s and 29 s at commit ``fd3192f``, and the proof of
+mutant 13 took 28 s of the first. The sign-off still counts mutants 13, 28, 95
+and 101 as survivors, because its own proof on the whole block does not prove
+them. ``signoff run signoff/pna.toml --only mutants -j 4`` at commit
+``fd3192f`` catches 28 of 30 mutants and 18 of 20 in control logic (bars 26
+and 14) in 350 s. At commit ``d0bd182``, before mutant 13 was drawn, ``--only
+bench,coverage,mutants`` caught 29 of 30, with bench, coverage and mutants
+passing in 50 s, 51 s and 321 s. ``test=reset_pair`` has not yet run
 on the netlists, which the next whole sign-off does in its gatesim check.

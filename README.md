@@ -59,7 +59,7 @@ the run that gave it. Layout runs are listed in `runs/runs.rst`.
 | Residual latency | <= 22 cycles | 22 | bench `test=workload` |
 | Bench, RTL and both netlists | every run passes | pass | run 7 sign-off, bench and gatesim |
 | Coverage | 90% lines and branches | pass | run 7 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off `--only bench,coverage,mutants` at `d0bd182` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `--only mutants` at `fd3192f` |
 | Equivalence and RTL match | proved | pass | run 7 sign-off, equiv and rtl |
 | Power, workload | (reported) | 57.4 mW | run 7 sign-off, power |
 
@@ -83,7 +83,7 @@ mutants that change no output, the flow through placement with the
 floorplan, scan, ECO-count and reset checks, the early sign-off of the
 constraints on the placed design, and the equivalence proof of the placed
 netlist against the RTL. It took about 8 minutes before the mutant proofs
-joined it, and they add about 5.
+joined it, and they add about 5.5.
 
 | Target | What it does |
 |---|---|
@@ -126,13 +126,14 @@ joined it, and they add about 5.
   arctangent for vectors of magnitude 16384 and above, against the 2 LSB of
   `cordic_atan2` in `tests/unit/phase.mk`. Below that magnitude its error grows
   in inverse proportion to the magnitude.
-- Three sign-off mutants survive: `u_power.header_sequence` without reset,
-  the tracker's `record_first` loaded while push is low, and the FFT's
-  `run_start` held at 0. `make mutant-proofs` proves that none of them
-  changes an output of its unit (row F3 of `doc/design_review.rst`), but the
-  sign-off's own proof does not finish on the whole block, so they still
-  count as survivors there. The fourth, `u_fifo.full` without its flush
-  state, is caught by `test=reset_pair`.
+- Four sign-off mutants survive: `u_burst.est_valid` without reset,
+  `u_power.header_sequence` without reset, the tracker's `record_first`
+  loaded while push is low, and the FFT's `run_start` held at 0.
+  `make mutant-proofs` proves that none of them changes an output of its
+  unit (row F3 of `doc/design_review.rst`), but the sign-off's own proof on
+  the whole block does not prove them, so they still count as survivors
+  there. The fifth, `u_fifo.full` without its flush state, is caught by
+  `test=reset_pair`.
 - `test=reset_pair` has not yet run on the netlists. The next whole sign-off
   runs it in its gatesim check.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net. The
