@@ -86,6 +86,9 @@ tests by their file in ``tests/unit/``.
                   judges the synchronizers and not the coding            its own clock (the pointers clear to zero in the       ``tests/faults/``, each caught by
                                                                          flush) and that the states follow RUN, STOP, CLEAR,    the bench in the sign-off faults
                                                                          DONE                                                   check
+   F5   minor     the signed-off timing had no record by class, so the   worst setup and hold path of each class of the timing  ``make path-record``,
+                  ECO had no before to compare its paths with            plan, in both modes, from sign-off's database and      ``runs/006_closure.rst``
+                                                                         parasitics
    ===  ========  =====================================================  =====================================================  ====================================
 
 The mutants of row F3 are those that the sign-off of the function left

@@ -19,7 +19,7 @@ TopMetal2 is left to the chip.
 The block was signed off at RTL freeze. A later kit update removes the delay
 cells and ``sg13g2_buf_1`` and raises the wire capacitance of Metal1 to
 Metal5 by 10% (Section 9). It is absorbed by an ECO on the frozen routed
-database. On the run 11 layout the ECO changes no instance, so the ECO
+database. On the run 12 layout the ECO changes no instance, so the ECO
 layout equals the frozen one. The chip receives the ECO design's views,
 which differ from the frozen design's in the Liberty and the SPEF alone.
 
@@ -82,12 +82,12 @@ factor of the corner, as sign-off spreads its rules, and resistance is kept.
 
 The down-converter connects on the west edge, and the trigger block and the
 host interface on the east edge. The test ports are on the south edge, and
-the north edge has no pin. Table 2 gives the pins of the run 11 layout
+the north edge has no pin. Table 2 gives the pins of the run 12 layout
 (``build/pna/final.def``). A position is the pin's centre, measured from the
 south edge for west and east pins and from the west edge for south pins.
 West and east pins are 0.72 x 0.20 um, south pins 0.20 x 0.72 um.
 
-.. table:: Table 2. Pins, run 11 layout
+.. table:: Table 2. Pins, run 12 layout
 
    ======================================================  =====  ======  ================
    Pins                                                    Edge   Layer   Position (um)
@@ -121,12 +121,12 @@ floorplan script fixes each group's edge and band, and
 The block's supply pins ``VDD`` and ``VSS`` are its upright TopMetal1 straps,
 each of which is a pin shape in the abstract. The straps come in pairs,
 ``VSS`` first and ``VDD`` 9.84 um east of it. Table 3 gives the grid of
-``flow/pdn.tcl`` as found in the special nets of the run 11 layout. The
+``flow/pdn.tcl`` as found in the special nets of the run 12 layout. The
 standard-cell rails are Metal1 and join the straps through via stacks. Over
 the SRAMs, Metal5 straps every 15 um join the macros' Metal4 supply pins to
 the TopMetal1 straps.
 
-.. table:: Table 3. TopMetal1 straps, run 11 layout
+.. table:: Table 3. TopMetal1 straps, run 12 layout
 
    ======  ======  =========  =========  ==============  ==================  ============
    Net     Straps  Width      Pitch      First centre x  Extent y (um)       Short straps
@@ -136,7 +136,7 @@ the TopMetal1 straps.
    ======  ======  =========  =========  ==============  ==================  ============
 
 Table 3 gives the widest extent of each net, and ``pna.lef`` the shape of
-every strap. The short straps of the run 11 layout are 137.34 um long and
+every strap. The short straps of the run 12 layout are 137.34 um long and
 stand beside SRAM ``bank3``, at x = 1857.56 um for ``VDD`` (y from 766.71 um)
 and at x = 1401.56 um and 1868.96 um for ``VSS`` (y from 770.49 um).
 
@@ -144,7 +144,7 @@ The chip's TopMetal2 straps run west to east over the block and must join
 every TopMetal1 strap of their net where they cross it. The block's drop was
 computed for chip straps every 150 um for each net, ``VDD`` at y = 60 um +
 k x 150 um and ``VSS`` 75 um above each, fed at those crossings alone. On the
-run 11 layout these are 233 feed points of ``VDD`` on eight straps and 234 of
+run 12 layout these are 233 feed points of ``VDD`` on eight straps and 234 of
 ``VSS`` on eight straps (``signoff/pna_power.toml``, written by
 ``scripts/power_sources.py`` through ``make power-sources``). A coarser
 TopMetal2 grid over the block raises the drop and must be checked again.
@@ -160,9 +160,9 @@ the chip's grid.
    Figure                      Value               Source
    ==========================  ==================  =====================
    drop limit                  3% (36 mV)          specification
-   block's own drop, worst     0.061% (0.73 mV)    run 9 sign-off, ir
-   left to the chip's grid     2.94% (35.27 mV)    run 9, from the above
-   power, workload, typical    58.8 mW             run 9 sign-off, power
+   block's own drop, worst     0.052% (0.63 mV)    run 12 sign-off, ir
+   left to the chip's grid     2.948% (35.37 mV)   run 12, from the above
+   power, workload, typical    62.0 mW             run 12 sign-off, power
    ==========================  ==================  =====================
 
 5 Clocks
@@ -172,11 +172,11 @@ SDC clock names equal their ports. ``clk`` and ``host_clk`` are
 asynchronous, and no clock is generated inside the block. ``clk`` enters on
 the west edge and ``host_clk`` on the east edge. Table 5 gives the insertion
 delay of each clock to its registers, the middle of early and late arrival,
-on the extracted wires of the run 11 layout (``make clock-report``,
+on the extracted wires of the run 12 layout (``make clock-report``,
 ``scripts/clock_report.tcl``). The sinks are the registers, and the SRAMs and
 clock gates are left out.
 
-.. table:: Table 5. Register clock arrival, run 11 layout (ns)
+.. table:: Table 5. Register clock arrival, run 12 layout (ns)
 
    ======  ============  =====  =====  =====  =====  ======
    Corner  Clock         Sinks  Mean   Min    Max    Spread
@@ -195,7 +195,7 @@ advance on the mean arrival at the ``clk`` registers is 0.6 ns at the slow
 corner. Table 6 gives the least and the most advance measured by the same
 report.
 
-.. table:: Table 6. SRAM clock advance on the mean register arrival, run 11 layout
+.. table:: Table 6. SRAM clock advance on the mean register arrival, run 12 layout
 
    ======  ==========  ==========  =========  ==========
    Corner  Least (ns)  SRAM        Most (ns)  SRAM
@@ -299,10 +299,10 @@ The block has full scan in eight chains. Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``host_clk``, both at 25 MHz (40 ns), with ``scan_en`` and
 ``test_mode`` high. In this mode the clock gates are open through their test
 enable and the SRAMs are disabled. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. Table 10 gives the chain lengths of the run 11 layout
+``scan_out[k]``. Table 10 gives the chain lengths of the run 12 layout
 (``make check-floorplan``, ``scripts/check_floorplan.py``).
 
-.. table:: Table 10. Scan chains, run 11 layout
+.. table:: Table 10. Scan chains, run 12 layout
 
    ======  ============  =====
    Chain   Clock         Flops
@@ -357,7 +357,7 @@ Table 12 shows. Resistance is unchanged everywhere.
                                capacitance
    ==========================  ===================================  ===========  =======================
 
-The run 11 layout holds no instance of the removed cells among its 155,788
+The run 12 layout holds no instance of the removed cells among its 155,788
 instances (``scripts/eco_count.py``). The ECO re-extracts and re-times that
 layout on the updated kit and finds nothing failing, so it adds, removes,
 resizes and moves no instance. Its timing before and after is given in the

@@ -25,6 +25,11 @@ something has a record of its own in this folder.
    6    bebd3de  RTL check      n/a          n/a       n/a          n/a       n/a    975,460      ``004_signoff.rst``
    7    10e9b63  sign-off       +0.450       0.000     +0.086       0         0      965,687      ``005_clock_balance.rst``
    8    52bcfce  sign-off       +0.450       0.000     +0.086       0         0      965,687      ``005_clock_balance.rst``
+   9    702955f  sign-off       +0.622       0.000     +0.080       0         0      984,976      ``006_closure.rst``
+   10   92fc304  ECO sign-off   +0.451       0.000     +0.086       0         0      984,976      ``006_closure.rst``
+   11   3044fe7  slack checks   +0.567       0.000     +0.067       0         n/a    1,001,464    ``006_closure.rst``
+   12   85fd216  sign-off       +0.567       0.000     +0.067       0         0      1,001,464    ``006_closure.rst``
+   12   85fd216  ECO sign-off   +0.361       0.000     +0.078       0         0      1,001,464    ``007_kit_update.rst``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -39,4 +44,12 @@ whole sign-off of the layout with the clock groups balanced on global routes,
 which gave SIGNOFF PASS with 29 checks passed. Its figures are in
 ``signoff.csv``. Run 8 is ``make signoff`` from a clean checkout, which
 rebuilt the same layout byte for byte, gave SIGNOFF PASS again and passed the
-project's own checks.
+project's own checks. Run 9 is the whole sign-off of the first layout after
+the closure's changes, which passed every check but the record, while the
+project's clock report failed on the register spread. Run 10 is the whole
+sign-off of the ECO of that layout on the updated kit, a trial of the ECO's
+configuration. Run 11 is the slack, electrical and clock checks of the
+layout with 40 um clock clusters, for both configurations. Run 12 is ``make
+signoff`` from a clean checkout, which signed off the frozen design and its
+ECO (two rows) and passed the project's own checks. The ECO rows are on the
+updated kit.
