@@ -2,16 +2,32 @@ name,figure,value
 pna,bench_residual_latency_cycles,22
 pna,bench_samples_per_cycle,1
 pna,bench_spectrum_cycles,5225
-pna,cell_area_um2,965687
+pna,cell_area_um2,1.00146e+06
 pna,core_area_um2,2.32753e+06
 pna,die_area_um2,2.42705e+06
-pna,excepted_endpoints,16198
+pna,excepted_endpoints,16468
 pna,exceptions,10
-pna,hold_slack_ns,0.08571
+pna,hold_slack_ns,0.066769
 pna,max_delays_ns,7.5
 pna,period_ns,7.518
-pna,power_mw,57.4247
-pna,setup_slack_ns,0.450455
-pna,synth_cells,48200
-pna,timed_endpoints,47988
-pna,wire_length_um,2.93402e+06
+pna,power_mw,62.0445
+pna,setup_slack_ns,0.56682
+pna,synth_cells,49837
+pna,timed_endpoints,48820
+pna,wire_length_um,2.99496e+06
+pna_eco,bench_residual_latency_cycles,22
+pna_eco,bench_samples_per_cycle,1
+pna_eco,bench_spectrum_cycles,5225
+pna_eco,cell_area_um2,1.00146e+06
+pna_eco,core_area_um2,2.32753e+06
+pna_eco,die_area_um2,2.42705e+06
+pna_eco,excepted_endpoints,16468
+pna_eco,exceptions,10
+pna_eco,hold_slack_ns,0.078092
+pna_eco,max_delays_ns,7.5
+pna_eco,period_ns,7.518
+pna_eco,power_mw,62.5578
+pna_eco,setup_slack_ns,0.361468
+pna_eco,synth_cells,49837
+pna_eco,timed_endpoints,48820
+pna_eco,wire_length_um,2.99496e+06

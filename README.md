@@ -6,62 +6,75 @@ down-converter's complex stream, converts every sample to phase, follows that
 phase with a second-order loop that runs free across the gaps between bursts,
 and averages the residual phase of the stitched bursts into 256-bin
 phase-noise spectra. Spectra and per-burst records leave on a 64-bit
-AXI4-Stream in the host clock domain. The block is one flat level of 48,200
-synthesized cells and eight SRAMs.
+AXI4-Stream in the host clock domain. The block is one flat level of 49,837
+synthesized cells and eight SRAMs, signed off at RTL freeze and then brought
+onto a late kit update by ECO.
 
-![Routed layout](doc/layout.png)
+![Routed layout of the ECO design](doc/layout.png)
 
-The picture is the routed design of run 7 (`make doc-picture
-LAYOUT_DEF=build/pna/final.def`). The west zone holds the front end and
-correlator, the three SRAM rows hold the FFT buffers with the twiddle and
-window tables (top and middle) and the power buffers (bottom), and the readout
-sits at the east edge.
+The picture is the routed ECO design of run 12 (`make doc-picture
+LAYOUT_DEF=build/pna_eco/final.def`), which equals the frozen layout. The west
+zone holds the front end and correlator, the three SRAM rows hold the FFT
+buffers with the twiddle and window tables (top and middle) and the power
+buffers (bottom), and the readout sits at the east edge.
 
 ## Status
 
-**Signed off.** `make signoff` from a clean checkout of commit `52bcfce`
-(run 8) rebuilt the block from its committed files to GDS, gave SIGNOFF PASS
-with 29 checks passed in both modes at the slow, typical and fast corners,
-and passed every one of the project's own checks, in 33 minutes on 12 cores.
-Its figures equal those of run 7 in `runs/signoff.csv`. No item is open, so
-there is no `signoff/pending`. The kit-update ECO is not done yet.
+**Signed off.** Run 12, `make signoff` from a clean checkout of
+commit `85fd216`, rebuilt the frozen design from its committed files to GDS,
+ran the kit-update ECO on it, and gave SIGNOFF PASS for both
+configurations: `signoff/pna.toml` (frozen, 30 checks) and
+`signoff/pna_eco.toml` (ECO, 30 checks), in both modes at the slow,
+typical and fast corners. Every project script passed. The run took 79
+minutes on 12 cores. Run 13 is `signoff run --release` of both
+configurations in that checkout, brought to the release commit. The commit it
+passes on is tagged `v1.0`, and `runs/runs.rst` records its verdict.
 
-RTL freeze: the RTL is frozen at commit `bebd3de`. From here an RTL change
-needs a reason from a report, a review or a failing test. The outline is fixed
-at a die of 1,908.03 x 1,272.02 um (2.427 mm2) with a core of 1,877.28 x
-1,239.84 um.
+The ECO changed no instance. The frozen design met the updated kit as it
+stood, with the setup slack at the slow corner down from +0.567 to +0.361 ns
+(`runs/007_kit_update.rst`), so the ECO layout is the frozen one and the
+chip's views differ only in the Liberty and SPEF of the updated kit. No
+RTL or test change was needed for the ECO, so `eco/` holds no patch.
+
+The RTL was frozen at `bebd3de` and changed once since, for the CORDIC's
+guard bits, on the failing unit test `cordic_atan2` (row F2 of
+`doc/design_review.rst`). The outline is fixed at a die of 1,908.03 x
+1,272.02 um (2.427 mm2) with a core of 1,877.28 x 1,239.84 um.
 
 ## Targets and results
 
-Each target of the specification is given against the measured result and
-the run that gave it. Layout runs are listed in `runs/runs.rst`.
+Each target of the specification is given against the measured result of
+the frozen design and of the ECO, and the run that gave it. Runs are listed
+in `runs/runs.rst`; run 12 is at commit `85fd216`.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +0.450 ns worst | run 7 sign-off, slack |
-| Hold, every mode and corner | slack >= 0 | +0.086 ns worst | run 7 sign-off, slack |
-| Host clock | 10.0 ns | met, inside the figures above | run 7 sign-off, slack |
-| Port budgets and port skew | as locked | pass, port skew 0.071 ns | run 7 sign-off, sdc and clocks |
-| Utilization at placement | 56% | 56.00% | run 3, `scripts/check_floorplan.py` |
-| Outline | 3:2 | die 1,908.03 x 1,272.02 um | run 3 |
-| Cells | 32,000 planned, 64,000 ceiling | 48,200 at TAPS 24 | run 7 sign-off, size |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5, no wire on TopMetal1 or 2 | run 7 sign-off, routing |
-| Static IR drop | 3% per rail | 0.05% (0.56 mV) | run 7 sign-off, ir |
-| Hold buffers | < 8% of cell area | 1.24% | run 7, `scripts/hold_share.py` |
-| ECO readiness | 6 x delay cells + `sg13g2_buf_1` < 4% | 0 of 154,219 instances | run 7, `scripts/eco_count.py` |
-| SRAM clock advance, slow | about 0.6 ns | 0.539 to 0.622 ns | run 7, `scripts/clock_report.tcl` |
-| clk register spread, slow | 0.15 ns (tree bound) | 0.118 ns | run 7, `scripts/clock_report.tcl` |
-| DRC, LVS, antennas | clean | clean | run 7 sign-off |
-| Scan | full scan, 8 chains | 7,921 flops, all flushed on the routed netlist | run 7, `scripts/scan_flush.py` |
-| Unknown outputs after reset | none | none, RTL and placed netlist | `make xcheck` |
-| Samples per cycle | >= 1.0 | 1.0000 | bench `test=workload` |
-| Spectrum time | <= 6,144 cycles | 5,225 (to the packet leaving) | bench `test=workload` |
-| Residual latency | <= 22 cycles | 22 | bench `test=workload` |
-| Bench, RTL and both netlists | every run passes | pass | run 7 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | pass | run 7 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `--only mutants` at `fd3192f` |
-| Equivalence and RTL match | proved | pass | run 7 sign-off, equiv and rtl |
-| Power, workload | (reported) | 57.4 mW | run 7 sign-off, power |
+| Target | Limit | Frozen | ECO | Source |
+|---|---|---|---|---|
+| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +0.567 ns | +0.361 ns | run 12 sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.067 ns | +0.078 ns | run 12 sign-off, slack |
+| Host clock | 10.0 ns | met | met | run 12 sign-off, slack |
+| Port budgets and port skew | as locked | pass, 0.059 ns | pass, 0.072 ns | run 12 sign-off, sdc and clocks |
+| Outline | die <= 2,427,060 um2, 3:2 | 2,427,052 um2 | 2,427,052 um2 | run 12 sign-off, goals |
+| Utilization at placement | 56% | 56.91% | 56.91% | run 12, `scripts/check_floorplan.py` |
+| Cells | 32,000 planned, 64,000 ceiling | 49,837 at TAPS 24 | 49,837 | run 12 sign-off, size |
+| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 | run 12 sign-off, routing |
+| Static IR drop | 3% per rail | 0.052% (0.63 mV) | 0.054% (0.64 mV) | run 12 sign-off, ir |
+| Hold buffers | < 8% of cell area | 1.15% | 1.15% | run 12, `scripts/hold_share.py` |
+| Banned cells (kit update) | none | 0 | 0 | run 12, `scripts/eco_check.py` |
+| Instances changed by the ECO | <= 10% | n/a | 0 of 60,365 | run 12, `scripts/eco_check.py`, sign-off frozen |
+| SRAMs moved by the ECO | none | n/a | none | run 12, `scripts/eco_check.py`, sign-off frozen |
+| SRAM clock advance, slow | about 0.6 ns | 0.569 to 0.613 ns | 0.602 to 0.636 ns | run 12, `scripts/clock_report.tcl` |
+| clk register spread, slow | 0.15 ns | 0.123 ns | 0.145 ns | run 12, `scripts/clock_report.tcl` |
+| DRC, LVS, antennas | clean | clean | clean | run 12 sign-off |
+| Scan | full scan, 8 chains | 8,056 flops flushed | 8,056 flops flushed | run 12, `scripts/scan_flush.py` |
+| Unknown outputs after reset | none | none, RTL and placed netlist | same netlist | run 12, `make xcheck` |
+| Samples per cycle | >= 1.0 | 1.0 | 1.0 | run 12 sign-off, bench `test=workload` |
+| Spectrum time | <= 6,144 cycles | 5,225 | 5,225 | run 12 sign-off, bench `test=workload` |
+| Residual latency | 22 cycles | 22 | 22 | run 12 sign-off, bench `test=workload` |
+| Bench, RTL and both netlists | every run passes | pass | pass | run 12 sign-off, bench and gatesim |
+| Coverage | 90% lines and branches | 98.9%, 97.4% | same | run 12 sign-off, coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same | run 12 sign-off, mutants |
+| Equivalence and RTL match | proved | pass | pass | run 12 sign-off, equiv and rtl |
+| Power, workload | (reported) | 62.0 mW | 62.6 mW | run 12 sign-off, power |
 
 ## Using the repository
 
@@ -78,12 +91,11 @@ bash .ci/run
 ```
 
 It runs the model's self-checks, the unit testbenches, the sign-off checks of
-the function (lock, design, bench, coverage, mutants), the proofs of the
-mutants that change no output, the flow through placement with the
-floorplan, scan, ECO-count and reset checks, the early sign-off of the
-constraints on the placed design, and the equivalence proof of the placed
-netlist against the RTL. It took about 8 minutes before the mutant proofs
-joined it, and they add about 5.5.
+the function (lock, design, bench, coverage, mutants, faults), the proofs of
+the mutants that change no output, the kit update and its bad inputs, the
+flow through placement with the floorplan, scan, ECO and reset checks, the
+early sign-off of the constraints on the placed design, and the equivalence
+proof of the placed netlist against the RTL. It takes about 16 minutes.
 
 | Target | What it does |
 |---|---|
@@ -93,7 +105,11 @@ joined it, and they add about 5.5.
 | `make mutant-proofs` | proves that the surviving sign-off mutants change no output |
 | `make place` | synthesis, floorplan, grid, scan and placement under `build/pna/` |
 | `make gds` | clock tree, routing, finish and the merged GDS |
-| `make signoff` | the whole sign-off (about 30 minutes), then the project's own checks |
+| `make kit` | the updated kit under `build/kit/` |
+| `make eco eco-gds` | the kit-update ECO of the routed design under `build/pna_eco/` |
+| `make signoff` | both sign-offs (about 75 minutes), then the project's own checks of both designs |
+| `make handoff` | the hand-off views of both designs (`doc/integration.rst`) |
+| `make path-record` | the worst path of each timing class on a sign-off run |
 | `make ci` | what CI runs |
 
 ## Contents
@@ -104,39 +120,58 @@ joined it, and they add about 5.5.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/` | generated cases, unit testbenches, scan and reset benches, bad inputs for the project's own checks |
+| `tests/` | generated cases, unit testbenches, scan and reset benches, mutant proofs, sign-off faults, bad inputs for the project's own checks |
 | `constraints/` | SDC of modes `func` and `shift` |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing and report scripts |
-| `scripts/` | floorplan, ECO-count, hold-share, clock, scan-flush, reset, GDS and picture scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and report scripts |
+| `eco/` | the kit update and the ECO's make include |
+| `scripts/` | floorplan, ECO, hold-share, clock, scan-flush, reset, path, hand-off, GDS and picture scripts |
 | `tools/` | tool command lines, synthesis script and versions |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of the frozen design and the ECO, and the locked limits |
 | `runs/` | table of layout runs, their records and the recorded sign-off figures |
 
-## Known misses and weaknesses
+## Open items and known weaknesses
 
-- The six SRAMs behind the FFT clock gate lead the registers by 0.539 to
-  0.556 ns at the slow corner, a little under the plan's 0.6 ns.
-- The cell count is 48,200 against the planned 32,000, with TAPS at its
-  smallest allowed value. The FFT engine, decimator, readout and tracker
-  statistics are each about twice their planned size, so the die is 2.43 mm2
-  against the plan's 1.88 mm2.
-- The tracker loop arrives at 5.70 ns at placement, over the plan's 5.0 ns
-  placement budget, though it keeps +1.23 ns of slack.
-- The CORDIC phase lies within 1.04 LSB (0.006 degrees) of an exact
-  arctangent for vectors of magnitude 16384 and above, against the 2 LSB of
-  `cordic_atan2` in `tests/unit/phase.mk`. Below that magnitude its error grows
-  in inverse proportion to the magnitude.
+No item is open in `signoff/pending`. These stand:
+
 - Four sign-off mutants survive: `u_burst.est_valid` without reset,
   `u_power.header_sequence` without reset, the tracker's `record_first`
   loaded while push is low, and the FFT's `run_start` held at 0.
   `make mutant-proofs` proves that none of them changes an output of its
   unit (row F3 of `doc/design_review.rst`), but the sign-off's own proof on
-  the whole block does not prove them, so they still count as survivors
-  there. The fifth, `u_fifo.full` without its flush state, is caught by
+  the whole block does not prove them, so they count as survivors there. The
+  fifth, `u_fifo.full` without its flush state, is caught by
   `test=reset_pair`.
-- `test=reset_pair` has not yet run on the netlists. The next whole sign-off
-  runs it in its gatesim check.
-- The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net. The
-  extraction rules are nominal, and sign-off spreads them by 12% for the slow
-  and fast corners.
-- The kit-update ECO is not done yet.
+- The cell count is 49,837 against the planned 32,000, with TAPS at its
+  smallest allowed value. The FFT engine, decimator, readout and tracker
+  statistics are each about twice their planned size, so the die is 2.43 mm2
+  against the plan's 1.88 mm2.
+- The tracker loop arrived at 5.70 ns at placement (run 4), over the plan's
+  5.0 ns placement budget. It keeps +0.95 ns at sign-off (run 12).
+- The CORDIC phase lies within 1.04 LSB (0.006 degrees) of an exact
+  arctangent for vectors of magnitude 16384 and above. Below that magnitude
+  its error grows in inverse proportion to the magnitude.
+- The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net.
+- The unit testbench `tests/unit/pna_readout_tb.sv` passes in Verilator, as
+  `make unit` runs it, but reports errors in the four-state simulator, before
+  and after the FIFO's assertions were added. That difference has not been
+  traced.
+- The strict antenna deck (drivers joined only on a higher metal) was not
+  run on the GDS.
+
+## Release notes, 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It hands over the ECO
+design, which is what the chip receives, and the frozen design it came from:
+GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners,
+SDC of both modes and the databases (`make handoff`, `doc/integration.rst`),
+with the record of timing before and after the kit update
+(`runs/007_kit_update.rst`).
+
+- Closure at RTL freeze: fixed outline, CORDIC guard bits (1.04 LSB against
+  4), crossing assertions with sign-off faults, the surviving mutants
+  answered by a bench run or a proof, and a clock tree of 40 um clusters
+  (`runs/006_closure.rst`).
+- Kit update: delay cells and `sg13g2_buf_1` removed from the Liberty,
+  Metal1 to Metal5 capacitance x1.10 in the technology LEF, extraction rules
+  and layer RC, written at build time by `eco/kit_update.py`. The ECO found
+  nothing failing and changed no instance.
