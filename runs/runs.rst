@@ -30,6 +30,8 @@ something has a record of its own in this folder.
    11   3044fe7  slack checks   +0.567       0.000     +0.067       0         n/a    1,001,464    ``006_closure.rst``
    12   85fd216  sign-off       +0.567       0.000     +0.067       0         0      1,001,464    ``006_closure.rst``
    12   85fd216  ECO sign-off   +0.361       0.000     +0.078       0         0      1,001,464    ``007_kit_update.rst``
+   13   3cccc90  release        +0.567       0.000     +0.067       0         0      1,001,464    ``run13_release.txt``
+   13   3cccc90  ECO release    +0.361       0.000     +0.078       0         0      1,001,464    ``run13_release.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -52,4 +54,6 @@ configuration. Run 11 is the slack, electrical and clock checks of the
 layout with 40 um clock clusters, for both configurations. Run 12 is ``make
 signoff`` from a clean checkout, which signed off the frozen design and its
 ECO (two rows) and passed the project's own checks. The ECO rows are on the
-updated kit.
+updated kit. Run 13 is ``signoff run --release`` of both configurations in
+that checkout, brought to the release commit, which passed with the release
+bars.

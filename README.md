@@ -20,15 +20,17 @@ buffers (bottom), and the readout sits at the east edge.
 
 ## Status
 
-**Signed off.** Run 12, `make signoff` from a clean checkout of
+**Signed off, release 1.0.** Run 12, `make signoff` from a clean checkout of
 commit `85fd216`, rebuilt the frozen design from its committed files to GDS,
 ran the kit-update ECO on it, and gave SIGNOFF PASS for both
 configurations: `signoff/pna.toml` (frozen, 30 checks) and
 `signoff/pna_eco.toml` (ECO, 30 checks), in both modes at the slow,
 typical and fast corners. Every project script passed. The run took 79
-minutes on 12 cores. Run 13 is `signoff run --release` of both
-configurations in that checkout, brought to the release commit. The commit it
-passes on is tagged `v1.0`, and `runs/runs.rst` records its verdict.
+minutes on 12 cores. Run 13, `signoff run --release` of both
+configurations in that checkout brought to commit `3cccc90`, gave SIGNOFF
+PASS with the release bars for both (31 checks each, the recorded figures
+compared). That commit is tagged `v1.0`. Excerpts of both runs are in
+`runs/run12_signoff.txt` and `runs/run13_release.txt`.
 
 The ECO changed no instance. The frozen design met the updated kit as it
 stood, with the setup slack at the slow corner down from +0.567 to +0.361 ns
@@ -156,11 +158,13 @@ No item is open in `signoff/pending`. These stand:
   and after the FIFO's assertions were added. That difference has not been
   traced.
 - The strict antenna deck (drivers joined only on a higher metal) was not
-  run on the GDS.
+  run on the GDS. The sign-off's DRC of a design over 10,000 cells leaves out
+  the kit's extra rules and the density check, as its notes say.
 
 ## Release notes, 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It hands over the ECO
+Release 1.0 is commit `3cccc90`, tagged `v1.0`, released by run 13. Later
+commits add only these notes and the run records. It hands over the ECO
 design, which is what the chip receives, and the frozen design it came from:
 GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners,
 SDC of both modes and the databases (`make handoff`, `doc/integration.rst`),
