@@ -164,7 +164,7 @@ No item is open in `signoff/pending`. These stand:
 ## Release notes, 1.0
 
 Release 1.0 is commit `3cccc90`, tagged `v1.0`, released by run 13. Later
-commits add only these notes and the run records. It hands over the ECO
+commits add only the release verdict and the run records. It hands over the ECO
 design, which is what the chip receives, and the frozen design it came from:
 GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three corners,
 SDC of both modes and the databases (`make handoff`, `doc/integration.rst`),
