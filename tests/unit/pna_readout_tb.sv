@@ -345,6 +345,10 @@ module pna_readout_tb #(
 
     record_t     model_queue [$];
 
+    // Queue size as it stood before the current clk edge. The edge's pushes and pops change model_queue in
+    // the block below, so other blocks of the same edge read this copy, whatever order the simulator runs them in.
+    int          model_count   = 0;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             push_position = 0;
@@ -447,6 +451,7 @@ module pna_readout_tb #(
             end
 
         end
+        model_count <= model_queue.size();
     end
 
     // Clears happen in either domain's reset, so they are followed outside the core reset
@@ -469,7 +474,7 @@ module pna_readout_tb #(
         was_idle       = rst_n && u_readout.packet == 2'd0 && !u_readout.abandon && !fifo_flush;
         record_waiting = u_readout.queue_count != 0;
         status_waiting = u_readout.status_pending && fifo_level <= 5'd9;
-        if (was_idle && record_waiting != (model_queue.size() != 0)) begin
+        if (was_idle && record_waiting != (model_count != 0)) begin
             fail("record queue count disagrees with the model");
         end
         #1;
