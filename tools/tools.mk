@@ -74,6 +74,6 @@ eq_reference = $(GATESYN) ref --threads $(THREADS) --top $(TOP) $(foreach lib,$(
 eq_job       = $(PYTHON) tools/eqcheck_job.py $(1) $(2) $(3) $(4) $(SLOW_LIBS)
 eq_run       = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1
 
-# Simulation: file list with its plusargs, top module. Four states from X, and the cell models run without their
-# specify blocks, which hold only zero delays and checks.
-sim_run      = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS)
+# Simulation: file list with its plusargs, top module, seed (1 when not given). Four states from X, and the cell
+# models run without their specify blocks, which hold only zero delays and checks.
+sim_run      = $(POPPY) sim -f $(1) --top $(2) --seed $(or $(3),1) -nospecify --threads $(THREADS)
