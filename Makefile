@@ -7,13 +7,14 @@ include eco/kit.mk
 include eco/eco.mk
 include tb/sim.mk
 include model/model.mk
+include tests/unit/four_state.mk
 
 TOP       := pna
 BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -489,16 +490,48 @@ tools:
 # Unit tests and the sign-off of the function
 # ------------------------------------------------------------------
 
+# Each unit makefile runs its cases in two states, then from X in four, and judges the four-state runs against
+# the misses listed in tb/pending. The closing verdict covers every case, and every listed miss must have run.
 unit:
+	rm -rf $(FOUR_STATE_WORK)
 	$(MAKE) -f tests/unit/unit.mk all
 	$(MAKE) -f tests/unit/phase.mk all
 	$(MAKE) -f tests/unit/spectrum.mk all
 	$(MAKE) -f tests/unit/readout.mk all
+	$(call four_state_judge,--all)
+
+# Bad inputs of the pending check, which must each fail, and a miss that fails as listed, which must pass
+PENDING_CASES = tests/cases/unit_pending
+PENDING_LOGS  = $(BUILD)/logs/unit_pending
+pending_check = $(PYTHON) scripts/unit_pending.py --work $(PENDING_CASES)/work --pending $(PENDING_CASES)/$(1) $(2) \
+                > $(PENDING_LOGS)/$(1)_$(lastword $(2)).log
+
+unit-pending-negative:
+	@mkdir -p $(PENDING_LOGS)
+	$(call pending_check,pending_listed,failing)
+	grep -q "failing .*KNOWN MISS" $(PENDING_LOGS)/pending_listed_failing.log
+	! $(call pending_check,pending_none,failing)
+	grep -q "new failure: ERROR 1200 ps" $(PENDING_LOGS)/pending_none_failing.log
+	! $(call pending_check,pending_changed,failing)
+	grep -q "listed miss changed" $(PENDING_LOGS)/pending_changed_failing.log
+	! $(call pending_check,pending_passing,passing)
+	grep -q "passes now" $(PENDING_LOGS)/pending_passing_passing.log
+	! $(call pending_check,pending_none,assertion)
+	grep -q "new failure: ERROR: rtl.sv:3" $(PENDING_LOGS)/pending_none_assertion.log
+	! $(call pending_check,pending_none,silent)
+	grep -q "no UNIT PASS line" $(PENDING_LOGS)/pending_none_silent.log
+	! $(call pending_check,pending_none,unrun)
+	grep -q "did not run" $(PENDING_LOGS)/pending_none_unrun.log
+	! $(call pending_check,pending_malformed,failing)
+	grep -q "a row has 4 fields" $(PENDING_LOGS)/pending_malformed_failing.log
+	! $(call pending_check,pending_stale,--all)
+	grep -q "absent .*but not run" $(PENDING_LOGS)/pending_stale_--all.log
+	@echo "unit-pending-negative: new, changed, passing, silent and unrun cases and bad rows failed as they must"
 
 function:
 	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/function
 
-ci: tools model-test unit function mutant-proofs mutant-proofs-negative kit kit-negative place check-floorplan \
+ci: tools model-test unit unit-pending-negative function mutant-proofs mutant-proofs-negative kit kit-negative place check-floorplan \
     check-floorplan-negative check-place-negative check-eco-count check-eco-count-negative scan-flush scan-flush-negative \
     xcheck xcheck-negative early equivalence
 	$(MAKE) --no-print-directory check-eco-negative ECO_NEGATIVE_DEF=$(BUILD)/place.def

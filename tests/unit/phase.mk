@@ -3,14 +3,17 @@
 # ------------------------------------------------------------------
 # Run from the repository root: make -f tests/unit/phase.mk
 
+include tools/tools.mk
+include tests/unit/four_state.mk
+
 UNIT_BUILD ?= build/unit
 VERILATOR  ?= verilator
 VFLAGS     := --binary --timing -Wno-fatal -j 4
 
-.PHONY: all lint cordic cordic_atan2 unwrap divider tracker tracker_saturate
+.PHONY: all lint cordic cordic_atan2 unwrap divider tracker tracker_saturate four-state
 .DELETE_ON_ERROR:
 
-all: lint cordic cordic_atan2 unwrap divider tracker tracker_saturate
+all: lint cordic cordic_atan2 unwrap divider tracker tracker_saturate four-state
 
 # ------------------------------------------------------------------
 # Lint
@@ -68,3 +71,24 @@ tracker: $(UNIT_BUILD)/tracker/sim
 # About 17 million cycles: a gap that saturates G, then a load
 tracker_saturate: $(UNIT_BUILD)/tracker/sim
 	$< +scenario=saturate
+
+# ------------------------------------------------------------------
+# Four states
+# ------------------------------------------------------------------
+
+CORDIC_FILES     := rtl/pna_cordic.sv tests/unit/pna_cordic_tb.sv
+TRACKER_FILES    := rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv
+TRACKER_SEEDS    := 1 2 3
+FOUR_STATE_CASES := cordic cordic_atan2 unwrap divider $(foreach seed,$(TRACKER_SEEDS),tracker_random_seed$(seed)) \
+                    tracker_directed tracker_saturate
+
+four-state:
+	@$(call four_state_case,cordic,pna_cordic_tb,1,$(CORDIC_FILES))
+	@$(call four_state_case,cordic_atan2,pna_cordic_tb,1,$(CORDIC_FILES) +atan2_limit=2)
+	@$(call four_state_case,unwrap,pna_unwrap_tb,1,rtl/pna_unwrap.sv tests/unit/pna_unwrap_tb.sv)
+	@$(call four_state_case,divider,pna_divider_tb,1,rtl/pna_divider.sv tests/unit/pna_divider_tb.sv)
+	@$(foreach seed,$(TRACKER_SEEDS),$(call four_state_case,tracker_random_seed$(seed),pna_tracker_tb,$(seed), \
+	  $(TRACKER_FILES) +scenario=random) &&) true
+	@$(call four_state_case,tracker_directed,pna_tracker_tb,1,$(TRACKER_FILES) +scenario=directed)
+	@$(call four_state_case,tracker_saturate,pna_tracker_tb,1,$(TRACKER_FILES) +scenario=saturate)
+	$(call four_state_judge,$(FOUR_STATE_CASES))

@@ -2,6 +2,9 @@
 # readout.mk  Unit test of the readout, FIFO and host port
 # ------------------------------------------------------------------
 
+include tools/tools.mk
+include tests/unit/four_state.mk
+
 VERILATOR  ?= verilator
 THREADS    ?= 4
 UNIT_BUILD ?= build/unit
@@ -9,9 +12,9 @@ SEEDS      ?= 1 2 3 4 5 6 7 8
 
 READOUT_RTL := rtl/pna_sync.sv rtl/pna_reset_sync.sv rtl/pna_async_fifo.sv rtl/pna_readout.sv rtl/pna_readout_host.sv
 
-.PHONY: all readout
+.PHONY: all readout four-state
 
-all: readout
+all: readout four-state
 
 $(UNIT_BUILD)/readout/sim: tests/unit/pna_readout_tb.sv $(READOUT_RTL)
 	@mkdir -p $(@D)
@@ -21,3 +24,10 @@ $(UNIT_BUILD)/readout/sim: tests/unit/pna_readout_tb.sv $(READOUT_RTL)
 
 readout: $(UNIT_BUILD)/readout/sim
 	$(foreach seed,$(SEEDS),$(UNIT_BUILD)/readout/sim +seed=$(seed) | grep -q "^UNIT PASS" &&) true
+
+FOUR_STATE_CASES := $(foreach seed,$(SEEDS),readout_seed$(seed))
+
+four-state:
+	@$(foreach seed,$(SEEDS),$(call four_state_case,readout_seed$(seed),pna_readout_tb,1, \
+	  tests/unit/pna_readout_tb.sv $(READOUT_RTL) +seed=$(seed)) &&) true
+	$(call four_state_judge,$(FOUR_STATE_CASES))

@@ -3,6 +3,9 @@
 # ------------------------------------------------------------------
 # Run from the repository root: make -f tests/unit/spectrum.mk [TESTS="..."]
 
+include tools/tools.mk
+include tests/unit/four_state.mk
+
 VERILATOR ?= verilator
 THREADS   ?= 4
 SRAM_SIM  := /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -27,9 +30,9 @@ pna_decimator_tb_FILES := rtl/pna_multiplier.sv rtl/pna_decimator.sv rtl/pna_clo
 VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads $(THREADS) -j $(THREADS) \
           +define+FUNCTIONAL --x-initial unique --x-assign unique
 
-.PHONY: all $(TESTS)
+.PHONY: all four-state $(TESTS)
 
-all: $(TESTS)
+all: $(TESTS) four-state
 
 $(TESTS):
 	@mkdir -p $(OBJ_ROOT)
@@ -37,3 +40,16 @@ $(TESTS):
 	    || (tail -30 $(OBJ_ROOT)/$@.build.log; false)
 	$(OBJ_ROOT)/$@/$@ +verilator+rand+reset+2 > $(OBJ_ROOT)/$@.log 2>&1; status=$$?; cat $(OBJ_ROOT)/$@.log; \
 	    grep -q "^UNIT PASS" $(OBJ_ROOT)/$@.log && test $$status -eq 0
+
+# ------------------------------------------------------------------
+# Four states
+# ------------------------------------------------------------------
+
+# Every register and memory word starts unknown here, where the two-state runs above start them at random
+four_state_name  = $(patsubst pna_%_tb,%,$(1))
+FOUR_STATE_CASES := $(foreach test,$(TESTS),$(call four_state_name,$(test)))
+
+four-state:
+	@$(foreach test,$(TESTS),$(call four_state_case,$(call four_state_name,$(test)),$(test),1, \
+	  +define+FUNCTIONAL $($(test)_FILES)) &&) true
+	$(call four_state_judge,$(FOUR_STATE_CASES))

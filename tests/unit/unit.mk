@@ -3,6 +3,9 @@
 # ------------------------------------------------------------------
 # Run from the repository root: make -f tests/unit/unit.mk
 
+include tools/tools.mk
+include tests/unit/four_state.mk
+
 UNIT_BUILD ?= build/unit
 CASES      := tests/cases
 VERILATOR  ?= verilator
@@ -10,10 +13,10 @@ VFLAGS     := --binary --timing -Wno-fatal -j 4
 
 TAPS_LIST  := 24 32 48
 
-.PHONY: all ingress regs correlator burst
+.PHONY: all ingress regs correlator burst four-state
 .DELETE_ON_ERROR:
 
-all: ingress regs correlator burst
+all: ingress regs correlator burst four-state
 
 # ------------------------------------------------------------------
 # Builds
@@ -51,3 +54,22 @@ correlator: $(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/correlator_t$(t)/sim)
 
 burst: $(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/burst_t$(t)/sim)
 	$(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/burst_t$(t)/sim +case=$(CASES)/unit_burst/t$(t).vec &&) true
+
+# ------------------------------------------------------------------
+# Four states
+# ------------------------------------------------------------------
+
+CORRELATOR_FILES := rtl/pna_correlator.sv tests/unit/pna_correlator_tb.sv
+BURST_FILES      := rtl/pna_burst.sv tests/unit/pna_burst_tb.sv
+FOUR_STATE_CASES := ingress regs $(foreach t,$(TAPS_LIST),correlator_directed_t$(t) correlator_random_t$(t) burst_t$(t))
+
+four-state:
+	@$(call four_state_case,ingress,pna_ingress_tb,1,rtl/pna_ingress.sv tests/unit/pna_ingress_tb.sv)
+	@$(call four_state_case,regs,pna_regs_tb,1,rtl/pna_regs.sv tests/unit/pna_regs_tb.sv)
+	@$(foreach t,$(TAPS_LIST),$(call four_state_case,correlator_directed_t$(t),pna_correlator_tb,1,-GTAPS=$(t) \
+	  $(CORRELATOR_FILES) +case=$(CASES)/unit_correlator/directed_t$(t)) &&) true
+	@$(foreach t,$(TAPS_LIST),$(call four_state_case,correlator_random_t$(t),pna_correlator_tb,1,-GTAPS=$(t) \
+	  $(CORRELATOR_FILES) +case=$(CASES)/unit_correlator/random_t$(t)) &&) true
+	@$(foreach t,$(TAPS_LIST),$(call four_state_case,burst_t$(t),pna_burst_tb,1,-GTAPS=$(t) $(BURST_FILES) \
+	  +case=$(CASES)/unit_burst/t$(t).vec) &&) true
+	$(call four_state_judge,$(FOUR_STATE_CASES))
