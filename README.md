@@ -92,8 +92,9 @@ The test command, which CI runs, is:
 bash .ci/run
 ```
 
-It runs the model's self-checks, the unit testbenches, the sign-off checks of
-the function (lock, design, bench, coverage, mutants, faults), the proofs of
+It runs the model's self-checks, the unit testbenches in both simulators,
+the sign-off checks of the function (lock, design, bench, coverage, mutants,
+faults), the proofs of
 the mutants that change no output, the kit update and its bad inputs, the
 flow through placement with the floorplan, scan, ECO and reset checks, the
 early sign-off of the constraints on the placed design, and the equivalence
@@ -102,7 +103,7 @@ proof of the placed netlist against the RTL. It takes about 16 minutes.
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench, every run, in Verilator |
-| `make unit` | the unit testbenches |
+| `make unit` | the unit testbenches in Verilator, then each case again from X in the four-state simulator, judged against the misses listed in `tb/pending` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make mutant-proofs` | proves that the surviving sign-off mutants change no output |
 | `make place` | synthesis, floorplan, grid, scan and placement under `build/pna/` |
@@ -153,10 +154,20 @@ No item is open in `signoff/pending`. These stand:
   arctangent for vectors of magnitude 16384 and above. Below that magnitude
   its error grows in inverse proportion to the magnitude.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net.
-- The unit testbench `tests/unit/pna_readout_tb.sv` passes in Verilator, as
-  `make unit` runs it, but reports errors in the four-state simulator, before
-  and after the FIFO's assertions were added. That difference has not been
-  traced.
+- Every unit case also runs from X in the four-state simulator, and none
+  fails there, so `tb/pending` lists no miss. A four-state failure that is
+  not listed fails `make unit`, and so does a listed miss that passes or
+  fails differently. The readout bench had failed there because two of its
+  blocks raced on the record model at one clock edge, and the bench was
+  fixed.
+- The readout bench compares with `!=`, so an unknown value reaching one of
+  its checks would pass unnoticed in four states. In a full dump of seed 1
+  no signal was unknown after the first edge of its clock, but the bench
+  does not check that itself. It also writes the FIFO's word store from a second process, which
+  the four-state simulator accepts with a warning.
+- The two simulators draw different random numbers, so one seed gives
+  different stimulus in each, and the four-state runs add stimulus rather
+  than repeat the two-state runs.
 - The strict antenna deck (drivers joined only on a higher metal) was not
   run on the GDS. The sign-off's DRC of a design over 10,000 cells leaves out
   the kit's extra rules and the density check, as its notes say.
