@@ -286,19 +286,22 @@ ECO_KIT_VIEWS = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" PN
                 PNA_FAST_LIBS="$(KIT_FAST_LIBS)" PNA_RCX_RULES=$(KIT_RCX_RULES)
 
 # Abstract and Liberty come from the router's database. The corner SPEFs are extracted in openroad from the DEF,
-# because the router has no adjust_rc. pna.spef stays the flow's own extraction, on which the Liberty views are
-# timed.
+# because the router has no adjust_rc, and each is written before the views of its corner, which are timed on it.
+# pna.spef stays the flow's own nominal extraction. Mode shift has views at slow and fast alone.
 # Design, build folder, hand-off folder, kit views
 define handoff_views
 	rm -rf $(3)
 	@mkdir -p $(3) $(2)/logs
 	for corner in slow typ fast; do \
 	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
-	    $(call layout_run,flow/handoff.tcl,$(2)/logs/handoff_$$corner.log) > /dev/null \
-	    || { tail -20 $(2)/logs/handoff_$$corner.log; exit 1; }; \
-	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
 	    $(call report_run,scripts/handoff_spef.tcl) > $(2)/logs/handoff_spef_$$corner.log 2>&1 \
 	    || { tail -20 $(2)/logs/handoff_spef_$$corner.log; exit 1; }; \
+	  modes=func; [ $$corner = typ ] || modes="func shift"; \
+	  for mode in $$modes; do \
+	    $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_MODE=$$mode PNA_HANDOFF=$(3) PNA_SPEF=$(3)/pna_$$corner.spef \
+	      $(call layout_run,flow/handoff.tcl,$(2)/logs/handoff_$${mode}_$$corner.log) > /dev/null \
+	      || { tail -20 $(2)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	cp $(2)/final.gds $(3)/pna.gds
 	cp $(2)/final.v $(3)/pna.v
@@ -333,7 +336,7 @@ handoff-negative:
 	grep -q "check_handoff: FAIL frozen pna.lef is missing$$" $(BUILD)/logs/handoff_negative.log
 	grep -q "check_handoff: FAIL frozen pna_slow.spef is empty$$" $(BUILD)/logs/handoff_negative.log
 	grep -q "check_handoff: FAIL frozen pna_typ.lib lacks b'library (pna_typ)'" $(BUILD)/logs/handoff_negative.log
-	grep -q "check_handoff: FAIL frozen: 3 of 15 views fail" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen: 3 of 16 views fail" $(BUILD)/logs/handoff_negative.log
 	test ! -e $(HANDOFF_NEGATIVE)/MANIFEST.txt
 	@echo "handoff-negative: the missing abstract, the empty SPEF and the wrong Liberty failed as they must"
 
