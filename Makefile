@@ -281,6 +281,11 @@ ECO_HANDOFF      := $(ECO_BUILD)/handoff
 HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
 CHECK_HANDOFF     = $(PYTHON) scripts/check_handoff.py
 
+# Each view is timed against the routed block in sta, one session per side and view.
+STA              ?= sta
+COMPARE_VIEWS     = $(PYTHON) scripts/compare_views.py --run '$(STA) -exit -no_init -no_splash -threads 1' \
+                    --jobs $(THREADS)
+
 # The ECO's views are written from the updated kit.
 ECO_KIT_VIEWS = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" PNA_TYP_LIBS="$(KIT_TYP_LIBS)" \
                 PNA_FAST_LIBS="$(KIT_FAST_LIBS)" PNA_RCX_RULES=$(KIT_RCX_RULES)
@@ -311,6 +316,7 @@ define handoff_views
 	@mkdir -p $(3)/constraints
 	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(3)/constraints/
 	$(CHECK_HANDOFF) --design $(1) $(3)
+	$(4) $(COMPARE_VIEWS) --design $(1) --handoff $(3) --netlist $(2)/final.v --work $(2)/compare_views
 endef
 
 .PHONY: handoff-frozen handoff-eco handoff-negative
@@ -325,7 +331,8 @@ handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_upda
 
 # A copy of the frozen hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
 # of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
-# is removed before it is replaced.
+# is removed before it is replaced. A slow view timed on the nominal extraction must fail the comparison with the
+# block on the slow SPEF, and the empty SPEF must fail it as unmeasured.
 handoff-negative:
 	rm -rf $(HANDOFF_NEGATIVE)
 	cp -al $(HANDOFF) $(HANDOFF_NEGATIVE)
@@ -338,7 +345,20 @@ handoff-negative:
 	grep -q "check_handoff: FAIL frozen pna_typ.lib lacks b'library (pna_typ)'" $(BUILD)/logs/handoff_negative.log
 	grep -q "check_handoff: FAIL frozen: 3 of 16 views fail" $(BUILD)/logs/handoff_negative.log
 	test ! -e $(HANDOFF_NEGATIVE)/MANIFEST.txt
-	@echo "handoff-negative: the missing abstract, the empty SPEF and the wrong Liberty failed as they must"
+	@mkdir -p $(HANDOFF_NEGATIVE)/nominal
+	PNA_BUILD=$(BUILD) PNA_CORNER=slow PNA_MODE=func PNA_HANDOFF=$(HANDOFF_NEGATIVE)/nominal PNA_SPEF=$(BUILD)/final.spef \
+	  $(call layout_run,flow/handoff.tcl,$(BUILD)/logs/handoff_negative_nominal.log) > /dev/null \
+	  || (tail -20 $(BUILD)/logs/handoff_negative_nominal.log; false)
+	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF_NEGATIVE)/nominal --spef-dir $(HANDOFF) --view pna_slow \
+	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_nominal > $(BUILD)/logs/compare_nominal.log
+	grep -q "compare_views: FAIL frozen pna_slow markers setup: model slack .* ns above the block's" \
+	  $(BUILD)/logs/compare_nominal.log
+	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF_NEGATIVE) --view pna_slow \
+	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_empty > $(BUILD)/logs/compare_empty.log
+	grep -q "compare_views: FAIL frozen pna_slow: cannot measure: .*pna_slow.spef is missing or empty" \
+	  $(BUILD)/logs/compare_empty.log
+	@echo "handoff-negative: the missing abstract, the empty SPEF, the wrong Liberty and the slow view on the"
+	@echo "handoff-negative: nominal extraction failed as they must"
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 TOPMETAL2_PITCH := 150
