@@ -281,10 +281,12 @@ ECO_HANDOFF      := $(ECO_BUILD)/handoff
 HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
 CHECK_HANDOFF     = $(PYTHON) scripts/check_handoff.py
 
-# Each view is timed against the routed block in sta, one session per side and view.
+# Each view is timed against the routed block in sta, one session per side and view. The block is timed once
+# more in the layout tool, which wrote the views, to check the premises of the tolerance. The script name is
+# appended by compare_views.py, and its output is read from the session's standard output.
 STA              ?= sta
 COMPARE_VIEWS     = $(PYTHON) scripts/compare_views.py --run '$(STA) -exit -no_init -no_splash -threads 1' \
-                    --jobs $(THREADS)
+                    --router-run '$(call layout_run,,/dev/null)' --jobs $(THREADS)
 
 # The ECO's views are written from the updated kit.
 ECO_KIT_VIEWS = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" PNA_TYP_LIBS="$(KIT_TYP_LIBS)" \
@@ -332,7 +334,8 @@ handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_upda
 # A copy of the frozen hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
 # of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
 # is removed before it is replaced. A slow view timed on the nominal extraction must fail the comparison with the
-# block on the slow SPEF, and the empty SPEF must fail it as unmeasured.
+# block on the slow SPEF, the empty SPEF must fail it as unmeasured, and a tolerance of 2 ps must fail on the
+# typical view's interpolation bound and timer difference.
 handoff-negative:
 	rm -rf $(HANDOFF_NEGATIVE)
 	cp -al $(HANDOFF) $(HANDOFF_NEGATIVE)
@@ -357,8 +360,12 @@ handoff-negative:
 	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_empty > $(BUILD)/logs/compare_empty.log
 	grep -q "compare_views: FAIL frozen pna_slow: cannot measure: .*pna_slow.spef is missing or empty" \
 	  $(BUILD)/logs/compare_empty.log
-	@echo "handoff-negative: the missing abstract, the empty SPEF, the wrong Liberty and the slow view on the"
-	@echo "handoff-negative: nominal extraction failed as they must"
+	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF) --view pna_typ --tolerance 0.002 \
+	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_tight > $(BUILD)/logs/compare_tight.log
+	grep -q "compare_views: FAIL frozen pna_typ: interpolation bound .* whose derivation no longer holds" \
+	  $(BUILD)/logs/compare_tight.log
+	@echo "handoff-negative: the missing abstract, the empty SPEF, the wrong Liberty, the slow view on the nominal"
+	@echo "handoff-negative: extraction and a tolerance below its own premises failed as they must"
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 TOPMETAL2_PITCH := 150

@@ -6,10 +6,12 @@
 mode, and fails where the view is more optimistic than the block by more than the tolerance.
 
 Usage: compare_views.py --design NAME --handoff FOLDER --netlist FINAL.V --work FOLDER --run 'STA COMMAND'
-                        [--spef-dir FOLDER] [--view NAME ...] [--jobs N] [--tolerance NS]
+                        [--router-run 'COMMAND'] [--spef-dir FOLDER] [--view NAME ...] [--jobs N] [--tolerance NS]
 
-The STA command gets scripts/compare_views.tcl appended and runs from the repository root. A group with a path on
-one side alone, a missing file, a failed session or an unparsed report line fails as well. Exit 0 when every
+Each command gets scripts/compare_views.tcl appended and runs from the repository root. With --router-run the block
+is also timed in the timer that wrote the views, and a view fails when that timer's difference from the comparison's
+timer plus the view's load interpolation bound exceed the tolerance, which was derived from those two. A group with a
+path on one side alone, a missing file, a failed session or an unparsed report line fails as well. Exit 0 when every
 comparison passes, 1 otherwise.
 """
 
@@ -20,9 +22,11 @@ import re
 import shlex
 import subprocess
 import sys
+import threading
 
-# Derived in doc/integration.rst, Section 6.4
+# Derived in doc/integration.rst, Section 10, from the two error sources below and the rounding of the views
 TOLERANCE = 0.004
+ROUNDING = 0.00001
 COMMON = "constraints/pna_common.tcl"
 
 # View, mode, corner, checks
@@ -39,6 +43,10 @@ GROUPS = ("ingress", "markers", "readout_in", "readout_out", "test_controls", "s
 
 LINE = re.compile(r"^compare: (\w+) (setup|hold) (?:(none)|(-?\d+\.\d+) (\S+) (\S+))$")
 DONE = re.compile(r"^compare: done (\d+)$")
+
+
+# The timer of the views runs with several threads of its own, so one session of it at a time.
+ROUTER = threading.Lock()
 
 
 class Unmeasured(Exception):
@@ -151,14 +159,26 @@ def compare_view(args, name):
     block = session(args.run, dict(env, PNA_SIDE="block", PNA_NETLIST=args.netlist, PNA_SPEF=spef),
                     os.path.join(work, "block.log"))
 
+    router = None
+    if args.router_run:
+        with ROUTER:
+            router = session(args.router_run, dict(env, PNA_SIDE="block", PNA_NETLIST=args.netlist, PNA_SPEF=spef),
+                             os.path.join(work, "router.log"))
+
     rows = []
+    timers = 0.0
     for group in GROUPS:
         for check in checks:
             key = (group, check)
-            if key not in model or key not in block:
+            if key not in model or key not in block or (router is not None and key not in router):
                 raise Unmeasured(f"{group} {check} is missing from a session's report")
+            if router is not None:
+                if (router[key][0] is None) != (block[key][0] is None):
+                    raise Unmeasured(f"{group} {check} has a path in one timer alone")
+                if block[key][0] is not None:
+                    timers = max(timers, abs(router[key][0] - block[key][0]))
             rows.append((group, check, model[key][0], block[key][0]))
-    return name, mode, corner, rows, interpolation_bound(view, output_load())
+    return name, mode, corner, rows, interpolation_bound(view, output_load()), timers if router is not None else None
 
 
 def main():
@@ -168,6 +188,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--router-run")
     parser.add_argument("--spef-dir")
     parser.add_argument("--view", action="append", choices=sorted(VIEWS))
     parser.add_argument("--jobs", type=int, default=1)
@@ -188,8 +209,13 @@ def main():
 
     report = [f"{'view':<16}{'group':<15}{'check':<7}{'model (ns)':>11}{'block (ns)':>11}{'model-block':>12}"]
     measured = 0
-    for name, mode, corner, rows, bound in table:
+    for name, mode, corner, rows, bound, timers in table:
         print(f"compare_views: {args.design} {name} load interpolation bound {bound:.4f} ns")
+        if timers is not None:
+            print(f"compare_views: {args.design} {name} timer difference on the block {timers:.4f} ns")
+            if bound + timers + ROUNDING > args.tolerance:
+                faults.append(f"{name}: interpolation bound {bound:.4f} ns and timer difference {timers:.4f} ns "
+                              f"exceed the tolerance of {args.tolerance:.4f} ns, whose derivation no longer holds")
         for group, check, model, block in rows:
             if model is None and block is None:
                 report.append(f"{name:<16}{group:<15}{check:<7}{'none':>11}{'none':>11}{'':>12}")
