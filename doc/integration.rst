@@ -31,46 +31,76 @@ which differ from the frozen design's in the Liberty and the SPEF alone.
 ``build/pna_eco/handoff/``, under the same file names. The ECO folder is the
 one delivered to the chip. Each folder holds a ``MANIFEST.txt`` that lists
 every file with its size, its MD5 sum and its design, and it is written only
-when every view is present and carries its marker. The views are listed in
+when every view is present and carries its marker. Every Liberty view is
+then compared with the routed block (Section 10). The views are listed in
 Table 1.
 
 .. table:: Table 1. Views
 
-   ==================  ========================================  ==========================================
-   File                View                                      ECO view against the frozen one
-   ==================  ========================================  ==========================================
-   ``pna.gds``         layout, the routed DEF merged with the    the ECO's own stream, read with the
-                       cells' GDS                                updated technology LEF
-   ``pna.lef``         abstract, the same at every corner        same layout
-   ``pna_slow.lib``    timing model, 1.08 V, 125 C               updated kit Liberty
-   ``pna_typ.lib``     timing model, 1.20 V, 25 C                updated kit Liberty
-   ``pna_fast.lib``    timing model, 1.32 V, -40 C (SRAMs at     updated kit Liberty
-                       -55 C)
-   ``pna.v``           routed netlist                            same netlist
-   ``pna.spef``        the flow's nominal extraction             updated kit, Metal1 to Metal5
-                                                                 capacitance x 1.10
-   ``pna_slow.spef``   extraction, capacitance x 1.12            updated rules, then x 1.12
-   ``pna_typ.spef``    extraction, capacitance x 1.00            updated rules, then x 1.00
-   ``pna_fast.spef``   extraction, capacitance x 0.88            updated rules, then x 0.88
-   ``pna_func.sdc``    constraints of mode ``func``              same file
-   ``pna_shift.sdc``   constraints of mode ``shift``             same file
-   ``pna_common.tcl``  uncertainty, derates, limits, loads and    same file
-                       crossing exceptions
-   ``pna.def``         routed DEF, written before extraction     same layout
-   ``pna.odb``         the layout tool's database                same layout
-   ==================  ========================================  ==========================================
+   ========================  ========================================  ==========================================
+   File                      View                                      ECO view against the frozen one
+   ========================  ========================================  ==========================================
+   ``pna.gds``               layout, the routed DEF merged with the    the ECO's own stream, read with the
+                             cells' GDS                                updated technology LEF
+   ``pna.lef``               abstract, the same at every corner        same layout
+   ``pna_slow.lib``          timing model of mode ``func``, 1.08 V,    updated kit Liberty
+                             125 C
+   ``pna_typ.lib``           timing model of mode ``func``, 1.20 V,    updated kit Liberty
+                             25 C
+   ``pna_fast.lib``          timing model of mode ``func``, 1.32 V,    updated kit Liberty
+                             -40 C (SRAMs at -55 C)
+   ``pna_shift_slow.lib``    timing model of mode ``shift``, 1.08 V,   updated kit Liberty
+                             125 C
+   ``pna_shift_fast.lib``    timing model of mode ``shift``, 1.32 V,   updated kit Liberty
+                             -40 C (SRAMs at -55 C)
+   ``pna.v``                 routed netlist                            same netlist
+   ``pna.spef``              the flow's nominal extraction             updated kit, Metal1 to Metal5
+                                                                       capacitance x 1.10
+   ``pna_slow.spef``         extraction, capacitance x 1.12            updated rules, then x 1.12
+   ``pna_typ.spef``          extraction, capacitance x 1.00            updated rules, then x 1.00
+   ``pna_fast.spef``         extraction, capacitance x 0.88            updated rules, then x 0.88
+   ``pna_func.sdc``          constraints of mode ``func``              same file
+   ``pna_shift.sdc``         constraints of mode ``shift``             same file
+   ``pna_common.tcl``        uncertainty, derates, limits, loads and    same file
+                             crossing exceptions
+   ``pna.def``               routed DEF, written before extraction     same layout
+   ``pna.odb``               the layout tool's database                same layout
+   ========================  ========================================  ==========================================
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. It
 blocks Metal1 to TopMetal1 over the whole outline and leaves TopMetal2 free.
 ``pna.odb`` cannot be read by openroad, which reads ``pna.def`` instead.
 
-Each Liberty view is written in a session of its own from the ``func``
-constraints, without the inputs' driving cell, with propagated clocks and on
-the wires of ``pna.spef``. These wires carry no corner spread, so the slow and
-fast views lack the 12% by which sign-off raises and lowers capacitance at
-those corners. Mode ``shift`` is not modelled. Exceptions written with
+Each Liberty view is written in a session of its own from the constraints of
+its mode, without the inputs' driving cell and with propagated clocks. A view
+is timed on the SPEF of its own corner, the one handed off beside it, which
+carries the corner's capacitance spread as sign-off does. The views and their
+wires are given in Table 2.
+
+.. table:: Table 2. Liberty views and their wires
+
+   ======================  =====  ======  ==================  =================
+   View                    Mode   Corner  Library             Wires
+   ======================  =====  ======  ==================  =================
+   ``pna_slow.lib``        func   slow    ``pna_slow``        ``pna_slow.spef``
+   ``pna_typ.lib``         func   typ     ``pna_typ``         ``pna_typ.spef``
+   ``pna_fast.lib``        func   fast    ``pna_fast``        ``pna_fast.spef``
+   ``pna_shift_slow.lib``  shift  slow    ``pna_shift_slow``  ``pna_slow.spef``
+   ``pna_shift_fast.lib``  shift  fast    ``pna_shift_fast``  ``pna_fast.spef``
+   ======================  =====  ======  ==================  =================
+
+The views of mode ``func`` keep the names of release 1.0. In that mode
+``scan_en`` and ``test_mode`` are held at 0, so the scan ports carry only the
+checks of the scan flops' own inputs. The views of mode ``shift`` time
+``scan_in`` and ``scan_out`` at the 40 ns shift clocks. Exceptions written with
 ``-through`` or ``-to``, such as the bounds between the two clocks, are left
 out of the models, which can make them tighter than the block's own timing.
+The setup and hold arcs of every view include the 5% derates of Section 6,
+while its clock-to-output arcs and clock tree arcs include no derate, and no
+arc includes clock uncertainty. The chip applies the uncertainty and the
+``-cell_delay`` derates of ``pna_common.tcl`` to the block as usual, and must
+apply no ``-cell_check`` derate to it. Section 10 compares every view with
+the block.
 
 The corner SPEFs are extracted in openroad from ``pna.def``. The frozen
 design uses the installed ``IHP_rcx_patterns.rules`` and the ECO design the
@@ -82,12 +112,12 @@ factor of the corner, as sign-off spreads its rules, and resistance is kept.
 
 The down-converter connects on the west edge, and the trigger block and the
 host interface on the east edge. The test ports are on the south edge, and
-the north edge has no pin. Table 2 gives the pins of the run 12 layout
+the north edge has no pin. Table 3 gives the pins of the run 12 layout
 (``build/pna/final.def``). A position is the pin's centre, measured from the
 south edge for west and east pins and from the west edge for south pins.
 West and east pins are 0.72 x 0.20 um, south pins 0.20 x 0.72 um.
 
-.. table:: Table 2. Pins, run 12 layout
+.. table:: Table 3. Pins, run 12 layout
 
    ======================================================  =====  ======  ================
    Pins                                                    Edge   Layer   Position (um)
@@ -120,13 +150,13 @@ floorplan script fixes each group's edge and band, and
 
 The block's supply pins ``VDD`` and ``VSS`` are its upright TopMetal1 straps,
 each of which is a pin shape in the abstract. The straps come in pairs,
-``VSS`` first and ``VDD`` 9.84 um east of it. Table 3 gives the grid of
+``VSS`` first and ``VDD`` 9.84 um east of it. Table 4 gives the grid of
 ``flow/pdn.tcl`` as found in the special nets of the run 12 layout. The
 standard-cell rails are Metal1 and join the straps through via stacks. Over
 the SRAMs, Metal5 straps every 15 um join the macros' Metal4 supply pins to
 the TopMetal1 straps.
 
-.. table:: Table 3. TopMetal1 straps, run 12 layout
+.. table:: Table 4. TopMetal1 straps, run 12 layout
 
    ======  ======  =========  =========  ==============  ==================  ============
    Net     Straps  Width      Pitch      First centre x  Extent y (um)       Short straps
@@ -135,7 +165,7 @@ the TopMetal1 straps.
    VSS     29      3.28 um    64.32 um   31.36 um        14.49 to 1255.59    2
    ======  ======  =========  =========  ==============  ==================  ============
 
-Table 3 gives the widest extent of each net, and ``pna.lef`` the shape of
+Table 4 gives the widest extent of each net, and ``pna.lef`` the shape of
 every strap. The short straps of the run 12 layout are 137.34 um long and
 stand beside SRAM ``bank3``, at x = 1857.56 um for ``VDD`` (y from 766.71 um)
 and at x = 1401.56 um and 1868.96 um for ``VSS`` (y from 770.49 um).
@@ -150,11 +180,11 @@ run 12 layout these are 233 feed points of ``VDD`` on eight straps and 234 of
 TopMetal2 grid over the block raises the drop and must be checked again.
 
 The static drop may reach 3% of 1.20 V (36 mV) from the chip's supply to a
-cell of the block. Table 4 gives the share taken by the block itself, which
+cell of the block. Table 5 gives the share taken by the block itself, which
 sign-off measures with ideal supplies at the feed points. The rest belongs to
 the chip's grid.
 
-.. table:: Table 4. Drop budget and power
+.. table:: Table 5. Drop budget and power
 
    ==========================  ==================  =====================
    Figure                      Value               Source
@@ -170,13 +200,13 @@ the chip's grid.
 
 SDC clock names equal their ports. ``clk`` and ``host_clk`` are
 asynchronous, and no clock is generated inside the block. ``clk`` enters on
-the west edge and ``host_clk`` on the east edge. Table 5 gives the insertion
+the west edge and ``host_clk`` on the east edge. Table 6 gives the insertion
 delay of each clock to its registers, the middle of early and late arrival,
 on the extracted wires of the run 12 layout (``make clock-report``,
 ``scripts/clock_report.tcl``). The sinks are the registers, and the SRAMs and
 clock gates are left out.
 
-.. table:: Table 5. Register clock arrival, run 12 layout (ns)
+.. table:: Table 6. Register clock arrival, run 12 layout (ns)
 
    ======  ============  =====  =====  =====  =====  ======
    Corner  Clock         Sinks  Mean   Min    Max    Spread
@@ -192,10 +222,10 @@ clock gates are left out.
 The eight SRAM clock pins hang on an early branch of their own, so that the
 read data of the macros reach the registers earlier in the cycle. The planned
 advance on the mean arrival at the ``clk`` registers is 0.6 ns at the slow
-corner. Table 6 gives the least and the most advance measured by the same
+corner. Table 7 gives the least and the most advance measured by the same
 report.
 
-.. table:: Table 6. SRAM clock advance on the mean register arrival, run 12 layout
+.. table:: Table 7. SRAM clock advance on the mean register arrival, run 12 layout
 
    ======  ==========  ==========  =========  ==========
    Corner  Least (ns)  SRAM        Most (ns)  SRAM
@@ -213,12 +243,12 @@ receives.
 =============
 
 Every port budget is the time used outside the block, counted from the
-clock's mean arrival at the block's registers (Table 5). The SDC sets this
+clock's mean arrival at the block's registers (Table 6). The SDC sets this
 reference through ``at_mean_arrival`` of the sign-off helper
-``/opt/signoff/sdc.tcl``. The clocks of the two modes are given in Table 7.
+``/opt/signoff/sdc.tcl``. The clocks of the two modes are given in Table 8.
 Both modes take 5% early and late derates on cell and net delays.
 
-.. table:: Table 7. Clocks
+.. table:: Table 8. Clocks
 
    ============  ==============  ===============  =====================  ====================
    Clock         ``func`` (ns)   ``shift`` (ns)   Setup uncertainty      Hold uncertainty
@@ -227,11 +257,11 @@ Both modes take 5% early and late derates on cell and net delays.
    ``host_clk``  10.0            40.0             0.30 ns                0.05 ns
    ============  ==============  ===============  =====================  ====================
 
-The input and output delays of each port are given in Table 8, as maximum
+The input and output delays of each port are given in Table 9, as maximum
 and minimum. In mode ``shift`` both ``scan_en`` and ``test_mode`` are held
 at 1, and in mode ``func`` at 0.
 
-.. table:: Table 8. Port budgets (ns)
+.. table:: Table 9. Port budgets (ns)
 
    ============================================  ===  ============  ==========  ==========
    Ports                                         Dir  Clock         ``func``    ``shift``
@@ -263,10 +293,10 @@ from a folder in which that path holds ``pna_common.tcl``.
 
 ``rst_n`` and ``host_rst_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in each domain that they reach.
-Table 9 gives what each clears and what follows its release
+Table 10 gives what each clears and what follows its release
 (``doc/interface.rst`` Section 7).
 
-.. table:: Table 9. Resets
+.. table:: Table 10. Resets
 
    ==============  ================  ===================================  ====================================
    Reset           Held low for      Clears                               After release
@@ -299,10 +329,10 @@ The block has full scan in eight chains. Chains 0 to 6 shift on ``clk`` and
 chain 7 on ``host_clk``, both at 25 MHz (40 ns), with ``scan_en`` and
 ``test_mode`` high. In this mode the clock gates are open through their test
 enable and the SRAMs are disabled. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. Table 10 gives the chain lengths of the run 12 layout
+``scan_out[k]``. Table 11 gives the chain lengths of the run 12 layout
 (``make check-floorplan``, ``scripts/check_floorplan.py``).
 
-.. table:: Table 10. Scan chains, run 12 layout
+.. table:: Table 11. Scan chains, run 12 layout
 
    ======  ============  =====
    Chain   Clock         Flops
@@ -326,11 +356,11 @@ its data out unchanged.
 
 The kit update is written from the installed kit by ``eco/kit_update.py`` into
 ``build/kit/``, whose log ``build/kit/kit_update.log`` gives the changes. It
-removes the four cells of Table 11 from the standard-cell Liberty of every
+removes the four cells of Table 12 from the standard-cell Liberty of every
 corner, which then holds 80 cells instead of 84. The SRAM Liberty is used as
 installed.
 
-.. table:: Table 11. Cells removed by the kit update
+.. table:: Table 12. Cells removed by the kit update
 
    ========================  ============
    Cell                      Kind
@@ -342,9 +372,9 @@ installed.
    ========================  ============
 
 Wire capacitance rises by the same ratio in each file that the flow reads, as
-Table 12 shows. Resistance is unchanged everywhere.
+Table 13 shows. Resistance is unchanged everywhere.
 
-.. table:: Table 12. Capacitance ratios of the kit update
+.. table:: Table 13. Capacitance ratios of the kit update
 
    ==========================  ===================================  ===========  =======================
    File                        Values                               Metal1 to 5  TopMetal1 and TopMetal2
@@ -363,3 +393,216 @@ layout on the updated kit and finds nothing failing, so it adds, removes,
 resizes and moves no instance. Its timing before and after is given in the
 kit-update run record in ``runs/``. The ECO design therefore differs from the
 frozen one in its Liberty and SPEF alone (Table 1).
+
+10 Timing View Comparison
+=========================
+
+Every Liberty view is compared with the routed block at the view's corner
+and mode each time the hand-off is written (``scripts/compare_views.py``,
+which runs ``scripts/compare_views.tcl`` in sta). The view side is a wrapper,
+written into the build folder at each run, that holds one instance of the
+view's cell ``pna`` and reads the kit's Liberty of the corner. The block side
+is the routed netlist ``final.v`` with the corner's SPEF from the hand-off
+folder and the kit's cell and SRAM Liberty of the corner. Both sides read the
+mode's SDC without the driving cells while the clocks are still ideal, and
+then propagate the clocks. Every port budget is therefore counted from the
+clock port, not from the mean register arrival, and both sides carry the same
+budgets, output load, case analysis, uncertainty, derates, crossing bounds
+and reset exceptions.
+
+The derates are counted once on each side. The views hold the 5% derates in
+their setup and hold arcs but not in their clock-to-output arcs (Section 2).
+The SDC sets its derates on cell and net delays alone, which act on the
+wrapper's delay arcs and leave its check arcs as written. No arc holds clock
+uncertainty, and the SDC applies it on both sides. This behaviour of the view
+writer was found on a test netlist of one flip-flop and three buffers,
+written once plain, once with the derates and once with the uncertainty. That
+test is not part of the flow.
+
+The ports are compared in the groups of Table 14. Setup is compared at slow,
+hold at fast and both at typ for mode ``func``, and both at slow and fast for
+mode ``shift``. For each group and check the worst slack is taken on either
+side. A view fails when its slack exceeds the block's by more than the
+tolerance, because the chip would then see more margin than the block has.
+It also fails when a group has a path on one side alone, when a file is
+missing or empty, or when a session fails or prints a line that is not
+understood. ``make handoff`` stops on any failure.
+
+.. table:: Table 14. Port groups of the comparison
+
+   =================  =======================================================  =========
+   Group              Ports                                                    Direction
+   =================  =======================================================  =========
+   ``ingress``        ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``,   in
+                      ``s_axis_tlast``
+   ``markers``        ``trig_burst_start``, ``trig_burst_end``,                out
+                      ``trig_holdover``
+   ``readout_in``     ``m_axis_tready``                                        in
+   ``readout_out``    ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,   out
+                      ``m_axis_tuser``
+   ``test_controls``  ``scan_en``, ``test_mode``                               in
+   ``scan_in_clk``    ``scan_in[6:0]``                                         in
+   ``scan_in_host``   ``scan_in[7]``                                           in
+   ``scan_out_clk``   ``scan_out[6:0]``                                        out
+   ``scan_out_host``  ``scan_out[7]``                                          out
+   ``rst_n``          ``rst_n``                                                in
+   ``host_rst_n``     ``host_rst_n``                                           in
+   =================  =======================================================  =========
+
+``scan_en`` and ``test_mode`` are held constant in both modes, so they have
+no check on either side. The resets have no hold check.
+
+The tolerance is 4 ps. No driving cell is set, so every input and clock port
+has zero slew, which is the first index of every table of the view and needs
+no interpolation. The derates and the uncertainty are counted once on each
+side. What remains is given in Table 15: the interpolation of the
+clock-to-output arcs in their load index, the difference between the timer
+that writes the views and the one that compares them, and the rounding of the
+written values. The interpolation bound of a table is the curvature through
+the two index points around the port's load (20 fF and the pin's own load)
+and the next point, times half the product of the load's distances to the
+two points around it. The timer difference is the largest difference in a
+group's worst slack when the same block, SPEF and SDC are timed in both.
+Every run prints both figures for each view, and a view whose two figures and
+the rounding exceed the tolerance fails, because its derivation would then no
+longer hold.
+
+.. table:: Table 15. Error sources of the comparison, hand-off run of ef5efce
+
+   ===========================================  ============  =================================
+   Source                                       Largest (ps)  Where
+   ===========================================  ============  =================================
+   load interpolation of clock-to-output arcs   2.1           ``pna_typ.lib``, ECO design
+   timer of the views against the comparison's  1.4           typ, mode ``func``, ECO design
+   rounding of the written values               0.01          every view (5 decimals of a ns)
+   slew at the ports                            0             every view
+   derates and uncertainty                      0             every view
+   sum                                          3.5
+   ===========================================  ============  =================================
+
+The sum is rounded up to the next whole picosecond. Table 16 gives the worst
+slacks of both designs in ns, and their differences (view less block) in ps.
+Groups without a check on either side are left out. The slacks are those of
+budgets counted from the clock ports, not the block's sign-off slacks, so
+some hold slacks are negative for that reason alone. Only the differences are
+judged.
+
+.. table:: Table 16. Views against the block, hand-off run of ef5efce
+
+   ======================  =================  =====  ============  ============  ===========  =========  =========  ========
+   View                    Group              Check  Frozen model  Frozen block  Frozen diff  ECO model  ECO block  ECO diff
+   ======================  =================  =====  ============  ============  ===========  =========  =========  ========
+   ``pna_slow.lib``        ``ingress``        setup        4.9400        4.9401         -0.1     4.9743     4.9743      +0.0
+   ``pna_slow.lib``        ``markers``        setup        1.0881        1.0885         -0.4     0.9901     0.9904      -0.3
+   ``pna_slow.lib``        ``readout_in``     setup        1.7544        1.7547         -0.3     1.6035     1.6039      -0.4
+   ``pna_slow.lib``        ``readout_out``    setup        3.1899        3.1906         -0.7     3.1333     3.1339      -0.6
+   ``pna_slow.lib``        ``scan_in_clk``    setup        4.6971        4.6973         -0.2     4.6780     4.6779      +0.1
+   ``pna_slow.lib``        ``scan_in_host``   setup        6.0939        6.0929         +1.0     6.0494     6.0484      +1.0
+   ``pna_slow.lib``        ``scan_out_clk``   setup        0.4842        0.4850         -0.8     0.3437     0.3446      -0.9
+   ``pna_slow.lib``        ``scan_out_host``  setup        2.9668        2.9686         -1.8     2.7366     2.7386      -2.0
+   ``pna_slow.lib``        ``rst_n``          setup        6.2210        5.7912       +429.8     6.1833     5.7435    +439.8
+   ``pna_slow.lib``        ``host_rst_n``     setup        6.7740        6.3441       +429.9     6.7519     6.3122    +439.7
+   ``pna_typ.lib``         ``ingress``        setup        4.7175        4.7184         -0.9     4.7379     4.7387      -0.8
+   ``pna_typ.lib``         ``ingress``        hold        -0.7793       -0.7794         +0.1    -0.8042    -0.8042      +0.0
+   ``pna_typ.lib``         ``markers``        setup        2.1574        2.1574         +0.0     2.0997     2.0997      +0.0
+   ``pna_typ.lib``         ``markers``        hold         1.4128        1.4127         +0.1     1.4560     1.4558      +0.2
+   ``pna_typ.lib``         ``readout_in``     setup        2.9332        2.9329         +0.3     2.8943     2.8940      +0.3
+   ``pna_typ.lib``         ``readout_in``     hold        -0.0320       -0.0319         -0.1    -0.0364    -0.0363      -0.1
+   ``pna_typ.lib``         ``readout_out``    setup        3.7698        3.7703         -0.5     3.7366     3.7371      -0.5
+   ``pna_typ.lib``         ``readout_out``    hold         0.5461        0.5461         +0.0     0.5540     0.5540      +0.0
+   ``pna_typ.lib``         ``scan_in_clk``    setup        4.6019        4.6007         +1.2     4.5864     4.5850      +1.4
+   ``pna_typ.lib``         ``scan_in_clk``    hold        -0.7896       -0.7896         +0.0    -0.8171    -0.8169      -0.2
+   ``pna_typ.lib``         ``scan_in_host``   setup        6.3752        6.3746         +0.6     6.3459     6.3453      +0.6
+   ``pna_typ.lib``         ``scan_in_host``   hold         0.1164        0.1163         +0.1     0.1363     0.1361      +0.2
+   ``pna_typ.lib``         ``scan_out_clk``   setup        1.8041        1.8042         -0.1     1.7209     1.7210      -0.1
+   ``pna_typ.lib``         ``scan_out_clk``   hold         1.3033        1.3036         -0.3     1.3341     1.3343      -0.2
+   ``pna_typ.lib``         ``scan_out_host``  setup        4.3450        4.3461         -1.1     4.2146     4.2159      -1.3
+   ``pna_typ.lib``         ``scan_out_host``  hold         1.6596        1.6608         -1.2     1.7672     1.7684      -1.2
+   ``pna_typ.lib``         ``rst_n``          setup        6.7428        6.4612       +281.6     6.7212     6.4331    +288.1
+   ``pna_typ.lib``         ``host_rst_n``     setup        7.0825        6.8008       +281.7     7.0707     6.7826    +288.1
+   ``pna_fast.lib``        ``ingress``        hold        -0.5437       -0.5435         -0.2    -0.5586    -0.5583      -0.3
+   ``pna_fast.lib``        ``markers``        hold         0.9225        0.9226         -0.1     0.9490     0.9491      -0.1
+   ``pna_fast.lib``        ``readout_in``     hold        -0.0510       -0.0511         +0.1    -0.0539    -0.0540      +0.1
+   ``pna_fast.lib``        ``readout_out``    hold         0.3540        0.3542         -0.2     0.3588     0.3589      -0.1
+   ``pna_fast.lib``        ``scan_in_clk``    hold        -0.5504       -0.5501         -0.3    -0.5665    -0.5663      -0.2
+   ``pna_fast.lib``        ``scan_in_host``   hold         0.0281        0.0282         -0.1     0.0396     0.0397      -0.1
+   ``pna_fast.lib``        ``scan_out_clk``   hold         0.8623        0.8624         -0.1     0.8800     0.8800      +0.0
+   ``pna_fast.lib``        ``scan_out_host``  hold         1.0094        1.0099         -0.5     1.0720     1.0726      -0.6
+   ``pna_shift_slow.lib``  ``ingress``        setup       28.4220       28.4221         -0.1    28.4563    28.4563      +0.0
+   ``pna_shift_slow.lib``  ``ingress``        hold        -1.2016       -1.2018         +0.2    -1.2447    -1.2448      +0.1
+   ``pna_shift_slow.lib``  ``markers``        setup       24.9702       24.9705         -0.3    24.8722    24.8725      -0.3
+   ``pna_shift_slow.lib``  ``markers``        hold         2.3122        2.3116         +0.6     2.3876     2.3870      +0.6
+   ``pna_shift_slow.lib``  ``readout_in``     setup       24.7544       24.7547         -0.3    24.6035    24.6039      -0.4
+   ``pna_shift_slow.lib``  ``readout_in``     hold        -0.0053       -0.0050         -0.3    -0.0115    -0.0112      -0.3
+   ``pna_shift_slow.lib``  ``readout_out``    setup       26.1899       26.1906         -0.7    26.1333    26.1339      -0.6
+   ``pna_shift_slow.lib``  ``readout_out``    hold         0.8882        0.8879         +0.3     0.9010     0.9009      +0.1
+   ``pna_shift_slow.lib``  ``scan_in_clk``    setup       28.1791       28.1793         -0.2    28.1600    28.1599      +0.1
+   ``pna_shift_slow.lib``  ``scan_in_clk``    hold        -1.2212       -1.2213         +0.1    -1.2673    -1.2673      +0.0
+   ``pna_shift_slow.lib``  ``scan_in_host``   setup       27.0939       27.0929         +1.0    27.0494    27.0484      +1.0
+   ``pna_shift_slow.lib``  ``scan_in_host``   hold         0.2979        0.2979         +0.0     0.3333     0.3335      -0.2
+   ``pna_shift_slow.lib``  ``scan_out_clk``   setup       24.3662       24.3670         -0.8    24.2257    24.2265      -0.8
+   ``pna_shift_slow.lib``  ``scan_out_clk``   hold         2.1013        2.1017         -0.4     2.1524     2.1527      -0.3
+   ``pna_shift_slow.lib``  ``scan_out_host``  setup       24.3667       24.3685         -1.8    24.1364    24.1385      -2.1
+   ``pna_shift_slow.lib``  ``scan_out_host``  hold         2.8766        2.8768         -0.2     3.0720     3.0723      -0.3
+   ``pna_shift_slow.lib``  ``rst_n``          setup        5.3961        3.8636      +1532.5     5.3653     3.7898   +1575.5
+   ``pna_shift_slow.lib``  ``host_rst_n``     setup        5.9491        4.4165      +1532.6     5.9339     4.3585   +1575.4
+   ``pna_shift_fast.lib``  ``ingress``        setup       28.0665       28.0675         -1.0    28.0787    28.0796      -0.9
+   ``pna_shift_fast.lib``  ``ingress``        hold        -0.5437       -0.5435         -0.2    -0.5586    -0.5583      -0.3
+   ``pna_shift_fast.lib``  ``markers``        setup       26.6292       26.6299         -0.7    26.5964    26.5971      -0.7
+   ``pna_shift_fast.lib``  ``markers``        hold         0.9225        0.9226         -0.1     0.9490     0.9491      -0.1
+   ``pna_shift_fast.lib``  ``readout_in``     setup       26.5834       26.5834         +0.0    26.5619    26.5619      +0.0
+   ``pna_shift_fast.lib``  ``readout_in``     hold        -0.0510       -0.0511         +0.1    -0.0539    -0.0540      +0.1
+   ``pna_shift_fast.lib``  ``readout_out``    setup       27.0950       27.0956         -0.6    27.0767    27.0773      -0.6
+   ``pna_shift_fast.lib``  ``readout_out``    hold         0.3540        0.3542         -0.2     0.3588     0.3589      -0.1
+   ``pna_shift_fast.lib``  ``scan_in_clk``    setup       28.0361       28.0367         -0.6    28.0291    28.0297      -0.6
+   ``pna_shift_fast.lib``  ``scan_in_clk``    hold        -0.5504       -0.5501         -0.3    -0.5665    -0.5663      -0.2
+   ``pna_shift_fast.lib``  ``scan_in_host``   setup       27.5239       27.5244         -0.5    27.5079    27.5084      -0.5
+   ``pna_shift_fast.lib``  ``scan_in_host``   hold         0.0281        0.0282         -0.1     0.0396     0.0397      -0.1
+   ``pna_shift_fast.lib``  ``scan_out_clk``   setup       26.4195       26.4199         -0.4    26.3704    26.3710      -0.6
+   ``pna_shift_fast.lib``  ``scan_out_clk``   hold         0.8623        0.8624         -0.1     0.8800     0.8800      +0.0
+   ``pna_shift_fast.lib``  ``scan_out_host``  setup       26.5019       26.5030         -1.1    26.4331    26.4345      -1.4
+   ``pna_shift_fast.lib``  ``scan_out_host``  hold         1.0094        1.0100         -0.6     1.0720     1.0727      -0.7
+   ``pna_shift_fast.lib``  ``rst_n``          setup        6.6886        6.0281       +660.5     6.6806     6.0043    +676.3
+   ``pna_shift_fast.lib``  ``host_rst_n``     setup        6.9160        6.2552       +660.8     6.9132     6.2370    +676.2
+   ======================  =================  =====  ============  ============  ===========  =========  =========  ========
+
+Outside the resets the views differ from the block by -2.1 to +1.4 ps, within
+the tolerance. The setup arcs of ``rst_n`` and ``host_rst_n`` fail in every
+view of both designs, by 0.28 to 1.58 ns, so ``make handoff`` fails on them.
+The view writer subtracts the capture clock's insertion delay from these arcs
+as from any setup arc. The SDC bounds the reset paths with ``set_max_delay
+7.5 -ignore_clock_latency``, under which the insertion delay gives no credit,
+so the views under-state the reset paths by the insertion delay of the
+registers that end them. In mode ``func`` the worst reset path ends at the
+reset synchronizer of the host FIFO on ``host_clk`` (0.43 ns at slow), and in
+mode ``shift``, where the synchronizers are bypassed, at registers of ``clk``
+(1.53 ns at slow). This fault of the views is open. Until it is mended the
+chip must not time ``rst_n`` and ``host_rst_n`` on the views under that
+bound.
+
+The slow view of release 1.0 was timed on the nominal extraction.
+``make handoff-negative`` writes such a view again and requires the
+comparison with the block on ``pna_slow.spef`` to fail, as it does in
+Table 17. The view is up to 265 ps optimistic, at ``scan_out[7]``, because
+it lacks the 12% of extra wire capacitance. It is 75 ps pessimistic at
+``ingress``, where the missing capacitance shortens the capture clock's
+insertion delay more than the data path. The same
+target requires the comparison to fail on an empty SPEF and on a tolerance of
+2 ps, which lies below the bounds of ``pna_typ.lib``.
+
+.. table:: Table 17. Slow view on the nominal extraction against the block, handoff-negative run of ef5efce
+
+   =================  =====  ======  ======  =========
+   Group              Check   Model   Block  Diff (ps)
+   =================  =====  ======  ======  =========
+   ``ingress``        setup  4.8651  4.9401      -75.0
+   ``markers``        setup  1.2328  1.0885     +144.3
+   ``readout_in``     setup  1.8405  1.7547      +85.8
+   ``readout_out``    setup  3.2711  3.1906      +80.5
+   ``scan_in_clk``    setup  4.6898  4.6973       -7.5
+   ``scan_in_host``   setup  6.1301  6.0929      +37.2
+   ``scan_out_clk``   setup  0.6805  0.4850     +195.5
+   ``scan_out_host``  setup  3.2339  2.9686     +265.3
+   ``rst_n``          setup  6.2543  5.7912     +463.1
+   ``host_rst_n``     setup  6.7732  6.3441     +429.1
+   =================  =====  ======  ======  =========

@@ -110,7 +110,7 @@ proof of the placed netlist against the RTL. It takes about 16 minutes.
 | `make kit` | the updated kit under `build/kit/` |
 | `make eco eco-gds` | the kit-update ECO of the routed design under `build/pna_eco/` |
 | `make signoff` | both sign-offs (about 75 minutes), then the project's own checks of both designs |
-| `make handoff` | the hand-off views of both designs (`doc/integration.rst`) |
+| `make handoff` | the hand-off views of both designs, each Liberty view compared with the routed block (`doc/integration.rst`) |
 | `make path-record` | the worst path of each timing class on a sign-off run |
 | `make ci` | what CI runs |
 
@@ -153,6 +153,10 @@ No item is open in `signoff/pending`. These stand:
   arctangent for vectors of magnitude 16384 and above. Below that magnitude
   its error grows in inverse proportion to the magnitude.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net.
+- The setup arcs of `rst_n` and `host_rst_n` in every hand-off Liberty view
+  are optimistic by the capture clock's insertion delay (0.28 to 1.58 ns)
+  under the SDC's `-ignore_clock_latency` bound on the resets, so
+  `make handoff` fails on them (`doc/integration.rst` Section 10).
 - The unit testbench `tests/unit/pna_readout_tb.sv` passes in Verilator, as
   `make unit` runs it, but reports errors in the four-state simulator, before
   and after the FIFO's assertions were added. That difference has not been
