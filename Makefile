@@ -321,22 +321,36 @@ define handoff_views
 	$(4) $(COMPARE_VIEWS) --design $(1) --handoff $(3) --netlist $(2)/final.v --work $(2)/compare_views
 endef
 
-.PHONY: handoff-frozen handoff-eco handoff-negative
+.PHONY: handoff-frozen handoff-eco handoff-negative handoff-derates
 
 handoff: handoff-frozen handoff-eco
 
-handoff-frozen: $(BUILD)/final.gds
+# The comparison counts each margin once only if the view writer puts the derates into the check arcs alone and
+# the uncertainty into no arc. A small netlist is written plain, with the derates and with the uncertainty.
+VIEW_DERATES := $(BUILD)/view_derates
+
+handoff-derates:
+	@mkdir -p $(VIEW_DERATES)
+	for margins in plain derates uncertainty; do \
+	  PNA_MARGINS=$$margins PNA_OUT=$(VIEW_DERATES) \
+	    $(call layout_run,scripts/view_derates.tcl,$(VIEW_DERATES)/view_$$margins.log) > /dev/null \
+	    || { tail -20 $(VIEW_DERATES)/view_$$margins.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/view_derates.py $(foreach margins,plain derates uncertainty,$(VIEW_DERATES)/view_$(margins).lib)
+
+handoff-frozen: $(BUILD)/final.gds handoff-derates
 	$(call handoff_views,frozen,$(BUILD),$(HANDOFF))
 
-handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_update.log
+handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_update.log handoff-derates
 	$(call handoff_views,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS))
 
 # A copy of the frozen hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
 # of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
 # is removed before it is replaced. A slow view timed on the nominal extraction must fail the comparison with the
 # block on the slow SPEF, the empty SPEF must fail it as unmeasured, and a tolerance of 2 ps must fail on the
-# typical view's interpolation bound and timer difference.
-handoff-negative:
+# typical view's interpolation bound and timer difference. The plain view given as the derated one must fail the
+# writer's margin check.
+handoff-negative: handoff-derates
 	rm -rf $(HANDOFF_NEGATIVE)
 	cp -al $(HANDOFF) $(HANDOFF_NEGATIVE)
 	rm $(HANDOFF_NEGATIVE)/pna.lef $(HANDOFF_NEGATIVE)/pna_slow.spef $(HANDOFF_NEGATIVE)/pna_typ.lib
@@ -364,8 +378,12 @@ handoff-negative:
 	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_tight > $(BUILD)/logs/compare_tight.log
 	grep -q "compare_views: FAIL frozen pna_typ: interpolation bound .* whose derivation no longer holds" \
 	  $(BUILD)/logs/compare_tight.log
+	! $(PYTHON) scripts/view_derates.py $(foreach margins,plain plain uncertainty,$(VIEW_DERATES)/view_$(margins).lib) \
+	  > $(BUILD)/logs/view_derates_negative.log
+	grep -q "view_derates: FAIL the derates leave .* check tables unchanged" $(BUILD)/logs/view_derates_negative.log
 	@echo "handoff-negative: the missing abstract, the empty SPEF, the wrong Liberty, the slow view on the nominal"
-	@echo "handoff-negative: extraction and a tolerance below its own premises failed as they must"
+	@echo "handoff-negative: extraction, a tolerance below its own premises and a view without derates failed as"
+	@echo "handoff-negative: they must"
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 TOPMETAL2_PITCH := 150
