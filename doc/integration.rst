@@ -414,10 +414,13 @@ The derates are counted once on each side. The views hold the 5% derates in
 their setup and hold arcs but not in their clock-to-output arcs (Section 2).
 The SDC sets its derates on cell and net delays alone, which act on the
 wrapper's delay arcs and leave its check arcs as written. No arc holds clock
-uncertainty, and the SDC applies it on both sides. This behaviour of the view
-writer was found on a test netlist of one flip-flop and three buffers,
-written once plain, once with the derates and once with the uncertainty. That
-test is not part of the flow.
+uncertainty, and the SDC applies it on both sides. Before the views are
+compared, ``make handoff-derates`` checks this behaviour of the view writer
+on a netlist of one register between four buffers
+(``tests/cases/view_derates.v``), written once plain, once with the derates
+and once with the clock uncertainty (``scripts/view_derates.py``). In the
+hand-off run the derates changed all 4 check tables and none of the 8 delay
+and 4 clock tree tables, and the uncertainty changed no table.
 
 The ports are compared in the groups of Table 14. Setup is compared at slow,
 hold at fast and both at typ for mode ``func``, and both at slow and fast for
