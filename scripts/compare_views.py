@@ -24,7 +24,8 @@ import subprocess
 import sys
 import threading
 
-# Derived in doc/integration.rst, Section 10, from the two error sources below and the rounding of the views
+# Derived in doc/integration.rst, Section 10, from the load interpolation bound and the timers' difference, which
+# every run prints, and from the rounding of the views
 TOLERANCE = 0.004
 ROUNDING = 0.00001
 COMMON = "constraints/pna_common.tcl"
@@ -204,7 +205,7 @@ def main():
         for name in names:
             try:
                 table.append(futures[name].result())
-            except (Unmeasured, OSError) as error:
+            except (Unmeasured, OSError, ValueError) as error:
                 faults.append(f"{name}: cannot measure: {error}")
 
     report = [f"{'view':<16}{'group':<15}{'check':<7}{'model (ns)':>11}{'block (ns)':>11}{'model-block':>12}"]
