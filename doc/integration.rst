@@ -89,18 +89,20 @@ wires are given in Table 2.
    ``pna_shift_fast.lib``  shift  fast    ``pna_shift_fast``  ``pna_fast.spef``
    ======================  =====  ======  ==================  =================
 
-The views of mode ``func`` keep the names of release 1.0. In that mode
-``scan_en`` and ``test_mode`` are held at 0, so the scan ports carry only the
-checks of the scan flops' own inputs. The views of mode ``shift`` time
-``scan_in`` and ``scan_out`` at the 40 ns shift clocks. Exceptions written with
-``-through`` or ``-to``, such as the bounds between the two clocks, are left
-out of the models, which can make them tighter than the block's own timing.
-The setup and hold arcs of every view include the 5% derates of Section 6,
-while its clock-to-output arcs and clock tree arcs include no derate, and no
-arc includes clock uncertainty. The chip applies the uncertainty and the
-``-cell_delay`` derates of ``pna_common.tcl`` to the block as usual, and must
-apply no ``-cell_check`` derate to it. Section 10 compares every view with
-the block.
+The views of mode ``func`` keep the names of release 1.0. That mode holds
+``scan_en`` and ``test_mode`` at 0, yet its views have arcs at ``scan_in``
+and ``scan_out``, because a scan flop checks its scan input whatever
+``scan_en`` is, and the last flop of each chain drives ``scan_out``. Those
+arcs are timed at the functional periods and budgets. The views of mode
+``shift`` time the same ports at the 40 ns shift clocks with the shift
+budgets. Exceptions written with ``-through`` or ``-to``, such as the bounds
+between the two clocks, are left out of the models, which can make them
+tighter than the block's own timing. The setup and hold arcs of every view
+include the 5% derates of Section 6, while its clock-to-output arcs and
+clock tree arcs include no derate, and no arc includes clock uncertainty.
+The chip applies the uncertainty and the ``-cell_delay`` derates of
+``pna_common.tcl`` to the block as usual, and must apply no ``-cell_check``
+derate to it. Section 10 compares every view with the block.
 
 The corner SPEFs are extracted in openroad from ``pna.def``. The frozen
 design uses the installed ``IHP_rcx_patterns.rules`` and the ECO design the
