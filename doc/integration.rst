@@ -421,7 +421,7 @@ compared, ``make handoff-derates`` checks this behaviour of the view writer
 on a netlist of one register between four buffers
 (``tests/cases/view_derates.v``), written once plain, once with the derates
 and once with the clock uncertainty (``scripts/view_derates.py``). In the
-hand-off run the derates changed all 4 check tables and none of the 8 delay
+hand-off run of b9aef53 the derates changed all 4 check tables and none of the 8 delay
 and 4 clock tree tables, and the uncertainty changed no table.
 
 The ports are compared in the groups of Table 14. Setup is compared at slow,
@@ -464,7 +464,7 @@ side. What remains is given in Table 15: the interpolation of the
 clock-to-output arcs in their load index, the difference between the timer
 that writes the views and the one that compares them, and the rounding of the
 written values. The interpolation bound of a table is the curvature through
-the two index points around the port's load (20 fF and the pin's own load)
+the two index points around the port's load (20 fF plus the pin's own load)
 and the next point, times half the product of the load's distances to the
 two points around it. The timer difference is the largest difference in a
 group's worst slack when the same block, SPEF and SDC are timed in both.
