@@ -282,24 +282,34 @@ ECO_HANDOFF      := $(ECO_BUILD)/handoff
 HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
 CHECK_HANDOFF     = $(PYTHON) scripts/check_handoff.py
 
+# Each view is timed against the routed block in sta, one session per side and view. The block is timed once
+# more in the layout tool, which wrote the views, to check the premises of the tolerance. The script name is
+# appended by compare_views.py, and its output is read from the session's standard output.
+STA              ?= sta
+COMPARE_VIEWS     = $(PYTHON) scripts/compare_views.py --run '$(STA) -exit -no_init -no_splash -threads 1' \
+                    --router-run '$(call layout_run,,/dev/null)' --jobs $(THREADS)
+
 # The ECO's views are written from the updated kit.
 ECO_KIT_VIEWS = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" PNA_TYP_LIBS="$(KIT_TYP_LIBS)" \
                 PNA_FAST_LIBS="$(KIT_FAST_LIBS)" PNA_RCX_RULES=$(KIT_RCX_RULES)
 
 # Abstract and Liberty come from the router's database. The corner SPEFs are extracted in openroad from the DEF,
-# because the router has no adjust_rc. pna.spef stays the flow's own extraction, on which the Liberty views are
-# timed.
+# because the router has no adjust_rc, and each is written before the views of its corner, which are timed on it.
+# pna.spef stays the flow's own nominal extraction. Mode shift has views at slow and fast alone.
 # Design, build folder, hand-off folder, kit views
 define handoff_views
 	rm -rf $(3)
 	@mkdir -p $(3) $(2)/logs
 	for corner in slow typ fast; do \
 	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
-	    $(call layout_run,flow/handoff.tcl,$(2)/logs/handoff_$$corner.log) > /dev/null \
-	    || { tail -20 $(2)/logs/handoff_$$corner.log; exit 1; }; \
-	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
 	    $(call report_run,scripts/handoff_spef.tcl) > $(2)/logs/handoff_spef_$$corner.log 2>&1 \
 	    || { tail -20 $(2)/logs/handoff_spef_$$corner.log; exit 1; }; \
+	  modes=func; [ $$corner = typ ] || modes="func shift"; \
+	  for mode in $$modes; do \
+	    $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_MODE=$$mode PNA_HANDOFF=$(3) PNA_SPEF=$(3)/pna_$$corner.spef \
+	      $(call layout_run,flow/handoff.tcl,$(2)/logs/handoff_$${mode}_$$corner.log) > /dev/null \
+	      || { tail -20 $(2)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	cp $(2)/final.gds $(3)/pna.gds
 	cp $(2)/final.v $(3)/pna.v
@@ -309,22 +319,39 @@ define handoff_views
 	@mkdir -p $(3)/constraints
 	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(3)/constraints/
 	$(CHECK_HANDOFF) --design $(1) $(3)
+	$(4) $(COMPARE_VIEWS) --design $(1) --handoff $(3) --netlist $(2)/final.v --work $(2)/compare_views
 endef
 
-.PHONY: handoff-frozen handoff-eco handoff-negative
+.PHONY: handoff-frozen handoff-eco handoff-negative handoff-derates
 
 handoff: handoff-frozen handoff-eco
 
-handoff-frozen: $(BUILD)/final.gds
+# The comparison counts each margin once only if the view writer puts the derates into the check arcs alone and
+# the uncertainty into no arc. A small netlist is written plain, with the derates and with the uncertainty.
+VIEW_DERATES := $(BUILD)/view_derates
+
+handoff-derates:
+	@mkdir -p $(VIEW_DERATES)
+	for margins in plain derates uncertainty; do \
+	  PNA_MARGINS=$$margins PNA_OUT=$(VIEW_DERATES) \
+	    $(call layout_run,scripts/view_derates.tcl,$(VIEW_DERATES)/view_$$margins.log) > /dev/null \
+	    || { tail -20 $(VIEW_DERATES)/view_$$margins.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/view_derates.py $(foreach margins,plain derates uncertainty,$(VIEW_DERATES)/view_$(margins).lib)
+
+handoff-frozen: $(BUILD)/final.gds handoff-derates
 	$(call handoff_views,frozen,$(BUILD),$(HANDOFF))
 
-handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_update.log
+handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_update.log handoff-derates
 	$(call handoff_views,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS))
 
 # A copy of the frozen hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
 # of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
-# is removed before it is replaced.
-handoff-negative:
+# is removed before it is replaced. A slow view timed on the nominal extraction must fail the comparison with the
+# block on the slow SPEF, the empty SPEF must fail it as unmeasured, and a tolerance of 2 ps must fail on the
+# typical view's interpolation bound and timer difference. The plain view given as the derated one must fail the
+# writer's margin check.
+handoff-negative: handoff-derates
 	rm -rf $(HANDOFF_NEGATIVE)
 	cp -al $(HANDOFF) $(HANDOFF_NEGATIVE)
 	rm $(HANDOFF_NEGATIVE)/pna.lef $(HANDOFF_NEGATIVE)/pna_slow.spef $(HANDOFF_NEGATIVE)/pna_typ.lib
@@ -334,9 +361,30 @@ handoff-negative:
 	grep -q "check_handoff: FAIL frozen pna.lef is missing$$" $(BUILD)/logs/handoff_negative.log
 	grep -q "check_handoff: FAIL frozen pna_slow.spef is empty$$" $(BUILD)/logs/handoff_negative.log
 	grep -q "check_handoff: FAIL frozen pna_typ.lib lacks b'library (pna_typ)'" $(BUILD)/logs/handoff_negative.log
-	grep -q "check_handoff: FAIL frozen: 3 of 15 views fail" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL frozen: 3 of 16 views fail" $(BUILD)/logs/handoff_negative.log
 	test ! -e $(HANDOFF_NEGATIVE)/MANIFEST.txt
-	@echo "handoff-negative: the missing abstract, the empty SPEF and the wrong Liberty failed as they must"
+	@mkdir -p $(HANDOFF_NEGATIVE)/nominal
+	PNA_BUILD=$(BUILD) PNA_CORNER=slow PNA_MODE=func PNA_HANDOFF=$(HANDOFF_NEGATIVE)/nominal PNA_SPEF=$(BUILD)/final.spef \
+	  $(call layout_run,flow/handoff.tcl,$(BUILD)/logs/handoff_negative_nominal.log) > /dev/null \
+	  || (tail -20 $(BUILD)/logs/handoff_negative_nominal.log; false)
+	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF_NEGATIVE)/nominal --spef-dir $(HANDOFF) --view pna_slow \
+	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_nominal > $(BUILD)/logs/compare_nominal.log
+	grep -q "compare_views: FAIL frozen pna_slow markers setup: model slack .* ns above the block's" \
+	  $(BUILD)/logs/compare_nominal.log
+	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF_NEGATIVE) --view pna_slow \
+	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_empty > $(BUILD)/logs/compare_empty.log
+	grep -q "compare_views: FAIL frozen pna_slow: cannot measure: .*pna_slow.spef is missing or empty" \
+	  $(BUILD)/logs/compare_empty.log
+	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF) --view pna_typ --tolerance 0.002 \
+	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_tight > $(BUILD)/logs/compare_tight.log
+	grep -q "compare_views: FAIL frozen pna_typ: interpolation bound .* whose derivation no longer holds" \
+	  $(BUILD)/logs/compare_tight.log
+	! $(PYTHON) scripts/view_derates.py $(foreach margins,plain plain uncertainty,$(VIEW_DERATES)/view_$(margins).lib) \
+	  > $(BUILD)/logs/view_derates_negative.log
+	grep -q "view_derates: FAIL the derates leave .* check tables unchanged" $(BUILD)/logs/view_derates_negative.log
+	@echo "handoff-negative: the missing abstract, the empty SPEF, the wrong Liberty, the slow view on the nominal"
+	@echo "handoff-negative: extraction, a tolerance below its own premises and a view without derates failed as"
+	@echo "handoff-negative: they must"
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 TOPMETAL2_PITCH := 150
