@@ -281,6 +281,11 @@ HANDOFF          := $(BUILD)/handoff
 ECO_HANDOFF      := $(ECO_BUILD)/handoff
 HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
 CHECK_HANDOFF     = $(PYTHON) scripts/check_handoff.py
+RESET_ARCS        = $(PYTHON) scripts/reset_arcs.py
+
+# The resets are bounded by set_max_delay without clock latency. A view's own reset arcs subtract the capture
+# clock's insertion delay, which that bound does not allow, so each view takes them from a view with ideal clocks.
+RESET_PORTS      := rst_n host_rst_n
 
 # Each view is timed against the routed block in sta, one session per side and view. The block is timed once
 # more in the layout tool, which wrote the views, to check the premises of the tolerance. The script name is
@@ -298,8 +303,8 @@ ECO_KIT_VIEWS = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" PN
 # pna.spef stays the flow's own nominal extraction. Mode shift has views at slow and fast alone.
 # Design, build folder, hand-off folder, kit views
 define handoff_views
-	rm -rf $(3)
-	@mkdir -p $(3) $(2)/logs
+	rm -rf $(3) $(2)/handoff_ideal
+	@mkdir -p $(3) $(2)/logs $(2)/handoff_ideal
 	for corner in slow typ fast; do \
 	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
 	    $(call report_run,scripts/handoff_spef.tcl) > $(2)/logs/handoff_spef_$$corner.log 2>&1 \
@@ -307,8 +312,11 @@ define handoff_views
 	  modes=func; [ $$corner = typ ] || modes="func shift"; \
 	  for mode in $$modes; do \
 	    $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_MODE=$$mode PNA_HANDOFF=$(3) PNA_SPEF=$(3)/pna_$$corner.spef \
-	      $(call layout_run,flow/handoff.tcl,$(2)/logs/handoff_$${mode}_$$corner.log) > /dev/null \
-	      || { tail -20 $(2)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
+	      PNA_IDEAL=$(2)/handoff_ideal $(call layout_run,flow/handoff.tcl,$(2)/logs/handoff_$${mode}_$$corner.log) \
+	      > /dev/null || { tail -20 $(2)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
+	    view=$$([ $$mode = func ] && echo pna_$$corner || echo pna_$${mode}_$$corner); \
+	    $(RESET_ARCS) $(3)/$$view.lib $(2)/handoff_ideal/$$view.lib $(RESET_PORTS) > $(2)/logs/reset_arcs_$$view.log \
+	      || { cat $(2)/logs/reset_arcs_$$view.log; exit 1; }; \
 	  done; \
 	done
 	cp $(2)/final.gds $(3)/pna.gds
@@ -350,7 +358,7 @@ handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_upda
 # is removed before it is replaced. A slow view timed on the nominal extraction must fail the comparison with the
 # block on the slow SPEF, the empty SPEF must fail it as unmeasured, and a tolerance of 2 ps must fail on the
 # typical view's interpolation bound and timer difference. The plain view given as the derated one must fail the
-# writer's margin check.
+# writer's margin check, and reset arcs that keep the tree's credit must fail the move of the ideal-clock arcs.
 handoff-negative: handoff-derates
 	rm -rf $(HANDOFF_NEGATIVE)
 	cp -al $(HANDOFF) $(HANDOFF_NEGATIVE)
@@ -364,9 +372,17 @@ handoff-negative: handoff-derates
 	grep -q "check_handoff: FAIL frozen: 3 of 16 views fail" $(BUILD)/logs/handoff_negative.log
 	test ! -e $(HANDOFF_NEGATIVE)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_NEGATIVE)/nominal
+	@mkdir -p $(HANDOFF_NEGATIVE)/nominal_ideal
 	PNA_BUILD=$(BUILD) PNA_CORNER=slow PNA_MODE=func PNA_HANDOFF=$(HANDOFF_NEGATIVE)/nominal PNA_SPEF=$(BUILD)/final.spef \
+	  PNA_IDEAL=$(HANDOFF_NEGATIVE)/nominal_ideal \
 	  $(call layout_run,flow/handoff.tcl,$(BUILD)/logs/handoff_negative_nominal.log) > /dev/null \
 	  || (tail -20 $(BUILD)/logs/handoff_negative_nominal.log; false)
+	cp $(HANDOFF_NEGATIVE)/nominal_ideal/pna_slow.lib $(HANDOFF_NEGATIVE)/nominal_ideal/swapped.lib
+	! $(RESET_ARCS) $(HANDOFF_NEGATIVE)/nominal_ideal/swapped.lib $(HANDOFF_NEGATIVE)/nominal/pna_slow.lib $(RESET_PORTS) \
+	  > $(BUILD)/logs/reset_arcs_negative.log
+	grep -q "reset_arcs: FAIL .*swapped.lib: rst_n clk setup_rising rise_constraint: the ideal arc is .* ns smaller" \
+	  $(BUILD)/logs/reset_arcs_negative.log
+	cmp -s $(HANDOFF_NEGATIVE)/nominal_ideal/pna_slow.lib $(HANDOFF_NEGATIVE)/nominal_ideal/swapped.lib
 	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF_NEGATIVE)/nominal --spef-dir $(HANDOFF) --view pna_slow \
 	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_nominal > $(BUILD)/logs/compare_nominal.log
 	grep -q "compare_views: FAIL frozen pna_slow markers setup: model slack .* ns above the block's" \
@@ -383,8 +399,8 @@ handoff-negative: handoff-derates
 	  > $(BUILD)/logs/view_derates_negative.log
 	grep -q "view_derates: FAIL the derates leave .* check tables unchanged" $(BUILD)/logs/view_derates_negative.log
 	@echo "handoff-negative: the missing abstract, the empty SPEF, the wrong Liberty, the slow view on the nominal"
-	@echo "handoff-negative: extraction, a tolerance below its own premises and a view without derates failed as"
-	@echo "handoff-negative: they must"
+	@echo "handoff-negative: extraction, a tolerance below its own premises, a view without derates and reset arcs"
+	@echo "handoff-negative: that keep the tree's credit failed as they must"
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 TOPMETAL2_PITCH := 150

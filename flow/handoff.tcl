@@ -28,3 +28,8 @@ read_sdc constraints/pna_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(PNA_SPEF)
 write_timing_model -scene $corner -library_name $name $out/$name.lib
+
+# The resets are bounded without clock latency, so their arcs must take no credit for the tree's insertion delay.
+# A second view written with ideal clocks gives those arcs, and the hand-off moves them into this view.
+unset_propagated_clock [all_clocks]
+write_timing_model -scene $corner -library_name $name $::env(PNA_IDEAL)/$name.lib
