@@ -324,8 +324,7 @@ define handoff_views
 	cp $(2)/final.spef $(3)/pna.spef
 	cp $(2)/final.odb $(3)/pna.odb
 	cp $(2)/final.def $(3)/pna.def
-	@mkdir -p $(3)/constraints
-	cp constraints/pna_func.sdc constraints/pna_shift.sdc constraints/pna_common.tcl $(3)/constraints/
+	$(call handoff_sdc,$(1),$(2),$(3),$(4))
 	$(CHECK_HANDOFF) --design $(1) $(3)
 	$(4) $(COMPARE_VIEWS) --design $(1) --handoff $(3) --netlist $(2)/final.v --work $(2)/compare_views
 endef
@@ -349,9 +348,11 @@ handoff-derates:
 
 handoff-frozen: $(BUILD)/final.gds handoff-derates
 	$(call handoff_views,frozen,$(BUILD),$(HANDOFF))
+	$(MAKE) --no-print-directory check-handoff-sdc-frozen
 
 handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_update.log handoff-derates
 	$(call handoff_views,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS))
+	$(MAKE) --no-print-directory check-handoff-sdc-eco
 
 # A copy of the frozen hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
 # of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
@@ -359,7 +360,7 @@ handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_upda
 # block on the slow SPEF, the empty SPEF must fail it as unmeasured, and a tolerance of 2 ps must fail on the
 # typical view's interpolation bound and timer difference. The plain view given as the derated one must fail the
 # writer's margin check, and reset arcs that keep the tree's credit must fail the move of the ideal-clock arcs.
-handoff-negative: handoff-derates
+handoff-negative: handoff-derates handoff-sdc-negative
 	rm -rf $(HANDOFF_NEGATIVE)
 	cp -al $(HANDOFF) $(HANDOFF_NEGATIVE)
 	rm $(HANDOFF_NEGATIVE)/pna.lef $(HANDOFF_NEGATIVE)/pna_slow.spef $(HANDOFF_NEGATIVE)/pna_typ.lib
@@ -401,6 +402,65 @@ handoff-negative: handoff-derates
 	@echo "handoff-negative: the missing abstract, the empty SPEF, the wrong Liberty, the slow view on the nominal"
 	@echo "handoff-negative: extraction, a tolerance below its own premises, a view without derates and reset arcs"
 	@echo "handoff-negative: that keep the tree's credit failed as they must"
+
+# ------------------------------------------------------------------
+# Hand-off SDC
+# ------------------------------------------------------------------
+
+.PHONY: handoff-sdc-frozen handoff-sdc-eco check-handoff-sdc check-handoff-sdc-frozen check-handoff-sdc-eco \
+        handoff-sdc-negative
+
+# Each mode's constraints as the routed layout resolves them, so that the chip reads them without the
+# project's files. The session reads the corner SPEFs of the hand-off folder, which must be written first.
+# Design, build folder, hand-off folder, kit views
+define handoff_sdc
+	@mkdir -p $(3) $(2)/logs
+	for mode in func shift; do \
+	  $(4) PNA_BUILD=$(2) PNA_MODE=$$mode PNA_HANDOFF=$(3) \
+	    $(call layout_run,flow/handoff_sdc.tcl,$(2)/logs/handoff_sdc_$$mode.log) > /dev/null \
+	    || { tail -20 $(2)/logs/handoff_sdc_$$mode.log; exit 1; }; \
+	  grep -h '^handoff_sdc: ' $(2)/logs/handoff_sdc_$$mode.log; \
+	done
+endef
+
+handoff-sdc-frozen: $(BUILD)/final.def
+	$(call handoff_sdc,frozen,$(BUILD),$(HANDOFF))
+
+handoff-sdc-eco: $(ECO_BUILD)/final.def
+	$(call handoff_sdc,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS))
+
+# Each mode and corner of sign-off is timed twice on the hand-off netlist and SPEF, with the hand-off SDC alone
+# and with the block's own constraints; the sessions run one thread each, THREADS at a time.
+CHECK_HANDOFF_SDC = $(PYTHON) scripts/check_handoff_sdc.py --jobs $(THREADS) \
+                    --run '$(OPENROAD) -exit -no_init -no_splash -threads 1 $(abspath scripts/check_handoff_sdc.tcl)'
+
+# Design, build folder, hand-off folder, kit views, sign-off configuration, slow, typ and fast Liberty
+check_handoff_sdc = $(4) $(CHECK_HANDOFF_SDC) --design $(1) --handoff $(3) --work $(2)/handoff_sdc_check/$(1) \
+                    --config $(5) --libs "slow=$(6)" --libs "typ=$(7)" --libs "fast=$(8)"
+
+check-handoff-sdc: check-handoff-sdc-frozen check-handoff-sdc-eco
+
+check-handoff-sdc-frozen:
+	rm -rf $(BUILD)/handoff_sdc_check/frozen
+	$(call check_handoff_sdc,frozen,$(BUILD),$(HANDOFF),,signoff/pna.toml,$(SLOW_LIBS),$(TYP_LIBS),$(FAST_LIBS))
+
+check-handoff-sdc-eco:
+	rm -rf $(ECO_BUILD)/handoff_sdc_check/eco
+	$(call check_handoff_sdc,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS),signoff/pna_eco.toml,$(KIT_SLOW_LIBS),$(KIT_TYP_LIBS),$(KIT_FAST_LIBS))
+
+# The constraints as they stand, given as the hand-off SDC, source two files that the chip does not have.
+HANDOFF_SDC_NEGATIVE := $(BUILD)/handoff_sdc_negative
+
+handoff-sdc-negative:
+	rm -rf $(HANDOFF_SDC_NEGATIVE)
+	@mkdir -p $(HANDOFF_SDC_NEGATIVE)
+	cp constraints/pna_func.sdc $(HANDOFF_SDC_NEGATIVE)/pna_func.sdc
+	! $(call check_handoff_sdc,frozen,$(HANDOFF_SDC_NEGATIVE),$(HANDOFF),,signoff/pna.toml,$(SLOW_LIBS),$(TYP_LIBS),$(FAST_LIBS)) \
+	  --modes func --corners slow --sdc func=$(HANDOFF_SDC_NEGATIVE)/pna_func.sdc > $(HANDOFF_SDC_NEGATIVE)/check.log
+	grep -q "check_handoff_sdc: FAIL frozen func slow: the hand-off SDC runs source constraints/pna_common.tcl$$" \
+	  $(HANDOFF_SDC_NEGATIVE)/check.log
+	grep -q "check_handoff_sdc: FAIL frozen: 1 of 1 modes and corners fail" $(HANDOFF_SDC_NEGATIVE)/check.log
+	@echo "handoff-sdc-negative: the constraints that source other files failed as they must"
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
 TOPMETAL2_PITCH := 150
