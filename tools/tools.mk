@@ -74,6 +74,9 @@ eq_reference = $(GATESYN) ref --threads $(THREADS) --top $(TOP) $(foreach lib,$(
 eq_job       = $(PYTHON) tools/eqcheck_job.py $(1) $(2) $(3) $(4) $(SLOW_LIBS)
 eq_run       = cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1
 
+# Sequential proof of a unit's design sources against its reference sources, both from reset
+unit_proof   = $(PYTHON) tools/eqcheck_unit.py --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
+
 # Simulation: file list with its plusargs, top module, seed (1 when not given). Four states from X, and the cell
 # models run without their specify blocks, which hold only zero delays and checks.
 sim_run      = $(POPPY) sim -f $(1) --top $(2) --seed $(or $(3),1) -nospecify --threads $(THREADS)
