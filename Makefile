@@ -193,22 +193,32 @@ xcheck-negative:
 # Mutants that change no output
 # ------------------------------------------------------------------
 
-# Name, mutated file, unit, unit sources beyond design.json
+# Name, mutated file, unit, unit sources beyond design.json, check (none for the Yosys and ABC proof)
 mutant_proof = $(PYTHON) scripts/mutant_proof.py --name $(1) --sed tests/cases/mutant_$(1).sed --file $(2) --unit $(3) \
-               $(foreach source,$(4),--extra $(source)) --work $(BUILD)/mutant_proofs/$(1)
+               $(foreach source,$(4),--extra $(source)) --work $(BUILD)/mutant_proofs/$(1) $(if $(5),--check '$(5)')
 
 mutant-proofs:
-	$(call mutant_proof,power_sequence,rtl/pna_power.sv,pna_power)
+	$(call mutant_proof,power_sequence,rtl/pna_power.sv,pna_power,,$(unit_proof))
+	$(call mutant_proof,burst_est_valid,rtl/pna_burst.sv,pna_estimate_path,tests/mutants/pna_estimate_path.sv,$(unit_proof))
 	$(call mutant_proof,fft_run_start,rtl/pna_fft.sv,pna_fft)
 	$(call mutant_proof,tracker_record_first,rtl/pna_tracker.sv,pna_record_path,tests/mutants/pna_record_path.sv)
-	$(call mutant_proof,burst_est_valid,rtl/pna_burst.sv,pna_estimate_path,tests/mutants/pna_estimate_path.sv)
 
-# The header sequence one too high must fail the proof
+# The header sequence one too high must fail both proofs, and a buffer address without reset, which shows from
+# the first cycle, the check's
+MUTANT_NEGATIVE = $(BUILD)/mutant_proofs/negative
+
 mutant-proofs-negative:
-	@mkdir -p $(BUILD)/logs
-	! $(call mutant_proof,power_sequence_visible,rtl/pna_power.sv,pna_power) > $(BUILD)/logs/mutant_visible.log
-	grep -q "power_sequence_visible: FAIL not equivalent" $(BUILD)/logs/mutant_visible.log
-	@echo "mutant-proofs-negative: the visible mutant failed as it must"
+	@mkdir -p $(MUTANT_NEGATIVE)
+	! $(call mutant_proof,power_sequence_visible,rtl/pna_power.sv,pna_power) > $(MUTANT_NEGATIVE)/sequence.log
+	grep -q "power_sequence_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/sequence.log
+	! $(call mutant_proof,power_sequence_visible,rtl/pna_power.sv,pna_power,,$(unit_proof)) \
+	  > $(MUTANT_NEGATIVE)/sequence_check.log
+	grep -q "power_sequence_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/sequence_check.log
+	! $(call mutant_proof,power_address_visible,rtl/pna_power.sv,pna_power,,$(unit_proof)) \
+	  > $(MUTANT_NEGATIVE)/address_check.log
+	grep -q "free at power-up: power_addr" $(MUTANT_NEGATIVE)/address_check.log
+	grep -q "power_address_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/address_check.log
+	@echo "mutant-proofs-negative: the visible mutants failed as they must"
 
 # ------------------------------------------------------------------
 # Picture

@@ -4,12 +4,17 @@
 # ------------------------------------------------------------------
 """Proves that a mutant of the RTL changes no output of the unit that holds it.
 
-Usage: mutant_proof.py --name NAME --sed SCRIPT --file RTL --unit TOP [--extra SV]... --work DIR
+Usage: mutant_proof.py --name NAME --sed SCRIPT --file RTL --unit TOP [--extra SV]... --work DIR [--check COMMAND]
 
 SCRIPT is a sed script that turns the file RTL into the mutant. TOP is the unit: the mutated module itself, or a
 wrapper given with --extra that joins it to the modules that read its outputs. Both units are built from the
 files of design.json, started with their reset low in the first cycle and then driven with the same free inputs,
 and every output of the two must agree in every cycle. Registers without a reset start at any value.
+
+Without --check, Yosys builds a miter of the two and ABC proves it. COMMAND is a sequential equivalence check
+that takes over the proof, given --unit TOP --work DIR --reference SV... --design SV... after its own words. It
+synthesizes the mutant's sources, compares them with the original's from the same reset and exits 0 when they
+are equal and 1 when it finds a difference.
 
 Exit 0 only when the proof is complete. A counterexample, a time-out or anything that was not read is a failure.
 """
@@ -18,6 +23,7 @@ import argparse
 import json
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -215,6 +221,29 @@ def prove(arguments, work):
     raise Failure(f"no proof ({verdicts or 'no verdict'}), log {os.path.join(work, 'proof.log')}")
 
 
+# ------------------------------------------------------------------
+# Outside check
+# ------------------------------------------------------------------
+
+def check(arguments, sides, work):
+    folder = os.path.join(work, "check")
+    command = shlex.split(arguments.check) + ["--unit", arguments.unit, "--work", folder]
+    command += ["--reference"] + [os.path.join(work, "gold", name) for name in sides["gold"]]
+    command += ["--design"] + [os.path.join(work, "gate", name) for name in sides["gate"]]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise Failure(f"the check ran past {arguments.timeout} s, folder {folder}")
+    except FileNotFoundError:
+        raise Failure(f"{command[0]} is not installed")
+    for line in (result.stdout + result.stderr).splitlines():
+        print(f"  {line}")
+    if result.returncode == 1:
+        raise Failure("not equivalent")
+    if result.returncode != 0:
+        raise Failure(f"no proof (check exit {result.returncode}), folder {folder}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--name", required=True)
@@ -225,6 +254,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--pdr-seconds", type=int, default=300)
+    parser.add_argument("--check")
     arguments = parser.parse_args()
 
     work = os.path.abspath(arguments.work)
@@ -232,6 +262,10 @@ def main():
     os.makedirs(work)
     try:
         sides = make_sides(arguments, work)
+        if arguments.check:
+            check(arguments, sides, work)
+            print(f"mutant {arguments.name}: PROVED, no output of {arguments.unit} can differ")
+            return 0
         gold = build_side("gold", sides["gold"], arguments, work)
         gate = build_side("gate", sides["gate"], arguments, work)
         if gold != gate:
