@@ -10,6 +10,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. The first review gave findings R1 to R8 (serious), M1 to M10
 (moderate) and N1 (no change). A second review of the plan gave cases S1 to
 S5. A reading of the design signed off at RTL freeze gave findings F1 to F5.
+A reading of release 1.0 as chip integration reads its hand-off gave
+findings H1 to H6. H6 is deferred to the next layout of the block.
 Table 1 lists every finding with the fix taken and the test or run that
 covers it. Bench runs are named as in ``design.json`` (``test=NAME``), unit
 tests by their file in ``tests/unit/``.
@@ -89,6 +91,41 @@ tests by their file in ``tests/unit/``.
    F5   minor     the signed-off timing had no record by class, so the   worst setup and hold path of each class of the timing  ``make path-record``,
                   ECO had no before to compare its paths with            plan, in both modes, from sign-off's database and      ``runs/006_closure.rst``
                                                                          parasitics
+   H1   serious   every Liberty view of release 1.0 was timed on the     each corner's views are timed on the SPEF handed off   ``make handoff`` (every view of both
+                  nominal extraction, while sign-off takes capacitance   for that corner, the reset pins of every view come     designs), ``make handoff-negative``
+                  12% higher at slow and 12% lower at fast, so a chip    from a view written with ideal clocks, and             (slow view on the nominal
+                  path through ``pna_slow.lib`` was up to 265 ps faster  ``scripts/compare_views.py`` times each view in a      extraction, swapped reset arcs)
+                  than the block's own; the comparison then showed that  wrapper against the routed block at its corner and
+                  the resets' setup arcs took 0.28 to 1.58 ns of tree    mode, failing beyond 4 ps of optimism
+                  credit that their bound without clock latency does
+                  not give
+   H2   serious   the hand-off SDC sourced the sign-off helper by an     ``flow/handoff_sdc.tcl`` writes each mode's            ``make handoff`` (six modes and
+                  absolute path and ``pna_common.tcl`` by a relative     constraints from the routed session with               corners of both designs), ``make
+                  one, so the chip's session stopped at its first line,  ``write_sdc``, reading no file;                        handoff-negative`` (the project's
+                  or lost every port budget with the line skipped        ``scripts/check_handoff_sdc.py`` reads it with the     SDC fails on its source line)
+                                                                         hand-off folder and the kit alone and compares the
+                                                                         slacks with the block's own constraints
+   H3   moderate  the views came from mode ``func`` alone, so the chip   views ``pna_shift_slow.lib`` and                       ``make handoff`` (both shift views
+                  could not time its 25 MHz scan shift through the       ``pna_shift_fast.lib`` from the shift constraints on   of both designs against the block)
+                  block with the clock gates opened by ``test_mode``     the corner SPEFs, in the manifest and the integration
+                  and the reset synchronizers bypassed                   notes
+   H4   serious   ``tests/unit/pna_readout_tb.sv`` passed in two states  traced to the bench: two of its processes read and     ``make unit`` (31 cases in both
+                  and failed in four, untraced, so an X hidden by the    wrote the record model at one clock edge, and the      simulators), ``make
+                  two-state run could not be ruled out                   four-state simulator ran them in the other order, so   unit-pending-negative``
+                                                                         its errors counter first differed at 248,094 ps with
+                                                                         no design signal differing; fixed in the bench, no
+                                                                         RTL change; every unit case now also runs from X in
+                                                                         four states, judged against ``tb/pending``, which
+                                                                         lists no miss
+   H5   moderate  the mutant proofs ran on Yosys and ABC with no record  the team's tool proved mutants 13 and 28 and refuted   ``make mutant-proofs``, ``make
+                  that the team's equivalence tool had been tried        both visible mutants, and gave no answer on 95 and     mutant-proofs-negative``
+                                                                         101 within 1,800 s, so those two stay on Yosys and
+                                                                         ABC; the attempts are recorded in
+                                                                         ``tools/README.rst``
+   H6   moderate  ``m_axis_tdata[63:0]`` lies along the east edge out    deferred: the 1.0 pins stay because the chip           none in release 1.0.1 (pin order of
+                  of bit order, with host controls and markers among     floorplan is frozen around them, and bus order is      the routed DEF)
+                  its bits, so the chip's bus to the host crosses        taken at the next layout of the block
+                  itself
    ===  ========  =====================================================  =====================================================  ====================================
 
 The mutants of row F3 are those that the sign-off of the function left
@@ -187,3 +224,11 @@ and 14) in 350 s. At commit ``d0bd182``, before mutant 13 was drawn, ``--only
 bench,coverage,mutants`` caught 29 of 30, with bench, coverage and mutants
 passing in 50 s, 51 s and 321 s. ``test=reset_pair`` has not yet run
 on the netlists, which the next whole sign-off does in its gatesim check.
+
+Since release 1.0.1 ``make mutant-proofs`` proves mutants 13 and 28 with the
+team's sequential equivalence tool, from reset with the registers without
+reset left free, and keeps Yosys and ABC for mutants 95 and 101, on which
+that tool found no answer within 1,800 s (row H5, ``tools/README.rst``).
+``make mutant-proofs-negative`` requires both tools to refute the visible
+header sequence, and the equivalence tool to refute a power buffer address
+without reset.

@@ -59,10 +59,10 @@ Table 1.
    ``pna_slow.spef``         extraction, capacitance x 1.12            updated rules, then x 1.12
    ``pna_typ.spef``          extraction, capacitance x 1.00            updated rules, then x 1.00
    ``pna_fast.spef``         extraction, capacitance x 0.88            updated rules, then x 0.88
-   ``pna_func.sdc``          constraints of mode ``func``              same file
-   ``pna_shift.sdc``         constraints of mode ``shift``             same file
-   ``pna_common.tcl``        uncertainty, derates, limits, loads and    same file
-                             crossing exceptions
+   ``pna_func.sdc``          constraints of mode ``func``, written     written on the ECO layout with the
+                             on the routed layout, reading no file     updated kit
+   ``pna_shift.sdc``         constraints of mode ``shift``, written    written on the ECO layout with the
+                             on the routed layout, reading no file     updated kit
    ``pna.def``               routed DEF, written before extraction     same layout
    ``pna.odb``               the layout tool's database                same layout
    ========================  ========================================  ==========================================
@@ -286,9 +286,10 @@ hold check, so the chip need not relate the two clocks.
 Every input is timed with an ``sg13g2_buf_2`` driver and every output with a
 20 fF load. With ``PNA_NO_DRIVER`` set in the environment the drivers are
 left out, as for the Liberty views. The fanout limit is 8.
-``pna_func.sdc`` and ``pna_shift.sdc`` source ``constraints/pna_common.tcl``
-by that relative path and ``/opt/signoff/sdc.tcl``, so they must be read
-from a folder in which that path holds ``pna_common.tcl``.
+The project's ``constraints/pna_func.sdc`` and ``constraints/pna_shift.sdc``
+source ``constraints/pna_common.tcl`` by that relative path and the sign-off
+helper ``/opt/signoff/sdc.tcl``, so they are read from the project's root.
+The hand-off SDCs of the same names read no file (Section 11).
 
 7 Resets
 ========
@@ -421,8 +422,9 @@ compared, ``make handoff-derates`` checks this behaviour of the view writer
 on a netlist of one register between four buffers
 (``tests/cases/view_derates.v``), written once plain, once with the derates
 and once with the clock uncertainty (``scripts/view_derates.py``). In the
-hand-off run of b9aef53 the derates changed all 4 check tables and none of the 8 delay
-and 4 clock tree tables, and the uncertainty changed no table.
+hand-off run of d7f5c8b the derates changed all 4 check tables and both
+pulse width tables and none of the 8 delay and 4 clock tree tables, and the
+uncertainty changed no table.
 
 The ports are compared in the groups of Table 14. Setup is compared at slow,
 hold at fast and both at typ for mode ``func``, and both at slow and fast for
@@ -472,7 +474,7 @@ Every run prints both figures for each view, and a view whose two figures and
 the rounding exceed the tolerance fails, because its derivation would then no
 longer hold.
 
-.. table:: Table 15. Error sources of the comparison, hand-off run of ef5efce
+.. table:: Table 15. Error sources of the comparison, hand-off run of d7f5c8b
 
    ===========================================  ============  =================================
    Source                                       Largest (ps)  Where
@@ -492,7 +494,7 @@ budgets counted from the clock ports, not the block's sign-off slacks, so
 some hold slacks are negative for that reason alone. Only the differences are
 judged.
 
-.. table:: Table 16. Views against the block, hand-off run of ef5efce
+.. table:: Table 16. Views against the block, hand-off run of d7f5c8b
 
    ======================  =================  =====  ============  ============  ===========  =========  =========  ========
    View                    Group              Check  Frozen model  Frozen block  Frozen diff  ECO model  ECO block  ECO diff
@@ -505,8 +507,8 @@ judged.
    ``pna_slow.lib``        ``scan_in_host``   setup        6.0939        6.0929         +1.0     6.0494     6.0484      +1.0
    ``pna_slow.lib``        ``scan_out_clk``   setup        0.4842        0.4850         -0.8     0.3437     0.3446      -0.9
    ``pna_slow.lib``        ``scan_out_host``  setup        2.9668        2.9686         -1.8     2.7366     2.7386      -2.0
-   ``pna_slow.lib``        ``rst_n``          setup        6.2210        5.7912       +429.8     6.1833     5.7435    +439.8
-   ``pna_slow.lib``        ``host_rst_n``     setup        6.7740        6.3441       +429.9     6.7519     6.3122    +439.7
+   ``pna_slow.lib``        ``rst_n``          setup        5.7805        5.7912        -10.7     5.7328     5.7435     -10.7
+   ``pna_slow.lib``        ``host_rst_n``     setup        6.3335        6.3441        -10.6     6.3014     6.3122     -10.8
    ``pna_typ.lib``         ``ingress``        setup        4.7175        4.7184         -0.9     4.7379     4.7387      -0.8
    ``pna_typ.lib``         ``ingress``        hold        -0.7793       -0.7794         +0.1    -0.8042    -0.8042      +0.0
    ``pna_typ.lib``         ``markers``        setup        2.1574        2.1574         +0.0     2.0997     2.0997      +0.0
@@ -523,8 +525,8 @@ judged.
    ``pna_typ.lib``         ``scan_out_clk``   hold         1.3033        1.3036         -0.3     1.3341     1.3343      -0.2
    ``pna_typ.lib``         ``scan_out_host``  setup        4.3450        4.3461         -1.1     4.2146     4.2159      -1.3
    ``pna_typ.lib``         ``scan_out_host``  hold         1.6596        1.6608         -1.2     1.7672     1.7684      -1.2
-   ``pna_typ.lib``         ``rst_n``          setup        6.7428        6.4612       +281.6     6.7212     6.4331    +288.1
-   ``pna_typ.lib``         ``host_rst_n``     setup        7.0825        6.8008       +281.7     7.0707     6.7826    +288.1
+   ``pna_typ.lib``         ``rst_n``          setup        6.4561        6.4612         -5.1     6.4280     6.4331      -5.1
+   ``pna_typ.lib``         ``host_rst_n``     setup        6.7957        6.8008         -5.1     6.7774     6.7826      -5.2
    ``pna_fast.lib``        ``ingress``        hold        -0.5437       -0.5435         -0.2    -0.5586    -0.5583      -0.3
    ``pna_fast.lib``        ``markers``        hold         0.9225        0.9226         -0.1     0.9490     0.9491      -0.1
    ``pna_fast.lib``        ``readout_in``     hold        -0.0510       -0.0511         +0.1    -0.0539    -0.0540      +0.1
@@ -549,8 +551,8 @@ judged.
    ``pna_shift_slow.lib``  ``scan_out_clk``   hold         2.1013        2.1017         -0.4     2.1524     2.1527      -0.3
    ``pna_shift_slow.lib``  ``scan_out_host``  setup       24.3667       24.3685         -1.8    24.1364    24.1385      -2.1
    ``pna_shift_slow.lib``  ``scan_out_host``  hold         2.8766        2.8768         -0.2     3.0720     3.0723      -0.3
-   ``pna_shift_slow.lib``  ``rst_n``          setup        5.3961        3.8636      +1532.5     5.3653     3.7898   +1575.5
-   ``pna_shift_slow.lib``  ``host_rst_n``     setup        5.9491        4.4165      +1532.6     5.9339     4.3585   +1575.4
+   ``pna_shift_slow.lib``  ``rst_n``          setup        3.8483        3.8636        -15.3     3.7742     3.7898     -15.6
+   ``pna_shift_slow.lib``  ``host_rst_n``     setup        4.4013        4.4165        -15.2     4.3429     4.3585     -15.6
    ``pna_shift_fast.lib``  ``ingress``        setup       28.0665       28.0675         -1.0    28.0787    28.0796      -0.9
    ``pna_shift_fast.lib``  ``ingress``        hold        -0.5437       -0.5435         -0.2    -0.5586    -0.5583      -0.3
    ``pna_shift_fast.lib``  ``markers``        setup       26.6292       26.6299         -0.7    26.5964    26.5971      -0.7
@@ -567,23 +569,28 @@ judged.
    ``pna_shift_fast.lib``  ``scan_out_clk``   hold         0.8623        0.8624         -0.1     0.8800     0.8800      +0.0
    ``pna_shift_fast.lib``  ``scan_out_host``  setup       26.5019       26.5030         -1.1    26.4331    26.4345      -1.4
    ``pna_shift_fast.lib``  ``scan_out_host``  hold         1.0094        1.0100         -0.6     1.0720     1.0727      -0.7
-   ``pna_shift_fast.lib``  ``rst_n``          setup        6.6886        6.0281       +660.5     6.6806     6.0043    +676.3
-   ``pna_shift_fast.lib``  ``host_rst_n``     setup        6.9160        6.2552       +660.8     6.9132     6.2370    +676.2
+   ``pna_shift_fast.lib``  ``rst_n``          setup        6.0250        6.0281         -3.1     6.0011     6.0043      -3.2
+   ``pna_shift_fast.lib``  ``host_rst_n``     setup        6.2518        6.2552         -3.4     6.2337     6.2370      -3.3
    ======================  =================  =====  ============  ============  ===========  =========  =========  ========
 
-Outside the resets the views differ from the block by -2.1 to +1.4 ps, within
-the tolerance. The setup arcs of ``rst_n`` and ``host_rst_n`` fail in every
-view of both designs, by 0.28 to 1.58 ns, so ``make handoff`` fails on them.
-The view writer subtracts the capture clock's insertion delay from these arcs
-as from any setup arc. The SDC bounds the reset paths with ``set_max_delay
-7.5 -ignore_clock_latency``, under which the insertion delay gives no credit,
-so the views under-state the reset paths by the insertion delay of the
-registers that end them. In mode ``func`` the worst reset path ends at the
-reset synchronizer of the host FIFO on ``host_clk`` (0.43 ns at slow), and in
-mode ``shift``, where the synchronizers are bypassed, at registers of ``clk``
-(1.53 ns at slow). This fault of the views is open. Until it is mended the
-chip must not time ``rst_n`` and ``host_rst_n`` on the views under that
-bound.
+Outside the reset pins the views differ from the block by -2.1 to +1.4 ps,
+within the tolerance.
+The reset pins are the exception by design. The view writer subtracts the
+capture clock's insertion delay from every setup arc, but the SDC bounds the
+reset paths with ``set_max_delay 7.5 -ignore_clock_latency``, under which the
+insertion delay gives no credit. Written so, the views were 0.28 to 1.58 ns
+optimistic on ``rst_n`` and ``host_rst_n``: 0.43 ns at slow in mode ``func``,
+where the worst reset path ends at the host FIFO's reset synchronizer on
+``host_clk``, and 1.53 ns in mode ``shift``, where the synchronizers are
+bypassed and the paths end at registers of ``clk``. Each view session
+therefore also writes the view with ideal clocks, and
+``scripts/reset_arcs.py`` moves the two reset pins from it into the view,
+with their tables, after checking that no moved arc is smaller than the arc
+it replaces. The reset arcs then read 3 to 16 ps pessimistic against the
+block, because with ideal clocks the capture registers see no clock slew.
+Under the bound without clock latency the chip therefore reads the resets as
+the block does. A chip that times them as ordinary setup paths, with
+latency, reads them pessimistic by the insertion delay.
 
 The slow view of release 1.0 was timed on the nominal extraction.
 ``make handoff-negative`` writes such a view again and requires the
@@ -593,9 +600,11 @@ it lacks the 12% of extra wire capacitance. It is 75 ps pessimistic at
 ``ingress``, where the missing capacitance shortens the capture clock's
 insertion delay more than the data path. The same
 target requires the comparison to fail on an empty SPEF and on a tolerance of
-2 ps, which lies below the bounds of ``pna_typ.lib``.
+2 ps, which lies below the bounds of ``pna_typ.lib``, and the move of the
+reset pins to fail when the view with ideal clocks and the view are swapped.
+Table 17 keeps the view's own reset arcs, as release 1.0 had them.
 
-.. table:: Table 17. Slow view on the nominal extraction against the block, handoff-negative run of ef5efce
+.. table:: Table 17. Slow view on the nominal extraction against the block, handoff-negative run of d7f5c8b
 
    =================  =====  ======  ======  =========
    Group              Check   Model   Block  Diff (ps)
@@ -611,3 +620,73 @@ target requires the comparison to fail on an empty SPEF and on a tolerance of
    ``rst_n``          setup  6.2543  5.7912     +463.1
    ``host_rst_n``     setup  6.7732  6.3441     +429.1
    =================  =====  ======  ======  =========
+
+11 Hand-off SDC
+===============
+
+The hand-off folder holds one SDC of each mode, ``pna_func.sdc`` and
+``pna_shift.sdc``, which a plain timing session reads with ``pna.v``, a
+corner SPEF and the kit's Liberty alone. ``flow/handoff_sdc.tcl`` reads the
+routed database with the three corner SPEFs of the hand-off, reads the
+mode's own constraints as sign-off does, after the clock tree and with
+propagated clocks, and writes them with ``write_sdc``. The file therefore
+holds the clocks, uncertainty, derates, case analysis, crossing bounds,
+reset exceptions, port budgets, driving cells, loads and limits as that
+session resolved them, and no ``source`` line. Each port budget refers to
+the register clock pin that the sign-off helper chose as nearest the mean
+clock arrival, here with all three corners loaded at once, so one pin
+serves every corner. The library name of ``set_driving_cell`` is taken off,
+because it names the slow corner's cells, and each corner's session finds
+``sg13g2_buf_2`` in its own Liberty. The ECO's files are written on the ECO
+layout with the updated kit.
+
+When the chip times the block flat it keeps the clock uncertainty and
+derates unless it sets its own, the case analysis of the mode, the bounds
+of 7.5 ns without clock latency and without hold check between ``clk`` and
+``host_clk``, and the same bound on ``rst_n`` and ``host_rst_n``. It
+replaces the port budgets, the driving cells and the output loads by its
+own paths to and from the block's ports.
+
+``make handoff`` checks each SDC with ``scripts/check_handoff_sdc.py`` at
+every corner of each mode that sign-off judges. A fresh openroad session
+reads the technology and cell LEFs, the kit's Liberty of the corner,
+``pna.v``, the hand-off SDC and the corner SPEF. A second session reads the
+same netlist and SPEF with the project's own constraints, as sign-off
+does. The check fails on any warning or error in either log, on any file
+read from within the hand-off SDC, on a missing clock or a period other than
+the specification's, on a different number of constrained endpoints, or
+when the constraints that the two sessions write back differ other than in
+the reference pins. It then compares the worst setup and hold slack of each
+clock, apart for paths inside the block, from its inputs and to its
+outputs. Paths inside the block must agree within 1 ps, the rounding of
+the written values. Paths at the ports must agree within 5 ps, because the
+own session, with one corner loaded, refers the budgets to the register
+nearest the mean arrival at that corner, and the hand-off SDC to one
+register for all three, so the two differ by the distance between those
+registers' arrivals. The largest such distance measured is 2.3 ps.
+``make handoff-negative`` gives the check the project's own
+``pna_func.sdc`` as the hand-off SDC and requires it to fail on its first
+``source`` line. Table 18 gives the worst slacks of both designs in ns and
+the largest differences in ps.
+
+.. table:: Table 18. Hand-off SDC against the own constraints, hand-off run of d7f5c8b
+
+   =====  ======  ======  ===========  ===========  ==========  ==========  ==========  ===========
+   Mode   Corner  Design  Setup, own   Setup, SDC   Hold, own   Hold, SDC   Ports (ps)  Inside (ps)
+   =====  ======  ======  ===========  ===========  ==========  ==========  ==========  ===========
+   func   slow    frozen        0.567        0.567       0.232       0.232         0.7          0.0
+   func   typ     frozen        2.593        2.593       0.133       0.133         2.3          0.0
+   func   fast    frozen        3.261        3.263       0.067       0.067         1.6          0.0
+   shift  slow    frozen        3.732        3.732       0.263       0.263         0.7          0.0
+   shift  typ     frozen        5.175        5.175       0.170       0.170         2.3          0.0
+   shift  fast    frozen        5.987        5.987       0.096       0.096         1.6          0.0
+   func   slow    eco           0.361        0.361       0.244       0.244         0.6          0.0
+   func   typ     eco           2.546        2.546       0.154       0.154         0.3          0.0
+   func   fast    eco           3.228        3.226       0.078       0.078         2.1          0.0
+   shift  slow    eco           3.651        3.651       0.244       0.244         0.6          0.0
+   shift  typ     eco           5.127        5.127       0.160       0.160         0.3          0.0
+   shift  fast    eco           5.960        5.960       0.091       0.091         2.1          0.0
+   =====  ======  ======  ===========  ===========  ==========  ==========  ==========  ===========
+
+The own constraints give the slacks of sign-off (Section 6). No message was
+printed by any session, and the constraints as read were the same in both.

@@ -32,6 +32,8 @@ something has a record of its own in this folder.
    12   85fd216  ECO sign-off   +0.361       0.000     +0.078       0         0      1,001,464    ``007_kit_update.rst``
    13   3cccc90  release        +0.567       0.000     +0.067       0         0      1,001,464    ``run13_release.txt``
    13   3cccc90  ECO release    +0.361       0.000     +0.078       0         0      1,001,464    ``run13_release.txt``
+   14   98fb1b3  sign-off       +0.567       0.000     +0.067       0         0      1,001,464    ``run14_signoff.txt``
+   14   98fb1b3  ECO sign-off   +0.361       0.000     +0.078       0         0      1,001,464    ``run14_signoff.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -56,4 +58,7 @@ signoff`` from a clean checkout, which signed off the frozen design and its
 ECO (two rows) and passed the project's own checks. The ECO rows are on the
 updated kit. Run 13 is ``signoff run --release`` of both configurations in
 that checkout, brought to the release commit, which passed with the release
-bars.
+bars. Run 14 is ``make signoff`` from a clean checkout of
+release 1.0's last commit, which rebuilt both layouts byte for byte, gave
+SIGNOFF PASS for both configurations with the figures of run 12, and passed
+the project's own checks, in 67 minutes on 8 threads.

@@ -20,17 +20,21 @@ buffers (bottom), and the readout sits at the east edge.
 
 ## Status
 
-**Signed off, release 1.0.** Run 12, `make signoff` from a clean checkout of
-commit `85fd216`, rebuilt the frozen design from its committed files to GDS,
-ran the kit-update ECO on it, and gave SIGNOFF PASS for both
+**Release 1.0.1.** Run 14, `make signoff` from a clean
+checkout of commit `98fb1b3`, rebuilt the frozen design from its committed
+files to GDS, ran the kit-update ECO on it, and gave SIGNOFF PASS for both
 configurations: `signoff/pna.toml` (frozen, 30 checks) and
 `signoff/pna_eco.toml` (ECO, 30 checks), in both modes at the slow,
-typical and fast corners. Every project script passed. The run took 79
-minutes on 12 cores. Run 13, `signoff run --release` of both
-configurations in that checkout brought to commit `3cccc90`, gave SIGNOFF
-PASS with the release bars for both (31 checks each, the recorded figures
-compared). That commit is tagged `v1.0`. Excerpts of both runs are in
-`runs/run12_signoff.txt` and `runs/run13_release.txt`.
+typical and fast corners. Every project script passed, and every figure
+equals run 12's. The run took 67 minutes on 8 threads. The release run of
+the commit tagged `v1.0.1`, `signoff run --release` of both configurations
+in that checkout, and `make handoff` there are recorded by the commit that
+follows it, which adds only their records.
+
+Release 1.0 was run 12, `make signoff` from a clean checkout of `85fd216`
+(79 minutes on 12 threads), and run 13, `signoff run --release` at
+`3cccc90`, tagged `v1.0` (`runs/run12_signoff.txt`,
+`runs/run13_release.txt`).
 
 The ECO changed no instance. The frozen design met the updated kit as it
 stood, with the setup slack at the slow corner down from +0.567 to +0.361 ns
@@ -105,13 +109,13 @@ proof of the placed netlist against the RTL. It takes about 16 minutes.
 | `make bench` | the top-level testbench, every run, in Verilator |
 | `make unit` | the unit testbenches in Verilator, then each case again from X in the four-state simulator, judged against the misses listed in `tb/pending` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make mutant-proofs` | proves that the surviving sign-off mutants change no output |
+| `make mutant-proofs` | proves that the surviving sign-off mutants change no output of their unit |
 | `make place` | synthesis, floorplan, grid, scan and placement under `build/pna/` |
 | `make gds` | clock tree, routing, finish and the merged GDS |
 | `make kit` | the updated kit under `build/kit/` |
 | `make eco eco-gds` | the kit-update ECO of the routed design under `build/pna_eco/` |
 | `make signoff` | both sign-offs (about 75 minutes), then the project's own checks of both designs |
-| `make handoff` | the hand-off views of both designs, each Liberty view compared with the routed block (`doc/integration.rst`) |
+| `make handoff` | the hand-off views of both designs, each Liberty view compared with the routed block and each SDC read on its own and compared with the block's constraints (`doc/integration.rst`) |
 | `make path-record` | the worst path of each timing class on a sign-off run |
 | `make ci` | what CI runs |
 
@@ -154,10 +158,22 @@ No item is open in `signoff/pending`. These stand:
   arctangent for vectors of magnitude 16384 and above. Below that magnitude
   its error grows in inverse proportion to the magnitude.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net.
-- The setup arcs of `rst_n` and `host_rst_n` in every hand-off Liberty view
-  are optimistic by the capture clock's insertion delay (0.28 to 1.58 ns)
-  under the SDC's `-ignore_clock_latency` bound on the resets, so
-  `make handoff` fails on them (`doc/integration.rst` Section 10).
+- The reset pins of the hand-off Liberty views carry no credit for the
+  clock tree, to match the block's bound of 7.5 ns without clock latency
+  on `rst_n` and `host_rst_n`. A chip that times the resets as ordinary
+  setup paths, with latency, reads them pessimistic by the capture clock's
+  insertion delay (up to 1.53 ns in mode shift at slow).
+- The hand-off SDC refers every port budget to one register for all three
+  corners, while sign-off, one corner at a time, refers them to the register
+  nearest the mean arrival at that corner. Port slacks differ by up to
+  2.3 ps between the two (`doc/integration.rst` Section 11).
+- `m_axis_tdata[63:0]` lies along the east edge out of bit order, with the
+  host controls and markers among its bits, so the chip's bus to the host
+  crosses itself. The pins of release 1.0 are kept because the chip
+  floorplan is frozen around them. Bus order is taken at the next layout
+  of the block (row H6 of `doc/design_review.rst`).
+- The team's equivalence tool gave no answer on mutants 95 and 101 within
+  1,800 s, so their proofs stay on Yosys and ABC (`tools/README.rst`).
 - Every unit case also runs from X in the four-state simulator, and none
   fails there, so `tb/pending` lists no miss. A four-state failure that is
   not listed fails `make unit`, and so does a listed miss that passes or
@@ -194,3 +210,29 @@ with the record of timing before and after the kit update
   Metal1 to Metal5 capacitance x1.10 in the technology LEF, extraction rules
   and layer RC, written at build time by `eco/kit_update.py`. The ECO found
   nothing failing and changed no instance.
+
+## Release notes, 1.0.1
+
+Release 1.0.1 is the commit tagged `v1.0.1`.
+Its layouts, netlists and GDS are those of release 1.0, and so are its
+signed-off figures. It changes the chip's views and the checks behind them
+(rows H1 to H6 of `doc/design_review.rst`).
+
+- Each Liberty view is now timed on the SPEF of its own corner, the one
+  handed off beside it, in place of the nominal extraction. The slow views
+  are slower at the ports by up to 265 ps and the fast views faster.
+- The reset pins of every view come from a view written with ideal clocks,
+  so they no longer take 0.28 to 1.58 ns of credit for the clock tree that
+  the reset bound does not give.
+- New views of mode shift at slow and fast, `pna_shift_slow.lib` and
+  `pna_shift_fast.lib`.
+- Every view is compared with the routed block at its corner and mode at
+  each hand-off, and fails beyond 4 ps of optimism (integration notes
+  Section 10).
+- The hand-off SDCs, `pna_func.sdc` and `pna_shift.sdc`, read no other file.
+  They are written from the signed-off session and checked in a plain
+  session against the block's own constraints (Section 11). The
+  `constraints/` copy is no longer handed off.
+- The unit testbenches also run from X in the four-state simulator. The
+  readout bench's four-state failure was a race in the bench, fixed there.
+- Mutants 13 and 28 are proved by the team's equivalence tool.
