@@ -574,7 +574,8 @@ judged.
    ======================  =================  =====  ============  ============  ===========  =========  =========  ========
 
 Outside the reset pins the views differ from the block by -2.1 to +1.4 ps,
-within the tolerance.
+within the tolerance. Run 16, the hand-off of release 1.0.1 at ``1881210``,
+gave the same figures to the last digit (``runs/run16_handoff.txt``).
 The reset pins are the exception by design. The view writer subtracts the
 capture clock's insertion delay from every setup arc, but the SDC bounds the
 reset paths with ``set_max_delay 7.5 -ignore_clock_latency``, under which the
@@ -690,3 +691,4 @@ the largest differences in ps.
 
 The own constraints give the slacks of sign-off (Section 6). No message was
 printed by any session, and the constraints as read were the same in both.
+Run 16 at ``1881210`` gave the same slacks.

@@ -34,6 +34,8 @@ something has a record of its own in this folder.
    13   3cccc90  ECO release    +0.361       0.000     +0.078       0         0      1,001,464    ``run13_release.txt``
    14   98fb1b3  sign-off       +0.567       0.000     +0.067       0         0      1,001,464    ``run14_signoff.txt``
    14   98fb1b3  ECO sign-off   +0.361       0.000     +0.078       0         0      1,001,464    ``run14_signoff.txt``
+   15   1881210  release        +0.567       0.000     +0.067       0         0      1,001,464    ``run15_release.txt``
+   15   1881210  ECO release    +0.361       0.000     +0.078       0         0      1,001,464    ``run15_release.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -61,4 +63,8 @@ that checkout, brought to the release commit, which passed with the release
 bars. Run 14 is ``make signoff`` from a clean checkout of
 release 1.0's last commit, which rebuilt both layouts byte for byte, gave
 SIGNOFF PASS for both configurations with the figures of run 12, and passed
-the project's own checks, in 67 minutes on 8 threads.
+the project's own checks, in 67 minutes on 8 threads. Run 15 is ``signoff run --release`` of both configurations
+in that checkout, brought to the release commit of 1.0.1, which passed with
+the release bars. Run 16 is ``make handoff`` and ``make handoff-negative``
+there (``run16_handoff.txt``), which passed every hand-off check with the
+figures of the hand-off run of ``d7f5c8b`` in the integration notes.

@@ -20,16 +20,21 @@ buffers (bottom), and the readout sits at the east edge.
 
 ## Status
 
-**Release 1.0.1.** Run 14, `make signoff` from a clean
+**Signed off, release 1.0.1.** Run 14, `make signoff` from a clean
 checkout of commit `98fb1b3`, rebuilt the frozen design from its committed
 files to GDS, ran the kit-update ECO on it, and gave SIGNOFF PASS for both
 configurations: `signoff/pna.toml` (frozen, 30 checks) and
 `signoff/pna_eco.toml` (ECO, 30 checks), in both modes at the slow,
 typical and fast corners. Every project script passed, and every figure
-equals run 12's. The run took 67 minutes on 8 threads. The release run of
-the commit tagged `v1.0.1`, `signoff run --release` of both configurations
-in that checkout, and `make handoff` there are recorded by the commit that
-follows it, which adds only their records.
+equals run 12's. The run took 67 minutes on 8 threads. Run 15,
+`signoff run --release` of both configurations in that checkout brought to
+commit `1881210`, gave SIGNOFF PASS with the release bars for both (31
+checks each, the recorded figures compared). Run 16, `make handoff` and
+`make handoff-negative` there, wrote the views of both designs and passed
+every hand-off check, with the comparison figures of the integration notes
+unchanged. Commit `1881210` is tagged `v1.0.1`; later commits add only the
+run records. Excerpts are in `runs/run14_signoff.txt`,
+`runs/run15_release.txt` and `runs/run16_handoff.txt`.
 
 Release 1.0 was run 12, `make signoff` from a clean checkout of `85fd216`
 (79 minutes on 12 threads), and run 13, `signoff run --release` at
@@ -102,7 +107,8 @@ faults), the proofs of
 the mutants that change no output, the kit update and its bad inputs, the
 flow through placement with the floorplan, scan, ECO and reset checks, the
 early sign-off of the constraints on the placed design, and the equivalence
-proof of the placed netlist against the RTL. It takes about 16 minutes.
+proof of the placed netlist against the RTL. It took 14 minutes from a
+clean clone of `1881210`.
 
 | Target | What it does |
 |---|---|
@@ -174,6 +180,9 @@ No item is open in `signoff/pending`. These stand:
   of the block (row H6 of `doc/design_review.rst`).
 - The team's equivalence tool gave no answer on mutants 95 and 101 within
   1,800 s, so their proofs stay on Yosys and ABC (`tools/README.rst`).
+- The hand-off SDCs carry no comment beside their exceptions and case
+  analysis, because `write_sdc` writes none. The reasons are given in
+  Sections 6 and 7 of the integration notes.
 - Every unit case also runs from X in the four-state simulator, and none
   fails there, so `tb/pending` lists no miss. A four-state failure that is
   not listed fails `make unit`, and so does a listed miss that passes or
@@ -213,7 +222,8 @@ with the record of timing before and after the kit update
 
 ## Release notes, 1.0.1
 
-Release 1.0.1 is the commit tagged `v1.0.1`.
+Release 1.0.1 is commit `1881210`, tagged `v1.0.1`, released by runs 15
+and 16.
 Its layouts, netlists and GDS are those of release 1.0, and so are its
 signed-off figures. It changes the chip's views and the checks behind them
 (rows H1 to H6 of `doc/design_review.rst`).
