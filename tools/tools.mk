@@ -53,6 +53,9 @@ export PNA_LAYER_RC  = $(PLATFORM)/setRC.tcl
 # Synthesis: netlist, stages folder for the equivalence check, sources
 synth_run   = $(GATESYN) tools/synth.tcl $(TOP) $(1) $(2) $(3)
 
+# Synthesis of one unit for its area: top module, netlist, sources
+unit_area_run = $(GATESYN) tools/unit_area.tcl $(1) $(2) $(3)
+
 # Layout: script, log. Every stage runs from the repository root.
 LAYOUT_THREADS ?= 8
 layout_run  = $(LAYPNR) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1)
