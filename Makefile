@@ -56,6 +56,65 @@ $(BUILD)/synth.v: $(BUILD)/synth.md5
 	$(call synth_run,$@,$(BUILD)/stages,$(RTL_FILES)) > $(BUILD)/logs/synth.log 2>&1 || (tail -30 $(BUILD)/logs/synth.log; false)
 
 # ------------------------------------------------------------------
+# Area by unit on the updated kit
+# ------------------------------------------------------------------
+
+# Every unit of rtl/pna.sv alone, the top's own logic with the units as black boxes, and the whole block, all on
+# the updated kit. Netlists are counted with every flop as its scan twin.
+UNIT_AREA      := build/pna2/unit_area
+UNIT_NAMES     := ingress regs correlator burst cordic unwrap tracker decimator fft power readout async_fifo readout_host
+UNIT_TAPS      := correlator burst tracker
+UNIT_JOBS      ?= 4
+UNIT_THREADS   ?= 2
+UNIT_NETLISTS  := $(foreach unit,$(UNIT_NAMES) glue pna,$(UNIT_AREA)/$(unit).v)
+UNIT_INPUTS     = $(RTL_FILES) tools/unit_area.tcl tools/synth.tcl tools/tools.mk constraints/pna_unit.sdc \
+                  constraints/pna_func.sdc constraints/pna_common.tcl $(KIT_BUILD)/kit_update.log
+UNIT_KIT_VIEWS  = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" THREADS=$(UNIT_THREADS)
+CELL_AREA       = $(PYTHON) scripts/cell_area.py $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEFS))
+
+.PHONY: unit-area unit-area-netlists cell-area-negative
+
+unit-area: kit
+	$(MAKE) --no-print-directory -j $(UNIT_JOBS) unit-area-netlists
+	$(CELL_AREA) $(addprefix --blackbox pna_,$(UNIT_NAMES)) --total pna --json $(UNIT_AREA)/area.json \
+	  $(foreach unit,$(UNIT_NAMES) glue pna,$(unit)=$(UNIT_AREA)/$(unit).v) > $(UNIT_AREA)/area.txt \
+	  || (cat $(UNIT_AREA)/area.txt; false)
+	@cat $(UNIT_AREA)/area.txt
+
+unit-area-netlists: $(UNIT_NETLISTS)
+
+$(UNIT_AREA)/%.v: $(UNIT_INPUTS)
+	@mkdir -p $(UNIT_AREA)/logs
+	$(UNIT_KIT_VIEWS) $(if $(filter $*,$(UNIT_TAPS)),PNA_UNIT_PARAMETERS=TAPS=24) \
+	  $(call unit_area_run,pna_$*,$@,$(RTL_FILES)) > $(UNIT_AREA)/logs/$*.log 2>&1 || (tail -20 $(UNIT_AREA)/logs/$*.log; false)
+
+$(UNIT_AREA)/glue.v: $(UNIT_INPUTS)
+	@mkdir -p $(UNIT_AREA)/logs
+	$(UNIT_KIT_VIEWS) PNA_UNIT_BLACKBOXES="$(addprefix pna_,$(UNIT_NAMES))" \
+	  $(call unit_area_run,pna,$@,$(RTL_FILES)) > $(UNIT_AREA)/logs/glue.log 2>&1 || (tail -20 $(UNIT_AREA)/logs/glue.log; false)
+
+$(UNIT_AREA)/pna.v: $(UNIT_INPUTS)
+	@mkdir -p $(UNIT_AREA)/logs
+	rm -rf $(UNIT_AREA)/stages
+	$(UNIT_KIT_VIEWS) $(call synth_run,$@,$(UNIT_AREA)/stages,$(RTL_FILES)) > $(UNIT_AREA)/logs/pna.log 2>&1 \
+	  || (tail -20 $(UNIT_AREA)/logs/pna.log; false)
+
+# A cell that no LEF holds, an empty netlist and a missing one must each fail the count.
+CELL_AREA_NEGATIVE := $(BUILD)/cell_area_negative
+
+cell-area-negative:
+	@mkdir -p $(CELL_AREA_NEGATIVE)
+	$(CELL_AREA) tests/cases/cell_area_good.v > $(CELL_AREA_NEGATIVE)/good.log
+	grep -qE "cell_area_good\.v +6 +2 " $(CELL_AREA_NEGATIVE)/good.log
+	! $(CELL_AREA) tests/cases/cell_area_unknown_cell.v > $(CELL_AREA_NEGATIVE)/unknown.log
+	grep -q "cell sg13g2_nand7_1 is in no LEF" $(CELL_AREA_NEGATIVE)/unknown.log
+	! $(CELL_AREA) tests/cases/cell_area_empty.v > $(CELL_AREA_NEGATIVE)/empty.log
+	grep -q "no standard cell in cell_area_empty" $(CELL_AREA_NEGATIVE)/empty.log
+	! $(CELL_AREA) $(CELL_AREA_NEGATIVE)/missing.v > $(CELL_AREA_NEGATIVE)/missing.log
+	grep -q "missing.v: No such file" $(CELL_AREA_NEGATIVE)/missing.log
+	@echo "cell-area-negative: the unknown cell, the empty netlist and the missing one failed as they must"
+
+# ------------------------------------------------------------------
 # Floorplan, scan flops and power grid
 # ------------------------------------------------------------------
 
