@@ -130,8 +130,8 @@ merged.
    Arithmetic time-shared                 FFT multipliers, power  25,000
                                           squarer
    CORDIC with two iterations a stage     phase extractor         20,000
-   Area-driven mapping off the critical   every unit but CORDIC,  unknown
-   paths                                  tracker loop,
+   Area-driven mapping off the critical   every unit but CORDIC,  unknown   0 (run
+   paths                                  tracker loop,                     18)
                                           correlator tree, FFT
                                           multiplier
    =====================================  ======================  ========  ========

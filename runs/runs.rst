@@ -37,6 +37,7 @@ something has a record of its own in this folder.
    15   1881210  release        +0.567       0.000     +0.067       0         0      1,001,464    ``run15_release.txt``
    15   1881210  ECO release    +0.361       0.000     +0.078       0         0      1,001,464    ``run15_release.txt``
    17   c7680dd  synthesis      n/a          n/a       n/a          n/a       n/a    910,109      ``017_area_baseline.rst``
+   18   7df275c  synthesis      n/a          n/a       n/a          n/a       n/a    910,109      ``018_area_mapping.rst``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
