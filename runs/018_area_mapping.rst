@@ -47,6 +47,8 @@ margin. ``host_clk`` met in every row.
    arithmetic rebuilt from the text    908,279.6     -1,829    +0.24
    all hand-written logic rebuilt      908,337.6     -1,771    +0.18
    several tries, the best kept        908,604.3     -1,504    +0.17
+   more rewrites of small cones        910,108.5     0         +0.24
+   no price on crowded pins            910,108.5     0         +0.24
    low effort                          912,204.1     +2,096    +0.28
    high effort                         905,929.9     -4,179    +0.04
    high effort and area goal           905,142.5     -4,966    +0.04
