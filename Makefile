@@ -4,18 +4,35 @@
 
 include tools/tools.mk
 include eco/kit.mk
-include eco/eco.mk
 include tb/sim.mk
 include model/model.mk
 include tests/unit/four_state.mk
 
 TOP       := pna
-BUILD     := build/$(TOP)
+LEVEL     := pna2
+BUILD     := build/$(LEVEL)
+CONFIG    := signoff/$(LEVEL).toml
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
-        check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
+# ------------------------------------------------------------------
+# Updated kit
+# ------------------------------------------------------------------
+
+# Every stage from the first synthesis on reads the updated kit that eco/kit.mk writes, which has taken the
+# installed views before this point. The technology LEF is given as an absolute path because the DEF reader of the
+# GDS merge looks for a relative LEF beside the DEF, and without it drops every signal via with a mere warning.
+TECH_LEF  := $(abspath $(KIT_TECH_LEF))
+SLOW_LIBS := $(KIT_SLOW_LIBS)
+TYP_LIBS  := $(KIT_TYP_LIBS)
+FAST_LIBS := $(KIT_FAST_LIBS)
+RCX_RULES := $(KIT_RCX_RULES)
+KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELLS) $(KIT_RCX_RULES) $(KIT_LAYER_RC)
+export PNA_LAYER_RC = $(KIT_LAYER_RC)
+
+.PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
+        function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative scan-flush \
+        scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -32,12 +49,13 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pna_func.sdc constraints/pna_common.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pna_func.sdc constraints/pna_common.tcl \
+                   $(KIT_VIEWS)
+FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(KIT_VIEWS)
 PLACE_INPUTS     = $(BUILD)/floorplan.odb flow/setup.tcl flow/scan.tcl flow/place.tcl \
                    constraints/pna_func.sdc constraints/pna_common.tcl
 
-$(BUILD)/synth.md5: FORCE
+$(BUILD)/synth.md5: $(KIT_BUILD)/kit_update.log FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 $(BUILD)/floorplan.md5: $(BUILD)/synth.v FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
@@ -94,10 +112,10 @@ equivalence: $(BUILD)/place.def $(BUILD)/synth.v
 # ------------------------------------------------------------------
 
 early: $(BUILD)/place.def
-	signoff run signoff/pna.toml --early $(BUILD)/place.def --out build/signoff/early
+	signoff run $(CONFIG) --early $(BUILD)/place.def --out build/signoff/early
 
 # ------------------------------------------------------------------
-# Floorplan, scan and ECO-count checks
+# Floorplan and scan checks
 # ------------------------------------------------------------------
 
 FLOW_SETTINGS   = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
@@ -130,14 +148,6 @@ check-place-negative: $(BUILD)/place.def
 	grep -q "checks_negative: checks: 1 supply pins on no net" $(BUILD)/logs/checks_negative.log
 	grep -qi "checks_negative: checks: .*unconstrained endpoint" $(BUILD)/logs/checks_negative.log
 	@echo "check-place-negative: both bad inputs failed as they must"
-
-check-eco-count: $(BUILD)/place.def
-	$(PYTHON) scripts/eco_count.py $(BUILD)/place.def
-
-check-eco-count-negative:
-	! $(PYTHON) scripts/eco_count.py tests/cases/eco_count_over.def
-	! $(PYTHON) scripts/eco_count.py tests/cases/eco_count_broken.def
-	@echo "check-eco-count-negative: both bad inputs failed as they must"
 
 # ------------------------------------------------------------------
 # Scan flush
@@ -241,10 +251,10 @@ doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
 # Clock trees, routing and final views
 # ------------------------------------------------------------------
 
-.PHONY: path-record path-record-eco clock route finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
-        check-eco-count-final layout-check project-checks eco-project-checks signoff
+.PHONY: path-record clock route finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
+        check-banned check-banned-negative layout-check project-checks signoff
 
-LAYOUT_TCL    = flow/setup.tcl flow/report.tcl constraints/pna_func.sdc constraints/pna_common.tcl
+LAYOUT_TCL    = flow/setup.tcl flow/report.tcl constraints/pna_func.sdc constraints/pna_common.tcl $(KIT_VIEWS)
 CLOCK_INPUTS  = $(BUILD)/place.odb flow/clock.tcl $(LAYOUT_TCL)
 ROUTE_INPUTS  = $(BUILD)/clock.odb flow/route.tcl $(LAYOUT_TCL)
 FINISH_INPUTS = $(BUILD)/route.odb flow/finish.tcl $(LAYOUT_TCL)
@@ -288,7 +298,6 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 # ------------------------------------------------------------------
 
 HANDOFF          := $(BUILD)/handoff
-ECO_HANDOFF      := $(ECO_BUILD)/handoff
 HANDOFF_NEGATIVE := $(BUILD)/handoff_negative
 CHECK_HANDOFF     = $(PYTHON) scripts/check_handoff.py
 RESET_ARCS        = $(PYTHON) scripts/reset_arcs.py
@@ -304,44 +313,37 @@ STA              ?= sta
 COMPARE_VIEWS     = $(PYTHON) scripts/compare_views.py --run '$(STA) -exit -no_init -no_splash -threads 1' \
                     --router-run '$(call layout_run,,/dev/null)' --jobs $(THREADS)
 
-# The ECO's views are written from the updated kit.
-ECO_KIT_VIEWS = PNA_TECH_LEF=$(KIT_TECH_LEF) PNA_SLOW_LIBS="$(KIT_SLOW_LIBS)" PNA_TYP_LIBS="$(KIT_TYP_LIBS)" \
-                PNA_FAST_LIBS="$(KIT_FAST_LIBS)" PNA_RCX_RULES=$(KIT_RCX_RULES)
-
 # Abstract and Liberty come from the router's database. The corner SPEFs are extracted in openroad from the DEF,
 # because the router has no adjust_rc, and each is written before the views of its corner, which are timed on it.
 # pna.spef stays the flow's own nominal extraction. Mode shift has views at slow and fast alone.
-# Design, build folder, hand-off folder, kit views
-define handoff_views
-	rm -rf $(3) $(2)/handoff_ideal
-	@mkdir -p $(3) $(2)/logs $(2)/handoff_ideal
+.PHONY: handoff-negative handoff-derates
+
+handoff: $(BUILD)/final.gds handoff-derates
+	rm -rf $(HANDOFF) $(BUILD)/handoff_ideal
+	@mkdir -p $(HANDOFF) $(BUILD)/logs $(BUILD)/handoff_ideal
 	for corner in slow typ fast; do \
-	  $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_HANDOFF=$(3) \
-	    $(call report_run,scripts/handoff_spef.tcl) > $(2)/logs/handoff_spef_$$corner.log 2>&1 \
-	    || { tail -20 $(2)/logs/handoff_spef_$$corner.log; exit 1; }; \
+	  PNA_BUILD=$(BUILD) PNA_CORNER=$$corner PNA_HANDOFF=$(HANDOFF) \
+	    $(call report_run,scripts/handoff_spef.tcl) > $(BUILD)/logs/handoff_spef_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/handoff_spef_$$corner.log; exit 1; }; \
 	  modes=func; [ $$corner = typ ] || modes="func shift"; \
 	  for mode in $$modes; do \
-	    $(4) PNA_BUILD=$(2) PNA_CORNER=$$corner PNA_MODE=$$mode PNA_HANDOFF=$(3) PNA_SPEF=$(3)/pna_$$corner.spef \
-	      PNA_IDEAL=$(2)/handoff_ideal $(call layout_run,flow/handoff.tcl,$(2)/logs/handoff_$${mode}_$$corner.log) \
-	      > /dev/null || { tail -20 $(2)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
+	    PNA_BUILD=$(BUILD) PNA_CORNER=$$corner PNA_MODE=$$mode PNA_HANDOFF=$(HANDOFF) PNA_SPEF=$(HANDOFF)/pna_$$corner.spef \
+	      PNA_IDEAL=$(BUILD)/handoff_ideal $(call layout_run,flow/handoff.tcl,$(BUILD)/logs/handoff_$${mode}_$$corner.log) \
+	      > /dev/null || { tail -20 $(BUILD)/logs/handoff_$${mode}_$$corner.log; exit 1; }; \
 	    view=$$([ $$mode = func ] && echo pna_$$corner || echo pna_$${mode}_$$corner); \
-	    $(RESET_ARCS) $(3)/$$view.lib $(2)/handoff_ideal/$$view.lib $(RESET_PORTS) > $(2)/logs/reset_arcs_$$view.log \
-	      || { cat $(2)/logs/reset_arcs_$$view.log; exit 1; }; \
+	    $(RESET_ARCS) $(HANDOFF)/$$view.lib $(BUILD)/handoff_ideal/$$view.lib $(RESET_PORTS) \
+	      > $(BUILD)/logs/reset_arcs_$$view.log || { cat $(BUILD)/logs/reset_arcs_$$view.log; exit 1; }; \
 	  done; \
 	done
-	cp $(2)/final.gds $(3)/pna.gds
-	cp $(2)/final.v $(3)/pna.v
-	cp $(2)/final.spef $(3)/pna.spef
-	cp $(2)/final.odb $(3)/pna.odb
-	cp $(2)/final.def $(3)/pna.def
-	$(call handoff_sdc,$(1),$(2),$(3),$(4))
-	$(CHECK_HANDOFF) --design $(1) $(3)
-	$(4) $(COMPARE_VIEWS) --design $(1) --handoff $(3) --netlist $(2)/final.v --work $(2)/compare_views
-endef
-
-.PHONY: handoff-frozen handoff-eco handoff-negative handoff-derates
-
-handoff: handoff-frozen handoff-eco
+	cp $(BUILD)/final.gds $(HANDOFF)/pna.gds
+	cp $(BUILD)/final.v $(HANDOFF)/pna.v
+	cp $(BUILD)/final.spef $(HANDOFF)/pna.spef
+	cp $(BUILD)/final.odb $(HANDOFF)/pna.odb
+	cp $(BUILD)/final.def $(HANDOFF)/pna.def
+	$(MAKE) --no-print-directory handoff-sdc
+	$(CHECK_HANDOFF) --design $(LEVEL) $(HANDOFF)
+	$(COMPARE_VIEWS) --design $(LEVEL) --handoff $(HANDOFF) --netlist $(BUILD)/final.v --work $(BUILD)/compare_views
+	$(MAKE) --no-print-directory check-handoff-sdc
 
 # The comparison counts each margin once only if the view writer puts the derates into the check arcs alone and
 # the uncertainty into no arc. A small netlist is written plain, with the derates and with the uncertainty.
@@ -356,15 +358,7 @@ handoff-derates:
 	done
 	$(PYTHON) scripts/view_derates.py $(foreach margins,plain derates uncertainty,$(VIEW_DERATES)/view_$(margins).lib)
 
-handoff-frozen: $(BUILD)/final.gds handoff-derates
-	$(call handoff_views,frozen,$(BUILD),$(HANDOFF))
-	$(MAKE) --no-print-directory check-handoff-sdc-frozen
-
-handoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(KIT_BUILD)/kit_update.log handoff-derates
-	$(call handoff_views,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS))
-	$(MAKE) --no-print-directory check-handoff-sdc-eco
-
-# A copy of the frozen hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
+# A copy of the hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
 # of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
 # is removed before it is replaced. A slow view timed on the nominal extraction must fail the comparison with the
 # block on the slow SPEF, the empty SPEF must fail it as unmeasured, and a tolerance of 2 ps must fail on the
@@ -376,11 +370,11 @@ handoff-negative: handoff-derates handoff-sdc-negative
 	rm $(HANDOFF_NEGATIVE)/pna.lef $(HANDOFF_NEGATIVE)/pna_slow.spef $(HANDOFF_NEGATIVE)/pna_typ.lib
 	touch $(HANDOFF_NEGATIVE)/pna_slow.spef
 	cp $(HANDOFF)/pna_slow.lib $(HANDOFF_NEGATIVE)/pna_typ.lib
-	! $(CHECK_HANDOFF) --design frozen $(HANDOFF_NEGATIVE) > $(BUILD)/logs/handoff_negative.log
-	grep -q "check_handoff: FAIL frozen pna.lef is missing$$" $(BUILD)/logs/handoff_negative.log
-	grep -q "check_handoff: FAIL frozen pna_slow.spef is empty$$" $(BUILD)/logs/handoff_negative.log
-	grep -q "check_handoff: FAIL frozen pna_typ.lib lacks b'library (pna_typ)'" $(BUILD)/logs/handoff_negative.log
-	grep -q "check_handoff: FAIL frozen: 3 of 16 views fail" $(BUILD)/logs/handoff_negative.log
+	! $(CHECK_HANDOFF) --design $(LEVEL) $(HANDOFF_NEGATIVE) > $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL $(LEVEL) pna.lef is missing$$" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL $(LEVEL) pna_slow.spef is empty$$" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL $(LEVEL) pna_typ.lib lacks b'library (pna_typ)'" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL $(LEVEL): 3 of 16 views fail" $(BUILD)/logs/handoff_negative.log
 	test ! -e $(HANDOFF_NEGATIVE)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_NEGATIVE)/nominal
 	@mkdir -p $(HANDOFF_NEGATIVE)/nominal_ideal
@@ -394,17 +388,17 @@ handoff-negative: handoff-derates handoff-sdc-negative
 	grep -q "reset_arcs: FAIL .*swapped.lib: rst_n clk setup_rising rise_constraint: the ideal arc is .* ns smaller" \
 	  $(BUILD)/logs/reset_arcs_negative.log
 	cmp -s $(HANDOFF_NEGATIVE)/nominal_ideal/pna_slow.lib $(HANDOFF_NEGATIVE)/nominal_ideal/swapped.lib
-	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF_NEGATIVE)/nominal --spef-dir $(HANDOFF) --view pna_slow \
+	! $(COMPARE_VIEWS) --design $(LEVEL) --handoff $(HANDOFF_NEGATIVE)/nominal --spef-dir $(HANDOFF) --view pna_slow \
 	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_nominal > $(BUILD)/logs/compare_nominal.log
-	grep -q "compare_views: FAIL frozen pna_slow markers setup: model slack .* ns above the block's" \
+	grep -q "compare_views: FAIL $(LEVEL) pna_slow markers setup: model slack .* ns above the block's" \
 	  $(BUILD)/logs/compare_nominal.log
-	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF_NEGATIVE) --view pna_slow \
+	! $(COMPARE_VIEWS) --design $(LEVEL) --handoff $(HANDOFF_NEGATIVE) --view pna_slow \
 	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_empty > $(BUILD)/logs/compare_empty.log
-	grep -q "compare_views: FAIL frozen pna_slow: cannot measure: .*pna_slow.spef is missing or empty" \
+	grep -q "compare_views: FAIL $(LEVEL) pna_slow: cannot measure: .*pna_slow.spef is missing or empty" \
 	  $(BUILD)/logs/compare_empty.log
-	! $(COMPARE_VIEWS) --design frozen --handoff $(HANDOFF) --view pna_typ --tolerance 0.002 \
+	! $(COMPARE_VIEWS) --design $(LEVEL) --handoff $(HANDOFF) --view pna_typ --tolerance 0.002 \
 	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_tight > $(BUILD)/logs/compare_tight.log
-	grep -q "compare_views: FAIL frozen pna_typ: interpolation bound .* whose derivation no longer holds" \
+	grep -q "compare_views: FAIL $(LEVEL) pna_typ: interpolation bound .* whose derivation no longer holds" \
 	  $(BUILD)/logs/compare_tight.log
 	! $(PYTHON) scripts/view_derates.py $(foreach margins,plain plain uncertainty,$(VIEW_DERATES)/view_$(margins).lib) \
 	  > $(BUILD)/logs/view_derates_negative.log
@@ -417,46 +411,31 @@ handoff-negative: handoff-derates handoff-sdc-negative
 # Hand-off SDC
 # ------------------------------------------------------------------
 
-.PHONY: handoff-sdc-frozen handoff-sdc-eco check-handoff-sdc check-handoff-sdc-frozen check-handoff-sdc-eco \
-        handoff-sdc-negative
+.PHONY: handoff-sdc check-handoff-sdc handoff-sdc-negative
 
 # Each mode's constraints as the routed layout resolves them, so that the chip reads them without the
 # project's files. The session reads the corner SPEFs of the hand-off folder, which must be written first.
-# Design, build folder, hand-off folder, kit views
-define handoff_sdc
-	@mkdir -p $(3) $(2)/logs
+handoff-sdc: $(BUILD)/final.def
+	@mkdir -p $(HANDOFF) $(BUILD)/logs
 	for mode in func shift; do \
-	  $(4) PNA_BUILD=$(2) PNA_MODE=$$mode PNA_HANDOFF=$(3) \
-	    $(call layout_run,flow/handoff_sdc.tcl,$(2)/logs/handoff_sdc_$$mode.log) > /dev/null \
-	    || { tail -20 $(2)/logs/handoff_sdc_$$mode.log; exit 1; }; \
-	  grep -h '^handoff_sdc: ' $(2)/logs/handoff_sdc_$$mode.log; \
+	  PNA_BUILD=$(BUILD) PNA_MODE=$$mode PNA_HANDOFF=$(HANDOFF) \
+	    $(call layout_run,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_sdc_$$mode.log) > /dev/null \
+	    || { tail -20 $(BUILD)/logs/handoff_sdc_$$mode.log; exit 1; }; \
+	  grep -h '^handoff_sdc: ' $(BUILD)/logs/handoff_sdc_$$mode.log; \
 	done
-endef
-
-handoff-sdc-frozen: $(BUILD)/final.def
-	$(call handoff_sdc,frozen,$(BUILD),$(HANDOFF))
-
-handoff-sdc-eco: $(ECO_BUILD)/final.def
-	$(call handoff_sdc,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS))
 
 # Each mode and corner of sign-off is timed twice on the hand-off netlist and SPEF, with the hand-off SDC alone
 # and with the block's own constraints; the sessions run one thread each, THREADS at a time.
 CHECK_HANDOFF_SDC = $(PYTHON) scripts/check_handoff_sdc.py --jobs $(THREADS) \
                     --run '$(OPENROAD) -exit -no_init -no_splash -threads 1 $(abspath scripts/check_handoff_sdc.tcl)'
 
-# Design, build folder, hand-off folder, kit views, sign-off configuration, slow, typ and fast Liberty
-check_handoff_sdc = $(4) $(CHECK_HANDOFF_SDC) --design $(1) --handoff $(3) --work $(2)/handoff_sdc_check/$(1) \
-                    --config $(5) --libs "slow=$(6)" --libs "typ=$(7)" --libs "fast=$(8)"
+# Build folder for the check, hand-off folder
+check_handoff_sdc = $(CHECK_HANDOFF_SDC) --design $(LEVEL) --handoff $(2) --work $(1)/handoff_sdc_check/$(LEVEL) \
+                    --config $(CONFIG) --libs "slow=$(SLOW_LIBS)" --libs "typ=$(TYP_LIBS)" --libs "fast=$(FAST_LIBS)"
 
-check-handoff-sdc: check-handoff-sdc-frozen check-handoff-sdc-eco
-
-check-handoff-sdc-frozen:
-	rm -rf $(BUILD)/handoff_sdc_check/frozen
-	$(call check_handoff_sdc,frozen,$(BUILD),$(HANDOFF),,signoff/pna.toml,$(SLOW_LIBS),$(TYP_LIBS),$(FAST_LIBS))
-
-check-handoff-sdc-eco:
-	rm -rf $(ECO_BUILD)/handoff_sdc_check/eco
-	$(call check_handoff_sdc,eco,$(ECO_BUILD),$(ECO_HANDOFF),$(ECO_KIT_VIEWS),signoff/pna_eco.toml,$(KIT_SLOW_LIBS),$(KIT_TYP_LIBS),$(KIT_FAST_LIBS))
+check-handoff-sdc:
+	rm -rf $(BUILD)/handoff_sdc_check/$(LEVEL)
+	$(call check_handoff_sdc,$(BUILD),$(HANDOFF))
 
 # The constraints as they stand, given as the hand-off SDC, source two files that the chip does not have.
 HANDOFF_SDC_NEGATIVE := $(BUILD)/handoff_sdc_negative
@@ -465,11 +444,11 @@ handoff-sdc-negative:
 	rm -rf $(HANDOFF_SDC_NEGATIVE)
 	@mkdir -p $(HANDOFF_SDC_NEGATIVE)
 	cp constraints/pna_func.sdc $(HANDOFF_SDC_NEGATIVE)/pna_func.sdc
-	! $(call check_handoff_sdc,frozen,$(HANDOFF_SDC_NEGATIVE),$(HANDOFF),,signoff/pna.toml,$(SLOW_LIBS),$(TYP_LIBS),$(FAST_LIBS)) \
+	! $(call check_handoff_sdc,$(HANDOFF_SDC_NEGATIVE),$(HANDOFF)) \
 	  --modes func --corners slow --sdc func=$(HANDOFF_SDC_NEGATIVE)/pna_func.sdc > $(HANDOFF_SDC_NEGATIVE)/check.log
-	grep -q "check_handoff_sdc: FAIL frozen func slow: the hand-off SDC runs source constraints/pna_common.tcl$$" \
+	grep -q "check_handoff_sdc: FAIL $(LEVEL) func slow: the hand-off SDC runs source constraints/pna_common.tcl$$" \
 	  $(HANDOFF_SDC_NEGATIVE)/check.log
-	grep -q "check_handoff_sdc: FAIL frozen: 1 of 1 modes and corners fail" $(HANDOFF_SDC_NEGATIVE)/check.log
+	grep -q "check_handoff_sdc: FAIL $(LEVEL): 1 of 1 modes and corners fail" $(HANDOFF_SDC_NEGATIVE)/check.log
 	@echo "handoff-sdc-negative: the constraints that source other files failed as they must"
 
 # Sign-off's supply feed points, where the chip's TopMetal2 straps cross the block's TopMetal1 straps
@@ -504,60 +483,39 @@ hold-share-negative:
 	grep -q "sg13g2_nand2_9 of gate_0 is in no LEF" $(BUILD)/logs/hold_share_broken.log
 	@echo "hold-share-negative: both bad inputs failed as they must"
 
-check-eco-count-final: $(BUILD)/final.def
-	$(PYTHON) scripts/eco_count.py $(BUILD)/final.def
+# Banned cells of the updated kit, which the repair must not bring back
+BANNED_CELLS    = $(PYTHON) scripts/banned_cells.py
+BANNED_NEGATIVE = $(BUILD)/banned_negative
+BANNED_DEF     ?= $(BUILD)/final.def
 
-# ------------------------------------------------------------------
-# Checks of the kit-update ECO
-# ------------------------------------------------------------------
+check-banned: $(BANNED_DEF)
+	$(BANNED_CELLS) $(BANNED_DEF)
 
-.PHONY: check-eco check-eco-negative
+# A delay cell, a buffer at the banned drive, a broken count and a missing DEF must each fail.
+check-banned-negative: $(BANNED_DEF)
+	@mkdir -p $(BANNED_NEGATIVE)
+	sed -f tests/cases/banned_delay_cell.sed $(BANNED_DEF) > $(BANNED_NEGATIVE)/delay_cell.def
+	! $(BANNED_CELLS) $(BANNED_NEGATIVE)/delay_cell.def > $(BANNED_NEGATIVE)/delay_cell.log
+	grep -q "banned_cells: 1 sg13g2_dlygate4sd3_1: " $(BANNED_NEGATIVE)/delay_cell.log
+	grep -q "banned_cells: FAIL 1 banned instances" $(BANNED_NEGATIVE)/delay_cell.log
+	sed -f tests/cases/banned_weak_buffer.sed $(BANNED_DEF) > $(BANNED_NEGATIVE)/weak_buffer.def
+	! $(BANNED_CELLS) $(BANNED_NEGATIVE)/weak_buffer.def > $(BANNED_NEGATIVE)/weak_buffer.log
+	grep -q "banned_cells: 1 sg13g2_buf_1: " $(BANNED_NEGATIVE)/weak_buffer.log
+	grep -q "banned_cells: FAIL 1 banned instances" $(BANNED_NEGATIVE)/weak_buffer.log
+	! $(BANNED_CELLS) tests/cases/banned_cells_broken.def > $(BANNED_NEGATIVE)/broken.log
+	grep -q "COMPONENTS declares 3 and holds 2" $(BANNED_NEGATIVE)/broken.log
+	! $(BANNED_CELLS) $(BANNED_NEGATIVE)/missing.def > $(BANNED_NEGATIVE)/missing.log
+	grep -q "cannot read $(BANNED_NEGATIVE)/missing.def" $(BANNED_NEGATIVE)/missing.log
+	@echo "check-banned-negative: the four bad inputs failed as they must"
 
-ECO_CHECK    = $(PYTHON) scripts/eco_check.py
-ECO_NEGATIVE = $(BUILD)/eco_negative
-
-check-eco: $(ECO_BUILD)/final.def
-	$(ECO_CHECK) $(BUILD)/final.def $(ECO_BUILD)/final.def
-
-# A turned SRAM, a banned buffer, mirrored inverters, a small layout with every kind of change, a broken count and a
-# missing DEF must each fail with their own message.
-# Frozen layout that the bad inputs are made from; CI, which stops at placement, gives the placed DEF.
-ECO_NEGATIVE_DEF ?= $(BUILD)/final.def
-
-check-eco-negative: $(ECO_NEGATIVE_DEF)
-	@mkdir -p $(ECO_NEGATIVE)
-	sed -f tests/cases/eco_turned_sram.sed $(ECO_NEGATIVE_DEF) > $(ECO_NEGATIVE)/turned_sram.def
-	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) $(ECO_NEGATIVE)/turned_sram.def > $(ECO_NEGATIVE)/turned_sram.log
-	grep -q "eco_check: SRAM bank2.u_sram is at ( [0-9]* [0-9]* ) N, frozen as .* FS" $(ECO_NEGATIVE)/turned_sram.log
-	grep -q "eco_check: FAIL SRAM faults 1$$" $(ECO_NEGATIVE)/turned_sram.log
-	sed -f tests/cases/eco_weak_buffer.sed $(ECO_NEGATIVE_DEF) > $(ECO_NEGATIVE)/weak_buffer.def
-	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) $(ECO_NEGATIVE)/weak_buffer.def > $(ECO_NEGATIVE)/weak_buffer.log
-	grep -q "eco_check: banned instances: .* (sg13g2_buf_1)" $(ECO_NEGATIVE)/weak_buffer.log
-	grep -q "eco_check: resized 1$$" $(ECO_NEGATIVE)/weak_buffer.log
-	grep -q "eco_check: FAIL banned instances 1$$" $(ECO_NEGATIVE)/weak_buffer.log
-	sed -f tests/cases/eco_mirrored_inverters.sed $(ECO_NEGATIVE_DEF) > $(ECO_NEGATIVE)/mirrored_inverters.def
-	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) $(ECO_NEGATIVE)/mirrored_inverters.def > $(ECO_NEGATIVE)/mirrored_inverters.log
-	grep -q "eco_check: FAIL changes [0-9]* above 10% of [0-9]*$$" $(ECO_NEGATIVE)/mirrored_inverters.log
-	! $(ECO_CHECK) tests/cases/eco_check_frozen.def tests/cases/eco_check_over.def > $(ECO_NEGATIVE)/over.log
-	grep -q "eco_check: added 1$$" $(ECO_NEGATIVE)/over.log
-	grep -q "eco_check: removed 1$$" $(ECO_NEGATIVE)/over.log
-	grep -q "eco_check: resized 2$$" $(ECO_NEGATIVE)/over.log
-	grep -q "eco_check: moved 2, 1 of them also resized$$" $(ECO_NEGATIVE)/over.log
-	grep -q "eco_check: changed 5 of 11 frozen instances" $(ECO_NEGATIVE)/over.log
-	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) tests/cases/eco_count_broken.def > $(ECO_NEGATIVE)/broken.log
-	grep -q "COMPONENTS declares 4 and holds 2" $(ECO_NEGATIVE)/broken.log
-	! $(ECO_CHECK) $(ECO_NEGATIVE_DEF) $(ECO_NEGATIVE)/missing.def > $(ECO_NEGATIVE)/missing.log
-	grep -q "cannot read $(ECO_NEGATIVE)/missing.def" $(ECO_NEGATIVE)/missing.log
-	@echo "check-eco-negative: the six bad inputs failed as they must"
-
-project-checks: check-floorplan check-eco-count-final hold-share clock-report xcheck
+project-checks: check-floorplan check-banned hold-share clock-report xcheck
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final.v
 
 # Slack, electrical and clock checks between layouts; RUN numbers the output folder.
 RUN ?= 1
 
 layout-check: $(BUILD)/final.def
-	signoff run signoff/pna.toml --only slack,electrical,clocks --out build/signoff/layout-$(RUN)
+	signoff run $(CONFIG) --only slack,electrical,clocks --out build/signoff/layout-$(RUN)
 
 # Worst path of each class of the timing plan, at a stage: place (ideal clocks) or final (extracted)
 STAGE ?= final
@@ -570,51 +528,30 @@ path-classes: $(BUILD)/$(STAGE).def
 # Worst path of each class on the extracted layout of a sign-off run, one mode and corner a session
 SIGNOFF_RUN ?= build/signoff/full
 
-# Sign-off run, build folder for the reports, views
-define path_record
-	@mkdir -p $(2)/reports $(2)/logs
-	for mode in func shift; do for corner in slow fast; do \
-	  $(3) PNA_MODE=$$mode PNA_CORNER=$$corner PNA_SIGNOFF=$(1) PNA_REPORT=$(2)/reports/paths_$${mode}_$$corner.rpt \
-	    $(call report_run,scripts/path_record.tcl) > $(2)/logs/paths_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(2)/logs/paths_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	@cat $(2)/reports/paths_func_slow.rpt $(2)/reports/paths_func_fast.rpt \
-	  $(2)/reports/paths_shift_slow.rpt $(2)/reports/paths_shift_fast.rpt
-endef
-
 path-record:
-	$(call path_record,$(SIGNOFF_RUN),$(BUILD))
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	for mode in func shift; do for corner in slow fast; do \
+	  PNA_MODE=$$mode PNA_CORNER=$$corner PNA_SIGNOFF=$(SIGNOFF_RUN) PNA_REPORT=$(BUILD)/reports/paths_$${mode}_$$corner.rpt \
+	    $(call report_run,scripts/path_record.tcl) > $(BUILD)/logs/paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@cat $(BUILD)/reports/paths_func_slow.rpt $(BUILD)/reports/paths_func_fast.rpt \
+	  $(BUILD)/reports/paths_shift_slow.rpt $(BUILD)/reports/paths_shift_fast.rpt
 
-# The same on the ECO's sign-off run, with the updated kit's Liberty
-ECO_SIGNOFF_RUN ?= build/signoff/eco
-
-path-record-eco:
-	$(call path_record,$(ECO_SIGNOFF_RUN),$(ECO_BUILD),$(ECO_VIEWS))
-
-# The whole sign-off, then the project's own checks of what it does not measure
-# The ECO's own targets: banned cells, SRAMs in place, instances changed, hold buffers and utilization, outline,
-# pins and chains, the clock trees on the updated kit, and a scan flush of its netlist
-eco-project-checks: $(ECO_BUILD)/final.gds
-	$(ECO_CHECK) $(BUILD)/final.def $(ECO_BUILD)/final.def
-	$(PYTHON) scripts/hold_share.py $(ECO_BUILD)/final.def $(CELL_LEF) $(SRAM_LEFS)
-	$(CHECK_FLOORPLAN) --def $(ECO_BUILD)/final.def --settings $(FLOW_SETTINGS)
-	$(ECO_VIEWS) PNA_DEF=$(ECO_BUILD)/final.def PNA_SPEF=$(ECO_BUILD)/final.spef \
-	  $(call report_run,scripts/clock_report.tcl) > $(ECO_BUILD)/logs/clock_report.log 2>&1; \
-	  status=$$?; sed -n '/^corner/,$$p' $(ECO_BUILD)/logs/clock_report.log; exit $$status
-	$(call scan_flush,$(ECO_BUILD)/final.v,$(ECO_BUILD)/scan_flush)
-
-# The whole sign-off of the frozen design and of its ECO, then the project's own checks of what it does not measure
+# The whole sign-off, then the project's own checks of what it does not measure, which run even when the sign-off
+# fails. The sub-make has a line of its own, because make -n runs every line that names it.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_FAILED = build/signoff/full.failed
 
-signoff: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(ECO_FROZEN_DB)
-	status=0; \
-	signoff run signoff/pna.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	signoff run signoff/pna_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
-	$(MAKE) --no-print-directory -k project-checks eco-project-checks || status=1; \
-	exit $$status
+signoff: $(BUILD)/final.gds
+	@mkdir -p build/signoff
+	rm -f $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k project-checks
+	test ! -e $(SIGNOFF_FAILED)
 
 # ------------------------------------------------------------------
-# Continuous integration
+# Installed tools
 # ------------------------------------------------------------------
 
 tools:
@@ -663,12 +600,46 @@ unit-pending-negative:
 	@echo "unit-pending-negative: new, changed, passing, silent and unrun cases and bad rows failed as they must"
 
 function:
-	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/function
 
-ci: tools model-test unit unit-pending-negative function mutant-proofs mutant-proofs-negative kit kit-negative place check-floorplan \
-    check-floorplan-negative check-place-negative check-eco-count check-eco-count-negative scan-flush scan-flush-negative \
-    xcheck xcheck-negative early equivalence
-	$(MAKE) --no-print-directory check-eco-negative ECO_NEGATIVE_DEF=$(BUILD)/place.def
+# ------------------------------------------------------------------
+# Earlier releases
+# ------------------------------------------------------------------
+
+.PHONY: release-checkout release-build release-build-negative
+
+# A release named in the README's table of releases is cloned at its commit into a folder of its own and built
+# there by its own Makefile, so the working tree is never touched. RELEASE_DRY=1 stops after a dry run.
+RELEASE      ?=
+RELEASE_DRY  ?=
+RELEASE_DIR   = build/releases/$(RELEASE)
+RELEASE_BUILD = $(PYTHON) scripts/release_build.py --readme README.md --releases build/releases --threads $(THREADS) \
+                --layout-threads $(LAYOUT_THREADS)
+
+release-build:
+	$(RELEASE_BUILD) $(if $(RELEASE_DRY),--dry-run) $(RELEASE)
+
+# A release that the table does not name, and no release at all, must each fail before any checkout.
+release-build-negative:
+	@mkdir -p build/logs
+	! $(RELEASE_BUILD) --dry-run 0.9 > build/logs/release_unknown.log 2>&1
+	grep -q "release_build: FAIL release 0.9 is not in the table of releases of README.md (1.0, 1.0.1)" \
+	  build/logs/release_unknown.log
+	test ! -e build/releases/0.9
+	! $(RELEASE_BUILD) --dry-run > build/logs/release_none.log 2>&1
+	grep -q "release_build: FAIL no release given" build/logs/release_none.log
+	@echo "release-build-negative: the unknown release and the missing one failed as they must"
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+ci: tools model-test unit unit-pending-negative function mutant-proofs mutant-proofs-negative kit kit-negative place \
+    check-floorplan check-floorplan-negative check-place-negative scan-flush scan-flush-negative xcheck xcheck-negative \
+    early equivalence
+	$(MAKE) --no-print-directory check-banned check-banned-negative BANNED_DEF=$(BUILD)/place.def
+	$(MAKE) --no-print-directory release-build RELEASE=1.0.1 RELEASE_DRY=1
+	$(MAKE) --no-print-directory release-build-negative
 
 clean:
 	rm -rf $(BUILD) build/signoff/early

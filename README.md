@@ -102,13 +102,13 @@ bash .ci/run
 ```
 
 It runs the model's self-checks, the unit testbenches in both simulators,
-the sign-off checks of the function (lock, design, bench, coverage, mutants,
-faults), the proofs of
-the mutants that change no output, the kit update and its bad inputs, the
-flow through placement with the floorplan, scan, ECO and reset checks, the
-early sign-off of the constraints on the placed design, and the equivalence
-proof of the placed netlist against the RTL. It took 14 minutes from a
-clean clone of `1881210`.
+the sign-off checks of the function on `signoff/pna2.toml` (lock, design,
+bench, coverage, mutants, faults), the proofs of the mutants that change no
+output, the kit update and its bad inputs, the flow of release 2.0 through
+placement on the updated kit with the floorplan, scan, reset and banned-cell
+checks, the early sign-off of the constraints on the placed design, the
+equivalence proof of the placed netlist against the RTL, and the checkout
+and dry run of release 1.0.1 with an unknown release that must fail.
 
 | Target | What it does |
 |---|---|
@@ -116,12 +116,12 @@ clean clone of `1881210`.
 | `make unit` | the unit testbenches in Verilator, then each case again from X in the four-state simulator, judged against the misses listed in `tb/pending` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make mutant-proofs` | proves that the surviving sign-off mutants change no output of their unit |
-| `make place` | synthesis, floorplan, grid, scan and placement under `build/pna/` |
+| `make kit` | the updated kit under `build/kit/`, which every stage reads from synthesis on |
+| `make place` | synthesis, floorplan, grid, scan and placement under `build/pna2/` |
 | `make gds` | clock tree, routing, finish and the merged GDS |
-| `make kit` | the updated kit under `build/kit/` |
-| `make eco eco-gds` | the kit-update ECO of the routed design under `build/pna_eco/` |
-| `make signoff` | both sign-offs (about 75 minutes), then the project's own checks of both designs |
-| `make handoff` | the hand-off views of both designs, each Liberty view compared with the routed block and each SDC read on its own and compared with the block's constraints (`doc/integration.rst`) |
+| `make signoff` | the GDS, the sign-off of `signoff/pna2.toml`, then the project's own checks (utilization and floorplan, banned cells, hold-buffer share, clock report, unknown outputs after reset, scan flush) |
+| `make handoff` | the hand-off views, each Liberty view compared with the routed block and each SDC read on its own and compared with the block's constraints (`doc/integration.rst`) |
+| `make release-build RELEASE=1.0.1` | the sign-off build of an earlier release from its own commit (Releases below) |
 | `make path-record` | the worst path of each timing class on a sign-off run |
 | `make ci` | what CI runs |
 
@@ -200,6 +200,20 @@ No item is open in `signoff/pending`. These stand:
 - The strict antenna deck (drivers joined only on a higher metal) was not
   run on the GDS. The sign-off's DRC of a design over 10,000 cells leaves out
   the kit's extra rules and the density check, as its notes say.
+
+## Releases
+
+Each release is rebuilt from its own commit, given in the table below, by
+`make release-build RELEASE=NAME`. The target clones the repository at that
+commit into `build/releases/NAME`, leaving the working tree alone, and runs
+the commit's own `make signoff` there. `RELEASE_DRY=1` stops after the
+checkout and a dry run of that make. A release that the table does not name
+fails before any checkout.
+
+| Release | Commit | Tag |
+|---|---|---|
+| 1.0 | `3cccc90` | `v1.0` |
+| 1.0.1 | `1881210` | `v1.0.1` |
 
 ## Release notes, 1.0
 
