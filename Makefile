@@ -599,7 +599,8 @@ unit-pending-negative:
 	grep -q "absent .*but not run" $(PENDING_LOGS)/pending_stale_--all.log
 	@echo "unit-pending-negative: new, changed, passing, silent and unrun cases and bad rows failed as they must"
 
-function:
+# Sign-off reads the updated kit's Liberty even for the function.
+function: $(KIT_BUILD)/kit_update.log
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/function
 
 # ------------------------------------------------------------------
