@@ -20,15 +20,16 @@ export THREADS
 # ------------------------------------------------------------------
 
 # Every stage from the first synthesis on reads the updated kit that eco/kit.mk writes, which has taken the
-# installed views before this point. The technology LEF is given as an absolute path because the DEF reader of the
-# GDS merge looks for a relative LEF beside the DEF, and without it drops every signal via with a mere warning.
+# installed views before this point. The paths are absolute because the equivalence tool runs in its own folder,
+# and the DEF reader of the GDS merge looks for a relative LEF beside the DEF and without it drops every signal via
+# with a mere warning.
 TECH_LEF  := $(abspath $(KIT_TECH_LEF))
-SLOW_LIBS := $(KIT_SLOW_LIBS)
-TYP_LIBS  := $(KIT_TYP_LIBS)
-FAST_LIBS := $(KIT_FAST_LIBS)
-RCX_RULES := $(KIT_RCX_RULES)
+SLOW_LIBS := $(abspath $(KIT_SLOW_LIBS))
+TYP_LIBS  := $(abspath $(KIT_TYP_LIBS))
+FAST_LIBS := $(abspath $(KIT_FAST_LIBS))
+RCX_RULES := $(abspath $(KIT_RCX_RULES))
 KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELLS) $(KIT_RCX_RULES) $(KIT_LAYER_RC)
-export PNA_LAYER_RC = $(KIT_LAYER_RC)
+export PNA_LAYER_RC = $(abspath $(KIT_LAYER_RC))
 
 .PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
         function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative scan-flush \
