@@ -636,12 +636,17 @@ release-build-negative:
 # Continuous integration
 # ------------------------------------------------------------------
 
+.PHONY: check-banned-place release-dry
+
+check-banned-place: $(BUILD)/place.def
+	$(MAKE) --no-print-directory check-banned check-banned-negative BANNED_DEF=$(BUILD)/place.def
+
+release-dry:
+	$(MAKE) --no-print-directory release-build RELEASE=1.0.1 RELEASE_DRY=1
+
 ci: tools model-test unit unit-pending-negative function mutant-proofs mutant-proofs-negative kit kit-negative place \
     check-floorplan check-floorplan-negative check-place-negative scan-flush scan-flush-negative xcheck xcheck-negative \
-    early equivalence
-	$(MAKE) --no-print-directory check-banned check-banned-negative BANNED_DEF=$(BUILD)/place.def
-	$(MAKE) --no-print-directory release-build RELEASE=1.0.1 RELEASE_DRY=1
-	$(MAKE) --no-print-directory release-build-negative
+    check-banned-place early equivalence release-dry release-build-negative
 
 clean:
 	rm -rf $(BUILD) build/signoff/early
