@@ -113,13 +113,18 @@ check-floorplan-negative: $(BUILD)/place.def
 	grep -q "bank2.u_sram has orientation E" $(BUILD)/logs/turned_sram.log
 	grep -q "window.u_sram has no halo" $(BUILD)/logs/turned_sram.log
 	grep -q "m_axis_tvalid at y .* outside the middle band" $(BUILD)/logs/turned_sram.log
-	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings tests/cases/routing_above_metal5.tcl > $(BUILD)/logs/routing_above_metal5.log
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings flow/floorplan.tcl tests/cases/routing_above_metal5.tcl > $(BUILD)/logs/routing_above_metal5.log
 	grep -q "routing layer TopMetal1 is outside Metal1 to Metal5" $(BUILD)/logs/routing_above_metal5.log
 	sed -f tests/cases/floorplan_moved_outline.sed $(BUILD)/place.def > $(BUILD)/moved_outline.def
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/moved_outline.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/moved_outline.log
-	grep -q "die .* differs from the frozen outline" $(BUILD)/logs/moved_outline.log
-	grep -q "core .* differs from the frozen core" $(BUILD)/logs/moved_outline.log
-	@echo "check-floorplan-negative: the three bad inputs failed as they must"
+	grep -q "die area .* is over the goal" $(BUILD)/logs/moved_outline.log
+	grep -q "die .* differs from the planned outline" $(BUILD)/logs/moved_outline.log
+	grep -q "core .* differs from the planned core" $(BUILD)/logs/moved_outline.log
+	sed -f tests/cases/floorplan_swapped_data.sed $(BUILD)/place.def > $(BUILD)/swapped_data.def
+	! cmp -s $(BUILD)/place.def $(BUILD)/swapped_data.def
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/swapped_data.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/swapped_data.log
+	grep -q "m_axis_tdata\[21\] stands where m_axis_tdata\[20\] belongs" $(BUILD)/logs/swapped_data.log
+	@echo "check-floorplan-negative: the four bad inputs failed as they must"
 
 # A supply pin taken off its net and outputs without delays must each fail the placement checks.
 check-place-negative: $(BUILD)/place.def

@@ -28,16 +28,42 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Outline fixed at RTL freeze from the freeze synthesis at 56%. The core starts on the site and row grid about
-# 15 um in, and the top and east margins take what the grid leaves.
-set die_width   1908.03
-set die_height  1272.02
-set core_x      15.36
-set core_y      15.12
-set core_width  1877.28
-set core_height 1239.84
-set site_width  0.48
-set row_height  3.78
+# Outline fixed at RTL freeze as {die width, die height} in um. While it is empty the outline is derived from
+# the synthesis: 3:2 at 56% starting utilization, and never more than the goal die.
+set fixed_die {}
+
+set goal_die_area 2184300.0
+set aspect        1.5
+set utilization   0.56
+set core_x        15.36
+set core_y        15.12
+set site_width    0.48
+set row_height    3.78
+
+if {[llength $fixed_die] == 2} {
+    lassign $fixed_die die_width die_height
+    set outline fixed
+} else {
+    # Die height h from (aspect h - 2 core_x)(h - 2 core_y) = needed core area
+    set needed [expr {($cell_area + $macro_area) / $utilization}]
+    set a $aspect
+    set b [expr {-(2.0 * $core_x + 2.0 * $aspect * $core_y)}]
+    set c [expr {4.0 * $core_x * $core_y - $needed}]
+    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    set outline derived
+    if {$aspect * $die_height * $die_height > $goal_die_area} {
+        set die_height [expr {sqrt($goal_die_area / $aspect)}]
+        set outline goal
+    }
+    set die_height [expr {floor($die_height * 100.0) / 100.0}]
+    set die_width  [expr {floor($aspect * $die_height * 100.0) / 100.0}]
+}
+
+# The core starts on the site and row grid, and the top and east margins take what the grid leaves.
+set core_width  [expr {floor(($die_width - 2.0 * $core_x) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2.0 * $core_y) / $row_height + 1e-6) * $row_height}]
+puts [format "floorplan: %s outline, fixed_die {%.2f %.2f}, die area %.0f um2 of the goal's %.0f" \
+    $outline $die_width $die_height [expr {$die_width * $die_height}] $goal_die_area]
 
 initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -153,9 +179,22 @@ set centre_y    [expr {$die_height / 2.0}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$centre_y - 60.0}] [expr {$centre_y + 60.0}]] \
     -pin_names {clk rst_n s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}
 
-# Readout, markers, host_clk and host_rst_n on the east edge within the middle band
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $middle_low $middle_high] \
-    -pin_names {host_clk host_rst_n m_axis_* trig_burst_start trig_burst_end trig_holdover}
+# Readout in bus order on the east edge, spread evenly over the middle band from south to north: host clock and
+# reset, markers, the stream's controls, then the data from bit 0 to bit 63
+set east_pins {host_clk host_rst_n trig_burst_start trig_burst_end trig_holdover
+               m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready}
+for {set bit 0} {$bit < 64} {incr bit} {
+    lappend east_pins "m_axis_tdata\[$bit\]"
+}
+set track 0.42
+set pitch [expr {floor(($middle_high - $middle_low) / [llength $east_pins] / $track) * $track}]
+set first [expr {ceil(($middle_low + $pitch / 2.0) / $track)}]
+set steps [expr {round($pitch / $track)}]
+foreach pin $east_pins {
+    place_pin -pin_name $pin -layer Metal3 -location [list [expr {$die_width - 0.36}] [expr {$first * $track}]] \
+        -pin_size {0.72 0.20}
+    set first [expr {$first + $steps}]
+}
 
 # Test ports on the south edge under the west zone
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_x [expr {$core_x + $west_zone}]] \

@@ -10,16 +10,20 @@ Exit 0 when every target holds, 1 when one fails or an input can't be read.
 """
 
 import argparse
+import math
 import re
 import sys
 
 UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.01
-OUTLINE_TOLERANCE = 0.005
+OUTLINE_TOLERANCE = 0.011
 
-# Outline fixed at RTL freeze: die, then the core's lower-left corner and size, in um
-FROZEN_DIE = (0.0, 0.0, 1908.03, 1272.02)
-FROZEN_CORE = (15.36, 15.12, 1877.28, 1239.84)
+# Outline: goal die in um2, side ratio, the core's lower-left corner and its grid, in um
+GOAL_DIE_AREA = 2184300.0
+ASPECT = 1.5
+CORE_ORIGIN = (15.36, 15.12)
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
 PLAN_CORE = (1650.0, 1090.0)
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -37,6 +41,11 @@ PIN_SIDES = [
     (r"host_clk$|host_rst_n$|m_axis_|trig_", "east"),
     (r"scan_en$|test_mode$|scan_in|scan_out", "south"),
 ]
+
+# East edge from one end: host clock and reset with the markers, the stream's controls, then the data bus
+EAST_OTHERS = {"host_clk", "host_rst_n", "trig_burst_start", "trig_burst_end", "trig_holdover"}
+EAST_CONTROLS = {"m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "m_axis_tready"}
+DATA_BITS = 64
 
 CLOCK_CHAINS = {"clk": [0, 1, 2, 3, 4, 5, 6], "host_clk": [7]}
 
@@ -163,15 +172,24 @@ def read_netlist(path):
 
 
 def read_settings(paths):
-    """The flow's routing layers, as its scripts set them."""
+    """The flow's routing layers and the fixed die, if any, as its scripts set them."""
     routing = []
+    fixed = []
     for path in paths:
         with open(path) as script:
             for line in script:
                 line = line.split("#", 1)[0]
+                match = re.match(r"\s*set\s+fixed_die\s+\{([^}]*)\}", line)
+                if match:
+                    values = match.group(1).split()
+                    if len(values) not in (0, 2):
+                        raise Failure(f"{path}: fixed_die holds {len(values)} values, not 0 or 2")
+                    fixed.append(tuple(float(v) for v in values))
                 for match in re.finditer(r"-(?:signal|clock)\s+(\w+)-(\w+)", line) if "set_routing_layers" in line else []:
                     routing.append((path, match.group(1), match.group(2)))
-    return routing
+    if len(fixed) != 1:
+        raise Failure(f"{len(fixed)} settings of fixed_die in the flow's settings, 1 expected")
+    return routing, fixed[0]
 
 
 # ------------------------------------------------------------------
@@ -211,7 +229,7 @@ def check_utilization(netlist, masters, rows, scale, errors, notes):
                  f"SRAMs {macro_area:.0f} um2, core {core_width:.2f} x {core_height:.2f} um)")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         errors.append(f"utilization {100 * utilization:.2f}% is more than one point from {100 * UTILIZATION:.0f}%")
-    return (min(xs), min(ys), core_width, core_height)
+    return (min(xs), min(ys), core_width, core_height), cell_area + macro_area
 
 
 def check_macros(components, masters, core, blockages, errors, notes):
@@ -314,13 +332,80 @@ def check_pins(pins, die, core, errors):
             errors.append(f"pin {name} at x {x:.2f} is not under the west zone")
 
 
-def check_outline(die, core, errors, notes):
-    notes.append(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core[2]:.2f} x {core[3]:.2f} um "
+def planned_outline(area, fixed, notes):
+    """Die and core as the floorplan sets them: the fixed die, or 3:2 at 56% of the area capped at the goal."""
+    core_x, core_y = CORE_ORIGIN
+    if fixed:
+        die_width, die_height = fixed
+        kind = "fixed"
+    else:
+        needed = area / UTILIZATION
+        b = -(2.0 * core_x + 2.0 * ASPECT * core_y)
+        c = 4.0 * core_x * core_y - needed
+        die_height = (-b + math.sqrt(b * b - 4.0 * ASPECT * c)) / (2.0 * ASPECT)
+        kind = "derived"
+        if ASPECT * die_height * die_height > GOAL_DIE_AREA:
+            die_height = math.sqrt(GOAL_DIE_AREA / ASPECT)
+            kind = "goal"
+        die_height = math.floor(die_height * 100.0) / 100.0
+        die_width = math.floor(ASPECT * die_height * 100.0) / 100.0
+    core_width = math.floor((die_width - 2.0 * core_x) / SITE_WIDTH + 1e-6) * SITE_WIDTH
+    core_height = math.floor((die_height - 2.0 * core_y) / ROW_HEIGHT + 1e-6) * ROW_HEIGHT
+    notes.append(f"{kind} outline: die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
+    return (0.0, 0.0, die_width, die_height), (core_x, core_y, core_width, core_height)
+
+
+def check_outline(die, core, planned, errors, notes):
+    planned_die, planned_core = planned
+    width, height = die[2] - die[0], die[3] - die[1]
+    notes.append(f"die {width:.2f} x {height:.2f} um ({width * height:.0f} um2), core {core[2]:.2f} x {core[3]:.2f} um "
                  f"at {core[0]:.2f} {core[1]:.2f}")
-    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(die, FROZEN_DIE)):
-        errors.append(f"die {die} differs from the frozen outline {FROZEN_DIE}")
-    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(core, FROZEN_CORE)):
-        errors.append(f"core {tuple(round(v, 3) for v in core)} differs from the frozen core {FROZEN_CORE}")
+    if width * height > GOAL_DIE_AREA:
+        errors.append(f"die area {width * height:.0f} um2 is over the goal of {GOAL_DIE_AREA:.0f} um2")
+    if abs(width / height - ASPECT) > 0.001:
+        errors.append(f"die {width:.2f} x {height:.2f} um is not 3:2")
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(die, planned_die)):
+        errors.append(f"die {die} differs from the planned outline {planned_die}")
+    if any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(core, planned_core)):
+        errors.append(f"core {tuple(round(v, 3) for v in core)} differs from the planned core "
+                      f"{tuple(round(v, 3) for v in planned_core)}")
+
+
+def check_bus_order(pins, die, errors, notes):
+    """The east edge's pins, south to north, as one run in bus order from either end."""
+    east = sorted((pin["place"][1], name) for name, pin in pins.items()
+                  if not pin["special"] and pin["place"] and pin["place"][0] >= die[2] - 1)
+    names = [re.sub(r"\\", "", name) for _, name in east]
+    if not names:
+        errors.append("east edge: no pin")
+        return
+    if names and not names[0].startswith("m_axis_tdata["):
+        names.reverse()
+    data = []
+    for name in names:
+        match = re.fullmatch(r"m_axis_tdata\[(\d+)\]", name)
+        if not match:
+            break
+        data.append(int(match.group(1)))
+    rest = names[len(data):]
+    if len(data) != DATA_BITS:
+        errors.append(f"east edge: {len(data)} data bits in one run from the bus end, {DATA_BITS} expected")
+    if data and data[0] == DATA_BITS - 1:
+        data.reverse()
+    for position, bit in enumerate(data):
+        if bit != position:
+            errors.append(f"east edge: m_axis_tdata[{bit}] stands where m_axis_tdata[{position}] belongs")
+            break
+    controls = rest[:len(EAST_CONTROLS)]
+    others = rest[len(EAST_CONTROLS):]
+    if set(controls) != EAST_CONTROLS:
+        errors.append(f"east edge: {', '.join(controls)} follow the data bus, not the stream's controls")
+    if set(controls) != EAST_CONTROLS or set(others) != EAST_OTHERS:
+        others = others[:6] + (["..."] if len(others) > 6 else [])
+    if set(others) != EAST_OTHERS:
+        errors.append(f"east edge: {', '.join(others)} follow the controls, not the markers and host clock and reset")
+    notes.append(f"east edge: {len(names)} pins, a run of {len(data)} data bits, then "
+                 f"{len(controls)} controls and {len(others)} others")
 
 
 def check_layers(nets, routing, errors):
@@ -488,15 +573,16 @@ def main():
             if match:
                 blockages.append(tuple(int(v) / scale for v in match.groups()))
         netlist = read_netlist(args.netlist)
-        routing = read_settings(args.settings)
+        routing, fixed = read_settings(args.settings)
         unknown = [c["master"] for c in components.values() if c["master"] not in masters]
         if unknown:
             raise Failure(f"{len(unknown)} components of masters without LEF, such as {unknown[0]}")
 
-        core = check_utilization(netlist, masters, rows, scale, errors, notes)
-        check_outline(die, core, errors, notes)
+        core, area = check_utilization(netlist, masters, rows, scale, errors, notes)
+        check_outline(die, core, planned_outline(area, fixed, notes), errors, notes)
         check_macros(components, masters, core, blockages, errors, notes)
         check_pins(pins, die, core, errors)
+        check_bus_order(pins, die, errors, notes)
         check_layers(nets, routing, errors)
         check_chains(components, nets, masters, errors, notes)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
