@@ -14,7 +14,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative zones check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -125,6 +125,16 @@ check-floorplan-negative: $(BUILD)/place.def
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/swapped_data.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/swapped_data.log
 	grep -q "m_axis_tdata\[21\] stands where m_axis_tdata\[20\] belongs" $(BUILD)/logs/swapped_data.log
 	@echo "check-floorplan-negative: the four bad inputs failed as they must"
+
+# Cell density and global-route overflow of each floorplan zone, on the placement unless ZONE_DEF names a stage
+ZONE_DEF ?= $(BUILD)/place.def
+
+zones: $(ZONE_DEF) scripts/zone_report.tcl
+	@mkdir -p $(BUILD)/reports
+	PNA_DEF=$(ZONE_DEF) PNA_REPORTS=$(BUILD)/reports $(call layout_run,scripts/zone_report.tcl,$(BUILD)/logs/zones.log) \
+	  > /dev/null || (tail -20 $(BUILD)/logs/zones.log; false)
+	@sed -n '1,/^$$/p' $(BUILD)/reports/zones.rpt
+	@tail -1 $(BUILD)/reports/zones.rpt
 
 # A supply pin taken off its net and outputs without delays must each fail the placement checks.
 check-place-negative: $(BUILD)/place.def

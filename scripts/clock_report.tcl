@@ -3,9 +3,10 @@
 # ------------------------------------------------------------------
 
 # Reads PNA_DEF with the views of tools.mk, in openroad, and prints for each corner the registers' insertion
-# delay and spread of each clock and the advance of every SRAM clock pin on the mean of clk's registers. Arrivals
-# are the middle of early and late, on the wires of PNA_SPEF where it is given, else on wires estimated from the
-# placement. Exits 1 on a layout without a tree, on any arrival it can't read, and on a figure outside
+# delay and spread of each clock, of clk's registers behind each clock gate and of its free registers, and the
+# advance of every SRAM clock pin on the mean of clk's registers. Arrivals are the middle of early and late, on
+# the wires of PNA_SPEF where it is given, else on wires estimated from the placement. Exits 1 on a layout
+# without a tree, on a clock gate that drives no register, on any arrival it can't read, and on a figure outside
 # PNA_MAX_SKEW or the window PNA_ADVANCE (low high, ns).
 
 proc fail {message} {
@@ -103,6 +104,72 @@ foreach clock {clk host_clk} {
 }
 
 # ------------------------------------------------------------------
+# Gate groups
+# ------------------------------------------------------------------
+
+# Each clk register belongs to the clock gate found upstream of its clock pin through the tree's buffers and
+# inverters, or to the free group when the trace reaches the port. Every gate on clk must drive registers.
+set block [ord::get_db_block]
+set group_of_net {}
+proc clock_group {net} {
+    global group_of_net
+    set start $net
+    set seen {}
+    while {1} {
+        set name [$net getName]
+        if {[dict exists $group_of_net $name]} {
+            set group [dict get $group_of_net $name]
+            break
+        }
+        if {$name in $seen} {
+            fail "clock net $name lies on a loop"
+        }
+        lappend seen $name
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            set group free
+            break
+        }
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} {
+            set group [$inst getName]
+            break
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            fail "clock net $name is driven by [$inst getName], a $master"
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            fail "[$inst getName] on the clock has no input"
+        }
+    }
+    foreach name $seen {
+        dict set group_of_net $name $group
+    }
+    return $group
+}
+
+set groups {}
+foreach pin [dict get $register_pins clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        fail "no layout pin for [get_full_name $pin]"
+    }
+    dict lappend groups [clock_group [$iterm getNet]] $pin
+}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && ![dict exists $groups [$inst getName]]} {
+        fail "clock gate [$inst getName] drives no clk register"
+    }
+}
+
+# ------------------------------------------------------------------
 # Figures per corner
 # ------------------------------------------------------------------
 
@@ -110,7 +177,12 @@ set failures {}
 puts [format "%-6s %-9s %6s %10s %10s %10s %10s" corner clock sinks "mean (ns)" "min (ns)" "max (ns)" "skew (ns)"]
 foreach corner {slow typ fast} {
     foreach clock {clk host_clk} {
-        set times [lmap pin [dict get $register_pins $clock] {rise_arrival $pin $corner}]
+        set times {}
+        foreach pin [dict get $register_pins $clock] {
+            set time [rise_arrival $pin $corner]
+            dict set arrivals $corner [get_full_name $pin] $time
+            lappend times $time
+        }
         set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set low   [tcl::mathfunc::min {*}$times]
         set high  [tcl::mathfunc::max {*}$times]
@@ -120,6 +192,17 @@ foreach corner {slow typ fast} {
         if {$skew > $max_skew} {
             lappend failures [format "%s spread %.3f ns at %s over %.3f" $clock $skew $corner $max_skew]
         }
+    }
+}
+
+puts ""
+puts [format "%-6s %-32s %6s %10s %10s %10s" corner "clk group" sinks "mean (ns)" "min (ns)" "max (ns)"]
+foreach corner {slow typ fast} {
+    foreach group [lsort [dict keys $groups]] {
+        set times [lmap pin [dict get $groups $group] {dict get $arrivals $corner [get_full_name $pin]}]
+        puts [format "%-6s %-32s %6d %10.3f %10.3f %10.3f" $corner $group [llength $times] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+            [tcl::mathfunc::max {*}$times]]
     }
 }
 
