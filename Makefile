@@ -100,7 +100,7 @@ early: $(BUILD)/place.def
 # Floorplan, scan and ECO-count checks
 # ------------------------------------------------------------------
 
-FLOW_SETTINGS   = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
+FLOW_SETTINGS   = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/place.tcl flow/clock.tcl flow/route.tcl
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --netlist $(BUILD)/synth.v --lef $(CELL_LEF) $(SRAM_LEFS)
 
 check-floorplan: $(BUILD)/place.def
@@ -115,6 +115,9 @@ check-floorplan-negative: $(BUILD)/place.def
 	grep -q "m_axis_tvalid at y .* outside the middle band" $(BUILD)/logs/turned_sram.log
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings flow/floorplan.tcl tests/cases/routing_above_metal5.tcl > $(BUILD)/logs/routing_above_metal5.log
 	grep -q "routing layer TopMetal1 is outside Metal1 to Metal5" $(BUILD)/logs/routing_above_metal5.log
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings flow/floorplan.tcl tests/cases/repair_size_down.tcl \
+	  > $(BUILD)/logs/repair_size_down.log
+	grep -q "repair_size_down.tcl: repair_timing may size cells down" $(BUILD)/logs/repair_size_down.log
 	sed -f tests/cases/floorplan_moved_outline.sed $(BUILD)/place.def > $(BUILD)/moved_outline.def
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/moved_outline.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/moved_outline.log
 	grep -q "die area .* is over the goal" $(BUILD)/logs/moved_outline.log
@@ -124,7 +127,7 @@ check-floorplan-negative: $(BUILD)/place.def
 	! cmp -s $(BUILD)/place.def $(BUILD)/swapped_data.def
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/swapped_data.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/swapped_data.log
 	grep -q "m_axis_tdata\[21\] stands where m_axis_tdata\[20\] belongs" $(BUILD)/logs/swapped_data.log
-	@echo "check-floorplan-negative: the four bad inputs failed as they must"
+	@echo "check-floorplan-negative: the five bad inputs failed as they must"
 
 # Cell density and global-route overflow of each floorplan zone, on the placement unless ZONE_DEF names a stage
 ZONE_DEF ?= $(BUILD)/place.def

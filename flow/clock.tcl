@@ -88,12 +88,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
-# SRAM clock branch
+# Gate groups and SRAM clock branch
 # ------------------------------------------------------------------
 
 # The SRAM clock pins hang on their gates' outputs through one branch buffer and one buffer beside each pin.
-# Every register branch is then delayed by the same chain of buffers, behind the root for the free registers and
-# behind each SRAM gate for its own registers, until the SRAMs lead the registers' mean by the planned advance.
+# Every register group is then delayed by its own chain of buffers, behind the root for the free registers and
+# behind each gate for its own registers, until the groups agree and the SRAMs lead the registers' mean by the
+# planned advance.
 set ::clock_tree_built 1
 set advance 0.6
 
@@ -108,7 +109,8 @@ proc net_loads {net} {
     return $loads
 }
 
-# Register clock pins behind a net, through the tree's buffers and clock gates
+# Register clock pins behind a net, through the tree's buffers. Every gate heads a group of its own, so the
+# search stops at gates.
 proc register_pins {net} {
     set found {}
     set queue [list $net]
@@ -118,7 +120,10 @@ proc register_pins {net} {
         foreach iterm [net_loads $net] {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf_|inv_|slgcp)} $master]} {
+            if {[string match sg13g2_*lgcp* $master]} {
+                continue
+            }
+            if {[regexp {^sg13g2_(buf_|inv_)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -136,70 +141,124 @@ proc mean_arrival {pins} {
     expr {[tcl::mathop::+ {*}[lmap pin $pins {rise_arrival $pin slow}]] / [llength $pins]}
 }
 
+# Clock gate that drives a clock net through buffers and inverters, or an empty string, and the net at the top
+proc clock_source {net} {
+    set gate ""
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list $gate [$net getName]]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master] && $gate eq ""} {
+            set gate $driver
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return [list $gate [$net getName]]
+        }
+    }
+}
+
 set root_net [[[$block findInst [get_full_name $root]] findITerm X] getNet]
 set branch_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set local_buffer  [[ord::get_db] findMaster sg13g2_buf_4]
 set branch_cells {}
 set sram_groups {}
 set gate_pins {}
-dict for {gated pins} $sram_pins {
-    set gated_net [$block findNet $gated]
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set gate [$iterm getInst]
-        }
+set gate_size {}
+set chains {}
+
+# Every clock gate of clk, as the netlist has it, is a group of its own. A gate behind another gate would put two
+# gates in series on part of a group, so it stops the flow.
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        continue
     }
+    lassign [clock_source [[$inst findITerm CLK] getNet]] behind top
+    if {$top ne "clk"} {
+        continue
+    }
+    if {$behind ne ""} {
+        error "clock: gate [$inst getName] is nested behind [$behind getName]"
+    }
+    lappend gates $inst
+}
+puts "clock: [llength $gates] clock gates on clk"
+
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
     regsub -all {[^A-Za-z0-9]+} [$gate getName] _ group
 
-    # The gate moves to the root, so that its SRAMs see no more of the tree than the root and the gate.
+    # The gate moves to the root, so that its group sees no more of the tree than the root and the gate.
     set clock_pin [$gate findITerm CLK]
     if {[$clock_pin getNet] ne $root_net} {
         $clock_pin disconnect
         $clock_pin connect $root_net
     }
     lappend gate_pins $clock_pin
+    dict set gate_size $clock_pin [llength [register_pins $gated_net]]
     lassign [$gate getLocation] bx by
+    set loads [lmap iterm [net_loads $gated_net] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    if {![llength $loads]} {
+        error "clock: gate [$gate getName] drives nothing"
+    }
 
-    set head  [odb::dbInst_create $block $branch_buffer "sram_clock_branch_$group"]
-    set trunk [odb::dbNet_create $block "sram_clock_trunk_$group"]
-    $head setLocation $bx $by
-    $head setPlacementStatus PLACED
-    [$head findITerm X] connect $trunk
-    lappend branch_cells $head
-    foreach pin $pins {
-        set box  [$pin getBBox]
-        set px   [expr {([$box xMin] + [$box xMax]) / 2}]
-        set py   [expr {([$box yMin] + [$box yMax]) / 2}]
-        set sram [$pin getInst]
-        set name [$sram getName]
-        regsub -all {[^A-Za-z0-9]} $name _ name
-        set leaf     [odb::dbInst_create $block $local_buffer "sram_clock_$name"]
-        set leaf_net [odb::dbNet_create $block "sram_clock_net_$name"]
-        set box [$sram getBBox]
-        if {$py < ([$box yMin] + [$box yMax]) / 2} {
-            set ly [expr {$py - 12 * $dbu}]
-        } else {
-            set ly [expr {$py + 8 * $dbu}]
+    set pins {}
+    if {[dict exists $sram_pins [$gated_net getName]]} {
+        set pins [dict get $sram_pins [$gated_net getName]]
+    }
+    if {[llength $pins]} {
+        set head  [odb::dbInst_create $block $branch_buffer "sram_clock_branch_$group"]
+        set trunk [odb::dbNet_create $block "sram_clock_trunk_$group"]
+        $head setLocation $bx $by
+        $head setPlacementStatus PLACED
+        [$head findITerm X] connect $trunk
+        lappend branch_cells $head
+        foreach pin $pins {
+            set box  [$pin getBBox]
+            set px   [expr {([$box xMin] + [$box xMax]) / 2}]
+            set py   [expr {([$box yMin] + [$box yMax]) / 2}]
+            set sram [$pin getInst]
+            set name [$sram getName]
+            regsub -all {[^A-Za-z0-9]} $name _ name
+            set leaf     [odb::dbInst_create $block $local_buffer "sram_clock_$name"]
+            set leaf_net [odb::dbNet_create $block "sram_clock_net_$name"]
+            set box [$sram getBBox]
+            if {$py < ([$box yMin] + [$box yMax]) / 2} {
+                set ly [expr {$py - 12 * $dbu}]
+            } else {
+                set ly [expr {$py + 8 * $dbu}]
+            }
+            $leaf setLocation $px $ly
+            $leaf setPlacementStatus PLACED
+            [$leaf findITerm A] connect $trunk
+            [$leaf findITerm X] connect $leaf_net
+            $pin connect $leaf_net
+            lappend branch_cells $leaf
         }
-        $leaf setLocation $px $ly
-        $leaf setPlacementStatus PLACED
-        [$leaf findITerm A] connect $trunk
-        [$leaf findITerm X] connect $leaf_net
-        $pin connect $leaf_net
-        lappend branch_cells $leaf
+        [$head findITerm A] connect $gated_net
+        dict set sram_groups $group [lmap pin $pins {string cat [[$pin getInst] getName] /A_CLK}]
     }
 
     # The gate's own registers go behind the first stage of their delay chain.
-    set loads [lmap iterm [net_loads $gated_net] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    [$head findITerm A] connect $gated_net
     set stage [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $loads] -location [list \
         [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] -buffer_name clk_delay_$group \
         -net_name clk_delay_net_$group]
-    dict set sram_groups $group [list [get_full_name $stage] \
-        [lmap pin $pins {string cat [[$pin getInst] getName] /A_CLK}]]
+    dict set chains $group [list [get_full_name $stage]]
+}
+if {[dict size $sram_pins] != [dict size $sram_groups]} {
+    error "clock: SRAM clock pins on [dict size $sram_pins] gated nets, of which [dict size $sram_groups] have a gate"
 }
 
-# The free registers and the other gates go behind the root's delay chain.
+# The free registers go behind the root's delay chain.
 set loads {}
 foreach iterm [net_loads $root_net] {
     if {$iterm ni $gate_pins} {
@@ -211,9 +270,44 @@ lassign [[$block findInst [get_full_name $root]] getLocation] rx ry
 # Its first stage drives the long nets to every branch of the free registers, so it is the strongest buffer.
 set stage [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $loads] -location [list \
     [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] -buffer_name clk_delay_root -net_name clk_delay_net_root]
-set chains [dict create root [list [get_full_name $stage]]]
-dict for {group entry} $sram_groups {
-    dict set chains $group [list [lindex $entry 0]]
+dict set chains root [list [get_full_name $stage]]
+
+# The root drives its chain and the gates, and the kit allows a fanout of 8. Beyond seven gates, the largest
+# gates stay on the root and the rest hang on trunk buffers of up to 8 gates each, taken west to east. Small gates
+# have the shortest trees, so the trunk's delay costs them the fewest chain stages.
+if {[llength $gate_pins] > 7} {
+    set by_size [lsort -integer -decreasing -index 1 [lmap pin $gate_pins {list $pin [dict get $gate_size $pin]}]]
+    set direct 7
+    while {$direct + int(ceil(([llength $by_size] - $direct) / 8.0)) > 7} {
+        incr direct -1
+    }
+    if {$direct < 0} {
+        error "clock: [llength $gate_pins] gates need more than one level of trunk buffers"
+    }
+    set placed [lsort -integer -index 0 [lmap entry [lrange $by_size $direct end] {
+        list [lindex [[[lindex $entry 0] getInst] getLocation] 0] [lindex $entry 0]
+    }]]
+    set count [expr {int(ceil([llength $placed] / 8.0))}]
+    for {set k 0} {$k < $count} {incr k} {
+        set first [expr {$k * [llength $placed] / $count}]
+        set last  [expr {($k + 1) * [llength $placed] / $count - 1}]
+        set names {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry [lrange $placed $first $last] {
+            set inst [[lindex $entry 1] getInst]
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend names "[$inst getName]/CLK"
+        }
+        set size [llength $names]
+        set trunk [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $names] -location [list \
+            [expr {$sum_x / $size / $dbu}] [expr {$sum_y / $size / $dbu}]] -buffer_name clk_gate_trunk_$k \
+            -net_name clk_gate_trunk_net_$k]
+        lappend branch_cells [$block findInst [get_full_name $trunk]]
+        puts "clock: trunk buffer $k drives $size gates"
+    }
 }
 
 # Register groups, sampled one pin in ten for speed
@@ -248,8 +342,8 @@ proc group_means {label} {
     set spread_now [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
     set register_mean [mean_arrival [concat {*}[dict values $groups]]]
     set latest_sram 0.0
-    dict for {group entry} $sram_groups {
-        set latest_sram [tcl::mathfunc::max $latest_sram [mean_arrival [lindex $entry 1]]]
+    dict for {group pins} $sram_groups {
+        set latest_sram [tcl::mathfunc::max $latest_sram [mean_arrival $pins]]
     }
     set advance_now [expr {$register_mean - $latest_sram}]
     if {$label ne ""} {
@@ -259,26 +353,40 @@ proc group_means {label} {
     return $means
 }
 
-# Stages are added to the earliest group until the advance is within 50 ps and the groups agree within 0.1 ns,
-# which is less than one stage.
+# A stage moves its group by 0.12 to 0.15 ns. Each group more than 0.13 ns ahead of the latest takes one stage a
+# round, and two where it is more than 0.4 ns ahead, so that no group passes the latest. Once none is that far
+# ahead, the earliest takes a stage until the advance is within 50 ps, and the sizing below closes the rest.
 for {set round 0} {$round < 30} {incr round} {
     detailed_placement
     global_route -congestion_iterations 100
     estimate_parasitics -global_routing
     set means [group_means "round $round"]
-    if {$advance_now >= $advance - 0.05 && $spread_now <= 0.1} {
-        break
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set behind {}
+    dict for {group time} $means {
+        if {$time < $latest - 0.13} {
+            dict set behind $group [expr {$time < $latest - 0.4 ? 2 : 1}]
+        }
+    }
+    if {![dict size $behind]} {
+        if {$advance_now >= $advance - 0.05} {
+            break
+        }
+        dict set behind [lindex [lsort -real -stride 2 -index 1 $means] 0] 1
     }
 
     # A new stage goes in front of the chain, so that its first stage keeps driving the branches.
-    set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
-    set stages [dict get $chains $earliest]
-    set first  [lindex $stages 0]
-    lassign [[$block findInst $first] getLocation] lx ly
-    set stage [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $first/A] -location [list \
-        [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]] -buffer_name clk_delay_$earliest \
-        -net_name clk_delay_net_$earliest]
-    dict set chains $earliest [linsert $stages 0 [get_full_name $stage]]
+    dict for {group count} $behind {
+        for {set k 0} {$k < $count} {incr k} {
+            set stages [dict get $chains $group]
+            set first  [lindex $stages 0]
+            lassign [[$block findInst $first] getLocation] lx ly
+            set stage [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $first/A] -location [list \
+                [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]] -buffer_name clk_delay_$group \
+                -net_name clk_delay_net_$group]
+            dict set chains $group [linsert $stages 0 [get_full_name $stage]]
+        }
+    }
 }
 
 # A stage moves its group by 0.12 ns or more, which is coarse against the 0.15 ns bound. Each stage of every chain
@@ -321,6 +429,29 @@ dict for {group stages} $chains {
         set_dont_touch [get_nets [[[[$block findInst $name] findITerm X] getNet] getName]]
     }
 }
+
+# Every buffer, inverter and gate of the clock trees is kept out of repair too, so that no repair resizes a
+# clock path after the groups were balanced.
+set queue [list [[$block findBTerm clk] getNet] [[$block findBTerm host_clk] getNet]]
+set clock_cells 0
+while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf_|inv_|\w*lgcp)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set_dont_touch [get_cells [$inst getName]]
+        incr clock_cells
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+}
+puts "clock: $clock_cells clock tree cells kept out of repair"
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -339,9 +470,10 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------
 
 # The SRAM inputs need the most hold, and sign-off reads them on extracted wires, so hold keeps 0.1 ns in hand.
+# No cell is sized down, because the SRAM input drivers' sharp slews carry the SRAM hold.
 repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.05 -skip_size_down
+repair_timing -hold -hold_margin 0.1 -skip_size_down
 detailed_placement
 check_placement -verbose
 global_connect

@@ -41,10 +41,11 @@ report_stage global_route
 # Repair on global routes
 # ------------------------------------------------------------------
 
-# Routed wires load some long nets more than the estimate does, so slew and load keep a margin.
+# Routed wires load some long nets more than the estimate does, so slew and load keep a margin. No cell is sized
+# down, so that the SRAM input drivers keep their sharp slews.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.05 -skip_size_down
+repair_timing -hold -hold_margin 0.1 -skip_size_down
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

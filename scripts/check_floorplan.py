@@ -172,13 +172,16 @@ def read_netlist(path):
 
 
 def read_settings(paths):
-    """The flow's routing layers and the fixed die, if any, as its scripts set them."""
+    """The flow's routing layers, the fixed die if any, and repairs that may size cells down."""
     routing = []
     fixed = []
+    sizing = []
     for path in paths:
         with open(path) as script:
             for line in script:
                 line = line.split("#", 1)[0]
+                if re.match(r"\s*repair_timing\b", line) and ("-skip_size_down" not in line or "-recover_power" in line):
+                    sizing.append(f"{path}: repair_timing may size cells down")
                 match = re.match(r"\s*set\s+fixed_die\s+\{([^}]*)\}", line)
                 if match:
                     values = match.group(1).split()
@@ -189,7 +192,7 @@ def read_settings(paths):
                     routing.append((path, match.group(1), match.group(2)))
     if len(fixed) != 1:
         raise Failure(f"{len(fixed)} settings of fixed_die in the flow's settings, 1 expected")
-    return routing, fixed[0]
+    return routing, fixed[0], sizing
 
 
 # ------------------------------------------------------------------
@@ -573,7 +576,8 @@ def main():
             if match:
                 blockages.append(tuple(int(v) / scale for v in match.groups()))
         netlist = read_netlist(args.netlist)
-        routing, fixed = read_settings(args.settings)
+        routing, fixed, sizing = read_settings(args.settings)
+        errors.extend(sizing)
         unknown = [c["master"] for c in components.values() if c["master"] not in masters]
         if unknown:
             raise Failure(f"{len(unknown)} components of masters without LEF, such as {unknown[0]}")
