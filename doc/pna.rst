@@ -170,62 +170,99 @@ need about 1.0 ns of hold at the slow corner with sharp input slews.
 ===========
 
 Utilization is the area of standard cells (placed, with scan flops, before
-the clock tree and repair) plus macros, over the core area. The core is sized
-for 56%, in the ratio 3:2. With the first estimate of 590,000 um2 of cells:
+the clock tree and repair) plus macros, over the core area. Every plain flop
+is counted as its scan twin. The die is 3:2 and no larger than the goal of
+2,184,300 um2, which is 90% of release 1.0.1's die. The core starts at
+(15.36, 15.12) um, on the site and row grid, and is sized for 56%:
 
 .. code-block:: text
 
-   core area  = (590,000 + 417,270) / 0.56   = 1,798,700 um2
-   core       = 1,650 x 1,090 um
-   die        = 1,680 x 1,120 um (15 um margin on each side)
+   core area  = (cells + 417,269) / 0.56
+   die        = (1.5 h) x h, with (1.5 h - 2 x 15.36) x (h - 2 x 15.12) = core area
+   core       = die less the margins, rounded down to whole sites (0.48 um) and rows (3.78 um)
 
-The outline was derived once, from the freeze synthesis with scan at TAPS 24,
-which gives 886,048 um2 of cells counted as scan flops, and is fixed from
-then on:
+Where the die so found is larger than the goal, the goal is the outline and
+utilization rises above 56%. At the goal:
 
 .. code-block:: text
 
-   core area  = (886,048 + 417,269) / 0.56  = 2,327,400 um2
-   core       = 1,877.28 x 1,239.84 um
-   die        = 1,908.03 x 1,272.02 um (2.427 mm2)
+   die        = 1,810.09 x 1,206.73 um (2,184,290 um2)
+   core       = 1,779.36 x 1,175.58 um (3,707 sites by 311 rows)
+   core area  = 2,091,800 um2, so 56% holds 754,100 um2 of cells with the SRAMs
 
-The floorplan places this die, and the core at (15.36, 15.12) um, on every
-run. Utilization is a figure that the floorplan prints and the floorplan
-check reports. A later change of the netlist moves it, and the check fails
-when it leaves 55% to 57% or when the outline differs from the one above.
+The floorplan derives the outline from the netlist on every run until the
+synthesis is final. The outline is then fixed by one setting, ``fixed_die``
+in ``flow/floorplan.tcl``, which the floorplan check reads too. The check
+fails when utilization leaves 55% to 57%, when the die is over the goal or
+not 3:2, and when the outline differs from the one derived or fixed.
 
-The regions keep their heights in proportion. The SRAM rows stay flush with
-the east edge at their planned widths, so the extra width goes to the west
-zone, which grows to about 630 um. Data flows from west to east along the long side. The
-regions at the first estimate are listed in Table 5, in um from the core's
-lower-left corner.
+The SRAM rows keep their order and stay flush with the east edge at their own
+widths, and their heights scale with the core. The regions at the goal
+outline are listed in Table 5, in um from the core's lower-left corner.
 
-.. table:: Table 5. Regions
+.. table:: Table 5. Regions at the goal outline
 
-   =============  ==================================  ==========================================================
-   Region         Place                               Contents
-   =============  ==================================  ==========================================================
-   west zone      x 0 to 380, full height             ingress, registers, correlator, burst estimator
-   upper FFT row  y 971 to 1,090, x 380 to 1,650, R0  ``bank0``, ``twiddle``, ``bank1``, pins facing south
-   FFT channel    y 791 to 971                        FFT engine, frame collector, window multiply
-   lower FFT row  y 672 to 791, MX                    ``bank2``, ``window``, ``bank3``, pins facing north,
-                                                      40 um channels between them and 55 um at each end
-   middle band    y 119 to 672, x 380 to 1,650        CORDIC, unwrap, tracker and decimator at the west,
-                                                      power accumulator under the lower row, readout at the east
-   power row      y 0 to 119, x 417 to 1,650, MX      ``power0``, ``power1``, pins facing north
-   =============  ==================================  ==========================================================
+   =============  ======================================  ==========================================================
+   Region         Place                                   Contents
+   =============  ======================================  ==========================================================
+   west zone      x 0 to 509 (upper row), 519 (lower      ingress, registers, correlator, burst estimator
+                  row), 576 (power row), full height
+   upper FFT row  y 1,054.62 to 1,173.40, R0              ``bank0``, ``twiddle``, ``bank1``, pins facing south
+   FFT channel    y 840.76 to 1,054.62 (214 um)           FFT engine, frame collector, window multiply
+   lower FFT row  y 721.98 to 840.76, MX                  ``bank2``, ``window``, ``bank3``, pins facing north,
+                                                          40 um channels between them and 55 um at each end
+   middle band    y 118.78 to 721.98                      CORDIC, unwrap, tracker and decimator at the west,
+                                                          power accumulator under the lower row, readout at the east
+   power row      y 0 to 118.78, MX                       ``power0``, ``power1``, pins facing north
+   =============  ======================================  ==========================================================
 
-Each SRAM row faces its logic. Macros in a row stand 10 um apart at least,
-because the SRAM layouts draw metal within 0.06 um of their edges and abutted
-macros break the Metal1 to Metal4 spacing rules. Macros are placed only in R0, MX, MY or R180,
-because their supply pins run upright on Metal4 and a quarter turn would lay
-them along the Metal5 straps. Over the macros only Metal5 is free for signals,
-so every north-south signal crosses the lower row through its channels. The
-lower row spans 2 x 416.64 + 236.80 + 2 x 40 + 2 x 55 = 1,260.08 um of its
-1,270 um. The ingress pins, ``clk`` and ``rst_n`` are on the west edge at the
-correlator's height. Readout, markers, ``host_clk`` and ``host_rst_n`` are on
-the east edge within the middle band. Test ports are on the south edge under
-the west zone.
+The upper row is 3 x 416.64 + 2 x 10 = 1,269.92 um long and the lower row
+spans 2 x 416.64 + 236.80 + 2 x 40 + 2 x 55 = 1,260.08 um. The west zone
+takes the rest of the core width, so it stays well above the 380 um that its
+logic needs in the first plan. Each SRAM row faces its logic. Macros in a row
+stand 10 um apart at least, because the SRAM layouts draw metal within
+0.06 um of their edges and abutted macros break the Metal1 to Metal4 spacing
+rules. Macros are placed only in R0, MX, MY or R180, because their supply pins
+run upright on Metal4 and a quarter turn would lay them along the Metal5
+straps. Over the macros only Metal5 is free for signals, so every north-south
+signal crosses the lower row through its channels.
+
+The ingress pins, ``clk`` and ``rst_n`` are on the west edge at the
+correlator's height. Test ports are on the south edge under the west zone.
+The readout pins are on the east edge within the middle band, in bus order at
+a pitch of 19 Metal3 tracks (7.98 um at the goal outline), as listed in
+Table 6 from south to north. The floorplan check holds this order.
+
+.. table:: Table 6. East edge pins, south to north
+
+   ========  ====================================================================
+   Position  Pins
+   ========  ====================================================================
+   1 to 5    ``host_clk``, ``host_rst_n``, ``trig_burst_start``,
+             ``trig_burst_end``, ``trig_holdover``
+   6 to 9    ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+             ``m_axis_tready``
+   10 to 73  ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``
+   ========  ====================================================================
+
+The zone report (``make zones``) gives the cell density of each region over
+its free area, the densest 100 um window in it and the global-route overflow
+by region. At the first placement of the 1.0.1 RTL in the goal outline (63.5%
+utilization), Table 7 shows the west zone no denser than the rest and free of
+overflow. It is therefore not widened. The only overflow, 18 gcell edges of
+one track each, lies in the lower row's channel between ``window`` and
+``bank3``, where north-south FFT signals cross.
+
+.. table:: Table 7. Zones at the first placement
+
+   ===========  ============  =================  ==================
+   Zone         Cell density  Densest 100 um     Overflowing edges
+   ===========  ============  =================  ==================
+   west zone    58.7%         68.0%              0
+   FFT channel  57.7%         65.8%              0
+   middle band  59.0%         68.8%              0
+   lower row    6.4%          47.4%              18
+   ===========  ============  =================  ==================
 
 6 Power Grid
 ============
@@ -252,10 +289,30 @@ on the read paths, the tightest class, and costs setup on the SRAM input
 paths, which have over 5 ns to spare. It also removes most of the hold that
 those inputs need. ``host_clk`` has its own small tree at the east edge.
 
-The SRAM clock gates hang on the root net, so no tap of a plain tree is early
-enough. Each SRAM is therefore fed through a branch buffer beside its gate and
-a buffer at its pin, and every register branch, the free registers and those
-of each clock gate, sits behind a delay chain balanced against the others.
+Every clock gate on ``clk`` is found from the netlist and moved to the root
+net, so that its registers and SRAMs see no more of the tree than the root
+and the gate. A gate that sits behind another gate stops the flow, because
+two gates in series would take part of a group out of balance. Each SRAM is
+fed through a branch buffer beside its gate and a buffer at its pin. The free
+registers and the registers of each gate form one group each, and every group
+sits behind a delay chain of its own. The root drives at most seven gates
+besides its own chain. Beyond that the largest gates stay on the root and the
+smaller ones, whose trees are shortest, hang on trunk buffers of up to eight
+gates each.
+
+The chains are balanced on global routes at the slow corner. A group more
+than 0.13 ns ahead of the latest one takes a stage, which moves it by 0.12 to
+0.15 ns. Once no group is that far ahead, the earliest takes stages until the
+SRAMs lead the register mean by 0.55 ns or more, and every stage is then sized
+to narrow the spread of the group means. The clock report gives the arrival
+of every group at every corner and fails a gate that drives no register, a
+register spread over 0.15 ns at any corner and an SRAM advance outside 0.1 to
+0.8 ns at the slow corner.
+
+Repair never sizes a cell down, so the SRAM input drivers keep the sharp slews
+that carry the SRAM hold. Every buffer, inverter and gate of the clock trees is
+kept out of repair once the groups are balanced. The floorplan check fails a
+flow script whose timing repair may size cells down.
 
 8 Test
 ======
@@ -263,17 +320,18 @@ of each clock gate, sits behind a delay chain balanced against the others.
 Every flop is a scan flop (``sg13g2_sdfrbpq_1`` and its relatives). There are
 eight chains. Chains 0 to 6 are on ``clk`` and chain 7 is on ``host_clk``,
 balanced within each domain and stitched by location after the first global
-placement. No chain ends on a synchronizer's first stage.
+placement. The flops behind the clock gates of ``clk`` are in ``clk``'s
+domain and go on chains 0 to 6. No chain ends on a synchronizer's first stage.
 
 9 Timing
 ========
 
-The path classes that set the clock are budgeted in Table 6 at the slow
+The path classes that set the clock are budgeted in Table 8 at the slow
 corner with 5% derate. The budgets follow from the period less the
 uncertainty and the port delay, for example 7.518 - 0.22 - 3.0 = 4.3 ns from
 ``s_axis`` to the first flop.
 
-.. table:: Table 6. Path budgets
+.. table:: Table 8. Path budgets
 
    ========================  =====================================  ===========================================
    Path                      Budget                                 Plan
@@ -321,9 +379,9 @@ workload, configuration and table loads, each reset alone in mid-traffic with
 an access in the first cycle after, both resets at minimum length together
 and from a random start, FIFO backpressure, gaps (including a zero-length
 gap), and a threshold at its limit. The workload run prints the figures of
-Table 7.
+Table 9.
 
-.. table:: Table 7. Workload figures
+.. table:: Table 9. Workload figures
 
    ===========================  =================================================  ========
    FIGURE line                  Meaning                                            Limit
