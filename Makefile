@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 export THREADS
 
 .PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative zones check-eco-count \
-        check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
+        check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture density-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -247,6 +247,13 @@ picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/place.def scripts/picture.tcl
 	PNA_DEF=$(BUILD)/place.def PNA_PICTURE=$@ $(call picture_run,scripts/picture.tcl) > $(BUILD)/logs/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/picture.log; false)
+
+density-picture: $(BUILD)/density.png
+
+$(BUILD)/density.png: $(BUILD)/place.def scripts/picture.tcl
+	PNA_DEF=$(BUILD)/place.def PNA_PICTURE=$@ PNA_PICTURE_WIDTH=1000 PNA_HEATMAP="Placement Density" \
+	  $(call picture_run,scripts/picture.tcl) > $(BUILD)/logs/density_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/density_picture.log; false)
 
 # The README's small picture, committed, from the latest layout stage
 LAYOUT_DEF ?= $(BUILD)/place.def

@@ -247,7 +247,8 @@ Table 6 from south to north. The floorplan check holds this order.
 
 The zone report (``make zones``) gives the cell density of each region over
 its free area, the densest 100 um window in it and the global-route overflow
-by region. At the first placement of the 1.0.1 RTL in the goal outline (63.5%
+by region, and ``make density-picture`` draws the placement density on 20 um
+tiles. At the first placement of the 1.0.1 RTL in the goal outline (63.5%
 utilization), Table 7 shows the west zone no denser than the rest and free of
 overflow. It is therefore not widened. The only overflow, 18 gcell edges of
 one track each, lies in the lower row's channel between ``window`` and
