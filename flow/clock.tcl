@@ -377,11 +377,12 @@ for {set round 0} {$round < 30} {incr round} {
 
     # A new stage goes in front of the chain, so that its first stage keeps driving the branches.
     dict for {group count} $behind {
+        set cell [expr {$group eq "root" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
         for {set k 0} {$k < $count} {incr k} {
             set stages [dict get $chains $group]
             set first  [lindex $stages 0]
             lassign [[$block findInst $first] getLocation] lx ly
-            set stage [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $first/A] -location [list \
+            set stage [insert_buffer -buffer_cell $cell -load_pins [get_pins $first/A] -location [list \
                 [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]] -buffer_name clk_delay_$group \
                 -net_name clk_delay_net_$group]
             dict set chains $group [linsert $stages 0 [get_full_name $stage]]
@@ -390,13 +391,14 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # A stage moves its group by 0.12 ns or more, which is coarse against the 0.15 ns bound. Each stage of every chain
-# therefore takes the size that narrows the spread of the means most while the advance holds. The root's last
-# stage keeps buf_8 or more for its long nets.
+# therefore takes the size that narrows the spread of the means most while the advance holds. Every stage of the
+# root's chain keeps buf_8 or more: its last stage drives the long nets, and a buf_4 ahead of it slowed the edge
+# into the free registers' tree by about 0.05 ns.
 set spread $spread_now
 dict for {group stages} $chains {
     foreach stage $stages {
         set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-        if {$group eq "root" && $stage eq [lindex $stages end]} {
+        if {$group eq "root"} {
             set sizes {sg13g2_buf_8 sg13g2_buf_16}
         }
         set best [[[$block findInst $stage] getMaster] getName]
