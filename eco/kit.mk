@@ -6,7 +6,6 @@ KIT_BUILD     := build/kit
 KIT_TECH_LEF  := $(KIT_BUILD)/lef/sg13g2_tech.lef
 KIT_RCX_RULES := $(KIT_BUILD)/IHP_rcx_patterns.rules
 KIT_LAYER_RC  := $(KIT_BUILD)/setRC.tcl
-ECO_BUILD     ?= build/pna_eco
 
 # Installed views, taken before any stage points the flow's variables at the kit
 KIT_FROM_TECH_LEF := $(TECH_LEF)

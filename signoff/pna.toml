@@ -1,95 +1,0 @@
-# ------------------------------------------------------------------
-# pna.toml  Sign-off configuration of the pna block
-# ------------------------------------------------------------------
-
-include = ["signoff/pna.limits.toml", "signoff/pna_power.toml"]
-design  = "design.json"
-
-[files]
-synth = "build/pna/synth.v"
-def   = "build/pna/final.def"
-gds   = "build/pna/final.gds"
-
-# ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/pna_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/pna_shift.sdc"]
-
-# ------------------------------------------------------------------
-# SRAMs
-# ------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[timing.macro_pin]]
-name   = ["power0.u_sram/A_DOUT*", "power1.u_sram/A_DOUT*"]
-reason = "the flow platform's Liberty of RM_IHPSG13_1P_256x48_c2_bm_bist gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the kit's 0.064 pF, so the SDC sets 0.064"
-
-# ------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are added in the layout, after synthesis"
-
-# ------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------
-
-# Test modes bypass the reset synchronizers, so the resets have an entry of their own there.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "host_rst_n"]
-modes  = ["shift"]
-reason = "test_mode passes both resets straight to the registers so that the tester controls them"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "host_rst_n"]
-modes  = ["func"]
-reason = "asynchronous resets of clk and host_clk, released through their own synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fifo.write_gray", "u_fifo.write_state", "u_fifo.read_gray", "u_fifo.read_state"]
-reason = "Gray pointers and Gray-coded flush states of the readout FIFO"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_core_reset.stage2", "u_host_reset.stage2"]
-reason = "each domain's synchronized reset, caught in the other domain to flush the readout FIFO"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_fifo.store"]
-reason = "FIFO words read by the host through a mux that the synchronized write pointer qualifies"
-
-# ------------------------------------------------------------------
-# Faults
-# ------------------------------------------------------------------
-
-# The crossings check judges the synchronizers alone, so the coding of what crosses is left to the FIFO's assertions.
-[[fault]]
-patch = "tests/faults/binary_write_pointer.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/flush_state_two_bit_step.patch"
-fails = "bench"

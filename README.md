@@ -135,11 +135,11 @@ and dry run of release 1.0.1 with an unknown release that must fail.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | generated cases, unit testbenches, scan and reset benches, mutant proofs, sign-off faults, bad inputs for the project's own checks |
 | `constraints/` | SDC of modes `func` and `shift` |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and report scripts |
-| `eco/` | the kit update and the ECO's make include |
-| `scripts/` | floorplan, ECO, hold-share, clock, scan-flush, reset, path, hand-off, GDS and picture scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, hand-off and report scripts |
+| `eco/` | the kit update, its checks and its make include |
+| `scripts/` | floorplan, banned-cell, hold-share, clock, scan-flush, reset, path, hand-off, release, GDS and picture scripts |
 | `tools/` | tool command lines, synthesis script and versions |
-| `signoff/` | sign-off configurations of the frozen design and the ECO, and the locked limits |
+| `signoff/` | sign-off configuration of release 2.0 (`pna2.toml`), its locked limits and the supply feed points |
 | `runs/` | table of layout runs, their records and the recorded sign-off figures |
 
 ## Open items and known weaknesses
