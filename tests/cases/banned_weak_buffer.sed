@@ -1,4 +1,4 @@
 # ------------------------------------------------------------------
-# eco_weak_buffer.sed  Routed DEF with one buffer resized to the banned drive
+# banned_weak_buffer.sed  Layout with one buffer resized to the banned drive
 # ------------------------------------------------------------------
-0,/^\(    - [^ ]*\) sg13g2_buf_2 /s//\1 sg13g2_buf_1 /
+0,/^\(    - [^ ]*\) sg13g2_buf_4 /s//\1 sg13g2_buf_1 /

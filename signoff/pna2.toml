@@ -1,14 +1,18 @@
 # ------------------------------------------------------------------
-# pna.toml  Sign-off configuration of the pna block
+# pna2.toml  Sign-off configuration of release 2.0 of pna
 # ------------------------------------------------------------------
 
-include = ["signoff/pna.limits.toml", "signoff/pna_power.toml"]
+include = ["signoff/pna2.limits.toml", "signoff/pna_power.toml"]
 design  = "design.json"
 
+# The updated kit's views, as eco/kit.mk writes them
+[vars]
+kit = "build/kit"
+
 [files]
-synth = "build/pna/synth.v"
-def   = "build/pna/final.def"
-gds   = "build/pna/final.gds"
+synth = "build/pna2/synth.v"
+def   = "build/pna2/final.def"
+gds   = "build/pna2/final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -80,6 +84,34 @@ reason = "each domain's synchronized reset, caught in the other domain to flush 
 scheme = "qualified"
 from   = ["u_fifo.store"]
 reason = "FIFO words read by the host through a mux that the synchronized write pointer qualifies"
+
+# ------------------------------------------------------------------
+# Updated kit
+# ------------------------------------------------------------------
+
+[platform]
+lef = [
+    "$kit/lef/sg13g2_tech.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef",
+    "$FLOW_HOME/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef",
+]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx  = "$kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "$kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx  = "$kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx  = "$kit/IHP_rcx_patterns.rules"
 
 # ------------------------------------------------------------------
 # Faults
