@@ -252,7 +252,10 @@ tiles. At the first placement of the 1.0.1 RTL in the goal outline (63.5%
 utilization), Table 7 shows the west zone no denser than the rest and free of
 overflow. It is therefore not widened. The only overflow, 18 gcell edges of
 one track each, lies in the lower row's channel between ``window`` and
-``bank3``, where north-south FFT signals cross.
+``bank3``, where north-south FFT signals cross. After the clock tree and
+repair, the route stage's global route leaves 74 edges over by one track each,
+all in the lower row's channels, and detailed routing ends without a
+violation.
 
 .. table:: Table 7. Zones at the first placement
 
