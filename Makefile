@@ -32,8 +32,8 @@ KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELLS) $(KIT_RCX_RULES) $(KIT_LAYER_RC)
 export PNA_LAYER_RC = $(abspath $(KIT_LAYER_RC))
 
 .PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
-        function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative scan-flush \
-        scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
+        function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative zones scan-flush \
+        scan-flush-negative xcheck xcheck-negative picture density-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -178,7 +178,7 @@ early: $(BUILD)/place.def
 # Floorplan and scan checks
 # ------------------------------------------------------------------
 
-FLOW_SETTINGS   = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
+FLOW_SETTINGS   = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/place.tcl flow/clock.tcl flow/route.tcl
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --netlist $(BUILD)/synth.v --lef $(CELL_LEF) $(SRAM_LEFS)
 
 check-floorplan: $(BUILD)/place.def
@@ -191,13 +191,31 @@ check-floorplan-negative: $(BUILD)/place.def
 	grep -q "bank2.u_sram has orientation E" $(BUILD)/logs/turned_sram.log
 	grep -q "window.u_sram has no halo" $(BUILD)/logs/turned_sram.log
 	grep -q "m_axis_tvalid at y .* outside the middle band" $(BUILD)/logs/turned_sram.log
-	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings tests/cases/routing_above_metal5.tcl > $(BUILD)/logs/routing_above_metal5.log
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings flow/floorplan.tcl tests/cases/routing_above_metal5.tcl > $(BUILD)/logs/routing_above_metal5.log
 	grep -q "routing layer TopMetal1 is outside Metal1 to Metal5" $(BUILD)/logs/routing_above_metal5.log
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings flow/floorplan.tcl tests/cases/repair_size_down.tcl \
+	  > $(BUILD)/logs/repair_size_down.log
+	grep -q "repair_size_down.tcl: repair_timing may size cells down" $(BUILD)/logs/repair_size_down.log
 	sed -f tests/cases/floorplan_moved_outline.sed $(BUILD)/place.def > $(BUILD)/moved_outline.def
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/moved_outline.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/moved_outline.log
-	grep -q "die .* differs from the frozen outline" $(BUILD)/logs/moved_outline.log
-	grep -q "core .* differs from the frozen core" $(BUILD)/logs/moved_outline.log
-	@echo "check-floorplan-negative: the three bad inputs failed as they must"
+	grep -q "die area .* is over the goal" $(BUILD)/logs/moved_outline.log
+	grep -q "die .* differs from the planned outline" $(BUILD)/logs/moved_outline.log
+	grep -q "core .* differs from the planned core" $(BUILD)/logs/moved_outline.log
+	sed -f tests/cases/floorplan_swapped_data.sed $(BUILD)/place.def > $(BUILD)/swapped_data.def
+	! cmp -s $(BUILD)/place.def $(BUILD)/swapped_data.def
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/swapped_data.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/swapped_data.log
+	grep -q "m_axis_tdata\[21\] stands where m_axis_tdata\[20\] belongs" $(BUILD)/logs/swapped_data.log
+	@echo "check-floorplan-negative: the five bad inputs failed as they must"
+
+# Cell density and global-route overflow of each floorplan zone, on the placement unless ZONE_DEF names a stage
+ZONE_DEF ?= $(BUILD)/place.def
+
+zones: $(ZONE_DEF) scripts/zone_report.tcl
+	@mkdir -p $(BUILD)/reports
+	PNA_DEF=$(ZONE_DEF) PNA_REPORTS=$(BUILD)/reports $(call layout_run,scripts/zone_report.tcl,$(BUILD)/logs/zones.log) \
+	  > /dev/null || (tail -20 $(BUILD)/logs/zones.log; false)
+	@sed -n '1,/^$$/p' $(BUILD)/reports/zones.rpt
+	@tail -1 $(BUILD)/reports/zones.rpt
 
 # A supply pin taken off its net and outputs without delays must each fail the placement checks.
 check-place-negative: $(BUILD)/place.def
@@ -299,6 +317,13 @@ picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/place.def scripts/picture.tcl
 	PNA_DEF=$(BUILD)/place.def PNA_PICTURE=$@ $(call picture_run,scripts/picture.tcl) > $(BUILD)/logs/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/picture.log; false)
+
+density-picture: $(BUILD)/density.png
+
+$(BUILD)/density.png: $(BUILD)/place.def scripts/picture.tcl
+	PNA_DEF=$(BUILD)/place.def PNA_PICTURE=$@ PNA_PICTURE_WIDTH=1000 PNA_HEATMAP="Placement Density" \
+	  $(call picture_run,scripts/picture.tcl) > $(BUILD)/logs/density_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/density_picture.log; false)
 
 # The README's small picture, committed, from the latest layout stage
 LAYOUT_DEF ?= $(BUILD)/place.def
