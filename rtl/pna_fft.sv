@@ -345,16 +345,12 @@ module pna_fft (
     logic signed [16:0] diff_im;
     logic signed [15:0] twiddle_re;
     logic signed [15:0] twiddle_im;
-    logic signed [32:0] prod_rr;
-    logic signed [32:0] prod_ii;
-    logic signed [32:0] prod_ri;
-    logic signed [32:0] prod_ir;
+    logic signed [32:0] prod_re;
+    logic signed [32:0] prod_im;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [33:0] rot_re;
+    logic signed [33:0] rotated;
     /* verilator lint_on UNUSEDSIGNAL */
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [33:0] rot_im;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0]        rot_re;
     logic [31:0]        result_a;
     logic [31:0]        result_b;
 
@@ -390,32 +386,40 @@ module pna_fft (
     assign sum_re = 17'(signed'(word_a[15:0])) + 17'(signed'(word_b[15:0]));
     assign sum_im = 17'(signed'(word_a[31:16])) + 17'(signed'(word_b[31:16]));
 
-    // Sum, difference and twiddle operands
+    // Sum and difference operands
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             half_re[0] <= '0;
             half_im[0] <= '0;
             diff_re    <= '0;
             diff_im    <= '0;
-            twiddle_re <= '0;
-            twiddle_im <= '0;
         end else if (transform) begin
             half_re[0] <= sum_re[16:1];
             half_im[0] <= sum_im[16:1];
-            diff_re    <= 17'(signed'(word_a[15:0])) - 17'(signed'(word_b[15:0]));
-            diff_im    <= 17'(signed'(word_a[31:16])) - 17'(signed'(word_b[31:16]));
-            twiddle_re <= twiddle_word[15:0];
-            twiddle_im <= twiddle_word[31:16];
+            if (cycle[0]) begin
+                diff_re <= 17'(signed'(word_a[15:0])) - 17'(signed'(word_b[15:0]));
+                diff_im <= 17'(signed'(word_a[31:16])) - 17'(signed'(word_b[31:16]));
+            end
         end
     end
 
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_rr (.clk(clk), .rst_n(rst_n), .a(diff_re), .b(twiddle_re), .product(prod_rr));
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ii (.clk(clk), .rst_n(rst_n), .a(diff_im), .b(twiddle_im), .product(prod_ii));
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ri (.clk(clk), .rst_n(rst_n), .a(diff_re), .b(twiddle_im), .product(prod_ri));
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ir (.clk(clk), .rst_n(rst_n), .a(diff_im), .b(twiddle_re), .product(prod_ir));
+    // Two multipliers make the four products over two cycles. The difference is held for both, and the twiddle
+    // halves are swapped between the two operand registers on the D side, to keep any select out of the
+    // partial-product path. Products re*re and im*im arrive in cycle 2k+6, re*im and im*re in 2k+7.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            twiddle_re <= '0;
+            twiddle_im <= '0;
+        end else if (transform) begin
+            twiddle_re <= cycle[0] ? twiddle_word[15:0] : twiddle_im;
+            twiddle_im <= cycle[0] ? twiddle_word[31:16] : twiddle_re;
+        end
+    end
 
-    assign rot_re = 34'(prod_rr) - 34'(prod_ii);
-    assign rot_im = 34'(prod_ri) + 34'(prod_ir);
+    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_re (.clk(clk), .rst_n(rst_n), .a(diff_re), .b(twiddle_re), .product(prod_re));
+    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_im (.clk(clk), .rst_n(rst_n), .a(diff_im), .b(twiddle_im), .product(prod_im));
+
+    assign rotated = cycle[0] ? 34'(prod_re) + 34'(prod_im) : 34'(prod_re) - 34'(prod_im);
 
     // Sum delay and rotated difference
     always_ff @(posedge clk or negedge rst_n) begin
@@ -425,16 +429,21 @@ module pna_fft (
             half_re[2] <= '0;
             half_im[2] <= '0;
             result_a   <= '0;
-            result_b   <= '0;
+            rot_re     <= '0;
         end else if (transform) begin
             half_re[1] <= half_re[0];
             half_im[1] <= half_im[0];
             half_re[2] <= half_re[1];
             half_im[2] <= half_im[1];
             result_a   <= {half_im[2], half_re[2]};
-            result_b   <= {sat16(rot_im[33:16]), sat16(rot_re[33:16])};
+            if (!cycle[0]) begin
+                rot_re <= sat16(rotated[33:16]);
+            end
         end
     end
+
+    // The imaginary half goes to the bank input straight from the second product, so the write keeps its slot
+    assign result_b = {sat16(rotated[33:16]), rot_re};
 
     // ------------------------------------------------------------------
     // Bin stream
