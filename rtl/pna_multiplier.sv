@@ -19,6 +19,13 @@ module pna_multiplier #(
 
     logic signed [A_WIDTH+LOW_WIDTH:0]    partial_low;
     logic signed [A_WIDTH+HIGH_WIDTH-1:0] partial_high;
+    logic signed [A_WIDTH+LOW_WIDTH:0]    low_next;
+    logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_next;
+    logic signed [P_WIDTH-1:0]            product_next;
+
+    assign low_next     = a * $signed({1'b0, b[LOW_WIDTH-1:0]});
+    assign high_next    = a * $signed(b[B_WIDTH-1:LOW_WIDTH]);
+    assign product_next = (P_WIDTH'(partial_high) <<< LOW_WIDTH) + P_WIDTH'(partial_low);
 
     // Partial products of the low and high halves of b
     always_ff @(posedge clk or negedge rst_n) begin
@@ -26,8 +33,8 @@ module pna_multiplier #(
             partial_low  <= '0;
             partial_high <= '0;
         end else begin
-            partial_low  <= a * $signed({1'b0, b[LOW_WIDTH-1:0]});
-            partial_high <= a * $signed(b[B_WIDTH-1:LOW_WIDTH]);
+            partial_low  <= low_next;
+            partial_high <= high_next;
         end
     end
 
@@ -36,7 +43,7 @@ module pna_multiplier #(
         if (!rst_n) begin
             product <= '0;
         end else begin
-            product <= (P_WIDTH'(partial_high) <<< LOW_WIDTH) + P_WIDTH'(partial_low);
+            product <= product_next;
         end
     end
 

@@ -65,37 +65,42 @@ module pna_power (
     // Bin power
     // ------------------------------------------------------------------
 
-    logic [3:0]         acc_valid;
-    logic [7:0]         acc_index [4];
-    logic [3:0]         acc_first;
+    logic [4:0]         acc_valid;
+    logic [7:0]         acc_index [5];
+    logic [4:0]         acc_first;
     logic               acc_last;
     logic [8:0]         acc_r;
     logic [14:0]        acc_m;
     logic               acc_restart;
-    logic signed [15:0] operand_re;
+    logic signed [15:0] operand;
     logic signed [15:0] operand_im;
-    logic signed [31:0] square_re;
-    logic signed [31:0] square_im;
+    logic signed [31:0] square;
     logic [32:0]        bin_power;
 
+    // One squarer takes the real part in the cycle after the bin and the imaginary part in the next, which a bin
+    // every two cycles allows. The operand is chosen on the D side, to keep the select out of the squarer path.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operand_re <= '0;
+            operand    <= '0;
             operand_im <= '0;
-        end else if (bin_valid) begin
-            operand_re <= bin_re;
-            operand_im <= bin_im;
+        end else begin
+            operand <= bin_valid ? bin_re : operand_im;
+            if (bin_valid) begin
+                operand_im <= bin_im;
+            end
         end
     end
 
-    pna_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_re (.clk(clk), .rst_n(rst_n), .a(operand_re), .b(operand_re), .product(square_re));
-    pna_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square_im (.clk(clk), .rst_n(rst_n), .a(operand_im), .b(operand_im), .product(square_im));
+    pna_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square (.clk(clk), .rst_n(rst_n), .a(operand), .b(operand), .product(square));
 
+    // The real square is loaded first and the imaginary one added a cycle later
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_power <= '0;
         end else if (acc_valid[2]) begin
-            bin_power <= 33'(unsigned'(square_re)) + 33'(unsigned'(square_im));
+            bin_power <= 33'(unsigned'(square));
+        end else if (acc_valid[3]) begin
+            bin_power <= bin_power + 33'(unsigned'(square));
         end
     end
 
@@ -108,14 +113,14 @@ module pna_power (
             acc_r       <= '0;
             acc_m       <= '0;
             acc_restart <= 1'b0;
-            for (int i = 0; i < 4; i++) begin
+            for (int i = 0; i < 5; i++) begin
                 acc_index[i] <= '0;
             end
         end else begin
-            acc_valid <= run ? {acc_valid[2:0], bin_valid} : 4'd0;
-            acc_first <= {acc_first[2:0], bin_first_of_set};
+            acc_valid <= run ? {acc_valid[3:0], bin_valid} : 5'd0;
+            acc_first <= {acc_first[3:0], bin_first_of_set};
             acc_index[0] <= bin_index;
-            for (int i = 1; i < 4; i++) begin
+            for (int i = 1; i < 5; i++) begin
                 acc_index[i] <= acc_index[i-1];
             end
             if (bin_valid) begin
@@ -157,12 +162,14 @@ module pna_power (
 
     // A set restarted by RUN fills power0 even while an older drain still reads it. Its spectra then skip the
     // buffer and the set is dropped at its end.
+    // The read follows the shared squarer by one cycle, like the write, so their distance stays three cycles and
+    // reads and writes keep opposite cycles of the bin rate.
     assign acc_blocked = drain_busy & (drain_buffer == fill_buffer);
-    assign acc_read    = acc_valid[0] & ~acc_first[0] & ~acc_blocked;
-    assign acc_write   = acc_valid[3] & run & ~acc_blocked;
-    assign set_done    = acc_valid[3] & run & acc_last & (acc_index[3] == 8'd255);
+    assign acc_read    = acc_valid[1] & ~acc_first[1] & ~acc_blocked;
+    assign acc_write   = acc_valid[4] & run & ~acc_blocked;
+    assign set_done    = acc_valid[4] & run & acc_last & (acc_index[4] == 8'd255);
 
-    assign acc_sum = (acc_first[3] ? 48'd0 : acc_word[fill_buffer]) + 48'(bin_power);
+    assign acc_sum = (acc_first[4] ? 48'd0 : acc_word[fill_buffer]) + 48'(bin_power);
 
     // Accumulated words, straight into flops
     always_ff @(posedge clk or negedge rst_n) begin
@@ -192,7 +199,7 @@ module pna_power (
             fill_buffer <= 1'b0;
             set_spoiled <= 1'b0;
         end else begin
-            if (acc_valid[3] && run && acc_blocked) begin
+            if (acc_valid[4] && run && acc_blocked) begin
                 set_spoiled <= 1'b1;
             end
             if (set_done) begin
@@ -352,11 +359,11 @@ module pna_power (
                     if (acc_write) begin
                         power_men[n]  <= 1'b1;
                         power_wen[n]  <= 1'b1;
-                        power_addr[n] <= acc_index[3];
+                        power_addr[n] <= acc_index[4];
                         power_din[n]  <= acc_sum;
                     end else if (acc_read) begin
                         power_men[n]  <= 1'b1;
-                        power_addr[n] <= acc_index[0];
+                        power_addr[n] <= acc_index[1];
                     end
                 end
             end
@@ -380,5 +387,35 @@ module pna_power (
 
     assign clock_enable = (run ^ run_seen) | bin_valid | (|acc_valid) | drain_busy | host_reset_seen
                         | (|read_flight) | power_men[0] | power_men[1];
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------
+    // Clock request checks
+    // ------------------------------------------------------------------
+
+    // The load conditions of the registers, written apart from the clock request. The squarer and its operand
+    // count only while a bin is in flight, because RUN may leave them stale with no bin that reads them.
+    logic square_settled;
+    logic pipeline_due;
+    logic port_due;
+    logic set_due;
+    logic drain_due;
+
+    assign square_settled = (u_square.partial_low == u_square.low_next) && (u_square.partial_high == u_square.high_next)
+                          && (square == u_square.product_next);
+    assign pipeline_due = bin_valid | ((run ? {acc_valid[3:0], bin_valid} : 5'd0) != acc_valid)
+                        | (acc_valid[0] & (operand != operand_im)) | ((|acc_valid[3:0]) & ~square_settled)
+                        | acc_valid[2] | acc_valid[3];
+    assign port_due     = power_men[0] | power_men[1] | acc_write | acc_read | drain_read;
+    assign set_due      = (run ^ run_seen) | set_done | (acc_valid[4] & run & acc_blocked);
+    assign drain_due    = drain_busy | host_reset_seen | (|read_flight);
+
+    // The gate samples the request while the clock is low, so the request after each edge decides the next one
+    gate_request_covers_loads: assert property (@(negedge clk) disable iff (!rst_n)
+        !clock_enable |-> !(pipeline_due | port_due | set_due | drain_due));
+
+    // The shared squarer takes a bin every two cycles at most
+    bin_spacing: assert property (@(negedge clk) disable iff (!rst_n) !(bin_valid && acc_valid[0]));
+`endif
 
 endmodule

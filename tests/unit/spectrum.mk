@@ -30,9 +30,9 @@ pna_decimator_tb_FILES := rtl/pna_multiplier.sv rtl/pna_decimator.sv rtl/pna_clo
 VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads $(THREADS) -j $(THREADS) \
           +define+FUNCTIONAL --x-initial unique --x-assign unique
 
-.PHONY: all four-state $(TESTS)
+.PHONY: all four-state gate-check-negative $(TESTS)
 
-all: $(TESTS) four-state
+all: $(TESTS) four-state gate-check-negative
 
 $(TESTS):
 	@mkdir -p $(OBJ_ROOT)
@@ -53,3 +53,21 @@ four-state:
 	@$(foreach test,$(TESTS),$(call four_state_case,$(call four_state_name,$(test)),$(test),1, \
 	  +define+FUNCTIONAL $($(test)_FILES)) &&) true
 	$(call four_state_judge,$(FOUR_STATE_CASES))
+
+# ------------------------------------------------------------------
+# Clock request check on a bad input
+# ------------------------------------------------------------------
+
+# A power unit whose request drops the last pipeline step must stop on its own clock request check
+GATE_NEGATIVE := $(OBJ_ROOT)/gate_check_negative
+
+gate-check-negative:
+	@mkdir -p $(GATE_NEGATIVE)
+	sed -f tests/cases/gate_power_early.sed rtl/pna_power.sv > $(GATE_NEGATIVE)/pna_power.sv
+	! cmp -s rtl/pna_power.sv $(GATE_NEGATIVE)/pna_power.sv
+	$(VERILATOR) $(VFLAGS) --top-module pna_power_tb -Mdir $(GATE_NEGATIVE)/obj -o pna_power_tb \
+	    $(patsubst rtl/pna_power.sv,$(GATE_NEGATIVE)/pna_power.sv,$(pna_power_tb_FILES)) > $(GATE_NEGATIVE)/build.log 2>&1 \
+	    || (tail -30 $(GATE_NEGATIVE)/build.log; false)
+	! $(GATE_NEGATIVE)/obj/pna_power_tb +verilator+rand+reset+2 > $(GATE_NEGATIVE)/run.log 2>&1
+	grep -q "Assertion failed in .*gate_request_covers_loads" $(GATE_NEGATIVE)/run.log
+	@echo "gate-check-negative: the early gate failed its check as it must"
