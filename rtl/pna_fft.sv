@@ -339,8 +339,8 @@ module pna_fft (
     logic signed [16:0] sum_im;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    logic [15:0]        half_re [3];
-    logic [15:0]        half_im [3];
+    logic [15:0]        half_re [2];
+    logic [15:0]        half_im [2];
     logic signed [16:0] diff_re;
     logic signed [16:0] diff_im;
     logic signed [15:0] twiddle_re;
@@ -386,20 +386,23 @@ module pna_fft (
     assign sum_re = 17'(signed'(word_a[15:0])) + 17'(signed'(word_b[15:0]));
     assign sum_im = 17'(signed'(word_a[31:16])) + 17'(signed'(word_b[31:16]));
 
-    // Sum and difference operands
+    // Sum and difference operands, loaded in the select slot. The difference is held for both products, and
+    // the sum steps once more so that it is still there at the write, four cycles on.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             half_re[0] <= '0;
             half_im[0] <= '0;
+            half_re[1] <= '0;
+            half_im[1] <= '0;
             diff_re    <= '0;
             diff_im    <= '0;
-        end else if (transform) begin
+        end else if (transform && cycle[0]) begin
             half_re[0] <= sum_re[16:1];
             half_im[0] <= sum_im[16:1];
-            if (cycle[0]) begin
-                diff_re <= 17'(signed'(word_a[15:0])) - 17'(signed'(word_b[15:0]));
-                diff_im <= 17'(signed'(word_a[31:16])) - 17'(signed'(word_b[31:16]));
-            end
+            half_re[1] <= half_re[0];
+            half_im[1] <= half_im[0];
+            diff_re    <= 17'(signed'(word_a[15:0])) - 17'(signed'(word_b[15:0]));
+            diff_im    <= 17'(signed'(word_a[31:16])) - 17'(signed'(word_b[31:16]));
         end
     end
 
@@ -421,28 +424,17 @@ module pna_fft (
 
     assign rotated = cycle[0] ? 34'(prod_re) + 34'(prod_im) : 34'(prod_re) - 34'(prod_im);
 
-    // Sum delay and rotated difference
+    // Real half of the rotated difference
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            half_re[1] <= '0;
-            half_im[1] <= '0;
-            half_re[2] <= '0;
-            half_im[2] <= '0;
-            result_a   <= '0;
-            rot_re     <= '0;
-        end else if (transform) begin
-            half_re[1] <= half_re[0];
-            half_im[1] <= half_im[0];
-            half_re[2] <= half_re[1];
-            half_im[2] <= half_im[1];
-            result_a   <= {half_im[2], half_re[2]};
-            if (!cycle[0]) begin
-                rot_re <= sat16(rotated[33:16]);
-            end
+            rot_re <= '0;
+        end else if (transform && !cycle[0]) begin
+            rot_re <= sat16(rotated[33:16]);
         end
     end
 
     // The imaginary half goes to the bank input straight from the second product, so the write keeps its slot
+    assign result_a = {half_im[1], half_re[1]};
     assign result_b = {sat16(rotated[33:16]), rot_re};
 
     // ------------------------------------------------------------------
