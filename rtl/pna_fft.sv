@@ -4,12 +4,10 @@
 
 module pna_fft (
     input  logic        clk,
+    input  logic        free_clk,
     input  logic        rst_n,
     input  logic        run,
-    // Carried for the port map only, because the SRAM wrappers take scan_en themselves
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        scan_en,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic        dec_valid,
     input  logic [15:0] dec_data,
@@ -157,9 +155,26 @@ module pna_fft (
     logic               collect_write;
     logic               collect_parity;
 
+    logic collect_clk;
+
+    pna_clock_gate u_collect_gate (
+        .clk     (free_clk),
+        .enable  (dec_valid & clock_enable),
+        .scan_en (scan_en),
+        .gclk    (collect_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            collect_valid   <= '0;
+            collect_valid <= '0;
+        end else begin
+            collect_valid <= run ? {collect_valid[3:0], dec_valid} : 5'd0;
+        end
+    end
+
+    // Loaded on every decimated sample
+    always_ff @(posedge collect_clk or negedge rst_n) begin
+        if (!rst_n) begin
             collect_data    <= '0;
             collect_index   <= '0;
             collect_first   <= 1'b0;
@@ -168,16 +183,13 @@ module pna_fft (
             collect_m       <= '0;
             collect_restart <= 1'b0;
         end else begin
-            collect_valid <= run ? {collect_valid[3:0], dec_valid} : 5'd0;
-            if (dec_valid) begin
-                collect_data    <= dec_data;
-                collect_index   <= dec_index;
-                collect_first   <= dec_frame_first;
-                collect_last    <= dec_frame_last;
-                collect_r       <= dec_set_r;
-                collect_m       <= dec_set_m;
-                collect_restart <= dec_restart;
-            end
+            collect_data    <= dec_data;
+            collect_index   <= dec_index;
+            collect_first   <= dec_frame_first;
+            collect_last    <= dec_frame_last;
+            collect_r       <= dec_set_r;
+            collect_m       <= dec_set_m;
+            collect_restart <= dec_restart;
         end
     end
 
@@ -388,7 +400,16 @@ module pna_fft (
 
     // Sum and difference operands, loaded in the select slot. The difference is held for both products, and
     // the sum steps once more so that it is still there at the write, four cycles on.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic operand_clk;
+
+    pna_clock_gate u_operand_gate (
+        .clk     (free_clk),
+        .enable  (transform & cycle[0] & clock_enable),
+        .scan_en (scan_en),
+        .gclk    (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             half_re[0] <= '0;
             half_im[0] <= '0;
@@ -396,7 +417,7 @@ module pna_fft (
             half_im[1] <= '0;
             diff_re    <= '0;
             diff_im    <= '0;
-        end else if (transform && cycle[0]) begin
+        end else begin
             half_re[0] <= sum_re[16:1];
             half_im[0] <= sum_im[16:1];
             half_re[1] <= half_re[0];
@@ -443,21 +464,34 @@ module pna_fft (
 
     logic [31:0] bin_word_data;
 
+    logic        bin_clk;
+
     assign bin_word_data = bank_word[{work_buffer, select_parity}];
+
+    pna_clock_gate u_bin_gate (
+        .clk     (free_clk),
+        .enable  (power_pass & select_slot & clock_enable),
+        .scan_en (scan_en),
+        .gclk    (bin_clk)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_valid <= 1'b0;
+        end else begin
+            bin_valid <= power_pass & select_slot;
+        end
+    end
+
+    always_ff @(posedge bin_clk or negedge rst_n) begin
+        if (!rst_n) begin
             bin_index <= '0;
             bin_re    <= '0;
             bin_im    <= '0;
         end else begin
-            bin_valid <= power_pass & select_slot;
-            if (power_pass & select_slot) begin
-                bin_index <= select_k;
-                bin_re    <= bin_word_data[15:0];
-                bin_im    <= bin_word_data[31:16];
-            end
+            bin_index <= select_k;
+            bin_re    <= bin_word_data[15:0];
+            bin_im    <= bin_word_data[31:16];
         end
     end
 
@@ -593,5 +627,42 @@ module pna_fft (
 
     assign clock_enable = (run ^ run_seen) | tab_we | (dec_valid & run) | (|collect_valid) | (state != IDLE)
                         | bin_valid | any_access;
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------
+    // Clock request checks
+    // ------------------------------------------------------------------
+
+    // The load conditions of the registers, written apart from the clock request. The multipliers count only
+    // while their products are still to be read, and the cycle count only outside IDLE, where it is read.
+    logic window_settled;
+    logic butterfly_settled;
+    logic collect_due;
+    logic sequence_due;
+    logic butterfly_due;
+    logic bin_due;
+    logic port_due;
+
+    assign window_settled    = (u_window_multiply.partial_low == u_window_multiply.low_next)
+                             && (u_window_multiply.partial_high == u_window_multiply.high_next)
+                             && (u_window_multiply.product == u_window_multiply.product_next);
+    assign butterfly_settled = (u_mult_re.partial_low == u_mult_re.low_next)
+                             && (u_mult_re.partial_high == u_mult_re.high_next)
+                             && (u_mult_re.product == u_mult_re.product_next)
+                             && (u_mult_im.partial_low == u_mult_im.low_next)
+                             && (u_mult_im.partial_high == u_mult_im.high_next)
+                             && (u_mult_im.product == u_mult_im.product_next);
+
+    assign collect_due   = dec_valid | ((run ? {collect_valid[3:0], dec_valid} : 5'd0) != collect_valid)
+                         | ((|collect_valid) & ~window_settled);
+    assign sequence_due  = (run ^ run_seen) | frame_done | (state != IDLE) | (!run & fill_buffer);
+    assign butterfly_due = transform | (write_issue & ~butterfly_settled);
+    assign bin_due       = (power_pass & select_slot) | bin_valid;
+    assign port_due      = any_access | tab_we | (dec_valid & run) | collect_write | read_issue | write_issue;
+
+    // The gate samples the request while the clock is low, so the request after each edge decides the next one
+    gate_request_covers_loads: assert property (@(negedge clk) disable iff (!rst_n)
+        !clock_enable |-> !(collect_due | sequence_due | butterfly_due | bin_due | port_due));
+`endif
 
 endmodule

@@ -58,16 +58,22 @@ four-state:
 # Clock request check on a bad input
 # ------------------------------------------------------------------
 
-# A power unit whose request drops the last pipeline step must stop on its own clock request check
+# A unit whose request drops its last pipeline step must stop on its own clock request check
 GATE_NEGATIVE := $(OBJ_ROOT)/gate_check_negative
 
+# Unit, testbench, sed script
+define gate_negative
+	@mkdir -p $(GATE_NEGATIVE)/$(1)
+	sed -f $(3) rtl/pna_$(1).sv > $(GATE_NEGATIVE)/$(1)/pna_$(1).sv
+	! cmp -s rtl/pna_$(1).sv $(GATE_NEGATIVE)/$(1)/pna_$(1).sv
+	$(VERILATOR) $(VFLAGS) --top-module $(2) -Mdir $(GATE_NEGATIVE)/$(1)/obj -o $(2) \
+	    $(patsubst rtl/pna_$(1).sv,$(GATE_NEGATIVE)/$(1)/pna_$(1).sv,$($(2)_FILES)) > $(GATE_NEGATIVE)/$(1)/build.log 2>&1 \
+	    || (tail -30 $(GATE_NEGATIVE)/$(1)/build.log; false)
+	! $(GATE_NEGATIVE)/$(1)/obj/$(2) +verilator+rand+reset+2 > $(GATE_NEGATIVE)/$(1)/run.log 2>&1
+	grep -q "pna_$(1)\.sv:[0-9]*: Assertion failed in .*gate_request_covers_loads" $(GATE_NEGATIVE)/$(1)/run.log
+endef
+
 gate-check-negative:
-	@mkdir -p $(GATE_NEGATIVE)
-	sed -f tests/cases/gate_power_early.sed rtl/pna_power.sv > $(GATE_NEGATIVE)/pna_power.sv
-	! cmp -s rtl/pna_power.sv $(GATE_NEGATIVE)/pna_power.sv
-	$(VERILATOR) $(VFLAGS) --top-module pna_power_tb -Mdir $(GATE_NEGATIVE)/obj -o pna_power_tb \
-	    $(patsubst rtl/pna_power.sv,$(GATE_NEGATIVE)/pna_power.sv,$(pna_power_tb_FILES)) > $(GATE_NEGATIVE)/build.log 2>&1 \
-	    || (tail -30 $(GATE_NEGATIVE)/build.log; false)
-	! $(GATE_NEGATIVE)/obj/pna_power_tb +verilator+rand+reset+2 > $(GATE_NEGATIVE)/run.log 2>&1
-	grep -q "Assertion failed in .*gate_request_covers_loads" $(GATE_NEGATIVE)/run.log
-	@echo "gate-check-negative: the early gate failed its check as it must"
+	$(call gate_negative,power,pna_power_tb,tests/cases/gate_power_early.sed)
+	$(call gate_negative,fft,pna_fft_tb,tests/cases/gate_fft_early.sed)
+	@echo "gate-check-negative: both early gates failed their checks as they must"
