@@ -406,7 +406,6 @@ module pna #(
 
     pna_fft u_fft (
         .clk              (fft_clk),
-        .free_clk         (clk),
         .rst_n            (core_rst_n),
         .run              (run),
         .scan_en          (scan_en),

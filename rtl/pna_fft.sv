@@ -4,10 +4,12 @@
 
 module pna_fft (
     input  logic        clk,
-    input  logic        free_clk,
     input  logic        rst_n,
     input  logic        run,
+    // Carried for the port map only, because the SRAM wrappers take scan_en themselves
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        scan_en,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic        dec_valid,
     input  logic [15:0] dec_data,
@@ -155,26 +157,9 @@ module pna_fft (
     logic               collect_write;
     logic               collect_parity;
 
-    logic collect_clk;
-
-    pna_clock_gate u_collect_gate (
-        .clk     (free_clk),
-        .enable  (dec_valid & clock_enable),
-        .scan_en (scan_en),
-        .gclk    (collect_clk)
-    );
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            collect_valid <= '0;
-        end else begin
-            collect_valid <= run ? {collect_valid[3:0], dec_valid} : 5'd0;
-        end
-    end
-
-    // Loaded on every decimated sample
-    always_ff @(posedge collect_clk or negedge rst_n) begin
-        if (!rst_n) begin
+            collect_valid   <= '0;
             collect_data    <= '0;
             collect_index   <= '0;
             collect_first   <= 1'b0;
@@ -183,13 +168,16 @@ module pna_fft (
             collect_m       <= '0;
             collect_restart <= 1'b0;
         end else begin
-            collect_data    <= dec_data;
-            collect_index   <= dec_index;
-            collect_first   <= dec_frame_first;
-            collect_last    <= dec_frame_last;
-            collect_r       <= dec_set_r;
-            collect_m       <= dec_set_m;
-            collect_restart <= dec_restart;
+            collect_valid <= run ? {collect_valid[3:0], dec_valid} : 5'd0;
+            if (dec_valid) begin
+                collect_data    <= dec_data;
+                collect_index   <= dec_index;
+                collect_first   <= dec_frame_first;
+                collect_last    <= dec_frame_last;
+                collect_r       <= dec_set_r;
+                collect_m       <= dec_set_m;
+                collect_restart <= dec_restart;
+            end
         end
     end
 
@@ -400,16 +388,7 @@ module pna_fft (
 
     // Sum and difference operands, loaded in the select slot. The difference is held for both products, and
     // the sum steps once more so that it is still there at the write, four cycles on.
-    logic operand_clk;
-
-    pna_clock_gate u_operand_gate (
-        .clk     (free_clk),
-        .enable  (transform & cycle[0] & clock_enable),
-        .scan_en (scan_en),
-        .gclk    (operand_clk)
-    );
-
-    always_ff @(posedge operand_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             half_re[0] <= '0;
             half_im[0] <= '0;
@@ -417,7 +396,7 @@ module pna_fft (
             half_im[1] <= '0;
             diff_re    <= '0;
             diff_im    <= '0;
-        end else begin
+        end else if (transform && cycle[0]) begin
             half_re[0] <= sum_re[16:1];
             half_im[0] <= sum_im[16:1];
             half_re[1] <= half_re[0];
@@ -464,34 +443,21 @@ module pna_fft (
 
     logic [31:0] bin_word_data;
 
-    logic        bin_clk;
-
     assign bin_word_data = bank_word[{work_buffer, select_parity}];
-
-    pna_clock_gate u_bin_gate (
-        .clk     (free_clk),
-        .enable  (power_pass & select_slot & clock_enable),
-        .scan_en (scan_en),
-        .gclk    (bin_clk)
-    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_valid <= 1'b0;
-        end else begin
-            bin_valid <= power_pass & select_slot;
-        end
-    end
-
-    always_ff @(posedge bin_clk or negedge rst_n) begin
-        if (!rst_n) begin
             bin_index <= '0;
             bin_re    <= '0;
             bin_im    <= '0;
         end else begin
-            bin_index <= select_k;
-            bin_re    <= bin_word_data[15:0];
-            bin_im    <= bin_word_data[31:16];
+            bin_valid <= power_pass & select_slot;
+            if (power_pass & select_slot) begin
+                bin_index <= select_k;
+                bin_re    <= bin_word_data[15:0];
+                bin_im    <= bin_word_data[31:16];
+            end
         end
     end
 
