@@ -1,10 +1,11 @@
 // ------------------------------------------------------------------
-// pna_multiplier.sv  Signed multiplier in two pipeline stages
+// pna_multiplier.sv  Signed multiplier in one or two pipeline stages
 // ------------------------------------------------------------------
 
 module pna_multiplier #(
-    parameter int A_WIDTH = 16,
-    parameter int B_WIDTH = 16
+    parameter int A_WIDTH   = 16,
+    parameter int B_WIDTH   = 16,
+    parameter bit SUM_STAGE = 1'b1
 ) (
     input  logic                               clk,
     input  logic                               rst_n,
@@ -38,13 +39,17 @@ module pna_multiplier #(
         end
     end
 
-    // Sum of the partial products
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product <= '0;
-        end else begin
-            product <= product_next;
+    // Sum of the partial products, registered or left to the adder that follows
+    if (SUM_STAGE) begin : g_sum_stage
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                product <= '0;
+            end else begin
+                product <= product_next;
+            end
         end
+    end else begin : g_sum_open
+        assign product = product_next;
     end
 
 endmodule

@@ -65,9 +65,9 @@ module pna_power (
     // Bin power
     // ------------------------------------------------------------------
 
-    logic [4:0]         acc_valid;
-    logic [7:0]         acc_index [5];
-    logic [4:0]         acc_first;
+    logic [3:0]         acc_valid;
+    logic [7:0]         acc_index [4];
+    logic [3:0]         acc_first;
     logic               acc_last;
     logic [8:0]         acc_r;
     logic [14:0]        acc_m;
@@ -79,6 +79,8 @@ module pna_power (
 
     // One squarer takes the real part in the cycle after the bin and the imaginary part in the next, which a bin
     // every two cycles allows. The operand is chosen on the D side, to keep the select out of the squarer path.
+    // The squarer has no sum register, so that each square is added in the cycle after its partial products and
+    // the bin power is ready at the same cycle as with a squarer for each part.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             operand    <= '0;
@@ -91,15 +93,15 @@ module pna_power (
         end
     end
 
-    pna_multiplier #(.A_WIDTH(16), .B_WIDTH(16)) u_square (.clk(clk), .rst_n(rst_n), .a(operand), .b(operand), .product(square));
+    pna_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .SUM_STAGE(1'b0)) u_square (.clk(clk), .rst_n(rst_n), .a(operand), .b(operand), .product(square));
 
     // The real square is loaded first and the imaginary one added a cycle later
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_power <= '0;
-        end else if (acc_valid[2]) begin
+        end else if (acc_valid[1]) begin
             bin_power <= 33'(unsigned'(square));
-        end else if (acc_valid[3]) begin
+        end else if (acc_valid[2]) begin
             bin_power <= bin_power + 33'(unsigned'(square));
         end
     end
@@ -113,14 +115,14 @@ module pna_power (
             acc_r       <= '0;
             acc_m       <= '0;
             acc_restart <= 1'b0;
-            for (int i = 0; i < 5; i++) begin
+            for (int i = 0; i < 4; i++) begin
                 acc_index[i] <= '0;
             end
         end else begin
-            acc_valid <= run ? {acc_valid[3:0], bin_valid} : 5'd0;
-            acc_first <= {acc_first[3:0], bin_first_of_set};
+            acc_valid <= run ? {acc_valid[2:0], bin_valid} : 4'd0;
+            acc_first <= {acc_first[2:0], bin_first_of_set};
             acc_index[0] <= bin_index;
-            for (int i = 1; i < 5; i++) begin
+            for (int i = 1; i < 4; i++) begin
                 acc_index[i] <= acc_index[i-1];
             end
             if (bin_valid) begin
@@ -162,14 +164,12 @@ module pna_power (
 
     // A set restarted by RUN fills power0 even while an older drain still reads it. Its spectra then skip the
     // buffer and the set is dropped at its end.
-    // The read follows the shared squarer by one cycle, like the write, so their distance stays three cycles and
-    // reads and writes keep opposite cycles of the bin rate.
     assign acc_blocked = drain_busy & (drain_buffer == fill_buffer);
-    assign acc_read    = acc_valid[1] & ~acc_first[1] & ~acc_blocked;
-    assign acc_write   = acc_valid[4] & run & ~acc_blocked;
-    assign set_done    = acc_valid[4] & run & acc_last & (acc_index[4] == 8'd255);
+    assign acc_read    = acc_valid[0] & ~acc_first[0] & ~acc_blocked;
+    assign acc_write   = acc_valid[3] & run & ~acc_blocked;
+    assign set_done    = acc_valid[3] & run & acc_last & (acc_index[3] == 8'd255);
 
-    assign acc_sum = (acc_first[4] ? 48'd0 : acc_word[fill_buffer]) + 48'(bin_power);
+    assign acc_sum = (acc_first[3] ? 48'd0 : acc_word[fill_buffer]) + 48'(bin_power);
 
     // Accumulated words, straight into flops
     always_ff @(posedge clk or negedge rst_n) begin
@@ -199,7 +199,7 @@ module pna_power (
             fill_buffer <= 1'b0;
             set_spoiled <= 1'b0;
         end else begin
-            if (acc_valid[4] && run && acc_blocked) begin
+            if (acc_valid[3] && run && acc_blocked) begin
                 set_spoiled <= 1'b1;
             end
             if (set_done) begin
@@ -359,11 +359,11 @@ module pna_power (
                     if (acc_write) begin
                         power_men[n]  <= 1'b1;
                         power_wen[n]  <= 1'b1;
-                        power_addr[n] <= acc_index[4];
+                        power_addr[n] <= acc_index[3];
                         power_din[n]  <= acc_sum;
                     end else if (acc_read) begin
                         power_men[n]  <= 1'b1;
-                        power_addr[n] <= acc_index[1];
+                        power_addr[n] <= acc_index[0];
                     end
                 end
             end
@@ -401,13 +401,12 @@ module pna_power (
     logic set_due;
     logic drain_due;
 
-    assign square_settled = (u_square.partial_low == u_square.low_next) && (u_square.partial_high == u_square.high_next)
-                          && (square == u_square.product_next);
-    assign pipeline_due = bin_valid | ((run ? {acc_valid[3:0], bin_valid} : 5'd0) != acc_valid)
-                        | (acc_valid[0] & (operand != operand_im)) | ((|acc_valid[3:0]) & ~square_settled)
-                        | acc_valid[2] | acc_valid[3];
+    assign square_settled = (u_square.partial_low == u_square.low_next) && (u_square.partial_high == u_square.high_next);
+    assign pipeline_due = bin_valid | ((run ? {acc_valid[2:0], bin_valid} : 4'd0) != acc_valid)
+                        | (acc_valid[0] & (operand != operand_im)) | ((|acc_valid[1:0]) & ~square_settled)
+                        | acc_valid[1] | acc_valid[2];
     assign port_due     = power_men[0] | power_men[1] | acc_write | acc_read | drain_read;
-    assign set_due      = (run ^ run_seen) | set_done | (acc_valid[4] & run & acc_blocked);
+    assign set_due      = (run ^ run_seen) | set_done | (acc_valid[3] & run & acc_blocked);
     assign drain_due    = drain_busy | host_reset_seen | (|read_flight);
 
     // The gate samples the request while the clock is low, so the request after each edge decides the next one
