@@ -351,6 +351,7 @@ module pna_fft (
     logic signed [33:0] rotated;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0]        rot_re;
+    logic [15:0]        rot_im;
     logic [31:0]        result_a;
     logic [31:0]        result_b;
 
@@ -408,7 +409,8 @@ module pna_fft (
 
     // Two multipliers make the four products over two cycles. The difference is held for both, and the twiddle
     // halves are swapped between the two operand registers on the D side, to keep any select out of the
-    // partial-product path. Products re*re and im*im arrive in cycle 2k+6, re*im and im*re in 2k+7.
+    // partial-product path. The multipliers have no sum register, so the partial products of re*re and im*im
+    // are summed in cycle 2k+5 and those of re*im and im*re in 2k+6.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             twiddle_re <= '0;
@@ -419,23 +421,27 @@ module pna_fft (
         end
     end
 
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_re (.clk(clk), .rst_n(rst_n), .a(diff_re), .b(twiddle_re), .product(prod_re));
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_im (.clk(clk), .rst_n(rst_n), .a(diff_im), .b(twiddle_im), .product(prod_im));
+    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16), .SUM_STAGE(1'b0)) u_mult_re (.clk(clk), .rst_n(rst_n), .a(diff_re), .b(twiddle_re), .product(prod_re));
+    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16), .SUM_STAGE(1'b0)) u_mult_im (.clk(clk), .rst_n(rst_n), .a(diff_im), .b(twiddle_im), .product(prod_im));
 
-    assign rotated = cycle[0] ? 34'(prod_re) + 34'(prod_im) : 34'(prod_re) - 34'(prod_im);
+    assign rotated = cycle[0] ? 34'(prod_re) - 34'(prod_im) : 34'(prod_re) + 34'(prod_im);
 
-    // Real half of the rotated difference
+    // Rotated difference, real half first
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rot_re <= '0;
-        end else if (transform && !cycle[0]) begin
-            rot_re <= sat16(rotated[33:16]);
+            rot_im <= '0;
+        end else if (transform) begin
+            if (cycle[0]) begin
+                rot_re <= sat16(rotated[33:16]);
+            end else begin
+                rot_im <= sat16(rotated[33:16]);
+            end
         end
     end
 
-    // The imaginary half goes to the bank input straight from the second product, so the write keeps its slot
     assign result_a = {half_im[1], half_re[1]};
-    assign result_b = {sat16(rotated[33:16]), rot_re};
+    assign result_b = {rot_im, rot_re};
 
     // ------------------------------------------------------------------
     // Bin stream
@@ -599,10 +605,9 @@ module pna_fft (
     // Clock request checks
     // ------------------------------------------------------------------
 
-    // The load conditions of the registers, written apart from the clock request. The multipliers count only
-    // while their products are still to be read, and the cycle count only outside IDLE, where it is read.
+    // The load conditions of the registers, written apart from the clock request. The window multiplier counts
+    // only while its product is still to be read, and the cycle count only outside IDLE, where it is read.
     logic window_settled;
-    logic butterfly_settled;
     logic collect_due;
     logic sequence_due;
     logic butterfly_due;
@@ -612,17 +617,11 @@ module pna_fft (
     assign window_settled    = (u_window_multiply.partial_low == u_window_multiply.low_next)
                              && (u_window_multiply.partial_high == u_window_multiply.high_next)
                              && (u_window_multiply.product == u_window_multiply.product_next);
-    assign butterfly_settled = (u_mult_re.partial_low == u_mult_re.low_next)
-                             && (u_mult_re.partial_high == u_mult_re.high_next)
-                             && (u_mult_re.product == u_mult_re.product_next)
-                             && (u_mult_im.partial_low == u_mult_im.low_next)
-                             && (u_mult_im.partial_high == u_mult_im.high_next)
-                             && (u_mult_im.product == u_mult_im.product_next);
 
     assign collect_due   = dec_valid | ((run ? {collect_valid[3:0], dec_valid} : 5'd0) != collect_valid)
                          | ((|collect_valid) & ~window_settled);
     assign sequence_due  = (run ^ run_seen) | frame_done | (state != IDLE) | (!run & fill_buffer);
-    assign butterfly_due = transform | (write_issue & ~butterfly_settled);
+    assign butterfly_due = transform;
     assign bin_due       = (power_pass & select_slot) | bin_valid;
     assign port_due      = any_access | tab_we | (dec_valid & run) | collect_write | read_issue | write_issue;
 
