@@ -221,6 +221,35 @@ mutant-proofs-negative:
 	@echo "mutant-proofs-negative: the visible mutants failed as they must"
 
 # ------------------------------------------------------------------
+# Restructured units against release 1.0.1
+# ------------------------------------------------------------------
+
+# The FFT and power units send the same words at the same cycles as at release 1.0.1, whose sources are taken
+# from its commit and proved equal to the current ones from reset. The power unit is proved inside a wrapper
+# that gives it bins at most every second cycle, as the FFT does.
+RELEASE_101    := 73e6074
+RELEASE_PROOFS := $(BUILD)/release_proofs
+
+# Unit, sources, wrapper sources given to both sides
+release_proof = rm -rf $(RELEASE_PROOFS)/$(1) && mkdir -p $(RELEASE_PROOFS)/$(1)/reference && \
+                $(foreach source,$(2),git show $(RELEASE_101):$(source) > $(RELEASE_PROOFS)/$(1)/reference/$(notdir $(source)) &&) \
+                $(unit_proof) --unit $(1) --work $(RELEASE_PROOFS)/$(1)/work \
+                --reference $(addprefix $(RELEASE_PROOFS)/$(1)/reference/,$(notdir $(2))) $(3) --design $(2) $(3) \
+                > $(RELEASE_PROOFS)/$(1).log; status=$$?; cat $(RELEASE_PROOFS)/$(1).log; exit $$status
+
+.PHONY: release-proofs release-proof-power release-proof-fft
+
+release-proofs: release-proof-power release-proof-fft
+
+release-proof-power:
+	@mkdir -p $(RELEASE_PROOFS)
+	$(call release_proof,pna_power_spaced,rtl/pna_multiplier.sv rtl/pna_power.sv,tests/proofs/pna_power_spaced.sv)
+
+release-proof-fft:
+	@mkdir -p $(RELEASE_PROOFS)
+	$(call release_proof,pna_fft,rtl/pna_multiplier.sv rtl/pna_fft.sv)
+
+# ------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------
 
