@@ -18,9 +18,9 @@ module pna_multiplier #(
     localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
     localparam int P_WIDTH    = A_WIDTH + B_WIDTH;
 
-    logic signed [A_WIDTH+LOW_WIDTH:0]    partial_low;
+    logic signed [A_WIDTH+LOW_WIDTH-1:0]  partial_low;
     logic signed [A_WIDTH+HIGH_WIDTH-1:0] partial_high;
-    logic signed [A_WIDTH+LOW_WIDTH:0]    low_next;
+    logic signed [A_WIDTH+LOW_WIDTH-1:0]  low_next;
     logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_next;
     logic signed [P_WIDTH-1:0]            product_next;
 
@@ -28,7 +28,8 @@ module pna_multiplier #(
     assign high_next    = a * $signed(b[B_WIDTH-1:LOW_WIDTH]);
     assign product_next = (P_WIDTH'(partial_high) <<< LOW_WIDTH) + P_WIDTH'(partial_low);
 
-    // Partial products of the low and high halves of b
+    // Partial products of the low and high halves of b. The low half is below 2**LOW_WIDTH, so its product
+    // needs no bit above A_WIDTH + LOW_WIDTH, which would only repeat the sign.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_low  <= '0;
