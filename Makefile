@@ -224,9 +224,9 @@ mutant-proofs-negative:
 # Restructured units against release 1.0.1
 # ------------------------------------------------------------------
 
-# The FFT and power units send the same words at the same cycles as at release 1.0.1, whose sources are taken
-# from its commit and proved equal to the current ones from reset. The power unit is proved inside a wrapper
-# that gives it bins at most every second cycle, as the FFT does.
+# The FFT and power units send the same words at the same cycles as at release 1.0.1. Its sources are taken
+# from its commit and compared with the current ones from reset, and only exit 0 is a proof. The power unit is
+# compared inside a wrapper that gives it bins at most every second cycle, as the FFT does.
 RELEASE_101    := 73e6074
 RELEASE_PROOFS := $(BUILD)/release_proofs
 
