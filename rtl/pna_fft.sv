@@ -339,22 +339,19 @@ module pna_fft (
     logic signed [16:0] sum_im;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    logic [15:0]        half_re [3];
-    logic [15:0]        half_im [3];
+    logic [15:0]        half_re [2];
+    logic [15:0]        half_im [2];
     logic signed [16:0] diff_re;
     logic signed [16:0] diff_im;
     logic signed [15:0] twiddle_re;
     logic signed [15:0] twiddle_im;
-    logic signed [32:0] prod_rr;
-    logic signed [32:0] prod_ii;
-    logic signed [32:0] prod_ri;
-    logic signed [32:0] prod_ir;
+    logic signed [32:0] prod_re;
+    logic signed [32:0] prod_im;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [33:0] rot_re;
+    logic signed [33:0] rotated;
     /* verilator lint_on UNUSEDSIGNAL */
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [33:0] rot_im;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0]        rot_re;
+    logic [15:0]        rot_im;
     logic [31:0]        result_a;
     logic [31:0]        result_b;
 
@@ -390,51 +387,61 @@ module pna_fft (
     assign sum_re = 17'(signed'(word_a[15:0])) + 17'(signed'(word_b[15:0]));
     assign sum_im = 17'(signed'(word_a[31:16])) + 17'(signed'(word_b[31:16]));
 
-    // Sum, difference and twiddle operands
+    // Sum and difference operands, loaded in the select slot. The difference is held for both products, and
+    // the sum steps once more so that it is still there at the write, four cycles on.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             half_re[0] <= '0;
             half_im[0] <= '0;
+            half_re[1] <= '0;
+            half_im[1] <= '0;
             diff_re    <= '0;
             diff_im    <= '0;
+        end else if (transform && cycle[0]) begin
+            half_re[0] <= sum_re[16:1];
+            half_im[0] <= sum_im[16:1];
+            half_re[1] <= half_re[0];
+            half_im[1] <= half_im[0];
+            diff_re    <= 17'(signed'(word_a[15:0])) - 17'(signed'(word_b[15:0]));
+            diff_im    <= 17'(signed'(word_a[31:16])) - 17'(signed'(word_b[31:16]));
+        end
+    end
+
+    // Two multipliers make the four products over two cycles. The difference is held for both, and the twiddle
+    // halves are swapped between the two operand registers on the D side, to keep any select out of the
+    // partial-product path. The multipliers have no sum register, so the partial products of re*re and im*im
+    // are summed in cycle 2k+5 and those of re*im and im*re in 2k+6.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             twiddle_re <= '0;
             twiddle_im <= '0;
         end else if (transform) begin
-            half_re[0] <= sum_re[16:1];
-            half_im[0] <= sum_im[16:1];
-            diff_re    <= 17'(signed'(word_a[15:0])) - 17'(signed'(word_b[15:0]));
-            diff_im    <= 17'(signed'(word_a[31:16])) - 17'(signed'(word_b[31:16]));
-            twiddle_re <= twiddle_word[15:0];
-            twiddle_im <= twiddle_word[31:16];
+            twiddle_re <= cycle[0] ? twiddle_word[15:0] : twiddle_im;
+            twiddle_im <= cycle[0] ? twiddle_word[31:16] : twiddle_re;
         end
     end
 
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_rr (.clk(clk), .rst_n(rst_n), .a(diff_re), .b(twiddle_re), .product(prod_rr));
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ii (.clk(clk), .rst_n(rst_n), .a(diff_im), .b(twiddle_im), .product(prod_ii));
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ri (.clk(clk), .rst_n(rst_n), .a(diff_re), .b(twiddle_im), .product(prod_ri));
-    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16)) u_mult_ir (.clk(clk), .rst_n(rst_n), .a(diff_im), .b(twiddle_re), .product(prod_ir));
+    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16), .SUM_STAGE(1'b0)) u_mult_re (.clk(clk), .rst_n(rst_n), .a(diff_re), .b(twiddle_re), .product(prod_re));
+    pna_multiplier #(.A_WIDTH(17), .B_WIDTH(16), .SUM_STAGE(1'b0)) u_mult_im (.clk(clk), .rst_n(rst_n), .a(diff_im), .b(twiddle_im), .product(prod_im));
 
-    assign rot_re = 34'(prod_rr) - 34'(prod_ii);
-    assign rot_im = 34'(prod_ri) + 34'(prod_ir);
+    assign rotated = cycle[0] ? 34'(prod_re) - 34'(prod_im) : 34'(prod_re) + 34'(prod_im);
 
-    // Sum delay and rotated difference
+    // Rotated difference, real half first
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            half_re[1] <= '0;
-            half_im[1] <= '0;
-            half_re[2] <= '0;
-            half_im[2] <= '0;
-            result_a   <= '0;
-            result_b   <= '0;
+            rot_re <= '0;
+            rot_im <= '0;
         end else if (transform) begin
-            half_re[1] <= half_re[0];
-            half_im[1] <= half_im[0];
-            half_re[2] <= half_re[1];
-            half_im[2] <= half_im[1];
-            result_a   <= {half_im[2], half_re[2]};
-            result_b   <= {sat16(rot_im[33:16]), sat16(rot_re[33:16])};
+            if (cycle[0]) begin
+                rot_re <= sat16(rotated[33:16]);
+            end else begin
+                rot_im <= sat16(rotated[33:16]);
+            end
         end
     end
+
+    assign result_a = {half_im[1], half_re[1]};
+    assign result_b = {rot_im, rot_re};
 
     // ------------------------------------------------------------------
     // Bin stream
@@ -592,5 +599,35 @@ module pna_fft (
 
     assign clock_enable = (run ^ run_seen) | tab_we | (dec_valid & run) | (|collect_valid) | (state != IDLE)
                         | bin_valid | any_access;
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------
+    // Clock request checks
+    // ------------------------------------------------------------------
+
+    // The load conditions of the registers, written apart from the clock request. The window multiplier counts
+    // only while its product is still to be read, and the cycle count only outside IDLE, where it is read.
+    logic window_settled;
+    logic collect_due;
+    logic sequence_due;
+    logic butterfly_due;
+    logic bin_due;
+    logic port_due;
+
+    assign window_settled    = (u_window_multiply.partial_low == u_window_multiply.low_next)
+                             && (u_window_multiply.partial_high == u_window_multiply.high_next)
+                             && (u_window_multiply.product == u_window_multiply.product_next);
+
+    assign collect_due   = dec_valid | ((run ? {collect_valid[3:0], dec_valid} : 5'd0) != collect_valid)
+                         | ((|collect_valid) & ~window_settled);
+    assign sequence_due  = (run ^ run_seen) | frame_done | (state != IDLE) | (!run & fill_buffer);
+    assign butterfly_due = transform;
+    assign bin_due       = (power_pass & select_slot) | bin_valid;
+    assign port_due      = any_access | tab_we | (dec_valid & run) | collect_write | read_issue | write_issue;
+
+    // The gate samples the request while the clock is low, so the request after each edge decides the next one
+    gate_request_covers_loads: assert property (@(negedge clk) disable iff (!rst_n)
+        !clock_enable |-> !(collect_due | sequence_due | butterfly_due | bin_due | port_due));
+`endif
 
 endmodule

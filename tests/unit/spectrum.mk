@@ -30,9 +30,9 @@ pna_decimator_tb_FILES := rtl/pna_multiplier.sv rtl/pna_decimator.sv rtl/pna_clo
 VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads $(THREADS) -j $(THREADS) \
           +define+FUNCTIONAL --x-initial unique --x-assign unique
 
-.PHONY: all four-state $(TESTS)
+.PHONY: all four-state gate-check-negative $(TESTS)
 
-all: $(TESTS) four-state
+all: $(TESTS) four-state gate-check-negative
 
 $(TESTS):
 	@mkdir -p $(OBJ_ROOT)
@@ -53,3 +53,27 @@ four-state:
 	@$(foreach test,$(TESTS),$(call four_state_case,$(call four_state_name,$(test)),$(test),1, \
 	  +define+FUNCTIONAL $($(test)_FILES)) &&) true
 	$(call four_state_judge,$(FOUR_STATE_CASES))
+
+# ------------------------------------------------------------------
+# Clock request check on a bad input
+# ------------------------------------------------------------------
+
+# A unit whose request drops its last pipeline step must stop on its own clock request check
+GATE_NEGATIVE := $(OBJ_ROOT)/gate_check_negative
+
+# Unit, testbench, sed script
+define gate_negative
+	@mkdir -p $(GATE_NEGATIVE)/$(1)
+	sed -f $(3) rtl/pna_$(1).sv > $(GATE_NEGATIVE)/$(1)/pna_$(1).sv
+	! cmp -s rtl/pna_$(1).sv $(GATE_NEGATIVE)/$(1)/pna_$(1).sv
+	$(VERILATOR) $(VFLAGS) --top-module $(2) -Mdir $(GATE_NEGATIVE)/$(1)/obj -o $(2) \
+	    $(patsubst rtl/pna_$(1).sv,$(GATE_NEGATIVE)/$(1)/pna_$(1).sv,$($(2)_FILES)) > $(GATE_NEGATIVE)/$(1)/build.log 2>&1 \
+	    || (tail -30 $(GATE_NEGATIVE)/$(1)/build.log; false)
+	! $(GATE_NEGATIVE)/$(1)/obj/$(2) +verilator+rand+reset+2 > $(GATE_NEGATIVE)/$(1)/run.log 2>&1
+	grep -q "pna_$(1)\.sv:[0-9]*: Assertion failed in .*gate_request_covers_loads" $(GATE_NEGATIVE)/$(1)/run.log
+endef
+
+gate-check-negative:
+	$(call gate_negative,power,pna_power_tb,tests/cases/gate_power_early.sed)
+	$(call gate_negative,fft,pna_fft_tb,tests/cases/gate_fft_early.sed)
+	@echo "gate-check-negative: both early gates failed their checks as they must"
