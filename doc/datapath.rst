@@ -22,16 +22,18 @@ cycle and carries a valid flag, so a stage holds a sample or a bubble.
 
 .. table:: Table 1. Stages from a beat to its residual
 
-   =====  =========================  ======
-   Stage  Function                   Cycles
-   =====  =========================  ======
-   1      ingress register           1
-   2      CORDIC pre-rotation        1
-   3-18   CORDIC iterations 0 to 15  16
-   19-20  unwrap                     2
-   21     tracker error and update   1
-   22     residual register          1
-   =====  =========================  ======
+   =====  ===========================================  ======
+   Stage  Function                                     Cycles
+   =====  ===========================================  ======
+   1      ingress register                             1
+   2      CORDIC pre-rotation and iteration 0          1
+   3-9    CORDIC iterations 1 to 14, two a stage       7
+   10     CORDIC iteration 15 and rounding             1
+   11-18  phase delay                                  8
+   19-20  unwrap                                       2
+   21     tracker error and update                     1
+   22     residual register                            1
+   =====  ===========================================  ======
 
 2 Correlator
 ============
@@ -93,6 +95,12 @@ them below the 16-bit phase, and
 that is, ``A[i] = round(2^20 * atan(2^-i) / (2 pi))``. The phase of the
 sample is the final z rounded to 16 bits, ``phi = wrap16((z + 8) >>> 4)``.
 The vector (0, 0) gives phase 0.
+
+The pipeline runs two iterations a stage, with the pre-rotation in the stage
+of iteration 0, and iterations 13 to 15 keep only z and the signs of y, so
+the phase is ready after 9 cycles. It then passes a delay line of 8 registers
+(16 bits and the valid flag), which is the narrowest point of the phase path,
+so that the residual keeps its 22 cycles.
 
 For vectors of magnitude 16384 and above the phase must lie within 2 LSB of
 an exact atan2. Table 2 bounds the four sources of error at magnitude 16384.

@@ -27,56 +27,66 @@ module pna_cordic (
     localparam logic [Z_WIDTH-1:0] HALF_TURN = Z_WIDTH'(1) << (Z_WIDTH - 1);
     localparam logic [Z_WIDTH-1:0] ROUND     = Z_WIDTH'(1) << (FRACTION - 1);
 
-    // Register r holds the vector after iteration r - 1, register 0 the pre-rotation. The
-    // vector is carried in full up to register 13, after which only the signs of y steer z.
-    localparam int FULL = 13;
+    // Register k holds the vector after iteration 2k, so each stage runs two iterations.
+    // Register 0 also takes the pre-rotation.
+    localparam int STAGES = 7;
+
+    // The result leaves after 9 registers and is then delayed to the 17 cycles of the phase path
+    localparam int LATENCY = 17;
+    localparam int DELAY   = LATENCY - STAGES - 2;
 
     // Low bits that are zero in every sample are not stored: in x and y the guard bits that no
     // shift has reached yet, in z the trailing zeros common to the arcs added so far.
-    localparam int XY_LOW [FULL+1] = '{4, 4, 3, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
-    localparam int Z_LOW  [FULL+1] = '{19, 17, 6, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    localparam int XY_LOW [STAGES] = '{4, 1, 0, 0, 0, 0, 0};
+    localparam int Z_LOW  [STAGES] = '{17, 2, 0, 0, 0, 0, 0};
 
-    logic        [FULL:0]      valid;
-    logic        [FULL:0]      zero;
-    logic signed [WIDTH-1:0]   x [FULL+1];
-    logic signed [WIDTH-1:0]   y [FULL+1];
-    logic        [Z_WIDTH-1:0] z [FULL+1];
+    typedef struct packed {
+        logic signed [WIDTH-1:0]   x;
+        logic signed [WIDTH-1:0]   y;
+        logic        [Z_WIDTH-1:0] z;
+    } vector_t;
+
+    // One iteration, steered by the sign of y
+    function automatic vector_t rotate(vector_t v, int i);
+        vector_t result;
+        result.x = v.y[WIDTH-1] ? v.x - (v.y >>> i) : v.x + (v.y >>> i);
+        result.y = v.y[WIDTH-1] ? v.y + (v.x >>> i) : v.y - (v.x >>> i);
+        result.z = v.y[WIDTH-1] ? v.z - ANGLE[i]    : v.z + ANGLE[i];
+        return result;
+    endfunction
+
+    logic    [STAGES-1:0] valid;
+    logic    [STAGES-1:0] zero;
+    vector_t              held [STAGES];
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [WIDTH-1:0]   x_next [FULL+1];
-    logic signed [WIDTH-1:0]   y_next [FULL+1];
-    logic        [Z_WIDTH-1:0] z_next [FULL+1];
+    vector_t              next [STAGES];
     /* verilator lint_on UNUSEDSIGNAL */
 
     // ------------------------------------------------------------------
-    // Pre-rotation into the right half-plane
+    // Pre-rotation into the right half-plane and iteration 0
     // ------------------------------------------------------------------
 
     logic signed [WIDTH-1:0] in_x;
     logic signed [WIDTH-1:0] in_y;
+    vector_t                 turned;
 
-    assign in_x      = WIDTH'(signed'(in_i)) <<< GUARD;
-    assign in_y      = WIDTH'(signed'(in_q)) <<< GUARD;
-    assign x_next[0] = in_x < 0 ? -in_x : in_x;
-    assign y_next[0] = in_x < 0 ? -in_y : in_y;
-    assign z_next[0] = in_x < 0 ? HALF_TURN : '0;
+    assign in_x     = WIDTH'(signed'(in_i)) <<< GUARD;
+    assign in_y     = WIDTH'(signed'(in_q)) <<< GUARD;
+    assign turned.x = in_x < 0 ? -in_x : in_x;
+    assign turned.y = in_x < 0 ? -in_y : in_y;
+    assign turned.z = in_x < 0 ? HALF_TURN : '0;
+    assign next[0]  = rotate(turned, 0);
 
     // ------------------------------------------------------------------
-    // Iterations 0 to 12
+    // Iterations 1 to 12, two a stage
     // ------------------------------------------------------------------
 
-    for (genvar i = 0; i < FULL; i++) begin : g_iteration
-        logic signed [WIDTH-1:0] x_shift;
-        logic signed [WIDTH-1:0] y_shift;
-
-        assign x_shift     = x[i] >>> i;
-        assign y_shift     = y[i] >>> i;
-        assign x_next[i+1] = y[i][WIDTH-1] ? x[i] - y_shift : x[i] + y_shift;
-        assign y_next[i+1] = y[i][WIDTH-1] ? y[i] + x_shift : y[i] - x_shift;
-        assign z_next[i+1] = y[i][WIDTH-1] ? z[i] - ANGLE[i] : z[i] + ANGLE[i];
+    for (genvar k = 1; k < STAGES; k++) begin : g_stage
+        assign next[k] = rotate(rotate(held[k-1], 2 * k - 1), 2 * k);
     end
 
     // ------------------------------------------------------------------
-    // Registers 0 to 13
+    // Registers 0 to 6
     // ------------------------------------------------------------------
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -84,15 +94,15 @@ module pna_cordic (
             valid <= '0;
             zero  <= '0;
         end else begin
-            valid <= {valid[FULL-1:0], in_valid};
-            zero  <= {zero[FULL-1:0], (in_i == 16'd0) && (in_q == 16'd0)};
+            valid <= {valid[STAGES-2:0], in_valid};
+            zero  <= {zero[STAGES-2:0], (in_i == 16'd0) && (in_q == 16'd0)};
         end
     end
 
-    for (genvar r = 0; r <= FULL; r++) begin : g_register
-        logic signed [WIDTH-1:XY_LOW[r]]  x_held;
-        logic signed [WIDTH-1:XY_LOW[r]]  y_held;
-        logic        [Z_WIDTH-1:Z_LOW[r]] z_held;
+    for (genvar k = 0; k < STAGES; k++) begin : g_register
+        logic signed [WIDTH-1:XY_LOW[k]]  x_held;
+        logic signed [WIDTH-1:XY_LOW[k]]  y_held;
+        logic        [Z_WIDTH-1:Z_LOW[k]] z_held;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -100,68 +110,53 @@ module pna_cordic (
                 y_held <= '0;
                 z_held <= '0;
             end else begin
-                x_held <= x_next[r][WIDTH-1:XY_LOW[r]];
-                y_held <= y_next[r][WIDTH-1:XY_LOW[r]];
-                z_held <= z_next[r][Z_WIDTH-1:Z_LOW[r]];
+                x_held <= next[k].x[WIDTH-1:XY_LOW[k]];
+                y_held <= next[k].y[WIDTH-1:XY_LOW[k]];
+                z_held <= next[k].z[Z_WIDTH-1:Z_LOW[k]];
             end
         end
 
-        assign x[r] = WIDTH'(x_held) <<< XY_LOW[r];
-        assign y[r] = WIDTH'(y_held) <<< XY_LOW[r];
-        assign z[r] = Z_WIDTH'(z_held) << Z_LOW[r];
+        assign held[k].x = WIDTH'(x_held) <<< XY_LOW[k];
+        assign held[k].y = WIDTH'(y_held) <<< XY_LOW[k];
+        assign held[k].z = Z_WIDTH'(z_held) << Z_LOW[k];
     end
 
     // ------------------------------------------------------------------
-    // Iterations 13 to 15
+    // Iterations 13 and 14
     // ------------------------------------------------------------------
 
-    // Iterations 13 and 14 are worked out from register 13 in one cycle, and only the signs
-    // of y are kept, the one after iteration 14 for a register longer.
+    // Only z and the signs of y are needed from here on, so x and y end in this stage and
+    // iteration 15 keeps just the sign of y after iteration 14.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [WIDTH-1:0]   x_next13;
-    logic signed [WIDTH-1:0]   y_next13;
-    logic signed [WIDTH-1:0]   y_next14;
+    vector_t            last;
+    vector_t            after13;
+    vector_t            after14;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic                      valid14;
-    logic                      zero14;
-    logic                      y_negative14;
-    logic                      y_negative15_early;
-    logic        [Z_WIDTH-1:0] z14;
-    logic                      valid15;
-    logic                      zero15;
-    logic                      y_negative15;
-    logic        [Z_WIDTH-1:0] z15;
+    logic               valid14;
+    logic               zero14;
+    logic               y_negative14;
+    logic [Z_WIDTH-1:0] z14;
 
-    assign x_next13 = y[FULL][WIDTH-1] ? x[FULL] - (y[FULL] >>> 13) : x[FULL] + (y[FULL] >>> 13);
-    assign y_next13 = y[FULL][WIDTH-1] ? y[FULL] + (x[FULL] >>> 13) : y[FULL] - (x[FULL] >>> 13);
-    assign y_next14 = y_next13[WIDTH-1] ? y_next13 + (x_next13 >>> 14) : y_next13 - (x_next13 >>> 14);
+    assign last    = held[STAGES-1];
+    assign after13 = rotate(last, 13);
+    assign after14 = rotate(after13, 14);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid14            <= 1'b0;
-            zero14             <= 1'b0;
-            y_negative14       <= 1'b0;
-            y_negative15_early <= 1'b0;
-            z14                <= '0;
-            valid15            <= 1'b0;
-            zero15             <= 1'b0;
-            y_negative15       <= 1'b0;
-            z15                <= '0;
+            valid14      <= 1'b0;
+            zero14       <= 1'b0;
+            y_negative14 <= 1'b0;
+            z14          <= '0;
         end else begin
-            valid14            <= valid[FULL];
-            zero14             <= zero[FULL];
-            y_negative14       <= y_next13[WIDTH-1];
-            y_negative15_early <= y_next14[WIDTH-1];
-            z14                <= y[FULL][WIDTH-1] ? z[FULL] - ANGLE[13] : z[FULL] + ANGLE[13];
-            valid15            <= valid14;
-            zero15             <= zero14;
-            y_negative15       <= y_negative15_early;
-            z15                <= y_negative14 ? z14 - ANGLE[14] : z14 + ANGLE[14];
+            valid14      <= valid[STAGES-1];
+            zero14       <= zero[STAGES-1];
+            y_negative14 <= after14.y[WIDTH-1];
+            z14          <= after14.z;
         end
     end
 
     // ------------------------------------------------------------------
-    // Iteration 15 and rounding
+    // Iteration 15, rounding and delay
     // ------------------------------------------------------------------
 
     // The last arc and the rounding half are added as one constant. A zero vector would
@@ -169,17 +164,28 @@ module pna_cordic (
     /* verilator lint_off UNUSEDSIGNAL */
     logic [Z_WIDTH-1:0] z_rounded;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic               phase_valid [DELAY+1];
+    logic [15:0]        phase       [DELAY+1];
 
-    assign z_rounded = z15 + (y_negative15 ? ROUND - ANGLE[15] : ROUND + ANGLE[15]);
+    assign z_rounded = z14 + (y_negative14 ? ROUND - ANGLE[15] : ROUND + ANGLE[15]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            out_valid <= 1'b0;
-            out_phase <= '0;
+            for (int d = 0; d <= DELAY; d++) begin
+                phase_valid[d] <= 1'b0;
+                phase[d]       <= '0;
+            end
         end else begin
-            out_valid <= valid15;
-            out_phase <= zero15 ? 16'd0 : z_rounded[Z_WIDTH-1:FRACTION];
+            phase_valid[0] <= valid14;
+            phase[0]       <= zero14 ? 16'd0 : z_rounded[Z_WIDTH-1:FRACTION];
+            for (int d = 1; d <= DELAY; d++) begin
+                phase_valid[d] <= phase_valid[d-1];
+                phase[d]       <= phase[d-1];
+            end
         end
     end
+
+    assign out_valid = phase_valid[DELAY];
+    assign out_phase = phase[DELAY];
 
 endmodule
