@@ -48,8 +48,8 @@ module pna_tracker #(
     logic [27:0] f;
     logic [23:0] gap;
     logic        seen;
-    logic [15:0] kp_hot;
-    logic [31:0] kf_hot;
+    logic [3:0]  kp_event;
+    logic [4:0]  kf_event;
 
     // Correction in progress
     logic        pending;
@@ -93,9 +93,16 @@ module pna_tracker #(
     logic signed [31:0] e_wide;
     logic        [31:0] gain_p;
     logic        [31:0] gain_f;
+    logic        [15:0] kp_hot;
+    logic        [31:0] kf_hot;
 
     assign e      = uw_phase - p[31:16];
     assign e_wide = {e, 16'd0};
+
+    // The gains taken at the last event are decoded from their registers, beside the error
+    // subtract and off the loop path. Before the first event both selectors are empty.
+    assign kp_hot = seen ? 16'(1) << kp_event : '0;
+    assign kf_hot = seen ? 32'(1) << kf_event : '0;
 
     // The gain shifts are one-hot AND-OR selectors, which keep the loop to a subtract, a
     // carry-save stage and one adder.
@@ -204,8 +211,8 @@ module pna_tracker #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seen         <= 1'b0;
-            kp_hot       <= '0;
-            kf_hot       <= '0;
+            kp_event     <= '0;
+            kf_event     <= '0;
             pending      <= 1'b0;
             pending_load <= 1'b0;
             since_event  <= '0;
@@ -229,8 +236,8 @@ module pna_tracker #(
             // Event, which abandons a correction not yet applied
             if (event_now) begin
                 seen         <= 1'b1;
-                kp_hot       <= 16'(1) << kp;
-                kf_hot       <= 32'(1) << kf;
+                kp_event     <= kp;
+                kf_event     <= kf;
                 pending      <= 1'b1;
                 pending_load <= !seen || gap == GAP_MAX;
                 since_event  <= 7'd1;
@@ -340,32 +347,19 @@ module pna_tracker #(
     end
 
     // ------------------------------------------------------------------
-    // Residual square, two stages beside the residual register
+    // Residual square, one stage after the residual register
     // ------------------------------------------------------------------
 
-    logic               square_valid_a;
-    logic        [15:0] square_high;
-    logic signed [16:0] square_cross;
-    logic        [15:0] square_low;
-    logic               square_valid_b;
-    logic        [30:0] square;
+    logic        square_valid;
+    logic [30:0] square;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            square_valid_a <= 1'b0;
-            square_high    <= '0;
-            square_cross   <= '0;
-            square_low     <= '0;
-            square_valid_b <= 1'b0;
-            square         <= '0;
+            square_valid <= 1'b0;
+            square       <= '0;
         end else begin
-            square_valid_a <= in_record21;
-            square_high    <= 16'($signed(e21[15:8]) * $signed(e21[15:8]));
-            square_cross   <= 17'($signed(e21[15:8]) * $signed({1'b0, e21[7:0]}));
-            square_low     <= e21[7:0] * e21[7:0];
-            square_valid_b <= square_valid_a;
-            square         <= 31'({square_high, 16'd0}) + 31'({{5{square_cross[16]}}, square_cross, 9'd0})
-                            + 31'(square_low);
+            square_valid <= res_in_record;
+            square       <= 31'($signed(res_e) * $signed(res_e));
         end
     end
 
@@ -382,7 +376,6 @@ module pna_tracker #(
     logic [45:0] square_sum;
     logic [31:0] turns_first;
     logic [31:0] turns_change;
-    logic        last_a;
     logic        last_b;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -393,7 +386,6 @@ module pna_tracker #(
             square_sum   <= '0;
             turns_first  <= '0;
             turns_change <= '0;
-            last_a       <= 1'b0;
             last_b       <= 1'b0;
         end else begin
             if (first21) begin
@@ -409,7 +401,7 @@ module pna_tracker #(
                         e_first <= e21;
                     end
                 end
-                if (square_valid_b) begin
+                if (square_valid) begin
                     square_sum <= square_sum + 46'(square);
                 end
             end
@@ -419,8 +411,7 @@ module pna_tracker #(
             if (last21) begin
                 turns_change <= turns21 - (first21 ? turns21 : turns_first);
             end
-            last_a <= last21;
-            last_b <= last_a;
+            last_b <= mark_end;
         end
     end
 
