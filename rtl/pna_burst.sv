@@ -24,6 +24,9 @@ module pna_burst #(
     // round(2^17 / T)
     localparam int OFFSET_GAIN = ((1 << 18) / TAPS + 1) / 2;
 
+    // A 16-bit difference times a gain of b bits fits in 16 + b signed bits
+    localparam int OFFSET_WIDTH = 16 + $clog2(OFFSET_GAIN + 1);
+
     localparam logic signed [27:0] F_MAX = 28'sh7FF_FFFF;
     localparam logic signed [27:0] F_MIN = -28'sh800_0000;
 
@@ -160,10 +163,9 @@ module pna_burst #(
     logic        [15:0] theta1;
     logic        [15:0] theta2;
     logic               theta_valid;
-    logic signed [15:0] delta;
-    logic        [15:0] theta1_delta;
-    logic               delta_valid;
-    logic signed [31:0] offset;
+    logic signed [15:0]             delta;
+    logic                           delta_valid;
+    logic signed [OFFSET_WIDTH-1:0] offset;
     logic        [15:0] phi_c;
     logic               offset_valid;
 
@@ -173,7 +175,6 @@ module pna_burst #(
             theta2       <= '0;
             theta_valid  <= 1'b0;
             delta        <= '0;
-            theta1_delta <= '0;
             delta_valid  <= 1'b0;
             offset       <= '0;
             phi_c        <= '0;
@@ -188,10 +189,10 @@ module pna_burst #(
             end
             theta_valid  <= theta2_done & ~pre_report;
             delta        <= theta2 - theta1;
-            theta1_delta <= theta1;
             delta_valid  <= theta_valid & ~pre_report;
-            offset       <= 32'(delta) * 32'(OFFSET_GAIN);
-            phi_c        <= theta1_delta + 16'(delta >>> 1);
+            offset       <= OFFSET_WIDTH'(delta) * OFFSET_WIDTH'(OFFSET_GAIN);
+            // theta1 loads only at the end of the first run, so it still holds the delta's value here
+            phi_c        <= theta1 + 16'(delta >>> 1);
             offset_valid <= delta_valid & ~pre_report;
         end
     end
@@ -209,9 +210,9 @@ module pna_burst #(
             est_valid <= offset_valid & ~pre_report;
             if (offset_valid && !pre_report) begin
                 est_phi_c <= phi_c;
-                if (offset > 32'(F_MAX)) begin
+                if (32'(offset) > 32'(F_MAX)) begin
                     est_f_pre <= F_MAX;
-                end else if (offset < 32'(F_MIN)) begin
+                end else if (32'(offset) < 32'(F_MIN)) begin
                     est_f_pre <= F_MIN;
                 end else begin
                     est_f_pre <= offset[27:0];
