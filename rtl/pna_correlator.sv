@@ -34,6 +34,28 @@ module pna_correlator #(
     localparam int HOLD_BITS  = $clog2(TAPS + 1);
     localparam int FLAG_DELAY = 11;
 
+    // Widths from the largest values: a signed tap term is at most 8 in size, a sample's energy
+    // at most 128. Each is capped at the width that wraps as before for larger TAPS.
+    localparam int PART_TERMS      = HALF < 16 ? HALF : 16;
+    localparam int PART_BOUND      = $clog2(8 * PART_TERMS + 1) + 1;
+    localparam int PART_WIDTH      = PART_BOUND < 9 ? PART_BOUND : 9;
+    localparam int HALF_BOUND      = $clog2(8 * HALF + 1) + 1;
+    localparam int HALF_WIDTH      = HALF_BOUND < 9 ? HALF_BOUND : 9;
+    localparam int CORR_BOUND      = $clog2(16 * HALF + 1) + 1;
+    localparam int CORR_WIDTH      = CORR_BOUND < 10 ? CORR_BOUND : 10;
+    localparam int SQUARE_BOUND    = $clog2(256 * HALF * HALF + 1);
+    localparam int SQUARE_WIDTH    = SQUARE_BOUND < 18 ? SQUARE_BOUND : 18;
+    localparam int POWER_BOUND     = $clog2(512 * HALF * HALF + 1);
+    localparam int POWER_WIDTH     = POWER_BOUND < 19 ? POWER_BOUND : 19;
+    localparam int ENERGY_BOUND    = $clog2(128 * TAPS + 1);
+    localparam int ENERGY_WIDTH    = ENERGY_BOUND < 13 ? ENERGY_BOUND : 13;
+    localparam int SCALED_BOUND    = $clog2(128 * TAPS * TAPS + 1);
+    localparam int SCALED_WIDTH    = SCALED_BOUND < 19 ? SCALED_BOUND : 19;
+    localparam int PRODUCT_BOUND   = $clog2(15 * 128 * TAPS * TAPS + 1);
+    localparam int PRODUCT_WIDTH   = PRODUCT_BOUND < 23 ? PRODUCT_BOUND : 23;
+    localparam int THRESHOLD_BOUND = $clog2(255 * 128 * TAPS * TAPS + 1);
+    localparam int THRESHOLD_WIDTH = THRESHOLD_BOUND < 27 ? THRESHOLD_BOUND : 27;
+
     // Components of the four sums: C1 re, C1 im, C2 re, C2 im
     localparam int C1_RE = 0;
     localparam int C1_IM = 1;
@@ -72,7 +94,7 @@ module pna_correlator #(
 
     logic signed [3:0]  line_i [TAPS];
     logic signed [3:0]  line_q [TAPS];
-    logic        [12:0] energy;
+    logic        [ENERGY_WIDTH-1:0] energy;
     logic               valid2;
 
     assign new_i      = smp_i[15:12];
@@ -97,7 +119,7 @@ module pna_correlator #(
                 end
                 line_i[TAPS-1] <= new_i;
                 line_q[TAPS-1] <= new_q;
-                energy         <= energy + 13'(energy_new) - 13'(energy_old);
+                energy         <= energy + ENERGY_WIDTH'(energy_new) - ENERGY_WIDTH'(energy_old);
             end
         end
     end
@@ -154,7 +176,7 @@ module pna_correlator #(
     // ------------------------------------------------------------------
 
     logic signed [6:0] part_term [4][PARTS][4];
-    logic signed [8:0] part_next [4][PARTS];
+    logic signed [PART_WIDTH-1:0] part_next [4][PARTS];
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
@@ -162,13 +184,13 @@ module pna_correlator #(
                 for (int m = 0; m < 4; m++) begin
                     part_term[s][p][m] = (4 * p + m < GROUPS) ? group_sum[s][(4 * p + m) % GROUPS] : 7'sd0;
                 end
-                part_next[s][p] = (9'(part_term[s][p][0]) + 9'(part_term[s][p][1])) +
-                                  (9'(part_term[s][p][2]) + 9'(part_term[s][p][3]));
+                part_next[s][p] = (PART_WIDTH'(part_term[s][p][0]) + PART_WIDTH'(part_term[s][p][1])) +
+                                  (PART_WIDTH'(part_term[s][p][2]) + PART_WIDTH'(part_term[s][p][3]));
             end
         end
     end
 
-    logic signed [8:0] part_sum [4][PARTS];
+    logic signed [PART_WIDTH-1:0] part_sum [4][PARTS];
     logic              valid4;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -189,7 +211,7 @@ module pna_correlator #(
     // Stage 5: half sums and the full correlation
     // ------------------------------------------------------------------
 
-    logic signed [8:0] half_next [4];
+    logic signed [HALF_WIDTH-1:0] half_next [4];
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
@@ -200,9 +222,9 @@ module pna_correlator #(
         end
     end
 
-    logic signed [8:0] half5 [4];
-    logic signed [9:0] corr_re5;
-    logic signed [9:0] corr_im5;
+    logic signed [HALF_WIDTH-1:0] half5 [4];
+    logic signed [CORR_WIDTH-1:0] corr_re5;
+    logic signed [CORR_WIDTH-1:0] corr_im5;
     logic              valid5;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -215,8 +237,8 @@ module pna_correlator #(
             valid5   <= 1'b0;
         end else begin
             half5    <= half_next;
-            corr_re5 <= 10'(half_next[C1_RE]) + 10'(half_next[C2_RE]);
-            corr_im5 <= 10'(half_next[C1_IM]) + 10'(half_next[C2_IM]);
+            corr_re5 <= CORR_WIDTH'(half_next[C1_RE]) + CORR_WIDTH'(half_next[C2_RE]);
+            corr_im5 <= CORR_WIDTH'(half_next[C1_IM]) + CORR_WIDTH'(half_next[C2_IM]);
             valid5   <= valid4;
         end
     end
@@ -225,13 +247,13 @@ module pna_correlator #(
     // Stages 6 and 7: correlation power
     // ------------------------------------------------------------------
 
-    logic signed [8:0]  half6 [4];
-    logic        [17:0] square_re6;
-    logic        [17:0] square_im6;
+    logic signed [HALF_WIDTH-1:0] half6 [4];
+    logic        [SQUARE_WIDTH-1:0] square_re6;
+    logic        [SQUARE_WIDTH-1:0] square_im6;
     logic               valid6;
 
-    logic signed [8:0]  half7 [4];
-    logic        [18:0] power7;
+    logic signed [HALF_WIDTH-1:0] half7 [4];
+    logic        [POWER_WIDTH-1:0] power7;
     logic               valid7;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -247,11 +269,11 @@ module pna_correlator #(
             valid7     <= 1'b0;
         end else begin
             half6      <= half5;
-            square_re6 <= 18'(corr_re5 * corr_re5);
-            square_im6 <= 18'(corr_im5 * corr_im5);
+            square_re6 <= SQUARE_WIDTH'(corr_re5 * corr_re5);
+            square_im6 <= SQUARE_WIDTH'(corr_im5 * corr_im5);
             valid6     <= valid5;
             half7      <= half6;
-            power7     <= 19'(square_re6) + 19'(square_im6);
+            power7     <= POWER_WIDTH'(square_re6) + POWER_WIDTH'(square_im6);
             valid7     <= valid6;
         end
     end
@@ -260,12 +282,12 @@ module pna_correlator #(
     // Stages 3 to 7: threshold THRESH * T * E
     // ------------------------------------------------------------------
 
-    logic [12:0] energy3;
-    logic [12:0] energy4;
-    logic [18:0] scaled5;
-    logic [22:0] product_low6;
-    logic [22:0] product_high6;
-    logic [26:0] threshold7;
+    logic [ENERGY_WIDTH-1:0]    energy3;
+    logic [ENERGY_WIDTH-1:0]    energy4;
+    logic [SCALED_WIDTH-1:0]    scaled5;
+    logic [PRODUCT_WIDTH-1:0]   product_low6;
+    logic [PRODUCT_WIDTH-1:0]   product_high6;
+    logic [THRESHOLD_WIDTH-1:0] threshold7;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -278,10 +300,10 @@ module pna_correlator #(
         end else begin
             energy3       <= energy;
             energy4       <= energy3;
-            scaled5       <= 19'(energy4 * 19'(TAPS));
-            product_low6  <= 23'(scaled5 * thresh_active[3:0]);
-            product_high6 <= 23'(scaled5 * thresh_active[7:4]);
-            threshold7    <= 27'(product_low6) + {product_high6, 4'd0};
+            scaled5       <= SCALED_WIDTH'(energy4 * SCALED_WIDTH'(TAPS));
+            product_low6  <= PRODUCT_WIDTH'(scaled5 * thresh_active[3:0]);
+            product_high6 <= PRODUCT_WIDTH'(scaled5 * thresh_active[7:4]);
+            threshold7    <= THRESHOLD_WIDTH'(product_low6) + THRESHOLD_WIDTH'({product_high6, 4'd0});
         end
     end
 
@@ -289,11 +311,11 @@ module pna_correlator #(
     // Stage 8: threshold test and neighbour comparisons
     // ------------------------------------------------------------------
 
-    logic [18:0]       power_last;
+    logic [POWER_WIDTH-1:0] power_last;
     logic              above8;
     logic              rising8;
     logic              falling8;
-    logic signed [8:0] half8 [4];
+    logic signed [HALF_WIDTH-1:0] half8 [4];
     logic              valid8;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -307,7 +329,7 @@ module pna_correlator #(
             end
             valid8     <= 1'b0;
         end else begin
-            above8   <= ({power7, 8'd0} > threshold7);
+            above8   <= (32'({power7, 8'd0}) > 32'(threshold7));
             rising8  <= (power7 >= power_last);
             falling8 <= (power_last > power7);
             half8    <= half7;
@@ -325,7 +347,7 @@ module pna_correlator #(
     // The candidate is the window of the previous sample, reported with this one if this one falls below it.
     logic                 candidate_peak;
     logic                 candidate_eligible;
-    logic signed [8:0]    candidate_half [4];
+    logic signed [HALF_WIDTH-1:0] candidate_half [4];
     logic [15:0]          remaining;
     logic [HOLD_BITS-1:0] quiet;
 
