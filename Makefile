@@ -14,7 +14,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: unit-pending-negative cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -188,6 +188,32 @@ xcheck-negative:
 	  > $(BUILD)/logs/xcheck_negative.log
 	grep -q "XCHECK m_axis_tvalid unknown" $(BUILD)/logs/xcheck_negative.log
 	@echo "xcheck-negative: the register without reset failed as it must"
+
+# ------------------------------------------------------------------
+# CORDIC register widths
+# ------------------------------------------------------------------
+
+CORDIC_X_BITS := $(shell sed -n 's/^ *localparam int X_WIDTH *= *\([0-9]*\);.*/\1/p' rtl/pna_cordic.sv)
+CORDIC_Y_BITS := $(shell sed -n "s/^ *localparam int Y_WIDTH \[STAGES\] = '{\(.*\)};.*/\1/p" rtl/pna_cordic.sv | tr -d ' ')
+
+$(BUILD)/cordic_bounds: scripts/cordic_bounds.c
+	@mkdir -p $(@D)
+	$(CC) -O2 -o $@ $<
+
+# Every one of the 2^32 input vectors, in THREADS workers
+cordic-bounds: $(BUILD)/cordic_bounds
+	$< '$(CORDIC_X_BITS)' '$(CORDIC_Y_BITS)' $(THREADS)
+
+# The last y one bit narrower than the RTL must fail, and so must x one bit narrower
+cordic-bounds-negative: $(BUILD)/cordic_bounds
+	@mkdir -p $(BUILD)/logs
+	! $< '$(CORDIC_X_BITS)' "$$(echo '$(CORDIC_Y_BITS)' | awk -F, -v OFS=, '{ $$NF = $$NF - 1; print }')" \
+	  $(THREADS) > $(BUILD)/logs/cordic_bounds_y.log
+	grep -q "^       6 .*DOES NOT FIT" $(BUILD)/logs/cordic_bounds_y.log
+	grep -q "FAIL 1 registers too narrow" $(BUILD)/logs/cordic_bounds_y.log
+	! $< $$(($(CORDIC_X_BITS) - 1)) '$(CORDIC_Y_BITS)' $(THREADS) > $(BUILD)/logs/cordic_bounds_x.log
+	grep -q "FAIL 7 registers too narrow" $(BUILD)/logs/cordic_bounds_x.log
+	@echo "cordic-bounds-negative: the narrowed widths failed as they must"
 
 # ------------------------------------------------------------------
 # Mutants that change no output
@@ -665,7 +691,7 @@ unit-pending-negative:
 function:
 	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/function
 
-ci: tools model-test unit unit-pending-negative function mutant-proofs mutant-proofs-negative kit kit-negative place check-floorplan \
+ci: tools model-test unit unit-pending-negative function cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative kit kit-negative place check-floorplan \
     check-floorplan-negative check-place-negative check-eco-count check-eco-count-negative scan-flush scan-flush-negative \
     xcheck xcheck-negative early equivalence
 	$(MAKE) --no-print-directory check-eco-negative ECO_NEGATIVE_DEF=$(BUILD)/place.def

@@ -102,6 +102,13 @@ the phase is ready after 9 cycles. It then passes a delay line of 8 registers
 (16 bits and the valid flag), which is the narrowest point of the phase path,
 so that the residual keeps its 22 cycles.
 
+The stage registers hold only the bits that some input sets. x is never
+negative and stays below 2^21, so its sign bit is not stored, and y needs 20,
+19, 18, 16, 14, 12 and 10 signed bits after iterations 0, 2, 4 to 12 (largest
+magnitudes 524,288, 262,144, 69,838, 19,062, 4,766, 1,192 and 300 units of the
+guard LSB). ``make cordic-bounds`` runs the arithmetic above on all 2^32
+input vectors and fails if a register is too narrow for any of them.
+
 For vectors of magnitude 16384 and above the phase must lie within 2 LSB of
 an exact atan2. Table 2 bounds the four sources of error at magnitude 16384.
 The truncated shifts add an error of less than 21.3 units of the guard LSB to

@@ -40,6 +40,12 @@ module pna_cordic (
     localparam int XY_LOW [STAGES] = '{4, 1, 0, 0, 0, 0, 0};
     localparam int Z_LOW  [STAGES] = '{17, 2, 0, 0, 0, 0, 0};
 
+    // High bits are not stored where every input leaves them equal: x is never negative and
+    // stays below 2^21, and y shrinks with each pair of iterations to the signed widths below.
+    // make cordic-bounds checks both on all 2^32 inputs.
+    localparam int X_WIDTH          = 21;
+    localparam int Y_WIDTH [STAGES] = '{20, 19, 18, 16, 14, 12, 10};
+
     typedef struct packed {
         logic signed [WIDTH-1:0]   x;
         logic signed [WIDTH-1:0]   y;
@@ -100,9 +106,9 @@ module pna_cordic (
     end
 
     for (genvar k = 0; k < STAGES; k++) begin : g_register
-        logic signed [WIDTH-1:XY_LOW[k]]  x_held;
-        logic signed [WIDTH-1:XY_LOW[k]]  y_held;
-        logic        [Z_WIDTH-1:Z_LOW[k]] z_held;
+        logic        [X_WIDTH-1:XY_LOW[k]]    x_held;
+        logic signed [Y_WIDTH[k]-1:XY_LOW[k]] y_held;
+        logic        [Z_WIDTH-1:Z_LOW[k]]     z_held;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -110,13 +116,13 @@ module pna_cordic (
                 y_held <= '0;
                 z_held <= '0;
             end else begin
-                x_held <= next[k].x[WIDTH-1:XY_LOW[k]];
-                y_held <= next[k].y[WIDTH-1:XY_LOW[k]];
+                x_held <= next[k].x[X_WIDTH-1:XY_LOW[k]];
+                y_held <= next[k].y[Y_WIDTH[k]-1:XY_LOW[k]];
                 z_held <= next[k].z[Z_WIDTH-1:Z_LOW[k]];
             end
         end
 
-        assign held[k].x = WIDTH'(x_held) <<< XY_LOW[k];
+        assign held[k].x = WIDTH'(x_held) << XY_LOW[k];
         assign held[k].y = WIDTH'(y_held) <<< XY_LOW[k];
         assign held[k].z = Z_WIDTH'(z_held) << Z_LOW[k];
     end
