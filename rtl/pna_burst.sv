@@ -201,23 +201,26 @@ module pna_burst #(
     // Estimate outputs
     // ------------------------------------------------------------------
 
+    // The estimate is read only with est_valid. phi_c and offset then still hold the values of
+    // the cycle before, because theta1 and theta2 cannot change again before the next report,
+    // so they drive the outputs without a register of their own.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             est_valid <= 1'b0;
-            est_phi_c <= '0;
-            est_f_pre <= '0;
         end else begin
             est_valid <= offset_valid & ~pre_report;
-            if (offset_valid && !pre_report) begin
-                est_phi_c <= phi_c;
-                if (32'(offset) > 32'(F_MAX)) begin
-                    est_f_pre <= F_MAX;
-                end else if (32'(offset) < 32'(F_MIN)) begin
-                    est_f_pre <= F_MIN;
-                end else begin
-                    est_f_pre <= offset[27:0];
-                end
-            end
+        end
+    end
+
+    assign est_phi_c = phi_c;
+
+    always_comb begin
+        if (32'(offset) > 32'(F_MAX)) begin
+            est_f_pre = F_MAX;
+        end else if (32'(offset) < 32'(F_MIN)) begin
+            est_f_pre = F_MIN;
+        end else begin
+            est_f_pre = offset[27:0];
         end
     end
 
