@@ -125,7 +125,7 @@ module pna_correlator #(
     end
 
     // ------------------------------------------------------------------
-    // Stage 3: signed taps, sums of four
+    // Stage 3: signed taps, sums of four and sixteen
     // ------------------------------------------------------------------
 
     logic signed [4:0] term [4][HALF];
@@ -154,35 +154,14 @@ module pna_correlator #(
         end
     end
 
-    logic signed [6:0] group_sum [4][GROUPS];
-    logic              valid3;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int s = 0; s < 4; s++) begin
-                for (int g = 0; g < GROUPS; g++) begin
-                    group_sum[s][g] <= '0;
-                end
-            end
-            valid3 <= 1'b0;
-        end else begin
-            group_sum <= group_next;
-            valid3    <= valid2;
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Stage 4: sums of sixteen
-    // ------------------------------------------------------------------
-
-    logic signed [6:0] part_term [4][PARTS][4];
+    logic signed [6:0]            part_term [4][PARTS][4];
     logic signed [PART_WIDTH-1:0] part_next [4][PARTS];
 
     always_comb begin
         for (int s = 0; s < 4; s++) begin
             for (int p = 0; p < PARTS; p++) begin
                 for (int m = 0; m < 4; m++) begin
-                    part_term[s][p][m] = (4 * p + m < GROUPS) ? group_sum[s][(4 * p + m) % GROUPS] : 7'sd0;
+                    part_term[s][p][m] = (4 * p + m < GROUPS) ? group_next[s][(4 * p + m) % GROUPS] : 7'sd0;
                 end
                 part_next[s][p] = (PART_WIDTH'(part_term[s][p][0]) + PART_WIDTH'(part_term[s][p][1])) +
                                   (PART_WIDTH'(part_term[s][p][2]) + PART_WIDTH'(part_term[s][p][3]));
@@ -190,8 +169,31 @@ module pna_correlator #(
         end
     end
 
+    // The sums of sixteen are formed here and only delayed in stage 4, because they are
+    // narrower than the groups of four.
+    logic signed [PART_WIDTH-1:0] part_early [4][PARTS];
+    logic                         valid3;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 4; s++) begin
+                for (int p = 0; p < PARTS; p++) begin
+                    part_early[s][p] <= '0;
+                end
+            end
+            valid3 <= 1'b0;
+        end else begin
+            part_early <= part_next;
+            valid3     <= valid2;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage 4: sums of sixteen, delayed
+    // ------------------------------------------------------------------
+
     logic signed [PART_WIDTH-1:0] part_sum [4][PARTS];
-    logic              valid4;
+    logic                         valid4;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -202,7 +204,7 @@ module pna_correlator #(
             end
             valid4 <= 1'b0;
         end else begin
-            part_sum <= part_next;
+            part_sum <= part_early;
             valid4   <= valid3;
         end
     end
