@@ -408,23 +408,27 @@ module pna_correlator #(
     // ------------------------------------------------------------------
 
     // The sums stay until the next report, and the burst estimator reads C2 from them during its run.
+    // They are held at the width of a half sum and sign-extended at the ports.
+    logic signed [HALF_WIDTH-1:0] report_half [4];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pre_report <= 1'b0;
-            c1_re      <= '0;
-            c1_im      <= '0;
-            c2_re      <= '0;
-            c2_im      <= '0;
+            for (int s = 0; s < 4; s++) begin
+                report_half[s] <= '0;
+            end
         end else begin
             pre_report <= burst_start;
             if (burst_start) begin
-                c1_re <= 12'(candidate_half[C1_RE]);
-                c1_im <= 12'(candidate_half[C1_IM]);
-                c2_re <= 12'(candidate_half[C2_RE]);
-                c2_im <= 12'(candidate_half[C2_IM]);
+                report_half <= candidate_half;
             end
         end
     end
+
+    assign c1_re = 12'(report_half[C1_RE]);
+    assign c1_im = 12'(report_half[C1_IM]);
+    assign c2_re = 12'(report_half[C2_RE]);
+    assign c2_im = 12'(report_half[C2_IM]);
 
     // ------------------------------------------------------------------
     // Stages 10 to 20: flag alignment
