@@ -14,7 +14,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: unit-pending-negative cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: unit-pending-negative front-end-proofs front-end-proofs-negative cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -214,6 +214,36 @@ cordic-bounds-negative: $(BUILD)/cordic_bounds
 	! $< $$(($(CORDIC_X_BITS) - 1)) '$(CORDIC_Y_BITS)' $(THREADS) > $(BUILD)/logs/cordic_bounds_x.log
 	grep -q "FAIL 7 registers too narrow" $(BUILD)/logs/cordic_bounds_x.log
 	@echo "cordic-bounds-negative: the narrowed widths failed as they must"
+
+# ------------------------------------------------------------------
+# Units against release 1.0.1
+# ------------------------------------------------------------------
+
+# Only units whose registers still pair with the release's are proved here. The CORDIC, the tracker and the
+# correlator are not, because the equivalence tool finds no relation between their registers and gives no answer.
+FRONT_END_RELEASE := 73e6074
+FRONT_END_SOURCES := $(BUILD)/front_end_release
+
+# Unit, its files in the repository, design sources (the files themselves when not given), wrappers on both sides
+front_end_proof = mkdir -p $(FRONT_END_SOURCES)/$(1) && \
+                  $(foreach file,$(2),git show $(FRONT_END_RELEASE):$(file) > $(FRONT_END_SOURCES)/$(1)/$(notdir $(file)) &&) \
+                  $(unit_proof) --unit $(1) --work $(BUILD)/front_end_proofs/$(1) \
+                  --reference $(addprefix $(FRONT_END_SOURCES)/$(1)/,$(notdir $(2))) $(4) --design $(or $(3),$(2)) $(4)
+
+# The burst estimator's outputs differ from the release's while est_valid is low, so they are compared under
+# est_valid, as the tracker reads them.
+front-end-proofs:
+	$(call front_end_proof,pna_burst_masked,rtl/pna_burst.sv,,tests/cases/unit_proof_burst_masked.sv)
+
+# A burst estimator with its phase centre moved must be refuted
+front-end-proofs-negative:
+	@mkdir -p $(BUILD)/logs $(BUILD)/front_end_proofs/visible
+	sed -f tests/cases/unit_proof_burst_visible.sed rtl/pna_burst.sv > $(BUILD)/front_end_proofs/visible/pna_burst.sv
+	! cmp -s rtl/pna_burst.sv $(BUILD)/front_end_proofs/visible/pna_burst.sv
+	! ($(call front_end_proof,pna_burst,rtl/pna_burst.sv,$(BUILD)/front_end_proofs/visible/pna_burst.sv)) \
+	  > $(BUILD)/logs/front_end_proofs_negative.log
+	grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/logs/front_end_proofs_negative.log
+	@echo "front-end-proofs-negative: the moved phase centre was refuted as it must"
 
 # ------------------------------------------------------------------
 # Mutants that change no output
@@ -691,7 +721,7 @@ unit-pending-negative:
 function:
 	signoff run signoff/pna.toml --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/function
 
-ci: tools model-test unit unit-pending-negative function cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative kit kit-negative place check-floorplan \
+ci: tools model-test unit unit-pending-negative function cordic-bounds cordic-bounds-negative front-end-proofs front-end-proofs-negative mutant-proofs mutant-proofs-negative kit kit-negative place check-floorplan \
     check-floorplan-negative check-place-negative check-eco-count check-eco-count-negative scan-flush scan-flush-negative \
     xcheck xcheck-negative early equivalence
 	$(MAKE) --no-print-directory check-eco-negative ECO_NEGATIVE_DEF=$(BUILD)/place.def
