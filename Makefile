@@ -31,7 +31,7 @@ RCX_RULES := $(abspath $(KIT_RCX_RULES))
 KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELLS) $(KIT_RCX_RULES) $(KIT_LAYER_RC)
 export PNA_LAYER_RC = $(abspath $(KIT_LAYER_RC))
 
-.PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
+.PHONY: unit-pending-negative front-end-proofs front-end-proofs-negative cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
         function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative zones scan-flush \
         scan-flush-negative xcheck xcheck-negative picture density-picture ci clean FORCE
 .DELETE_ON_ERROR:
@@ -276,6 +276,62 @@ xcheck-negative:
 	  > $(BUILD)/logs/xcheck_negative.log
 	grep -q "XCHECK m_axis_tvalid unknown" $(BUILD)/logs/xcheck_negative.log
 	@echo "xcheck-negative: the register without reset failed as it must"
+
+# ------------------------------------------------------------------
+# CORDIC register widths
+# ------------------------------------------------------------------
+
+CORDIC_X_BITS := $(shell sed -n 's/^ *localparam int X_WIDTH *= *\([0-9]*\);.*/\1/p' rtl/pna_cordic.sv)
+CORDIC_Y_BITS := $(shell sed -n "s/^ *localparam int Y_WIDTH \[STAGES\] = '{\(.*\)};.*/\1/p" rtl/pna_cordic.sv | tr -d ' ')
+
+$(BUILD)/cordic_bounds: scripts/cordic_bounds.c
+	@mkdir -p $(@D)
+	$(CC) -O2 -o $@ $<
+
+# Every one of the 2^32 input vectors, in THREADS workers
+cordic-bounds: $(BUILD)/cordic_bounds
+	$< '$(CORDIC_X_BITS)' '$(CORDIC_Y_BITS)' $(THREADS)
+
+# The last y one bit narrower than the RTL must fail, and so must x one bit narrower
+cordic-bounds-negative: $(BUILD)/cordic_bounds
+	@mkdir -p $(BUILD)/logs
+	! $< '$(CORDIC_X_BITS)' "$$(echo '$(CORDIC_Y_BITS)' | awk -F, -v OFS=, '{ $$NF = $$NF - 1; print }')" \
+	  $(THREADS) > $(BUILD)/logs/cordic_bounds_y.log
+	grep -q "^       6 .*DOES NOT FIT" $(BUILD)/logs/cordic_bounds_y.log
+	grep -q "FAIL 1 registers too narrow" $(BUILD)/logs/cordic_bounds_y.log
+	! $< $$(($(CORDIC_X_BITS) - 1)) '$(CORDIC_Y_BITS)' $(THREADS) > $(BUILD)/logs/cordic_bounds_x.log
+	grep -q "FAIL 7 registers too narrow" $(BUILD)/logs/cordic_bounds_x.log
+	@echo "cordic-bounds-negative: the narrowed widths failed as they must"
+
+# ------------------------------------------------------------------
+# Units against release 1.0.1
+# ------------------------------------------------------------------
+
+# Only units whose registers still pair with the release's are proved here. The CORDIC, the tracker and the
+# correlator are not, because the equivalence tool finds no relation between their registers and gives no answer.
+FRONT_END_RELEASE := 73e6074
+FRONT_END_SOURCES := $(BUILD)/front_end_release
+
+# Unit, its files in the repository, design sources (the files themselves when not given), wrappers on both sides
+front_end_proof = mkdir -p $(FRONT_END_SOURCES)/$(1) && \
+                  $(foreach file,$(2),git show $(FRONT_END_RELEASE):$(file) > $(FRONT_END_SOURCES)/$(1)/$(notdir $(file)) &&) \
+                  $(unit_proof) --unit $(1) --work $(BUILD)/front_end_proofs/$(1) \
+                  --reference $(addprefix $(FRONT_END_SOURCES)/$(1)/,$(notdir $(2))) $(4) --design $(or $(3),$(2)) $(4)
+
+# The burst estimator's outputs differ from the release's while est_valid is low, so they are compared under
+# est_valid, as the tracker reads them.
+front-end-proofs:
+	$(call front_end_proof,pna_burst_masked,rtl/pna_burst.sv,,tests/cases/unit_proof_burst_masked.sv)
+
+# A burst estimator with its phase centre moved must be refuted
+front-end-proofs-negative:
+	@mkdir -p $(BUILD)/logs $(BUILD)/front_end_proofs/visible
+	sed -f tests/cases/unit_proof_burst_visible.sed rtl/pna_burst.sv > $(BUILD)/front_end_proofs/visible/pna_burst.sv
+	! cmp -s rtl/pna_burst.sv $(BUILD)/front_end_proofs/visible/pna_burst.sv
+	! ($(call front_end_proof,pna_burst,rtl/pna_burst.sv,$(BUILD)/front_end_proofs/visible/pna_burst.sv)) \
+	  > $(BUILD)/logs/front_end_proofs_negative.log
+	grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/logs/front_end_proofs_negative.log
+	@echo "front-end-proofs-negative: the moved phase centre was refuted as it must"
 
 # ------------------------------------------------------------------
 # Mutants that change no output
@@ -757,7 +813,8 @@ check-banned-place: $(BUILD)/place.def
 release-dry:
 	$(MAKE) --no-print-directory release-build RELEASE=1.0.1 RELEASE_DRY=1
 
-ci: tools model-test unit unit-pending-negative function mutant-proofs mutant-proofs-negative kit kit-negative place \
+ci: tools model-test unit unit-pending-negative function cordic-bounds cordic-bounds-negative front-end-proofs \
+    front-end-proofs-negative mutant-proofs mutant-proofs-negative kit kit-negative place \
     check-floorplan check-floorplan-negative check-place-negative scan-flush scan-flush-negative xcheck xcheck-negative \
     check-banned-place early equivalence release-dry release-build-negative
 

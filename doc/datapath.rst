@@ -22,16 +22,18 @@ cycle and carries a valid flag, so a stage holds a sample or a bubble.
 
 .. table:: Table 1. Stages from a beat to its residual
 
-   =====  =========================  ======
-   Stage  Function                   Cycles
-   =====  =========================  ======
-   1      ingress register           1
-   2      CORDIC pre-rotation        1
-   3-18   CORDIC iterations 0 to 15  16
-   19-20  unwrap                     2
-   21     tracker error and update   1
-   22     residual register          1
-   =====  =========================  ======
+   =====  ===========================================  ======
+   Stage  Function                                     Cycles
+   =====  ===========================================  ======
+   1      ingress register                             1
+   2      CORDIC pre-rotation and iteration 0          1
+   3-9    CORDIC iterations 1 to 14, two a stage       7
+   10     CORDIC iteration 15 and rounding             1
+   11-18  phase delay                                  8
+   19-20  unwrap                                       2
+   21     tracker error and update                     1
+   22     residual register                            1
+   =====  ===========================================  ======
 
 2 Correlator
 ============
@@ -93,6 +95,19 @@ them below the 16-bit phase, and
 that is, ``A[i] = round(2^20 * atan(2^-i) / (2 pi))``. The phase of the
 sample is the final z rounded to 16 bits, ``phi = wrap16((z + 8) >>> 4)``.
 The vector (0, 0) gives phase 0.
+
+The pipeline runs two iterations a stage, with the pre-rotation in the stage
+of iteration 0, and iterations 13 to 15 keep only z and the signs of y, so
+the phase is ready after 9 cycles. It then passes a delay line of 8 registers
+(16 bits and the valid flag), which is the narrowest point of the phase path,
+so that the residual keeps its 22 cycles.
+
+The stage registers hold only the bits that some input sets. x is never
+negative and stays below 2^21, so its sign bit is not stored, and y needs 20,
+19, 18, 16, 14, 12 and 10 signed bits after iterations 0, 2, 4 to 12 (largest
+magnitudes 524,288, 262,144, 69,838, 19,062, 4,766, 1,192 and 300 units of the
+guard LSB). ``make cordic-bounds`` runs the arithmetic above on all 2^32
+input vectors and fails if a register is too narrow for any of them.
 
 For vectors of magnitude 16384 and above the phase must lie within 2 LSB of
 an exact atan2. Table 2 bounds the four sources of error at magnitude 16384.
