@@ -674,6 +674,7 @@ module pna #(
         .clk             (clk),
         .rst_n           (core_rst_n),
         .fifo_rst_n      (fifo_rst_n),
+        .scan_en         (scan_en),
         .push            (fifo_push),
         .word            (fifo_word),
         .last            (fifo_last),

@@ -10,6 +10,7 @@ module pna_async_fifo (
     input  logic        rst_n,
     /* verilator lint_on SYNCASYNCNET */
     input  logic        fifo_rst_n,
+    input  logic        scan_en,
     input  logic        push,
     input  logic [63:0] word,
     input  logic        last,
@@ -60,13 +61,23 @@ module pna_async_fifo (
     logic [4:0]  write_address;
     logic        write_accept;
 
-    always_ff @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
-            for (int i = 0; i < 16; i++) begin
+    // Each word loads on its own gated clock, so the store needs no hold multiplexers
+    for (genvar i = 0; i < 16; i++) begin : g_word
+        logic word_clk;
+
+        pna_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (write_accept & (write_address[3:0] == 4'(i))),
+            .scan_en (scan_en),
+            .gclk    (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge fifo_rst_n) begin
+            if (!fifo_rst_n) begin
                 store[i] <= '0;
+            end else begin
+                store[i] <= {last, word};
             end
-        end else if (write_accept) begin
-            store[write_address[3:0]] <= {last, word};
         end
     end
 

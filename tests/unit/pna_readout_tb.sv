@@ -24,6 +24,7 @@ module pna_readout_tb #(
     logic rst_n_pin      = 1'b0;
     logic host_rst_n_pin = 1'b0;
     logic test_mode      = 1'b0;
+    logic scan_en        = 1'b0;
     logic rst_n;
     logic host_rst_n;
     logic fifo_rst_n;
@@ -135,6 +136,7 @@ module pna_readout_tb #(
         .clk             (clk),
         .rst_n           (rst_n),
         .fifo_rst_n      (fifo_rst_n),
+        .scan_en         (scan_en),
         .push            (fifo_push),
         .word            (fifo_word),
         .last            (fifo_last),

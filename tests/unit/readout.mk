@@ -10,7 +10,8 @@ THREADS    ?= 4
 UNIT_BUILD ?= build/unit
 SEEDS      ?= 1 2 3 4 5 6 7 8
 
-READOUT_RTL := rtl/pna_sync.sv rtl/pna_reset_sync.sv rtl/pna_async_fifo.sv rtl/pna_readout.sv rtl/pna_readout_host.sv
+READOUT_RTL := tests/unit/sg13g2_slgcp_1.v rtl/pna_clock_gate.sv rtl/pna_sync.sv rtl/pna_reset_sync.sv \
+               rtl/pna_async_fifo.sv rtl/pna_readout.sv rtl/pna_readout_host.sv
 
 .PHONY: all readout four-state
 
