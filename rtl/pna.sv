@@ -642,6 +642,7 @@ module pna #(
     pna_readout u_readout (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .rec_push        (rec_push),
         .rec_word0       (rec_word0),
         .rec_word1       (rec_word1),

@@ -5,6 +5,7 @@
 module pna_readout (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Burst records
     input  logic        rec_push,
@@ -62,9 +63,9 @@ module pna_readout (
     logic [3:0]  queue_flags [4];
     logic [23:0] queue_gap   [4];
     logic [15:0] queue_seq   [4];
-    logic [63:0] queue_word1 [4];
-    logic [63:0] queue_word2 [4];
-    logic [47:0] queue_word3 [4];
+    logic [59:0] queue_word1 [4];
+    logic [47:0] queue_word2 [4];
+    logic [45:0] queue_word3 [4];
     logic [31:0] queue_word4 [4];
 
     logic [1:0]  queue_head;
@@ -78,9 +79,21 @@ module pna_readout (
     assign queue_drop   = rec_push & (queue_count == 3'd4);
     assign queue_accept = rec_push & ~queue_drop;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < 4; i++) begin
+    // Entries on their own gated clocks
+    // Bits that every record holds at 0 or as a sign copy are not stored: the frequency in word 1 is 28 bits
+    // sign-extended, the sample count in word 2 is 16 bits and the sum of squares in word 3 is 46 bits.
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+        logic entry_clk;
+
+        pna_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (queue_accept & (queue_tail == 2'(i))),
+            .scan_en (scan_en),
+            .gclk    (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 queue_flags[i] <= '0;
                 queue_gap[i]   <= '0;
                 queue_seq[i]   <= '0;
@@ -88,15 +101,15 @@ module pna_readout (
                 queue_word2[i] <= '0;
                 queue_word3[i] <= '0;
                 queue_word4[i] <= '0;
+            end else begin
+                queue_flags[i] <= rec_word0[51:48];
+                queue_gap[i]   <= rec_word0[47:24];
+                queue_seq[i]   <= rec_word0[23:8];
+                queue_word1[i] <= rec_word1[59:0];
+                queue_word2[i] <= {rec_word2[63:32], rec_word2[15:0]};
+                queue_word3[i] <= rec_word3[45:0];
+                queue_word4[i] <= rec_word4[31:0];
             end
-        end else if (queue_accept) begin
-            queue_flags[queue_tail] <= rec_word0[51:48];
-            queue_gap[queue_tail]   <= rec_word0[47:24];
-            queue_seq[queue_tail]   <= rec_word0[23:8];
-            queue_word1[queue_tail] <= rec_word1;
-            queue_word2[queue_tail] <= rec_word2;
-            queue_word3[queue_tail] <= rec_word3[47:0];
-            queue_word4[queue_tail] <= rec_word4[31:0];
         end
     end
 
@@ -148,9 +161,9 @@ module pna_readout (
                 case (word_index)
                     3'd0:    fifo_word = {TYPE_RECORD, 3'b000, dropped != 8'd0, queue_flags[queue_head],
                                           queue_gap[queue_head], queue_seq[queue_head], dropped};
-                    3'd1:    fifo_word = queue_word1[queue_head];
-                    3'd2:    fifo_word = queue_word2[queue_head];
-                    3'd3:    fifo_word = {16'd0, queue_word3[queue_head]};
+                    3'd1:    fifo_word = {{4{queue_word1[queue_head][59]}}, queue_word1[queue_head]};
+                    3'd2:    fifo_word = {queue_word2[queue_head][47:16], 16'd0, queue_word2[queue_head][15:0]};
+                    3'd3:    fifo_word = {18'd0, queue_word3[queue_head]};
                     default: fifo_word = {32'd0, queue_word4[queue_head]};
                 endcase
                 packet_end    = push_ok & fifo_last;
@@ -234,5 +247,16 @@ module pna_readout (
             end
         end
     end
+
+    // ------------------------------------------------------------------
+    // Record format
+    // ------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+    // Bits that the queue does not store must hold what the readout rebuilds
+    record_unstored_bits: assert property (@(posedge clk) disable iff (!rst_n)
+        rec_push |-> rec_word1[63:60] == {4{rec_word1[59]}} && rec_word2[31:16] == 16'd0 && rec_word3[63:46] == 18'd0
+                     && rec_word4[63:32] == 32'd0);
+`endif
 
 endmodule

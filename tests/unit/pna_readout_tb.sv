@@ -104,6 +104,7 @@ module pna_readout_tb #(
     pna_readout u_readout (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .rec_push        (rec_push),
         .rec_word0       (rec_word[0]),
         .rec_word1       (rec_word[1]),
@@ -208,9 +209,9 @@ module pna_readout_tb #(
             if (sources_on && $urandom_range(999) < record_rate) begin
                 rec_push    <= 1'b1;
                 rec_word[0] <= {8'hB7, 4'd0, 4'($urandom), 24'($urandom), 16'(record_count), 8'd0};
-                rec_word[1] <= {32'(serial), 32'($urandom)};
-                rec_word[2] <= {16'hE2E2, 48'(serial)};
-                rec_word[3] <= {16'd0, 48'(serial + 1)};
+                rec_word[1] <= {32'(signed'(28'($urandom))), 32'(serial)};
+                rec_word[2] <= {16'hE2E2, 16'($urandom), 16'd0, 16'(serial)};
+                rec_word[3] <= {18'd0, 22'($urandom), 24'(serial + 1)};
                 rec_word[4] <= {32'd0, 32'(serial + 2)};
                 record_count++;
                 serial += 3;
