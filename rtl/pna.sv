@@ -326,6 +326,8 @@ module pna #(
 
     pna_decimator u_decimator (
         .clk             (decimator_clk),
+        .ungated_clk     (clk),
+        .scan_en         (scan_en),
         .rst_n           (core_rst_n),
         .run             (run),
         .in_valid        (res_valid & res_in_record),

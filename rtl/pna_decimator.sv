@@ -4,6 +4,8 @@
 
 module pna_decimator (
     input  logic        clk,
+    input  logic        ungated_clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        run,
     input  logic        in_valid,
@@ -83,8 +85,57 @@ module pna_decimator (
         end
     end
 
+    // ------------------------------------------------------------------
+    // Bank clocks
+    // ------------------------------------------------------------------
+
+    // The banks below load on gates of their own, taken from the ungated clock so that no gate follows the unit's
+    // own. Each enable is ANDed with the unit's request.
+    localparam int BANKS = 12;
+
+    localparam int INTEGRATORS = 0;
+    localparam int SET         = 1;
+    localparam int TAGS        = 2;
+    localparam int COMB1       = 3;
+    localparam int DELAY1      = 4;
+    localparam int COMB2       = 5;
+    localparam int DELAY2      = 6;
+    localparam int COMB3       = 7;
+    localparam int DELAY3      = 8;
+    localparam int SHIFTED     = 9;
+    localparam int SCALED      = 10;
+    localparam int OUTPUT      = 11;
+
+    logic [BANKS-1:0] bank_load;
+    logic [BANKS-1:0] bank_clk;
+
+    assign bank_load[INTEGRATORS] = run_start | sample;
+    assign bank_load[SET]         = run_start | (emit & set_end);
+    assign bank_load[TAGS]        = emit;
+    assign bank_load[COMB1]       = valid_pipe[0] & ~run_start;
+    assign bank_load[DELAY1]      = valid_pipe[0] | run_start;
+    assign bank_load[COMB2]       = valid_pipe[1] & ~run_start;
+    assign bank_load[DELAY2]      = valid_pipe[1] | run_start;
+    assign bank_load[COMB3]       = valid_pipe[2] & ~run_start;
+    assign bank_load[DELAY3]      = valid_pipe[2] | run_start;
+    assign bank_load[SHIFTED]     = valid_pipe[3];
+    assign bank_load[SCALED]      = valid_pipe[4];
+    assign bank_load[OUTPUT]      = valid_pipe[7];
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+        pna_clock_gate u_gate (
+            .clk     (ungated_clk),
+            .enable  (bank_load[b] & clock_enable),
+            .scan_en (scan_en),
+            .gclk    (bank_clk[b])
+        );
+    end
+
+    // ------------------------------------------------------------------
     // Integrators
-    always_ff @(posedge clk or negedge rst_n) begin
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge bank_clk[INTEGRATORS] or negedge rst_n) begin
         if (!rst_n) begin
             integ1 <= '0;
             integ2 <= '0;
@@ -95,7 +146,7 @@ module pna_decimator (
             integ2 <= '0;
             integ3 <= '0;
             count  <= '0;
-        end else if (sample) begin
+        end else begin
             integ1 <= integ1 + 40'(signed'(in_e));
             integ2 <= integ2 + integ1;
             integ3 <= integ3 + integ2;
@@ -103,33 +154,37 @@ module pna_decimator (
         end
     end
 
+    // ------------------------------------------------------------------
     // Set and frame position
-    always_ff @(posedge clk or negedge rst_n) begin
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge bank_clk[SET] or negedge rst_n) begin
         if (!rst_n) begin
             set_r       <= 9'd16;
             set_frames  <= 15'd1;
             set_shift   <= '0;
             set_gain    <= '0;
             set_restart <= 1'b0;
-            index       <= '0;
-            frame       <= '0;
-        end else if (run_start) begin
+        end else begin
             set_r       <= decim;
             set_frames  <= set_m;
             set_shift   <= norm_shift;
             set_gain    <= norm_gain;
-            set_restart <= 1'b1;
-            index       <= '0;
-            frame       <= '0;
+            set_restart <= run_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            index <= '0;
+            frame <= '0;
+        end else if (run_start) begin
+            index <= '0;
+            frame <= '0;
         end else if (emit) begin
             index <= index + 9'd1;
             if (set_end) begin
-                set_r       <= decim;
-                set_frames  <= set_m;
-                set_shift   <= norm_shift;
-                set_gain    <= norm_gain;
-                set_restart <= 1'b0;
-                frame       <= '0;
+                frame <= '0;
             end else if (frame_end) begin
                 frame <= frame + 15'd1;
             end
@@ -138,7 +193,7 @@ module pna_decimator (
 
     // Tags of the sample in the combs
     // Emissions are at least 16 cycles apart and the pipeline is shorter, so one set of tags serves it.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bank_clk[TAGS] or negedge rst_n) begin
         if (!rst_n) begin
             pipe_shift      <= '0;
             pipe_gain       <= '0;
@@ -148,7 +203,7 @@ module pna_decimator (
             dec_set_r       <= '0;
             dec_set_m       <= '0;
             dec_restart     <= 1'b0;
-        end else if (emit) begin
+        end else begin
             pipe_shift      <= set_shift;
             pipe_gain       <= set_gain;
             dec_index       <= index;
@@ -171,53 +226,79 @@ module pna_decimator (
         end
     end
 
+    // ------------------------------------------------------------------
     // Combs
-    always_ff @(posedge clk or negedge rst_n) begin
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge bank_clk[COMB1] or negedge rst_n) begin
         if (!rst_n) begin
-            comb1  <= '0;
-            comb2  <= '0;
-            comb3  <= '0;
-            delay1 <= '0;
-            delay2 <= '0;
-            delay3 <= '0;
-        end else if (run_start) begin
-            delay1 <= '0;
-            delay2 <= '0;
-            delay3 <= '0;
+            comb1 <= '0;
         end else begin
-            if (valid_pipe[0]) begin
-                comb1  <= integ3 - delay1;
-                delay1 <= integ3;
-            end
-            if (valid_pipe[1]) begin
-                comb2  <= comb1 - delay2;
-                delay2 <= comb1;
-            end
-            if (valid_pipe[2]) begin
-                comb3  <= comb2 - delay3;
-                delay3 <= comb2;
-            end
+            comb1 <= integ3 - delay1;
         end
     end
 
+    always_ff @(posedge bank_clk[DELAY1] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay1 <= '0;
+        end else begin
+            delay1 <= run_start ? '0 : integ3;
+        end
+    end
+
+    always_ff @(posedge bank_clk[COMB2] or negedge rst_n) begin
+        if (!rst_n) begin
+            comb2 <= '0;
+        end else begin
+            comb2 <= comb1 - delay2;
+        end
+    end
+
+    always_ff @(posedge bank_clk[DELAY2] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay2 <= '0;
+        end else begin
+            delay2 <= run_start ? '0 : comb1;
+        end
+    end
+
+    always_ff @(posedge bank_clk[COMB3] or negedge rst_n) begin
+        if (!rst_n) begin
+            comb3 <= '0;
+        end else begin
+            comb3 <= comb2 - delay3;
+        end
+    end
+
+    always_ff @(posedge bank_clk[DELAY3] or negedge rst_n) begin
+        if (!rst_n) begin
+            delay3 <= '0;
+        end else begin
+            delay3 <= run_start ? '0 : comb2;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Normalizing shift and sat24
-    always_ff @(posedge clk or negedge rst_n) begin
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge bank_clk[SHIFTED] or negedge rst_n) begin
         if (!rst_n) begin
             shifted <= '0;
-            scaled  <= '0;
         end else begin
-            if (valid_pipe[3]) begin
-                shifted <= comb3 >>> pipe_shift;
-            end
-            if (valid_pipe[4]) begin
-                if (shifted > 40'sd8388607) begin
-                    scaled <= 24'sh7FFFFF;
-                end else if (shifted < -40'sd8388608) begin
-                    scaled <= -24'sh800000;
-                end else begin
-                    scaled <= shifted[23:0];
-                end
-            end
+            shifted <= comb3 >>> pipe_shift;
+        end
+    end
+
+    always_ff @(posedge bank_clk[SCALED] or negedge rst_n) begin
+        if (!rst_n) begin
+            scaled <= '0;
+        end else if (shifted > 40'sd8388607) begin
+            scaled <= 24'sh7FFFFF;
+        end else if (shifted < -40'sd8388608) begin
+            scaled <= -24'sh800000;
+        end else begin
+            scaled <= shifted[23:0];
         end
     end
 
@@ -235,23 +316,45 @@ module pna_decimator (
 
     assign product_shifted = product[40:15];
 
+    // ------------------------------------------------------------------
     // sat16 and output
+    // ------------------------------------------------------------------
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dec_valid <= 1'b0;
-            dec_data  <= '0;
         end else begin
             dec_valid <= valid_pipe[7] & run;
-            if (valid_pipe[7]) begin
-                if (product_shifted > 26'sd32767) begin
-                    dec_data <= 16'h7FFF;
-                end else if (product_shifted < -26'sd32768) begin
-                    dec_data <= 16'h8000;
-                end else begin
-                    dec_data <= product_shifted[15:0];
-                end
-            end
         end
     end
+
+    always_ff @(posedge bank_clk[OUTPUT] or negedge rst_n) begin
+        if (!rst_n) begin
+            dec_data <= '0;
+        end else if (product_shifted > 26'sd32767) begin
+            dec_data <= 16'h7FFF;
+        end else if (product_shifted < -26'sd32768) begin
+            dec_data <= 16'h8000;
+        end else begin
+            dec_data <= product_shifted[15:0];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Gate checks
+    // ------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+    // No bank may be due to load while the unit's gate is closed. Where the unit runs on a free clock, every
+    // register must also hold through a cycle that the unit's request leaves out.
+    bank_load_requested: assert property (@(posedge ungated_clk) disable iff (!rst_n)
+        (|bank_load) |-> clock_enable);
+
+    unit_idle_holds: assert property (@(posedge ungated_clk) disable iff (!rst_n)
+        !clock_enable |=> $stable({run_seen, integ1, integ2, integ3, count, set_r, set_frames, set_shift, set_gain,
+                                   set_restart, index, frame, pipe_shift, pipe_gain, dec_index, dec_frame_first,
+                                   dec_frame_last, dec_set_r, dec_set_m, dec_restart, valid_pipe, comb1, comb2,
+                                   comb3, delay1, delay2, delay3, shifted, scaled, product, dec_valid, dec_data}));
+`endif
 
 endmodule

@@ -34,7 +34,7 @@ module pna_decimator_tb;
     // Instance 0 runs on the gated clock, instance 1 on the free clock
     for (genvar c = 0; c < 2; c++) begin : g_dut
         pna_decimator u_dut (
-            .clk (c == 0 ? gated_clk : clk), .rst_n (rst_n), .run (run), .in_valid (in_valid), .in_e (in_e),
+            .clk (c == 0 ? gated_clk : clk), .ungated_clk (clk), .scan_en (1'b0), .rst_n (rst_n), .run (run), .in_valid (in_valid), .in_e (in_e),
             .decim (decim), .set_m (set_m), .norm_shift (norm_shift), .norm_gain (norm_gain),
             .dec_valid (dec_valid[c]), .dec_data (dec_data[c]), .dec_index (dec_index[c]),
             .dec_frame_first (dec_frame_first[c]), .dec_frame_last (dec_frame_last[c]),
@@ -207,11 +207,15 @@ module pna_decimator_tb;
         errors    = 0;
         outputs   = 0;
         saturated = 0;
-        rst_n     = 1'b0;
         run       = 1'b0;
         in_valid  = 1'b0;
         in_e      = '0;
         configure(16, 2, 12, 32768);
+
+        // The reset falls after time 0, because banks behind closed gates are cleared by its edge alone
+        rst_n = 1'b1;
+        #1;
+        rst_n = 1'b0;
         idle(4);
         rst_n = 1'b1;
         idle(4);
