@@ -14,7 +14,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: unit-pending-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: unit-pending-negative unit-proofs unit-proofs-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -219,6 +219,40 @@ mutant-proofs-negative:
 	grep -q "free at power-up: power_addr" $(MUTANT_NEGATIVE)/address_check.log
 	grep -q "power_address_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/address_check.log
 	@echo "mutant-proofs-negative: the visible mutants failed as they must"
+
+# ------------------------------------------------------------------
+# Units of release 2.0 against release 1.0.1
+# ------------------------------------------------------------------
+
+RELEASE_1_0_1 := 73e6074
+UNIT_PROOFS    = $(BUILD)/unit_proofs
+
+# Name, unit, release 1.0.1 sources, release 2.0 sources. Each side is wrapped in tests/proofs, which holds the
+# inputs to what the rest of the block can send.
+unit_equal = mkdir -p $(UNIT_PROOFS)/reference && \
+             $(foreach file,$(3),git show $(RELEASE_1_0_1):$(file) > $(UNIT_PROOFS)/reference/$(notdir $(file)) &&) \
+             $(unit_proof) --unit $(2)_proof --work $(UNIT_PROOFS)/$(1) \
+             --reference $(addprefix $(UNIT_PROOFS)/reference/,$(notdir $(3))) tests/proofs/$(2)_reference.sv \
+             --design $(4) tests/proofs/$(2)_design.sv
+
+unit-proofs:
+	$(call unit_equal,readout,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv rtl/pna_readout.sv)
+	$(call unit_equal,fifo,pna_async_fifo,rtl/pna_sync.sv rtl/pna_async_fifo.sv, \
+	  rtl/pna_sync.sv rtl/pna_clock_gate.sv rtl/pna_async_fifo.sv)
+	$(call unit_equal,decimator,pna_decimator,rtl/pna_multiplier.sv rtl/pna_decimator.sv, \
+	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_decimator.sv)
+
+# The readout with word 1's sign copies rebuilt as zeros must fail its proof
+UNIT_PROOF_MUTANT = $(UNIT_PROOFS)/mutant/pna_readout.sv
+
+unit-proofs-negative:
+	@mkdir -p $(dir $(UNIT_PROOF_MUTANT)) $(BUILD)/logs
+	sed -f tests/cases/unit_proof_sign_copy.sed rtl/pna_readout.sv > $(UNIT_PROOF_MUTANT)
+	! cmp -s rtl/pna_readout.sv $(UNIT_PROOF_MUTANT)
+	! ($(call unit_equal,negative,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv $(UNIT_PROOF_MUTANT))) \
+	  > $(BUILD)/logs/unit_proofs_negative.log
+	grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/logs/unit_proofs_negative.log
+	@echo "unit-proofs-negative: the readout without its sign copies failed as it must"
 
 # ------------------------------------------------------------------
 # Picture
