@@ -51,13 +51,11 @@ module pna_decimator (
     logic [15:0]        pipe_gain;
 
     logic [7:0]         valid_pipe;
-    logic signed [39:0] comb1;
-    logic signed [39:0] comb2;
-    logic signed [39:0] comb3;
+    logic signed [39:0] stage_word;
+    logic signed [39:0] stage_next;
     logic signed [39:0] delay1;
     logic signed [39:0] delay2;
     logic signed [39:0] delay3;
-    logic signed [39:0] shifted;
     logic signed [23:0] scaled;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [40:0] product;
@@ -91,20 +89,16 @@ module pna_decimator (
 
     // The banks below load on gates of their own, taken from the ungated clock so that no gate follows the unit's
     // own. Each enable is ANDed with the unit's request.
-    localparam int BANKS = 12;
+    localparam int BANKS = 8;
 
     localparam int INTEGRATORS = 0;
     localparam int SET         = 1;
     localparam int TAGS        = 2;
-    localparam int COMB1       = 3;
+    localparam int STAGE       = 3;
     localparam int DELAY1      = 4;
-    localparam int COMB2       = 5;
-    localparam int DELAY2      = 6;
-    localparam int COMB3       = 7;
-    localparam int DELAY3      = 8;
-    localparam int SHIFTED     = 9;
-    localparam int SCALED      = 10;
-    localparam int OUTPUT      = 11;
+    localparam int DELAY2      = 5;
+    localparam int DELAY3      = 6;
+    localparam int OUTPUT      = 7;
 
     logic [BANKS-1:0] bank_load;
     logic [BANKS-1:0] bank_clk;
@@ -112,14 +106,10 @@ module pna_decimator (
     assign bank_load[INTEGRATORS] = run_start | sample;
     assign bank_load[SET]         = run_start | (emit & set_end);
     assign bank_load[TAGS]        = emit;
-    assign bank_load[COMB1]       = valid_pipe[0] & ~run_start;
+    assign bank_load[STAGE]       = ((|valid_pipe[2:0]) & ~run_start) | valid_pipe[3] | valid_pipe[4];
     assign bank_load[DELAY1]      = valid_pipe[0] | run_start;
-    assign bank_load[COMB2]       = valid_pipe[1] & ~run_start;
     assign bank_load[DELAY2]      = valid_pipe[1] | run_start;
-    assign bank_load[COMB3]       = valid_pipe[2] & ~run_start;
     assign bank_load[DELAY3]      = valid_pipe[2] | run_start;
-    assign bank_load[SHIFTED]     = valid_pipe[3];
-    assign bank_load[SCALED]      = valid_pipe[4];
     assign bank_load[OUTPUT]      = valid_pipe[7];
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -227,16 +217,38 @@ module pna_decimator (
     end
 
     // ------------------------------------------------------------------
-    // Combs
+    // Combs, normalizing shift and sat24
     // ------------------------------------------------------------------
 
-    always_ff @(posedge bank_clk[COMB1] or negedge rst_n) begin
-        if (!rst_n) begin
-            comb1 <= '0;
+    // One word carries the sample through the three combs, the shift and sat24 in turn, because emissions are at
+    // least 16 cycles apart. The gain multiplier reads its low 24 bits once sat24 has written them.
+    always_comb begin
+        if (valid_pipe[0]) begin
+            stage_next = integ3 - delay1;
+        end else if (valid_pipe[1]) begin
+            stage_next = stage_word - delay2;
+        end else if (valid_pipe[2]) begin
+            stage_next = stage_word - delay3;
+        end else if (valid_pipe[3]) begin
+            stage_next = stage_word >>> pipe_shift;
+        end else if (stage_word > 40'sd8388607) begin
+            stage_next = 40'sh7FFFFF;
+        end else if (stage_word < -40'sd8388608) begin
+            stage_next = -40'sh800000;
         end else begin
-            comb1 <= integ3 - delay1;
+            stage_next = stage_word;
         end
     end
+
+    always_ff @(posedge bank_clk[STAGE] or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_word <= '0;
+        end else begin
+            stage_word <= stage_next;
+        end
+    end
+
+    assign scaled = stage_word[23:0];
 
     always_ff @(posedge bank_clk[DELAY1] or negedge rst_n) begin
         if (!rst_n) begin
@@ -246,27 +258,11 @@ module pna_decimator (
         end
     end
 
-    always_ff @(posedge bank_clk[COMB2] or negedge rst_n) begin
-        if (!rst_n) begin
-            comb2 <= '0;
-        end else begin
-            comb2 <= comb1 - delay2;
-        end
-    end
-
     always_ff @(posedge bank_clk[DELAY2] or negedge rst_n) begin
         if (!rst_n) begin
             delay2 <= '0;
         end else begin
-            delay2 <= run_start ? '0 : comb1;
-        end
-    end
-
-    always_ff @(posedge bank_clk[COMB3] or negedge rst_n) begin
-        if (!rst_n) begin
-            comb3 <= '0;
-        end else begin
-            comb3 <= comb2 - delay3;
+            delay2 <= run_start ? '0 : stage_word;
         end
     end
 
@@ -274,31 +270,7 @@ module pna_decimator (
         if (!rst_n) begin
             delay3 <= '0;
         end else begin
-            delay3 <= run_start ? '0 : comb2;
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Normalizing shift and sat24
-    // ------------------------------------------------------------------
-
-    always_ff @(posedge bank_clk[SHIFTED] or negedge rst_n) begin
-        if (!rst_n) begin
-            shifted <= '0;
-        end else begin
-            shifted <= comb3 >>> pipe_shift;
-        end
-    end
-
-    always_ff @(posedge bank_clk[SCALED] or negedge rst_n) begin
-        if (!rst_n) begin
-            scaled <= '0;
-        end else if (shifted > 40'sd8388607) begin
-            scaled <= 24'sh7FFFFF;
-        end else if (shifted < -40'sd8388608) begin
-            scaled <= -24'sh800000;
-        end else begin
-            scaled <= shifted[23:0];
+            delay3 <= run_start ? '0 : stage_word;
         end
     end
 
@@ -350,11 +322,15 @@ module pna_decimator (
     bank_load_requested: assert property (@(posedge ungated_clk) disable iff (!rst_n)
         (|bank_load) |-> clock_enable);
 
+    // One sample at a time in the stage word
+    stage_word_single: assert property (@(posedge ungated_clk) disable iff (!rst_n)
+        emit |-> valid_pipe == '0);
+
     unit_idle_holds: assert property (@(posedge ungated_clk) disable iff (!rst_n)
         !clock_enable |=> $stable({run_seen, integ1, integ2, integ3, count, set_r, set_frames, set_shift, set_gain,
                                    set_restart, index, frame, pipe_shift, pipe_gain, dec_index, dec_frame_first,
-                                   dec_frame_last, dec_set_r, dec_set_m, dec_restart, valid_pipe, comb1, comb2,
-                                   comb3, delay1, delay2, delay3, shifted, scaled, product, dec_valid, dec_data}));
+                                   dec_frame_last, dec_set_r, dec_set_m, dec_restart, valid_pipe, stage_word, delay1,
+                                   delay2, delay3, product, dec_valid, dec_data}));
 `endif
 
 endmodule
