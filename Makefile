@@ -241,6 +241,7 @@ unit-proofs:
 	  rtl/pna_sync.sv rtl/pna_clock_gate.sv rtl/pna_async_fifo.sv)
 	$(call unit_equal,decimator,pna_decimator,rtl/pna_multiplier.sv rtl/pna_decimator.sv, \
 	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_decimator.sv)
+	$(call unit_equal,regs,pna_regs,rtl/pna_regs.sv,rtl/pna_clock_gate.sv rtl/pna_regs.sv)
 
 # The readout with word 1's sign copies rebuilt as zeros must fail its proof
 UNIT_PROOF_MUTANT = $(UNIT_PROOFS)/mutant/pna_readout.sv
