@@ -14,7 +14,7 @@ BUILD     := build/$(TOP)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
-.PHONY: unit-pending-negative unit-proofs unit-proofs-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
+.PHONY: crossings-synth unit-pending-negative unit-proofs unit-proofs-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative check-eco-count \
         check-eco-count-negative scan-flush scan-flush-negative xcheck xcheck-negative picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -219,6 +219,22 @@ mutant-proofs-negative:
 	grep -q "free at power-up: power_addr" $(MUTANT_NEGATIVE)/address_check.log
 	grep -q "power_address_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/address_check.log
 	@echo "mutant-proofs-negative: the visible mutants failed as they must"
+
+# ------------------------------------------------------------------
+# Crossings of the synthesized netlist
+# ------------------------------------------------------------------
+
+# The crossings check of signoff/pna.toml on the synthesized netlist, before any layout: a copy of the
+# configuration in the build folder names the netlist's DEF, and the committed one is left as it is.
+CROSSINGS_SYNTH = $(BUILD)/crossings_synth
+
+crossings-synth: $(BUILD)/synth.v
+	@mkdir -p $(CROSSINGS_SYNTH) $(BUILD)/logs
+	PNA_NETLIST=$(BUILD)/synth.v PNA_DEF=$(CROSSINGS_SYNTH)/synth.def $(call report_run,scripts/netlist_def.tcl) \
+	  > $(BUILD)/logs/netlist_def.log 2>&1 || (tail -20 $(BUILD)/logs/netlist_def.log; false)
+	sed -e 's#^synth = .*#synth = "$(BUILD)/synth.v"\ndef   = "$(CROSSINGS_SYNTH)/synth.def"#' -e '/^def   = /d' \
+	  -e '/^gds   = /d' -e 's#^include = #name = "pna"\ninclude = #' signoff/pna.toml > $(CROSSINGS_SYNTH)/pna.toml
+	signoff run $(CROSSINGS_SYNTH)/pna.toml --only crossings --out build/signoff/crossings-synth -v
 
 # ------------------------------------------------------------------
 # Units of release 2.0 against release 1.0.1
