@@ -244,7 +244,8 @@ RELEASE_1_0_1 := 73e6074
 UNIT_PROOFS    = $(BUILD)/unit_proofs
 
 # Name, unit, release 1.0.1 sources, release 2.0 sources. Each side is wrapped in tests/proofs, which holds the
-# inputs to what the rest of the block can send.
+# inputs to what the rest of the block can send. The decimator comes last, because its shared stage word has no
+# partner in release 1.0.1 and the proof has given no answer within its budget.
 unit_equal = mkdir -p $(UNIT_PROOFS)/reference && \
              $(foreach file,$(3),git show $(RELEASE_1_0_1):$(file) > $(UNIT_PROOFS)/reference/$(notdir $(file)) &&) \
              $(unit_proof) --unit $(2)_proof --work $(UNIT_PROOFS)/$(1) \
@@ -255,9 +256,9 @@ unit-proofs:
 	$(call unit_equal,readout,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv rtl/pna_readout.sv)
 	$(call unit_equal,fifo,pna_async_fifo,rtl/pna_sync.sv rtl/pna_async_fifo.sv, \
 	  rtl/pna_sync.sv rtl/pna_clock_gate.sv rtl/pna_async_fifo.sv)
+	$(call unit_equal,regs,pna_regs,rtl/pna_regs.sv,rtl/pna_clock_gate.sv rtl/pna_regs.sv)
 	$(call unit_equal,decimator,pna_decimator,rtl/pna_multiplier.sv rtl/pna_decimator.sv, \
 	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_decimator.sv)
-	$(call unit_equal,regs,pna_regs,rtl/pna_regs.sv,rtl/pna_clock_gate.sv rtl/pna_regs.sv)
 
 # The readout with word 1's sign copies rebuilt as zeros must fail its proof
 UNIT_PROOF_MUTANT = $(UNIT_PROOFS)/mutant/pna_readout.sv
