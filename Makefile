@@ -256,7 +256,6 @@ unit-proofs:
 	$(call unit_equal,readout,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv rtl/pna_readout.sv)
 	$(call unit_equal,fifo,pna_async_fifo,rtl/pna_sync.sv rtl/pna_async_fifo.sv, \
 	  rtl/pna_sync.sv rtl/pna_clock_gate.sv rtl/pna_async_fifo.sv)
-	$(call unit_equal,regs,pna_regs,rtl/pna_regs.sv,rtl/pna_clock_gate.sv rtl/pna_regs.sv)
 	$(call unit_equal,decimator,pna_decimator,rtl/pna_multiplier.sv rtl/pna_decimator.sv, \
 	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_decimator.sv)
 

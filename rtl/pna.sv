@@ -136,7 +136,6 @@ module pna #(
     pna_regs u_regs (
         .clk            (clk),
         .rst_n          (core_rst_n),
-        .scan_en        (scan_en),
         .cfg_reg_we     (cfg_reg_we),
         .cfg_reg_addr   (cfg_reg_addr),
         .cfg_reg_data   (cfg_reg_data),

@@ -4,11 +4,7 @@
 
 module pna_regs (
     input  logic        clk,
-    // The reset also opens the bank gates
-    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_n,
-    /* verilator lint_on SYNCASYNCNET */
-    input  logic        scan_en,
     input  logic        cfg_reg_we,
     input  logic [15:0] cfg_reg_addr,
     input  logic [31:0] cfg_reg_data,
@@ -93,15 +89,19 @@ module pna_regs (
 
     assign write_accepted = cfg_reg_we & ~write_refused;
 
-    // Short registers share the block clock
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            run    <= 1'b0;
-            detect <= 1'b0;
-            thresh <= 8'hC0;
-            kp     <= 4'd4;
-            kf     <= 5'd10;
-            decim  <= 9'd16;
+            run        <= 1'b0;
+            detect     <= 1'b0;
+            thresh     <= 8'hC0;
+            kp         <= 4'd4;
+            kf         <= 5'd10;
+            burst_len  <= 16'd1024;
+            decim      <= 9'd16;
+            set_m      <= 15'd1;
+            norm_shift <= 6'd12;
+            norm_gain  <= 16'h8000;
+            coef       <= '0;
         end else if (write_accepted) begin
             case (cfg_reg_addr)
                 ADDR_CTRL : begin
@@ -115,82 +115,28 @@ module pna_regs (
                     kp <= cfg_reg_data[3:0];
                     kf <= cfg_reg_data[12:8];
                 end
+                ADDR_BURST_LEN : begin
+                    burst_len <= cfg_reg_data[15:0];
+                end
                 ADDR_DECIM : begin
                     decim <= cfg_reg_data[8:0];
+                end
+                ADDR_SET_M : begin
+                    set_m <= cfg_reg_data[14:0];
+                end
+                ADDR_NORM : begin
+                    norm_shift <= cfg_reg_data[5:0];
+                    norm_gain  <= cfg_reg_data[31:16];
+                end
+                ADDR_COEF_LO : begin
+                    coef[31:0] <= cfg_reg_data;
+                end
+                ADDR_COEF_HI : begin
+                    coef[47:32] <= cfg_reg_data[15:0];
                 end
                 default : begin
                 end
             endcase
-        end
-    end
-
-    // Registers of 15 bits and more load on gates of their own. The gates are open while the reset is asserted,
-    // because the reset values are read at once and a simulation that starts with the reset low gives no edge.
-    localparam int BANKS = 5;
-
-    localparam int BURST_LEN = 0;
-    localparam int SET_M     = 1;
-    localparam int NORM      = 2;
-    localparam int COEF_LO   = 3;
-    localparam int COEF_HI   = 4;
-
-    logic [BANKS-1:0] bank_load;
-    logic [BANKS-1:0] bank_clk;
-
-    assign bank_load[BURST_LEN] = write_accepted & (cfg_reg_addr == ADDR_BURST_LEN);
-    assign bank_load[SET_M]     = write_accepted & (cfg_reg_addr == ADDR_SET_M);
-    assign bank_load[NORM]      = write_accepted & (cfg_reg_addr == ADDR_NORM);
-    assign bank_load[COEF_LO]   = write_accepted & (cfg_reg_addr == ADDR_COEF_LO);
-    assign bank_load[COEF_HI]   = write_accepted & (cfg_reg_addr == ADDR_COEF_HI);
-
-    for (genvar b = 0; b < BANKS; b++) begin : g_bank
-        pna_clock_gate u_gate (
-            .clk     (clk),
-            .enable  (bank_load[b] | ~rst_n),
-            .scan_en (scan_en),
-            .gclk    (bank_clk[b])
-        );
-    end
-
-    always_ff @(posedge bank_clk[BURST_LEN] or negedge rst_n) begin
-        if (!rst_n) begin
-            burst_len <= 16'd1024;
-        end else begin
-            burst_len <= cfg_reg_data[15:0];
-        end
-    end
-
-    always_ff @(posedge bank_clk[SET_M] or negedge rst_n) begin
-        if (!rst_n) begin
-            set_m <= 15'd1;
-        end else begin
-            set_m <= cfg_reg_data[14:0];
-        end
-    end
-
-    always_ff @(posedge bank_clk[NORM] or negedge rst_n) begin
-        if (!rst_n) begin
-            norm_shift <= 6'd12;
-            norm_gain  <= 16'h8000;
-        end else begin
-            norm_shift <= cfg_reg_data[5:0];
-            norm_gain  <= cfg_reg_data[31:16];
-        end
-    end
-
-    always_ff @(posedge bank_clk[COEF_LO] or negedge rst_n) begin
-        if (!rst_n) begin
-            coef[31:0] <= '0;
-        end else begin
-            coef[31:0] <= cfg_reg_data;
-        end
-    end
-
-    always_ff @(posedge bank_clk[COEF_HI] or negedge rst_n) begin
-        if (!rst_n) begin
-            coef[47:32] <= '0;
-        end else begin
-            coef[47:32] <= cfg_reg_data[15:0];
         end
     end
 

@@ -23,10 +23,7 @@ The decimator's register banks load on gates taken from the ungated clock,
 each enabled by its load condition ANDed with the unit's request, so that no
 gate follows ``u_decimator_gate``. Because emissions are at least 16 cycles
 apart, one 40-bit stage word carries each sample through the three combs, the
-normalizing shift and sat24, in place of five registers. The register block
-gates its five registers of 15 bits and more. Its gates stay open while the
-reset is asserted, because the reset values are read at once and a simulation
-that starts with the reset already low has no edge to clear a closed bank.
+normalizing shift and sat24, in place of five registers.
 
 Each lever was measured by synthesis of the unit alone on the updated kit,
 with every flop counted as its scan twin. Table 1 gives the figures.
@@ -39,19 +36,26 @@ with every flop counted as its scan twin. Table 1 gives the figures.
    ``pna_async_fifo``    101,677     81,102      -20,575      1,096  16
    ``pna_readout``       99,565      74,020      -25,545      945    4
    ``pna_decimator``     86,273      70,893      -15,380      528    8
-   ``pna_regs``          22,360      20,667      -1,693       235    5
    ``pna_readout_host``  5,858       5,858       0            70     0
-   Total                 315,733     252,540     -63,193
+   Total                 293,373     231,873     -61,500
    ====================  ==========  ==========  ===========  =====  =====
 
 Of the readout's change, the narrower record words give 7,729 um2 and the
 gates 17,816 um2. Of the decimator's, the gates give 7,128 um2 and the shared
-stage word 8,252 um2. Gates on the four event counters of the register block
-returned 69 um2 and were not kept.
+stage word 8,252 um2.
 
-The whole block synthesized on the updated kit went from 910,584 to
-842,540 um2 with scan flops (-68,044 um2), with 7,824 flops against 8,056
-and 36 clock gates against 3. Synthesis still estimates the clock as met
+The register block was tried with gates on its five registers of 15 bits and
+more, for 1,693 um2, and was not kept. Those registers are read from reset, so
+their gates had to open while the reset is asserted, or a simulation that
+starts with the reset already low leaves them uncleared and the bench reads
+BURST_LEN as 0. With the reset in the gate enables, the equivalence tool found
+the unit different from release 1.0.1, which points at a reset released on the
+same edge that the open gate passes. Gates on its four event counters returned
+69 um2.
+
+The whole block synthesized on the updated kit, with the register block gated
+as tried, went from 910,584 to 842,540 um2 with scan flops (-68,044 um2), with
+7,824 flops against 8,056 and 36 clock gates against 3. Synthesis still estimates the clock as met
 after layout, with the latest path in the power accumulator.
 
 2 Crossings Trial
@@ -86,13 +90,14 @@ Both ``[[fault]]`` entries are still caught, each by the FIFO assertion it
 targets. ``make xcheck-negative`` still fails on the host register without
 reset.
 
-``make unit-proofs`` proves the readout, the FIFO with both sides on one clock
-and the register block equal to release 1.0.1 from reset. The readout is
+``make unit-proofs`` proves the readout and the FIFO with both sides on one
+clock equal to release 1.0.1 from reset. The readout is
 proved for records in the tracker's format, and ``make unit-proofs-negative``
 fails when the sign copies are rebuilt as zeros. The decimator with its
 banks gated was proved equal before the stage word was shared. With the stage
 word the registers no longer correspond, and the equivalence tool found no
-relation within its budget, so the decimator rests on its unit cases, the
+relation within its budget of 600 s, nor in a trial with 2,400 s, and found
+no difference either, so the decimator rests on its unit cases, the
 bench and the assertion that no two samples share the pipeline.
 
 Not run here: the mutant check, the layout, the clock report of the new gate

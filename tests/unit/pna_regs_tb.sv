@@ -5,8 +5,7 @@
 module pna_regs_tb;
 
     logic        clk = 1'b0;
-    logic        rst_n = 1'b1;
-    logic        scan_en = 1'b0;
+    logic        rst_n = 1'b0;
     logic        cfg_reg_we = 1'b0;
     logic [15:0] cfg_reg_addr = '0;
     logic [31:0] cfg_reg_data = '0;
@@ -151,12 +150,6 @@ module pna_regs_tb;
         end
         check("table write");
     endtask
-
-    // The reset falls after time 0, because registers behind closed gates are cleared by its edge alone
-    initial begin
-        #1;
-        rst_n = 1'b0;
-    end
 
     initial begin
         image[0] = 32'h0;

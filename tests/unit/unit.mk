@@ -26,7 +26,7 @@ $(UNIT_BUILD)/ingress/sim: rtl/pna_ingress.sv tests/unit/pna_ingress_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_ingress_tb -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
-$(UNIT_BUILD)/regs/sim: tests/unit/sg13g2_slgcp_1.v rtl/pna_clock_gate.sv rtl/pna_regs.sv tests/unit/pna_regs_tb.sv
+$(UNIT_BUILD)/regs/sim: rtl/pna_regs.sv tests/unit/pna_regs_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_regs_tb -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
@@ -65,8 +65,7 @@ FOUR_STATE_CASES := ingress regs $(foreach t,$(TAPS_LIST),correlator_directed_t$
 
 four-state:
 	@$(call four_state_case,ingress,pna_ingress_tb,1,rtl/pna_ingress.sv tests/unit/pna_ingress_tb.sv)
-	@$(call four_state_case,regs,pna_regs_tb,1,tests/unit/sg13g2_slgcp_1.v rtl/pna_clock_gate.sv rtl/pna_regs.sv \
-	  tests/unit/pna_regs_tb.sv)
+	@$(call four_state_case,regs,pna_regs_tb,1,rtl/pna_regs.sv tests/unit/pna_regs_tb.sv)
 	@$(foreach t,$(TAPS_LIST),$(call four_state_case,correlator_directed_t$(t),pna_correlator_tb,1,-GTAPS=$(t) \
 	  $(CORRELATOR_FILES) +case=$(CASES)/unit_correlator/directed_t$(t)) &&) true
 	@$(foreach t,$(TAPS_LIST),$(call four_state_case,correlator_random_t$(t),pna_correlator_tb,1,-GTAPS=$(t) \
