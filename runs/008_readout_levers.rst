@@ -53,10 +53,11 @@ the unit different from release 1.0.1, which points at a reset released on the
 same edge that the open gate passes. Gates on its four event counters returned
 69 um2.
 
-The whole block synthesized on the updated kit, with the register block gated
-as tried, went from 910,584 to 842,540 um2 with scan flops (-68,044 um2), with
-7,824 flops against 8,056 and 36 clock gates against 3. Synthesis still estimates the clock as met
-after layout, with the latest path in the power accumulator.
+The whole block synthesized on the updated kit went from 910,584 to
+845,683 um2 with scan flops (-64,901 um2), with 7,824 flops against 8,056
+and 31 clock gates against 3. Synthesis still estimates the clock as met
+after layout, with 0.12 ns to spare against 0.24 ns for release 1.0.1, and
+its latest path is in the burst estimator, outside these units.
 
 2 Crossings Trial
 =================
@@ -83,7 +84,7 @@ so the store keeps its gates.
 3 Verification
 ==============
 
-The readout, decimator and register unit cases pass in two and in four states.
+Every unit case of ``make unit`` passes in two and in four states.
 The locked bench passes with 15 of 15 runs and the figures of release 1.0.1
 (one sample a cycle, 5,225 spectrum cycles, 22 cycles of residual latency).
 Both ``[[fault]]`` entries are still caught, each by the FIFO assertion it
