@@ -31,7 +31,7 @@ RCX_RULES := $(abspath $(KIT_RCX_RULES))
 KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELLS) $(KIT_RCX_RULES) $(KIT_LAYER_RC)
 export PNA_LAYER_RC = $(abspath $(KIT_LAYER_RC))
 
-.PHONY: unit-pending-negative front-end-proofs front-end-proofs-negative cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
+.PHONY: crossings-synth unit-proofs unit-proofs-negative unit-pending-negative front-end-proofs front-end-proofs-negative cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
         function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative zones scan-flush \
         scan-flush-negative xcheck xcheck-negative picture density-picture ci clean FORCE
 .DELETE_ON_ERROR:
@@ -392,6 +392,56 @@ release-proof-power:
 release-proof-fft:
 	@mkdir -p $(RELEASE_PROOFS)
 	$(call release_proof,pna_fft,rtl/pna_multiplier.sv rtl/pna_fft.sv)
+
+# ------------------------------------------------------------------
+# Crossings of the synthesized netlist
+# ------------------------------------------------------------------
+
+# The crossings check of the configuration on the synthesized netlist, before any layout: a copy of the
+# configuration in the build folder names the netlist's DEF, and the committed one is left as it is.
+CROSSINGS_SYNTH = $(BUILD)/crossings_synth
+
+crossings-synth: $(BUILD)/synth.v
+	@mkdir -p $(CROSSINGS_SYNTH) $(BUILD)/logs
+	PNA_NETLIST=$(BUILD)/synth.v PNA_DEF=$(CROSSINGS_SYNTH)/synth.def $(call report_run,scripts/netlist_def.tcl) \
+	  > $(BUILD)/logs/netlist_def.log 2>&1 || (tail -20 $(BUILD)/logs/netlist_def.log; false)
+	sed -e 's#^synth = .*#synth = "$(BUILD)/synth.v"\ndef   = "$(CROSSINGS_SYNTH)/synth.def"#' -e '/^def   = /d' \
+	  -e '/^gds   = /d' -e 's#^include = #name = "$(LEVEL)"\ninclude = #' $(CONFIG) > $(CROSSINGS_SYNTH)/$(LEVEL).toml
+	signoff run $(CROSSINGS_SYNTH)/$(LEVEL).toml --only crossings --out build/signoff/crossings-synth -v
+
+# ------------------------------------------------------------------
+# Units of release 2.0 against release 1.0.1
+# ------------------------------------------------------------------
+
+UNIT_PROOFS    = $(BUILD)/unit_proofs
+
+# Name, unit, release 1.0.1 sources, release 2.0 sources. Each side is wrapped in tests/proofs, which holds the
+# inputs to what the rest of the block can send. The decimator comes last, because its shared stage word has no
+# partner in release 1.0.1 and the proof has given no answer within its budget.
+unit_equal = mkdir -p $(UNIT_PROOFS)/reference && \
+             $(foreach file,$(3),git show $(RELEASE_101):$(file) > $(UNIT_PROOFS)/reference/$(notdir $(file)) &&) \
+             $(unit_proof) --unit $(2)_proof --work $(UNIT_PROOFS)/$(1) \
+             --reference $(addprefix $(UNIT_PROOFS)/reference/,$(notdir $(3))) tests/proofs/$(2)_reference.sv \
+             --design $(4) tests/proofs/$(2)_design.sv
+
+unit-proofs:
+	$(call unit_equal,readout,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv rtl/pna_readout.sv)
+	$(call unit_equal,fifo,pna_async_fifo,rtl/pna_sync.sv rtl/pna_async_fifo.sv, \
+	  rtl/pna_sync.sv rtl/pna_clock_gate.sv rtl/pna_async_fifo.sv)
+	$(call unit_equal,decimator,pna_decimator,rtl/pna_multiplier.sv rtl/pna_decimator.sv, \
+	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_decimator.sv)
+
+# The readout with word 1's sign copies rebuilt as zeros must fail its proof
+UNIT_PROOF_MUTANT = $(UNIT_PROOFS)/mutant/pna_readout.sv
+
+unit-proofs-negative:
+	@mkdir -p $(dir $(UNIT_PROOF_MUTANT)) $(BUILD)/logs
+	sed -f tests/cases/unit_proof_sign_copy.sed rtl/pna_readout.sv > $(UNIT_PROOF_MUTANT)
+	! cmp -s rtl/pna_readout.sv $(UNIT_PROOF_MUTANT)
+	! ($(call unit_equal,negative,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv $(UNIT_PROOF_MUTANT))) \
+	  > $(BUILD)/logs/unit_proofs_negative.log
+	grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/logs/unit_proofs_negative.log
+	@echo "unit-proofs-negative: the readout without its sign copies failed as it must"
 
 # ------------------------------------------------------------------
 # Picture

@@ -326,6 +326,8 @@ module pna #(
 
     pna_decimator u_decimator (
         .clk             (decimator_clk),
+        .ungated_clk     (clk),
+        .scan_en         (scan_en),
         .rst_n           (core_rst_n),
         .run             (run),
         .in_valid        (res_valid & res_in_record),
@@ -642,6 +644,7 @@ module pna #(
     pna_readout u_readout (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .rec_push        (rec_push),
         .rec_word0       (rec_word0),
         .rec_word1       (rec_word1),
@@ -674,6 +677,7 @@ module pna #(
         .clk             (clk),
         .rst_n           (core_rst_n),
         .fifo_rst_n      (fifo_rst_n),
+        .scan_en         (scan_en),
         .push            (fifo_push),
         .word            (fifo_word),
         .last            (fifo_last),
