@@ -28,9 +28,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Outline fixed at RTL freeze as {die width, die height} in um. While it is empty the outline is derived from
-# the synthesis: 3:2 at 56% starting utilization, and never more than the goal die.
-set fixed_die {}
+# Outline fixed from the release 2.0 synthesis (732,170 um2 of cells with scan flops) as {die width, die height}
+# in um. While it is empty the outline is derived from the synthesis: 3:2 at 56% starting utilization, and never
+# more than the goal die.
+set fixed_die {1792.71 1195.14}
 
 set goal_die_area 2184300.0
 set aspect        1.5
