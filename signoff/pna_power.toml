@@ -165,6 +165,7 @@ sources.VDD = [
     ["TopMetal1", 1263.280, 810.000],
     ["TopMetal1", 1263.280, 960.000],
     ["TopMetal1", 1263.280, 1110.000],
+    ["TopMetal1", 1280.720, 810.000],
     ["TopMetal1", 1327.600, 60.000],
     ["TopMetal1", 1327.600, 210.000],
     ["TopMetal1", 1327.600, 360.000],
@@ -221,23 +222,7 @@ sources.VDD = [
     ["TopMetal1", 1713.520, 810.000],
     ["TopMetal1", 1713.520, 960.000],
     ["TopMetal1", 1713.520, 1110.000],
-    ["TopMetal1", 1777.840, 60.000],
-    ["TopMetal1", 1777.840, 210.000],
-    ["TopMetal1", 1777.840, 360.000],
-    ["TopMetal1", 1777.840, 510.000],
-    ["TopMetal1", 1777.840, 660.000],
-    ["TopMetal1", 1777.840, 810.000],
-    ["TopMetal1", 1777.840, 960.000],
-    ["TopMetal1", 1777.840, 1110.000],
-    ["TopMetal1", 1842.160, 60.000],
-    ["TopMetal1", 1842.160, 210.000],
-    ["TopMetal1", 1842.160, 360.000],
-    ["TopMetal1", 1842.160, 510.000],
-    ["TopMetal1", 1842.160, 660.000],
-    ["TopMetal1", 1842.160, 810.000],
-    ["TopMetal1", 1842.160, 960.000],
-    ["TopMetal1", 1842.160, 1110.000],
-    ["TopMetal1", 1857.560, 810.000],
+    ["TopMetal1", 1752.680, 810.000],
 ]
 sources.VSS = [
     ["TopMetal1", 31.360, 135.000],
@@ -247,7 +232,6 @@ sources.VSS = [
     ["TopMetal1", 31.360, 735.000],
     ["TopMetal1", 31.360, 885.000],
     ["TopMetal1", 31.360, 1035.000],
-    ["TopMetal1", 31.360, 1185.000],
     ["TopMetal1", 95.680, 135.000],
     ["TopMetal1", 95.680, 285.000],
     ["TopMetal1", 95.680, 435.000],
@@ -255,7 +239,6 @@ sources.VSS = [
     ["TopMetal1", 95.680, 735.000],
     ["TopMetal1", 95.680, 885.000],
     ["TopMetal1", 95.680, 1035.000],
-    ["TopMetal1", 95.680, 1185.000],
     ["TopMetal1", 160.000, 135.000],
     ["TopMetal1", 160.000, 285.000],
     ["TopMetal1", 160.000, 435.000],
@@ -263,7 +246,6 @@ sources.VSS = [
     ["TopMetal1", 160.000, 735.000],
     ["TopMetal1", 160.000, 885.000],
     ["TopMetal1", 160.000, 1035.000],
-    ["TopMetal1", 160.000, 1185.000],
     ["TopMetal1", 224.320, 135.000],
     ["TopMetal1", 224.320, 285.000],
     ["TopMetal1", 224.320, 435.000],
@@ -271,7 +253,6 @@ sources.VSS = [
     ["TopMetal1", 224.320, 735.000],
     ["TopMetal1", 224.320, 885.000],
     ["TopMetal1", 224.320, 1035.000],
-    ["TopMetal1", 224.320, 1185.000],
     ["TopMetal1", 288.640, 135.000],
     ["TopMetal1", 288.640, 285.000],
     ["TopMetal1", 288.640, 435.000],
@@ -279,7 +260,6 @@ sources.VSS = [
     ["TopMetal1", 288.640, 735.000],
     ["TopMetal1", 288.640, 885.000],
     ["TopMetal1", 288.640, 1035.000],
-    ["TopMetal1", 288.640, 1185.000],
     ["TopMetal1", 352.960, 135.000],
     ["TopMetal1", 352.960, 285.000],
     ["TopMetal1", 352.960, 435.000],
@@ -287,7 +267,6 @@ sources.VSS = [
     ["TopMetal1", 352.960, 735.000],
     ["TopMetal1", 352.960, 885.000],
     ["TopMetal1", 352.960, 1035.000],
-    ["TopMetal1", 352.960, 1185.000],
     ["TopMetal1", 417.280, 135.000],
     ["TopMetal1", 417.280, 285.000],
     ["TopMetal1", 417.280, 435.000],
@@ -295,7 +274,6 @@ sources.VSS = [
     ["TopMetal1", 417.280, 735.000],
     ["TopMetal1", 417.280, 885.000],
     ["TopMetal1", 417.280, 1035.000],
-    ["TopMetal1", 417.280, 1185.000],
     ["TopMetal1", 481.600, 135.000],
     ["TopMetal1", 481.600, 285.000],
     ["TopMetal1", 481.600, 435.000],
@@ -303,7 +281,6 @@ sources.VSS = [
     ["TopMetal1", 481.600, 735.000],
     ["TopMetal1", 481.600, 885.000],
     ["TopMetal1", 481.600, 1035.000],
-    ["TopMetal1", 481.600, 1185.000],
     ["TopMetal1", 545.920, 135.000],
     ["TopMetal1", 545.920, 285.000],
     ["TopMetal1", 545.920, 435.000],
@@ -311,7 +288,6 @@ sources.VSS = [
     ["TopMetal1", 545.920, 735.000],
     ["TopMetal1", 545.920, 885.000],
     ["TopMetal1", 545.920, 1035.000],
-    ["TopMetal1", 545.920, 1185.000],
     ["TopMetal1", 610.240, 135.000],
     ["TopMetal1", 610.240, 285.000],
     ["TopMetal1", 610.240, 435.000],
@@ -319,7 +295,6 @@ sources.VSS = [
     ["TopMetal1", 610.240, 735.000],
     ["TopMetal1", 610.240, 885.000],
     ["TopMetal1", 610.240, 1035.000],
-    ["TopMetal1", 610.240, 1185.000],
     ["TopMetal1", 674.560, 135.000],
     ["TopMetal1", 674.560, 285.000],
     ["TopMetal1", 674.560, 435.000],
@@ -327,7 +302,6 @@ sources.VSS = [
     ["TopMetal1", 674.560, 735.000],
     ["TopMetal1", 674.560, 885.000],
     ["TopMetal1", 674.560, 1035.000],
-    ["TopMetal1", 674.560, 1185.000],
     ["TopMetal1", 738.880, 135.000],
     ["TopMetal1", 738.880, 285.000],
     ["TopMetal1", 738.880, 435.000],
@@ -335,7 +309,6 @@ sources.VSS = [
     ["TopMetal1", 738.880, 735.000],
     ["TopMetal1", 738.880, 885.000],
     ["TopMetal1", 738.880, 1035.000],
-    ["TopMetal1", 738.880, 1185.000],
     ["TopMetal1", 803.200, 135.000],
     ["TopMetal1", 803.200, 285.000],
     ["TopMetal1", 803.200, 435.000],
@@ -343,7 +316,6 @@ sources.VSS = [
     ["TopMetal1", 803.200, 735.000],
     ["TopMetal1", 803.200, 885.000],
     ["TopMetal1", 803.200, 1035.000],
-    ["TopMetal1", 803.200, 1185.000],
     ["TopMetal1", 867.520, 135.000],
     ["TopMetal1", 867.520, 285.000],
     ["TopMetal1", 867.520, 435.000],
@@ -351,7 +323,6 @@ sources.VSS = [
     ["TopMetal1", 867.520, 735.000],
     ["TopMetal1", 867.520, 885.000],
     ["TopMetal1", 867.520, 1035.000],
-    ["TopMetal1", 867.520, 1185.000],
     ["TopMetal1", 931.840, 135.000],
     ["TopMetal1", 931.840, 285.000],
     ["TopMetal1", 931.840, 435.000],
@@ -359,7 +330,6 @@ sources.VSS = [
     ["TopMetal1", 931.840, 735.000],
     ["TopMetal1", 931.840, 885.000],
     ["TopMetal1", 931.840, 1035.000],
-    ["TopMetal1", 931.840, 1185.000],
     ["TopMetal1", 996.160, 135.000],
     ["TopMetal1", 996.160, 285.000],
     ["TopMetal1", 996.160, 435.000],
@@ -367,7 +337,6 @@ sources.VSS = [
     ["TopMetal1", 996.160, 735.000],
     ["TopMetal1", 996.160, 885.000],
     ["TopMetal1", 996.160, 1035.000],
-    ["TopMetal1", 996.160, 1185.000],
     ["TopMetal1", 1060.480, 135.000],
     ["TopMetal1", 1060.480, 285.000],
     ["TopMetal1", 1060.480, 435.000],
@@ -375,7 +344,6 @@ sources.VSS = [
     ["TopMetal1", 1060.480, 735.000],
     ["TopMetal1", 1060.480, 885.000],
     ["TopMetal1", 1060.480, 1035.000],
-    ["TopMetal1", 1060.480, 1185.000],
     ["TopMetal1", 1124.800, 135.000],
     ["TopMetal1", 1124.800, 285.000],
     ["TopMetal1", 1124.800, 435.000],
@@ -383,7 +351,6 @@ sources.VSS = [
     ["TopMetal1", 1124.800, 735.000],
     ["TopMetal1", 1124.800, 885.000],
     ["TopMetal1", 1124.800, 1035.000],
-    ["TopMetal1", 1124.800, 1185.000],
     ["TopMetal1", 1189.120, 135.000],
     ["TopMetal1", 1189.120, 285.000],
     ["TopMetal1", 1189.120, 435.000],
@@ -391,7 +358,6 @@ sources.VSS = [
     ["TopMetal1", 1189.120, 735.000],
     ["TopMetal1", 1189.120, 885.000],
     ["TopMetal1", 1189.120, 1035.000],
-    ["TopMetal1", 1189.120, 1185.000],
     ["TopMetal1", 1253.440, 135.000],
     ["TopMetal1", 1253.440, 285.000],
     ["TopMetal1", 1253.440, 435.000],
@@ -399,7 +365,7 @@ sources.VSS = [
     ["TopMetal1", 1253.440, 735.000],
     ["TopMetal1", 1253.440, 885.000],
     ["TopMetal1", 1253.440, 1035.000],
-    ["TopMetal1", 1253.440, 1185.000],
+    ["TopMetal1", 1292.120, 735.000],
     ["TopMetal1", 1317.760, 135.000],
     ["TopMetal1", 1317.760, 285.000],
     ["TopMetal1", 1317.760, 435.000],
@@ -407,7 +373,6 @@ sources.VSS = [
     ["TopMetal1", 1317.760, 735.000],
     ["TopMetal1", 1317.760, 885.000],
     ["TopMetal1", 1317.760, 1035.000],
-    ["TopMetal1", 1317.760, 1185.000],
     ["TopMetal1", 1382.080, 135.000],
     ["TopMetal1", 1382.080, 285.000],
     ["TopMetal1", 1382.080, 435.000],
@@ -415,8 +380,6 @@ sources.VSS = [
     ["TopMetal1", 1382.080, 735.000],
     ["TopMetal1", 1382.080, 885.000],
     ["TopMetal1", 1382.080, 1035.000],
-    ["TopMetal1", 1382.080, 1185.000],
-    ["TopMetal1", 1401.560, 885.000],
     ["TopMetal1", 1446.400, 135.000],
     ["TopMetal1", 1446.400, 285.000],
     ["TopMetal1", 1446.400, 435.000],
@@ -424,7 +387,6 @@ sources.VSS = [
     ["TopMetal1", 1446.400, 735.000],
     ["TopMetal1", 1446.400, 885.000],
     ["TopMetal1", 1446.400, 1035.000],
-    ["TopMetal1", 1446.400, 1185.000],
     ["TopMetal1", 1510.720, 135.000],
     ["TopMetal1", 1510.720, 285.000],
     ["TopMetal1", 1510.720, 435.000],
@@ -432,7 +394,6 @@ sources.VSS = [
     ["TopMetal1", 1510.720, 735.000],
     ["TopMetal1", 1510.720, 885.000],
     ["TopMetal1", 1510.720, 1035.000],
-    ["TopMetal1", 1510.720, 1185.000],
     ["TopMetal1", 1575.040, 135.000],
     ["TopMetal1", 1575.040, 285.000],
     ["TopMetal1", 1575.040, 435.000],
@@ -440,7 +401,6 @@ sources.VSS = [
     ["TopMetal1", 1575.040, 735.000],
     ["TopMetal1", 1575.040, 885.000],
     ["TopMetal1", 1575.040, 1035.000],
-    ["TopMetal1", 1575.040, 1185.000],
     ["TopMetal1", 1639.360, 135.000],
     ["TopMetal1", 1639.360, 285.000],
     ["TopMetal1", 1639.360, 435.000],
@@ -448,7 +408,6 @@ sources.VSS = [
     ["TopMetal1", 1639.360, 735.000],
     ["TopMetal1", 1639.360, 885.000],
     ["TopMetal1", 1639.360, 1035.000],
-    ["TopMetal1", 1639.360, 1185.000],
     ["TopMetal1", 1703.680, 135.000],
     ["TopMetal1", 1703.680, 285.000],
     ["TopMetal1", 1703.680, 435.000],
@@ -456,7 +415,6 @@ sources.VSS = [
     ["TopMetal1", 1703.680, 735.000],
     ["TopMetal1", 1703.680, 885.000],
     ["TopMetal1", 1703.680, 1035.000],
-    ["TopMetal1", 1703.680, 1185.000],
     ["TopMetal1", 1768.000, 135.000],
     ["TopMetal1", 1768.000, 285.000],
     ["TopMetal1", 1768.000, 435.000],
@@ -464,14 +422,4 @@ sources.VSS = [
     ["TopMetal1", 1768.000, 735.000],
     ["TopMetal1", 1768.000, 885.000],
     ["TopMetal1", 1768.000, 1035.000],
-    ["TopMetal1", 1768.000, 1185.000],
-    ["TopMetal1", 1832.320, 135.000],
-    ["TopMetal1", 1832.320, 285.000],
-    ["TopMetal1", 1832.320, 435.000],
-    ["TopMetal1", 1832.320, 585.000],
-    ["TopMetal1", 1832.320, 735.000],
-    ["TopMetal1", 1832.320, 885.000],
-    ["TopMetal1", 1832.320, 1035.000],
-    ["TopMetal1", 1832.320, 1185.000],
-    ["TopMetal1", 1868.960, 885.000],
 ]
