@@ -170,8 +170,8 @@ module pna_cordic (
     /* verilator lint_off UNUSEDSIGNAL */
     logic [Z_WIDTH-1:0] z_rounded;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic               phase_valid [DELAY+1];
-    logic [15:0]        phase       [DELAY+1];
+    logic [DELAY:0]       phase_valid;
+    logic [DELAY:0][15:0] phase;
 
     assign z_rounded = z14 + (y_negative14 ? ROUND - ANGLE[15] : ROUND + ANGLE[15]);
 
