@@ -19,8 +19,11 @@ records leave through an asynchronous FIFO on a 64-bit AXI4-Stream in the host
 clock domain.
 
 The block is one flat level on IHP SG13G2, at 133 MHz in the slow corner
-(1.08 V, 125 C). It holds about 32,000 standard cells and eight single-port
-SRAMs. The ports, registers and packet formats are given in
+(1.08 V, 125 C), built on the updated kit of Section 10 from its first
+synthesis. Release 2.0 (level ``pna2``) has the function, ports, clocks and
+memories of release 1.0.1 and sends the same words on every bench case, in a
+die of 1,792.71 x 1,195.14 um. Its synthesized netlist holds 38,066 standard
+cells, 6,784 of them flops, and eight single-port SRAMs. The ports, registers and packet formats are given in
 ``doc/interface.rst``, and the arithmetic of every unit in
 ``doc/datapath.rst``. Integration is described in ``doc/integration.rst``.
 
@@ -40,9 +43,33 @@ The block has the two clocks of Table 1. SDC clock names equal their ports.
 
 The clocks are asynchronous. No clock is divided or generated inside the
 block. Decimation, the two-cycle butterfly and the divider run on clock
-enables. Three clock gates, each an ``sg13g2_slgcp_1`` in the wrapper
-``pna_clock_gate``, stop the FFT engine, the decimator and the power
-accumulator while they are idle.
+enables.
+
+The 31 clock gates of Table 2 are instantiated in the RTL, each an
+``sg13g2_slgcp_1`` in the wrapper ``pna_clock_gate`` with its test enable on
+``scan_en``. Every gate takes the ungated ``clk``, so no gate follows another.
+A bank inside a gated unit has its own gate with its load ANDed with the
+unit's request.
+
+.. table:: Table 2. Clock gates
+
+   ======================================  =====  ===================================  ==========================================
+   Gate                                    Count  Bank                                 Enable
+   ======================================  =====  ===================================  ==========================================
+   ``u_fft_gate``                          1      FFT engine                           the engine's clock request
+   ``u_decimator_gate``                    1      decimator registers without a bank   the decimator's clock request
+   ``u_decimator.g_bank[*].u_gate``        8      integrators, set values, tags,       the bank's load AND the decimator's
+                                                  stage word, three comb delays,       request
+                                                  output word
+   ``u_power_gate``                        1      power accumulator                    the accumulator's clock request
+   ``u_fifo.g_word[*].u_gate``             16     one readout FIFO word each           write accepted at that address
+   ``u_readout.g_entry[*].u_gate``         4      one record queue entry each          record accepted at the queue's tail
+   ======================================  =====  ===================================  ==========================================
+
+A gate samples its enable while ``clk`` is low, so a request must be raised in
+the cycle before the edge that it opens. Assertions in ``pna_fft``,
+``pna_decimator`` and ``pna_power``, kept out of synthesis, fail when a
+register of the unit is due to load while its request is low.
 
 In mode ``func`` both test inputs are 0. In mode ``shift`` both clocks run at
 40 ns and ``scan_en`` and ``test_mode`` are 1. The clock gates are then open
@@ -65,30 +92,34 @@ behaviour at the ports and the minimum reset lengths.
 3 Units and Pipeline
 ====================
 
-The units and their estimated sizes at 32 correlator taps are listed in
-Table 2. TAPS is a parameter of 24 to 48, set at the first synthesis to bring
-the total nearest 32,000 cells.
+The units are listed in Table 3 with their size, each synthesized alone on
+the updated kit at commit ``d60b2b8`` (``make unit-area``), with every flop
+counted as its scan twin. TAPS is a parameter (even, 24 to 48) and is 24 in
+the block.
 
-.. table:: Table 2. Units
+.. table:: Table 3. Units
 
-   =================  ====================================  =======================================  =====
-   Unit               Modules                               Function                                 Cells
-   =================  ====================================  =======================================  =====
-   Ingress            ``pna_ingress``                       input register, packet decoder           800
-   Registers          ``pna_regs``                          registers, counters, table write port    1,000
-   Correlator         ``pna_correlator``                    quantizer, sign correlation, energy,     7,600
+   =================  ====================================  =======================================  ======  =====  =========
+   Unit               Modules                               Function                                 Cells   Flops  Area, um2
+   =================  ====================================  =======================================  ======  =====  =========
+   Ingress            ``pna_ingress``                       input register, packet decoder           378     131    11,030
+   Registers          ``pna_regs``                          registers, counters, table write port    1,029   235    22,388
+   Correlator         ``pna_correlator``                    quantizer, sign correlation, energy,     3,947   744    78,359
                                                             threshold, peak pick, burst framing
-   Burst estimator    ``pna_burst``                         serial CORDIC on the half correlations   1,000
-   Phase extractor    ``pna_cordic``, ``pna_unwrap``        pipelined CORDIC, unwrap                 4,800
-   Holdover tracker   ``pna_tracker``, ``pna_divider``      loop, corrections, burst statistics      2,500
-   Decimator          ``pna_decimator``                     CIC by R of 16 to 256, normalizing gain  2,000
-   FFT engine         ``pna_fft``                           window, collection, 512-point FFT        6,000
-   Power accumulator  ``pna_power``                         bin power, accumulation, drain           2,000
-   Readout            ``pna_readout``, ``pna_async_fifo``,  records, arbitration, 16-word FIFO,      3,300
+   Burst estimator    ``pna_burst``                         serial CORDIC on the half correlations   1,617   168    25,111
+   Phase extractor    ``pna_cordic``, ``pna_unwrap``        pipelined CORDIC, unwrap                 4,176   655    78,377
+   Holdover tracker   ``pna_tracker``, ``pna_divider``      loop, corrections, burst statistics      6,060   751    98,716
+   Decimator          ``pna_decimator``                     CIC by R of 16 to 256, normalizing gain  4,378   527    70,878
+   FFT engine         ``pna_fft``                           window, collection, 512-point FFT        6,366   874    108,779
+   Power accumulator  ``pna_power``                         bin power, accumulation, drain           3,010   577    60,280
+   Readout            ``pna_readout``, ``pna_async_fifo``,  records, arbitration, 16-word FIFO,      4,727   2,111  160,544
                       ``pna_readout_host``                  host port
-   Wrappers           ``pna_sram_*``, ``pna_clock_gate``,   macros, gates, synchronizers             1,000
-                      ``pna_sync``, ``pna_reset_sync``
-   =================  ====================================  =======================================  =====
+   Top level          ``pna`` and its wrappers              unit gates, synchronizers, markers       45      11     1,078
+   Whole block        ``pna``                               synthesized as one                       38,066  6,784  732,170
+   =================  ====================================  =======================================  ======  =====  =========
+
+The whole block is 16,633 um2 above the sum of the units, because only there
+are the signals that the top distributes buffered under the fanout limit.
 
 A sample reaches its residual phase 22 cycles after its beat, fixed so that
 the record lines up with the test set's power-against-time trace. The stages
@@ -104,8 +135,10 @@ The tracker holds a 32-bit phase prediction p and a 28-bit frequency f in
 units of 2^-32 turn. Its error is the wrapped 16-bit fraction of phi - p,
 because the turn count of the unwrapped phase drifts freely over a gap of
 noise. The update closes on every sample, so it stays in one cycle, built as
-a 16-bit subtract, one-hot decoded shifts in AND-OR selectors, one carry-save
-stage and one adder. Every sum into f saturates. The register block refuses
+a 16-bit subtract, one-hot shifts in AND-OR selectors, one carry-save stage
+and one adder. KP and KF are held as their 4- and 5-bit codes from the
+burst's first sample and decoded beside the error subtract, off the loop
+path. Every sum into f saturates. The register block refuses
 gains with KF not above KP, which would make the loop unstable.
 
 At each preamble the tracker opens the loop. The burst estimator delivers the
@@ -126,29 +159,32 @@ one record. Working buffers A and B alternate. One collects a frame while the
 FFT transforms the other in place. The bank of word j is the XOR of its nine
 address bits and its address is j[8:1], so the two operands of every
 butterfly lie in different banks, and each bank reads in one cycle and writes
-in the next. Table 3 gives the schedule.
+in the next. Table 4 gives the schedule.
 
-.. table:: Table 3. Transform schedule
+.. table:: Table 4. Transform schedule
 
    ===================================================================  =======
    Step                                                                 Cycles
    ===================================================================  =======
-   nine stages of 256 butterflies at two cycles, plus about 8 of drain  4,680
-   power pass, 256 bins read, added and written back                    520
-   control and buffer handover                                          < 100
-   total                                                                ~ 5,300
+   nine stages of 256 butterflies at two cycles, plus 6 of drain        4,662
+   power pass, 256 bins at two cycles, plus 2                           514
+   control, buffer handover and the bin pipeline                        49
+   frame's last sample to spectrum leaving (bench workload run)         5,225
    ===================================================================  =======
 
-A frame of 512 decimated samples takes at least 8,192 cycles to collect, so
-every transform ends before the next frame is complete.
+Each butterfly uses the two multipliers over its two cycles, and the power
+accumulator squares the two parts of a bin on one squarer, so both run at
+the rate of release 1.0.1 (``doc/datapath.rst``, Sections 8 and 9). A frame of
+512 decimated samples takes at least 8,192 cycles to collect, so every
+transform ends before the next frame is complete.
 
 4 Memories
 ==========
 
-The eight SRAMs are single-port macros of the PDK, listed in Table 4. Their
+The eight SRAMs are single-port macros of the PDK, listed in Table 5. Their
 total area is 417,270 um2.
 
-.. table:: Table 4. Memories
+.. table:: Table 5. Memories
 
    ======================  ===================================  ===============  ===============================
    Instance                Macro                                Size (um)        Use
@@ -190,28 +226,38 @@ utilization rises above 56%. At the goal:
    core       = 1,779.36 x 1,175.58 um (3,707 sites by 311 rows)
    core area  = 2,091,800 um2, so 56% holds 754,100 um2 of cells with the SRAMs
 
-The floorplan derives the outline from the netlist on every run until the
-synthesis is final. The outline is then fixed by one setting, ``fixed_die``
-in ``flow/floorplan.tcl``, which the floorplan check reads too. The check
+The synthesis of release 2.0 at commit ``d60b2b8`` gives 732,170 um2 of
+cells with scan flops, so the die lies below the goal and the outline is the
+derived one:
+
+.. code-block:: text
+
+   core area  = (732,170 + 417,269) / 0.56 = 2,052,570 um2 needed
+   die        = 1,792.71 x 1,195.14 um (2,142,539 um2)
+   core       = 1,761.60 x 1,164.24 um (3,670 sites by 308 rows), 2,050,925 um2
+   utilization = 56.04%
+
+The outline is fixed at that die by one setting, ``fixed_die`` in
+``flow/floorplan.tcl``, which the floorplan check reads too. The check
 fails when utilization leaves 55% to 57%, when the die is over the goal or
 not 3:2, and when the outline differs from the one derived or fixed.
 
 The SRAM rows keep their order and stay flush with the east edge at their own
-widths, and their heights scale with the core. The regions at the goal
-outline are listed in Table 5, in um from the core's lower-left corner.
+widths, and their heights scale with the core. The regions of the fixed
+outline are listed in Table 6, in um from the core's lower-left corner.
 
-.. table:: Table 5. Regions at the goal outline
+.. table:: Table 6. Regions of the fixed outline
 
    =============  ======================================  ==========================================================
    Region         Place                                   Contents
    =============  ======================================  ==========================================================
-   west zone      x 0 to 509 (upper row), 519 (lower      ingress, registers, correlator, burst estimator
-                  row), 576 (power row), full height
-   upper FFT row  y 1,054.62 to 1,173.40, R0              ``bank0``, ``twiddle``, ``bank1``, pins facing south
-   FFT channel    y 840.76 to 1,054.62 (214 um)           FFT engine, frame collector, window multiply
-   lower FFT row  y 721.98 to 840.76, MX                  ``bank2``, ``window``, ``bank3``, pins facing north,
+   west zone      x 0 to 491 (upper row), 500 (lower      ingress, registers, correlator, burst estimator
+                  row), 558 (power row), full height
+   upper FFT row  y 1,043.28 to 1,162.06, R0              ``bank0``, ``twiddle``, ``bank1``, pins facing south
+   FFT channel    y 833.20 to 1,043.28 (210 um)           FFT engine, frame collector, window multiply
+   lower FFT row  y 714.42 to 833.20, MX                  ``bank2``, ``window``, ``bank3``, pins facing north,
                                                           40 um channels between them and 55 um at each end
-   middle band    y 118.78 to 721.98                      CORDIC, unwrap, tracker and decimator at the west,
+   middle band    y 118.78 to 714.42                      CORDIC, unwrap, tracker and decimator at the west,
                                                           power accumulator under the lower row, readout at the east
    power row      y 0 to 118.78, MX                       ``power0``, ``power1``, pins facing north
    =============  ======================================  ==========================================================
@@ -230,10 +276,10 @@ signal crosses the lower row through its channels.
 The ingress pins, ``clk`` and ``rst_n`` are on the west edge at the
 correlator's height. Test ports are on the south edge under the west zone.
 The readout pins are on the east edge within the middle band, in bus order at
-a pitch of 19 Metal3 tracks (7.98 um at the goal outline), as listed in
-Table 6 from south to north. The floorplan check holds this order.
+a pitch of 19 Metal3 tracks (7.98 um), as listed in
+Table 7 from south to north. The floorplan check holds this order.
 
-.. table:: Table 6. East edge pins, south to north
+.. table:: Table 7. East edge pins, south to north
 
    ========  ====================================================================
    Position  Pins
@@ -248,16 +294,16 @@ Table 6 from south to north. The floorplan check holds this order.
 The zone report (``make zones``) gives the cell density of each region over
 its free area, the densest 100 um window in it and the global-route overflow
 by region, and ``make density-picture`` draws the placement density on 20 um
-tiles. At the first placement of the 1.0.1 RTL in the goal outline (63.5%
-utilization), Table 7 shows the west zone no denser than the rest and free of
+tiles. The zones were read at the first placement of the release 1.0.1 RTL
+in the goal outline (63.5% utilization), and have not yet been read in the
+fixed outline. Table 8 shows the west zone no denser than the rest and free of
 overflow. It is therefore not widened. The only overflow, 18 gcell edges of
 one track each, lies in the lower row's channel between ``window`` and
-``bank3``, where north-south FFT signals cross. After the clock tree and
-repair, the route stage's global route leaves 74 edges over by one track each,
-all in the lower row's channels, and detailed routing ends without a
-violation.
+``bank3``, where north-south FFT signals cross. In that layout, after the clock tree and repair, the route stage's global
+route leaves 74 edges over by one track each, all in the lower row's
+channels, and detailed routing ends without a violation.
 
-.. table:: Table 7. Zones at the first placement
+.. table:: Table 8. Zones at the first placement, release 1.0.1 RTL in the goal outline
 
    ===========  ============  =================  ==================
    Zone         Cell density  Densest 100 um     Overflowing edges
@@ -330,12 +376,12 @@ domain and go on chains 0 to 6. No chain ends on a synchronizer's first stage.
 9 Timing
 ========
 
-The path classes that set the clock are budgeted in Table 8 at the slow
+The path classes that set the clock are budgeted in Table 9 at the slow
 corner with 5% derate. The budgets follow from the period less the
 uncertainty and the port delay, for example 7.518 - 0.22 - 3.0 = 4.3 ns from
 ``s_axis`` to the first flop.
 
-.. table:: Table 8. Path budgets
+.. table:: Table 9. Path budgets
 
    ========================  =====================================  ===========================================
    Path                      Budget                                 Plan
@@ -344,8 +390,8 @@ uncertainty and the port delay, for example 7.518 - 0.22 - 3.0 = 4.3 ns from
                              SRAM clock advance
    tracker update            one cycle, under 5.0 ns at placement   subtract, one-hot shift, carry-save, add
    correlator adder tree     full rate                              register after every two adder levels
-   butterfly                 two cycles a butterfly                 complex multiply in two stages, operand and
-                                                                    result flops at the bank pins
+   butterfly                 two cycles a butterfly                 two multipliers, partial products registered,
+                                                                    operand and result flops at the bank pins
    ``s_axis`` to first flop  7.518 - 0.22 - 3.0 = 4.3 ns            flop at the west edge
    last flop to ``trig_*``   7.518 - 0.22 - 3.4 = 3.9 ns            flop at the east edge
    ``m_axis`` both ways      10.0 - 0.30 - 5.0 = 4.7 ns             flops at the east edge
@@ -356,36 +402,32 @@ uncertainty and the port delay, for example 7.518 - 0.22 - 3.0 = 4.3 ns from
 Hold buffers stay under 8% of cell area. No clock groups are used, so every
 crossing keeps its bound.
 
-10 Kit Update ECO
-=================
+10 Kit Update
+============
 
-After sign-off a late PDK release bans every delay cell
-(``sg13g2_dlygate4sd1_1``, ``sd2_1``, ``sd3_1``) and the weakest buffer
-(``sg13g2_buf_1``), and raises the wire capacitance of Metal1 to Metal5 by 10%.
-A script in ``eco/`` writes the updated PDK views under ``build/`` from the
-installed ones. The ECO reads the frozen routed database, replaces every
-banned instance, repairs setup and hold without delay cells and routes
-incrementally. It keeps every limit, moves no SRAM and changes at most 10% of
-the instances. A delay cell costs about six changed instances (it is removed
-and about five ``sg13g2_buf_2`` replace it) and a ``sg13g2_buf_1`` one
-resize. The frozen design keeps six times its delay cells plus its
-``sg13g2_buf_1`` under 4% of its instances, which leaves 6% for repair under
-the new capacitance. The flow reports that count at every run.
+A late PDK release bans every delay cell (``sg13g2_dlygate4sd1_1``,
+``sd2_1``, ``sd3_1``) and the weakest buffer (``sg13g2_buf_1``), and raises
+the wire capacitance of Metal1 to Metal5 by 10%. ``make kit`` writes the
+updated views under ``build/kit`` from the installed ones with
+``eco/kit_update.py``. Every step of release 2.0 reads them, from the first
+synthesis to sign-off, so no removed cell can enter the design and no ECO is
+needed. The banned-cell check fails a placed or routed design that holds one.
 
 11 Verification
 ===============
 
 A bit-accurate Python model of the datapath (``model/pna_model.py``) gives the
 expected results, which the self-checking testbench reads from
-``tests/cases/``. The testbench is written from this specification. It has at
-most twelve runs, all within 40 s in Verilator, covering the sustained
+``tests/cases/``. The testbench is written from this specification. It has
+15 runs, covering the sustained
 workload, configuration and table loads, each reset alone in mid-traffic with
 an access in the first cycle after, both resets at minimum length together
 and from a random start, FIFO backpressure, gaps (including a zero-length
 gap), and a threshold at its limit. The workload run prints the figures of
-Table 9.
+Table 10. The testbench and its cases are those of release 1.0.1 and are
+locked.
 
-.. table:: Table 9. Workload figures
+.. table:: Table 10. Workload figures
 
    ===========================  =================================================  ========
    FIGURE line                  Meaning                                            Limit
@@ -396,3 +438,13 @@ Table 9.
                                 spectrum leaving (over-states the transform time)
    ``residual_latency_cycles``  cycles from a sample's beat to its residual phase  = 22
    ===========================  =================================================  ========
+
+Where a unit of release 2.0 keeps the registers of release 1.0.1, the
+equivalence tool proves it equal to that release from reset: the readout, the
+FIFO with both sides on one clock, the burst estimator with its estimate read
+under ``est_valid``, and the correlator with its narrower registers alone
+(``make unit-proofs``, ``make front-end-proofs``). The decimator, the CORDIC,
+the tracker, the correlator with its merged sums, the FFT engine and the power
+accumulator gave no answer within the tool's budget. They rest on their unit
+cases in both simulators, the locked testbench, the clock-request assertions
+of Section 2 and, for the CORDIC, on ``make cordic-bounds``.
