@@ -11,7 +11,7 @@ reference model (``model/pna_model.py``) and the RTL agree bit for bit. The
 notation is that of integers. ``x >>> n`` is an arithmetic right shift (a
 floor division by 2^n), ``wrapN(x)`` is x reduced to N-bit two's complement,
 ``satN(x)`` clamps x to the N-bit signed range, and ``T`` is the parameter
-TAPS (default 32, even, 24 to 48). Phases are in turns: a 16-bit phase has
+TAPS (even, 24 to 48, and 24 in the block). Phases are in turns: a 16-bit phase has
 65536 to the turn, and a 32-bit phase 2^32.
 
 1 Sample Pipeline
@@ -27,7 +27,8 @@ cycle and carries a valid flag, so a stage holds a sample or a bubble.
    =====  ===========================================  ======
    1      ingress register                             1
    2      CORDIC pre-rotation and iteration 0          1
-   3-9    CORDIC iterations 1 to 14, two a stage       7
+   3-8    CORDIC iterations 1 to 12, two a stage       6
+   9      CORDIC iterations 13 and 14                  1
    10     CORDIC iteration 15 and rounding             1
    11-18  phase delay                                  8
    19-20  unwrap                                       2
@@ -67,6 +68,30 @@ above after its last sample.
 
 The quantized window and the sums start from zero at reset.
 
+Every register of the correlator is as wide as the largest value it can
+hold at the block's TAPS, and never wider than in release 1.0.1. A signed tap
+term is at most 8 in size and a sample's energy at most 128, which gives the
+widths of Table 2 at TAPS 24. Sums of four taps and sums of sixteen are formed
+in stage 3 and only delayed in stage 4. The reported C1 and C2 are held at the
+width of a half sum and sign-extended to 12 bits at the burst estimator's
+ports. The correlator's unit cases run at TAPS 24, 32 and 48.
+
+.. table:: Table 2. Correlator registers at TAPS 24
+
+   ==========================  ===========  ====  ======
+   Register                    Bound        Bits  Signed
+   ==========================  ===========  ====  ======
+   sum of up to sixteen taps   96           8     yes
+   half sum C1, C2             96           8     yes
+   correlation C               192          9     yes
+   square of a part of C       36,864       16    no
+   power P                     73,728       17    no
+   energy E                    3,072        12    no
+   T x E                       73,728       17    no
+   partial THRESH products     1,105,920    21    no
+   THRESH x T x E              18,800,640   25    no
+   ==========================  ===========  ====  ======
+
 3 Phase Extraction
 ==================
 
@@ -103,21 +128,39 @@ the phase is ready after 9 cycles. It then passes a delay line of 8 registers
 so that the residual keeps its 22 cycles.
 
 The stage registers hold only the bits that some input sets. x is never
-negative and stays below 2^21, so its sign bit is not stored, and y needs 20,
-19, 18, 16, 14, 12 and 10 signed bits after iterations 0, 2, 4 to 12 (largest
-magnitudes 524,288, 262,144, 69,838, 19,062, 4,766, 1,192 and 300 units of the
-guard LSB). ``make cordic-bounds`` runs the arithmetic above on all 2^32
-input vectors and fails if a register is too narrow for any of them.
+negative and stays below 2^21, so its sign bit is not stored. Table 3 gives
+the signed width of y after each pair of iterations, with its largest
+magnitude in units of the guard LSB. Low bits that no shift has yet reached
+are not stored either (four of x and y after iteration 0, one after
+iteration 2), nor the trailing zeros common to the arcs added so far (17 of z
+after iteration 0, two after iteration 2). ``make cordic-bounds`` runs the
+arithmetic above on all 2^32 input vectors and fails if a register is too
+narrow for any of them, and ``make cordic-bounds-negative`` must see one bit
+less fail.
+
+.. table:: Table 3. Width of y in the CORDIC registers
+
+   ===============  ========  =============
+   After iteration  Bits      Largest value
+   ===============  ========  =============
+   0                20        524,288
+   2                19        262,144
+   4                18        69,838
+   6                16        19,062
+   8                14        4,766
+   10               12        1,192
+   12               10        300
+   ===============  ========  =============
 
 For vectors of magnitude 16384 and above the phase must lie within 2 LSB of
-an exact atan2. Table 2 bounds the four sources of error at magnitude 16384.
+an exact atan2. Table 4 bounds the four sources of error at magnitude 16384.
 The truncated shifts add an error of less than 21.3 units of the guard LSB to
 the final vector, whose length is 1.6468 times the input, and the bound of
 that term halves with every guard bit. Four guard bits are the fewest that
 keep the sum within 2 LSB, since three would raise it to 2.08 LSB. Four
 fraction bits in z halve the arc table's share against three.
 
-.. table:: Table 2. Error bounds at magnitude 16384
+.. table:: Table 4. Error bounds at magnitude 16384
 
    ==========================================  =========
    Source                                      Bound LSB
@@ -176,6 +219,13 @@ For any other sample, ``p' = wrap32(p + f)`` and ``G' = min(G + 1,
 2^24 - 1)``. A bubble changes nothing, except for the correction and catch-up
 terms of Section 5, which are added in every cycle that they apply.
 
+KP and KF are taken at each event (Section 5.1) and held as their 4- and
+5-bit codes, which are decoded into one-hot shift selectors beside the error
+subtract. Before the first event both selectors are empty, which no sample
+sees, because no sample is in record before it. The square of each in-record
+residual is formed in one stage from the residual register and added into the
+sum of Section 10.
+
 5 Burst Corrections
 ===================
 
@@ -208,7 +258,12 @@ and
    phi_c  = wrap16(theta1 + (delta >>> 1))         preamble phase at its centre
    f_pre  = sat28(delta * round(2^17 / T))        carrier offset
 
-For T = 32 the factor is 4096.
+For T = 24 the factor is 5461, and delta times the factor is held in 29
+bits before the clamp. The estimator drives ``phi_c`` and the clamped
+``f_pre`` to the tracker without output registers of their own. They hold
+their values while the estimate is valid (``est_valid``), because theta1 and
+theta2 cannot change again before the next report, and the tracker reads them
+only then. Between reports the two outputs are undefined.
 
 5.3 Correction
 --------------
@@ -294,6 +349,14 @@ sample is then
 
 Clearing sets I1, I2, I3, count and the comb delays to 0.
 
+Emissions are at least R = 16 cycles apart, so one 40-bit stage word carries
+each sample through the three combs, the shift and sat24 in five successive
+cycles, after which the gain multiplier and sat16 take three more. The
+assertion ``stage_word_single`` in ``pna_decimator`` fails when a sample is
+emitted while the previous one is still in the pipeline. The integrators, the
+set values, the sample's tags, the stage word, each comb delay and the output
+word load on gates of their own (``doc/pna.rst``, Table 2).
+
 7 Window and Collection
 =======================
 
@@ -328,6 +391,29 @@ complex words X[a] and X[b]:
 The order of butterflies within a stage does not change the result. After the
 ninth stage, bin k (0 to 255) is the word at index ``bitrev9(k)``.
 
+Butterfly k of a stage starts in cycle 2k of the stage and takes the slots of
+Table 5. Two multipliers form the four products over two cycles from the
+held difference, with the twiddle halves swapped between their operand
+registers after the first cycle. Each multiplier registers the partial
+products of the low and high halves of its twiddle operand, and their sum goes
+straight into the adder that forms the rotated half. A stage takes 518
+cycles, the last write falling in cycle 517.
+
+.. table:: Table 5. Butterfly slots
+
+   =======  =================================================================
+   Cycle    Step
+   =======  =================================================================
+   2k       both words and the twiddle read
+   2k+3     words selected, sum halved and difference registered, (wr, wi)
+            loaded
+   2k+4     partial products of dr x wr and di x wi, operands swapped to
+            (wi, wr)
+   2k+5     X'[b].re registered, partial products of dr x wi and di x wr
+   2k+6     X'[b].im registered
+   2k+7     X'[a] and X'[b] written
+   =======  =================================================================
+
 9 Power
 =======
 
@@ -336,6 +422,11 @@ set writes ``acc[k] = P``, and each later one ``acc[k] = acc[k] + P`` in 48
 bits. The power buffers are ``power0`` and ``power1``. The first set after RUN
 is set fills ``power0``, and they alternate set by set, except that a dropped
 set leaves the filling buffer in place.
+
+One squarer serves both parts of a bin, because the power pass delivers a bin
+every two cycles at most (assertion ``bin_spacing`` in ``pna_power``). It
+squares re in the cycle after the bin and im in the next, and P is complete
+in the cycle in which the two squarers of release 1.0.1 completed it.
 
 10 Burst Record Fields
 ======================
@@ -347,3 +438,9 @@ and last in-record samples, the count of in-record samples, the sum of ``e^2``
 over them, and ``U_last - U_first`` (wrap32), taken over all samples of the
 burst, from the first to the last. An abandoned correction gives f, eps and
 phi_c as 0, and its record keeps its G_e.
+
+The record queue stores only the bits that a record can set: f as its 28
+bits, the in-record count as 16 bits (at most BURST_LEN, 65535) and the sum of
+squares as 46 bits (below 65535 x 2^30). The readout rebuilds the sign copies
+and zeros of the packet words, and an assertion in ``pna_readout`` fails a
+pushed record outside that format.
