@@ -11,61 +11,61 @@ pna Integration
 
 ``pna`` is one flat routed block on IHP SG13G2 with eight single-port SRAMs.
 Its core clock ``clk`` runs at 133 MHz (7.518 ns) and its host clock
-``host_clk`` at 100 MHz. Scan shifts at 25 MHz on both clocks. The die is
-1,908.03 x 1,272.02 um, with its long side running west to east. Signals are
-routed on Metal1 to Metal5, the supplies are brought out on TopMetal1, and
-TopMetal2 is left to the chip.
+``host_clk`` at 100 MHz. Scan shifts at 25 MHz on both clocks. The die of
+release 2.0 (level ``pna2``) is 1,792.71 x 1,195.14 um, with its long side
+running west to east. Signals are routed on Metal1 to Metal5, the supplies
+are brought out on TopMetal1, and TopMetal2 is left to the chip.
 
-The block was signed off at RTL freeze. A later kit update removes the delay
-cells and ``sg13g2_buf_1`` and raises the wire capacitance of Metal1 to
-Metal5 by 10% (Section 9). It is absorbed by an ECO on the frozen routed
-database. On the run 12 layout the ECO changes no instance, so the ECO
-layout equals the frozen one. The chip receives the ECO design's views,
-which differ from the frozen design's in the Liberty and the SPEF alone.
+Release 2.0 is one design, built on the updated kit (Section 9) from its
+first synthesis, and the chip receives its views. Its ports, packets and
+timing budgets are those of release 1.0.1.
+
+The tables of measured figures marked "release 1.0.1" give the figures of
+that release's run 12 layout and hand-off (die 1,908.03 x 1,272.02 um). They
+show the method and the size of each figure, and are replaced by those of
+``pna2`` when its hand-off is run. Release 1.0.1 delivered a frozen design
+and an ECO design with equal layouts, which is why some of them have two
+columns.
 
 2 Views
 =======
 
-``make handoff`` writes the views of the frozen design to
-``build/pna/handoff/`` and those of the ECO design to
-``build/pna_eco/handoff/``, under the same file names. The ECO folder is the
-one delivered to the chip. Each folder holds a ``MANIFEST.txt`` that lists
-every file with its size, its MD5 sum and its design, and it is written only
-when every view is present and carries its marker. Every Liberty view is
+``make handoff`` writes the views to ``build/pna2/handoff/``. The folder
+holds a ``MANIFEST.txt`` that lists every file with its size, its MD5 sum and
+its design, and it is written only when every view is present and carries its marker. Every Liberty view is
 then compared with the routed block (Section 10). The views are listed in
 Table 1.
 
 .. table:: Table 1. Views
 
-   ========================  ========================================  ==========================================
-   File                      View                                      ECO view against the frozen one
-   ========================  ========================================  ==========================================
-   ``pna.gds``               layout, the routed DEF merged with the    the ECO's own stream, read with the
-                             cells' GDS                                updated technology LEF
-   ``pna.lef``               abstract, the same at every corner        same layout
-   ``pna_slow.lib``          timing model of mode ``func``, 1.08 V,    updated kit Liberty
+   ========================  ========================================
+   File                      View
+   ========================  ========================================
+   ``pna.gds``               layout, the routed DEF merged with the
+                             cells' GDS
+   ``pna.lef``               abstract, the same at every corner
+   ``pna_slow.lib``          timing model of mode ``func``, 1.08 V,
                              125 C
-   ``pna_typ.lib``           timing model of mode ``func``, 1.20 V,    updated kit Liberty
+   ``pna_typ.lib``           timing model of mode ``func``, 1.20 V,
                              25 C
-   ``pna_fast.lib``          timing model of mode ``func``, 1.32 V,    updated kit Liberty
+   ``pna_fast.lib``          timing model of mode ``func``, 1.32 V,
                              -40 C (SRAMs at -55 C)
-   ``pna_shift_slow.lib``    timing model of mode ``shift``, 1.08 V,   updated kit Liberty
+   ``pna_shift_slow.lib``    timing model of mode ``shift``, 1.08 V,
                              125 C
-   ``pna_shift_fast.lib``    timing model of mode ``shift``, 1.32 V,   updated kit Liberty
+   ``pna_shift_fast.lib``    timing model of mode ``shift``, 1.32 V,
                              -40 C (SRAMs at -55 C)
-   ``pna.v``                 routed netlist                            same netlist
-   ``pna.spef``              the flow's nominal extraction             updated kit, Metal1 to Metal5
-                                                                       capacitance x 1.10
-   ``pna_slow.spef``         extraction, capacitance x 1.12            updated rules, then x 1.12
-   ``pna_typ.spef``          extraction, capacitance x 1.00            updated rules, then x 1.00
-   ``pna_fast.spef``         extraction, capacitance x 0.88            updated rules, then x 0.88
-   ``pna_func.sdc``          constraints of mode ``func``, written     written on the ECO layout with the
-                             on the routed layout, reading no file     updated kit
-   ``pna_shift.sdc``         constraints of mode ``shift``, written    written on the ECO layout with the
-                             on the routed layout, reading no file     updated kit
-   ``pna.def``               routed DEF, written before extraction     same layout
-   ``pna.odb``               the layout tool's database                same layout
-   ========================  ========================================  ==========================================
+   ``pna.v``                 routed netlist
+   ``pna.spef``              the flow's nominal extraction
+   ``pna_slow.spef``         extraction, capacitance x 1.12
+   ``pna_typ.spef``          extraction, capacitance x 1.00
+   ``pna_fast.spef``         extraction, capacitance x 0.88
+   ``pna_func.sdc``          constraints of mode ``func``, written
+                             on the routed layout, reading no file
+   ``pna_shift.sdc``         constraints of mode ``shift``, written
+                             on the routed layout, reading no file
+   ``pna.def``               routed DEF, written before extraction
+   ``pna.odb``               the layout tool's database
+   ========================  ========================================
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. It
 blocks Metal1 to TopMetal1 over the whole outline and leaves TopMetal2 free.
@@ -104,9 +104,8 @@ The chip applies the uncertainty and the ``-cell_delay`` derates of
 ``pna_common.tcl`` to the block as usual, and must apply no ``-cell_check``
 derate to it. Section 10 compares every view with the block.
 
-The corner SPEFs are extracted in openroad from ``pna.def``. The frozen
-design uses the installed ``IHP_rcx_patterns.rules`` and the ECO design the
-updated kit's rules. Coupling and ground capacitance are then scaled by the
+The corner SPEFs are extracted in openroad from ``pna.def`` with the updated
+kit's ``IHP_rcx_patterns.rules``. Coupling and ground capacitance are then scaled by the
 factor of the corner, as sign-off spreads its rules, and resistance is kept.
 
 3 Pins
@@ -114,12 +113,14 @@ factor of the corner, as sign-off spreads its rules, and resistance is kept.
 
 The down-converter connects on the west edge, and the trigger block and the
 host interface on the east edge. The test ports are on the south edge, and
-the north edge has no pin. Table 3 gives the pins of the run 12 layout
-(``build/pna/final.def``). A position is the pin's centre, measured from the
+the north edge has no pin. In release 2.0 the east pins stand in bus order
+at a pitch of 7.98 um (``doc/pna.rst``, Table 7), and ``pna.lef`` gives every
+pin of the routed layout. Table 3 gives the pins of release 1.0.1 for
+comparison. A position is the pin's centre, measured from the
 south edge for west and east pins and from the west edge for south pins.
 West and east pins are 0.72 x 0.20 um, south pins 0.20 x 0.72 um.
 
-.. table:: Table 3. Pins, run 12 layout
+.. table:: Table 3. Pins, release 1.0.1, run 12 layout
 
    ======================================================  =====  ======  ================
    Pins                                                    Edge   Layer   Position (um)
@@ -142,10 +143,10 @@ West and east pins are 0.72 x 0.20 um, south pins 0.20 x 0.72 um.
    ``test_mode``, ``scan_en``                              south  Metal2  446.40 to 447.36
    ======================================================  =====  ======  ================
 
-The bits of ``m_axis_tdata`` are not in order along the edge, and the
-host-side control pins lie among them. ``pna.lef`` gives every pin. The
-floorplan script fixes each group's edge and band, and
-``scripts/check_floorplan.py`` checks them.
+In release 1.0.1 the bits of ``m_axis_tdata`` were not in order along the
+edge. In release 2.0 the floorplan script places the east pins in bus order
+and fixes each other group's edge and band, and ``scripts/check_floorplan.py``
+checks both.
 
 4 Supplies
 ==========
@@ -158,7 +159,7 @@ standard-cell rails are Metal1 and join the straps through via stacks. Over
 the SRAMs, Metal5 straps every 15 um join the macros' Metal4 supply pins to
 the TopMetal1 straps.
 
-.. table:: Table 4. TopMetal1 straps, run 12 layout
+.. table:: Table 4. TopMetal1 straps, release 1.0.1, run 12 layout
 
    ======  ======  =========  =========  ==============  ==================  ============
    Net     Straps  Width      Pitch      First centre x  Extent y (um)       Short straps
@@ -186,7 +187,7 @@ cell of the block. Table 5 gives the share taken by the block itself, which
 sign-off measures with ideal supplies at the feed points. The rest belongs to
 the chip's grid.
 
-.. table:: Table 5. Drop budget and power
+.. table:: Table 5. Drop budget and power, release 1.0.1
 
    ==========================  ==================  =====================
    Figure                      Value               Source
@@ -208,7 +209,7 @@ on the extracted wires of the run 12 layout (``make clock-report``,
 ``scripts/clock_report.tcl``). The sinks are the registers, and the SRAMs and
 clock gates are left out.
 
-.. table:: Table 6. Register clock arrival, run 12 layout (ns)
+.. table:: Table 6. Register clock arrival, release 1.0.1, run 12 layout (ns)
 
    ======  ============  =====  =====  =====  =====  ======
    Corner  Clock         Sinks  Mean   Min    Max    Spread
@@ -227,7 +228,7 @@ advance on the mean arrival at the ``clk`` registers is 0.6 ns at the slow
 corner. Table 7 gives the least and the most advance measured by the same
 report.
 
-.. table:: Table 7. SRAM clock advance on the mean register arrival, run 12 layout
+.. table:: Table 7. SRAM clock advance on the mean register arrival, release 1.0.1, run 12 layout
 
    ======  ==========  ==========  =========  ==========
    Corner  Least (ns)  SRAM        Most (ns)  SRAM
@@ -237,9 +238,9 @@ report.
    fast    0.223       ``power1``  0.250      ``bank3``
    ======  ==========  ==========  =========  ==========
 
-The clock report of ``make eco-project-checks`` gives the same figures for
-the ECO design on the updated kit, which is the design that the chip
-receives.
+In release 2.0 the registers behind each of the 31 clock gates form a group
+of their own in the clock tree (``doc/pna.rst``, Section 7), and the same
+report gives the arrival of every group.
 
 6 Port Timing
 =============
@@ -335,7 +336,7 @@ enable and the SRAMs are disabled. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. Table 11 gives the chain lengths of the run 12 layout
 (``make check-floorplan``, ``scripts/check_floorplan.py``).
 
-.. table:: Table 11. Scan chains, run 12 layout
+.. table:: Table 11. Scan chains, release 1.0.1, run 12 layout
 
    ======  ============  =====
    Chain   Clock         Flops
@@ -354,8 +355,8 @@ enable and the SRAMs are disabled. Chain k runs from ``scan_in[k]`` to
 No link in the chains passes an odd number of inverters, so each chain shifts
 its data out unchanged.
 
-9 Kit Update and ECO
-====================
+9 Kit Update
+============
 
 The kit update is written from the installed kit by ``eco/kit_update.py`` into
 ``build/kit/``, whose log ``build/kit/kit_update.log`` gives the changes. It
@@ -390,12 +391,10 @@ Table 13 shows. Resistance is unchanged everywhere.
                                capacitance
    ==========================  ===================================  ===========  =======================
 
-The run 12 layout holds no instance of the removed cells among its 155,788
-instances (``scripts/eco_count.py``). The ECO re-extracts and re-times that
-layout on the updated kit and finds nothing failing, so it adds, removes,
-resizes and moves no instance. Its timing before and after is given in the
-kit-update run record in ``runs/``. The ECO design therefore differs from the
-frozen one in its Liberty and SPEF alone (Table 1).
+Every step of release 2.0 reads the updated kit, from the first synthesis to
+the hand-off, so its views are those of the updated kit alone. The
+banned-cell check fails a placed or routed design that holds one of the cells
+of Table 12.
 
 10 Timing View Comparison
 =========================
@@ -474,7 +473,7 @@ Every run prints both figures for each view, and a view whose two figures and
 the rounding exceed the tolerance fails, because its derivation would then no
 longer hold.
 
-.. table:: Table 15. Error sources of the comparison, hand-off run of d7f5c8b
+.. table:: Table 15. Error sources of the comparison, release 1.0.1, hand-off run of d7f5c8b
 
    ===========================================  ============  =================================
    Source                                       Largest (ps)  Where
@@ -494,7 +493,7 @@ budgets counted from the clock ports, not the block's sign-off slacks, so
 some hold slacks are negative for that reason alone. Only the differences are
 judged.
 
-.. table:: Table 16. Views against the block, hand-off run of d7f5c8b
+.. table:: Table 16. Views against the block, release 1.0.1, hand-off run of d7f5c8b
 
    ======================  =================  =====  ============  ============  ===========  =========  =========  ========
    View                    Group              Check  Frozen model  Frozen block  Frozen diff  ECO model  ECO block  ECO diff
@@ -605,7 +604,7 @@ target requires the comparison to fail on an empty SPEF and on a tolerance of
 reset pins to fail when the view with ideal clocks and the view are swapped.
 Table 17 keeps the view's own reset arcs, as release 1.0 had them.
 
-.. table:: Table 17. Slow view on the nominal extraction against the block, handoff-negative run of d7f5c8b
+.. table:: Table 17. Slow view on the nominal extraction against the block, release 1.0.1, handoff-negative run of d7f5c8b
 
    =================  =====  ======  ======  =========
    Group              Check   Model   Block  Diff (ps)
@@ -638,8 +637,7 @@ the register clock pin that the sign-off helper chose as nearest the mean
 clock arrival, here with all three corners loaded at once, so one pin
 serves every corner. The library name of ``set_driving_cell`` is taken off,
 because it names the slow corner's cells, and each corner's session finds
-``sg13g2_buf_2`` in its own Liberty. The ECO's files are written on the ECO
-layout with the updated kit.
+``sg13g2_buf_2`` in its own Liberty.
 
 When the chip times the block flat it keeps the clock uncertainty and
 derates unless it sets its own, the case analysis of the mode, the bounds
@@ -670,7 +668,7 @@ registers' arrivals. The largest such distance measured is 2.3 ps.
 ``source`` line. Table 18 gives the worst slacks of both designs in ns and
 the largest differences in ps.
 
-.. table:: Table 18. Hand-off SDC against the own constraints, hand-off run of d7f5c8b
+.. table:: Table 18. Hand-off SDC against the own constraints, release 1.0.1, hand-off run of d7f5c8b
 
    =====  ======  ======  ===========  ===========  ==========  ==========  ==========  ===========
    Mode   Corner  Design  Setup, own   Setup, SDC   Hold, own   Hold, SDC   Ports (ps)  Inside (ps)
