@@ -403,7 +403,7 @@ Hold buffers stay under 8% of cell area. No clock groups are used, so every
 crossing keeps its bound.
 
 10 Kit Update
-============
+=============
 
 A late PDK release bans every delay cell (``sg13g2_dlygate4sd1_1``,
 ``sd2_1``, ``sd3_1``) and the weakest buffer (``sg13g2_buf_1``), and raises
