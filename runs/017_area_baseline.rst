@@ -122,14 +122,15 @@ merged.
    =====================================  ======================  ========  ========
    Lever                                  Where                   Expected  Measured
    =====================================  ======================  ========  ========
-   Clock gates on banks with a shared     record queue,           50,000
-   load enable                            statistics, decimator,
+   Clock gates on banks with a shared     record queue,           50,000    48,405
+   load enable                            statistics, decimator,            (run 21)
                                           power, FIFO word store
-   Constant and duplicate registers       every unit              30,000
-   removed in the RTL
-   Arithmetic time-shared                 FFT multipliers, power  25,000
-                                          squarer
-   CORDIC with two iterations a stage     phase extractor         20,000
+   Constant and duplicate registers       every unit              30,000    59,652
+   removed in the RTL                                                       (run 21)
+   Arithmetic time-shared                 FFT multipliers, power  25,000    49,100
+                                          squarer                           (run 21)
+   CORDIC with two iterations a stage     phase extractor         20,000    17,779
+                                                                            (run 21)
    Area-driven mapping off the critical   every unit but CORDIC,  unknown   0 (run
    paths                                  tracker loop,                     18)
                                           correlator tree, FFT

@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. 008_readout_levers.rst  Area levers of the readout, FIFO and decimator
+.. 019_readout_levers.rst  Area levers of the readout, FIFO and decimator
 .. ------------------------------------------------------------------
 
-==============================================
-Release 2.0: Readout, FIFO and Decimator Area
-==============================================
+=========================================
+Run 19: Readout, FIFO and Decimator Area
+=========================================
 
 1 Levers
 ========

@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. front_end_area.rst  Area levers of the front end, tracker and CORDIC
+.. 020_front_end_levers.rst  Area levers of the front end, tracker and CORDIC
 .. ------------------------------------------------------------------
 
-===================================
-Release 2.0: Front-End Area Levers
-===================================
+==============================
+Run 20: Front-End Area Levers
+==============================
 
 1 Changes
 =========
