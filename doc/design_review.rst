@@ -11,8 +11,9 @@ through it. The first review gave findings R1 to R8 (serious), M1 to M10
 (moderate) and N1 (no change). A second review of the plan gave cases S1 to
 S5. A reading of the design signed off at RTL freeze gave findings F1 to F5.
 A reading of release 1.0 as chip integration reads its hand-off gave
-findings H1 to H6. H6 is deferred to the next layout of the block.
-Table 1 lists every finding with the fix taken and the test or run that
+findings H1 to H6, of which H6 was deferred to the next layout of the block.
+A review of the plan of release 2.0, the area-recovered derivative ``pna2``,
+gave findings D1 to D11. Table 1 lists every finding with the fix taken and the test or run that
 covers it. Bench runs are named as in ``design.json`` (``test=NAME``), unit
 tests by their file in ``tests/unit/``.
 
@@ -122,10 +123,55 @@ tests by their file in ``tests/unit/``.
                                                                          101 within 1,800 s, so those two stay on Yosys and
                                                                          ABC; the attempts are recorded in
                                                                          ``tools/README.rst``
-   H6   moderate  ``m_axis_tdata[63:0]`` lies along the east edge out    deferred: the 1.0 pins stay because the chip           none in release 1.0.1 (pin order of
-                  of bit order, with host controls and markers among     floorplan is frozen around them, and bus order is      the routed DEF)
-                  its bits, so the chip's bus to the host crosses        taken at the next layout of the block
-                  itself
+   H6   moderate  ``m_axis_tdata[63:0]`` lies along the east edge out    release 1.0.1 keeps its pins because the chip          ``scripts/check_floorplan.py`` holds
+                  of bit order, with host controls and markers among     floorplan is frozen around them; release 2.0 places    the order, ``make
+                  its bits, so the chip's bus to the host crosses        ``m_axis_tdata[0]`` to ``[63]`` in sequence, the       check-floorplan-negative`` (two
+                  itself                                                 stream controls together at one end, then the          bits swapped)
+                                                                         markers, ``host_clk`` and ``host_rst_n``
+   D1   serious   the goal needs about 753,000 um2 of cells with scan    only levers measured by synthesis with scan flops      runs 17, 18 and 21 (``make
+                  flops, 154,000 below release 1.0.1, and two of the     on the updated kit count; the statistics stay at       unit-area``): 910,108 to 732,170
+                  levers first listed cannot count (the statistics       full rate; the outline was fixed only when the         um2, 20,830 in reserve, outline
+                  square every in-record sample, and downsizing in the   measured levers left at least 20,000 um2 in reserve    fixed at ``d60b2b8``
+                  layout does not change the synthesized area)
+   D2   serious   two shared FFT multipliers make the second product     the complex product spans the two cycles of a          every spectrum case of the bench
+                  one cycle late, so the write of butterfly k lands on   butterfly, with the operands selected and held on      (5,225 spectrum cycles, as in
+                  the read slot of butterfly k+4, and the operand        the D side of their registers and no sum register,     1.0.1), ``pna_fft_tb.sv``,
+                  select sits on the block's worst path; a shared        so the write stays at 2k+7; the power pass shares      ``pna_power_tb.sv``, the placed
+                  squarer adds bin k+1's word to bin k                   its squarer between the two parts of a bin at the      multiplier class (run 22)
+                                                                         1.0.1 read and write cycles, and an assertion holds
+                                                                         bins at least two cycles apart
+   D3   serious   nested gates and new gated groups break the 0.15 ns    no gate behind another (the clock script stops on      ``make clock-report`` at each tree
+                  register spread, pinned by the SRAM clock advance      one); every bank gate takes the ungated ``clk`` with   (run 22)
+                                                                         its enable ANDed with its unit's; every gate's
+                                                                         registers are a group of their own in the tree
+   D4   moderate  downsizing within the SRAM inputs' 5 ns of setup       no timing repair sizes a cell down, and the clock      ``make check-floorplan`` (fails a
+                  slack picks their drivers, whose sharp slews carry     cells are kept out of repair after balancing           repair without the setting, case
+                  the SRAM hold                                                                                                 ``repair_size_down.tcl``),
+                                                                                                                                fast-corner hold and ``make
+                                                                                                                                hold-share`` (run 22)
+   D5   moderate  merging ``trig_burst_end``'s port register with        port registers and registers placed at an SRAM or an   port budgets of the sign-off
+                  ``u_tracker.last_b`` moves the marker's launch 1.3 mm  edge for timing are kept; only the tracker's own       (run 22)
+                  from its pin and breaks its 3.4 ns budget              duplicate flags were removed
+   D6   moderate  a gated FIFO store is the first crossing launched      the crossings check was run on the synthesized         ``make crossings-synth`` (run 19:
+                  from a gated clock, which the crossings check may not  gated netlist first; it followed ``clk`` through all   1,056 qualified store crossings,
+                  follow                                                 16 store gates, so the store keeps its gates           none unlisted), sign-off crossings
+   D7   moderate  two dependent add-subtracts a CORDIC stage make a      no area-driven mapping is used anywhere, since no      run 18, placed CORDIC class (run
+                  path as deep as the tracker loop, and area mapping     setting returned more than the synthesis's own         22)
+                  would slow it                                          spread
+   D8   minor     the plan said the same words in the same order, and    the plan and specification say the same order within   every bench case
+                  named the lower SRAM row the widest                    each packet kind, and the upper row as the widest
+   D9   moderate  a new step of a gated unit missing from its gate's     every new step joins its unit gate's enable, and an    ``make unit`` (its gate check
+                  enable closes the gate a cycle early and loses the     assertion in the FFT, power and decimator units        drops a step and must fire), every
+                  last bin of a spectrum                                 fails when a gated register is due to load while its   spectrum case of the bench
+                                                                         gate is closed
+   D10  moderate  the mutant proofs patch the 1.0.1 text of units that   the proofs follow the 2.0 RTL, and a new survivor      sign-off mutant check and ``make
+                  the levers rewrite, and the locked bench takes no      gets a new bench case from the model, a unit test or   mutant-proofs`` on the 2.0 RTL
+                  edits for new survivors                                a proof                                                (run 22)
+   D11  moderate  the west zone narrows with the outline while only      density and overflow of the west zone were read at     ``make zones`` at the fixed
+                  register removal touches its units, and the front end  the first placement: 47.7% (57.5% in the densest       outline, commit ``2e7bf1f``
+                  was the densest region of the first plan               100 um window) and no overflowing gcell, against
+                                                                         49.9% in the middle band, so the zone was not
+                                                                         widened
    ===  ========  =====================================================  =====================================================  ====================================
 
 The mutants of row F3 are those that the sign-off of the function left

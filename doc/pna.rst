@@ -21,9 +21,10 @@ clock domain.
 The block is one flat level on IHP SG13G2, at 133 MHz in the slow corner
 (1.08 V, 125 C), built on the updated kit of Section 10 from its first
 synthesis. Release 2.0 (level ``pna2``) has the function, ports, clocks and
-memories of release 1.0.1 and sends the same words on every bench case, in a
-die of 1,792.71 x 1,195.14 um. Its synthesized netlist holds 38,066 standard
-cells, 6,784 of them flops, and eight single-port SRAMs. The ports, registers and packet formats are given in
+memories of release 1.0.1 and sends the same words on every bench case, in the
+same order within each packet kind, in a die of 1,792.71 x 1,195.14 um. Its
+synthesized netlist holds 38,066 standard cells, 6,784 of them flops, and
+eight single-port SRAMs. The ports, registers and packet formats are given in
 ``doc/interface.rst``, and the arithmetic of every unit in
 ``doc/datapath.rst``. Integration is described in ``doc/integration.rst``.
 
