@@ -77,10 +77,12 @@ set_dont_touch $root
 # Trees
 # ------------------------------------------------------------------
 
-# The kit's Liberty allows a fanout of 8, on clock nets too, so clusters hold 8 sinks at most. The skew bound
-# keeps the builder from trading balance for slack. Clusters span 40 um at most: wider ones left 97 ps of skew in
-# the free registers' tree, which routing took to 0.168 ns of register spread.
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 40 -max_skew 0.15 -apply_ndr none
+# The kit's Liberty allows a fanout of 8, on clock nets too, so clusters hold 8 sinks at most. Clusters span 40 um
+# at most: wider ones left 97 ps of skew in the free registers' tree, which routing took to 0.168 ns of register
+# spread. The skew bound of 0.05 ns keeps the builder from trading balance for slack, and holds each group's own
+# spread after routing to about 0.04 ns behind a gate and 0.08 ns in the free registers (0.09 and 0.125 ns at a
+# bound of 0.15 ns).
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 40 -max_skew 0.05 -apply_ndr none
 repair_clock_nets
 detailed_placement
 
@@ -310,13 +312,15 @@ if {[llength $gate_pins] > 7} {
     }
 }
 
-# Register groups, sampled one pin in ten for speed
+# Register groups, sampled for speed. A gate's group of 65 registers spans up to 0.09 ns, so one pin in ten
+# misjudged its mean by up to 0.05 ns. Every group therefore keeps at least 50 pins, or all of its own.
 set groups {}
 dict for {group stages} $chains {
     set net [[[$block findInst [lindex $stages 0]] findITerm X] getNet]
     set pins [register_pins $net]
+    set step [expr {max(1, min(10, [llength $pins] / 50))}]
     set sample {}
-    for {set k 0} {$k < [llength $pins]} {incr k 10} {
+    for {set k 0} {$k < [llength $pins]} {incr k $step} {
         lappend sample [lindex $pins $k]
     }
     dict set groups $group $sample
@@ -419,6 +423,81 @@ detailed_placement
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 group_means trimmed
+
+# ------------------------------------------------------------------
+# Leaf trim
+# ------------------------------------------------------------------
+
+# Leaf nets of the trees, each with the register clock pins it drives
+proc leaf_nets {} {
+    global chains block
+    set leaves {}
+    dict for {group stages} $chains {
+        set queue [list [[[$block findInst [lindex $stages end]] findITerm X] getNet]]
+        while {[llength $queue]} {
+            set net   [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            set pins {}
+            foreach iterm [net_loads $net] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf_|inv_)} $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend queue [$output getNet]
+                        }
+                    }
+                } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_*lgcp* $master]} {
+                    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            if {[llength $pins]} {
+                dict set leaves [$net getName] $pins
+            }
+        }
+    }
+    return $leaves
+}
+
+# Driver of a net, as an instance
+proc net_driver {name} {
+    global block
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# A chain stage moves a group by 0.12 ns or more, which leaves the means up to 0.11 ns apart. The latest leaf
+# therefore sets a ceiling, and every leaf more than 0.11 ns below it puts its registers behind a buf_2 of their
+# own, which adds 0.08 to 0.1 ns. Taken in further rounds, or with the buffer sized up where a leaf passed the
+# ceiling, these moves lifted the ceiling each round.
+set leaves [leaf_nets]
+set arrival {}
+dict for {net pins} $leaves {
+    dict set arrival $net [rise_arrival [lindex $pins 0] slow]
+}
+set times   [dict values $arrival]
+set ceiling [tcl::mathfunc::max {*}$times]
+puts [format "clock: %d leaves, %.3f to %.3f ns" [dict size $leaves] [tcl::mathfunc::min {*}$times] $ceiling]
+set early 0
+dict for {net time} $arrival {
+    if {$time < $ceiling - 0.11} {
+        regsub -all {[^A-Za-z0-9]+} $net _ name
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [dict get $leaves $net]] \
+            -buffer_name clk_leaf_$name -net_name clk_leaf_net_$name
+        incr early
+    }
+}
+puts "clock: $early early leaves delayed"
+detailed_placement
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+set times [lmap {net pins} [leaf_nets] {rise_arrival [lindex $pins 0] slow}]
+puts [format "clock: leaves now %.3f to %.3f ns" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+group_means leaves
 
 # The branches and chains stay as built: repair neither sizes nor removes them.
 foreach inst $branch_cells {
