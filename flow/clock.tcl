@@ -471,7 +471,7 @@ proc net_driver {name} {
 }
 
 # A chain stage moves a group by 0.12 ns or more, which leaves the means up to 0.11 ns apart. The latest leaf
-# therefore sets a ceiling, and every leaf more than 0.11 ns below it puts its registers behind a buf_2 of their
+# therefore sets a ceiling, and every leaf more than 0.095 ns below it puts its registers behind a buf_2 of their
 # own, which adds 0.08 to 0.1 ns. Taken in further rounds, or with the buffer sized up where a leaf passed the
 # ceiling, these moves lifted the ceiling each round.
 set leaves [leaf_nets]
@@ -484,7 +484,7 @@ set ceiling [tcl::mathfunc::max {*}$times]
 puts [format "clock: %d leaves, %.3f to %.3f ns" [dict size $leaves] [tcl::mathfunc::min {*}$times] $ceiling]
 set early 0
 dict for {net time} $arrival {
-    if {$time < $ceiling - 0.11} {
+    if {$time < $ceiling - 0.095} {
         regsub -all {[^A-Za-z0-9]+} $net _ name
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [dict get $leaves $net]] \
             -buffer_name clk_leaf_$name -net_name clk_leaf_net_$name
