@@ -9,6 +9,8 @@ Usage: eqcheck_unit.py --unit TOP --work DIR --reference SV... --design SV...
 The design's sources are synthesized with tools/synth.tcl, the reference's are written by gatesyn ref, and
 eqcheck compares the two in mode reset, with rst_n low for one clk cycle and every register that no reset sets
 free at power-up. Exit 0 when eqcheck proves them equal, 1 when it finds a difference, 2 for anything else.
+The last line printed is this script's own verdict: "unit proof TOP: EQUAL", "unit proof TOP: DIFFERENT" or
+"unit proof TOP: NO ANSWER", which follows the reason.
 """
 
 import argparse
@@ -24,6 +26,7 @@ BUDGET_WALL_S = 600
 
 EQUAL, DIFFERENT, NO_ANSWER = 0, 1, 2
 VERDICTS = {0: "EQUIVALENT", 1: "NOT-EQUIVALENT"}
+ANSWERS  = {EQUAL: "EQUAL", DIFFERENT: "DIFFERENT"}
 
 
 class NoAnswer(Exception):
@@ -147,10 +150,13 @@ def main():
     parser.add_argument("--eqcheck", default="eqcheck")
     arguments = parser.parse_args()
     try:
-        return prove(arguments)
+        status = prove(arguments)
     except NoAnswer as failure:
         print(f"no answer: {failure}")
+        print(f"unit proof {arguments.unit}: NO ANSWER")
         return NO_ANSWER
+    print(f"unit proof {arguments.unit}: {ANSWERS[status]}")
+    return status
 
 
 if __name__ == "__main__":
