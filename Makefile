@@ -330,7 +330,7 @@ front-end-proofs-negative:
 	! cmp -s rtl/pna_burst.sv $(BUILD)/front_end_proofs/visible/pna_burst.sv
 	! ($(call front_end_proof,pna_burst,rtl/pna_burst.sv,$(BUILD)/front_end_proofs/visible/pna_burst.sv)) \
 	  > $(BUILD)/logs/front_end_proofs_negative.log
-	grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/logs/front_end_proofs_negative.log
+	grep -q "^unit proof pna_burst: DIFFERENT$$" $(BUILD)/logs/front_end_proofs_negative.log
 	@echo "front-end-proofs-negative: the moved phase centre was refuted as it must"
 
 # ------------------------------------------------------------------
@@ -424,10 +424,19 @@ unit_equal = mkdir -p $(UNIT_PROOFS)/reference && \
              --reference $(addprefix $(UNIT_PROOFS)/reference/,$(notdir $(3))) tests/proofs/$(2)_reference.sv \
              --design $(4) tests/proofs/$(2)_design.sv
 
-unit-proofs:
+# The decimator's proof ends without an answer (exit 2), which fails the target, so unit-proofs stays out of ci.
+.PHONY: unit-proof-readout unit-proof-fifo unit-proof-decimator
+
+unit-proofs: unit-proof-readout unit-proof-fifo unit-proof-decimator
+
+unit-proof-readout:
 	$(call unit_equal,readout,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv rtl/pna_readout.sv)
+
+unit-proof-fifo:
 	$(call unit_equal,fifo,pna_async_fifo,rtl/pna_sync.sv rtl/pna_async_fifo.sv, \
 	  rtl/pna_sync.sv rtl/pna_clock_gate.sv rtl/pna_async_fifo.sv)
+
+unit-proof-decimator: unit-proof-readout unit-proof-fifo
 	$(call unit_equal,decimator,pna_decimator,rtl/pna_multiplier.sv rtl/pna_decimator.sv, \
 	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_decimator.sv)
 
@@ -440,7 +449,7 @@ unit-proofs-negative:
 	! cmp -s rtl/pna_readout.sv $(UNIT_PROOF_MUTANT)
 	! ($(call unit_equal,negative,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv $(UNIT_PROOF_MUTANT))) \
 	  > $(BUILD)/logs/unit_proofs_negative.log
-	grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/logs/unit_proofs_negative.log
+	grep -q "^unit proof pna_readout_proof: DIFFERENT$$" $(BUILD)/logs/unit_proofs_negative.log
 	@echo "unit-proofs-negative: the readout without its sign copies failed as it must"
 
 # ------------------------------------------------------------------
