@@ -347,8 +347,9 @@ mutant-proofs:
 	$(call mutant_proof,fft_run_start,rtl/pna_fft.sv,pna_fft)
 	$(call mutant_proof,tracker_record_first,rtl/pna_tracker.sv,pna_record_path,tests/mutants/pna_record_path.sv)
 
-# The header sequence one too high must fail both proofs, and a buffer address without reset, which shows from
-# the first cycle, the check's
+# The header sequence one too high must fail both proofs, a buffer address without reset, which shows from the
+# first cycle, the check's, and readout entries that all load on every push, behind their clock gates, the Yosys
+# and ABC proof
 MUTANT_NEGATIVE = $(BUILD)/mutant_proofs/negative
 
 mutant-proofs-negative:
@@ -362,6 +363,9 @@ mutant-proofs-negative:
 	  > $(MUTANT_NEGATIVE)/address_check.log
 	grep -q "free at power-up: power_addr" $(MUTANT_NEGATIVE)/address_check.log
 	grep -q "power_address_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/address_check.log
+	! $(call mutant_proof,readout_entry_enable_visible,rtl/pna_readout.sv,pna_readout) > $(MUTANT_NEGATIVE)/entry_enable.log
+	grep -q "readout_entry_enable_visible: gate: 4 clock gates taken as load enables" $(MUTANT_NEGATIVE)/entry_enable.log
+	grep -q "readout_entry_enable_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/entry_enable.log
 	@echo "mutant-proofs-negative: the visible mutants failed as they must"
 
 # ------------------------------------------------------------------

@@ -11,7 +11,9 @@ wrapper given with --extra that joins it to the modules that read its outputs. B
 files of design.json, started with their reset low in the first cycle and then driven with the same free inputs,
 and every output of the two must agree in every cycle. Registers without a reset start at any value.
 
-Without --check, Yosys builds a miter of the two and ABC proves it. COMMAND is a sequential equivalence check
+Without --check, Yosys builds a miter of the two and ABC proves it. The kit's clock gate sg13g2_slgcp_1 is read as a
+black box, and every flop on its GCLK is put back on its CLK with GATE | SCE as a load enable, which is what the
+latch-based gate does for flops that load on the rising edge. COMMAND is a sequential equivalence check
 that takes over the proof, given --unit TOP --work DIR --reference SV... --design SV... after its own words. It
 synthesizes the mutant's sources, compares them with the original's from the same reset and exits 0 when they
 are equal and 1 when it finds a difference.
@@ -30,6 +32,13 @@ import sys
 
 CLOCK = "clk"
 RESET = "rst_n"
+CLOCK_GATE = "sg13g2_slgcp_1"
+GATE_STUB = f"""(* blackbox *)
+module {CLOCK_GATE} (output GCLK, input GATE, input CLK, input SCE);
+endmodule
+"""
+ENABLED_TYPES = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffe": "$dffe", "$adffe": "$adffe",
+                 "$aldffe": "$aldffe"}
 
 
 class Failure(Exception):
@@ -95,26 +104,96 @@ def make_sides(arguments, work):
 
 # Each side is elaborated alone, flattened and renamed, so that the two never share a module
 def build_side(side, sources, arguments, work):
+    with open(os.path.join(work, side, "clock_gate_stub.v"), "w") as handle:
+        handle.write(GATE_STUB)
     script = [
-        f"read_slang --top {arguments.unit} -j 1 --ignore-timing --ignore-assertions " + " ".join(sources),
+        f"read_slang --top {arguments.unit} -j 1 --ignore-timing --ignore-assertions clock_gate_stub.v "
+        + " ".join(sources),
         f"hierarchy -top {arguments.unit}",
         "proc",
         "flatten",
         "opt_clean",
         f"rename {arguments.unit} {side}",
-        f"write_rtlil ../{side}.il",
-        f"write_json ../{side}.json",
+        f"write_json ../{side}_built.json",
     ]
     with open(os.path.join(work, side, "build.ys"), "w") as handle:
         handle.write("\n".join(script) + "\n")
     run(["yosys", "-q", "build.ys"], "build.log", os.path.join(work, side), arguments.timeout)
 
-    with open(os.path.join(work, f"{side}.json")) as handle:
-        module = json.load(handle)["modules"][side]
+    with open(os.path.join(work, f"{side}_built.json")) as handle:
+        design = json.load(handle)
+    module = design["modules"][side]
+    gates = ungate_clocks(module, side)
+    with open(os.path.join(work, f"{side}.json"), "w") as handle:
+        json.dump({"creator": design.get("creator", ""), "modules": {side: module}}, handle)
+    run(["yosys", "-q", "-p", f"read_json {side}.json; write_rtlil {side}.il"], f"{side}_rtlil.log", work,
+        arguments.timeout)
+    if gates:
+        print(f"mutant {arguments.name}: {side}: {gates} clock gates taken as load enables")
     unknown = [cell["type"] for cell in module["cells"].values() if not cell["type"].startswith("$")]
     if unknown:
         raise Failure(f"{side}: cells left unresolved in the unit: {sorted(set(unknown))}")
     return {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
+
+
+# Flops on a gate's GCLK go back on its CLK with GATE | SCE as load enable, and the gate is removed
+def ungate_clocks(module, side):
+    cells = module["cells"]
+    gates = {name: cell for name, cell in cells.items() if cell["type"] == CLOCK_GATE}
+    if not gates:
+        return 0
+    bits = [bit for cell in cells.values() for pins in cell["connections"].values() for bit in pins if isinstance(bit, int)]
+    bits += [bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
+    next_bit = max(bits) + 1
+
+    def new_bit():
+        nonlocal next_bit
+        next_bit += 1
+        return next_bit - 1
+
+    def logic_cell(name, kind, a, b=None):
+        output = new_bit()
+        connections = {"A": [a], "Y": [output]}
+        directions = {"A": "input", "Y": "output"}
+        parameters = {"A_SIGNED": "0", "A_WIDTH": "1", "Y_WIDTH": "1"}
+        if b is not None:
+            connections["B"] = [b]
+            directions["B"] = "input"
+            parameters.update({"B_SIGNED": "0", "B_WIDTH": "1"})
+        cells[name] = {"hide_name": 1, "type": kind, "parameters": parameters, "attributes": {},
+                       "port_directions": directions, "connections": connections}
+        return output
+
+    gated = {}
+    for name, gate in gates.items():
+        pins = gate["connections"]
+        enable = logic_cell(f"$ungate$or${name}", "$or", pins["GATE"][0], pins["SCE"][0])
+        gated[pins["GCLK"][0]] = (pins["CLK"][0], enable, name)
+        del cells[name]
+
+    for name, cell in list(cells.items()):
+        for pin, pin_bits in list(cell["connections"].items()):
+            if cell["port_directions"].get(pin) != "input" or not any(bit in gated for bit in pin_bits):
+                continue
+            if pin != "CLK" or cell["type"] not in ENABLED_TYPES:
+                raise Failure(f"{side}: {cell['type']} {name} reads a gated clock on {pin}")
+            if cell["parameters"].get("CLK_POLARITY", "1").lstrip("0") != "1":
+                raise Failure(f"{side}: {name} loads on the falling edge of a gated clock")
+            clock, enable, gate_name = gated[pin_bits[0]]
+            cell["connections"]["CLK"] = [clock]
+            if "EN" in cell["connections"]:
+                own = cell["connections"]["EN"][0]
+                if cell["parameters"].get("EN_POLARITY", "1").lstrip("0") != "1":
+                    own = logic_cell(f"$ungate$not${name}", "$not", own)
+                enable = logic_cell(f"$ungate$and${name}", "$and", own, enable)
+            cell["type"] = ENABLED_TYPES[cell["type"]]
+            cell["parameters"]["EN_POLARITY"] = "1"
+            cell["connections"]["EN"] = [enable]
+            cell["port_directions"]["EN"] = "input"
+    for net_name, net in module["netnames"].items():
+        if any(bit in gated for bit in net["bits"]) and net_name in module["ports"]:
+            raise Failure(f"{side}: gated clock {net_name} is a port of the unit")
+    return len(gates)
 
 
 # ------------------------------------------------------------------

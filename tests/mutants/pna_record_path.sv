@@ -2,7 +2,7 @@
 // pna_record_path.sv  Correlator, tracker and readout as one unit
 // ------------------------------------------------------------------
 
-// Connected as in pna.sv. rec_word0 is read by the readout alone, so it is compared only through the readout's
+// Connected as in pna.sv, with scan_en held low as in functional mode. rec_word0 is read by the readout alone, so it is compared only through the readout's
 // outputs. Every other output of the three modules is an output here.
 module pna_record_path #(
     parameter int TAPS = 24
@@ -124,6 +124,7 @@ module pna_record_path #(
     pna_readout u_readout (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (1'b0),
         .rec_push        (rec_push),
         .rec_word0       (rec_word0),
         .rec_word1       (rec_word1),
