@@ -330,7 +330,7 @@ front-end-proofs-negative:
 	! cmp -s rtl/pna_burst.sv $(BUILD)/front_end_proofs/visible/pna_burst.sv
 	! ($(call front_end_proof,pna_burst,rtl/pna_burst.sv,$(BUILD)/front_end_proofs/visible/pna_burst.sv)) \
 	  > $(BUILD)/logs/front_end_proofs_negative.log
-	grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/logs/front_end_proofs_negative.log
+	grep -q "^unit proof pna_burst: DIFFERENT$$" $(BUILD)/logs/front_end_proofs_negative.log
 	@echo "front-end-proofs-negative: the moved phase centre was refuted as it must"
 
 # ------------------------------------------------------------------
@@ -347,8 +347,9 @@ mutant-proofs:
 	$(call mutant_proof,fft_run_start,rtl/pna_fft.sv,pna_fft)
 	$(call mutant_proof,tracker_record_first,rtl/pna_tracker.sv,pna_record_path,tests/mutants/pna_record_path.sv)
 
-# The header sequence one too high must fail both proofs, and a buffer address without reset, which shows from
-# the first cycle, the check's
+# The header sequence one too high must fail both proofs, a buffer address without reset, which shows from the
+# first cycle, the check's, and readout entries that all load on every push, behind their clock gates, the Yosys
+# and ABC proof
 MUTANT_NEGATIVE = $(BUILD)/mutant_proofs/negative
 
 mutant-proofs-negative:
@@ -362,6 +363,9 @@ mutant-proofs-negative:
 	  > $(MUTANT_NEGATIVE)/address_check.log
 	grep -q "free at power-up: power_addr" $(MUTANT_NEGATIVE)/address_check.log
 	grep -q "power_address_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/address_check.log
+	! $(call mutant_proof,readout_entry_enable_visible,rtl/pna_readout.sv,pna_readout) > $(MUTANT_NEGATIVE)/entry_enable.log
+	grep -q "readout_entry_enable_visible: gate: 4 clock gates taken as load enables" $(MUTANT_NEGATIVE)/entry_enable.log
+	grep -q "readout_entry_enable_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/entry_enable.log
 	@echo "mutant-proofs-negative: the visible mutants failed as they must"
 
 # ------------------------------------------------------------------
@@ -424,10 +428,19 @@ unit_equal = mkdir -p $(UNIT_PROOFS)/reference && \
              --reference $(addprefix $(UNIT_PROOFS)/reference/,$(notdir $(3))) tests/proofs/$(2)_reference.sv \
              --design $(4) tests/proofs/$(2)_design.sv
 
-unit-proofs:
+# The decimator's proof ends without an answer (exit 2), which fails the target, so unit-proofs stays out of ci.
+.PHONY: unit-proof-readout unit-proof-fifo unit-proof-decimator
+
+unit-proofs: unit-proof-readout unit-proof-fifo unit-proof-decimator
+
+unit-proof-readout:
 	$(call unit_equal,readout,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv rtl/pna_readout.sv)
+
+unit-proof-fifo:
 	$(call unit_equal,fifo,pna_async_fifo,rtl/pna_sync.sv rtl/pna_async_fifo.sv, \
 	  rtl/pna_sync.sv rtl/pna_clock_gate.sv rtl/pna_async_fifo.sv)
+
+unit-proof-decimator: unit-proof-readout unit-proof-fifo
 	$(call unit_equal,decimator,pna_decimator,rtl/pna_multiplier.sv rtl/pna_decimator.sv, \
 	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_decimator.sv)
 
@@ -440,7 +453,7 @@ unit-proofs-negative:
 	! cmp -s rtl/pna_readout.sv $(UNIT_PROOF_MUTANT)
 	! ($(call unit_equal,negative,pna_readout,rtl/pna_readout.sv,rtl/pna_clock_gate.sv $(UNIT_PROOF_MUTANT))) \
 	  > $(BUILD)/logs/unit_proofs_negative.log
-	grep -q "Verdict: NOT-EQUIVALENT" $(BUILD)/logs/unit_proofs_negative.log
+	grep -q "^unit proof pna_readout_proof: DIFFERENT$$" $(BUILD)/logs/unit_proofs_negative.log
 	@echo "unit-proofs-negative: the readout without its sign copies failed as it must"
 
 # ------------------------------------------------------------------
