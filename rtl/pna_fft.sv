@@ -626,7 +626,8 @@ module pna_fft (
     assign port_due      = any_access | tab_we | (dec_valid & run) | collect_write | read_issue | write_issue;
 
     // The gate samples the request while the clock is low, so the request after each edge decides the next one
-    gate_request_covers_loads: assert property (@(negedge clk) disable iff (!rst_n)
+    // An unknown reset does not switch an assertion off, so these wait for rst_n to stand at 1.
+    gate_request_covers_loads: assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
         !clock_enable |-> !(collect_due | sequence_due | butterfly_due | bin_due | port_due));
 `endif
 

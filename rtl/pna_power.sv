@@ -410,11 +410,12 @@ module pna_power (
     assign drain_due    = drain_busy | host_reset_seen | (|read_flight);
 
     // The gate samples the request while the clock is low, so the request after each edge decides the next one
-    gate_request_covers_loads: assert property (@(negedge clk) disable iff (!rst_n)
+    // An unknown reset does not switch an assertion off, so these wait for rst_n to stand at 1.
+    gate_request_covers_loads: assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
         !clock_enable |-> !(pipeline_due | port_due | set_due | drain_due));
 
     // The shared squarer takes a bin every two cycles at most
-    bin_spacing: assert property (@(negedge clk) disable iff (!rst_n) !(bin_valid && acc_valid[0]));
+    bin_spacing: assert property (@(negedge clk) disable iff (rst_n !== 1'b1) !(bin_valid && acc_valid[0]));
 `endif
 
 endmodule
