@@ -38,6 +38,11 @@ something has a record of its own in this folder.
    15   1881210  ECO release    +0.361       0.000     +0.078       0         0      1,001,464    ``run15_release.txt``
    17   c7680dd  synthesis      n/a          n/a       n/a          n/a       n/a    910,109      ``017_area_baseline.rst``
    18   7df275c  synthesis      n/a          n/a       n/a          n/a       n/a    910,109      ``018_area_mapping.rst``
+   19   31d6255  synthesis      n/a          n/a       n/a          n/a       n/a    845,461      ``019_readout_levers.rst``
+   20   55e77b5  synthesis      n/a          n/a       n/a          n/a       n/a    857,527      ``020_front_end_levers.rst``
+   21   d60b2b8  synthesis      n/a          n/a       n/a          n/a       n/a    732,170      ``021_area_levers.rst``
+   22   trial    sign-off       +0.063       0.000     +0.084       32        0      855,110      ``022_first_layout.rst``
+   22   d86856f  GDS            +0.339       0.000     +0.065       n/a       0      835,778      ``022_first_layout.rst``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -70,3 +75,13 @@ in that checkout, brought to the release commit of 1.0.1, which passed with
 the release bars. Run 16 is ``make handoff`` and ``make handoff-negative``
 there (``run16_handoff.txt``), which passed every hand-off check with the
 figures of the hand-off run of ``d7f5c8b`` in the integration notes.
+
+Runs 17 to 21 are syntheses of release 2.0 on the updated kit, whose area is
+the whole block's with every flop counted as its scan twin, the figure the
+outline is taken from. Run 17 is release 1.0.1's RTL, run 18 the trial of
+area-driven mapping, runs 19 and 20 two sets of levers each on their own,
+and run 21 every lever merged, from which the outline was fixed. Run 22 is
+the first layout of the merged levers, on a trial merge that was not kept,
+whose whole sign-off failed on the RTL check and the feed points, and the
+layout of the clock script that brought the register spread within its
+bound. Its first row's area is sign-off's final cell area.
