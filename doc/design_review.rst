@@ -164,9 +164,10 @@ tests by their file in ``tests/unit/``.
                   enable closes the gate a cycle early and loses the     assertion in the FFT, power and decimator units        drops a step and must fire), every
                   last bin of a spectrum                                 fails when a gated register is due to load while its   spectrum case of the bench
                                                                          gate is closed
-   D10  moderate  the mutant proofs patch the 1.0.1 text of units that   the proofs follow the 2.0 RTL, and a new survivor      sign-off mutant check and ``make
-                  the levers rewrite, and the locked bench takes no      gets a new bench case from the model, a unit test or   mutant-proofs`` on the 2.0 RTL
-                  edits for new survivors                                a proof                                                (run 22)
+   D10  moderate  the mutant proofs patch the 1.0.1 text of units that   the proofs follow the 2.0 RTL, and read a clock gate   sign-off mutants on the 2.0 RTL: 28
+                  the levers rewrite, and the locked bench takes no      as its registers' load enable; a new survivor would    of 30, 18 of 20 in control, the
+                  edits for new survivors                                get a new bench case from the model, a unit test or    survivors 13, 27, 94 and 100 proved
+                                                                         a proof, and none appeared                             by ``make mutant-proofs``
    D11  moderate  the west zone narrows with the outline while only      density and overflow of the west zone were read at     ``make zones`` at the fixed
                   register removal touches its units, and the front end  the first placement: 47.7% (57.5% in the densest       outline, commit ``2e7bf1f``
                   was the densest region of the first plan               100 um window) and no overflowing gcell, against
