@@ -68,7 +68,14 @@ foreach {group direction names} $groups {
     if {[llength $ports] == 0} { error "compare: group $group has no port" }
     foreach {check delay} $checks {
         set worst ""
-        foreach path [find_timing_paths -$direction $ports -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        foreach path [find_timing_paths -$direction $ports -path_delay $delay -group_path_count 50 \
+                -endpoint_path_count 1 -sort_by_slack] {
+            # A reset's bound without a clock also ends where case analysis stops it, at the test bypass of a
+            # reset synchronizer in mode func. That pin checks nothing, and a view has no arc to it.
+            set endpoint [get_property $path endpoint]
+            if {[get_property $path endpoint_clock] in {"" NULL} && [get_ports -quiet [get_full_name $endpoint]] eq ""} {
+                continue
+            }
             set slack [get_property $path slack]
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
