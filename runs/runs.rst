@@ -43,6 +43,8 @@ something has a record of its own in this folder.
    21   d60b2b8  synthesis      n/a          n/a       n/a          n/a       n/a    732,170      ``021_area_levers.rst``
    22   trial    sign-off       +0.063       0.000     +0.084       32        0      855,110      ``022_first_layout.rst``
    22   d86856f  GDS            +0.339       0.000     +0.065       n/a       0      835,778      ``022_first_layout.rst``
+   23   ac7d6d1  sign-off       +0.385       0.000     +0.076       0         0      848,526      ``023_signoff.rst``
+   25   5a573e7  hand-off       n/a          n/a       n/a          n/a       n/a    848,526      ``run25_handoff.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -85,3 +87,9 @@ the first layout of the merged levers, on a trial merge that was not kept,
 whose whole sign-off failed on the RTL check and the feed points, and the
 layout of the clock script that brought the register spread within its
 bound. Its first row's area is sign-off's final cell area.
+
+Run 23 is ``make signoff`` from a clean checkout of ``ac7d6d1``, which gave
+SIGNOFF PASS for ``signoff/pna2.toml`` and passed every project check but
+the clock report (``run23_signoff.txt``). Run 25 is
+``make handoff`` and ``make handoff-negative`` on the layout of run 23, with
+the view comparison of ``5a573e7``, which passed every hand-off check.

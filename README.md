@@ -6,86 +6,74 @@ down-converter's complex stream, converts every sample to phase, follows that
 phase with a second-order loop that runs free across the gaps between bursts,
 and averages the residual phase of the stitched bursts into 256-bin
 phase-noise spectra. Spectra and per-burst records leave on a 64-bit
-AXI4-Stream in the host clock domain. The block is one flat level of 49,837
-synthesized cells and eight SRAMs, signed off at RTL freeze and then brought
-onto a late kit update by ECO.
+AXI4-Stream in the host clock domain. Release 2.0 (level `pna2`) is the
+same block recovered to 88.3% of release 1.0.1's die: one flat level of
+38,169 synthesized cells and eight SRAMs in a die of 1,792.71 x 1,195.14 um,
+built on the updated kit from its first synthesis. Release 1.0.1, signed off
+at 49,837 cells, stays buildable from its own commit (Releases below).
 
-![Routed layout of the ECO design](doc/layout.png)
+![Routed layout of pna2](doc/layout.png)
 
-The picture is the routed ECO design of run 12 (`make doc-picture
-LAYOUT_DEF=build/pna_eco/final.def`), which equals the frozen layout. The west
+The picture is the routed pna2 of run 23 (`make doc-picture`). The west
 zone holds the front end and correlator, the three SRAM rows hold the FFT
 buffers with the twiddle and window tables (top and middle) and the power
-buffers (bottom), and the readout sits at the east edge.
+buffers (bottom), and the readout sits at the east edge with its pins in bus
+order.
 
 ## Status
 
-**Signed off, release 1.0.1.** Run 14, `make signoff` from a clean
-checkout of commit `98fb1b3`, rebuilt the frozen design from its committed
-files to GDS, ran the kit-update ECO on it, and gave SIGNOFF PASS for both
-configurations: `signoff/pna.toml` (frozen, 30 checks) and
-`signoff/pna_eco.toml` (ECO, 30 checks), in both modes at the slow,
-typical and fast corners. Every project script passed, and every figure
-equals run 12's. The run took 67 minutes on 8 threads. Run 15,
-`signoff run --release` of both configurations in that checkout brought to
-commit `1881210`, gave SIGNOFF PASS with the release bars for both (31
-checks each, the recorded figures compared). Run 16, `make handoff` and
-`make handoff-negative` there, wrote the views of both designs and passed
-every hand-off check, with the comparison figures of the integration notes
-unchanged. Commit `1881210` is tagged `v1.0.1`; later commits add only the
-run records. Excerpts are in `runs/run14_signoff.txt`,
-`runs/run15_release.txt` and `runs/run16_handoff.txt`.
+**Release 2.0 is not yet signed off.** Run 23, `make signoff` from a clean
+checkout of commit `ac7d6d1` (39 minutes on 8 threads), rebuilt pna2 from
+its committed files to GDS and gave SIGNOFF PASS for `signoff/pna2.toml`
+(30 checks), with the die goal met: 2,142,539 um2 against at most 2,184,300.
+Every project check passed but the clock report, whose register spread of
+`clk` is 0.156 ns at the slow corner against the 0.15 ns bound; it stands in
+`signoff/pending` (`runs/023_signoff.rst`). Run 25, `make handoff` and
+`make handoff-negative` on that layout, passed every hand-off check
+(`runs/run25_handoff.txt`). The release run (`signoff run --release`) waits
+for the spread.
 
-Release 1.0 was run 12, `make signoff` from a clean checkout of `85fd216`
-(79 minutes on 12 threads), and run 13, `signoff run --release` at
-`3cccc90`, tagged `v1.0` (`runs/run12_signoff.txt`,
-`runs/run13_release.txt`).
+The area levers of the plan took the synthesized area with scan flops from
+910,108 um2 (release 1.0.1's RTL on the updated kit, run 17) to 732,170 um2
+(run 21), and the outline was fixed from that at 56.04%. Each lever's return
+is in `runs/021_area_levers.rst`, and review rows D1 to D11 are in
+`doc/design_review.rst`.
 
-The ECO changed no instance. The frozen design met the updated kit as it
-stood, with the setup slack at the slow corner down from +0.567 to +0.361 ns
-(`runs/007_kit_update.rst`), so the ECO layout is the frozen one and the
-chip's views differ only in the Liberty and SPEF of the updated kit. No
-RTL or test change was needed for the ECO, so `eco/` holds no patch.
-
-The RTL was frozen at `bebd3de` and changed once since, for the CORDIC's
-guard bits, on the failing unit test `cordic_atan2` (row F2 of
-`doc/design_review.rst`). The outline is fixed at a die of 1,908.03 x
-1,272.02 um (2.427 mm2) with a core of 1,877.28 x 1,239.84 um.
+Release 1.0.1 is signed off: run 14, `make signoff` from a clean checkout of
+`98fb1b3`, gave SIGNOFF PASS for its frozen and ECO configurations, and run
+15, `signoff run --release` at `1881210`, passed the release bars
+(`runs/run14_signoff.txt`, `runs/run15_release.txt`). Its configurations
+left the head with the RTL of release 2.0 and are rebuilt from its commit by
+`make release-build RELEASE=1.0.1`.
 
 ## Targets and results
 
-Each target of the specification is given against the measured result of
-the frozen design and of the ECO, and the run that gave it. Runs are listed
-in `runs/runs.rst`; run 12 is at commit `85fd216`.
+Each target of the specification is given against the result of release
+2.0 (run 23, commit `ac7d6d1`) and of release 1.0.1's ECO design on the same
+kit (run 12, commit `85fd216`). Runs are listed in `runs/runs.rst`.
 
-| Target | Limit | Frozen | ECO | Source |
+| Target | Limit | 2.0 (run 23) | 1.0.1 (run 12, ECO) | Source |
 |---|---|---|---|---|
-| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +0.567 ns | +0.361 ns | run 12 sign-off, slack |
-| Hold, every mode and corner | slack >= 0 | +0.067 ns | +0.078 ns | run 12 sign-off, slack |
-| Host clock | 10.0 ns | met | met | run 12 sign-off, slack |
-| Port budgets and port skew | as locked | pass, 0.059 ns | pass, 0.072 ns | run 12 sign-off, sdc and clocks |
-| Outline | die <= 2,427,060 um2, 3:2 | 2,427,052 um2 | 2,427,052 um2 | run 12 sign-off, goals |
-| Utilization at placement | 56% | 56.91% | 56.91% | run 12, `scripts/check_floorplan.py` |
-| Cells | 32,000 planned, 64,000 ceiling | 49,837 at TAPS 24 | 49,837 | run 12 sign-off, size |
-| Signal layers | Metal1 to Metal5 | Metal1 to Metal5 | Metal1 to Metal5 | run 12 sign-off, routing |
-| Static IR drop | 3% per rail | 0.052% (0.63 mV) | 0.054% (0.64 mV) | run 12 sign-off, ir |
-| Hold buffers | < 8% of cell area | 1.15% | 1.15% | run 12, `scripts/hold_share.py` |
-| Banned cells (kit update) | none | 0 | 0 | run 12, `scripts/eco_check.py` |
-| Instances changed by the ECO | <= 10% | n/a | 0 of 60,365 | run 12, `scripts/eco_check.py`, sign-off frozen |
-| SRAMs moved by the ECO | none | n/a | none | run 12, `scripts/eco_check.py`, sign-off frozen |
-| SRAM clock advance, slow | about 0.6 ns | 0.569 to 0.613 ns | 0.602 to 0.636 ns | run 12, `scripts/clock_report.tcl` |
-| clk register spread, slow | 0.15 ns | 0.123 ns | 0.145 ns | run 12, `scripts/clock_report.tcl` |
-| DRC, LVS, antennas | clean | clean | clean | run 12 sign-off |
-| Scan | full scan, 8 chains | 8,056 flops flushed | 8,056 flops flushed | run 12, `scripts/scan_flush.py` |
-| Unknown outputs after reset | none | none, RTL and placed netlist | same netlist | run 12, `make xcheck` |
-| Samples per cycle | >= 1.0 | 1.0 | 1.0 | run 12 sign-off, bench `test=workload` |
-| Spectrum time | <= 6,144 cycles | 5,225 | 5,225 | run 12 sign-off, bench `test=workload` |
-| Residual latency | 22 cycles | 22 | 22 | run 12 sign-off, bench `test=workload` |
-| Bench, RTL and both netlists | every run passes | pass | pass | run 12 sign-off, bench and gatesim |
-| Coverage | 90% lines and branches | 98.9%, 97.4% | same | run 12 sign-off, coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | same | run 12 sign-off, mutants |
-| Equivalence and RTL match | proved | pass | pass | run 12 sign-off, equiv and rtl |
-| Power, workload | (reported) | 62.0 mW | 62.6 mW | run 12 sign-off, power |
+| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +0.385 ns | +0.361 ns | sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.076 ns | +0.078 ns | sign-off, slack |
+| Outline | die <= 2,184,300 um2 (2.0), 3:2 | 2,142,539 um2 | 2,427,052 um2 | sign-off, goals |
+| Utilization at placement | 56% | 56.04% | 56.91% | `scripts/check_floorplan.py` |
+| Synthesized cells | 64,000 ceiling | 38,169 | 49,837 | sign-off, size |
+| Cell area, synthesized with scan flops | about 753,000 um2 for the 2.0 outline | 732,170 um2 (run 21) | 910,108 um2 (run 17) | `make unit-area` |
+| Cell area, routed | (reported) | 848,526 um2 | 1,001,464 um2 | sign-off |
+| Static IR drop | 3% per rail | 0.049% (0.59 mV) | 0.054% (0.64 mV) | sign-off, ir |
+| Hold buffers | < 8% of cell area | 1.15% | 1.15% | `scripts/hold_share.py` |
+| Banned cells (updated kit) | none | 0 | 0 | `scripts/banned_cells.py` |
+| clk register spread, slow | 0.15 ns | **0.156 ns (open)** | 0.145 ns | `scripts/clock_report.tcl` |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| Scan | full scan, 8 chains | 6,784 flops flushed | 8,056 flops flushed | `scripts/scan_flush.py` |
+| Unknown outputs after reset | none | none, RTL and placed netlist | none | `make xcheck` |
+| Samples per cycle | >= 1.0 | 1.0 | 1.0 | sign-off, bench |
+| Spectrum time | <= 6,144 cycles | 5,225 | 5,225 | sign-off, bench |
+| Residual latency | 22 cycles | 22 | 22 | sign-off, bench |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
+| Equivalence and RTL match | proved | pass | pass | sign-off, equiv and rtl |
+| Power, workload | (reported) | 43.7 mW | 62.6 mW | sign-off, power |
 
 ## Using the repository
 
@@ -144,59 +132,55 @@ and dry run of release 1.0.1 with an unknown release that must fail.
 
 ## Open items and known weaknesses
 
-No item is open in `signoff/pending`. These stand:
+`signoff/pending` lists one item, the project's own:
 
-- Four sign-off mutants survive: `u_burst.est_valid` without reset,
-  `u_power.header_sequence` without reset, the tracker's `record_first`
-  loaded while push is low, and the FFT's `run_start` held at 0.
-  `make mutant-proofs` proves that none of them changes an output of its
-  unit (row F3 of `doc/design_review.rst`), but the sign-off's own proof on
-  the whole block does not prove them, so they count as survivors there. The
-  fifth, `u_fifo.full` without its flush state, is caught by
-  `test=reset_pair`.
-- The cell count is 49,837 against the planned 32,000, with TAPS at its
-  smallest allowed value. The FFT engine, decimator, readout and tracker
-  statistics are each about twice their planned size, so the die is 2.43 mm2
-  against the plan's 1.88 mm2.
-- The tracker loop arrived at 5.70 ns at placement (run 4), over the plan's
-  5.0 ns placement budget. It keeps +0.95 ns at sign-off (run 12).
-- The CORDIC phase lies within 1.04 LSB (0.006 degrees) of an exact
-  arctangent for vectors of magnitude 16384 and above. Below that magnitude
-  its error grows in inverse proportion to the magnitude.
+- The register spread of `clk` is 0.156 ns at the slow corner against the
+  0.15 ns bound (run 23). Release 2.0 has 31 clock gates on `clk`, each
+  balanced as a group of its own, and a delay stage moves a group's mean by
+  0.12 to 0.15 ns, too coarse for the bound. The clock script bounds each
+  tree's skew at 0.05 ns and delays every leaf that arrives well before the
+  latest one; that gave 0.141 ns on one build and 0.156 ns on the next,
+  whose RTL differed only in how the CORDIC delay line was written. Five
+  attempts are in
+  `runs/023_signoff.rst`. The release run waits for it.
+
+These stand:
+
+- Four sign-off mutants survive on the 2.0 RTL (13, 27, 94 and 100):
+  `u_burst.est_valid` and `u_power.header_sequence` without reset, the
+  tracker's `record_first` loaded while push is low, and the FFT's
+  `run_start` held at 0. `make mutant-proofs` proves that none changes an
+  output of its unit, but the sign-off's own whole-block proof does not, so
+  they count as survivors there.
+- The equivalence tool gave no answer on the 2.0 decimator, FFT and power
+  units against release 1.0.1's (`make unit-proofs`, `make release-proofs`,
+  `tools/README.rst`), nor on the CORDIC, tracker and the whole correlator.
+  These units rest on their unit tests, the bench, the CORDIC's bounds check
+  on all 2^32 inputs and the sign-off's RTL and equivalence checks of the
+  block. The readout, the FIFO and the burst estimator are proved equal to
+  release 1.0.1's.
+- The CORDIC's phase differs from release 1.0.1's in the 16 cycles after a
+  reset while its output is not valid; no port shows it.
+- The cell count is 38,169 against the planned 32,000, with TAPS at its
+  smallest allowed value.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net.
 - The reset pins of the hand-off Liberty views carry no credit for the
   clock tree, to match the block's bound of 7.5 ns without clock latency
-  on `rst_n` and `host_rst_n`. A chip that times the resets as ordinary
-  setup paths, with latency, reads them pessimistic by the capture clock's
-  insertion delay (up to 1.53 ns in mode shift at slow).
-- The hand-off SDC refers every port budget to one register for all three
-  corners, while sign-off, one corner at a time, refers them to the register
-  nearest the mean arrival at that corner. Port slacks differ by up to
-  2.3 ps between the two (`doc/integration.rst` Section 11).
-- `m_axis_tdata[63:0]` lies along the east edge out of bit order, with the
-  host controls and markers among its bits, so the chip's bus to the host
-  crosses itself. The pins of release 1.0 are kept because the chip
-  floorplan is frozen around them. Bus order is taken at the next layout
-  of the block (row H6 of `doc/design_review.rst`).
-- The team's equivalence tool gave no answer on mutants 95 and 101 within
-  1,800 s, so their proofs stay on Yosys and ABC (`tools/README.rst`).
+  on `rst_n` and `host_rst_n`. A chip that times the resets with latency
+  reads them pessimistic by the capture clock's insertion delay. The view
+  comparison leaves out the resets' path into the synchronizers' test
+  bypass, which case analysis stops in mode func.
 - The hand-off SDCs carry no comment beside their exceptions and case
-  analysis, because `write_sdc` writes none. The reasons are given in
-  Sections 6 and 7 of the integration notes.
-- Every unit case also runs from X in the four-state simulator, and none
-  fails there, so `tb/pending` lists no miss. A four-state failure that is
-  not listed fails `make unit`, and so does a listed miss that passes or
-  fails differently. The readout bench had failed there because two of its
-  blocks raced on the record model at one clock edge, and the bench was
-  fixed.
+  analysis, because `write_sdc` writes none (integration notes Sections 6
+  and 7).
+- `make release-build RELEASE=1.0.1` has run only as far as its checkout
+  and dry run. In that checkout the sign-off's lock check finds no lock to
+  compare and reports it as not applicable.
+- CI ran 1,480 s from a clean clone at `ac7d6d1`, over the 20 minutes aimed
+  at, mostly in the mutant proofs and the CORDIC bounds check.
 - The readout bench compares with `!=`, so an unknown value reaching one of
-  its checks would pass unnoticed in four states. In a full dump of seed 1
-  no signal was unknown after the first edge of its clock, but the bench
-  does not check that itself. It also writes the FIFO's word store from a second process, which
-  the four-state simulator accepts with a warning.
-- The two simulators draw different random numbers, so one seed gives
-  different stimulus in each, and the four-state runs add stimulus rather
-  than repeat the two-state runs.
+  its checks would pass unnoticed in four states, and the two simulators
+  draw different random numbers for one seed.
 - The strict antenna deck (drivers joined only on a higher metal) was not
   run on the GDS. The sign-off's DRC of a design over 10,000 cells leaves out
   the kit's extra rules and the density check, as its notes say.
