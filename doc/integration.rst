@@ -592,6 +592,16 @@ Under the bound without clock latency the chip therefore reads the resets as
 the block does. A chip that times them as ordinary setup paths, with
 latency, reads them pessimistic by the insertion delay.
 
+In mode ``func`` the reset bound also ends at the input of each reset
+synchronizer's test bypass, where case analysis on ``test_mode`` stops the
+path. That pin checks nothing and a view has no arc to it, but sta reports
+it as an endpoint, and on pna2 it was the worst: the comparison read the
+views 46 to 67 ps optimistic there while the layout tool did not. The
+comparison therefore leaves out a path with no capture clock that ends
+inside the block. On the hand-off of release 2.0 (run 25, commit
+``5a573e7``) every view lies within the tolerance, 72 checks in 5 views,
+and the reset arcs read 3 to 13 ps pessimistic.
+
 The slow view of release 1.0 was timed on the nominal extraction.
 ``make handoff-negative`` writes such a view again and requires the
 comparison with the block on ``pna_slow.spef`` to fail, as it does in
