@@ -34,7 +34,7 @@ passed (``run25_handoff.txt``).
 2 Further Attempts on the Spread
 ================================
 
-Two more layouts were tried after run 23, on the build of the main tree,
+Three more layouts were tried after run 23, on the build of the main tree,
 and neither was kept:
 
 .. table:: Table 1. Register spread of clk at slow
@@ -48,6 +48,7 @@ and neither was kept:
    the same flow on the netlist of ``ac7d6d1`` (run 23)              0.156
    each leaf's mean over all its registers, 0.085 ns trim            0.153
    the decimator's eight bank gates taken out of the RTL             0.171
+   ceiling at the 90th percentile of the leaves, not the latest      0.167
    ===============================================================  ===========
 
 Every trim delays about 2,360 of 2,637 leaves, because the ceiling is the
@@ -55,9 +56,10 @@ single latest leaf. The last line is the plan's rule for a set of gates that
 fails the clock report, tried in a scratch tree: without the decimator's bank
 gates the synthesized area rose to 737,441 um2 (56.30%) and the spread grew,
 so those gates are not its cause. The spread stays open in
-``signoff/pending``. A balance of group means finer than a chain stage (a
-stage further down each group's tree) and a trim against a percentile of the
-leaves in place of the latest one are the next steps.
+``signoff/pending``. A ceiling at the 90th percentile of the leaves trimmed
+1,268 leaves and left the latest ones late, which made the spread wider. A
+balance of group means finer than a chain stage, such as a stage further
+down each group's tree, is the next step.
 
 3 Worst Paths by Class
 ======================
