@@ -795,7 +795,7 @@ tools:
 # ------------------------------------------------------------------
 
 # Each unit makefile runs its cases in two states, then from X in four, and judges the four-state runs against
-# the misses listed in tb/pending. The closing verdict covers every case, and every listed miss must have run.
+# the misses listed in tests/unit/pending. The closing verdict covers every case, and every listed miss must have run.
 unit:
 	rm -rf $(FOUR_STATE_WORK)
 	$(MAKE) -f tests/unit/unit.mk all

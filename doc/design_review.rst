@@ -116,8 +116,8 @@ tests by their file in ``tests/unit/``.
                                                                          its errors counter first differed at 248,094 ps with
                                                                          no design signal differing; fixed in the bench, no
                                                                          RTL change; every unit case now also runs from X in
-                                                                         four states, judged against ``tb/pending``, which
-                                                                         lists no miss
+                                                                         four states, judged against ``tests/unit/pending``,
+                                                                         which lists no miss
    H5   moderate  the mutant proofs ran on Yosys and ABC with no record  the team's tool proved mutants 13 and 28 and refuted   ``make mutant-proofs``, ``make
                   that the team's equivalence tool had been tried        both visible mutants, and gave no answer on 95 and     mutant-proofs-negative``
                                                                          101 within 1,800 s, so those two stay on Yosys and

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 FOUR_STATE_WORK ?= build/unit/four_state
-UNIT_PENDING    ?= tb/pending
+UNIT_PENDING    ?= tests/unit/pending
 
 # Case, top module, seed, sources and plusargs. The exit code and the times are kept beside the log and the verdict
 # is left to four_state_judge, so that a listed miss is judged rather than stopping make.

@@ -101,7 +101,7 @@ and dry run of release 1.0.1 with an unknown release that must fail.
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench, every run, in Verilator |
-| `make unit` | the unit testbenches in Verilator, then each case again from X in the four-state simulator, judged against the misses listed in `tb/pending` |
+| `make unit` | the unit testbenches in Verilator, then each case again from X in the four-state simulator, judged against the misses listed in `tests/unit/pending` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make mutant-proofs` | proves that the surviving sign-off mutants change no output of their unit |
 | `make kit` | the updated kit under `build/kit/`, which every stage reads from synthesis on |
