@@ -34,7 +34,7 @@ passed (``run25_handoff.txt``).
 2 Further Attempts on the Spread
 ================================
 
-Three more layouts were tried after run 23, on the build of the main tree,
+Four more layouts were tried after run 23, on the build of the main tree,
 and neither was kept:
 
 .. table:: Table 1. Register spread of clk at slow
@@ -49,6 +49,7 @@ and neither was kept:
    each leaf's mean over all its registers, 0.085 ns trim            0.153
    the decimator's eight bank gates taken out of the RTL             0.171
    ceiling at the 90th percentile of the leaves, not the latest      0.167
+   a second trim round against the first round's ceiling             0.157
    ===============================================================  ===========
 
 Every trim delays about 2,360 of 2,637 leaves, because the ceiling is the
@@ -58,6 +59,9 @@ gates the synthesized area rose to 737,441 um2 (56.30%) and the spread grew,
 so those gates are not its cause. The spread stays open in
 ``signoff/pending``. A ceiling at the 90th percentile of the leaves trimmed
 1,268 leaves and left the latest ones late, which made the spread wider. A
+second round of the trim against the first round's ceiling delayed 266 more
+leaves and brought the leaves to 1.774 to 1.906 ns on global routes, but
+extraction read 0.157 ns. A
 balance of group means finer than a chain stage, such as a stage further
 down each group's tree, is the next step.
 

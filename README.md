@@ -140,7 +140,7 @@ and dry run of release 1.0.1 with an unknown release that must fail.
   0.12 to 0.15 ns, too coarse for the bound. The clock script bounds each
   tree's skew at 0.05 ns and delays every leaf that arrives well before the
   latest one; that gave 0.141 ns on one build and 0.156 ns on the next,
-  whose RTL differed only in how the CORDIC delay line was written. Six
+  whose RTL differed only in how the CORDIC delay line was written. Seven
   attempts are in `runs/023_signoff.rst`. The release run waits for it.
 
 These stand:
