@@ -96,7 +96,8 @@ output, the kit update and its bad inputs, the flow of release 2.0 through
 placement on the updated kit with the floorplan, scan, reset and banned-cell
 checks, the early sign-off of the constraints on the placed design, the
 equivalence proof of the placed netlist against the RTL, and the checkout
-and dry run of release 1.0.1 with an unknown release that must fail.
+and dry run of release 1.0.1 with an unknown release that must fail. From a
+clean clone of `cf5c17c` it took 1,042 s.
 
 | Target | What it does |
 |---|---|
@@ -175,8 +176,6 @@ These stand:
 - `make release-build RELEASE=1.0.1` has run only as far as its checkout
   and dry run. In that checkout the sign-off's lock check finds no lock to
   compare and reports it as not applicable.
-- CI ran 1,480 s from a clean clone at `ac7d6d1`, over the 20 minutes aimed
-  at, mostly in the mutant proofs and the CORDIC bounds check.
 - The readout bench compares with `!=`, so an unknown value reaching one of
   its checks would pass unnoticed in four states, and the two simulators
   draw different random numbers for one seed.
