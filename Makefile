@@ -484,19 +484,22 @@ doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
 # Clock trees, routing and final views
 # ------------------------------------------------------------------
 
-.PHONY: path-record clock route finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
+.PHONY: path-record clock route trim finish gds power-sources clock-report clock-report-negative hold-share hold-share-negative \
         check-banned check-banned-negative layout-check project-checks signoff
 
 LAYOUT_TCL    = flow/setup.tcl flow/report.tcl constraints/pna_func.sdc constraints/pna_common.tcl $(KIT_VIEWS)
 CLOCK_INPUTS  = $(BUILD)/place.odb flow/clock.tcl $(LAYOUT_TCL)
 ROUTE_INPUTS  = $(BUILD)/clock.odb flow/route.tcl $(LAYOUT_TCL)
-FINISH_INPUTS = $(BUILD)/route.odb flow/finish.tcl $(LAYOUT_TCL)
+TRIM_INPUTS   = $(BUILD)/route.odb flow/trim.tcl $(LAYOUT_TCL)
+FINISH_INPUTS = $(BUILD)/trim.odb flow/finish.tcl $(LAYOUT_TCL)
 
 $(BUILD)/clock.md5: $(BUILD)/place.def FORCE
 	$(call stamp,$(CLOCK_INPUTS))
 $(BUILD)/route.md5: $(BUILD)/clock.def FORCE
 	$(call stamp,$(ROUTE_INPUTS))
-$(BUILD)/final.md5: $(BUILD)/route.def FORCE
+$(BUILD)/trim.md5: $(BUILD)/route.def FORCE
+	$(call stamp,$(TRIM_INPUTS))
+$(BUILD)/final.md5: $(BUILD)/trim.def FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
 clock: $(BUILD)/clock.def
@@ -512,6 +515,14 @@ $(BUILD)/route.def: $(BUILD)/route.md5
 	PNA_BUILD=$(BUILD) $(call layout_run,flow/route.tcl,$(BUILD)/logs/route.log) \
 	  > /dev/null || (tail -30 $(BUILD)/logs/route.log; false)
 	@grep -hE '^global_(route|repair): |GRT-9010|GRT-9011|DRT-9910|violations are left' $(BUILD)/logs/route.log || true
+
+# The register spread of clk is trimmed on the routed and extracted layout (flow/trim.tcl).
+trim: $(BUILD)/trim.def
+
+$(BUILD)/trim.def: $(BUILD)/trim.md5
+	PNA_BUILD=$(BUILD) $(call layout_run,flow/trim.tcl,$(BUILD)/logs/trim.log) \
+	  > /dev/null || (tail -30 $(BUILD)/logs/trim.log; false)
+	@grep -h '^trim: ' $(BUILD)/logs/trim.log
 
 finish: $(BUILD)/final.def
 

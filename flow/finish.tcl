@@ -2,7 +2,7 @@
 # finish.tcl  Final database, netlist and parasitics of pna
 # ------------------------------------------------------------------
 
-set ::env(PNA_DB) $::env(PNA_BUILD)/route.odb
+set ::env(PNA_DB) $::env(PNA_BUILD)/trim.odb
 source flow/setup.tcl
 source flow/report.tcl
 
