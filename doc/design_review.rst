@@ -141,9 +141,11 @@ tests by their file in ``tests/unit/``.
                                                                          1.0.1 read and write cycles, and an assertion holds
                                                                          bins at least two cycles apart
    D3   serious   nested gates and new gated groups break the 0.15 ns    no gate behind another (the clock script stops on      ``make clock-report`` at each tree
-                  register spread, pinned by the SRAM clock advance      one); every bank gate takes the ungated ``clk`` with   (run 22)
-                                                                         its enable ANDed with its unit's; every gate's
-                                                                         registers are a group of their own in the tree
+                  register spread, pinned by the SRAM clock advance      one); every bank gate takes the ungated ``clk`` with   (runs 22 and 23: 0.141 and 0.156
+                                                                         its enable ANDed with its unit's; every gate's         ns); run 26 with the trim: 0.120 ns
+                                                                         registers are a group of their own in the tree; the
+                                                                         routed layout's leaves are trimmed on its extraction
+                                                                         (``flow/trim.tcl``)
    D4   moderate  downsizing within the SRAM inputs' 5 ns of setup       no timing repair sizes a cell down, and the clock      ``make check-floorplan`` (fails a
                   slack picks their drivers, whose sharp slews carry     cells are kept out of repair after balancing           repair without the setting, case
                   the SRAM hold                                                                                                 ``repair_size_down.tcl``),

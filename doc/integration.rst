@@ -240,7 +240,22 @@ report.
 
 In release 2.0 the registers behind each of the 31 clock gates form a group
 of their own in the clock tree (``doc/pna.rst``, Section 7), and the same
-report gives the arrival of every group.
+report gives the arrival of every group. On the layout of run 26 (commit
+``8590780``, after the routed trim) it reads:
+
+.. code-block:: text
+
+   corner clock      sinks  mean (ns)   min (ns)   max (ns)  skew (ns)
+   slow   clk         6685      1.763      1.707      1.827      0.120
+   slow   host_clk      99      0.659      0.652      0.663      0.011
+   typ    clk         6685      1.110      1.063      1.155      0.092
+   typ    host_clk      99      0.414      0.410      0.417      0.006
+   fast   clk         6685      0.747      0.708      0.784      0.076
+   fast   host_clk      99      0.278      0.277      0.280      0.003
+
+The SRAM clock advance of that layout is 0.652 (``bank0``) to 0.683 ns
+(``power1``) at slow, 0.400 to 0.414 ns at typical and 0.268 to 0.285 ns at
+fast.
 
 6 Port Timing
 =============

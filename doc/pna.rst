@@ -355,10 +355,27 @@ The chains are balanced on global routes at the slow corner. A group more
 than 0.13 ns ahead of the latest one takes a stage, which moves it by 0.12 to
 0.15 ns. Once no group is that far ahead, the earliest takes stages until the
 SRAMs lead the register mean by 0.55 ns or more, and every stage is then sized
-to narrow the spread of the group means. The clock report gives the arrival
-of every group at every corner and fails a gate that drives no register, a
-register spread over 0.15 ns at any corner and an SRAM advance outside 0.1 to
-0.8 ns at the slow corner.
+to narrow the spread of the group means. A stage moves a group by 0.12 ns or
+more, so the means stay up to 0.11 ns apart. Every leaf net that arrives more
+than 0.095 ns before the latest leaf then puts its registers behind a buf_2
+of its own.
+
+Those balances are made on global routes, whose delays differ from
+extraction from leaf to leaf. After routing, the trim stage
+(``flow/trim.tcl``) extracts the layout and times every leaf of ``clk`` at the
+slow corner. It takes the window of 0.12 ns that leaves the fewest registers
+outside once moved, and moves each leaf outside it: an early leaf gets a
+buf_2 ahead of its registers, and a late one loses its leaf buffer or gets a
+larger driver of the same function, whichever lands it nearest the window's
+middle. A move is made only where the registers' setup and hold slack at the
+slow and fast corners covers its shift with 0.05 and 0.03 ns to spare. The
+moved cells are legalized with every other cell locked and their nets routed
+again, and the stage repeats on a new extraction until the spread is within
+0.125 ns, for at most three rounds.
+
+The clock report gives the arrival of every group at every corner and fails
+a gate that drives no register, a register spread over 0.15 ns at any corner
+and an SRAM advance outside 0.1 to 0.8 ns at the slow corner.
 
 Repair never sizes a cell down, so the SRAM input drivers keep the sharp slews
 that carry the SRAM hold. Every buffer, inverter and gate of the clock trees is

@@ -45,6 +45,7 @@ something has a record of its own in this folder.
    22   d86856f  GDS            +0.339       0.000     +0.065       n/a       0      835,778      ``022_first_layout.rst``
    23   ac7d6d1  sign-off       +0.385       0.000     +0.076       0         0      848,526      ``023_signoff.rst``
    25   5a573e7  hand-off       n/a          n/a       n/a          n/a       n/a    848,526      ``run25_handoff.txt``
+   26   8590780  sign-off       +0.385       0.000     +0.073       0         0      848,466      ``026_signoff.rst``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -93,3 +94,9 @@ SIGNOFF PASS for ``signoff/pna2.toml`` and passed every project check but
 the clock report (``run23_signoff.txt``). Run 25 is
 ``make handoff`` and ``make handoff-negative`` on the layout of run 23, with
 the view comparison of ``5a573e7``, which passed every hand-off check.
+
+Run 26 is ``make signoff`` from a clean checkout of ``8590780``, whose flow
+trims the clock leaves on the routed and extracted layout. It gave SIGNOFF
+PASS for ``signoff/pna2.toml`` and passed every project check, with the
+register spread of ``clk`` at 0.120 ns (``run26_signoff.txt``). Its figures
+are the pna2 rows of ``signoff.csv``.

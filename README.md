@@ -14,7 +14,7 @@ at 49,837 cells, stays buildable from its own commit (Releases below).
 
 ![Routed layout of pna2](doc/layout.png)
 
-The picture is the routed pna2 of run 23 (`make doc-picture`). The west
+The picture is the routed pna2 of run 26 (`make doc-picture`). The west
 zone holds the front end and correlator, the three SRAM rows hold the FFT
 buffers with the twiddle and window tables (top and middle) and the power
 buffers (bottom), and the readout sits at the east edge with its pins in bus
@@ -22,16 +22,17 @@ order.
 
 ## Status
 
-**Release 2.0 is not yet signed off.** Run 23, `make signoff` from a clean
-checkout of commit `ac7d6d1` (39 minutes on 8 threads), rebuilt pna2 from
-its committed files to GDS and gave SIGNOFF PASS for `signoff/pna2.toml`
-(30 checks), with the die goal met: 2,142,539 um2 against at most 2,184,300.
-Every project check passed but the clock report, whose register spread of
-`clk` is 0.156 ns at the slow corner against the 0.15 ns bound; it stands in
-`signoff/pending` (`runs/023_signoff.rst`). Run 25, `make handoff` and
-`make handoff-negative` on that layout, passed every hand-off check
-(`runs/run25_handoff.txt`). The release run (`signoff run --release`) waits
-for the spread.
+**Release 2.0 is signed off at the die goal.** Run 26, `make signoff` from
+a clean checkout of commit `8590780` (33 minutes on 8 threads), rebuilt
+pna2 from its committed files on the updated kit to GDS and gave SIGNOFF
+PASS for `signoff/pna2.toml` (30 checks), with the die at 2,142,539 um2
+against at most 2,184,300. Every project check passed: floorplan and
+utilization, banned cells, hold-buffer share, the clock report (register
+spread of `clk` 0.120 ns at the slow corner against 0.15), unknown outputs
+after reset and the scan flush (`runs/run26_signoff.txt`,
+`runs/026_signoff.rst`). Nothing is listed as open. The release run
+(`signoff run --release`) and the hand-off of this layout are made at the
+release commit (Releases below).
 
 The area levers of the plan took the synthesized area with scan flops from
 910,108 um2 (release 1.0.1's RTL on the updated kit, run 17) to 732,170 um2
@@ -49,22 +50,22 @@ left the head with the RTL of release 2.0 and are rebuilt from its commit by
 ## Targets and results
 
 Each target of the specification is given against the result of release
-2.0 (run 23, commit `ac7d6d1`) and of release 1.0.1's ECO design on the same
+2.0 (run 26, commit `8590780`) and of release 1.0.1's ECO design on the same
 kit (run 12, commit `85fd216`). Runs are listed in `runs/runs.rst`.
 
-| Target | Limit | 2.0 (run 23) | 1.0.1 (run 12, ECO) | Source |
+| Target | Limit | 2.0 (run 26) | 1.0.1 (run 12, ECO) | Source |
 |---|---|---|---|---|
 | Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +0.385 ns | +0.361 ns | sign-off, slack |
-| Hold, every mode and corner | slack >= 0 | +0.076 ns | +0.078 ns | sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.073 ns | +0.078 ns | sign-off, slack |
 | Outline | die <= 2,184,300 um2 (2.0), 3:2 | 2,142,539 um2 | 2,427,052 um2 | sign-off, goals |
 | Utilization at placement | 56% | 56.04% | 56.91% | `scripts/check_floorplan.py` |
 | Synthesized cells | 64,000 ceiling | 38,169 | 49,837 | sign-off, size |
 | Cell area, synthesized with scan flops | about 753,000 um2 for the 2.0 outline | 732,170 um2 (run 21) | 910,108 um2 (run 17) | `make unit-area` |
-| Cell area, routed | (reported) | 848,526 um2 | 1,001,464 um2 | sign-off |
+| Cell area, routed | (reported) | 848,466 um2 | 1,001,464 um2 | sign-off |
 | Static IR drop | 3% per rail | 0.049% (0.59 mV) | 0.054% (0.64 mV) | sign-off, ir |
 | Hold buffers | < 8% of cell area | 1.15% | 1.15% | `scripts/hold_share.py` |
 | Banned cells (updated kit) | none | 0 | 0 | `scripts/banned_cells.py` |
-| clk register spread, slow | 0.15 ns | **0.156 ns (open)** | 0.145 ns | `scripts/clock_report.tcl` |
+| clk register spread, slow | 0.15 ns | 0.120 ns | 0.145 ns | `scripts/clock_report.tcl` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 | Scan | full scan, 8 chains | 6,784 flops flushed | 8,056 flops flushed | `scripts/scan_flush.py` |
 | Unknown outputs after reset | none | none, RTL and placed netlist | none | `make xcheck` |
@@ -97,7 +98,7 @@ placement on the updated kit with the floorplan, scan, reset and banned-cell
 checks, the early sign-off of the constraints on the placed design, the
 equivalence proof of the placed netlist against the RTL, and the checkout
 and dry run of release 1.0.1 with an unknown release that must fail. From a
-clean clone of `cf5c17c` it took 1,042 s.
+clean clone of `8590780` it took 1,099 s, beside a whole sign-off run.
 
 | Target | What it does |
 |---|---|
@@ -107,7 +108,7 @@ clean clone of `cf5c17c` it took 1,042 s.
 | `make mutant-proofs` | proves that the surviving sign-off mutants change no output of their unit |
 | `make kit` | the updated kit under `build/kit/`, which every stage reads from synthesis on |
 | `make place` | synthesis, floorplan, grid, scan and placement under `build/pna2/` |
-| `make gds` | clock tree, routing, finish and the merged GDS |
+| `make gds` | clock tree, routing, the clock trim on the extracted layout, finish and the merged GDS |
 | `make signoff` | the GDS, the sign-off of `signoff/pna2.toml`, then the project's own checks (utilization and floorplan, banned cells, hold-buffer share, clock report, unknown outputs after reset, scan flush) |
 | `make handoff` | the hand-off views, each Liberty view compared with the routed block and each SDC read on its own and compared with the block's constraints (`doc/integration.rst`) |
 | `make release-build RELEASE=1.0.1` | the sign-off build of an earlier release from its own commit (Releases below) |
@@ -124,7 +125,7 @@ clean clone of `cf5c17c` it took 1,042 s.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | generated cases, unit testbenches, scan and reset benches, mutant proofs, sign-off faults, bad inputs for the project's own checks |
 | `constraints/` | SDC of modes `func` and `shift` |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, hand-off and report scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, clock trim, hand-off and report scripts |
 | `eco/` | the kit update, its checks and its make include |
 | `scripts/` | floorplan, banned-cell, hold-share, clock, scan-flush, reset, path, hand-off, release, GDS and picture scripts |
 | `tools/` | tool command lines, synthesis script and versions |
@@ -133,16 +134,10 @@ clean clone of `cf5c17c` it took 1,042 s.
 
 ## Open items and known weaknesses
 
-`signoff/pending` lists one item, the project's own:
-
-- The register spread of `clk` is 0.156 ns at the slow corner against the
-  0.15 ns bound (run 23). Release 2.0 has 31 clock gates on `clk`, each
-  balanced as a group of its own, and a delay stage moves a group's mean by
-  0.12 to 0.15 ns, too coarse for the bound. The clock script bounds each
-  tree's skew at 0.05 ns and delays every leaf that arrives well before the
-  latest one; that gave 0.141 ns on one build and 0.156 ns on the next,
-  whose RTL differed only in how the CORDIC delay line was written. Seven
-  attempts are in `runs/023_signoff.rst`. The release run waits for it.
+Nothing stands in a pending list of sign-off. The clock trim has 30 ps to
+the spread bound on this layout, and it moves a leaf only where the slack
+of its registers allows, printing each move it left out
+(`runs/026_signoff.rst`).
 
 These stand:
 
@@ -242,3 +237,50 @@ signed-off figures. It changes the chip's views and the checks behind them
 - The unit testbenches also run from X in the four-state simulator. The
   readout bench's four-state failure was a race in the bench, fixed there.
 - Mutants 13 and 28 are proved by the team's equivalence tool.
+
+## Release notes, 2.0
+
+Release 2.0 (level `pna2`) is the same block, sending the same words in the
+same order, recovered to 88.3% of release 1.0.1's die and laid out on the
+updated kit from its first synthesis. The model, the locked top-level bench
+and its cases are those of release 1.0.1.
+
+| Figure | 1.0.1 | 2.0 |
+|---|---|---|
+| Synthesized cells | 49,837 (run 12, `85fd216`) | 38,169 (run 26, `8590780`) |
+| Cell area, synthesized with scan flops, updated kit | 910,108 um2 (run 17, `c7680dd`) | 732,170 um2 (run 21, `d60b2b8`) |
+| Cell area, routed | 1,001,464 um2 (run 12, `85fd216`) | 848,466 um2 (run 26, `8590780`) |
+| Die | 2,427,052 um2 (run 12, `85fd216`) | 2,142,539 um2, 1,792.71 x 1,195.14 um (run 26, `8590780`) |
+| Utilization at placement | 56.91% (run 12, `85fd216`) | 56.04% (run 26, `8590780`) |
+| Setup slack, worst mode and corner | +0.361 ns (run 12, `85fd216`) | +0.385 ns (run 26, `8590780`) |
+| Hold slack, worst mode and corner | +0.078 ns (run 12, `85fd216`) | +0.073 ns (run 26, `8590780`) |
+| Hold-buffer share of cell area | 1.15% (run 12, `85fd216`) | 1.15% (run 26, `8590780`) |
+| Workload power | 62.6 mW (run 12, `85fd216`) | 43.7 mW (run 26, `8590780`) |
+| clk register spread, slow | 0.145 ns (run 12, `85fd216`) | 0.120 ns (run 26, `8590780`) |
+| Spectrum time | 5,225 cycles (run 12, `85fd216`) | 5,225 cycles (run 26, `8590780`) |
+
+The 1.0.1 figures are its ECO design on the updated kit, which is what the
+chip received, except the synthesized area, which is release 1.0.1's RTL
+synthesized on the updated kit (run 17). What changed:
+
+- Area levers, each measured on its own and merged (`runs/021_area_levers.rst`):
+  31 clock gates on `clk` (the FIFO word store, the record queue, the
+  decimator's banks and three unit gates), constant, duplicate and oversized
+  registers removed, the FFT's four multipliers time-shared as two over the
+  two cycles of a butterfly with a shared power squarer, and the CORDIC at
+  two iterations a stage with its phase delayed to keep 22 cycles of
+  latency. Area-driven mapping returned nothing and is not used.
+- Outline fixed at 3:2 and 56%, with the arrangement of release 1.0.1
+  scaled to it, and the readout pins on the east edge in bus order
+  (`m_axis_tdata[0]` to `[63]`, then the stream controls, the markers,
+  `host_clk` and `host_rst_n`).
+- Each clock gate's registers are a group of their own in the clock tree,
+  and the routed layout's clock leaves are trimmed on its extraction
+  (`flow/trim.tcl`). No timing repair sizes a cell down.
+- Assertions in the gated FFT, power and decimator units that no gated
+  register is due to load while its gate is closed. Review rows D1 to D11
+  are in `doc/design_review.rst`.
+- The worst path moved from the FFT multiplier (+0.361 ns) to the CORDIC's
+  two-iteration stage (+0.385 ns); the tracker loop went from +0.835 to
+  +0.556 ns (`runs/023_signoff.rst`, `runs/026_signoff.rst`).
+
