@@ -614,8 +614,12 @@ it as an endpoint, and on pna2 it was the worst: the comparison read the
 views 46 to 67 ps optimistic there while the layout tool did not. The
 comparison therefore leaves out a path with no capture clock that ends
 inside the block. On the hand-off of release 2.0 (run 25, commit
-``5a573e7``) every view lies within the tolerance, 72 checks in 5 views,
-and the reset arcs read 3 to 13 ps pessimistic.
+``5a573e7``, layout of run 23) every view lies within the tolerance, 72
+checks in 5 views, and the reset arcs read 3 to 13 ps pessimistic. The
+hand-off of the released layout (run 28, commit ``c614a72``, layout of run
+26) gives the same: 72 checks within 4 ps, reset arcs 3 to 13 ps
+pessimistic, and the SDCs within 1 ps inside the block and 5 ps at the
+ports.
 
 The slow view of release 1.0 was timed on the nominal extraction.
 ``make handoff-negative`` writes such a view again and requires the

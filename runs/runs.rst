@@ -46,6 +46,8 @@ something has a record of its own in this folder.
    23   ac7d6d1  sign-off       +0.385       0.000     +0.076       0         0      848,526      ``023_signoff.rst``
    25   5a573e7  hand-off       n/a          n/a       n/a          n/a       n/a    848,526      ``run25_handoff.txt``
    26   8590780  sign-off       +0.385       0.000     +0.073       0         0      848,466      ``026_signoff.rst``
+   27   c614a72  release        +0.385       0.000     +0.073       0         0      848,466      ``run27_release.txt``
+   28   c614a72  hand-off       n/a          n/a       n/a          n/a       n/a    848,466      ``run28_handoff.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -100,3 +102,8 @@ trims the clock leaves on the routed and extracted layout. It gave SIGNOFF
 PASS for ``signoff/pna2.toml`` and passed every project check, with the
 register spread of ``clk`` at 0.120 ns (``run26_signoff.txt``). Its figures
 are the pna2 rows of ``signoff.csv``.
+Run 27 is ``signoff run signoff/pna2.toml --release`` in that checkout,
+brought to the release commit ``c614a72``, which passed with the release
+bars and the recorded figures compared, in 16 minutes. Run 28 is ``make
+handoff`` and ``make handoff-negative`` there, which passed every hand-off
+check.

@@ -22,7 +22,7 @@ order.
 
 ## Status
 
-**Release 2.0 is signed off at the die goal.** Run 26, `make signoff` from
+**Release 2.0 is signed off at the die goal and released.** Run 26, `make signoff` from
 a clean checkout of commit `8590780` (33 minutes on 8 threads), rebuilt
 pna2 from its committed files on the updated kit to GDS and gave SIGNOFF
 PASS for `signoff/pna2.toml` (30 checks), with the die at 2,142,539 um2
@@ -30,9 +30,12 @@ against at most 2,184,300. Every project check passed: floorplan and
 utilization, banned cells, hold-buffer share, the clock report (register
 spread of `clk` 0.120 ns at the slow corner against 0.15), unknown outputs
 after reset and the scan flush (`runs/run26_signoff.txt`,
-`runs/026_signoff.rst`). Nothing is listed as open. The release run
-(`signoff run --release`) and the hand-off of this layout are made at the
-release commit (Releases below).
+`runs/026_signoff.rst`). Nothing is listed as open. Run 27,
+`signoff run signoff/pna2.toml --release` in that checkout brought to the
+release commit `c614a72`, gave SIGNOFF PASS with the release bars (31
+checks, the recorded figures compared), and run 28, `make handoff` and
+`make handoff-negative` on the same layout, passed every hand-off check
+(`runs/run27_release.txt`, `runs/run28_handoff.txt`).
 
 The area levers of the plan took the synthesized area with scan flops from
 910,108 um2 (release 1.0.1's RTL on the updated kit, run 17) to 732,170 um2
@@ -191,6 +194,7 @@ fails before any checkout.
 |---|---|---|
 | 1.0 | `3cccc90` | `v1.0` |
 | 1.0.1 | `1881210` | `v1.0.1` |
+| 2.0 | `c614a72` | `v2.0` |
 
 ## Release notes, 1.0
 
@@ -239,6 +243,13 @@ signed-off figures. It changes the chip's views and the checks behind them
 - Mutants 13 and 28 are proved by the team's equivalence tool.
 
 ## Release notes, 2.0
+
+Release 2.0 is commit `c614a72`, tagged `v2.0`, released by runs 27 and 28.
+Later commits add only the release verdict and the run records. It hands
+over the routed pna2 with the views of release 1.0.1's hand-off: GDS, LEF
+abstract, Liberty of both modes at each corner on that corner's SPEF,
+netlist, SPEF at three corners, self-contained SDCs of both modes, DEF and
+database (`make handoff`, `doc/integration.rst`).
 
 Release 2.0 (level `pna2`) is the same block, sending the same words in the
 same order, recovered to 88.3% of release 1.0.1's die and laid out on the
