@@ -537,6 +537,25 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
 	$(call gds_run,$(BUILD)/final.def,$@) > $(BUILD)/logs/gds.log 2>&1 || (tail -20 $(BUILD)/logs/gds.log; false)
 	@tail -1 $(BUILD)/logs/gds.log
 
+# The kit's antenna deck counts a driver that only a higher metal joins and takes any diode as protection. A strict
+# copy of it runs on the GDS (scripts/antenna_strict.py); it is not part of make signoff, since it takes about 11
+# minutes. Its bad input is one gate on a 10,000 um2 Metal1 plate, which must fail.
+.PHONY: antenna-strict antenna-strict-negative
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_STRICT    = $(PYTHON) scripts/antenna_strict.py --deck $(KIT_ANTENNA_DECK)
+
+antenna-strict: $(BUILD)/final.gds
+	$(ANTENNA_STRICT) --gds $(BUILD)/final.gds --top $(TOP) --work $(BUILD)/antenna_strict
+
+antenna-strict-negative:
+	@mkdir -p $(BUILD)/antenna_negative
+	$(KLAYOUT_PY) tests/cases/antenna_plate.py $(CELL_GDS) $(BUILD)/antenna_negative/antenna_plate.gds
+	! $(ANTENNA_STRICT) --gds $(BUILD)/antenna_negative/antenna_plate.gds --top antenna_plate \
+	  --work $(BUILD)/antenna_negative > $(BUILD)/antenna_negative/result.txt
+	cat $(BUILD)/antenna_negative/result.txt
+	grep -q "^antenna_strict: Ant.b_Metal1: " $(BUILD)/antenna_negative/result.txt
+	@echo "antenna-strict-negative: the gate on a large Metal1 plate failed as it must"
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------

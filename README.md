@@ -177,9 +177,14 @@ These stand:
 - The readout bench compares with `!=`, so an unknown value reaching one of
   its checks would pass unnoticed in four states, and the two simulators
   draw different random numbers for one seed.
-- The strict antenna deck (drivers joined only on a higher metal) was not
-  run on the GDS. The sign-off's DRC of a design over 10,000 cells leaves out
-  the kit's extra rules and the density check, as its notes say.
+- The sign-off's DRC of a design over 10,000 cells leaves out the kit's
+  extra rules and the density check, as its notes say. A strict copy of the
+  kit's antenna deck, which counts a driver that only a higher metal joins
+  and a diode only above 0.16 um2, found no violation on a GDS merged from
+  run 26's final DEF (`make antenna-strict` in the build of `8dde637`, whose
+  DEF equals run 26's byte for byte; 11 minutes), and fails on one gate with a
+  10,000 um2 Metal1 plate (`make antenna-strict-negative`). It is not part
+  of `make signoff` or CI.
 
 ## Releases
 
