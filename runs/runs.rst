@@ -48,6 +48,8 @@ something has a record of its own in this folder.
    26   8590780  sign-off       +0.385       0.000     +0.073       0         0      848,466      ``026_signoff.rst``
    27   c614a72  release        +0.385       0.000     +0.073       0         0      848,466      ``run27_release.txt``
    28   c614a72  hand-off       n/a          n/a       n/a          n/a       n/a    848,466      ``run28_handoff.txt``
+   29   1881210  sign-off       +0.567       0.000     +0.067       0         0      1,001,464    ``run29_release_build.txt``
+   29   1881210  ECO sign-off   +0.361       0.000     +0.078       0         0      1,001,464    ``run29_release_build.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -107,3 +109,11 @@ brought to the release commit ``c614a72``, which passed with the release
 bars and the recorded figures compared, in 16 minutes. Run 28 is ``make
 handoff`` and ``make handoff-negative`` there, which passed every hand-off
 check.
+
+Run 29 is ``make release-build RELEASE=1.0.1`` in the main tree at
+``c614a72``. It cloned release 1.0.1's commit ``1881210`` into
+``build/releases/1.0.1`` and ran that commit's own ``make signoff``, which
+rebuilt both layouts, gave SIGNOFF PASS for the frozen and ECO
+configurations (the lock not applicable in the clone) and passed the
+project's own checks, in 73 minutes on 8 threads. The figures it recorded
+equal those committed at ``1881210``.

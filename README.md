@@ -48,7 +48,9 @@ Release 1.0.1 is signed off: run 14, `make signoff` from a clean checkout of
 15, `signoff run --release` at `1881210`, passed the release bars
 (`runs/run14_signoff.txt`, `runs/run15_release.txt`). Its configurations
 left the head with the RTL of release 2.0 and are rebuilt from its commit by
-`make release-build RELEASE=1.0.1`.
+`make release-build RELEASE=1.0.1`, which run 29 did in full: SIGNOFF PASS
+for both configurations and every project check, with the figures of its
+record.
 
 ## Targets and results
 
@@ -171,9 +173,12 @@ These stand:
 - The hand-off SDCs carry no comment beside their exceptions and case
   analysis, because `write_sdc` writes none (integration notes Sections 6
   and 7).
-- `make release-build RELEASE=1.0.1` has run only as far as its checkout
-  and dry run. In that checkout the sign-off's lock check finds no lock to
-  compare and reports it as not applicable.
+- In the checkout of `make release-build` the sign-off's lock check finds
+  no lock to compare and reports it as not applicable. Run 29,
+  `make release-build RELEASE=1.0.1`, rebuilt release 1.0.1 from `1881210`
+  and gave SIGNOFF PASS for both of its configurations with every project
+  check passing, in 73 minutes; its recorded figures came out as committed
+  (`runs/run29_release_build.txt`).
 - The readout bench compares with `!=`, so an unknown value reaching one of
   its checks would pass unnoticed in four states, and the two simulators
   draw different random numbers for one seed.
