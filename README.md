@@ -103,7 +103,7 @@ placement on the updated kit with the floorplan, scan, reset and banned-cell
 checks, the early sign-off of the constraints on the placed design, the
 equivalence proof of the placed netlist against the RTL, and the checkout
 and dry run of release 1.0.1 with an unknown release that must fail. From a
-clean clone of `8590780` it took 1,099 s, beside a whole sign-off run.
+clean clone of `1da8069` it took 1,069 s (18 minutes with the installs).
 
 | Target | What it does |
 |---|---|
