@@ -36,6 +36,12 @@ read_sdc -read_dir /opt/signoff -read_dir constraints constraints/pna_func.sdc
 # Clock gates and synchronizers stay as instantiated
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# Metal revision ties and bit nets
+# Both ties of each pair and the bit nets stay, so that a metal-only change can move a bit to the other tie and
+# the status record still reads the net rather than a constant folded into its logic.
+set_dont_touch [get_cells -hierarchical {u_metal_rev.u_bit*}]
+set_dont_touch [get_nets {metal_revision[*]}]
+
 synthesize -effort medium -stages $stages
 
 report_results
