@@ -19,6 +19,7 @@
     "rtl/pna_decimator.sv",
     "rtl/pna_fft.sv",
     "rtl/pna_power.sv",
+    "rtl/pna_metal_rev.sv",
     "rtl/pna_readout.sv",
     "rtl/pna_async_fifo.sv",
     "rtl/pna_readout_host.sv",

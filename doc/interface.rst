@@ -324,7 +324,8 @@ that finds the queue full is dropped and counted.
    ====  ====================================================
    Word  Field
    ====  ====================================================
-   0     [63:56] 0xC5, the rest 0
+   0     [63:56] 0xC5, [55:16] 0, [15:8] base revision,
+         [7:0] metal revision
    1     CTRL in [31:0], THRESH in [63:32]
    2     GAINS in [31:0], BURST_LEN in [63:32]
    3     DECIM in [31:0], SET_M in [63:32]
@@ -337,6 +338,14 @@ that finds the queue full is dropped and counted.
 The counters in word 6 count from 0 after ``rst_n`` and saturate at 65535.
 A status record reflects the registers as they are when it is built, which is
 after every write earlier in the input stream.
+
+Word 0 carries the revision of the silicon. The base revision changes with
+each new set of base layers. The metal revision counts the metal-only changes
+on one set of base layers. Each of its bits is a net joined to one cell of a
+pair of tie cells, and a metal-only change joins it to the other cell, so the
+field is read from the wiring and is not a register. Release 2.1 reads 0x0100
+in bits [15:0] of word 0 (base revision 0x01, metal revision 0x00), and
+releases 1.0 to 2.0 read 0x0000 there.
 
 6.2 Ordering
 ------------

@@ -27,6 +27,10 @@ TYPE_RECORD = 0xB7
 TYPE_STATUS = 0xC5
 TYPE_ABORTED = 0xAB
 
+# Revision in word 0 of a status record
+BASE_REVISION = 0x01
+METAL_REVISION = 0x00
+
 # CORDIC: guard bits on x and y, fraction bits on z, arcs round(2^20 * atan(2^-i) / (2 pi))
 CORDIC_GUARD = 4
 CORDIC_FRACTION = 4
@@ -221,7 +225,7 @@ class Registers:
         counters = (self.refused_writes | (self.dropped_table_writes << 16)
                     | (self.unknown_commands << 32) | (self.dropped_records << 48))
         return [
-            TYPE_STATUS << 56,
+            (TYPE_STATUS << 56) | (BASE_REVISION << 8) | METAL_REVISION,
             v[CTRL] | (v[THRESH] << 32),
             v[GAINS] | (v[BURST_LEN] << 32),
             v[DECIM] | (v[SET_M] << 32),

@@ -641,6 +641,12 @@ module pna #(
     logic        rd_pop;
     logic        flush_host;
 
+    logic [7:0]  metal_revision;
+
+    pna_metal_rev u_metal_rev (
+        .revision (metal_revision)
+    );
+
     pna_readout u_readout (
         .clk             (clk),
         .rst_n           (core_rst_n),
@@ -653,6 +659,7 @@ module pna #(
         .rec_word4       (rec_word4),
         .record_dropped  (record_dropped),
         .cfg_status_req  (cfg_status_req),
+        .metal_revision  (metal_revision),
         .stat_word1      (stat_word1),
         .stat_word2      (stat_word2),
         .stat_word3      (stat_word3),

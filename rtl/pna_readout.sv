@@ -2,7 +2,10 @@
 // pna_readout.sv  Packet arbiter, record queue and FIFO push
 // ------------------------------------------------------------------
 
-module pna_readout (
+module pna_readout #(
+    // Raised with each new set of base layers
+    parameter logic [7:0] BASE_REVISION = 8'h01
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -21,6 +24,7 @@ module pna_readout (
 
     // Status record
     input  logic        cfg_status_req,
+    input  logic [7:0]  metal_revision,
     input  logic [63:0] stat_word1,
     input  logic [63:0] stat_word2,
     input  logic [63:0] stat_word3,
@@ -173,7 +177,7 @@ module pna_readout (
                 fifo_push = push_ok;
                 fifo_last = word_index == 3'd6;
                 case (word_index)
-                    3'd0:    fifo_word = {TYPE_STATUS, 56'd0};
+                    3'd0:    fifo_word = {TYPE_STATUS, 40'd0, BASE_REVISION, metal_revision};
                     3'd1:    fifo_word = stat_word1;
                     3'd2:    fifo_word = stat_word2;
                     3'd3:    fifo_word = stat_word3;

@@ -16,7 +16,7 @@ SRAM_FILES := $(SRAM_VLOG)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
               $(SRAM_VLOG)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
               $(SRAM_VLOG)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
               $(SRAM_VLOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-CELL_FILES := tb/cells/sg13g2_slgcp_1.v
+CELL_FILES := tb/cells/sg13g2_slgcp_1.v tb/cells/sg13g2_tiehi.v tb/cells/sg13g2_tielo.v
 TB_FILES   := tb/pna_tb.sv
 
 # Runs as design.json lists them, one plusargs entry a line

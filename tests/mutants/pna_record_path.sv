@@ -51,6 +51,7 @@ module pna_record_path #(
     // Readout
     output logic               record_dropped,
     input  logic               cfg_status_req,
+    input  logic [7:0]         metal_revision,
     input  logic [63:0]        stat_word1,
     input  logic [63:0]        stat_word2,
     input  logic [63:0]        stat_word3,
@@ -133,6 +134,7 @@ module pna_record_path #(
         .rec_word4       (rec_word4),
         .record_dropped  (record_dropped),
         .cfg_status_req  (cfg_status_req),
+        .metal_revision  (metal_revision),
         .stat_word1      (stat_word1),
         .stat_word2      (stat_word2),
         .stat_word3      (stat_word3),

@@ -38,7 +38,11 @@ module pna_readout_proof (
 );
 
     // Records in the format that the tracker sends
-    pna_readout u_readout (
+    // The revision in word 0 of a status record is new since release 1.0.1, which sends 0 there. Base and metal
+    // revision are set to 0 here, so that the proof covers every other bit of the readout.
+    pna_readout #(
+        .BASE_REVISION (8'h00)
+    ) u_readout (
         .clk             (clk),
         .rst_n           (rst_n),
         .scan_en         (1'b0),
@@ -50,6 +54,7 @@ module pna_readout_proof (
         .rec_word4       ({32'd0, rec_turns}),
         .record_dropped  (record_dropped),
         .cfg_status_req  (cfg_status_req),
+        .metal_revision  (8'h00),
         .stat_word1      (stat_word1),
         .stat_word2      (stat_word2),
         .stat_word3      (stat_word3),

@@ -9,11 +9,12 @@ module pna_readout_tb #(
     parameter int SEED       = 1
 );
 
-    localparam logic [63:0] ABORT_WORD  = {8'hAB, 56'd0};
-    localparam logic [63:0] STATUS_HEAD = {8'hC5, 56'd0};
-    localparam time         CLK_HALF    = 3759;
-    localparam time         HOST_HALF   = 5000;
-    localparam time         MIN_RESET   = 40000;
+    localparam logic [63:0] ABORT_WORD    = {8'hAB, 56'd0};
+    localparam logic [7:0]  STATUS_TYPE   = 8'hC5;
+    localparam logic [7:0]  BASE_REVISION = 8'h01;
+    localparam time         CLK_HALF      = 3759;
+    localparam time         HOST_HALF     = 5000;
+    localparam time         MIN_RESET     = 40000;
 
     // ------------------------------------------------------------------
     // Clocks and resets
@@ -77,6 +78,7 @@ module pna_readout_tb #(
     logic [63:0] rec_word [5];
     logic        record_dropped;
     logic        cfg_status_req;
+    logic [7:0]  metal_revision = 8'h00;
     logic [63:0] stat_word [7];
     logic        spec_valid;
     logic [63:0] spec_word;
@@ -113,6 +115,7 @@ module pna_readout_tb #(
         .rec_word4       (rec_word[4]),
         .record_dropped  (record_dropped),
         .cfg_status_req  (cfg_status_req),
+        .metal_revision  (metal_revision),
         .stat_word1      (stat_word[1]),
         .stat_word2      (stat_word[2]),
         .stat_word3      (stat_word[3]),
@@ -228,7 +231,7 @@ module pna_readout_tb #(
     end
 
     always_comb begin
-        stat_word[0] = STATUS_HEAD;
+        stat_word[0] = {STATUS_TYPE, 40'd0, BASE_REVISION, metal_revision};
         for (int i = 1; i < 7; i++) begin
             stat_word[i] = {8'(i), 24'h5A7A75, 32'(clk_cycles)};
         end
@@ -342,6 +345,9 @@ module pna_readout_tb #(
     int          status_sent   = 0;
     int          spectra_sent  = 0;
 
+    // Status records sent with each metal revision bit at 0 and at 1
+    int          revision_bits_seen [8][2];
+
     typedef struct {
         logic [63:0] word [5];
     } record_t;
@@ -413,6 +419,11 @@ module pna_readout_tb #(
                 if (push_length == 7 && fifo_word != stat_word[push_position]) begin
                     fail($sformatf("status word %0d %016x, expected %016x", push_position, fifo_word,
                                    stat_word[push_position]));
+                end
+                if (push_length == 7 && push_position == 0) begin
+                    for (int i = 0; i < 8; i++) begin
+                        revision_bits_seen[i][metal_revision[i]]++;
+                    end
                 end
 
                 pushed_word.push_back(fifo_word);
@@ -843,6 +854,19 @@ module pna_readout_tb #(
                 1:       ready_rate = 5;
                 default: ready_rate = $urandom_range(100, 20);
             endcase
+            // Metal revision: 0x00, 0xFF, each bit alone at 1, each bit alone at 0, then drawn
+            if (iteration == 0) begin
+                metal_revision = 8'h00;
+            end else if (iteration == 1) begin
+                metal_revision = 8'hFF;
+            end else if (iteration < 10) begin
+                metal_revision = 8'h01 << (iteration - 2);
+            end else if (iteration < 18) begin
+                metal_revision = ~(8'h01 << (iteration - 10));
+            end else begin
+                metal_revision = 8'($urandom);
+            end
+
             sources_on = 1'b1;
             #($urandom_range(8000000, 300000));
 
@@ -871,6 +895,12 @@ module pna_readout_tb #(
         $display("longest time from the last release to both sides running: %0d ps", release_to_run_max);
         if (delivered < 10000 || flush_aborts == 0 || abandons == 0 || drops_seen == 0 || status_sent == 0) begin
             fail("stimulus too weak");
+        end
+        for (int i = 0; i < 8; i++) begin
+            if (revision_bits_seen[i][0] == 0 || revision_bits_seen[i][1] == 0) begin
+                fail($sformatf("metal revision bit %0d sent %0d times at 0 and %0d times at 1", i,
+                               revision_bits_seen[i][0], revision_bits_seen[i][1]));
+            end
         end
         if (errors == 0) begin
             $display("UNIT PASS");

@@ -1,0 +1,11 @@
+// ------------------------------------------------------------------
+// sg13g2_tiehi.v  Tie-high cell model for Verilator runs
+// ------------------------------------------------------------------
+
+module sg13g2_tiehi (
+  output wire L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule

@@ -1,0 +1,11 @@
+// ------------------------------------------------------------------
+// sg13g2_tielo.v  Tie-low cell model for Verilator runs
+// ------------------------------------------------------------------
+
+module sg13g2_tielo (
+  output wire L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
