@@ -5,6 +5,7 @@
 set ::env(PNA_DB) $::env(PNA_BUILD)/floorplan.odb
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
@@ -17,11 +18,14 @@ set ::env(PNA_TEST_CONTROLS) free
 read_sdc constraints/pna_func.sdc
 
 # ------------------------------------------------------------------
-# Global placement and scan chains
+# Global placement, spares and scan chains
 # ------------------------------------------------------------------
 
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
 
+# The spare clusters go where the first placement leaves the logic, and their flops join the chains.
+spare_clusters
+revision_pairs
 scan_stitch
 
 global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1 -timing_driven

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 """Holds a placed DEF, its synthesized netlist and the flow's settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v --lef FILE.. --settings FILE..
+Usage: check_floorplan.py --def PLACED.def --netlist SYNTH.v --lef FILE.. --settings FILE.. [--routed ROUTED.def]
 
 Exit 0 when every target holds, 1 when one fails or an input can't be read.
 """
@@ -48,6 +48,17 @@ EAST_CONTROLS = {"m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "m_axis_tready
 DATA_BITS = 64
 
 CLOCK_CHAINS = {"clk": [0, 1, 2, 3, 4, 5, 6], "host_clk": [7]}
+
+# Spare clusters: cells by kind, the reach that every standard cell must have to a cluster, in um
+SPARE_CELLS = {
+    "flop": "sg13g2_sdfbbp_1", "buf": "sg13g2_buf_4", "tiehi": "sg13g2_tiehi", "tielo": "sg13g2_tielo",
+    "inv_0": "sg13g2_inv_2", "inv_1": "sg13g2_inv_2", "nand2_0": "sg13g2_nand2_2", "nand2_1": "sg13g2_nand2_2",
+    "nor2_0": "sg13g2_nor2_2", "nor2_1": "sg13g2_nor2_2", "mux2": "sg13g2_mux2_2", "a21oi": "sg13g2_a21oi_2",
+    "o21ai": "sg13g2_o21ai_1", "xor2": "sg13g2_xor2_1",
+}
+SPARE_REACH = 150.0
+SPARE_FLOP_PINS = {"D": "low", "SET_B": "high", "RESET_B": "high"}
+FILL = re.compile(r"sg13g2_(fill|decap)_")
 
 
 class Failure(Exception):
@@ -125,6 +136,7 @@ def parse_components(statements, scale):
         halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", rest)
         components[name] = {
             "master": master,
+            "status": place.group(1) if place else None,
             "place": (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None,
             "halo": tuple(int(v) / scale for v in halo.groups()) if halo else None,
         }
@@ -550,6 +562,133 @@ def check_chains(components, nets, masters, errors, notes):
         errors.append(f"{len(unclocked)} scan flops on no known clock, such as {unclocked[0]}")
 
 
+def cell_area(component, masters):
+    width, height = masters[component["master"]]["size"]
+    return width * height
+
+
+def check_spares(components, nets, masters, routed, errors, notes):
+    """Spare clusters: contents, ties, reach, and each flop on an ungated clock of its domain."""
+    clusters = {}
+    for name, component in components.items():
+        match = re.fullmatch(r"spare_(\d+)_(\w+)", name)
+        if match:
+            clusters.setdefault(int(match.group(1)), {})[match.group(2)] = name
+    if not clusters:
+        errors.append("spares: no spare cluster in the layout")
+        return
+
+    drivers = {}
+    for net_name, net in nets.items():
+        for inst, pin in net["terms"]:
+            if inst != "PIN" and masters.get(components.get(inst, {}).get("master"), {}).get("pins", {}).get(pin) == "OUTPUT":
+                drivers[net_name] = (inst, pin)
+
+    centres = []
+    area = 0.0
+    for index, cells in sorted(clusters.items()):
+        if set(cells) != set(SPARE_CELLS):
+            missing = sorted(set(SPARE_CELLS) - set(cells))
+            errors.append(f"spares: cluster {index} lacks {', '.join(missing) or 'nothing'} and has "
+                          f"{', '.join(sorted(set(cells) - set(SPARE_CELLS))) or 'nothing'} more")
+            continue
+        xs = []
+        ys = []
+        for kind, name in cells.items():
+            component = components[name]
+            if component["master"] != SPARE_CELLS[kind]:
+                errors.append(f"spares: {name} is {component['master']}, planned {SPARE_CELLS[kind]}")
+            if component["place"] is None:
+                errors.append(f"spares: {name} is not placed")
+                continue
+            width, height = masters[component["master"]]["size"]
+            xs += [component["place"][0], component["place"][0] + width]
+            ys += [component["place"][1], component["place"][1] + height]
+            area += width * height
+            if kind != "flop" and component["status"] not in ("FIRM", "FIXED"):
+                errors.append(f"spares: {name} is {component['status']}, not fixed")
+            pins = dict(nets_of(name))
+            for pin, direction in masters[component["master"]]["pins"].items():
+                net = pins.get(pin)
+                if kind == "flop" or direction not in ("INPUT", "OUTPUT") or pin in ("VDD", "VSS"):
+                    continue
+                if kind in ("tielo", "tiehi"):
+                    wanted = f"spare_{index}_{'low' if kind == 'tielo' else 'high'}"
+                else:
+                    wanted = f"spare_{index}_low" if direction == "INPUT" else None
+                if net != wanted:
+                    errors.append(f"spares: {name}/{pin} is on {net or 'no net'}, planned {wanted or 'open'}")
+        if xs:
+            centres.append(((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+
+        flop = cells["flop"]
+        pins = dict(nets_of(flop))
+        for pin, tie in SPARE_FLOP_PINS.items():
+            if pins.get(pin) != f"spare_{index}_{tie}":
+                errors.append(f"spares: {flop}/{pin} is on {pins.get(pin) or 'no net'}, planned spare_{index}_{tie}")
+        if not pins.get("SCE") or ("PIN", "scan_en") not in behind_drivers(pins["SCE"], nets, components, drivers):
+            errors.append(f"spares: {flop}/SCE does not come from scan_en")
+        path = clock_path(pins.get("CLK"), nets, components, masters, drivers)
+        gates = [inst for inst in path if re.match(r"sg13g2_\w*lgcp", components[inst]["master"])]
+        branch = [inst for inst in path if inst.startswith("sram_clock")]
+        if gates or branch:
+            errors.append(f"spares: {flop} is clocked behind {(gates + branch)[0]}")
+
+    spares = {name for cells in clusters.values() for name in cells.values()}
+    farthest = 0.0
+    where = None
+    for name, component in components.items():
+        info = masters.get(component["master"], {})
+        if name in spares or info.get("class") != "CORE" or FILL.match(component["master"]) \
+                or component["place"] is None:
+            continue
+        width, height = info["size"]
+        x = component["place"][0] + width / 2
+        y = component["place"][1] + height / 2
+        nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres) if centres else float("inf")
+        if nearest > farthest:
+            farthest = nearest
+            where = (name, x, y)
+    notes.append(f"spares: {len(clusters)} clusters, {len(spares)} cells, {area:.0f} um2; farthest standard cell "
+                 f"{farthest:.1f} um from a cluster ({where[0] if where else 'none'})")
+    if farthest > SPARE_REACH:
+        errors.append(f"spares: standard cell {where[0]} at {where[1]:.1f} {where[2]:.1f} is {farthest:.1f} um from "
+                      f"the nearest spare cluster, over {SPARE_REACH:.0f}")
+    if routed:
+        total = sum(cell_area(c, masters) for c in routed.values()
+                    if masters.get(c["master"], {}).get("class") == "CORE" and not FILL.match(c["master"]))
+        notes.append(f"spares: {area:.0f} um2 is {100 * area / total:.2f}% of the routed cell area of {total:.0f} um2")
+
+
+def behind_drivers(net, nets, components, drivers, depth=16):
+    """Terms met walking from a net up through its buffers and inverters."""
+    terms = set()
+    for _ in range(depth):
+        if net not in nets:
+            break
+        terms.update(nets[net]["terms"])
+        driver = drivers.get(net)
+        if not driver or not re.match(r"sg13g2_(buf|inv)_", components[driver[0]]["master"]):
+            break
+        net = dict(nets_of(driver[0])).get("A")
+    return terms
+
+
+def clock_path(net, nets, components, masters, drivers):
+    """Instances from a clock pin's net up to the port."""
+    path = []
+    for _ in range(64):
+        if net is None or net not in nets or any(inst == "PIN" for inst, _ in nets[net]["terms"]):
+            break
+        driver = drivers.get(net)
+        if driver is None:
+            break
+        path.append(driver[0])
+        source = "CLK" if "CLK" in masters[components[driver[0]]["master"]]["pins"] else "A"
+        net = dict(nets_of(driver[0])).get(source)
+    return path
+
+
 # ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
@@ -560,6 +699,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
+    parser.add_argument("--routed", help="routed DEF, for the spares' share of the routed cell area")
     args = parser.parse_args()
 
     errors = []
@@ -589,6 +729,11 @@ def main():
         check_bus_order(pins, die, errors, notes)
         check_layers(nets, routing, errors)
         check_chains(components, nets, masters, errors, notes)
+        routed = None
+        if args.routed:
+            routed_sections, routed_scale, _, _ = def_sections(args.routed)
+            routed = parse_components(routed_sections["COMPONENTS"], routed_scale)
+        check_spares(components, nets, masters, routed, errors, notes)
     except (Failure, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}")
         return 1

@@ -7,7 +7,7 @@
 Usage: hold_share.py DEF LEF...
 
 Hold buffers are the instances that hold repair names hold<N>. Cell area counts every standard cell but fill,
-decap and antenna diodes; SRAMs are left out. Utilization is that cell area plus the SRAMs over the core, the
+decap, antenna diodes and the spare clusters (spare_<N>_*), whose area is given apart; SRAMs are left out. Utilization is that cell area plus the SRAMs over the core, the
 bounding box of the rows. Exit 0 within the bound, 1 above it or when a file can't be read.
 """
 
@@ -16,6 +16,7 @@ import sys
 
 BOUND = 0.08
 HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_NAME = re.compile(r"^spare_\d+_")
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 
 
@@ -86,6 +87,7 @@ def main():
         cell_area = 0.0
         macro_area = 0.0
         hold_area = 0.0
+        spare_area = 0.0
         holds = 0
         for name, master in components(sys.argv[1]):
             if master not in areas:
@@ -95,6 +97,9 @@ def main():
                 macro_area += area
                 continue
             if NOT_LOGIC.match(master):
+                continue
+            if SPARE_NAME.match(name):
+                spare_area += area
                 continue
             cell_area += area
             if HOLD_NAME.match(name):
@@ -112,7 +117,8 @@ def main():
     print(f"hold_share: {verdict} {holds} hold buffers, {hold_area:.0f} um2 of {cell_area:.0f} um2 cell area,"
           f" {100 * share:.2f}% against {100 * BOUND:.0f}%")
     print(f"hold_share: utilization {100 * (cell_area + macro_area) / core:.2f}% (cells {cell_area:.0f} um2 and SRAMs"
-          f" {macro_area:.0f} um2 in a core of {core:.0f} um2)")
+          f" {macro_area:.0f} um2 in a core of {core:.0f} um2), spare clusters {spare_area:.0f} um2 apart"
+          f" ({100 * spare_area / cell_area:.2f}% of the cell area)")
     return 0 if verdict == "PASS" else 1
 
 
