@@ -31,6 +31,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+source flow/clock_ndr.tcl
 
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
@@ -60,8 +61,8 @@ repair_antennas sg13g2_antennanp -ratio_margin 20
 detailed_placement
 check_placement -verbose
 
-# Plain fill only: the kit's decap cells break rule M1.b of its deck.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells where they fit, plain fill in the gaps below four sites (integration notes Section 13)
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 global_route -start_incremental
 global_route -end_incremental

@@ -34,7 +34,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set window 0.12
 set target 0.125
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fillers {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Slack that a move must leave on the registers it shifts, in ns
 set hold_keep  0.03
