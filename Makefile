@@ -15,6 +15,8 @@ CONFIG    := signoff/$(LEVEL).toml
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
+include eco/metal.mk
+
 # ------------------------------------------------------------------
 # Updated kit
 # ------------------------------------------------------------------
@@ -53,7 +55,7 @@ endef
 SYNTH_INPUTS     = $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pna_func.sdc constraints/pna_common.tcl \
                    $(KIT_VIEWS)
 FLOORPLAN_INPUTS = $(BUILD)/synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(KIT_VIEWS)
-PLACE_INPUTS     = $(BUILD)/floorplan.odb flow/setup.tcl flow/scan.tcl flow/place.tcl \
+PLACE_INPUTS     = $(BUILD)/floorplan.odb flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl \
                    constraints/pna_func.sdc constraints/pna_common.tcl
 
 $(BUILD)/synth.md5: $(KIT_BUILD)/kit_update.log FORCE
@@ -181,8 +183,12 @@ early: $(BUILD)/place.def
 FLOW_SETTINGS   = flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/place.tcl flow/clock.tcl flow/route.tcl
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --netlist $(BUILD)/synth.v --lef $(CELL_LEF) $(SRAM_LEFS)
 
+# The spares' share of the routed cell area is given when FLOORPLAN_ROUTED names the routed DEF.
+FLOORPLAN_ROUTED ?=
+
 check-floorplan: $(BUILD)/place.def
-	$(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings $(FLOW_SETTINGS)
+	$(CHECK_FLOORPLAN) --def $(BUILD)/place.def --settings $(FLOW_SETTINGS) \
+	  $(if $(FLOORPLAN_ROUTED),--routed $(FLOORPLAN_ROUTED))
 
 # Each bad input must fail with the fault that it carries.
 check-floorplan-negative: $(BUILD)/place.def
@@ -205,7 +211,10 @@ check-floorplan-negative: $(BUILD)/place.def
 	! cmp -s $(BUILD)/place.def $(BUILD)/swapped_data.def
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/swapped_data.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/swapped_data.log
 	grep -q "m_axis_tdata\[21\] stands where m_axis_tdata\[20\] belongs" $(BUILD)/logs/swapped_data.log
-	@echo "check-floorplan-negative: the five bad inputs failed as they must"
+	$(PYTHON) tests/cases/spare_cluster_removed.py $(BUILD)/place.def $(BUILD)/spare_removed.def
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/spare_removed.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/spare_removed.log
+	grep -q "spares: standard cell .* from the nearest spare cluster, over 150" $(BUILD)/logs/spare_removed.log
+	@echo "check-floorplan-negative: the six bad inputs failed as they must"
 
 # Cell density and global-route overflow of each floorplan zone, on the placement unless ZONE_DEF names a stage
 ZONE_DEF ?= $(BUILD)/place.def
@@ -276,6 +285,39 @@ xcheck-negative:
 	  > $(BUILD)/logs/xcheck_negative.log
 	grep -q "XCHECK m_axis_tvalid unknown" $(BUILD)/logs/xcheck_negative.log
 	@echo "xcheck-negative: the register without reset failed as it must"
+
+# ------------------------------------------------------------------
+# Metal revision in the netlist
+# ------------------------------------------------------------------
+
+# The 16 revision ties and the eight bit nets that the status record reads, and the revision that the ties give.
+# REVISION_NETLIST names another flat netlist, such as $(BUILD)/final.v.
+REVISION_NETLIST ?= $(BUILD)/synth.v
+REVISION_EXPECT  ?= 0x00
+CHECK_REVISION    = $(PYTHON) scripts/check_revision.py $(addprefix --lib ,$(SLOW_LIBS))
+REVISION_NEGATIVE = $(BUILD)/revision_negative
+
+.PHONY: revision-check revision-check-negative
+
+revision-check: $(REVISION_NETLIST)
+	$(CHECK_REVISION) --netlist $(REVISION_NETLIST) --expect $(REVISION_EXPECT)
+
+# Bit 3 read as a constant must fail. Bit 0 moved to its tie-high must read 0x01, and fail against 0x00.
+revision-check-negative: $(BUILD)/synth.v
+	@mkdir -p $(REVISION_NEGATIVE)
+	sed -f tests/cases/revision_folded.sed $(BUILD)/synth.v > $(REVISION_NEGATIVE)/folded.v
+	! cmp -s $(BUILD)/synth.v $(REVISION_NEGATIVE)/folded.v
+	! $(CHECK_REVISION) --netlist $(REVISION_NEGATIVE)/folded.v --expect $(REVISION_EXPECT) > $(REVISION_NEGATIVE)/folded.log
+	grep -q "check_revision: FAIL constant 1'b0 at .*, where a tie cell's net belongs" $(REVISION_NEGATIVE)/folded.log
+	grep -q "check_revision: FAIL bit 3: no load beyond the ties of its pair" $(REVISION_NEGATIVE)/folded.log
+	sed -f tests/cases/revision_moved.sed $(BUILD)/synth.v > $(REVISION_NEGATIVE)/moved.v
+	$(CHECK_REVISION) --netlist $(REVISION_NEGATIVE)/moved.v --expect 0x01 > $(REVISION_NEGATIVE)/moved_01.log \
+	  || (cat $(REVISION_NEGATIVE)/moved_01.log; false)
+	! $(CHECK_REVISION) --netlist $(REVISION_NEGATIVE)/moved.v --expect 0x00 > $(REVISION_NEGATIVE)/moved_00.log
+	grep -q "check_revision: FAIL metal revision 0x01, expected 0x00" $(REVISION_NEGATIVE)/moved_00.log
+	! $(CHECK_REVISION) --netlist $(REVISION_NEGATIVE)/missing.v --expect 0x00 > $(REVISION_NEGATIVE)/missing.log
+	grep -q "check_revision: FAIL cannot read $(REVISION_NEGATIVE)/missing.v" $(REVISION_NEGATIVE)/missing.log
+	@echo "revision-check-negative: the folded bit, the moved bit against 0x00 and the missing netlist failed as they must"
 
 # ------------------------------------------------------------------
 # CORDIC register widths
@@ -489,7 +531,7 @@ doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
 
 LAYOUT_TCL    = flow/setup.tcl flow/report.tcl constraints/pna_func.sdc constraints/pna_common.tcl $(KIT_VIEWS)
 CLOCK_INPUTS  = $(BUILD)/place.odb flow/clock.tcl $(LAYOUT_TCL)
-ROUTE_INPUTS  = $(BUILD)/clock.odb flow/route.tcl $(LAYOUT_TCL)
+ROUTE_INPUTS  = $(BUILD)/clock.odb flow/route.tcl flow/clock_ndr.tcl $(LAYOUT_TCL)
 TRIM_INPUTS   = $(BUILD)/route.odb flow/trim.tcl $(LAYOUT_TCL)
 FINISH_INPUTS = $(BUILD)/trim.odb flow/finish.tcl $(LAYOUT_TCL)
 
@@ -555,6 +597,70 @@ antenna-strict-negative:
 	cat $(BUILD)/antenna_negative/result.txt
 	grep -q "^antenna_strict: Ant.b_Metal1: " $(BUILD)/antenna_negative/result.txt
 	@echo "antenna-strict-negative: the gate on a large Metal1 plate failed as it must"
+
+# ------------------------------------------------------------------
+# Decap record
+# ------------------------------------------------------------------
+
+# The kit's DRC on rows of decap cells beside every master of the released layout, each run once more on plain fill
+# as the control, which must be clean (integration notes Section 13). The control holds no cell alone, since a lone
+# sg13g2_fill_1 breaks pSD.k of the extra rules and no placed row holds one. decap-drc-routed changes the fill of
+# the routed layout to decap and checks a window of it and the Metal1 of the whole block. Both read build/pna2 as
+# it stands and rebuild nothing. They are records, not part of make signoff or CI.
+.PHONY: decap-drc decap-drc-routed decap-drc-negative
+KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DECAP         := build/decap
+DECAP_THREADS ?= 4
+DECAP_CELLS   := sg13g2_decap_4 sg13g2_decap_8
+DECAP_FILLS   := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+DECAP_WINDOW  ?= 450 300 600 450
+DECAP_ROW      = $(KLAYOUT_PY) scripts/decap_row.py --def $(BUILD)/final.def --cell-gds $(CELL_GDS)
+DECAP_DRC      = $(KLAYOUT_PY) scripts/decap_drc.py --drc $(KIT_DRC) --mp $(DECAP_THREADS)
+
+decap-drc:
+	@mkdir -p $(DECAP)
+	$(DECAP_ROW) --spacers $(DECAP_CELLS) --top decap_row --out $(DECAP)/decap_row.gds --alone
+	$(DECAP_ROW) --spacers $(DECAP_FILLS) --top fill_row --out $(DECAP)/fill_row.gds
+	$(DECAP_DRC) --gds $(DECAP)/decap_row.gds --top decap_row --label "decap row, main rules" --work $(DECAP)/decap_main
+	$(DECAP_DRC) --gds $(DECAP)/fill_row.gds --top fill_row --label "fill row, main rules" --work $(DECAP)/fill_main \
+	  --control
+	$(DECAP_DRC) --gds $(DECAP)/decap_row.gds --top decap_row --label "decap row, main and extra rules" \
+	  --work $(DECAP)/decap_extra --extra
+	$(DECAP_DRC) --gds $(DECAP)/fill_row.gds --top fill_row --label "fill row, main and extra rules" \
+	  --work $(DECAP)/fill_extra --extra --control
+	@tail -qn 1 $(foreach run,decap_main fill_main decap_extra fill_extra,$(DECAP)/$(run)/summary.txt)
+
+decap-drc-routed: LAYOUT_THREADS = $(DECAP_THREADS)
+decap-drc-routed:
+	@mkdir -p $(DECAP)/logs
+	PNA_DB=$(BUILD)/route.odb PNA_DECAP_DEF=$(DECAP)/route_decap.def \
+	  $(call layout_run,scripts/decap_fill.tcl,$(DECAP)/logs/decap_fill.log) > /dev/null \
+	  || (tail -30 $(DECAP)/logs/decap_fill.log; false)
+	@grep -h '^decap_fill: ' $(DECAP)/logs/decap_fill.log
+	$(call gds_run,$(DECAP)/route_decap.def,$(DECAP)/route_decap.gds) > $(DECAP)/logs/gds_decap.log 2>&1 \
+	  || (tail -20 $(DECAP)/logs/gds_decap.log; false)
+	$(call gds_run,$(BUILD)/route.def,$(DECAP)/route_fill.gds) > $(DECAP)/logs/gds_fill.log 2>&1 \
+	  || (tail -20 $(DECAP)/logs/gds_fill.log; false)
+	$(DECAP_DRC) --gds $(DECAP)/route_decap.gds --top $(TOP) --window $(DECAP_WINDOW) \
+	  --label "routed decap, window, main rules" --work $(DECAP)/routed_decap_window
+	$(DECAP_DRC) --gds $(DECAP)/route_fill.gds --top $(TOP) --window $(DECAP_WINDOW) \
+	  --label "routed fill, window, main rules" --work $(DECAP)/routed_fill_window --control
+	$(DECAP_DRC) --gds $(DECAP)/route_decap.gds --top $(TOP) --table metal1 --mp 1 \
+	  --label "routed decap, block, table metal1" --work $(DECAP)/routed_decap_metal1
+	$(DECAP_DRC) --gds $(DECAP)/route_fill.gds --top $(TOP) --table metal1 --mp 1 \
+	  --label "routed fill, block, table metal1" --work $(DECAP)/routed_fill_metal1 --control
+	@tail -qn 1 $(foreach run,routed_decap_window routed_fill_window routed_decap_metal1 routed_fill_metal1, \
+	  $(DECAP)/$(run)/summary.txt)
+
+decap-drc-negative:
+	@mkdir -p $(DECAP)/negative
+	$(KLAYOUT_PY) tests/cases/decap_row_sliver.py $(CELL_GDS) $(DECAP)/negative/sliver.gds
+	! $(DECAP_DRC) --gds $(DECAP)/negative/sliver.gds --top decap_row_sliver --label "sliver row" \
+	  --work $(DECAP)/negative/sliver --control > $(DECAP)/negative/result.txt
+	cat $(DECAP)/negative/result.txt
+	grep -q "^decap_drc: sliver row: M1.b [0-9]* at sg13g2_fill_8 N | sg13g2_fill_8 N," $(DECAP)/negative/result.txt
+	grep -q "^decap_drc: sliver row: FAIL control with" $(DECAP)/negative/result.txt
+	@echo "decap-drc-negative: the fill row with Metal1 0.10 um from its rail failed as it must"
 
 # ------------------------------------------------------------------
 # Hand-off views
@@ -735,6 +841,61 @@ clock-report-negative: $(BUILD)/place.def
 	grep -q "clk has no tree" $(BUILD)/logs/clock_report_place.log
 	@echo "clock-report-negative: the layout without a tree failed as it must"
 
+# ------------------------------------------------------------------
+# Clock nets with and without the double-spacing rule
+# ------------------------------------------------------------------
+
+# Both layouts are routed, trimmed and finished from one clock-stage database, side by side on half the layout
+# threads each, and their clock reports and clock wires are compared (flow/clock_ndr.tcl).
+NDR_BUILD   ?= build/ndr
+NDR_CLOCK   ?= $(BUILD)/clock.odb
+NDR_THREADS := $(shell expr $(LAYOUT_THREADS) / 2)
+NDR_COMPARE  = $(PYTHON) scripts/clock_ndr_compare.py
+
+.PHONY: clock-ndr-compare clock-ndr-compare-negative
+
+clock-ndr-compare: $(NDR_CLOCK)
+	$(MAKE) --no-print-directory -j 2 $(NDR_BUILD)/without/clock_report.log $(NDR_BUILD)/with/clock_report.log
+	$(NDR_COMPARE) without=$(NDR_BUILD)/without with=$(NDR_BUILD)/with > $(NDR_BUILD)/compare.txt \
+	  || (cat $(NDR_BUILD)/compare.txt; false)
+	@cat $(NDR_BUILD)/compare.txt
+
+# The clock report exits 1 on a spread over its bound, which the comparison shows, so its status is not the stage's.
+$(NDR_BUILD)/%/clock_report.log: override LAYOUT_THREADS := $(NDR_THREADS)
+$(NDR_BUILD)/%/clock_report.log: override THREADS := $(NDR_THREADS)
+$(NDR_BUILD)/%/clock_report.log: $(NDR_CLOCK) flow/route.tcl flow/clock_ndr.tcl flow/trim.tcl flow/finish.tcl \
+                                 scripts/clock_report.tcl $(LAYOUT_TCL)
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	cp $(NDR_CLOCK) $(@D)/clock.odb
+	for stage in route trim finish; do \
+	  PNA_BUILD=$(@D) PNA_CLOCK_NDR=$(if $(filter with,$*),1,0) \
+	    $(call layout_run,flow/$$stage.tcl,$(@D)/logs/$$stage.log) > /dev/null \
+	    || { tail -30 $(@D)/logs/$$stage.log; exit 1; }; \
+	done
+	PNA_DEF=$(@D)/final.def PNA_SPEF=$(@D)/final.spef $(call report_run,scripts/clock_report.tcl) > $@.new 2>&1; \
+	  mv $@.new $@
+
+# A SPEF without the clk port, a net whose total differs from its caps and a clock report without its slow rows
+# must each fail the comparison. Each bad layout is the layout without the rule, linked, with one file replaced.
+NDR_NEGATIVE := $(NDR_BUILD)/negative
+
+clock-ndr-compare-negative: $(NDR_BUILD)/without/clock_report.log
+	rm -rf $(NDR_NEGATIVE)
+	mkdir -p $(NDR_NEGATIVE)
+	for case in no_port:final.spef total:final.spef no_spread:clock_report.log; do \
+	  name=$${case%%:*}; file=$${case#*:}; \
+	  cp -rs $(abspath $(NDR_BUILD)/without) $(NDR_NEGATIVE)/$$name; \
+	  rm $(NDR_NEGATIVE)/$$name/$$file; \
+	  sed -f tests/cases/clock_ndr_$$name.sed $(NDR_BUILD)/without/$$file > $(NDR_NEGATIVE)/$$name/$$file; \
+	  ! cmp -s $(NDR_BUILD)/without/$$file $(NDR_NEGATIVE)/$$name/$$file || exit 1; \
+	  ! $(NDR_COMPARE) without=$(NDR_BUILD)/without bad=$(NDR_NEGATIVE)/$$name > $(NDR_NEGATIVE)/$$name.log || exit 1; \
+	done
+	grep -q "0 nets hold the port clk" $(NDR_NEGATIVE)/no_port.log
+	grep -q "differs from its caps" $(NDR_NEGATIVE)/total.log
+	grep -q "no spread of clk at slow" $(NDR_NEGATIVE)/no_spread.log
+	@echo "clock-ndr-compare-negative: the three bad layouts failed as they must"
+
 hold-share: $(BUILD)/final.def
 	$(PYTHON) scripts/hold_share.py $(BUILD)/final.def $(CELL_LEF) $(SRAM_LEFS)
 
@@ -771,7 +932,9 @@ check-banned-negative: $(BANNED_DEF)
 	grep -q "cannot read $(BANNED_NEGATIVE)/missing.def" $(BANNED_NEGATIVE)/missing.log
 	@echo "check-banned-negative: the four bad inputs failed as they must"
 
-project-checks: check-floorplan check-banned hold-share clock-report xcheck
+project-checks: check-banned hold-share clock-report xcheck
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ROUTED=$(BUILD)/final.def
+	$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final.v
 
 # Slack, electrical and clock checks between layouts; RUN numbers the output folder.
@@ -810,7 +973,8 @@ signoff: $(BUILD)/final.gds
 	@mkdir -p build/signoff
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -k project-checks
+	$(MAKE) --no-print-directory -k project-checks || touch $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory metal-signoff || touch $(SIGNOFF_FAILED)
 	test ! -e $(SIGNOFF_FAILED)
 
 # ------------------------------------------------------------------
@@ -867,6 +1031,54 @@ function: $(KIT_BUILD)/kit_update.log
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(THREADS) --out build/signoff/function
 
 # ------------------------------------------------------------------
+# Trial metal change
+# ------------------------------------------------------------------
+
+# The trial change stands in eco/trial as patches, never applied to the working tree. trial-patches applies
+# rtl.patch and model.patch to a copy, regenerates its cases with the model and writes cases.patch from the
+# difference. metal-source applies all three to a copy of its own, which metal-source-check runs.
+TRIAL        := eco/trial
+TRIAL_COPY   := $(BUILD)/trial_copy
+METAL_SOURCE ?= build/pna2_metal/source
+TRIAL_HEADER := '\# ------------------------------------------------------------------' \
+                '\# cases.patch  Bench cases of the trial metal change' \
+                '\# ------------------------------------------------------------------' \
+                '\# Generated by make trial-patches: tests/cases as model/gen_cases.py writes them with rtl.patch and' \
+                '\# model.patch applied. Not edited by hand.' ''
+
+# Folder, patch: every hunk must apply as it stands
+apply_patch   = patch -d $(1) -p1 --fuzz=0 --forward --no-backup-if-mismatch -s -i $(abspath $(2))
+
+# Folder: the sources that the case generator and the bench read
+copy_sources  = rm -rf $(1) && mkdir -p $(1)/tests && cp -r rtl model tb design.json $(1)/ && cp -r tests/cases $(1)/tests/
+
+.PHONY: trial-patches metal-source metal-source-check
+
+trial-patches:
+	$(call copy_sources,$(TRIAL_COPY))
+	$(call apply_patch,$(TRIAL_COPY),$(TRIAL)/rtl.patch)
+	$(call apply_patch,$(TRIAL_COPY),$(TRIAL)/model.patch)
+	$(MAKE) --no-print-directory -C $(TRIAL_COPY) -f model/model.mk cases PYTHON=$(PYTHON) > $(TRIAL_COPY)/cases.log
+	diff -ruN tests/cases $(TRIAL_COPY)/tests/cases > $(TRIAL_COPY)/cases.diff; \
+	  status=$$?; [ $$status -eq 1 ] || { echo "trial-patches: diff exit $$status, the cases must change"; exit 1; }
+	{ printf '%s\n' $(TRIAL_HEADER); \
+	  sed -e '/^diff -ruN /d' -e 's#^--- \(tests/cases/[^\t]*\)\t.*#--- a/\1#' \
+	      -e 's#^+++ $(TRIAL_COPY)/\(tests/cases/[^\t]*\)\t.*#+++ b/\1#' $(TRIAL_COPY)/cases.diff; } > $(TRIAL)/cases.patch
+	patch -p1 --dry-run --fuzz=0 -s -i $(TRIAL)/cases.patch
+	@grep -c '^+++ ' $(TRIAL)/cases.patch | xargs printf 'trial-patches: %s case files in $(TRIAL)/cases.patch\n'
+
+metal-source:
+	$(call copy_sources,$(METAL_SOURCE))
+	$(foreach part,rtl model cases,$(call apply_patch,$(METAL_SOURCE),$(TRIAL)/$(part).patch) &&) true
+	@echo "metal-source: $(METAL_SOURCE) with $(TRIAL)/rtl.patch, model.patch and cases.patch"
+
+# The bench in the patched copy, then its status records against the unpatched cases
+metal-source-check: metal-source
+	$(MAKE) --no-print-directory -C $(METAL_SOURCE) -f tb/sim.mk bench THREADS=$(THREADS) PYTHON=$(PYTHON)
+	$(PYTHON) eco/trial_status.py --before tests/cases --after $(METAL_SOURCE)/tests/cases --word0 0xC500000000000101 \
+	  --thresh 0xC0=0xB0
+
+# ------------------------------------------------------------------
 # Earlier releases
 # ------------------------------------------------------------------
 
@@ -905,11 +1117,12 @@ check-banned-place: $(BUILD)/place.def
 
 release-dry:
 	$(MAKE) --no-print-directory release-build RELEASE=1.0.1 RELEASE_DRY=1
+	$(MAKE) --no-print-directory release-build RELEASE=2.0 RELEASE_DRY=1
 
 ci: tools model-test unit unit-pending-negative function cordic-bounds cordic-bounds-negative front-end-proofs \
-    front-end-proofs-negative mutant-proofs mutant-proofs-negative kit kit-negative place \
-    check-floorplan check-floorplan-negative check-place-negative scan-flush scan-flush-negative xcheck xcheck-negative \
-    check-banned-place early equivalence release-dry release-build-negative
+    front-end-proofs-negative mutant-proofs mutant-proofs-negative kit kit-negative revision-check \
+    revision-check-negative place check-floorplan check-floorplan-negative check-place-negative scan-flush \
+    scan-flush-negative xcheck xcheck-negative check-banned-place early equivalence release-dry release-build-negative
 
 clean:
 	rm -rf $(BUILD) build/signoff/early
