@@ -224,11 +224,11 @@ proc spare_cluster {index spot clock} {
     [$flop findITerm RESET_B] connect $high
     [$flop findITerm Q]       connect [odb::dbNet_create $block "spare_${index}_q"]
 
-    # Gates and ties keep their place and their connections through every repair; the flop stays free, because
-    # the tree builder stops on a flop that it may not touch.
+    # Every cell keeps its place. Gates and ties also keep their connections through every repair, but the flop
+    # is left free of a do-not-touch, because the tree builder stops on a flop that it may not touch.
     dict for {kind inst} $cells {
+        $inst setPlacementStatus FIRM
         if {$kind ne "flop"} {
-            $inst setPlacementStatus FIRM
             set_dont_touch [get_cells [$inst getName]]
         }
     }

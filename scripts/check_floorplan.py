@@ -605,7 +605,7 @@ def check_spares(components, nets, masters, routed, errors, notes):
             xs += [component["place"][0], component["place"][0] + width]
             ys += [component["place"][1], component["place"][1] + height]
             area += width * height
-            if kind != "flop" and component["status"] not in ("FIRM", "FIXED"):
+            if component["status"] not in ("FIRM", "FIXED"):
                 errors.append(f"spares: {name} is {component['status']}, not fixed")
             pins = dict(nets_of(name))
             for pin, direction in masters[component["master"]]["pins"].items():
