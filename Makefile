@@ -709,6 +709,7 @@ handoff: $(BUILD)/final.gds handoff-derates
 	cp $(BUILD)/final.spef $(HANDOFF)/pna.spef
 	cp $(BUILD)/final.odb $(HANDOFF)/pna.odb
 	cp $(BUILD)/final.def $(HANDOFF)/pna.def
+	$(PYTHON) scripts/spare_map.py --def $(BUILD)/final.def --lef $(CELL_LEF) --out $(HANDOFF)/pna_spares.txt
 	$(MAKE) --no-print-directory handoff-sdc
 	$(CHECK_HANDOFF) --design $(LEVEL) $(HANDOFF)
 	$(COMPARE_VIEWS) --design $(LEVEL) --handoff $(HANDOFF) --netlist $(BUILD)/final.v --work $(BUILD)/compare_views
@@ -743,7 +744,7 @@ handoff-negative: handoff-derates handoff-sdc-negative
 	grep -q "check_handoff: FAIL $(LEVEL) pna.lef is missing$$" $(BUILD)/logs/handoff_negative.log
 	grep -q "check_handoff: FAIL $(LEVEL) pna_slow.spef is empty$$" $(BUILD)/logs/handoff_negative.log
 	grep -q "check_handoff: FAIL $(LEVEL) pna_typ.lib lacks b'library (pna_typ)'" $(BUILD)/logs/handoff_negative.log
-	grep -q "check_handoff: FAIL $(LEVEL): 3 of 16 views fail" $(BUILD)/logs/handoff_negative.log
+	grep -q "check_handoff: FAIL $(LEVEL): 3 of 17 views fail" $(BUILD)/logs/handoff_negative.log
 	test ! -e $(HANDOFF_NEGATIVE)/MANIFEST.txt
 	@mkdir -p $(HANDOFF_NEGATIVE)/nominal
 	@mkdir -p $(HANDOFF_NEGATIVE)/nominal_ideal

@@ -36,6 +36,7 @@ VIEWS = (
     ("pna_shift.sdc", b"create_clock"),
     ("pna.odb", None),
     ("pna.def", b"DESIGN pna ;"),
+    ("pna_spares.txt", b"# Spare clusters"),
 )
 
 EXPECTED = {"pna2": VIEWS}
