@@ -13,7 +13,10 @@ S5. A reading of the design signed off at RTL freeze gave findings F1 to F5.
 A reading of release 1.0 as chip integration reads its hand-off gave
 findings H1 to H6, of which H6 was deferred to the next layout of the block.
 A review of the plan of release 2.0, the area-recovered derivative ``pna2``,
-gave findings D1 to D11. Table 1 lists every finding with the fix taken and the test or run that
+gave findings D1 to D11. A reading of release 2.0 as chip integration reads
+its hand-off gave findings K1 to K4, and a review of the plan of release 2.1
+(spare cells, metal revision and the metal-only change) gave cases E1 to E3.
+Table 1 lists every finding with the fix taken and the test or run that
 covers it. Bench runs are named as in ``design.json`` (``test=NAME``), unit
 tests by their file in ``tests/unit/``.
 
@@ -175,6 +178,36 @@ tests by their file in ``tests/unit/``.
                   was the densest region of the first plan               100 um window) and no overflowing gcell, against
                                                                          49.9% in the middle band, so the zone was not
                                                                          widened
+   K1   serious   the chip's floorplan and schedule are frozen around    70 spare clusters on a grid over the rows, every       ``make check-floorplan`` (count,
+                  the block, and release 2.0 has no spare cell, so any   standard cell within 150 um of one, kept through       area, reach, contents; a layout
+                  later change needs every mask again                    every repair, and a scripted metal-only stage          with one cluster removed must fail),
+                                                                         (``flow/metal_eco.tcl``) proved on a trial change      sign-off of ``signoff/pna2.toml``
+                                                                                                                                and ``signoff/pna2_metal.toml``
+   K2   moderate  releases 1.0.1 and 2.0 send the same words, so a       word 0 of the status record carries the base           ``test=config``, ``test=reset_core``,
+                  status record cannot tell which layout answered it     revision 0x01 and the metal revision from eight tie    ``test=stop_load``,
+                                                                         pairs (``pna_metal_rev``), read as signals             ``tests/unit/pna_readout_tb.sv``,
+                                                                                                                                ``make revision-check`` on the
+                                                                                                                                synthesized and final netlists
+   K3   moderate  the clock is routed on default rules in channels 87%   double spacing on the 702 clock nets at the top of     run 33, ``make clock-ndr-compare``
+                  full, no analysis reads coupling, and the trim holds   the trees where global routing has room (18% less      (integration notes Section 12),
+                  the spread with 30 ps to the bound                     coupling there); the 2,373 nets that drive leaf        run 32's clock report (0.123 ns)
+                                                                         buffers stay on the default rule, since the trim
+                                                                         reroutes them
+   K4   minor     plain fill rests on a comment that the kit's decap     the kit's deck passes both decap cells beside every    ``make decap-drc``,
+                  cells break rule M1.b, with no report behind it        master of the block and after routing, so decap now    ``make decap-drc-routed``,
+                                                                         fills every gap of four sites or more                  ``make decap-drc-negative``
+                                                                                                                                (integration notes Section 13)
+   E1   serious   a spare flop off the chains breaks full scan and the   each spare ``sdfbbp_1`` has D tied low, scan enable    ``make scan-flush`` and the
+                  scan flush, and leaves a flop that scan can neither    on ``scan_en``, and is stitched into a chain of its    floorplan check's chain counts,
+                  load nor observe once used                             domain, the chains balanced within one                 with the spares in
+   E2   serious   the trial changes THRESH's reset value and the         the trial's RTL, model and case changes are patches    ``make metal-signoff``, part of
+                  revision, so the bench cases and ``equiv`` fail under  in ``eco/trial/`` applied to a copy, with its own      ``make signoff``
+                  ``signoff/pna2.toml``                                  configuration ``signoff/pna2_metal.toml`` and a
+                                                                         ``[frozen]`` table on the released layout
+   E3   serious   a spare flop hung on the nearest leaf lands on the     each spare flop is joined to the ``clk`` or            ``make clock-report`` on both
+                  SRAM branch or a gated leaf, or crosses into           ``host_clk`` port net before the tree is built, by     layouts, the floorplan check (no
+                  ``host_clk`` unsynchronized                            the domain of its nearest register, so the tree        spare flop behind a clock gate or
+                                                                         builder balances it with the free registers            the SRAM branch)
    ===  ========  =====================================================  =====================================================  ====================================
 
 The mutants of row F3 are those that the sign-off of the function left

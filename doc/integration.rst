@@ -18,7 +18,10 @@ are brought out on TopMetal1, and TopMetal2 is left to the chip.
 
 Release 2.0 is one design, built on the updated kit (Section 9) from its
 first synthesis, and the chip receives its views. Its ports, packets and
-timing budgets are those of release 1.0.1.
+timing budgets are those of release 1.0.1. Release 2.1 keeps the level,
+outline, pins, grid and SRAM places of release 2.0, and adds 70 spare-cell
+clusters, the block revision in word 0 of the status record, and a scripted
+metal-only change (Section 14). It reads 0x0100 there.
 
 The tables of measured figures marked "release 1.0.1" give the figures of
 that release's run 12 layout and hand-off (die 1,908.03 x 1,272.02 um). They
@@ -64,7 +67,9 @@ Table 1.
    ``pna_shift.sdc``         constraints of mode ``shift``, written
                              on the routed layout, reading no file
    ``pna.def``               routed DEF, written before extraction
-   ``pna.odb``               the layout tool's database
+   ``pna.odb``               the layout tool's database, from which
+                             a metal-only change starts
+   ``pna_spares.txt``        spare-cell map (Section 14)
    ========================  ========================================
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``. It
@@ -256,6 +261,23 @@ report gives the arrival of every group. On the layout of run 26 (commit
 The SRAM clock advance of that layout is 0.652 (``bank0``) to 0.683 ns
 (``power1``) at slow, 0.400 to 0.414 ns at typical and 0.268 to 0.285 ns at
 fast.
+
+Release 2.1 adds the 70 spare flops to the trees, 69 on ``clk`` and one on
+``host_clk``, and routes the upper clock nets with double spacing (Section
+12). On the layout of run 32 (commit ``71e6d70``) the report reads:
+
+.. code-block:: text
+
+   corner clock      sinks  mean (ns)   min (ns)   max (ns)  skew (ns)
+   slow   clk         6754      1.793      1.725      1.848      0.123
+   slow   host_clk     100      0.623      0.618      0.626      0.009
+   typ    clk         6754      1.129      1.082      1.171      0.089
+   typ    host_clk     100      0.391      0.389      0.395      0.006
+   fast   clk         6754      0.757      0.719      0.799      0.080
+   fast   host_clk     100      0.260      0.257      0.263      0.007
+
+Its SRAM clock advance is 0.704 (``bank1``) to 0.737 ns (``power1``) at
+slow.
 
 6 Port Timing
 =============
@@ -719,3 +741,265 @@ the largest differences in ps.
 The own constraints give the slacks of sign-off (Section 6). No message was
 printed by any session, and the constraints as read were the same in both.
 Run 16 at ``1881210`` gave the same slacks.
+
+12 Clock Nets
+=============
+
+No crosstalk analysis is made on the block, and release 2.0 routed its clock
+trees on the default rule. Release 2.1 gives the upper nets of the trees a
+rule of double spacing where global routing has room.
+
+A clock net lies above the leaves when it is reached from ``clk`` or
+``host_clk`` through buffers, inverters and clock gates and none of its loads
+is a register or SRAM clock pin. The rule ``clock_double_spacing`` of
+``flow/clock_ndr.tcl`` keeps the default width and doubles the minimum
+spacing on Metal2 to Metal5, from 0.21 to 0.42 um. The route stage gives it
+to every net above the leaves except those that drive leaf buffers, ahead of
+its global route. Those nets stay on the default rule because the trim stage
+hangs registers on them when it removes a leaf buffer and routes them again.
+With the rule on them as well, the trim of a trial layout of run 31 ended at
+a spread of 0.154 ns, over the bound. A trial global route follows, the rule is taken off
+each net whose route crosses a gcell used beyond its adjusted capacity, and
+the trial is repeated, five times at most, until no net loses it. On the
+release 2.1 layout, 713 of the 3,086 nets above the leaves took the rule,
+2,373 drive leaf buffers, and after the third trial 702 kept it.
+``PNA_CLOCK_NDR=0`` leaves every clock net on the default rule.
+
+Run 33, ``make clock-ndr-compare LAYOUT_THREADS=6``, routes, trims and
+finishes both layouts from one copy of the clock-stage database of release
+2.1 (``build/pna2/clock.odb`` of commit ``71e6d70``), on three threads each, and
+prints the figures of ``scripts/clock_ndr_compare.py``. Table 19 gives them,
+with the report in each layout's folder that gives each figure. The overflow
+is counted in tracks above the adjusted capacity of the route stage's layer
+adjustments, and in both layouts no gcell edge is short of real tracks. The
+wire capacitance is read from the extraction of the routed layout before the
+trim (``trim_0.spef``), where both layouts have the same netlist, and from
+the final one.
+
+.. table:: Table 19. Clock nets without and with the rule, run 33
+
+   ===========================================  =========  =========  =====================================
+   Figure                                       Without    With       Source
+   ===========================================  =========  =========  =====================================
+   Nets with the rule                           0          702        ``final.def``
+   Overflow, first global route (tracks)        3          9          ``logs/route.log``
+   Overflow, last global route (tracks)         3          4          ``reports/congestion.rpt``
+   Overflowing gcells, all                      3          4          ``reports/congestion.rpt``
+   Overflowing gcells with a clock net          2          4          ``reports/congestion.rpt``
+   Overflowing gcells with a ruled net          0          1          ``reports/congestion.rpt``
+   DRC violations, detailed route               0          0          ``reports/route_drc.rpt``
+   clk leaf spread before the trim, slow (ns)   0.206      0.191      ``logs/trim.log``
+   clk register spread, slow (ns)               0.120      0.123      ``scripts/clock_report.tcl``
+   clk register spread, typ (ns)                0.087      0.089      ``scripts/clock_report.tcl``
+   clk register spread, fast (ns)               0.074      0.080      ``scripts/clock_report.tcl``
+   Capacitance above the leaves, routed (pF)    21.867     21.227     ``trim_0.spef``
+   of which coupling, routed (pF)               6.366      5.254      ``trim_0.spef``
+   Capacitance of all clock nets, routed (pF)   32.864     32.239     ``trim_0.spef``
+   Capacitance above the leaves, final (pF)     21.520     20.761     ``final.spef``
+   of which coupling, final (pF)                6.280      5.126      ``final.spef``
+   Capacitance of all clock nets, final (pF)    32.573     31.875     ``final.spef``
+   Setup WNS, slow, route stage (ns)            +0.232     +0.230     ``reports/global_repair_timing.rpt``
+   Hold WNS, slow, route stage (ns)             +0.233     +0.230     ``reports/global_repair_timing.rpt``
+   Setup WNS, fast, route stage (ns)            +3.169     +3.212     ``reports/global_repair_timing.rpt``
+   Hold WNS, fast, route stage (ns)             +0.100     +0.101     ``reports/global_repair_timing.rpt``
+   Setup WNS, slow, final (ns)                  +0.362     +0.228     ``reports/final_timing.rpt``
+   Hold WNS, slow, final (ns)                   +0.212     +0.244     ``reports/final_timing.rpt``
+   Setup WNS, fast, final (ns)                  +3.146     +3.154     ``reports/final_timing.rpt``
+   Hold WNS, fast, final (ns)                   +0.077     +0.072     ``reports/final_timing.rpt``
+   ===========================================  =========  =========  =====================================
+
+The layout with the rule is the release layout. The rule takes 1.15 pF
+(18%) of coupling off the nets above the leaves, where a neighbour's
+coupling would move every register behind them at once, and routes with no
+DRC violation. One overflowing gcell of the final global route carries a
+ruled net, by one track, with free tracks left on the edge. The trim brings
+both layouts to about the same spread, 0.123 ns with the rule against 0.120
+without. The cost is setup slack at slow on the flow's extraction, +0.228 ns
+against +0.362 ns, after the trim removed leaf buffers in both. The rule is
+kept, because the slack stays positive with margin and the spread within its
+bound, while the coupling it removes is the part of the tree that no check
+here reads.
+
+13 Decoupling
+=============
+
+The rows of the block are filled with the kit's decap cells wherever four
+sites or more are free, and with its plain fill cells in the narrower gaps
+(``flow/route.tcl``, and ``flow/trim.tcl`` when it fills again). Release 2.0
+placed plain fill alone, so its only decoupling capacitance was that of its
+wells, its cells and the eight SRAMs. In the release 2.1 layout of run 32 the decap
+cells are 45,424 ``sg13g2_decap_8`` and 11,467 ``sg13g2_decap_4``.
+
+The kit has the two decap cells of Table 20, each one NMOS and one PMOS gate of
+1 um length tied across the supplies (the kit's SPICE netlist). Neither the
+Liberty nor the LEF gives their capacitance. The Liberty marks them as decap
+cells and ``dont_use``.
+
+.. table:: Table 20. Decap cells of the kit
+
+   ==================  ==========  ===============  ==================
+   Cell                Width (um)  Gate area (um2)  Leakage, typ (pW)
+   ==================  ==========  ===============  ==================
+   ``sg13g2_decap_4``  1.92        1.42             395.6
+   ``sg13g2_decap_8``  3.36        2.84             791.2
+   ==================  ==========  ===============  ==================
+
+Release 2.0 left them out because they were taken to break rule M1.b
+(Metal1 space, 0.18 um) of the kit's deck. ``make decap-drc`` runs that deck through
+its ``run_drc.py`` on rows laid as the placer lays them, N and FS in turn with
+shared rails, from the kit's own cell layouts (``scripts/decap_row.py``). The
+decap rows hold both decap cells abutting each other in every orientation,
+each of the 50 standard-cell masters of the run 26 layout in N, FN, FS and S
+with a decap cell on either side in both orientations of its row, and each
+decap cell alone. The fill rows hold the same with the four fill cells, and
+no cell alone, since a lone ``sg13g2_fill_1`` breaks pSD.k of the extra rules.
+They are the control and must be clean. Each run counts the markers by rule
+and by the placed cells that a marker touches (``scripts/decap_drc.py``), and
+fails when the deck does not run or leaves no report holding M1.b.
+``make decap-drc-negative`` requires a fill row with Metal1 0.10 um from its
+rail to fail as a control on M1.b.
+
+``make decap-drc-routed`` replaces the fill of the routed database of run 26
+(``route.odb``) by decap after detailed routing, with fill cells only in gaps
+narrower than ``sg13g2_decap_4`` (``scripts/decap_fill.tcl``). The layout is
+merged to GDS as ``make gds`` merges it. The deck then runs on the window
+x = 450 to 600 um, y = 300 to 450 um, the densest in Metal1 wiring, and its
+Metal1 table on the whole block. The routed layout with its own fill is the
+control. In the window run every cell that reaches into the window is kept
+whole and the wires run 2 um past it, and only markers inside the window are
+counted. The deck runs as sign-off runs it on a block of this size, without
+density and, unless stated, without the extra rules. The runs and their
+results are given in Table 21.
+
+.. table:: Table 21. The kit's DRC on decap cells
+
+   ===============================  ==============  ===========  =======  ========
+   Layout                           Rules           Cells        Markers  Time (s)
+   ===============================  ==============  ===========  =======  ========
+   decap rows                       main            2,472        0        44
+   fill rows, control               main            5,056        0        53
+   decap rows                       main and extra  2,472        0        103
+   fill rows, control               main and extra  5,056        0        146
+   routed with decap, window        main            3,174        0        52
+   routed with fill, window         main            2,461        0        45
+   routed with decap, whole block   Metal1 table    169,910      0        244
+   routed with fill, whole block    Metal1 table    132,117      0        172
+   ===============================  ==============  ===========  =======  ========
+
+Cells are the placed cells, fill and decap included. Each run ends on
+one verdict line, as in this excerpt of ``make decap-drc`` and
+``make decap-drc-routed``:
+
+.. code-block:: text
+
+   decap_drc: decap row, main rules: clean, 590 rules of the main rules on 2472 placed cells, 44 s
+   decap_drc: decap row, main and extra rules: clean, 862 rules of the main and extra rules on 2472 placed cells, 103 s
+   decap_drc: routed decap, window, main rules: clean, 590 rules of the main rules on 3174 placed cells in window 450 300 600 450, 52 s
+   decap_drc: routed decap, block, table metal1: clean, 6 rules of the table metal1 on 169910 placed cells, 244 s
+
+The deck passes the decap cells in every case run: alone, abutting each
+other, beside every master of the block in every orientation, and in the
+routed block when they replace its fill after detailed routing. No run gave
+a marker of M1.b or of any other rule. Markers outside the window, where the
+window cuts wires and leaves pins without their cells, were the same in
+number and rule with decap and with fill.
+
+The flow therefore places them as the fill they can replace, ahead of
+detailed routing, so that the router sees them. The 56,891 decap cells of
+the run 32 layout cover 660,144 um2 and hold 145,287 um2 of gate, for a
+leakage of 40.5 uW at the typical corner, which the fill did not draw. The
+kit gives no capacitance for them, so the decoupling they add is not
+quantified here, and the block's own drop analysis (Section 4) is static
+and takes no credit for it. Sign-off's DRC of the whole layout checks them
+with every other cell.
+
+14 Spare Cells and Metal-Only Changes
+=====================================
+
+The block carries 70 spare clusters, so that a change of function or a
+timing repair found after the base layers are made can be done in metal and
+via layers alone. ``flow/spares.tcl`` lays them on a grid of 10 by 7 over the
+rows after the first global placement, each at the nearest place clear of
+the SRAMs, their halos and the placement blockages, so that every standard
+cell has a cluster within 150 um. Each cluster holds the cells of Table 22 in
+two abutting rows and keeps its place through every later stage.
+
+.. table:: Table 22. Cells of a spare cluster
+
+   =====================  ======  ==========================================
+   Cell                   Count   Connections as built
+   =====================  ======  ==========================================
+   ``sg13g2_inv_2``       2       input on the cluster's tielo, output open
+   ``sg13g2_nand2_2``     2       inputs on the tielo, output open
+   ``sg13g2_nor2_2``      2       inputs on the tielo, output open
+   ``sg13g2_mux2_2``      1       inputs on the tielo, output open
+   ``sg13g2_a21oi_2``     1       inputs on the tielo, output open
+   ``sg13g2_o21ai_1``     1       inputs on the tielo, output open
+   ``sg13g2_xor2_1``      1       inputs on the tielo, output open
+   ``sg13g2_buf_4``       1       input on the tielo, output open
+   ``sg13g2_sdfbbp_1``    1       D on the tielo, SET_B and RESET_B on the
+                                  tiehi, scan enable on ``scan_en``, in a
+                                  scan chain of its clock, clock on an
+                                  ungated leaf of ``clk`` or ``host_clk``
+   ``sg13g2_tielo``       1       net ``spare_N_low``
+   ``sg13g2_tiehi``       1       net ``spare_N_high``
+   =====================  ======  ==========================================
+
+The gates and ties are kept from every repair by a do-not-touch. The flop is
+a working scan flop: it takes the clock of its nearest register before the
+tree is built, and the cluster nearest the ``host_clk`` registers takes
+``host_clk``, so the tree balances the spare flops with the free registers
+and no spare flop sits behind a clock gate or on the SRAM branch. A change
+that needs a load enable on a spare flop builds it with the cluster's
+``mux2_2``, and uses the flop on the clock and in the chain it was built with.
+
+``pna_spares.txt`` of the hand-off gives each cluster's box, the clock net of
+its flop, and the master, place and orientation of each cell, as
+``scripts/spare_map.py`` reads them from the routed DEF. The eight pairs of
+tie cells of the metal revision (``u_metal_rev.u_bit0_high`` and
+``u_bit0_low`` to ``u_bit7_high`` and ``u_bit7_low``) stand side by side beside
+the cell that reads each bit. A metal-only change adds one to the metal
+revision in bits [7:0] of status word 0 by moving bit nets to the other cell
+of their pairs.
+
+14.1 Patch Format
+-----------------
+
+A metal-only change is a patch read by ``flow/metal_eco.tcl``: one change a
+line, in the order given, with names as the routed DEF writes them and ``#``
+starting a comment. Table 23 gives the three kinds of line.
+
+.. table:: Table 23. Lines of a patch
+
+   ====================================  ===================================================
+   Line                                  Meaning
+   ====================================  ===================================================
+   ``net NAME``                          makes a new net, which must not exist
+   ``disconnect INST PIN NET``           breaks the pin off the net, which must be the one
+                                         the pin is on
+   ``connect INST PIN NET``              joins a free pin to an existing net
+   ====================================  ===================================================
+
+The stage refuses a patch that names an unknown instance, pin or net, joins
+an output of a design cell whose outputs were all open, or leaves an input
+open. No instance is added, removed, moved, resized or turned. The patch is
+written by hand from the synthesis of the changed RTL, cone by cone: each
+register keeps its name, so the cones of the changed registers are compared
+between the two netlists and rebuilt from spare cells near them.
+
+14.2 Running the Stage
+----------------------
+
+The stage starts from the routed database of the release, ``pna.odb`` of the
+hand-off (``build/pna2/final.odb``). It applies the patch, takes the wires off
+the nets that the patch touched, and routes those nets on Metal1 to Metal5
+with every other net held under a do-not-touch, then extracts and writes
+DEF, netlist, SPEF and GDS under ``build/pna2_metal``. A spare whose pins a
+neighbouring wire covers can make the router move that wire, so
+``scripts/metal_eco_compare.py`` compares the new DEF with the released one
+and fails when a net outside the patch was rerouted; another cluster is then
+taken. The change has its own sign-off configuration, which takes the
+synthesis of the patched RTL as its reference and freezes the base layers,
+pins, pin order and outline of the released layout, and runs the project's
+clock, hold-buffer, banned-cell, revision, reset and scan checks on the new
+layout (``make metal-signoff``).
