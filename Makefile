@@ -1037,7 +1037,8 @@ function: $(KIT_BUILD)/kit_update.log
 
 # The trial change stands in eco/trial as patches, never applied to the working tree. trial-patches applies
 # rtl.patch and model.patch to a copy, regenerates its cases with the model and writes cases.patch from the
-# difference. metal-source applies all three to a copy of its own, which metal-source-check runs.
+# difference. metal-source applies all three to a copy of its own, whose design.json and bench then name the
+# copy's files from the project's root, where sign-off runs the bench; metal-source-check runs that bench.
 TRIAL        := eco/trial
 TRIAL_COPY   := $(BUILD)/trial_copy
 METAL_SOURCE ?= build/pna2_metal/source
@@ -1071,11 +1072,13 @@ trial-patches:
 metal-source:
 	$(call copy_sources,$(METAL_SOURCE))
 	$(foreach part,rtl model cases,$(call apply_patch,$(METAL_SOURCE),$(TRIAL)/$(part).patch) &&) true
+	$(PYTHON) eco/metal_source.py $(METAL_SOURCE)
 	@echo "metal-source: $(METAL_SOURCE) with $(TRIAL)/rtl.patch, model.patch and cases.patch"
 
 # The bench in the patched copy, then its status records against the unpatched cases
 metal-source-check: metal-source
-	$(MAKE) --no-print-directory -C $(METAL_SOURCE) -f tb/sim.mk bench THREADS=$(THREADS) PYTHON=$(PYTHON)
+	$(MAKE) --no-print-directory -f tb/sim.mk bench THREADS=$(THREADS) PYTHON=$(PYTHON) BENCH_DIR=$(METAL_BUILD)/bench \
+	  RTL_FILES="$(METAL_RTL)" TB_FILES=$(METAL_SOURCE)/tb/pna_tb.sv CELL_FILES="$(wildcard $(METAL_SOURCE)/tb/cells/*.v)"
 	$(PYTHON) eco/trial_status.py --before tests/cases --after $(METAL_SOURCE)/tests/cases --word0 0xC500000000000101 \
 	  --thresh 0xC0=0xB0
 

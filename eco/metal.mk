@@ -7,8 +7,8 @@ METAL_CONFIG  := signoff/pna2_metal.toml
 METAL_PATCH   := eco/trial/netlist.patch
 METAL_SOURCE  := $(METAL_BUILD)/source
 METAL_REVISION = 0x01
-METAL_RTL      = $(addprefix $(METAL_SOURCE)/,$(shell $(PYTHON) -c 'import json; \
-                 print(" ".join(json.load(open("$(METAL_SOURCE)/design.json"))["files"]))' 2>/dev/null))
+METAL_RTL      = $(shell $(PYTHON) -c 'import json; \
+                 print(" ".join(json.load(open("$(METAL_SOURCE)/design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: metal-synth metal-eco metal-gds metal-compare metal-compare-negative metal-checks metal-signoff
 
