@@ -731,7 +731,7 @@ handoff-derates:
 # A copy of the hand-off without its abstract, with an empty slow SPEF and with the slow Liberty in place
 # of the typical one must fail on those three views and leave no manifest. The copy is hard-linked, so each view
 # is removed before it is replaced. A slow view timed on the nominal extraction must fail the comparison with the
-# block on the slow SPEF, the empty SPEF must fail it as unmeasured, and a tolerance of 2 ps must fail on the
+# block on the slow SPEF, the empty SPEF must fail it as unmeasured, and a tolerance of 1 ps must fail on the
 # typical view's interpolation bound and timer difference. The plain view given as the derated one must fail the
 # writer's margin check, and reset arcs that keep the tree's credit must fail the move of the ideal-clock arcs.
 handoff-negative: handoff-derates handoff-sdc-negative
@@ -766,7 +766,7 @@ handoff-negative: handoff-derates handoff-sdc-negative
 	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_empty > $(BUILD)/logs/compare_empty.log
 	grep -q "compare_views: FAIL $(LEVEL) pna_slow: cannot measure: .*pna_slow.spef is missing or empty" \
 	  $(BUILD)/logs/compare_empty.log
-	! $(COMPARE_VIEWS) --design $(LEVEL) --handoff $(HANDOFF) --view pna_typ --tolerance 0.002 \
+	! $(COMPARE_VIEWS) --design $(LEVEL) --handoff $(HANDOFF) --view pna_typ --tolerance 0.001 \
 	  --netlist $(BUILD)/final.v --work $(HANDOFF_NEGATIVE)/compare_tight > $(BUILD)/logs/compare_tight.log
 	grep -q "compare_views: FAIL $(LEVEL) pna_typ: interpolation bound .* whose derivation no longer holds" \
 	  $(BUILD)/logs/compare_tight.log

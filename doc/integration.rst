@@ -651,8 +651,12 @@ it lacks the 12% of extra wire capacitance. It is 75 ps pessimistic at
 ``ingress``, where the missing capacitance shortens the capture clock's
 insertion delay more than the data path. The same
 target requires the comparison to fail on an empty SPEF and on a tolerance of
-2 ps, which lies below the bounds of ``pna_typ.lib``, and the move of the
+1 ps, which lies below the bounds of ``pna_typ.lib``, and the move of the
 reset pins to fail when the view with ideal clocks and the view are swapped.
+The tolerance of this bad input was 2 ps until release 2.0. On the release
+2.1 layout the typical view's interpolation bound (1.1 ps) and timer
+difference (0.8 ps) add up to less than 2 ps, so 2 ps no longer lies below
+them.
 Table 17 keeps the view's own reset arcs, as release 1.0 had them.
 
 .. table:: Table 17. Slow view on the nominal extraction against the block, release 1.0.1, handoff-negative run of d7f5c8b
