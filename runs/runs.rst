@@ -50,6 +50,15 @@ something has a record of its own in this folder.
    28   c614a72  hand-off       n/a          n/a       n/a          n/a       n/a    848,466      ``run28_handoff.txt``
    29   1881210  sign-off       +0.567       0.000     +0.067       0         0      1,001,464    ``run29_release_build.txt``
    29   1881210  ECO sign-off   +0.361       0.000     +0.078       0         0      1,001,464    ``run29_release_build.txt``
+   30   c614a72  sign-off       +0.385       0.000     +0.073       0         0      848,466      ``run30_release_build.txt``
+   31   trial    GDS            +0.195       0.000     +0.082       0         0      n/a          ``032_signoff.rst``
+   31   trial    GDS            +0.296       0.000     +0.083       0         0      n/a          ``032_signoff.rst``
+   31   trial    GDS            +0.276       0.000     +0.076       0         0      n/a          ``032_signoff.rst``
+   32   71e6d70  sign-off       +0.246       0.000     +0.064       0         0      860,521      ``032_signoff.rst``
+   32   71e6d70  ECO sign-off   n/a          n/a       n/a          0         n/a    n/a          ``034_metal_trial.rst``
+   33   71e6d70  GDS            +0.362       0.000     +0.077       0         0      n/a          integration notes, Section 12
+   33   71e6d70  GDS            +0.228       0.000     +0.072       0         0      n/a          integration notes, Section 12
+   34   28193ed  ECO sign-off   +0.246       0.000     +0.064       0         0      860,521      ``034_metal_trial.rst``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -117,3 +126,39 @@ rebuilt both layouts, gave SIGNOFF PASS for the frozen and ECO
 configurations (the lock not applicable in the clone) and passed the
 project's own checks, in 73 minutes on 8 threads. The figures it recorded
 equal those committed at ``1881210``.
+
+Run 30 is ``make release-build RELEASE=2.0`` in the main tree at
+``c6260ee``. It cloned release 2.0's commit ``c614a72`` into
+``build/releases/2.0`` and ran that commit's own ``make signoff``, which
+rebuilt the layout, gave SIGNOFF PASS (the lock not applicable in the clone)
+and passed the project's own checks, in 39 minutes on 6 threads. The figures
+it recorded equal those committed at ``c614a72``.
+
+Run 31 is the trial of the release 2.1 flow in the main tree before commit
+``96ba2ce``, with the spare flops not yet fixed in place and plain fill: one
+clock-stage database routed, trimmed and finished with the clock rule on
+every net above the leaves (first row, register spread 0.154 ns after the
+trim), without the rule (0.135 ns) and with the rule off the nets that drive
+leaf buffers (0.140 ns), the flow kept. Its figures are the flow's own
+extraction at slow, hold at fast. In runs 31 to 33 no gcell edge is short of
+real tracks, and the tracks over the adjusted capacity are counted in the
+integration notes, Section 12.
+
+Run 32 is ``make signoff`` from a clean checkout of ``71e6d70``, release
+2.1's flow, which gave SIGNOFF PASS for ``signoff/pna2.toml`` with every
+project check passing (``run32_signoff.txt``). Its area is sign-off's
+routed cell area with the spares. It then applied the metal-only trial,
+whose sign-off failed gatesim: the trial's design.json named its files from
+the copy's folder, and sign-off, which reads them from the project's root,
+compiled the unpatched RTL and cases, which the patched netlists did not
+match. The run was stopped in its DRC. Run 33 is ``make
+clock-ndr-compare`` in the main tree at ``71e6d70``: both layouts from run
+32's clock-stage database, without the clock rule (first row) and with it,
+on the flow's extraction, hold at fast.
+
+Run 34 is ``make metal-signoff`` in run 32's checkout brought to
+``28193ed``, whose trial copy names its files from the project's root. It
+gave SIGNOFF PASS for ``signoff/pna2_metal.toml`` on run 32's layout with
+the trial patch applied, and every project check of the changed layout
+passed (``run34_metal_signoff.txt``). Its figures are the pna2_metal rows of
+``signoff.csv``.

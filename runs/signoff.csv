@@ -18,19 +18,35 @@ pna,wire_length_um,2.99496e+06
 pna2,bench_residual_latency_cycles,22
 pna2,bench_samples_per_cycle,1
 pna2,bench_spectrum_cycles,5225
-pna2,cell_area_um2,848466
+pna2,cell_area_um2,860521
 pna2,core_area_um2,2.05093e+06
 pna2,die_area_um2,2.14254e+06
 pna2,excepted_endpoints,13924
 pna2,exceptions,10
-pna2,hold_slack_ns,0.072811
+pna2,hold_slack_ns,0.063813
 pna2,max_delays_ns,7.5
 pna2,period_ns,7.518
-pna2,power_mw,43.7042
-pna2,setup_slack_ns,0.385233
-pna2,synth_cells,38169
-pna2,timed_endpoints,41256
-pna2,wire_length_um,2.4101e+06
+pna2,power_mw,43.1406
+pna2,setup_slack_ns,0.245647
+pna2,synth_cells,38139
+pna2,timed_endpoints,41396
+pna2,wire_length_um,2.42297e+06
+pna2_metal,bench_residual_latency_cycles,22
+pna2_metal,bench_samples_per_cycle,1
+pna2_metal,bench_spectrum_cycles,5225
+pna2_metal,cell_area_um2,860521
+pna2_metal,core_area_um2,2.05093e+06
+pna2_metal,die_area_um2,2.14254e+06
+pna2_metal,excepted_endpoints,13924
+pna2_metal,exceptions,10
+pna2_metal,hold_slack_ns,0.063812
+pna2_metal,max_delays_ns,7.5
+pna2_metal,period_ns,7.518
+pna2_metal,power_mw,43.1456
+pna2_metal,setup_slack_ns,0.245647
+pna2_metal,synth_cells,38085
+pna2_metal,timed_endpoints,41396
+pna2_metal,wire_length_um,2.42466e+06
 pna_eco,bench_residual_latency_cycles,22
 pna_eco,bench_samples_per_cycle,1
 pna_eco,bench_spectrum_cycles,5225

@@ -6,15 +6,17 @@ down-converter's complex stream, converts every sample to phase, follows that
 phase with a second-order loop that runs free across the gaps between bursts,
 and averages the residual phase of the stitched bursts into 256-bin
 phase-noise spectra. Spectra and per-burst records leave on a 64-bit
-AXI4-Stream in the host clock domain. Release 2.0 (level `pna2`) is the
-same block recovered to 88.3% of release 1.0.1's die: one flat level of
-38,169 synthesized cells and eight SRAMs in a die of 1,792.71 x 1,195.14 um,
-built on the updated kit from its first synthesis. Release 1.0.1, signed off
-at 49,837 cells, stays buildable from its own commit (Releases below).
+AXI4-Stream in the host clock domain. Release 2.1 (level `pna2`) is
+release 2.0 with 70 spare-cell clusters designed in, the block revision in
+the status record, and a scripted metal-only change proved on a trial: one
+flat level of 38,139 synthesized cells, 980 spare cells and eight SRAMs in
+release 2.0's die of 1,792.71 x 1,195.14 um, 88.3% of release 1.0.1's, on
+the updated kit. Releases 1.0.1 and 2.0 stay buildable from their own
+commits (Releases below).
 
 ![Routed layout of pna2](doc/layout.png)
 
-The picture is the routed pna2 of run 26 (`make doc-picture`). The west
+The picture is the routed pna2 of run 32 (`make doc-picture`). The west
 zone holds the front end and correlator, the three SRAM rows hold the FFT
 buffers with the twiddle and window tables (top and middle) and the power
 buffers (bottom), and the readout sits at the east edge with its pins in bus
@@ -22,64 +24,60 @@ order.
 
 ## Status
 
-**Release 2.0 is signed off at the die goal and released.** Run 26, `make signoff` from
-a clean checkout of commit `8590780` (33 minutes on 8 threads), rebuilt
-pna2 from its committed files on the updated kit to GDS and gave SIGNOFF
-PASS for `signoff/pna2.toml` (30 checks), with the die at 2,142,539 um2
-against at most 2,184,300. Every project check passed: floorplan and
-utilization, banned cells, hold-buffer share, the clock report (register
-spread of `clk` 0.120 ns at the slow corner against 0.15), unknown outputs
-after reset and the scan flush (`runs/run26_signoff.txt`,
-`runs/026_signoff.rst`). Nothing is listed as open. Run 27,
-`signoff run signoff/pna2.toml --release` in that checkout brought to the
-release commit `c614a72`, gave SIGNOFF PASS with the release bars (31
-checks, the recorded figures compared), and run 28, `make handoff` and
-`make handoff-negative` on the same layout, passed every hand-off check
-(`runs/run27_release.txt`, `runs/run28_handoff.txt`).
+**Release 2.1 is signed off at the die goal, with its metal-only trial.**
+Run 32, `make signoff` from a clean checkout of commit `71e6d70` (8
+threads), rebuilt pna2 from its committed files on the updated kit to GDS
+and gave SIGNOFF PASS for `signoff/pna2.toml` (30 checks, the lock among
+them), with the die at 2,142,539 um2 against at most 2,184,300. Every
+project check passed: floorplan, utilization and spares, banned cells,
+hold-buffer share, the clock report (register spread of `clk` 0.123 ns at
+the slow corner against 0.15, spare flops included), the revision ties of
+the final netlist, unknown outputs after reset and the scan flush
+(`runs/032_signoff.rst`). The same run applied the trial patch to the
+routed layout by the metal-only stage. Its sign-off failed there, because
+the trial's copy named its files in a way that sign-off read from the
+project's root, and run 34, `make metal-signoff` in that checkout brought
+to `28193ed`, gave SIGNOFF PASS for `signoff/pna2_metal.toml`: its frozen
+check found no cell added, removed, resized or moved and the base layers
+equal, and every project check passed on the changed layout
+(`runs/034_metal_trial.rst`).
 
-The area levers of the plan took the synthesized area with scan flops from
-910,108 um2 (release 1.0.1's RTL on the updated kit, run 17) to 732,170 um2
-(run 21), and the outline was fixed from that at 56.04%. Each lever's return
-is in `runs/021_area_levers.rst`, and review rows D1 to D11 are in
-`doc/design_review.rst`.
-
-Release 1.0.1 is signed off: run 14, `make signoff` from a clean checkout of
-`98fb1b3`, gave SIGNOFF PASS for its frozen and ECO configurations, and run
-15, `signoff run --release` at `1881210`, passed the release bars
-(`runs/run14_signoff.txt`, `runs/run15_release.txt`). Its configurations
-left the head with the RTL of release 2.0 and are rebuilt from its commit by
-`make release-build RELEASE=1.0.1`, which run 29 did in full: SIGNOFF PASS
-for both configurations and every project check, with the figures of its
-record.
+Release 2.0 is rebuilt from its commit by `make release-build RELEASE=2.0`,
+which run 30 did in full: SIGNOFF PASS and every project check, with the
+figures of its record (`runs/run30_release_build.txt`). Release 1.0.1 was
+rebuilt the same way by run 29.
 
 ## Targets and results
 
 Each target of the specification is given against the result of release
-2.0 (run 26, commit `8590780`) and of release 1.0.1's ECO design on the same
-kit (run 12, commit `85fd216`). Runs are listed in `runs/runs.rst`.
+2.1 (run 32, commit `71e6d70`) and of release 2.0 (run 26, commit
+`8590780`, or its rebuild by run 30 where marked). Runs are listed in
+`runs/runs.rst`.
 
-| Target | Limit | 2.0 (run 26) | 1.0.1 (run 12, ECO) | Source |
+| Target | Limit | 2.1 (run 32) | 2.0 (run 26) | Source |
 |---|---|---|---|---|
-| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +0.385 ns | +0.361 ns | sign-off, slack |
-| Hold, every mode and corner | slack >= 0 | +0.073 ns | +0.078 ns | sign-off, slack |
-| Outline | die <= 2,184,300 um2 (2.0), 3:2 | 2,142,539 um2 | 2,427,052 um2 | sign-off, goals |
-| Utilization at placement | 56% | 56.04% | 56.91% | `scripts/check_floorplan.py` |
-| Synthesized cells | 64,000 ceiling | 38,169 | 49,837 | sign-off, size |
-| Cell area, synthesized with scan flops | about 753,000 um2 for the 2.0 outline | 732,170 um2 (run 21) | 910,108 um2 (run 17) | `make unit-area` |
-| Cell area, routed | (reported) | 848,466 um2 | 1,001,464 um2 | sign-off |
-| Static IR drop | 3% per rail | 0.049% (0.59 mV) | 0.054% (0.64 mV) | sign-off, ir |
-| Hold buffers | < 8% of cell area | 1.15% | 1.15% | `scripts/hold_share.py` |
+| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +0.246 ns | +0.385 ns | sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.064 ns | +0.073 ns | sign-off, slack |
+| Outline | die <= 2,184,300 um2, 3:2 | 2,142,539 um2 | 2,142,539 um2 | sign-off, goals |
+| Utilization of the design's own cells | 56%, within one point | 56.08% | 56.05% (run 30) | `scripts/check_floorplan.py` |
+| Synthesized cells | 64,000 ceiling | 38,139 | 38,169 | sign-off, size |
+| Spare clusters | every standard cell within 150 um | 70 clusters, 980 cells, 119.8 um at most | none | `scripts/check_floorplan.py` |
+| Cell area, routed, with the spares | (reported) | 860,521 um2, of which spares 14,606 (1.70%) | 848,466 um2 | sign-off, floorplan check |
+| Static IR drop | 3% per rail | 0.067% (0.80 mV) | 0.049% (0.59 mV) | sign-off, ir |
+| Hold buffers | < 8% of cell area | 1.26% | 1.15% | `scripts/hold_share.py` |
 | Banned cells (updated kit) | none | 0 | 0 | `scripts/banned_cells.py` |
-| clk register spread, slow | 0.15 ns | 0.120 ns | 0.145 ns | `scripts/clock_report.tcl` |
+| clk register spread, slow | 0.15 ns | 0.123 ns | 0.120 ns | `scripts/clock_report.tcl` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
-| Scan | full scan, 8 chains | 6,784 flops flushed | 8,056 flops flushed | `scripts/scan_flush.py` |
+| Scan | full scan, 8 chains | 6,854 flops flushed, 70 spare flops among them | 6,784 flops flushed | `scripts/scan_flush.py` |
 | Unknown outputs after reset | none | none, RTL and placed netlist | none | `make xcheck` |
+| Block revision in status word 0 | ties kept, read as signals | 0x0100, 16 ties | none | `scripts/check_revision.py` |
 | Samples per cycle | >= 1.0 | 1.0 | 1.0 | sign-off, bench |
 | Spectrum time | <= 6,144 cycles | 5,225 | 5,225 | sign-off, bench |
 | Residual latency | 22 cycles | 22 | 22 | sign-off, bench |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
 | Equivalence and RTL match | proved | pass | pass | sign-off, equiv and rtl |
-| Power, workload | (reported) | 43.7 mW | 62.6 mW | sign-off, power |
+| Metal-only trial | SIGNOFF PASS, base layers frozen | pass (run 34), 0 cells added, moved or resized, 16 nets rerouted | none | `signoff/pna2_metal.toml` |
+| Power, workload | (reported) | 43.1 mW | 43.7 mW | sign-off, power |
 
 ## Using the repository
 
@@ -98,12 +96,14 @@ bash .ci/run
 It runs the model's self-checks, the unit testbenches in both simulators,
 the sign-off checks of the function on `signoff/pna2.toml` (lock, design,
 bench, coverage, mutants, faults), the proofs of the mutants that change no
-output, the kit update and its bad inputs, the flow of release 2.0 through
-placement on the updated kit with the floorplan, scan, reset and banned-cell
-checks, the early sign-off of the constraints on the placed design, the
-equivalence proof of the placed netlist against the RTL, and the checkout
-and dry run of release 1.0.1 with an unknown release that must fail. From a
-clean clone of `1da8069` it took 1,069 s (18 minutes with the installs).
+output, the kit update and its bad inputs, the revision check of the
+synthesized netlist and its bad inputs, the flow of release 2.1 through
+placement on the updated kit with the spares, the floorplan, scan, reset and
+banned-cell checks, the early sign-off of the constraints on the placed
+design, the equivalence proof of the placed netlist against the RTL, and the
+checkout and dry run of releases 1.0.1 and 2.0 with an unknown release that
+must fail. From a clean clone of `1da8069` it took 1,069 s (18 minutes with
+the installs).
 
 | Target | What it does |
 |---|---|
@@ -114,9 +114,12 @@ clean clone of `1da8069` it took 1,069 s (18 minutes with the installs).
 | `make kit` | the updated kit under `build/kit/`, which every stage reads from synthesis on |
 | `make place` | synthesis, floorplan, grid, scan and placement under `build/pna2/` |
 | `make gds` | clock tree, routing, the clock trim on the extracted layout, finish and the merged GDS |
-| `make signoff` | the GDS, the sign-off of `signoff/pna2.toml`, then the project's own checks (utilization and floorplan, banned cells, hold-buffer share, clock report, unknown outputs after reset, scan flush) |
+| `make signoff` | the GDS, the sign-off of `signoff/pna2.toml`, then the project's own checks (utilization, floorplan and spares, banned cells, hold-buffer share, clock report, revision ties, unknown outputs after reset, scan flush), then `make metal-signoff` |
+| `make metal-signoff` | the trial's patched copy and its synthesis, the metal-only stage on the routed pna2 with `eco/trial/netlist.patch`, the check that no other net was rerouted, the sign-off of `signoff/pna2_metal.toml` and the project's checks of the changed layout |
+| `make clock-ndr-compare` | both layouts, with and without the clock rule, from one clock database, and their figures (integration notes Section 12) |
+| `make decap-drc` | the kit's DRC deck on rows of decap cells beside every master of the block (Section 13) |
 | `make handoff` | the hand-off views, each Liberty view compared with the routed block and each SDC read on its own and compared with the block's constraints (`doc/integration.rst`) |
-| `make release-build RELEASE=1.0.1` | the sign-off build of an earlier release from its own commit (Releases below) |
+| `make release-build RELEASE=2.0` | the sign-off build of an earlier release from its own commit (Releases below) |
 | `make path-record` | the worst path of each timing class on a sign-off run |
 | `make ci` | what CI runs |
 
@@ -130,19 +133,19 @@ clean clone of `1da8069` it took 1,069 s (18 minutes with the installs).
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | generated cases, unit testbenches, scan and reset benches, mutant proofs, sign-off faults, bad inputs for the project's own checks |
 | `constraints/` | SDC of modes `func` and `shift` |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, clock trim, hand-off and report scripts |
-| `eco/` | the kit update, its checks and its make include |
+| `flow/` | floorplan, grid, scan, spares, placement, clock tree, clock rule, routing, clock trim, metal-only stage, hand-off and report scripts |
+| `eco/` | the kit update and its checks, the metal-only trial's patches (`eco/trial/`) and the make includes of both |
 | `scripts/` | floorplan, banned-cell, hold-share, clock, scan-flush, reset, path, hand-off, release, GDS and picture scripts |
 | `tools/` | tool command lines, synthesis script and versions |
-| `signoff/` | sign-off configuration of release 2.0 (`pna2.toml`), its locked limits and the supply feed points |
+| `signoff/` | sign-off configurations of pna2 (`pna2.toml`) and of its metal-only trial (`pna2_metal.toml`), the locked limits and the supply feed points |
 | `runs/` | table of layout runs, their records and the recorded sign-off figures |
 
 ## Open items and known weaknesses
 
-Nothing stands in a pending list of sign-off. The clock trim has 30 ps to
-the spread bound on this layout, and it moves a leaf only where the slack
-of its registers allows, printing each move it left out
-(`runs/026_signoff.rst`).
+Nothing stands in a pending list of sign-off. The clock trim has 27 ps to
+the spread bound on the release 2.1 layout, and it moves a leaf only where
+the slack of its registers allows, printing each move it left out
+(`runs/032_signoff.rst`).
 
 These stand:
 
@@ -161,8 +164,25 @@ These stand:
   release 1.0.1's.
 - The CORDIC's phase differs from release 1.0.1's in the 16 cycles after a
   reset while its output is not valid; no port shows it.
-- The cell count is 38,169 against the planned 32,000, with TAPS at its
-  smallest allowed value.
+- The cell count is 38,139 against the planned 32,000, with TAPS at its
+  smallest allowed value, and the spares add 980 cells.
+- The clock rule of double spacing stays off the 2,373 clock nets that
+  drive leaf buffers, because the trim reroutes them, so it covers 702 of
+  the 3,086 nets above the leaves. With it, setup at slow read +0.228 ns on
+  the flow's extraction against +0.362 ns without (run 33). No crosstalk
+  analysis is made on the block.
+- The decap cells add no quantified decoupling, since the kit gives no
+  capacitance for them, and draw about 40 uW of leakage at typical.
+- The metal-only stage holds the other nets' wires by a do-not-touch, which
+  the router honours in routing but not always where a spare's pin is
+  covered: the trial's first choice of cluster for THRESH[4] made it move a
+  neighbouring net, which `make metal-compare` refused, and another cluster
+  was taken. The patch is written by hand from the patched synthesis, and
+  no tool proves it before the stage and the sign-off run.
+- The trial's patches change the bench cases and the model, but not the
+  register block's unit bench (`tests/unit/pna_regs_tb.sv` expects THRESH
+  0xC0 after reset) nor `bench_smoke`, so `make unit` in the patched copy
+  would fail on it. The trial is not released.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net.
 - The reset pins of the hand-off Liberty views carry no credit for the
   clock tree, to match the block's bound of 7.5 ns without clock latency
@@ -177,8 +197,9 @@ These stand:
   no lock to compare and reports it as not applicable. Run 29,
   `make release-build RELEASE=1.0.1`, rebuilt release 1.0.1 from `1881210`
   and gave SIGNOFF PASS for both of its configurations with every project
-  check passing, in 73 minutes; its recorded figures came out as committed
-  (`runs/run29_release_build.txt`).
+  check passing, in 73 minutes, and run 30 did the same for release 2.0
+  from `c614a72` in 39 minutes; the recorded figures of both came out as
+  committed (`runs/run29_release_build.txt`, `runs/run30_release_build.txt`).
 - The readout bench compares with `!=`, so an unknown value reaching one of
   its checks would pass unnoticed in four states, and the two simulators
   draw different random numbers for one seed.
@@ -305,3 +326,66 @@ synthesized on the updated kit (run 17). What changed:
   two-iteration stage (+0.385 ns); the tracker loop went from +0.835 to
   +0.556 ns (`runs/023_signoff.rst`, `runs/026_signoff.rst`).
 
+
+## Release notes, 2.1
+
+Release 2.1 hands over the routed pna2 with the views of release 2.0's
+hand-off and the spare-cell map `pna_spares.txt`, and the integration notes
+give the patch format and the use of the metal-only stage (Section 14).
+Its level, top module, configuration, locked limits, outline, pins, grid
+and SRAM places are those of release 2.0. Review rows K1 to K4 and E1 to E3
+are in `doc/design_review.rst`.
+
+- Spare cells: 70 clusters of 14 cells (two `inv_2`, two `nand2_2`, two
+  `nor2_2`, `mux2_2`, `a21oi_2`, `o21ai_1`, `xor2_1`, `buf_4`,
+  `sdfbbp_1`, `tielo`, `tiehi`), placed on a grid after the first global
+  placement and fixed, every standard cell within 150 um of one. Their
+  flops are working scan flops in the chains of their clock, on ungated
+  leaves of `clk` (69) and `host_clk` (1), balanced by the tree.
+- Block revision: word 0 of a status record reads 0x0100 in bits [15:0]
+  (interface Table 9), the low byte from eight tie pairs that a metal
+  change can reconnect. Only word 0 of the status records changes in the
+  bench cases (13 lines of `config`, `reset_core` and `stop_load`, and
+  `bench_smoke`); `git diff c614a72 -- tb tests/cases` shows nothing else.
+- Metal-only stage (`flow/metal_eco.tcl`, `make metal-signoff`), proved on
+  a trial that is recorded and not released: metal revision 0x01 and
+  THRESH reset 0xB0 by spare inverter pairs around three flops, signed off
+  under `signoff/pna2_metal.toml` with the base layers frozen
+  (`runs/034_metal_trial.rst`).
+- Clock nets at the top of the trees take a rule of double spacing where
+  global routing has room (integration notes Section 12), and the fill is
+  decap wherever four sites are free, since the kit's deck passes the decap
+  cells (Section 13).
+
+The figures of release 2.0 are those of run 26 (`8590780`), and for the
+synthesized area and utilization of its rebuild by run 30 (`c614a72`), whose
+recorded figures equal run 26's. Release 2.0's notes gave its utilization as
+56.04%, from run 21's synthesized area; the rebuilt netlist reads 56.05%.
+
+| Figure | 2.0 | 2.1 (run 32, `71e6d70`) |
+|---|---|---|
+| Synthesized cells, design | 38,169 (run 26) | 38,139 |
+| Spare cells | none | 980 in 70 clusters |
+| Cell area, synthesized with scan flops | 732,317 um2 (run 30) | 732,809 um2 |
+| Cell area, routed, design | 848,466 um2 (run 26) | 845,915 um2 |
+| Cell area, routed, spares | none | 14,606 um2 (1.70% of 860,521) |
+| Die | 2,142,539 um2 (run 26) | 2,142,539 um2 |
+| Utilization of the design's own cells | 56.05% (run 30) | 56.08% |
+| Setup slack, worst mode and corner | +0.385 ns (run 26) | +0.246 ns |
+| Hold slack, worst mode and corner | +0.073 ns (run 26) | +0.064 ns |
+| Hold-buffer share of cell area | 1.15% (run 26) | 1.26% |
+| Workload power | 43.7 mW (run 26) | 43.1 mW |
+| clk register spread, slow / typ / fast | 0.120 / 0.092 / 0.076 ns (run 26) | 0.123 / 0.089 / 0.080 ns |
+| Worst setup path, tracker loop | +0.556 ns (run 26) | +0.387 ns |
+| Worst setup path, correlator tree | +0.944 ns (run 26) | +0.852 ns |
+| Worst setup path, SRAM read | +1.677 ns (run 26) | +1.693 ns |
+| Worst setup path, east inputs | +1.113 ns (run 26) | +0.983 ns |
+| Worst setup path, east outputs | +2.441 ns (run 26) | +2.498 ns |
+| Worst setup path, all (CORDIC two-iteration stage) | +0.385 ns (run 26) | +0.246 ns |
+
+The worst paths are those of mode func at the slow corner on each run's
+sign-off database (`make path-record`). Setup fell by 0.139 ns on the CORDIC
+and 0.169 ns in the tracker loop. On the flow's extraction, run 33 read
++0.362 ns without the clock rule and +0.228 ns with it, from one clock
+database, so most of the loss goes with the rule and the trim of its
+layout, which removed 431 leaf buffers.
