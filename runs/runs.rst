@@ -59,6 +59,10 @@ something has a record of its own in this folder.
    33   71e6d70  GDS            +0.362       0.000     +0.077       0         0      n/a          integration notes, Section 12
    33   71e6d70  GDS            +0.228       0.000     +0.072       0         0      n/a          integration notes, Section 12
    34   28193ed  ECO sign-off   +0.246       0.000     +0.064       0         0      860,521      ``034_metal_trial.rst``
+   35   74da0ce  sign-off       +0.246       0.000     +0.064       0         0      860,521      ``run35_signoff.txt``
+   35   74da0ce  ECO sign-off   +0.246       0.000     +0.064       0         0      860,521      ``run35_signoff.txt``
+   36   74da0ce  hand-off       n/a          n/a       n/a          n/a       n/a    860,521      ``run36_handoff.txt``
+   37   74da0ce  release        +0.246       0.000     +0.064       0         0      860,521      ``run37_release.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -162,3 +166,16 @@ gave SIGNOFF PASS for ``signoff/pna2_metal.toml`` on run 32's layout with
 the trial patch applied, and every project check of the changed layout
 passed (``run34_metal_signoff.txt``). Its figures are the pna2_metal rows of
 ``signoff.csv``.
+
+Run 35 is ``make signoff`` from a clean checkout of the release commit
+``74da0ce``, at 8 threads, in 74 minutes. It rebuilt pna2 with its spares,
+gave SIGNOFF PASS for ``signoff/pna2.toml``, passed every project check,
+applied the trial by the metal-only stage and gave SIGNOFF PASS for
+``signoff/pna2_metal.toml`` with every project check of the changed layout
+passing (``run35_signoff.txt``). Its final DEF equals run 32's, and the
+figures it recorded equal those of runs 32 and 34. Run 36 is ``make
+handoff`` and ``make handoff-negative`` in that checkout, which passed every
+hand-off check with the spare map as the 17th view, and run 37 is
+``signoff run signoff/pna2.toml --release`` there, with the release bars and
+the recorded figures compared.
+

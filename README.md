@@ -24,28 +24,32 @@ order.
 
 ## Status
 
-**Release 2.1 is signed off at the die goal, with its metal-only trial.**
-Run 32, `make signoff` from a clean checkout of commit `71e6d70` (8
-threads), rebuilt pna2 from its committed files on the updated kit to GDS
-and gave SIGNOFF PASS for `signoff/pna2.toml` (30 checks, the lock among
-them), with the die at 2,142,539 um2 against at most 2,184,300. Every
-project check passed: floorplan, utilization and spares, banned cells,
-hold-buffer share, the clock report (register spread of `clk` 0.123 ns at
-the slow corner against 0.15, spare flops included), the revision ties of
-the final netlist, unknown outputs after reset and the scan flush
-(`runs/032_signoff.rst`). The same run applied the trial patch to the
-routed layout by the metal-only stage. Its sign-off failed there, because
-the trial's copy named its files in a way that sign-off read from the
-project's root, and run 34, `make metal-signoff` in that checkout brought
-to `28193ed`, gave SIGNOFF PASS for `signoff/pna2_metal.toml`: its frozen
-check found no cell added, removed, resized or moved and the base layers
-equal, and every project check passed on the changed layout
-(`runs/034_metal_trial.rst`).
+**Release 2.1 is signed off at the die goal, with its metal-only trial, and
+released.** Run 35, `make signoff` from a clean checkout of the release
+commit `74da0ce` (74 minutes on 8 threads), rebuilt pna2 from its committed
+files on the updated kit to GDS and gave SIGNOFF PASS for
+`signoff/pna2.toml` (30 checks, the lock among them), with the die at
+2,142,539 um2 against at most 2,184,300. Every project check passed:
+floorplan, utilization and spares, banned cells, hold-buffer share, the
+clock report (register spread of `clk` 0.123 ns at the slow corner against
+0.15, spare flops included), the revision ties of the final netlist,
+unknown outputs after reset and the scan flush. The same run applied the
+trial patch to the routed layout by the metal-only stage and gave SIGNOFF
+PASS for `signoff/pna2_metal.toml`: its frozen check found no cell added,
+removed, resized or moved and the base layers, pins, pin order and outline
+equal, and every project check passed on the changed layout. Run 36,
+`make handoff` and `make handoff-negative` in that checkout, passed every
+hand-off check, and run 37, `signoff run signoff/pna2.toml --release`
+there, gave SIGNOFF PASS with the release bars and the recorded figures
+compared (`runs/run35_signoff.txt`, `runs/run36_handoff.txt`,
+`runs/run37_release.txt`).
 
-Release 2.0 is rebuilt from its commit by `make release-build RELEASE=2.0`,
-which run 30 did in full: SIGNOFF PASS and every project check, with the
-figures of its record (`runs/run30_release_build.txt`). Release 1.0.1 was
-rebuilt the same way by run 29.
+The figures are those of runs 32 and 34, which the records of run 35 equal
+(`runs/032_signoff.rst`, `runs/034_metal_trial.rst`). Release 2.0 is rebuilt
+from its commit by `make release-build RELEASE=2.0`, which run 30 did in
+full: SIGNOFF PASS and every project check, with the figures of its record
+(`runs/run30_release_build.txt`). Release 1.0.1 was rebuilt the same way by
+run 29.
 
 ## Targets and results
 
@@ -102,8 +106,8 @@ placement on the updated kit with the spares, the floorplan, scan, reset and
 banned-cell checks, the early sign-off of the constraints on the placed
 design, the equivalence proof of the placed netlist against the RTL, and the
 checkout and dry run of releases 1.0.1 and 2.0 with an unknown release that
-must fail. From a clean clone of `1da8069` it took 1,069 s (18 minutes with
-the installs).
+must fail. From a clean clone of `d27e78c` it took 1,427 s (24 minutes),
+beside a sign-off run on the same machine.
 
 | Target | What it does |
 |---|---|
@@ -226,6 +230,7 @@ fails before any checkout.
 | 1.0 | `3cccc90` | `v1.0` |
 | 1.0.1 | `1881210` | `v1.0.1` |
 | 2.0 | `c614a72` | `v2.0` |
+| 2.1 | `74da0ce` | `v2.1` |
 
 ## Release notes, 1.0
 
@@ -329,8 +334,10 @@ synthesized on the updated kit (run 17). What changed:
 
 ## Release notes, 2.1
 
-Release 2.1 hands over the routed pna2 with the views of release 2.0's
-hand-off and the spare-cell map `pna_spares.txt`, and the integration notes
+Release 2.1 is commit `74da0ce`, tagged `v2.1`, released by runs 36 and 37.
+Later commits add only the release verdict and the run records. It hands
+over the routed pna2 with the views of release 2.0's hand-off and the
+spare-cell map `pna_spares.txt`, and the integration notes
 give the patch format and the use of the metal-only stage (Section 14).
 Its level, top module, configuration, locked limits, outline, pins, grid
 and SRAM places are those of release 2.0. Review rows K1 to K4 and E1 to E3
