@@ -106,8 +106,7 @@ placement on the updated kit with the spares, the floorplan, scan, reset and
 banned-cell checks, the early sign-off of the constraints on the placed
 design, the equivalence proof of the placed netlist against the RTL, and the
 checkout and dry run of releases 1.0.1 and 2.0 with an unknown release that
-must fail. From a clean clone of `d27e78c` it took 1,427 s (24 minutes),
-beside a sign-off run on the same machine.
+must fail. From a clean clone of `4d32498` it took 1,182 s (20 minutes).
 
 | Target | What it does |
 |---|---|
