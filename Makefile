@@ -9,7 +9,7 @@ include model/model.mk
 include tests/unit/four_state.mk
 
 TOP       := pna
-LEVEL     := pna2
+LEVEL     := pna3
 BUILD     := build/$(LEVEL)
 CONFIG    := signoff/$(LEVEL).toml
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -33,7 +33,7 @@ RCX_RULES := $(abspath $(KIT_RCX_RULES))
 KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELLS) $(KIT_RCX_RULES) $(KIT_LAYER_RC)
 export PNA_LAYER_RC = $(abspath $(KIT_LAYER_RC))
 
-.PHONY: crossings-synth unit-proofs unit-proofs-negative unit-pending-negative front-end-proofs front-end-proofs-negative cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
+.PHONY: endpoint-units crossings-synth unit-proofs unit-proofs-negative unit-pending-negative front-end-proofs front-end-proofs-negative cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
         function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative zones scan-flush \
         scan-flush-negative xcheck xcheck-negative picture density-picture ci clean FORCE
 .DELETE_ON_ERROR:
@@ -82,7 +82,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.md5
 
 # Every unit of rtl/pna.sv alone, the top's own logic with the units as black boxes, and the whole block, all on
 # the updated kit. Netlists are counted with every flop as its scan twin.
-UNIT_AREA      := build/pna2/unit_area
+UNIT_AREA      := build/pna3/unit_area
 UNIT_NAMES     := ingress regs correlator burst cordic unwrap tracker decimator fft power readout async_fifo readout_host
 UNIT_TAPS      := correlator burst tracker
 UNIT_JOBS      ?= 4
@@ -605,7 +605,7 @@ antenna-strict-negative:
 # The kit's DRC on rows of decap cells beside every master of the released layout, each run once more on plain fill
 # as the control, which must be clean (integration notes Section 13). The control holds no cell alone, since a lone
 # sg13g2_fill_1 breaks pSD.k of the extra rules and no placed row holds one. decap-drc-routed changes the fill of
-# the routed layout to decap and checks a window of it and the Metal1 of the whole block. Both read build/pna2 as
+# the routed layout to decap and checks a window of it and the Metal1 of the whole block. Both read build/pna3 as
 # it stands and rebuild nothing. They are records, not part of make signoff or CI.
 .PHONY: decap-drc decap-drc-routed decap-drc-negative
 KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
@@ -952,6 +952,12 @@ path-classes: $(BUILD)/$(STAGE).def
 	  > /dev/null || (tail -20 $(BUILD)/logs/path_classes_$(STAGE).log; false)
 	@cat $(BUILD)/reports/$(STAGE)_path_classes.rpt
 
+# Failing setup endpoints by unit at a stage, slow corner
+endpoint-units: $(BUILD)/$(STAGE).def
+	PNA_STAGE=$(STAGE) PNA_BUILD=$(BUILD) $(call layout_run,flow/endpoint_units.tcl,$(BUILD)/logs/endpoint_units_$(STAGE).log) \
+	  > /dev/null || (tail -20 $(BUILD)/logs/endpoint_units_$(STAGE).log; false)
+	@cat $(BUILD)/reports/$(STAGE)_endpoint_units.rpt
+
 # Worst path of each class on the extracted layout of a sign-off run, one mode and corner a session
 SIGNOFF_RUN ?= build/signoff/full
 
@@ -1041,7 +1047,7 @@ function: $(KIT_BUILD)/kit_update.log
 # copy's files from the project's root, where sign-off runs the bench; metal-source-check runs that bench.
 TRIAL        := eco/trial
 TRIAL_COPY   := $(BUILD)/trial_copy
-METAL_SOURCE ?= build/pna2_metal/source
+METAL_SOURCE ?= build/pna3_metal/source
 TRIAL_HEADER := '\# ------------------------------------------------------------------' \
                 '\# cases.patch  Bench cases of the trial metal change' \
                 '\# ------------------------------------------------------------------' \

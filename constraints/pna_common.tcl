@@ -44,14 +44,14 @@ set_load 0.020 [all_outputs]
 # ------------------------------------------------------------------
 
 # The readout FIFO's words, Gray pointers and flush states, and each domain's reset flag, are the only paths
-# between the two unrelated clocks. Each is bounded to one core period without clock latency and has no hold
+# between the two unrelated clocks. Each is bounded to 6.5 ns, under the core period of 6.666 ns, without clock latency and has no hold
 # check, because a two-stage synchronizer or a word mux qualified by the synchronized pointer takes it.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
 
 # The read pointer, the read side's flush state and the host's reset flag return to clk through two-stage
 # synchronizers, so they get the same bound.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
 
 # ------------------------------------------------------------------
@@ -62,5 +62,5 @@ set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
 # synchronizer in each domain they reach. Their paths keep the crossing bound, and hold against either clock
 # does not apply.
 set async_resets [get_ports {rst_n host_rst_n}]
-set_max_delay 7.5 -ignore_clock_latency -from $async_resets
+set_max_delay 6.5 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets

@@ -6,7 +6,7 @@
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name clk      -period 7.518 [get_ports clk]
+create_clock -name clk      -period 6.666 [get_ports clk]
 create_clock -name host_clk -period 10.0  [get_ports host_clk]
 
 # ------------------------------------------------------------------

@@ -8,7 +8,7 @@
 
 set unit_clocks {}
 if {[llength [get_ports -quiet clk]]} {
-    create_clock -name clk -period 7.518 [get_ports clk]
+    create_clock -name clk -period 6.666 [get_ports clk]
     set_clock_uncertainty -setup 0.22 [get_clocks clk]
     set_clock_uncertainty -hold  0.05 [get_clocks clk]
     lappend unit_clocks clk
@@ -72,8 +72,8 @@ foreach port [all_outputs] {
 # ------------------------------------------------------------------
 
 if {[llength $unit_clocks] == 2} {
-    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
+    set_max_delay 6.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks host_clk]
-    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
+    set_max_delay 6.5 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
 }

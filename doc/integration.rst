@@ -293,7 +293,7 @@ Both modes take 5% early and late derates on cell and net delays.
    ============  ==============  ===============  =====================  ====================
    Clock         ``func`` (ns)   ``shift`` (ns)   Setup uncertainty      Hold uncertainty
    ============  ==============  ===============  =====================  ====================
-   ``clk``       7.518           40.0             0.22 ns                0.05 ns
+   ``clk``       6.666           40.0             0.22 ns                0.05 ns
    ``host_clk``  10.0            40.0             0.30 ns                0.05 ns
    ============  ==============  ===============  =====================  ====================
 
@@ -317,9 +317,10 @@ at 1, and in mode ``func`` at 0.
    ============================================  ===  ============  ==========  ==========
 
 ``rst_n`` and ``host_rst_n`` have no input delay. Their paths are bounded to
-7.5 ns without clock latency and have no hold check, in both modes. The
-paths between ``clk`` and ``host_clk`` carry the same 7.5 ns bound and no
-hold check, so the chip need not relate the two clocks.
+6.5 ns without clock latency and have no hold check, in both modes. The
+paths between ``clk`` and ``host_clk`` carry the same 6.5 ns bound and no
+hold check, so the chip need not relate the two clocks. The bound lies under
+the faster clock's period of 6.666 ns, which a two-stage synchronizer needs.
 
 Every input is timed with an ``sg13g2_buf_2`` driver and every output with a
 20 fF load. With ``PNA_NO_DRIVER`` set in the environment the drivers are
@@ -328,6 +329,42 @@ The project's ``constraints/pna_func.sdc`` and ``constraints/pna_shift.sdc``
 source ``constraints/pna_common.tcl`` by that relative path and the sign-off
 helper ``/opt/signoff/sdc.tcl``, so they are read from the project's root.
 The hand-off SDCs of the same names read no file (Section 11).
+
+6.1 Budgets at 150 MHz
+---------------------
+
+Release 3.0 runs ``clk`` at 6.666 ns in place of 7.518 ns, with the same
+uncertainty, derates and port delays, so every ``clk`` path loses 0.852 ns.
+Table 8a restates the budgets of the path classes at the new clock. A port
+budget is the period less the outside delay and the setup uncertainty. An
+internal class keeps the structure of release 2.1, and its placement budget
+is the time from the launching clock edge to D with ideal clocks, less an
+allowance for the tree and the routed wires.
+
+.. table:: Table 8a. Path class budgets at the slow corner
+
+   ==========================  ==============  ==============  ===============================================
+   Class                       7.518 ns        6.666 ns        Basis at 6.666 ns
+   ==========================  ==============  ==============  ===============================================
+   ``s_axis`` to first flop    4.30 ns         3.45 ns         6.666 - 3.0 input delay - 0.22
+   Last flop to ``trig_*``     3.90 ns         3.05 ns         6.666 - 3.4 output delay - 0.22
+   ``m_axis`` both ways        4.70 ns         4.70 ns         ``host_clk`` unchanged
+   Crossings, reset release    7.5 ns          6.5 ns          ``set_max_delay`` under the faster period
+   Tracker update              5.0 ns placed   5.5 ns placed   6.07 ns required at D, 0.57 ns kept for routing
+   SRAM read to flop           1.5 ns          1.5 ns          from read data, SRAM clock advance kept
+   Correlator tree             full rate       full rate       two adder levels a register
+   Butterfly                   two cycles      two cycles      operand and result flops at the bank pins
+   ==========================  ==============  ==============  ===============================================
+
+The tracker loop is one cycle: the wrapped 16-bit error, whose sign needs the
+carry into bit 15, the one-hot gain selectors, a carry-save stage and one
+adder. The scan flop's setup and the uncertainty leave 6.07 ns from the
+clock edge to D at the slow corner with ideal clocks. Release 2.1 kept 2.5 ns
+of its period for the tree and the routed wires, which at 6.666 ns would
+leave 3.6 ns. The allowance is instead set from the loss between placement
+and the routed extraction at the new clock, 0.37 ns on the loop in run 39,
+with 0.2 ns more, so the loop's placement budget is 5.5 ns. Run 39 placed
+it at 5.30 ns.
 
 7 Resets
 ========

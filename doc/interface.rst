@@ -317,7 +317,13 @@ in bits [7:0] is not 0.
 
 A burst record is queued when the burst has ended and its correction has been
 applied or abandoned. The readout holds up to four queued records. A record
-that finds the queue full is dropped and counted.
+that finds the queue full is dropped and counted. The queue drains at the rate
+at which the host takes words, so which records are dropped depends on the
+ratio of the two clocks: at 150 MHz against a 100 MHz host clock, a spectrum
+packet holds the queue for about 361 core cycles (about 321 at 133 MHz), and
+bursts about 80 to 90 cycles apart during a packet can lose a record that a
+133 MHz part keeps; the counts of dropped records (burst record word 0 and
+status word 6) follow.
 
 .. table:: Table 9. Status record
 
@@ -343,9 +349,9 @@ Word 0 carries the revision of the silicon. The base revision changes with
 each new set of base layers. The metal revision counts the metal-only changes
 on one set of base layers. Each of its bits is a net joined to one cell of a
 pair of tie cells, and a metal-only change joins it to the other cell, so the
-field is read from the wiring and is not a register. Release 2.1 reads 0x0100
-in bits [15:0] of word 0 (base revision 0x01, metal revision 0x00), and
-releases 1.0 to 2.0 read 0x0000 there.
+field is read from the wiring and is not a register. Release 3.0 reads 0x0200
+in bits [15:0] of word 0 (base revision 0x02, metal revision 0x00), release
+2.1 reads 0x0100, and releases 1.0 to 2.0 read 0x0000 there.
 
 6.2 Ordering
 ------------

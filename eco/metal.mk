@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
-# metal.mk  Metal-only trial change of the routed pna2
+# metal.mk  Metal-only trial change of the routed pna3
 # ------------------------------------------------------------------
 
-METAL_BUILD   := build/pna2_metal
-METAL_CONFIG  := signoff/pna2_metal.toml
+METAL_BUILD   := build/pna3_metal
+METAL_CONFIG  := signoff/pna3_metal.toml
 METAL_PATCH   := eco/trial/netlist.patch
 METAL_SOURCE  := $(METAL_BUILD)/source
 METAL_REVISION = 0x01
@@ -70,7 +70,7 @@ metal-compare-negative: $(METAL_BUILD)/final.def
 # Sign-off of the trial
 # ------------------------------------------------------------------
 
-# The project's own checks of the changed layout, as make signoff runs them on pna2
+# The project's own checks of the changed layout, as make signoff runs them on pna3
 metal-checks: $(METAL_BUILD)/final.def
 	PNA_DEF=$(METAL_BUILD)/final.def PNA_SPEF=$(METAL_BUILD)/final.spef $(call report_run,scripts/clock_report.tcl) \
 	  > $(METAL_BUILD)/logs/clock_report.log 2>&1; \

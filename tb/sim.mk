@@ -5,7 +5,7 @@
 PYTHON     ?= python3
 VERILATOR  ?= verilator
 THREADS    ?= 4
-PERIOD_NS  ?= 7.518
+PERIOD_NS  ?= 6.666
 
 BENCH_DIR  := build/bench
 BENCH_BIN  := $(BENCH_DIR)/Vpna_tb
@@ -37,7 +37,7 @@ $(BENCH_BIN): $(RTL_FILES) $(TB_FILES) $(CELL_FILES) design.json tb/sim.mk
 # Every run, with a line per run and the figures; fails when a run does not pass
 bench: $(BENCH_BIN)
 	@$(RUNS_CMD) | { failed=0; while read -r args; do \
-	  name=$$(echo "$$args" | sed -e 's/^+test=\([^ ]*\).*/\1/'); \
+	  name=$$(echo "$$args" | sed -e 's/^+test=\([^ ]*\).*/\1/')$$(echo "$$args" | sed -n 's/.* +seed=\([0-9]*\).*/_s\1/p'); \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  end=$$(date +%s.%N); \

@@ -6,7 +6,7 @@
 
 module pna_xcheck_tb;
 
-    localparam realtime CLK_PERIOD   = 7.518;
+    localparam realtime CLK_PERIOD   = 6.666;
     localparam realtime HOST_PERIOD  = 10.0;
     localparam int      RESET_CYCLES = 4;
 

@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------
-# pna2.toml  Sign-off configuration of release 2.0 of pna
+# pna3.toml  Sign-off configuration of release 3.0 of pna, the 150 MHz grade
 # ------------------------------------------------------------------
 
-include = ["signoff/pna2.limits.toml", "signoff/pna_power.toml"]
+include = ["signoff/pna3.limits.toml", "signoff/pna_power.toml"]
 design  = "design.json"
 
 # The updated kit's views, as eco/kit.mk writes them
@@ -10,9 +10,9 @@ design  = "design.json"
 kit = "build/kit"
 
 [files]
-synth = "build/pna2/synth.v"
-def   = "build/pna2/final.def"
-gds   = "build/pna2/final.gds"
+synth = "build/pna3/synth.v"
+def   = "build/pna3/final.def"
+gds   = "build/pna3/final.gds"
 
 # ------------------------------------------------------------------
 # Modes

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pna2.limits.toml  Specification limits of the pna2 derivative
+# pna3.limits.toml  Specification limits of the 150 MHz grade
 # ------------------------------------------------------------------
 
 kind = "block"
@@ -16,7 +16,7 @@ top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 7.5
+max_delay_ns = 6.5
 
 # ------------------------------------------------------------------
 # Corners
@@ -44,7 +44,7 @@ rc   = "min"
 [[timing.clock]]
 name           = ["clk"]
 modes          = ["func"]
-period_ns      = 7.518
+period_ns      = 6.666
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
@@ -127,7 +127,7 @@ max    = 22
 # Outline
 # ------------------------------------------------------------------
 
-# Die at most 90% of release 1.0.1's 2,427,052 um2, 3:2 at 56% starting utilization
+# Die at most 90% of release 1.0.1's 2,427,052 um2, 3:2 at 56% starting utilization, as for release 2.1
 [[goal]]
 figure = "die_area_um2"
 max    = 2184300
