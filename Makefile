@@ -1128,8 +1128,14 @@ check-banned-place: $(BUILD)/place.def
 release-dry:
 	$(MAKE) --no-print-directory release-build RELEASE=1.0.1 RELEASE_DRY=1
 	$(MAKE) --no-print-directory release-build RELEASE=2.0 RELEASE_DRY=1
+	$(MAKE) --no-print-directory release-build RELEASE=2.1 RELEASE_DRY=1
 
-ci: tools model-test unit unit-pending-negative function cordic-bounds cordic-bounds-negative front-end-proofs \
+.PHONY: tracker-wrap-negative
+
+tracker-wrap-negative:
+	$(MAKE) --no-print-directory -f tests/unit/phase.mk tracker-wrap-negative
+
+ci: tools model-test unit unit-pending-negative tracker-wrap-negative function cordic-bounds cordic-bounds-negative front-end-proofs \
     front-end-proofs-negative mutant-proofs mutant-proofs-negative kit kit-negative revision-check \
     revision-check-negative place check-floorplan check-floorplan-negative check-place-negative scan-flush \
     scan-flush-negative xcheck xcheck-negative check-banned-place early equivalence release-dry release-build-negative

@@ -10,7 +10,7 @@ UNIT_BUILD ?= build/unit
 VERILATOR  ?= verilator
 VFLAGS     := --binary --timing -Wno-fatal -j 4
 
-.PHONY: all lint cordic cordic_atan2 unwrap divider tracker tracker_saturate four-state
+.PHONY: all lint cordic cordic_atan2 unwrap divider tracker tracker_saturate four-state tracker-wrap-negative
 .DELETE_ON_ERROR:
 
 all: lint cordic cordic_atan2 unwrap divider tracker tracker_saturate four-state
@@ -67,6 +67,7 @@ tracker: $(UNIT_BUILD)/tracker/sim
 	$< +scenario=random +verilator+seed+2
 	$< +scenario=random +verilator+seed+3
 	$< +scenario=directed
+	$< +scenario=wrap +verilator+seed+1
 
 # About 17 million cycles: a gap that saturates G, then a load
 tracker_saturate: $(UNIT_BUILD)/tracker/sim
@@ -80,7 +81,7 @@ CORDIC_FILES     := rtl/pna_cordic.sv tests/unit/pna_cordic_tb.sv
 TRACKER_FILES    := rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv
 TRACKER_SEEDS    := 1 2 3
 FOUR_STATE_CASES := cordic cordic_atan2 unwrap divider $(foreach seed,$(TRACKER_SEEDS),tracker_random_seed$(seed)) \
-                    tracker_directed tracker_saturate
+                    tracker_directed tracker_wrap tracker_saturate
 
 four-state:
 	@$(call four_state_case,cordic,pna_cordic_tb,1,$(CORDIC_FILES))
@@ -90,5 +91,29 @@ four-state:
 	@$(foreach seed,$(TRACKER_SEEDS),$(call four_state_case,tracker_random_seed$(seed),pna_tracker_tb,$(seed), \
 	  $(TRACKER_FILES) +scenario=random) &&) true
 	@$(call four_state_case,tracker_directed,pna_tracker_tb,1,$(TRACKER_FILES) +scenario=directed)
+	@$(call four_state_case,tracker_wrap,pna_tracker_tb,1,$(TRACKER_FILES) +scenario=wrap)
 	@$(call four_state_case,tracker_saturate,pna_tracker_tb,1,$(TRACKER_FILES) +scenario=saturate)
 	$(call four_state_judge,$(FOUR_STATE_CASES))
+
+# ------------------------------------------------------------------
+# Error subtract folded into the carry-save stage
+# ------------------------------------------------------------------
+
+# The tracker with uw_phase and p[31:16] shifted apart must fail the half-turn run in every burst at KP 1 to 15.
+# At KP 0 the lost sign term is a whole turn and drops out of p, so those bursts must still match.
+TRACKER_FOLDED := $(UNIT_BUILD)/tracker_folded
+
+tracker-wrap-negative:
+	rm -rf $(TRACKER_FOLDED)
+	mkdir -p $(TRACKER_FOLDED)/rtl
+	cp rtl/pna_tracker.sv $(TRACKER_FOLDED)/rtl/
+	patch -d $(TRACKER_FOLDED) -p1 --fuzz=0 --forward --no-backup-if-mismatch -s -i $(abspath tests/cases/tracker_carry_save.patch)
+	! cmp -s rtl/pna_tracker.sv $(TRACKER_FOLDED)/rtl/pna_tracker.sv
+	$(VERILATOR) $(VFLAGS) --top-module pna_tracker_tb -Mdir $(TRACKER_FOLDED)/sim -o sim $(TRACKER_FOLDED)/rtl/pna_tracker.sv \
+	  rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv > $(TRACKER_FOLDED)/build.log 2>&1 || (cat $(TRACKER_FOLDED)/build.log; false)
+	! $(TRACKER_FOLDED)/sim/sim +scenario=wrap +verilator+seed+1 > $(TRACKER_FOLDED)/wrap.log
+	grep -q "^UNIT FAIL pna_tracker wrap: " $(TRACKER_FOLDED)/wrap.log
+	grep -q "^tracker wrap: KP  0: 0 of 64 bursts differ$$" $(TRACKER_FOLDED)/wrap.log
+	test $$(grep -c "^tracker wrap: KP [ 1][0-9]: 64 of 64 bursts differ$$" $(TRACKER_FOLDED)/wrap.log) -eq 15
+	@grep "^tracker wrap: \|^UNIT" $(TRACKER_FOLDED)/wrap.log
+	@echo "tracker-wrap-negative: the error folded into the carry-save stage failed as it must"

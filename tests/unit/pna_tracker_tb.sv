@@ -88,7 +88,7 @@ module pna_tracker_tb;
 
     // Counters of what a run covered
     int loads = 0, divisions = 0, abandons = 0, in_record_samples = 0, pushes = 0, failures = 0;
-    int saturated_loads = 0, first_loads = 0;
+    int saturated_loads = 0, first_loads = 0, across_samples = 0;
 
     function automatic void fail(string what);
         failures++;
@@ -98,6 +98,28 @@ module pna_tracker_tb;
     function automatic void push_record();
         records.push_back(current);
         current_open = 0;
+    endfunction
+
+    // Phase and prediction on either side of half a turn, the short way round
+    function automatic bit across_half_turn(longint phase, longint prediction);
+        longint difference;
+        difference = wrap(phase, 16) - wrap(prediction, 16);
+        return difference != wrap(difference, 16);
+    endfunction
+
+    // Reference state at reset
+    function automatic void reference_reset();
+        p = 0; f = 0; g = 0;
+        seen = 0; pending = 0; pending_load = 0; holdover = 0;
+        event_cycle = 0; apply_cycle = 0; p_centre = 0; gap_event = 0; processed = 0;
+        catchup_from = 1; catchup_to = 0; catchup_step = 0;
+        kp_held = 0; kf_held = 0;
+        latest_phi = 0; latest_f = 0; taken_phi = 0; taken_f = 0;
+        current = '{default: 0};
+        current_open = 0;
+        sequence_number = 0;
+        stage21 = '{default: 0};
+        stage22 = '{default: 0};
     endfunction
 
     // One cycle of the reference, with the inputs of this cycle
@@ -155,6 +177,8 @@ module pna_tracker_tb;
             np = p + add;
         end
         if (v) ng = in_record ? 0 : ((g < GAP_MAX) ? g + 1 : g);
+
+        if (in_record && across_half_turn(longint'(uw_phase), p >> 16)) across_samples++;
 
         // Record statistics of the burst in progress
         if (current_open && in_record) begin
@@ -277,6 +301,10 @@ module pna_tracker_tb;
     longint phase_step = 0;
     int     bubble_rate = 8;
 
+    // Phase at the preamble centre, delivered as the estimate in place of a random one
+    bit     true_estimate = 0;
+    longint centre_phase = 0;
+
     task automatic sample(bit valid, bit first, bit in_burst, bit last, bit noisy);
         @(negedge clk);
         uw_valid     = valid;
@@ -299,8 +327,9 @@ module pna_tracker_tb;
         if (uw_valid && trk_first) begin
             fork
                 begin
-                    automatic logic [15:0] phi = 16'($urandom);
-                    automatic logic [27:0] fp  = ($urandom_range(0, 9) == 0) ? 28'($urandom)
+                    automatic logic [15:0] phi = true_estimate ? 16'(centre_phase) : 16'($urandom);
+                    automatic logic [27:0] fp  = true_estimate ? 28'(phase_step)
+                                               : ($urandom_range(0, 9) == 0) ? 28'($urandom)
                                                : 28'($signed(20'($urandom)));
                     repeat (est_delay) @(negedge clk);
                     #1;
@@ -312,12 +341,15 @@ module pna_tracker_tb;
         end
     end
 
-    // Gap samples (with bubbles), a preamble of T samples, then a burst
-    task automatic burst(int gap_samples, int length, int bubbles);
+    // A phase sample within the noise of half a turn, on the far side of it from the prediction
+    function automatic logic [15:0] far_side(longint prediction);
+        return prediction[15] ? 16'(32767 - $urandom_range(0, 28)) : 16'(32768 + $urandom_range(0, 28));
+    endfunction
+
+    // Gap samples (with bubbles), a preamble of T samples, then a burst. Burst samples crossing - 1 and
+    // crossing are drawn on the far side of half a turn from the prediction.
+    task automatic drive(int gap_samples, int length, int bubbles, int crossing = -1);
         int n;
-        kp = 4'($urandom_range(0, 14));
-        kf = 5'($urandom_range(kp + 1, 31));
-        phase_step = longint'($signed(20'($urandom)));
         n = 0;
         while (n < gap_samples + T) begin
             if (bubbles != 0 && $urandom_range(0, bubbles) == 0) begin
@@ -333,13 +365,74 @@ module pna_tracker_tb;
                 sample(0, 0, 0, 0, 0);
             end else begin
                 sample(1, n == 0, 1, n == length - 1, 0);
+                if (n == crossing - 1 || n == crossing) uw_phase = far_side(p >> 16);
                 n++;
             end
         end
     endtask
 
+    task automatic burst(int gap_samples, int length, int bubbles);
+        kp = 4'($urandom_range(0, 14));
+        kf = 5'($urandom_range(kp + 1, 31));
+        phase_step = longint'($signed(20'($urandom)));
+        drive(gap_samples, length, bubbles);
+    endtask
+
     task automatic idle(int cycles);
         repeat (cycles) sample(0, 0, 0, 0, 1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Half-turn crossings
+    // ------------------------------------------------------------------
+
+    localparam int CROSSING_GAP = 8;
+
+    int crossing_bursts = 0;
+    int crossing_differ [16];
+
+    task automatic restart();
+        @(negedge clk);
+        if (records.size() != 0) fail("record not pushed before the reset");
+        rst_n        = 1'b0;
+        uw_valid     = 1'b0;
+        trk_first    = 1'b0;
+        trk_in_burst = 1'b0;
+        trk_last     = 1'b0;
+        est_valid    = 1'b0;
+        reference_reset();
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+    endtask
+
+    // Each burst follows a reset, so that its preamble loads the true phase and frequency and the prediction
+    // follows the phase from the first in-record sample. The phase passes half a turn between burst samples
+    // crossing - 1 and crossing, half a step to either side, with the loop closed from about sample 66.
+    task automatic crossing_burst(int gain_p, int gain_f, bit rising);
+        int     crossing;
+        int     failures_before;
+        int     across_before;
+        longint first_phase;
+        crossing   = $urandom_range(80, 120);
+        phase_step = longint'($urandom_range(65536, 262144));
+        if (!rising) phase_step = -phase_step;
+        restart();
+        kp = 4'(gain_p);
+        kf = 5'(gain_f);
+
+        first_phase  = (longint'(1) << 31) - crossing * phase_step + phase_step / 2;
+        centre_phase = (first_phase - ((phase_step * (T + 1)) >>> 1)) >>> 16;
+        phase_acc    = first_phase - (CROSSING_GAP + T + 1) * phase_step;
+
+        failures_before = failures;
+        across_before   = across_samples;
+        drive(CROSSING_GAP, crossing + 80, 8, crossing);
+        idle(16);
+        if (across_samples == across_before) begin
+            fail($sformatf("KP %0d KF %0d: no in-record sample across half a turn", gain_p, gain_f));
+        end
+        if (failures != failures_before) crossing_differ[gain_p]++;
+        crossing_bursts++;
     endtask
 
     // Directed expectations on the flags of a pushed record
@@ -393,6 +486,16 @@ module pna_tracker_tb;
                     idle(200);
                 end
             join
+        end else if (scenario == "wrap") begin
+            // Every KP and KF, rising and falling, also the pairs with KF not above KP that the registers refuse
+            true_estimate = 1;
+            est_delay     = 20;
+            for (int gain_p = 0; gain_p < 16; gain_p++) begin
+                for (int gain_f = 0; gain_f < 32; gain_f++) begin
+                    crossing_burst(gain_p, gain_f, 1);
+                    crossing_burst(gain_p, gain_f, 0);
+                end
+            end
         end else if (scenario == "saturate") begin
             // Gap of 2^24 + 50 samples after a first burst, so the next preamble loads
             fork
@@ -410,8 +513,17 @@ module pna_tracker_tb;
 
         $display("tracker %s: %0d cycles, %0d loads (%0d first, %0d saturated), %0d divisions, %0d abandoned, %0d records, %0d in-record samples",
                  scenario, cycle, loads, first_loads, saturated_loads, divisions, abandons, pushes, in_record_samples);
+        if (scenario == "wrap") begin
+            $display("tracker wrap: %0d bursts, %0d in-record samples across half a turn", crossing_bursts, across_samples);
+            if (failures != 0) begin
+                for (int k = 0; k < 16; k++) begin
+                    $display("tracker wrap: KP %2d: %0d of %0d bursts differ", k, crossing_differ[k], crossing_bursts / 16);
+                end
+            end
+        end
         if (failures != 0 || records.size() != 0 || pushes == 0 || (scenario == "random" && (abandons == 0 || divisions < 100))
-            || (scenario == "saturate" && saturated_loads != 1)) begin
+            || (scenario == "saturate" && saturated_loads != 1)
+            || (scenario == "wrap" && (crossing_bursts != 1024 || first_loads != crossing_bursts || pushes != crossing_bursts))) begin
             $display("UNIT FAIL pna_tracker %s: %0d failures, %0d records not pushed", scenario, failures, records.size());
             $fatal(1);
         end
