@@ -515,12 +515,18 @@ $(BUILD)/density.png: $(BUILD)/place.def scripts/picture.tcl
 	  $(call picture_run,scripts/picture.tcl) > $(BUILD)/logs/density_picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/density_picture.log; false)
 
-# The README's small picture, committed, from the latest layout stage
-LAYOUT_DEF ?= $(BUILD)/place.def
+# The README's small picture, committed, from the latest layout stage, with each spare cluster boxed and numbered.
+# The labels are drawn only in the GUI, so openroad runs with -gui. DOC_PICTURE and PICTURE_LOG move the picture
+# and its log elsewhere.
+LAYOUT_DEF  ?= $(BUILD)/place.def
+DOC_PICTURE ?= doc/layout.png
+PICTURE_LOG ?= $(BUILD)/logs/doc_picture.log
 
 doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
-	PNA_DEF=$(LAYOUT_DEF) PNA_PICTURE=doc/layout.png PNA_PICTURE_WIDTH=900 $(call picture_run,scripts/picture.tcl) \
-	  > $(BUILD)/logs/doc_picture.log 2>&1 || (tail -20 $(BUILD)/logs/doc_picture.log; false)
+	@mkdir -p $(dir $(DOC_PICTURE) $(PICTURE_LOG))
+	PNA_DEF=$(LAYOUT_DEF) PNA_PICTURE=$(DOC_PICTURE) PNA_PICTURE_WIDTH=900 PNA_PICTURE_SPARES=1 \
+	  $(call picture_run,-gui scripts/picture.tcl) > $(PICTURE_LOG) 2>&1 || (tail -20 $(PICTURE_LOG); false)
+	@grep -h '^picture: ' $(PICTURE_LOG)
 
 # ------------------------------------------------------------------
 # Clock trees, routing and final views
@@ -1117,6 +1123,39 @@ release-build-negative:
 	@echo "release-build-negative: the unknown release and the missing one failed as they must"
 
 # ------------------------------------------------------------------
+# Bench cases against release 2.1
+# ------------------------------------------------------------------
+
+# The case folders that the runs of design.json read, file by file against release 2.1's. Only word 0 of the
+# status records may differ, by the base revision 0x01 to 0x02 in bits [15:8]. bench_smoke, which no run of
+# design.json reads, is not compared.
+CASE_RELEASE  := 74da0ce
+CASE_WORD0    := 0xC500000000000100=0xC500000000000200
+CHECK_CASES    = $(PYTHON) scripts/check_cases.py --word0 $(CASE_WORD0)
+CASE_NEGATIVE ?= $(BUILD)/case_compare_negative
+
+.PHONY: case-compare case-compare-negative
+
+case-compare:
+	$(CHECK_CASES) --release $(CASE_RELEASE)
+
+# A copy of the config case with THRESH 0xB0 in word 1 of its first status record, and a commit that the
+# repository does not hold, must each fail.
+case-compare-negative:
+	rm -rf $(CASE_NEGATIVE)
+	mkdir -p $(CASE_NEGATIVE)/cases
+	cp -rs $(abspath tests/cases)/. $(CASE_NEGATIVE)/cases/
+	rm $(CASE_NEGATIVE)/cases/config/expect.hex
+	sed -f tests/cases/case_compare_other_word.sed tests/cases/config/expect.hex > $(CASE_NEGATIVE)/cases/config/expect.hex
+	! cmp -s tests/cases/config/expect.hex $(CASE_NEGATIVE)/cases/config/expect.hex
+	! $(CHECK_CASES) --release $(CASE_RELEASE) --cases $(CASE_NEGATIVE)/cases > $(CASE_NEGATIVE)/other_word.log
+	grep -q "^check_cases: FAIL config/expect.hex:4: 00000000c000000000 changed to 00000000b000000000$$" \
+	  $(CASE_NEGATIVE)/other_word.log
+	! $(CHECK_CASES) --release 0000000 > $(CASE_NEGATIVE)/no_commit.log
+	grep -q "^check_cases: FAIL commit 0000000 is not in the repository$$" $(CASE_NEGATIVE)/no_commit.log
+	@echo "case-compare-negative: the changed word 1 and the missing commit failed as they must"
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
@@ -1138,7 +1177,8 @@ tracker-wrap-negative:
 ci: tools model-test unit unit-pending-negative tracker-wrap-negative function cordic-bounds cordic-bounds-negative front-end-proofs \
     front-end-proofs-negative mutant-proofs mutant-proofs-negative kit kit-negative revision-check \
     revision-check-negative place check-floorplan check-floorplan-negative check-place-negative scan-flush \
-    scan-flush-negative xcheck xcheck-negative check-banned-place early equivalence release-dry release-build-negative
+    scan-flush-negative xcheck xcheck-negative check-banned-place early equivalence release-dry release-build-negative \
+    case-compare case-compare-negative
 
 clean:
 	rm -rf $(BUILD) build/signoff/early

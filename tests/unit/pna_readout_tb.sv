@@ -6,13 +6,13 @@
 
 module pna_readout_tb #(
     parameter int ITERATIONS = 300,
-    parameter int SEED       = 1
+    parameter int SEED       = 1,
+    parameter int CLK_HALF   = 3333
 );
 
     localparam logic [63:0] ABORT_WORD    = {8'hAB, 56'd0};
     localparam logic [7:0]  STATUS_TYPE   = 8'hC5;
-    localparam logic [7:0]  BASE_REVISION = 8'h01;
-    localparam time         CLK_HALF      = 3759;
+    localparam logic [7:0]  BASE_REVISION = 8'h02;
     localparam time         HOST_HALF     = 5000;
     localparam time         MIN_RESET     = 40000;
 
@@ -31,9 +31,16 @@ module pna_readout_tb #(
     logic fifo_rst_n;
     logic host_fifo_rst_n;
 
+    // Core half period in ps, +clk_half=PS in place of the parameter
+    int clk_half = CLK_HALF;
+
     initial begin
-        #(CLK_HALF);
-        forever #(CLK_HALF) clk = ~clk;
+        void'($value$plusargs("clk_half=%d", clk_half));
+        if (clk_half <= 0) begin
+            $fatal(1, "clk half period %0d ps", clk_half);
+        end
+        #(clk_half);
+        forever #(clk_half) clk = ~clk;
     end
 
     // The host clock starts at a random phase
@@ -883,6 +890,7 @@ module pna_readout_tb #(
             end
         end
 
+        $display("clk half period %0d ps, host_clk half period %0d ps", clk_half, HOST_HALF);
         $display("resets: core %0d, host %0d, both %0d, core then host %0d, host then core %0d, pairs %0d",
                  kinds[0], kinds[1], kinds[2], kinds[3], kinds[4], kinds[5]);
         $display("words pushed %0d, delivered %0d, packets: spectra %0d records %0d status %0d",

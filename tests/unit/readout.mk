@@ -10,6 +10,11 @@ THREADS    ?= 4
 UNIT_BUILD ?= build/unit
 SEEDS      ?= 1 2 3 4 5 6 7 8
 
+# Core clocks of releases 3.0 and 2.1, each a period and its half period in ps
+CORE_CLOCKS ?= 6666:3333 7518:3759
+period      = $(word 1,$(subst :, ,$(1)))
+half        = $(word 2,$(subst :, ,$(1)))
+
 READOUT_RTL := tests/unit/sg13g2_slgcp_1.v rtl/pna_clock_gate.sv rtl/pna_sync.sv rtl/pna_reset_sync.sv \
                rtl/pna_async_fifo.sv rtl/pna_readout.sv rtl/pna_readout_host.sv
 
@@ -23,12 +28,19 @@ $(UNIT_BUILD)/readout/sim: tests/unit/pna_readout_tb.sv $(READOUT_RTL)
 	  --build-jobs $(THREADS) -j $(THREADS) --Mdir $(@D)/obj -o ../sim tests/unit/pna_readout_tb.sv $(READOUT_RTL) \
 	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
 
-readout: $(UNIT_BUILD)/readout/sim
-	$(foreach seed,$(SEEDS),$(UNIT_BUILD)/readout/sim +seed=$(seed) | grep -q "^UNIT PASS" &&) true
+# Clock, seed: a log of its own and a verdict line
+readout_run = log=$(UNIT_BUILD)/readout/clk$(call period,$(1))_seed$(2).log && \
+              $(UNIT_BUILD)/readout/sim +seed=$(2) +clk_half=$(call half,$(1)) > $$log 2>&1; \
+              grep -q "^UNIT PASS" $$log || { tail -25 $$log; exit 1; }; \
+              echo "readout clk $(call period,$(1)) ps seed $(2): UNIT PASS"
 
-FOUR_STATE_CASES := $(foreach seed,$(SEEDS),readout_seed$(seed))
+readout: $(UNIT_BUILD)/readout/sim
+	@$(foreach clock,$(CORE_CLOCKS),$(foreach seed,$(SEEDS),$(call readout_run,$(clock),$(seed)) &&)) true
+
+FOUR_STATE_CASES := $(foreach clock,$(CORE_CLOCKS),$(foreach seed,$(SEEDS),readout_clk$(call period,$(clock))_seed$(seed)))
 
 four-state:
-	@$(foreach seed,$(SEEDS),$(call four_state_case,readout_seed$(seed),pna_readout_tb,1, \
-	  tests/unit/pna_readout_tb.sv $(READOUT_RTL) +seed=$(seed)) &&) true
+	@$(foreach clock,$(CORE_CLOCKS),$(foreach seed,$(SEEDS), \
+	  $(call four_state_case,readout_clk$(call period,$(clock))_seed$(seed),pna_readout_tb,1, \
+	  tests/unit/pna_readout_tb.sv $(READOUT_RTL) +seed=$(seed) +clk_half=$(call half,$(clock))) &&)) true
 	$(call four_state_judge,$(FOUR_STATE_CASES))
