@@ -1049,10 +1049,12 @@ function: $(KIT_BUILD)/kit_update.log
 
 # The trial change stands in eco/trial as patches, never applied to the working tree. trial-patches applies
 # rtl.patch and model.patch to a copy, regenerates its cases with the model and writes cases.patch from the
-# difference. metal-source applies all three to a copy of its own, whose design.json and bench then name the
-# copy's files from the project's root, where sign-off runs the bench; metal-source-check runs that bench.
+# difference. tests.patch, written by hand, holds what the model does not generate: the register block's unit
+# bench and bench_smoke. metal-source applies all four to a copy of its own, whose design.json and bench then name
+# the copy's files from the project's root, where sign-off runs the bench; metal-source-check runs that bench,
+# bench_smoke and the unit bench in the copy.
 TRIAL        := eco/trial
-TRIAL_COPY   := $(BUILD)/trial_copy
+TRIAL_COPY   := $(METAL_BUILD)/trial_copy
 METAL_SOURCE ?= build/pna3_metal/source
 TRIAL_HEADER := '\# ------------------------------------------------------------------' \
                 '\# cases.patch  Bench cases of the trial metal change' \
@@ -1063,8 +1065,9 @@ TRIAL_HEADER := '\# ------------------------------------------------------------
 # Folder, patch: every hunk must apply as it stands
 apply_patch   = patch -d $(1) -p1 --fuzz=0 --forward --no-backup-if-mismatch -s -i $(abspath $(2))
 
-# Folder: the sources that the case generator and the bench read
-copy_sources  = rm -rf $(1) && mkdir -p $(1)/tests && cp -r rtl model tb design.json $(1)/ && cp -r tests/cases $(1)/tests/
+# Folder: the sources that the case generator, the bench and the register block's unit bench read
+copy_sources  = rm -rf $(1) && mkdir -p $(1)/tests $(1)/tools && cp -r rtl model tb design.json $(1)/ && \
+                cp -r tests/cases tests/unit $(1)/tests/ && cp tools/tools.mk $(1)/tools/
 
 .PHONY: trial-patches metal-source metal-source-check
 
@@ -1083,15 +1086,18 @@ trial-patches:
 
 metal-source:
 	$(call copy_sources,$(METAL_SOURCE))
-	$(foreach part,rtl model cases,$(call apply_patch,$(METAL_SOURCE),$(TRIAL)/$(part).patch) &&) true
+	$(foreach part,rtl model cases tests,$(call apply_patch,$(METAL_SOURCE),$(TRIAL)/$(part).patch) &&) true
 	$(PYTHON) eco/metal_source.py $(METAL_SOURCE)
-	@echo "metal-source: $(METAL_SOURCE) with $(TRIAL)/rtl.patch, model.patch and cases.patch"
+	@echo "metal-source: $(METAL_SOURCE) with $(TRIAL)/rtl.patch, model.patch, cases.patch and tests.patch"
 
-# The bench in the patched copy, then its status records against the unpatched cases
+# The bench, bench_smoke and the register block's unit bench in the patched copy, then its status records
+# against the unpatched cases
 metal-source-check: metal-source
-	$(MAKE) --no-print-directory -f tb/sim.mk bench THREADS=$(THREADS) PYTHON=$(PYTHON) BENCH_DIR=$(METAL_BUILD)/bench \
-	  RTL_FILES="$(METAL_RTL)" TB_FILES=$(METAL_SOURCE)/tb/pna_tb.sv CELL_FILES="$(wildcard $(METAL_SOURCE)/tb/cells/*.v)"
-	$(PYTHON) eco/trial_status.py --before tests/cases --after $(METAL_SOURCE)/tests/cases --word0 0xC500000000000101 \
+	$(call metal_bench,bench)
+	$(call metal_smoke,$(METAL_SOURCE)) > $(METAL_BUILD)/bench/bench_smoke.log
+	grep -q '^BENCH PASS$$' $(METAL_BUILD)/bench/bench_smoke.log
+	$(call metal_unit,$(METAL_SOURCE),$(METAL_BUILD)/unit)
+	$(PYTHON) eco/trial_status.py --before tests/cases --after $(METAL_SOURCE)/tests/cases --word0 $(METAL_WORD0) \
 	  --thresh 0xC0=0xB0
 
 # ------------------------------------------------------------------
