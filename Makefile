@@ -1184,7 +1184,7 @@ ci: tools model-test unit unit-pending-negative tracker-wrap-negative function c
     front-end-proofs-negative mutant-proofs mutant-proofs-negative kit kit-negative revision-check \
     revision-check-negative place check-floorplan check-floorplan-negative check-place-negative scan-flush \
     scan-flush-negative xcheck xcheck-negative check-banned-place early equivalence release-dry release-build-negative \
-    case-compare case-compare-negative
+    case-compare case-compare-negative bench-seeds
 
 clean:
 	rm -rf $(BUILD) build/signoff/early

@@ -61,45 +61,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=6.666",
-      "+test=config +period_ns=6.666",
-      "+test=gaps +period_ns=6.666",
-      "+test=threshold +period_ns=6.666",
-      "+test=decimation +period_ns=6.666",
-      "+test=stop_load +period_ns=6.666",
-      "+test=reset_core +period_ns=6.666",
-      "+test=reset_host +period_ns=6.666 +seed=1",
-      "+test=reset_host +period_ns=6.666 +seed=2",
-      "+test=reset_host +period_ns=6.666 +seed=3",
-      "+test=reset_host +period_ns=6.666 +seed=4",
-      "+test=reset_host +period_ns=6.666 +seed=5",
-      "+test=reset_host +period_ns=6.666 +seed=6",
-      "+test=reset_host +period_ns=6.666 +seed=7",
-      "+test=reset_host +period_ns=6.666 +seed=8",
-      "+test=reset_both +period_ns=6.666 +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_both +period_ns=6.666 +seed=2 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=reset_both +period_ns=6.666 +seed=3 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=reset_both +period_ns=6.666 +seed=4 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=reset_both +period_ns=6.666 +seed=5 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_both +period_ns=6.666 +seed=6 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_both +period_ns=6.666 +seed=7 +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=reset_both +period_ns=6.666 +seed=8 +verilator+rand+reset+2 +verilator+seed+14",
-      "+test=backpressure +period_ns=6.666 +seed=1",
-      "+test=backpressure +period_ns=6.666 +seed=2",
-      "+test=backpressure +period_ns=6.666 +seed=3",
-      "+test=backpressure +period_ns=6.666 +seed=4",
-      "+test=backpressure +period_ns=6.666 +seed=5",
-      "+test=backpressure +period_ns=6.666 +seed=6",
-      "+test=backpressure +period_ns=6.666 +seed=7",
-      "+test=backpressure +period_ns=6.666 +seed=8",
-      "+test=reset_pair +period_ns=6.666 +seed=1",
-      "+test=reset_pair +period_ns=6.666 +seed=2",
-      "+test=reset_pair +period_ns=6.666 +seed=3",
-      "+test=reset_pair +period_ns=6.666 +seed=4",
-      "+test=reset_pair +period_ns=6.666 +seed=5",
-      "+test=reset_pair +period_ns=6.666 +seed=6",
-      "+test=reset_pair +period_ns=6.666 +seed=7",
-      "+test=reset_pair +period_ns=6.666 +seed=8"
+      "+test=workload",
+      "+test=config",
+      "+test=gaps",
+      "+test=threshold",
+      "+test=decimation",
+      "+test=stop_load",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=backpressure",
+      "+test=reset_pair"
     ]
   },
   "spec": "doc/interface.rst",

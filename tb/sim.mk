@@ -22,10 +22,19 @@ TB_FILES   := tb/pna_tb.sv
 # Runs as design.json lists them, one plusargs entry a line
 RUNS_CMD   := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
+# Crossing and reset runs at more host phases. At 6.666 ns against 10 ns the phase between the clocks moves
+# about 2 ps every 20 ns, so each run sees nearly one phase, and the seed sets where the host clock starts.
+# Sign-off takes at most twelve runs, so these run here and in CI, beside design.json's seed 1.
+SEEDED     := reset_host reset_both backpressure reset_pair
+SEEDS      ?= 2 3 4 5 6 7 8
+SEEDS_CMD  := for test in $(SEEDED); do for seed in $(SEEDS); do \
+                if [ $$test = reset_both ]; then rand="+verilator+rand+reset+2 +verilator+seed+$$((seed + 5))"; \
+                else rand=""; fi; echo "+test=$$test +seed=$$seed $$rand"; done; done
+
 VFLAGS     := --binary --timing -O2 --top-module pna_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
               +define+FUNCTIONAL --build-jobs $(THREADS) -j $(THREADS) --Mdir $(BENCH_DIR)/obj -o ../Vpna_tb
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-seeds bench-one bench-build
 
 bench-build: $(BENCH_BIN)
 
@@ -36,7 +45,7 @@ $(BENCH_BIN): $(RTL_FILES) $(TB_FILES) $(CELL_FILES) design.json tb/sim.mk
 
 # Every run, with a line per run and the figures; fails when a run does not pass
 bench: $(BENCH_BIN)
-	@$(RUNS_CMD) | { failed=0; while read -r args; do \
+	@{ $(RUNS_CMD); $(SEEDS_CMD); } | { failed=0; while read -r args; do \
 	  name=$$(echo "$$args" | sed -e 's/^+test=\([^ ]*\).*/\1/')$$(echo "$$args" | sed -n 's/.* +seed=\([0-9]*\).*/_s\1/p'); \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
@@ -46,6 +55,16 @@ bench: $(BENCH_BIN)
 	  printf '%-14s %-11s %6.2f s  %s error lines\n' "$$name" "$${verdict:-NO VERDICT}" \
 	    $$(echo "$$end - $$start" | bc) "$$errors"; \
 	  grep '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed; }
+
+# The seeded runs alone
+bench-seeds: $(BENCH_BIN)
+	@$(SEEDS_CMD) | { failed=0; while read -r args; do \
+	  name=$$(echo "$$args" | sed -e 's/^+test=\([^ ]*\) +seed=\([0-9]*\).*/\1_s\2/'); \
+	  $(BENCH_BIN) $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_DIR)/$$name.log | tail -1); \
+	  printf '%-18s %s\n' "$$name" "$${verdict:-NO VERDICT}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed; }
 
