@@ -16,6 +16,8 @@ A review of the plan of release 2.0, the area-recovered derivative ``pna2``,
 gave findings D1 to D11. A reading of release 2.0 as chip integration reads
 its hand-off gave findings K1 to K4, and a review of the plan of release 2.1
 (spare cells, metal revision and the metal-only change) gave cases E1 to E3.
+A reading of release 2.1's hand-off gave findings L1 to L3, and a review of
+the plan of release 3.0, the 150 MHz grade ``pna3``, gave cases T1 to T10.
 Table 1 lists every finding with the fix taken and the test or run that
 covers it. Bench runs are named as in ``design.json`` (``test=NAME``), unit
 tests by their file in ``tests/unit/``.
@@ -208,6 +210,52 @@ tests by their file in ``tests/unit/``.
                   SRAM branch or a gated leaf, or crosses into           ``host_clk`` port net before the tree is built, by     layouts, the floorplan check (no
                   ``host_clk`` unsynchronized                            the domain of its nearest register, so the tree        spare flop behind a clock gate or
                                                                          builder balances it with the free registers            the SRAM branch)
+   L1   moderate  the trial changes THRESH's reset value, but the        ``eco/trial/tests.patch`` changes the register unit    ``make metal-signoff`` (part of
+                  register unit bench and ``bench_smoke`` still expect   bench and ``bench_smoke`` with the trial, and the      ``make signoff``), whose
+                  0xC0, so ``make unit`` fails in the patched copy       metal-only target runs the bench, ``bench_smoke`` and  ``metal-tests-negative`` leaves
+                  while its sign-off passes                              the register unit bench in both simulators in the      ``tests.patch`` out and requires
+                                                                         patched copy                                           each run to fail
+   L2   moderate  no analysis reads coupling on the data nets beside     a coupling bound from the routed block's extraction:   ``make coupling-bound`` on the
+                  the SRAM strips while the setup margin shrinks         setup at slow with coupling counted twice on the       released layout, ``make
+                                                                         launch clock and data and zero on the capture clock,   coupling-bound-negative``
+                                                                         hold at fast the reverse, reported by class            (integration notes Section 15)
+   L3   minor     the layout picture and the spare map are apart, so     ``make doc-picture`` boxes and numbers the 70 spare    the README's picture
+                  the channel of each cluster is not seen at a glance    clusters
+   T1   serious   folding the error subtract into the carry-save stage   the fold is not made: the tracker stays one cycle      ``+scenario=wrap`` of
+                  drops the sign of the 16-bit difference, so p is off   with the wrapped error's carry into bit 15 on the      ``tests/unit/pna_tracker_tb.sv``
+                  by 2^(32-Kp) whenever phase and prediction lie on      loop, which meets 6.666 ns (placed arrival 5.30 ns     (every Kp and Kf, half a turn
+                  either side of half a turn                             against a budget of 5.5 ns, integration notes Table    crossed both ways), ``make
+                                                                         8a)                                                    tracker-wrap-negative``, run 39
+   T2   serious   18,900 um2 over release 2.1 do not hold the whole      the outline is kept; synthesis at 6.666 ns gives       ``make unit-area`` (run 39, Table
+                  CORDIC lever and a register at a bank pin, and no      735,645 um2 with scan flops against 751,758, and no    3), ``make check-floorplan``
+                  outline within the die goal gives room                 lever is returned
+   T3   moderate  the correlator tree is left at zero slack at 6.666 ns  release 2.1's layout reads +0.018 ns at 6.666 ns, but  ``make path-classes`` at place and
+                                                                         synthesis and placement at the new clock give +0.785   final (run 39, Table 2)
+                                                                         ns placed and +0.541 ns routed, so the register is
+                                                                         not moved (about 3,300 um2 of flops)
+   T4   moderate  a comparison of all of ``tests/cases`` fails on its    ``make case-compare`` compares only the eight case     ``make case-compare-negative`` (a
+                  own bad inputs, on adapted scripts and in the trial's  folders that the runs of ``design.json`` read with     changed word 1, a missing commit),
+                  copy                                                   release 2.1's commit                                   both in CI
+   T5   moderate  bit-exactness of changed CORDIC, tracker, decimator,   no unit is changed: the RTL differs from release       ``git diff 74da0ce -- rtl``, run 39
+                  FFT and power units rests on a tool that gave no       2.1's only in ``BASE_REVISION``, so no harness on the  Section 5
+                  answer                                                 2^32 CORDIC inputs is built
+   T6   moderate  doubling coupling for setup also slows the capture     the bound counts coupling twice on the launch clock    ``make coupling-bound-negative``
+                  clock, and zero for hold speeds it                     and data and zero on the capture clock for setup, and  (one net's coupling doubled)
+                                                                         the reverse for hold
+   T7   moderate  the readout unit bench runs only at 7.518 ns, and the  the bench takes its core half period as a parameter    ``make unit`` (16 runs and 16
+                  readout and FIFO depend on the clock ratio             and runs at 6.666 and 7.518 ns at every seed           four-state runs)
+   T8   moderate  one added FFT register moves a bank write into the     no FFT register is added; the spectrum time reads      the bench's spectrum cases and its
+                  other bank's read slot                                 5,226 cycles against 5,225 at 7.518 ns, since it ends  spectrum-time figure
+                                                                         at the header on ``m_axis``, across the FIFO
+   T9   moderate  the trim may not reach 0.15 ns at the faster clock     the spread is read before the trim (0.154 ns at slow)  the trim log and ``make
+                                                                         and one round brings it to 0.120 ns, so the tree is    clock-report`` (run 39)
+                                                                         kept
+   T10  moderate  at 6.666 ns the host phase moves 2 ps every 20 ns, so  ``test=reset_host``, ``reset_both``, ``backpressure``  ``make bench-seeds`` (28 runs, in
+                  each crossing run sees nearly one phase                and ``reset_pair`` run at seeds 2 to 8 beside          CI) and ``make bench``
+                                                                         design.json's seed 1, the host clock starting 4.2 to
+                                                                         12.0 ns in; sign-off takes at most twelve runs, so
+                                                                         the seeded ones run in ``make bench``
+
    ===  ========  =====================================================  =====================================================  ====================================
 
 The mutants of row F3 are those that the sign-off of the function left
