@@ -964,6 +964,58 @@ endpoint-units: $(BUILD)/$(STAGE).def
 	  > /dev/null || (tail -20 $(BUILD)/logs/endpoint_units_$(STAGE).log; false)
 	@cat $(BUILD)/reports/$(STAGE)_endpoint_units.rpt
 
+# ------------------------------------------------------------------
+# Coupling bound
+# ------------------------------------------------------------------
+
+# The routed layout is timed with its coupling capacitance grounded at 0, 1 and 2 times, and late at 2 with early
+# at 0, and the tables are joined into setup and hold bounds without timing windows. COUPLING_OUT takes tables and
+# report out of the layout's folder. With COUPLING_REFERENCE, every net that couples more than there fails.
+COUPLING_OUT       ?= $(BUILD)
+COUPLING_REFERENCE ?=
+COUPLING_TABLES     = $(COUPLING_OUT)/coupling_bound
+COUPLING_NEGATIVE   = $(COUPLING_OUT)/coupling_negative
+COUPLING_BOUND      = $(PYTHON) scripts/coupling_bound.py
+
+# Sessions of flow/coupling_bound.tcl: SPEF, tables folder, log name, factors
+coupling_sessions = for factor in $(4); do \
+	  PNA_BUILD=$(BUILD) PNA_SPEF=$(1) PNA_COUPLING_FACTOR=$$factor PNA_COUPLING_OUT=$(2) \
+	    $(call layout_run,flow/coupling_bound.tcl,$(COUPLING_OUT)/logs/$(3)_$$factor.log) > /dev/null \
+	    || { tail -20 $(COUPLING_OUT)/logs/$(3)_$$factor.log; exit 1; }; \
+	done
+
+.PHONY: coupling-bound coupling-bound-negative
+
+coupling-bound: $(BUILD)/final.def
+	@mkdir -p $(COUPLING_OUT)/logs
+	$(call coupling_sessions,$(BUILD)/final.spef,$(COUPLING_TABLES),coupling_bound,0 1 2 split)
+	$(COUPLING_BOUND) --tables $(COUPLING_TABLES) --spef $(BUILD)/final.spef \
+	  --report $(COUPLING_OUT)/reports/coupling_bound.rpt $(if $(COUPLING_REFERENCE),--reference $(COUPLING_REFERENCE))
+
+# One net of the worst setup path couples twice as much in a copy of the extraction. Against the original, the
+# copy must fail naming that net alone, and the worst setup path through the net must lose about twice as much
+# under the bound as in nominal timing. The original against itself must pass.
+coupling-bound-negative: coupling-bound
+	@mkdir -p $(COUPLING_NEGATIVE)
+	$(PYTHON) tests/cases/coupling_double_net.py $(BUILD)/final.spef $(COUPLING_TABLES)/factor_2.path \
+	  $(COUPLING_NEGATIVE)/doubled.spef > $(COUPLING_NEGATIVE)/doubled.log
+	export PNA_COUPLING_THROUGH="$$(sed -n 's/^coupling_double_net: driver //p' $(COUPLING_NEGATIVE)/doubled.log)"; \
+	  test -n "$$PNA_COUPLING_THROUGH" \
+	  && $(call coupling_sessions,$(BUILD)/final.spef,$(COUPLING_NEGATIVE)/original,coupling_original,0 1 2) \
+	  && $(call coupling_sessions,$(COUPLING_NEGATIVE)/doubled.spef,$(COUPLING_NEGATIVE)/doubled,coupling_doubled,0 1 2 split)
+	$(COUPLING_BOUND) --tables $(COUPLING_TABLES) --spef $(BUILD)/final.spef --reference $(BUILD)/final.spef \
+	  --report $(COUPLING_NEGATIVE)/original.rpt > $(COUPLING_NEGATIVE)/original.log
+	! $(COUPLING_BOUND) --tables $(COUPLING_NEGATIVE)/doubled --spef $(COUPLING_NEGATIVE)/doubled.spef \
+	  --reference $(BUILD)/final.spef --baseline $(COUPLING_NEGATIVE)/original --report $(COUPLING_NEGATIVE)/doubled.rpt \
+	  > $(COUPLING_NEGATIVE)/check.log 2>&1
+	net=$$(sed -n 's/^coupling_double_net: net \([^ ]*\) .*/\1/p' $(COUPLING_NEGATIVE)/doubled.log); \
+	  test -n "$$net" && grep -qF "coupling_bound: net $$net couples" $(COUPLING_NEGATIVE)/check.log
+	grep -q "^coupling_bound: 1 of [0-9]* nets couple more than in" $(COUPLING_NEGATIVE)/check.log
+	grep -q ", as expected for coupling counted twice" $(COUPLING_NEGATIVE)/doubled.rpt
+	@cat $(COUPLING_NEGATIVE)/doubled.log
+	@grep -A1 "The bound lost" $(COUPLING_NEGATIVE)/doubled.rpt
+	@echo "coupling-bound-negative: the doubled net failed the comparison, and the original passed"
+
 # Worst path of each class on the extracted layout of a sign-off run, one mode and corner a session
 SIGNOFF_RUN ?= build/signoff/full
 
