@@ -44,6 +44,10 @@ report_stage global_route
 
 # Routed wires load some long nets more than the estimate does, so slew and load keep a margin. No cell is sized
 # down, so that the SRAM input drivers keep their sharp slews.
+# The 0.5 ns slew limit is the flow's own, not the SDC's. Weak drivers on long nets beside the SRAM rows left
+# slews of 0.6 to 1.3 ns, and those nets carried most of the coupling bound's setup loss (integration notes
+# Section 15).
+set_max_transition 0.5 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_size_down
 repair_timing -hold -hold_margin 0.1 -skip_size_down
