@@ -331,7 +331,7 @@ helper ``/opt/signoff/sdc.tcl``, so they are read from the project's root.
 The hand-off SDCs of the same names read no file (Section 11).
 
 6.1 Budgets at 150 MHz
----------------------
+----------------------
 
 Release 3.0 runs ``clk`` at 6.666 ns in place of 7.518 ns, with the same
 uncertainty, derates and port delays, so every ``clk`` path loses 0.852 ns.
@@ -1024,18 +1024,23 @@ starting a comment. Table 23 gives the three kinds of line.
 The stage refuses a patch that names an unknown instance, pin or net, joins
 an output of a design cell whose outputs were all open, or leaves an input
 open. No instance is added, removed, moved, resized or turned. The patch is
-written by hand from the synthesis of the changed RTL, cone by cone: each
-register keeps its name, so the cones of the changed registers are compared
-between the two netlists and rebuilt from spare cells near them.
+written from the synthesis of the changed RTL, cone by cone: each register
+keeps its name, so the cones of the changed registers are compared between
+the two netlists and rebuilt from spare cells near them. For a change of
+reset values and revision bits, as in the trial, ``eco/trial/netlist_patch.py``
+writes it from the routed DEF and both syntheses (``make metal-patch``).
+A change to a test or a case goes into the trial's ``tests.patch`` with the
+RTL, and the stage's make target runs the bench, ``bench_smoke`` and the
+register unit bench in the patched copy.
 
 14.2 Running the Stage
 ----------------------
 
 The stage starts from the routed database of the release, ``pna.odb`` of the
-hand-off (``build/pna2/final.odb``). It applies the patch, takes the wires off
+hand-off (``build/pna3/final.odb``). It applies the patch, takes the wires off
 the nets that the patch touched, and routes those nets on Metal1 to Metal5
 with every other net held under a do-not-touch, then extracts and writes
-DEF, netlist, SPEF and GDS under ``build/pna2_metal``. A spare whose pins a
+DEF, netlist, SPEF and GDS under ``build/pna3_metal``. A spare whose pins a
 neighbouring wire covers can make the router move that wire, so
 ``scripts/metal_eco_compare.py`` compares the new DEF with the released one
 and fails when a net outside the patch was rerouted; another cluster is then
@@ -1044,3 +1049,51 @@ synthesis of the patched RTL as its reference and freezes the base layers,
 pins, pin order and outline of the released layout, and runs the project's
 clock, hold-buffer, banned-cell, revision, reset and scan checks on the new
 layout (``make metal-signoff``).
+
+15 Coupling Bound
+=================
+
+``make coupling-bound`` times the routed block on the flow's extraction with
+every coupling capacitance grounded at 0, 1 and 2 times its value, one
+session each, and joins the slacks of every endpoint. Setup at the slow
+corner takes the launch clock and the data at 2 and the capture clock at 0,
+and hold at the fast corner the reverse. The common part of the two clock
+paths is counted at both factors at once, which is the pessimistic reading.
+The bound takes no timing windows, so every aggressor is taken to switch
+against every victim. It shows where crosstalk could matter and is not a
+sign-off figure. ``make coupling-bound-negative`` doubles the coupling of one
+net on the worst path in a copy of the extraction and requires the bound to
+name it and to lose about twice what nominal timing loses.
+
+On the first layout at 6.666 ns (run 39) the setup bound was -1.508 ns with
+236 failing endpoints. Most of them started at a few registers and gates
+whose weak drivers ran long nets beside the SRAM rows, with slews of 0.6 to
+1.3 ns at slow, where coupling is a large share of the load. The route stage
+now repairs to a slew of 0.5 ns of its own before routing (the SDC is
+unchanged), which buffered 1,242 nets and sized up 318 cells for about
+5,200 um2. Table 24 gives the bound before and after that change.
+
+.. table:: Table 24. Worst slack by class, nominal and under the bound (ns)
+
+   ===================  ==========  ==========  ==========  ==========  ==========  ==========
+   Class                Setup, 39   Bound, 39   Setup, 41   Bound, 41   Hold, 41    Bound, 41
+   ===================  ==========  ==========  ==========  ==========  ==========  ==========
+   Whole block          +0.348      -1.508      +0.244      -0.446      +0.060      -0.036
+   Tracker loop         +0.407      -0.431      +0.304      -0.446      +0.288      +0.184
+   SRAM read            +0.965      +0.656      +0.972      +0.710      +1.476      +1.391
+   Correlator tree      +0.541      +0.005      +0.408      -0.097      +0.131      +0.051
+   Butterfly            +0.348      -0.514      +0.353      -0.249      +0.341      +0.211
+   ``s_axis`` inputs    +2.363      +2.056      +2.365      +2.089      +0.129      +0.031
+   ``trig_*`` outputs   +1.521      +0.769      +1.905      +1.517      +0.153      -0.004
+   ``m_axis`` ports     +0.825      +0.256      +0.694      +0.191      +0.147      +0.129
+   ===================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Nominal figures are the flow's extraction at slow for setup and at fast for
+hold. On the released layout 107 setup endpoints fail under the bound, all
+in the tracker loop from ``u_tracker.p[16]`` and ``p[17]`` into ``f`` and
+``p``, whose one-cycle update leaves no cheap fix in metal. 30 hold
+endpoints fail, by 36 ps at most, mostly at the data and address pins of
+the ``twiddle`` and ``power0`` SRAMs and at scan-data pins. The mean
+insertion delay of ``clk`` moves by -0.101 and +0.096 ns at slow and by
+-0.039 and +0.041 ns at fast between factors 0, 1 and 2.
+
