@@ -46,18 +46,18 @@ failures are what synthesis and repair at the new clock remove.
 
 .. table:: Table 1. Worst setup slack by unit at the slow corner, flow extraction (ns)
 
-   ===============  ==========================  ==========  =============  ==============
-   Unit             2.1 layout at 6.666 ns      Failing     Run 39 placed  Run 39 routed
-   ===============  ==========================  ==========  =============  ==============
-   ``u_cordic``     -0.624                      53          +0.595         +0.353
-   ``u_tracker``    -0.426                      42          +0.669         +0.407
-   ``u_fft``        -0.326                      20          +0.617         +0.347
-   ``u_decimator``  -0.186                      9           +0.686         +0.497
-   ``u_burst``      -0.144                      7           +0.687         +0.546
-   ``u_power``      -0.006                      1           +0.475         +0.371
-   ``u_correlator`` +0.018                      0           +0.785         +0.541
-   ``u_unwrap``     +0.068                      0           +0.850         +0.767
-   ===============  ==========================  ==========  =============  ==============
+   ================  ==========================  ==========  =============  ==============
+   Unit              2.1 layout at 6.666 ns      Failing     Run 39 placed  Run 39 routed
+   ================  ==========================  ==========  =============  ==============
+   ``u_cordic``      -0.624                      53          +0.595         +0.353
+   ``u_tracker``     -0.426                      42          +0.669         +0.407
+   ``u_fft``         -0.326                      20          +0.617         +0.347
+   ``u_decimator``   -0.186                      9           +0.686         +0.497
+   ``u_burst``       -0.144                      7           +0.687         +0.546
+   ``u_power``       -0.006                      1           +0.475         +0.371
+   ``u_correlator``  +0.018                      0           +0.785         +0.541
+   ``u_unwrap``      +0.068                      0           +0.850         +0.767
+   ================  ==========================  ==========  =============  ==============
 
 Placed figures have ideal clocks and the placement estimate, and routed
 figures the propagated tree and the flow's extraction. No endpoint of any

@@ -63,6 +63,10 @@ something has a record of its own in this folder.
    35   74da0ce  ECO sign-off   +0.246       0.000     +0.064       0         0      860,521      ``run35_signoff.txt``
    36   74da0ce  hand-off       n/a          n/a       n/a          n/a       n/a    860,521      ``run36_handoff.txt``
    37   74da0ce  release        +0.246       0.000     +0.064       0         0      860,521      ``run37_release.txt``
+   38   74da0ce  sign-off       +0.246       0.000     +0.064       0         0      860,521      ``run38_release_build.txt``
+   39   b0e2812  GDS            +0.347       0.000     +0.061       0         0      848,580      ``039_first_layout_150.rst``
+   40   4e956ce  sign-off       +0.211       0.000     +0.059       0         0      n/a          ``041_signoff.rst``
+   41   e476c04  sign-off       +0.254       0.000     +0.059       0         0      868,426      ``041_signoff.rst``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -178,4 +182,22 @@ handoff`` and ``make handoff-negative`` in that checkout, which passed every
 hand-off check with the spare map as the 17th view, and run 37 is
 ``signoff run signoff/pna2.toml --release`` there, with the release bars and
 the recorded figures compared.
+
+Run 38 is ``make release-build RELEASE=2.1`` in full: the clone of
+``74da0ce`` ran its own ``make signoff`` (4 threads, beside other runs),
+which gave SIGNOFF PASS for ``signoff/pna2.toml`` and
+``signoff/pna2_metal.toml`` (the lock not applicable in the clone) and
+passed every project check; the 16 figures of each configuration equal
+those committed in its ``runs/signoff.csv`` (``run38_release_build.txt``).
+
+Run 39 took release 2.1's RTL with the base revision 0x02 through the whole
+flow at 6.666 ns, with figures on the flow's extraction and its area the
+routed cell area without the spares (``039_first_layout_150.rst``). Run 40
+is ``make signoff`` from a clean checkout of ``4e956ce`` with run 39's flow,
+in a folder where the lock could not be compared; its figures are
+sign-off's, and it was stopped before the trial once the route stage
+changed. Run 41 is ``make signoff`` from a clean checkout of ``e476c04``,
+release 3.0's flow, with SIGNOFF PASS for ``signoff/pna3.toml`` and
+``signoff/pna3_metal.toml`` and every project check passing
+(``run41_signoff.txt``).
 

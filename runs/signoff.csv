@@ -47,6 +47,38 @@ pna2_metal,setup_slack_ns,0.245647
 pna2_metal,synth_cells,38085
 pna2_metal,timed_endpoints,41396
 pna2_metal,wire_length_um,2.42466e+06
+pna3,bench_residual_latency_cycles,22
+pna3,bench_samples_per_cycle,1
+pna3,bench_spectrum_cycles,5226
+pna3,cell_area_um2,868426
+pna3,core_area_um2,2.05093e+06
+pna3,die_area_um2,2.14254e+06
+pna3,excepted_endpoints,13924
+pna3,exceptions,10
+pna3,hold_slack_ns,0.058926
+pna3,max_delays_ns,6.5
+pna3,period_ns,6.666
+pna3,power_mw,47.8153
+pna3,setup_slack_ns,0.254213
+pna3,synth_cells,38594
+pna3,timed_endpoints,41396
+pna3,wire_length_um,2.4415e+06
+pna3_metal,bench_residual_latency_cycles,22
+pna3_metal,bench_samples_per_cycle,1
+pna3_metal,bench_spectrum_cycles,5226
+pna3_metal,cell_area_um2,868426
+pna3_metal,core_area_um2,2.05093e+06
+pna3_metal,die_area_um2,2.14254e+06
+pna3_metal,excepted_endpoints,13924
+pna3_metal,exceptions,10
+pna3_metal,hold_slack_ns,0.058917
+pna3_metal,max_delays_ns,6.5
+pna3_metal,period_ns,6.666
+pna3_metal,power_mw,47.8196
+pna3_metal,setup_slack_ns,0.254214
+pna3_metal,synth_cells,38710
+pna3_metal,timed_endpoints,41396
+pna3_metal,wire_length_um,2.44283e+06
 pna_eco,bench_residual_latency_cycles,22
 pna_eco,bench_samples_per_cycle,1
 pna_eco,bench_spectrum_cycles,5225

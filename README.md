@@ -1,87 +1,93 @@
 # pna — burst phase-noise analyzer
 
 `pna` is the burst phase-noise analyzer block of a radio test set's measurement
-ASIC, on IHP SG13G2 at 133 MHz. It finds each burst's preamble in the
-down-converter's complex stream, converts every sample to phase, follows that
-phase with a second-order loop that runs free across the gaps between bursts,
-and averages the residual phase of the stitched bursts into 256-bin
-phase-noise spectra. Spectra and per-burst records leave on a 64-bit
-AXI4-Stream in the host clock domain. Release 2.1 (level `pna2`) is
-release 2.0 with 70 spare-cell clusters designed in, the block revision in
-the status record, and a scripted metal-only change proved on a trial: one
-flat level of 38,139 synthesized cells, 980 spare cells and eight SRAMs in
-release 2.0's die of 1,792.71 x 1,195.14 um, 88.3% of release 1.0.1's, on
-the updated kit. Releases 1.0.1 and 2.0 stay buildable from their own
-commits (Releases below).
+ASIC, on IHP SG13G2. It finds each burst's preamble in the down-converter's
+complex stream, converts every sample to phase, follows that phase with a
+second-order loop that runs free across the gaps between bursts, and
+averages the residual phase of the stitched bursts into 256-bin phase-noise
+spectra. Spectra and per-burst records leave on a 64-bit AXI4-Stream in the
+host clock domain. Release 3.0 (level `pna3`) is the 150 MHz speed grade:
+release 2.1's function word for word, with the base revision 0x02 in the
+status record, closed with `clk` at 6.666 ns in release 2.1's slot (the same
+die of 1,792.71 x 1,195.14 um, pins, grid, SRAM places and 70 spare
+clusters) on the updated kit. One flat level holds 38,594 synthesized
+cells, 980 spare cells and eight SRAMs. Releases 1.0.1, 2.0 and 2.1 stay
+buildable from their own commits (Releases below).
 
-![Routed layout of pna2](doc/layout.png)
+![Routed layout of pna3](doc/layout.png)
 
-The picture is the routed pna2 of run 32 (`make doc-picture`). The west
-zone holds the front end and correlator, the three SRAM rows hold the FFT
-buffers with the twiddle and window tables (top and middle) and the power
-buffers (bottom), and the readout sits at the east edge with its pins in bus
-order.
+The picture is the routed pna3 of run 41 (`make doc-picture`), with the 70
+spare clusters boxed and numbered. The west zone holds the front end and
+correlator, the three SRAM rows hold the FFT buffers with the twiddle and
+window tables (top and middle) and the power buffers (bottom), and the
+readout sits at the east edge with its pins in bus order.
 
 ## Status
 
-**Release 2.1 is signed off at the die goal, with its metal-only trial, and
-released.** Run 35, `make signoff` from a clean checkout of the release
-commit `74da0ce` (74 minutes on 8 threads), rebuilt pna2 from its committed
+**Release 3.0 is signed off at 150 MHz in release 2.1's slot, with its
+metal-only trial.** Run 41, `make signoff` from a clean checkout of
+`e476c04` (86 minutes on 8 threads), rebuilt pna3 from its committed
 files on the updated kit to GDS and gave SIGNOFF PASS for
-`signoff/pna2.toml` (30 checks, the lock among them), with the die at
-2,142,539 um2 against at most 2,184,300. Every project check passed:
-floorplan, utilization and spares, banned cells, hold-buffer share, the
-clock report (register spread of `clk` 0.123 ns at the slow corner against
-0.15, spare flops included), the revision ties of the final netlist,
-unknown outputs after reset and the scan flush. The same run applied the
-trial patch to the routed layout by the metal-only stage and gave SIGNOFF
-PASS for `signoff/pna2_metal.toml`: its frozen check found no cell added,
-removed, resized or moved and the base layers, pins, pin order and outline
-equal, and every project check passed on the changed layout. Run 36,
-`make handoff` and `make handoff-negative` in that checkout, passed every
-hand-off check, and run 37, `signoff run signoff/pna2.toml --release`
-there, gave SIGNOFF PASS with the release bars and the recorded figures
-compared (`runs/run35_signoff.txt`, `runs/run36_handoff.txt`,
-`runs/run37_release.txt`).
+`signoff/pna3.toml` (30 checks, the lock among them), with `clk` at
+6.666 ns, setup +0.254 ns and hold +0.059 ns over both modes and every
+corner, and the die at 2,142,539 um2 against at most 2,184,300. Every
+project check passed: floorplan, utilization and spares, banned cells,
+hold-buffer share, the clock report (register spread of `clk` 0.120 ns at
+the slow corner against 0.15, spare flops included), the revision ties of
+the final netlist, unknown outputs after reset and the scan flush. The same
+run applied the trial patch to the routed layout by the metal-only stage,
+ran the patched copy's bench, `bench_smoke` and register unit bench, and
+gave SIGNOFF PASS for `signoff/pna3_metal.toml` with the base layers frozen.
 
-The figures are those of runs 32 and 34, which the records of run 35 equal
-(`runs/032_signoff.rst`, `runs/034_metal_trial.rst`). Release 2.0 is rebuilt
-from its commit by `make release-build RELEASE=2.0`, which run 30 did in
-full: SIGNOFF PASS and every project check, with the figures of its record
-(`runs/run30_release_build.txt`). Release 1.0.1 was rebuilt the same way by
-run 29.
+No RTL change was needed for the faster clock: release 2.1's RTL,
+synthesized and laid out at 6.666 ns, met every class at every stage
+(run 39), so the RTL was frozen at `b0e2812`, where it differs from release
+2.1's only in the base revision. The bench cases differ from release 2.1's
+only in that byte (`make case-compare`). Release 2.1 was rebuilt from its
+commit by `make release-build RELEASE=2.1` in full (run 38): SIGNOFF PASS
+for both of its configurations and every project check, with the figures
+of its record.
 
 ## Targets and results
 
 Each target of the specification is given against the result of release
-2.1 (run 32, commit `71e6d70`) and of release 2.0 (run 26, commit
-`8590780`, or its rebuild by run 30 where marked). Runs are listed in
-`runs/runs.rst`.
+3.0 (run 41, commit `e476c04`) and of release 2.1 (run 32, commit `71e6d70`).
+The specification asks for 133 MHz, and release 3.0 is its 150 MHz grade,
+so both clock rows are shown. Runs are listed in `runs/runs.rst`.
 
-| Target | Limit | 2.1 (run 32) | 2.0 (run 26) | Source |
+| Target | Limit | 3.0 (run 41) | 2.1 (run 32) | Source |
 |---|---|---|---|---|
-| Core clock, setup, every mode and corner | 7.518 ns, slack >= 0 | +0.246 ns | +0.385 ns | sign-off, slack |
-| Hold, every mode and corner | slack >= 0 | +0.064 ns | +0.073 ns | sign-off, slack |
-| Outline | die <= 2,184,300 um2, 3:2 | 2,142,539 um2 | 2,142,539 um2 | sign-off, goals |
-| Utilization of the design's own cells | 56%, within one point | 56.08% | 56.05% (run 30) | `scripts/check_floorplan.py` |
-| Synthesized cells | 64,000 ceiling | 38,139 | 38,169 | sign-off, size |
-| Spare clusters | every standard cell within 150 um | 70 clusters, 980 cells, 119.8 um at most | none | `scripts/check_floorplan.py` |
-| Cell area, routed, with the spares | (reported) | 860,521 um2, of which spares 14,606 (1.70%) | 848,466 um2 | sign-off, floorplan check |
-| Static IR drop | 3% per rail | 0.067% (0.80 mV) | 0.049% (0.59 mV) | sign-off, ir |
-| Hold buffers | < 8% of cell area | 1.26% | 1.15% | `scripts/hold_share.py` |
+| Core clock of the specification, setup, every mode and corner | 7.518 ns (133 MHz), slack >= 0 | met through the 6.666 ns grade | +0.246 ns | sign-off, slack |
+| Core clock of the 150 MHz grade, setup, every mode and corner | 6.666 ns, slack >= 0 | +0.254 ns | not made | sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.059 ns | +0.064 ns | sign-off, slack |
+| Crossings and reset release | `set_max_delay` <= 6.5 ns (7.5 ns in 2.1) | 6.5 ns, met | 7.5 ns, met | sign-off, sdc and slack |
+| Outline | die <= 2,184,300 um2, 3:2, release 2.1's slot | 2,142,539 um2 | 2,142,539 um2 | sign-off, goals |
+| Utilization of the design's own cells | 56%, within one point; 57.0% (751,758 um2) at most | 56.21% (735,645 um2) | 56.08% | `scripts/check_floorplan.py` |
+| Synthesized cells | 64,000 ceiling | 38,594 | 38,139 | sign-off, size |
+| Spare clusters | every standard cell within 150 um | 70 clusters, 980 cells, 128.1 um at most | 70, 119.8 um | `scripts/check_floorplan.py` |
+| Cell area, routed, with the spares | (reported) | 868,426 um2, of which spares 14,606 (1.68%) | 860,521 um2 | sign-off, floorplan check |
+| Static IR drop | 3% per rail | 0.066% (0.79 mV) | 0.067% (0.80 mV) | sign-off, ir |
+| Hold buffers | < 8% of cell area | 1.61% | 1.26% | `scripts/hold_share.py` |
 | Banned cells (updated kit) | none | 0 | 0 | `scripts/banned_cells.py` |
-| clk register spread, slow | 0.15 ns | 0.123 ns | 0.120 ns | `scripts/clock_report.tcl` |
+| clk register spread, every corner | 0.15 ns | 0.120 / 0.102 / 0.093 ns | 0.123 / 0.089 / 0.080 ns | `scripts/clock_report.tcl` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
-| Scan | full scan, 8 chains | 6,854 flops flushed, 70 spare flops among them | 6,784 flops flushed | `scripts/scan_flush.py` |
+| Scan | full scan, 8 chains | 6,854 flops flushed, 70 spare flops among them | 6,854 flops flushed | `scripts/scan_flush.py` |
 | Unknown outputs after reset | none | none, RTL and placed netlist | none | `make xcheck` |
-| Block revision in status word 0 | ties kept, read as signals | 0x0100, 16 ties | none | `scripts/check_revision.py` |
+| Block revision in status word 0 | ties kept, read as signals | 0x0200, 16 ties | 0x0100 | `scripts/check_revision.py` |
+| Bench cases against release 2.1 | only the base revision differs | 13 word-0 lines, nothing else | none | `make case-compare` |
 | Samples per cycle | >= 1.0 | 1.0 | 1.0 | sign-off, bench |
-| Spectrum time | <= 6,144 cycles | 5,225 | 5,225 | sign-off, bench |
+| Spectrum time | <= 6,144 cycles | 5,226 | 5,225 | sign-off, bench |
 | Residual latency | 22 cycles | 22 | 22 | sign-off, bench |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
 | Equivalence and RTL match | proved | pass | pass | sign-off, equiv and rtl |
-| Metal-only trial | SIGNOFF PASS, base layers frozen | pass (run 34), 0 cells added, moved or resized, 16 nets rerouted | none | `signoff/pna2_metal.toml` |
-| Power, workload | (reported) | 43.1 mW | 43.7 mW | sign-off, power |
+| Metal-only trial | SIGNOFF PASS, base layers frozen, tests patched | pass (run 41), 0 cells added, moved or resized, 16 nets rerouted, unit benches in the patched copy | pass (run 34), tests not patched | `signoff/pna3_metal.toml` |
+| Power, workload | (reported) | 47.8 mW at 150 MHz | 43.1 mW at 133 MHz | sign-off, power |
+| Coupling bound (no sign-off bar) | (reported) | setup -0.446 ns, hold -0.036 ns | not made | `make coupling-bound` |
+
+The 133 MHz row is met through the grade: at 7.518 ns every `clk` path has
+0.852 ns more, the port delays and uncertainty are the same, and the
+crossing bound of 7.5 ns is looser than the 6.5 ns signed off. Release 3.0
+was not run through sign-off at 7.518 ns.
 
 ## Using the repository
 
@@ -97,33 +103,43 @@ The test command, which CI runs, is:
 bash .ci/run
 ```
 
-It runs the model's self-checks, the unit testbenches in both simulators,
-the sign-off checks of the function on `signoff/pna2.toml` (lock, design,
-bench, coverage, mutants, faults), the proofs of the mutants that change no
-output, the kit update and its bad inputs, the revision check of the
-synthesized netlist and its bad inputs, the flow of release 2.1 through
-placement on the updated kit with the spares, the floorplan, scan, reset and
-banned-cell checks, the early sign-off of the constraints on the placed
-design, the equivalence proof of the placed netlist against the RTL, and the
-checkout and dry run of releases 1.0.1 and 2.0 with an unknown release that
-must fail. From a clean clone of `4d32498` it took 1,182 s (20 minutes).
+It runs the model's self-checks, the unit testbenches in both simulators
+(the readout's at both core clocks, the tracker's across half a turn at
+every gain and its bad input), the sign-off checks of the function on
+`signoff/pna3.toml` (lock, design, bench, coverage, mutants, faults), the
+proofs of the mutants that change no output, the kit update and its bad
+inputs, the revision check of the synthesized netlist and its bad inputs,
+the flow of release 3.0 through placement on the updated kit with the
+spares, the floorplan, scan, reset and banned-cell checks, the early
+sign-off of the constraints on the placed design, the equivalence proof of
+the placed netlist against the RTL, the checkout and dry run of releases
+1.0.1, 2.0 and 2.1 with an unknown release that must fail, the comparison
+of the bench cases with release 2.1's and its bad inputs, and the seeded
+crossing runs of the bench. From a clean clone of `e476c04` it took 1,653 s (28
+minutes), beside a sign-off run.
 
 | Target | What it does |
 |---|---|
-| `make bench` | the top-level testbench, every run, in Verilator |
+| `make bench` | the top-level testbench in Verilator at 6.666 ns: every run of `design.json`, then the crossing and reset runs at seeds 2 to 8 (`make bench-seeds` runs these alone) |
 | `make unit` | the unit testbenches in Verilator, then each case again from X in the four-state simulator, judged against the misses listed in `tests/unit/pending` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make case-compare` | compares the case folders that the bench runs with release 2.1's, where only the base revision of status word 0 may differ |
 | `make mutant-proofs` | proves that the surviving sign-off mutants change no output of their unit |
 | `make kit` | the updated kit under `build/kit/`, which every stage reads from synthesis on |
-| `make place` | synthesis, floorplan, grid, scan and placement under `build/pna2/` |
+| `make unit-area` | each unit and the whole block synthesized at 6.666 ns, flops counted as scan flops |
+| `make place` | synthesis, floorplan, grid, scan and placement under `build/pna3/` |
 | `make gds` | clock tree, routing, the clock trim on the extracted layout, finish and the merged GDS |
-| `make signoff` | the GDS, the sign-off of `signoff/pna2.toml`, then the project's own checks (utilization, floorplan and spares, banned cells, hold-buffer share, clock report, revision ties, unknown outputs after reset, scan flush), then `make metal-signoff` |
-| `make metal-signoff` | the trial's patched copy and its synthesis, the metal-only stage on the routed pna2 with `eco/trial/netlist.patch`, the check that no other net was rerouted, the sign-off of `signoff/pna2_metal.toml` and the project's checks of the changed layout |
-| `make clock-ndr-compare` | both layouts, with and without the clock rule, from one clock database, and their figures (integration notes Section 12) |
+| `make signoff` | the GDS, the sign-off of `signoff/pna3.toml`, then the project's own checks (utilization, floorplan and spares, banned cells, hold-buffer share, clock report, revision ties, unknown outputs after reset, scan flush), then `make metal-signoff` |
+| `make metal-signoff` | the trial's patched copy with its bench, `bench_smoke` and register unit bench, and the copy without `tests.patch`, whose runs must fail; the copy's synthesis, the metal-only stage on the routed pna3 with `eco/trial/netlist.patch`, the check that no other net was rerouted, the sign-off of `signoff/pna3_metal.toml` and the project's checks of the changed layout |
+| `make metal-patch` | writes the trial's `netlist.patch` from the routed DEF and both syntheses |
+| `make path-classes STAGE=place` | the worst path of each timing class at a stage (`endpoint-units` counts failing endpoints by unit) |
+| `make coupling-bound` | the coupling bound of the routed block by class (integration notes Section 15) |
+| `make clock-ndr-compare` | both layouts, with and without the clock rule, from one clock database, and their figures (Section 12) |
 | `make decap-drc` | the kit's DRC deck on rows of decap cells beside every master of the block (Section 13) |
 | `make handoff` | the hand-off views, each Liberty view compared with the routed block and each SDC read on its own and compared with the block's constraints (`doc/integration.rst`) |
-| `make release-build RELEASE=2.0` | the sign-off build of an earlier release from its own commit (Releases below) |
+| `make release-build RELEASE=2.1` | the sign-off build of an earlier release from its own commit (Releases below) |
 | `make path-record` | the worst path of each timing class on a sign-off run |
+| `make doc-picture LAYOUT_DEF=build/pna3/final.def` | the README's picture, with the spare clusters boxed and numbered |
 | `make ci` | what CI runs |
 
 ## Contents
@@ -132,63 +148,73 @@ must fail. From a clean clone of `4d32498` it took 1,182 s (20 minutes).
 |---|---|
 | `doc/` | specification (`pna.rst`), interface (`interface.rst`), datapath arithmetic (`datapath.rst`), integration notes, review table |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench (locked) and its make include |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/` | generated cases, unit testbenches, scan and reset benches, mutant proofs, sign-off faults, bad inputs for the project's own checks |
 | `constraints/` | SDC of modes `func` and `shift` |
-| `flow/` | floorplan, grid, scan, spares, placement, clock tree, clock rule, routing, clock trim, metal-only stage, hand-off and report scripts |
+| `flow/` | floorplan, grid, scan, spares, placement, clock tree, clock rule, routing, clock trim, metal-only stage, coupling bound, hand-off and report scripts |
 | `eco/` | the kit update and its checks, the metal-only trial's patches (`eco/trial/`) and the make includes of both |
 | `scripts/` | floorplan, banned-cell, hold-share, clock, scan-flush, reset, path, hand-off, release, GDS and picture scripts |
 | `tools/` | tool command lines, synthesis script and versions |
-| `signoff/` | sign-off configurations of pna2 (`pna2.toml`) and of its metal-only trial (`pna2_metal.toml`), the locked limits and the supply feed points |
+| `signoff/` | sign-off configurations of pna3 (`pna3.toml`) and of its metal-only trial (`pna3_metal.toml`), the locked limits and the supply feed points |
 | `runs/` | table of layout runs, their records and the recorded sign-off figures |
 
 ## Open items and known weaknesses
 
-Nothing stands in a pending list of sign-off. The clock trim has 27 ps to
-the spread bound on the release 2.1 layout, and it moves a leaf only where
+Nothing stands in a pending list of sign-off. The clock trim has 30 ps to
+the spread bound on the release 3.0 layout, and it moves a leaf only where
 the slack of its registers allows, printing each move it left out
-(`runs/032_signoff.rst`).
+(`runs/041_signoff.rst`).
 
 These stand:
 
-- Four sign-off mutants survive on the 2.0 RTL (13, 27, 94 and 100):
-  `u_burst.est_valid` and `u_power.header_sequence` without reset, the
-  tracker's `record_first` loaded while push is low, and the FFT's
-  `run_start` held at 0. `make mutant-proofs` proves that none changes an
-  output of its unit, but the sign-off's own whole-block proof does not, so
-  they count as survivors there.
-- The equivalence tool gave no answer on the 2.0 decimator, FFT and power
-  units against release 1.0.1's (`make unit-proofs`, `make release-proofs`,
-  `tools/README.rst`), nor on the CORDIC, tracker and the whole correlator.
-  These units rest on their unit tests, the bench, the CORDIC's bounds check
-  on all 2^32 inputs and the sign-off's RTL and equivalence checks of the
-  block. The readout, the FIFO and the burst estimator are proved equal to
-  release 1.0.1's.
+- The coupling bound of the released layout (integration notes Section
+  15) fails setup by 0.446 ns at 107 endpoints, all in the tracker loop
+  from `u_tracker.p[16]` and `p[17]`, and hold by 36 ps at 30 endpoints at
+  the `twiddle` and `power0` SRAM inputs and scan-data pins. It takes no
+  timing windows and is no sign-off bar, and the tracker's one-cycle loop
+  leaves no cheap fix in metal. No crosstalk analysis with timing windows
+  is made on the block.
+- Sign-off takes at most twelve bench runs, so the crossing and reset runs
+  at seeds 2 to 8 run in `make bench` and CI (`make bench-seeds`) and not
+  in sign-off's bench, gate-level runs or mutants, which see seed 1.
+- No harness compares the CORDIC's phase with release 2.1's on all 2^32
+  inputs, because the CORDIC RTL is unchanged (`git diff 74da0ce -- rtl`
+  changes only the base revision).
+- Release 3.0 was not signed off at 7.518 ns; the 133 MHz target is met
+  through the 6.666 ns sign-off.
+- Four sign-off mutants survive (13, 27, 94 and 100): `u_burst.est_valid`
+  and `u_power.header_sequence` without reset, the tracker's
+  `record_first` loaded while push is low, and the FFT's `run_start` held
+  at 0. `make mutant-proofs` proves that none changes an output of its
+  unit, but the sign-off's own whole-block proof does not, so they count
+  as survivors there.
+- The equivalence tool gave no answer on the decimator, FFT and power units
+  against release 1.0.1's, nor on the CORDIC, tracker and the whole
+  correlator (`tools/README.rst`). These units rest on their unit tests, the
+  bench, the CORDIC's bounds check on all 2^32 inputs and the sign-off's
+  RTL and equivalence checks of the block.
 - The CORDIC's phase differs from release 1.0.1's in the 16 cycles after a
   reset while its output is not valid; no port shows it.
-- The cell count is 38,139 against the planned 32,000, with TAPS at its
+- The cell count is 38,594 against the planned 32,000, with TAPS at its
   smallest allowed value, and the spares add 980 cells.
-- The clock rule of double spacing stays off the 2,373 clock nets that
-  drive leaf buffers, because the trim reroutes them, so it covers 702 of
-  the 3,086 nets above the leaves. With it, setup at slow read +0.228 ns on
-  the flow's extraction against +0.362 ns without (run 33). No crosstalk
-  analysis is made on the block.
+- The clock rule of double spacing stays off the 1,167 clock nets that
+  drive leaf buffers, because the trim reroutes them, and comes off 14 more
+  where global routing is full, so it covers 420 of the 1,601 nets above
+  the leaves.
 - The decap cells add no quantified decoupling, since the kit gives no
   capacitance for them, and draw about 40 uW of leakage at typical.
 - The metal-only stage holds the other nets' wires by a do-not-touch, which
   the router honours in routing but not always where a spare's pin is
-  covered: the trial's first choice of cluster for THRESH[4] made it move a
-  neighbouring net, which `make metal-compare` refused, and another cluster
-  was taken. The patch is written by hand from the patched synthesis, and
-  no tool proves it before the stage and the sign-off run.
-- The trial's patches change the bench cases and the model, but not the
-  register block's unit bench (`tests/unit/pna_regs_tb.sv` expects THRESH
-  0xC0 after reset) nor `bench_smoke`, so `make unit` in the patched copy
-  would fail on it. The trial is not released.
+  covered; `make metal-compare` refuses such a move. The trial's patch is
+  written by `eco/trial/netlist_patch.py`, which knows only reset values
+  and revision bits, and chooses clusters by an estimate from cell
+  origins. The trial is not released.
+- The spare-cell reach is 128.1 um at most (`scan_out_buffer_5`), against
+  119.8 um in release 2.1, within the 150 um of the plan.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net.
 - The reset pins of the hand-off Liberty views carry no credit for the
-  clock tree, to match the block's bound of 7.5 ns without clock latency
+  clock tree, to match the block's bound of 6.5 ns without clock latency
   on `rst_n` and `host_rst_n`. A chip that times the resets with latency
   reads them pessimistic by the capture clock's insertion delay. The view
   comparison leaves out the resets' path into the synchronizers' test
@@ -197,23 +223,19 @@ These stand:
   analysis, because `write_sdc` writes none (integration notes Sections 6
   and 7).
 - In the checkout of `make release-build` the sign-off's lock check finds
-  no lock to compare and reports it as not applicable. Run 29,
-  `make release-build RELEASE=1.0.1`, rebuilt release 1.0.1 from `1881210`
-  and gave SIGNOFF PASS for both of its configurations with every project
-  check passing, in 73 minutes, and run 30 did the same for release 2.0
-  from `c614a72` in 39 minutes; the recorded figures of both came out as
-  committed (`runs/run29_release_build.txt`, `runs/run30_release_build.txt`).
+  no lock to compare and reports it as not applicable. A dry run removes a
+  release folder whose checkout is not clean before it clones again.
 - The readout bench compares with `!=`, so an unknown value reaching one of
   its checks would pass unnoticed in four states, and the two simulators
   draw different random numbers for one seed.
+- `flow/path_classes.tcl` takes the first path that the timer returns for
+  a class without sorting by slack, so a class that spans several path
+  groups could show a path other than its worst; the coupling bound, which
+  takes the least over all endpoints, agreed with it on release 3.0.
 - The sign-off's DRC of a design over 10,000 cells leaves out the kit's
-  extra rules and the density check, as its notes say. A strict copy of the
-  kit's antenna deck, which counts a driver that only a higher metal joins
-  and a diode only above 0.16 um2, found no violation on a GDS merged from
-  run 26's final DEF (`make antenna-strict` in the build of `8dde637`, whose
-  DEF equals run 26's byte for byte; 11 minutes), and fails on one gate with a
-  10,000 um2 Metal1 plate (`make antenna-strict-negative`). It is not part
-  of `make signoff` or CI.
+  extra rules and the density check, as its notes say. `make antenna-strict`
+  (a strict copy of the kit's antenna deck) was last run on release 2.0's
+  layout and is not part of `make signoff` or CI.
 
 ## Releases
 
@@ -395,3 +417,67 @@ and 0.169 ns in the tracker loop. On the flow's extraction, run 33 read
 +0.362 ns without the clock rule and +0.228 ns with it, from one clock
 database, so most of the loss goes with the rule and the trim of its
 layout, which removed 431 leaf buffers.
+
+## Release notes, 3.0
+
+Release 3.0 is tagged `v3.0`. It hands over the routed pna3 with the views of
+release 2.1's hand-off at the new clock (Liberty of both modes at each
+corner on that corner's SPEF, netlist, SPEF, self-contained SDCs, LEF, DEF,
+database, GDS and the spare map), and the integration notes restate the
+budgets at 6.666 ns (Section 6.1) and give the coupling bound (Section 15).
+Its level is `pna3`, with top module `pna`, configuration
+`signoff/pna3.toml` and locked limits `signoff/pna3.limits.toml`. Outline,
+pins, grid, SRAM places and spare grid are release 2.1's. Review rows L1 to
+L3 and T1 to T10 are in `doc/design_review.rst`.
+
+- Clocks: `clk` at 6.666 ns (150 MHz) in mode func with release 2.1's
+  uncertainty; `host_clk`, mode shift and the port budgets unchanged; every
+  crossing and the reset release bounded to 6.5 ns without clock latency.
+- Function: release 2.1's, word for word, with the same 22-cycle latency.
+  Status word 0 reads 0x0200 (base revision 0x02). Which burst records a
+  stalled host loses depends on the ratio of the two clocks, which goes from
+  1.33 to 1.50 (interface Section 6.1). The spectrum time reads one cycle more
+  (5,226), since it is counted in core cycles to the header on `m_axis`.
+- RTL: unchanged apart from the base revision. Synthesis and layout at the
+  new clock met every class (run 39), so no CORDIC stage went back to one
+  iteration, the correlator's register stayed where it was and the tracker
+  stayed as it was (`runs/039_first_layout_150.rst`).
+- Flow: the route stage repairs to a slew of 0.5 ns of its own before
+  routing, which took the coupling bound from -1.508 to -0.446 ns.
+- Verification: the tracker's unit test runs every Kp and Kf with the phase
+  crossing half a turn and must fail on the carry-save fold that loses the
+  wrap; the readout's unit bench runs at 6.666 and 7.518 ns; the bench's
+  crossing and reset runs also run at seeds 2 to 8; the bench cases are
+  compared with release 2.1's. The metal-only trial's patches cover the
+  register unit bench and `bench_smoke`, which run in the patched copy.
+- The README's picture boxes and numbers the spare clusters.
+
+| Figure | 2.1 (run 32, `71e6d70`) | 3.0 (run 41, `e476c04`) |
+|---|---|---|
+| `clk` period | 7.518 ns | 6.666 ns |
+| Synthesized cells, design | 38,139 | 38,594 |
+| Spare cells | 980 in 70 clusters | 980 in 70 clusters |
+| Cell area, synthesized with scan flops | 732,809 um2 | 735,645 um2 |
+| Cell area, routed, design | 845,915 um2 | 853,820 um2 |
+| Cell area, routed, spares | 14,606 um2 (1.70% of 860,521) | 14,606 um2 (1.68% of 868,426) |
+| Die | 2,142,539 um2 | 2,142,539 um2 |
+| Utilization of the design's own cells | 56.08% | 56.21% |
+| Setup slack, worst mode and corner | +0.246 ns | +0.254 ns |
+| Hold slack, worst mode and corner | +0.064 ns | +0.059 ns |
+| Hold-buffer share of cell area | 1.26% | 1.61% |
+| Workload power | 43.1 mW | 47.8 mW |
+| clk register spread, slow / typ / fast | 0.123 / 0.089 / 0.080 ns | 0.120 / 0.102 / 0.093 ns |
+| Worst setup path, tracker loop | +0.387 ns | +0.268 ns |
+| Worst setup path, correlator tree | +0.852 ns | +0.423 ns |
+| Worst setup path, SRAM read | +1.693 ns | +0.971 ns |
+| Worst setup path, west inputs | +2.913 ns (run 38) | +2.382 ns |
+| Worst setup path, east inputs | +0.983 ns | +0.611 ns |
+| Worst setup path, east outputs | +2.498 ns | +1.954 ns |
+| Worst setup path, all (CORDIC two-iteration stage) | +0.246 ns | +0.254 ns |
+
+The worst paths are those of mode func at the slow corner on each run's
+sign-off database (`make path-record`); release 2.1's west inputs come
+from run 38, its rebuild. The classes inside `clk` lost 0.12 to 0.72 ns
+against the 0.852 ns that the period lost, because synthesis and repair
+mapped them for the new clock. Release 2.1's own layout, timed at 6.666 ns,
+fails 132 endpoints (run 39).
