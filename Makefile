@@ -1173,7 +1173,7 @@ release-build:
 release-build-negative:
 	@mkdir -p build/logs
 	! $(RELEASE_BUILD) --dry-run 0.9 > build/logs/release_unknown.log 2>&1
-	grep -q "release_build: FAIL release 0.9 is not in the table of releases of README.md (1.0, 1.0.1, 2.0, 2.1)" \
+	grep -q "release_build: FAIL release 0.9 is not in the table of releases of README.md (1.0, 1.0.1, 2.0, 2.1, 3.0)" \
 	  build/logs/release_unknown.log
 	test ! -e build/releases/0.9
 	! $(RELEASE_BUILD) --dry-run > build/logs/release_none.log 2>&1

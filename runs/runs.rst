@@ -67,6 +67,8 @@ something has a record of its own in this folder.
    39   b0e2812  GDS            +0.347       0.000     +0.061       0         0      848,580      ``039_first_layout_150.rst``
    40   4e956ce  sign-off       +0.211       0.000     +0.059       0         0      n/a          ``041_signoff.rst``
    41   e476c04  sign-off       +0.254       0.000     +0.059       0         0      868,426      ``041_signoff.rst``
+   42   cf55605  release        +0.254       0.000     +0.059       0         0      868,426      ``run42_release.txt``
+   43   cf55605  hand-off       n/a          n/a       n/a          n/a       n/a    868,426      ``run43_handoff.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -200,4 +202,12 @@ changed. Run 41 is ``make signoff`` from a clean checkout of ``e476c04``,
 release 3.0's flow, with SIGNOFF PASS for ``signoff/pna3.toml`` and
 ``signoff/pna3_metal.toml`` and every project check passing
 (``run41_signoff.txt``).
+
+Run 42 is ``signoff run signoff/pna3.toml --release`` in run 41's checkout
+brought to the release commit ``cf55605``, which changes no input of the
+layout: SIGNOFF PASS with the release bars, 31 checks with the lock and the
+recorded figures compared (``run42_release.txt``). Run 43 is ``make
+handoff`` and ``make handoff-negative`` there: 17 views with the spare map,
+72 view checks within 4 ps, the hand-off SDCs within 1 ps inside the block
+and 5 ps at the ports, and every bad input failing (``run43_handoff.txt``).
 

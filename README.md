@@ -38,6 +38,14 @@ the final netlist, unknown outputs after reset and the scan flush. The same
 run applied the trial patch to the routed layout by the metal-only stage,
 ran the patched copy's bench, `bench_smoke` and register unit bench, and
 gave SIGNOFF PASS for `signoff/pna3_metal.toml` with the base layers frozen.
+In that checkout brought to the release commit `cf55605`, which changes no
+input of the layout, run 42, `signoff run signoff/pna3.toml --release`, gave
+SIGNOFF PASS with the release bars, the lock and the recorded figures
+compared (31 checks, 25 minutes), and run 43, `make handoff` and `make
+handoff-negative`, passed every hand-off check: 17 views with the spare
+map, written at 6.666 ns, 72 view checks within 4 ps and the SDCs within 1
+ps inside the block and 5 ps at the ports (`runs/run41_signoff.txt`,
+`runs/run42_release.txt`, `runs/run43_handoff.txt`).
 
 No RTL change was needed for the faster clock: release 2.1's RTL,
 synthesized and laid out at 6.666 ns, met every class at every stage
@@ -115,8 +123,8 @@ sign-off of the constraints on the placed design, the equivalence proof of
 the placed netlist against the RTL, the checkout and dry run of releases
 1.0.1, 2.0 and 2.1 with an unknown release that must fail, the comparison
 of the bench cases with release 2.1's and its bad inputs, and the seeded
-crossing runs of the bench. From a clean clone of `e476c04` it took 1,653 s (28
-minutes), beside a sign-off run.
+crossing runs of the bench. From a clean clone of `cf55605` it took 1,827 s (30
+minutes), beside runs 42 and 43.
 
 | Target | What it does |
 |---|---|
@@ -252,6 +260,7 @@ fails before any checkout.
 | 1.0.1 | `1881210` | `v1.0.1` |
 | 2.0 | `c614a72` | `v2.0` |
 | 2.1 | `74da0ce` | `v2.1` |
+| 3.0 | `cf55605` | `v3.0` |
 
 ## Release notes, 1.0
 
@@ -420,7 +429,8 @@ layout, which removed 431 leaf buffers.
 
 ## Release notes, 3.0
 
-Release 3.0 is tagged `v3.0`. It hands over the routed pna3 with the views of
+Release 3.0 is commit `cf55605`, tagged `v3.0`, released by runs 42 and 43.
+Later commits add only the release verdict and the run records. It hands over the routed pna3 with the views of
 release 2.1's hand-off at the new clock (Liberty of both modes at each
 corner on that corner's SPEF, netlist, SPEF, self-contained SDCs, LEF, DEF,
 database, GDS and the spare map), and the integration notes restate the
