@@ -123,8 +123,8 @@ sign-off of the constraints on the placed design, the equivalence proof of
 the placed netlist against the RTL, the checkout and dry run of releases
 1.0.1, 2.0 and 2.1 with an unknown release that must fail, the comparison
 of the bench cases with release 2.1's and its bad inputs, and the seeded
-crossing runs of the bench. From a clean clone of `cf55605` it took 1,827 s (30
-minutes), beside runs 42 and 43.
+crossing runs of the bench. From a clean clone of `ee51e75` it took 1,660 s (28
+minutes), with no other run on the machine.
 
 | Target | What it does |
 |---|---|
