@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------
-# pna3.toml  Sign-off configuration of release 3.0 of pna, the 150 MHz grade
+# pna4.toml  Sign-off configuration of release 4.0 of pna, the 150 MHz grade in the smaller die
 # ------------------------------------------------------------------
 
-include = ["signoff/pna3.limits.toml", "signoff/pna_power.toml"]
+include = ["signoff/pna4.limits.toml", "signoff/pna_power.toml"]
 design  = "design.json"
 
 # The updated kit's views, as eco/kit.mk writes them
@@ -10,9 +10,9 @@ design  = "design.json"
 kit = "build/kit"
 
 [files]
-synth = "build/pna3/synth.v"
-def   = "build/pna3/final.def"
-gds   = "build/pna3/final.gds"
+synth = "build/pna4/synth.v"
+def   = "build/pna4/final.def"
+gds   = "build/pna4/final.gds"
 
 # ------------------------------------------------------------------
 # Modes

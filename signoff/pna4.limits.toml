@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pna3.limits.toml  Specification limits of the 150 MHz grade
+# pna4.limits.toml  Specification limits of the die-shrunk 150 MHz grade
 # ------------------------------------------------------------------
 
 kind = "block"
@@ -127,7 +127,7 @@ max    = 22
 # Outline
 # ------------------------------------------------------------------
 
-# Die at most 90% of release 1.0.1's 2,427,052 um2, 3:2 at 56% starting utilization, as for release 2.1
+# Die at most 1,857,500 um2, 3:2: release 3.0's synthesized cells with scan flops and SRAMs at 65% of the core
 [[goal]]
 figure = "die_area_um2"
-max    = 2184300
+max    = 1857500

@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
-# pna3_metal.toml  Sign-off of the metal-only trial change of pna3
+# pna4_metal.toml  Sign-off of the metal-only trial change of pna4
 # ------------------------------------------------------------------
 
-include = ["signoff/pna3.limits.toml", "signoff/pna_power.toml"]
-design  = "build/pna3_metal/source/design.json"
+include = ["signoff/pna4.limits.toml", "signoff/pna_power.toml"]
+design  = "build/pna4_metal/source/design.json"
 
 # The updated kit's views, as eco/kit.mk writes them
 [vars]
@@ -11,15 +11,15 @@ kit = "build/kit"
 
 # The patched copy's own synthesis is the reference of the change.
 [files]
-synth = "build/pna3_metal/synth.v"
-def   = "build/pna3_metal/final.def"
-gds   = "build/pna3_metal/final.gds"
+synth = "build/pna4_metal/synth.v"
+def   = "build/pna4_metal/final.def"
+gds   = "build/pna4_metal/final.gds"
 
 # The change reconnects cells on metal and via layers only, so the released layout's base layers stay as they are.
 [frozen]
-start  = "build/pna3/final.def"
+start  = "build/pna4/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change of release 3.0: cells, fill, pins and outline are those of the routed pna3"
+reason = "a metal-only change of release 4.0: cells, fill, pins and outline are those of the routed pna4"
 
 # ------------------------------------------------------------------
 # Modes
@@ -120,4 +120,4 @@ name = "fast_1p32V_m40C"
 lib  = "$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx  = "$kit/IHP_rcx_patterns.rules"
 
-# The sign-off faults stay with pna3.toml, whose design they are written for; this design is a generated copy.
+# The sign-off faults stay with pna4.toml, whose design they are written for; this design is a generated copy.
