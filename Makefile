@@ -1160,35 +1160,46 @@ metal-source-check: metal-source
 
 # A release named in the README's table of releases is cloned at its commit into a folder of its own and built
 # there by its own Makefile, so the working tree is never touched. RELEASE_DRY=1 stops after a dry run.
-RELEASE      ?=
-RELEASE_DRY  ?=
-RELEASE_DIR   = build/releases/$(RELEASE)
-RELEASE_BUILD = $(PYTHON) scripts/release_build.py --readme README.md --releases build/releases --threads $(THREADS) \
-                --layout-threads $(LAYOUT_THREADS)
+# Dry runs clone into a folder of their own, because a build in build/releases may be running and its clone
+# would be replaced when it does not stand clean at its commit.
+RELEASE         ?=
+RELEASE_DRY     ?=
+RELEASE_DIR      = build/releases/$(RELEASE)
+RELEASE_DRY_DIR  = $(BUILD)/release_dry
+RELEASE_BUILD    = $(PYTHON) scripts/release_build.py --readme README.md --releases build/releases \
+                   --threads $(THREADS) --layout-threads $(LAYOUT_THREADS) --dry-releases $(RELEASE_DRY_DIR)
+RELEASE_LOGS     = $(BUILD)/logs/release_negative
 
 release-build:
 	$(RELEASE_BUILD) $(if $(RELEASE_DRY),--dry-run) $(RELEASE)
 
-# A release that the table does not name, and no release at all, must each fail before any checkout.
+# A release that the table does not name, no release at all, and a dry run whose folder lies inside the builds'
+# folder must each fail before any checkout. The last names a folder of its own, never build/releases.
 release-build-negative:
-	@mkdir -p build/logs
-	! $(RELEASE_BUILD) --dry-run 0.9 > build/logs/release_unknown.log 2>&1
+	@mkdir -p $(RELEASE_LOGS)
+	! $(RELEASE_BUILD) --dry-run 0.9 > $(RELEASE_LOGS)/unknown.log 2>&1
 	grep -q "release_build: FAIL release 0.9 is not in the table of releases of README.md (1.0, 1.0.1, 2.0, 2.1, 3.0)" \
-	  build/logs/release_unknown.log
+	  $(RELEASE_LOGS)/unknown.log
 	test ! -e build/releases/0.9
-	! $(RELEASE_BUILD) --dry-run > build/logs/release_none.log 2>&1
-	grep -q "release_build: FAIL no release given" build/logs/release_none.log
-	@echo "release-build-negative: the unknown release and the missing one failed as they must"
+	test ! -e $(RELEASE_DRY_DIR)/0.9
+	! $(RELEASE_BUILD) --dry-run > $(RELEASE_LOGS)/none.log 2>&1
+	grep -q "release_build: FAIL no release given" $(RELEASE_LOGS)/none.log
+	! $(PYTHON) scripts/release_build.py --readme README.md --releases $(RELEASE_LOGS)/builds --threads 1 \
+	  --layout-threads 1 --dry-releases $(RELEASE_LOGS)/builds/dry --dry-run 3.0 > $(RELEASE_LOGS)/overlap.log 2>&1
+	grep -q "release_build: FAIL the dry runs' folder $(RELEASE_LOGS)/builds/dry overlaps the builds' folder" \
+	  $(RELEASE_LOGS)/overlap.log
+	test ! -e $(RELEASE_LOGS)/builds
+	@echo "release-build-negative: the unknown release, the missing one and the overlapping dry run failed as they must"
 
 # ------------------------------------------------------------------
-# Bench cases against release 2.1
+# Bench cases against release 3.0
 # ------------------------------------------------------------------
 
-# The case folders that the runs of design.json read, file by file against release 2.1's. Only word 0 of the
-# status records may differ, by the base revision 0x01 to 0x02 in bits [15:8]. bench_smoke, which no run of
+# The case folders that the runs of design.json read, file by file against release 3.0's. Only word 0 of the
+# status records may differ, by the base revision 0x02 to 0x03 in bits [15:8]. bench_smoke, which no run of
 # design.json reads, is not compared.
-CASE_RELEASE  := 74da0ce
-CASE_WORD0    := 0xC500000000000100=0xC500000000000200
+CASE_RELEASE  := cf55605
+CASE_WORD0    := 0xC500000000000200=0xC500000000000300
 CHECK_CASES    = $(PYTHON) scripts/check_cases.py --word0 $(CASE_WORD0)
 CASE_NEGATIVE ?= $(BUILD)/case_compare_negative
 
@@ -1197,21 +1208,33 @@ CASE_NEGATIVE ?= $(BUILD)/case_compare_negative
 case-compare:
 	$(CHECK_CASES) --release $(CASE_RELEASE)
 
-# A copy of the config case with THRESH 0xB0 in word 1 of its first status record, and a commit that the
-# repository does not hold, must each fail.
+# Two copies of the config case must each fail. One has THRESH 0xB0 in word 1 of its first status record, the
+# other metal revision 0x01 in word 0 of the first record and base revision 0x02 left in the second. So must a
+# commit that the repository does not hold.
+case_negative_copy = rm -rf $(CASE_NEGATIVE)/$(1) && mkdir -p $(CASE_NEGATIVE)/$(1) && \
+                     cp -rs $(abspath tests/cases)/. $(CASE_NEGATIVE)/$(1)/ && \
+                     rm $(CASE_NEGATIVE)/$(1)/config/expect.hex && \
+                     sed -f $(2) tests/cases/config/expect.hex > $(CASE_NEGATIVE)/$(1)/config/expect.hex && \
+                     ! cmp -s tests/cases/config/expect.hex $(CASE_NEGATIVE)/$(1)/config/expect.hex
+
 case-compare-negative:
 	rm -rf $(CASE_NEGATIVE)
-	mkdir -p $(CASE_NEGATIVE)/cases
-	cp -rs $(abspath tests/cases)/. $(CASE_NEGATIVE)/cases/
-	rm $(CASE_NEGATIVE)/cases/config/expect.hex
-	sed -f tests/cases/case_compare_other_word.sed tests/cases/config/expect.hex > $(CASE_NEGATIVE)/cases/config/expect.hex
-	! cmp -s tests/cases/config/expect.hex $(CASE_NEGATIVE)/cases/config/expect.hex
-	! $(CHECK_CASES) --release $(CASE_RELEASE) --cases $(CASE_NEGATIVE)/cases > $(CASE_NEGATIVE)/other_word.log
+
+	$(call case_negative_copy,other_word,tests/cases/case_compare_other_word.sed)
+	! $(CHECK_CASES) --release $(CASE_RELEASE) --cases $(CASE_NEGATIVE)/other_word > $(CASE_NEGATIVE)/other_word.log
 	grep -q "^check_cases: FAIL config/expect.hex:4: 00000000c000000000 changed to 00000000b000000000$$" \
 	  $(CASE_NEGATIVE)/other_word.log
+
+	$(call case_negative_copy,word0,tests/cases/case_compare_word0.sed)
+	! $(CHECK_CASES) --release $(CASE_RELEASE) --cases $(CASE_NEGATIVE)/word0 > $(CASE_NEGATIVE)/word0.log
+	grep -q "^check_cases: FAIL config/expect.hex:3: 00c500000000000200 changed to 00c500000000000301$$" \
+	  $(CASE_NEGATIVE)/word0.log
+	grep -q "^check_cases: FAIL config/expect.hex:10: status word 0 still reads 0xc500000000000200$$" \
+	  $(CASE_NEGATIVE)/word0.log
+
 	! $(CHECK_CASES) --release 0000000 > $(CASE_NEGATIVE)/no_commit.log
 	grep -q "^check_cases: FAIL commit 0000000 is not in the repository$$" $(CASE_NEGATIVE)/no_commit.log
-	@echo "case-compare-negative: the changed word 1 and the missing commit failed as they must"
+	@echo "case-compare-negative: the changed word 1, both changed words 0 and the missing commit failed as they must"
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -1226,6 +1249,7 @@ release-dry:
 	$(MAKE) --no-print-directory release-build RELEASE=1.0.1 RELEASE_DRY=1
 	$(MAKE) --no-print-directory release-build RELEASE=2.0 RELEASE_DRY=1
 	$(MAKE) --no-print-directory release-build RELEASE=2.1 RELEASE_DRY=1
+	$(MAKE) --no-print-directory release-build RELEASE=3.0 RELEASE_DRY=1
 
 .PHONY: tracker-wrap-negative
 

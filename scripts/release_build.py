@@ -4,11 +4,13 @@
 # ------------------------------------------------------------------
 """Clones the repository at a release's commit and runs that commit's own make signoff there.
 
-Usage: release_build.py --readme README.md --releases FOLDER --threads N --layout-threads N [--dry-run] RELEASE
+Usage: release_build.py --readme README.md --releases FOLDER --threads N --layout-threads N
+                        [--dry-run --dry-releases DRY_FOLDER] RELEASE
 
 The commit is read from the README's table of releases. The clone is made in FOLDER/RELEASE and kept while it
-stands at that commit, so a later run goes on from its build. With --dry-run, the clone's make prints what its
-sign-off would run and runs nothing. Exit 0 when the build or the dry run passes, 1 otherwise.
+stands at that commit, so a later run goes on from its build. With --dry-run, a clone of its own in
+DRY_FOLDER/RELEASE prints what its sign-off would run and runs nothing. Exit 0 when the build or the dry run
+passes, 1 otherwise.
 """
 
 import argparse
@@ -79,6 +81,17 @@ def checkout(release, commit, folder):
     print(f"release_build: release {release} checked out at {full[:7]} in {folder}")
 
 
+def dry_folder(releases, dry_releases, release):
+    """Clone of a dry run. A build's clone may be in use and is replaced when it does not stand clean at its
+    commit, so a dry run never works in the builds' folder."""
+    if not dry_releases:
+        raise Failure("a dry run needs --dry-releases, a folder apart from the builds' clones")
+    builds, dry = os.path.realpath(releases), os.path.realpath(dry_releases)
+    if dry == builds or dry.startswith(builds + os.sep) or builds.startswith(dry + os.sep):
+        raise Failure(f"the dry runs' folder {dry_releases} overlaps the builds' folder {releases}")
+    return os.path.join(dry_releases, release)
+
+
 def clean_environment():
     """The caller's make settings and flow views must not reach the release's make."""
     drop = {"MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "GNUMAKEFLAGS"}
@@ -111,6 +124,7 @@ def main():
     parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("--layout-threads", type=int, required=True)
     parser.add_argument("--dry-run", action="store_true")
+    parser.add_argument("--dry-releases", default="")
     parser.add_argument("release", nargs="?", default="")
     args = parser.parse_args()
 
@@ -122,7 +136,10 @@ def main():
             raise Failure(f"release {args.release} is not in the table of releases of {args.readme} "
                           f"({', '.join(table)})")
         commit = table[args.release]
-        folder = os.path.join(args.releases, args.release)
+        if args.dry_run:
+            folder = dry_folder(args.releases, args.dry_releases, args.release)
+        else:
+            folder = os.path.join(args.releases, args.release)
         checkout(args.release, commit, folder)
         environment = clean_environment()
         settings = [f"THREADS={args.threads}", f"LAYOUT_THREADS={args.layout_threads}"]
