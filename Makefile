@@ -34,7 +34,7 @@ KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELLS) $(KIT_RCX_RULES) $(KIT_LAYER_RC)
 export PNA_LAYER_RC = $(abspath $(KIT_LAYER_RC))
 
 .PHONY: endpoint-units crossings-synth unit-proofs unit-proofs-negative unit-pending-negative front-end-proofs front-end-proofs-negative cordic-bounds cordic-bounds-negative mutant-proofs mutant-proofs-negative handoff check-place-negative path-classes doc-picture unit \
-        function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative zones scan-flush \
+        function all tools synth floorplan place equivalence early check-floorplan check-floorplan-negative zones zones-negative scan-flush \
         scan-flush-negative xcheck xcheck-negative picture density-picture ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -214,7 +214,10 @@ check-floorplan-negative: $(BUILD)/place.def
 	$(PYTHON) tests/cases/spare_cluster_removed.py $(BUILD)/place.def $(BUILD)/spare_removed.def
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/spare_removed.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/spare_removed.log
 	grep -q "spares: standard cell .* from the nearest spare cluster, over 150" $(BUILD)/logs/spare_removed.log
-	@echo "check-floorplan-negative: the six bad inputs failed as they must"
+	sed -f tests/cases/floorplan_narrow_channel.sed $(BUILD)/place.def > $(BUILD)/narrow_channel.def
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/narrow_channel.def --settings $(FLOW_SETTINGS) > $(BUILD)/logs/narrow_channel.log
+	grep -q "lower row: channel of 40.00 um, derived 60 um" $(BUILD)/logs/narrow_channel.log
+	@echo "check-floorplan-negative: the seven bad inputs failed as they must"
 
 # Cell density and global-route overflow of each floorplan zone, on the placement unless ZONE_DEF names a stage
 ZONE_DEF ?= $(BUILD)/place.def
@@ -225,6 +228,16 @@ zones: $(ZONE_DEF) scripts/zone_report.tcl
 	  > /dev/null || (tail -20 $(BUILD)/logs/zones.log; false)
 	@sed -n '1,/^$$/p' $(BUILD)/reports/zones.rpt
 	@tail -1 $(BUILD)/reports/zones.rpt
+
+# The zones follow the three SRAM rows of the floorplan, so a placement with two rows must fail.
+zones-negative: $(ZONE_DEF) scripts/zone_report.tcl
+	@mkdir -p $(BUILD)/zones_negative
+	sed -f tests/cases/zones_two_rows.sed $(ZONE_DEF) > $(BUILD)/zones_negative/two_rows.def
+	! cmp -s $(ZONE_DEF) $(BUILD)/zones_negative/two_rows.def
+	! PNA_DEF=$(BUILD)/zones_negative/two_rows.def PNA_REPORTS=$(BUILD)/zones_negative \
+	  $(call layout_run,scripts/zone_report.tcl,$(BUILD)/zones_negative/zones.log) > /dev/null
+	grep -q "zone_report: FAIL 2 SRAM rows found, 3 expected" $(BUILD)/zones_negative/zones.log
+	@echo "zones-negative: the placement with two SRAM rows failed as it must"
 
 # A supply pin taken off its net and outputs without delays must each fail the placement checks.
 check-place-negative: $(BUILD)/place.def

@@ -1097,3 +1097,106 @@ the ``twiddle`` and ``power0`` SRAMs and at scan-data pins. The mean
 insertion delay of ``clk`` moves by -0.101 and +0.096 ns at slow and by
 -0.039 and +0.041 ns at fast between factors 0, 1 and 2.
 
+
+16 Floorplan of Release 4.0
+===========================
+
+Release 4.0 (level ``pna4``) holds release 3.0's block in a die of at most
+1,857,500 um2 at 3:2. On the site and row grid that is a die of
+1,669.20 x 1,112.80 um (1,857,486 um2) and a core of 1,638.24 x 1,081.08 um
+(3,413 sites by 286 rows, 1,771,068 um2). The synthesized cells with scan
+flops (735,645 um2) and the SRAMs (417,269 um2) fill 65.10% of it. The SRAMs
+and their 5 um halos take about 26% of the core, so the routed cells fill
+about two thirds of the rest, twelve points more than in release 3.0.
+
+16.1 Arrangement
+----------------
+
+The arrangement follows the data flow from west to east. Samples enter on
+the west edge, where the front end (ingress, correlator, burst estimator,
+CORDIC, unwrap, tracker and divider) takes the west zone at full height.
+The decimator and the window multiply lie east of it, under the window
+table. The FFT works in a band between two SRAM rows whose pins face it,
+and the power accumulator drains its two buffers east to the readout on the
+east edge. Table 25 gives the rows.
+
+.. table:: Table 25. SRAM rows of release 4.0 (um from the core's lower-left corner)
+
+   =====  =========================================  ======  ===========  ==============  ===============
+   Row    SRAMs, west to east                        Orient  Bottom       Length          West of the row
+   =====  =========================================  ======  ===========  ==============  ===============
+   upper  ``window``, ``bank0``, ``twiddle``,         R0      960.12, at   1,516.72, gaps  121.52
+          ``bank1``                                          the top      of 10
+   lower  ``bank2``, ``bank3``                        MX      650.16       893.28, one     744.96
+                                                                           channel of 60
+   power  ``power0``, ``power1``                      MX      0            1,202.96, gap   435.28
+                                                                           of 10
+   =====  =========================================  ======  ===========  ==============  ===============
+
+Every row is flush with the core's east edge. The upper and power rows lie
+along the core's top and bottom edges, so no signal crosses them, and their
+macros stand 10 um apart, which their halos close to cells. Only the lower
+row stands inside the core. Its two banks face the upper row's three, so
+that a butterfly reads two banks and writes two across the FFT band without
+crossing a row, and the band's west end stays open to the decimator and the
+window table. The window table goes to the upper row's west end, which
+leaves the lower row two SRAMs long and its west 745 um open for the
+north-south traffic of the rest of the block.
+
+The FFT band is 181 um high between the halos and 893 um long over the
+lower row. It holds about 157,000 um2 of free rows, a little less than the
+FFT and window multiply need once repaired at two thirds' density, so that
+the placer fills it with the FFT and not with other logic whose nets would
+cross the lower row. The rest of the FFT spreads west under ``bank0``.
+
+16.2 Lower Row's Channel
+------------------------
+
+The nets that cross the lower row are those between the FFT band and the
+middle band below it. Table 26 counts them from the unit ports. The
+decimator's 53 nets into the FFT arrive from the west and need no
+channel.
+
+.. table:: Table 26. Nets that may cross the lower row
+
+   ===============================================  =====
+   Nets                                             Count
+   ===============================================  =====
+   FFT bins to the power accumulator                68
+   Table writes from the registers                  42
+   ``run``, reset, ``scan_en``, clock enable        4
+   Clock branches of ``clk`` and the FFT's gate     about 8
+   Scan chains through the band, both ways          16
+   All                                              about 138
+   ===============================================  =====
+
+The vertical tracks are Metal2 and Metal4 at a pitch of 0.48 um. After the
+global router's adjustments (0.65 on Metal2, 0.15 on Metal4) they give
+0.73 + 1.77 = 2.5 tracks per um. A pair of TopMetal1 straps stands every
+64.32 um, and its via stacks take about 6.6 um of a channel's width on the
+lower layers. A channel of 60 um therefore gives (60 - 6.6) x 2.5 = 133
+tracks, about every net of Table 26 even if none went round the row's open
+west end. The channel and the row are kept free of cells by soft placement
+blockages. The east end needs no gap, because the readout and the power
+accumulator both lie below the row.
+
+16.3 Pins, Grid and Placement
+-----------------------------
+
+``clk``, ``rst_n`` and the ingress pins stand on the west edge at the core's
+middle height. The readout pins stand in bus order on the east edge between
+the power row and the lower row, less their halos (138.90 to 660.28 um
+from the die's south edge). The test ports stand on the south edge west of
+the power row. The supply grid is that of Section 4 laid over the new
+outline, with Metal5 straps only over the SRAMs. The spare grid is that of
+Section 14 laid over the new core.
+
+With one site of padding each side, the 38,602 synthesized cells take
+875,800 um2 of the 1,308,000 um2 of rows outside the SRAMs and halos, 67%.
+The placement density target is 0.72, five points above that fill, as
+release 3.0's 0.60 stood above its 55%. The floorplan check
+(``scripts/check_floorplan.py``) holds the utilization at 65% within one
+point, the outline, the rows of Table 25 with the lower row's bottom and
+its 60 um channel under a blockage, and the pins' edges and bands. The zone
+report (``make zones``) cuts the core into the west zone, the middle band,
+the lower row, the FFT band and the two edge rows.

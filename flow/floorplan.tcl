@@ -28,14 +28,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Outline fixed from the release 2.0 synthesis (732,170 um2 of cells with scan flops) as {die width, die height}
-# in um. While it is empty the outline is derived from the synthesis: 3:2 at 56% starting utilization, and never
-# more than the goal die.
-set fixed_die {1792.71 1195.14}
+# Outline of release 4.0 as {die width, die height} in um, fixed before the first layout: 3:2 on the site and row
+# grid, with release 3.0's synthesized cells with scan flops and its SRAMs at 65% of the core. While it is empty the
+# outline is derived from the synthesis at that utilization, and never more than the goal die.
+set fixed_die {1669.20 1112.80}
 
-set goal_die_area 2184300.0
+set goal_die_area 1857500.0
 set aspect        1.5
-set utilization   0.56
+set utilization   0.65
 set core_x        15.36
 set core_y        15.12
 set site_width    0.48
@@ -85,21 +85,16 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # SRAM rows
 # ------------------------------------------------------------------
 
-# Rows of the plan at a core of 1,650 x 1,090 um. Heights scale with this core, while each row keeps its planned
-# gaps and stays flush with the core's east edge, so the west zone takes what the scaling adds or removes.
-set plan_width  1650.0
-set plan_height 1090.0
-set scale_x [expr {$core_width / $plan_width}]
-set scale_y [expr {$core_height / $plan_height}]
-
-# Row: wrappers west to east, west end of the span, bottom in plan um, orientation, channel between, end gap
-# The SRAM layouts draw Metal1 to Metal3 and the n-well within 0.06 um of their edges, so abutted or nearly
-# abutted macros break the spacing rules. The upper and power rows keep 10 um between macros, which their
-# halos close to cells.
+# Row: wrappers west to east, bottom in um from the core's bottom edge (top: flush with the core's top edge),
+# orientation, gaps between neighbours, east end gap, and whether the gaps are kept free of cells.
+# The SRAM layouts draw Metal1 to Metal3 and the n-well within 0.06 um of their edges, so abutted or nearly abutted
+# macros stand 10 um apart, which their halos close to cells. Every row is flush with the core's east edge.
+# The FFT works between the upper row's pins, facing south, and the lower row's, facing north. The lower row's
+# channel carries the nets between the FFT and the power accumulator; its west end stays open.
 set sram_rows {
-    upper {{bank0 twiddle bank1}  380 971 R0 10  0}
-    lower {{bank2 window bank3}   380 672 MX 40 55}
-    power {{power0 power1}        417   0 MX 10  0}
+    upper {{window bank0 twiddle bank1} top    R0 {10 10 10} 0 0}
+    lower {{bank2 bank3}                650.16 MX {60}       0 1}
+    power {{power0 power1}              0      MX {10}       0 0}
 }
 
 proc find_sram {wrapper} {
@@ -119,25 +114,28 @@ proc find_sram {wrapper} {
 set halo 5.0
 set macro_height 118.78
 dict for {row entry} $sram_rows {
-    lassign $entry wrappers plan_x plan_y orient channel end_gap
+    lassign $entry wrappers row_y orient gaps end_gap keep_free
     set insts  [lmap wrapper $wrappers {find_sram $wrapper}]
     set widths [lmap inst $insts {expr {[[$inst getMaster] getWidth] / double($dbu)}}]
-    set needed [expr {[tcl::mathop::+ {*}$widths] + $channel * ([llength $insts] - 1) + 2.0 * $end_gap}]
-    set span   [expr {$core_width - $plan_x * $scale_x}]
-    puts [format "floorplan: the %s row needs %.2f um of a scaled span of %.2f um" $row $needed $span]
-    if {$needed > $span} {
-        puts [format "floorplan: warning, the %s row is %.2f um wider than its span" $row [expr {$needed - $span}]]
+    if {[llength $gaps] != [llength $insts] - 1} {
+        error "floorplan: the $row row has [llength $insts] SRAMs and [llength $gaps] gaps"
     }
-    if {$row eq "upper"} {
+    set needed [expr {[tcl::mathop::+ {*}$widths] + [tcl::mathop::+ 0 {*}$gaps] + $end_gap}]
+    puts [format "floorplan: the %s row is %.2f um long, %.2f um west of it" $row $needed [expr {$core_width - $needed}]]
+    if {$needed > $core_width} {
+        error [format "floorplan: the %s row is %.2f um wider than the core" $row [expr {$needed - $core_width}]]
+    }
+    if {$row_y eq "top"} {
         set y [expr {floor(($core_height - $macro_height) / $row_height) * $row_height}]
     } else {
-        set y [expr {floor($plan_y * $scale_y / $row_height) * $row_height}]
+        set y [expr {round($row_y / $row_height) * $row_height}]
     }
     set bottom [expr {$core_y + $y}]
 
     # East to west from the end gap, each macro on the site grid
-    set east [expr {$core_width - $end_gap}]
-    foreach inst [lreverse $insts] width [lreverse $widths] {
+    set east  [expr {$core_width - $end_gap}]
+    set edges {}
+    foreach inst [lreverse $insts] width [lreverse $widths] gap [lreverse [concat 0 $gaps]] {
         set left [expr {floor(($east - $width) / $site_width + 1e-6) * $site_width}]
         place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $left}] $bottom] \
             -orientation $orient -exact
@@ -145,20 +143,22 @@ dict for {row entry} $sram_rows {
         set keep_out [expr {int($halo * $dbu)}]
         odb::dbBox_create $inst $keep_out $keep_out $keep_out $keep_out
         puts [format "floorplan: %s at %.2f %.2f %s" [$inst getName] [expr {$core_x + $left}] $bottom $orient]
-        set east [expr {$left - $channel}]
+        lappend edges [list [expr {$core_x + $left}] [expr {$core_x + $left + $width}]]
+        set east [expr {$left - $gap}]
     }
 
-    # The lower row's channels and ends stay free of cells, because every north-south signal crosses the row there.
-    if {$end_gap > 0} {
-        set top   [expr {$bottom + $macro_height}]
-        set first [expr {[[[lindex $insts 0] getBBox] xMin] / double($dbu)}]
-        set edges [list [expr {$first - $end_gap}]]
-        foreach inst $insts {
-            set box [$inst getBBox]
-            lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+    # The channels and the east end gap stay free of cells, because north-south signals cross the row there.
+    if {$keep_free} {
+        set top [expr {$bottom + $macro_height}]
+        set spans {}
+        set edges [lsort -real -index 0 $edges]
+        for {set i 1} {$i < [llength $edges]} {incr i} {
+            lappend spans [lindex $edges [expr {$i - 1}] 1] [lindex $edges $i 0]
         }
-        lappend edges [expr {$core_x + $core_width}]
-        foreach {west east} $edges {
+        if {$end_gap > 0} {
+            lappend spans [lindex $edges end 1] [expr {$core_x + $core_width}]
+        }
+        foreach {west east} $spans {
             set blockage [odb::dbBlockage_create $block [expr {int($west * $dbu)}] [expr {int($bottom * $dbu)}] \
                 [expr {int($east * $dbu)}] [expr {int($top * $dbu)}]]
             $blockage setSoft
@@ -171,9 +171,13 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Pins
 # ------------------------------------------------------------------
 
-set west_zone [expr {380.0 * $scale_x}]
-set middle_low  [expr {$core_y + 119.0 * $scale_y}]
-set middle_high [expr {$core_y + 672.0 * $scale_y}]
+# The middle band lies between the power row and the lower row, less their halos, and the power row's west end
+# bounds the test ports.
+set power_box   [[find_sram power0] getBBox]
+set lower_box   [[find_sram bank2] getBBox]
+set west_zone   [expr {[$power_box xMin] / double($dbu) - $halo - $core_x}]
+set middle_low  [expr {[$power_box yMax] / double($dbu) + $halo}]
+set middle_high [expr {[$lower_box yMin] / double($dbu) - $halo}]
 set centre_y    [expr {$die_height / 2.0}]
 
 # Ingress, clk and rst_n at the correlator's height on the west edge

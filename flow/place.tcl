@@ -21,14 +21,16 @@ read_sdc constraints/pna_func.sdc
 # Global placement, spares and scan chains
 # ------------------------------------------------------------------
 
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+# One site of padding each side brings the cells to about 67% of the rows outside the SRAMs and halos, and the
+# density target stays five points above that fill.
+global_placement -density 0.72 -pad_left 1 -pad_right 1 -timing_driven
 
 # The spare clusters go where the first placement leaves the logic, and their flops join the chains.
 spare_clusters
 revision_pairs
 scan_stitch
 
-global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+global_placement -incremental -density 0.72 -pad_left 1 -pad_right 1 -timing_driven
 
 # ------------------------------------------------------------------
 # Electrical repair and legal placement

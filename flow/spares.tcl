@@ -15,6 +15,10 @@ set spare_rows {
 set spare_reach 150.0
 set spare_pitch [expr {$spare_reach * sqrt(2.0) * 0.85}]
 
+# At least 70 clusters, about 1.7% of the routed cell area, however small the core: the grid then gets more
+# columns or rows than the reach needs, in the direction of the wider pitch.
+set spare_count 70
+
 # ------------------------------------------------------------------
 # Legal spots
 # ------------------------------------------------------------------
@@ -239,7 +243,7 @@ proc spare_cluster {index spot clock} {
 
 # Lays the clusters on a grid over the rows, nearest each grid point that has room
 proc spare_clusters {} {
-    global spare_rows spare_pitch spare_reach
+    global spare_rows spare_pitch spare_reach spare_count
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
     set db    [ord::get_db]
@@ -272,6 +276,13 @@ proc spare_clusters {} {
     }
     set columns [expr {int(ceil(($x_max - $x_min) / ($spare_pitch * $dbu)))}]
     set rows    [expr {int(ceil(($y_max - $y_min) / ($spare_pitch * $dbu)))}]
+    while {$columns * $rows < $spare_count} {
+        if {($x_max - $x_min) / double($columns) >= ($y_max - $y_min) / double($rows)} {
+            incr columns
+        } else {
+            incr rows
+        }
+    }
     puts [format "spares: %d x %d grid over the rows, pitch %.1f x %.1f um" $columns $rows \
         [expr {($x_max - $x_min) / double($columns) / $dbu}] [expr {($y_max - $y_min) / double($rows) / $dbu}]]
 

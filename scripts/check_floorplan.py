@@ -14,27 +14,30 @@ import math
 import re
 import sys
 
-UTILIZATION = 0.56
+UTILIZATION = 0.65
 UTILIZATION_TOLERANCE = 0.01
 OUTLINE_TOLERANCE = 0.011
 
 # Outline: goal die in um2, side ratio, the core's lower-left corner and its grid, in um
-GOAL_DIE_AREA = 2184300.0
+GOAL_DIE_AREA = 1857500.0
 ASPECT = 1.5
 CORE_ORIGIN = (15.36, 15.12)
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-PLAN_CORE = (1650.0, 1090.0)
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 LEGAL_ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 
-# Rows of the plan: wrappers west to east, orientation, place in the core
+# Rows of the plan: wrappers west to east, orientation, place in the core. Every row is flush with the core's
+# east edge; the lower row stands at its derived height with its channel kept free of cells.
 SRAM_ROWS = {
-    "upper": (["bank0", "twiddle", "bank1"], "R0", "top"),
-    "lower": (["bank2", "window", "bank3"], "MX", "middle"),
+    "upper": (["window", "bank0", "twiddle", "bank1"], "R0", "top"),
+    "lower": (["bank2", "bank3"], "MX", "middle"),
     "power": (["power0", "power1"], "MX", "bottom"),
 }
+LOWER_ROW_BOTTOM = 650.16
+LOWER_CHANNEL = 60.0
+HALO = 5.0
 
 PIN_SIDES = [
     (r"clk$|rst_n$|s_axis_", "west"),
@@ -295,29 +298,34 @@ def check_macros(components, masters, core, blockages, errors, notes):
         if place == "bottom" and bottom > 1e-6:
             errors.append(f"{row} row starts {bottom:.2f} um over the core's bottom edge")
         span = placed[-1][3] - placed[0][2]
-        plan_span = (PLAN_CORE[0] - (417.0 if row == "power" else 380.0)) * core_width / PLAN_CORE[0]
-        notes.append(f"{row} row spans {span:.2f} um from x {placed[0][2] - core_x:.2f}; "
-                     f"the plan's span scales to {plan_span:.2f} um")
+        east_gap = core_x + core_width - placed[-1][3]
+        if east_gap > 0.5:
+            errors.append(f"{row} row ends {east_gap:.2f} um short of the core's east edge")
+        notes.append(f"{row} row spans {span:.2f} um from x {placed[0][2] - core_x:.2f}")
 
     lower = [centres[w] for w in SRAM_ROWS["lower"][0] if w in centres]
-    if len(lower) == 3:
-        gaps = [(lower[0][3], lower[1][2]), (lower[1][3], lower[2][2]),
-                (lower[0][2] - 55.0, lower[0][2]), (lower[2][3], lower[2][3] + 55.0)]
+    if len(lower) == 2:
         bottom, top = lower[0][4], lower[0][5]
-        for west, east in gaps:
-            covered = any(b[0] <= west + 0.5 and b[2] >= min(east, core_x + core_width) - 0.5
-                          and b[1] <= bottom + 0.5 and b[3] >= top - 0.5 for b in blockages)
-            if not covered:
-                errors.append(f"lower row: no placement blockage over x {west:.2f} to {east:.2f}")
-        for (a, b) in zip(lower, lower[1:]):
-            if b[2] - a[3] < 40.0 - 0.5:
-                errors.append(f"lower row: channel of {b[2] - a[3]:.2f} um, planned 40 um")
-        if lower[0][2] - core_x < 55.0 - 0.5 or core_x + core_width - lower[2][3] < 55.0 - 0.5:
-            errors.append("lower row: end gaps under the planned 55 um")
+        if abs(bottom - core_y - LOWER_ROW_BOTTOM) > 0.01:
+            errors.append(f"lower row: bottom at {bottom - core_y:.2f} um, derived {LOWER_ROW_BOTTOM:.2f} um")
+        west, east = lower[0][3], lower[1][2]
+        if abs(east - west - LOWER_CHANNEL) > 0.5:
+            errors.append(f"lower row: channel of {east - west:.2f} um, derived {LOWER_CHANNEL:.0f} um")
+        covered = any(b[0] <= west + 0.5 and b[2] >= east - 0.5 and b[1] <= bottom + 0.5 and b[3] >= top - 0.5
+                      for b in blockages)
+        if not covered:
+            errors.append(f"lower row: no placement blockage over x {west:.2f} to {east:.2f}")
+    return centres
 
 
-def check_pins(pins, die, core, errors):
-    _, core_y, _, core_height = core
+def check_pins(pins, die, core, centres, errors):
+    """Pin edges and bands: east pins between the power and lower rows, test ports west of the power row."""
+    if not all(w in centres for w in ("power0", "bank2")):
+        errors.append("pins: the power and lower rows are not both placed, so the bands are unknown")
+        return
+    band_low = centres["power0"][5] + HALO
+    band_high = centres["bank2"][4] - HALO
+    south_limit = centres["power0"][2] - HALO
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     for name, pin in pins.items():
         if pin["special"]:
@@ -338,17 +346,16 @@ def check_pins(pins, die, core, errors):
             continue
         if side != wanted:
             errors.append(f"pin {name} is on the {side} edge, planned {wanted}")
-        elif wanted == "east" and not (core_y + 119.0 * core_height / PLAN_CORE[1] - 1
-                                       <= y <= core_y + 672.0 * core_height / PLAN_CORE[1] + 1):
+        elif wanted == "east" and not band_low - 1 <= y <= band_high + 1:
             errors.append(f"pin {name} at y {y:.2f} is outside the middle band")
         elif wanted == "west" and abs(y - die_height / 2) > die_height / 6:
             errors.append(f"pin {name} at y {y:.2f} is away from the correlator's height")
-        elif wanted == "south" and x > 380.0 * die_width / PLAN_CORE[0] + 30.0:
+        elif wanted == "south" and x > south_limit:
             errors.append(f"pin {name} at x {x:.2f} is not under the west zone")
 
 
 def planned_outline(area, fixed, notes):
-    """Die and core as the floorplan sets them: the fixed die, or 3:2 at 56% of the area capped at the goal."""
+    """Die and core as the floorplan sets them: the fixed die, or 3:2 at 65% of the area capped at the goal."""
     core_x, core_y = CORE_ORIGIN
     if fixed:
         die_width, die_height = fixed
@@ -724,8 +731,8 @@ def main():
 
         core, area = check_utilization(netlist, masters, rows, scale, errors, notes)
         check_outline(die, core, planned_outline(area, fixed, notes), errors, notes)
-        check_macros(components, masters, core, blockages, errors, notes)
-        check_pins(pins, die, core, errors)
+        centres = check_macros(components, masters, core, blockages, errors, notes)
+        check_pins(pins, die, core, centres, errors)
         check_bus_order(pins, die, errors, notes)
         check_layers(nets, routing, errors)
         check_chains(components, nets, masters, errors, notes)

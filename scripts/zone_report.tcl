@@ -64,16 +64,20 @@ foreach key [lsort -integer [dict keys $rows]] {
 }
 lassign $bounds power lower upper
 
-# The west zone runs the full height up to the westmost SRAM, less its halo. East of it the core is cut at the
-# rows' edges into bands, south to north.
-set west_edge [expr {[tcl::mathfunc::min [lindex $power 0] [lindex $lower 0] [lindex $upper 0]] - 5.0}]
+# The power and upper rows take the core's full width with the pockets at their west ends. Between them, the
+# west zone runs up to the lower row's west end, less its halo, and east of it the core is cut at the lower
+# row's edges into the middle band, the lower row and the FFT band.
+set halo      5.0
+set west_edge [expr {[lindex $lower 0] - $halo}]
+set band_low  [expr {[lindex $power 3] + $halo}]
+set band_high [expr {[lindex $upper 1] - $halo}]
 set zones [list \
-    west      [list $core_x0 $core_y0 $west_edge $core_y1] \
-    power_row [list $west_edge $core_y0 $core_x1 [lindex $power 3]] \
-    middle    [list $west_edge [lindex $power 3] $core_x1 [lindex $lower 1]] \
-    lower_row [list $west_edge [lindex $lower 1] $core_x1 [lindex $lower 3]] \
-    channel   [list $west_edge [lindex $lower 3] $core_x1 [lindex $upper 1]] \
-    upper_row [list $west_edge [lindex $upper 1] $core_x1 $core_y1]]
+    west      [list $core_x0 $band_low $west_edge $band_high] \
+    power_row [list $core_x0 $core_y0 $core_x1 $band_low] \
+    middle    [list $west_edge $band_low $core_x1 [expr {[lindex $lower 1] - $halo}]] \
+    lower_row [list $west_edge [expr {[lindex $lower 1] - $halo}] $core_x1 [expr {[lindex $lower 3] + $halo}]] \
+    fft_band  [list $west_edge [expr {[lindex $lower 3] + $halo}] $core_x1 $band_high] \
+    upper_row [list $core_x0 $band_high $core_x1 $core_y1]]
 
 # ------------------------------------------------------------------
 # Density on tiles
