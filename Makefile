@@ -982,43 +982,52 @@ endpoint-units: $(BUILD)/$(STAGE).def
 # ------------------------------------------------------------------
 
 # The routed layout is timed with its coupling capacitance grounded at 0, 1 and 2 times, and late at 2 with early
-# at 0, and the tables are joined into setup and hold bounds without timing windows. COUPLING_OUT takes tables and
-# report out of the layout's folder. With COUPLING_REFERENCE, every net that couples more than there fails.
+# at 0, in each mode of the sign-off, and the tables are joined into setup and hold bounds without timing windows.
+# COUPLING_OUT takes tables and report out of the layout's folder. With COUPLING_REFERENCE, every net that couples
+# more than there fails.
 COUPLING_OUT       ?= $(BUILD)
 COUPLING_REFERENCE ?=
+COUPLING_MODES      = func shift
 COUPLING_TABLES     = $(COUPLING_OUT)/coupling_bound
+COUPLING_REPORT     = $(COUPLING_OUT)/reports/coupling_bound.rpt
+COUPLING_LIST       = $(COUPLING_OUT)/reports/coupling_bound.endpoints
 COUPLING_NEGATIVE   = $(COUPLING_OUT)/coupling_negative
+COUPLING_COUNT      = $(COUPLING_OUT)/coupling_count
 COUPLING_BOUND      = $(PYTHON) scripts/coupling_bound.py
 
-# Sessions of flow/coupling_bound.tcl: SPEF, tables folder, log name, factors
+# Sessions of flow/coupling_bound.tcl: SPEF, tables folder, log name, factors, mode. The tables of a mode go in a
+# folder of their own.
 coupling_sessions = for factor in $(4); do \
-	  PNA_BUILD=$(BUILD) PNA_SPEF=$(1) PNA_COUPLING_FACTOR=$$factor PNA_COUPLING_OUT=$(2) \
-	    $(call layout_run,flow/coupling_bound.tcl,$(COUPLING_OUT)/logs/$(3)_$$factor.log) > /dev/null \
-	    || { tail -20 $(COUPLING_OUT)/logs/$(3)_$$factor.log; exit 1; }; \
+	  PNA_BUILD=$(BUILD) PNA_SPEF=$(1) PNA_COUPLING_FACTOR=$$factor PNA_COUPLING_MODE=$(5) PNA_COUPLING_OUT=$(2)/$(5) \
+	    $(call layout_run,flow/coupling_bound.tcl,$(COUPLING_OUT)/logs/$(3)_$(5)_$$factor.log) > /dev/null \
+	    || { tail -20 $(COUPLING_OUT)/logs/$(3)_$(5)_$$factor.log; exit 1; }; \
 	done
 
-.PHONY: coupling-bound coupling-bound-negative
+.PHONY: coupling-bound coupling-bound-negative coupling-count-negative
 
+# Tables of an earlier run are removed first, so that a mode that did not run cannot be read from them.
 coupling-bound: $(BUILD)/final.def
 	@mkdir -p $(COUPLING_OUT)/logs
-	$(call coupling_sessions,$(BUILD)/final.spef,$(COUPLING_TABLES),coupling_bound,0 1 2 split)
-	$(COUPLING_BOUND) --tables $(COUPLING_TABLES) --spef $(BUILD)/final.spef \
-	  --report $(COUPLING_OUT)/reports/coupling_bound.rpt $(if $(COUPLING_REFERENCE),--reference $(COUPLING_REFERENCE))
+	rm -rf $(COUPLING_TABLES) $(COUPLING_REPORT) $(COUPLING_LIST)
+	$(foreach mode,$(COUPLING_MODES),$(call coupling_sessions,$(BUILD)/final.spef,$(COUPLING_TABLES),coupling_bound,0 1 2 split,$(mode)) &&) true
+	$(COUPLING_BOUND) --tables $(COUPLING_TABLES) --spef $(BUILD)/final.spef --modes $(COUPLING_MODES) \
+	  --report $(COUPLING_REPORT) $(if $(COUPLING_REFERENCE),--reference $(COUPLING_REFERENCE))
+	$(foreach mode,$(COUPLING_MODES),grep -q "^Mode $(mode) " $(COUPLING_REPORT) &&) true
 
-# One net of the worst setup path couples twice as much in a copy of the extraction. Against the original, the
-# copy must fail naming that net alone, and the worst setup path through the net must lose about twice as much
-# under the bound as in nominal timing. The original against itself must pass.
+# One net of the worst setup path of mode func couples twice as much in a copy of the extraction. Against the
+# original, the copy must fail naming that net alone, and the worst setup path through the net must lose about
+# twice as much under the bound as in nominal timing. The original against itself must pass.
 coupling-bound-negative: coupling-bound
 	@mkdir -p $(COUPLING_NEGATIVE)
-	$(PYTHON) tests/cases/coupling_double_net.py $(BUILD)/final.spef $(COUPLING_TABLES)/factor_2.path \
+	$(PYTHON) tests/cases/coupling_double_net.py $(BUILD)/final.spef $(COUPLING_TABLES)/func/factor_2.path \
 	  $(COUPLING_NEGATIVE)/doubled.spef > $(COUPLING_NEGATIVE)/doubled.log
 	export PNA_COUPLING_THROUGH="$$(sed -n 's/^coupling_double_net: driver //p' $(COUPLING_NEGATIVE)/doubled.log)"; \
 	  test -n "$$PNA_COUPLING_THROUGH" \
-	  && $(call coupling_sessions,$(BUILD)/final.spef,$(COUPLING_NEGATIVE)/original,coupling_original,0 1 2) \
-	  && $(call coupling_sessions,$(COUPLING_NEGATIVE)/doubled.spef,$(COUPLING_NEGATIVE)/doubled,coupling_doubled,0 1 2 split)
-	$(COUPLING_BOUND) --tables $(COUPLING_TABLES) --spef $(BUILD)/final.spef --reference $(BUILD)/final.spef \
-	  --report $(COUPLING_NEGATIVE)/original.rpt > $(COUPLING_NEGATIVE)/original.log
-	! $(COUPLING_BOUND) --tables $(COUPLING_NEGATIVE)/doubled --spef $(COUPLING_NEGATIVE)/doubled.spef \
+	  && $(call coupling_sessions,$(BUILD)/final.spef,$(COUPLING_NEGATIVE)/original,coupling_original,0 1 2,func) \
+	  && $(call coupling_sessions,$(COUPLING_NEGATIVE)/doubled.spef,$(COUPLING_NEGATIVE)/doubled,coupling_doubled,0 1 2 split,func)
+	$(COUPLING_BOUND) --tables $(COUPLING_TABLES) --spef $(BUILD)/final.spef --modes $(COUPLING_MODES) \
+	  --reference $(BUILD)/final.spef --report $(COUPLING_NEGATIVE)/original.rpt > $(COUPLING_NEGATIVE)/original.log
+	! $(COUPLING_BOUND) --tables $(COUPLING_NEGATIVE)/doubled --spef $(COUPLING_NEGATIVE)/doubled.spef --modes func \
 	  --reference $(BUILD)/final.spef --baseline $(COUPLING_NEGATIVE)/original --report $(COUPLING_NEGATIVE)/doubled.rpt \
 	  > $(COUPLING_NEGATIVE)/check.log 2>&1
 	net=$$(sed -n 's/^coupling_double_net: net \([^ ]*\) .*/\1/p' $(COUPLING_NEGATIVE)/doubled.log); \
@@ -1028,6 +1037,30 @@ coupling-bound-negative: coupling-bound
 	@cat $(COUPLING_NEGATIVE)/doubled.log
 	@grep -A1 "The bound lost" $(COUPLING_NEGATIVE)/doubled.rpt
 	@echo "coupling-bound-negative: the doubled net failed the comparison, and the original passed"
+
+# The report's class counts against copies of their inputs gone wrong: the list of failing endpoints with one
+# class entry dropped, the same list with an endpoint counted twice, and the tables of mode func with one class row
+# taken out of every factor. Each must fail, and the list as written must pass.
+coupling-count-negative: coupling-bound
+	@mkdir -p $(COUPLING_COUNT)
+	$(COUPLING_BOUND) --recount $(COUPLING_LIST) --report $(COUPLING_REPORT) --modes $(COUPLING_MODES) \
+	  > $(COUPLING_COUNT)/written.log
+	$(PYTHON) tests/cases/coupling_class_count.py list $(COUPLING_LIST) $(COUPLING_COUNT) > $(COUPLING_COUNT)/lists.log
+	! $(COUPLING_BOUND) --recount $(COUPLING_COUNT)/dropped.endpoints --report $(COUPLING_REPORT) \
+	  --modes $(COUPLING_MODES) > $(COUPLING_COUNT)/dropped.log
+	name=$$(sed -n 's/^coupling_class_count: dropped \([^ ]*\) .*/\1/p' $(COUPLING_COUNT)/lists.log); \
+	  test -n "$$name" && grep -q "^coupling_bound: mode [a-z]* setup bound: $$name stated as" $(COUPLING_COUNT)/dropped.log
+	! $(COUPLING_BOUND) --recount $(COUPLING_COUNT)/doubled.endpoints --report $(COUPLING_REPORT) \
+	  --modes $(COUPLING_MODES) > $(COUPLING_COUNT)/doubled.log
+	grep -q "^coupling_bound: mode [a-z]* setup bound: endpoint .* counted 2 times" $(COUPLING_COUNT)/doubled.log
+	$(PYTHON) tests/cases/coupling_class_count.py tables $(COUPLING_TABLES)/func $(COUPLING_COUNT)/tables \
+	  > $(COUPLING_COUNT)/tables.log
+	! $(COUPLING_BOUND) --tables $(COUPLING_COUNT)/tables --spef $(BUILD)/final.spef --modes func \
+	  --report $(COUPLING_COUNT)/lost.rpt > $(COUPLING_COUNT)/lost.log 2>&1
+	grep -q "rows of setup tracker_loop .* but the session found [0-9]* path ends" $(COUPLING_COUNT)/lost.log
+	@cat $(COUPLING_COUNT)/lists.log $(COUPLING_COUNT)/tables.log
+	@grep -h "^coupling_bound:" $(COUPLING_COUNT)/dropped.log $(COUPLING_COUNT)/doubled.log $(COUPLING_COUNT)/lost.log
+	@echo "coupling-count-negative: the dropped class entry, the doubled endpoint and the lost row failed, and the list as written passed"
 
 # Worst path of each class on the extracted layout of a sign-off run, one mode and corner a session
 SIGNOFF_RUN ?= build/signoff/full

@@ -3,16 +3,24 @@
 # ------------------------------------------------------------------
 
 set factor $::env(PNA_COUPLING_FACTOR)
+set mode   $::env(PNA_COUPLING_MODE)
 set out    $::env(PNA_COUPLING_OUT)
 set spef   $::env(PNA_SPEF)
 set ::env(PNA_DB) $::env(PNA_BUILD)/final.odb
 source flow/setup.tcl
 
-# The SDC is read before the SPEF, so that its port reference pins are picked alike at every factor.
+# The SDC is read before the SPEF, so that its port reference pins are picked alike at every factor. The shift
+# SDC holds scan_en and test_mode at 1 itself.
 set ::clock_tree_built 1
-read_sdc constraints/pna_func.sdc
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+if {$mode eq "func"} {
+    read_sdc constraints/pna_func.sdc
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    read_sdc constraints/pna_shift.sdc
+} else {
+    error "coupling_bound: no mode $mode"
+}
 set_propagated_clock [all_clocks]
 if {$factor eq "split"} {
     # Late paths at 2 and early ones at 0 in one session. Its clock reconvergence credit takes the coupling of the
@@ -37,91 +45,104 @@ if {![regexp {Wires have ([0-9.]+) fF} $text -> wires]} {
 }
 set handle [open $out/factor_$factor.wires w]
 puts $handle "factor\t$factor"
+puts $handle "mode\t$mode"
 puts $handle "spef\t$spef"
 puts $handle "wires_fF\t$wires"
 close $handle
-puts "coupling_bound: factor $factor, $wires fF of grounded wire capacitance"
+puts "coupling_bound: mode $mode, factor $factor, $wires fF of grounded wire capacitance"
 
 # ------------------------------------------------------------------
 # Classes of the timing plan
 # ------------------------------------------------------------------
 
-# The classes are drawn as in flow/path_classes.tcl, whose selections must stay the same as these.
-proc cell_pins {cell_pattern pin_pattern} {
-    set result {}
-    foreach cell [get_cells *] {
-        if {![string match $cell_pattern [get_full_name $cell]]} {
-            continue
-        }
-        foreach pin [get_pins -of_objects $cell] {
-            if {[string match $pin_pattern [get_property $pin lib_pin_name]]} {
-                lappend result $pin
-            }
-        }
-    }
-    return $result
-}
-
-set classes [list \
-    all               {} \
-    tracker_loop      [list -from [concat [cell_pins {u_tracker.p\[*} CLK] [cell_pins {u_tracker.f\[*} CLK]] \
-                            -to [concat [cell_pins {u_tracker.p\[*} D] [cell_pins {u_tracker.f\[*} D]]] \
-    tracker_update    [list -to [concat [cell_pins {u_tracker.p\[*} D] [cell_pins {u_tracker.f\[*} D]]] \
-    sram_read         [list -from [cell_pins {*.u_sram} A_DOUT*]] \
-    correlator_tree   [list -to [cell_pins {u_correlator.*} D]] \
-    butterfly         [list -to [cell_pins {u_fft.u_mult_*} D]] \
-    s_axis_input      [list -from [get_ports s_axis_*]] \
-    trig_output       [list -to [get_ports trig_*]] \
-    m_axis_ports      [list -through [get_ports m_axis_*]] \
-]
+source scripts/timing_classes.tcl
+set classes [concat [list all {}] [timing_classes] [endpoint_classes]]
 
 # ------------------------------------------------------------------
 # Worst path of every endpoint, by class
 # ------------------------------------------------------------------
 
-# Each row keeps the path's slack and the clock network delay of its capture side, which is zero where a
-# set_max_delay ignores clock latency. Times of path objects are in seconds.
+# Launch clock arrival in ns at the clock pin of a path's start, early and late. A port starts with its input
+# delay, which coupling does not move, so it counts 0.
+proc launch_clock {end corner side} {
+    global launch_arrivals
+    set start [$end startpoint]
+    set name [get_full_name $start]
+    if {[string first / $name] < 0} {
+        return 0.0
+    }
+    set clock [get_name [$end startpoint_clock]]
+    set key $corner/$clock/$name
+    if {![info exists launch_arrivals($key)]} {
+        set clock_pin ""
+        foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+            if {[get_property $pin is_register_clock]} {
+                set clock_pin $pin
+            }
+        }
+        if {$clock_pin eq ""} {
+            error "coupling_bound: no clock pin beside $name"
+        }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 6 $clock_pin]
+        if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+            error "coupling_bound: no rising $clock arrival at [get_full_name $clock_pin]"
+        }
+        set launch_arrivals($key) [list $early $late]
+    }
+    return [lindex $launch_arrivals($key) [expr {$side eq "max" ? 1 : 0}]]
+}
+
+# Data path of a path end, pin by pin
+proc write_points {end file} {
+    set handle [open $file w]
+    puts $handle [join {pin net arrival_ns} \t]
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set net -
+        if {[string first / [get_full_name $pin]] >= 0} {
+            set net [get_full_name [get_property $pin net]]
+        }
+        puts $handle [join [list [get_full_name $pin] $net [get_property $point arrival]] \t]
+    }
+    close $handle
+}
+
+# Each row keeps the path's slack and arrival, the launch clock arrival, and the clock network delay of its
+# capture side, which is zero where a set_max_delay ignores clock latency. The count of path ends of each class
+# goes beside the table, so that a row lost on the way is seen. Times of path objects are in seconds. The data
+# path of the worst setup path is written before the next search, which frees its objects.
 set handle [open $out/factor_$factor.ends w]
-puts $handle [join {check class endpoint startpoint group slack_ns capture_clock_ns} \t]
-set worst_setup ""
+set counts [open $out/factor_$factor.classes w]
+puts $handle [join {check class endpoint startpoint group slack_ns capture_clock_ns launch_clock_ns arrival_ns} \t]
+puts $counts [join {check class path_ends} \t]
 foreach {check delay corner} {setup max slow hold min fast} {
     foreach {name selection} $classes {
-        if {$name ne "all" && [llength [lindex $selection 1]] == 0} {
+        set option [empty_selection $selection]
+        if {$option ne ""} {
             close $handle
-            error "coupling_bound: $name selects no pin"
+            close $counts
+            error "coupling_bound: $name selects no pin for $option"
         }
+        # A class with no timed path is counted as such, and the report decides whether the mode allows it.
         set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
                       -endpoint_path_count 1 {*}$selection]
-        if {[llength $ends] == 0} {
-            close $handle
-            error "coupling_bound: $name has no timed $check path"
-        }
         foreach end $ends {
-            set slack [expr {[$end slack] * 1e9}]
             puts $handle [join [list $check $name [get_full_name [$end pin]] [get_full_name [$end startpoint]] \
-                [$end path_group_name] [format %.6f $slack] [format %.6f [expr {[$end target_clk_delay] * 1e9}]]] \t]
-            if {$check eq "setup" && $name eq "all" && ($worst_setup eq "" || $slack < $worst_slack)} {
-                set worst_setup $end
-                set worst_slack $slack
+                [$end path_group_name] [format %.6f [expr {[$end slack] * 1e9}]] \
+                [format %.6f [expr {[$end target_clk_delay] * 1e9}]] [format %.6f [launch_clock $end $corner $delay]] \
+                [format %.6f [expr {[$end data_arrival_time] * 1e9}]]] \t]
+        }
+        puts $counts [join [list $check $name [llength $ends]] \t]
+        if {$check eq "setup" && $name eq "all"} {
+            if {[llength $ends] == 0} {
+                error "coupling_bound: no timed setup path in mode $mode"
             }
+            write_points [worst_path $ends] $out/factor_$factor.path
         }
     }
 }
 close $handle
-
-# ------------------------------------------------------------------
-# Data path of the worst setup path
-# ------------------------------------------------------------------
-
-set handle [open $out/factor_$factor.path w]
-puts $handle [join {pin net arrival_ns} \t]
-foreach point [get_property $worst_setup points] {
-    set pin [get_property $point pin]
-    set net ""
-    catch {set net [get_full_name [get_property $pin net]]}
-    puts $handle [join [list [get_full_name $pin] [expr {$net eq "" ? "-" : $net}] [get_property $point arrival]] \t]
-}
-close $handle
+close $counts
 
 # ------------------------------------------------------------------
 # Worst setup path through one pin, for the check of a changed net
@@ -164,4 +185,4 @@ foreach corner {slow fast} {
     }
 }
 close $handle
-puts "coupling_bound: factor $factor, [llength $sinks] clk sinks, tables in $out"
+puts "coupling_bound: mode $mode, factor $factor, [llength $sinks] clk sinks, tables in $out"
