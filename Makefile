@@ -966,10 +966,29 @@ layout-check: $(BUILD)/final.def
 # Worst path of each class of the timing plan, at a stage: place (ideal clocks) or final (extracted)
 STAGE ?= final
 
+TCLSH ?= tclsh
+
 path-classes: $(BUILD)/$(STAGE).def
+	$(TCLSH) tests/cases/path_classes_order.tcl scripts/timing_classes.tcl > /dev/null
 	PNA_STAGE=$(STAGE) PNA_BUILD=$(BUILD) $(call layout_run,flow/path_classes.tcl,$(BUILD)/logs/path_classes_$(STAGE).log) \
 	  > /dev/null || (tail -20 $(BUILD)/logs/path_classes_$(STAGE).log; false)
 	@cat $(BUILD)/reports/$(STAGE)_path_classes.rpt
+
+# Path ends of several groups, listed with a better one first, must give up their worst. A copy of the choice
+# that takes the timer's first path must fail the same cases.
+PATH_ORDER = $(BUILD)/path_classes_negative
+
+.PHONY: path-classes-negative
+
+path-classes-negative:
+	@mkdir -p $(PATH_ORDER)
+	$(TCLSH) tests/cases/path_classes_order.tcl scripts/timing_classes.tcl > $(PATH_ORDER)/least.log
+	sed -f tests/cases/path_classes_first.sed scripts/timing_classes.tcl > $(PATH_ORDER)/timing_classes.tcl
+	! cmp -s scripts/timing_classes.tcl $(PATH_ORDER)/timing_classes.tcl
+	! $(TCLSH) tests/cases/path_classes_order.tcl $(PATH_ORDER)/timing_classes.tcl > $(PATH_ORDER)/first.log
+	grep -q "^path_classes_order: FAIL clk_path taken" $(PATH_ORDER)/first.log
+	@cat $(PATH_ORDER)/first.log
+	@echo "path-classes-negative: the first-path choice failed, and the least-slack choice passed"
 
 # Failing setup endpoints by unit at a stage, slow corner
 endpoint-units: $(BUILD)/$(STAGE).def
@@ -1108,6 +1127,12 @@ unit:
 	$(MAKE) -f tests/unit/spectrum.mk all
 	$(MAKE) -f tests/unit/readout.mk all
 	$(call four_state_judge,--all)
+
+# The readout bench on a copy of the readout with record_dropped driven to X, which must fail in both simulators
+.PHONY: unit-readout-negative
+
+unit-readout-negative:
+	$(MAKE) -f tests/unit/readout.mk unknown-negative
 
 # Bad inputs of the pending check, which must each fail, and a miss that fails as listed, which must pass
 PENDING_CASES = tests/cases/unit_pending

@@ -365,19 +365,21 @@ module pna_readout_tb #(
     // the block below, so other blocks of the same edge read this copy, whatever order the simulator runs them in.
     int          model_count   = 0;
 
+    // The synchronized reset is unknown until the first clk edge, which counts as reset here
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (rst_n !== 1'b1) begin
             push_position = 0;
             model_queue.delete();
             model_dropped = 0;
             expect_drop   = 1'b0;
         end else begin
-            if (expect_drop != record_dropped) begin
+            if (expect_drop !== record_dropped) begin
                 fail($sformatf("record_dropped %0b, expected %0b", record_dropped, expect_drop));
             end
             expect_drop = 1'b0;
 
-            if (spec_valid && spec_ready && !(u_fifo.write_accept && fifo_word == spec_word && fifo_last == spec_last)) begin
+            if (spec_valid && spec_ready === 1'b1
+                && !(u_fifo.write_accept === 1'b1 && fifo_word === spec_word && fifo_last === spec_last)) begin
                 fail("spectrum word taken but not written");
             end
 
@@ -394,14 +396,14 @@ module pna_readout_tb #(
                             push_length = 1;
                         end
                     endcase
-                    if (kind == 8'h5A) begin
+                    if (kind === 8'h5A) begin
                         spectra_sent++;
                     end
-                    if (kind == 8'hC5) begin
+                    if (kind === 8'hC5) begin
                         status_sent++;
                     end
                 end
-                if (fifo_last != (push_position == push_length - 1)) begin
+                if (fifo_last !== (push_position == push_length - 1)) begin
                     fail($sformatf("tlast %0b pushed at word %0d of a %0d-word packet", fifo_last, push_position, push_length));
                 end
 
@@ -413,17 +415,17 @@ module pna_readout_tb #(
                         expected = model_queue[0].word[0];
                         expected[7:0]  = 8'(model_dropped);
                         expected[52]   = model_dropped != 0;
-                        if (fifo_word != expected) begin
+                        if (fifo_word !== expected) begin
                             fail($sformatf("record word 0 %016x, expected %016x", fifo_word, expected));
                         end
                         model_dropped = 0;
-                    end else if (fifo_word != model_queue[0].word[push_position]) begin
+                    end else if (fifo_word !== model_queue[0].word[push_position]) begin
                         fail($sformatf("record word %0d %016x, expected %016x", push_position, fifo_word,
                                        model_queue[0].word[push_position]));
                     end
                 end
 
-                if (push_length == 7 && fifo_word != stat_word[push_position]) begin
+                if (push_length == 7 && fifo_word !== stat_word[push_position]) begin
                     fail($sformatf("status word %0d %016x, expected %016x", push_position, fifo_word,
                                    stat_word[push_position]));
                 end
@@ -465,7 +467,7 @@ module pna_readout_tb #(
             // A flush cuts the packet being pushed
             if (u_readout.abandon) begin
                 abandons++;
-                if (u_readout.packet == 2'd1) begin
+                if (u_readout.packet === 2'd1) begin
                     void'(model_queue.pop_front());
                 end
                 push_position = 0;
@@ -487,23 +489,50 @@ module pna_readout_tb #(
     end
 
     // Arbitration: records first, then a status record with room, then a spectrum
-    bit was_idle;
-    bit record_waiting;
-    bit status_waiting;
+    logic was_idle;
+    logic record_waiting;
+    logic status_waiting;
 
     always @(posedge clk) begin
-        was_idle       = rst_n && u_readout.packet == 2'd0 && !u_readout.abandon && !fifo_flush;
+        was_idle       = rst_n === 1'b1 && u_readout.packet === 2'd0 && u_readout.abandon === 1'b0
+                         && fifo_flush === 1'b0;
         record_waiting = u_readout.queue_count != 0;
         status_waiting = u_readout.status_pending && fifo_level <= 5'd9;
-        if (was_idle && record_waiting != (model_count != 0)) begin
+        if (rst_n === 1'b1 && $isunknown({u_readout.packet, u_readout.abandon, record_waiting, status_waiting})) begin
+            fail($sformatf("unknown arbitration state: packet %b abandon %b record waiting %b status waiting %b",
+                           u_readout.packet, u_readout.abandon, record_waiting, status_waiting));
+        end
+        if (was_idle && record_waiting !== (model_count != 0)) begin
             fail("record queue count disagrees with the model");
         end
         #1;
-        if (was_idle && rst_n) begin
-            if (record_waiting && u_readout.packet != 2'd1) begin
+        if (was_idle && rst_n === 1'b1) begin
+            if (record_waiting && u_readout.packet !== 2'd1) begin
                 fail("record waiting but another packet granted");
-            end else if (!record_waiting && status_waiting && u_readout.packet != 2'd2) begin
+            end else if (!record_waiting && status_waiting && u_readout.packet !== 2'd2) begin
                 fail("status record waiting but another packet granted");
+            end
+        end
+    end
+
+    // Outputs of clk's domain out of its reset, and the word of a push. The synchronized reset itself must be
+    // known from the second clk edge on.
+    int clk_edges = 0;
+
+    always @(posedge clk) begin
+        clk_edges++;
+        if (clk_edges > 2 && $isunknown(rst_n)) begin
+            fail("rst_n unknown");
+        end
+        if (rst_n === 1'b1) begin
+            if ($isunknown({record_dropped, spec_ready, drain_abort, host_reset_seen, fifo_push, fifo_full, fifo_level,
+                            fifo_flush, u_fifo.write_accept, u_fifo.write_clear})) begin
+                fail($sformatf({"unknown clk output: record_dropped %b spec_ready %b drain_abort %b host_reset_seen %b ",
+                                "fifo_push %b fifo_full %b fifo_level %b fifo_flush %b write_accept %b write_clear %b"},
+                               record_dropped, spec_ready, drain_abort, host_reset_seen, fifo_push, fifo_full,
+                               fifo_level, fifo_flush, u_fifo.write_accept, u_fifo.write_clear));
+            end else if (fifo_push && $isunknown({fifo_word, fifo_last})) begin
+                fail($sformatf("unknown word pushed: %016x last %b", fifo_word, fifo_last));
             end
         end
     end
@@ -542,7 +571,7 @@ module pna_readout_tb #(
         delivered++;
         if (user) begin
             aborts++;
-            if (data != ABORT_WORD || !last) begin
+            if (data !== ABORT_WORD || last !== 1'b1) begin
                 fail($sformatf("aborted-packet word %016x last %0b", data, last));
             end
             if (need_abort) begin
@@ -567,15 +596,15 @@ module pna_readout_tb #(
         foreach (candidates[i]) begin
             int index;
             index = candidates[i] + 1;
-            if (index < pushed_word.size() && pushed_word[index] == data && pushed_last[index] == last) begin
+            if (index < pushed_word.size() && pushed_word[index] === data && pushed_last[index] === last) begin
                 next.push_back(index);
             end
         end
         foreach (clear_marks[i]) begin
             int index;
             index = clear_marks[i];
-            if (index > lowest && index < pushed_word.size() && pushed_word[index] == data
-                && pushed_last[index] == last) begin
+            if (index > lowest && index < pushed_word.size() && pushed_word[index] === data
+                && pushed_last[index] === last) begin
                 next.push_back(index);
             end
         end
@@ -631,12 +660,33 @@ module pna_readout_tb #(
         held_valid           = 1'b0;
     end
 
+    // Outputs of host_clk's domain out of its reset, and the words offered
+    int host_edges = 0;
+
+    always @(posedge host_clk) begin
+        host_edges++;
+        if (host_edges > 2 && $isunknown(host_rst_n)) begin
+            fail("host_rst_n unknown");
+        end
+        if (host_rst_n === 1'b1) begin
+            if ($isunknown({rd_valid, rd_pop, flush_host, m_axis_tvalid})) begin
+                fail($sformatf("unknown host_clk output: rd_valid %b rd_pop %b flush_host %b m_axis_tvalid %b", rd_valid,
+                               rd_pop, flush_host, m_axis_tvalid));
+            end else if (rd_valid && $isunknown({rd_word, rd_last})) begin
+                fail($sformatf("unknown word read: %016x last %b", rd_word, rd_last));
+            end else if (m_axis_tvalid && $isunknown({m_axis_tdata, m_axis_tlast, m_axis_tuser})) begin
+                fail($sformatf("unknown word offered: %016x last %b user %b", m_axis_tdata, m_axis_tlast,
+                               m_axis_tuser));
+            end
+        end
+    end
+
     always @(posedge host_clk) begin
         if (host_rst_n_pin && host_rst_n) begin
             // A word offered stays unchanged until taken
             if (held_valid) begin
-                if (!m_axis_tvalid || m_axis_tdata != held_data || m_axis_tlast != held_last
-                    || m_axis_tuser != held_user) begin
+                if (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last
+                    || m_axis_tuser !== held_user) begin
                     fail("offered word changed before it was taken");
                 end
             end
@@ -661,8 +711,8 @@ module pna_readout_tb #(
     // tvalid is low throughout a host reset
     always @(negedge host_rst_n_pin) begin
         #1;
-        if (m_axis_tvalid) begin
-            fail("m_axis_tvalid high at the start of a host reset");
+        if (m_axis_tvalid !== 1'b0) begin
+            fail($sformatf("m_axis_tvalid %b at the start of a host reset", m_axis_tvalid));
         end
     end
 
@@ -670,8 +720,8 @@ module pna_readout_tb #(
         bit pin_low;
         pin_low = !host_rst_n_pin;
         #1;
-        if (pin_low && m_axis_tvalid) begin
-            fail("m_axis_tvalid high during a host reset");
+        if (pin_low && m_axis_tvalid !== 1'b0) begin
+            fail($sformatf("m_axis_tvalid %b during a host reset", m_axis_tvalid));
         end
     end
 
@@ -707,8 +757,8 @@ module pna_readout_tb #(
     end
 
     always @(posedge clk) begin
-        if (release_pending && rst_n_pin && host_rst_n_pin && u_fifo.write_state == 2'b00
-            && u_fifo.read_state == 2'b00) begin
+        if (release_pending && rst_n_pin && host_rst_n_pin && u_fifo.write_state === 2'b00
+            && u_fifo.read_state === 2'b00) begin
             release_pending = 1'b0;
             if ($time - last_release > release_to_run_max) begin
                 release_to_run_max = $time - last_release;
@@ -717,7 +767,7 @@ module pna_readout_tb #(
     end
 
     always @(posedge clk) begin
-        if (u_fifo.write_state != 2'b00) begin
+        if (u_fifo.write_state !== 2'b00) begin
             write_flush_cycles++;
             if (write_flush_cycles > write_flush_max) begin
                 write_flush_max = write_flush_cycles;
@@ -728,7 +778,7 @@ module pna_readout_tb #(
     end
 
     always @(posedge host_clk) begin
-        if (u_fifo.read_state != 2'b00) begin
+        if (u_fifo.read_state !== 2'b00) begin
             read_flush_cycles++;
             if (read_flush_cycles > read_flush_max) begin
                 read_flush_max = read_flush_cycles;
@@ -810,9 +860,10 @@ module pna_readout_tb #(
         sources_on = 1'b0;
         ready_rate = 100;
         waited     = 0;
-        while (waited < 4000 && (draining || u_readout.packet != 2'd0 || u_readout.queue_count != 0
-                                 || u_readout.status_pending || u_fifo.write_state != 2'b00
-                                 || u_fifo.read_state != 2'b00 || rd_valid || m_axis_tvalid)) begin
+        while (waited < 4000 && (draining || u_readout.packet !== 2'd0 || u_readout.queue_count !== 0
+                                 || u_readout.status_pending !== 1'b0 || u_fifo.write_state !== 2'b00
+                                 || u_fifo.read_state !== 2'b00 || rd_valid !== 1'b0
+                                 || m_axis_tvalid !== 1'b0)) begin
             @(posedge clk);
             waited++;
         end
