@@ -550,7 +550,7 @@ doc-picture: $(LAYOUT_DEF) scripts/picture.tcl
 
 LAYOUT_TCL    = flow/setup.tcl flow/report.tcl constraints/pna_func.sdc constraints/pna_common.tcl $(KIT_VIEWS)
 CLOCK_INPUTS  = $(BUILD)/place.odb flow/clock.tcl $(LAYOUT_TCL)
-ROUTE_INPUTS  = $(BUILD)/clock.odb flow/route.tcl flow/clock_ndr.tcl $(LAYOUT_TCL)
+ROUTE_INPUTS  = $(BUILD)/clock.odb flow/route.tcl flow/clock_ndr.tcl flow/signal_ndr.tcl $(LAYOUT_TCL)
 TRIM_INPUTS   = $(BUILD)/route.odb flow/trim.tcl $(LAYOUT_TCL)
 FINISH_INPUTS = $(BUILD)/trim.odb flow/finish.tcl $(LAYOUT_TCL)
 
@@ -883,7 +883,7 @@ clock-ndr-compare: $(NDR_CLOCK)
 # The clock report exits 1 on a spread over its bound, which the comparison shows, so its status is not the stage's.
 $(NDR_BUILD)/%/clock_report.log: override LAYOUT_THREADS := $(NDR_THREADS)
 $(NDR_BUILD)/%/clock_report.log: override THREADS := $(NDR_THREADS)
-$(NDR_BUILD)/%/clock_report.log: $(NDR_CLOCK) flow/route.tcl flow/clock_ndr.tcl flow/trim.tcl flow/finish.tcl \
+$(NDR_BUILD)/%/clock_report.log: $(NDR_CLOCK) flow/route.tcl flow/clock_ndr.tcl flow/signal_ndr.tcl flow/trim.tcl flow/finish.tcl \
                                  scripts/clock_report.tcl $(LAYOUT_TCL)
 	rm -rf $(@D)
 	mkdir -p $(@D)/logs

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# clock_ndr.tcl  Double spacing on the clock nets above the leaves
+# clock_ndr.tcl  Double spacing on the clock nets
 # ------------------------------------------------------------------
 
 # Sourced by route.tcl ahead of its global route. PNA_CLOCK_NDR=0 leaves every clock net on the default rule, for
@@ -12,8 +12,10 @@ if {[info exists ::env(PNA_CLOCK_NDR)] && $::env(PNA_CLOCK_NDR) eq "0"} {
 set ndr_block [ord::get_db_block]
 set ndr_tech  [[ord::get_db] getTech]
 
-# Highest share of a gcell's adjusted capacity that a net with the rule may cross
+# Highest share of a gcell's adjusted capacity that a net with the rule may cross: a net above the leaves keeps it
+# unless its route overflows a gcell, and a leaf net where 10% of each gcell stays free
 set ndr_share_limit 1.0
+set ndr_leaf_share_limit 0.9
 
 # ------------------------------------------------------------------
 # Clock nets above the leaves
@@ -69,10 +71,10 @@ while {[llength $ndr_queue]} {
     }
 }
 
-# The nets that drive the leaf buffers stay on the default rule, because the trim stage hangs registers on them
-# when it removes a leaf buffer and routes them again.
+# The nets that drive the leaf buffers lie above the leaves too and take the rule. The trim stage then keeps the
+# leaf buffers below them.
 set ndr_branch 0
-set ndr_upper [lmap net $ndr_upper {
+foreach net $ndr_upper {
     set feeds_leaf 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -84,12 +86,8 @@ set ndr_upper [lmap net $ndr_upper {
             }
         }
     }
-    if {$feeds_leaf} {
-        incr ndr_branch
-        continue
-    }
-    set net
-}]
+    incr ndr_branch $feeds_leaf
+}
 if {![llength $ndr_upper]} {
     error "clock_ndr: no clock net above the leaves"
 }
@@ -99,12 +97,13 @@ if {![llength $ndr_upper]} {
 # ------------------------------------------------------------------
 
 # Twice each clock layer's minimum spacing at its default width. Metal1 keeps its own rule for pin access.
+# The leaf nets take the rule too, but keep it only where their gcells keep some room for the signals beside them.
 create_ndr -name clock_double_spacing -spacing {Metal2:Metal5 *2}
-foreach net $ndr_upper {
+foreach net [concat $ndr_upper [dict keys $ndr_leaf_nets]] {
     assign_ndr -ndr clock_double_spacing -net [$net getName]
 }
-puts "clock_ndr: [llength $ndr_upper] clock nets above the leaves take the rule, $ndr_branch nets that drive leaf\
-    buffers and $ndr_leaves leaf nets do not"
+puts "clock_ndr: [llength $ndr_upper] clock nets above the leaves, $ndr_branch of them driving leaf buffers, and\
+    $ndr_leaves leaf nets take the rule"
 
 # ------------------------------------------------------------------
 # Room along each route
@@ -161,25 +160,32 @@ proc ndr_worst_share {net} {
 
 # Taking the rule off a net frees room for the others, and may move them, so the trial route is repeated until
 # every net that keeps the rule has room, for at most five routes.
-set ndr_ruled $ndr_upper
+set ndr_ruled [concat $ndr_upper [dict keys $ndr_leaf_nets]]
 for {set round 0} {$round < 5} {incr round} {
     global_route -congestion_iterations 100 -congestion_report_file $reports/clock_ndr_congestion.rpt
     set kept {}
     set worst 0.0
     foreach net $ndr_ruled {
         set share [ndr_worst_share $net]
-        if {$share > $ndr_share_limit} {
+        set leaf  [dict exists $ndr_leaf_nets $net]
+        if {$share > ($leaf ? $ndr_leaf_share_limit : $ndr_share_limit)} {
             $net setNonDefaultRule NULL
-            puts [format "clock_ndr: %s crosses a gcell at %.0f%% of capacity, rule taken off" [$net getName] \
-                [expr {100 * $share}]]
+            if {!$leaf} {
+                puts [format "clock_ndr: %s crosses a gcell at %.0f%% of capacity, rule taken off" [$net getName] \
+                    [expr {100 * $share}]]
+            }
         } else {
             lappend kept $net
             set worst [expr {max($worst, $share)}]
         }
     }
     set dropped [expr {[llength $ndr_ruled] - [llength $kept]}]
-    puts [format "clock_ndr: round %d, rule kept on %d nets (gcells up to %.0f%%), taken off %d" $round \
-        [llength $kept] [expr {100 * $worst}] $dropped]
+    set leaves 0
+    foreach net $kept {
+        incr leaves [dict exists $ndr_leaf_nets $net]
+    }
+    puts [format "clock_ndr: round %d, rule kept on %d nets above the leaves and %d leaf nets (gcells up to %.0f%%),\
+        taken off %d" $round [expr {[llength $kept] - $leaves}] $leaves [expr {100 * $worst}] $dropped]
     set ndr_ruled $kept
     if {!$dropped} {
         break

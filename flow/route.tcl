@@ -48,14 +48,21 @@ report_stage global_route
 # slews of 0.6 to 1.3 ns, and those nets carried most of the coupling bound's setup loss (integration notes
 # Section 15).
 set_max_transition 0.5 [current_design]
+# Setup and hold keep margins for coupling, which the flow's extraction leaves out: the clock alone moves the
+# insertion delay by about 0.1 ns each way at slow and 0.04 ns at fast (integration notes Section 15).
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_size_down
-repair_timing -hold -hold_margin 0.1 -skip_size_down
+repair_timing -setup -setup_margin 0.3 -skip_size_down
+repair_timing -hold -hold_margin 0.25 -skip_size_down
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage global_repair
+
+# Spacing on the nets of near-critical paths, then the global routes again
+source flow/signal_ndr.tcl
+estimate_parasitics -global_routing
+report_stage signal_ndr
 
 # ------------------------------------------------------------------
 # Antennas and fill

@@ -12,7 +12,7 @@
 # clock cell is sized down. A move is made only where the slack of the leaf's registers at the slow and fast
 # corners covers its shift there with a margin. The new and resized cells are legalized with every other cell
 # locked, the nets whose pins changed are routed again, and the round repeats on a new extraction until the
-# spread is within 0.125 ns, for at most three rounds of moves.
+# spread is within 0.125 ns, for at most three rounds of moves. The round of least spread is kept.
 
 set ::env(PNA_DB) $::env(PNA_BUILD)/route.odb
 source flow/setup.tcl
@@ -195,7 +195,11 @@ proc measure {} {
         if {[regexp {^clk_(leaf|trim)_} [$driver getName]]} {
             lassign [arrivals "[$driver getName]/A"] before_slow before_fast
             dict lappend delays [llength $iterms] [list [expr {$slow - $before_slow}] [expr {$fast - $before_fast}]]
-            dict set entry options [list [list remove "" $before_slow $before_fast]]
+            # A leaf buffer stays where the net above it keeps the clock rule: its registers would load that net
+            # and move every other leaf on it, by more than the net's arrival shows.
+            if {[[[$driver findITerm A] getNet] getNonDefaultRule] eq "NULL"} {
+                dict set entry options [list [list remove "" $before_slow $before_fast]]
+            }
         }
         dict set data $name $entry
     }
@@ -282,12 +286,21 @@ proc destroy_wire {net} {
 set total_delayed 0
 set total_removed 0
 set total_sized 0
+# Every round's layout is kept, and the stage ends on the round with the least spread.
+set best_round  0
+set best_spread 1e9
 for {set round 0} {1} {incr round} {
     extract trim_$round
     set data [measure]
     lassign [spread $data] low high
     puts [format "trim: round %d, %d leaves, %.3f to %.3f ns, spread %.3f ns" $round [dict size $data] $low $high \
         [expr {$high - $low}]]
+    write_db  $::env(PNA_BUILD)/trim_$round.odb
+    write_def $::env(PNA_BUILD)/trim_$round.def
+    if {$high - $low < $best_spread} {
+        set best_round  $round
+        set best_spread [expr {$high - $low}]
+    }
     if {$high - $low <= $target || $round == 3} {
         break
     }
@@ -368,5 +381,12 @@ check_placement -verbose
 check_antennas -report_file $::env(PNA_BUILD)/reports/trim_antenna.rpt
 report_stage trim
 
-write_db  $::env(PNA_BUILD)/trim.odb
-write_def $::env(PNA_BUILD)/trim.def
+if {$best_round == $round} {
+    write_db  $::env(PNA_BUILD)/trim.odb
+    write_def $::env(PNA_BUILD)/trim.def
+} else {
+    puts [format "trim: round %d kept, spread %.3f ns; the figures above are those of round %d" $best_round \
+        $best_spread $round]
+    file copy -force $::env(PNA_BUILD)/trim_$best_round.odb $::env(PNA_BUILD)/trim.odb
+    file copy -force $::env(PNA_BUILD)/trim_$best_round.def $::env(PNA_BUILD)/trim.def
+}
