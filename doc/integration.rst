@@ -1089,13 +1089,36 @@ unchanged), which buffered 1,242 nets and sized up 318 cells for about
    ===================  ==========  ==========  ==========  ==========  ==========  ==========
 
 Nominal figures are the flow's extraction at slow for setup and at fast for
-hold. On the released layout 107 setup endpoints fail under the bound, all
-in the tracker loop from ``u_tracker.p[16]`` and ``p[17]`` into ``f`` and
-``p``, whose one-cycle update leaves no cheap fix in metal. 30 hold
-endpoints fail, by 36 ps at most, mostly at the data and address pins of
-the ``twiddle`` and ``power0`` SRAMs and at scan-data pins. The mean
-insertion delay of ``clk`` moves by -0.101 and +0.096 ns at slow and by
--0.039 and +0.041 ns at fast between factors 0, 1 and 2.
+hold. The mean insertion delay of ``clk`` moves by -0.101 and +0.096 ns at
+slow and by -0.039 and +0.041 ns at fast between factors 0, 1 and 2.
+
+The report counts the failing endpoints of each check by class from one
+list. An endpoint counts in every class whose own worst path to it fails,
+and in "other" when its worst path lies in no class, so the classes
+overlap: the tracker loop lies within the tracker update. On the released
+layout of release 3.0 the bound fails 107 distinct setup endpoints, which
+Table 24a splits by class. The worst of them, -0.446 ns, lies in the
+tracker loop from ``u_tracker.p[16]`` and ``p[17]`` into ``f`` and ``p``,
+but most failing endpoints lie outside the loop, in the CORDIC, the burst
+estimator, the decimator and the FFT. Earlier text that put all 107 in the
+tracker loop was wrong. The 30 hold endpoints fail by 36 ps at most.
+
+.. table:: Table 24a. Failing endpoints by class under the bound, release 3.0 layout (mode func)
+
+   ===================  =====  =====================  ====
+   Class                Setup  Also in another class  Hold
+   ===================  =====  =====================  ====
+   Tracker loop         31     31                     0
+   Tracker update       39     31                     0
+   Correlator tree      4      0                      0
+   Butterfly            8      0                      0
+   ``trig_*`` outputs   0      0                      1
+   SRAM inputs          0      0                      15
+   Scan-data pins       0      0                      12
+   Other                56     0                      2
+   Sum                  138                           30
+   Distinct endpoints   107                           30
+   ===================  =====  =====================  ====
 
 
 16 Floorplan of Release 4.0
@@ -1200,3 +1223,56 @@ point, the outline, the rows of Table 25 with the lower row's bottom and
 its 60 um channel under a blockage, and the pins' edges and bands. The zone
 report (``make zones``) cuts the core into the west zone, the middle band,
 the lower row, the FFT band and the two edge rows.
+
+16.4 Crosstalk
+--------------
+
+The coupling bound of Section 15 was run on each layout of run 45 in modes
+``func`` and ``shift``. The first layout of the floorplan, with release
+3.0's route stage, failed it by -0.711 ns at 146 setup endpoints and by
+-0.041 ns at 68 hold endpoints in mode ``func``. Three changes of the route
+stage followed, each read from the bound's terms by class, and Table 27
+gives the bound after each.
+
+1. The clock rule goes on every clock net above the leaf buffers, those
+   that drive them included, and comes off only a net whose route crosses
+   an overflowing gcell. Leaf nets take it where their gcells keep 10%
+   room. Every net on the worst path of an endpoint within 1.0 ns of the
+   clock after the repair on global routes takes a double-spacing rule of
+   its own, kept where its route overflows no gcell, and the repair keeps
+   0.3 ns of setup margin.
+2. The repair keeps 0.25 ns of hold margin in place of 0.1 ns. The trim
+   keeps the leaf buffers below ruled nets and ends on its round of least
+   spread, because its reroutes moved ruled clock nets and raised the
+   spread from 0.14 to 0.28 ns.
+3. The spacing rule reaches every endpoint within 1.3 ns of the clock. The
+   divider's saturation path, more than 1.0 ns inside the clock on the
+   global routes, had ended 0.415 ns inside it and lost 0.70 ns under the
+   bound without the rule.
+
+.. table:: Table 27. Coupling bound of the layouts of run 45 (mode func, ns)
+
+   =================  ==============  ==================  ==============  ==================
+   Layout             Setup bound     Setup endpoints     Hold bound      Hold endpoints
+   =================  ==============  ==================  ==============  ==================
+   First              -0.711          146                 -0.041          68
+   After change 1     -0.306          57                  -0.052          65
+   After change 2     -0.280          9                   +0.015          0
+   After change 3     -0.182          6                   -0.009          1
+   =================  ==============  ==================  ==============  ==================
+
+On the released layout 1,559 of the 1,570 clock nets above the leaf buffers
+keep the rule, and the 11 that cross an overflowing gcell are listed in
+the route log. 347 of 2,569 leaf nets keep it, and 5,484 signal nets keep
+the spacing rule. The bound then fails setup at 6 distinct endpoints: the
+tracker loop's ``p[17]`` into ``f[16]`` at -0.006 ns (counted in the loop
+and the update), two butterfly products at -0.112 ns and -0.063 ns, and
+three tracker registers outside the classes, ``turns_change[31]`` and
+``[30]`` (-0.182 and -0.017 ns) and the divider's saturation flag (-0.060
+ns). Hold fails at one endpoint, ``window`` address bit 2 (-0.009 ns).
+Mode ``shift`` fails at no endpoint. The clock term is unchanged, because
+the leaf nets carry most of the clock's coupling and most of them keep no
+rule: the mean insertion delay of ``clk`` still moves by -0.106 and +0.101
+ns at slow and by -0.041 and +0.042 ns at fast, and takes about 0.2 ns
+from every setup path under the bound. These failures stay listed with
+their figures; the bound has no timing windows and is no sign-off bar.

@@ -9,9 +9,9 @@ if {[info exists ::env(PNA_SIGNAL_NDR)] && $::env(PNA_SIGNAL_NDR) eq "0"} {
     return
 }
 
-# Coupling took up to 0.7 ns of setup slack from a path at the slow corner, and detailed routing up to 0.15 ns more
-# than the global routes show (integration notes Section 16.4), so every net on the worst path of an endpoint
-# within 1.3 ns of the clock takes the rule.
+# Coupling took up to 0.7 ns of setup slack from a path at the slow corner, and a path more than 1.0 ns inside the
+# clock on the global routes ended 0.42 ns inside it once routed (integration notes Section 16.4), so every net on
+# the worst path of an endpoint within 1.3 ns of the clock takes the rule.
 set signal_slack_limit 1.3
 set signal_share_limit 1.0
 
