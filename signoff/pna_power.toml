@@ -12,7 +12,6 @@ sources.VDD = [
     ["TopMetal1", 41.200, 660.000],
     ["TopMetal1", 41.200, 810.000],
     ["TopMetal1", 41.200, 960.000],
-    ["TopMetal1", 41.200, 1110.000],
     ["TopMetal1", 105.520, 60.000],
     ["TopMetal1", 105.520, 210.000],
     ["TopMetal1", 105.520, 360.000],
@@ -20,7 +19,6 @@ sources.VDD = [
     ["TopMetal1", 105.520, 660.000],
     ["TopMetal1", 105.520, 810.000],
     ["TopMetal1", 105.520, 960.000],
-    ["TopMetal1", 105.520, 1110.000],
     ["TopMetal1", 169.840, 60.000],
     ["TopMetal1", 169.840, 210.000],
     ["TopMetal1", 169.840, 360.000],
@@ -28,7 +26,6 @@ sources.VDD = [
     ["TopMetal1", 169.840, 660.000],
     ["TopMetal1", 169.840, 810.000],
     ["TopMetal1", 169.840, 960.000],
-    ["TopMetal1", 169.840, 1110.000],
     ["TopMetal1", 234.160, 60.000],
     ["TopMetal1", 234.160, 210.000],
     ["TopMetal1", 234.160, 360.000],
@@ -36,7 +33,6 @@ sources.VDD = [
     ["TopMetal1", 234.160, 660.000],
     ["TopMetal1", 234.160, 810.000],
     ["TopMetal1", 234.160, 960.000],
-    ["TopMetal1", 234.160, 1110.000],
     ["TopMetal1", 298.480, 60.000],
     ["TopMetal1", 298.480, 210.000],
     ["TopMetal1", 298.480, 360.000],
@@ -44,7 +40,6 @@ sources.VDD = [
     ["TopMetal1", 298.480, 660.000],
     ["TopMetal1", 298.480, 810.000],
     ["TopMetal1", 298.480, 960.000],
-    ["TopMetal1", 298.480, 1110.000],
     ["TopMetal1", 362.800, 60.000],
     ["TopMetal1", 362.800, 210.000],
     ["TopMetal1", 362.800, 360.000],
@@ -52,7 +47,6 @@ sources.VDD = [
     ["TopMetal1", 362.800, 660.000],
     ["TopMetal1", 362.800, 810.000],
     ["TopMetal1", 362.800, 960.000],
-    ["TopMetal1", 362.800, 1110.000],
     ["TopMetal1", 427.120, 60.000],
     ["TopMetal1", 427.120, 210.000],
     ["TopMetal1", 427.120, 360.000],
@@ -60,7 +54,6 @@ sources.VDD = [
     ["TopMetal1", 427.120, 660.000],
     ["TopMetal1", 427.120, 810.000],
     ["TopMetal1", 427.120, 960.000],
-    ["TopMetal1", 427.120, 1110.000],
     ["TopMetal1", 491.440, 60.000],
     ["TopMetal1", 491.440, 210.000],
     ["TopMetal1", 491.440, 360.000],
@@ -68,7 +61,6 @@ sources.VDD = [
     ["TopMetal1", 491.440, 660.000],
     ["TopMetal1", 491.440, 810.000],
     ["TopMetal1", 491.440, 960.000],
-    ["TopMetal1", 491.440, 1110.000],
     ["TopMetal1", 555.760, 60.000],
     ["TopMetal1", 555.760, 210.000],
     ["TopMetal1", 555.760, 360.000],
@@ -76,7 +68,6 @@ sources.VDD = [
     ["TopMetal1", 555.760, 660.000],
     ["TopMetal1", 555.760, 810.000],
     ["TopMetal1", 555.760, 960.000],
-    ["TopMetal1", 555.760, 1110.000],
     ["TopMetal1", 620.080, 60.000],
     ["TopMetal1", 620.080, 210.000],
     ["TopMetal1", 620.080, 360.000],
@@ -84,7 +75,6 @@ sources.VDD = [
     ["TopMetal1", 620.080, 660.000],
     ["TopMetal1", 620.080, 810.000],
     ["TopMetal1", 620.080, 960.000],
-    ["TopMetal1", 620.080, 1110.000],
     ["TopMetal1", 684.400, 60.000],
     ["TopMetal1", 684.400, 210.000],
     ["TopMetal1", 684.400, 360.000],
@@ -92,7 +82,6 @@ sources.VDD = [
     ["TopMetal1", 684.400, 660.000],
     ["TopMetal1", 684.400, 810.000],
     ["TopMetal1", 684.400, 960.000],
-    ["TopMetal1", 684.400, 1110.000],
     ["TopMetal1", 748.720, 60.000],
     ["TopMetal1", 748.720, 210.000],
     ["TopMetal1", 748.720, 360.000],
@@ -100,7 +89,6 @@ sources.VDD = [
     ["TopMetal1", 748.720, 660.000],
     ["TopMetal1", 748.720, 810.000],
     ["TopMetal1", 748.720, 960.000],
-    ["TopMetal1", 748.720, 1110.000],
     ["TopMetal1", 813.040, 60.000],
     ["TopMetal1", 813.040, 210.000],
     ["TopMetal1", 813.040, 360.000],
@@ -108,7 +96,6 @@ sources.VDD = [
     ["TopMetal1", 813.040, 660.000],
     ["TopMetal1", 813.040, 810.000],
     ["TopMetal1", 813.040, 960.000],
-    ["TopMetal1", 813.040, 1110.000],
     ["TopMetal1", 877.360, 60.000],
     ["TopMetal1", 877.360, 210.000],
     ["TopMetal1", 877.360, 360.000],
@@ -116,7 +103,6 @@ sources.VDD = [
     ["TopMetal1", 877.360, 660.000],
     ["TopMetal1", 877.360, 810.000],
     ["TopMetal1", 877.360, 960.000],
-    ["TopMetal1", 877.360, 1110.000],
     ["TopMetal1", 941.680, 60.000],
     ["TopMetal1", 941.680, 210.000],
     ["TopMetal1", 941.680, 360.000],
@@ -124,7 +110,6 @@ sources.VDD = [
     ["TopMetal1", 941.680, 660.000],
     ["TopMetal1", 941.680, 810.000],
     ["TopMetal1", 941.680, 960.000],
-    ["TopMetal1", 941.680, 1110.000],
     ["TopMetal1", 1006.000, 60.000],
     ["TopMetal1", 1006.000, 210.000],
     ["TopMetal1", 1006.000, 360.000],
@@ -132,7 +117,6 @@ sources.VDD = [
     ["TopMetal1", 1006.000, 660.000],
     ["TopMetal1", 1006.000, 810.000],
     ["TopMetal1", 1006.000, 960.000],
-    ["TopMetal1", 1006.000, 1110.000],
     ["TopMetal1", 1070.320, 60.000],
     ["TopMetal1", 1070.320, 210.000],
     ["TopMetal1", 1070.320, 360.000],
@@ -140,7 +124,6 @@ sources.VDD = [
     ["TopMetal1", 1070.320, 660.000],
     ["TopMetal1", 1070.320, 810.000],
     ["TopMetal1", 1070.320, 960.000],
-    ["TopMetal1", 1070.320, 1110.000],
     ["TopMetal1", 1134.640, 60.000],
     ["TopMetal1", 1134.640, 210.000],
     ["TopMetal1", 1134.640, 360.000],
@@ -148,7 +131,6 @@ sources.VDD = [
     ["TopMetal1", 1134.640, 660.000],
     ["TopMetal1", 1134.640, 810.000],
     ["TopMetal1", 1134.640, 960.000],
-    ["TopMetal1", 1134.640, 1110.000],
     ["TopMetal1", 1198.960, 60.000],
     ["TopMetal1", 1198.960, 210.000],
     ["TopMetal1", 1198.960, 360.000],
@@ -156,7 +138,6 @@ sources.VDD = [
     ["TopMetal1", 1198.960, 660.000],
     ["TopMetal1", 1198.960, 810.000],
     ["TopMetal1", 1198.960, 960.000],
-    ["TopMetal1", 1198.960, 1110.000],
     ["TopMetal1", 1263.280, 60.000],
     ["TopMetal1", 1263.280, 210.000],
     ["TopMetal1", 1263.280, 360.000],
@@ -164,8 +145,6 @@ sources.VDD = [
     ["TopMetal1", 1263.280, 660.000],
     ["TopMetal1", 1263.280, 810.000],
     ["TopMetal1", 1263.280, 960.000],
-    ["TopMetal1", 1263.280, 1110.000],
-    ["TopMetal1", 1280.720, 810.000],
     ["TopMetal1", 1327.600, 60.000],
     ["TopMetal1", 1327.600, 210.000],
     ["TopMetal1", 1327.600, 360.000],
@@ -173,7 +152,6 @@ sources.VDD = [
     ["TopMetal1", 1327.600, 660.000],
     ["TopMetal1", 1327.600, 810.000],
     ["TopMetal1", 1327.600, 960.000],
-    ["TopMetal1", 1327.600, 1110.000],
     ["TopMetal1", 1391.920, 60.000],
     ["TopMetal1", 1391.920, 210.000],
     ["TopMetal1", 1391.920, 360.000],
@@ -181,7 +159,6 @@ sources.VDD = [
     ["TopMetal1", 1391.920, 660.000],
     ["TopMetal1", 1391.920, 810.000],
     ["TopMetal1", 1391.920, 960.000],
-    ["TopMetal1", 1391.920, 1110.000],
     ["TopMetal1", 1456.240, 60.000],
     ["TopMetal1", 1456.240, 210.000],
     ["TopMetal1", 1456.240, 360.000],
@@ -189,7 +166,6 @@ sources.VDD = [
     ["TopMetal1", 1456.240, 660.000],
     ["TopMetal1", 1456.240, 810.000],
     ["TopMetal1", 1456.240, 960.000],
-    ["TopMetal1", 1456.240, 1110.000],
     ["TopMetal1", 1520.560, 60.000],
     ["TopMetal1", 1520.560, 210.000],
     ["TopMetal1", 1520.560, 360.000],
@@ -197,7 +173,6 @@ sources.VDD = [
     ["TopMetal1", 1520.560, 660.000],
     ["TopMetal1", 1520.560, 810.000],
     ["TopMetal1", 1520.560, 960.000],
-    ["TopMetal1", 1520.560, 1110.000],
     ["TopMetal1", 1584.880, 60.000],
     ["TopMetal1", 1584.880, 210.000],
     ["TopMetal1", 1584.880, 360.000],
@@ -205,7 +180,6 @@ sources.VDD = [
     ["TopMetal1", 1584.880, 660.000],
     ["TopMetal1", 1584.880, 810.000],
     ["TopMetal1", 1584.880, 960.000],
-    ["TopMetal1", 1584.880, 1110.000],
     ["TopMetal1", 1649.200, 60.000],
     ["TopMetal1", 1649.200, 210.000],
     ["TopMetal1", 1649.200, 360.000],
@@ -213,16 +187,6 @@ sources.VDD = [
     ["TopMetal1", 1649.200, 660.000],
     ["TopMetal1", 1649.200, 810.000],
     ["TopMetal1", 1649.200, 960.000],
-    ["TopMetal1", 1649.200, 1110.000],
-    ["TopMetal1", 1713.520, 60.000],
-    ["TopMetal1", 1713.520, 210.000],
-    ["TopMetal1", 1713.520, 360.000],
-    ["TopMetal1", 1713.520, 510.000],
-    ["TopMetal1", 1713.520, 660.000],
-    ["TopMetal1", 1713.520, 810.000],
-    ["TopMetal1", 1713.520, 960.000],
-    ["TopMetal1", 1713.520, 1110.000],
-    ["TopMetal1", 1752.680, 810.000],
 ]
 sources.VSS = [
     ["TopMetal1", 31.360, 135.000],
@@ -365,7 +329,6 @@ sources.VSS = [
     ["TopMetal1", 1253.440, 735.000],
     ["TopMetal1", 1253.440, 885.000],
     ["TopMetal1", 1253.440, 1035.000],
-    ["TopMetal1", 1292.120, 735.000],
     ["TopMetal1", 1317.760, 135.000],
     ["TopMetal1", 1317.760, 285.000],
     ["TopMetal1", 1317.760, 435.000],
@@ -408,18 +371,4 @@ sources.VSS = [
     ["TopMetal1", 1639.360, 735.000],
     ["TopMetal1", 1639.360, 885.000],
     ["TopMetal1", 1639.360, 1035.000],
-    ["TopMetal1", 1703.680, 135.000],
-    ["TopMetal1", 1703.680, 285.000],
-    ["TopMetal1", 1703.680, 435.000],
-    ["TopMetal1", 1703.680, 585.000],
-    ["TopMetal1", 1703.680, 735.000],
-    ["TopMetal1", 1703.680, 885.000],
-    ["TopMetal1", 1703.680, 1035.000],
-    ["TopMetal1", 1768.000, 135.000],
-    ["TopMetal1", 1768.000, 285.000],
-    ["TopMetal1", 1768.000, 435.000],
-    ["TopMetal1", 1768.000, 585.000],
-    ["TopMetal1", 1768.000, 735.000],
-    ["TopMetal1", 1768.000, 885.000],
-    ["TopMetal1", 1768.000, 1035.000],
 ]
