@@ -132,7 +132,8 @@ def thresh_bit(layout, bit, reset):
         raise Failure(f"{flop}: Q on {q_net} feeds {len(scan)} scan inputs and {loads}, D on {d_net}; "
                       "one scan input and no port expected")
     return {"flop": flop, "d": d_net, "q": q_net, "d_pins": d_pins, "scan": scan[0],
-            "loads": [inst for inst, pin in loads if (inst, pin) != scan[0]]}
+            "loads": [inst for inst, pin in loads if (inst, pin) != scan[0]],
+            "load_pins": [(inst, pin) for inst, pin in loads if (inst, pin) != scan[0]]}
 
 
 def scan_buffer(layout, inst, pin, depth=0):
@@ -209,7 +210,8 @@ HEAD = """\
 # Every flop of the kit resets to 0, so synthesis holds a THRESH bit that resets to 1 as its complement. A bit
 # whose reset value turns over keeps its flop, and a pair of spare inverters goes around it, one between the D
 # cone and D, one between Q and the loads. The scan chain stays on the flop's own Q, so that no chain link gains
-# an inversion; where hold repair put buffers on the chain link, the first of them moves to the flop's own Q.
+# an inversion. Where hold repair put buffers on the chain link, the flop keeps its Q net with the chain, and the
+# other loads move to the second inverter's output instead.
 # A metal revision bit moves to the other tie of its pair, and the open output's net moves the
 # other way.""".splitlines()
 
@@ -250,13 +252,19 @@ def main():
                      ("disconnect", flop["flop"], "D", flop["d"]),
                      ("connect", first, "A", flop["d"]),
                      ("connect", first, "Y", d_new),
-                     ("connect", flop["flop"], "D", d_new),
-                     ("disconnect", flop["flop"], "Q", flop["q"]),
-                     ("connect", flop["flop"], "Q", q_new),
-                     ("connect", second, "A", q_new),
-                     ("connect", second, "Y", flop["q"]),
-                     ("disconnect", *flop["scan"], flop["q"]),
-                     ("connect", *flop["scan"], q_new)]
+                     ("connect", flop["flop"], "D", d_new)]
+            if flop["scan"][1] == "SCD":
+                rows += [("disconnect", flop["flop"], "Q", flop["q"]),
+                         ("connect", flop["flop"], "Q", q_new),
+                         ("connect", second, "A", q_new),
+                         ("connect", second, "Y", flop["q"]),
+                         ("disconnect", *flop["scan"], flop["q"]),
+                         ("connect", *flop["scan"], q_new)]
+            else:
+                rows += [("connect", second, "A", flop["q"]),
+                         ("connect", second, "Y", q_new)]
+                for load in flop["load_pins"]:
+                    rows += [("disconnect", *load, flop["q"]), ("connect", *load, q_new)]
             print(f"netlist_patch: THRESH[{bit}] on spare cluster {cluster}, "
                   f"{wire(layout, flop, cluster):.0f} um from cell origins")
 
