@@ -1327,11 +1327,32 @@ release-dry:
 tracker-wrap-negative:
 	$(MAKE) --no-print-directory -f tests/unit/phase.mk tracker-wrap-negative
 
-ci: tools model-test unit unit-pending-negative tracker-wrap-negative function cordic-bounds cordic-bounds-negative front-end-proofs \
-    front-end-proofs-negative mutant-proofs mutant-proofs-negative kit kit-negative revision-check \
-    revision-check-negative place check-floorplan check-floorplan-negative check-place-negative scan-flush \
-    scan-flush-negative xcheck xcheck-negative check-banned-place early equivalence release-dry release-build-negative \
-    case-compare case-compare-negative bench-seeds
+# make ci runs CI_JOBS targets at a time, each with the THREADS and LAYOUT_THREADS of .ci/run, and the sign-off of
+# the function with CI_FUNCTION_THREADS. The longest are listed first. Their prerequisites are built before .WAIT,
+# because make starts the targets further down the list while one waits for a prerequisite. Targets that read one
+# intermediate file, such as the netlist or the placement, have it as a prerequisite, and no two write the same
+# file.
+CI_JOBS             ?= 6
+CI_FUNCTION_THREADS ?= 4
+
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+MAKEFLAGS += -j$(CI_JOBS) --output-sync=target --no-print-directory
+function: private THREADS = $(CI_FUNCTION_THREADS)
+endif
+
+# The unit proofs synthesize on the updated kit, which PNA_SLOW_LIBS names
+front-end-proofs front-end-proofs-negative mutant-proofs mutant-proofs-negative: | $(KIT_BUILD)/kit_update.log
+
+# Each recipe line sees its target's name, which the timing shell of .ci/run records
+export CI_TARGET = $@
+
+ci: tools model-test kit $(BUILD)/cordic_bounds .WAIT \
+    function mutant-proofs cordic-bounds-negative unit cordic-bounds \
+    place early check-floorplan-negative equivalence check-floorplan check-place-negative scan-flush \
+    scan-flush-negative xcheck check-banned-place revision-check revision-check-negative \
+    bench-seeds front-end-proofs mutant-proofs-negative tracker-wrap-negative kit-negative xcheck-negative \
+    front-end-proofs-negative unit-pending-negative release-dry release-build-negative case-compare case-compare-negative \
+    zones-negative path-classes-negative unit-readout-negative
 
 clean:
 	rm -rf $(BUILD) build/signoff/early
