@@ -48,11 +48,20 @@ report_stage global_route
 # slews of 0.6 to 1.3 ns, and those nets carried most of the coupling bound's setup loss (integration notes
 # Section 15).
 set_max_transition 0.5 [current_design]
-# Setup and hold keep margins for coupling, which the flow's extraction leaves out: the clock alone moves the
-# insertion delay by about 0.1 ns each way at slow and 0.04 ns at fast (integration notes Section 15).
+# Setup keeps a margin for coupling, which the flow's extraction leaves out: the clock alone moves the insertion
+# delay by about 0.1 ns each way at slow (integration notes Section 15).
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -skip_size_down
-repair_timing -hold -hold_margin 0.25 -skip_size_down
+
+# The SRAM inputs take 0.15 ns more hold margin, in this session only, because coupling took their hold at fast.
+# A margin of 0.25 ns on every endpoint took 11% of the cell area in hold buffers (integration notes Section 16.4).
+set sram_clock_pins {}
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    lappend sram_clock_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"]
+}
+set_clock_uncertainty -hold 0.20 $sram_clock_pins
+repair_timing -hold -hold_margin 0.1 -skip_size_down
+set_clock_uncertainty -hold 0.05 $sram_clock_pins
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
