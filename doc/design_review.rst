@@ -18,6 +18,8 @@ its hand-off gave findings K1 to K4, and a review of the plan of release 2.1
 (spare cells, metal revision and the metal-only change) gave cases E1 to E3.
 A reading of release 2.1's hand-off gave findings L1 to L3, and a review of
 the plan of release 3.0, the 150 MHz grade ``pna3``, gave cases T1 to T10.
+A reading of release 3.0's hand-off gave findings P1 to P7, and a review of
+the plan of release 4.0, the die shrink ``pna4``, gave cases W1 to W4.
 Table 1 lists every finding with the fix taken and the test or run that
 covers it. Bench runs are named as in ``design.json`` (``test=NAME``), unit
 tests by their file in ``tests/unit/``.
@@ -255,6 +257,49 @@ tests by their file in ``tests/unit/``.
                                                                          design.json's seed 1, the host clock starting 4.2 to
                                                                          12.0 ns in; sign-off takes at most twelve runs, so
                                                                          the seeded ones run in ``make bench``
+   P1   moderate  the coupling bound fails setup by 0.446 ns at 107      on ``pna4`` the route stage puts the clock rule on     ``make coupling-bound`` on ``pna4``
+                  endpoints and hold by 36 ps at 30 on release 3.0's     every net above the leaf buffers, a spacing rule on    in both modes (run 45, integration
+                  layout, and is left unfixed                            the nets of every endpoint within 1.3 ns of the        notes Section 16.4, Table 27)
+                                                                         clock, and 0.3 ns of setup and 0.25 ns of hold margin
+                                                                         into repair: the bound goes from -0.711 ns at 146
+                                                                         endpoints and -0.041 ns at 68 to -0.182 ns at 6 and
+                                                                         -0.009 ns at 1, which stay listed with their causes
+   P2   moderate  the bound's table and its record disagree on where     the report counts failing endpoints by class from one  ``make coupling-count-negative`` (a
+                  the 107 failing endpoints lie                          list, states the overlap and the distinct total, and   dropped class entry, a doubled
+                                                                         checks its counts against the list; release 3.0's 107  endpoint, a lost table row),
+                                                                         were 31 in the tracker loop and 56 outside every       integration notes Table 24a
+                                                                         class
+   P3   minor     ``.ci/run`` took 1,660 s alone against a 20-minute     ``make ci`` runs its targets side by side at pinned    CI from a clean clone (README)
+                  aim, one target after another                          thread counts, and ``.ci/run`` records each target's
+                                                                         time
+   P4   minor     the readout unit bench compares with ``!=``, and       every comparison of the readout bench is four-state,   ``make unit-readout-negative`` (an
+                  ``flow/path_classes.tcl`` takes a class's first path   with unknown checks on every output; a class's path    unknown on ``record_dropped``, both
+                  unsorted                                               is the one of least slack                              simulators), ``make
+                                                                                                                                path-classes-negative``
+   P5   minor     the strict antenna deck was last run on release 2.0    ``make antenna-strict`` on the released ``pna4``       run 49
+                                                                         layout
+   P6   minor     the release check and hand-off ran in the sign-off's   both run in a fresh clone of the release commit        runs 47 and 48
+                  checkout brought to the release commit
+   P7   minor     the records of runs 29 and 30 quote a lock line that   those lines give the lock as not applicable in the     none
+                  names a folder outside the repository                  clone, in the record's own words
+   W1   serious   release 3.0's density 0.60 with one site of padding    the SRAMs are arranged again: the upper and power      ``make zones`` at placement (run 45:
+                  and its three rows with 40 and 55 um channels do not   rows along the core's edges, the lower row two banks   densities 57.8 to 61.9%, densest
+                  carry to 65%                                           long with one 60 um channel sized from a count of      window 70.3%), global route and
+                                                                         crossing nets, its west end open; density 0.72, five   detailed route without violations,
+                                                                         points above the padded fill                           integration notes Section 16
+   W2   serious   the clock alone costs every setup path about 0.197 ns  the clock rule on every net above the leaves, leaf     ``make coupling-bound`` by class and
+                  and every hold path 0.080 ns under the bound, and      nets where tracks allow, spacing and margins on every  term in modes ``func`` and ``shift``
+                  only the tracker had a fix planned                     near-critical class; the clock term stays at about     (run 45)
+                                                                         0.2 ns because most leaf nets keep no rule, and is
+                                                                         listed
+   W3   moderate  the clock rule leaves out nets that drive leaf         every clock net above the leaf buffers takes the       the route log's rule count (run 45)
+                  buffers, so a share of covered nets depends on the     rule, and only a net through an overflowing gcell
+                  tree's shape                                           loses it, named in the route log: 1,559 of 1,570 keep
+                                                                         it
+   W4   minor     the core height, the SRAM share and the project's      the figures are restated (core 1,638.24 x 1,081.08     ``make check-floorplan-negative`` (a
+                  floorplan and zone checks are those of release 3.0     um); the floorplan check holds 65% within one point    narrowed channel among seven bad
+                  and fail on the new floorplan                          and the derived rows and channel, and the zone report  inputs) and ``make zones-negative``,
+                                                                         the three rows                                         in CI
 
    ===  ========  =====================================================  =====================================================  ====================================
 

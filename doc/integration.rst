@@ -1145,16 +1145,13 @@ east edge. Table 25 gives the rows.
 
 .. table:: Table 25. SRAM rows of release 4.0 (um from the core's lower-left corner)
 
-   =====  =========================================  ======  ===========  ==============  ===============
-   Row    SRAMs, west to east                        Orient  Bottom       Length          West of the row
-   =====  =========================================  ======  ===========  ==============  ===============
-   upper  ``window``, ``bank0``, ``twiddle``,         R0      960.12, at   1,516.72, gaps  121.52
-          ``bank1``                                          the top      of 10
-   lower  ``bank2``, ``bank3``                        MX      650.16       893.28, one     744.96
-                                                                           channel of 60
-   power  ``power0``, ``power1``                      MX      0            1,202.96, gap   435.28
-                                                                           of 10
-   =====  =========================================  ======  ===========  ==============  ===============
+   =====  =============================================  ======  ==================  =========================  ===============
+   Row    SRAMs, west to east                            Orient  Bottom              Length                     West of the row
+   =====  =============================================  ======  ==================  =========================  ===============
+   upper  ``window``, ``bank0``, ``twiddle``, ``bank1``  R0      960.12, at the top  1,516.72, gaps of 10       121.52
+   lower  ``bank2``, ``bank3``                           MX      650.16              893.28, one channel of 60  744.96
+   power  ``power0``, ``power1``                         MX      0                   1,202.96, gap of 10        435.28
+   =====  =============================================  ======  ==================  =========================  ===============
 
 Every row is flush with the core's east edge. The upper and power rows lie
 along the core's top and bottom edges, so no signal crosses them, and their
@@ -1230,7 +1227,7 @@ the lower row, the FFT band and the two edge rows.
 The coupling bound of Section 15 was run on each layout of run 45 in modes
 ``func`` and ``shift``. The first layout of the floorplan, with release
 3.0's route stage, failed it by -0.711 ns at 146 setup endpoints and by
--0.041 ns at 68 hold endpoints in mode ``func``. Three changes of the route
+-0.041 ns at 68 hold endpoints in mode ``func``. Four changes of the route
 stage followed, each read from the bound's terms by class, and Table 27
 gives the bound after each.
 
@@ -1249,6 +1246,13 @@ gives the bound after each.
    divider's saturation path, more than 1.0 ns inside the clock on the
    global routes, had ended 0.415 ns inside it and lost 0.70 ns under the
    bound without the rule.
+4. The hold margin of 0.25 ns on every endpoint had put 11,598 hold buffers
+   into the layout, 11.3% of the cell area against the bar of 8%. The
+   repair keeps 0.1 ns on every endpoint again and 0.15 ns more on the SRAM
+   inputs only, by a hold uncertainty on the SRAMs' clock pins in the route
+   stage's session: 2,054 hold buffers, 2.29%. A second candidate with
+   0.15 ns everywhere and 0.1 ns more at the SRAMs took 3.98% and left 17
+   setup and 2 hold endpoints failing.
 
 .. table:: Table 27. Coupling bound of the layouts of run 45 (mode func, ns)
 
@@ -1259,20 +1263,23 @@ gives the bound after each.
    After change 1     -0.306          57                  -0.052          65
    After change 2     -0.280          9                   +0.015          0
    After change 3     -0.182          6                   -0.009          1
+   After change 4     -0.080          4                   -0.007          9
    =================  ==============  ==================  ==============  ==================
 
-On the released layout 1,559 of the 1,570 clock nets above the leaf buffers
-keep the rule, and the 11 that cross an overflowing gcell are listed in
-the route log. 347 of 2,569 leaf nets keep it, and 5,484 signal nets keep
-the spacing rule. The bound then fails setup at 6 distinct endpoints: the
-tracker loop's ``p[17]`` into ``f[16]`` at -0.006 ns (counted in the loop
-and the update), two butterfly products at -0.112 ns and -0.063 ns, and
-three tracker registers outside the classes, ``turns_change[31]`` and
-``[30]`` (-0.182 and -0.017 ns) and the divider's saturation flag (-0.060
-ns). Hold fails at one endpoint, ``window`` address bit 2 (-0.009 ns).
-Mode ``shift`` fails at no endpoint. The clock term is unchanged, because
-the leaf nets carry most of the clock's coupling and most of them keep no
-rule: the mean insertion delay of ``clk`` still moves by -0.106 and +0.101
-ns at slow and by -0.041 and +0.042 ns at fast, and takes about 0.2 ns
-from every setup path under the bound. These failures stay listed with
-their figures; the bound has no timing windows and is no sign-off bar.
+The layout after change 4 is the released one. 1,559 of its 1,570 clock
+nets above the leaf buffers keep the rule, and the 11 that cross an
+overflowing gcell are named in the route log. 347 of 2,569 leaf nets keep
+it, and 4,782 of the 4,865 signal nets selected keep the spacing rule. The
+bound then fails setup at 4 distinct endpoints: the divider's saturation
+flag from ``u_tracker.eps[2]`` (-0.080 ns, outside every class), the
+tracker loop from ``p[24]`` into ``f[16]`` and ``f[0]`` (-0.046 and -0.041
+ns, counted in the loop and the update) and one butterfly product
+(-0.005 ns). Hold fails at 9 endpoints by 7 ps at most in both modes: 7
+scan-data pins, chain links inside ``u_fifo`` and the first links from
+``scan_in``, and 2 ``s_axis_tdata`` inputs. The clock term is unchanged,
+because the leaf nets carry most of the clock's coupling and most of them
+keep no rule: the mean insertion delay of ``clk`` still moves by -0.103
+and +0.099 ns at slow and by -0.041 and +0.039 ns at fast, and takes
+about 0.2 ns from every setup path under the bound. These failures stay
+listed with their figures; the bound has no timing windows and is no
+sign-off bar.

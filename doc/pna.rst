@@ -208,77 +208,57 @@ need about 1.0 ns of hold at the slow corner with sharp input slews.
 
 Utilization is the area of standard cells (placed, with scan flops, before
 the clock tree and repair) plus macros, over the core area. Every plain flop
-is counted as its scan twin. The die is 3:2 and no larger than the goal of
-2,184,300 um2, which is 90% of release 1.0.1's die. The core starts at
-(15.36, 15.12) um, on the site and row grid, and is sized for 56%:
+is counted as its scan twin. Release 4.0 (level ``pna4``) fixes its outline
+before the first layout: a die of at most 1,857,500 um2 at 3:2, which puts
+release 3.0's synthesized cells with scan flops and its SRAMs at 65% of the
+core. The core starts at (15.36, 15.12) um, on the site and row grid:
 
 .. code-block:: text
 
-   core area  = (cells + 417,269) / 0.56
-   die        = (1.5 h) x h, with (1.5 h - 2 x 15.36) x (h - 2 x 15.12) = core area
-   core       = die less the margins, rounded down to whole sites (0.48 um) and rows (3.78 um)
+   die        = 1,669.20 x 1,112.80 um (1,857,486 um2)
+   core       = 1,638.24 x 1,081.08 um (3,413 sites by 286 rows), 1,771,068 um2
+   utilization = (735,670 + 417,269) / 1,771,068 = 65.10%
 
-Where the die so found is larger than the goal, the goal is the outline and
-utilization rises above 56%. At the goal:
+The outline is fixed by one setting, ``fixed_die`` in ``flow/floorplan.tcl``,
+which the floorplan check reads too. The check fails when utilization leaves
+64% to 66%, when the die is over the goal or not 3:2, and when the outline
+differs from the one fixed.
 
-.. code-block:: text
+The SRAM rows follow the data flow and are derived in the integration
+notes, Section 16. Every row is flush with the core's east edge. The regions
+are listed in Table 6, in um from the core's lower-left corner.
 
-   die        = 1,810.09 x 1,206.73 um (2,184,290 um2)
-   core       = 1,779.36 x 1,175.58 um (3,707 sites by 311 rows)
-   core area  = 2,091,800 um2, so 56% holds 754,100 um2 of cells with the SRAMs
-
-The synthesis of release 2.0 at commit ``d60b2b8`` gives 732,170 um2 of
-cells with scan flops, so the die lies below the goal and the outline is the
-derived one:
-
-.. code-block:: text
-
-   core area  = (732,170 + 417,269) / 0.56 = 2,052,570 um2 needed
-   die        = 1,792.71 x 1,195.14 um (2,142,539 um2)
-   core       = 1,761.60 x 1,164.24 um (3,670 sites by 308 rows), 2,050,925 um2
-   utilization = 56.04%
-
-The outline is fixed at that die by one setting, ``fixed_die`` in
-``flow/floorplan.tcl``, which the floorplan check reads too. The check
-fails when utilization leaves 55% to 57%, when the die is over the goal or
-not 3:2, and when the outline differs from the one derived or fixed.
-
-The SRAM rows keep their order and stay flush with the east edge at their own
-widths, and their heights scale with the core. The regions of the fixed
-outline are listed in Table 6, in um from the core's lower-left corner.
-
-.. table:: Table 6. Regions of the fixed outline
+.. table:: Table 6. Regions of release 4.0
 
    =============  ======================================  ==========================================================
    Region         Place                                   Contents
    =============  ======================================  ==========================================================
-   west zone      x 0 to 491 (upper row), 500 (lower      ingress, registers, correlator, burst estimator
-                  row), 558 (power row), full height
-   upper FFT row  y 1,043.28 to 1,162.06, R0              ``bank0``, ``twiddle``, ``bank1``, pins facing south
-   FFT channel    y 833.20 to 1,043.28 (210 um)           FFT engine, frame collector, window multiply
-   lower FFT row  y 714.42 to 833.20, MX                  ``bank2``, ``window``, ``bank3``, pins facing north,
-                                                          40 um channels between them and 55 um at each end
-   middle band    y 118.78 to 714.42                      CORDIC, unwrap, tracker and decimator at the west,
-                                                          power accumulator under the lower row, readout at the east
-   power row      y 0 to 118.78, MX                       ``power0``, ``power1``, pins facing north
+   upper row      y 960.12 to 1,078.90, x 121.52 on, R0   ``window``, ``bank0``, ``twiddle``, ``bank1``, pins facing
+                                                          south, 10 um apart
+   FFT band       y 768.94 to 960.12, x 744.96 on         FFT engine and window multiply, open to the west
+   lower row      y 650.16 to 768.94, x 744.96 on, MX     ``bank2``, ``bank3``, pins facing north, a 60 um channel
+                                                          between them kept free of cells
+   west zone      x 0 to 744.96, y 118.78 to 960.12       ingress, registers, correlator, burst estimator, CORDIC,
+                                                          unwrap, tracker, decimator
+   middle band    x 744.96 on, y 118.78 to 650.16         power accumulator and readout
+   power row      y 0 to 118.78, x 435.28 on, MX          ``power0``, ``power1``, pins facing north, 10 um apart
    =============  ======================================  ==========================================================
 
-The upper row is 3 x 416.64 + 2 x 10 = 1,269.92 um long and the lower row
-spans 2 x 416.64 + 236.80 + 2 x 40 + 2 x 55 = 1,260.08 um. The west zone
-takes the rest of the core width, so it stays well above the 380 um that its
-logic needs in the first plan. Each SRAM row faces its logic. Macros in a row
-stand 10 um apart at least, because the SRAM layouts draw metal within
-0.06 um of their edges and abutted macros break the Metal1 to Metal4 spacing
-rules. Macros are placed only in R0, MX, MY or R180, because their supply pins
-run upright on Metal4 and a quarter turn would lay them along the Metal5
-straps. Over the macros only Metal5 is free for signals, so every north-south
-signal crosses the lower row through its channels.
+The upper and power rows lie along the core's edges, so no signal crosses
+them. Only the lower row stands inside the core, two banks long, with its
+west end open. Macros in a row stand 10 um apart at least, because the SRAM
+layouts draw metal within 0.06 um of their edges and abutted macros break
+the Metal1 to Metal4 spacing rules. Macros are placed only in R0, MX, MY or
+R180, because their supply pins run upright on Metal4 and a quarter turn
+would lay them along the Metal5 straps. Over the macros only Metal5 is free
+for signals, so a north-south signal crosses the lower row through its
+channel or west of it.
 
-The ingress pins, ``clk`` and ``rst_n`` are on the west edge at the
-correlator's height. Test ports are on the south edge under the west zone.
-The readout pins are on the east edge within the middle band, in bus order at
-a pitch of 19 Metal3 tracks (7.98 um), as listed in
-Table 7 from south to north. The floorplan check holds this order.
+The ingress pins, ``clk`` and ``rst_n`` are on the west edge at the core's
+middle height. Test ports are on the south edge west of the power row. The
+readout pins are on the east edge between the power row and the lower row,
+in bus order, as listed in Table 7 from south to north. The floorplan check
+holds this order.
 
 .. table:: Table 7. East edge pins, south to north
 
@@ -295,24 +275,22 @@ Table 7 from south to north. The floorplan check holds this order.
 The zone report (``make zones``) gives the cell density of each region over
 its free area, the densest 100 um window in it and the global-route overflow
 by region, and ``make density-picture`` draws the placement density on 20 um
-tiles. The zones were read at the first placement of the release 1.0.1 RTL
-in the goal outline (63.5% utilization), and have not yet been read in the
-fixed outline. Table 8 shows the west zone no denser than the rest and free of
-overflow. It is therefore not widened. The only overflow, 18 gcell edges of
-one track each, lies in the lower row's channel between ``window`` and
-``bank3``, where north-south FFT signals cross. In that layout, after the clock tree and repair, the route stage's global
-route leaves 74 edges over by one track each, all in the lower row's
-channels, and detailed routing ends without a violation.
+tiles. Table 8 gives the zones at the placement of run 45's released layout.
+The report's route allows congestion and stops early; the route stage's own
+global route ends with no edge short of tracks, and detailed routing with
+no violation.
 
-.. table:: Table 8. Zones at the first placement, release 1.0.1 RTL in the goal outline
+.. table:: Table 8. Zones at the placement of release 4.0 (run 45)
 
    ===========  ============  =================  ==================
-   Zone         Cell density  Densest 100 um     Overflowing edges
+   Zone         Cell density  Densest 100 um     Overflowing gcells
    ===========  ============  =================  ==================
-   west zone    58.7%         68.0%              0
-   FFT channel  57.7%         65.8%              0
-   middle band  59.0%         68.8%              0
-   lower row    6.4%          47.4%              18
+   west zone    58.7%         68.7%              1
+   middle band  61.9%         70.3%              0
+   FFT band     59.6%         67.7%              0
+   lower row    26.6%         59.0%              4
+   power row    57.8%         62.0%              0
+   upper row    56.5%         60.3%              0
    ===========  ============  =================  ==================
 
 6 Power Grid
