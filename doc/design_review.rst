@@ -260,10 +260,11 @@ tests by their file in ``tests/unit/``.
    P1   moderate  the coupling bound fails setup by 0.446 ns at 107      on ``pna4`` the route stage puts the clock rule on     ``make coupling-bound`` on ``pna4``
                   endpoints and hold by 36 ps at 30 on release 3.0's     every net above the leaf buffers, a spacing rule on    in both modes (run 45, integration
                   layout, and is left unfixed                            the nets of every endpoint within 1.3 ns of the        notes Section 16.4, Table 27)
-                                                                         clock, and 0.3 ns of setup and 0.25 ns of hold margin
-                                                                         into repair: the bound goes from -0.711 ns at 146
-                                                                         endpoints and -0.041 ns at 68 to -0.182 ns at 6 and
-                                                                         -0.009 ns at 1, which stay listed with their causes
+                                                                         clock, 0.3 ns of setup margin and 0.15 ns more hold
+                                                                         margin on the SRAM inputs into repair: the bound goes
+                                                                         from -0.711 ns at 146 endpoints and -0.041 ns at 68
+                                                                         to -0.080 ns at 4 and -0.007 ns at 9, which stay
+                                                                         listed with their causes
    P2   moderate  the bound's table and its record disagree on where     the report counts failing endpoints by class from one  ``make coupling-count-negative`` (a
                   the 107 failing endpoints lie                          list, states the overlap and the distinct total, and   dropped class entry, a doubled
                                                                          checks its counts against the list; release 3.0's 107  endpoint, a lost table row),
