@@ -69,6 +69,10 @@ something has a record of its own in this folder.
    41   e476c04  sign-off       +0.254       0.000     +0.059       0         0      868,426      ``041_signoff.rst``
    42   cf55605  release        +0.254       0.000     +0.059       0         0      868,426      ``run42_release.txt``
    43   cf55605  hand-off       n/a          n/a       n/a          n/a       n/a    868,426      ``run43_handoff.txt``
+   44   cf55605  sign-off       +0.254       0.000     +0.059       0         0      868,426      ``run44_release_build.txt``
+   45   8a217cf  GDS            +0.540       0.000     +0.074       0         0      859,265      ``045_pna4_closure.rst``
+   46   83c0e94  sign-off       +0.529       0.000     +0.049       0         0      873,871      ``run46_signoff.txt``
+   49   83c0e94  antenna deck   n/a          n/a       n/a          n/a       0      873,871      ``run49_antenna_strict.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -211,3 +215,21 @@ handoff`` and ``make handoff-negative`` there: 17 views with the spare map,
 72 view checks within 4 ps, the hand-off SDCs within 1 ps inside the block
 and 5 ps at the ports, and every bad input failing (``run43_handoff.txt``).
 
+Run 44 is ``make release-build RELEASE=3.0`` in full: the clone of
+``cf55605`` ran its own ``make signoff`` (4 threads, beside other runs),
+which gave SIGNOFF PASS for ``signoff/pna3.toml`` and
+``signoff/pna3_metal.toml`` (the lock not applicable in the clone) and
+passed every project check; the 16 recorded figures of each configuration
+equal those committed in its ``runs/signoff.csv``
+(``run44_release_build.txt``).
+
+Run 45 is the floorplan and closure of release 4.0 on the main tree,
+layouts a to i, of which h is the released one; its row gives layout h on
+the flow's extraction, with the routed cell area without the spares
+(``045_pna4_closure.rst``). Run 46 is ``make signoff`` from a clean
+checkout of ``83c0e94``, which rebuilt layout h byte for byte, with SIGNOFF
+PASS for ``signoff/pna4.toml`` and ``signoff/pna4_metal.toml`` and every
+project check passing; a first start of ``9cc5baf`` failed the drop check
+on stale feed points and the hold-buffer share, and was stopped
+(``run46_signoff.txt``). Run 49 is ``make antenna-strict`` on the released
+layout's GDS, with no violation (``run49_antenna_strict.txt``).

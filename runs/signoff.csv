@@ -79,6 +79,38 @@ pna3_metal,setup_slack_ns,0.254214
 pna3_metal,synth_cells,38710
 pna3_metal,timed_endpoints,41396
 pna3_metal,wire_length_um,2.44283e+06
+pna4,bench_residual_latency_cycles,22
+pna4,bench_samples_per_cycle,1
+pna4,bench_spectrum_cycles,5226
+pna4,cell_area_um2,873871
+pna4,core_area_um2,1.77107e+06
+pna4,die_area_um2,1.85749e+06
+pna4,excepted_endpoints,13924
+pna4,exceptions,10
+pna4,hold_slack_ns,0.049479
+pna4,max_delays_ns,6.5
+pna4,period_ns,6.666
+pna4,power_mw,45.1851
+pna4,setup_slack_ns,0.529073
+pna4,synth_cells,38667
+pna4,timed_endpoints,41396
+pna4,wire_length_um,2.29862e+06
+pna4_metal,bench_residual_latency_cycles,22
+pna4_metal,bench_samples_per_cycle,1
+pna4_metal,bench_spectrum_cycles,5226
+pna4_metal,cell_area_um2,873871
+pna4_metal,core_area_um2,1.77107e+06
+pna4_metal,die_area_um2,1.85749e+06
+pna4_metal,excepted_endpoints,13924
+pna4_metal,exceptions,10
+pna4_metal,hold_slack_ns,0.049478
+pna4_metal,max_delays_ns,6.5
+pna4_metal,period_ns,6.666
+pna4_metal,power_mw,45.1885
+pna4_metal,setup_slack_ns,0.529073
+pna4_metal,synth_cells,38716
+pna4_metal,timed_endpoints,41396
+pna4_metal,wire_length_um,2.3e+06
 pna_eco,bench_residual_latency_cycles,22
 pna_eco,bench_samples_per_cycle,1
 pna_eco,bench_spectrum_cycles,5225

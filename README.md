@@ -6,95 +6,96 @@ complex stream, converts every sample to phase, follows that phase with a
 second-order loop that runs free across the gaps between bursts, and
 averages the residual phase of the stitched bursts into 256-bin phase-noise
 spectra. Spectra and per-burst records leave on a 64-bit AXI4-Stream in the
-host clock domain. Release 3.0 (level `pna3`) is the 150 MHz speed grade:
-release 2.1's function word for word, with the base revision 0x02 in the
-status record, closed with `clk` at 6.666 ns in release 2.1's slot (the same
-die of 1,792.71 x 1,195.14 um, pins, grid, SRAM places and 70 spare
-clusters) on the updated kit. One flat level holds 38,594 synthesized
-cells, 980 spare cells and eight SRAMs. Releases 1.0.1, 2.0 and 2.1 stay
-buildable from their own commits (Releases below).
+host clock domain. Release 4.0 (level `pna4`) is the 150 MHz grade in a die
+13% smaller: release 3.0's function word for word, with the base revision
+0x03 in the status record, at `clk` = 6.666 ns in a die of 1,669.20 x
+1,112.80 um (1,857,486 um2) with the SRAMs arranged again around the data
+flow, on the updated kit. One flat level holds 38,667 synthesized
+cells, 980 spare cells and eight SRAMs. Releases 1.0.1, 2.0, 2.1 and 3.0
+stay buildable from their own commits (Releases below).
 
-![Routed layout of pna3](doc/layout.png)
+![Routed layout of pna4](doc/layout.png)
 
-The picture is the routed pna3 of run 41 (`make doc-picture`), with the 70
-spare clusters boxed and numbered. The west zone holds the front end and
-correlator, the three SRAM rows hold the FFT buffers with the twiddle and
-window tables (top and middle) and the power buffers (bottom), and the
-readout sits at the east edge with its pins in bus order.
+The picture is the routed pna4 of run 46 (`make doc-picture`), with the 70
+spare clusters boxed and numbered. The upper row along the north edge
+holds the window table, two FFT banks and the twiddle table, the lower row
+the other two banks, facing them across the FFT band, and the power row
+along the south edge the power buffers. The front end takes the west zone,
+and the readout sits at the east edge with its pins in bus order.
 
 ## Status
 
-**Release 3.0 is signed off at 150 MHz in release 2.1's slot, with its
-metal-only trial.** Run 41, `make signoff` from a clean checkout of
-`e476c04` (86 minutes on 8 threads), rebuilt pna3 from its committed
-files on the updated kit to GDS and gave SIGNOFF PASS for
-`signoff/pna3.toml` (30 checks, the lock among them), with `clk` at
-6.666 ns, setup +0.254 ns and hold +0.059 ns over both modes and every
-corner, and the die at 2,142,539 um2 against at most 2,184,300. Every
-project check passed: floorplan, utilization and spares, banned cells,
-hold-buffer share, the clock report (register spread of `clk` 0.120 ns at
-the slow corner against 0.15, spare flops included), the revision ties of
-the final netlist, unknown outputs after reset and the scan flush. The same
-run applied the trial patch to the routed layout by the metal-only stage,
-ran the patched copy's bench, `bench_smoke` and register unit bench, and
-gave SIGNOFF PASS for `signoff/pna3_metal.toml` with the base layers frozen.
-In that checkout brought to the release commit `cf55605`, which changes no
-input of the layout, run 42, `signoff run signoff/pna3.toml --release`, gave
-SIGNOFF PASS with the release bars, the lock and the recorded figures
-compared (31 checks, 25 minutes), and run 43, `make handoff` and `make
-handoff-negative`, passed every hand-off check: 17 views with the spare
-map, written at 6.666 ns, 72 view checks within 4 ps and the SDCs within 1
-ps inside the block and 5 ps at the ports (`runs/run41_signoff.txt`,
-`runs/run42_release.txt`, `runs/run43_handoff.txt`).
+**Release 4.0 is signed off at 150 MHz in the die goal of 1,857,500 um2,
+with its metal-only trial.** Run 46, `make signoff` from a clean checkout of
+`83c0e94` (8 threads), rebuilt pna4 from its committed files on the
+updated kit to GDS and gave SIGNOFF PASS for `signoff/pna4.toml` (30
+checks, the lock and the die goal among them), with `clk` at 6.666 ns,
+setup +0.529 ns and hold +0.049 ns over both modes and every corner, and
+the die at 1,857,486 um2 against at most 1,857,500. Every project check
+passed: floorplan, utilization (65.10%) and spares, banned cells,
+hold-buffer share (2.29%), the clock report (register spread of `clk`
+0.147 / 0.088 / 0.074 ns at slow, typical and fast against 0.15, spare
+flops included), the revision ties of the final netlist, unknown outputs
+after reset and the scan flush. The same run applied the trial patch to
+the routed layout by the metal-only stage, ran the patched copy's bench,
+`bench_smoke` and register unit bench, and gave SIGNOFF PASS for
+`signoff/pna4_metal.toml` with the base layers frozen
+(`runs/run46_signoff.txt`). The release check and the hand-off run in a
+fresh clone of the release commit (runs 47 and 48). `make antenna-strict` passed on
+the released layout (run 49).
 
-No RTL change was needed for the faster clock: release 2.1's RTL,
-synthesized and laid out at 6.666 ns, met every class at every stage
-(run 39), so the RTL was frozen at `b0e2812`, where it differs from release
-2.1's only in the base revision. The bench cases differ from release 2.1's
-only in that byte (`make case-compare`). Release 2.1 was rebuilt from its
-commit by `make release-build RELEASE=2.1` in full (run 38): SIGNOFF PASS
-for both of its configurations and every project check, with the figures
-of its record.
+The RTL is release 3.0's apart from the base revision (`git diff cf55605 --
+rtl` changes only `BASE_REVISION`), and the bench cases differ from release
+3.0's only in that byte (`make case-compare`). Release 3.0 was rebuilt from
+its commit by `make release-build RELEASE=3.0` in full (run 44): SIGNOFF
+PASS for both of its configurations and every project check, with the 16
+recorded figures of each equal to its record.
+
+The coupling bound, which has no timing windows and is no sign-off bar,
+still fails at 4 setup endpoints by 0.080 ns at most and at 9 hold
+endpoints by 7 ps at most after four changes of the route stage (Open
+items below, integration notes Section 16.4).
 
 ## Targets and results
 
 Each target of the specification is given against the result of release
-3.0 (run 41, commit `e476c04`) and of release 2.1 (run 32, commit `71e6d70`).
-The specification asks for 133 MHz, and release 3.0 is its 150 MHz grade,
-so both clock rows are shown. Runs are listed in `runs/runs.rst`.
+4.0 (run 46, commit `83c0e94`) and of release 3.0 (run 41, commit `e476c04`).
+The specification asks for 133 MHz, and releases 3.0 and 4.0 are its
+150 MHz grade, so both clock rows are shown. Runs are listed in
+`runs/runs.rst`.
 
-| Target | Limit | 3.0 (run 41) | 2.1 (run 32) | Source |
+| Target | Limit | 4.0 (run 46) | 3.0 (run 41) | Source |
 |---|---|---|---|---|
-| Core clock of the specification, setup, every mode and corner | 7.518 ns (133 MHz), slack >= 0 | met through the 6.666 ns grade | +0.246 ns | sign-off, slack |
-| Core clock of the 150 MHz grade, setup, every mode and corner | 6.666 ns, slack >= 0 | +0.254 ns | not made | sign-off, slack |
-| Hold, every mode and corner | slack >= 0 | +0.059 ns | +0.064 ns | sign-off, slack |
-| Crossings and reset release | `set_max_delay` <= 6.5 ns (7.5 ns in 2.1) | 6.5 ns, met | 7.5 ns, met | sign-off, sdc and slack |
-| Outline | die <= 2,184,300 um2, 3:2, release 2.1's slot | 2,142,539 um2 | 2,142,539 um2 | sign-off, goals |
-| Utilization of the design's own cells | 56%, within one point; 57.0% (751,758 um2) at most | 56.21% (735,645 um2) | 56.08% | `scripts/check_floorplan.py` |
-| Synthesized cells | 64,000 ceiling | 38,594 | 38,139 | sign-off, size |
-| Spare clusters | every standard cell within 150 um | 70 clusters, 980 cells, 128.1 um at most | 70, 119.8 um | `scripts/check_floorplan.py` |
-| Cell area, routed, with the spares | (reported) | 868,426 um2, of which spares 14,606 (1.68%) | 860,521 um2 | sign-off, floorplan check |
-| Static IR drop | 3% per rail | 0.066% (0.79 mV) | 0.067% (0.80 mV) | sign-off, ir |
-| Hold buffers | < 8% of cell area | 1.61% | 1.26% | `scripts/hold_share.py` |
+| Core clock of the specification, setup, every mode and corner | 7.518 ns (133 MHz), slack >= 0 | met through the 6.666 ns grade | met through the 6.666 ns grade | sign-off, slack |
+| Core clock of the 150 MHz grade, setup, every mode and corner | 6.666 ns, slack >= 0 | +0.529 ns | +0.254 ns | sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.049 ns | +0.059 ns | sign-off, slack |
+| Crossings and reset release | `set_max_delay` <= 6.5 ns | 6.5 ns, met | 6.5 ns, met | sign-off, sdc and slack |
+| Outline | die <= 1,857,500 um2, 3:2 (2,184,300 for 3.0) | 1,857,486 um2 | 2,142,539 um2 | sign-off, goals |
+| Utilization of the design's own cells | 65% within one point (56% for 3.0) | 65.10% (735,670 um2) | 56.21% (735,645 um2) | `scripts/check_floorplan.py` |
+| Synthesized cells | 64,000 ceiling | 38,667 | 38,594 | sign-off, size |
+| Spare clusters | every standard cell within 150 um | 70 clusters, 980 cells, 112.7 um at most | 70, 128.1 um | `scripts/check_floorplan.py` |
+| Cell area, routed, with the spares | (reported) | 873,871 um2, of which spares 14,606 (1.67%) | 868,426 um2 (1.68%) | sign-off, floorplan check |
+| Static IR drop | 3% per rail | 0.099% (1.18 mV) | 0.066% (0.79 mV) | sign-off, ir |
+| Hold buffers | < 8% of cell area | 2.29% | 1.61% | `scripts/hold_share.py` |
 | Banned cells (updated kit) | none | 0 | 0 | `scripts/banned_cells.py` |
-| clk register spread, every corner | 0.15 ns | 0.120 / 0.102 / 0.093 ns | 0.123 / 0.089 / 0.080 ns | `scripts/clock_report.tcl` |
-| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| clk register spread, every corner | 0.15 ns | 0.147 / 0.088 / 0.074 ns | 0.120 / 0.102 / 0.093 ns | `scripts/clock_report.tcl` |
+| DRC, LVS, antennas | clean | clean; strict antenna deck clean (run 49) | clean | sign-off, `make antenna-strict` |
 | Scan | full scan, 8 chains | 6,854 flops flushed, 70 spare flops among them | 6,854 flops flushed | `scripts/scan_flush.py` |
 | Unknown outputs after reset | none | none, RTL and placed netlist | none | `make xcheck` |
-| Block revision in status word 0 | ties kept, read as signals | 0x0200, 16 ties | 0x0100 | `scripts/check_revision.py` |
-| Bench cases against release 2.1 | only the base revision differs | 13 word-0 lines, nothing else | none | `make case-compare` |
+| Block revision in status word 0 | ties kept, read as signals | 0x0300, 16 ties | 0x0200 | `scripts/check_revision.py` |
+| Bench cases against the previous release | only the base revision differs | 13 word-0 lines, nothing else | 13 word-0 lines | `make case-compare` |
 | Samples per cycle | >= 1.0 | 1.0 | 1.0 | sign-off, bench |
-| Spectrum time | <= 6,144 cycles | 5,226 | 5,225 | sign-off, bench |
+| Spectrum time | <= 6,144 cycles | 5,226 | 5,226 | sign-off, bench |
 | Residual latency | 22 cycles | 22 | 22 | sign-off, bench |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
 | Equivalence and RTL match | proved | pass | pass | sign-off, equiv and rtl |
-| Metal-only trial | SIGNOFF PASS, base layers frozen, tests patched | pass (run 41), 0 cells added, moved or resized, 16 nets rerouted, unit benches in the patched copy | pass (run 34), tests not patched | `signoff/pna3_metal.toml` |
-| Power, workload | (reported) | 47.8 mW at 150 MHz | 43.1 mW at 133 MHz | sign-off, power |
-| Coupling bound (no sign-off bar) | (reported) | setup -0.446 ns, hold -0.036 ns | not made | `make coupling-bound` |
+| Metal-only trial | SIGNOFF PASS, base layers frozen, tests patched | pass (run 46) | pass (run 41) | `signoff/pna4_metal.toml` |
+| Power, workload | (reported) | 45.2 mW at 150 MHz | 47.8 mW at 150 MHz | sign-off, power |
+| Coupling bound (no sign-off bar) | (reported), no failing endpoint aimed at | setup -0.080 ns at 4 endpoints, hold -0.007 ns at 9 (run 45, layout h) | setup -0.446 ns at 107, hold -0.036 ns at 30 | `make coupling-bound` |
 
 The 133 MHz row is met through the grade: at 7.518 ns every `clk` path has
 0.852 ns more, the port delays and uncertainty are the same, and the
-crossing bound of 7.5 ns is looser than the 6.5 ns signed off. Release 3.0
+crossing bound of 7.5 ns is looser than the 6.5 ns signed off. Release 4.0
 was not run through sign-off at 7.518 ns.
 
 ## Using the repository
@@ -112,42 +113,46 @@ bash .ci/run
 ```
 
 It runs the model's self-checks, the unit testbenches in both simulators
-(the readout's at both core clocks, the tracker's across half a turn at
-every gain and its bad input), the sign-off checks of the function on
-`signoff/pna3.toml` (lock, design, bench, coverage, mutants, faults), the
-proofs of the mutants that change no output, the kit update and its bad
-inputs, the revision check of the synthesized netlist and its bad inputs,
-the flow of release 3.0 through placement on the updated kit with the
-spares, the floorplan, scan, reset and banned-cell checks, the early
-sign-off of the constraints on the placed design, the equivalence proof of
-the placed netlist against the RTL, the checkout and dry run of releases
-1.0.1, 2.0 and 2.1 with an unknown release that must fail, the comparison
-of the bench cases with release 2.1's and its bad inputs, and the seeded
-crossing runs of the bench. From a clean clone of `ee51e75` it took 1,660 s (28
-minutes), with no other run on the machine.
+(the readout's at both core clocks in four states and its unknown-output bad
+input, the tracker's across half a turn at every gain and its bad input),
+the sign-off checks of the function on `signoff/pna4.toml` (lock, design,
+bench, coverage, mutants, faults), the proofs of the mutants that change no
+output, the kit update and its bad inputs, the revision check of the
+synthesized netlist and its bad inputs, the flow of release 4.0 through
+placement on the updated kit with the spares, the floorplan, zone, scan,
+reset and banned-cell checks with their bad inputs, the early sign-off of
+the constraints on the placed design, the equivalence proof of the placed
+netlist against the RTL, the checkout and dry run of releases 1.0.1, 2.0,
+2.1 and 3.0 with an unknown release that must fail, the comparison of the
+bench cases with release 3.0's and its bad inputs, the path classes' bad
+input, and the seeded crossing runs of the bench. `make ci` runs six targets
+at a time with two threads each, and the sign-off of the function with four,
+and `.ci/run` prints each target's time. From a clean clone of `83c0e94`
+it took 657 s (11 minutes), beside a sign-off run at 8 threads (load 13
+at its end).
 
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench in Verilator at 6.666 ns: every run of `design.json`, then the crossing and reset runs at seeds 2 to 8 (`make bench-seeds` runs these alone) |
 | `make unit` | the unit testbenches in Verilator, then each case again from X in the four-state simulator, judged against the misses listed in `tests/unit/pending` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make case-compare` | compares the case folders that the bench runs with release 2.1's, where only the base revision of status word 0 may differ |
+| `make case-compare` | compares the case folders that the bench runs with release 3.0's, where only the base revision of status word 0 may differ |
 | `make mutant-proofs` | proves that the surviving sign-off mutants change no output of their unit |
 | `make kit` | the updated kit under `build/kit/`, which every stage reads from synthesis on |
 | `make unit-area` | each unit and the whole block synthesized at 6.666 ns, flops counted as scan flops |
-| `make place` | synthesis, floorplan, grid, scan and placement under `build/pna3/` |
+| `make place` | synthesis, floorplan, grid, scan and placement under `build/pna4/` |
 | `make gds` | clock tree, routing, the clock trim on the extracted layout, finish and the merged GDS |
-| `make signoff` | the GDS, the sign-off of `signoff/pna3.toml`, then the project's own checks (utilization, floorplan and spares, banned cells, hold-buffer share, clock report, revision ties, unknown outputs after reset, scan flush), then `make metal-signoff` |
-| `make metal-signoff` | the trial's patched copy with its bench, `bench_smoke` and register unit bench, and the copy without `tests.patch`, whose runs must fail; the copy's synthesis, the metal-only stage on the routed pna3 with `eco/trial/netlist.patch`, the check that no other net was rerouted, the sign-off of `signoff/pna3_metal.toml` and the project's checks of the changed layout |
+| `make signoff` | the GDS, the sign-off of `signoff/pna4.toml`, then the project's own checks (utilization, floorplan and spares, banned cells, hold-buffer share, clock report, revision ties, unknown outputs after reset, scan flush), then `make metal-signoff` |
+| `make metal-signoff` | the trial's patched copy with its bench, `bench_smoke` and register unit bench, and the copy without `tests.patch`, whose runs must fail; the copy's synthesis, the metal-only stage on the routed pna4 with `eco/trial/netlist.patch`, the check that no other net was rerouted, the sign-off of `signoff/pna4_metal.toml` and the project's checks of the changed layout |
 | `make metal-patch` | writes the trial's `netlist.patch` from the routed DEF and both syntheses |
 | `make path-classes STAGE=place` | the worst path of each timing class at a stage (`endpoint-units` counts failing endpoints by unit) |
-| `make coupling-bound` | the coupling bound of the routed block by class (integration notes Section 15) |
+| `make coupling-bound` | the coupling bound of the routed block in modes func and shift, failing endpoints counted by class from one list (integration notes Sections 15 and 16.4) |
 | `make clock-ndr-compare` | both layouts, with and without the clock rule, from one clock database, and their figures (Section 12) |
 | `make decap-drc` | the kit's DRC deck on rows of decap cells beside every master of the block (Section 13) |
 | `make handoff` | the hand-off views, each Liberty view compared with the routed block and each SDC read on its own and compared with the block's constraints (`doc/integration.rst`) |
-| `make release-build RELEASE=2.1` | the sign-off build of an earlier release from its own commit (Releases below) |
+| `make release-build RELEASE=3.0` | the sign-off build of an earlier release from its own commit (Releases below) |
 | `make path-record` | the worst path of each timing class on a sign-off run |
-| `make doc-picture LAYOUT_DEF=build/pna3/final.def` | the README's picture, with the spare clusters boxed and numbered |
+| `make doc-picture LAYOUT_DEF=build/pna4/final.def` | the README's picture, with the spare clusters boxed and numbered |
 | `make ci` | what CI runs |
 
 ## Contents
@@ -164,32 +169,48 @@ minutes), with no other run on the machine.
 | `eco/` | the kit update and its checks, the metal-only trial's patches (`eco/trial/`) and the make includes of both |
 | `scripts/` | floorplan, banned-cell, hold-share, clock, scan-flush, reset, path, hand-off, release, GDS and picture scripts |
 | `tools/` | tool command lines, synthesis script and versions |
-| `signoff/` | sign-off configurations of pna3 (`pna3.toml`) and of its metal-only trial (`pna3_metal.toml`), the locked limits and the supply feed points |
+| `signoff/` | sign-off configurations of pna4 (`pna4.toml`) and of its metal-only trial (`pna4_metal.toml`), the locked limits and the supply feed points |
 | `runs/` | table of layout runs, their records and the recorded sign-off figures |
 
 ## Open items and known weaknesses
 
-Nothing stands in a pending list of sign-off. The clock trim has 30 ps to
-the spread bound on the release 3.0 layout, and it moves a leaf only where
-the slack of its registers allows, printing each move it left out
-(`runs/041_signoff.rst`).
+Nothing stands in a pending list of sign-off. The clock trim ends on its round of least
+spread, and the released layout keeps 0.147 ns at slow, 3 ps inside the
+bound (`runs/045_pna4_closure.rst`).
 
 These stand:
 
 - The coupling bound of the released layout (integration notes Section
-  15) fails setup by 0.446 ns at 107 endpoints, all in the tracker loop
-  from `u_tracker.p[16]` and `p[17]`, and hold by 36 ps at 30 endpoints at
-  the `twiddle` and `power0` SRAM inputs and scan-data pins. It takes no
-  timing windows and is no sign-off bar, and the tracker's one-cycle loop
-  leaves no cheap fix in metal. No crosstalk analysis with timing windows
-  is made on the block.
+  16.4) still fails after four changes of the route stage. Setup fails at 4
+  distinct endpoints: the divider's saturation flag from
+  `u_tracker.eps[2]` by 0.080 ns (outside every class), the tracker loop
+  from `p[24]` into `f[16]` and `f[0]` by 0.046 and 0.041 ns, and one
+  butterfly product by 0.005 ns. Hold fails at 9 endpoints by 7 ps at most
+  in both modes: 7 scan-data pins (chain links in `u_fifo` and the first
+  links from `scan_in`) and 2 `s_axis_tdata` inputs. The cause common to
+  all is the clock term of about 0.2 ns at slow and 0.08 ns at fast: the
+  clock rule holds on 1,559 of the 1,570 nets above the leaf buffers, but
+  only 347 of 2,569 leaf nets have the room for it, and the leaf nets carry
+  most of the clock's coupling. The correlator register was not moved,
+  since the correlator tree passes the bound (+0.404 ns). The bound takes
+  no timing windows and is no sign-off bar; no crosstalk analysis with
+  timing windows is made on the block.
+- The trim's reroutes disturb ruled clock nets: on the layouts of run 45
+  few moves raised the spread by up to 0.14 ns, so the stage ends on its
+  round of least spread, and the released layout keeps 0.147 ns at slow,
+  3 ps inside the bound.
+- 11 clock nets above the leaf buffers lose the clock rule because their
+  routes cross a gcell above its adjusted capacity; the route log names
+  them.
+- Global routing ends with 76 gcell edges above the adjusted capacity by
+  one track each, none short of tracks, and detailed routing with no
+  violation (run 45 record, Section 2).
 - Sign-off takes at most twelve bench runs, so the crossing and reset runs
   at seeds 2 to 8 run in `make bench` and CI (`make bench-seeds`) and not
   in sign-off's bench, gate-level runs or mutants, which see seed 1.
-- No harness compares the CORDIC's phase with release 2.1's on all 2^32
-  inputs, because the CORDIC RTL is unchanged (`git diff 74da0ce -- rtl`
-  changes only the base revision).
-- Release 3.0 was not signed off at 7.518 ns; the 133 MHz target is met
+- No harness compares the CORDIC's phase with earlier releases on all 2^32
+  inputs, because the CORDIC RTL is unchanged since release 2.1.
+- Release 4.0 was not signed off at 7.518 ns; the 133 MHz target is met
   through the 6.666 ns sign-off.
 - Four sign-off mutants survive (13, 27, 94 and 100): `u_burst.est_valid`
   and `u_power.header_sequence` without reset, the tracker's
@@ -199,27 +220,23 @@ These stand:
   as survivors there.
 - The equivalence tool gave no answer on the decimator, FFT and power units
   against release 1.0.1's, nor on the CORDIC, tracker and the whole
-  correlator (`tools/README.rst`). These units rest on their unit tests, the
-  bench, the CORDIC's bounds check on all 2^32 inputs and the sign-off's
-  RTL and equivalence checks of the block.
+  correlator (`tools/README.rst`), and `make unit-proofs` still gets no
+  answer on the decimator. These units rest on their unit tests, the bench,
+  the CORDIC's bounds check on all 2^32 inputs and the sign-off's RTL and
+  equivalence checks of the block.
 - The CORDIC's phase differs from release 1.0.1's in the 16 cycles after a
   reset while its output is not valid; no port shows it.
-- The cell count is 38,594 against the planned 32,000, with TAPS at its
+- The cell count is 38,667 against the planned 32,000, with TAPS at its
   smallest allowed value, and the spares add 980 cells.
-- The clock rule of double spacing stays off the 1,167 clock nets that
-  drive leaf buffers, because the trim reroutes them, and comes off 14 more
-  where global routing is full, so it covers 420 of the 1,601 nets above
-  the leaves.
 - The decap cells add no quantified decoupling, since the kit gives no
   capacitance for them, and draw about 40 uW of leakage at typical.
 - The metal-only stage holds the other nets' wires by a do-not-touch, which
-  the router honours in routing but not always where a spare's pin is
-  covered; `make metal-compare` refuses such a move. The trial's patch is
-  written by `eco/trial/netlist_patch.py`, which knows only reset values
-  and revision bits, and chooses clusters by an estimate from cell
-  origins. The trial is not released.
-- The spare-cell reach is 128.1 um at most (`scan_out_buffer_5`), against
-  119.8 um in release 2.1, within the 150 um of the plan.
+  the router honours in routing but not always beside a patched pin; `make
+  metal-compare` refuses such a move, and `METAL_CLUSTERS` then names
+  another cluster. The trial's patch is written by
+  `eco/trial/netlist_patch.py`, which knows only reset values and revision
+  bits, and chooses clusters by an estimate from cell origins. The trial is
+  not released.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net.
 - The reset pins of the hand-off Liberty views carry no credit for the
   clock tree, to match the block's bound of 6.5 ns without clock latency
@@ -231,19 +248,18 @@ These stand:
   analysis, because `write_sdc` writes none (integration notes Sections 6
   and 7).
 - In the checkout of `make release-build` the sign-off's lock check finds
-  no lock to compare and reports it as not applicable. A dry run removes a
-  release folder whose checkout is not clean before it clones again.
-- The readout bench compares with `!=`, so an unknown value reaching one of
-  its checks would pass unnoticed in four states, and the two simulators
-  draw different random numbers for one seed.
-- `flow/path_classes.tcl` takes the first path that the timer returns for
-  a class without sorting by slack, so a class that spans several path
-  groups could show a path other than its worst; the coupling bound, which
-  takes the least over all endpoints, agreed with it on release 3.0.
+  no lock to compare and reports it as not applicable.
+- The two simulators draw different random numbers for one seed in the
+  readout bench.
+- No check reads the base revision from the netlist: `scripts/check_revision.py`
+  covers the metal ties, and the readout proof sets `BASE_REVISION` to 0, so
+  the byte 0x03 is checked by the RTL benches and the model's cases.
 - The sign-off's DRC of a design over 10,000 cells leaves out the kit's
   extra rules and the density check, as its notes say. `make antenna-strict`
-  (a strict copy of the kit's antenna deck) was last run on release 2.0's
-  layout and is not part of `make signoff` or CI.
+  (a strict copy of the kit's antenna deck) is not part of `make signoff` or
+  CI; on the released layout it passed (run 49).
+- The CI figure was taken on a busy machine; the plan of six jobs of two
+  threads is sized for 15 quiet cores and was not timed alone.
 
 ## Releases
 
@@ -491,3 +507,71 @@ from run 38, its rebuild. The classes inside `clk` lost 0.12 to 0.72 ns
 against the 0.852 ns that the period lost, because synthesis and repair
 mapped them for the new clock. Release 2.1's own layout, timed at 6.666 ns,
 fails 132 endpoints (run 39).
+
+## Release notes, 4.0
+
+Release 4.0 hands over the routed pna4 with the views of release 3.0's
+hand-off (Liberty of both modes at each corner on that corner's SPEF,
+netlist, SPEF, self-contained SDCs, LEF, DEF, database, GDS and the spare
+map) at 6.666 ns. Its level is `pna4`, with top module `pna`, configuration
+`signoff/pna4.toml` and locked limits `signoff/pna4.limits.toml`. Review
+rows P1 to P7 and W1 to W4 are in `doc/design_review.rst`.
+
+- Outline: 1,669.20 x 1,112.80 um (1,857,486 um2, 86.7% of release 3.0's
+  die), core 1,638.24 x 1,081.08 um, 65.10% with scan flops. The SRAM rows
+  are arranged again around the data flow (integration notes Section 16):
+  the upper and power rows along the core's edges, the lower row two banks
+  long facing the upper banks across the FFT band, with one 60 um channel
+  sized from a count of the nets that cross it. Placement density 0.72
+  with one site of padding; 70 spare clusters on a 10 x 7 grid.
+- Function: release 3.0's, word for word. Status word 0 reads 0x0300 (base
+  revision 0x03).
+- Flow: the clock rule on every clock net above the leaf buffers; a
+  spacing rule on the nets of every endpoint within 1.3 ns of the clock;
+  0.3 ns of setup margin and 0.15 ns more hold margin on the SRAM inputs in
+  the route stage's repair; the trim ends on its round of least spread. The
+  coupling bound went from -0.711 ns at 146 setup endpoints and -0.041 ns
+  at 68 hold endpoints to -0.080 ns at 4 and -0.007 ns at 9.
+- Verification: the readout unit bench compares in four states, and the
+  path-class report takes the worst path by slack, each with a bad input;
+  the coupling bound runs in both modes and counts failing endpoints by
+  class from one list; the floorplan check and the zone report take the
+  new rows and channel, each with a bad input; CI runs its targets side by
+  side.
+- The metal-only trial (metal revision 0x00 to 0x01, THRESH reset 0xC0 to
+  0xB0 by spare inverter pairs) is made again on pna4 with its patch
+  written for the new netlist.
+
+| Figure | 3.0 (run 41, `e476c04`) | 4.0 (run 46, `83c0e94`) |
+|---|---|---|
+| Synthesized cells, design | 38,594 | 38,667 |
+| Cell area, synthesized with scan flops | 735,645 um2 | 735,670 um2 |
+| Cell area, routed, with 14,606 um2 of spares | 868,426 um2 | 873,871 um2 |
+| Die | 1,792.71 x 1,195.14 um, 2,142,539 um2 | 1,669.20 x 1,112.80 um, 1,857,486 um2 |
+| Core | 1,761.60 x 1,164.24 um | 1,638.24 x 1,081.08 um |
+| Utilization of the design's own cells | 56.21% | 65.10% |
+| Routed cells over the rows outside SRAMs and halos | 54.4% | 66.2% |
+| Global route, gcell edges above adjusted capacity, first and last route (none short of tracks) | 33 and 16 | 62 and 76 (run 45) |
+| Wire length | 2,441,497 um | 2,298,624 um |
+| Setup slack, worst mode and corner | +0.254 ns | +0.529 ns |
+| Hold slack, worst mode and corner | +0.059 ns | +0.049 ns |
+| Hold-buffer share of cell area | 1.61% | 2.29% |
+| Workload power | 47.8 mW | 45.2 mW |
+| Static IR drop | 0.066% | 0.099% |
+| clk register spread, slow / typ / fast | 0.120 / 0.102 / 0.093 ns | 0.147 / 0.088 / 0.074 ns |
+| clk insertion delay, slow (sign-off's latency) | 1.762 ns | 1.800 ns |
+| Worst setup path, tracker loop | +0.268 ns | +0.541 ns |
+| Worst setup path, correlator tree | +0.423 ns | +0.828 ns |
+| Worst setup path, SRAM read | +0.971 ns | +1.017 ns |
+| Worst setup path, west inputs | +2.382 ns | +2.391 ns |
+| Worst setup path, east inputs | +0.611 ns | +1.178 ns |
+| Worst setup path, east outputs | +1.954 ns | +2.066 ns |
+| Worst setup path, all (CORDIC two-iteration stage) | +0.254 ns | +0.529 ns |
+| Coupling bound, setup / hold (func) | -0.446 ns at 107 / -0.036 ns at 30 | -0.080 ns at 4 / -0.007 ns at 9 (run 45) |
+
+The worst paths are those of mode func at the slow corner on each run's
+sign-off database (`make path-record`). The density outside the SRAMs is
+the routed cell area over the free rows that the zone report counts. The
+global-route figures of release 3.0 are run 41's route log. Setup slack
+rose with the route stage's 0.3 ns setup margin and the spacing rule on
+near-critical nets; hold fell by 10 ps at the scan chain links.
