@@ -22,6 +22,10 @@ timing budgets are those of release 1.0.1. Release 2.1 keeps the level,
 outline, pins, grid and SRAM places of release 2.0, and adds 70 spare-cell
 clusters, the block revision in word 0 of the status record, and a scripted
 metal-only change (Section 14). It reads 0x0100 there.
+Release 3.0 (``pna3``) runs ``clk`` at 6.666 ns in the same slot (Section
+6.1), and release 4.0 (``pna4``) is that block in a die of 1,669.20 x
+1,112.80 um with its SRAMs arranged again (Section 16). Release 4.0 reads
+0x0300 there.
 
 The tables of measured figures marked "release 1.0.1" give the figures of
 that release's run 12 layout and hand-off (die 1,908.03 x 1,272.02 um). They

@@ -72,6 +72,8 @@ something has a record of its own in this folder.
    44   cf55605  sign-off       +0.254       0.000     +0.059       0         0      868,426      ``run44_release_build.txt``
    45   8a217cf  GDS            +0.540       0.000     +0.074       0         0      859,265      ``045_pna4_closure.rst``
    46   83c0e94  sign-off       +0.529       0.000     +0.049       0         0      873,871      ``run46_signoff.txt``
+   47   bea2dbf  release        +0.529       0.000     +0.049       0         0      873,871      ``run47_release.txt``
+   48   bea2dbf  hand-off       n/a          n/a       n/a          n/a       n/a    873,871      ``run48_handoff.txt``
    49   83c0e94  antenna deck   n/a          n/a       n/a          n/a       0      873,871      ``run49_antenna_strict.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
@@ -233,3 +235,12 @@ project check passing; a first start of ``9cc5baf`` failed the drop check
 on stale feed points and the hold-buffer share, and was stopped
 (``run46_signoff.txt``). Run 49 is ``make antenna-strict`` on the released
 layout's GDS, with no violation (``run49_antenna_strict.txt``).
+
+Runs 47 and 48 ran in a fresh clone of the release commit ``bea2dbf``,
+which rebuilt the final DEF of run 46 byte for byte. Run 47 is ``signoff
+run signoff/pna4.toml --release``: SIGNOFF PASS with the release bars, 31
+checks with the lock and the recorded figures compared
+(``run47_release.txt``). Run 48 is ``make handoff`` and ``make
+handoff-negative``: 17 views with the spare map, 72 view checks within 4 ps,
+the hand-off SDCs within 1 ps inside the block and 5 ps at the ports, and
+every bad input failing (``run48_handoff.txt``).

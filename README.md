@@ -40,8 +40,14 @@ after reset and the scan flush. The same run applied the trial patch to
 the routed layout by the metal-only stage, ran the patched copy's bench,
 `bench_smoke` and register unit bench, and gave SIGNOFF PASS for
 `signoff/pna4_metal.toml` with the base layers frozen
-(`runs/run46_signoff.txt`). The release check and the hand-off run in a
-fresh clone of the release commit (runs 47 and 48). `make antenna-strict` passed on
+(`runs/run46_signoff.txt`). In a fresh clone of the release commit
+`bea2dbf`, which rebuilt the same final DEF, run 47, `signoff run
+signoff/pna4.toml --release`, gave SIGNOFF PASS with the release bars, the
+lock and the recorded figures compared (31 checks, 24 minutes), and run 48,
+`make handoff` and `make handoff-negative`, passed every hand-off check: 17
+views with the spare map, written at 6.666 ns, 72 view checks within 4 ps
+and the SDCs within 1 ps inside the block and 5 ps at the ports
+(`runs/run47_release.txt`, `runs/run48_handoff.txt`). `make antenna-strict` passed on
 the released layout (run 49).
 
 The RTL is release 3.0's apart from the base revision (`git diff cf55605 --
@@ -277,6 +283,7 @@ fails before any checkout.
 | 2.0 | `c614a72` | `v2.0` |
 | 2.1 | `74da0ce` | `v2.1` |
 | 3.0 | `cf55605` | `v3.0` |
+| 4.0 | `bea2dbf` | `v4.0` |
 
 ## Release notes, 1.0
 
@@ -510,7 +517,8 @@ fails 132 endpoints (run 39).
 
 ## Release notes, 4.0
 
-Release 4.0 hands over the routed pna4 with the views of release 3.0's
+Release 4.0 is commit `bea2dbf`, tagged `v4.0`, released by runs 47 and 48.
+Later commits add only the release verdict and the run records. It hands over the routed pna4 with the views of release 3.0's
 hand-off (Liberty of both modes at each corner on that corner's SPEF,
 netlist, SPEF, self-contained SDCs, LEF, DEF, database, GDS and the spare
 map) at 6.666 ns. Its level is `pna4`, with top module `pna`, configuration
