@@ -9,7 +9,7 @@ include model/model.mk
 include tests/unit/four_state.mk
 
 TOP       := pna
-LEVEL     := pna4
+LEVEL     := pna5
 BUILD     := build/$(LEVEL)
 CONFIG    := signoff/$(LEVEL).toml
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -82,7 +82,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.md5
 
 # Every unit of rtl/pna.sv alone, the top's own logic with the units as black boxes, and the whole block, all on
 # the updated kit. Netlists are counted with every flop as its scan twin.
-UNIT_AREA      := build/pna4/unit_area
+UNIT_AREA      := build/pna5/unit_area
 UNIT_NAMES     := ingress regs correlator burst cordic unwrap tracker decimator fft power readout async_fifo readout_host
 UNIT_TAPS      := correlator burst tracker
 UNIT_JOBS      ?= 4
@@ -624,7 +624,7 @@ antenna-strict-negative:
 # The kit's DRC on rows of decap cells beside every master of the released layout, each run once more on plain fill
 # as the control, which must be clean (integration notes Section 13). The control holds no cell alone, since a lone
 # sg13g2_fill_1 breaks pSD.k of the extra rules and no placed row holds one. decap-drc-routed changes the fill of
-# the routed layout to decap and checks a window of it and the Metal1 of the whole block. Both read build/pna4 as
+# the routed layout to decap and checks a window of it and the Metal1 of the whole block. Both read build/pna5 as
 # it stands and rebuild nothing. They are records, not part of make signoff or CI.
 .PHONY: decap-drc decap-drc-routed decap-drc-negative
 KIT_DRC       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
@@ -1178,7 +1178,7 @@ function: $(KIT_BUILD)/kit_update.log
 # bench_smoke and the unit bench in the copy.
 TRIAL        := eco/trial
 TRIAL_COPY   := $(METAL_BUILD)/trial_copy
-METAL_SOURCE ?= build/pna4_metal/source
+METAL_SOURCE ?= build/pna5_metal/source
 TRIAL_HEADER := '\# ------------------------------------------------------------------' \
                 '\# cases.patch  Bench cases of the trial metal change' \
                 '\# ------------------------------------------------------------------' \

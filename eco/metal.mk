@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
-# metal.mk  Metal-only trial change of the routed pna4
+# metal.mk  Metal-only trial change of the routed pna5
 # ------------------------------------------------------------------
 
-METAL_BUILD   := build/pna4_metal
-METAL_CONFIG  := signoff/pna4_metal.toml
+METAL_BUILD   := build/pna5_metal
+METAL_CONFIG  := signoff/pna5_metal.toml
 METAL_PATCH   := eco/trial/netlist.patch
 METAL_SOURCE  := $(METAL_BUILD)/source
 METAL_UNTESTED = $(METAL_BUILD)/untested
@@ -139,7 +139,7 @@ metal-compare-negative: $(METAL_BUILD)/final.def
 # Sign-off of the trial
 # ------------------------------------------------------------------
 
-# The project's own checks of the changed layout, as make signoff runs them on pna4. The X check works in the
+# The project's own checks of the changed layout, as make signoff runs them on pna5. The X check works in the
 # trial's folder, since the xcheck macro's folder is the released layout's.
 metal-checks: $(METAL_BUILD)/final.def
 	PNA_DEF=$(METAL_BUILD)/final.def PNA_SPEF=$(METAL_BUILD)/final.spef $(call report_run,scripts/clock_report.tcl) \

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 """Checks that a hand-off folder holds every view of its design, then writes MANIFEST.txt there.
 
-Usage: check_handoff.py --design pna4 FOLDER
+Usage: check_handoff.py --design pna5 FOLDER
 
 A view fails when it is missing, empty, or lacks its marker in its first 4 kB. The manifest is written only when
 every view passes, and an earlier one is removed first. Exit 0 when every view passes, 1 otherwise.
@@ -39,7 +39,7 @@ VIEWS = (
     ("pna_spares.txt", b"# Spare clusters"),
 )
 
-EXPECTED = {"pna4": VIEWS}
+EXPECTED = {"pna5": VIEWS}
 
 
 def faults_of(folder, views):

@@ -187,7 +187,7 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--run", required=True, help="command that runs scripts/check_handoff_sdc.tcl")
-    parser.add_argument("--config", default="signoff/pna4.toml")
+    parser.add_argument("--config", default="signoff/pna5.toml")
     parser.add_argument("--libs", action="append", default=[], help="CORNER=FILES")
     parser.add_argument("--modes", nargs="*")
     parser.add_argument("--corners", nargs="*")

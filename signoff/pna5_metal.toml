@@ -1,18 +1,25 @@
 # ------------------------------------------------------------------
-# pna4.toml  Sign-off configuration of release 4.0 of pna, the 150 MHz grade in the smaller die
+# pna5_metal.toml  Sign-off of the metal-only trial change of pna5
 # ------------------------------------------------------------------
 
-include = ["signoff/pna4.limits.toml", "signoff/pna_power.toml"]
-design  = "design.json"
+include = ["signoff/pna5.limits.toml", "signoff/pna_power.toml"]
+design  = "build/pna5_metal/source/design.json"
 
 # The updated kit's views, as eco/kit.mk writes them
 [vars]
 kit = "build/kit"
 
+# The patched copy's own synthesis is the reference of the change.
 [files]
-synth = "build/pna4/synth.v"
-def   = "build/pna4/final.def"
-gds   = "build/pna4/final.gds"
+synth = "build/pna5_metal/synth.v"
+def   = "build/pna5_metal/final.def"
+gds   = "build/pna5_metal/final.gds"
+
+# The change reconnects cells on metal and via layers only, so the released layout's base layers stay as they are.
+[frozen]
+start  = "build/pna5/final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change of release 5.0: cells, fill, pins and outline are those of the routed pna5"
 
 # ------------------------------------------------------------------
 # Modes
@@ -113,15 +120,4 @@ name = "fast_1p32V_m40C"
 lib  = "$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx  = "$kit/IHP_rcx_patterns.rules"
 
-# ------------------------------------------------------------------
-# Faults
-# ------------------------------------------------------------------
-
-# The crossings check judges the synchronizers alone, so the coding of what crosses is left to the FIFO's assertions.
-[[fault]]
-patch = "tests/faults/binary_write_pointer.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/flush_state_two_bit_step.patch"
-fails = "bench"
+# The sign-off faults stay with pna5.toml, whose design they are written for; this design is a generated copy.

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pna4.limits.toml  Specification limits of the die-shrunk 150 MHz grade
+# pna5.limits.toml  Specification limits of the low-power 150 MHz grade
 # ------------------------------------------------------------------
 
 kind = "block"
@@ -131,3 +131,19 @@ max    = 22
 [[goal]]
 figure = "die_area_um2"
 max    = 1857500
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The whole workload run in mode func at the typical corner
+[power]
+workload = "test=workload"
+mode     = "func"
+corner   = "typ_1p20V_25C"
+from_ns  = 0
+
+# Workload power at most 38.0 mW, 16% below release 4.0's 45.2 mW in the same die
+[[goal]]
+figure = "power_mw"
+max    = 38.0
