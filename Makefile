@@ -7,6 +7,7 @@ include eco/kit.mk
 include tb/sim.mk
 include model/model.mk
 include tests/unit/four_state.mk
+include scripts/power.mk
 
 TOP       := pna
 LEVEL     := pna5
