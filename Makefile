@@ -1264,14 +1264,14 @@ release-build-negative:
 	@echo "release-build-negative: the unknown release, the missing one and the overlapping dry run failed as they must"
 
 # ------------------------------------------------------------------
-# Bench cases against release 3.0
+# Bench cases against release 4.0
 # ------------------------------------------------------------------
 
-# The case folders that the runs of design.json read, file by file against release 3.0's. Only word 0 of the
-# status records may differ, by the base revision 0x02 to 0x03 in bits [15:8]. bench_smoke, which no run of
+# The case folders that the runs of design.json read, file by file against release 4.0's. Only word 0 of the
+# status records may differ, by the base revision 0x03 to 0x04 in bits [15:8]. bench_smoke, which no run of
 # design.json reads, is not compared.
-CASE_RELEASE  := cf55605
-CASE_WORD0    := 0xC500000000000200=0xC500000000000300
+CASE_RELEASE  := bea2dbf
+CASE_WORD0    := 0xC500000000000300=0xC500000000000400
 CHECK_CASES    = $(PYTHON) scripts/check_cases.py --word0 $(CASE_WORD0)
 CASE_NEGATIVE ?= $(BUILD)/case_compare_negative
 
@@ -1299,9 +1299,9 @@ case-compare-negative:
 
 	$(call case_negative_copy,word0,tests/cases/case_compare_word0.sed)
 	! $(CHECK_CASES) --release $(CASE_RELEASE) --cases $(CASE_NEGATIVE)/word0 > $(CASE_NEGATIVE)/word0.log
-	grep -q "^check_cases: FAIL config/expect.hex:3: 00c500000000000200 changed to 00c500000000000301$$" \
+	grep -q "^check_cases: FAIL config/expect.hex:3: 00c500000000000300 changed to 00c500000000000401$$" \
 	  $(CASE_NEGATIVE)/word0.log
-	grep -q "^check_cases: FAIL config/expect.hex:10: status word 0 still reads 0xc500000000000200$$" \
+	grep -q "^check_cases: FAIL config/expect.hex:10: status word 0 still reads 0xc500000000000300$$" \
 	  $(CASE_NEGATIVE)/word0.log
 
 	! $(CHECK_CASES) --release 0000000 > $(CASE_NEGATIVE)/no_commit.log
@@ -1322,6 +1322,7 @@ release-dry:
 	$(MAKE) --no-print-directory release-build RELEASE=2.0 RELEASE_DRY=1
 	$(MAKE) --no-print-directory release-build RELEASE=2.1 RELEASE_DRY=1
 	$(MAKE) --no-print-directory release-build RELEASE=3.0 RELEASE_DRY=1
+	$(MAKE) --no-print-directory release-build RELEASE=4.0 RELEASE_DRY=1
 
 .PHONY: tracker-wrap-negative
 

@@ -349,9 +349,10 @@ Word 0 carries the revision of the silicon. The base revision changes with
 each new set of base layers. The metal revision counts the metal-only changes
 on one set of base layers. Each of its bits is a net joined to one cell of a
 pair of tie cells, and a metal-only change joins it to the other cell, so the
-field is read from the wiring and is not a register. Release 4.0 reads 0x0300
-in bits [15:0] of word 0 (base revision 0x03, metal revision 0x00). Earlier
-releases read 0x0200 (3.0), 0x0100 (2.1) and 0x0000 (1.0 to 2.0) there.
+field is read from the wiring and is not a register. Release 5.0 reads 0x0400
+in bits [15:0] of word 0 (base revision 0x04, metal revision 0x00). Earlier
+releases read 0x0300 (4.0), 0x0200 (3.0), 0x0100 (2.1) and 0x0000 (1.0 to
+2.0) there.
 
 6.2 Ordering
 ------------

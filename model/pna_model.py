@@ -28,7 +28,7 @@ TYPE_STATUS = 0xC5
 TYPE_ABORTED = 0xAB
 
 # Revision in word 0 of a status record
-BASE_REVISION = 0x03
+BASE_REVISION = 0x04
 METAL_REVISION = 0x00
 
 # CORDIC: guard bits on x and y, fraction bits on z, arcs round(2^20 * atan(2^-i) / (2 pi))

@@ -4,7 +4,7 @@
 
 module pna_readout #(
     // Raised with each new set of base layers
-    parameter logic [7:0] BASE_REVISION = 8'h03
+    parameter logic [7:0] BASE_REVISION = 8'h04
 ) (
     input  logic        clk,
     input  logic        rst_n,

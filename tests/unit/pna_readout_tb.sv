@@ -12,7 +12,7 @@ module pna_readout_tb #(
 
     localparam logic [63:0] ABORT_WORD    = {8'hAB, 56'd0};
     localparam logic [7:0]  STATUS_TYPE   = 8'hC5;
-    localparam logic [7:0]  BASE_REVISION = 8'h03;
+    localparam logic [7:0]  BASE_REVISION = 8'h04;
     localparam time         HOST_HALF     = 5000;
     localparam time         MIN_RESET     = 40000;
 
