@@ -8,6 +8,7 @@ include tb/sim.mk
 include model/model.mk
 include tests/unit/four_state.mk
 include scripts/power.mk
+include scripts/duty.mk
 
 TOP       := pna
 LEVEL     := pna5
