@@ -111,8 +111,23 @@ proc net_loads {net} {
     return $loads
 }
 
-# Register clock pins behind a net, through the tree's buffers. Every gate heads a group of its own, so the
-# search stops at gates.
+# Gates of the units on gated clocks head groups of their own, each with a delay chain. Every other gate is a
+# node of the free registers' tree, which the tree builder balances against the registers beside it.
+set group_gate_patterns {u_fft_gate.* u_decimator_gate.* u_power_gate.* u_decimator.g_bank* u_readout.g_entry*
+                         u_fifo.g_word*}
+
+proc group_gate {inst} {
+    global group_gate_patterns
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $group_gate_patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Register clock pins behind a net, through the tree's buffers and node gates. The search stops at group gates.
 proc register_pins {net} {
     set found {}
     set queue [list $net]
@@ -122,10 +137,10 @@ proc register_pins {net} {
         foreach iterm [net_loads $net] {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match sg13g2_*lgcp* $master]} {
+            if {[string match sg13g2_*lgcp* $master] && [group_gate $inst]} {
                 continue
             }
-            if {[regexp {^sg13g2_(buf_|inv_)} $master]} {
+            if {[regexp {^sg13g2_(buf_|inv_|\w*lgcp)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -177,9 +192,10 @@ set gate_pins {}
 set gate_size {}
 set chains {}
 
-# Every clock gate of clk, as the netlist has it, is a group of its own. A gate behind another gate would put two
-# gates in series on part of a group, so it stops the flow.
+# Every group gate of clk is a group of its own. A gate behind another gate would put two gates in series on
+# part of a group, so it stops the flow.
 set gates {}
+set node_gates 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
         continue
@@ -191,9 +207,13 @@ foreach inst [$block getInsts] {
     if {$behind ne ""} {
         error "clock: gate [$inst getName] is nested behind [$behind getName]"
     }
-    lappend gates $inst
+    if {[group_gate $inst]} {
+        lappend gates $inst
+    } else {
+        incr node_gates
+    }
 }
-puts "clock: [llength $gates] clock gates on clk"
+puts "clock: [llength $gates] group gates and $node_gates node gates on clk"
 
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
@@ -259,6 +279,42 @@ foreach gate $gates {
 if {[dict size $sram_pins] != [dict size $sram_groups]} {
     error "clock: SRAM clock pins on [dict size $sram_pins] gated nets, of which [dict size $sram_groups] have a gate"
 }
+
+# Tree buffers that clocked the group gates before the gates moved to the root drive nothing now, and still
+# draw power at every edge. They go, and so does any tree buffer left without loads behind them.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+set removed 0
+while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_* [$inst getName]] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            set net [output_net $inst]
+            if {$net eq "NULL" || ![llength [net_loads $net]]} {
+                lappend idle $inst
+            }
+        }
+    }
+    if {![llength $idle]} {
+        break
+    }
+    foreach inst $idle {
+        set net [output_net $inst]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+    }
+}
+puts "clock: $removed tree buffers without loads removed"
 
 # The free registers go behind the root's delay chain.
 set loads {}
@@ -359,7 +415,9 @@ proc group_means {label} {
 
 # A stage moves its group by 0.12 to 0.15 ns. Each group more than 0.13 ns ahead of the latest takes one stage a
 # round, and two where it is more than 0.4 ns ahead, so that no group passes the latest. Once none is that far
-# ahead, the earliest takes a stage until the advance is within 50 ps, and the sizing below closes the rest.
+# ahead and the advance is still short by more than 50 ps, the root's chain takes a stage when the root is within
+# 60 ps of the latest, since it carries most registers and moves their mean, and the earliest group otherwise.
+# The sizing below closes the rest.
 for {set round 0} {$round < 30} {incr round} {
     detailed_placement
     global_route -congestion_iterations 100
@@ -376,7 +434,11 @@ for {set round 0} {$round < 30} {incr round} {
         if {$advance_now >= $advance - 0.05} {
             break
         }
-        dict set behind [lindex [lsort -real -stride 2 -index 1 $means] 0] 1
+        if {[dict get $means root] > $latest - 0.06} {
+            dict set behind root 1
+        } else {
+            dict set behind [lindex [lsort -real -stride 2 -index 1 $means] 0] 1
+        }
     }
 
     # A new stage goes in front of the chain, so that its first stage keeps driving the branches.
@@ -441,7 +503,8 @@ proc leaf_nets {} {
             foreach iterm [net_loads $net] {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
-                if {[regexp {^sg13g2_(buf_|inv_)} $master]} {
+                if {[regexp {^sg13g2_(buf_|inv_)} $master] || \
+                        ([string match sg13g2_*lgcp* $master] && ![group_gate $inst])} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend queue [$output getNet]

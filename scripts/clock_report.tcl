@@ -163,9 +163,14 @@ foreach pin [dict get $register_pins clk] {
     }
     dict lappend groups [clock_group [$iterm getNet]] $pin
 }
+set host_gates {}
+foreach pin [dict get $register_pins host_clk] {
+    dict set host_gates [clock_group [[sta::sta_to_db_pin $pin] getNet]] 1
+}
 foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && ![dict exists $groups [$inst getName]]} {
-        fail "clock gate [$inst getName] drives no clk register"
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && ![dict exists $groups [$inst getName]] \
+            && ![dict exists $host_gates [$inst getName]]} {
+        fail "clock gate [$inst getName] drives no register"
     }
 }
 
