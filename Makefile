@@ -369,25 +369,34 @@ cordic-bounds-negative: $(BUILD)/cordic_bounds
 FRONT_END_RELEASE := 73e6074
 FRONT_END_SOURCES := $(BUILD)/front_end_release
 
-# Unit, its files in the repository, design sources (the files themselves when not given), wrappers on both sides
+# Run name, unit, its files in the repository, design sources (the files themselves when not given), reference
+# wrappers, design wrappers (the reference wrappers when not given)
 front_end_proof = mkdir -p $(FRONT_END_SOURCES)/$(1) && \
-                  $(foreach file,$(2),git show $(FRONT_END_RELEASE):$(file) > $(FRONT_END_SOURCES)/$(1)/$(notdir $(file)) &&) \
-                  $(unit_proof) --unit $(1) --work $(BUILD)/front_end_proofs/$(1) \
-                  --reference $(addprefix $(FRONT_END_SOURCES)/$(1)/,$(notdir $(2))) $(4) --design $(or $(3),$(2)) $(4)
+                  $(foreach file,$(3),git show $(FRONT_END_RELEASE):$(file) > $(FRONT_END_SOURCES)/$(1)/$(notdir $(file)) &&) \
+                  $(unit_proof) --unit $(2) --work $(BUILD)/front_end_proofs/$(1) \
+                  --reference $(addprefix $(FRONT_END_SOURCES)/$(1)/,$(notdir $(3))) $(5) --design $(or $(4),$(3)) \
+                  $(or $(6),$(5))
 
 # The burst estimator's outputs differ from the release's while est_valid is low, so they are compared under
-# est_valid, as the tracker reads them.
+# est_valid, as the tracker reads them. The release's estimator has no scan_en, so the design side has a wrapper
+# of its own that holds it low.
+FRONT_END_BURST = rtl/pna_clock_gate.sv
+FRONT_END_MASK  = tests/cases/unit_proof_burst_masked.sv
+FRONT_END_GATED = tests/proofs/pna_burst_masked_design.sv
+
 front-end-proofs:
-	$(call front_end_proof,pna_burst_masked,rtl/pna_burst.sv,,tests/cases/unit_proof_burst_masked.sv)
+	$(call front_end_proof,pna_burst_masked,pna_burst_masked,rtl/pna_burst.sv,$(FRONT_END_BURST) rtl/pna_burst.sv, \
+	  $(FRONT_END_MASK),$(FRONT_END_GATED))
 
 # A burst estimator with its phase centre moved must be refuted
 front-end-proofs-negative:
 	@mkdir -p $(BUILD)/logs $(BUILD)/front_end_proofs/visible
 	sed -f tests/cases/unit_proof_burst_visible.sed rtl/pna_burst.sv > $(BUILD)/front_end_proofs/visible/pna_burst.sv
 	! cmp -s rtl/pna_burst.sv $(BUILD)/front_end_proofs/visible/pna_burst.sv
-	! ($(call front_end_proof,pna_burst,rtl/pna_burst.sv,$(BUILD)/front_end_proofs/visible/pna_burst.sv)) \
+	! ($(call front_end_proof,pna_burst_visible,pna_burst_masked,rtl/pna_burst.sv,$(FRONT_END_BURST) \
+	  $(BUILD)/front_end_proofs/visible/pna_burst.sv,$(FRONT_END_MASK),$(FRONT_END_GATED))) \
 	  > $(BUILD)/logs/front_end_proofs_negative.log
-	grep -q "^unit proof pna_burst: DIFFERENT$$" $(BUILD)/logs/front_end_proofs_negative.log
+	grep -q "^unit proof pna_burst_masked: DIFFERENT$$" $(BUILD)/logs/front_end_proofs_negative.log
 	@echo "front-end-proofs-negative: the moved phase centre was refuted as it must"
 
 # ------------------------------------------------------------------
@@ -512,6 +521,66 @@ unit-proofs-negative:
 	  > $(BUILD)/logs/unit_proofs_negative.log
 	grep -q "^unit proof pna_readout_proof: DIFFERENT$$" $(BUILD)/logs/unit_proofs_negative.log
 	@echo "unit-proofs-negative: the readout without its sign copies failed as it must"
+
+# ------------------------------------------------------------------
+# Gated units against release 4.0
+# ------------------------------------------------------------------
+
+# Each unit that release 5.0 gives clock gates is proved against its own RTL of release 4.0, both from reset,
+# with scan_en held low by the design wrappers in tests/proofs.
+GATED_RELEASE := bea2dbf
+GATED_PROOFS   = $(BUILD)/gated_proofs
+
+# Name, unit, release 4.0 sources, release 5.0 sources. Each proof takes its reference from a folder of its own,
+# so that several run side by side.
+gated_equal = rm -rf $(GATED_PROOFS)/$(1) && mkdir -p $(GATED_PROOFS)/$(1)/reference && \
+              $(foreach file,$(3),git show $(GATED_RELEASE):$(file) > $(GATED_PROOFS)/$(1)/reference/$(notdir $(file)) &&) \
+              $(unit_proof) --unit $(2)_proof --work $(GATED_PROOFS)/$(1)/work \
+              --reference $(addprefix $(GATED_PROOFS)/$(1)/reference/,$(notdir $(3))) tests/proofs/$(2)_reference.sv \
+              --design $(4) tests/proofs/$(2)_design.sv > $(GATED_PROOFS)/$(1).log; \
+              status=$$?; cat $(GATED_PROOFS)/$(1).log; exit $$status
+
+# Units with gates of release 5.0. The FFT and the decimator are added here once their gates are in.
+GATED_UNITS = tracker burst correlator regs ingress readout_host
+
+.PHONY: gated-proofs gated-proofs-negative $(addprefix gated-proof-,$(GATED_UNITS))
+
+# The proofs synthesize on the updated kit, which PNA_SLOW_LIBS names
+$(addprefix gated-proof-,$(GATED_UNITS)) gated-proofs-negative: | $(KIT_BUILD)/kit_update.log
+
+gated-proofs: $(addprefix gated-proof-,$(GATED_UNITS))
+
+gated-proof-tracker:
+	$(call gated_equal,tracker,pna_tracker,rtl/pna_divider.sv rtl/pna_tracker.sv, \
+	  rtl/pna_clock_gate.sv rtl/pna_divider.sv rtl/pna_tracker.sv)
+
+gated-proof-burst:
+	$(call gated_equal,burst,pna_burst,rtl/pna_burst.sv,rtl/pna_clock_gate.sv rtl/pna_burst.sv)
+
+gated-proof-correlator:
+	$(call gated_equal,correlator,pna_correlator,rtl/pna_correlator.sv,rtl/pna_clock_gate.sv rtl/pna_correlator.sv)
+
+gated-proof-regs:
+	$(call gated_equal,regs,pna_regs,rtl/pna_regs.sv,rtl/pna_clock_gate.sv rtl/pna_regs.sv)
+
+gated-proof-ingress:
+	$(call gated_equal,ingress,pna_ingress,rtl/pna_ingress.sv,rtl/pna_clock_gate.sv rtl/pna_ingress.sv)
+
+gated-proof-readout_host:
+	$(call gated_equal,readout_host,pna_readout_host,rtl/pna_readout_host.sv, \
+	  rtl/pna_clock_gate.sv rtl/pna_readout_host.sv)
+
+# The register block with the settings gate closed for good must fail its proof
+GATED_MUTANT = $(GATED_PROOFS)/mutant/pna_regs.sv
+
+gated-proofs-negative:
+	@mkdir -p $(dir $(GATED_MUTANT)) $(BUILD)/logs
+	sed -f tests/cases/gated_regs_settings_closed.sed rtl/pna_regs.sv > $(GATED_MUTANT)
+	! cmp -s rtl/pna_regs.sv $(GATED_MUTANT)
+	! ($(call gated_equal,negative,pna_regs,rtl/pna_regs.sv,rtl/pna_clock_gate.sv $(GATED_MUTANT))) \
+	  > $(BUILD)/logs/gated_proofs_negative.log
+	grep -q "^unit proof pna_regs_proof: DIFFERENT$$" $(BUILD)/logs/gated_proofs_negative.log
+	@echo "gated-proofs-negative: the register block with its settings gate closed failed as it must"
 
 # ------------------------------------------------------------------
 # Picture
@@ -1282,7 +1351,7 @@ case-compare:
 	$(CHECK_CASES) --release $(CASE_RELEASE)
 
 # Two copies of the config case must each fail. One has THRESH 0xB0 in word 1 of its first status record, the
-# other metal revision 0x01 in word 0 of the first record and base revision 0x02 left in the second. So must a
+# other metal revision 0x01 in word 0 of the first record and base revision 0x03 left in the second. So must a
 # commit that the repository does not hold.
 case_negative_copy = rm -rf $(CASE_NEGATIVE)/$(1) && mkdir -p $(CASE_NEGATIVE)/$(1) && \
                      cp -rs $(abspath tests/cases)/. $(CASE_NEGATIVE)/$(1)/ && \

@@ -33,7 +33,8 @@ metal_smoke = $(METAL_BUILD)/bench/Vpna_tb +test=bench_smoke +period_ns=$(PERIOD
 # simulators as make unit runs it
 metal_regs      = mkdir -p $(2) && $(MAKE) --no-print-directory -C $(1) -f tests/unit/unit.mk regs \
                   UNIT_BUILD=$(abspath $(2)) VFLAGS='--binary --timing -Wno-fatal -j $(THREADS)' > $(2)/regs.log 2>&1
-metal_regs_four = printf '%s\n' $(1)/rtl/pna_regs.sv $(1)/tests/unit/pna_regs_tb.sv > $(2)/regs.f && \
+metal_regs_four = printf '%s\n' $(1)/tests/unit/sg13g2_slgcp_1.v $(1)/rtl/pna_clock_gate.sv $(1)/rtl/pna_regs.sv \
+                  $(1)/tests/unit/pna_regs_tb.sv > $(2)/regs.f && \
                   $(call sim_run,$(2)/regs.f,pna_regs_tb,1) > $(2)/regs_four_state.log 2>&1
 
 define metal_unit

@@ -92,6 +92,7 @@ module pna #(
     pna_ingress u_ingress (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .s_axis_tdata   (s_axis_tdata),
         .s_axis_tvalid  (s_axis_tvalid),
         .s_axis_tuser   (s_axis_tuser),
@@ -136,6 +137,7 @@ module pna #(
     pna_regs u_regs (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .cfg_reg_we     (cfg_reg_we),
         .cfg_reg_addr   (cfg_reg_addr),
         .cfg_reg_data   (cfg_reg_data),
@@ -184,6 +186,7 @@ module pna #(
     pna_correlator #(.TAPS(TAPS)) u_correlator (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .smp_valid    (smp_valid),
         .smp_i        (smp_i),
         .smp_q        (smp_q),
@@ -208,6 +211,7 @@ module pna #(
     pna_burst #(.TAPS(TAPS)) u_burst (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .pre_report (pre_report),
         .c1_re      (c1_re),
         .c1_im      (c1_im),
@@ -264,6 +268,7 @@ module pna #(
     pna_tracker #(.TAPS(TAPS)) u_tracker (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .uw_valid      (uw_valid),
         .uw_phase      (uw_phase),
         .uw_turns      (uw_turns),
@@ -408,6 +413,7 @@ module pna #(
 
     pna_fft u_fft (
         .clk              (fft_clk),
+        .ungated_clk      (clk),
         .rst_n            (core_rst_n),
         .run              (run),
         .scan_en          (scan_en),
@@ -704,6 +710,7 @@ module pna #(
     pna_readout_host u_readout_host (
         .host_clk      (host_clk),
         .host_rst_n    (host_core_rst_n),
+        .scan_en       (scan_en),
         .rd_valid      (rd_valid),
         .rd_word       (rd_word),
         .rd_last       (rd_last),

@@ -7,6 +7,7 @@ module pna_burst #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               pre_report,
     input  logic signed [11:0] c1_re,
     input  logic signed [11:0] c1_im,
@@ -76,7 +77,23 @@ module pna_burst #(
     assign load_second = last_step & ~second;
     assign theta2_done = last_step & second;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The sequencer, the iteration and both phases load only on a report or during a run, so one gate opened by
+    // either serves them all. Each register keeps its own finer load condition behind it. The gate also opens
+    // while rst_n is low, since a reset that is already low at the first edge has no falling edge, and the
+    // registers behind a closed gate would keep their power-up values.
+    logic run_load;
+    logic run_clk;
+
+    assign run_load = pre_report | running;
+
+    pna_clock_gate u_run_gate (
+        .clk     (clk),
+        .enable  (run_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (run_clk)
+    );
+
+    always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             second  <= 1'b0;
@@ -138,7 +155,7 @@ module pna_burst #(
     assign z_next    = y[WIDTH-1] ? z - angle(step) : z + angle(step);
     assign z_rounded = z_next + ROUND;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             x           <= '0;
             y           <= '0;
@@ -169,16 +186,10 @@ module pna_burst #(
     logic        [15:0] phi_c;
     logic               offset_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
-            theta1       <= '0;
-            theta2       <= '0;
-            theta_valid  <= 1'b0;
-            delta        <= '0;
-            delta_valid  <= 1'b0;
-            offset       <= '0;
-            phi_c        <= '0;
-            offset_valid <= 1'b0;
+            theta1 <= '0;
+            theta2 <= '0;
         end else begin
             // The iterations would turn (0, 0) into the sum of the angles, so its phase is forced to 0.
             if (load_second) begin
@@ -187,6 +198,18 @@ module pna_burst #(
             if (theta2_done) begin
                 theta2 <= zero_vector ? 16'd0 : z_rounded[Z_WIDTH-1:FRACTION];
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            theta_valid  <= 1'b0;
+            delta        <= '0;
+            delta_valid  <= 1'b0;
+            offset       <= '0;
+            phi_c        <= '0;
+            offset_valid <= 1'b0;
+        end else begin
             theta_valid  <= theta2_done & ~pre_report;
             delta        <= theta2 - theta1;
             delta_valid  <= theta_valid & ~pre_report;

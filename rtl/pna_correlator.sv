@@ -7,6 +7,7 @@ module pna_correlator #(
 ) (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic               smp_valid,
     input  logic [15:0]        smp_i,
     input  logic [15:0]        smp_q,
@@ -70,13 +71,26 @@ module pna_correlator #(
     logic [TAPS-1:0]     coef_active;
     logic [7:0]          thresh_active;
     logic                detect_active;
+    logic                settings_load;
+    logic                settings_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign settings_load = ~burst_active;
+
+    // Every gate below also opens while rst_n is low. A reset that is already low at the first edge has no
+    // falling edge, so registers behind a closed gate would keep their power-up values.
+    pna_clock_gate u_settings_gate (
+        .clk     (clk),
+        .enable  (settings_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             coef_active   <= '0;
             thresh_active <= '0;
             detect_active <= 1'b0;
-        end else if (!burst_active) begin
+        end else if (settings_load) begin
             coef_active   <= coef[TAPS-1:0];
             thresh_active <= thresh;
             detect_active <= detect;
@@ -410,18 +424,30 @@ module pna_correlator #(
     // The sums stay until the next report, and the burst estimator reads C2 from them during its run.
     // They are held at the width of a half sum and sign-extended at the ports.
     logic signed [HALF_WIDTH-1:0] report_half [4];
+    logic                         report_clk;
+
+    pna_clock_gate u_report_gate (
+        .clk     (clk),
+        .enable  (burst_start | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (report_clk)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pre_report <= 1'b0;
+        end else begin
+            pre_report <= burst_start;
+        end
+    end
+
+    always_ff @(posedge report_clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int s = 0; s < 4; s++) begin
                 report_half[s] <= '0;
             end
-        end else begin
-            pre_report <= burst_start;
-            if (burst_start) begin
-                report_half <= candidate_half;
-            end
+        end else if (burst_start) begin
+            report_half <= candidate_half;
         end
     end
 

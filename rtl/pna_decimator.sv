@@ -89,7 +89,7 @@ module pna_decimator (
 
     // The banks below load on gates of their own, taken from the ungated clock so that no gate follows the unit's
     // own. Each enable is ANDed with the unit's request.
-    localparam int BANKS = 8;
+    localparam int BANKS = 9;
 
     localparam int INTEGRATORS = 0;
     localparam int SET         = 1;
@@ -99,6 +99,7 @@ module pna_decimator (
     localparam int DELAY2      = 5;
     localparam int DELAY3      = 6;
     localparam int OUTPUT      = 7;
+    localparam int POSITION    = 8;
 
     logic [BANKS-1:0] bank_load;
     logic [BANKS-1:0] bank_clk;
@@ -111,6 +112,7 @@ module pna_decimator (
     assign bank_load[DELAY2]      = valid_pipe[1] | run_start;
     assign bank_load[DELAY3]      = valid_pipe[2] | run_start;
     assign bank_load[OUTPUT]      = valid_pipe[7];
+    assign bank_load[POSITION]    = run_start | emit;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
         pna_clock_gate u_gate (
@@ -164,7 +166,7 @@ module pna_decimator (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bank_clk[POSITION] or negedge rst_n) begin
         if (!rst_n) begin
             index <= '0;
             frame <= '0;

@@ -4,12 +4,10 @@
 
 module pna_fft (
     input  logic        clk,
+    input  logic        ungated_clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        run,
-    // Carried for the port map only, because the SRAM wrappers take scan_en themselves
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic        scan_en,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     input  logic        dec_valid,
     input  logic [15:0] dec_data,
@@ -139,6 +137,55 @@ module pna_fft (
     end
 
     // ------------------------------------------------------------------
+    // Group clocks
+    // ------------------------------------------------------------------
+
+    // The groups below load on gates of their own, taken from the ungated clock so that no gate follows the
+    // unit's own. Each enable is ANDed with the unit's request.
+    localparam int GROUPS = 8;
+
+    localparam int COLLECT         = 0;
+    localparam int FRAME           = 1;
+    localparam int BUTTERFLY       = 2;
+    localparam int ROTATE_IM       = 3;
+    localparam int BIN             = 4;
+    localparam int TWIDDLE_ADDRESS = 5;
+    localparam int WINDOW_ADDRESS  = 6;
+    localparam int TABLE_DATA      = 7;
+
+    logic [GROUPS-1:0] group_load;
+    logic [GROUPS-1:0] group_clk;
+    logic [3:0]        bank_address_load;
+    logic [3:0]        bank_address_clk;
+    logic [3:0]        bank_data_load;
+    logic [3:0]        bank_data_clk;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        pna_clock_gate u_gate (
+            .clk     (ungated_clk),
+            .enable  (group_load[g] & clock_enable),
+            .scan_en (scan_en),
+            .gclk    (group_clk[g])
+        );
+    end
+
+    for (genvar n = 0; n < 4; n++) begin : g_bank_gate
+        pna_clock_gate u_address_gate (
+            .clk     (ungated_clk),
+            .enable  (bank_address_load[n] & clock_enable),
+            .scan_en (scan_en),
+            .gclk    (bank_address_clk[n])
+        );
+
+        pna_clock_gate u_data_gate (
+            .clk     (ungated_clk),
+            .enable  (bank_data_load[n] & clock_enable),
+            .scan_en (scan_en),
+            .gclk    (bank_data_clk[n])
+        );
+    end
+
+    // ------------------------------------------------------------------
     // Collection: window read, multiply, buffer write
     // ------------------------------------------------------------------
 
@@ -159,7 +206,17 @@ module pna_fft (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            collect_valid   <= '0;
+            collect_valid <= '0;
+        end else begin
+            collect_valid <= run ? {collect_valid[3:0], dec_valid} : 5'd0;
+        end
+    end
+
+    // Sample and its tags
+    assign group_load[COLLECT] = dec_valid;
+
+    always_ff @(posedge group_clk[COLLECT] or negedge rst_n) begin
+        if (!rst_n) begin
             collect_data    <= '0;
             collect_index   <= '0;
             collect_first   <= 1'b0;
@@ -167,17 +224,14 @@ module pna_fft (
             collect_r       <= '0;
             collect_m       <= '0;
             collect_restart <= 1'b0;
-        end else begin
-            collect_valid <= run ? {collect_valid[3:0], dec_valid} : 5'd0;
-            if (dec_valid) begin
-                collect_data    <= dec_data;
-                collect_index   <= dec_index;
-                collect_first   <= dec_frame_first;
-                collect_last    <= dec_frame_last;
-                collect_r       <= dec_set_r;
-                collect_m       <= dec_set_m;
-                collect_restart <= dec_restart;
-            end
+        end else if (group_load[COLLECT]) begin
+            collect_data    <= dec_data;
+            collect_index   <= dec_index;
+            collect_first   <= dec_frame_first;
+            collect_last    <= dec_frame_last;
+            collect_r       <= dec_set_r;
+            collect_m       <= dec_set_m;
+            collect_restart <= dec_restart;
         end
     end
 
@@ -217,30 +271,18 @@ module pna_fft (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state         <= IDLE;
-            stage         <= '0;
-            cycle         <= '0;
-            fill_buffer   <= 1'b0;
-            work_buffer   <= 1'b0;
-            frame_r       <= '0;
-            frame_m       <= '0;
-            frame_first   <= 1'b0;
-            frame_last    <= 1'b0;
-            frame_restart <= 1'b0;
+            state       <= IDLE;
+            stage       <= '0;
+            cycle       <= '0;
+            fill_buffer <= 1'b0;
         end else if (!run || run_start) begin
             state       <= IDLE;
             fill_buffer <= 1'b0;
         end else if (frame_done) begin
-            state         <= TRANSFORM;
-            stage         <= '0;
-            cycle         <= '0;
-            work_buffer   <= fill_buffer;
-            fill_buffer   <= ~fill_buffer;
-            frame_r       <= collect_r;
-            frame_m       <= collect_m;
-            frame_first   <= collect_first;
-            frame_last    <= collect_last;
-            frame_restart <= collect_restart;
+            state       <= TRANSFORM;
+            stage       <= '0;
+            cycle       <= '0;
+            fill_buffer <= ~fill_buffer;
         end else begin
             case (state)
                 TRANSFORM: begin
@@ -266,6 +308,27 @@ module pna_fft (
                     cycle <= '0;
                 end
             endcase
+        end
+    end
+
+    // Frame tags and working buffer
+    assign group_load[FRAME] = frame_done;
+
+    always_ff @(posedge group_clk[FRAME] or negedge rst_n) begin
+        if (!rst_n) begin
+            work_buffer   <= 1'b0;
+            frame_r       <= '0;
+            frame_m       <= '0;
+            frame_first   <= 1'b0;
+            frame_last    <= 1'b0;
+            frame_restart <= 1'b0;
+        end else if (group_load[FRAME] && run && !run_start) begin
+            work_buffer   <= fill_buffer;
+            frame_r       <= collect_r;
+            frame_m       <= collect_m;
+            frame_first   <= collect_first;
+            frame_last    <= collect_last;
+            frame_restart <= collect_restart;
         end
     end
 
@@ -387,9 +450,12 @@ module pna_fft (
     assign sum_re = 17'(signed'(word_a[15:0])) + 17'(signed'(word_b[15:0]));
     assign sum_im = 17'(signed'(word_a[31:16])) + 17'(signed'(word_b[31:16]));
 
+    assign group_load[BUTTERFLY] = transform & cycle[0];
+    assign group_load[ROTATE_IM] = transform & ~cycle[0];
+
     // Sum and difference operands, loaded in the select slot. The difference is held for both products, and
     // the sum steps once more so that it is still there at the write, four cycles on.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge group_clk[BUTTERFLY] or negedge rst_n) begin
         if (!rst_n) begin
             half_re[0] <= '0;
             half_im[0] <= '0;
@@ -397,7 +463,7 @@ module pna_fft (
             half_im[1] <= '0;
             diff_re    <= '0;
             diff_im    <= '0;
-        end else if (transform && cycle[0]) begin
+        end else if (group_load[BUTTERFLY]) begin
             half_re[0] <= sum_re[16:1];
             half_im[0] <= sum_im[16:1];
             half_re[1] <= half_re[0];
@@ -427,16 +493,19 @@ module pna_fft (
     assign rotated = cycle[0] ? 34'(prod_re) - 34'(prod_im) : 34'(prod_re) + 34'(prod_im);
 
     // Rotated difference, real half first
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge group_clk[BUTTERFLY] or negedge rst_n) begin
         if (!rst_n) begin
             rot_re <= '0;
+        end else if (group_load[BUTTERFLY]) begin
+            rot_re <= sat16(rotated[33:16]);
+        end
+    end
+
+    always_ff @(posedge group_clk[ROTATE_IM] or negedge rst_n) begin
+        if (!rst_n) begin
             rot_im <= '0;
-        end else if (transform) begin
-            if (cycle[0]) begin
-                rot_re <= sat16(rotated[33:16]);
-            end else begin
-                rot_im <= sat16(rotated[33:16]);
-            end
+        end else if (group_load[ROTATE_IM]) begin
+            rot_im <= sat16(rotated[33:16]);
         end
     end
 
@@ -454,16 +523,22 @@ module pna_fft (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_valid <= 1'b0;
+        end else begin
+            bin_valid <= power_pass & select_slot;
+        end
+    end
+
+    assign group_load[BIN] = power_pass & select_slot;
+
+    always_ff @(posedge group_clk[BIN] or negedge rst_n) begin
+        if (!rst_n) begin
             bin_index <= '0;
             bin_re    <= '0;
             bin_im    <= '0;
-        end else begin
-            bin_valid <= power_pass & select_slot;
-            if (power_pass & select_slot) begin
-                bin_index <= select_k;
-                bin_re    <= bin_word_data[15:0];
-                bin_im    <= bin_word_data[31:16];
-            end
+        end else if (group_load[BIN]) begin
+            bin_index <= select_k;
+            bin_re    <= bin_word_data[15:0];
+            bin_im    <= bin_word_data[31:16];
         end
     end
 
@@ -481,37 +556,73 @@ module pna_fft (
     logic        bank_wen  [4];
     logic [7:0]  bank_addr [4];
     logic [31:0] bank_din  [4];
+    logic [3:0]  bank_fill;
 
+    // Strobes
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int n = 0; n < 4; n++) begin
-                bank_men[n]  <= 1'b0;
-                bank_wen[n]  <= 1'b0;
-                bank_addr[n] <= '0;
-                bank_din[n]  <= '0;
+                bank_men[n] <= 1'b0;
+                bank_wen[n] <= 1'b0;
             end
         end else begin
             for (int n = 0; n < 4; n++) begin
                 bank_men[n] <= 1'b0;
                 bank_wen[n] <= 1'b0;
-                if (collect_write && fill_buffer == n[1] && collect_parity == n[0]) begin
-                    bank_men[n]  <= 1'b1;
-                    bank_wen[n]  <= 1'b1;
-                    bank_addr[n] <= collect_index[8:1];
-                    bank_din[n]  <= {16'd0, windowed[31:16]};
+                if (bank_fill[n]) begin
+                    bank_men[n] <= 1'b1;
+                    bank_wen[n] <= 1'b1;
                 end else if (work_buffer == n[1]) begin
                     if (read_issue && transform) begin
-                        bank_men[n]  <= 1'b1;
-                        bank_addr[n] <= (read_parity == n[0]) ? read_low[8:1] : read_high[8:1];
+                        bank_men[n] <= 1'b1;
                     end else if (read_issue && read_parity == n[0]) begin
-                        bank_men[n]  <= 1'b1;
-                        bank_addr[n] <= bin_word[8:1];
+                        bank_men[n] <= 1'b1;
                     end else if (write_issue) begin
-                        bank_men[n]  <= 1'b1;
-                        bank_wen[n]  <= 1'b1;
-                        bank_addr[n] <= (write_parity == n[0]) ? write_low[8:1] : write_high[8:1];
-                        bank_din[n]  <= (write_parity == n[0]) ? result_a : result_b;
+                        bank_men[n] <= 1'b1;
+                        bank_wen[n] <= 1'b1;
                     end
+                end
+            end
+        end
+    end
+
+    // Address and write data of each bank
+    for (genvar n = 0; n < 4; n++) begin : g_bank_port
+        localparam bit BUFFER = 1'(n / 2);
+        localparam bit PARITY = 1'(n % 2);
+
+        assign bank_fill[n]         = collect_write & (fill_buffer == BUFFER) & (collect_parity == PARITY);
+        assign bank_address_load[n] = bank_fill[n]
+                                    | ((work_buffer == BUFFER) & ((read_issue & (transform | (read_parity == PARITY)))
+                                                                  | write_issue));
+
+        // A read slot is never a write slot, so the data word loads on a fill or a write alone
+        assign bank_data_load[n]    = bank_fill[n] | ((work_buffer == BUFFER) & write_issue);
+
+        always_ff @(posedge bank_address_clk[n] or negedge rst_n) begin
+            if (!rst_n) begin
+                bank_addr[n] <= '0;
+            end else if (bank_address_load[n]) begin
+                if (bank_fill[n]) begin
+                    bank_addr[n] <= collect_index[8:1];
+                end else if (read_issue && transform) begin
+                    bank_addr[n] <= (read_parity == PARITY) ? read_low[8:1] : read_high[8:1];
+                end else if (read_issue && read_parity == PARITY) begin
+                    bank_addr[n] <= bin_word[8:1];
+                end else begin
+                    bank_addr[n] <= (write_parity == PARITY) ? write_low[8:1] : write_high[8:1];
+                end
+            end
+        end
+
+        always_ff @(posedge bank_data_clk[n] or negedge rst_n) begin
+            if (!rst_n) begin
+                bank_din[n] <= '0;
+            end else if (bank_data_load[n]) begin
+                if (bank_fill[n]) begin
+                    bank_din[n] <= {16'd0, windowed[31:16]};
+                end else begin
+                    bank_din[n] <= (write_parity == PARITY) ? result_a : result_b;
                 end
             end
         end
@@ -544,42 +655,76 @@ module pna_fft (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            twiddle_men  <= 1'b0;
-            twiddle_wen  <= 1'b0;
-            twiddle_addr <= '0;
-            twiddle_din  <= '0;
+            twiddle_men <= 1'b0;
+            twiddle_wen <= 1'b0;
         end else begin
             twiddle_men <= 1'b0;
             twiddle_wen <= 1'b0;
             if (tab_we && !tab_window) begin
-                twiddle_men  <= 1'b1;
-                twiddle_wen  <= 1'b1;
-                twiddle_addr <= tab_index;
-                twiddle_din  <= tab_data;
+                twiddle_men <= 1'b1;
+                twiddle_wen <= 1'b1;
             end else if (read_issue && transform) begin
-                twiddle_men  <= 1'b1;
-                twiddle_addr <= twiddle_index;
+                twiddle_men <= 1'b1;
             end
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_men  <= 1'b0;
-            window_wen  <= 1'b0;
-            window_addr <= '0;
-            window_din  <= '0;
+            window_men <= 1'b0;
+            window_wen <= 1'b0;
         end else begin
             window_men <= 1'b0;
             window_wen <= 1'b0;
             if (tab_we && tab_window) begin
-                window_men  <= 1'b1;
-                window_wen  <= 1'b1;
-                window_addr <= tab_index;
-                window_din  <= tab_data[15:0];
+                window_men <= 1'b1;
+                window_wen <= 1'b1;
             end else if (dec_valid && run) begin
-                window_men  <= 1'b1;
+                window_men <= 1'b1;
+            end
+        end
+    end
+
+    // Addresses
+    assign group_load[TWIDDLE_ADDRESS] = (tab_we & ~tab_window) | (read_issue & transform);
+    assign group_load[WINDOW_ADDRESS]  = (tab_we & tab_window) | (dec_valid & run);
+
+    always_ff @(posedge group_clk[TWIDDLE_ADDRESS] or negedge rst_n) begin
+        if (!rst_n) begin
+            twiddle_addr <= '0;
+        end else if (group_load[TWIDDLE_ADDRESS]) begin
+            if (tab_we && !tab_window) begin
+                twiddle_addr <= tab_index;
+            end else begin
+                twiddle_addr <= twiddle_index;
+            end
+        end
+    end
+
+    always_ff @(posedge group_clk[WINDOW_ADDRESS] or negedge rst_n) begin
+        if (!rst_n) begin
+            window_addr <= '0;
+        end else if (group_load[WINDOW_ADDRESS]) begin
+            if (tab_we && tab_window) begin
+                window_addr <= tab_index;
+            end else begin
                 window_addr <= dec_index[8] ? ~dec_index[7:0] : dec_index[7:0];
+            end
+        end
+    end
+
+    // Table write data, on one gate for both tables
+    assign group_load[TABLE_DATA] = tab_we;
+
+    always_ff @(posedge group_clk[TABLE_DATA] or negedge rst_n) begin
+        if (!rst_n) begin
+            twiddle_din <= '0;
+            window_din  <= '0;
+        end else if (group_load[TABLE_DATA]) begin
+            if (tab_window) begin
+                window_din <= tab_data[15:0];
+            end else begin
+                twiddle_din <= tab_data;
             end
         end
     end
@@ -629,6 +774,11 @@ module pna_fft (
     // An unknown reset does not switch an assertion off, so these wait for rst_n to stand at 1.
     gate_request_covers_loads: assert property (@(negedge clk) disable iff (rst_n !== 1'b1)
         !clock_enable |-> !(collect_due | sequence_due | butterfly_due | bin_due | port_due));
+
+    // No group may be due to load while the unit's gate is closed, so the request ANDed into each group gate
+    // never holds a load back.
+    group_load_requested: assert property (@(posedge ungated_clk) disable iff (rst_n !== 1'b1)
+        (|{group_load, bank_address_load, bank_data_load}) |-> clock_enable);
 `endif
 
 endmodule

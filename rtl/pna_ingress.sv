@@ -5,6 +5,7 @@
 module pna_ingress (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic [31:0] s_axis_tdata,
     input  logic        s_axis_tvalid,
     input  logic        s_axis_tuser,
@@ -82,20 +83,14 @@ module pna_ingress (
     logic [15:0] address;
     logic [7:0]  index;
     logic [31:0] write_data;
+    logic        decode_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             discarding     <= 1'b1;
             in_packet      <= 1'b0;
-            command        <= '0;
-            address        <= '0;
-            index          <= '0;
-            write_data     <= '0;
             cfg_reg_we     <= 1'b0;
-            cfg_reg_addr   <= '0;
             cfg_tab_we     <= 1'b0;
-            cfg_tab_window <= 1'b0;
-            cfg_tab_index  <= '0;
             cfg_status_req <= 1'b0;
             cfg_unknown    <= 1'b0;
         end else begin
@@ -112,9 +107,6 @@ module pna_ingress (
                     discarding <= ~beat_last;
                 end else if (!in_packet) begin
                     // header
-                    command        <= beat_command;
-                    address        <= beat_data[15:0];
-                    index          <= beat_data[7:0];
                     in_packet      <= ~beat_last;
                     cfg_status_req <= (beat_command == CMD_STATUS);
                     cfg_unknown    <= ~command_known;
@@ -122,18 +114,55 @@ module pna_ingress (
                     // data beat
                     in_packet <= ~beat_last;
                     if (command == CMD_REGISTER) begin
-                        cfg_reg_we   <= 1'b1;
-                        cfg_reg_addr <= address;
-                        write_data   <= beat_data;
-                        address      <= address + 16'd1;
+                        cfg_reg_we <= 1'b1;
                     end
                     if ((command == CMD_TWIDDLE) || (command == CMD_WINDOW)) begin
-                        cfg_tab_we     <= 1'b1;
-                        cfg_tab_window <= (command == CMD_WINDOW);
-                        cfg_tab_index  <= index;
-                        write_data     <= beat_data;
-                        index          <= index + 8'd1;
+                        cfg_tab_we <= 1'b1;
                     end
+                end
+            end
+        end
+    end
+
+    // Header and write words
+    // The gate takes the configuration beat, a register output. The sample and discard conditions stay with the
+    // registers, so the decode below loads on the same beats as the state above. The gate also opens while
+    // rst_n is low, since a reset that is already low at the first edge has no falling edge, and the registers
+    // behind a closed gate would keep their power-up values.
+    pna_clock_gate u_decode_gate (
+        .clk     (clk),
+        .enable  (config_beat | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (decode_clk)
+    );
+
+    always_ff @(posedge decode_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            command        <= '0;
+            address        <= '0;
+            index          <= '0;
+            write_data     <= '0;
+            cfg_reg_addr   <= '0;
+            cfg_tab_window <= 1'b0;
+            cfg_tab_index  <= '0;
+        end else if (!sample_beat && config_beat && !discarding) begin
+            if (!in_packet) begin
+                // header
+                command <= beat_command;
+                address <= beat_data[15:0];
+                index   <= beat_data[7:0];
+            end else begin
+                // data beat
+                if (command == CMD_REGISTER) begin
+                    cfg_reg_addr <= address;
+                    write_data   <= beat_data;
+                    address      <= address + 16'd1;
+                end
+                if ((command == CMD_TWIDDLE) || (command == CMD_WINDOW)) begin
+                    cfg_tab_window <= (command == CMD_WINDOW);
+                    cfg_tab_index  <= index;
+                    write_data     <= beat_data;
+                    index          <= index + 8'd1;
                 end
             end
         end

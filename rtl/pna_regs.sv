@@ -5,6 +5,7 @@
 module pna_regs (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        cfg_reg_we,
     input  logic [15:0] cfg_reg_addr,
     input  logic [31:0] cfg_reg_data,
@@ -86,10 +87,24 @@ module pna_regs (
     // ------------------------------------------------------------------
 
     logic write_accepted;
+    logic settings_clk;
+    logic register_clk;
 
     assign write_accepted = cfg_reg_we & ~write_refused;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Control and settings
+    // The gates of this block take the write strobe, since the write checks are too deep for their enable paths,
+    // and the accepted write still steers the registers. Every gate also opens while rst_n is low. Most settings reset to nonzero values, and a reset
+    // that is already low at the first edge has no falling edge, so registers behind a closed gate would keep
+    // their power-up values.
+    pna_clock_gate u_settings_gate (
+        .clk     (clk),
+        .enable  (cfg_reg_we | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             run        <= 1'b0;
             detect     <= 1'b0;
@@ -101,7 +116,6 @@ module pna_regs (
             set_m      <= 15'd1;
             norm_shift <= 6'd12;
             norm_gain  <= 16'h8000;
-            coef       <= '0;
         end else if (write_accepted) begin
             case (cfg_reg_addr)
                 ADDR_CTRL : begin
@@ -128,6 +142,26 @@ module pna_regs (
                     norm_shift <= cfg_reg_data[5:0];
                     norm_gain  <= cfg_reg_data[31:16];
                 end
+                default : begin
+                end
+            endcase
+        end
+    end
+
+    // Coefficients
+    // The refused-write counter shares this clock.
+    pna_clock_gate u_register_gate (
+        .clk     (clk),
+        .enable  (cfg_reg_we | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (register_clk)
+    );
+
+    always_ff @(posedge register_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            coef <= '0;
+        end else if (write_accepted) begin
+            case (cfg_reg_addr)
                 ADDR_COEF_LO : begin
                     coef[31:0] <= cfg_reg_data;
                 end
@@ -170,26 +204,64 @@ module pna_regs (
     logic [15:0] dropped_table_writes;
     logic [15:0] unknown_commands;
     logic [15:0] dropped_records;
+    logic        table_drop_clk;
+    logic        unknown_clk;
+    logic        record_drop_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Refused writes
+    always_ff @(posedge register_clk or negedge rst_n) begin
         if (!rst_n) begin
-            refused_writes       <= '0;
+            refused_writes <= '0;
+        end else if (cfg_reg_we && write_refused && (refused_writes != 16'hFFFF)) begin
+            refused_writes <= refused_writes + 16'd1;
+        end
+    end
+
+    // Dropped table writes
+    pna_clock_gate u_table_drop_gate (
+        .clk     (clk),
+        .enable  (table_dropped | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (table_drop_clk)
+    );
+
+    always_ff @(posedge table_drop_clk or negedge rst_n) begin
+        if (!rst_n) begin
             dropped_table_writes <= '0;
-            unknown_commands     <= '0;
-            dropped_records      <= '0;
-        end else begin
-            if (cfg_reg_we && write_refused && (refused_writes != 16'hFFFF)) begin
-                refused_writes <= refused_writes + 16'd1;
-            end
-            if (table_dropped && (dropped_table_writes != 16'hFFFF)) begin
-                dropped_table_writes <= dropped_table_writes + 16'd1;
-            end
-            if (cfg_unknown && (unknown_commands != 16'hFFFF)) begin
-                unknown_commands <= unknown_commands + 16'd1;
-            end
-            if (record_dropped && (dropped_records != 16'hFFFF)) begin
-                dropped_records <= dropped_records + 16'd1;
-            end
+        end else if (table_dropped && (dropped_table_writes != 16'hFFFF)) begin
+            dropped_table_writes <= dropped_table_writes + 16'd1;
+        end
+    end
+
+    // Unknown commands
+    pna_clock_gate u_unknown_gate (
+        .clk     (clk),
+        .enable  (cfg_unknown | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (unknown_clk)
+    );
+
+    always_ff @(posedge unknown_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unknown_commands <= '0;
+        end else if (cfg_unknown && (unknown_commands != 16'hFFFF)) begin
+            unknown_commands <= unknown_commands + 16'd1;
+        end
+    end
+
+    // Dropped records
+    pna_clock_gate u_record_drop_gate (
+        .clk     (clk),
+        .enable  (record_dropped | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (record_drop_clk)
+    );
+
+    always_ff @(posedge record_drop_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dropped_records <= '0;
+        end else if (record_dropped && (dropped_records != 16'hFFFF)) begin
+            dropped_records <= dropped_records + 16'd1;
         end
     end
 

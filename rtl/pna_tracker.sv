@@ -7,6 +7,7 @@ module pna_tracker #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        uw_valid,
     input  logic [15:0] uw_phase,
     input  logic [31:0] uw_turns,
@@ -183,6 +184,16 @@ module pna_tracker #(
     logic        [27:0] f_divided;
     logic               divide_start;
     logic               divide_done;
+    logic               estimate_take;
+    logic               quotient_take;
+    logic               progress_load;
+    logic               terms_load;
+    logic               catchup_load;
+    logic               estimate_clk;
+    logic               event_clk;
+    logic               progress_clk;
+    logic               terms_clk;
+    logic               catchup_clk;
     // Only the turn fraction of the prediction at the preamble centre is kept
     /* verilator lint_off UNUSEDSIGNAL */
     logic        [31:0] p_at_centre;
@@ -198,7 +209,17 @@ module pna_tracker #(
 
     assign p_at_centre     = p - 32'(f_scaled >>> 1);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Estimate of the burst
+    // Every gate below also opens while rst_n is low. A reset that is already low at the first edge has no
+    // falling edge, so registers behind a closed gate would keep their power-up values.
+    pna_clock_gate u_estimate_gate (
+        .clk     (clk),
+        .enable  (est_valid | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (estimate_clk)
+    );
+
+    always_ff @(posedge estimate_clk or negedge rst_n) begin
         if (!rst_n) begin
             estimate_phi <= '0;
             estimate_f   <= '0;
@@ -208,51 +229,94 @@ module pna_tracker #(
         end
     end
 
+    // Apply cycle and catch-up flags are decoded a cycle ahead, off the loop path
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            apply_due      <= 1'b0;
+            catchup_active <= 1'b0;
+        end else begin
+            apply_due      <= pending && !event_now && !apply_now
+                           && since_event == (pending_load ? LOAD_APPLY : DIVIDE_APPLY) - 7'd1;
+            catchup_active <= apply_now || catchup_left > 7'd1;
+        end
+    end
+
+    // Event, which abandons a correction not yet applied
+    pna_clock_gate u_event_gate (
+        .clk     (clk),
+        .enable  (event_now | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (event_clk)
+    );
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
         if (!rst_n) begin
             seen         <= 1'b0;
             kp_event     <= '0;
             kf_event     <= '0;
-            pending      <= 1'b0;
             pending_load <= 1'b0;
-            since_event  <= '0;
-            processed    <= '0;
             gap_event    <= '0;
             p_centre     <= '0;
-            eps          <= '0;
-            phi_c        <= '0;
-            apply_term   <= '0;
-            f_apply      <= '0;
-            catchup_left   <= '0;
-            catchup_step   <= '0;
-            apply_due      <= 1'b0;
-            catchup_active <= 1'b0;
-        end else begin
-            // Apply cycle and catch-up flags are decoded a cycle ahead, off the loop path
-            apply_due      <= pending && !event_now && !apply_now
-                           && since_event == (pending_load ? LOAD_APPLY : DIVIDE_APPLY) - 7'd1;
-            catchup_active <= apply_now || catchup_left > 7'd1;
+        end else if (event_now) begin
+            seen         <= 1'b1;
+            kp_event     <= kp;
+            kf_event     <= kf;
+            pending_load <= !seen || gap == GAP_MAX;
+            gap_event    <= gap;
+            p_centre     <= p_at_centre[31:16];
+        end
+    end
 
-            // Event, which abandons a correction not yet applied
+    // Correction progress
+    assign progress_load = event_now || apply_now || pending;
+
+    pna_clock_gate u_progress_gate (
+        .clk     (clk),
+        .enable  (progress_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (progress_clk)
+    );
+
+    always_ff @(posedge progress_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending     <= 1'b0;
+            since_event <= '0;
+            processed   <= '0;
+        end else if (progress_load) begin
             if (event_now) begin
-                seen         <= 1'b1;
-                kp_event     <= kp;
-                kf_event     <= kf;
-                pending      <= 1'b1;
-                pending_load <= !seen || gap == GAP_MAX;
-                since_event  <= 7'd1;
-                processed    <= 7'd1;
-                gap_event    <= gap;
-                p_centre     <= p_at_centre[31:16];
+                pending     <= 1'b1;
+                since_event <= 7'd1;
+                processed   <= 7'd1;
             end else if (apply_now) begin
                 pending <= 1'b0;
-            end else if (pending) begin
+            end else begin
                 since_event <= since_event + 7'd1;
                 processed   <= processed + 7'(uw_valid);
             end
+        end
+    end
 
-            // Estimate taken, load terms
-            if (pending && !event_now && since_event == TAKE_ESTIMATE) begin
+    // Correction terms. A quotient of an abandoned correction ends before the next start or is cut
+    // off by it, so the done pulse is taken only after the start.
+    assign estimate_take = pending && !event_now && since_event == TAKE_ESTIMATE;
+    assign quotient_take = pending && !pending_load && !event_now && divide_done && since_event > DIVIDE_START;
+    assign terms_load    = estimate_take || quotient_take;
+
+    pna_clock_gate u_terms_gate (
+        .clk     (clk),
+        .enable  (terms_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (terms_clk)
+    );
+
+    always_ff @(posedge terms_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eps        <= '0;
+            phi_c      <= '0;
+            apply_term <= '0;
+            f_apply    <= '0;
+        end else if (terms_load) begin
+            if (estimate_take) begin
                 phi_c <= estimate_phi;
                 if (pending_load) begin
                     eps        <= '0;
@@ -262,19 +326,32 @@ module pna_tracker #(
                     eps <= estimate_phi - p_centre;
                 end
             end
-
-            // Division terms. A quotient of an abandoned correction ends before the next start
-            // or is cut off by it, so the done pulse is taken only after the start.
-            if (pending && !pending_load && !event_now && divide_done && since_event > DIVIDE_START) begin
+            if (quotient_take) begin
                 apply_term <= {eps, 16'd0} + 32'(quotient_scaled >>> 1);
                 f_apply    <= f_divided;
             end
+        end
+    end
 
-            // Catch-up, restarted by every applied correction
+    // Catch-up, restarted by every applied correction
+    assign catchup_load = apply_now || catchup_left != 7'd0;
+
+    pna_clock_gate u_catchup_gate (
+        .clk     (clk),
+        .enable  (catchup_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (catchup_clk)
+    );
+
+    always_ff @(posedge catchup_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            catchup_left <= '0;
+            catchup_step <= '0;
+        end else if (catchup_load) begin
             if (apply_now) begin
                 catchup_left <= processed;
                 catchup_step <= pending_load ? f_apply : quotient;
-            end else if (catchup_left != 7'd0) begin
+            end else begin
                 catchup_left <= catchup_left - 7'd1;
             end
         end
@@ -283,6 +360,7 @@ module pna_tracker #(
     pna_divider u_divider (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .start    (divide_start),
         .dividend ({eps, 16'd0}),
         .divisor  (gap_event - HALF_TAPS),
@@ -377,41 +455,69 @@ module pna_tracker #(
     logic [31:0] turns_first;
     logic [31:0] turns_change;
     logic        last_b;
+    logic        first_load;
+    logic        first_clk;
+    logic        last_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count        <= '0;
-            e_first      <= '0;
-            e_last       <= '0;
-            square_sum   <= '0;
-            turns_first  <= '0;
-            turns_change <= '0;
-            last_b       <= 1'b0;
+            count      <= '0;
+            e_last     <= '0;
+            square_sum <= '0;
+            last_b     <= 1'b0;
         end else begin
             if (first21) begin
                 count      <= '0;
-                e_first    <= '0;
                 e_last     <= '0;
                 square_sum <= '0;
             end else begin
                 if (in_record21) begin
                     count  <= count + 16'd1;
                     e_last <= e21;
-                    if (count == 16'd0) begin
-                        e_first <= e21;
-                    end
                 end
                 if (square_valid) begin
                     square_sum <= square_sum + 46'(square);
                 end
             end
+            last_b <= mark_end;
+        end
+    end
+
+    // Start of the burst and its first in-record sample
+    assign first_load = first21 || (in_record21 && count == 16'd0);
+
+    pna_clock_gate u_first_gate (
+        .clk     (clk),
+        .enable  (first_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (first_clk)
+    );
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            e_first     <= '0;
+            turns_first <= '0;
+        end else if (first_load) begin
+            e_first <= first21 ? '0 : e21;
             if (first21) begin
                 turns_first <= turns21;
             end
-            if (last21) begin
-                turns_change <= turns21 - (first21 ? turns21 : turns_first);
-            end
-            last_b <= mark_end;
+        end
+    end
+
+    // Turns at the last sample
+    pna_clock_gate u_last_gate (
+        .clk     (clk),
+        .enable  (last21 | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (last_clk)
+    );
+
+    always_ff @(posedge last_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            turns_change <= '0;
+        end else if (last21) begin
+            turns_change <= turns21 - (first21 ? turns21 : turns_first);
         end
     end
 
@@ -431,6 +537,8 @@ module pna_tracker #(
     logic        record_restarted;
     logic        record_abandoned;
     logic [15:0] sequence_number;
+    logic        record_clk;
+    logic        sequence_clk;
 
     // A record is pushed once its burst has ended and its correction was applied, or at the
     // next event, which abandons the correction if it is still pending.
@@ -438,37 +546,14 @@ module pna_tracker #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            burst_open       <= 1'b0;
-            burst_ended      <= 1'b0;
-            burst_first      <= 1'b0;
-            burst_saturated  <= 1'b0;
-            burst_restarted  <= 1'b0;
-            rec_push         <= 1'b0;
-            record_gap       <= '0;
-            record_first     <= 1'b0;
-            record_saturated <= 1'b0;
-            record_restarted <= 1'b0;
-            record_abandoned <= 1'b0;
-            sequence_number  <= '0;
+            burst_open  <= 1'b0;
+            burst_ended <= 1'b0;
+            rec_push    <= 1'b0;
         end else begin
             rec_push <= push;
-            if (push) begin
-                record_gap       <= gap_event;
-                record_first     <= burst_first;
-                record_saturated <= burst_saturated;
-                record_restarted <= burst_restarted;
-                record_abandoned <= pending;
-            end
-            if (rec_push) begin
-                sequence_number <= sequence_number + 16'd1;
-            end
-
             if (event_now) begin
-                burst_open      <= 1'b1;
-                burst_ended     <= 1'b0;
-                burst_first     <= !seen;
-                burst_saturated <= gap == GAP_MAX;
-                burst_restarted <= pending;
+                burst_open  <= 1'b1;
+                burst_ended <= 1'b0;
             end else begin
                 if (push) begin
                     burst_open <= 1'b0;
@@ -477,6 +562,59 @@ module pna_tracker #(
                     burst_ended <= 1'b1;
                 end
             end
+        end
+    end
+
+    // Burst flags, on the event gate
+    always_ff @(posedge event_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            burst_first     <= 1'b0;
+            burst_saturated <= 1'b0;
+            burst_restarted <= 1'b0;
+        end else if (event_now) begin
+            burst_first     <= !seen;
+            burst_saturated <= gap == GAP_MAX;
+            burst_restarted <= pending;
+        end
+    end
+
+    // Record fields
+    pna_clock_gate u_record_gate (
+        .clk     (clk),
+        .enable  (push | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_gap       <= '0;
+            record_first     <= 1'b0;
+            record_saturated <= 1'b0;
+            record_restarted <= 1'b0;
+            record_abandoned <= 1'b0;
+        end else if (push) begin
+            record_gap       <= gap_event;
+            record_first     <= burst_first;
+            record_saturated <= burst_saturated;
+            record_restarted <= burst_restarted;
+            record_abandoned <= pending;
+        end
+    end
+
+    // Sequence number
+    pna_clock_gate u_sequence_gate (
+        .clk     (clk),
+        .enable  (rec_push | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequence_number <= '0;
+        end else if (rec_push) begin
+            sequence_number <= sequence_number + 16'd1;
         end
     end
 

@@ -19,7 +19,7 @@
      sg13g2_tielo u_bit1_low  (.L_LO (revision[1]));
 --- a/rtl/pna_regs.sv
 +++ b/rtl/pna_regs.sv
-@@ -93,7 +93,7 @@
+@@ -107,7 +107,7 @@
          if (!rst_n) begin
              run        <= 1'b0;
              detect     <= 1'b0;

@@ -26,7 +26,7 @@
  000000000300000064
 --- a/tests/unit/pna_regs_tb.sv
 +++ b/tests/unit/pna_regs_tb.sv
-@@ -153,7 +153,7 @@
+@@ -180,7 +180,7 @@
  
      initial begin
          image[0] = 32'h0;

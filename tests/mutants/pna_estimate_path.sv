@@ -2,8 +2,8 @@
 // pna_estimate_path.sv  Burst estimator and tracker as one unit
 // ------------------------------------------------------------------
 
-// Connected as in pna.sv. The estimate reaches the tracker alone, so it is compared only through the tracker's
-// outputs.
+// Connected as in pna.sv, with scan_en held low as in functional mode. The estimate reaches the tracker alone, so
+// it is compared only through the tracker's outputs.
 module pna_estimate_path #(
     parameter int TAPS = 24
 ) (
@@ -47,6 +47,7 @@ module pna_estimate_path #(
     pna_burst #(.TAPS(TAPS)) u_burst (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .pre_report (pre_report),
         .c1_re      (c1_re),
         .c1_im      (c1_im),
@@ -60,6 +61,7 @@ module pna_estimate_path #(
     pna_tracker #(.TAPS(TAPS)) u_tracker (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .uw_valid      (uw_valid),
         .uw_phase      (uw_phase),
         .uw_turns      (uw_turns),

@@ -77,6 +77,7 @@ module pna_record_path #(
     pna_correlator #(.TAPS(TAPS)) u_correlator (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (1'b0),
         .smp_valid    (smp_valid),
         .smp_i        (smp_i),
         .smp_q        (smp_q),
@@ -97,6 +98,7 @@ module pna_record_path #(
     pna_tracker #(.TAPS(TAPS)) u_tracker (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (1'b0),
         .uw_valid      (uw_valid),
         .uw_phase      (uw_phase),
         .uw_turns      (uw_turns),

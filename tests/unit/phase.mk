@@ -9,6 +9,7 @@ include tests/unit/four_state.mk
 UNIT_BUILD ?= build/unit
 VERILATOR  ?= verilator
 VFLAGS     := --binary --timing -Wno-fatal -j 4
+GATE_FILES := tests/unit/sg13g2_slgcp_1.v rtl/pna_clock_gate.sv
 
 .PHONY: all lint cordic cordic_atan2 unwrap divider tracker tracker_saturate four-state tracker-wrap-negative
 .DELETE_ON_ERROR:
@@ -22,8 +23,8 @@ all: lint cordic cordic_atan2 unwrap divider tracker tracker_saturate four-state
 lint:
 	$(VERILATOR) --lint-only -Wall rtl/pna_cordic.sv
 	$(VERILATOR) --lint-only -Wall rtl/pna_unwrap.sv
-	$(VERILATOR) --lint-only -Wall rtl/pna_divider.sv
-	$(VERILATOR) --lint-only -Wall rtl/pna_tracker.sv rtl/pna_divider.sv
+	$(VERILATOR) --lint-only -Wall --top-module pna_divider $(GATE_FILES) rtl/pna_divider.sv
+	$(VERILATOR) --lint-only -Wall --top-module pna_tracker $(GATE_FILES) rtl/pna_tracker.sv rtl/pna_divider.sv
 
 # ------------------------------------------------------------------
 # Builds
@@ -37,11 +38,11 @@ $(UNIT_BUILD)/unwrap/sim: rtl/pna_unwrap.sv tests/unit/pna_unwrap_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_unwrap_tb -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
-$(UNIT_BUILD)/divider/sim: rtl/pna_divider.sv tests/unit/pna_divider_tb.sv
+$(UNIT_BUILD)/divider/sim: $(GATE_FILES) rtl/pna_divider.sv tests/unit/pna_divider_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_divider_tb -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
-$(UNIT_BUILD)/tracker/sim: rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv
+$(UNIT_BUILD)/tracker/sim: $(GATE_FILES) rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_tracker_tb -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
@@ -78,7 +79,7 @@ tracker_saturate: $(UNIT_BUILD)/tracker/sim
 # ------------------------------------------------------------------
 
 CORDIC_FILES     := rtl/pna_cordic.sv tests/unit/pna_cordic_tb.sv
-TRACKER_FILES    := rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv
+TRACKER_FILES    := $(GATE_FILES) rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv
 TRACKER_SEEDS    := 1 2 3
 FOUR_STATE_CASES := cordic cordic_atan2 unwrap divider $(foreach seed,$(TRACKER_SEEDS),tracker_random_seed$(seed)) \
                     tracker_directed tracker_wrap tracker_saturate
@@ -87,7 +88,8 @@ four-state:
 	@$(call four_state_case,cordic,pna_cordic_tb,1,$(CORDIC_FILES))
 	@$(call four_state_case,cordic_atan2,pna_cordic_tb,1,$(CORDIC_FILES) +atan2_limit=2)
 	@$(call four_state_case,unwrap,pna_unwrap_tb,1,rtl/pna_unwrap.sv tests/unit/pna_unwrap_tb.sv)
-	@$(call four_state_case,divider,pna_divider_tb,1,rtl/pna_divider.sv tests/unit/pna_divider_tb.sv)
+	@$(call four_state_case,divider,pna_divider_tb,1,$(GATE_FILES) rtl/pna_divider.sv \
+	  tests/unit/pna_divider_tb.sv)
 	@$(foreach seed,$(TRACKER_SEEDS),$(call four_state_case,tracker_random_seed$(seed),pna_tracker_tb,$(seed), \
 	  $(TRACKER_FILES) +scenario=random) &&) true
 	@$(call four_state_case,tracker_directed,pna_tracker_tb,1,$(TRACKER_FILES) +scenario=directed)
@@ -109,8 +111,8 @@ tracker-wrap-negative:
 	cp rtl/pna_tracker.sv $(TRACKER_FOLDED)/rtl/
 	patch -d $(TRACKER_FOLDED) -p1 --fuzz=0 --forward --no-backup-if-mismatch -s -i $(abspath tests/cases/tracker_carry_save.patch)
 	! cmp -s rtl/pna_tracker.sv $(TRACKER_FOLDED)/rtl/pna_tracker.sv
-	$(VERILATOR) $(VFLAGS) --top-module pna_tracker_tb -Mdir $(TRACKER_FOLDED)/sim -o sim $(TRACKER_FOLDED)/rtl/pna_tracker.sv \
-	  rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv > $(TRACKER_FOLDED)/build.log 2>&1 || (cat $(TRACKER_FOLDED)/build.log; false)
+	$(VERILATOR) $(VFLAGS) --top-module pna_tracker_tb -Mdir $(TRACKER_FOLDED)/sim -o sim $(GATE_FILES) \
+	  $(TRACKER_FOLDED)/rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv > $(TRACKER_FOLDED)/build.log 2>&1 || (cat $(TRACKER_FOLDED)/build.log; false)
 	! $(TRACKER_FOLDED)/sim/sim +scenario=wrap +verilator+seed+1 > $(TRACKER_FOLDED)/wrap.log
 	grep -q "^UNIT FAIL pna_tracker wrap: " $(TRACKER_FOLDED)/wrap.log
 	grep -q "^tracker wrap: KP  0: 0 of 64 bursts differ$$" $(TRACKER_FOLDED)/wrap.log

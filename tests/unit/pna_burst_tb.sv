@@ -11,6 +11,7 @@ module pna_burst_tb #(
 
     logic               clk = 1'b0;
     logic               rst_n = 1'b0;
+    logic               scan_en = 1'b0;
     logic               pre_report = 1'b0;
     logic signed [11:0] c1_re = '0;
     logic signed [11:0] c1_im = '0;
@@ -35,6 +36,7 @@ module pna_burst_tb #(
 
     vector_t vectors [$];
     int      errors = 0;
+    int      run_edges = 0;
     int      latency_max = 0;
     int      latency_min = 1000;
 
@@ -110,6 +112,21 @@ module pna_burst_tb #(
         end
     endtask
 
+    always @(posedge dut.run_clk) begin
+        run_edges++;
+    end
+
+    // Counts the edges of the run clock over ten edges of clk
+    task automatic expect_run_edges(input string when, input int expected);
+        run_edges = 0;
+        repeat (10) @(posedge clk);
+        #1;
+        if (run_edges != expected) begin
+            errors++;
+            $display("run clock %s: %0d edges in 10, expected %0d", when, run_edges, expected);
+        end
+    endtask
+
     string path;
 
     initial begin
@@ -146,6 +163,16 @@ module pna_burst_tb #(
             report(second);
             expect_estimate(second, 1);
         end
+
+        // Run clock closed while idle, and open on every edge in scan, where a report still gives its estimate
+        repeat (40) @(posedge clk);
+        #1;
+        expect_run_edges("while idle", 0);
+        scan_en = 1'b1;
+        expect_run_edges("in scan", 10);
+        report(vectors[0]);
+        expect_estimate(vectors[0], 1);
+        scan_en = 1'b0;
 
         $display("%0d vectors, latency %0d to %0d cycles from the report (limit %0d)", vectors.size(), latency_min,
                  latency_max, LATENCY_LIMIT);

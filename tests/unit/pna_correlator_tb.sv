@@ -11,6 +11,7 @@ module pna_correlator_tb #(
 
     logic               clk = 1'b0;
     logic               rst_n = 1'b0;
+    logic               scan_en = 1'b0;
     logic               smp_valid = 1'b0;
     logic [15:0]        smp_i = '0;
     logic [15:0]        smp_q = '0;
@@ -114,6 +115,47 @@ module pna_correlator_tb #(
     int    lead_min = 1000;
     string prefix;
 
+    // ------------------------------------------------------------------
+    // Gated clocks
+    // ------------------------------------------------------------------
+
+    // Edges of each gated clock, and the edges of clk on which its enable was high
+    int report_edges = 0;
+    int settings_edges = 0;
+    int idle_edges = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && !dut.burst_active) begin
+            idle_edges++;
+        end
+    end
+
+    always @(posedge dut.report_clk) begin
+        if (rst_n) begin
+            report_edges++;
+        end
+    end
+
+    always @(posedge dut.settings_clk) begin
+        if (rst_n) begin
+            settings_edges++;
+        end
+    end
+
+    // In scan both gated clocks run on every edge of clk
+    task automatic expect_scan_edges();
+        scan_en        = 1'b1;
+        report_edges   = 0;
+        settings_edges = 0;
+        repeat (10) @(posedge clk);
+        #1;
+        scan_en = 1'b0;
+        if (report_edges != 10 || settings_edges != 10) begin
+            errors++;
+            $display("scan: report clock %0d and settings clock %0d edges in 10", report_edges, settings_edges);
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("case=%s", prefix)) begin
             $fatal(1, "UNIT FAIL: no +case=");
@@ -181,6 +223,13 @@ module pna_correlator_tb #(
                 end
             end
         end
+
+        if (report_edges != report_index || settings_edges != idle_edges) begin
+            errors++;
+            $display("report clock %0d edges for %0d reports, settings clock %0d edges for %0d idle edges",
+                     report_edges, report_index, settings_edges, idle_edges);
+        end
+        expect_scan_edges();
 
         if (report_index != reports.size()) begin
             errors++;

@@ -8,6 +8,7 @@ module pna_divider_tb;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        scan_en = 1'b0;
     logic        start = 1'b0;
     logic [31:0] dividend = '0;
     logic [23:0] divisor = '0;
@@ -20,6 +21,7 @@ module pna_divider_tb;
     pna_divider dut (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .start    (start),
         .dividend (dividend),
         .divisor  (divisor),
@@ -74,10 +76,44 @@ module pna_divider_tb;
         end
     endtask
 
+    // Idle, both gates are closed. Scan enable must open them and move no register.
+    int step_edges     = 0;
+    int quotient_edges = 0;
+
+    always @(posedge dut.step_clk)     step_edges++;
+    always @(posedge dut.quotient_clk) quotient_edges++;
+
+    task automatic scan_clocks(logic shift, int cycles);
+        logic [81:0] held;
+        @(negedge clk);
+        held           = {dut.shift, dut.remainder, dut.divisor_held, dut.count, dut.negative};
+        scan_en        = shift;
+        step_edges     = 0;
+        quotient_edges = 0;
+        repeat (cycles) @(negedge clk);
+        scan_en = 1'b0;
+        checks++;
+        if (step_edges != (shift ? cycles : 0) || quotient_edges != (shift ? cycles : 0)
+            || {dut.shift, dut.remainder, dut.divisor_held, dut.count, dut.negative} !== held) begin
+            failures++;
+            $display("divider: scan_en %b gave %0d step and %0d quotient edges in %0d idle cycles", shift, step_edges,
+                     quotient_edges, cycles);
+        end
+    endtask
+
     initial begin
         logic [31:0] n;
         logic [23:0] d;
+
+        // Reset values, with the reset low from the first edge on
         repeat (3) @(negedge clk);
+        checks++;
+        if ({done, quotient} !== '0
+            || {dut.shift, dut.remainder, dut.divisor_held, dut.count, dut.negative, dut.saturated} !== '0) begin
+            failures++;
+            $display("divider: after reset done %b, quotient %h, step registers %h", done, quotient,
+                     {dut.shift, dut.remainder, dut.divisor_held, dut.count, dut.negative, dut.saturated});
+        end
         rst_n = 1'b1;
 
         // Corners: zero divisor, clamp edges, the largest magnitude
@@ -123,6 +159,10 @@ module pna_divider_tb;
         start = 1'b0;
         repeat (10) @(negedge clk);
         divide(32'hFF00_0000, 24'd7);
+
+        scan_clocks(1'b0, 8);
+        scan_clocks(1'b1, 8);
+        divide(32'h0123_0000, 24'd5);
 
         if (failures == 0 && checks > 6000) begin
             $display("UNIT PASS pna_divider: %0d divisions", checks);

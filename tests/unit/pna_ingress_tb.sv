@@ -8,6 +8,7 @@ module pna_ingress_tb;
 
     logic        clk = 1'b0;
     logic        port_rst_n = 1'b0;
+    logic        scan_en = 1'b0;
     logic [31:0] s_axis_tdata = '0;
     logic        s_axis_tvalid = 1'b0;
     logic        s_axis_tuser = 1'b0;
@@ -63,6 +64,12 @@ module pna_ingress_tb;
 
     always @(posedge clk) begin
         edge_count <= edge_count + 1;
+    end
+
+    int decode_edges = 0;
+
+    always @(posedge dut.decode_clk) begin
+        decode_edges++;
     end
 
     initial begin
@@ -288,6 +295,22 @@ module pna_ingress_tb;
             end else begin
                 sample(d);
             end
+        end
+        repeat (4) bubble();
+
+        // scan shift clocks the decode registers, with no event on the outputs
+        decode_edges = 0;
+        repeat (8) bubble();
+        if (decode_edges != 0) begin
+            errors++;
+            $display("decode clock: %0d edges with no configuration beat", decode_edges);
+        end
+        scan_en = 1'b1;
+        repeat (8) bubble();
+        scan_en = 1'b0;
+        if (decode_edges != 8) begin
+            errors++;
+            $display("decode clock: %0d edges in 8 cycles with scan_en, expected 8", decode_edges);
         end
         repeat (4) bubble();
 

@@ -167,6 +167,7 @@ module pna_readout_tb #(
     pna_readout_host u_host (
         .host_clk      (host_clk),
         .host_rst_n    (host_rst_n),
+        .scan_en       (scan_en),
         .rd_valid      (rd_valid),
         .rd_word       (rd_word),
         .rd_last       (rd_last),

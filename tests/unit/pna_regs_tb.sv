@@ -6,6 +6,7 @@ module pna_regs_tb;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        scan_en = 1'b0;
     logic        cfg_reg_we = 1'b0;
     logic [15:0] cfg_reg_addr = '0;
     logic [31:0] cfg_reg_data = '0;
@@ -79,6 +80,32 @@ module pna_regs_tb;
             errors++;
             $display("%s: register outputs differ from the map", label);
         end
+    endtask
+
+    // Gated clocks: no edge while every enable is low, every edge while scan_en is high
+    int gated_edges [5] = '{0, 0, 0, 0, 0};
+
+    always @(posedge dut.register_clk) gated_edges[0]++;
+    always @(posedge dut.table_drop_clk) gated_edges[1]++;
+    always @(posedge dut.unknown_clk) gated_edges[2]++;
+    always @(posedge dut.record_drop_clk) gated_edges[3]++;
+    always @(posedge dut.settings_clk) gated_edges[4]++;
+
+    task automatic gated_run(input logic scan, input int want);
+        int start_edges [5];
+        scan_en = scan;
+        start_edges = gated_edges;
+        repeat (8) @(posedge clk);
+        #1;
+        scan_en = 1'b0;
+        for (int g = 0; g < 5; g++) begin
+            if (gated_edges[g] - start_edges[g] != want) begin
+                errors++;
+                $display("gated clock %0d: %0d edges in 8 cycles with scan_en %b, expected %0d", g,
+                         gated_edges[g] - start_edges[g], scan, want);
+            end
+        end
+        check($sformatf("gated clocks with scan_en %b", scan));
     endtask
 
     // Model of one write: masks, refusals
@@ -235,6 +262,12 @@ module pna_regs_tb;
         cfg_reg_we = 1'b0;
         refused += 70000;
         check("saturated counters");
+
+        // scan shift clocks the gated registers, which hold while their enables are low
+        cfg_reg_addr = 16'd0;
+        cfg_reg_data = 32'hFFFF_FFFF;
+        gated_run(1'b0, 0);
+        gated_run(1'b1, 8);
 
         if (errors != 0) begin
             $fatal(1, "UNIT FAIL: pna_regs, %0d errors", errors);

@@ -96,7 +96,7 @@ module pna_spectrum_chain #(
     end
 
     pna_fft u_fft (
-        .clk (fft_clk), .rst_n (rst_n), .run (run), .scan_en (1'b0),
+        .clk (fft_clk), .ungated_clk (clk), .rst_n (rst_n), .run (run), .scan_en (1'b0),
         .dec_valid (dec_valid), .dec_data (dec_data), .dec_index (dec_index), .dec_frame_first (dec_frame_first),
         .dec_frame_last (dec_frame_last), .dec_set_r (dec_set_r), .dec_set_m (dec_set_m), .dec_restart (dec_restart),
         .tab_we (tab_we), .tab_window (tab_window), .tab_index (tab_index), .tab_data (tab_data),

@@ -9,6 +9,7 @@ module pna_tracker_tb;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        scan_en = 1'b0;
     logic        uw_valid = 1'b0;
     logic [15:0] uw_phase = '0;
     logic [31:0] uw_turns = '0;
@@ -444,6 +445,50 @@ module pna_tracker_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // Gated clocks in scan shift
+    // ------------------------------------------------------------------
+
+    // With the unit idle every gate is closed. Scan enable must open them all and move no register.
+    localparam int GATES = 11;
+
+    int gate_edges [GATES];
+
+    always @(posedge dut.estimate_clk)           gate_edges[0]++;
+    always @(posedge dut.event_clk)              gate_edges[1]++;
+    always @(posedge dut.progress_clk)           gate_edges[2]++;
+    always @(posedge dut.terms_clk)              gate_edges[3]++;
+    always @(posedge dut.catchup_clk)            gate_edges[4]++;
+    always @(posedge dut.first_clk)              gate_edges[5]++;
+    always @(posedge dut.last_clk)               gate_edges[6]++;
+    always @(posedge dut.record_clk)             gate_edges[7]++;
+    always @(posedge dut.sequence_clk)           gate_edges[8]++;
+    always @(posedge dut.u_divider.step_clk)     gate_edges[9]++;
+    always @(posedge dut.u_divider.quotient_clk) gate_edges[10]++;
+
+    function automatic logic [563:0] gated_state();
+        return {rec_word0, rec_word1, rec_word2, rec_word3, rec_word4, dut.estimate_phi, dut.estimate_f,
+                dut.gap_event, dut.p_centre, dut.kp_event, dut.kf_event, dut.since_event, dut.apply_term,
+                dut.catchup_step, dut.turns_first, dut.u_divider.shift, dut.u_divider.divisor_held};
+    endfunction
+
+    task automatic scan_clocks(logic shift, int cycles);
+        logic [563:0] held;
+        @(negedge clk);
+        held    = gated_state();
+        scan_en = shift;
+        for (int k = 0; k < GATES; k++) gate_edges[k] = 0;
+        repeat (cycles) @(negedge clk);
+        scan_en = 1'b0;
+        for (int k = 0; k < GATES; k++) begin
+            if (gate_edges[k] != (shift ? cycles : 0)) begin
+                fail($sformatf("gate %0d gave %0d edges in %0d idle cycles with scan_en %b", k, gate_edges[k], cycles,
+                               shift));
+            end
+        end
+        if (gated_state() !== held) fail($sformatf("gated registers moved with scan_en %b", shift));
+    endtask
+
     string scenario = "random";
 
     initial begin
@@ -510,6 +555,10 @@ module pna_tracker_tb;
                 end
             join
         end
+
+        idle(32);
+        scan_clocks(1'b0, 8);
+        scan_clocks(1'b1, 8);
 
         $display("tracker %s: %0d cycles, %0d loads (%0d first, %0d saturated), %0d divisions, %0d abandoned, %0d records, %0d in-record samples",
                  scenario, cycle, loads, first_loads, saturated_loads, divisions, abandons, pushes, in_record_samples);

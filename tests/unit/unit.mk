@@ -12,6 +12,7 @@ VERILATOR  ?= verilator
 VFLAGS     := --binary --timing -Wno-fatal -j 4
 
 TAPS_LIST  := 24 32 48
+GATE_FILES := tests/unit/sg13g2_slgcp_1.v rtl/pna_clock_gate.sv
 
 .PHONY: all ingress regs correlator burst four-state
 .DELETE_ON_ERROR:
@@ -22,19 +23,19 @@ all: ingress regs correlator burst four-state
 # Builds
 # ------------------------------------------------------------------
 
-$(UNIT_BUILD)/ingress/sim: rtl/pna_ingress.sv tests/unit/pna_ingress_tb.sv
+$(UNIT_BUILD)/ingress/sim: $(GATE_FILES) rtl/pna_ingress.sv tests/unit/pna_ingress_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_ingress_tb -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
-$(UNIT_BUILD)/regs/sim: rtl/pna_regs.sv tests/unit/pna_regs_tb.sv
+$(UNIT_BUILD)/regs/sim: $(GATE_FILES) rtl/pna_regs.sv tests/unit/pna_regs_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_regs_tb -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
-$(UNIT_BUILD)/correlator_t%/sim: rtl/pna_correlator.sv tests/unit/pna_correlator_tb.sv
+$(UNIT_BUILD)/correlator_t%/sim: $(GATE_FILES) rtl/pna_correlator.sv tests/unit/pna_correlator_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_correlator_tb -GTAPS=$* -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
-$(UNIT_BUILD)/burst_t%/sim: rtl/pna_burst.sv tests/unit/pna_burst_tb.sv
+$(UNIT_BUILD)/burst_t%/sim: $(GATE_FILES) rtl/pna_burst.sv tests/unit/pna_burst_tb.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_burst_tb -GTAPS=$* -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
@@ -59,13 +60,14 @@ burst: $(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/burst_t$(t)/sim)
 # Four states
 # ------------------------------------------------------------------
 
-CORRELATOR_FILES := rtl/pna_correlator.sv tests/unit/pna_correlator_tb.sv
-BURST_FILES      := rtl/pna_burst.sv tests/unit/pna_burst_tb.sv
+CORRELATOR_FILES := $(GATE_FILES) rtl/pna_correlator.sv tests/unit/pna_correlator_tb.sv
+BURST_FILES      := $(GATE_FILES) rtl/pna_burst.sv tests/unit/pna_burst_tb.sv
 FOUR_STATE_CASES := ingress regs $(foreach t,$(TAPS_LIST),correlator_directed_t$(t) correlator_random_t$(t) burst_t$(t))
 
 four-state:
-	@$(call four_state_case,ingress,pna_ingress_tb,1,rtl/pna_ingress.sv tests/unit/pna_ingress_tb.sv)
-	@$(call four_state_case,regs,pna_regs_tb,1,rtl/pna_regs.sv tests/unit/pna_regs_tb.sv)
+	@$(call four_state_case,ingress,pna_ingress_tb,1,$(GATE_FILES) rtl/pna_ingress.sv \
+	  tests/unit/pna_ingress_tb.sv)
+	@$(call four_state_case,regs,pna_regs_tb,1,$(GATE_FILES) rtl/pna_regs.sv tests/unit/pna_regs_tb.sv)
 	@$(foreach t,$(TAPS_LIST),$(call four_state_case,correlator_directed_t$(t),pna_correlator_tb,1,-GTAPS=$(t) \
 	  $(CORRELATOR_FILES) +case=$(CASES)/unit_correlator/directed_t$(t)) &&) true
 	@$(foreach t,$(TAPS_LIST),$(call four_state_case,correlator_random_t$(t),pna_correlator_tb,1,-GTAPS=$(t) \

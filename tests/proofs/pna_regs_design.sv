@@ -1,0 +1,77 @@
+// ------------------------------------------------------------------
+// pna_regs_design.sv  Register block of release 5.0 for its proof
+// ------------------------------------------------------------------
+
+module pna_regs_proof (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        cfg_reg_we,
+    input  logic [15:0] cfg_reg_addr,
+    input  logic [31:0] cfg_reg_data,
+    input  logic        cfg_tab_we,
+    input  logic        cfg_tab_window,
+    input  logic [7:0]  cfg_tab_index,
+    input  logic [31:0] cfg_tab_data,
+    input  logic        cfg_unknown,
+    input  logic        record_dropped,
+    output logic        run,
+    output logic        detect,
+    output logic [7:0]  thresh,
+    output logic [3:0]  kp,
+    output logic [4:0]  kf,
+    output logic [15:0] burst_len,
+    output logic [8:0]  decim,
+    output logic [14:0] set_m,
+    output logic [5:0]  norm_shift,
+    output logic [15:0] norm_gain,
+    output logic [47:0] coef,
+    output logic        tab_we,
+    output logic        tab_window,
+    output logic [7:0]  tab_index,
+    output logic [31:0] tab_data,
+    output logic [63:0] stat_word1,
+    output logic [63:0] stat_word2,
+    output logic [63:0] stat_word3,
+    output logic [63:0] stat_word4,
+    output logic [63:0] stat_word5,
+    output logic [63:0] stat_word6
+);
+
+    // Scan shift off, since the unit of release 4.0 has no scan_en
+    pna_regs u_unit (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .scan_en        (1'b0),
+        .cfg_reg_we     (cfg_reg_we),
+        .cfg_reg_addr   (cfg_reg_addr),
+        .cfg_reg_data   (cfg_reg_data),
+        .cfg_tab_we     (cfg_tab_we),
+        .cfg_tab_window (cfg_tab_window),
+        .cfg_tab_index  (cfg_tab_index),
+        .cfg_tab_data   (cfg_tab_data),
+        .cfg_unknown    (cfg_unknown),
+        .record_dropped (record_dropped),
+        .run            (run),
+        .detect         (detect),
+        .thresh         (thresh),
+        .kp             (kp),
+        .kf             (kf),
+        .burst_len      (burst_len),
+        .decim          (decim),
+        .set_m          (set_m),
+        .norm_shift     (norm_shift),
+        .norm_gain      (norm_gain),
+        .coef           (coef),
+        .tab_we         (tab_we),
+        .tab_window     (tab_window),
+        .tab_index      (tab_index),
+        .tab_data       (tab_data),
+        .stat_word1     (stat_word1),
+        .stat_word2     (stat_word2),
+        .stat_word3     (stat_word3),
+        .stat_word4     (stat_word4),
+        .stat_word5     (stat_word5),
+        .stat_word6     (stat_word6)
+    );
+
+endmodule
