@@ -531,17 +531,18 @@ unit-proofs-negative:
 GATED_RELEASE := bea2dbf
 GATED_PROOFS   = $(BUILD)/gated_proofs
 
-# Name, unit, release 4.0 sources, release 5.0 sources. Each proof takes its reference from a folder of its own,
-# so that several run side by side.
+# Name, unit, release 4.0 sources, release 5.0 sources, and the reference wrapper where it is not the unit's own.
+# Each proof takes its reference from a folder of its own, so that several run side by side.
 gated_equal = rm -rf $(GATED_PROOFS)/$(1) && mkdir -p $(GATED_PROOFS)/$(1)/reference && \
               $(foreach file,$(3),git show $(GATED_RELEASE):$(file) > $(GATED_PROOFS)/$(1)/reference/$(notdir $(file)) &&) \
               $(unit_proof) --unit $(2)_proof --work $(GATED_PROOFS)/$(1)/work \
-              --reference $(addprefix $(GATED_PROOFS)/$(1)/reference/,$(notdir $(3))) tests/proofs/$(2)_reference.sv \
+              --reference $(addprefix $(GATED_PROOFS)/$(1)/reference/,$(notdir $(3))) \
+              $(or $(5),tests/proofs/$(2)_reference.sv) \
               --design $(4) tests/proofs/$(2)_design.sv > $(GATED_PROOFS)/$(1).log; \
               status=$$?; cat $(GATED_PROOFS)/$(1).log; exit $$status
 
-# Units with gates of release 5.0. The FFT and the decimator are added here once their gates are in.
-GATED_UNITS = tracker burst correlator regs ingress readout_host
+# Units with gates of release 5.0
+GATED_UNITS = tracker burst correlator regs ingress readout_host fft decimator
 
 .PHONY: gated-proofs gated-proofs-negative $(addprefix gated-proof-,$(GATED_UNITS))
 
@@ -569,6 +570,15 @@ gated-proof-ingress:
 gated-proof-readout_host:
 	$(call gated_equal,readout_host,pna_readout_host,rtl/pna_readout_host.sv, \
 	  rtl/pna_clock_gate.sv rtl/pna_readout_host.sv)
+
+gated-proof-fft:
+	$(call gated_equal,fft,pna_fft,rtl/pna_multiplier.sv rtl/pna_fft.sv, \
+	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_fft.sv)
+
+# Release 4.0's decimator already has the ports of release 5.0's, so its design wrapper serves both sides.
+gated-proof-decimator:
+	$(call gated_equal,decimator,pna_decimator,rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_decimator.sv, \
+	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_decimator.sv,tests/proofs/pna_decimator_design.sv)
 
 # The register block with the settings gate closed for good must fail its proof
 GATED_MUTANT = $(GATED_PROOFS)/mutant/pna_regs.sv
@@ -1023,7 +1033,7 @@ check-banned-negative: $(BANNED_DEF)
 	grep -q "cannot read $(BANNED_NEGATIVE)/missing.def" $(BANNED_NEGATIVE)/missing.log
 	@echo "check-banned-negative: the four bad inputs failed as they must"
 
-project-checks: check-banned hold-share clock-report xcheck
+project-checks: check-banned hold-share clock-report xcheck gate-nesting power-report
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ROUTED=$(BUILD)/final.def
 	$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final.v
@@ -1424,7 +1434,8 @@ ci: tools model-test kit $(BUILD)/cordic_bounds .WAIT \
     scan-flush-negative xcheck check-banned-place revision-check revision-check-negative \
     bench-seeds front-end-proofs mutant-proofs-negative tracker-wrap-negative kit-negative xcheck-negative \
     front-end-proofs-negative unit-pending-negative release-dry release-build-negative case-compare case-compare-negative \
-    zones-negative path-classes-negative unit-readout-negative
+    zones-negative path-classes-negative unit-readout-negative gated-proofs gated-proofs-negative gate-nesting-synth \
+    gate-nesting-negative power-report-negative enable-duty-negative
 
 clean:
 	rm -rf $(BUILD) build/signoff/early

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 # Sign-off output folder and routed netlist of one layout
-SIGNOFF_OUT ?= build/signoff/pna5
+SIGNOFF_OUT ?= build/signoff/full
 NETLIST     ?= $(BUILD)/final.v
 
 GATE_NETLISTS         ?= $(BUILD)/synth.v $(BUILD)/final.v
@@ -25,7 +25,7 @@ power_case = rm -rf $(POWER_REPORT_NEGATIVE)/$(1) && \
              ! $(call power_report,$(POWER_REPORT_NEGATIVE)/$(1),$(POWER_SMALL),$(POWER_REPORT_NEGATIVE)/$(1)/report) \
                > $(POWER_REPORT_NEGATIVE)/$(1).log
 
-.PHONY: power-report power-report-negative gate-nesting gate-nesting-negative
+.PHONY: power-report power-report-negative gate-nesting gate-nesting-synth gate-nesting-negative
 
 # ------------------------------------------------------------------
 # Power by class, unit and idle register
@@ -79,6 +79,9 @@ power-report-negative:
 
 gate-nesting:
 	for netlist in $(GATE_NETLISTS); do $(GATE_NESTING) $$netlist || exit 1; done
+
+gate-nesting-synth: $(BUILD)/synth.v
+	$(GATE_NESTING) $(BUILD)/synth.v
 
 # Two gates side by side pass, a gate behind another and a gate clocked from a data input fail.
 gate-nesting-negative:
