@@ -19,7 +19,10 @@ its hand-off gave findings K1 to K4, and a review of the plan of release 2.1
 A reading of release 2.1's hand-off gave findings L1 to L3, and a review of
 the plan of release 3.0, the 150 MHz grade ``pna3``, gave cases T1 to T10.
 A reading of release 3.0's hand-off gave findings P1 to P7, and a review of
-the plan of release 4.0, the die shrink ``pna4``, gave cases W1 to W4.
+the plan of release 4.0, the die shrink ``pna4``, gave cases W1 to W4. A
+reading of release 4.0's hand-off and its power gave findings V1 to V5, and a
+review of the plan of release 5.0, the low-power grade ``pna5``, gave cases Y1
+to Y5 and three moderate points, rows Y6 to Y8.
 Table 1 lists every finding with the fix taken and the test or run that
 covers it. Bench runs are named as in ``design.json`` (``test=NAME``), unit
 tests by their file in ``tests/unit/``.
@@ -301,6 +304,42 @@ tests by their file in ``tests/unit/``.
                   floorplan and zone checks are those of release 3.0     um); the floorplan check holds 65% within one point    narrowed channel among seven bad
                   and fail on the new floorplan                          and the derived rows and channel, and the zone report  inputs) and ``make zones-negative``,
                                                                          the three rows                                         in CI
+   V1   moderate  the tree of the ungated registers draws 8.4 mW of      registers move behind gates (rows V2, Y3), and the     ``make power-report`` on the sign-off's
+                  45.2 mW, and the leaves already drive close to the     power report splits the tree into ungated leaves,      power, tree by part (run 51 table,
+                  kit's clock fanout of 8                                upper levels, gated trees, delay chains and gates      run 52)
+   V2   moderate  1,946 registers are clocked on every edge while they   37 gates on enables that already steer their           ``make enable-duty`` (duty of each
+                  hold their value, though 1,318 have an enable          registers, none behind another; no new enable          group in the workload), power by
+                                                                                                                                class and unit before and after (run 51)
+   V3   minor     the register spread ends 3 ps inside its bar, so a     the clock stage lifts the root's chain when the        ``make clock-report`` before and after
+                  metal-only change that moves a leaf has no room        advance is short, so fewer free leaves need a trim     the trim (run 51), spread at three
+                                                                         buffer; the trim keeps its window                      corners in run 52
+   V4   minor     global routing ends with 76 edges above their          the clock and signal rules stay as in release 4.0;     the route log's count before detailed
+                  adjusted capacity                                      dropping the rule from nets on the last crowded        routing (run 51); not met, listed in
+                                                                         edges was tried and moved the overflow only            the README
+   V5   minor     no record says where the power goes                    a power report by class, unit and idle register        ``make power-report`` (in ``make
+                                                                         group from the sign-off's per-instance power and       signoff``), ``power-report-negative``
+                                                                         activity                                               in CI, run 51 tables
+   Y1   serious   leaf clusters of 16 to 24 break the kit's clock        the leaves keep 8 sinks within 40 um; the leaf level   sign-off ``electrical`` and
+                  fanout of 8                                            is not a lever                                         ``make clock-report`` (run 52)
+   Y2   serious   the rule on every leaf net and a route free of         release 4.0's rule is kept, and the overflow is a      the route log's rule and overflow
+                  overflow cannot both hold                              figure of its own                                      counts (run 51)
+   Y3   serious   gates inferred from FFT and decimator enables would    no inference; the FFT's and decimator's idle groups    ``make gate-nesting`` on the
+                  stand behind those units' gates                        take gates of their own on the ungated clock with      synthesized and routed netlists, and
+                                                                         the unit's request ANDed in; the clock stage stops on  its bad input ``gate-nesting-negative``
+                                                                         a gate behind a gate
+   Y4   serious   a 36.0 mW goal does not close on the breakdown         the goal is 38.0 mW, and each group is gated only      ``make enable-duty`` on release 4.0's
+                                                                         after its enable duty is measured                      RTL, power by class and unit (run 51)
+   Y5   serious   a pure power enable's mutant cannot be caught          every gate takes an enable that already steers its     sign-off ``mutants`` with the gates
+                                                                         registers, which keep their own enables; no new        (29 of 30, 19 of 20 in control logic)
+                                                                         enable was added
+   Y6   moderate  nothing ties an inferred gate's test pin               the RTL instantiates every gate with its test pin on   ``make scan-flush`` on the routed
+                                                                         ``scan_en``, and the unit benches open each gate       netlist, unit benches under
+                                                                         under ``scan_en``                                      ``scan_en``
+   Y7   moderate  equivalence with clock gates needed a fallback         the equivalence tool takes the gates as enables        ``make gated-proofs`` (eight units
+                                                                                                                                against release 4.0) and sign-off
+                                                                                                                                ``equiv`` and ``rtl``
+   Y8   moderate  the clock stage stops beyond 56 gates and gives each   gates of the units on gated clocks keep their chains;  the clock stage log (32 group and 36
+                  group its own delay chain                              every other gate is a node of the free tree            node gates, run 51)
 
    ===  ========  =====================================================  =====================================================  ====================================
 
