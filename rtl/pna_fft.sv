@@ -141,9 +141,7 @@ module pna_fft (
     // ------------------------------------------------------------------
 
     // The groups below load on gates of their own, taken from the ungated clock so that no gate follows the
-    // unit's own. Each enable is ANDed with the unit's request. Every gate also opens while rst_n is low, since a
-    // reset that starts low has no falling edge and registers behind a closed gate would keep their power-up
-    // values.
+    // unit's own. Each enable is ANDed with the unit's request.
     localparam int GROUPS = 8;
 
     localparam int COLLECT         = 0;
@@ -165,7 +163,7 @@ module pna_fft (
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
         pna_clock_gate u_gate (
             .clk     (ungated_clk),
-            .enable  ((group_load[g] & clock_enable) | ~rst_n),
+            .enable  (group_load[g] & clock_enable),
             .scan_en (scan_en),
             .gclk    (group_clk[g])
         );
@@ -174,14 +172,14 @@ module pna_fft (
     for (genvar n = 0; n < 4; n++) begin : g_bank_gate
         pna_clock_gate u_address_gate (
             .clk     (ungated_clk),
-            .enable  ((bank_address_load[n] & clock_enable) | ~rst_n),
+            .enable  (bank_address_load[n] & clock_enable),
             .scan_en (scan_en),
             .gclk    (bank_address_clk[n])
         );
 
         pna_clock_gate u_data_gate (
             .clk     (ungated_clk),
-            .enable  ((bank_data_load[n] & clock_enable) | ~rst_n),
+            .enable  (bank_data_load[n] & clock_enable),
             .scan_en (scan_en),
             .gclk    (bank_data_clk[n])
         );
