@@ -49,7 +49,7 @@ def last_lines(path, count=10):
         return "\n".join(handle.read().splitlines()[-count:])
 
 
-def write_job(workdir, unit, libraries, threads):
+def write_job(workdir, unit, libraries, threads, budget):
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -66,7 +66,7 @@ def write_job(workdir, unit, libraries, threads):
         f"clock: [{CLOCK}]",
         "control_rule: off",
         "hints: ['in/stages']",
-        f"budget_wall_s: {BUDGET_WALL_S}",
+        f"budget_wall_s: {budget}",
         f"threads: {threads}",
         "report_json: report.json",
         "log_file: eqcheck.log",
@@ -106,7 +106,7 @@ def prove(arguments):
     if status != 0 or not os.path.isfile(reference + ".boxes"):
         raise NoAnswer(f"reference exit {status}, log {log}\n{last_lines(log)}")
 
-    write_job(workdir, arguments.unit, libraries, threads)
+    write_job(workdir, arguments.unit, libraries, threads, arguments.budget)
 
     # Registers of the design that start free
     log = os.path.join(workdir, "resets.log")
@@ -126,7 +126,7 @@ def prove(arguments):
 
     # Proof
     log = os.path.join(workdir, "run.log")
-    status = run([arguments.eqcheck, "--config", "job.yaml"], log, cwd=workdir, timeout=BUDGET_WALL_S + 120)
+    status = run([arguments.eqcheck, "--config", "job.yaml"], log, cwd=workdir, timeout=arguments.budget + 120)
     try:
         with open(os.path.join(workdir, "report.json")) as handle:
             report = json.load(handle)
@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--design", nargs="+", required=True)
     parser.add_argument("--gatesyn", default="gatesyn")
     parser.add_argument("--eqcheck", default="eqcheck")
+    parser.add_argument("--budget", type=int, default=BUDGET_WALL_S)
     arguments = parser.parse_args()
     try:
         status = prove(arguments)
