@@ -535,7 +535,7 @@ GATED_PROOFS   = $(BUILD)/gated_proofs
 # Each proof takes its reference from a folder of its own, so that several run side by side.
 gated_equal = rm -rf $(GATED_PROOFS)/$(1) && mkdir -p $(GATED_PROOFS)/$(1)/reference && \
               $(foreach file,$(3),git show $(GATED_RELEASE):$(file) > $(GATED_PROOFS)/$(1)/reference/$(notdir $(file)) &&) \
-              $(unit_proof) --unit $(2)_proof --work $(GATED_PROOFS)/$(1)/work \
+              $(unit_proof) --unit $(2)_proof --work $(GATED_PROOFS)/$(1)/work $(GATED_BUDGET) \
               --reference $(addprefix $(GATED_PROOFS)/$(1)/reference/,$(notdir $(3))) \
               $(or $(5),tests/proofs/$(2)_reference.sv) \
               --design $(4) tests/proofs/$(2)_design.sv > $(GATED_PROOFS)/$(1).log; \
@@ -571,6 +571,8 @@ gated-proof-readout_host:
 	$(call gated_equal,readout_host,pna_readout_host,rtl/pna_readout_host.sv, \
 	  rtl/pna_clock_gate.sv rtl/pna_readout_host.sv)
 
+# The FFT's proof took about 8 minutes alone and ran out of the 600 s budget beside other runs.
+gated-proof-fft: GATED_BUDGET = --budget 1800
 gated-proof-fft:
 	$(call gated_equal,fft,pna_fft,rtl/pna_multiplier.sv rtl/pna_fft.sv, \
 	  rtl/pna_multiplier.sv rtl/pna_clock_gate.sv rtl/pna_fft.sv)
