@@ -55,6 +55,7 @@ set classes [list \
     east_outputs    [list -to [get_ports {m_axis_t* trig_*}]] \
     crossing_c2h    [list -from [get_clocks clk] -to [get_clocks host_clk]] \
     crossing_h2c    [list -from [get_clocks host_clk] -to [get_clocks clk]] \
+    gate_enable     [list -to [cell_pins {*u_gate} GATE]] \
 ]
 if {$mode eq "shift"} {
     lappend classes south_scan_in [list -from [get_ports {scan_in* scan_en}]] \
