@@ -7,13 +7,16 @@ include eco/kit.mk
 include tb/sim.mk
 include model/model.mk
 include tests/unit/four_state.mk
-include scripts/power.mk
-include scripts/duty.mk
 
 TOP       := pna
 LEVEL     := pna5
 BUILD     := build/$(LEVEL)
 CONFIG    := signoff/$(LEVEL).toml
+
+# Power report, gate nesting and enable duty, which take BUILD from above
+include scripts/power.mk
+include scripts/duty.mk
+
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS
 
@@ -407,9 +410,11 @@ front-end-proofs-negative:
 mutant_proof = $(PYTHON) scripts/mutant_proof.py --name $(1) --sed tests/cases/mutant_$(1).sed --file $(2) --unit $(3) \
                $(foreach source,$(4),--extra $(source)) --work $(BUILD)/mutant_proofs/$(1) $(if $(5),--check '$(5)')
 
+# The estimate path's proof took 28 s before the clock gates and used up 600 s beside other runs with them.
 mutant-proofs:
 	$(call mutant_proof,power_sequence,rtl/pna_power.sv,pna_power,,$(unit_proof))
-	$(call mutant_proof,burst_est_valid,rtl/pna_burst.sv,pna_estimate_path,tests/mutants/pna_estimate_path.sv,$(unit_proof))
+	$(call mutant_proof,burst_est_valid,rtl/pna_burst.sv,pna_estimate_path,tests/mutants/pna_estimate_path.sv, \
+	  $(unit_proof) --budget 1800)
 	$(call mutant_proof,fft_run_start,rtl/pna_fft.sv,pna_fft)
 	$(call mutant_proof,tracker_record_first,rtl/pna_tracker.sv,pna_record_path,tests/mutants/pna_record_path.sv)
 
