@@ -307,12 +307,12 @@ tests by their file in ``tests/unit/``.
    V1   moderate  the tree of the ungated registers draws 8.4 mW of      registers move behind gates (rows V2, Y3), and the     ``make power-report`` on the sign-off's
                   45.2 mW, and the leaves already drive close to the     power report splits the tree into ungated leaves,      power, tree by part (run 51 table,
                   kit's clock fanout of 8                                upper levels, gated trees, delay chains and gates      run 52)
-   V2   moderate  1,946 registers are clocked on every edge while they   37 gates on enables that already steer their           ``make enable-duty`` (duty of each
+   V2   moderate  1,946 registers are clocked on every edge while they   38 gates on enables that already steer their           ``make enable-duty`` (duty of each
                   hold their value, though 1,318 have an enable          registers, none behind another; no new enable          group in the workload), power by
                                                                                                                                 class and unit before and after (run 51)
-   V3   minor     the register spread ends 3 ps inside its bar, so a     the clock stage lifts the root's chain when the        ``make clock-report`` before and after
-                  metal-only change that moves a leaf has no room        advance is short, so fewer free leaves need a trim     the trim (run 51), spread at three
-                                                                         buffer; the trim keeps its window                      corners in run 52
+   V3   minor     the register spread ends 3 ps inside its bar, so a     the clock stage lifts the root's chain when the        the trim log (run 51: 0.162 to 0.130
+                  metal-only change that moves a leaf has no room        advance is short, so fewer free leaves need a trim     ns) and ``make clock-report`` at three
+                                                                         buffer; the trim keeps its window                      corners (run 52: 0.125 ns at slow)
    V4   minor     global routing ends with 76 edges above their          the clock and signal rules stay as in release 4.0;     the route log's count before detailed
                   adjusted capacity                                      dropping the rule from nets on the last crowded        routing (run 51); not met, listed in
                                                                          edges was tried and moved the overflow only            the README

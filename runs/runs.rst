@@ -75,6 +75,9 @@ something has a record of its own in this folder.
    47   bea2dbf  release        +0.529       0.000     +0.049       0         0      873,871      ``run47_release.txt``
    48   bea2dbf  hand-off       n/a          n/a       n/a          n/a       n/a    873,871      ``run48_handoff.txt``
    49   83c0e94  antenna deck   n/a          n/a       n/a          n/a       0      873,871      ``run49_antenna_strict.txt``
+   50   bea2dbf  release build  +0.529       0.000     +0.049       0         0      873,871      ``run50_release_build.txt``
+   51   bca28d0  GDS            +0.515       0.000     +0.076       5         0      888,225      ``051_pna5_power.rst``
+   52   bca28d0  sign-off       +0.413       0.000     +0.047       5         0      888,225      ``run52_signoff.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -244,3 +247,15 @@ checks with the lock and the recorded figures compared
 handoff-negative``: 17 views with the spare map, 72 view checks within 4 ps,
 the hand-off SDCs within 1 ps inside the block and 5 ps at the ports, and
 every bad input failing (``run48_handoff.txt``).
+
+Run 50 is ``make release-build RELEASE=4.0``: release 4.0's own ``make
+signoff`` in a clone of ``bea2dbf``, with SIGNOFF PASS for both of its
+configurations, every project check passing and its recorded figures
+unchanged (``run50_release_build.txt``). Run 51 is the power recovery and
+closure of release 5.0 on the main tree, layouts t1, t2, a to d and x14,
+of which a is the released one; its row gives layout a on the flow's
+extraction (``051_pna5_power.rst``). Run 52 is ``make signoff`` from a
+clean checkout of ``bca28d0``, which rebuilt layout a byte for byte, with
+SIGNOFF PASS for ``signoff/pna5.toml`` (the power goal among its checks)
+and ``signoff/pna5_metal.toml`` and every project check passing
+(``run52_signoff.txt``).

@@ -6,17 +6,19 @@ complex stream, converts every sample to phase, follows that phase with a
 second-order loop that runs free across the gaps between bursts, and
 averages the residual phase of the stitched bursts into 256-bin phase-noise
 spectra. Spectra and per-burst records leave on a 64-bit AXI4-Stream in the
-host clock domain. Release 4.0 (level `pna4`) is the 150 MHz grade in a die
-13% smaller: release 3.0's function word for word, with the base revision
-0x03 in the status record, at `clk` = 6.666 ns in a die of 1,669.20 x
-1,112.80 um (1,857,486 um2) with the SRAMs arranged again around the data
-flow, on the updated kit. One flat level holds 38,667 synthesized
-cells, 980 spare cells and eight SRAMs. Releases 1.0.1, 2.0, 2.1 and 3.0
-stay buildable from their own commits (Releases below).
+host clock domain. Release 5.0 (level `pna5`) is the low-power 150 MHz
+grade: release 4.0's function word for word, with the base revision 0x04
+in the status record, at `clk` = 6.666 ns in release 4.0's die of
+1,669.20 x 1,112.80 um (1,857,486 um2), drawing 37.4 mW on the workload
+against release 4.0's 45.2 mW. 38 clock gates on enables that already
+steer their registers take 992 registers off the free clock tree. One
+flat level holds 38,742 synthesized cells, 980 spare cells and eight
+SRAMs. Releases 1.0.1, 2.0, 2.1, 3.0 and 4.0 stay buildable from their own
+commits (Releases below).
 
-![Routed layout of pna4](doc/layout.png)
+![Routed layout of pna5](doc/layout.png)
 
-The picture is the routed pna4 of run 46 (`make doc-picture`), with the 70
+The picture is the routed pna5 of run 52 (`make doc-picture`), with the 70
 spare clusters boxed and numbered. The upper row along the north edge
 holds the window table, two FFT banks and the twiddle table, the lower row
 the other two banks, facing them across the FFT band, and the power row
@@ -25,83 +27,87 @@ and the readout sits at the east edge with its pins in bus order.
 
 ## Status
 
-**Release 4.0 is signed off at 150 MHz in the die goal of 1,857,500 um2,
-with its metal-only trial.** Run 46, `make signoff` from a clean checkout of
-`83c0e94` (8 threads), rebuilt pna4 from its committed files on the
-updated kit to GDS and gave SIGNOFF PASS for `signoff/pna4.toml` (30
-checks, the lock and the die goal among them), with `clk` at 6.666 ns,
-setup +0.529 ns and hold +0.049 ns over both modes and every corner, and
-the die at 1,857,486 um2 against at most 1,857,500. Every project check
-passed: floorplan, utilization (65.10%) and spares, banned cells,
-hold-buffer share (2.29%), the clock report (register spread of `clk`
-0.147 / 0.088 / 0.074 ns at slow, typical and fast against 0.15, spare
+**Release 5.0 is signed off at 150 MHz in release 4.0's die, at 37.4 mW on
+the workload against the goal of at most 38.0 mW, with its metal-only
+trial.** Run 52, `make signoff` from a clean checkout of `bca28d0` (8
+layout threads, 6 sign-off threads), rebuilt pna5 from its committed files
+on the updated kit to GDS and gave SIGNOFF PASS for `signoff/pna5.toml`
+(30 checks, the lock, the die goal and the power goal among them), with
+`clk` at 6.666 ns, setup +0.413 ns and hold +0.047 ns over both modes and
+every corner, the die at 1,857,486 um2 and the workload power at 37.372 mW
+(whole workload run, mode func, typical corner). Every project check
+passed: floorplan, utilization (65.14%) and spares, banned cells,
+hold-buffer share (2.34%), the clock report (register spread of `clk`
+0.125 / 0.078 / 0.082 ns at slow, typical and fast against 0.15, spare
 flops included), the revision ties of the final netlist, unknown outputs
-after reset and the scan flush. The same run applied the trial patch to
+after reset, the scan flush, no gate behind another (69 gates) and the
+power report by class and unit. The same run applied the trial patch to
 the routed layout by the metal-only stage, ran the patched copy's bench,
 `bench_smoke` and register unit bench, and gave SIGNOFF PASS for
-`signoff/pna4_metal.toml` with the base layers frozen
-(`runs/run46_signoff.txt`). In a fresh clone of the release commit
-`bea2dbf`, which rebuilt the same final DEF, run 47, `signoff run
-signoff/pna4.toml --release`, gave SIGNOFF PASS with the release bars, the
-lock and the recorded figures compared (31 checks, 24 minutes), and run 48,
-`make handoff` and `make handoff-negative`, passed every hand-off check: 17
-views with the spare map, written at 6.666 ns, 72 view checks within 4 ps
-and the SDCs within 1 ps inside the block and 5 ps at the ports
-(`runs/run47_release.txt`, `runs/run48_handoff.txt`). `make antenna-strict` passed on
-the released layout (run 49).
+`signoff/pna5_metal.toml` with the base layers frozen
+(`runs/run52_signoff.txt`). Its final DEF equals that of layout a of run 51
+byte for byte.
 
-The RTL is release 3.0's apart from the base revision (`git diff cf55605 --
-rtl` changes only `BASE_REVISION`), and the bench cases differ from release
-3.0's only in that byte (`make case-compare`). Release 3.0 was rebuilt from
-its commit by `make release-build RELEASE=3.0` in full (run 44): SIGNOFF
-PASS for both of its configurations and every project check, with the 16
-recorded figures of each equal to its record.
+The power fell from 45.2 to 37.4 mW by 38 clock gates on enables that
+already steer their registers, with the registers' own enables kept, and
+by a clock stage that takes the new gates as nodes of the free registers'
+tree (`runs/051_pna5_power.rst`). Each unit with new gates is proved equal
+to release 4.0's by the equivalence tool (`make gated-proofs`), and the
+bench cases differ from release 4.0's only in the base revision byte
+(`make case-compare`). The sign-off's mutant check caught 29 of 30 and 19
+of 20 in control logic with the gates in. Release 4.0 was rebuilt from its
+commit by `make release-build RELEASE=4.0` in full (run 50): SIGNOFF PASS
+for both of its configurations and every project check, its recorded
+figures unchanged.
 
 The coupling bound, which has no timing windows and is no sign-off bar,
-still fails at 4 setup endpoints by 0.080 ns at most and at 9 hold
-endpoints by 7 ps at most after four changes of the route stage (Open
-items below, integration notes Section 16.4).
+fails at 19 setup endpoints by 0.549 ns at most and at 7 hold endpoints by
+52 ps at most; release 4.0 failed at 4 and 9. Global routing ends with 5
+gcell edges above their adjusted capacity by one track. Both stay open
+(Open items below).
 
 ## Targets and results
 
 Each target of the specification is given against the result of release
-4.0 (run 46, commit `83c0e94`) and of release 3.0 (run 41, commit `e476c04`).
-The specification asks for 133 MHz, and releases 3.0 and 4.0 are its
-150 MHz grade, so both clock rows are shown. Runs are listed in
+5.0 (run 52, commit `bca28d0`) and of release 4.0 (run 46, commit
+`83c0e94`). The specification asks for 133 MHz, and releases 3.0 to 5.0
+are its 150 MHz grade, so both clock rows are shown. Runs are listed in
 `runs/runs.rst`.
 
-| Target | Limit | 4.0 (run 46) | 3.0 (run 41) | Source |
+| Target | Limit | 5.0 (run 52) | 4.0 (run 46) | Source |
 |---|---|---|---|---|
 | Core clock of the specification, setup, every mode and corner | 7.518 ns (133 MHz), slack >= 0 | met through the 6.666 ns grade | met through the 6.666 ns grade | sign-off, slack |
-| Core clock of the 150 MHz grade, setup, every mode and corner | 6.666 ns, slack >= 0 | +0.529 ns | +0.254 ns | sign-off, slack |
-| Hold, every mode and corner | slack >= 0 | +0.049 ns | +0.059 ns | sign-off, slack |
+| Core clock of the 150 MHz grade, setup, every mode and corner | 6.666 ns, slack >= 0 | +0.413 ns | +0.529 ns | sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.047 ns | +0.049 ns | sign-off, slack |
 | Crossings and reset release | `set_max_delay` <= 6.5 ns | 6.5 ns, met | 6.5 ns, met | sign-off, sdc and slack |
-| Outline | die <= 1,857,500 um2, 3:2 (2,184,300 for 3.0) | 1,857,486 um2 | 2,142,539 um2 | sign-off, goals |
-| Utilization of the design's own cells | 65% within one point (56% for 3.0) | 65.10% (735,670 um2) | 56.21% (735,645 um2) | `scripts/check_floorplan.py` |
-| Synthesized cells | 64,000 ceiling | 38,667 | 38,594 | sign-off, size |
-| Spare clusters | every standard cell within 150 um | 70 clusters, 980 cells, 112.7 um at most | 70, 128.1 um | `scripts/check_floorplan.py` |
-| Cell area, routed, with the spares | (reported) | 873,871 um2, of which spares 14,606 (1.67%) | 868,426 um2 (1.68%) | sign-off, floorplan check |
-| Static IR drop | 3% per rail | 0.099% (1.18 mV) | 0.066% (0.79 mV) | sign-off, ir |
-| Hold buffers | < 8% of cell area | 2.29% | 1.61% | `scripts/hold_share.py` |
+| Workload power, whole run, mode func, typical corner | <= 38.0 mW (5.0) | 37.372 mW | 45.185 mW | sign-off, power and goals |
+| Outline | die <= 1,857,500 um2, 3:2 | 1,857,486 um2 | 1,857,486 um2 | sign-off, goals |
+| Utilization of the design's own cells | at most 66% (65% within one point for 4.0) | 65.14% (736,340 um2) | 65.10% (735,670 um2) | `scripts/check_floorplan.py` |
+| Synthesized cells | 64,000 ceiling | 38,742 | 38,667 | sign-off, size |
+| Spare clusters | every standard cell within 150 um | 70 clusters, 980 cells, 112.7 um at most | 70, 112.7 um | `scripts/check_floorplan.py` |
+| Cell area, routed, with the spares | (reported) | 888,225 um2, of which spares 14,606 (1.64%) | 873,871 um2 (1.67%) | sign-off, floorplan check |
+| Static IR drop | 3% per rail | 0.070% (0.84 mV) | 0.099% (1.18 mV) | sign-off, ir |
+| Hold buffers | < 8% of cell area | 2.34% | 2.29% | `scripts/hold_share.py` |
 | Banned cells (updated kit) | none | 0 | 0 | `scripts/banned_cells.py` |
-| clk register spread, every corner | 0.15 ns | 0.147 / 0.088 / 0.074 ns | 0.120 / 0.102 / 0.093 ns | `scripts/clock_report.tcl` |
-| DRC, LVS, antennas | clean | clean; strict antenna deck clean (run 49) | clean | sign-off, `make antenna-strict` |
+| clk register spread, every corner | 0.15 ns | 0.125 / 0.078 / 0.082 ns | 0.147 / 0.088 / 0.074 ns | `scripts/clock_report.tcl` |
+| Clock gates | none behind another | 69 (31 of 4.0, 38 new), none nested | 31 | `scripts/gate_nesting.py` |
+| DRC, LVS, antennas | clean | clean | clean; strict antenna deck clean (run 49) | sign-off |
 | Scan | full scan, 8 chains | 6,854 flops flushed, 70 spare flops among them | 6,854 flops flushed | `scripts/scan_flush.py` |
 | Unknown outputs after reset | none | none, RTL and placed netlist | none | `make xcheck` |
-| Block revision in status word 0 | ties kept, read as signals | 0x0300, 16 ties | 0x0200 | `scripts/check_revision.py` |
+| Block revision in status word 0 | ties kept, read as signals | 0x0400, 16 ties | 0x0300 | `scripts/check_revision.py` |
 | Bench cases against the previous release | only the base revision differs | 13 word-0 lines, nothing else | 13 word-0 lines | `make case-compare` |
 | Samples per cycle | >= 1.0 | 1.0 | 1.0 | sign-off, bench |
 | Spectrum time | <= 6,144 cycles | 5,226 | 5,226 | sign-off, bench |
 | Residual latency | 22 cycles | 22 | 22 | sign-off, bench |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
 | Equivalence and RTL match | proved | pass | pass | sign-off, equiv and rtl |
-| Metal-only trial | SIGNOFF PASS, base layers frozen, tests patched | pass (run 46) | pass (run 41) | `signoff/pna4_metal.toml` |
-| Power, workload | (reported) | 45.2 mW at 150 MHz | 47.8 mW at 150 MHz | sign-off, power |
-| Coupling bound (no sign-off bar) | (reported), no failing endpoint aimed at | setup -0.080 ns at 4 endpoints, hold -0.007 ns at 9 (run 45, layout h) | setup -0.446 ns at 107, hold -0.036 ns at 30 | `make coupling-bound` |
+| Metal-only trial | SIGNOFF PASS, base layers frozen, tests patched | pass (run 52) | pass (run 46) | `signoff/pna5_metal.toml` |
+| Coupling bound (no sign-off bar) | (reported), no failing endpoint aimed at | setup -0.549 ns at 19 endpoints, hold -0.052 ns at 7 (run 51) | setup -0.080 ns at 4, hold -0.007 ns at 9 (run 45) | `make coupling-bound` |
+| Global route before detailed routing | no gcell edge above adjusted capacity aimed at | 5 edges by one track (run 51) | 76 edges (run 45) | route log |
 
 The 133 MHz row is met through the grade: at 7.518 ns every `clk` path has
 0.852 ns more, the port delays and uncertainty are the same, and the
-crossing bound of 7.5 ns is looser than the 6.5 ns signed off. Release 4.0
+crossing bound of 7.5 ns is looser than the 6.5 ns signed off. Release 5.0
 was not run through sign-off at 7.518 ns.
 
 ## Using the repository
@@ -121,44 +127,52 @@ bash .ci/run
 It runs the model's self-checks, the unit testbenches in both simulators
 (the readout's at both core clocks in four states and its unknown-output bad
 input, the tracker's across half a turn at every gain and its bad input),
-the sign-off checks of the function on `signoff/pna4.toml` (lock, design,
+the sign-off checks of the function on `signoff/pna5.toml` (lock, design,
 bench, coverage, mutants, faults), the proofs of the mutants that change no
-output, the kit update and its bad inputs, the revision check of the
-synthesized netlist and its bad inputs, the flow of release 4.0 through
+output, the proofs of the gated units against release 4.0 and their bad
+input, the kit update and its bad inputs, the revision check of the
+synthesized netlist and its bad inputs, the check that no clock gate lies
+behind another, the power report's and the enable-duty measurement's bad
+inputs, the flow of release 5.0 through
 placement on the updated kit with the spares, the floorplan, zone, scan,
 reset and banned-cell checks with their bad inputs, the early sign-off of
 the constraints on the placed design, the equivalence proof of the placed
 netlist against the RTL, the checkout and dry run of releases 1.0.1, 2.0,
-2.1 and 3.0 with an unknown release that must fail, the comparison of the
-bench cases with release 3.0's and its bad inputs, the path classes' bad
+2.1, 3.0 and 4.0 with an unknown release that must fail, the comparison of
+the bench cases with release 4.0's and its bad inputs, the path classes' bad
 input, and the seeded crossing runs of the bench. `make ci` runs six targets
 at a time with two threads each, and the sign-off of the function with four,
-and `.ci/run` prints each target's time. From a clean clone of `83c0e94`
-it took 657 s (11 minutes), beside a sign-off run at 8 threads (load 13
-at its end).
+and `.ci/run` prints each target's time. From a clean clone of `f9bf945`
+it took 753 s (13 minutes), beside the sign-off of run 52 (load 13 at its
+end); its longest targets were the mutant proofs (607 s) and the FFT's
+proof against release 4.0 (507 s).
 
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench in Verilator at 6.666 ns: every run of `design.json`, then the crossing and reset runs at seeds 2 to 8 (`make bench-seeds` runs these alone) |
 | `make unit` | the unit testbenches in Verilator, then each case again from X in the four-state simulator, judged against the misses listed in `tests/unit/pending` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make case-compare` | compares the case folders that the bench runs with release 3.0's, where only the base revision of status word 0 may differ |
+| `make case-compare` | compares the case folders that the bench runs with release 4.0's, where only the base revision of status word 0 may differ |
+| `make gated-proofs` | proves each unit with clock gates equal to its RTL of release 4.0 |
+| `make enable-duty` | the share of clock edges on which each register group's enable is high in the workload, from a simulation of the RTL |
+| `make power-report` | the sign-off's workload power by class, by unit and by idle register group (`SIGNOFF_OUT`, `NETLIST`) |
+| `make gate-nesting` | fails on a clock gate in another gate's clock fan-in, on the synthesized and routed netlists |
 | `make mutant-proofs` | proves that the surviving sign-off mutants change no output of their unit |
 | `make kit` | the updated kit under `build/kit/`, which every stage reads from synthesis on |
 | `make unit-area` | each unit and the whole block synthesized at 6.666 ns, flops counted as scan flops |
-| `make place` | synthesis, floorplan, grid, scan and placement under `build/pna4/` |
+| `make place` | synthesis, floorplan, grid, scan and placement under `build/pna5/` |
 | `make gds` | clock tree, routing, the clock trim on the extracted layout, finish and the merged GDS |
-| `make signoff` | the GDS, the sign-off of `signoff/pna4.toml`, then the project's own checks (utilization, floorplan and spares, banned cells, hold-buffer share, clock report, revision ties, unknown outputs after reset, scan flush), then `make metal-signoff` |
-| `make metal-signoff` | the trial's patched copy with its bench, `bench_smoke` and register unit bench, and the copy without `tests.patch`, whose runs must fail; the copy's synthesis, the metal-only stage on the routed pna4 with `eco/trial/netlist.patch`, the check that no other net was rerouted, the sign-off of `signoff/pna4_metal.toml` and the project's checks of the changed layout |
+| `make signoff` | the GDS, the sign-off of `signoff/pna5.toml`, then the project's own checks (utilization, floorplan and spares, banned cells, hold-buffer share, clock report, revision ties, unknown outputs after reset, scan flush, gate nesting, power report), then `make metal-signoff` |
+| `make metal-signoff` | the trial's patched copy with its bench, `bench_smoke` and register unit bench, and the copy without `tests.patch`, whose runs must fail; the copy's synthesis, the metal-only stage on the routed pna5 with `eco/trial/netlist.patch`, the check that no other net was rerouted, the sign-off of `signoff/pna5_metal.toml` and the project's checks of the changed layout |
 | `make metal-patch` | writes the trial's `netlist.patch` from the routed DEF and both syntheses |
 | `make path-classes STAGE=place` | the worst path of each timing class at a stage (`endpoint-units` counts failing endpoints by unit) |
 | `make coupling-bound` | the coupling bound of the routed block in modes func and shift, failing endpoints counted by class from one list (integration notes Sections 15 and 16.4) |
 | `make clock-ndr-compare` | both layouts, with and without the clock rule, from one clock database, and their figures (Section 12) |
 | `make decap-drc` | the kit's DRC deck on rows of decap cells beside every master of the block (Section 13) |
 | `make handoff` | the hand-off views, each Liberty view compared with the routed block and each SDC read on its own and compared with the block's constraints (`doc/integration.rst`) |
-| `make release-build RELEASE=3.0` | the sign-off build of an earlier release from its own commit (Releases below) |
+| `make release-build RELEASE=4.0` | the sign-off build of an earlier release from its own commit (Releases below) |
 | `make path-record` | the worst path of each timing class on a sign-off run |
-| `make doc-picture LAYOUT_DEF=build/pna4/final.def` | the README's picture, with the spare clusters boxed and numbered |
+| `make doc-picture LAYOUT_DEF=build/pna5/final.def` | the README's picture, with the spare clusters boxed and numbered |
 | `make ci` | what CI runs |
 
 ## Contents
@@ -173,66 +187,69 @@ at its end).
 | `constraints/` | SDC of modes `func` and `shift` |
 | `flow/` | floorplan, grid, scan, spares, placement, clock tree, clock rule, routing, clock trim, metal-only stage, coupling bound, hand-off and report scripts |
 | `eco/` | the kit update and its checks, the metal-only trial's patches (`eco/trial/`) and the make includes of both |
-| `scripts/` | floorplan, banned-cell, hold-share, clock, scan-flush, reset, path, hand-off, release, GDS and picture scripts |
+| `scripts/` | floorplan, banned-cell, hold-share, clock, gate-nesting, power, enable-duty, scan-flush, reset, path, hand-off, release, GDS and picture scripts |
 | `tools/` | tool command lines, synthesis script and versions |
-| `signoff/` | sign-off configurations of pna4 (`pna4.toml`) and of its metal-only trial (`pna4_metal.toml`), the locked limits and the supply feed points |
+| `signoff/` | sign-off configurations of pna5 (`pna5.toml`) and of its metal-only trial (`pna5_metal.toml`), the locked limits and the supply feed points |
 | `runs/` | table of layout runs, their records and the recorded sign-off figures |
 
 ## Open items and known weaknesses
 
-Nothing stands in a pending list of sign-off. The clock trim ends on its round of least
-spread, and the released layout keeps 0.147 ns at slow, 3 ps inside the
-bound (`runs/045_pna4_closure.rst`).
+Nothing stands in a pending list of sign-off.
 
 These stand:
 
-- The coupling bound of the released layout (integration notes Section
-  16.4) still fails after four changes of the route stage. Setup fails at 4
-  distinct endpoints: the divider's saturation flag from
-  `u_tracker.eps[2]` by 0.080 ns (outside every class), the tracker loop
-  from `p[24]` into `f[16]` and `f[0]` by 0.046 and 0.041 ns, and one
-  butterfly product by 0.005 ns. Hold fails at 9 endpoints by 7 ps at most
-  in both modes: 7 scan-data pins (chain links in `u_fifo` and the first
-  links from `scan_in`) and 2 `s_axis_tdata` inputs. The cause common to
-  all is the clock term of about 0.2 ns at slow and 0.08 ns at fast: the
-  clock rule holds on 1,559 of the 1,570 nets above the leaf buffers, but
-  only 347 of 2,569 leaf nets have the room for it, and the leaf nets carry
-  most of the clock's coupling. The correlator register was not moved,
-  since the correlator tree passes the bound (+0.404 ns). The bound takes
-  no timing windows and is no sign-off bar; no crosstalk analysis with
-  timing windows is made on the block.
-- The trim's reroutes disturb ruled clock nets: on the layouts of run 45
-  few moves raised the spread by up to 0.14 ns, so the stage ends on its
-  round of least spread, and the released layout keeps 0.147 ns at slow,
-  3 ps inside the bound.
-- 11 clock nets above the leaf buffers lose the clock rule because their
-  routes cross a gcell above its adjusted capacity; the route log names
-  them.
-- Global routing ends with 76 gcell edges above the adjusted capacity by
-  one track each, none short of tracks, and detailed routing with no
-  violation (run 45 record, Section 2).
+- The coupling bound of the released layout (`runs/051_pna5_power.rst`
+  Section 8) fails setup at 19 distinct endpoints in mode func, by 0.549 ns
+  at most (`u_fft.work_buffer` into the butterfly's halves, outside every
+  class; 6 in the tracker update, 3 in the butterfly), and hold at 7
+  scan-data endpoints by 52 ps at most in both modes. The data term carries
+  most of the setup loss (mean -0.683 ns against -0.235 ns of clock).
+  Release 4.0 failed at 4 and 9. No change of the route stage was aimed at
+  it in release 5.0, so the aim of no failing endpoint is unmet without the
+  three attempts that would settle it. The bound takes no timing windows
+  and is no sign-off bar.
+- Global routing ends with 5 gcell edges above their adjusted capacity by
+  one track each, none short of tracks, against an aim of none (release
+  4.0: 76). One attempt, taking the rule off every ruled net on the edges
+  still over and routing again five times, only moved the overflow (6 to 7
+  edges) and was dropped; across the layouts of run 51 the count ran from
+  2 to 10 with one route stage. Detailed routing ends without violation.
+- 559 ungated registers still change on fewer than 1% of their clock's
+  edges and draw 3.41 mW (the correlator's flag line, the registers' table
+  data and index, the burst estimator's offset, phase and delta, and the
+  upper bits of busy words); the first have no enable in the RTL, and no
+  new enable was added.
+- The FFT's and the decimator's gates do not open while the reset is low,
+  unlike the other new gates; the bench and the sign-off's gate-level runs
+  from random starts pass, which is the only cover.
+- The review's count of 1,946 idle registers drawing 11.1 mW was not
+  reproduced: `make power-report` finds 1,547 drawing 9.08 mW on release
+  4.0's sign-off with a 1% threshold.
+- The clock rule holds on 1,727 of the 1,736 clock nets above the leaf
+  buffers and on 372 of 2,700 leaf nets; the nine upper nets cross a gcell
+  above its adjusted capacity, and the route log names them.
 - Sign-off takes at most twelve bench runs, so the crossing and reset runs
   at seeds 2 to 8 run in `make bench` and CI (`make bench-seeds`) and not
   in sign-off's bench, gate-level runs or mutants, which see seed 1.
 - No harness compares the CORDIC's phase with earlier releases on all 2^32
   inputs, because the CORDIC RTL is unchanged since release 2.1.
-- Release 4.0 was not signed off at 7.518 ns; the 133 MHz target is met
+- Release 5.0 was not signed off at 7.518 ns; the 133 MHz target is met
   through the 6.666 ns sign-off.
-- Four sign-off mutants survive (13, 27, 94 and 100): `u_burst.est_valid`
-  and `u_power.header_sequence` without reset, the tracker's
-  `record_first` loaded while push is low, and the FFT's `run_start` held
-  at 0. `make mutant-proofs` proves that none changes an output of its
-  unit, but the sign-off's own whole-block proof does not, so they count
-  as survivors there.
+- Two sign-off mutants survive: `u_power.header_sequence` without reset
+  and the FFT's `run_start` with `~run_seen` held at 0. `make mutant-proofs`
+  proves these and two others (`u_burst.est_valid` without reset, the
+  tracker's `record_first` loaded while push is low) change no output of
+  their unit; the estimate path's proof now needs up to 1,800 s beside
+  other runs, against 28 s before the clock gates.
 - The equivalence tool gave no answer on the decimator, FFT and power units
   against release 1.0.1's, nor on the CORDIC, tracker and the whole
   correlator (`tools/README.rst`), and `make unit-proofs` still gets no
-  answer on the decimator. These units rest on their unit tests, the bench,
-  the CORDIC's bounds check on all 2^32 inputs and the sign-off's RTL and
-  equivalence checks of the block.
+  answer on the decimator. Since the FFT has the ungated clock as an input,
+  `release-proof-fft` no longer builds against release 1.0.1. Every unit
+  with new gates is proved against release 4.0 instead.
 - The CORDIC's phase differs from release 1.0.1's in the 16 cycles after a
   reset while its output is not valid; no port shows it.
-- The cell count is 38,667 against the planned 32,000, with TAPS at its
+- The cell count is 38,742 against the planned 32,000, with TAPS at its
   smallest allowed value, and the spares add 980 cells.
 - The decap cells add no quantified decoupling, since the kit gives no
   capacitance for them, and draw about 40 uW of leakage at typical.
@@ -259,11 +276,11 @@ These stand:
   readout bench.
 - No check reads the base revision from the netlist: `scripts/check_revision.py`
   covers the metal ties, and the readout proof sets `BASE_REVISION` to 0, so
-  the byte 0x03 is checked by the RTL benches and the model's cases.
+  the byte 0x04 is checked by the RTL benches and the model's cases.
 - The sign-off's DRC of a design over 10,000 cells leaves out the kit's
   extra rules and the density check, as its notes say. `make antenna-strict`
-  (a strict copy of the kit's antenna deck) is not part of `make signoff` or
-  CI; on the released layout it passed (run 49).
+  is not part of `make signoff` or CI, and was not run on release 5.0's
+  layout.
 - The CI figure was taken on a busy machine; the plan of six jobs of two
   threads is sized for 15 quiet cores and was not timed alone.
 
@@ -583,3 +600,81 @@ the routed cell area over the free rows that the zone report counts. The
 global-route figures of release 3.0 are run 41's route log. Setup slack
 rose with the route stage's 0.3 ns setup margin and the spacing rule on
 near-critical nets; hold fell by 10 ps at the scan chain links.
+
+## Release notes, 5.0
+
+Release 5.0 is commit `{release_commit}`, tagged `v5.0`, released by runs 53
+and 54. Later commits add only the release verdict and the run records. It
+hands over the routed pna5 with the views of release 4.0's hand-off at
+6.666 ns. Its level is `pna5`, with top module `pna`, configuration
+`signoff/pna5.toml` and locked limits `signoff/pna5.limits.toml`, which fix
+the power check to the whole workload run in mode func at the typical
+corner with a goal of at most 38.0 mW. Review rows V1 to V5 and Y1 to Y8
+are in `doc/design_review.rst`, and the run record is
+`runs/051_pna5_power.rst`.
+
+- Function: release 4.0's, word for word. Status word 0 reads 0x0400 (base
+  revision 0x04). Each unit with new gates is proved equal to its RTL of
+  release 4.0 (`make gated-proofs`).
+- Clock gates: 38 new gates, each on an enable that already steers its
+  registers, which keep their own enables: tracker 9 and divider 2, burst
+  estimator 1, correlator 2, registers 5, ingress 1, host readout 1 (on
+  `host_clk`), FFT 16 and decimator 1 on the ungated clock with the unit's
+  request ANDed in, so that no gate lies behind another. Their enables are
+  high on 0 to 22% of the workload's edges (`make enable-duty`). Every new
+  gate but the FFT's and the decimator's also opens while its unit's reset
+  is low. Synthesis infers none on this block (`tools/README.rst`), so the
+  RTL instantiates `pna_clock_gate`; its test pin is `scan_en`.
+- Clock stage: gates of the units on gated clocks keep their groups and
+  delay chains, the others are nodes of the free registers' tree (32 group
+  and 36 node gates on `clk`); tree buffers left without loads are removed;
+  the root's chain lifts the registers' mean when the SRAM advance is short.
+- Outline, rows, channel, pins, grid and spare grid are release 4.0's.
+- Records: `make power-report` splits the sign-off's power by class, unit
+  and idle register group, and `make gate-nesting` fails on a gate behind a
+  gate; both run in `make signoff`, their bad inputs in CI. The path record
+  has a class for the gates' enables.
+- The metal-only trial (metal revision 0x00 to 0x01, THRESH reset 0xC0 to
+  0xB0 by spare inverter pairs) is made again on pna5, its patch written for
+  the new netlist (the patch writer now follows a repair buffer on Q).
+
+| Figure | 4.0 (run 46, `83c0e94`) | 5.0 (run 52, `bca28d0`) |
+|---|---|---|
+| Workload power, whole run, func, typical | 45.185 mW | 37.372 mW |
+| Flip-flops, ungated / gated | 19.058 / 6.329 mW | 13.360 / 5.021 mW |
+| Clock network (tree, chains, gates, SRAM branch) | 12.000 mW | 11.237 mW |
+| Combinational with hold buffers and fill / SRAMs / spares | 6.464 / 0.797 / 0.537 mW | 6.422 / 0.798 / 0.534 mW |
+| Ungated / gated registers | 2,846 / 3,938 | 1,854 / 4,930 |
+| Clock gates | 31 | 69 |
+| Idle ungated registers (Q changes on < 1% of edges) | 1,547, 9.08 mW | 559, 3.41 mW |
+| Synthesized cells, design | 38,667 | 38,742 |
+| Cell area, synthesized with scan flops | 735,670 um2 | 736,340 um2 |
+| Cell area, routed, with 14,606 um2 of spares | 873,871 um2 | 888,225 um2 |
+| Utilization of the design's own cells | 65.10% | 65.14% |
+| Global route, gcell edges above adjusted capacity, first and last route | 62 and 76 (run 45) | 8 and 5 |
+| Wire length | 2,298,624 um | 2,348,492 um |
+| Setup slack, worst mode and corner | +0.529 ns | +0.413 ns |
+| Hold slack, worst mode and corner | +0.049 ns | +0.047 ns |
+| Hold-buffer share of cell area | 2.29% | 2.34% |
+| Static IR drop | 0.099% | 0.070% |
+| clk register spread, slow / typ / fast | 0.147 / 0.088 / 0.074 ns | 0.125 / 0.078 / 0.082 ns |
+| clk insertion delay, slow (sign-off's latency) | 1.800 ns | 1.900 ns |
+| Worst setup path, tracker loop | +0.541 ns | +0.582 ns |
+| Worst setup path, correlator tree | +0.828 ns | +0.702 ns |
+| Worst setup path, SRAM read | +1.017 ns | +1.064 ns |
+| Worst setup path, west inputs | +2.391 ns | +2.300 ns |
+| Worst setup path, east inputs | +1.178 ns | +0.724 ns |
+| Worst setup path, east outputs | +2.066 ns | +1.911 ns |
+| Worst setup / hold path into a gate's enable | n/a | +0.760 / +0.392 ns |
+| Worst setup path, all | +0.529 ns (CORDIC) | +0.413 ns (FFT butterfly) |
+| Coupling bound, setup / hold (func) | -0.080 ns at 4 / -0.007 ns at 9 (run 45) | -0.549 ns at 19 / -0.052 ns at 7 (run 51) |
+| Mutants caught, all / control | 28 of 30 / 18 of 20 | 29 of 30 / 19 of 20 |
+
+Power by class and unit, each gated group with its enable duty and the
+registers still idle are in `runs/051_pna5_power.rst` (Tables 1 to 3 and
+Section 6). The worst paths are those of mode func at the slow corner (hold
+at fast) on each run's sign-off database (`make path-record`). The power of
+release 4.0 by class is `make power-report` on run 46's sign-off. The
+tracker's saving of 3.3 mW is the largest by unit; the CORDIC and the
+decimator draw a little more, because the free tree is built anew around
+the node gates.
