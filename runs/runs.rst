@@ -78,6 +78,9 @@ something has a record of its own in this folder.
    50   bea2dbf  release build  +0.529       0.000     +0.049       0         0      873,871      ``run50_release_build.txt``
    51   bca28d0  GDS            +0.515       0.000     +0.076       5         0      888,225      ``051_pna5_power.rst``
    52   bca28d0  sign-off       +0.413       0.000     +0.047       5         0      888,225      ``run52_signoff.txt``
+   53   4304467  release        +0.413       0.000     +0.047       5         0      888,225      ``run53_release.txt``
+   54   4304467  hand-off       n/a          n/a       n/a          n/a       n/a    888,225      ``run54_handoff.txt``
+   55   bca28d0  antenna deck   n/a          n/a       n/a          n/a       0      888,225      ``run55_antenna_strict.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -259,3 +262,14 @@ clean checkout of ``bca28d0``, which rebuilt layout a byte for byte, with
 SIGNOFF PASS for ``signoff/pna5.toml`` (the power goal among its checks)
 and ``signoff/pna5_metal.toml`` and every project check passing
 (``run52_signoff.txt``).
+
+Runs 53 and 54 ran in a fresh clone of the release commit ``4304467``,
+which rebuilt the final DEF of run 52 byte for byte. Run 53 is ``signoff
+run signoff/pna5.toml --release``: SIGNOFF PASS with the release bars, 31
+checks with the lock, the power goal and the recorded figures compared
+(``run53_release.txt``). Run 54 is ``make handoff`` and ``make
+handoff-negative``: 17 views with the spare map, 72 view checks within 4 ps,
+the hand-off SDCs within 1 ps inside the block and 5 ps at the ports, and
+every bad input failing (``run54_handoff.txt``). Run 55 is ``make
+antenna-strict`` on the released layout's GDS, with no violation
+(``run55_antenna_strict.txt``).

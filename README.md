@@ -46,7 +46,15 @@ the routed layout by the metal-only stage, ran the patched copy's bench,
 `bench_smoke` and register unit bench, and gave SIGNOFF PASS for
 `signoff/pna5_metal.toml` with the base layers frozen
 (`runs/run52_signoff.txt`). Its final DEF equals that of layout a of run 51
-byte for byte.
+byte for byte. In a fresh clone of the release commit `4304467`, which
+rebuilt the same final DEF, run 53, `signoff run signoff/pna5.toml
+--release`, gave SIGNOFF PASS with the release bars, the lock, the power
+goal and the recorded figures compared (31 checks, 24 minutes), and run 54,
+`make handoff` and `make handoff-negative`, passed every hand-off check: 17
+views with the spare map, written at 6.666 ns, 72 view checks within 4 ps
+and the SDCs within 1 ps inside the block and 5 ps at the ports
+(`runs/run53_release.txt`, `runs/run54_handoff.txt`). `make antenna-strict`
+passed on the released layout (run 55).
 
 The power fell from 45.2 to 37.4 mW by 38 clock gates on enables that
 already steer their registers, with the registers' own enables kept, and
@@ -91,7 +99,7 @@ are its 150 MHz grade, so both clock rows are shown. Runs are listed in
 | Banned cells (updated kit) | none | 0 | 0 | `scripts/banned_cells.py` |
 | clk register spread, every corner | 0.15 ns | 0.125 / 0.078 / 0.082 ns | 0.147 / 0.088 / 0.074 ns | `scripts/clock_report.tcl` |
 | Clock gates | none behind another | 69 (31 of 4.0, 38 new), none nested | 31 | `scripts/gate_nesting.py` |
-| DRC, LVS, antennas | clean | clean | clean; strict antenna deck clean (run 49) | sign-off |
+| DRC, LVS, antennas | clean | clean; strict antenna deck clean (run 55) | clean; strict antenna deck clean (run 49) | sign-off, `make antenna-strict` |
 | Scan | full scan, 8 chains | 6,854 flops flushed, 70 spare flops among them | 6,854 flops flushed | `scripts/scan_flush.py` |
 | Unknown outputs after reset | none | none, RTL and placed netlist | none | `make xcheck` |
 | Block revision in status word 0 | ties kept, read as signals | 0x0400, 16 ties | 0x0300 | `scripts/check_revision.py` |
@@ -279,8 +287,8 @@ These stand:
   the byte 0x04 is checked by the RTL benches and the model's cases.
 - The sign-off's DRC of a design over 10,000 cells leaves out the kit's
   extra rules and the density check, as its notes say. `make antenna-strict`
-  is not part of `make signoff` or CI, and was not run on release 5.0's
-  layout.
+  (a strict copy of the kit's antenna deck) is not part of `make signoff` or
+  CI; on the released layout it passed (run 55).
 - The CI figure was taken on a busy machine; the plan of six jobs of two
   threads is sized for 15 quiet cores and was not timed alone.
 
@@ -301,6 +309,7 @@ fails before any checkout.
 | 2.1 | `74da0ce` | `v2.1` |
 | 3.0 | `cf55605` | `v3.0` |
 | 4.0 | `bea2dbf` | `v4.0` |
+| 5.0 | `4304467` | `v5.0` |
 
 ## Release notes, 1.0
 
