@@ -213,12 +213,13 @@ Each changed unit is proved equal to release 4.0's by ``make gated-proofs``
 (eight units, EQUAL), and ``gated-proofs-negative`` refutes the register
 block with its settings gate closed. ``make unit``, ``make bench`` (39
 runs), ``make mutant-proofs``, ``make front-end-proofs`` and ``make xcheck``
-pass. The sign-off's mutant check with the gates (``signoff run
-signoff/pna5.toml --only design,bench,coverage,mutants``) caught 29 of 30
-mutants and 19 of 20 in control logic, against bars of 26 and 14; the two
-survivors are ``u_power.header_sequence`` without reset (28) and the FFT's
-``run_start`` with ``~run_seen`` held at 0 (102), the known survivors of
-earlier releases.
+pass. The sign-off's mutant check with the gates caught 29 of 30 mutants
+and 19 of 20 in control logic, against bars of 26 and 14, both in a partial
+run on the working tree with the FFT's reset term and in run 52; the two
+survivors of run 52 are ``u_power.header_sequence`` without reset (27) and
+the FFT's ``run_start`` with ``~run_seen`` held at 0 (102), survivors of
+earlier releases that ``make mutant-proofs`` proves change no output of
+their unit.
 
 8 Coupling Bound
 ================
