@@ -150,10 +150,11 @@ netlist against the RTL, the checkout and dry run of releases 1.0.1, 2.0,
 the bench cases with release 4.0's and its bad inputs, the path classes' bad
 input, and the seeded crossing runs of the bench. `make ci` runs six targets
 at a time with two threads each, and the sign-off of the function with four,
-and `.ci/run` prints each target's time. From a clean clone of `f9bf945`
-it took 753 s (13 minutes), beside the sign-off of run 52 (load 13 at its
-end); its longest targets were the mutant proofs (607 s) and the FFT's
-proof against release 4.0 (507 s).
+and `.ci/run` prints each target's time. From a clean clone of `98cd179`
+with an empty HOME it took 761 s (13 minutes) with no other run on the
+machine (load 6 at its end, its own), and 753 s from `f9bf945` beside the
+sign-off of run 52; its longest targets are the mutant proofs and the FFT's
+proof against release 4.0 (about 600 and 500 s).
 
 | Target | What it does |
 |---|---|
@@ -289,8 +290,6 @@ These stand:
   extra rules and the density check, as its notes say. `make antenna-strict`
   (a strict copy of the kit's antenna deck) is not part of `make signoff` or
   CI; on the released layout it passed (run 55).
-- The CI figure was taken on a busy machine; the plan of six jobs of two
-  threads is sized for 15 quiet cores and was not timed alone.
 
 ## Releases
 
