@@ -42,7 +42,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical {u_metal_rev.u_bit*}]
 set_dont_touch [get_nets {metal_revision[*]}]
 
-synthesize -effort medium -stages $stages
+synthesize -effort max -stages $stages
 
 report_results
 report_cell_usage

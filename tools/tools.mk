@@ -83,3 +83,12 @@ unit_proof   = $(PYTHON) tools/eqcheck_unit.py --gatesyn $(GATESYN) --eqcheck $(
 # Simulation: file list with its plusargs, top module, seed (1 when not given). Four states from X, and the cell
 # models run without their specify blocks, which hold only zero delays and checks.
 sim_run      = $(POPPY) sim -f $(1) --top $(2) --seed $(or $(3),1) -nospecify --threads $(THREADS)
+
+# Timed simulation of a routed netlist: delays written by the timer from a Tcl script, then the simulator with
+# the file list's SDF, from X and with negative check limits, as the kit's macros need them. The cells' timing
+# checks report without making their flop unknown, so a flop that an edge meets inside its window keeps its old
+# or takes its new value, as a flop that resolves does, and each bit of a bus may settle its own way.
+STA           ?= sta
+sdf_run        = $(STA) -exit -no_init $(1)
+timed_sim_run  = $(POPPY) sim -f $(1) --top $(2) --seed 1 --timescale-override 1ns/1ps -neg_tchk +no_notifier \
+                 --threads $(THREADS)
