@@ -668,6 +668,60 @@ def case_reset_pair():
     return stimulus
 
 
+# ------------------------------------------------------------------
+# gains_timing: GAINS and BURST_LEN written just after a burst's
+# first sample
+# ------------------------------------------------------------------
+
+TIMING_LENGTH = 300
+TIMING_GAINS = (gains(1, 6), gains(8, 18))
+
+
+def case_gains_timing():
+    stimulus = start("gains_timing", 909)
+    model = stimulus.model
+    stimulus.config(write(pm.COEF_LO, COEF), write(pm.BURST_LEN, TIMING_LENGTH), write(pm.GAINS, TIMING_GAINS[1]))
+    stimulus.config(write(pm.CTRL, DETECT))
+    stimulus.offset = OFFSET_100K
+    stimulus.walk = 0.0006
+    stimulus.spur_rate = 0.012
+    stimulus.spur_depth = 0.02
+
+    # Each burst starts under one pair of gains, and its data beat of the other pair comes OFFSET lines after the
+    # first sample. At offset 0 the write ends just before the first sample, which takes it. The offsets fall, so
+    # that the first record to differ names the last offset at which a burst took the write.
+    def burst(offset, packet, length=TIMING_LENGTH):
+        stimulus.noise(200)
+        stimulus.preamble()
+        if offset == 0:
+            stimulus.packet(packet)
+        first = stimulus.line
+        taken = (model.regs.kp, model.regs.kf, model.regs.burst_len)
+        stimulus.carrier(max(1, offset - 1))
+        if offset > 0:
+            stimulus.packet(packet)
+            assert stimulus.line - 1 == first + offset
+        stimulus.carrier(length - max(1, offset - 1))
+        last = stimulus.line - 1
+        assert ("start", first) in model.markers, f"gains_timing: burst at line {first} not detected"
+        assert ("end", last) in model.markers, f"gains_timing: burst at line {first} does not end at {last}"
+        assert model.tracker.burst.kp == taken[0] and model.tracker.burst.kf == taken[1]
+        assert taken[2] == length
+
+    stimulus.noise(200)
+    for index, offset in enumerate([0, 40, 24] + list(range(20, 1, -1))):
+        burst(offset, write(pm.GAINS, TIMING_GAINS[index % 2]))
+
+    # BURST_LEN written after the first sample is used from the next burst
+    lengths = (TIMING_LENGTH, 120)
+    for index, offset in enumerate((2, 3, 4, 5, 6, 8)):
+        burst(offset, write(pm.BURST_LEN, lengths[(index + 1) % 2]), lengths[index % 2])
+    stimulus.noise(300)
+    stimulus.idle(400)
+    assert stimulus.ended_bursts() == 28, "gains_timing: a burst was missed"
+    return stimulus
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "config": case_config,
@@ -677,6 +731,7 @@ CASE_BUILDERS = {
     "stop_load": case_stop_load,
     "reset_core": case_reset_core,
     "reset_pair": case_reset_pair,
+    "gains_timing": case_gains_timing,
 }
 
 

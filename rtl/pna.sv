@@ -117,6 +117,8 @@ module pna #(
     logic [3:0]  kp;
     logic [4:0]  kf;
     logic [15:0] burst_len;
+    logic        gains_write;
+    logic        burst_len_write;
     logic [8:0]  decim;
     logic [14:0] set_m;
     logic [5:0]  norm_shift;
@@ -153,6 +155,8 @@ module pna #(
         .kp             (kp),
         .kf             (kf),
         .burst_len      (burst_len),
+        .gains_write    (gains_write),
+        .burst_len_write (burst_len_write),
         .decim          (decim),
         .set_m          (set_m),
         .norm_shift     (norm_shift),
@@ -182,6 +186,8 @@ module pna #(
     logic               trk_first;
     logic               trk_in_burst;
     logic               trk_last;
+    logic [3:0]         burst_kp;
+    logic [4:0]         burst_kf;
 
     pna_correlator #(.TAPS(TAPS)) u_correlator (
         .clk          (clk),
@@ -194,6 +200,10 @@ module pna #(
         .thresh       (thresh),
         .coef         (coef),
         .burst_len    (burst_len),
+        .kp           (kp),
+        .kf           (kf),
+        .gains_write  (gains_write),
+        .burst_len_write (burst_len_write),
         .pre_report   (pre_report),
         .c1_re        (c1_re),
         .c1_im        (c1_im),
@@ -201,7 +211,9 @@ module pna #(
         .c2_im        (c2_im),
         .trk_first    (trk_first),
         .trk_in_burst (trk_in_burst),
-        .trk_last     (trk_last)
+        .trk_last     (trk_last),
+        .burst_kp     (burst_kp),
+        .burst_kf     (burst_kf)
     );
 
     logic        est_valid;
@@ -275,8 +287,8 @@ module pna #(
         .trk_first     (trk_first),
         .trk_in_burst  (trk_in_burst),
         .trk_last      (trk_last),
-        .kp            (kp),
-        .kf            (kf),
+        .kp            (burst_kp),
+        .kf            (burst_kf),
         .est_valid     (est_valid),
         .est_phi_c     (est_phi_c),
         .est_f_pre     (est_f_pre),

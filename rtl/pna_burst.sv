@@ -201,6 +201,8 @@ module pna_burst #(
         end
     end
 
+    // A report that comes after the second run has ended does not stop the estimate. The new run loads theta1
+    // only 16 cycles after its report, so the estimate finishes on the phases of its own preamble.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             theta_valid  <= 1'b0;
@@ -210,13 +212,13 @@ module pna_burst #(
             phi_c        <= '0;
             offset_valid <= 1'b0;
         end else begin
-            theta_valid  <= theta2_done & ~pre_report;
+            theta_valid  <= theta2_done;
             delta        <= theta2 - theta1;
-            delta_valid  <= theta_valid & ~pre_report;
+            delta_valid  <= theta_valid;
             offset       <= OFFSET_WIDTH'(delta) * OFFSET_WIDTH'(OFFSET_GAIN);
             // theta1 loads only at the end of the first run, so it still holds the delta's value here
             phi_c        <= theta1 + 16'(delta >>> 1);
-            offset_valid <= delta_valid & ~pre_report;
+            offset_valid <= delta_valid;
         end
     end
 
@@ -225,13 +227,13 @@ module pna_burst #(
     // ------------------------------------------------------------------
 
     // The estimate is read only with est_valid. phi_c and offset then still hold the values of
-    // the cycle before, because theta1 and theta2 cannot change again before the next report,
-    // so they drive the outputs without a register of their own.
+    // the cycle before, because theta1 and theta2 cannot change again until 16 cycles after the
+    // next report, so they drive the outputs without a register of their own.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             est_valid <= 1'b0;
         end else begin
-            est_valid <= offset_valid & ~pre_report;
+            est_valid <= offset_valid;
         end
     end
 

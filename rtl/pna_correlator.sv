@@ -15,6 +15,10 @@ module pna_correlator #(
     input  logic [7:0]         thresh,
     input  logic [47:0]        coef,
     input  logic [15:0]        burst_len,
+    input  logic [3:0]         kp,
+    input  logic [4:0]         kf,
+    input  logic               gains_write,
+    input  logic               burst_len_write,
     output logic               pre_report,
     output logic signed [11:0] c1_re,
     output logic signed [11:0] c1_im,
@@ -22,7 +26,9 @@ module pna_correlator #(
     output logic signed [11:0] c2_im,
     output logic               trk_first,
     output logic               trk_in_burst,
-    output logic               trk_last
+    output logic               trk_last,
+    output logic [3:0]         burst_kp,
+    output logic [4:0]         burst_kf
 );
 
     // ------------------------------------------------------------------
@@ -94,6 +100,101 @@ module pna_correlator #(
             coef_active   <= coef[TAPS-1:0];
             thresh_active <= thresh;
             detect_active <= detect;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Burst settings of the sample in stage 9
+    // ------------------------------------------------------------------
+
+    // A burst takes KP, KF and BURST_LEN as they stood at its first sample, so stage 9 reads them as they were
+    // four edges earlier. A write whose data beat came just before the sample lands in the cycle after the
+    // sample's stage 2. None can land in the two cycles after that, because a sample ends any open packet and a
+    // write needs a header and a data beat, so the value four edges before stage 9 is the sample's own.
+    // Each write keeps the value it replaced for four edges. A register is written at most twice in four edges,
+    // since each write to it needs a packet of its own, so two held values cover it.
+    localparam int HOLD_EDGES = 4;
+
+    logic [1:0]  gains_valid;
+    logic [1:0]  gains_age [2];
+    logic [8:0]  gains_held [2];
+    logic [1:0]  length_valid;
+    logic [1:0]  length_age [2];
+    logic [15:0] length_held [2];
+    logic        hold_load;
+    logic        hold_clk;
+    logic [15:0] burst_len_taken;
+    logic [3:0]  kp_taken;
+    logic [4:0]  kf_taken;
+
+    assign hold_load = gains_write | burst_len_write | (|gains_valid) | (|length_valid);
+
+    pna_clock_gate u_hold_gate (
+        .clk     (clk),
+        .enable  (hold_load | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gains_valid  <= '0;
+            length_valid <= '0;
+            for (int h = 0; h < 2; h++) begin
+                gains_age[h]   <= '0;
+                gains_held[h]  <= '0;
+                length_age[h]  <= '0;
+                length_held[h] <= '0;
+            end
+        end else begin
+            for (int h = 0; h < 2; h++) begin
+                if (gains_valid[h]) begin
+                    gains_valid[h] <= gains_age[h] != 2'(HOLD_EDGES - 1);
+                    gains_age[h]   <= gains_age[h] + 2'd1;
+                end
+                if (length_valid[h]) begin
+                    length_valid[h] <= length_age[h] != 2'(HOLD_EDGES - 1);
+                    length_age[h]   <= length_age[h] + 2'd1;
+                end
+            end
+            if (gains_write) begin
+                if (!gains_valid[0]) begin
+                    gains_valid[0] <= 1'b1;
+                    gains_age[0]   <= '0;
+                    gains_held[0]  <= {kf, kp};
+                end else begin
+                    gains_valid[1] <= 1'b1;
+                    gains_age[1]   <= '0;
+                    gains_held[1]  <= {kf, kp};
+                end
+            end
+            if (burst_len_write) begin
+                if (!length_valid[0]) begin
+                    length_valid[0] <= 1'b1;
+                    length_age[0]   <= '0;
+                    length_held[0]  <= burst_len;
+                end else begin
+                    length_valid[1] <= 1'b1;
+                    length_age[1]   <= '0;
+                    length_held[1]  <= burst_len;
+                end
+            end
+        end
+    end
+
+    // The older of two held values is the one of four edges ago
+    always_comb begin
+        {kf_taken, kp_taken} = {kf, kp};
+        if (gains_valid[0] && (!gains_valid[1] || gains_age[0] > gains_age[1])) begin
+            {kf_taken, kp_taken} = gains_held[0];
+        end else if (gains_valid[1]) begin
+            {kf_taken, kp_taken} = gains_held[1];
+        end
+        burst_len_taken = burst_len;
+        if (length_valid[0] && (!length_valid[1] || length_age[0] > length_age[1])) begin
+            burst_len_taken = length_held[0];
+        end else if (length_valid[1]) begin
+            burst_len_taken = length_held[1];
         end
     end
 
@@ -374,7 +475,7 @@ module pna_correlator #(
 
     assign burst_start     = valid8 & candidate_peak & candidate_eligible & falling8;
     assign sample_in_burst = burst_active | burst_start;
-    assign sample_last     = burst_start ? (burst_len == 16'd1) : (burst_active & (remaining == 16'd1));
+    assign sample_last     = burst_start ? (burst_len_taken == 16'd1) : (burst_active & (remaining == 16'd1));
     assign sample_eligible = ~sample_in_burst & detect_active & (quiet >= HOLD_BITS'(TAPS - 1));
 
     logic first9;
@@ -404,7 +505,7 @@ module pna_correlator #(
                 candidate_half     <= half8;
                 burst_active       <= sample_in_burst & ~sample_last;
                 if (burst_start) begin
-                    remaining <= burst_len - 16'd1;
+                    remaining <= burst_len_taken - 16'd1;
                 end else if (burst_active) begin
                     remaining <= remaining - 16'd1;
                 end
@@ -422,7 +523,8 @@ module pna_correlator #(
     // ------------------------------------------------------------------
 
     // The sums stay until the next report, and the burst estimator reads C2 from them during its run.
-    // They are held at the width of a half sum and sign-extended at the ports.
+    // They are held at the width of a half sum and sign-extended at the ports. KP and KF of the burst are held
+    // with them for the tracker, which takes them at its event twelve cycles later, long before the next report.
     logic signed [HALF_WIDTH-1:0] report_half [4];
     logic                         report_clk;
 
@@ -446,8 +548,12 @@ module pna_correlator #(
             for (int s = 0; s < 4; s++) begin
                 report_half[s] <= '0;
             end
+            burst_kp <= '0;
+            burst_kf <= '0;
         end else if (burst_start) begin
             report_half <= candidate_half;
+            burst_kp    <= kp_taken;
+            burst_kf    <= kf_taken;
         end
     end
 

@@ -653,35 +653,28 @@ module pna_fft (
     // Twiddle and window ports
     // ------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            twiddle_men <= 1'b0;
-            twiddle_wen <= 1'b0;
-        end else begin
-            twiddle_men <= 1'b0;
-            twiddle_wen <= 1'b0;
-            if (tab_we && !tab_window) begin
-                twiddle_men <= 1'b1;
-                twiddle_wen <= 1'b1;
-            end else if (read_issue && transform) begin
-                twiddle_men <= 1'b1;
-            end
+    // The table macros keep their contents through a reset, so no register at their pins may change
+    // asynchronously. The strobes clear at the next edge instead, since tab_we, read_issue and dec_valid are 0
+    // in reset, and clock_enable holds the gate open while either strobe is 1.
+    always_ff @(posedge clk) begin
+        twiddle_men <= 1'b0;
+        twiddle_wen <= 1'b0;
+        if (tab_we && !tab_window) begin
+            twiddle_men <= 1'b1;
+            twiddle_wen <= 1'b1;
+        end else if (read_issue && transform) begin
+            twiddle_men <= 1'b1;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            window_men <= 1'b0;
-            window_wen <= 1'b0;
-        end else begin
-            window_men <= 1'b0;
-            window_wen <= 1'b0;
-            if (tab_we && tab_window) begin
-                window_men <= 1'b1;
-                window_wen <= 1'b1;
-            end else if (dec_valid && run) begin
-                window_men <= 1'b1;
-            end
+    always_ff @(posedge clk) begin
+        window_men <= 1'b0;
+        window_wen <= 1'b0;
+        if (tab_we && tab_window) begin
+            window_men <= 1'b1;
+            window_wen <= 1'b1;
+        end else if (dec_valid && run) begin
+            window_men <= 1'b1;
         end
     end
 
@@ -689,10 +682,8 @@ module pna_fft (
     assign group_load[TWIDDLE_ADDRESS] = (tab_we & ~tab_window) | (read_issue & transform);
     assign group_load[WINDOW_ADDRESS]  = (tab_we & tab_window) | (dec_valid & run);
 
-    always_ff @(posedge group_clk[TWIDDLE_ADDRESS] or negedge rst_n) begin
-        if (!rst_n) begin
-            twiddle_addr <= '0;
-        end else if (group_load[TWIDDLE_ADDRESS]) begin
+    always_ff @(posedge group_clk[TWIDDLE_ADDRESS]) begin
+        if (group_load[TWIDDLE_ADDRESS]) begin
             if (tab_we && !tab_window) begin
                 twiddle_addr <= tab_index;
             end else begin
@@ -701,10 +692,8 @@ module pna_fft (
         end
     end
 
-    always_ff @(posedge group_clk[WINDOW_ADDRESS] or negedge rst_n) begin
-        if (!rst_n) begin
-            window_addr <= '0;
-        end else if (group_load[WINDOW_ADDRESS]) begin
+    always_ff @(posedge group_clk[WINDOW_ADDRESS]) begin
+        if (group_load[WINDOW_ADDRESS]) begin
             if (tab_we && tab_window) begin
                 window_addr <= tab_index;
             end else begin
@@ -716,11 +705,8 @@ module pna_fft (
     // Table write data, on one gate for both tables
     assign group_load[TABLE_DATA] = tab_we;
 
-    always_ff @(posedge group_clk[TABLE_DATA] or negedge rst_n) begin
-        if (!rst_n) begin
-            twiddle_din <= '0;
-            window_din  <= '0;
-        end else if (group_load[TABLE_DATA]) begin
+    always_ff @(posedge group_clk[TABLE_DATA]) begin
+        if (group_load[TABLE_DATA]) begin
             if (tab_window) begin
                 window_din <= tab_data[15:0];
             end else begin
@@ -737,13 +723,15 @@ module pna_fft (
     // ------------------------------------------------------------------
 
     // The gate samples this in the cycle before the edge it opens. A flop still to change, an SRAM access or a
-    // read whose data must be caught next edge all keep the clock running.
+    // read whose data must be caught next edge all keep the clock running. The gate also opens while rst_n is
+    // low, so that the table strobes, which have no reset, leave their power-up value even when the reset is
+    // already low at the first edge.
     logic any_access;
 
     assign any_access = bank_men[0] | bank_men[1] | bank_men[2] | bank_men[3] | twiddle_men | window_men;
 
     assign clock_enable = (run ^ run_seen) | tab_we | (dec_valid & run) | (|collect_valid) | (state != IDLE)
-                        | bin_valid | any_access;
+                        | bin_valid | any_access | ~rst_n;
 
 `ifndef SYNTHESIS
     // ------------------------------------------------------------------

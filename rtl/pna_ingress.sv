@@ -138,32 +138,39 @@ module pna_ingress (
 
     always_ff @(posedge decode_clk or negedge rst_n) begin
         if (!rst_n) begin
-            command        <= '0;
-            address        <= '0;
-            index          <= '0;
-            write_data     <= '0;
-            cfg_reg_addr   <= '0;
-            cfg_tab_window <= 1'b0;
-            cfg_tab_index  <= '0;
+            command      <= '0;
+            address      <= '0;
+            index        <= '0;
+            cfg_reg_addr <= '0;
         end else if (!sample_beat && config_beat && !discarding) begin
             if (!in_packet) begin
                 // header
                 command <= beat_command;
                 address <= beat_data[15:0];
                 index   <= beat_data[7:0];
-            end else begin
-                // data beat
-                if (command == CMD_REGISTER) begin
-                    cfg_reg_addr <= address;
-                    write_data   <= beat_data;
-                    address      <= address + 16'd1;
-                end
-                if ((command == CMD_TWIDDLE) || (command == CMD_WINDOW)) begin
-                    cfg_tab_window <= (command == CMD_WINDOW);
-                    cfg_tab_index  <= index;
-                    write_data     <= beat_data;
-                    index          <= index + 8'd1;
-                end
+            end else if (command == CMD_REGISTER) begin
+                // register data beat
+                cfg_reg_addr <= address;
+                address      <= address + 16'd1;
+            end else if ((command == CMD_TWIDDLE) || (command == CMD_WINDOW)) begin
+                // table data beat
+                index <= index + 8'd1;
+            end
+        end
+    end
+
+    // Table entry and write word
+    // No reset here: these feed the table port, and a reset that cleared them between the write strobe and the
+    // macro's edge would write another entry.
+    always_ff @(posedge decode_clk) begin
+        if (!sample_beat && config_beat && !discarding && in_packet) begin
+            if (command == CMD_REGISTER) begin
+                write_data <= beat_data;
+            end
+            if ((command == CMD_TWIDDLE) || (command == CMD_WINDOW)) begin
+                cfg_tab_window <= (command == CMD_WINDOW);
+                cfg_tab_index  <= index;
+                write_data     <= beat_data;
             end
         end
     end

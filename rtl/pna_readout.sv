@@ -4,7 +4,7 @@
 
 module pna_readout #(
     // Raised with each new set of base layers
-    parameter logic [7:0] BASE_REVISION = 8'h04
+    parameter logic [7:0] BASE_REVISION = 8'h05
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -22,15 +22,17 @@ module pna_readout #(
     /* verilator lint_on UNUSEDSIGNAL */
     output logic        record_dropped,
 
-    // Status record
+    // Status record. Bits that the registers do not implement are rebuilt as 0, not stored.
     input  logic        cfg_status_req,
     input  logic [7:0]  metal_revision,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0] stat_word1,
     input  logic [63:0] stat_word2,
     input  logic [63:0] stat_word3,
     input  logic [63:0] stat_word4,
     input  logic [63:0] stat_word5,
     input  logic [63:0] stat_word6,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Spectrum drain
     input  logic        spec_valid,
@@ -45,7 +47,10 @@ module pna_readout #(
     output logic [63:0] fifo_word,
     output logic        fifo_last,
     input  logic        fifo_full,
+    // No packet waits for room in the FIFO, so the level is unused
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [4:0]  fifo_level,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        fifo_flush
 );
 
@@ -56,9 +61,6 @@ module pna_readout #(
 
     localparam logic [7:0] TYPE_RECORD = 8'hB7;
     localparam logic [7:0] TYPE_STATUS = 8'hC5;
-
-    // A status record is sent only with room for all seven words, so that it is built in seven consecutive cycles
-    localparam logic [4:0] STATUS_LEVEL = 5'd9;
 
     // ------------------------------------------------------------------
     // Record queue
@@ -140,6 +142,7 @@ module pna_readout #(
     logic [1:0]  packet;
     logic [2:0]  word_index;
     logic        status_pending;
+    logic        status_take;
     logic        flush_armed;
     logic        abandon;
     logic        push_ok;
@@ -151,6 +154,44 @@ module pna_readout #(
     assign push_ok           = ~fifo_full & ~fifo_flush;
     assign spec_ready        = (packet == SPECTRUM) & push_ok;
     assign record_word0_push = (packet == RECORD) & push_ok & (word_index == 3'd0);
+    assign status_take       = (packet == STATUS) & push_ok & (word_index == 3'd1);
+
+    // ------------------------------------------------------------------
+    // Status snapshot
+    // ------------------------------------------------------------------
+
+    // The record is built in the cycle that pushes word 1, which leaves straight from the registers. Words 2 to 6
+    // are taken at that edge and leave from here as the FIFO takes them, so that all six hold one state of the
+    // registers and counters whatever the host's pace.
+    logic        status_clk;
+    logic [24:0] status_burst;
+    logic [23:0] status_set;
+    logic [53:0] status_norm;
+    logic [15:0] status_coef_high;
+    logic [63:0] status_counters;
+
+    pna_clock_gate u_status_gate (
+        .clk     (clk),
+        .enable  (status_take | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (status_clk)
+    );
+
+    always_ff @(posedge status_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_burst     <= '0;
+            status_set       <= '0;
+            status_norm      <= '0;
+            status_coef_high <= '0;
+            status_counters  <= '0;
+        end else begin
+            status_burst     <= {stat_word2[47:32], stat_word2[12:8], stat_word2[3:0]};
+            status_set       <= {stat_word3[46:32], stat_word3[8:0]};
+            status_norm      <= {stat_word4[63:16], stat_word4[5:0]};
+            status_coef_high <= stat_word5[15:0];
+            status_counters  <= stat_word6;
+        end
+    end
 
     always_comb begin
         fifo_push     = 1'b0;
@@ -179,11 +220,11 @@ module pna_readout #(
                 case (word_index)
                     3'd0:    fifo_word = {TYPE_STATUS, 40'd0, BASE_REVISION, metal_revision};
                     3'd1:    fifo_word = stat_word1;
-                    3'd2:    fifo_word = stat_word2;
-                    3'd3:    fifo_word = stat_word3;
-                    3'd4:    fifo_word = stat_word4;
-                    3'd5:    fifo_word = stat_word5;
-                    default: fifo_word = stat_word6;
+                    3'd2:    fifo_word = {16'd0, status_burst[24:9], 19'd0, status_burst[8:4], 4'd0, status_burst[3:0]};
+                    3'd3:    fifo_word = {17'd0, status_set[23:9], 23'd0, status_set[8:0]};
+                    3'd4:    fifo_word = {status_norm[53:6], 10'd0, status_norm[5:0]};
+                    3'd5:    fifo_word = {48'd0, status_coef_high};
+                    default: fifo_word = status_counters;
                 endcase
                 packet_end = push_ok & fifo_last;
             end
@@ -210,8 +251,12 @@ module pna_readout #(
             drain_abort     <= abandon & (packet == SPECTRUM);
             host_reset_seen <= abandon;
 
+            // A record answers every request up to the cycle that builds it, and one abandoned before then is
+            // not sent again
             if (cfg_status_req) begin
                 status_pending <= 1'b1;
+            end else if (status_take || (abandon && packet == STATUS && word_index <= 3'd1)) begin
+                status_pending <= 1'b0;
             end
 
             if (abandon || packet_end) begin
@@ -220,11 +265,8 @@ module pna_readout #(
             end else if (packet == IDLE && !fifo_flush) begin
                 if (queue_count != 3'd0) begin
                     packet <= RECORD;
-                end else if (status_pending && fifo_level <= STATUS_LEVEL) begin
+                end else if (status_pending) begin
                     packet <= STATUS;
-                    if (!cfg_status_req) begin
-                        status_pending <= 1'b0;
-                    end
                 end else if (spec_valid) begin
                     packet <= SPECTRUM;
                 end
@@ -253,7 +295,7 @@ module pna_readout #(
     end
 
     // ------------------------------------------------------------------
-    // Record format
+    // Record formats
     // ------------------------------------------------------------------
 
 `ifndef SYNTHESIS
@@ -261,6 +303,12 @@ module pna_readout #(
     record_unstored_bits: assert property (@(posedge clk) disable iff (!rst_n)
         rec_push |-> rec_word1[63:60] == {4{rec_word1[59]}} && rec_word2[31:16] == 16'd0 && rec_word3[63:46] == 18'd0
                      && rec_word4[63:32] == 32'd0);
+
+    // Bits that the snapshot does not store must be 0
+    status_unstored_bits: assert property (@(posedge clk) disable iff (!rst_n)
+        status_take |-> stat_word2[63:48] == 16'd0 && stat_word2[31:13] == 19'd0 && stat_word2[7:4] == 4'd0
+                        && stat_word3[63:47] == 17'd0 && stat_word3[31:9] == 23'd0
+                        && stat_word4[15:6] == 10'd0 && stat_word5[63:16] == 48'd0);
 `endif
 
 endmodule

@@ -21,6 +21,8 @@ module pna_regs (
     output logic [3:0]  kp,
     output logic [4:0]  kf,
     output logic [15:0] burst_len,
+    output logic        gains_write,
+    output logic        burst_len_write,
     output logic [8:0]  decim,
     output logic [14:0] set_m,
     output logic [5:0]  norm_shift,
@@ -90,7 +92,9 @@ module pna_regs (
     logic settings_clk;
     logic register_clk;
 
-    assign write_accepted = cfg_reg_we & ~write_refused;
+    assign write_accepted  = cfg_reg_we & ~write_refused;
+    assign gains_write     = write_accepted & (cfg_reg_addr == ADDR_GAINS);
+    assign burst_len_write = write_accepted & (cfg_reg_addr == ADDR_BURST_LEN);
 
     // Control and settings
     // The gates of this block take the write strobe, since the write checks are too deep for their enable paths,
@@ -179,21 +183,20 @@ module pna_regs (
     // ------------------------------------------------------------------
 
     logic table_dropped;
+    logic run_held;
 
-    assign table_dropped = cfg_tab_we & run;
+    assign table_dropped = cfg_tab_we & run_held;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tab_we     <= 1'b0;
-            tab_window <= 1'b0;
-            tab_index  <= '0;
-            tab_data   <= '0;
-        end else begin
-            tab_we     <= cfg_tab_we & ~run;
-            tab_window <= cfg_tab_window;
-            tab_index  <= cfg_tab_index;
-            tab_data   <= cfg_tab_data;
-        end
+    // No reset here, so that an entry reaches the table port whole or not at all. tab_we clears at the first
+    // edge of a reset, as cfg_tab_we is then 0. RUN is read through a copy without reset, because RUN clearing
+    // at a reset would otherwise let a write that RUN drops reach the port. A table beat comes at least one cycle
+    // after a write to RUN lands, so the copy is never late for it.
+    always_ff @(posedge clk) begin
+        run_held   <= run;
+        tab_we     <= cfg_tab_we & ~run_held;
+        tab_window <= cfg_tab_window;
+        tab_index  <= cfg_tab_index;
+        tab_data   <= cfg_tab_data;
     end
 
     // ------------------------------------------------------------------

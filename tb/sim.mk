@@ -31,10 +31,13 @@ SEEDS_CMD  := for test in $(SEEDED); do for seed in $(SEEDS); do \
                 if [ $$test = reset_both ]; then rand="+verilator+rand+reset+2 +verilator+seed+$$((seed + 5))"; \
                 else rand=""; fi; echo "+test=$$test +seed=$$seed $$rand"; done; done
 
+# Cases that design.json does not list, run here and in CI before the seeded runs
+CASE_RUNS  := gains_timing
+
 VFLAGS     := --binary --timing -O2 --top-module pna_tb --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
               +define+FUNCTIONAL --build-jobs $(THREADS) -j $(THREADS) --Mdir $(BENCH_DIR)/obj -o ../Vpna_tb
 
-.PHONY: bench bench-seeds bench-one bench-build
+.PHONY: bench bench-seeds bench-cases bench-one bench-build
 
 bench-build: $(BENCH_BIN)
 
@@ -58,8 +61,8 @@ bench: $(BENCH_BIN)
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed; }
 
-# The seeded runs alone
-bench-seeds: $(BENCH_BIN)
+# The seeded runs alone, after the cases outside design.json
+bench-seeds: $(BENCH_BIN) bench-cases
 	@$(SEEDS_CMD) | { failed=0; while read -r args; do \
 	  name=$$(echo "$$args" | sed -e 's/^+test=\([^ ]*\) +seed=\([0-9]*\).*/\1_s\2/'); \
 	  $(BENCH_BIN) $$args +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
@@ -67,6 +70,16 @@ bench-seeds: $(BENCH_BIN)
 	  printf '%-18s %s\n' "$$name" "$${verdict:-NO VERDICT}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed; }
+
+# The cases outside design.json, each with the error lines of a failed run
+bench-cases: $(BENCH_BIN)
+	@failed=0; for test in $(CASE_RUNS); do \
+	  $(BENCH_BIN) +test=$$test +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_DIR)/$$test.log | tail -1); \
+	  printf '%-18s %s\n' "$$test" "$${verdict:-NO VERDICT}"; \
+	  if [ "$$verdict" != "BENCH PASS" ]; then grep '^ERROR' $(BENCH_DIR)/$$test.log | head -10; \
+	    grep -E '^SUMMARY (test|failed)' $(BENCH_DIR)/$$test.log; failed=1; fi; \
+	done; exit $$failed
 
 # One run: make -f tb/sim.mk bench-one TEST=NAME
 bench-one: $(BENCH_BIN)

@@ -18,6 +18,8 @@ module pna_record_path #(
     input  logic [7:0]         thresh,
     input  logic [47:0]        coef,
     input  logic [15:0]        burst_len,
+    input  logic               gains_write,
+    input  logic               burst_len_write,
     output logic               pre_report,
     output logic signed [11:0] c1_re,
     output logic signed [11:0] c1_im,
@@ -73,6 +75,8 @@ module pna_record_path #(
 );
 
     logic [63:0] rec_word0;
+    logic [3:0]  burst_kp;
+    logic [4:0]  burst_kf;
 
     pna_correlator #(.TAPS(TAPS)) u_correlator (
         .clk          (clk),
@@ -85,6 +89,10 @@ module pna_record_path #(
         .thresh       (thresh),
         .coef         (coef),
         .burst_len    (burst_len),
+        .kp           (kp),
+        .kf           (kf),
+        .gains_write  (gains_write),
+        .burst_len_write (burst_len_write),
         .pre_report   (pre_report),
         .c1_re        (c1_re),
         .c1_im        (c1_im),
@@ -92,7 +100,9 @@ module pna_record_path #(
         .c2_im        (c2_im),
         .trk_first    (trk_first),
         .trk_in_burst (trk_in_burst),
-        .trk_last     (trk_last)
+        .trk_last     (trk_last),
+        .burst_kp     (burst_kp),
+        .burst_kf     (burst_kf)
     );
 
     pna_tracker #(.TAPS(TAPS)) u_tracker (
@@ -105,8 +115,8 @@ module pna_record_path #(
         .trk_first     (trk_first),
         .trk_in_burst  (trk_in_burst),
         .trk_last      (trk_last),
-        .kp            (kp),
-        .kf            (kf),
+        .kp            (burst_kp),
+        .kf            (burst_kf),
         .est_valid     (est_valid),
         .est_phi_c     (est_phi_c),
         .est_f_pre     (est_f_pre),

@@ -6,8 +6,12 @@
 
 Each .vec line is one clock cycle of stage-1 input and settings, followed by the expected flags of that sample
 (first, in burst, last).  Each .rep line is one expected preamble report: the input cycle of the burst's first
-sample and C1 re, C1 im, C2 re, C2 im of the peak window.  Settings change only in gaps of more than 16 idle
-cycles, so no case depends on the order left free by the interface specification.
+sample, C1 re, C1 im, C2 re, C2 im of the peak window, and the KP and KF that the burst hands to the tracker.
+Settings change only in gaps of more than 16 idle cycles, so no case depends on the order left free by the
+interface specification, except BURST_LEN, KP and KF in the length cases.  A burst takes them as they stand in the
+cycle after its first sample's input cycle, where a write whose data beat came just before the sample lands.  The
+interface cannot change them in the two cycles after that, so the length cases change them one cycle after a first
+sample or four or more cycles after, and never in between.
 """
 
 import os
@@ -29,9 +33,10 @@ def quantize(value):
 
 
 def model(taps, cycles):
-    """cycles: list of dicts with valid, i, q, detect, thresh, coef, burst_len."""
+    """cycles: list of dicts with valid, i, q, detect, thresh, coef, burst_len, kp, kf."""
     half = taps // 2
     samples = [c for c in cycles if c["valid"]]
+    sample_cycle = [index for index, c in enumerate(cycles) if c["valid"]]
     count = len(samples)
     window = [(0, 0)] * taps
     power = []
@@ -60,14 +65,15 @@ def model(taps, cycles):
         previous = power[n - 1] if n > 0 else 0
         if eligible and above[n] and power[n] >= previous and power[n] > power[n + 1]:
             start = n + 1
-            length = samples[start]["burst_len"]
+            taken = cycles[sample_cycle[start] + 1]
+            length = taken["burst_len"]
             stop = min(start + length - 1, count - 1)
             first[start] = 1
             for m in range(start, stop + 1):
                 in_burst[m] = 1
             if start + length - 1 <= count - 1:
                 last[stop] = 1
-            reports.append((start, sums[n]))
+            reports.append((start, sums[n], taken["kp"], taken["kf"]))
             burst_end = start + length - 1
             n = burst_end + 1
             continue
@@ -86,7 +92,7 @@ class Stream:
         self.bubble_rate = bubble_rate
         self.cycles = []
         self.ends = []
-        self.settings = {"detect": 1, "thresh": 0xC0, "coef": 0, "burst_len": 64}
+        self.settings = {"detect": 1, "thresh": 0xC0, "coef": 0, "burst_len": 64, "kp": 4, "kf": 10}
 
     def cycle(self, valid, i=0, q=0):
         entry = dict(self.settings)
@@ -172,11 +178,26 @@ def build(case, taps, seed):
         s.configure(burst_len=300)
         s.preamble(0x7000, -0x7000)
         s.noise(400, 4000)
+    elif case == "length":
+        # BURST_LEN, KP and KF written one cycle after a first sample are taken, four or more cycles after they are
+        # not. The last rows change the gains alone.
+        s.configure(coef=coef, thresh=255)
+        rows = ((2, 50, 1), (2, 50, 4), (2, 50, 5), (2, 50, 6), (2, 50, 7), (2, 50, 8),
+                (1, 50, 4), (1, 50, 5), (1, 50, 7), (1, 3, 1), (50, 1, 4), (50, 1, 1),
+                (20, 20, 1), (20, 20, 4), (20, 20, 5), (20, 20, 6), (20, 20, 7), (20, 20, 8), (20, 20, 12))
+        for row, (base, written, delay) in enumerate(rows):
+            s.configure(burst_len=base, kp=row % 16, kf=31 - row % 16)
+            s.noise(40, 2000)
+            s.preamble(0x7000, -0x3000)
+            for k in range(delay):
+                s.sample(s.rng.randint(-2000, 2000), s.rng.randint(-2000, 2000))
+            s.settings.update(burst_len=written, kp=(row + 7) % 16, kf=16 + row % 16)
+            s.noise(60 + taps, 2000)
     elif case == "random":
         s.bubble_rate = 0.3
         for block in range(30):
             s.configure(coef=rng.getrandbits(48), thresh=rng.randint(0, 255),
-                        burst_len=rng.choice([1, 2, 3, taps, 50, 100]))
+                        burst_len=rng.choice([1, 2, 3, taps, 50, 100]), kp=block % 16, kf=16 + block * 7 % 16)
             for _ in range(6):
                 s.noise(rng.randint(0, 3 * taps), rng.choice([0, 2000, 8000, 32767]))
                 if rng.random() < 0.7:
@@ -191,7 +212,7 @@ def write(case, taps, seed):
     cycles, ends = build(case, taps, seed)
     first, in_burst, last, reports = model(taps, cycles)
     if case == "directed":
-        print("  preamble ends", ends, "reported peaks", [start - 1 for start, _ in reports])
+        print("  preamble ends", ends, "reported peaks", [report[0] - 1 for report in reports])
     name = f"{case}_t{taps}"
     os.makedirs(OUT_DIR, exist_ok=True)
     sample_cycle = [index for index, c in enumerate(cycles) if c["valid"]]
@@ -204,11 +225,12 @@ def write(case, taps, seed):
                 flags = (first[n], in_burst[n], last[n])
                 n += 1
             out.write(f"{c['valid']:x} {c['i']:04x} {c['q']:04x} {c['detect']:x} {c['thresh']:02x} "
-                      f"{c['coef']:012x} {c['burst_len']:04x} {flags[0]:x} {flags[1]:x} {flags[2]:x}\n")
+                      f"{c['coef']:012x} {c['burst_len']:04x} {c['kp']:x} {c['kf']:02x} "
+                      f"{flags[0]:x} {flags[1]:x} {flags[2]:x}\n")
     with open(os.path.join(OUT_DIR, name + ".rep"), "w") as out:
         out.write(HEADER)
-        for start, sums in reports:
-            out.write(f"{sample_cycle[start]} {sums[0]} {sums[1]} {sums[2]} {sums[3]}\n")
+        for start, sums, kp, kf in reports:
+            out.write(f"{sample_cycle[start]} {sums[0]} {sums[1]} {sums[2]} {sums[3]} {kp} {kf}\n")
     print(f"{name}: {len(cycles)} cycles, {len(sample_cycle)} samples, {len(reports)} reports, "
           f"{sum(last)} burst ends")
 
@@ -217,4 +239,5 @@ if __name__ == "__main__":
     for taps in (24, 32, 48):
         write("directed", taps, 11 + taps)
         write("random", taps, 101 + taps)
+        write("length", taps, 201 + taps)
     sys.exit(0)

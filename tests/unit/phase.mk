@@ -10,11 +10,13 @@ UNIT_BUILD ?= build/unit
 VERILATOR  ?= verilator
 VFLAGS     := --binary --timing -Wno-fatal -j 4
 GATE_FILES := tests/unit/sg13g2_slgcp_1.v rtl/pna_clock_gate.sv
+CASES      := tests/cases
+SPACINGS   := 31 32 33 34 35 36 48
 
-.PHONY: all lint cordic cordic_atan2 unwrap divider tracker tracker_saturate four-state tracker-wrap-negative
+.PHONY: all lint cordic cordic_atan2 unwrap divider tracker tracker_saturate estimate four-state tracker-wrap-negative
 .DELETE_ON_ERROR:
 
-all: lint cordic cordic_atan2 unwrap divider tracker tracker_saturate four-state
+all: lint cordic cordic_atan2 unwrap divider tracker tracker_saturate estimate four-state
 
 # ------------------------------------------------------------------
 # Lint
@@ -46,6 +48,10 @@ $(UNIT_BUILD)/tracker/sim: $(GATE_FILES) rtl/pna_tracker.sv rtl/pna_divider.sv t
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --top-module pna_tracker_tb -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
 
+$(UNIT_BUILD)/estimate/sim: $(GATE_FILES) rtl/pna_burst.sv rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_estimate_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VFLAGS) --top-module pna_estimate_tb -Mdir $(@D) -o sim $^ > $(@D).log 2>&1 || (cat $(@D).log; false)
+
 # ------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------
@@ -74,6 +80,10 @@ tracker: $(UNIT_BUILD)/tracker/sim
 tracker_saturate: $(UNIT_BUILD)/tracker/sim
 	$< +scenario=saturate
 
+# A load followed by the next burst 31 to 48 cycles later, through the estimator and the tracker
+estimate: $(UNIT_BUILD)/estimate/sim
+	$(foreach d,$(SPACINGS),$< +case=$(CASES)/unit_estimate/spacing_$(d) &&) true
+
 # ------------------------------------------------------------------
 # Four states
 # ------------------------------------------------------------------
@@ -81,8 +91,9 @@ tracker_saturate: $(UNIT_BUILD)/tracker/sim
 CORDIC_FILES     := rtl/pna_cordic.sv tests/unit/pna_cordic_tb.sv
 TRACKER_FILES    := $(GATE_FILES) rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_tracker_tb.sv
 TRACKER_SEEDS    := 1 2 3
+ESTIMATE_FILES   := $(GATE_FILES) rtl/pna_burst.sv rtl/pna_tracker.sv rtl/pna_divider.sv tests/unit/pna_estimate_tb.sv
 FOUR_STATE_CASES := cordic cordic_atan2 unwrap divider $(foreach seed,$(TRACKER_SEEDS),tracker_random_seed$(seed)) \
-                    tracker_directed tracker_wrap tracker_saturate
+                    tracker_directed tracker_wrap tracker_saturate $(foreach d,$(SPACINGS),estimate_spacing$(d))
 
 four-state:
 	@$(call four_state_case,cordic,pna_cordic_tb,1,$(CORDIC_FILES))
@@ -95,6 +106,8 @@ four-state:
 	@$(call four_state_case,tracker_directed,pna_tracker_tb,1,$(TRACKER_FILES) +scenario=directed)
 	@$(call four_state_case,tracker_wrap,pna_tracker_tb,1,$(TRACKER_FILES) +scenario=wrap)
 	@$(call four_state_case,tracker_saturate,pna_tracker_tb,1,$(TRACKER_FILES) +scenario=saturate)
+	@$(foreach d,$(SPACINGS),$(call four_state_case,estimate_spacing$(d),pna_estimate_tb,1,$(ESTIMATE_FILES) \
+	  +case=$(CASES)/unit_estimate/spacing_$(d)) &&) true
 	$(call four_state_judge,$(FOUR_STATE_CASES))
 
 # ------------------------------------------------------------------

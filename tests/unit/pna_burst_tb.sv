@@ -145,7 +145,8 @@ module pna_burst_tb #(
             repeat (k % 5) @(posedge clk);
         end
 
-        // a new report restarts the estimator, at every point of its run
+        // a new report restarts the estimator, at every point of its run, and one after the second run has ended
+        // leaves the estimate before it to finish first
         for (int gap = 1; gap <= 35; gap++) begin
             vector_t first;
             vector_t second;
@@ -161,7 +162,12 @@ module pna_burst_tb #(
                 end
             end
             report(second);
-            expect_estimate(second, 1);
+            if (gap >= 31 && gap <= 34) begin
+                expect_estimate(first, gap + 2);
+                expect_estimate(second, 36 - gap);
+            end else begin
+                expect_estimate(second, 1);
+            end
         end
 
         // Run clock closed while idle, and open on every edge in scan, where a report still gives its estimate

@@ -19,6 +19,10 @@ module pna_correlator_tb #(
     logic [7:0]         thresh = '0;
     logic [47:0]        coef = '0;
     logic [15:0]        burst_len = 16'd1;
+    logic [3:0]         kp = 4'd4;
+    logic [4:0]         kf = 5'd10;
+    logic               gains_write = 1'b0;
+    logic               burst_len_write = 1'b0;
     logic               pre_report;
     logic signed [11:0] c1_re;
     logic signed [11:0] c1_im;
@@ -27,6 +31,8 @@ module pna_correlator_tb #(
     logic               trk_first;
     logic               trk_in_burst;
     logic               trk_last;
+    logic [3:0]         burst_kp;
+    logic [4:0]         burst_kf;
 
     pna_correlator #(.TAPS(TAPS)) dut (.*);
 
@@ -44,6 +50,8 @@ module pna_correlator_tb #(
         logic [7:0]  thresh;
         logic [47:0] coef;
         logic [15:0] burst_len;
+        logic [3:0]  kp;
+        logic [4:0]  kf;
         logic [2:0]  flags;
     } vector_t;
 
@@ -53,6 +61,8 @@ module pna_correlator_tb #(
         int c1_im;
         int c2_re;
         int c2_im;
+        int kp;
+        int kf;
     } report_t;
 
     vector_t vectors [$];
@@ -75,9 +85,9 @@ module pna_correlator_tb #(
             if (line[0] == "#") begin
                 continue;
             end
-            fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h", v.valid, v.i, v.q, v.detect, v.thresh, v.coef,
-                             v.burst_len, first, in_burst, last);
-            if (fields == 10) begin
+            fields = $sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h %h", v.valid, v.i, v.q, v.detect, v.thresh,
+                             v.coef, v.burst_len, v.kp, v.kf, first, in_burst, last);
+            if (fields == 12) begin
                 v.flags = {first, in_burst, last};
                 vectors.push_back(v);
             end else if (fields > 0) begin
@@ -93,8 +103,9 @@ module pna_correlator_tb #(
             if (line[0] == "#") begin
                 continue;
             end
-            fields = $sscanf(line, "%d %d %d %d %d", r.cycle, r.c1_re, r.c1_im, r.c2_re, r.c2_im);
-            if (fields == 5) begin
+            fields = $sscanf(line, "%d %d %d %d %d %d %d", r.cycle, r.c1_re, r.c1_im, r.c2_re, r.c2_im, r.kp,
+                             r.kf);
+            if (fields == 7) begin
                 reports.push_back(r);
             end else if (fields > 0) begin
                 $fatal(1, "UNIT FAIL: bad line in %s.rep", prefix);
@@ -113,6 +124,7 @@ module pna_correlator_tb #(
     int    first_count = 0;
     int    last_count = 0;
     int    lead_min = 1000;
+    int    gains_checked = 0;
     string prefix;
 
     // ------------------------------------------------------------------
@@ -167,6 +179,12 @@ module pna_correlator_tb #(
         #1;
         rst_n = 1'b1;
 
+        // The register block raises a write strobe in the cycle before the setting changes
+        if (vectors.size() != 0) begin
+            gains_write     = {vectors[0].kf, vectors[0].kp} != {kf, kp};
+            burst_len_write = vectors[0].burst_len != burst_len;
+        end
+
         for (int c = 0; c < vectors.size() + FLAG_LATENCY + 4; c++) begin
             @(posedge clk);
             #1;
@@ -178,8 +196,17 @@ module pna_correlator_tb #(
                 thresh    = vectors[c].thresh;
                 coef      = vectors[c].coef;
                 burst_len = vectors[c].burst_len;
+                kp        = vectors[c].kp;
+                kf        = vectors[c].kf;
             end else begin
                 smp_valid = 1'b0;
+            end
+            if (c + 1 < vectors.size()) begin
+                gains_write     = {vectors[c + 1].kf, vectors[c + 1].kp} != {vectors[c].kf, vectors[c].kp};
+                burst_len_write = vectors[c + 1].burst_len != vectors[c].burst_len;
+            end else begin
+                gains_write     = 1'b0;
+                burst_len_write = 1'b0;
             end
 
             // flags of the sample driven FLAG_LATENCY cycles ago
@@ -197,6 +224,22 @@ module pna_correlator_tb #(
             end
             first_count += int'(trk_first);
             last_count  += int'(trk_last);
+
+            // gains of the burst as the tracker takes them with its first sample
+            if (trk_first) begin
+                if (report_index == 0 || reports[report_index - 1].cycle != c - FLAG_LATENCY) begin
+                    errors++;
+                    $display("cycle %0d: first sample of input cycle %0d without its report", c, c - FLAG_LATENCY);
+                end else if (int'(burst_kp) != reports[report_index - 1].kp ||
+                             int'(burst_kf) != reports[report_index - 1].kf) begin
+                    errors++;
+                    $display("cycle %0d: gains KP %0d KF %0d, expected KP %0d KF %0d for input cycle %0d", c,
+                             burst_kp, burst_kf, reports[report_index - 1].kp, reports[report_index - 1].kf,
+                             c - FLAG_LATENCY);
+                end else begin
+                    gains_checked++;
+                end
+            end
 
             // report contents and lead on the event
             if (pre_report) begin
@@ -235,8 +278,12 @@ module pna_correlator_tb #(
             errors++;
             $display("%0d reports seen, %0d expected", report_index, reports.size());
         end
-        $display("reports %0d, burst starts %0d, burst ends %0d, report lead %0d cycles", report_index, first_count,
-                 last_count, lead_min);
+        if (gains_checked != reports.size()) begin
+            errors++;
+            $display("gains of %0d bursts matched, %0d expected", gains_checked, reports.size());
+        end
+        $display("reports %0d, burst starts %0d, burst ends %0d, gains matched %0d, report lead %0d cycles",
+                 report_index, first_count, last_count, gains_checked, lead_min);
         if (errors != 0) begin
             $fatal(1, "UNIT FAIL: pna_correlator TAPS=%0d %s, %0d errors", TAPS, prefix, errors);
         end

@@ -12,7 +12,7 @@ module pna_readout_tb #(
 
     localparam logic [63:0] ABORT_WORD    = {8'hAB, 56'd0};
     localparam logic [7:0]  STATUS_TYPE   = 8'hC5;
-    localparam logic [7:0]  BASE_REVISION = 8'h04;
+    localparam logic [7:0]  BASE_REVISION = 8'h05;
     localparam time         HOST_HALF     = 5000;
     localparam time         MIN_RESET     = 40000;
 
@@ -198,6 +198,9 @@ module pna_readout_tb #(
     // ------------------------------------------------------------------
 
     bit        sources_on   = 1'b0;
+    bit        directed_record   = 1'b0;
+    bit        directed_status   = 1'b0;
+    bit        directed_spectrum = 1'b0;
     int        record_rate  = 20;
     int        status_rate  = 200;
     int        spectrum_gap = 50;
@@ -217,7 +220,7 @@ module pna_readout_tb #(
         end else begin
             rec_push       <= 1'b0;
             cfg_status_req <= 1'b0;
-            if (sources_on && $urandom_range(999) < record_rate) begin
+            if ((sources_on && $urandom_range(999) < record_rate) || directed_record) begin
                 rec_push    <= 1'b1;
                 rec_word[0] <= {8'hB7, 4'd0, 4'($urandom), 24'($urandom), 16'(record_count), 8'd0};
                 rec_word[1] <= {32'(signed'(28'($urandom))), 32'(serial)};
@@ -227,13 +230,21 @@ module pna_readout_tb #(
                 record_count++;
                 serial += 3;
             end
-            if (sources_on && $urandom_range(9999) < status_rate) begin
+            if ((sources_on && $urandom_range(9999) < status_rate) || directed_status) begin
                 cfg_status_req <= 1'b1;
             end
         end
     end
 
-    // Status words change every cycle so that every status word is unique
+    // Status words change every cycle in the bits that the registers implement, and word 6 carries the cycle
+    localparam logic [63:0] STATUS_MASK [7] = '{64'd0, 64'h0000_00FF_0000_0003, 64'h0000_FFFF_0000_1F0F,
+                                                64'h0000_7FFF_0000_01FF, 64'hFFFF_FFFF_FFFF_003F,
+                                                64'h0000_0000_0000_FFFF, 64'hFFFF_FFFF_FFFF_FFFF};
+
+    function automatic logic [63:0] status_at(input int index, input logic [31:0] cycle);
+        return {cycle ^ (32'(index) * 32'h9E37_79B9), cycle} & STATUS_MASK[index];
+    endfunction
+
     always_ff @(posedge clk) begin
         clk_cycles <= clk_cycles + 1;
     end
@@ -241,7 +252,7 @@ module pna_readout_tb #(
     always_comb begin
         stat_word[0] = {STATUS_TYPE, 40'd0, BASE_REVISION, metal_revision};
         for (int i = 1; i < 7; i++) begin
-            stat_word[i] = {8'(i), 24'h5A7A75, 32'(clk_cycles)};
+            stat_word[i] = status_at(i, 32'(clk_cycles));
         end
     end
 
@@ -278,7 +289,7 @@ module pna_readout_tb #(
                 spec_word  <= {8'h00, 8'(drain_word - 1), 16'h0F0F, 32'(drain_serial + 64'(drain_word))};
                 spec_last  <= drain_word == 257;
             end
-        end else if (sources_on && drain_wait >= spectrum_gap) begin
+        end else if ((sources_on && drain_wait >= spectrum_gap) || directed_spectrum) begin
             draining     <= 1'b1;
             drain_wait   <= 0;
             drain_word   <= 1;
@@ -332,6 +343,55 @@ module pna_readout_tb #(
             spoiled_words++;
         end
     end
+
+    // ------------------------------------------------------------------
+    // Status contents
+    // ------------------------------------------------------------------
+
+    // Cycles of the requests that no record has answered yet, and the words of the record being pushed
+    logic [31:0] request_cycles [$];
+    logic [63:0] status_words   [7];
+    int          status_checked = 0;
+
+    always @(posedge clk) begin
+        if (rst_n !== 1'b1) begin
+            request_cycles.delete();
+        end else if (cfg_status_req === 1'b1) begin
+            request_cycles.push_back(32'(clk_cycles));
+        end
+    end
+
+    // All six words must come from the one cycle named in word 6, at or after a request not yet answered
+    task automatic check_status_word(input int position, input logic [63:0] word);
+        logic [31:0] cycle;
+        int          answered;
+        if (position == 0) begin
+            if (word !== stat_word[0]) begin
+                fail($sformatf("status word 0 %016x, expected %016x", word, stat_word[0]));
+            end
+            return;
+        end
+        status_words[position] = word;
+        if (position < 6) begin
+            return;
+        end
+        cycle = word[31:0];
+        for (int i = 1; i < 7; i++) begin
+            if (status_words[i] !== status_at(i, cycle)) begin
+                fail($sformatf("status word %0d %016x, expected %016x from cycle %0d", i, status_words[i],
+                               status_at(i, cycle), cycle));
+            end
+        end
+        answered = 0;
+        while (request_cycles.size() != 0 && request_cycles[0] < cycle) begin
+            void'(request_cycles.pop_front());
+            answered++;
+        end
+        if (answered == 0) begin
+            fail($sformatf("status record from cycle %0d answers no earlier request", cycle));
+        end
+        status_checked++;
+    endtask
 
     // ------------------------------------------------------------------
     // Push side: packet structure, record queue and status contents
@@ -426,9 +486,8 @@ module pna_readout_tb #(
                     end
                 end
 
-                if (push_length == 7 && fifo_word !== stat_word[push_position]) begin
-                    fail($sformatf("status word %0d %016x, expected %016x", push_position, fifo_word,
-                                   stat_word[push_position]));
+                if (push_length == 7) begin
+                    check_status_word(push_position, fifo_word);
                 end
                 if (push_length == 7 && push_position == 0) begin
                     for (int i = 0; i < 8; i++) begin
@@ -489,7 +548,7 @@ module pna_readout_tb #(
         end
     end
 
-    // Arbitration: records first, then a status record with room, then a spectrum
+    // Arbitration: records first, then a status record, then a spectrum
     logic was_idle;
     logic record_waiting;
     logic status_waiting;
@@ -498,7 +557,7 @@ module pna_readout_tb #(
         was_idle       = rst_n === 1'b1 && u_readout.packet === 2'd0 && u_readout.abandon === 1'b0
                          && fifo_flush === 1'b0;
         record_waiting = u_readout.queue_count != 0;
-        status_waiting = u_readout.status_pending && fifo_level <= 5'd9;
+        status_waiting = u_readout.status_pending;
         if (rst_n === 1'b1 && $isunknown({u_readout.packet, u_readout.abandon, record_waiting, status_waiting})) begin
             fail($sformatf("unknown arbitration state: packet %b abandon %b record waiting %b status waiting %b",
                            u_readout.packet, u_readout.abandon, record_waiting, status_waiting));
@@ -565,6 +624,9 @@ module pna_readout_tb #(
 
     // Words at or below this index were flushed by a host reset
     int floor_index = -1;
+
+    // Types of the packets that the host received, in order
+    logic [7:0] delivered_types [$];
 
     task automatic deliver(input logic [63:0] data, input logic last, input logic user);
         int next [$];
@@ -638,6 +700,7 @@ module pna_readout_tb #(
             in_packet         = 1'b1;
             packet_count      = 0;
             packet_start_time = pushed_time[candidates[0]];
+            delivered_types.push_back(data[63:56]);
         end else if (pushed_first[candidates[0]]) begin
             fail($sformatf("packet header %016x inside an open packet", data));
         end
@@ -888,6 +951,63 @@ module pna_readout_tb #(
         end
     endtask
 
+    // Four records fill the FIFO while the host waits, and the fourth stalls in it. A status request and then a
+    // spectrum become pending behind it, and the status record must go before the spectrum.
+    task automatic strobe(ref bit request);
+        @(negedge clk);
+        request = 1'b1;
+        @(negedge clk);
+        request = 1'b0;
+    endtask
+
+    task automatic order_test();
+        string text;
+        string expected;
+        int    waited;
+
+        waited = 0;
+        while (need_abort && waited < 1000) begin
+            @(posedge clk);
+            waited++;
+        end
+        ready_rate = 0;
+        repeat (20) @(posedge host_clk);
+        delivered_types.delete();
+
+        repeat (4) begin
+            strobe(directed_record);
+        end
+        waited = 0;
+        while (waited < 1000 && !(fifo_full === 1'b1 && u_readout.packet === 2'd1 && u_readout.queue_count === 3'd1)) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= 1000) begin
+            fail("order test: the fourth record never stalled on a full FIFO");
+        end
+
+        strobe(directed_status);
+        repeat (4) @(posedge clk);
+        strobe(directed_spectrum);
+        repeat (4) @(posedge clk);
+        if (!(u_readout.status_pending === 1'b1 && spec_valid === 1'b1 && u_readout.packet === 2'd1)) begin
+            fail($sformatf("order test: status pending %b, spectrum valid %b, packet %0d before the host takes words",
+                           u_readout.status_pending, spec_valid, u_readout.packet));
+        end
+
+        settle();
+        text = "";
+        foreach (delivered_types[i]) begin
+            text = {text, $sformatf(" %02x", delivered_types[i])};
+        end
+        expected = " b7 b7 b7 b7 c5 5a";
+        if (text != expected) begin
+            fail($sformatf("order test: packets%s, expected%s", text, expected));
+        end else begin
+            $display("order test: packets%s", text);
+        end
+    endtask
+
     int notices_before = 0;
 
     initial begin
@@ -903,6 +1023,7 @@ module pna_readout_tb #(
         rst_n_pin      = 1'b1;
         host_rst_n_pin = 1'b1;
         repeat (10) @(posedge clk);
+        order_test();
 
         for (int iteration = 0; iteration < ITERATIONS; iteration++) begin
             record_rate  = $urandom_range(3) == 0 ? 200 : $urandom_range(40);
@@ -947,13 +1068,14 @@ module pna_readout_tb #(
                  kinds[0], kinds[1], kinds[2], kinds[3], kinds[4], kinds[5]);
         $display("words pushed %0d, delivered %0d, packets: spectra %0d records %0d status %0d",
                  pushed_word.size(), delivered, spectra_sent, records_sent, status_sent);
+        $display("status records checked whole %0d", status_checked);
         $display("aborted words %0d (closing a cut packet %0d), packets abandoned %0d, records dropped %0d",
                  aborts, flush_aborts, abandons, drops_seen);
         $display("host reset notices %0d, FIFO clears %0d, words spoiled by a core reset %0d", host_reset_notices,
                  clear_marks.size(), spoiled_words);
         $display("longest flush: %0d clk cycles, %0d host_clk cycles", write_flush_max, read_flush_max);
         $display("longest time from the last release to both sides running: %0d ps", release_to_run_max);
-        if (delivered < 10000 || flush_aborts == 0 || abandons == 0 || drops_seen == 0 || status_sent == 0) begin
+        if (delivered < 10000 || flush_aborts == 0 || abandons == 0 || drops_seen == 0 || status_checked == 0) begin
             fail("stimulus too weak");
         end
         for (int i = 0; i < 8; i++) begin

@@ -150,9 +150,12 @@ module pna_regs_tb;
         check($sformatf("write %h %h", address, data));
     endtask
 
-    // A table write: passed on registered while RUN is 0, else dropped and counted
+    // A table write: passed on registered while RUN is 0, else dropped and counted. The ingress needs a header
+    // beat before a table beat, so the beat comes at least one cycle after the last register write lands.
     task automatic table_write(input logic window, input logic [7:0] index, input logic [31:0] data);
         logic pass;
+        @(posedge clk);
+        #1;
         pass           = ~run;
         cfg_tab_we     = 1'b1;
         cfg_tab_window = window;

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# readout.mk  Unit test of the readout, FIFO and host port
+# readout.mk  Unit tests of the readout, FIFO and host port
 # ------------------------------------------------------------------
 
 include tools/tools.mk
@@ -18,9 +18,9 @@ half        = $(word 2,$(subst :, ,$(1)))
 READOUT_RTL := tests/unit/sg13g2_slgcp_1.v rtl/pna_clock_gate.sv rtl/pna_sync.sv rtl/pna_reset_sync.sv \
                rtl/pna_async_fifo.sv rtl/pna_readout.sv rtl/pna_readout_host.sv
 
-.PHONY: all readout four-state unknown-negative
+.PHONY: all readout status four-state unknown-negative
 
-all: readout four-state
+all: readout status four-state
 
 $(UNIT_BUILD)/readout/sim: tests/unit/pna_readout_tb.sv $(READOUT_RTL)
 	@mkdir -p $(@D)
@@ -37,12 +37,33 @@ readout_run = log=$(UNIT_BUILD)/readout/clk$(call period,$(1))_seed$(2).log && \
 readout: $(UNIT_BUILD)/readout/sim
 	@$(foreach clock,$(CORE_CLOCKS),$(foreach seed,$(SEEDS),$(call readout_run,$(clock),$(seed)) &&)) true
 
-FOUR_STATE_CASES := $(foreach clock,$(CORE_CLOCKS),$(foreach seed,$(SEEDS),readout_clk$(call period,$(clock))_seed$(seed)))
+# Status record against the registers, with the ingress and register block in front of the readout
+STATUS_RTL := $(READOUT_RTL) rtl/pna_ingress.sv rtl/pna_regs.sv
+
+$(UNIT_BUILD)/status/sim: tests/unit/pna_status_tb.sv $(STATUS_RTL)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module pna_status_tb \
+	  --build-jobs $(THREADS) -j $(THREADS) --Mdir $(@D)/obj -o ../sim tests/unit/pna_status_tb.sv $(STATUS_RTL) \
+	  > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
+
+status_run = log=$(UNIT_BUILD)/status/clk$(call period,$(1)).log && \
+             $(UNIT_BUILD)/status/sim +clk_half=$(call half,$(1)) > $$log 2>&1; \
+             grep -q "^UNIT PASS" $$log || { tail -25 $$log; exit 1; }; \
+             echo "status clk $(call period,$(1)) ps: UNIT PASS"
+
+status: $(UNIT_BUILD)/status/sim
+	@$(foreach clock,$(CORE_CLOCKS),$(call status_run,$(clock)) &&) true
+
+FOUR_STATE_CASES := $(foreach clock,$(CORE_CLOCKS),$(foreach seed,$(SEEDS),readout_clk$(call period,$(clock))_seed$(seed))) \
+                    $(foreach clock,$(CORE_CLOCKS),status_clk$(call period,$(clock)))
 
 four-state:
 	@$(foreach clock,$(CORE_CLOCKS),$(foreach seed,$(SEEDS), \
 	  $(call four_state_case,readout_clk$(call period,$(clock))_seed$(seed),pna_readout_tb,1, \
 	  tests/unit/pna_readout_tb.sv $(READOUT_RTL) +seed=$(seed) +clk_half=$(call half,$(clock))) &&)) true
+	@$(foreach clock,$(CORE_CLOCKS), \
+	  $(call four_state_case,status_clk$(call period,$(clock)),pna_status_tb,1, \
+	  tests/unit/pna_status_tb.sv $(STATUS_RTL) +clk_half=$(call half,$(clock))) &&) true
 	$(call four_state_judge,$(FOUR_STATE_CASES))
 
 # ------------------------------------------------------------------

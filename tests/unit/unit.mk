@@ -52,6 +52,7 @@ regs: $(UNIT_BUILD)/regs/sim
 correlator: $(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/correlator_t$(t)/sim)
 	$(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/correlator_t$(t)/sim +case=$(CASES)/unit_correlator/directed_t$(t) &&) true
 	$(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/correlator_t$(t)/sim +case=$(CASES)/unit_correlator/random_t$(t) &&) true
+	$(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/correlator_t$(t)/sim +case=$(CASES)/unit_correlator/length_t$(t) &&) true
 
 burst: $(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/burst_t$(t)/sim)
 	$(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/burst_t$(t)/sim +case=$(CASES)/unit_burst/t$(t).vec &&) true
@@ -62,7 +63,8 @@ burst: $(foreach t,$(TAPS_LIST),$(UNIT_BUILD)/burst_t$(t)/sim)
 
 CORRELATOR_FILES := $(GATE_FILES) rtl/pna_correlator.sv tests/unit/pna_correlator_tb.sv
 BURST_FILES      := $(GATE_FILES) rtl/pna_burst.sv tests/unit/pna_burst_tb.sv
-FOUR_STATE_CASES := ingress regs $(foreach t,$(TAPS_LIST),correlator_directed_t$(t) correlator_random_t$(t) burst_t$(t))
+FOUR_STATE_CASES := ingress regs $(foreach t,$(TAPS_LIST),correlator_directed_t$(t) correlator_random_t$(t) \
+                    correlator_length_t$(t) burst_t$(t))
 
 four-state:
 	@$(call four_state_case,ingress,pna_ingress_tb,1,$(GATE_FILES) rtl/pna_ingress.sv \
@@ -72,6 +74,8 @@ four-state:
 	  $(CORRELATOR_FILES) +case=$(CASES)/unit_correlator/directed_t$(t)) &&) true
 	@$(foreach t,$(TAPS_LIST),$(call four_state_case,correlator_random_t$(t),pna_correlator_tb,1,-GTAPS=$(t) \
 	  $(CORRELATOR_FILES) +case=$(CASES)/unit_correlator/random_t$(t)) &&) true
+	@$(foreach t,$(TAPS_LIST),$(call four_state_case,correlator_length_t$(t),pna_correlator_tb,1,-GTAPS=$(t) \
+	  $(CORRELATOR_FILES) +case=$(CASES)/unit_correlator/length_t$(t)) &&) true
 	@$(foreach t,$(TAPS_LIST),$(call four_state_case,burst_t$(t),pna_burst_tb,1,-GTAPS=$(t) $(BURST_FILES) \
 	  +case=$(CASES)/unit_burst/t$(t).vec) &&) true
 	$(call four_state_judge,$(FOUR_STATE_CASES))
