@@ -7,6 +7,7 @@ include eco/kit.mk
 include tb/sim.mk
 include model/model.mk
 include tests/unit/four_state.mk
+include tests/reset/reset.mk
 
 TOP       := pna
 LEVEL     := pna5
@@ -382,20 +383,27 @@ front_end_proof = mkdir -p $(FRONT_END_SOURCES)/$(1) && \
 
 # The burst estimator's outputs differ from the release's while est_valid is low, so they are compared under
 # est_valid, as the tracker reads them. The release's estimator has no scan_en, so the design side has a wrapper
-# of its own that holds it low.
-FRONT_END_BURST = rtl/pna_clock_gate.sv
-FRONT_END_MASK  = tests/cases/unit_proof_burst_masked.sv
-FRONT_END_GATED = tests/proofs/pna_burst_masked_design.sv
+# of its own that holds it low. The design side is release 5.0's estimator (commit 4304467): from release 5.1 on,
+# an estimate whose runs have ended is no longer cut by the next report, so it differs from release 1.0.1's.
+FRONT_END_DESIGN = 4304467
+FRONT_END_BURST  = rtl/pna_clock_gate.sv
+FRONT_END_MASK   = tests/cases/unit_proof_burst_masked.sv
+FRONT_END_GATED  = tests/proofs/pna_burst_masked_design.sv
+FRONT_END_OWN    = $(FRONT_END_SOURCES)/release_50/pna_burst.sv
 
-front-end-proofs:
-	$(call front_end_proof,pna_burst_masked,pna_burst_masked,rtl/pna_burst.sv,$(FRONT_END_BURST) rtl/pna_burst.sv, \
+$(FRONT_END_OWN): FORCE
+	@mkdir -p $(@D)
+	git show $(FRONT_END_DESIGN):rtl/pna_burst.sv > $@
+
+front-end-proofs: $(FRONT_END_OWN)
+	$(call front_end_proof,pna_burst_masked,pna_burst_masked,rtl/pna_burst.sv,$(FRONT_END_BURST) $(FRONT_END_OWN), \
 	  $(FRONT_END_MASK),$(FRONT_END_GATED))
 
 # A burst estimator with its phase centre moved must be refuted
-front-end-proofs-negative:
+front-end-proofs-negative: $(FRONT_END_OWN)
 	@mkdir -p $(BUILD)/logs $(BUILD)/front_end_proofs/visible
-	sed -f tests/cases/unit_proof_burst_visible.sed rtl/pna_burst.sv > $(BUILD)/front_end_proofs/visible/pna_burst.sv
-	! cmp -s rtl/pna_burst.sv $(BUILD)/front_end_proofs/visible/pna_burst.sv
+	sed -f tests/cases/unit_proof_burst_visible.sed $(FRONT_END_OWN) > $(BUILD)/front_end_proofs/visible/pna_burst.sv
+	! cmp -s $(FRONT_END_OWN) $(BUILD)/front_end_proofs/visible/pna_burst.sv
 	! ($(call front_end_proof,pna_burst_visible,pna_burst_masked,rtl/pna_burst.sv,$(FRONT_END_BURST) \
 	  $(BUILD)/front_end_proofs/visible/pna_burst.sv,$(FRONT_END_MASK),$(FRONT_END_GATED))) \
 	  > $(BUILD)/logs/front_end_proofs_negative.log
@@ -435,7 +443,7 @@ mutant-proofs-negative:
 	grep -q "free at power-up: power_addr" $(MUTANT_NEGATIVE)/address_check.log
 	grep -q "power_address_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/address_check.log
 	! $(call mutant_proof,readout_entry_enable_visible,rtl/pna_readout.sv,pna_readout) > $(MUTANT_NEGATIVE)/entry_enable.log
-	grep -q "readout_entry_enable_visible: gate: 4 clock gates taken as load enables" $(MUTANT_NEGATIVE)/entry_enable.log
+	grep -q "readout_entry_enable_visible: gate: 5 clock gates taken as load enables" $(MUTANT_NEGATIVE)/entry_enable.log
 	grep -q "readout_entry_enable_visible: FAIL not equivalent" $(MUTANT_NEGATIVE)/entry_enable.log
 	@echo "mutant-proofs-negative: the visible mutants failed as they must"
 
@@ -528,23 +536,28 @@ unit-proofs-negative:
 	@echo "unit-proofs-negative: the readout without its sign copies failed as it must"
 
 # ------------------------------------------------------------------
-# Gated units against release 4.0
+# Gated units of release 5.0 against release 4.0
 # ------------------------------------------------------------------
 
 # Each unit that release 5.0 gives clock gates is proved against its own RTL of release 4.0, both from reset,
-# with scan_en held low by the design wrappers in tests/proofs.
+# with scan_en held low by the design wrappers in tests/proofs. Both sides are read from their release commits,
+# since release 5.1 changes the function of several of these units.
 GATED_RELEASE := bea2dbf
+GATED_DESIGN  := 4304467
 GATED_PROOFS   = $(BUILD)/gated_proofs
 
 # Name, unit, release 4.0 sources, release 5.0 sources, and the reference wrapper where it is not the unit's own.
-# Each proof takes its reference from a folder of its own, so that several run side by side.
-gated_equal = rm -rf $(GATED_PROOFS)/$(1) && mkdir -p $(GATED_PROOFS)/$(1)/reference && \
+# Each proof takes its sources from folders of its own, so that several run side by side. A design source that
+# lies outside rtl/ is taken from the working tree.
+gated_source = $(if $(filter rtl/%,$(1)),git show $(GATED_DESIGN):$(1) > $(2)/$(notdir $(1)),cp $(1) $(2)/$(notdir $(1)))
+gated_equal = rm -rf $(GATED_PROOFS)/$(1) && mkdir -p $(GATED_PROOFS)/$(1)/reference $(GATED_PROOFS)/$(1)/design && \
               $(foreach file,$(3),git show $(GATED_RELEASE):$(file) > $(GATED_PROOFS)/$(1)/reference/$(notdir $(file)) &&) \
+              $(foreach file,$(4),$(call gated_source,$(file),$(GATED_PROOFS)/$(1)/design) &&) \
               $(unit_proof) --unit $(2)_proof --work $(GATED_PROOFS)/$(1)/work $(GATED_BUDGET) \
               --reference $(addprefix $(GATED_PROOFS)/$(1)/reference/,$(notdir $(3))) \
               $(or $(5),tests/proofs/$(2)_reference.sv) \
-              --design $(4) tests/proofs/$(2)_design.sv > $(GATED_PROOFS)/$(1).log; \
-              status=$$?; cat $(GATED_PROOFS)/$(1).log; exit $$status
+              --design $(addprefix $(GATED_PROOFS)/$(1)/design/,$(notdir $(4))) tests/proofs/$(2)_design.sv \
+              > $(GATED_PROOFS)/$(1).log; status=$$?; cat $(GATED_PROOFS)/$(1).log; exit $$status
 
 # Units with gates of release 5.0
 GATED_UNITS = tracker burst correlator regs ingress readout_host fft decimator
@@ -592,8 +605,9 @@ GATED_MUTANT = $(GATED_PROOFS)/mutant/pna_regs.sv
 
 gated-proofs-negative:
 	@mkdir -p $(dir $(GATED_MUTANT)) $(BUILD)/logs
-	sed -f tests/cases/gated_regs_settings_closed.sed rtl/pna_regs.sv > $(GATED_MUTANT)
-	! cmp -s rtl/pna_regs.sv $(GATED_MUTANT)
+	git show $(GATED_DESIGN):rtl/pna_regs.sv > $(dir $(GATED_MUTANT))/release.sv
+	sed -f tests/cases/gated_regs_settings_closed.sed $(dir $(GATED_MUTANT))/release.sv > $(GATED_MUTANT)
+	! cmp -s $(dir $(GATED_MUTANT))/release.sv $(GATED_MUTANT)
 	! ($(call gated_equal,negative,pna_regs,rtl/pna_regs.sv,rtl/pna_clock_gate.sv $(GATED_MUTANT))) \
 	  > $(BUILD)/logs/gated_proofs_negative.log
 	grep -q "^unit proof pna_regs_proof: DIFFERENT$$" $(BUILD)/logs/gated_proofs_negative.log
@@ -1351,14 +1365,14 @@ release-build-negative:
 	@echo "release-build-negative: the unknown release, the missing one and the overlapping dry run failed as they must"
 
 # ------------------------------------------------------------------
-# Bench cases against release 4.0
+# Bench cases against release 5.0
 # ------------------------------------------------------------------
 
-# The case folders that the runs of design.json read, file by file against release 4.0's. Only word 0 of the
-# status records may differ, by the base revision 0x03 to 0x04 in bits [15:8]. bench_smoke, which no run of
+# The case folders that the runs of design.json read, file by file against release 5.0's. Only word 0 of the
+# status records may differ, by the base revision 0x04 to 0x05 in bits [15:8]. bench_smoke, which no run of
 # design.json reads, is not compared.
-CASE_RELEASE  := bea2dbf
-CASE_WORD0    := 0xC500000000000300=0xC500000000000400
+CASE_RELEASE  := 4304467
+CASE_WORD0    := 0xC500000000000400=0xC500000000000500
 CHECK_CASES    = $(PYTHON) scripts/check_cases.py --word0 $(CASE_WORD0)
 CASE_NEGATIVE ?= $(BUILD)/case_compare_negative
 
@@ -1368,7 +1382,7 @@ case-compare:
 	$(CHECK_CASES) --release $(CASE_RELEASE)
 
 # Two copies of the config case must each fail. One has THRESH 0xB0 in word 1 of its first status record, the
-# other metal revision 0x01 in word 0 of the first record and base revision 0x03 left in the second. So must a
+# other metal revision 0x01 in word 0 of the first record and base revision 0x04 left in the second. So must a
 # commit that the repository does not hold.
 case_negative_copy = rm -rf $(CASE_NEGATIVE)/$(1) && mkdir -p $(CASE_NEGATIVE)/$(1) && \
                      cp -rs $(abspath tests/cases)/. $(CASE_NEGATIVE)/$(1)/ && \
@@ -1386,9 +1400,9 @@ case-compare-negative:
 
 	$(call case_negative_copy,word0,tests/cases/case_compare_word0.sed)
 	! $(CHECK_CASES) --release $(CASE_RELEASE) --cases $(CASE_NEGATIVE)/word0 > $(CASE_NEGATIVE)/word0.log
-	grep -q "^check_cases: FAIL config/expect.hex:3: 00c500000000000300 changed to 00c500000000000401$$" \
+	grep -q "^check_cases: FAIL config/expect.hex:3: 00c500000000000400 changed to 00c500000000000501$$" \
 	  $(CASE_NEGATIVE)/word0.log
-	grep -q "^check_cases: FAIL config/expect.hex:10: status word 0 still reads 0xc500000000000300$$" \
+	grep -q "^check_cases: FAIL config/expect.hex:10: status word 0 still reads 0xc500000000000400$$" \
 	  $(CASE_NEGATIVE)/word0.log
 
 	! $(CHECK_CASES) --release 0000000 > $(CASE_NEGATIVE)/no_commit.log
@@ -1410,6 +1424,7 @@ release-dry:
 	$(MAKE) --no-print-directory release-build RELEASE=2.1 RELEASE_DRY=1
 	$(MAKE) --no-print-directory release-build RELEASE=3.0 RELEASE_DRY=1
 	$(MAKE) --no-print-directory release-build RELEASE=4.0 RELEASE_DRY=1
+	$(MAKE) --no-print-directory release-build RELEASE=5.0 RELEASE_DRY=1
 
 .PHONY: tracker-wrap-negative
 

@@ -63,8 +63,8 @@ is made only when DETECT is set, no burst is active, and at least T
 samples have passed since the last sample of the previous burst, counted from
 the sample after it, so that the window holds none of its samples. Samples
 before the first T after reset are treated as 0 in the window. The burst
-is the BURST_LEN samples n+1 to n+BURST_LEN. Detection resumes by the rule
-above after its last sample.
+is the BURST_LEN samples n+1 to n+BURST_LEN, with BURST_LEN as it is when
+sample n+1 arrives. Detection resumes by the rule above after its last sample.
 
 The quantized window and the sums start from zero at reset.
 
@@ -219,9 +219,10 @@ For any other sample, ``p' = wrap32(p + f)`` and ``G' = min(G + 1,
 2^24 - 1)``. A bubble changes nothing, except for the correction and catch-up
 terms of Section 5, which are added in every cycle that they apply.
 
-KP and KF are taken at each event (Section 5.1) and held as their 4- and
-5-bit codes, which are decoded into one-hot shift selectors beside the error
-subtract. Before the first event both selectors are empty, which no sample
+KP and KF are those in force when the burst's first sample enters the block,
+which the correlator holds for the burst, and the tracker takes them at each
+event (Section 5.1). They are held as their 4- and 5-bit codes, which are
+decoded into one-hot shift selectors beside the error subtract. Before the first event both selectors are empty, which no sample
 sees, because no sample is in record before it. The square of each in-record
 residual is formed in one stage from the residual register and added into the
 sum of Section 10.
@@ -262,8 +263,10 @@ For T = 24 the factor is 5461, and delta times the factor is held in 29
 bits before the clamp. The estimator drives ``phi_c`` and the clamped
 ``f_pre`` to the tracker without output registers of their own. They hold
 their values while the estimate is valid (``est_valid``), because theta1 and
-theta2 cannot change again before the next report, and the tracker reads them
-only then. Between reports the two outputs are undefined.
+theta2 cannot change again until 16 cycles after the next report, and the
+tracker reads them only then. A report cuts an estimate whose second run has
+not ended, but not one whose runs are over, which then becomes valid up to four
+cycles after that report. Outside ``est_valid`` the two outputs are undefined.
 
 5.3 Correction
 --------------

@@ -27,8 +27,11 @@ Release 3.0 (``pna3``) runs ``clk`` at 6.666 ns in the same slot (Section
 1,112.80 um with its SRAMs arranged again (Section 16). Release 4.0 reads
 0x0300 there. Release 5.0 (``pna5``) is release 4.0's block in the same die,
 slot, pins and grid with 38 more clock gates, drawing 37.4 mW on the
-workload against 45.2 mW, and reads 0x0400 there. Its ports and timing
-budgets are those of release 4.0.
+workload against 45.2 mW, and reads 0x0400 there. Release 5.1 is release
+5.0's block in the same die, slot, pins and grid, with the burst settings
+held from each burst's first sample, the status record taken at one instant
+and the table ports off the asynchronous reset, and reads 0x0500 there.
+Their ports and timing budgets are those of release 4.0.
 
 The tables of measured figures marked "release 1.0.1" give the figures of
 that release's run 12 layout and hand-off (die 1,908.03 x 1,272.02 um). They

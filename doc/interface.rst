@@ -158,7 +158,10 @@ in [31:16], both signed Q1.15, nominally cos(2 pi k/512) and -sin(2 pi k/512).
 The window table holds 256 unsigned 16-bit entries, the first half of a
 symmetric 512-point window scaled so that 65536 is 1.0. The block uses the
 tables as written. A load starts at the index in bits [7:0] of the header.
-Table contents are undefined after power-up and are not changed by a reset. Table writes are accepted only while RUN is 0. A table write
+Table contents are undefined after power-up and are not changed by a reset.
+An entry of a load that a reset cuts is written whole or not at all, and one
+whose data beat was sampled shortly before ``rst_n`` fell can still land
+during the reset. Table writes are accepted only while RUN is 0. A table write
 that arrives while RUN is 1 is dropped, and each dropped data beat counts one
 in ``dropped_table_writes``. A register write clearing RUN and a table load
 packet that follows it directly both take effect, so a stop followed by a load
@@ -170,8 +173,8 @@ needs no wait.
 While ``clk``'s domain is in reset every beat is ignored. After its release
 the ingress discards configuration beats until it sees a beat with
 ``s_axis_tlast`` high (which is discarded too) or a sample beat (which is
-processed). A packet cut by the reset is therefore lost whole and cannot be
-misread as a header. The source must send one sample beat after the release
+processed). The rest of a packet cut by the reset is therefore discarded and
+cannot be misread as a header. The source must send one sample beat after the release
 and before its first configuration packet, because the ingress cannot tell a
 first packet from the rest of a cut one. Beats sampled at the first three
 rising edges after ``rst_n`` rises are ignored, and beats from the fourth edge
@@ -349,10 +352,10 @@ Word 0 carries the revision of the silicon. The base revision changes with
 each new set of base layers. The metal revision counts the metal-only changes
 on one set of base layers. Each of its bits is a net joined to one cell of a
 pair of tie cells, and a metal-only change joins it to the other cell, so the
-field is read from the wiring and is not a register. Release 5.0 reads 0x0400
-in bits [15:0] of word 0 (base revision 0x04, metal revision 0x00). Earlier
-releases read 0x0300 (4.0), 0x0200 (3.0), 0x0100 (2.1) and 0x0000 (1.0 to
-2.0) there.
+field is read from the wiring and is not a register. Release 5.1 reads 0x0500
+in bits [15:0] of word 0 (base revision 0x05, metal revision 0x00). Earlier
+releases read 0x0400 (5.0), 0x0300 (4.0), 0x0200 (3.0), 0x0100 (2.1) and
+0x0000 (1.0 to 2.0) there.
 
 6.2 Ordering
 ------------

@@ -28,7 +28,7 @@ TYPE_STATUS = 0xC5
 TYPE_ABORTED = 0xAB
 
 # Revision in word 0 of a status record
-BASE_REVISION = 0x04
+BASE_REVISION = 0x05
 METAL_REVISION = 0x00
 
 # CORDIC: guard bits on x and y, fraction bits on z, arcs round(2^20 * atan(2^-i) / (2 pi))
@@ -699,8 +699,6 @@ class Model:
         self.set_writes = []
         self.detect_write_line = None
         self.live_sample_line = None
-        self.burst_write_line = None
-        self.burst_start_line = None
         self.status_line = None
         self.hazards = []
 
@@ -765,10 +763,6 @@ class Model:
             self.detect_write_line = line
             if self.live_sample_line is not None and line - self.live_sample_line <= 16:
                 self.hazard(f"line {line}: detection register written within 16 cycles of a window")
-        if address in (GAINS, BURST_LEN):
-            self.burst_write_line = line
-            if self.burst_start_line is not None and line - self.burst_start_line <= 64:
-                self.hazard(f"line {line}: burst parameter written near the start of a burst")
         if address in (DECIM, SET_M, NORM):
             self.set_writes.append(line)
         if address == CTRL and regs.run != before[CTRL] & 1:
@@ -823,8 +817,6 @@ class Model:
         self.status_line = None
         self.detect_write_line = None
         self.live_sample_line = None
-        self.burst_write_line = None
-        self.burst_start_line = None
 
     # One clock cycle
     def step(self, reset, valid, user, last, data):
@@ -865,9 +857,6 @@ class Model:
             if self.detect_write_line is not None and line - self.detect_write_line <= 16:
                 self.hazard(f"line {line}: window within 16 cycles of a detection register write")
         if flags["first"]:
-            self.burst_start_line = line
-            if self.burst_write_line is not None and line - self.burst_write_line <= 64:
-                self.hazard(f"line {line}: burst starts near a burst parameter write")
             self.markers.append(("start", line))
         if flags["last"]:
             self.markers.append(("end", line))
