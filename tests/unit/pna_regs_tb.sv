@@ -27,6 +27,8 @@ module pna_regs_tb;
     logic [5:0]  norm_shift;
     logic [15:0] norm_gain;
     logic [47:0] coef;
+    logic        gains_write;
+    logic        burst_len_write;
     logic        tab_we;
     logic        tab_window;
     logic [7:0]  tab_index;
@@ -138,10 +140,22 @@ module pna_regs_tb;
     endtask
 
     task automatic write(input logic [15:0] address, input logic [31:0] data);
+        logic gains_taken;
+        logic length_taken;
         cfg_reg_we   = 1'b1;
         cfg_reg_addr = address;
         cfg_reg_data = data;
         model_write(address, data);
+
+        // The correlator holds the replaced setting on these strobes, so they mark accepted writes alone
+        gains_taken  = address == 16'd2 && data[12:8] > {1'b0, data[3:0]};
+        length_taken = address == 16'd3 && data[15:0] != 16'd0;
+        #1;
+        if (gains_write !== gains_taken || burst_len_write !== length_taken) begin
+            errors++;
+            $display("write %h %h: strobes %b %b, expected %b %b", address, data, gains_write, burst_len_write,
+                     gains_taken, length_taken);
+        end
         @(posedge clk);
         #1;
         cfg_reg_we   = 1'b0;
