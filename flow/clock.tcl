@@ -533,18 +533,35 @@ proc net_driver {name} {
     return ""
 }
 
-# A chain stage moves a group by 0.12 ns or more, which leaves the means up to 0.11 ns apart. The latest leaf
-# therefore sets a ceiling, and every leaf more than 0.095 ns below it puts its registers behind a buf_2 of their
-# own, which adds 0.08 to 0.1 ns. Taken in further rounds, or with the buffer sized up where a leaf passed the
-# ceiling, these moves lifted the ceiling each round.
+# A chain stage moves a group by 0.12 ns or more, which leaves the means up to 0.11 ns apart. The arrival that 99%
+# of the registers reach sets a ceiling, and every leaf more than 0.095 ns below it puts its registers behind a
+# buf_2 of their own, which adds 0.08 to 0.1 ns. Taken in further rounds, or with the buffer sized up where a leaf
+# passed the ceiling, these moves lifted the ceiling each round. The latest leaf alone made too high a ceiling:
+# a few leaves 30 to 50 ps behind the rest put about 800 more leaves behind a buffer, and the trim stage brings
+# the last leaves in.
 set leaves [leaf_nets]
 set arrival {}
 dict for {net pins} $leaves {
     dict set arrival $net [rise_arrival [lindex $pins 0] slow]
 }
 set times   [dict values $arrival]
-set ceiling [tcl::mathfunc::max {*}$times]
-puts [format "clock: %d leaves, %.3f to %.3f ns" [dict size $leaves] [tcl::mathfunc::min {*}$times] $ceiling]
+set by_time {}
+set total   0
+dict for {net time} $arrival {
+    set count [llength [dict get $leaves $net]]
+    lappend by_time [list $time $count]
+    incr total $count
+}
+set reached 0
+foreach item [lsort -real -index 0 $by_time] {
+    lassign $item ceiling count
+    incr reached $count
+    if {$reached >= 0.99 * $total} {
+        break
+    }
+}
+puts [format "clock: %d leaves, %.3f to %.3f ns, ceiling %.3f ns" [dict size $leaves] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times] $ceiling]
 set early 0
 dict for {net time} $arrival {
     if {$time < $ceiling - 0.095} {
