@@ -1058,6 +1058,8 @@ project-checks: check-banned hold-share clock-report xcheck gate-nesting power-r
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ROUTED=$(BUILD)/final.def
 	$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(BUILD)/final.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(BUILD)/final.v
+	$(MAKE) --no-print-directory table-reset TABLE_RESET_CORNER=typ
+	$(MAKE) --no-print-directory table-reset TABLE_RESET_CORNER=slow
 
 # Slack, electrical and clock checks between layouts; RUN numbers the output folder.
 RUN ?= 1

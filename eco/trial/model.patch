@@ -8,7 +8,7 @@
 @@ -29,7 +29,7 @@
  
  # Revision in word 0 of a status record
- BASE_REVISION = 0x04
+ BASE_REVISION = 0x05
 -METAL_REVISION = 0x00
 +METAL_REVISION = 0x01
  
