@@ -399,8 +399,9 @@ Each of the four is proved by ``make mutant-proofs``, which runs
 ``scripts/mutant_proof.py`` once for each mutant. The script builds a unit
 from the files of ``design.json`` and again from a copy that
 ``tests/cases/mutant_NAME.sed`` mutates, flattens both, holds ``rst_n`` low in
-the first cycle, lets every register without a reset start at any value and
-drives both units with the same free inputs. Every output of the two must be
+the first cycle, lets every register without a reset start at any value, the
+same in both units where both leave it without a reset, and drives both units
+with the same free inputs. Every output of the two must be
 equal in every cycle. Yosys builds the miter, and ABC merges the registers
 that correspond (``scorr``) and proves the rest with ``dprove``. Free inputs
 cover any environment of the unit, including the gated clocks of the FFT and

@@ -9,7 +9,9 @@ Usage: mutant_proof.py --name NAME --sed SCRIPT --file RTL --unit TOP [--extra S
 SCRIPT is a sed script that turns the file RTL into the mutant. TOP is the unit: the mutated module itself, or a
 wrapper given with --extra that joins it to the modules that read its outputs. Both units are built from the
 files of design.json, started with their reset low in the first cycle and then driven with the same free inputs,
-and every output of the two must agree in every cycle. Registers without a reset start at any value.
+and every output of the two must agree in every cycle. A register without a reset in both units starts at any
+value, the same in both, as one chip would; one that only the mutant leaves without a reset starts at any value of
+its own.
 
 Without --check, Yosys builds a miter of the two and ABC proves it. The kit's clock gate sg13g2_slgcp_1 is read as a
 black box, and every flop on its GCLK is put back on its CLK with GATE | SCE as a load enable, which is what the
@@ -37,6 +39,9 @@ GATE_STUB = f"""(* blackbox *)
 module {CLOCK_GATE} (output GCLK, input GATE, input CLK, input SCE);
 endmodule
 """
+PLAIN_FLOPS = ("$dff", "$dffe")
+START_DONE = "start_done"
+START_PREFIX = "start_value_"
 ENABLED_TYPES = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe", "$dffe": "$dffe", "$adffe": "$adffe",
                  "$aldffe": "$aldffe"}
 
@@ -124,16 +129,95 @@ def build_side(side, sources, arguments, work):
         design = json.load(handle)
     module = design["modules"][side]
     gates = ungate_clocks(module, side)
-    with open(os.path.join(work, f"{side}.json"), "w") as handle:
-        json.dump({"creator": design.get("creator", ""), "modules": {side: module}}, handle)
-    run(["yosys", "-q", "-p", f"read_json {side}.json; write_rtlil {side}.il"], f"{side}_rtlil.log", work,
-        arguments.timeout)
     if gates:
         print(f"mutant {arguments.name}: {side}: {gates} clock gates taken as load enables")
     unknown = [cell["type"] for cell in module["cells"].values() if not cell["type"].startswith("$")]
     if unknown:
         raise Failure(f"{side}: cells left unresolved in the unit: {sorted(set(unknown))}")
+    return design, module
+
+
+def write_side(side, design, module, arguments, work):
+    with open(os.path.join(work, f"{side}.json"), "w") as handle:
+        json.dump({"creator": design.get("creator", ""), "modules": {side: module}}, handle)
+    run(["yosys", "-q", "-p", f"read_json {side}.json; write_rtlil {side}.il"], f"{side}_rtlil.log", work,
+        arguments.timeout)
     return {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
+
+
+# Flops without a reset, keyed by the named net and the bits of it that their Q drives
+def plain_flops(module):
+    owner = {}
+    for net_name, net in module["netnames"].items():
+        if net.get("hide_name"):
+            continue
+        for index, bit in enumerate(net["bits"]):
+            if isinstance(bit, int):
+                owner.setdefault(bit, (net_name, index))
+    flops = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] not in PLAIN_FLOPS:
+            continue
+        places = [owner.get(bit) for bit in cell["connections"]["Q"]]
+        if None in places or len({net for net, _ in places}) != 1:
+            continue
+        flops[(places[0][0], tuple(index for _, index in places))] = name
+    return flops
+
+
+# A flop without a reset in both units reads its start from a port that both share, until the first edge has
+# passed: its Q goes through a multiplexer that gives the start while start_done is low.
+def share_starts(gold, gate):
+    shared = sorted(set(plain_flops(gold)) & set(plain_flops(gate)))
+    for module in (gold, gate):
+        flops = plain_flops(module)
+        cells = module["cells"]
+        bits = [bit for cell in cells.values() for pins in cell["connections"].values() for bit in pins
+                if isinstance(bit, int)]
+        bits += [bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)]
+        next_bit = max(bits) + 1
+
+        def new_bits(count):
+            nonlocal next_bit
+            next_bit += count
+            return list(range(next_bit - count, next_bit))
+
+        def add_input(name, count):
+            port_bits = new_bits(count)
+            module["ports"][name] = {"direction": "input", "bits": port_bits}
+            module["netnames"][name] = {"hide_name": 0, "bits": port_bits, "attributes": {}}
+            return port_bits
+
+        done = add_input(START_DONE, 1)
+        for number, key in enumerate(shared):
+            cell = cells[flops[key]]
+            width = len(cell["connections"]["Q"])
+            start = add_input(f"{START_PREFIX}{number}", width)
+            raw = new_bits(width)
+            used = cell["connections"]["Q"]
+            cell["connections"]["Q"] = raw
+            add_mux(cells, f"$start$mux${number}", start, raw, done, used)
+
+            # A flop that holds through its enable must hold the start too, so the hold goes through the
+            # multiplexer's output.
+            if cell["type"] == "$dffe":
+                enable = cell["connections"].pop("EN")
+                if cell["parameters"].pop("EN_POLARITY", "1").lstrip("0") != "1":
+                    raise Failure(f"{flops[key]} loads while its enable is low")
+                cell["port_directions"].pop("EN", None)
+                load = new_bits(width)
+                add_mux(cells, f"$start$hold${number}", used, cell["connections"]["D"], enable, load)
+                cell["connections"]["D"] = load
+                cell["type"] = "$dff"
+    return len(shared)
+
+
+def add_mux(cells, name, low, high, select, output):
+    cells[name] = {
+        "hide_name": 1, "type": "$mux", "attributes": {},
+        "parameters": {"WIDTH": format(len(output), "032b")},
+        "port_directions": {"A": "input", "B": "input", "S": "input", "Y": "output"},
+        "connections": {"A": low, "B": high, "S": select, "Y": output}}
 
 
 # Flops on a gate's GCLK go back on its CLK with GATE | SCE as load enable, and the gate is removed
@@ -213,7 +297,7 @@ def write_harness(ports, work):
         return f"[{width - 1}:0] " if width > 1 else ""
 
     lines = ["module proof_top ("]
-    lines.append(",\n".join(f"    input {vector(width)}{name}" for name, width in inputs))
+    lines.append(",\n".join(f"    input {vector(width)}{name}" for name, width in inputs if name != START_DONE))
     lines.append(");")
     lines.append("")
     lines.append("    reg started = 1'b0;")
@@ -223,7 +307,8 @@ def write_harness(ports, work):
         lines.append(f"    wire {vector(width)}gold_{name};")
         lines.append(f"    wire {vector(width)}gate_{name};")
     for side in ("gold", "gate"):
-        connections = [f".{name}({name} & started)" if name == RESET else f".{name}({name})" for name, _ in inputs]
+        connections = [f".{name}({name} & started)" if name == RESET else
+                       f".{name}(started)" if name == START_DONE else f".{name}({name})" for name, _ in inputs]
         connections += [f".{name}({side}_{name})" for name, _ in outputs]
         lines.append(f"    {side} u_{side} (")
         lines.append(",\n".join(f"        {text}" for text in connections))
@@ -345,8 +430,12 @@ def main():
             check(arguments, sides, work)
             print(f"mutant {arguments.name}: PROVED, no output of {arguments.unit} can differ")
             return 0
-        gold = build_side("gold", sides["gold"], arguments, work)
-        gate = build_side("gate", sides["gate"], arguments, work)
+        gold_design, gold_module = build_side("gold", sides["gold"], arguments, work)
+        gate_design, gate_module = build_side("gate", sides["gate"], arguments, work)
+        shared = share_starts(gold_module, gate_module)
+        print(f"mutant {arguments.name}: {shared} registers without a reset start from one value in both units")
+        gold = write_side("gold", gold_design, gold_module, arguments, work)
+        gate = write_side("gate", gate_design, gate_module, arguments, work)
         if gold != gate:
             raise Failure("the two units have different ports")
         inputs, outputs = write_harness(gold, work)
