@@ -414,16 +414,31 @@ front-end-proofs-negative: $(FRONT_END_OWN)
 # Mutants that change no output
 # ------------------------------------------------------------------
 
-# Name, mutated file, unit, unit sources beyond design.json, check (none for the Yosys and ABC proof)
+# Name, mutated file, unit, unit sources beyond design.json, check (none for the Yosys and ABC proof), time-out
 mutant_proof = $(PYTHON) scripts/mutant_proof.py --name $(1) --sed tests/cases/mutant_$(1).sed --file $(2) --unit $(3) \
-               $(foreach source,$(4),--extra $(source)) --work $(BUILD)/mutant_proofs/$(1) $(if $(5),--check '$(5)')
+               $(foreach source,$(4),--extra $(source)) --work $(BUILD)/mutant_proofs/$(1) $(if $(5),--check '$(5)') \
+               $(if $(6),--timeout $(6))
 
-# The estimate path's proof took 28 s before the clock gates and used up 600 s beside other runs with them.
-mutant-proofs:
+# The estimate path's proof took 28 s before the clock gates and used up 600 s beside other runs with them, and
+# its check ran past the script's 900 s in CI on a loaded machine, so the script waits for the whole budget.
+# Each proof has a target of its own, so that make -j runs them side by side.
+MUTANT_PROOFS = power_sequence burst_est_valid fft_run_start tracker_record_first
+
+.PHONY: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+mutant-proof-power_sequence:
 	$(call mutant_proof,power_sequence,rtl/pna_power.sv,pna_power,,$(unit_proof))
+
+mutant-proof-burst_est_valid:
 	$(call mutant_proof,burst_est_valid,rtl/pna_burst.sv,pna_estimate_path,tests/mutants/pna_estimate_path.sv, \
-	  $(unit_proof) --budget 1800)
+	  $(unit_proof) --budget 1800,2400)
+
+mutant-proof-fft_run_start:
 	$(call mutant_proof,fft_run_start,rtl/pna_fft.sv,pna_fft)
+
+mutant-proof-tracker_record_first:
 	$(call mutant_proof,tracker_record_first,rtl/pna_tracker.sv,pna_record_path,tests/mutants/pna_record_path.sv)
 
 # The header sequence one too high must fail both proofs, a buffer address without reset, which shows from the
@@ -1447,7 +1462,7 @@ function: private THREADS = $(CI_FUNCTION_THREADS)
 endif
 
 # The unit proofs synthesize on the updated kit, which PNA_SLOW_LIBS names
-front-end-proofs front-end-proofs-negative mutant-proofs mutant-proofs-negative: | $(KIT_BUILD)/kit_update.log
+front-end-proofs front-end-proofs-negative $(addprefix mutant-proof-,$(MUTANT_PROOFS)) mutant-proofs-negative: | $(KIT_BUILD)/kit_update.log
 
 # Each recipe line sees its target's name, which the timing shell of .ci/run records
 export CI_TARGET = $@
