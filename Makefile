@@ -1449,7 +1449,7 @@ tracker-wrap-negative:
 	$(MAKE) --no-print-directory -f tests/unit/phase.mk tracker-wrap-negative
 
 # make ci runs CI_JOBS targets at a time, each with the THREADS and LAYOUT_THREADS of .ci/run, and the sign-off of
-# the function with CI_FUNCTION_THREADS. The longest are listed first. Their prerequisites are built before .WAIT,
+# the function and the estimate path's mutant proof with CI_FUNCTION_THREADS. The longest are listed first. Their prerequisites are built before .WAIT,
 # because make starts the targets further down the list while one waits for a prerequisite. Targets that read one
 # intermediate file, such as the netlist or the placement, have it as a prerequisite, and no two write the same
 # file.
@@ -1458,7 +1458,7 @@ CI_FUNCTION_THREADS ?= 4
 
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 MAKEFLAGS += -j$(CI_JOBS) --output-sync=target --no-print-directory
-function: private THREADS = $(CI_FUNCTION_THREADS)
+function mutant-proof-burst_est_valid: private THREADS = $(CI_FUNCTION_THREADS)
 endif
 
 # The unit proofs synthesize on the updated kit, which PNA_SLOW_LIBS names
@@ -1468,7 +1468,7 @@ front-end-proofs front-end-proofs-negative $(addprefix mutant-proof-,$(MUTANT_PR
 export CI_TARGET = $@
 
 ci: tools model-test kit $(BUILD)/cordic_bounds .WAIT \
-    function mutant-proofs cordic-bounds-negative unit cordic-bounds \
+    mutant-proof-burst_est_valid function mutant-proofs cordic-bounds-negative unit cordic-bounds \
     place early check-floorplan-negative equivalence check-floorplan check-place-negative scan-flush \
     scan-flush-negative xcheck check-banned-place revision-check revision-check-negative \
     bench-seeds front-end-proofs mutant-proofs-negative tracker-wrap-negative kit-negative xcheck-negative \
