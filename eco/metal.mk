@@ -8,7 +8,7 @@ METAL_PATCH   := eco/trial/netlist.patch
 METAL_SOURCE  := $(METAL_BUILD)/source
 METAL_UNTESTED = $(METAL_BUILD)/untested
 METAL_REVISION = 0x01
-METAL_WORD0    = 0xC500000000000401
+METAL_WORD0    = 0xC500000000000501
 METAL_RTL      = $(shell $(PYTHON) -c 'import json; \
                  print(" ".join(json.load(open("$(METAL_SOURCE)/design.json"))["files"]))' 2>/dev/null)
 
@@ -58,7 +58,7 @@ metal-tests-negative: metal-source
 	grep -q '^reset values: register outputs differ from the map' $(METAL_UNTESTED)/unit/regs_four_state.log
 	$(call metal_smoke,$(METAL_UNTESTED)) > $(METAL_UNTESTED)/bench_smoke.log
 	grep -q '^BENCH FAIL$$' $(METAL_UNTESTED)/bench_smoke.log
-	grep -q 'status 0 word 0: c500000000000401, model c500000000000400' $(METAL_UNTESTED)/bench_smoke.log
+	grep -q 'status 0 word 0: c500000000000501, model c500000000000500' $(METAL_UNTESTED)/bench_smoke.log
 	@echo "metal-tests-negative: the copy without tests.patch failed its register bench and bench_smoke as it must"
 
 # ------------------------------------------------------------------
