@@ -46,9 +46,13 @@ The clocks are asynchronous. No clock is divided or generated inside the
 block. Decimation, the two-cycle butterfly and the divider run on clock
 enables.
 
-The 31 clock gates of Table 2 are instantiated in the RTL, each an
-``sg13g2_slgcp_1`` in the wrapper ``pna_clock_gate`` with its test enable on
-``scan_en``. Every gate takes the ungated ``clk``, so no gate follows another.
+The 31 clock gates of Table 2 clock whole units and banks. Another 40, each
+on an enable that already steers its registers, clock smaller groups in the
+tracker and its divider, the burst estimator, the correlator, the register
+block, the ingress, the readout, the host readout and the FFT. Every gate is
+instantiated in the RTL, an ``sg13g2_slgcp_1`` in the wrapper
+``pna_clock_gate`` with its test enable on ``scan_en``. Every gate takes the
+ungated clock of its domain, so no gate follows another.
 A bank inside a gated unit has its own gate with its load ANDed with the
 unit's request.
 
