@@ -158,5 +158,9 @@ waits for its whole budget and the four proofs run side by side.
 
 The gated-unit proofs against release 4.0 and the burst estimator's proof
 against release 1.0.1 read release 5.0's sources, since release 5.1 changes
-those units on purpose. The coupling bound was not run on release 5.1's
-layout.
+those units on purpose. ``make coupling-bound`` on the released layout
+stopped with ``coupling_bound: setup bound 4.4256 ns at u_fft_gate.u_gate/GATE
+(path delay) is over the 4.4055 ns with the common clock path credited``: the
+FFT gate's enable now takes the core reset, whose release is a
+``set_max_delay`` path, and the script does not take such a path. No count
+was made.

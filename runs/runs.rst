@@ -81,6 +81,12 @@ something has a record of its own in this folder.
    53   4304467  release        +0.413       0.000     +0.047       5         0      888,225      ``run53_release.txt``
    54   4304467  hand-off       n/a          n/a       n/a          n/a       n/a    888,225      ``run54_handoff.txt``
    55   bca28d0  antenna deck   n/a          n/a       n/a          n/a       0      888,225      ``run55_antenna_strict.txt``
+   56   bdb2a49  GDS            +0.527       0.000     +0.065       5         0      n/a          ``056_pna51_function.rst``
+   56   trial    GDS            +0.553       0.000     +0.079       5         0      n/a          ``056_pna51_function.rst``
+   56   3021ae6  GDS            +0.428       0.000     +0.074       3         0      904,328      ``056_pna51_function.rst``
+   56   trial    GDS            +0.442       0.000     +0.071       3         0      n/a          ``056_pna51_function.rst``
+   57   3e68236  metal checks   +0.391       0.000     +0.057       3         0      904,328      ``run57_signoff.txt``
+   58   d453cc6  sign-off       +0.391       0.000     +0.057       3         0      904,328      ``run58_signoff.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -273,3 +279,17 @@ the hand-off SDCs within 1 ps inside the block and 5 ps at the ports, and
 every bad input failing (``run54_handoff.txt``). Run 55 is ``make
 antenna-strict`` on the released layout's GDS, with no violation
 (``run55_antenna_strict.txt``).
+
+Run 56 is the function mends and layout of release 5.1 on the main tree:
+layout p1 from the mended RTL with release 5.0's flow, x1 with a wider trim
+window, and x2 and x3 with the clock stage's leaf ceiling at 99% and 97% of
+the registers, of which x2 is the released one (``056_pna51_function.rst``).
+Run 57 is ``make signoff`` from a clean checkout of ``3e68236``, which
+rebuilt layout x2 byte for byte and gave SIGNOFF PASS for
+``signoff/pna5.toml`` with every project check passing, the table reset among
+them, and failed ``metal-source-check`` and ``metal-tests-negative``, whose
+expectations still named base revision 0x04 (``run57_signoff.txt``). Run 58
+is ``make signoff`` from a clean checkout of ``d453cc6``, which mends them,
+with SIGNOFF PASS for ``signoff/pna5.toml`` (the power goal among its checks)
+and ``signoff/pna5_metal.toml`` and every project check passing
+(``run58_signoff.txt``).

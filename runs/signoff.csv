@@ -114,35 +114,35 @@ pna4_metal,wire_length_um,2.3e+06
 pna5,bench_residual_latency_cycles,22
 pna5,bench_samples_per_cycle,1
 pna5,bench_spectrum_cycles,5226
-pna5,cell_area_um2,888225
+pna5,cell_area_um2,904328
 pna5,core_area_um2,1.77107e+06
 pna5,die_area_um2,1.85749e+06
-pna5,excepted_endpoints,13966
+pna5,excepted_endpoints,14180
 pna5,exceptions,10
-pna5,hold_slack_ns,0.046838
+pna5,hold_slack_ns,0.056894
 pna5,max_delays_ns,6.5
 pna5,period_ns,6.666
-pna5,power_mw,37.3724
-pna5,setup_slack_ns,0.412603
-pna5,synth_cells,38742
-pna5,timed_endpoints,41472
-pna5,wire_length_um,2.34849e+06
+pna5,power_mw,37.2284
+pna5,setup_slack_ns,0.390767
+pna5,synth_cells,38376
+pna5,timed_endpoints,42702
+pna5,wire_length_um,2.38343e+06
 pna5_metal,bench_residual_latency_cycles,22
 pna5_metal,bench_samples_per_cycle,1
 pna5_metal,bench_spectrum_cycles,5226
-pna5_metal,cell_area_um2,888225
+pna5_metal,cell_area_um2,904328
 pna5_metal,core_area_um2,1.77107e+06
 pna5_metal,die_area_um2,1.85749e+06
-pna5_metal,excepted_endpoints,13966
+pna5_metal,excepted_endpoints,14180
 pna5_metal,exceptions,10
-pna5_metal,hold_slack_ns,0.046851
+pna5_metal,hold_slack_ns,0.056899
 pna5_metal,max_delays_ns,6.5
 pna5_metal,period_ns,6.666
-pna5_metal,power_mw,37.3757
-pna5_metal,setup_slack_ns,0.412645
-pna5_metal,synth_cells,38879
-pna5_metal,timed_endpoints,41472
-pna5_metal,wire_length_um,2.35003e+06
+pna5_metal,power_mw,37.2298
+pna5_metal,setup_slack_ns,0.390767
+pna5_metal,synth_cells,37886
+pna5_metal,timed_endpoints,42702
+pna5_metal,wire_length_um,2.38491e+06
 pna_eco,bench_residual_latency_cycles,22
 pna_eco,bench_samples_per_cycle,1
 pna_eco,bench_spectrum_cycles,5225

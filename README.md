@@ -6,19 +6,21 @@ complex stream, converts every sample to phase, follows that phase with a
 second-order loop that runs free across the gaps between bursts, and
 averages the residual phase of the stitched bursts into 256-bin phase-noise
 spectra. Spectra and per-burst records leave on a 64-bit AXI4-Stream in the
-host clock domain. Release 5.0 (level `pna5`) is the low-power 150 MHz
-grade: release 4.0's function word for word, with the base revision 0x04
-in the status record, at `clk` = 6.666 ns in release 4.0's die of
-1,669.20 x 1,112.80 um (1,857,486 um2), drawing 37.4 mW on the workload
-against release 4.0's 45.2 mW. 38 clock gates on enables that already
-steer their registers take 992 registers off the free clock tree. One
-flat level holds 38,742 synthesized cells, 980 spare cells and eight
-SRAMs. Releases 1.0.1, 2.0, 2.1, 3.0 and 4.0 stay buildable from their own
-commits (Releases below).
+host clock domain. Release 5.1 (level `pna5`) is the low-power 150 MHz
+grade: release 5.0's block with five function faults mended, base revision
+0x05 in the status record, at `clk` = 6.666 ns in release 4.0's die of
+1,669.20 x 1,112.80 um (1,857,486 um2), drawing 37.2 mW on the workload
+against the goal of at most 38.0 mW. A burst takes KP, KF and BURST_LEN as
+they stood at its first sample, an estimate that has finished its CORDIC
+runs outlives a close preamble report, a status record holds one register
+state and starts in its turn, and no register at a table SRAM's pins is on
+the asynchronous reset. One flat level holds 38,376 synthesized cells, 980
+spare cells and eight SRAMs. Releases 1.0.1, 2.0, 2.1, 3.0, 4.0 and 5.0 stay
+buildable from their own commits (Releases below).
 
 ![Routed layout of pna5](doc/layout.png)
 
-The picture is the routed pna5 of run 52 (`make doc-picture`), with the 70
+The picture is the routed pna5 of run 58 (`make doc-picture`), with the 70
 spare clusters boxed and numbered. The upper row along the north edge
 holds the window table, two FFT banks and the twiddle table, the lower row
 the other two banks, facing them across the FFT band, and the power row
@@ -27,95 +29,99 @@ and the readout sits at the east edge with its pins in bus order.
 
 ## Status
 
-**Release 5.0 is signed off at 150 MHz in release 4.0's die, at 37.4 mW on
+**Release 5.1 is signed off at 150 MHz in release 4.0's die, at 37.228 mW on
 the workload against the goal of at most 38.0 mW, with its metal-only
-trial.** Run 52, `make signoff` from a clean checkout of `bca28d0` (8
+trial.** Run 58, `make signoff` from a clean checkout of `d453cc6` (8
 layout threads, 6 sign-off threads), rebuilt pna5 from its committed files
 on the updated kit to GDS and gave SIGNOFF PASS for `signoff/pna5.toml`
-(30 checks, the lock, the die goal and the power goal among them), with
-`clk` at 6.666 ns, setup +0.413 ns and hold +0.047 ns over both modes and
-every corner, the die at 1,857,486 um2 and the workload power at 37.372 mW
-(whole workload run, mode func, typical corner). Every project check
-passed: floorplan, utilization (65.14%) and spares, banned cells,
-hold-buffer share (2.34%), the clock report (register spread of `clk`
-0.125 / 0.078 / 0.082 ns at slow, typical and fast against 0.15, spare
+(30 checks, the lock, the die goal and the power goal among them),
+with `clk` at 6.666 ns, setup +0.391 ns and hold +0.057 ns over both modes
+and every corner, the die at 1,857,486 um2 and the workload power at 37.228
+mW (whole workload run, mode func, typical corner). Every project check
+passed: floorplan, utilization (65.92%) and spares, banned cells,
+hold-buffer share (2.11%), the clock report (register spread of `clk`
+0.137 / 0.090 / 0.077 ns at slow, typical and fast against 0.15, spare
 flops included), the revision ties of the final netlist, unknown outputs
-after reset, the scan flush, no gate behind another (69 gates) and the
-power report by class and unit. The same run applied the trial patch to
-the routed layout by the metal-only stage, ran the patched copy's bench,
-`bench_smoke` and register unit bench, and gave SIGNOFF PASS for
-`signoff/pna5_metal.toml` with the base layers frozen
-(`runs/run52_signoff.txt`). Its final DEF equals that of layout a of run 51
-byte for byte. In a fresh clone of the release commit `4304467`, which
-rebuilt the same final DEF, run 53, `signoff run signoff/pna5.toml
---release`, gave SIGNOFF PASS with the release bars, the lock, the power
-goal and the recorded figures compared (31 checks, 24 minutes), and run 54,
-`make handoff` and `make handoff-negative`, passed every hand-off check: 17
-views with the spare map, written at 6.666 ns, 72 view checks within 4 ps
-and the SDCs within 1 ps inside the block and 5 ps at the ports
-(`runs/run53_release.txt`, `runs/run54_handoff.txt`). `make antenna-strict`
-passed on the released layout (run 55).
+after reset, the scan flush, no gate behind another (71 gates), the power
+report, and the table reset of the routed netlist at the typical and slow
+corners. The same run applied the trial patch to the routed layout by the
+metal-only stage, ran the patched copy's bench, `bench_smoke` and register
+unit bench, and gave SIGNOFF PASS for `signoff/pna5_metal.toml` with the base
+layers frozen (`runs/run58_signoff.txt`). Its final DEF equals that of
+layout x2 of run 56 byte for byte. Run 57, from `3e68236`, passed the same
+sign-off and project checks and failed two checks of the metal-only trial,
+whose expectations still named base revision 0x04 (`runs/run57_signoff.txt`).
 
-The power fell from 45.2 to 37.4 mW by 38 clock gates on enables that
-already steer their registers, with the registers' own enables kept, and
-by a clock stage that takes the new gates as nodes of the free registers'
-tree (`runs/051_pna5_power.rst`). Each unit with new gates is proved equal
-to release 4.0's by the equivalence tool (`make gated-proofs`), and the
-bench cases differ from release 4.0's only in the base revision byte
-(`make case-compare`). The sign-off's mutant check caught 29 of 30 and 19
-of 20 in control logic with the gates in. Release 4.0 was rebuilt from its
-commit by `make release-build RELEASE=4.0` in full (run 50): SIGNOFF PASS
-for both of its configurations and every project check, its recorded
-figures unchanged.
+The five faults of release 5.0 are mended in the RTL and the model, each
+with a test that fails on release 5.0 and passes on release 5.1
+(`runs/056_pna51_function.rst`, Table 1): a load lost behind a preamble
+reported 33 to 35 cycles later (`make -f tests/unit/phase.mk estimate`),
+BURST_LEN, KP and KF taken after the burst's first sample (correlator
+cases `length_t*`, top-level case `gains_timing` by `make bench-cases`), a
+status record of mixed register states and a pending status overtaken by
+a spectrum (`tests/unit/pna_status_tb.sv` and the readout bench's order
+test), and table SRAM pins on the asynchronous reset (`make table-reset`,
+a simulation of the routed netlist with its extracted delays that moves
+the fall of `rst_n` across every table write: two wrong entries and 1,263
+pin changes inside the macro window on release 5.0's layout at slow, none
+on release 5.1's). The mends add 255 flip-flops, so the block is now
+synthesized at maximum effort, which keeps the utilization at 65.92%
+against the limit of 66% (66.33% at medium effort). The first layout drew
+39.42 mW; the clock stage's leaf ceiling, taken at the arrival that 99% of
+the registers reach in place of the latest leaf, brought it to 37.228 mW. The sign-off's mutant check caught
+28 of 30 and 19 of 20 in control logic. The bench cases differ from
+release 5.0's only in the base revision byte (`make case-compare`).
 
 The coupling bound, which has no timing windows and is no sign-off bar,
-fails at 19 setup endpoints by 0.549 ns at most and at 7 hold endpoints by
-52 ps at most; release 4.0 failed at 4 and 9. Global routing ends with 5
+gave no count on release 5.1's layout: `make coupling-bound` stops at the
+FFT gate's enable, which the reset's `set_max_delay` now reaches; release
+5.0's failed at 19 setup and 7 hold endpoints. Global routing ends with 3
 gcell edges above their adjusted capacity by one track. Both stay open
 (Open items below).
 
 ## Targets and results
 
 Each target of the specification is given against the result of release
-5.0 (run 52, commit `bca28d0`) and of release 4.0 (run 46, commit
-`83c0e94`). The specification asks for 133 MHz, and releases 3.0 to 5.0
+5.1 (run 58, commit `d453cc6`) and of release 5.0 (run 52, commit
+`bca28d0`). The specification asks for 133 MHz, and releases 3.0 to 5.1
 are its 150 MHz grade, so both clock rows are shown. Runs are listed in
 `runs/runs.rst`.
 
-| Target | Limit | 5.0 (run 52) | 4.0 (run 46) | Source |
+| Target | Limit | 5.1 (run 58) | 5.0 (run 52) | Source |
 |---|---|---|---|---|
 | Core clock of the specification, setup, every mode and corner | 7.518 ns (133 MHz), slack >= 0 | met through the 6.666 ns grade | met through the 6.666 ns grade | sign-off, slack |
-| Core clock of the 150 MHz grade, setup, every mode and corner | 6.666 ns, slack >= 0 | +0.413 ns | +0.529 ns | sign-off, slack |
-| Hold, every mode and corner | slack >= 0 | +0.047 ns | +0.049 ns | sign-off, slack |
+| Core clock of the 150 MHz grade, setup, every mode and corner | 6.666 ns, slack >= 0 | +0.391 ns | +0.413 ns | sign-off, slack |
+| Hold, every mode and corner | slack >= 0 | +0.057 ns | +0.047 ns | sign-off, slack |
 | Crossings and reset release | `set_max_delay` <= 6.5 ns | 6.5 ns, met | 6.5 ns, met | sign-off, sdc and slack |
-| Workload power, whole run, mode func, typical corner | <= 38.0 mW (5.0) | 37.372 mW | 45.185 mW | sign-off, power and goals |
+| Workload power, whole run, mode func, typical corner | <= 38.0 mW | 37.228 mW | 37.372 mW | sign-off, power and goals |
 | Outline | die <= 1,857,500 um2, 3:2 | 1,857,486 um2 | 1,857,486 um2 | sign-off, goals |
-| Utilization of the design's own cells | at most 66% (65% within one point for 4.0) | 65.14% (736,340 um2) | 65.10% (735,670 um2) | `scripts/check_floorplan.py` |
-| Synthesized cells | 64,000 ceiling | 38,742 | 38,667 | sign-off, size |
+| Utilization of the design's own cells | at most 66% | 65.92% (750,187 um2) | 65.14% (736,340 um2) | `scripts/check_floorplan.py` |
+| Synthesized cells | 64,000 ceiling | 38,376 | 38,742 | sign-off, size |
 | Spare clusters | every standard cell within 150 um | 70 clusters, 980 cells, 112.7 um at most | 70, 112.7 um | `scripts/check_floorplan.py` |
-| Cell area, routed, with the spares | (reported) | 888,225 um2, of which spares 14,606 (1.64%) | 873,871 um2 (1.67%) | sign-off, floorplan check |
-| Static IR drop | 3% per rail | 0.070% (0.84 mV) | 0.099% (1.18 mV) | sign-off, ir |
-| Hold buffers | < 8% of cell area | 2.34% | 2.29% | `scripts/hold_share.py` |
+| Cell area, routed, with the spares | (reported) | 904,328 um2, of which spares 14,606 (1.62%) | 888,225 um2 (1.64%) | sign-off, floorplan check |
+| Static IR drop | 3% per rail | 0.075% (0.90 mV) | 0.070% (0.84 mV) | sign-off, ir |
+| Hold buffers | < 8% of cell area | 2.11% | 2.34% | `scripts/hold_share.py` |
 | Banned cells (updated kit) | none | 0 | 0 | `scripts/banned_cells.py` |
-| clk register spread, every corner | 0.15 ns | 0.125 / 0.078 / 0.082 ns | 0.147 / 0.088 / 0.074 ns | `scripts/clock_report.tcl` |
-| Clock gates | none behind another | 69 (31 of 4.0, 38 new), none nested | 31 | `scripts/gate_nesting.py` |
-| DRC, LVS, antennas | clean | clean; strict antenna deck clean (run 55) | clean; strict antenna deck clean (run 49) | sign-off, `make antenna-strict` |
-| Scan | full scan, 8 chains | 6,854 flops flushed, 70 spare flops among them | 6,854 flops flushed | `scripts/scan_flush.py` |
+| clk register spread, every corner | 0.15 ns | 0.137 / 0.090 / 0.077 ns | 0.125 / 0.078 / 0.082 ns | `scripts/clock_report.tcl` |
+| Clock gates | none behind another | 71, none nested | 69, none nested | `scripts/gate_nesting.py` |
+| DRC, LVS, antennas | clean | clean; strict antenna deck clean (run 61) | clean; strict antenna deck clean (run 55) | sign-off, `make antenna-strict` |
+| Scan | full scan, 8 chains | 7,109 flops flushed, 70 spare flops among them | 6,854 flops flushed | `scripts/scan_flush.py` |
 | Unknown outputs after reset | none | none, RTL and placed netlist | none | `make xcheck` |
-| Block revision in status word 0 | ties kept, read as signals | 0x0400, 16 ties | 0x0300 | `scripts/check_revision.py` |
+| Table writes under a core reset | each entry whole or unchanged | no wrong entry or pin change in the macro window, typical and slow (3,968 trials each) | 2 wrong entries, 1,263 pin changes at slow | `make table-reset` |
+| Block revision in status word 0 | ties kept, read as signals | 0x0500, 16 ties | 0x0400, 16 ties | `scripts/check_revision.py` |
 | Bench cases against the previous release | only the base revision differs | 13 word-0 lines, nothing else | 13 word-0 lines | `make case-compare` |
 | Samples per cycle | >= 1.0 | 1.0 | 1.0 | sign-off, bench |
 | Spectrum time | <= 6,144 cycles | 5,226 | 5,226 | sign-off, bench |
 | Residual latency | 22 cycles | 22 | 22 | sign-off, bench |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off, mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off, mutants |
 | Equivalence and RTL match | proved | pass | pass | sign-off, equiv and rtl |
-| Metal-only trial | SIGNOFF PASS, base layers frozen, tests patched | pass (run 52) | pass (run 46) | `signoff/pna5_metal.toml` |
-| Coupling bound (no sign-off bar) | (reported), no failing endpoint aimed at | setup -0.549 ns at 19 endpoints, hold -0.052 ns at 7 (run 51) | setup -0.080 ns at 4, hold -0.007 ns at 9 (run 45) | `make coupling-bound` |
-| Global route before detailed routing | no gcell edge above adjusted capacity aimed at | 5 edges by one track (run 51) | 76 edges (run 45) | route log |
+| Metal-only trial | SIGNOFF PASS, base layers frozen, tests patched | pass (run 58) | pass (run 52) | `signoff/pna5_metal.toml` |
+| Coupling bound (no sign-off bar) | (reported), no failing endpoint aimed at | no count, the script stops at the FFT gate's enable | setup -0.549 ns at 19 endpoints, hold -0.052 ns at 7 (run 51) | `make coupling-bound` |
+| Global route before detailed routing | no gcell edge above adjusted capacity aimed at | 3 edges by one track (run 56) | 5 edges by one track (run 51) | route log |
 
 The 133 MHz row is met through the grade: at 7.518 ns every `clk` path has
 0.852 ns more, the port delays and uncertainty are the same, and the
-crossing bound of 7.5 ns is looser than the 6.5 ns signed off. Release 5.0
+crossing bound of 7.5 ns is looser than the 6.5 ns signed off. Release 5.1
 was not run through sign-off at 7.518 ns.
 
 ## Using the repository
@@ -134,35 +140,39 @@ bash .ci/run
 
 It runs the model's self-checks, the unit testbenches in both simulators
 (the readout's at both core clocks in four states and its unknown-output bad
-input, the tracker's across half a turn at every gain and its bad input),
-the sign-off checks of the function on `signoff/pna5.toml` (lock, design,
-bench, coverage, mutants, faults), the proofs of the mutants that change no
-output, the proofs of the gated units against release 4.0 and their bad
-input, the kit update and its bad inputs, the revision check of the
-synthesized netlist and its bad inputs, the check that no clock gate lies
-behind another, the power report's and the enable-duty measurement's bad
-inputs, the flow of release 5.0 through
-placement on the updated kit with the spares, the floorplan, zone, scan,
-reset and banned-cell checks with their bad inputs, the early sign-off of
-the constraints on the placed design, the equivalence proof of the placed
-netlist against the RTL, the checkout and dry run of releases 1.0.1, 2.0,
-2.1, 3.0 and 4.0 with an unknown release that must fail, the comparison of
-the bench cases with release 4.0's and its bad inputs, the path classes' bad
-input, and the seeded crossing runs of the bench. `make ci` runs six targets
-at a time with two threads each, and the sign-off of the function with four,
-and `.ci/run` prints each target's time. From a clean clone of `98cd179`
-with an empty HOME it took 761 s (13 minutes) with no other run on the
-machine (load 6 at its end, its own), and 753 s from `f9bf945` beside the
-sign-off of run 52; its longest targets are the mutant proofs and the FFT's
-proof against release 4.0 (about 600 and 500 s).
+input, the tracker's across half a turn at every gain and its bad input,
+the estimator and tracker joined at close preamble spacings, the status
+record through ingress, registers and readout), the sign-off checks of the
+function on `signoff/pna5.toml` (lock, design, bench, coverage, mutants,
+faults), the proofs of the mutants that change no output, the proofs of
+release 5.0's gated units against release 4.0 and their bad input, the kit
+update and its bad inputs, the revision check of the synthesized netlist
+and its bad inputs, the check that no clock gate lies behind another, the
+power report's and the enable-duty measurement's bad inputs, the flow of
+release 5.1 through placement on the updated kit with the spares, the
+floorplan, zone, scan, reset and banned-cell checks with their bad inputs,
+the early sign-off of the constraints on the placed design, the
+equivalence proof of the placed netlist against the RTL, the checkout and
+dry run of releases 1.0.1, 2.0, 2.1, 3.0, 4.0 and 5.0 with an unknown
+release that must fail, the comparison of the bench cases with release
+5.0's and its bad inputs, the path classes' bad input, the seeded crossing
+runs of the bench and the bench case `gains_timing`. `make ci` runs six
+targets at a time with two threads each, and the sign-off of the function
+with four, and `.ci/run` prints each target's time. From a clean clone of
+`752883e` with an empty HOME it took 1,281 s (21 minutes) beside the
+sign-off of run 58 (load 8 to 12 at its end); its longest targets are the
+estimate path's mutant proof (874 s at four threads), the FFT's proof
+against release 4.0 and the sign-off checks of the function (about 700 s
+each). Synthesis at maximum effort takes about five minutes of it.
 
 | Target | What it does |
 |---|---|
 | `make bench` | the top-level testbench in Verilator at 6.666 ns: every run of `design.json`, then the crossing and reset runs at seeds 2 to 8 (`make bench-seeds` runs these alone) |
 | `make unit` | the unit testbenches in Verilator, then each case again from X in the four-state simulator, judged against the misses listed in `tests/unit/pending` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make case-compare` | compares the case folders that the bench runs with release 4.0's, where only the base revision of status word 0 may differ |
-| `make gated-proofs` | proves each unit with clock gates equal to its RTL of release 4.0 |
+| `make case-compare` | compares the case folders that the bench runs with release 5.0's, where only the base revision of status word 0 may differ |
+| `make bench-cases` | the top-level testbench on the cases outside the sign-off runs (`gains_timing`) |
+| `make gated-proofs` | proves each unit that release 5.0 gave clock gates, from commit `4304467`, equal to its RTL of release 4.0 |
 | `make enable-duty` | the share of clock edges on which each register group's enable is high in the workload, from a simulation of the RTL |
 | `make power-report` | the sign-off's workload power by class, by unit and by idle register group (`SIGNOFF_OUT`, `NETLIST`) |
 | `make gate-nesting` | fails on a clock gate in another gate's clock fan-in, on the synthesized and routed netlists |
@@ -171,7 +181,8 @@ proof against release 4.0 (about 600 and 500 s).
 | `make unit-area` | each unit and the whole block synthesized at 6.666 ns, flops counted as scan flops |
 | `make place` | synthesis, floorplan, grid, scan and placement under `build/pna5/` |
 | `make gds` | clock tree, routing, the clock trim on the extracted layout, finish and the merged GDS |
-| `make signoff` | the GDS, the sign-off of `signoff/pna5.toml`, then the project's own checks (utilization, floorplan and spares, banned cells, hold-buffer share, clock report, revision ties, unknown outputs after reset, scan flush, gate nesting, power report), then `make metal-signoff` |
+| `make signoff` | the GDS, the sign-off of `signoff/pna5.toml`, then the project's own checks (utilization, floorplan and spares, banned cells, hold-buffer share, clock report, revision ties, unknown outputs after reset, scan flush, gate nesting, power report, table reset at typical and slow), then `make metal-signoff` |
+| `make table-reset` | the routed netlist with its extracted delays, with the fall of `rst_n` moved across every table write in 10 ps steps; every table entry is compared after each reset (`TABLE_RESET_CORNER`, `table-reset-released RELEASED_BUILD=DIR` for another layout) |
 | `make metal-signoff` | the trial's patched copy with its bench, `bench_smoke` and register unit bench, and the copy without `tests.patch`, whose runs must fail; the copy's synthesis, the metal-only stage on the routed pna5 with `eco/trial/netlist.patch`, the check that no other net was rerouted, the sign-off of `signoff/pna5_metal.toml` and the project's checks of the changed layout |
 | `make metal-patch` | writes the trial's `netlist.patch` from the routed DEF and both syntheses |
 | `make path-classes STAGE=place` | the worst path of each timing class at a stage (`endpoint-units` counts failing endpoints by unit) |
@@ -179,7 +190,7 @@ proof against release 4.0 (about 600 and 500 s).
 | `make clock-ndr-compare` | both layouts, with and without the clock rule, from one clock database, and their figures (Section 12) |
 | `make decap-drc` | the kit's DRC deck on rows of decap cells beside every master of the block (Section 13) |
 | `make handoff` | the hand-off views, each Liberty view compared with the routed block and each SDC read on its own and compared with the block's constraints (`doc/integration.rst`) |
-| `make release-build RELEASE=4.0` | the sign-off build of an earlier release from its own commit (Releases below) |
+| `make release-build RELEASE=5.0` | the sign-off build of an earlier release from its own commit (Releases below) |
 | `make path-record` | the worst path of each timing class on a sign-off run |
 | `make doc-picture LAYOUT_DEF=build/pna5/final.def` | the README's picture, with the spare clusters boxed and numbered |
 | `make ci` | what CI runs |
@@ -207,58 +218,89 @@ Nothing stands in a pending list of sign-off.
 
 These stand:
 
-- The coupling bound of the released layout (`runs/051_pna5_power.rst`
-  Section 8) fails setup at 19 distinct endpoints in mode func, by 0.549 ns
-  at most (`u_fft.work_buffer` into the butterfly's halves, outside every
-  class; 6 in the tracker update, 3 in the butterfly), and hold at 7
-  scan-data endpoints by 52 ps at most in both modes. The data term carries
-  most of the setup loss (mean -0.683 ns against -0.235 ns of clock).
-  Release 4.0 failed at 4 and 9. No change of the route stage was aimed at
-  it in release 5.0, so the aim of no failing endpoint is unmet without the
-  three attempts that would settle it. The bound takes no timing windows
-  and is no sign-off bar.
-- Global routing ends with 5 gcell edges above their adjusted capacity by
+- `make coupling-bound` stops on release 5.1's layout with
+  `coupling_bound: setup bound 4.4256 ns at u_fft_gate.u_gate/GATE (path
+  delay) is over the 4.4055 ns with the common clock path credited`: the
+  FFT gate's enable now takes the core reset, whose release is bound by
+  `set_max_delay`, and the script's check of the credit does not take such
+  a path. No count was made. On release 5.0's layout
+  (`runs/051_pna5_power.rst` Section 8) the bound failed setup at 19 distinct
+  endpoints in mode func, by 0.549 ns at most (`u_fft.work_buffer` into the
+  butterfly's halves), and hold at 7 scan-data endpoints by 52 ps at most.
+  No change of the route stage was aimed at it, so the aim of no failing
+  endpoint is unmet without the three attempts that would settle it. The
+  bound takes no timing windows and is no sign-off bar.
+- Global routing ends with 3 gcell edges above their adjusted capacity by
   one track each, none short of tracks, against an aim of none (release
-  4.0: 76). One attempt, taking the rule off every ruled net on the edges
-  still over and routing again five times, only moved the overflow (6 to 7
-  edges) and was dropped; across the layouts of run 51 the count ran from
-  2 to 10 with one route stage. Detailed routing ends without violation.
-- 559 ungated registers still change on fewer than 1% of their clock's
-  edges and draw 3.41 mW (the correlator's flag line, the registers' table
-  data and index, the burst estimator's offset, phase and delta, and the
-  upper bits of busy words); the first have no enable in the RTL, and no
-  new enable was added.
-- The FFT's and the decimator's gates do not open while the reset is low,
-  unlike the other new gates; the bench and the sign-off's gate-level runs
-  from random starts pass, which is the only cover.
+  5.0: 5). Detailed routing ends without violation.
+- The table-reset test runs the flops without timing-check notifiers, so a
+  flop whose edge meets the reset takes its old or new value and true
+  metastability is not modelled. It sweeps table loads with RUN at 0; a
+  table write that RUN drops, met by a reset in the same edge, is argued in
+  the RTL (RUN reaches the port through a copy without reset) and not
+  simulated. The timer's conditional delays of cells such as the XOR gates
+  and the checks of the SRAMs' unused BIST pins are not applied from the SDF.
+- The correlator's held settings and the register block's write strobes
+  rest on two interface rules: a sample ends any open packet, and a write
+  needs a header and a data beat, so no write lands in the two cycles after
+  a first sample's own and a register is written at most twice in four
+  edges. The correlator's unit bench does not drive changes two and three
+  cycles after a first sample, which the interface cannot produce, and the
+  case `gains_timing` moves the write offset burst by burst, so once one
+  record differs on release 5.0 the later ones differ as well.
+- The readout's assertion that the status snapshot leaves out only bits
+  that the registers do not implement was not seen to fire on a bad input.
+- The model orders packets of different kinds by their time stamps, so a
+  burst record that arrives while a status record waits behind another
+  record goes after that status record, where the readout sends it first
+  (Section 6.2 of the interface). The locked bench compares each kind on
+  its own and does not see it, and the model does not count
+  `dropped_records`.
+- 560 ungated registers still change on fewer than 1% of their clock's
+  edges and draw 3.42 mW on release 5.1's sign-off (the correlator's flag
+  line, the registers' table data and index, the burst estimator's offset,
+  phase and delta, and the upper bits of busy words); the first have no
+  enable in the RTL, no new enable was added, and the table port's
+  registers must load on every edge, which keeps their inputs whole at a
+  reset.
+- The FFT's unit gate opens while the reset is low, its group gates and
+  the decimator's do not; the bench and the sign-off's gate-level runs from
+  random starts pass, which is the only cover for the latter.
 - The review's count of 1,946 idle registers drawing 11.1 mW was not
   reproduced: `make power-report` finds 1,547 drawing 9.08 mW on release
   4.0's sign-off with a 1% threshold.
-- The clock rule holds on 1,727 of the 1,736 clock nets above the leaf
-  buffers and on 372 of 2,700 leaf nets; the nine upper nets cross a gcell
-  above its adjusted capacity, and the route log names them.
+- The clock rule holds on 1,924 of the 1,940 clock nets above the leaf
+  buffers and on 308 of 2,801 leaf nets; the 16 upper nets cross a gcell
+  above its adjusted capacity, and the route log names them. The fourth and
+  last round of the rule still took it off one net.
 - Sign-off takes at most twelve bench runs, so the crossing and reset runs
-  at seeds 2 to 8 run in `make bench` and CI (`make bench-seeds`) and not
-  in sign-off's bench, gate-level runs or mutants, which see seed 1.
+  at seeds 2 to 8 and the case `gains_timing` run in `make bench` and CI
+  and not in sign-off's bench, gate-level runs or mutants, which see seed 1.
 - No harness compares the CORDIC's phase with earlier releases on all 2^32
   inputs, because the CORDIC RTL is unchanged since release 2.1.
-- Release 5.0 was not signed off at 7.518 ns; the 133 MHz target is met
+- Release 5.1 was not signed off at 7.518 ns; the 133 MHz target is met
   through the 6.666 ns sign-off.
-- Two sign-off mutants survive: `u_power.header_sequence` without reset
-  and the FFT's `run_start` with `~run_seen` held at 0. `make mutant-proofs`
-  proves these and two others (`u_burst.est_valid` without reset, the
-  tracker's `record_first` loaded while push is low) change no output of
-  their unit; the estimate path's proof now needs up to 1,800 s beside
-  other runs, against 28 s before the clock gates.
+- Three sign-off mutants survive: `u_burst.est_valid` without reset (8),
+  `u_power.header_sequence` without reset (27) and the FFT's `run_start`
+  with `~run_seen` held at 0 (104). `make mutant-proofs` proves these and
+  the tracker's `record_first` loaded while push is low change no output of
+  their unit. Its miter lets a register that both units leave without a
+  reset start from one value in both, and one that only the mutant leaves
+  without a reset start from a value of its own; the estimate path's proof
+  needs up to 1,800 s beside other runs.
 - The equivalence tool gave no answer on the decimator, FFT and power units
   against release 1.0.1's, nor on the CORDIC, tracker and the whole
   correlator (`tools/README.rst`), and `make unit-proofs` still gets no
-  answer on the decimator. Since the FFT has the ungated clock as an input,
-  `release-proof-fft` no longer builds against release 1.0.1. Every unit
-  with new gates is proved against release 4.0 instead.
+  answer on the decimator. Its readout proof was not run on release 5.1,
+  whose status record differs from release 1.0.1's by design. Since the
+  FFT has the ungated clock as an input, `release-proof-fft` no longer
+  builds against release 1.0.1. The gated-unit proofs against release 4.0
+  and the burst estimator's proof against release 1.0.1 read release 5.0's
+  sources (commit `4304467`); release 5.1's units are covered by their
+  benches and the sign-off's equivalence of the netlist with the RTL.
 - The CORDIC's phase differs from release 1.0.1's in the 16 cycles after a
   reset while its output is not valid; no port shows it.
-- The cell count is 38,742 against the planned 32,000, with TAPS at its
+- The cell count is 38,376 against the planned 32,000, with TAPS at its
   smallest allowed value, and the spares add 980 cells.
 - The decap cells add no quantified decoupling, since the kit gives no
   capacitance for them, and draw about 40 uW of leakage at typical.
@@ -268,7 +310,8 @@ These stand:
   another cluster. The trial's patch is written by
   `eco/trial/netlist_patch.py`, which knows only reset values and revision
   bits, and chooses clusters by an estimate from cell origins. The trial is
-  not released.
+  not released. Release 5.0's patch stays in `eco/trial/release_5.0` and
+  runs with the trial at commit `4304467`.
 - The IR drop rests on an assumed chip TopMetal2 pitch of 150 um per net.
 - The reset pins of the hand-off Liberty views carry no credit for the
   clock tree, to match the block's bound of 6.5 ns without clock latency
@@ -285,11 +328,11 @@ These stand:
   readout bench.
 - No check reads the base revision from the netlist: `scripts/check_revision.py`
   covers the metal ties, and the readout proof sets `BASE_REVISION` to 0, so
-  the byte 0x04 is checked by the RTL benches and the model's cases.
+  the byte 0x05 is checked by the RTL benches and the model's cases.
 - The sign-off's DRC of a design over 10,000 cells leaves out the kit's
   extra rules and the density check, as its notes say. `make antenna-strict`
   (a strict copy of the kit's antenna deck) is not part of `make signoff` or
-  CI; on the released layout it passed (run 55).
+  CI; on release 5.1's layout it passed (run 61).
 
 ## Releases
 
@@ -611,7 +654,7 @@ near-critical nets; hold fell by 10 ps at the scan chain links.
 
 ## Release notes, 5.0
 
-Release 5.0 is commit `{release_commit}`, tagged `v5.0`, released by runs 53
+Release 5.0 is commit `4304467`, tagged `v5.0`, released by runs 53
 and 54. Later commits add only the release verdict and the run records. It
 hands over the routed pna5 with the views of release 4.0's hand-off at
 6.666 ns. Its level is `pna5`, with top module `pna`, configuration
@@ -686,3 +729,78 @@ release 4.0 by class is `make power-report` on run 46's sign-off. The
 tracker's saving of 3.3 mW is the largest by unit; the CORDIC and the
 decimator draw a little more, because the free tree is built anew around
 the node gates.
+
+## Release notes, 5.1
+
+Release 5.1 is the commit that the table of releases names for it, tagged
+`v5.1`, released by runs 58 and 59. Later commits add only the release
+verdict and the run records. It hands over the routed pna5 with the views
+of release 5.0's hand-off at 6.666 ns. Its level stays `pna5`, with top module `pna`, configuration
+`signoff/pna5.toml` and locked limits `signoff/pna5.limits.toml`. The run
+record is `runs/056_pna51_function.rst`.
+
+- Function: release 5.0's with five faults mended, in the RTL and the
+  model. Status word 0 reads 0x0500 (base revision 0x05).
+  - The burst estimator's valid pipeline no longer clears on a report, so
+    an estimate whose CORDIC runs have ended completes, and a load 33 to 35
+    cycles ahead of the next preamble's report keeps its estimate.
+  - KP, KF and BURST_LEN are those in force at the burst's first sample:
+    the register block strobes each accepted GAINS and BURST_LEN write, the
+    correlator keeps the value a write replaced for four edges and reads it
+    in stage 9, and holds KP and KF for the tracker from the burst's start.
+  - A status record takes words 2 to 6 into a snapshot in the cycle that
+    pushes word 1, answers every request up to that cycle, and starts when
+    its turn comes whatever the FIFO level.
+  - No register at a table SRAM's pins, in the register block's table port
+    or in the ingress's table entry and data is on the asynchronous reset;
+    RUN reaches the table port through a copy without reset, and the FFT's
+    gate opens in reset.
+- Tests: `tests/unit/pna_estimate_tb.sv`, the correlator cases
+  `length_t*`, the top-level case `gains_timing` (`make bench-cases`),
+  `tests/unit/pna_status_tb.sv`, the readout bench's order test, the
+  register bench's strobe check, and `make table-reset` on the routed
+  netlist in `make signoff`. Each of the first five fails on release 5.0's
+  RTL and the last on its layout.
+- Synthesis at maximum effort, since the 255 new flip-flops took the
+  utilization to 66.33% at medium effort.
+- Clock stage: the leaf ceiling is the arrival that 99% of the registers
+  reach, not the latest leaf.
+- The metal-only trial is made again on the new layout; release 5.0's
+  patch stays in `eco/trial/release_5.0`.
+
+| Figure | 5.0 (run 52, `bca28d0`) | 5.1 (run 58, `d453cc6`) |
+|---|---|---|
+| Workload power, whole run, func, typical | 37.372 mW | 37.228 mW |
+| Flip-flops, ungated / gated | 13.360 / 5.021 mW | 13.399 / 5.012 mW |
+| Clock network (tree, chains, gates, SRAM branch) | 11.237 mW | 11.274 mW |
+| Combinational with hold buffers and fill / SRAMs / spares | 6.422 / 0.798 / 0.534 mW | 6.213 / 0.798 / 0.533 mW |
+| Ungated / gated registers | 1,854 / 4,930 | 1,855 / 5,184 |
+| Clock gates | 69 | 71 |
+| Leaves delayed by the clock stage / the trim stage | 913 / 154 | 1,093 / 224 |
+| Idle ungated registers (Q changes on < 1% of edges) | 559, 3.41 mW | 560, 3.42 mW |
+| Synthesized cells, design (sign-off's count) | 38,742 | 38,376 |
+| Cell area, synthesized with scan flops | 736,340 um2 | 750,187 um2 |
+| Cell area, routed, with 14,606 um2 of spares | 888,225 um2 | 904,328 um2 |
+| Utilization of the design's own cells | 65.14% | 65.92% |
+| Global route, gcell edges above adjusted capacity, first and last route | 8 and 5 | 7 and 3 |
+| Wire length | 2,348,492 um | 2,383,431 um |
+| Setup slack, worst mode and corner | +0.413 ns | +0.391 ns |
+| Hold slack, worst mode and corner | +0.047 ns | +0.057 ns |
+| Hold-buffer share of cell area | 2.34% | 2.11% |
+| Static IR drop | 0.070% | 0.075% |
+| clk register spread, slow / typ / fast | 0.125 / 0.078 / 0.082 ns | 0.137 / 0.090 / 0.077 ns |
+| clk insertion delay, slow (sign-off's latency) | 1.900 ns | 1.956 ns |
+| Worst setup path, tracker loop | +0.582 ns | +0.666 ns |
+| Worst setup path, correlator tree | +0.702 ns | +0.846 ns |
+| Worst setup path, SRAM read | +1.064 ns | +1.080 ns |
+| Worst setup path, west inputs | +2.300 ns | +2.276 ns |
+| Worst setup path, east inputs | +0.724 ns | +0.992 ns |
+| Worst setup path, east outputs | +1.911 ns | +2.203 ns |
+| Worst setup / hold path into a gate's enable | +0.760 / +0.392 ns | +0.793 / +0.371 ns |
+| Worst setup path, all | +0.413 ns (FFT butterfly) | +0.391 ns (CORDIC) |
+| Mutants caught, all / control | 29 of 30 / 19 of 20 | 28 of 30 / 19 of 20 |
+
+The worst paths are those of mode func at the slow corner (hold at fast) on
+each run's sign-off database (`make path-record`). Power by class is `make
+power-report` on each run's sign-off. The 255 new flip-flops are all behind
+clock gates.
