@@ -1368,7 +1368,7 @@ release-build:
 release-build-negative:
 	@mkdir -p $(RELEASE_LOGS)
 	! $(RELEASE_BUILD) --dry-run 0.9 > $(RELEASE_LOGS)/unknown.log 2>&1
-	grep -q "release_build: FAIL release 0.9 is not in the table of releases of README.md (1.0, 1.0.1, 2.0, 2.1, 3.0, 4.0, 5.0)" \
+	grep -q "release_build: FAIL release 0.9 is not in the table of releases of README.md (1.0, 1.0.1, 2.0, 2.1, 3.0, 4.0, 5.0, 5.1)" \
 	  $(RELEASE_LOGS)/unknown.log
 	test ! -e build/releases/0.9
 	test ! -e $(RELEASE_DRY_DIR)/0.9
@@ -1442,6 +1442,7 @@ release-dry:
 	$(MAKE) --no-print-directory release-build RELEASE=3.0 RELEASE_DRY=1
 	$(MAKE) --no-print-directory release-build RELEASE=4.0 RELEASE_DRY=1
 	$(MAKE) --no-print-directory release-build RELEASE=5.0 RELEASE_DRY=1
+	$(MAKE) --no-print-directory release-build RELEASE=5.1 RELEASE_DRY=1
 
 .PHONY: tracker-wrap-negative
 

@@ -87,6 +87,9 @@ something has a record of its own in this folder.
    56   trial    GDS            +0.442       0.000     +0.071       3         0      n/a          ``056_pna51_function.rst``
    57   3e68236  metal checks   +0.391       0.000     +0.057       3         0      904,328      ``run57_signoff.txt``
    58   d453cc6  sign-off       +0.391       0.000     +0.057       3         0      904,328      ``run58_signoff.txt``
+   59   9cc0cf4  release        +0.391       0.000     +0.057       3         0      904,328      ``run59_release.txt``
+   60   9cc0cf4  hand-off       n/a          n/a       n/a          n/a       n/a    904,328      ``run60_handoff.txt``
+   61   45dc198  antenna deck   n/a          n/a       n/a          n/a       0      904,328      ``run61_antenna_strict.txt``
    ===  =======  =============  ===========  ========  ===========  ========  =====  ===========  =================================
 
 Run 1 was not kept, and its figure is the one printed at the time. The area of
@@ -293,3 +296,15 @@ is ``make signoff`` from a clean checkout of ``d453cc6``, which mends them,
 with SIGNOFF PASS for ``signoff/pna5.toml`` (the power goal among its checks)
 and ``signoff/pna5_metal.toml`` and every project check passing
 (``run58_signoff.txt``).
+
+Runs 59 and 60 ran in a clone of the release commit ``9cc0cf4``, cloned
+at ``45dc198``, where ``make gds`` built a final DEF equal to run 58's byte
+for byte, and brought to ``9cc0cf4``, which changes no input of the
+layout. Run 59 is ``signoff
+run signoff/pna5.toml --release``: SIGNOFF PASS with the release bars, 31
+checks with the lock, the power goal and the recorded figures compared (``run59_release.txt``). Run 60 is
+``make handoff`` and ``make handoff-negative``: 17 views with the spare map,
+72 view checks within 4 ps, the hand-off SDCs within 1 ps inside the block
+and 5 ps at the ports, and every bad input failing (``run60_handoff.txt``).
+Run 61 is ``make antenna-strict`` on the released layout's GDS, with no
+violation (``run61_antenna_strict.txt``).

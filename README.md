@@ -51,6 +51,14 @@ layers frozen (`runs/run58_signoff.txt`). Its final DEF equals that of
 layout x2 of run 56 byte for byte. Run 57, from `3e68236`, passed the same
 sign-off and project checks and failed two checks of the metal-only trial,
 whose expectations still named base revision 0x04 (`runs/run57_signoff.txt`).
+In a clone of the release commit `9cc0cf4`, whose final DEF equals run
+58's, run 59, `signoff run signoff/pna5.toml --release`, gave SIGNOFF PASS
+with the release bars, the lock, the power goal and the recorded figures
+compared (31 checks, 21 minutes), and run 60, `make handoff` and `make
+handoff-negative`, passed every hand-off check: 17 views with the spare map, written at 6.666 ns, 72 view
+checks within 4 ps and the SDCs within 1 ps inside the block and 5 ps at
+the ports (`runs/run59_release.txt`, `runs/run60_handoff.txt`). `make
+antenna-strict` passed on the released layout (run 61).
 
 The five faults of release 5.0 are mended in the RTL and the model, each
 with a test that fails on release 5.0 and passes on release 5.1
@@ -153,8 +161,8 @@ release 5.1 through placement on the updated kit with the spares, the
 floorplan, zone, scan, reset and banned-cell checks with their bad inputs,
 the early sign-off of the constraints on the placed design, the
 equivalence proof of the placed netlist against the RTL, the checkout and
-dry run of releases 1.0.1, 2.0, 2.1, 3.0, 4.0 and 5.0 with an unknown
-release that must fail, the comparison of the bench cases with release
+dry run of releases 1.0.1, 2.0, 2.1, 3.0, 4.0, 5.0 and 5.1 with an
+unknown release that must fail, the comparison of the bench cases with release
 5.0's and its bad inputs, the path classes' bad input, the seeded crossing
 runs of the bench and the bench case `gains_timing`. `make ci` runs six
 targets at a time with two threads each, and the sign-off of the function
@@ -352,6 +360,7 @@ fails before any checkout.
 | 3.0 | `cf55605` | `v3.0` |
 | 4.0 | `bea2dbf` | `v4.0` |
 | 5.0 | `4304467` | `v5.0` |
+| 5.1 | `9cc0cf4` | `v5.1` |
 
 ## Release notes, 1.0
 
@@ -732,8 +741,8 @@ the node gates.
 
 ## Release notes, 5.1
 
-Release 5.1 is the commit that the table of releases names for it, tagged
-`v5.1`, released by runs 58 and 59. Later commits add only the release
+Release 5.1 is commit `9cc0cf4`, tagged `v5.1`, released by runs 59 and
+60. Later commits add only the release
 verdict and the run records. It hands over the routed pna5 with the views
 of release 5.0's hand-off at 6.666 ns. Its level stays `pna5`, with top module `pna`, configuration
 `signoff/pna5.toml` and locked limits `signoff/pna5.limits.toml`. The run
