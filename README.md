@@ -167,11 +167,12 @@ unknown release that must fail, the comparison of the bench cases with release
 runs of the bench and the bench case `gains_timing`. `make ci` runs six
 targets at a time with two threads each, and the sign-off of the function
 with four, and `.ci/run` prints each target's time. From a clean clone of
-`752883e` with an empty HOME it took 1,281 s (21 minutes) beside the
-sign-off of run 58 (load 8 to 12 at its end); its longest targets are the
-estimate path's mutant proof (874 s at four threads), the FFT's proof
-against release 4.0 and the sign-off checks of the function (about 700 s
-each). Synthesis at maximum effort takes about five minutes of it.
+`03302f0` with an empty HOME it took 890 s (15 minutes) with no other run
+on the machine, and 1,281 s from `752883e` beside the sign-off of run 58;
+its longest targets are the FFT's proof against release 4.0, the estimate
+path's mutant proof at four threads and the sign-off checks of the
+function (524, 504 and 444 s on the quiet machine). Synthesis at maximum
+effort takes about five minutes of it.
 
 | Target | What it does |
 |---|---|
