@@ -396,8 +396,9 @@ Table 10 gives what each clears and what follows its release
                                                                           packet. RUN is 0
    ``host_rst_n``  at least 4        every register of ``host_clk``'s     the first word sent is an
                    cycles of         domain, the offered word and the     aborted-packet word. The next
-                   ``clk`` and 4     readout FIFO. A spectrum or record   spectrum header sets
-                   of ``host_clk``   being sent is abandoned              ``host_reset_seen``
+                   ``clk`` and 4     readout FIFO. A spectrum, record     spectrum header sets
+                   of ``host_clk``   or status record being sent is       ``host_reset_seen``
+                                     abandoned and not sent again
    both            as above          the whole block                      the first word is an aborted-packet
                                                                           word
    ==============  ================  ===================================  ====================================
@@ -405,8 +406,8 @@ Table 10 gives what each clears and what follows its release
 The four cycles of each clock let each domain see the other's reset through
 its synchronizer. After a release the readout FIFO's flush can run on for at
 most 16 cycles of either clock, while ``m_axis_tvalid`` stays low or holds its
-word. No reset changes the twiddle and window tables, whose contents are
-undefined after power-up, so the host must load them after power-up.
+word. The twiddle and window tables are not reset (``doc/interface.rst``
+Sections 4.3 and 4.4), so the host must load them after power-up.
 In mode ``shift`` the synchronizers are bypassed, and both resets reach the
 registers straight from their ports.
 

@@ -95,7 +95,8 @@ one beat.
    Code   Command         Data beats
    =====  ==============  =========================================================
    0x01   register write  each beat writes the register at the address, which then
-                          increments by one
+                          increments by one. The address is 16 bits and wraps
+                          from 0xFFFF to 0x0000
    0x02   twiddle load    each beat writes ``twiddle[index]`` with [31:0], index
                           increments and wraps from 255 to 0
    0x03   window load     each beat writes ``window[index]`` with [15:0], as above
@@ -158,14 +159,12 @@ in [31:16], both signed Q1.15, nominally cos(2 pi k/512) and -sin(2 pi k/512).
 The window table holds 256 unsigned 16-bit entries, the first half of a
 symmetric 512-point window scaled so that 65536 is 1.0. The block uses the
 tables as written. A load starts at the index in bits [7:0] of the header.
-Table contents are undefined after power-up and are not changed by a reset.
-An entry of a load that a reset cuts is written whole or not at all, and one
-whose data beat was sampled shortly before ``rst_n`` fell can still land
-during the reset. Table writes are accepted only while RUN is 0. A table write
-that arrives while RUN is 1 is dropped, and each dropped data beat counts one
-in ``dropped_table_writes``. A register write clearing RUN and a table load
-packet that follows it directly both take effect, so a stop followed by a load
-needs no wait.
+Table contents are undefined after power-up and are not changed by a reset
+(Section 4.4 gives a load that a reset cuts). Table writes are accepted only
+while RUN is 0. A table write that arrives while RUN is 1 is dropped, and each
+dropped data beat counts one in ``dropped_table_writes``. A register write
+clearing RUN and a table load packet that follows it directly both take
+effect, so a stop followed by a load needs no wait.
 
 4.4 Packets After a Reset
 -------------------------
@@ -174,7 +173,10 @@ While ``clk``'s domain is in reset every beat is ignored. After its release
 the ingress discards configuration beats until it sees a beat with
 ``s_axis_tlast`` high (which is discarded too) or a sample beat (which is
 processed). The rest of a packet cut by the reset is therefore discarded and
-cannot be misread as a header. The source must send one sample beat after the release
+cannot be misread as a header. A core reset during a table load can lose the
+writes of the beats sampled at the last four edges before ``rst_n`` falls, and
+an entry is written whole or not at all. No other entry changes, and the load
+must be sent again. The source must send one sample beat after the release
 and before its first configuration packet, because the ingress cannot tell a
 first packet from the rest of a cut one. Beats sampled at the first three
 rising edges after ``rst_n`` rises are ignored, and beats from the fourth edge
@@ -208,7 +210,8 @@ each is asserted in the cycle after the residual of its sample is loaded.
                          sampled at edge k
    ``trig_holdover``     high while the sample in the residual stage was processed with
                          the loop open or outside a burst, once a burst has been seen
-                         since reset. Low before the first burst
+                         since reset. Low before the first burst. A bubble keeps the
+                         level of the sample before it
    ====================  =================================================================
 
 The residual of a sample sampled at edge k is loaded at edge k+21. The
@@ -287,7 +290,9 @@ interleaved. Bits 63 to 56 of a packet's first word give its type.
 
 ``lost_set`` is set when a set before this one was dropped.
 ``host_reset_seen`` is set when ``host_rst_n`` was asserted since the
-previous header. ``restart`` is set on the first header after RUN was set.
+previous header. A core reset clears it, and a host reset that overlaps a core
+reset or the flush after it, as at power-up, is not flagged. ``restart`` is
+set on the first header after RUN was set.
 
 .. table:: Table 8. Burst record
 
@@ -299,7 +304,8 @@ previous header. ``restart`` is set on the first header after RUN was set.
                   [4] records_dropped
          [47:24]  gap G at the preamble (datapath Section 5)
          [23:8]   burst sequence number, from 0 after ``rst_n``
-         [7:0]    records dropped since the last record sent, saturating
+         [7:0]    records dropped since the last record sent, counted up to the sending of this
+                  record's first word, saturating
    1     [63:32]  frequency f after the correction, sign-extended
          [31:16]  preamble phase error epsilon, or 0 after a load
          [15:0]   preamble phase phi_c
@@ -320,13 +326,14 @@ in bits [7:0] is not 0.
 
 A burst record is queued when the burst has ended and its correction has been
 applied or abandoned. The readout holds up to four queued records. A record
-that finds the queue full is dropped and counted. The queue drains at the rate
-at which the host takes words, so which records are dropped depends on the
-ratio of the two clocks: at 150 MHz against a 100 MHz host clock, a spectrum
-packet holds the queue for about 361 core cycles (about 321 at 133 MHz), and
-bursts about 80 to 90 cycles apart during a packet can lose a record that a
-133 MHz part keeps; the counts of dropped records (burst record word 0 and
-status word 6) follow.
+being sent keeps its place in the queue until its last word is in the FIFO. A
+record that finds the queue full is dropped and counted. The queue drains at
+the rate at which the host takes words, so which records are dropped depends
+on the ratio of the two clocks: at 150 MHz against a 100 MHz host clock, a
+spectrum packet holds the queue for about 361 core cycles (about 321 at 133
+MHz), and bursts about 80 to 90 cycles apart during a packet can lose a record
+that a 133 MHz part keeps; the counts of dropped records (burst record word 0
+and status word 6) follow.
 
 .. table:: Table 9. Status record
 
@@ -396,7 +403,7 @@ on it.
    RUN written within 32 cycles of an in-record  order free against that sample
    sample reaching the decimator
    burst record ready during a spectrum packet   queued, sent after the packet (Section 6.2)
-   fifth record while four are queued            dropped, counted in the next record and in
+   fifth record while four are queued            dropped, counted in the next record sent and in
                                                  ``dropped_records``
    status request while its previous one waits   one status record is sent
    readout FIFO full                             the sources wait, no word is lost
@@ -423,10 +430,11 @@ while the readout waits and ``m_axis_tvalid`` stays low or holds its word.
 
 All state of ``clk``'s domain returns to reset. The readout FIFO is flushed,
 and words not yet offered are lost. Words that the host side could already
-see may still be offered in the first 3 ``host_clk`` cycles after ``rst_n``
-falls, before the host side stops. In the host domain a word already offered
-on ``m_axis`` stays until taken. If a packet was open on ``m_axis``, the host
-side closes it with an aborted-packet word and sends nothing else of it.
+see may still be offered at the first three rising edges of ``host_clk`` after
+``rst_n`` falls, before the host side stops. In the host domain a word already
+offered on ``m_axis`` stays until taken. A packet is open until its last word
+is offered. If a packet was open on ``m_axis``, the host side closes it with
+an aborted-packet word and sends nothing else of it.
 After the release, the next spectrum packet has ``restart`` set only if RUN is
 set again (every register is at reset, so RUN is 0).
 
@@ -436,9 +444,10 @@ set again (every register is at reset, so RUN is 0).
 ``m_axis_tvalid`` is low while the host domain is in reset, and a word that
 was offered is lost. The readout FIFO is flushed. After the release, the first
 word sent is an aborted-packet word, whether or not a packet was open, because
-the host side has lost that state. In ``clk``'s domain, a spectrum or record
-being sent is abandoned, the next spectrum header sets ``host_reset_seen``,
-and processing goes on.
+the host side has lost that state. It is offered at once, without waiting for a
+packet. In ``clk``'s domain, a spectrum, record or status record being sent is
+abandoned and not sent again, the next spectrum header sets
+``host_reset_seen``, and processing goes on.
 
 .. table:: Table 10. Aborted-packet word
 
